@@ -182,10 +182,11 @@ Malformed packets
    * - A first word arrives before the open packet has all its ``n`` SIDs
      - The open packet is closed. Its verdict is made from the elements it
        received and carries ``truncated``. The new packet starts normally.
-   * - No word of the open packet arrives for 256 ``core_clk`` cycles
+   * - No word of the open packet arrives in 256 ``core_clk`` cycles with
+       ``in_tready`` high
      - The open packet is closed with ``truncated``. Its later words, up to
        the next first word, are discarded and set ERRORS.stray.
-   * - Power-off is requested while a packet is open
+   * - Power-off is requested, or BIST is started, while a packet is open
      - The open packet is closed with ``truncated``. Its later words are
        discarded as above.
    * - A word without a first flag arrives while no packet is open
@@ -203,8 +204,8 @@ Malformed packets
        words of the beat from the second first word onward are discarded,
        and ERRORS.format is set.
 
-Every packet whose first word is taken gets exactly one verdict. Discarded
-words get none.
+Every packet whose first word is taken gets exactly one verdict, unless a
+core reset ends it first. Discarded words get none.
 
 Verdicts
 --------
@@ -310,6 +311,9 @@ Latency and throughput
      - 1 a cycle
    * - Long lists, 8 to 32 SIDs at a full beat every cycle
      - At least 3 elements a cycle
+
+A bypass verdict has no latency bound of its own. It leaves after the
+verdicts of the packets ahead of it, once its packet has all its words.
 
 Register port
 -------------
@@ -502,7 +506,7 @@ Action-table commands wait while the top's SRAMs are cleared after a core
 reset or while BIST runs, and are then carried out.
 
 With ingress busy and no packet longer than 32 SIDs, a slice-table write is
-acknowledged within 96 ``core_clk`` cycles and 12 ``cfg_clk`` cycles of
+acknowledged within 96 ``core_clk`` cycles plus 12 ``cfg_clk`` cycles of
 ``cfg_req`` rising.
 
 Power control
@@ -561,7 +565,7 @@ within 600 cycles.
        Every packet held by the slices gets a verdict with ``bypass`` and
        ``rail_fail``, in order. A waiting slice-table command ends with
        STATUS[9]. An Off request waiting in Drain is acknowledged.
-   * - ``pwr_slice_good`` rises while Off
+   * - ``pwr_slice_good`` rises while Off or Wait for rail low
      - No change.
 
 CONTROL.enable is cleared whenever the state leaves On.
@@ -616,11 +620,13 @@ SRAM ``4*s`` to ``4*s+3`` are field A, field B, combine and combination of
 slice ``s``. SRAM 16 and 17 are the action table's low and high banks, and
 SRAM 18 is the reorder buffer.
 
-BIST start holds ``in_tready`` low, waits until no packet is outstanding,
-runs a march test on every SRAM, clears every SRAM and sets done. A slice
-SRAM reports fail when the slices are not On. Slices are not ready during
-the run, and classification needs CONTROL.enable again afterwards, which is
-cleared at the start.
+BIST start holds ``in_tready`` low, closes an open packet with
+``truncated``, waits until no packet is outstanding, runs a march test on
+every SRAM, clears every SRAM and sets done. The prefix entries are not
+changed. A slice SRAM reports fail when the slices are not On at the start,
+or leave On during the run. Slices are not ready during the run, and
+classification needs CONTROL.enable again afterwards, which is cleared at the
+start.
 
 Scan
 ----

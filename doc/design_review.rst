@@ -1,0 +1,166 @@
+Kantele-ACL design review
+=========================
+
+Before design work the plan was worked through concrete cases (rates,
+budgets, pin and cell counts against the floorplan, clock, reset and power
+sequences, and the design's own hazards). Each row below is a case that the
+plan failed, its severity, the change now in *Kantele-ACL specification* or
+*Kantele-ACL interface*, or the reason why there is none, and the test or
+run that covers it. Rows R1 to R11 come from the first pass over the plan,
+and C1 to C6 were found while the specification was written. A later change
+to the architecture is checked the same way and adds rows here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - With 16-entry element buffers and whole packets, lists of 24 SIDs
+       ran at 2.1 elements a cycle and 32 SIDs at 1.65 to 1.9, against 3
+       needed at 400 Gb/s. A goal at 16 SIDs did not show it.
+     - Buffers of 28 entries. 32 SIDs is the longest list at full rate, and
+       the long-list run mixes 8 to 32 SIDs.
+     - ``test=long_lists`` (``long_list_elements_per_kcycle``),
+       ``test=over_32`` for correct verdicts at the lower rate
+   * - R2
+     - high
+     - Under sustained traffic no link is ever idle, so a table command that
+       waits for an idle cycle never issues, ``cfg_req`` stays high and not
+       even power-off can be requested. Action-table writes starve the same
+       way.
+     - A pending command takes each slice's next packet boundary ahead of
+       buffered elements. A write is acknowledged after the last slice. An
+       action write holds the reorder head for one cycle.
+     - ``test=table_traffic`` (wait bound, one table state a packet)
+   * - R3
+     - high
+     - A packet announces 8 SIDs and sends 5 before the next packet starts.
+       Its tag stays at the reorder head, every later verdict waits,
+       ``in_tready`` falls after 63 packets and a power-off drain never
+       ends.
+     - A first word that arrives before the open packet is complete closes
+       it, and its verdict carries ``truncated``.
+     - ``test=malformed``
+   * - R4
+     - high
+     - With ``VDD_SLICE`` and ``VSS`` sharing one 50 um bump grid, each
+       supply bump feeds about 7.5 mW at 1.5 W/mm2, and the top alone would
+       drop about 2.5%, beyond the whole 2.4% at peak.
+     - Each rail on its own 50 um grid, ``VSS`` offset by half a pitch, fed
+       over each pad's area. Split 0.3% slice and 2.1% top. Wide M8 and M9
+       straps under the bumps.
+     - Early IR run on the placed top with the bump sources, then IR
+       sign-off at both levels
+   * - R5
+     - medium
+     - Packets of 0 SIDs, one a beat, keep every committed count at 0 or 1,
+       ties go to slices 0 and 1, and with credits held about 11 cycles the
+       dispatcher carries 0.73 packets a cycle against 1.
+     - Least-loaded slice among those with a free credit, ties round robin,
+       packet queues of 8 sized from the credit round trip.
+     - ``test=short_packets`` (``sustained_packets_per_kcycle``)
+   * - R6
+     - medium
+     - A 0-SID packet follows a 16-SID packet on an idle slice and waits in
+       the reorder buffer, so the long packet misses the empty-buffer
+       bypass and leaves at ``n + 15``, or ``n + 16`` with a link on the
+       spare cycle.
+     - Head bypass whenever the arriving tag is the head.
+     - ``test=latency`` (``verdict_latency_over_n_max``)
+   * - R7
+     - low
+     - A 3-SID packet with segments-left 5 is flagged at dispatch, but no
+       link field, slice return or reorder write carries the flag, length
+       or segments-left to the verdict status.
+     - Packet queues in the top keep tag, length, segments-left and flags,
+       and the merge joins them to the in-order slice verdicts.
+     - ``test=malformed`` (every status field against the model)
+   * - R8
+     - medium
+     - Off is acknowledged and On written at once while rail-good is still
+       high. Isolation releases on a rail that then drops, and unknowns
+       reach the merge queues before the clamps close.
+     - On waits for the synchronized good to be seen low, then for its
+       rise. A fall of good while on is a rail failure with a stated
+       outcome.
+     - ``test=power`` (short off with good held high, good falling while
+       on), off-and-on simulation on the final netlist
+   * - R9
+     - medium
+     - ``cfg_rst_n`` lands while a power-off request waits. The first access
+       after the reset is ended by the late acknowledge of the old request.
+       The drain also waited on an open packet with no bound.
+     - The core finishes a withdrawn request without acknowledging it, and
+       the cfg half passes no new request until the synchronized core idle
+       flag is high. Power-off closes an open packet.
+     - ``test=reset_single`` (``cfg_rst_n`` during a held request at its
+       minimum length, access in the first cycle after)
+   * - R10
+     - medium
+     - With a two-flop synchronous reset, ``in_tready`` stays high for three
+       cycles after ``core_rst_n`` falls, so up to 12 words are taken and
+       lost. ``cfg_ack`` can complete a request during ``cfg_rst_n``.
+     - Reset synchronizers assert at once and release on the clock
+       (DFFASRHQNx1, bypassed in ``scan_mode``), and gate ``in_tready``,
+       ``cfg_ack`` and ``out_tvalid``.
+     - ``test=reset_single``, ``test=reset_all`` (no handshake completes
+       while its reset pin is low)
+   * - R11
+     - medium
+     - Counting the planned units gives 15,000 to 20,000 cells for the top
+       (element buffers about 9,700) and 12,000 to 15,000 for a slice, the
+       reverse of the estimates. A partition sized from 24,000 cells starts
+       near 42%, and four top chains exceed 1,500 flops.
+     - Sizes and floorplan taken from the first synthesis. Eight chains in
+       the top.
+     - Cell counts in the specification's Sizes, partition utilization by
+       the floorplan check in CI, chain lengths by the scan shift simulation
+   * - C1
+     - high
+     - A quick off-then-on with the rail still charged left the slices off
+       for good.
+     - The On request keeps ``pwr_slice_en`` low until good is seen low,
+       then raises it.
+     - ``test=power`` (short off with a slowly discharging rail)
+   * - C2
+     - high
+     - Scan shift data drove the regulator enable and could cut the slice
+       rail.
+     - ``pwr_slice_en``, isolation and the slice clock gates are forced on
+       by ``scan_mode`` after the scanned flops.
+     - ``test=power`` (``scan_mode`` check), scan shift simulation on the
+       final netlists
+   * - C3
+     - high
+     - A packet cut short before an idle period blocked the register port.
+     - The ingress gap limit closes the packet with ``truncated``.
+     - ``test=malformed``
+   * - C4
+     - high
+     - Table accesses while the slices were off or clearing hung the port
+       or were lost.
+     - STATUS[9] at once unless every slice is On and ready. Action-table
+       commands wait for the clear. A waiting read is aborted on a rail
+       failure.
+     - ``test=power``
+   * - C5
+     - medium
+     - Live updates of entries wider than 32 bits exposed half-written
+       rules.
+     - 128-bit DATA staging and a TABLE commit.
+     - ``test=table_traffic``
+   * - C6
+     - high
+     - Lists above about 41 SIDs fall below three elements a cycle (1.8 at
+       63 SIDs, 1.3 at 127), while an SRH can hold 127.
+     - Open. The fix (a shared overflow pool, or element storage of about
+       ``2L/3`` a slice) changes the top's largest unit and the floorplan,
+       so it is not built.
+     - ``test=over_32`` measures the rate. A goal of 3000 on it stays open
+       at sign-off.
