@@ -69,8 +69,12 @@ A reset of one domain alone has these outcomes.
   The power controller returns to Off, so ``pwr_slice_en`` falls and the
   slices are isolated and held in reset. CONTROL and the staging registers
   return to zero. A register request that the cfg side holds during or after
-  the reset is carried out once the core leaves reset and the top's SRAMs
-  are clear, and is then acknowledged.
+  the reset is carried out once the core leaves reset, and is then
+  acknowledged. Action-table commands also wait for the clear of the top's
+  SRAMs. A write that the core completed just before the reset can still
+  be acknowledged after it, up to 3 ``cfg_clk`` cycles after
+  ``core_rst_n`` falls, although the reset has returned its register to
+  zero.
 * ``cfg_rst_n`` alone. A request that the cfg side had passed to the core is
   still carried out by the core, but is never acknowledged. The cfg side
   passes on no new request until the core reports idle through a

@@ -1,0 +1,113 @@
+// BIST sequencer
+module acl_bist_ctrl (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start_toggle,
+  output logic        ingress_hold,
+  input  logic        block_idle,
+  input  logic        slices_on,
+  output logic        slice_bist_start,
+  input  logic [3:0]  slice_bist_done,
+  input  logic [15:0] slice_bist_fail,
+  output logic        top_bist_start,
+  input  logic        top_bist_done,
+  input  logic [2:0]  top_bist_fail,
+  output logic        enable_clear,
+  output logic        busy,
+  output logic        done,
+  output logic [18:0] fail
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    HOLD,
+    RUN
+  } step_t;
+
+  step_t      step;
+  logic       request_seen;
+  logic       request_last;
+  logic [1:0] settle;
+  logic [3:0] slice_cleared;
+  logic       top_cleared;
+  logic       slices_tested;
+  logic       slices_finished;
+  logic       top_finished;
+
+  // Bring the start request over
+  sync_2ff u_start_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(start_toggle),
+    .q(request_seen)
+  );
+
+  // Count an engine as finished once its done has fallen and risen again
+  // An engine keeps done high from its last run until it sees the new start,
+  // which reaches it a few cycles late.
+  assign slices_tested = slice_bist_start && slices_on;
+  assign slices_finished = !slices_tested || &(slice_cleared & slice_bist_done);
+  assign top_finished = top_cleared && top_bist_done;
+
+  // Run the sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step <= IDLE;
+      request_last <= 1'b0;
+      settle <= '0;
+      slice_cleared <= '0;
+      top_cleared <= 1'b0;
+      ingress_hold <= 1'b0;
+      slice_bist_start <= 1'b0;
+      top_bist_start <= 1'b0;
+      enable_clear <= 1'b0;
+      busy <= 1'b0;
+      done <= 1'b0;
+      fail <= '0;
+    end else begin
+      request_last <= request_seen;
+      enable_clear <= 1'b0;
+
+      case (step)
+        IDLE: begin
+          if (request_seen && !request_last) begin
+            step <= HOLD;
+            settle <= '0;
+            ingress_hold <= 1'b1;
+            enable_clear <= 1'b1;
+            busy <= 1'b1;
+            done <= 1'b0;
+          end
+        end
+
+        // Let a beat taken as in_tready falls reach block_idle first
+        HOLD: begin
+          if (settle != 2'd3) begin
+            settle <= settle + 1'b1;
+          end else if (block_idle) begin
+            step <= RUN;
+            slice_cleared <= '0;
+            top_cleared <= 1'b0;
+            slice_bist_start <= slices_on;
+            top_bist_start <= 1'b1;
+          end
+        end
+
+        default: begin
+          slice_cleared <= slice_cleared | ~slice_bist_done;
+          top_cleared <= top_cleared | !top_bist_done;
+          if (slices_finished && top_finished) begin
+            step <= IDLE;
+            fail <= {top_bist_fail, slices_tested ? slice_bist_fail : 16'hffff};
+            slice_bist_start <= 1'b0;
+            top_bist_start <= 1'b0;
+            ingress_hold <= 1'b0;
+            busy <= 1'b0;
+            done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule
