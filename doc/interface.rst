@@ -489,7 +489,7 @@ is complete.
      - ``[127:0]``
 
 Bits of DATA above an entry's width are written as zero and read as zero.
-``PREFIX_ENTRIES`` is 28.
+``PREFIX_ENTRIES`` is 32.
 
 A write takes the whole staged entry at once, so a packet never sees a
 partly written entry. To change an entry, write DATA0 to DATA3 in any order,

@@ -91,11 +91,13 @@ it has. A close is only sent to a slice with an open packet.
 
 Table commands are sent only between packets, never inside one. A table
 write updates the entry so that the next element sees it. A table read
-returns ``rsp_valid`` with the entry a fixed number of cycles later, and the
-top sends no other read until it has returned.
+returns ``rsp_valid`` with the entry 4 cycles after the read sits in the
+slice input register (5 after the top drives the link), and the top sends no
+other read until it has returned.
 
 ``vrd_valid`` carries one result for each packet, in the order the packets
-were sent, after its last element or its close. A slice in reset or not
+were sent. It is registered 6 cycles after the packet's last element or its
+close sits in the slice input register (7 after the top drives the link). A slice in reset or not
 ready returns nothing, and the top sends it nothing but BIST control.
 
 Reset and clear
@@ -103,6 +105,7 @@ Reset and clear
 
 While ``rst_n`` is low every slice register takes its reset value at the
 clock edge, and ``ready``, ``vrd_valid``, ``rsp_valid`` and ``bist_done`` are
-low. After ``rst_n`` rises, the slice's BIST engine writes zero to every
-address of its four SRAMs (256 cycles) and clears the prefix table, then
-raises ``ready``.
+low. The prefix entries reset to zero. After ``rst_n`` rises, the slice's BIST
+engine writes zero to every address of its four SRAMs, and ``ready`` rises
+258 cycles after ``rst_n``. A BIST run leaves the prefix entries as they
+were.

@@ -2,7 +2,7 @@
 package acl_pkg;
 
   // Prefix table size of each slice
-  localparam int PREFIX_ENTRIES = 28;
+  localparam int PREFIX_ENTRIES = 32;
 
   // Slice count and reorder tags
   localparam int SLICES = 4;
