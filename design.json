@@ -28,6 +28,7 @@
     "rtl/acl_reorder.sv",
     "rtl/acl_action.sv",
     "rtl/acl_top_bist.sv",
+    "rtl/acl_table_seq.sv",
     "rtl/acl_cfg_port.sv",
     "rtl/acl_regs.sv",
     "rtl/acl_power_ctrl.sv",
@@ -37,18 +38,45 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.96, "target_ns": 0.96},
-    {"port": "cfg_clk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "tck", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.96,
+      "target_ns": 0.96
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false},
-    {"port": "tap_trst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tap_trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_kantele_acl",
-    "files": ["tb/acl_model.sv", "tb/tb_kantele_acl.sv"],
+    "files": [
+      "tb/acl_model.sv",
+      "tb/tb_kantele_acl.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -68,9 +96,26 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/acl_model.sv",
-  "macros": ["fakeram7_256x32", "fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "acl_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/kantele_acl.sdc"]},
-  "goal": {"figure": "bench_sustained_elements_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/kantele_acl.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_elements_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

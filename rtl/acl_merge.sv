@@ -1,0 +1,136 @@
+// Verdict merge
+module acl_merge
+  import acl_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // Packet queue heads
+  input  logic [3:0]               slice_ready,
+  input  logic [3:0][TAG_BITS-1:0] slice_tag,
+  input  logic [3:0][28:0]         slice_status,
+  output logic [3:0]               slice_pop,
+
+  // Bypass verdicts, the closed packet first
+  input  logic                     close_valid,
+  input  logic [TAG_BITS-1:0]      close_tag,
+  input  logic [7:0]               close_length,
+  input  logic [2:0]               close_flags,
+  input  logic                     bypass_valid,
+  input  logic [TAG_BITS-1:0]      bypass_tag,
+  input  logic [7:0]               bypass_length,
+  input  logic [2:0]               bypass_flags,
+  output logic                     bypass_room,
+
+  // Reorder buffer
+  input  logic [TAG_BITS-1:0]      head_tag,
+  output logic                     merge_valid,
+  output logic [TAG_BITS-1:0]      merge_tag,
+  output logic [28:0]              merge_status
+);
+
+  localparam int DEPTH = 4;
+  localparam int FIELDS = TAG_BITS + 8 + 3;
+
+  logic [DEPTH-1:0][FIELDS-1:0] queue;
+  logic [2:0]        write_pointer;
+  logic [2:0]        read_pointer;
+  logic [2:0]        count;
+  logic [2:0]        count_next;
+  logic [FIELDS-1:0] close_entry;
+  logic [FIELDS-1:0] bypass_entry;
+  logic [FIELDS-1:0] queue_head;
+  logic [1:0]        pushes;
+  logic              queue_ready;
+  logic              queue_pop;
+
+  logic [4:0]        ready;
+  logic [4:0]        match;
+  logic [4:0]        grant;
+  logic [4:0][TAG_BITS-1:0] tag;
+  logic [4:0][28:0]  status;
+
+  // Queue the bypass verdicts, two a cycle at most
+  // The flags are format, sl_range and truncated, in status order.
+  assign close_entry = {close_tag, close_length, close_flags};
+  assign bypass_entry = {bypass_tag, bypass_length, bypass_flags};
+  assign pushes = 2'(close_valid) + 2'(bypass_valid);
+  assign count_next = count + 3'(pushes) - 3'(queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (close_valid) begin
+      queue[write_pointer[1:0]] <= close_entry;
+    end
+    if (bypass_valid) begin
+      queue[write_pointer[1:0] + 2'(close_valid)] <= bypass_entry;
+    end
+  end
+
+  // Keep one entry spare for a close that comes without a beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      bypass_room <= 1'b1;
+    end else begin
+      write_pointer <= write_pointer + 3'(pushes);
+      read_pointer <= read_pointer + 3'(queue_pop);
+      count <= count_next;
+      bypass_room <= count_next <= 3'(DEPTH - 3);
+    end
+  end
+
+  assign queue_head = queue[read_pointer[1:0]];
+  assign queue_ready = count != 3'd0;
+
+  // Gather the five sources
+  for (genvar s = 0; s < 4; s++) begin : gen_source
+    assign ready[s] = slice_ready[s];
+    assign tag[s] = slice_tag[s];
+    assign status[s] = slice_status[s];
+  end
+
+  assign ready[4] = queue_ready;
+  assign tag[4] = queue_head[FIELDS-1 -: TAG_BITS];
+  always_comb begin
+    status[4] = '0;
+    status[4][23:16] = queue_head[10:3];
+    status[4][STATUS_BYPASS] = 1'b1;
+    status[4][STATUS_FORMAT:STATUS_TRUNCATED] = queue_head[2:0];
+  end
+
+  // Grant the reorder head first, else the lowest ready source
+  // The head always wins, so a source passed over is served once its tag
+  // reaches the head.
+  for (genvar k = 0; k < 5; k++) begin : gen_match
+    assign match[k] = ready[k] & (tag[k] == head_tag);
+  end
+
+  always_comb begin
+    grant = '0;
+    if (|match) begin
+      grant = match;
+    end else begin
+      for (int k = 4; k >= 0; k--) begin
+        if (ready[k]) begin
+          grant = 5'(1) << k;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    merge_tag = '0;
+    merge_status = '0;
+    for (int k = 0; k < 5; k++) begin
+      merge_tag |= {TAG_BITS{grant[k]}} & tag[k];
+      merge_status |= {29{grant[k]}} & status[k];
+    end
+  end
+
+  assign merge_valid = |ready;
+  assign slice_pop = grant[3:0];
+  assign queue_pop = grant[4];
+
+endmodule

@@ -1,0 +1,190 @@
+// Packet queue of one slice
+module acl_packet_queue
+  import acl_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                flush,
+  input  logic                test_enable,
+
+  // Dispatch
+  input  logic                push,
+  input  logic [TAG_BITS-1:0] push_tag,
+  input  logic [7:0]          push_length,
+  input  logic [7:0]          push_sl,
+  input  logic                push_sl_range,
+  input  logic                push_format,
+  output logic [2:0]          push_entry,
+  input  logic                truncate,
+  input  logic [2:0]          truncate_entry,
+  output logic                credit_ok,
+
+  // Link start of the next packet
+  input  logic                packet_start,
+  output logic [7:0]          start_length,
+  output logic [7:0]          start_sl,
+
+  // Slice verdict, in packet order
+  input  logic                verdict_valid,
+  input  logic [6:0]          verdict_priority,
+  input  logic [8:0]          verdict_rule,
+
+  // Head to the merge
+  output logic                head_ready,
+  output logic [TAG_BITS-1:0] head_tag,
+  output logic [28:0]         head_status,
+  input  logic                pop,
+  output logic                empty
+);
+
+  localparam int DEPTH = 8;
+
+  logic [DEPTH-1:0][TAG_BITS-1:0] tag;
+  logic [DEPTH-1:0][7:0]          length;
+  logic [DEPTH-1:0][7:0]          segments_left;
+  logic [DEPTH-1:0]               truncated;
+  logic [DEPTH-1:0]               sl_range;
+  logic [DEPTH-1:0]               format;
+  logic [DEPTH-1:0]               rail_fail;
+  logic [DEPTH-1:0]               done;
+  logic [DEPTH-1:0][6:0]          priority_value;
+  logic [DEPTH-1:0][8:0]          rule;
+
+  logic [3:0] write_pointer;
+  logic [3:0] read_pointer;
+  logic [2:0] start_pointer;
+  logic [2:0] verdict_pointer;
+  logic [3:0] count;
+  logic [3:0] count_next;
+  logic [2:0] head;
+  logic       head_fail;
+  logic [DEPTH-1:0] head_select;
+  logic [DEPTH-1:0] start_select;
+  logic [DEPTH-1:0] push_clk;
+  logic [DEPTH-1:0] verdict_clk;
+
+  assign push_entry = write_pointer[2:0];
+  assign head = read_pointer[2:0];
+
+  // Write a new packet and its verdict, each entry on gated clocks
+  for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
+    clk_gate u_push_gate (
+      .clk(clk),
+      .enable(push && write_pointer[2:0] == 3'(e)),
+      .test_enable(test_enable),
+      .gated_clk(push_clk[e])
+    );
+
+    logic [TAG_BITS+17:0] header;
+
+    always_ff @(posedge push_clk[e]) begin
+      header <= {push_tag, push_length, push_sl, push_sl_range, push_format};
+    end
+
+    assign {tag[e], length[e], segments_left[e], sl_range[e], format[e]} = header;
+
+    clk_gate u_verdict_gate (
+      .clk(clk),
+      .enable(verdict_valid && verdict_pointer == 3'(e)),
+      .test_enable(test_enable),
+      .gated_clk(verdict_clk[e])
+    );
+
+    logic [15:0] result;
+
+    always_ff @(posedge verdict_clk[e]) begin
+      result <= {verdict_priority, verdict_rule};
+    end
+
+    assign {priority_value[e], rule[e]} = result;
+  end
+
+  // Mark a close
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (push && write_pointer[2:0] == 3'(e)) begin
+        truncated[e] <= 1'b0;
+      end else if (truncate && truncate_entry == 3'(e)) begin
+        truncated[e] <= 1'b1;
+      end
+    end
+  end
+
+  // Pair each verdict with the oldest packet still waiting for one
+  // A rail failure gives every waiting packet its verdict at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= '0;
+      rail_fail <= '0;
+    end else begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (push && write_pointer[2:0] == 3'(e)) begin
+          done[e] <= 1'b0;
+          rail_fail[e] <= 1'b0;
+        end else if (flush && !done[e]) begin
+          done[e] <= 1'b1;
+          rail_fail[e] <= 1'b1;
+        end else if (verdict_valid && verdict_pointer == 3'(e)) begin
+          done[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Move the pointers
+  assign count_next = count + 4'(push) - 4'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      start_pointer <= '0;
+      verdict_pointer <= '0;
+      count <= '0;
+      credit_ok <= 1'b1;
+    end else begin
+      write_pointer <= write_pointer + 4'(push);
+      read_pointer <= read_pointer + 4'(pop);
+      count <= count_next;
+      credit_ok <= count_next != 4'(DEPTH);
+      if (flush) begin
+        start_pointer <= write_pointer[2:0];
+        verdict_pointer <= write_pointer[2:0];
+      end else begin
+        start_pointer <= start_pointer + 3'(packet_start);
+        verdict_pointer <= verdict_pointer + 3'(verdict_valid);
+      end
+    end
+  end
+
+  // Read the entries through AND-OR trees on one-hot pointers
+  assign head_select = DEPTH'(1) << head;
+  assign start_select = DEPTH'(1) << start_pointer;
+
+  always_comb begin
+    start_length = '0;
+    start_sl = '0;
+    head_tag = '0;
+    head_status = '0;
+    head_fail = 1'b0;
+    head_ready = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      start_length |= {8{start_select[e]}} & length[e];
+      start_sl |= {8{start_select[e]}} & segments_left[e];
+      head_tag |= {TAG_BITS{head_select[e]}} & tag[e];
+      head_fail |= head_select[e] & rail_fail[e];
+      head_ready |= head_select[e] & done[e];
+      head_status[8:0] |= {9{head_select[e] & ~rail_fail[e]}} & rule[e];
+      head_status[15:9] |= {7{head_select[e] & ~rail_fail[e]}} & priority_value[e];
+      head_status[23:16] |= {8{head_select[e]}} & length[e];
+      head_status[STATUS_TRUNCATED] |= head_select[e] & truncated[e];
+      head_status[STATUS_SL_RANGE] |= head_select[e] & sl_range[e];
+      head_status[STATUS_FORMAT] |= head_select[e] & format[e];
+    end
+    head_ready &= count != 4'd0;
+    head_status[STATUS_BYPASS] = head_fail;
+    head_status[STATUS_RAIL_FAIL] = head_fail;
+  end
+  assign empty = count == 4'd0;
+
+endmodule

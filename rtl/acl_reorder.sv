@@ -1,0 +1,118 @@
+// Reorder buffer
+module acl_reorder
+  import acl_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // Tag allocation
+  input  logic                tag_alloc,
+  output logic                tag_ok,
+  output logic                empty,
+
+  // Merge write
+  input  logic                merge_valid,
+  input  logic [TAG_BITS-1:0] merge_tag,
+  input  logic [28:0]         merge_status,
+  output logic [TAG_BITS-1:0] head_tag,
+
+  // Head in order, to the action read
+  input  logic                hold,
+  output logic                issue_valid,
+  output logic [28:0]         issue_status,
+
+  // BIST port of the register file
+  input  logic                bist_active,
+  input  logic                bist_wen,
+  input  logic                bist_ren,
+  input  logic [5:0]          bist_addr,
+  input  logic                bist_data,
+  output logic [63:0]         rdata
+);
+
+  localparam int ENTRIES = 1 << TAG_BITS;
+
+  logic [ENTRIES-1:0] written;
+  logic [6:0]         outstanding;
+  logic [6:0]         outstanding_next;
+  logic               read_head;
+  logic               bypass_head;
+  logic               issue;
+  logic               write;
+  logic               from_bypass;
+  logic [28:0]        bypass_status;
+
+  logic               ram_wen;
+  logic [5:0]         ram_waddr;
+  logic [63:0]        ram_wdata;
+  logic               ram_ren;
+  logic [5:0]         ram_raddr;
+
+  // Issue the head from the array, or straight from the merge when the
+  // arriving tag is the head, whatever else the array holds
+  assign read_head = ~hold & written[head_tag];
+  assign bypass_head = ~hold & ~written[head_tag] & merge_valid & (merge_tag == head_tag);
+  assign issue = read_head | bypass_head;
+  assign write = merge_valid & ~bypass_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written <= '0;
+      head_tag <= '0;
+      issue_valid <= 1'b0;
+      from_bypass <= 1'b0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (write && merge_tag == TAG_BITS'(e)) begin
+          written[e] <= 1'b1;
+        end else if (read_head && head_tag == TAG_BITS'(e)) begin
+          written[e] <= 1'b0;
+        end
+      end
+      head_tag <= head_tag + TAG_BITS'(issue);
+      issue_valid <= issue;
+      from_bypass <= bypass_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bypass_head) begin
+      bypass_status <= merge_status;
+    end
+  end
+
+  assign issue_status = from_bypass ? bypass_status : rdata[28:0];
+
+  // Count the tags in flight
+  assign outstanding_next = outstanding + 7'(tag_alloc) - 7'(issue);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+      tag_ok <= 1'b1;
+    end else begin
+      outstanding <= outstanding_next;
+      tag_ok <= outstanding_next != 7'(ENTRIES);
+    end
+  end
+
+  assign empty = outstanding == 7'd0;
+
+  // Share the register file with the BIST engine
+  assign ram_wen = bist_active ? bist_wen : write;
+  assign ram_waddr = bist_active ? bist_addr : merge_tag;
+  assign ram_wdata = bist_active ? {64{bist_data}} : {35'd0, merge_status};
+  assign ram_ren = bist_active ? bist_ren : read_head;
+  assign ram_raddr = bist_active ? bist_addr : head_tag;
+
+  regfile_64x64 u_array (
+    .clk(clk),
+    .wen(ram_wen),
+    .waddr(ram_waddr),
+    .wdata(ram_wdata),
+    .ren(ram_ren),
+    .raddr(ram_raddr),
+    .rdata(rdata)
+  );
+
+endmodule

@@ -1,0 +1,111 @@
+// Slice table command sequencer
+module acl_table_seq
+  import acl_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // Command from the registers
+  input  logic             tcmd_valid,
+  input  logic             tcmd_write,
+  input  logic [2:0]       tcmd_table,
+  input  logic [1:0]       tcmd_slice,
+  output logic             done,
+  output logic             error,
+  output logic [63:0]      rdata,
+
+  // Link senders
+  output logic [3:0]       request,
+  input  logic [3:0]       sent,
+
+  // Slice read returns, after the clamps
+  input  logic [3:0]       rsp_valid,
+  input  logic [3:0][63:0] rsp_data,
+  input  logic             rail_fail,
+  output logic             busy
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    SEND,
+    WAIT_READ,
+    FINISH
+  } step_t;
+
+  step_t      step;
+  logic [3:0] pending;
+  logic [1:0] read_slice;
+  logic       read_back;
+  logic       write_end;
+  logic       read_done;
+  logic       step_done;
+
+  assign read_back = rsp_valid[read_slice];
+  assign write_end = (pending & ~sent) == 4'd0;
+
+  // Send the command at each slice's boundary, then wait for the read data
+  // A rail failure ends a waiting command with an error.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step <= IDLE;
+      pending <= '0;
+      read_slice <= '0;
+      step_done <= 1'b0;
+      error <= 1'b0;
+    end else begin
+      step_done <= 1'b0;
+      error <= 1'b0;
+      case (step)
+        IDLE: begin
+          if (tcmd_valid && tcmd_table != TABLE_ACTION) begin
+            step <= SEND;
+            read_slice <= tcmd_slice;
+            pending <= tcmd_write ? 4'hf : 4'(1) << tcmd_slice;
+          end
+        end
+
+        SEND: begin
+          pending <= pending & ~sent;
+          if (rail_fail) begin
+            step <= FINISH;
+            pending <= '0;
+            step_done <= 1'b1;
+            error <= 1'b1;
+          end else if (write_end) begin
+            if (tcmd_write) begin
+              step <= FINISH;
+              step_done <= 1'b1;
+            end else begin
+              step <= WAIT_READ;
+            end
+          end
+        end
+
+        WAIT_READ: begin
+          if (rail_fail) begin
+            step <= FINISH;
+            step_done <= 1'b1;
+            error <= 1'b1;
+          end else if (read_back) begin
+            step <= FINISH;
+          end
+        end
+
+        default: begin
+          if (!tcmd_valid && !step_done) begin
+            step <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Pass the entry read straight on, since the registers take it with done
+  assign rdata = rsp_data[read_slice];
+
+  assign request = pending & {4{step == SEND}};
+  assign read_done = (step == WAIT_READ) & read_back & ~rail_fail;
+  assign done = step_done | read_done;
+  assign busy = step != IDLE;
+
+endmodule

@@ -1,0 +1,765 @@
+// Kantele-ACL block top
+module kantele_acl
+  import acl_pkg::*;
+(
+  // Clocks and resets
+  input  logic         core_clk,
+  input  logic         cfg_clk,
+  input  logic         tck,
+  input  logic         core_rst_n,
+  input  logic         cfg_rst_n,
+  input  logic         tap_trst_n,
+
+  // Ingress
+  input  logic [511:0] in_tdata,
+  input  logic [3:0]   in_tkeep,
+  input  logic [3:0]   in_tuser,
+  input  logic         in_tvalid,
+  output logic         in_tready,
+
+  // Verdicts
+  output logic [159:0] out_tdata,
+  output logic         out_tvalid,
+
+  // Register port
+  input  logic         cfg_req,
+  input  logic         cfg_write,
+  input  logic [15:0]  cfg_addr,
+  input  logic [31:0]  cfg_wdata,
+  output logic         cfg_ack,
+  output logic [31:0]  cfg_rdata,
+
+  // Power control
+  output logic         pwr_slice_en,
+  input  logic         pwr_slice_good,
+
+  // TAP data register
+  input  logic         tap_select,
+  input  logic         tap_capture,
+  input  logic         tap_shift,
+  input  logic         tap_update,
+  input  logic         tap_tdi,
+  output logic         tap_tdo,
+
+  // Scan, the top chains stitched by the flow
+  input  logic         scan_mode,
+  input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [23:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [23:0]  scan_out
+);
+
+  // Clocks and resets
+  logic clk;
+  logic cfg_clock;
+  logic rst_n;
+  logic cfg_reset_n;
+  logic tap_reset_n;
+
+  // Register port to core
+  logic        reg_req;
+  logic        reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_done;
+  logic [31:0] reg_rdata;
+
+  // Registers
+  logic         classify_enable;
+  logic         power_on_req;
+  logic         power_off_req;
+  logic         tcmd_valid;
+  logic         tcmd_write;
+  logic [2:0]   tcmd_table;
+  logic [1:0]   tcmd_slice;
+  logic [8:0]   tcmd_index;
+  logic [127:0] tcmd_data;
+  logic         tcmd_done;
+  logic         tcmd_error;
+  logic [127:0] tcmd_rdata;
+  logic         top_busy;
+  logic         enable_clear;
+
+  // Power controller
+  logic       power_off_done;
+  logic [2:0] power_state;
+  logic       rail_failed;
+  logic       close_open;
+  logic       close_request;
+  logic       rail_fail;
+  logic       leave_on;
+  logic       iso_n;
+  logic       slice_rst_n;
+  logic       slice_clk_en;
+  logic       slices_on;
+  logic       slices_idle;
+
+  // BIST
+  logic        bist_start_toggle;
+  logic        bist_busy;
+  logic        bist_done;
+  logic [18:0] bist_fail;
+  logic        ingress_hold;
+  logic        block_idle;
+  logic        bist_enable_clear;
+  logic        slice_bist_start;
+  logic        top_bist_start;
+  logic        top_bist_done;
+  logic [2:0]  top_bist_fail;
+  logic        top_bist_busy;
+  logic        top_bist_active;
+  logic [7:0]  top_bist_address;
+  logic        top_bist_data;
+  logic        top_bist_action_ce;
+  logic        top_bist_action_we;
+  logic        top_bist_reorder_wen;
+  logic        top_bist_reorder_ren;
+  logic [127:0] action_low_rdata;
+  logic [127:0] action_high_rdata;
+  logic [63:0]  reorder_rdata;
+
+  // Ingress beat
+  logic             ingress_hold_all;
+  logic             consume;
+  logic             beat_valid;
+  logic [3:0]       beat_keep;
+  logic [3:0]       beat_user;
+  logic [3:0][63:0] beat_element;
+  logic [3:0][15:0] beat_header;
+  logic             ingress_empty;
+
+  // Dispatcher
+  logic [3:0]          lane_first;
+  logic [3:0][3:0]     lane_write;
+  logic [3:0]          take_head;
+  logic                tag_alloc;
+  logic [TAG_BITS-1:0] packet_tag;
+  logic [7:0]          packet_length;
+  logic [7:0]          packet_sl;
+  logic                packet_sl_range;
+  logic                packet_format;
+  logic [3:0]          truncate;
+  logic [2:0]          truncate_entry;
+  logic                close_valid;
+  logic [TAG_BITS-1:0] close_tag;
+  logic [7:0]          close_length;
+  logic                close_truncated;
+  logic                close_sl_range;
+  logic                close_format;
+  logic                bypass_valid;
+  logic                packet_open;
+  logic                error_stray;
+  logic                error_format;
+
+  // Per slice
+  logic [3:0]                slice_clk;
+  logic [3:0]                slice_ready;
+  logic [3:0]                credit_ok;
+  logic [3:0][3:0]           bank_room;
+  logic [3:0]                beat_room;
+  logic [3:0][2:0]           queue_entry;
+  logic [3:0][8:0]           load_sent;
+  logic [3:0]                buffer_empty;
+  logic [3:0]                queue_empty;
+  logic [3:0]                link_idle;
+  logic [3:0]                head_valid;
+  logic [3:0]                head_first;
+  logic [3:0][63:0]          head_element;
+  logic [3:0]                pop;
+  logic [3:0]                packet_start;
+  logic [3:0][7:0]           start_length;
+  logic [3:0][7:0]           start_sl;
+  logic [3:0]                queue_ready;
+  logic [3:0][TAG_BITS-1:0]  queue_tag;
+  logic [3:0][28:0]          queue_status;
+  logic [3:0]                queue_pop;
+  logic [3:0]                command_request;
+  logic [3:0]                command_sent;
+
+  // Slice link and returns, before and after the clamps
+  logic [3:0]       link_valid;
+  logic [3:0][1:0]  link_cmd;
+  logic [3:0]       link_first;
+  logic [3:0][63:0] link_data;
+  logic [3:0][7:0]  link_len;
+  logic [3:0][7:0]  link_sl;
+  logic [3:0][87:0] slice_return;
+  logic [3:0][87:0] clamped_return;
+  logic [3:0]       vrd_valid;
+  logic [3:0][6:0]  vrd_priority;
+  logic [3:0][8:0]  vrd_rule;
+  logic [3:0]       rsp_valid;
+  logic [3:0][63:0] rsp_data;
+  logic [3:0]       ready_return;
+  logic [3:0]       bist_done_return;
+  logic [15:0]      bist_fail_return;
+  logic [15:0]      slice_scan_out;
+
+  // Table commands
+  logic        table_done;
+  logic        table_error;
+  logic [63:0] table_rdata;
+  logic        table_busy;
+  logic        action_done;
+  logic [127:0] action_rdata;
+
+  // Merge, reorder and action
+  logic                bypass_room;
+  logic [TAG_BITS-1:0] head_tag;
+  logic                merge_valid;
+  logic [TAG_BITS-1:0] merge_tag;
+  logic [28:0]         merge_status;
+  logic                tag_ok;
+  logic                reorder_empty;
+  logic                action_hold;
+  logic                issue_valid;
+  logic [28:0]         issue_status;
+  logic                action_idle;
+  logic                out_valid;
+
+  // Select tck in scan mode
+  clk_mux u_core_clk_mux (
+    .clk0(core_clk),
+    .clk1(tck),
+    .select(scan_mode),
+    .clk_out(clk)
+  );
+
+  clk_mux u_cfg_clk_mux (
+    .clk0(cfg_clk),
+    .clk1(tck),
+    .select(scan_mode),
+    .clk_out(cfg_clock)
+  );
+
+  // Synchronize each domain's reset
+  reset_sync u_core_reset (
+    .clk(clk),
+    .rst_n_in(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(rst_n)
+  );
+
+  reset_sync u_cfg_reset (
+    .clk(cfg_clock),
+    .rst_n_in(cfg_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(cfg_reset_n)
+  );
+
+  reset_sync u_tap_reset (
+    .clk(tck),
+    .rst_n_in(tap_trst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(tap_reset_n)
+  );
+
+  // Register port and core registers
+  acl_cfg_port u_cfg_port (
+    .cfg_clk(cfg_clock),
+    .cfg_rst_n(cfg_reset_n),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .core_clk(clk),
+    .core_rst_n(rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_done(reg_done),
+    .reg_rdata(reg_rdata)
+  );
+
+  assign top_busy = top_bist_busy | bist_busy;
+  assign enable_clear = leave_on | bist_enable_clear;
+
+  // Close an open packet at power-off and at BIST start
+  assign close_request = close_open | bist_enable_clear;
+
+  acl_regs u_regs (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_done(reg_done),
+    .reg_rdata(reg_rdata),
+    .power_on_req(power_on_req),
+    .power_off_req(power_off_req),
+    .power_off_done(power_off_done),
+    .power_state(power_state),
+    .rail_failed(rail_failed),
+    .slices_ready(slice_ready),
+    .top_busy(top_busy),
+    .enable_clear(enable_clear),
+    .classify_enable(classify_enable),
+    .error_stray(error_stray),
+    .error_format(error_format),
+    .tcmd_valid(tcmd_valid),
+    .tcmd_write(tcmd_write),
+    .tcmd_table(tcmd_table),
+    .tcmd_slice(tcmd_slice),
+    .tcmd_index(tcmd_index),
+    .tcmd_data(tcmd_data),
+    .tcmd_done(tcmd_done),
+    .tcmd_error(tcmd_error),
+    .tcmd_rdata(tcmd_rdata)
+  );
+
+  // Power controller
+  assign slices_idle = (&queue_empty) & (&buffer_empty) & (&link_idle);
+  assign slices_on = power_state == POWER_ON;
+
+  acl_power_ctrl u_power (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .on_req(power_on_req),
+    .off_req(power_off_req),
+    .off_done(power_off_done),
+    .pwr_slice_good(pwr_slice_good),
+    .slices_idle(slices_idle),
+    .state(power_state),
+    .rail_failed(rail_failed),
+    .close_open(close_open),
+    .rail_fail(rail_fail),
+    .leave_on(leave_on),
+    .iso_n(iso_n),
+    .slice_rst_n(slice_rst_n),
+    .slice_clk_en(slice_clk_en),
+    .pwr_slice_en(pwr_slice_en)
+  );
+
+  // TAP data register and BIST sequencer
+  acl_tdr u_tdr (
+    .tck(tck),
+    .trst_n(tap_reset_n),
+    .tap_select(tap_select),
+    .tap_capture(tap_capture),
+    .tap_shift(tap_shift),
+    .tap_update(tap_update),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .bist_start_toggle(bist_start_toggle),
+    .bist_busy(bist_busy),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail)
+  );
+
+  assign block_idle = ingress_empty & ~packet_open & reorder_empty & ~issue_valid & action_idle & ~table_busy;
+
+  acl_bist_ctrl u_bist_ctrl (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start_toggle(bist_start_toggle),
+    .ingress_hold(ingress_hold),
+    .block_idle(block_idle),
+    .slices_on(slices_on),
+    .slice_bist_start(slice_bist_start),
+    .slice_bist_done(bist_done_return),
+    .slice_bist_fail(bist_fail_return),
+    .top_bist_start(top_bist_start),
+    .top_bist_done(top_bist_done),
+    .top_bist_fail(top_bist_fail),
+    .enable_clear(bist_enable_clear),
+    .busy(bist_busy),
+    .done(bist_done),
+    .fail(bist_fail)
+  );
+
+  acl_top_bist u_top_bist (
+    .clk(clk),
+    .rst_n(rst_n),
+    .bist_start(top_bist_start),
+    .bist_done(top_bist_done),
+    .bist_fail(top_bist_fail),
+    .busy(top_bist_busy),
+    .active(top_bist_active),
+    .address(top_bist_address),
+    .data(top_bist_data),
+    .action_ce(top_bist_action_ce),
+    .action_we(top_bist_action_we),
+    .action_low_rdata(action_low_rdata),
+    .action_high_rdata(action_high_rdata),
+    .reorder_wen(top_bist_reorder_wen),
+    .reorder_ren(top_bist_reorder_ren),
+    .reorder_rdata(reorder_rdata)
+  );
+
+  // Ingress register, closed while BIST or the SRAM clear runs
+  assign ingress_hold_all = ingress_hold | top_bist_busy;
+
+  acl_ingress u_ingress (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(scan_en),
+    .in_tdata(in_tdata),
+    .in_tkeep(in_tkeep),
+    .in_tuser(in_tuser),
+    .in_tvalid(in_tvalid),
+    .in_tready(in_tready),
+    .hold(ingress_hold_all),
+    .consume(consume),
+    .beat_valid(beat_valid),
+    .beat_keep(beat_keep),
+    .beat_user(beat_user),
+    .beat_element(beat_element),
+    .beat_header(beat_header),
+    .empty(ingress_empty)
+  );
+
+  // Dispatcher
+  acl_dispatch u_dispatch (
+    .clk(clk),
+    .rst_n(rst_n),
+    .beat_valid(beat_valid),
+    .beat_keep(beat_keep),
+    .beat_user(beat_user),
+    .beat_header(beat_header),
+    .consume(consume),
+    .classify_enable(classify_enable),
+    .slices_on(slices_on),
+    .slices_ready(slice_ready),
+    .bist_busy(bist_busy),
+    .close_open(close_request),
+    .rail_fail(rail_fail),
+    .credit_ok(credit_ok),
+    .bank_room(bank_room),
+    .beat_room(beat_room),
+    .queue_entry(queue_entry),
+    .load_sent(load_sent),
+    .tag_ok(tag_ok),
+    .bypass_room(bypass_room),
+    .lane_first(lane_first),
+    .lane_write(lane_write),
+    .take_head(take_head),
+    .tag_alloc(tag_alloc),
+    .packet_tag(packet_tag),
+    .packet_length(packet_length),
+    .packet_sl(packet_sl),
+    .packet_sl_range(packet_sl_range),
+    .packet_format(packet_format),
+    .truncate(truncate),
+    .truncate_entry(truncate_entry),
+    .close_valid(close_valid),
+    .close_tag(close_tag),
+    .close_length(close_length),
+    .close_truncated(close_truncated),
+    .close_sl_range(close_sl_range),
+    .close_format(close_format),
+    .bypass_valid(bypass_valid),
+    .packet_open(packet_open),
+    .error_stray(error_stray),
+    .error_format(error_format)
+  );
+
+  // Slice-side units, one set per slice
+  for (genvar s = 0; s < SLICES; s++) begin : gen_slice
+    acl_elem_buffer u_buffer (
+      .clk(clk),
+      .rst_n(rst_n),
+      .flush(rail_fail),
+      .test_enable(scan_en),
+      .lane_element(beat_element),
+      .lane_first(lane_first),
+      .lane_write(lane_write[s]),
+      .bank_room(bank_room[s]),
+      .beat_room(beat_room[s]),
+      .head_valid(head_valid[s]),
+      .head_first(head_first[s]),
+      .head_element(head_element[s]),
+      .pop(pop[s]),
+      .empty(buffer_empty[s])
+    );
+
+    acl_packet_queue u_queue (
+      .clk(clk),
+      .rst_n(rst_n),
+      .flush(rail_fail),
+      .test_enable(scan_en),
+      .push(take_head[s]),
+      .push_tag(packet_tag),
+      .push_length(packet_length),
+      .push_sl(packet_sl),
+      .push_sl_range(packet_sl_range),
+      .push_format(packet_format),
+      .push_entry(queue_entry[s]),
+      .truncate(truncate[s]),
+      .truncate_entry(truncate_entry),
+      .credit_ok(credit_ok[s]),
+      .packet_start(packet_start[s]),
+      .start_length(start_length[s]),
+      .start_sl(start_sl[s]),
+      .verdict_valid(vrd_valid[s]),
+      .verdict_priority(vrd_priority[s]),
+      .verdict_rule(vrd_rule[s]),
+      .head_ready(queue_ready[s]),
+      .head_tag(queue_tag[s]),
+      .head_status(queue_status[s]),
+      .pop(queue_pop[s]),
+      .empty(queue_empty[s])
+    );
+
+    acl_link_tx u_link (
+      .clk(clk),
+      .rst_n(rst_n),
+      .flush(rail_fail),
+      .slice_ready_raw(ready_return[s]),
+      .slice_ready(slice_ready[s]),
+      .head_valid(head_valid[s]),
+      .head_first(head_first[s]),
+      .head_element(head_element[s]),
+      .pop(pop[s]),
+      .start_length(start_length[s]),
+      .start_sl(start_sl[s]),
+      .packet_start(packet_start[s]),
+      .close_request(truncate[s]),
+      .command_request(command_request[s]),
+      .command_write(tcmd_write),
+      .command_table(tcmd_table),
+      .command_index(tcmd_index[7:0]),
+      .command_data(tcmd_data[63:0]),
+      .command_sent(command_sent[s]),
+      .link_valid(link_valid[s]),
+      .link_cmd(link_cmd[s]),
+      .link_first(link_first[s]),
+      .link_data(link_data[s]),
+      .link_len(link_len[s]),
+      .link_sl(link_sl[s]),
+      .load_sent(load_sent[s]),
+      .idle(link_idle[s])
+    );
+
+    // Clamp every slice output before any top logic
+    iso_clamp #(
+      .WIDTH(88)
+    ) u_clamp (
+      .data_in(slice_return[s]),
+      .iso_n(iso_n),
+      .data_out(clamped_return[s])
+    );
+
+    assign vrd_valid[s] = clamped_return[s][0];
+    assign vrd_priority[s] = clamped_return[s][7:1];
+    assign vrd_rule[s] = clamped_return[s][16:8];
+    assign rsp_valid[s] = clamped_return[s][17];
+    assign rsp_data[s] = clamped_return[s][81:18];
+    assign ready_return[s] = clamped_return[s][82];
+    assign bist_done_return[s] = clamped_return[s][83];
+    assign bist_fail_return[4*s +: 4] = clamped_return[s][87:84];
+
+    // Gate the slice clock
+    clk_gate u_clk_gate (
+      .clk(clk),
+      .enable(slice_clk_en),
+      .test_enable(scan_mode),
+      .gated_clk(slice_clk[s])
+    );
+  end
+
+  // Slices
+  acl_slice u_slice0 (
+    .core_clk(slice_clk[0]),
+    .rst_n(slice_rst_n),
+    .link_valid(link_valid[0]),
+    .link_cmd(link_cmd[0]),
+    .link_first(link_first[0]),
+    .link_data(link_data[0]),
+    .link_len(link_len[0]),
+    .link_sl(link_sl[0]),
+    .vrd_valid(slice_return[0][0]),
+    .vrd_priority(slice_return[0][7:1]),
+    .vrd_rule(slice_return[0][16:8]),
+    .rsp_valid(slice_return[0][17]),
+    .rsp_data(slice_return[0][81:18]),
+    .ready(slice_return[0][82]),
+    .bist_start(slice_bist_start),
+    .bist_done(slice_return[0][83]),
+    .bist_fail(slice_return[0][87:84]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[11:8]),
+    .scan_out(slice_scan_out[3:0])
+  );
+
+  acl_slice u_slice1 (
+    .core_clk(slice_clk[1]),
+    .rst_n(slice_rst_n),
+    .link_valid(link_valid[1]),
+    .link_cmd(link_cmd[1]),
+    .link_first(link_first[1]),
+    .link_data(link_data[1]),
+    .link_len(link_len[1]),
+    .link_sl(link_sl[1]),
+    .vrd_valid(slice_return[1][0]),
+    .vrd_priority(slice_return[1][7:1]),
+    .vrd_rule(slice_return[1][16:8]),
+    .rsp_valid(slice_return[1][17]),
+    .rsp_data(slice_return[1][81:18]),
+    .ready(slice_return[1][82]),
+    .bist_start(slice_bist_start),
+    .bist_done(slice_return[1][83]),
+    .bist_fail(slice_return[1][87:84]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[15:12]),
+    .scan_out(slice_scan_out[7:4])
+  );
+
+  acl_slice u_slice2 (
+    .core_clk(slice_clk[2]),
+    .rst_n(slice_rst_n),
+    .link_valid(link_valid[2]),
+    .link_cmd(link_cmd[2]),
+    .link_first(link_first[2]),
+    .link_data(link_data[2]),
+    .link_len(link_len[2]),
+    .link_sl(link_sl[2]),
+    .vrd_valid(slice_return[2][0]),
+    .vrd_priority(slice_return[2][7:1]),
+    .vrd_rule(slice_return[2][16:8]),
+    .rsp_valid(slice_return[2][17]),
+    .rsp_data(slice_return[2][81:18]),
+    .ready(slice_return[2][82]),
+    .bist_start(slice_bist_start),
+    .bist_done(slice_return[2][83]),
+    .bist_fail(slice_return[2][87:84]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[19:16]),
+    .scan_out(slice_scan_out[11:8])
+  );
+
+  acl_slice u_slice3 (
+    .core_clk(slice_clk[3]),
+    .rst_n(slice_rst_n),
+    .link_valid(link_valid[3]),
+    .link_cmd(link_cmd[3]),
+    .link_first(link_first[3]),
+    .link_data(link_data[3]),
+    .link_len(link_len[3]),
+    .link_sl(link_sl[3]),
+    .vrd_valid(slice_return[3][0]),
+    .vrd_priority(slice_return[3][7:1]),
+    .vrd_rule(slice_return[3][16:8]),
+    .rsp_valid(slice_return[3][17]),
+    .rsp_data(slice_return[3][81:18]),
+    .ready(slice_return[3][82]),
+    .bist_start(slice_bist_start),
+    .bist_done(slice_return[3][83]),
+    .bist_fail(slice_return[3][87:84]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[23:20]),
+    .scan_out(slice_scan_out[15:12])
+  );
+
+  // Slice-table commands and their answers
+  acl_table_seq u_table_seq (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tcmd_valid(tcmd_valid),
+    .tcmd_write(tcmd_write),
+    .tcmd_table(tcmd_table),
+    .tcmd_slice(tcmd_slice),
+    .done(table_done),
+    .error(table_error),
+    .rdata(table_rdata),
+    .request(command_request),
+    .sent(command_sent),
+    .rsp_valid(rsp_valid),
+    .rsp_data(rsp_data),
+    .rail_fail(rail_fail),
+    .busy(table_busy)
+  );
+
+  assign tcmd_done = table_done | action_done;
+  assign tcmd_error = table_error;
+  assign tcmd_rdata = action_done ? action_rdata : {64'd0, table_rdata};
+
+  // Merge, reorder buffer and action table
+  acl_merge u_merge (
+    .clk(clk),
+    .rst_n(rst_n),
+    .slice_ready(queue_ready),
+    .slice_tag(queue_tag),
+    .slice_status(queue_status),
+    .slice_pop(queue_pop),
+    .close_valid(close_valid),
+    .close_tag(close_tag),
+    .close_length(close_length),
+    .close_flags({close_format, close_sl_range, close_truncated}),
+    .bypass_valid(bypass_valid),
+    .bypass_tag(packet_tag),
+    .bypass_length(packet_length),
+    .bypass_flags({packet_format, packet_sl_range, 1'b0}),
+    .bypass_room(bypass_room),
+    .head_tag(head_tag),
+    .merge_valid(merge_valid),
+    .merge_tag(merge_tag),
+    .merge_status(merge_status)
+  );
+
+  acl_reorder u_reorder (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tag_alloc(tag_alloc),
+    .tag_ok(tag_ok),
+    .empty(reorder_empty),
+    .merge_valid(merge_valid),
+    .merge_tag(merge_tag),
+    .merge_status(merge_status),
+    .head_tag(head_tag),
+    .hold(action_hold),
+    .issue_valid(issue_valid),
+    .issue_status(issue_status),
+    .bist_active(top_bist_active),
+    .bist_wen(top_bist_reorder_wen),
+    .bist_ren(top_bist_reorder_ren),
+    .bist_addr(top_bist_address[5:0]),
+    .bist_data(top_bist_data),
+    .rdata(reorder_rdata)
+  );
+
+  acl_action u_action (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(scan_en),
+    .issue_valid(issue_valid),
+    .issue_status(issue_status),
+    .hold(action_hold),
+    .tcmd_valid(tcmd_valid),
+    .tcmd_write(tcmd_write),
+    .tcmd_table(tcmd_table),
+    .tcmd_index(tcmd_index),
+    .tcmd_data(tcmd_data),
+    .done(action_done),
+    .rdata(action_rdata),
+    .bist_active(top_bist_active),
+    .bist_ce(top_bist_action_ce),
+    .bist_we(top_bist_action_we),
+    .bist_addr(top_bist_address),
+    .bist_data(top_bist_data),
+    .low_rdata(action_low_rdata),
+    .high_rdata(action_high_rdata),
+    .idle(action_idle),
+    .out_valid(out_valid),
+    .out_data(out_tdata)
+  );
+
+  // Hold the verdict valid low while the core is in reset
+  assign out_tvalid = out_valid & rst_n;
+
+  // Gate the scan outputs
+  scan_out_gate #(
+    .TOP_CHAINS(8),
+    .SLICE_CHAINS(16)
+  ) u_scan_out (
+    .slice_chain_out(slice_scan_out),
+    .scan_mode(scan_mode),
+    .scan_out(scan_out)
+  );
+
+endmodule
