@@ -1,0 +1,75 @@
+{
+  "top": "acl_slice",
+  "files": [
+    "rtl/acl_pkg.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/mbist_engine.sv",
+    "rtl/slice_context.sv",
+    "rtl/prefix_table.sv",
+    "rtl/slice_lookup.sv",
+    "rtl/packet_merge.sv",
+    "rtl/slice_bist.sv",
+    "rtl/acl_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.96, "target_ns": 0.96}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "tb_kantele_acl",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/clk_gate.sv",
+      "rtl/clk_mux.sv",
+      "rtl/iso_clamp.sv",
+      "rtl/scan_out_gate.sv",
+      "rtl/sram_256x128.sv",
+      "rtl/regfile_64x64.sv",
+      "rtl/acl_ingress.sv",
+      "rtl/acl_dispatch.sv",
+      "rtl/acl_elem_buffer.sv",
+      "rtl/acl_packet_queue.sv",
+      "rtl/acl_link_tx.sv",
+      "rtl/acl_merge.sv",
+      "rtl/acl_reorder.sv",
+      "rtl/acl_action.sv",
+      "rtl/acl_top_bist.sv",
+      "rtl/acl_table_seq.sv",
+      "rtl/acl_cfg_port.sv",
+      "rtl/acl_regs.sv",
+      "rtl/acl_power_ctrl.sv",
+      "rtl/acl_tdr.sv",
+      "rtl/acl_bist_ctrl.sv",
+      "rtl/kantele_acl.sv",
+      "tb/acl_model.sv",
+      "tb/tb_kantele_acl.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=short_packets +seed=2",
+      "+test=long_lists +seed=3",
+      "+test=latency +seed=4",
+      "+test=table_traffic +seed=5",
+      "+test=malformed +seed=6",
+      "+test=over_32 +seed=7",
+      "+test=power +seed=8",
+      "+test=reset_single +seed=9",
+      "+test=reset_all +seed=10",
+      "+test=bist +seed=11"
+    ]
+  },
+  "spec": "doc/partition.rst",
+  "model": "tb/acl_model.sv",
+  "macros": ["fakeram7_256x32", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/slice/config.mk", "sdc": ["constraints/acl_slice.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,310 @@
+Timing constraints
+==================
+
+Kantele-ACL is constrained at two levels, the top ``kantele_acl`` and the
+hardened slice ``acl_slice``, each by one SDC file that serves every mode of
+its level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - File
+     - Modes
+   * - Top
+     - ``constraints/kantele_acl.sdc``
+     - ``func``, ``func_off``, ``shift``
+   * - Slice
+     - ``constraints/acl_slice.sdc``
+     - ``func``, ``shift``
+
+The mode is read from the Tcl or environment variable ``SIGNOFF_MODE``, which
+sign-off sets for each of its modes. It defaults to ``func``. Times are in ps
+and loads in fF, the units of the ASAP7 Liberty files, while ``design.json``
+and the sign-off configurations stay in ns.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Modes
+   * - ``core_clk``
+     - ``core_clk``
+     - 960 ps
+     - top ``func`` and ``func_off``, slice ``func``
+   * - ``cfg_clk``
+     - ``cfg_clk``
+     - 4000 ps
+     - top ``func`` and ``func_off``
+   * - ``tck``
+     - ``tck``
+     - 10000 ps
+     - every top mode
+   * - ``tck``
+     - slice ``core_clk``
+     - 10000 ps
+     - slice ``shift``
+
+Every clock has 29 ps of setup and 8 ps of hold uncertainty. Cells and nets
+are derated by 5% early and late. The SRAM macros (``fakeram7_256x32``,
+``fakeram_256x64``, ``fakeram_256x128`` and ``fakeregfile_64x64``) have only
+a typical view, so their cells are derated by 10%.
+
+``cfg_clk`` and ``tck`` are asynchronous to ``core_clk``. No clock groups are
+used, because a group would remove the bound on the crossings. In ``shift``
+the clock muxes of the top pass ``tck`` to every register, so ``tck`` is the
+only clock.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Level
+     - Case analysis
+   * - ``func``
+     - both
+     - ``scan_mode`` = 0 (top), ``scan_en`` = 0
+   * - ``func_off``
+     - top
+     - as ``func``, and the power controller's ``connect_q`` and ``clock_q``
+       flops held at 0
+   * - ``shift``
+     - both
+     - ``scan_mode`` = 1 (top), ``scan_en`` = 1
+
+In ``func_off`` the held ``connect_q`` asserts isolation, so every slice
+output is clamped low, and the held ``clock_q`` closes the slice clock gates.
+Only bypass verdicts are then timed through the top. The case analysis is set
+on the flops' output pins, not on module pins, because sign-off reads the
+layout flat. The flow maps registers to ``DFFHQN`` flops, whose only output
+``QN`` carries the stored value inverted, so the SDC sets 1 there (and 0 on a
+flop with ``Q``).
+
+Port budgets
+------------
+
+A port's budget is the delay outside the block. It is counted from the mean
+clock arrival at the block's registers (``at_mean_arrival`` of the sign-off
+helper), so the inner share of a path is the period less the budget and the
+setup uncertainty. Every input is driven by ``BUFx2_ASAP7_75t_R`` (also the
+clock ports), and every output has a load of 5 fF, except ``out_*`` with
+10 fF. Every ``-min`` delay is 0.
+
+.. list-table:: Top, ``func`` and ``func_off``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside
+   * - ``in_tdata``, ``in_tkeep``, ``in_tuser``, ``in_tvalid``, ``in_tready``
+     - ``core_clk``
+     - 384 ps
+     - 547 ps
+   * - ``out_tdata``, ``out_tvalid``
+     - ``core_clk``
+     - 480 ps
+     - 451 ps
+   * - ``pwr_slice_en``
+     - ``core_clk``
+     - 384 ps
+     - 547 ps
+   * - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 384 ps
+     - 547 ps
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``,
+       ``cfg_rdata``
+     - ``cfg_clk``
+     - 1800 ps
+     - 2171 ps
+   * - ``tap_select``, ``tap_capture``, ``tap_shift``, ``tap_update``,
+       ``tap_tdi``, ``tap_tdo``
+     - ``tck``
+     - 4000 ps
+     - 5971 ps
+
+In ``shift`` every port of the top, the idle ``core_clk`` and ``cfg_clk``
+inputs included, has 4000 ps outside against ``tck``.
+
+The budgets of ``in_*``, ``out_*``, ``cfg_*`` and ``tap_*`` are the
+specification's. ``pwr_slice_en`` goes to the board regulator, which reads it
+asynchronously, so its budget only keeps its flop close to the pin. It takes
+the ingress share of the period. The scan ports carry nothing in functional
+modes, where ``scan_en`` is low, and take the same share so that they need no
+exception.
+
+Partition links
+---------------
+
+Every slice input is registered in the slice and every slice output comes
+from a slice flop, so each link is one flop-to-flop path across the partition
+edge. The top side of a link is its flop's clock-to-output and the wire to
+the edge, or the wire from the edge, the isolation clamp and the setup of the
+top flop. The slice side is its port buffer, the wire to its register and
+the setup, or the clock-to-output and the wire to its port.
+
+The kit's slow Liberty (RVT, about 6.5 fF a stage) gives these estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Delay
+   * - Clock-to-output of ``DFFHQNx2``
+     - 118 ps
+   * - One repeated wire stage (``BUFx4``, about 40 um)
+     - 58 ps
+   * - Isolation clamp (``AND2x2``)
+     - 37 ps
+   * - Top side of the longest link, west band to the east column (250 um)
+     - about 470 ps
+   * - Slice side, output through its port
+     - about 250 ps
+
+Both sides and the uncertainty take about 750 ps of the 960 ps period. The
+rest is shared so that the top, whose wires are long and route around the
+keep-out, gets the larger part.
+
+.. list-table:: Slice link budgets
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Outside (top share)
+     - Inside (slice share)
+   * - ``link_*``, ``rst_n``, ``bist_start``, ``scan_in``
+     - ``func``
+     - 576 ps input
+     - 355 ps
+   * - ``vrd_*``, ``rsp_*``, ``ready``, ``bist_done``, ``bist_fail``,
+       ``scan_out``
+     - ``func``
+     - 576 ps output
+     - 355 ps
+   * - every port
+     - ``shift``
+     - 5000 ps
+     - 4971 ps
+
+The slice's shift budget is the top's 4000 ps outside and 1000 ps for the
+top's wiring and the ``scan_out`` gate between its pins and the slice. These
+budgets stand in ``signoff/acl_slice.toml``. Each level counts them from its
+own mean register clock arrival, so the two shares add up only if the top's
+clock tree allows for the slice's insertion delay that its views give.
+
+Asynchronous inputs and crossings
+---------------------------------
+
+An asynchronous input has no input delay. It is bounded by
+``set_max_delay -ignore_clock_latency`` from the port, and only its hold
+check is cut. Paths between asynchronous clocks are bounded the same way
+from clock to clock. Full false paths and clock groups are not used, since
+they would remove the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Bound
+     - Reason
+   * - ``pwr_slice_good``
+     - power controller synchronizer
+     - 960 ps
+     - rail good from the regulator, with no clock
+   * - ``core_rst_n``
+     - core reset synchronizer
+     - 960 ps
+     - asserts asynchronously, releases through two flops
+   * - ``cfg_rst_n``
+     - cfg reset synchronizer
+     - 4000 ps
+     - as ``core_rst_n``
+   * - ``tap_trst_n``
+     - TAP reset synchronizer
+     - 10000 ps
+     - as ``core_rst_n``
+   * - ``cfg_clk`` and ``core_clk``, both ways
+     - register port crossing
+     - 960 ps
+     - request, acknowledge and idle flags through synchronizers, held
+       request fields and read word taken after them
+   * - ``tck`` and ``core_clk``, both ways
+     - BIST crossing
+     - 960 ps
+     - start pulse, busy and done through synchronizers, fail bits taken
+       while done is seen
+
+Each reset is bounded to one period of its own clock. Each crossing is
+bounded to one ``core_clk`` period, the shorter of its two clocks, so that
+a held bus settles before the synchronized flag that qualifies it is seen.
+In ``shift`` there is one clock, so the resets and the rail good are timed
+as ordinary inputs against ``tck``.
+
+Exceptions
+----------
+
+Every exception of the two files, with its reason, is listed here. Each also
+has its reason in a comment beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``scan_mode`` = 0
+     - top ``func``, ``func_off``
+     - held low in functional operation
+   * - ``scan_en`` = 0
+     - ``func``, ``func_off``
+     - held low in functional operation
+   * - ``scan_mode`` = 1, ``scan_en`` = 1
+     - ``shift``
+     - held high while the chains shift
+   * - ``connect_q`` = 0, ``clock_q`` = 0
+     - ``func_off``
+     - slices isolated and their clocks stopped
+   * - ``set_max_delay`` and ``set_false_path -hold`` on the resets,
+       ``pwr_slice_good`` and the crossings
+     - ``func``, ``func_off``
+     - asynchronous, see the table above
+
+Settings for the flow
+---------------------
+
+The flow reads the same files. These variables change them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Effect
+   * - ``SIGNOFF_MODE``
+     - ``func``
+     - selects the mode
+   * - ``SCAN_EN_FREE``
+     - 0
+     - 1 leaves ``scan_en`` free in ``func`` and ``func_off``, bounded as a
+       static input to 960 ps, so that shift paths between flops of one clock
+       get hold repair
+   * - ``SDC_DRIVING_CELLS``
+     - 1
+     - 0 leaves out the port drivers, for writing timing views, because the
+       model would count the clock port's driver into every arc
+
+Every query in the files stops the read with an error when it matches
+nothing, so a renamed register or port cannot go unnoticed. The register
+names are those that synthesis keeps, with hierarchy joined by ``/`` or by
+``.``. The port budgets count from the built clock tree only when the files
+are read again after clock tree synthesis, with ``clock_tree_built`` set.
