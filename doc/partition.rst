@@ -103,9 +103,10 @@ ready returns nothing, and the top sends it nothing but BIST control.
 Reset and clear
 ---------------
 
-While ``rst_n`` is low every slice register takes its reset value at the
-clock edge, and ``ready``, ``vrd_valid``, ``rsp_valid`` and ``bist_done`` are
-low. The prefix entries reset to zero. After ``rst_n`` rises, the slice's BIST
+The slice registers ``rst_n`` once and resets every other register from
+that copy, so the reset acts one cycle after ``rst_n`` falls and lifts one
+cycle after it rises. In reset ``ready``, ``vrd_valid``, ``rsp_valid`` and
+``bist_done`` are low. The prefix entries reset to zero. After ``rst_n`` rises, the slice's BIST
 engine writes zero to every address of its four SRAMs, and ``ready`` rises
-258 cycles after ``rst_n``. A BIST run leaves the prefix entries as they
+259 cycles after ``rst_n``. A BIST run leaves the prefix entries as they
 were.

@@ -93,12 +93,21 @@ module acl_slice
   logic [6:0]  result_priority;
   logic [8:0]  result_rule;
 
+  logic        reset_n;
+
   assign scan_out = '0;
+
+  // Register the reset
+  // The reset reaches every flop of the slice, so it gets a full cycle from
+  // a local register rather than the link budget from the port.
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
 
   // Input register and context
   slice_context u_context (
     .clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .link_valid(link_valid),
     .link_cmd(link_cmd),
     .link_first(link_first),
@@ -119,7 +128,7 @@ module acl_slice
   // Prefix match
   prefix_table u_prefix (
     .clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .locator(data[63:16]),
     .write(table_write & (table_code == TABLE_PREFIX)),
     .index(index),
@@ -131,7 +140,7 @@ module acl_slice
   // Table lookups
   slice_lookup u_lookup (
     .clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .element(element),
     .first(first),
     .last(last),
@@ -175,7 +184,7 @@ module acl_slice
   // Packet merge
   packet_merge u_merge (
     .clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .result_element(result_element),
     .result_first(result_first),
     .result_last(result_last),
@@ -189,7 +198,7 @@ module acl_slice
   // Clear, BIST and SRAM port select
   slice_bist u_bist (
     .clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .bist_start(bist_start),
     .ready(ready),
     .bist_done(bist_done),
