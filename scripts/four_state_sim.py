@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+# Four-state reset simulation of a netlist or the RTL
+
+import argparse
+import json
+import os
+import sys
+import time
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_shift_sim import (KIT_MODELS, PROJECT_MODELS, ROOT, STDCELL, cell_shim, check_tools,
+                            compile_and_run, fail, latest_odb, say, write_netlist)
+
+DESIGN_FILES = {
+    "acl_slice": os.path.join(ROOT, "designs", "acl_slice.json"),
+    "kantele_acl": os.path.join(ROOT, "design.json"),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check that no control output is unknown after reset.")
+    parser.add_argument("--level", choices=["acl_slice", "kantele_acl"], default="acl_slice")
+    parser.add_argument("--rtl", action="store_true", help="simulate the RTL instead of a netlist")
+    parser.add_argument("--odb", help="database to write the netlist from (default: the level's latest)")
+    parser.add_argument("--netlist", help="netlist to simulate instead of writing one")
+    parser.add_argument("--slice-odb", help="slice database for the top (default: the slice's latest)")
+    parser.add_argument("--slice-netlist", help="slice netlist for the top instead of writing one")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "netsim"))
+    args = parser.parse_args()
+    os.makedirs(args.build, exist_ok=True)
+    check_tools()
+    start = time.time()
+
+    # Take the RTL file list of the level
+    if args.rtl:
+        files = json.load(open(DESIGN_FILES[args.level]))["files"]
+        sources = [os.path.join(ROOT, name) for name in files]
+        say(f"rtl: {len(sources)} files of {os.path.relpath(DESIGN_FILES[args.level], ROOT)}")
+        netlists = []
+
+    # Or get the netlists
+    else:
+        netlists = []
+        if args.netlist:
+            netlists.append(os.path.abspath(args.netlist))
+        else:
+            odb = args.odb or latest_odb(args.level)
+            if odb is None:
+                fail(f"four-state: no database for {args.level}")
+            netlists.append(os.path.join(args.build, args.level + "_reset.v"))
+            write_netlist(odb, netlists[-1], args.build)
+        if args.level == "kantele_acl":
+            if args.slice_netlist:
+                netlists.append(os.path.abspath(args.slice_netlist))
+            else:
+                odb = args.slice_odb or latest_odb("acl_slice")
+                if odb is None:
+                    fail("four-state: no slice database for the top")
+                netlists.append(os.path.join(args.build, "acl_slice_for_top_reset.v"))
+                write_netlist(odb, netlists[-1], args.build)
+        for netlist in netlists:
+            if not os.path.exists(netlist):
+                fail(f"four-state: no netlist {netlist}")
+            say(f"netlist: {netlist}")
+        sources = list(netlists)
+
+    # Simulate with the kit's cells and the project's SRAM models
+    view = "rtl" if args.rtl else "netlist"
+    if not args.rtl:
+        sources = cell_shim(netlists, args.build, "reset_" + args.level)
+    sources = [os.path.join(ROOT, "scripts", "four_state_sim.sv")] + sources
+    sources += [os.path.join(STDCELL, name) for name in KIT_MODELS]
+    sources += [os.path.join(ROOT, "models", name) for name in PROJECT_MODELS]
+    top = "four_state_sim_top" if args.level == "kantele_acl" else "four_state_sim_slice"
+    log = os.path.join(args.build, f"{top}_{view}.log")
+    code, lines = compile_and_run(top, sources, args.build, log)
+    say(f"total: {time.time() - start:.1f} s")
+
+    # End on exactly one verdict line
+    verdicts = [line for line in lines if line.startswith(("PASS", "FAIL"))]
+    if len(verdicts) != 1:
+        fail("four-state: the simulation gave no result")
+    say(verdicts[0])
+    if code != 0 or not verdicts[0].startswith("PASS"):
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
