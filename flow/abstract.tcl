@@ -1,0 +1,24 @@
+# Slice views for one corner
+
+# Load the placed slice with this corner's Liberty alone
+set corner $::env(VIEW_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+set stage [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# Read the constraints without port drivers, since write_timing_model would
+# count the clock port's driving cell into every arc
+set ::env(SDC_DRIVING_CELLS) 0
+read_sdc $::env(ACL_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+# Write the timing view, and the abstract once
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}
+puts "Views of $::env(DESIGN_NAME) from $stage: $::env(DESIGN_NAME)_$corner.lib"

@@ -1,0 +1,54 @@
+# Kantele-ACL flow settings for both levels
+
+export PLATFORM = asap7
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow
+export PLATFORM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+export PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+# Synthesis
+# Synthesis maps at the slow corner. An empty adder map and -noabc keep the
+# stock FAx1/HAxp5 chains out of the netlist, which otherwise set the clock.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLOW_BLOCK_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(FAST_BLOCK_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(TYPICAL_BLOCK_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SLOW_BLOCK_LIBS)
+
+# Floorplan
+export PLACE_SITE = asap7sc7p5t
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export MACRO_PLACE_HALO = 2 2
+export HOLD_SLACK_MARGIN = 0.010
+export SETUP_SLACK_MARGIN = 0
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_LAST_GASP = 1
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# Port budgets count from the tree's mean arrival, so the constraints are
+# read again once the tree stands, and only then is timing repaired.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# Constraint and layout checks
+export CHECK_TCL = $(FLOW_SCRIPTS)/checks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/post_floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/post_macro_place.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/post_pdn.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl

@@ -1,0 +1,89 @@
+# Kantele-ACL implementation targets
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD ?= $(PROJECT_ROOT)/build
+NUM_CORES ?= 8
+SLICE_VARIANT ?= base
+TOP_VARIANT ?= base
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on make's command
+# line. DFFHQx4 has no scan twin and must never be mapped.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/slice/config.mk WORK_HOME=$(BUILD)/acl_slice FLOW_VARIANT=$(SLICE_VARIANT)
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk WORK_HOME=$(BUILD)/kantele_acl FLOW_VARIANT=$(TOP_VARIANT) SLICE_RESULTS=$(SLICE_RESULTS)
+
+SLICE_RESULTS = $(BUILD)/acl_slice/results/asap7/acl_slice/$(SLICE_VARIANT)
+TOP_RESULTS = $(BUILD)/kantele_acl/results/asap7/kantele_acl/$(TOP_VARIANT)
+OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
+
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract
+.PHONY: top-synth top-floorplan top-place
+.PHONY: cell-count slice-cell-count top-cell-count slice-timing top-timing ir-estimate
+.PHONY: check-floorplan check-floorplan-slice check-floorplan-top
+
+# Slice partition
+slice-synth:
+	$(SLICE_FLOW) synth
+
+slice-floorplan:
+	$(SLICE_FLOW) floorplan
+
+slice-place:
+	$(SLICE_FLOW) place
+
+# Write the views one corner a session, so that each Liberty keeps its own
+# corner's clock-to-output
+SLICE_VIEWS = $(SLICE_RESULTS)/acl_slice.lef $(SLICE_RESULTS)/acl_slice_slow.lib $(SLICE_RESULTS)/acl_slice_fast.lib $(SLICE_RESULTS)/acl_slice_typical.lib
+
+slice-abstract: $(SLICE_VIEWS)
+
+$(SLICE_VIEWS) &: $(SLICE_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/abstract.tcl
+	for corner in slow fast typical; do \
+	  $(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/abstract.tcl \
+	    VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+$(SLICE_RESULTS)/3_place.odb:
+	$(SLICE_FLOW) place
+
+# Top
+top-synth: $(SLICE_VIEWS)
+	$(TOP_FLOW) synth
+
+top-floorplan: top-synth
+	$(TOP_FLOW) floorplan
+
+top-place: top-synth
+	$(TOP_FLOW) place
+
+# Project reports and checks
+slice-cell-count:
+	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/cell_count.tcl RUN_LOG_NAME_STEM=cell_count
+
+top-cell-count:
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/cell_count.tcl RUN_LOG_NAME_STEM=cell_count
+
+cell-count: slice-cell-count top-cell-count
+
+slice-timing:
+	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing
+
+top-timing:
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing
+
+# The check reads any stage from global placement on, where the chains are
+# stitched (CHECK_STAGE=3_3_place_gp)
+CHECK_STAGE ?= 3_place
+
+check-floorplan: check-floorplan-slice check-floorplan-top
+
+check-floorplan-slice:
+	CHECK_CONFIG=$(PROJECT_ROOT)/flow/slice/config.mk CHECK_ODB=$(SLICE_RESULTS)/$(CHECK_STAGE).odb $(OPENROAD) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+check-floorplan-top:
+	CHECK_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk CHECK_ODB=$(TOP_RESULTS)/$(CHECK_STAGE).odb $(OPENROAD) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+ir-estimate:
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/ir_estimate.tcl

@@ -1,0 +1,6 @@
+# After macro placement
+
+source $::env(CHECK_TCL)
+
+# Stop on an illegal macro
+check_macros

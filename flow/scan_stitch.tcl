@@ -1,0 +1,154 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+set bin [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+# Follow a net through buffers to the net that the logic sees
+proc buffered_net {net} {
+  while {$net ne "NULL"} {
+    set inputs {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return $net
+    }
+    set inst [[lindex $inputs 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+
+# Find the pin behind a chain end that a tie cell drives
+proc tied_sink {pins} {
+  foreach pin $pins {
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      return $pin
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $pin
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match TIE* [$master getName]]} {
+      return $pin
+    }
+    if {[string match BUF* [$master getName]]} {
+      return [tied_sink [list [[$driver getInst] findITerm A]]]
+    }
+  }
+  return ""
+}
+
+# Collect the scan flops with their centres
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set flops [lsort -integer -index 1 $flops]
+set per_chain [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
+if {$per_chain > $::env(SCAN_CHAIN_MAX)} {
+  utl::error FLW 911 "[llength $flops] scan flops need $per_chain a chain, over $::env(SCAN_CHAIN_MAX)."
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  # Cut a strip of equal flop count and split it into two columns
+  set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set half [expr {[llength $strip] / 2}]
+  set down [lrange $strip 0 [expr {$half - 1}]]
+  set up [lrange $strip $half end]
+
+  # Order the west column north to south and the east one back north, in
+  # rows of alternate direction, so that the chain ends near its start.
+  # lsort is stable: sorting along the row first keeps that order in a row.
+  set order {}
+  foreach column [list $down $up] direction {-1 1} {
+    set keyed {}
+    foreach flop $column {
+      lassign $flop inst x y
+      set row [expr {$direction * $y / $bin}]
+      lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+    }
+    foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+      lappend order [lindex $flop 0]
+    }
+  }
+
+  # Keep a synchronizer's first stage off the chain end
+  if {[info exists ::env(SCAN_SYNC_FIRST)]} {
+    for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
+      set name [[lindex $order $last] getName]
+      set first_stage 0
+      foreach pattern $::env(SCAN_SYNC_FIRST) {
+        if {[string match $pattern $name]} {
+          set first_stage 1
+        }
+      }
+      if {!$first_stage} {
+        break
+      }
+    }
+    set end [lindex $order $last]
+    set order [concat [lreplace $order $last $last] [list $end]]
+  }
+
+  # Connect scan in, the flops, and the end
+  set scan_in [$block findBTerm "$::env(SCAN_IN_PORTS)\[$chain\]"]
+  if {$scan_in eq "NULL"} {
+    utl::error FLW 912 "No port $::env(SCAN_IN_PORTS)\[$chain\] for chain $chain."
+  }
+  set previous [buffered_net [$scan_in getNet]]
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_net_[$inst getId]"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  lassign [split $::env(SCAN_OUT_TARGETS) :] kind target
+  if {$kind eq "port"} {
+    set candidates [list [$block findBTerm "$target\[$chain\]"]]
+  } else {
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {[regexp "(^|\[./\])$target$chain\$" [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend candidates $iterm
+          }
+        }
+      }
+    }
+  }
+  set sink [tied_sink [lsearch -all -inline -not $candidates NULL]]
+  if {$sink eq ""} {
+    utl::error FLW 913 "Chain $chain: no tied input at $::env(SCAN_OUT_TARGETS) $chain."
+  }
+  set old_net [$sink getNet]
+  $sink disconnect
+  $sink connect $previous
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] + [llength [$old_net getBTerms]] <= 1} {
+    foreach iterm [$old_net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $old_net
+  }
+
+  puts "Scan chain $chain: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  puts $report "$chain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
+}
+close $report

@@ -1,0 +1,77 @@
+# kantele_acl block top
+
+export DESIGN_NAME = kantele_acl
+export DESIGN_NICKNAME = kantele_acl
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Sources
+ifeq ($(origin VERILOG_FILES),undefined)
+export VERILOG_FILES := $(shell cd $(PROJECT_ROOT) && python3 -c 'import json; print(" ".join("$(PROJECT_ROOT)/" + n for n in json.load(open("design.json"))["files"]))')
+endif
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/kantele_acl.sdc
+export ACL_SDC = $(SDC_FILE)
+
+# Slice views and memories
+# The slice is a black box here: synthesis takes its ports from its Liberty.
+SLICE_RESULTS ?= $(PROJECT_ROOT)/build/acl_slice/results/asap7/acl_slice/base
+export SLOW_BLOCK_LIBS = $(SLICE_RESULTS)/acl_slice_slow.lib
+export FAST_BLOCK_LIBS = $(SLICE_RESULTS)/acl_slice_fast.lib
+export TYPICAL_BLOCK_LIBS = $(SLICE_RESULTS)/acl_slice_typical.lib
+export MACRO_LEFS = $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef
+export MACRO_LIBS = $(PLATFORM_LIB)/fakeram_256x128.lib $(PLATFORM_LIB)/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS) $(SLICE_RESULTS)/acl_slice.lef
+
+# The slice's SRAM wrappers stand in the file list too, and the front end
+# needs their macros' ports even though the slice is a black box
+export ADDITIONAL_LIBS += $(PLATFORM_LIB)/fakeram7_256x32.lib $(PLATFORM_LIB)/fakeram_256x64.lib
+
+# Floorplan
+# runs/floorplan.rst derives the die from the slice's size. The west
+# band, channel, east band and south pocket follow the plan.
+export SLICE_WIDTH = 114.48
+export SLICE_HEIGHT = 71.82
+export WEST_BAND = 30
+export CHANNEL = 12
+export EAST_BAND = 46
+export SOUTH_POCKET = 40
+export TOP_MARGIN = 1.08
+export DIE_AREA = 0 0 316.98 198.18
+export CORE_AREA = 1.08 1.08 315.9 197.1
+
+# Keep-out of the voltage and process monitor on the south edge, 40% in
+# from the west
+export KEEPOUT_SIZE = 35
+export KEEPOUT_CENTER = 0.4
+export KEEPOUT_LAYERS = M1 M2 M3 M4 M5 M6 M7
+
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_post_pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
+export ACTION_ORDER = *u_action/u_low* *u_action/u_high*
+export REORDER_PATTERN = *u_reorder/u_array*
+
+# Bumps
+# Each rail's bumps stand on a 50 um grid. Supply bumps over a partition
+# carry VDD_SLICE and the others VDD, with VSS offset by half a pitch.
+export BUMP_PITCH = 50
+export BUMP_PAD = 16
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.55
+
+# Scan
+export SCAN_CHAINS = 8
+export SCAN_CHAIN_MAX = 1500
+export SCAN_IN_PORTS = scan_in
+export SCAN_OUT_TARGETS = inst:u_and_
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_SYNC_FIRST = *stage1*

@@ -1,0 +1,9 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+base-svt,acl_slice,synth,,,,,,2232.0,LVT RVT SLVT: SLVT 33.7% of cells (slice_vt.rst)
+base,acl_slice,detail_place,-73.6,-79416.6,2.7,52.5,,,every miss from the rst_n port (slice_reset_register.rst)
+rstfix,acl_slice,detail_place,47.4,0.0,7.3,,,,rst_n registered in the slice
+base-2,acl_slice,detail_place,47.4,0.0,7.3,44.9,,2278.9,current RTL; worst path is the table read to rsp_data
+base,kantele_acl,detail_place,-229.6,-144486.4,5.6,3126.8,,,dispatcher and element buffer loops (top_placement.rst)
+base-2,kantele_acl,detail_place,-268.5,-164881.9,9.0,3088.2,,6542.2,slice views of base-2; same loops
+base-3,kantele_acl,detail_place,-287.6,-148630.2,5.7,3089.9,,6541.4,strip rows north of u_slice0 cut; IR estimate (ir_estimate.rst)
+ci,acl_slice,cts,,,,,,,flow/post_cts.tcl: 2 setup endpoints repaired, 296 hold buffers, legal
