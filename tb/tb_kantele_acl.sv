@@ -1,0 +1,1790 @@
+// Kantele-ACL top-level testbench
+`timescale 1ns/1ps
+
+module tb_kantele_acl;
+
+  import acl_pkg::*;
+  import acl_model::*;
+
+  localparam real CFG_PERIOD = 4.0;
+  localparam real TCK_PERIOD = 10.0;
+  localparam int CFG_TIMEOUT = 8000;
+  localparam logic [15:0] ADDR_DATA1 = ADDR_DATA0 + 16'd1;
+  localparam logic [15:0] ADDR_DATA2 = ADDR_DATA0 + 16'd2;
+  localparam logic [15:0] ADDR_DATA3 = ADDR_DATA0 + 16'd3;
+
+  // Clocks and resets
+  real core_period = 0.96;
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic tck = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+  logic tap_trst_n = 1'b1;
+
+  // Ingress and verdicts
+  logic [511:0] in_tdata = '0;
+  logic [3:0] in_tkeep = '0;
+  logic [3:0] in_tuser = '0;
+  logic in_tvalid = 1'b0;
+  wire in_tready;
+  wire [159:0] out_tdata;
+  wire out_tvalid;
+
+  // Register port
+  logic cfg_req = 1'b0;
+  logic cfg_write = 1'b0;
+  logic [15:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  wire cfg_ack;
+  wire [31:0] cfg_rdata;
+
+  // Power, TAP and scan
+  wire pwr_slice_en;
+  logic pwr_slice_good = 1'b0;
+  logic tap_tdi = 1'b0;
+  logic tap_select = 1'b0;
+  logic tap_capture = 1'b0;
+  logic tap_shift = 1'b0;
+  logic tap_update = 1'b0;
+  wire tap_tdo;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [23:0] scan_in = '0;
+  wire [23:0] scan_out;
+
+  kantele_acl dut (
+    .core_clk(core_clk),
+    .cfg_clk(cfg_clk),
+    .tck(tck),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .tap_trst_n(tap_trst_n),
+    .in_tdata(in_tdata),
+    .in_tkeep(in_tkeep),
+    .in_tuser(in_tuser),
+    .in_tvalid(in_tvalid),
+    .in_tready(in_tready),
+    .out_tdata(out_tdata),
+    .out_tvalid(out_tvalid),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .pwr_slice_en(pwr_slice_en),
+    .pwr_slice_good(pwr_slice_good),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .tap_select(tap_select),
+    .tap_capture(tap_capture),
+    .tap_shift(tap_shift),
+    .tap_update(tap_update),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Reporting
+  string test_name = "workload";
+  int seed = 1;
+  int failures = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL [%0.2f ns] %s", $realtime, message);
+    if (failures >= 20) begin
+      $display("BENCH FAIL too many failures, stopping");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.2f ns] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic longint gcd(longint first, longint second);
+    longint a;
+    longint b;
+    longint rest;
+    a = first;
+    b = second;
+    for (int i = 0; i < 64 && b != 0; i++) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  // Start the clocks at phases where no two edges ever meet
+  initial begin : clocks
+    longint core_half;
+    longint cfg_offset;
+    longint tck_offset;
+    longint cfg_step;
+    longint tck_step;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($urandom(seed));
+    core_half = longint'(core_period * 500.0 + 0.5);
+    cfg_step = gcd(core_half, 2000);
+    tck_step = gcd(core_half, 5000);
+    for (int i = 0; i < 1000; i++) begin
+      cfg_offset = 1000 + longint'($urandom_range(1999));
+      if ((cfg_offset - 130) % cfg_step != 0) break;
+    end
+    for (int i = 0; i < 1000; i++) begin
+      tck_offset = 3000 + longint'($urandom_range(4999));
+      if ((tck_offset - 130) % tck_step != 0 && (tck_offset - cfg_offset) % 1000 != 0) break;
+    end
+    fork
+      begin
+        #0.130;
+        forever begin
+          core_clk = ~core_clk;
+          #(real'(core_half) / 1000.0);
+        end
+      end
+      begin
+        #(real'(cfg_offset) / 1000.0);
+        forever begin
+          cfg_clk = ~cfg_clk;
+          #(CFG_PERIOD / 2.0);
+        end
+      end
+      begin
+        #(real'(tck_offset) / 1000.0);
+        forever begin
+          tck = ~tck;
+          #(TCK_PERIOD / 2.0);
+        end
+      end
+    join_none
+  end
+
+  // Slice rail regulator
+  real rail_charge_ns = 150.0;
+  real rail_discharge_ns = 300.0;
+  real rail_on_ns = 0.0;
+  real rail_off_ns = 0.0;
+  bit rail_charged = 1'b0;
+  bit rail_fault = 1'b0;
+
+  always begin
+    #1.0;
+    if (pwr_slice_en === 1'b1) begin
+      rail_off_ns = 0.0;
+      rail_on_ns += 1.0;
+      if (rail_on_ns >= rail_charge_ns) rail_charged = 1'b1;
+    end else begin
+      rail_on_ns = 0.0;
+      rail_off_ns += 1.0;
+      if (rail_off_ns >= rail_discharge_ns) rail_charged = 1'b0;
+    end
+    pwr_slice_good = rail_charged && !rail_fault;
+  end
+
+  // Reset and handshake checks
+  bit reset_checks = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (reset_checks && !core_rst_n) begin
+      if (in_tready !== 1'b0) fail("in_tready not low during core_rst_n");
+      if (out_tvalid !== 1'b0) fail("out_tvalid not low during core_rst_n");
+    end
+    if (reset_checks && !scan_mode && scan_out !== 24'b0) fail("scan_out not low in functional mode");
+  end
+
+  always @(posedge cfg_clk) begin
+    if (reset_checks && !cfg_rst_n && cfg_ack !== 1'b0) fail("cfg_ack not low during cfg_rst_n");
+  end
+
+  always @(posedge cfg_ack) begin
+    if (reset_checks && !cfg_rst_n) fail("cfg_ack rose during cfg_rst_n");
+  end
+
+  always @(posedge tck) begin
+    if (reset_checks && !tap_trst_n && tap_tdo !== 1'b0) fail("tap_tdo not low during tap_trst_n");
+  end
+
+  realtime ack_rise_time;
+  realtime core_fall_time;
+  realtime steady_start_ns;
+  realtime steady_end_ns;
+  real worst_write_ns = 0.0;
+  always @(posedge cfg_ack) ack_rise_time = $realtime;
+
+  // Model state
+  acl_tables versions [$];
+  int version_acked;
+  int version_pending = -1;
+  acl_registers registers = new;
+  acl_ingress ingress = new;
+  acl_packet expected [$];
+  int classify_state;
+  bit slices_usable;
+  longint cycle;
+  longint cfg_cycle;
+  longint rail_fail_from = -1;
+  longint rail_fail_until = -1;
+
+  // Verdict statistics
+  longint verdicts;
+  longint verdicts_classified;
+  longint verdicts_rail_fail;
+  longint verdicts_prioritized;
+  longint packets_taken;
+  int latency_max = -1000;
+  int latency_packets;
+
+  function automatic acl_tables latest();
+    return versions[versions.size() - 1];
+  endfunction
+
+  function automatic void add_version(acl_tables tables, bit acked);
+    versions.push_back(tables);
+    if (acked) version_acked = versions.size() - 1;
+  endfunction
+
+  always @(posedge cfg_clk) cfg_cycle++;
+
+  // Lose every packet in the block at a core reset
+  always @(negedge core_rst_n) begin
+    acl_tables cleared;
+    expected.delete();
+    ingress.reset();
+    ingress.stray = 1'b0;
+    ingress.format_error = 1'b0;
+    ingress.format_discard = 1'b0;
+    registers.core_reset();
+    classify_state = 0;
+    slices_usable = 1'b0;
+    if (versions.size() > 0) begin
+      cleared = latest().copy();
+      cleared.clear_all();
+      add_version(cleared, 1'b1);
+    end
+  end
+
+  // Ingress beats
+  typedef struct {
+    bit [511:0] data;
+    bit [3:0] keep;
+    bit [3:0] user;
+    int gap;
+  } beat_t;
+
+  beat_t beats [$];
+  beat_t building;
+  int building_lanes;
+  bit building_first;
+  int next_gap;
+  int idle_left;
+  bit beat_taken;
+
+  function automatic bit [127:0] random_word();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic void flush_beat();
+    if (building_lanes == 0) return;
+    for (int lane = building_lanes; lane < 4; lane++) begin
+      building.data[128*lane +: 128] = random_word();
+      building.keep[lane] = 1'b0;
+      building.user[lane] = 1'($urandom_range(1));
+    end
+    building.gap = next_gap;
+    next_gap = 0;
+    beats.push_back(building);
+    building_lanes = 0;
+    building_first = 1'b0;
+    building.keep = '0;
+    building.user = '0;
+  endfunction
+
+  function automatic void push_word(bit [127:0] word, bit first);
+    if (building_lanes == 4 || (first && building_first)) flush_beat();
+    building.data[128*building_lanes +: 128] = word;
+    building.keep[building_lanes] = 1'b1;
+    building.user[building_lanes] = first;
+    if (first) building_first = 1'b1;
+    building_lanes++;
+  endfunction
+
+  // Lane with tkeep low and a random first flag
+  function automatic void push_idle_lane();
+    if (building_lanes == 4) flush_beat();
+    building.data[128*building_lanes +: 128] = random_word();
+    building.keep[building_lanes] = 1'b0;
+    building.user[building_lanes] = 1'($urandom_range(1));
+    building_lanes++;
+  endfunction
+
+  function automatic void push_gap(int cycles);
+    flush_beat();
+    next_gap += cycles;
+  endfunction
+
+  function automatic void push_beat(bit [511:0] data, bit [3:0] keep, bit [3:0] user);
+    beat_t beat;
+    flush_beat();
+    beat.data = data;
+    beat.keep = keep;
+    beat.user = user;
+    beat.gap = next_gap;
+    next_gap = 0;
+    beats.push_back(beat);
+  endfunction
+
+  function automatic bit ingress_idle();
+    return beats.size() == 0 && building_lanes == 0 && !in_tvalid && idle_left == 0;
+  endfunction
+
+  // Rule set known to the packet generator
+  bit [47:0] prefix_values [$];
+  int prefix_lengths [$];
+  int prefix_indices [$];
+  bit [7:0] bytes_a [$];
+  bit [7:0] bytes_b [$];
+  int rules [$];
+
+  function automatic bit index_used(int index);
+    foreach (prefix_indices[i]) if (prefix_indices[i] == index) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit [47:0] prefix_mask(int length);
+    if (length > 48) length = 48;
+    if (length == 0) return 48'b0;
+    return ~(48'hFFFF_FFFF_FFFF >> length);
+  endfunction
+
+  function automatic bit [127:0] random_element();
+    bit [127:0] word;
+    bit [47:0] mask;
+    int k;
+    word = random_word();
+    if (prefix_values.size() > 0 && $urandom_range(99) < 80) begin
+      k = $urandom_range(prefix_values.size() - 1);
+      mask = prefix_mask(prefix_lengths[k]);
+      word[127:80] = (prefix_values[k] & mask) | (word[127:80] & ~mask);
+    end
+    if (bytes_a.size() > 0 && $urandom_range(99) < 85) word[79:72] = bytes_a[$urandom_range(bytes_a.size() - 1)];
+    if (bytes_b.size() > 0 && $urandom_range(99) < 85) word[71:64] = bytes_b[$urandom_range(bytes_b.size() - 1)];
+    return word;
+  endfunction
+
+  function automatic int random_segments_left(int length);
+    if (length == 0) return ($urandom_range(9) == 0) ? int'($urandom_range(255, 1)) : 0;
+    if ($urandom_range(9) == 0) return int'($urandom_range(255, length));
+    return int'($urandom_range(length - 1));
+  endfunction
+
+  // Queue one packet: sent is the number of SIDs that follow the first word
+  function automatic void push_packet(int length, int segments_left, int sent, int lead_idle);
+    bit [127:0] first;
+    first = random_element();
+    first[15:8] = 8'(length);
+    first[7:0] = 8'(segments_left);
+    if (lead_idle > 0 && building_first) flush_beat();
+    for (int i = 0; i < lead_idle && building_lanes < 3; i++) push_idle_lane();
+    push_word(first, 1'b1);
+    for (int k = 0; k < sent; k++) push_word(random_element(), 1'b0);
+  endfunction
+
+  // Traffic kinds
+  localparam int TRAFFIC_EIGHT = 0;
+  localparam int TRAFFIC_SHORT = 1;
+  localparam int TRAFFIC_LONG = 2;
+  localparam int TRAFFIC_MIXED = 3;
+  localparam int TRAFFIC_ONE_BEAT = 4;
+  localparam int TRAFFIC_MALFORMED = 5;
+  localparam int TRAFFIC_OVER_32 = 6;
+  localparam int TRAFFIC_TABLE = 7;
+
+  bit traffic_on;
+  int traffic_kind;
+
+  function automatic void add_traffic(int kind, int packets);
+    int length;
+    int roll;
+    for (int i = 0; i < packets; i++) begin
+      case (kind)
+        TRAFFIC_EIGHT: push_packet(8, random_segments_left(8), 8, 0);
+        TRAFFIC_SHORT: begin
+          length = $urandom_range(3);
+          push_packet(length, random_segments_left(length), length, ($urandom_range(3) == 0) ? int'($urandom_range(3, 1)) : 0);
+        end
+        TRAFFIC_LONG: begin
+          length = $urandom_range(32, 8);
+          push_packet(length, random_segments_left(length), length, 0);
+        end
+        TRAFFIC_TABLE: begin
+          length = $urandom_range(32);
+          push_packet(length, random_segments_left(length), length, 0);
+        end
+        TRAFFIC_MIXED: begin
+          length = ($urandom_range(3) == 0) ? int'($urandom_range(32, 8)) : int'($urandom_range(7));
+          push_packet(length, random_segments_left(length), length, ($urandom_range(7) == 0) ? 1 : 0);
+          if ($urandom_range(15) == 0) push_gap($urandom_range(6, 1));
+        end
+        TRAFFIC_ONE_BEAT: begin
+          length = $urandom_range(3);
+          flush_beat();
+          push_packet(length, random_segments_left(length), length, 0);
+          flush_beat();
+          if ($urandom_range(3) == 0) push_gap($urandom_range(4, 1));
+        end
+        TRAFFIC_OVER_32: begin
+          length = $urandom_range(127, 33);
+          push_packet(length, random_segments_left(length), length, 0);
+        end
+        default: begin
+          length = ($urandom_range(3) == 0) ? int'($urandom_range(20, 4)) : int'($urandom_range(5));
+          roll = $urandom_range(19);
+          if (roll < 3 && length > 0) begin
+            push_packet(length, random_segments_left(length), $urandom_range(length - 1), 0);
+          end else if (roll < 5) begin
+            push_packet(length, random_segments_left(length), length, 0);
+            for (int k = $urandom_range(3, 1); k > 0; k--) push_word(random_word(), 1'b0);
+          end else if (roll < 7) begin
+            push_packet(length, int'($urandom_range(255)), length, 0);
+          end else begin
+            push_packet(length, random_segments_left(length), length, ($urandom_range(5) == 0) ? 1 : 0);
+          end
+          if ($urandom_range(9) == 0) push_gap($urandom_range(12, 1));
+        end
+      endcase
+    end
+  endfunction
+
+  // Take an accepted beat into the model
+  function automatic void take_beat(bit [511:0] data, bit [3:0] keep, bit [3:0] user);
+    ingress.beat(data, keep, user, cycle);
+    while (ingress.started.size() > 0) begin
+      acl_packet packet;
+      packet = ingress.started.pop_front();
+      packet.mode = classify_state;
+      packet.version_min = version_acked;
+      packet.latency_counted = (expected.size() == 0);
+      expected.push_back(packet);
+      packets_taken++;
+    end
+  endfunction
+
+  function automatic bit action_in_window(acl_packet packet, int rule, bit [127:0] action);
+    for (int v = packet.version_min; v < versions.size(); v++) begin
+      if (versions[v].action[rule] == action) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit verdict_matches(acl_packet packet, bit [31:0] status, bit [127:0] action);
+    bit rail_allowed;
+    bit [15:0] result;
+    rail_allowed = rail_fail_from >= 0 && cycle >= rail_fail_from &&
+                   (rail_fail_until < 0 || packet.first_cycle <= rail_fail_until);
+    if (packet.mode != 0) begin
+      for (int v = packet.version_min; v < versions.size(); v++) begin
+        result = packet.best_result(versions[v]);
+        if (status == packet.status(1'b0, 1'b0, result) && action_in_window(packet, int'(result[8:0]), action)) return 1'b1;
+      end
+    end
+    if (packet.mode != 1 && status == packet.status(1'b1, 1'b0, 16'b0) && action_in_window(packet, 0, action)) return 1'b1;
+    if (rail_allowed && status == packet.status(1'b1, 1'b1, 16'b0) && action_in_window(packet, 0, action)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void check_verdict(bit [159:0] verdict);
+    acl_packet packet;
+    bit [159:0] model;
+    int latency;
+    verdicts++;
+    if (expected.size() == 0) begin
+      fail($sformatf("verdict %h with no packet outstanding", verdict));
+      return;
+    end
+    packet = expected.pop_front();
+
+    // Close a packet the gap timer has ended
+    if (!packet.closed) begin
+      if (ingress.open == packet && cycle - packet.last_cycle >= GAP_LIMIT - 16) ingress.close_open();
+      else fail($sformatf("verdict of packet %0d before it ended (%0d of %0d SIDs)", packet.id, packet.words.size() - 1, packet.length));
+    end
+
+    if (!verdict_matches(packet, verdict[159:128], verdict[127:0])) begin
+      model = packet.verdict(versions[packet.version_min], packet.mode == 0, 1'b0);
+      fail($sformatf("packet %0d (n %0d, SL %0d, taken at cycle %0d, mode %0d) status %h action %h, model status %h action %h",
+                     packet.id, packet.length, packet.segments_left, packet.first_cycle, packet.mode,
+                     verdict[159:128], verdict[127:0], model[159:128], model[127:0]));
+    end
+
+    if (!verdict[128 + STATUS_BYPASS]) begin
+      verdicts_classified++;
+      if (packet.latency_counted) begin
+        latency = int'(cycle - packet.first_cycle) - int'(packet.length);
+        latency_packets++;
+        if (latency > latency_max) latency_max = latency;
+      end
+    end
+    if (verdict[128 + STATUS_RAIL_FAIL]) verdicts_rail_fail++;
+    if (verdict[128 + 9 +: 7] != 7'b0) verdicts_prioritized++;
+  endfunction
+
+  // Core edge: take beats, check verdicts, then drive the next beat
+  always @(posedge core_clk) begin
+    cycle++;
+    beat_taken = 1'b0;
+    if (core_rst_n && !scan_mode && in_tvalid && in_tready === 1'b1) begin
+      take_beat(in_tdata, in_tkeep, in_tuser);
+      beat_taken = 1'b1;
+    end
+    ingress.tick(cycle);
+    if (core_rst_n && !scan_mode && out_tvalid === 1'b1) check_verdict(out_tdata);
+    else if (reset_checks && core_rst_n && !scan_mode && out_tvalid !== 1'b0) fail("out_tvalid unknown");
+
+    #(core_period * 0.25);
+    if (traffic_on && beats.size() < 16) add_traffic(traffic_kind, 8);
+    if (!in_tvalid || beat_taken) begin
+      if (idle_left > 0) begin
+        idle_left--;
+        drive_idle();
+      end else if (beats.size() == 0) begin
+        drive_idle();
+      end else if (beats[0].gap > 0) begin
+        idle_left = beats[0].gap - 1;
+        beats[0].gap = 0;
+        drive_idle();
+      end else begin
+        beat_t beat;
+        beat = beats.pop_front();
+        in_tdata = beat.data;
+        in_tkeep = beat.keep;
+        in_tuser = beat.user;
+        in_tvalid = 1'b1;
+      end
+    end
+  end
+
+  function automatic void drive_idle();
+    in_tvalid = 1'b0;
+    in_tdata = {random_word(), random_word(), random_word(), random_word()};
+    in_tkeep = 4'($urandom);
+    in_tuser = 4'($urandom);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Wait until every queued word is taken and every verdict is out
+  task automatic drain(int limit = 20000);
+    int waited;
+    waited = 0;
+    forever begin
+      if (ingress_idle() && expected.size() == 0) break;
+      @(posedge core_clk);
+      if (++waited > limit) begin
+        fail($sformatf("drain timed out: %0d beats queued, %0d verdicts missing", beats.size(), expected.size()));
+        expected.delete();
+        return;
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    flush_beat();
+    drain();
+  endtask
+
+  task automatic start_traffic(int kind);
+    traffic_kind = kind;
+    traffic_on = 1'b1;
+  endtask
+
+  // Register port master
+  realtime last_req_time;
+  realtime last_ack_time;
+  longint last_req_cycle;
+  longint last_ack_cycle;
+  longint last_access_cfg_cycles;
+
+  task automatic cfg_randomize_inputs();
+    cfg_addr = 16'($urandom);
+    cfg_wdata = $urandom;
+    cfg_write = 1'($urandom);
+  endtask
+
+  task automatic cfg_access(input bit write, input bit [15:0] address, input bit [31:0] data,
+                            output bit [31:0] rdata, output bit aborted);
+    int waited;
+    longint start;
+    aborted = 1'b0;
+    rdata = '0;
+    @(posedge cfg_clk);
+    #1.0;
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    last_req_time = $realtime;
+    last_req_cycle = cycle;
+    start = cfg_cycle;
+    waited = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (!cfg_rst_n) begin
+        #1.0;
+        cfg_req = 1'b0;
+        cfg_randomize_inputs();
+        aborted = 1'b1;
+        version_pending = -1;
+        return;
+      end
+      if (cfg_ack === 1'b1) break;
+      if (++waited > CFG_TIMEOUT) begin
+        fail($sformatf("register access to %h not acknowledged", address));
+        cfg_req = 1'b0;
+        aborted = 1'b1;
+        version_pending = -1;
+        return;
+      end
+    end
+    rdata = cfg_rdata;
+    last_ack_time = $realtime;
+    last_ack_cycle = cycle;
+    last_access_cfg_cycles = cfg_cycle - start;
+    if (version_pending >= 0) begin
+      version_acked = version_pending;
+      version_pending = -1;
+    end
+    #1.0;
+    cfg_req = 1'b0;
+    cfg_randomize_inputs();
+    waited = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (cfg_ack !== 1'b1 || !cfg_rst_n) break;
+      if (cfg_rdata !== rdata) fail($sformatf("cfg_rdata changed while cfg_ack high at %h", address));
+      if (++waited > CFG_TIMEOUT) begin
+        fail("cfg_ack did not fall");
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_write(bit [15:0] address, bit [31:0] data);
+    bit [31:0] rdata;
+    bit aborted;
+    cfg_access(1'b1, address, data, rdata, aborted);
+    if (aborted) return;
+    if (rdata !== 32'b0) fail($sformatf("write to %h returned read data %h", address, rdata));
+    case (address)
+      ADDR_CONTROL: registers.enable = data[0];
+      ADDR_POWER: registers.power = data[0];
+      ADDR_ERRORS: begin
+        if (data[0]) ingress.stray = 1'b0;
+        if (data[0]) ingress.format_discard = 1'b0;
+        if (data[1]) ingress.format_error = 1'b0;
+      end
+      16'h0008, 16'h0009, 16'h000A, 16'h000B: registers.data[address - ADDR_DATA0] = data;
+      default: ;
+    endcase
+  endtask
+
+  task automatic reg_read(bit [15:0] address, output bit [31:0] data);
+    bit aborted;
+    cfg_access(1'b0, address, 32'($urandom), data, aborted);
+  endtask
+
+  task automatic reg_expect(bit [15:0] address, bit [31:0] value, bit [31:0] mask, string what);
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask)) fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  task automatic read_status(output bit [31:0] status);
+    reg_read(ADDR_STATUS, status);
+  endtask
+
+  // Table commands
+  function automatic bit [31:0] table_word(bit write, int code, int index, int slice);
+    bit [31:0] command;
+    command = '0;
+    command[31] = write;
+    command[18:16] = 3'(code);
+    command[13:12] = 2'(slice);
+    command[8:0] = 9'(index);
+    return command;
+  endfunction
+
+  task automatic stage(int code, bit [127:0] value);
+    int words;
+    words = (code == 5) ? 4 : (code == 0 || code == 4) ? 2 : 1;
+    for (int i = 0; i < words; i++) begin
+      if (registers.data[i] != value[32*i +: 32]) reg_write(ADDR_DATA0 + 16'(i), value[32*i +: 32]);
+    end
+  endtask
+
+  // Issue a TABLE command and check its immediate outcome and wait bound
+  task automatic table_command(bit [31:0] command, bit check_bound);
+    acl_tables next;
+    bit fails;
+    realtime bound;
+    fails = acl_registers::command_fails(command, slices_usable);
+    if (command[31] && !fails) begin
+      next = latest().copy();
+      void'(registers.table_command(next, command, slices_usable));
+      versions.push_back(next);
+      version_pending = versions.size() - 1;
+    end else begin
+      void'(registers.table_command(latest(), command, slices_usable));
+    end
+    reg_write(ADDR_TABLE, command);
+    if (fails && last_access_cfg_cycles > 24) fail($sformatf("failing command %h took %0d cfg cycles", command, last_access_cfg_cycles));
+    if (check_bound && !fails && command[18:16] <= 3'd4 && command[31]) begin
+      bound = 96.0 * core_period + 12.0 * CFG_PERIOD;
+      if (last_ack_time - last_req_time > bound) fail($sformatf("slice-table write %h acknowledged after %0.1f ns, bound %0.1f ns", command, last_ack_time - last_req_time, bound));
+      if (last_ack_time - last_req_time > worst_write_ns) worst_write_ns = last_ack_time - last_req_time;
+    end
+  endtask
+
+  task automatic table_write(int code, int index, bit [127:0] value, bit check_bound = 1'b0);
+    stage(code, value);
+    table_command(table_word(1'b1, code, index, 0), check_bound);
+  endtask
+
+  task automatic check_data(string what);
+    bit [31:0] data;
+    for (int i = 0; i < 4; i++) begin
+      reg_read(ADDR_DATA0 + 16'(i), data);
+      if (data !== registers.data[i]) fail($sformatf("%s: DATA%0d reads %h, model %h", what, i, data, registers.data[i]));
+    end
+  endtask
+
+  task automatic table_read_check(int code, int index, int slice);
+    table_command(table_word(1'b0, code, index, slice), 1'b0);
+    check_data($sformatf("read of table %0d entry %0d slice %0d", code, index, slice));
+  endtask
+
+  task automatic check_table_failed(string what);
+    reg_expect(ADDR_STATUS, 32'(registers.table_failed) << 9, 32'h200, what);
+  endtask
+
+  // Make the staging registers known after a reset that may have cut a write short
+  task automatic sync_staging();
+    for (int i = 0; i < 4; i++) reg_write(ADDR_DATA0 + 16'(i), 32'b0);
+  endtask
+
+  // Small rule set
+  task automatic load_rule_set(int prefix_count, int byte_count, int rule_count);
+    int lengths [10] = '{8, 16, 20, 24, 32, 40, 44, 48, 49, 63};
+    int priorities [7] = '{0, 17, 17, 64, 64, 100, 127};
+    int index;
+    int length;
+    bit [47:0] value;
+    bit [127:0] entry;
+    bit [31:0] classes;
+    bit [63:0] results;
+    longint start;
+    start = cycle;
+    prefix_values.delete();
+    prefix_lengths.delete();
+    prefix_indices.delete();
+    bytes_a.delete();
+    bytes_b.delete();
+    rules.delete();
+
+    // Write prefixes, some nested and one invalid
+    for (int i = 0; i < prefix_count; i++) begin
+      for (int tries = 0; tries < 1000; tries++) begin
+        index = $urandom_range(PREFIX_ENTRIES - 1);
+        if (!index_used(index)) break;
+      end
+      length = lengths[$urandom_range(9)];
+      value = {$urandom, $urandom};
+      if (i % 2 == 1) value = prefix_values[i - 1] ^ (48'h1 << $urandom_range(47, 20));
+      if (i == prefix_count - 1 && $urandom_range(1) == 1) length = 0;
+      entry = '0;
+      entry[47:0] = value;
+      entry[53:48] = 6'(length);
+      entry[57:54] = 4'(1 + i % 3);
+      entry[58] = (i != 2);
+      table_write(0, index, entry);
+      prefix_indices.push_back(index);
+      prefix_values.push_back(value);
+      prefix_lengths.push_back(length);
+    end
+
+    // Write the function bytes with classes 0 to 3
+    for (int i = 0; i < byte_count; i++) begin
+      bytes_a.push_back(8'($urandom));
+      bytes_b.push_back(8'($urandom));
+      for (int c = 0; c < 8; c++) classes[4*c +: 4] = 4'($urandom_range(3));
+      table_write(1, bytes_a[i], 128'(classes));
+      for (int c = 0; c < 8; c++) classes[4*c +: 4] = 4'($urandom_range(3));
+      table_write(2, bytes_b[i], 128'(classes));
+    end
+    for (int i = 0; i < 16; i++) begin
+      for (int c = 0; c < 8; c++) classes[4*c +: 4] = 4'($urandom_range(3));
+      table_write(3, (i / 4) * 16 + i % 4, 128'(classes));
+    end
+
+    // Write the results and their actions
+    rules.push_back(0);
+    for (int i = 0; i < rule_count; i++) rules.push_back($urandom_range(511, 1));
+    for (int i = 0; i < 16; i++) begin
+      for (int t = 0; t < 4; t++) begin
+        results[16*t + 9 +: 7] = 7'(($urandom_range(1) == 1) ? priorities[$urandom_range(6)] : int'($urandom_range(127)));
+        results[16*t +: 9] = 9'(rules[$urandom_range(rules.size() - 1)]);
+      end
+      table_write(4, (i / 4) * 16 + i % 4, 128'(results));
+    end
+    foreach (rules[i]) table_write(5, rules[i], random_word());
+    note($sformatf("rule set loaded in %0d cycles", cycle - start));
+  endtask
+
+  // New value for a random loaded entry of one table
+  task automatic random_entry(int code, output int index, output bit [127:0] value);
+    bit [127:0] entry;
+    value = '0;
+    case (code)
+      0: begin
+        index = prefix_indices[$urandom_range(prefix_indices.size() - 1)];
+        entry = latest().read_entry(0, index);
+        entry[57:54] = 4'($urandom_range(3));
+        entry[53:48] = 6'($urandom_range(48, 8));
+        entry[58] = ($urandom_range(5) != 0);
+        value = entry;
+      end
+      1: begin
+        index = bytes_a[$urandom_range(bytes_a.size() - 1)];
+        for (int c = 0; c < 8; c++) value[4*c +: 4] = 4'($urandom_range(3));
+      end
+      2: begin
+        index = bytes_b[$urandom_range(bytes_b.size() - 1)];
+        for (int c = 0; c < 8; c++) value[4*c +: 4] = 4'($urandom_range(3));
+      end
+      3: begin
+        index = $urandom_range(3) * 16 + $urandom_range(3);
+        for (int c = 0; c < 8; c++) value[4*c +: 4] = 4'($urandom_range(3));
+      end
+      4: begin
+        index = $urandom_range(3) * 16 + $urandom_range(3);
+        for (int t = 0; t < 4; t++) begin
+          value[16*t + 9 +: 7] = 7'($urandom_range(127));
+          value[16*t +: 9] = 9'(rules[$urandom_range(rules.size() - 1)]);
+        end
+      end
+      default: begin
+        index = rules[$urandom_range(rules.size() - 1)];
+        value = random_word();
+      end
+    endcase
+  endtask
+
+  // Power sequences
+  task automatic wait_power_state(bit [2:0] state, bit [3:0] ready, int limit, string what);
+    bit [31:0] status;
+    for (int i = 0; i < limit; i++) begin
+      read_status(status);
+      if (status[2:0] == state && status[6:3] == ready) return;
+    end
+    fail($sformatf("%s: STATUS stays %h, waiting for state %0d ready %h", what, status, state, ready));
+  endtask
+
+  task automatic power_on();
+    acl_tables cleared;
+    slices_usable = 1'b0;
+    reg_write(ADDR_POWER, 32'd1);
+    wait_power_state(POWER_ON, 4'hF, 400, "power on");
+    if (pwr_slice_en !== 1'b1) fail("pwr_slice_en low with the slices on");
+    cleared = latest().copy();
+    cleared.clear_slices();
+    add_version(cleared, 1'b1);
+    slices_usable = 1'b1;
+    note("slices on and ready");
+  endtask
+
+  task automatic power_off();
+    slices_usable = 1'b0;
+    if (classify_state != 0) classify_state = 2;
+    reg_write(ADDR_POWER, 32'd0);
+    classify_state = 0;
+    registers.enable = 1'b0;
+    if (pwr_slice_en !== 1'b0) fail("pwr_slice_en high after the off request was acknowledged");
+    reg_expect(ADDR_STATUS, {29'b0, POWER_OFF}, 32'h7, "state after off");
+    reg_expect(ADDR_CONTROL, 32'b0, 32'h1, "CONTROL.enable after off");
+    note("slices off");
+  endtask
+
+  task automatic enable_classify();
+    classify_state = 2;
+    reg_write(ADDR_CONTROL, 32'd1);
+    classify_state = 1;
+    reg_expect(ADDR_CONTROL, 32'd1, 32'hFFFF_FFFF, "CONTROL after enable");
+  endtask
+
+  // Reset every domain together and start the model afresh
+  task automatic reset_all_domains();
+    acl_tables cleared;
+    #1.0;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    tap_trst_n = 1'b0;
+    cfg_req = 1'b0;
+    tap_select = 1'b0;
+    tap_capture = 1'b0;
+    tap_shift = 1'b0;
+    tap_update = 1'b0;
+    repeat (6) @(posedge tck);
+    #($urandom_range(3000) / 1000.0);
+    core_rst_n = 1'b1;
+    #($urandom_range(3000) / 1000.0);
+    cfg_rst_n = 1'b1;
+    #($urandom_range(3000) / 1000.0);
+    tap_trst_n = 1'b1;
+    if (versions.size() == 0) begin
+      cleared = new;
+      add_version(cleared, 1'b1);
+    end
+    reset_checks = 1'b1;
+  endtask
+
+  task automatic bring_up(int prefix_count = 6, int byte_count = 4, int rule_count = 6);
+    reset_all_domains();
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    reg_expect(ADDR_STATUS, {29'b0, POWER_OFF}, 32'h7, "state after reset");
+    power_on();
+    load_rule_set(prefix_count, byte_count, rule_count);
+    enable_classify();
+  endtask
+
+  // TAP data register
+  task automatic tap_scan(input bit capture, input bit [20:0] shift_in, input bit update,
+                          output bit [20:0] shifted_out, output bit aborted);
+    aborted = 1'b0;
+    shifted_out = '0;
+    @(negedge tck);
+    tap_select = 1'b1;
+    if (capture) begin
+      tap_capture = 1'b1;
+      @(negedge tck);
+      tap_capture = 1'b0;
+    end
+    for (int i = 0; i < 21; i++) begin
+      if (!tap_trst_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      tap_shift = 1'b1;
+      tap_tdi = shift_in[i];
+      shifted_out[i] = tap_tdo;
+      @(negedge tck);
+    end
+    tap_shift = 1'b0;
+    if (update && !aborted && tap_trst_n) begin
+      tap_update = 1'b1;
+      @(negedge tck);
+      tap_update = 1'b0;
+    end
+    tap_select = 1'b0;
+    tap_tdi = 1'($urandom);
+    @(negedge tck);
+  endtask
+
+  task automatic tap_capture_read(output bit [20:0] bits);
+    bit aborted;
+    tap_scan(1'b1, 21'b0, 1'b0, bits, aborted);
+  endtask
+
+  task automatic bist_start();
+    bit [20:0] bits;
+    bit aborted;
+    tap_scan(1'b0, 21'd1, 1'b1, bits, aborted);
+  endtask
+
+  // Poll until BIST is done, then return the captured bits
+  task automatic bist_wait(output bit [20:0] bits, output bit busy_seen);
+    busy_seen = 1'b0;
+    for (int i = 0; i < 400; i++) begin
+      tap_capture_read(bits);
+      if (bits[0]) busy_seen = 1'b1;
+      if (busy_seen && !bits[0] && bits[1]) return;
+    end
+    fail($sformatf("BIST did not finish, capture %h", bits));
+  endtask
+
+  // BIST with the model: every table clears when it ends
+  task automatic run_bist(bit slices_on, bit action_write_during);
+    bit [20:0] bits;
+    bit busy_seen;
+    bit [18:0] expected_fail;
+    bit [31:0] status;
+    acl_tables cleared;
+    int index;
+    bit [127:0] value;
+    int bist_version;
+    if (classify_state != 0) classify_state = 2;
+    slices_usable = 1'b0;
+    cleared = latest().copy();
+    cleared.clear_all();
+    versions.push_back(cleared);
+    bist_version = versions.size() - 1;
+    bist_start();
+    note("BIST started");
+    fork
+      bist_wait(bits, busy_seen);
+      begin
+        wait_cycles(200);
+        read_status(status);
+        if (!status[8]) fail($sformatf("STATUS[8] low while BIST runs (%h)", status));
+        if (status[6:3] != 4'b0) fail($sformatf("slices ready while BIST runs (%h)", status));
+        if (action_write_during) begin
+          index = rules[$urandom_range(rules.size() - 1)];
+          value = random_word();
+          table_write(5, index, value);
+        end
+      end
+    join
+    version_acked = versions.size() - 1;
+    if (bist_version > version_acked) version_acked = bist_version;
+    classify_state = 0;
+    registers.enable = 1'b0;
+    expected_fail = slices_on ? 19'b0 : {3'b000, 16'hFFFF};
+    if (bits[20:2] !== expected_fail) fail($sformatf("BIST fail bits %h, expected %h", bits[20:2], expected_fail));
+    note($sformatf("BIST done, fail bits %h", bits[20:2]));
+    if (action_write_during) begin
+      table_read_check(5, index, 0);
+      check_table_failed("action write during BIST");
+    end
+  endtask
+
+  // Tests
+  task automatic measure_window(int warmup, int window, bit packets_figure, output longint rate);
+    longint start_cycle;
+    longint start_count;
+    wait (packets_taken > 0);
+    wait_cycles(warmup);
+    start_cycle = cycle;
+    start_count = packets_figure ? packets_taken : ingress.words_taken;
+    steady_start_ns = $realtime;
+    wait_cycles(window);
+    if (beats.size() == 0) fail("traffic ran dry inside the measuring window");
+    rate = ((packets_figure ? packets_taken : ingress.words_taken) - start_count) * 1000 / (cycle - start_cycle);
+    steady_end_ns = $realtime;
+  endtask
+
+  task automatic test_workload();
+    longint rate;
+    bring_up();
+    note("eight-SID packets at a full beat every cycle");
+    for (int i = 0; i < 24; i++) add_traffic(TRAFFIC_EIGHT, 100);
+    measure_window(300, 4000, 1'b0, rate);
+    note($sformatf("%0d elements per 1000 cycles", rate));
+    $display("FIGURE sustained_elements_per_kcycle %0d", rate);
+    $display("FIGURE steady_start_ns %0d", longint'(steady_start_ns));
+    $display("FIGURE steady_end_ns %0d", longint'(steady_end_ns));
+    flush_beat();
+    drain();
+    if (verdicts_classified != verdicts) fail($sformatf("%0d of %0d verdicts classified", verdicts_classified, verdicts));
+  endtask
+
+  task automatic test_short_packets();
+    longint rate;
+    bring_up();
+    note("packets of 0 to 3 SIDs, one a beat");
+    for (int i = 0; i < 35; i++) add_traffic(TRAFFIC_SHORT, 100);
+    measure_window(300, 3000, 1'b1, rate);
+    note($sformatf("%0d packets per 1000 cycles", rate));
+    $display("FIGURE sustained_packets_per_kcycle %0d", rate);
+    flush_beat();
+    drain();
+  endtask
+
+  task automatic test_long_lists();
+    longint rate;
+    bring_up();
+    note("random lists of 8 to 32 SIDs at a full beat every cycle");
+    for (int i = 0; i < 8; i++) add_traffic(TRAFFIC_LONG, 100);
+    measure_window(300, 3000, 1'b0, rate);
+    note($sformatf("%0d elements per 1000 cycles", rate));
+    $display("FIGURE long_list_elements_per_kcycle %0d", rate);
+    flush_beat();
+    drain();
+  endtask
+
+  task automatic test_latency();
+    int lengths [$];
+    int length;
+    bring_up();
+    note("single packets of 0 to 32 SIDs with gaps");
+    for (int n = 0; n <= 32; n++) lengths.push_back(n);
+    lengths.shuffle();
+    foreach (lengths[i]) begin
+      push_gap(70);
+      push_packet(lengths[i], random_segments_left(lengths[i]), lengths[i], $urandom_range(3));
+      flush_beat();
+    end
+    drain();
+    note("short packets right behind long ones");
+    for (int i = 0; i < 24; i++) begin
+      push_gap(80);
+      length = $urandom_range(32, 12);
+      push_packet(length, random_segments_left(length), length, $urandom_range(3));
+      for (int k = $urandom_range(3, 1); k > 0; k--) begin
+        length = $urandom_range(3);
+        push_packet(length, random_segments_left(length), length, 0);
+      end
+      flush_beat();
+    end
+    drain();
+    if (latency_packets == 0) fail("no packet was measured for latency");
+    note($sformatf("%0d packets measured", latency_packets));
+    $display("FIGURE verdict_latency_over_n_max %0d", latency_max);
+  endtask
+
+  task automatic test_table_traffic();
+    int code;
+    int index;
+    int writes;
+    bit [127:0] value;
+    bring_up();
+    note("table writes and reads under sustained traffic");
+    start_traffic(TRAFFIC_TABLE);
+    wait_cycles(200);
+    writes = 0;
+    for (int i = 0; i < 36; i++) begin
+      code = (i < 12) ? i % 6 : $urandom_range(5);
+      random_entry(code, index, value);
+      table_write(code, index, value, 1'b1);
+      check_table_failed("write under traffic");
+      writes++;
+      if (i % 3 == 2) begin
+        code = $urandom_range(5);
+        random_entry(code, index, value);
+        table_read_check(code, index, $urandom_range(3));
+      end
+    end
+    note($sformatf("%0d writes, slowest slice-table write %0.1f ns", writes, worst_write_ns));
+
+    // Reject bad commands at once and leave the tables alone
+    table_command(table_word(1'b1, 6, 0, 0), 1'b0);
+    check_table_failed("table code 6");
+    table_command(table_word(1'b0, 7, 3, 0), 1'b0);
+    check_table_failed("table code 7");
+    table_command(table_word(1'b1, 0, PREFIX_ENTRIES, 0), 1'b0);
+    check_table_failed("prefix index past the end");
+    table_command(table_word(1'b1, 1, 256 + bytes_a[0], 0), 1'b0);
+    check_table_failed("field index past the end");
+    table_read_check(1, bytes_a[0], 2);
+    check_table_failed("good command after a bad one");
+    stop_traffic();
+
+    // Read back every table from every slice
+    for (int s = 0; s < 4; s++) begin
+      for (int c = 0; c < 6; c++) begin
+        random_entry(c, index, value);
+        table_read_check(c, index, s);
+      end
+    end
+  endtask
+
+  task automatic test_malformed();
+    bit [511:0] data;
+    bit [127:0] word;
+    int index;
+    bit [127:0] value;
+    realtime start;
+    bring_up();
+    reg_write(ADDR_ERRORS, 32'h3);
+
+    // Directed cases
+    note("truncated, overlong, segments-left out of range, empty list");
+    push_packet(6, 2, 3, 0);
+    push_packet(2, 1, 2, 0);
+    push_packet(2, 0, 2, 0);
+    for (int k = 0; k < 3; k++) push_word(random_element(), 1'b0);
+    push_packet(3, 5, 3, 0);
+    push_packet(3, 3, 3, 1);
+    push_packet(0, 1, 0, 0);
+    push_packet(0, 0, 0, 2);
+    push_packet(4, 255, 4, 0);
+    flush_beat();
+    drain();
+    reg_expect(ADDR_ERRORS, 32'h1, 32'h3, "ERRORS after an overlong packet");
+    reg_write(ADDR_ERRORS, 32'h1);
+    reg_expect(ADDR_ERRORS, 32'h0, 32'hFFFF_FFFF, "ERRORS after clearing");
+
+    note("two and three first words in one beat");
+    for (int lane = 0; lane < 4; lane++) data[128*lane +: 128] = random_element();
+    data[15:8] = 8'd2;
+    data[7:0] = 8'd1;
+    data[256 + 15:256 + 8] = 8'd0;
+    push_beat(data, 4'b1111, 4'b0101);
+    push_word(random_element(), 1'b0);
+    push_word(random_element(), 1'b0);
+    flush_beat();
+    push_gap(4);
+    for (int lane = 0; lane < 4; lane++) data[128*lane +: 128] = random_element();
+    data[128 + 15:128 + 8] = 8'd1;
+    push_beat(data, 4'b1110, 4'b1111);
+    push_word(random_element(), 1'b0);
+    flush_beat();
+    drain();
+    reg_expect(ADDR_ERRORS, 32'h2, 32'h2, "ERRORS.format after two first words");
+    reg_write(ADDR_ERRORS, 32'h3);
+
+    note("first flag on a lane without tkeep, stray words while idle");
+    for (int lane = 0; lane < 4; lane++) data[128*lane +: 128] = random_element();
+    data[15:8] = 8'd2;
+    data[7:0] = 8'd0;
+    push_beat(data, 4'b1101, 4'b0011);
+    push_gap(3);
+    push_word(random_element(), 1'b0);
+    push_word(random_element(), 1'b0);
+    flush_beat();
+    drain();
+    reg_expect(ADDR_ERRORS, 32'h1, 32'h3, "ERRORS.stray after stray words");
+    reg_write(ADDR_ERRORS, 32'h3);
+
+    // Random malformed stream
+    note("random malformed stream");
+    for (int i = 0; i < 6; i++) add_traffic(TRAFFIC_MALFORMED, 60);
+    flush_beat();
+    drain();
+    wait_cycles(20);
+    reg_expect(ADDR_ERRORS, {30'b0, ingress.format_error, ingress.stray},
+               {30'b0, 1'b1, !ingress.format_discard || ingress.stray}, "ERRORS after the random stream");
+    reg_write(ADDR_ERRORS, 32'h3);
+
+    // A cut packet left open blocks the slice until the gap timer ends it
+    note("packet cut short, idle ingress, then a table write");
+    push_packet(8, 3, 2, 0);
+    flush_beat();
+    forever begin
+      if (ingress_idle()) break;
+      @(posedge core_clk);
+    end
+    wait_cycles(4);
+    random_entry(4, index, value);
+    start = $realtime;
+    table_write(4, index, value);
+    if (last_ack_time - last_req_time > (GAP_LIMIT + 96) * core_period + 12.0 * CFG_PERIOD)
+      fail($sformatf("table write behind a cut packet took %0.1f ns", last_ack_time - last_req_time));
+    note($sformatf("table write done after %0.1f ns", last_ack_time - last_req_time));
+    drain();
+    for (int k = 0; k < 6; k++) push_word(random_element(), 1'b0);
+    push_packet(3, 1, 3, 0);
+    flush_beat();
+    drain();
+    reg_expect(ADDR_ERRORS, 32'h1, 32'h3, "ERRORS.stray after words of a closed packet");
+    reg_write(ADDR_ERRORS, 32'h3);
+    reg_expect(ADDR_ERRORS, 32'h0, 32'h3, "ERRORS after clearing");
+  endtask
+
+  task automatic test_over_32();
+    longint rate;
+    bring_up();
+    note("lists of 33 to 127 SIDs and one of 255");
+    add_traffic(TRAFFIC_OVER_32, 24);
+    push_packet(255, 200, 255, 0);
+    add_traffic(TRAFFIC_OVER_32, 8);
+    push_packet(255, 255, 255, 0);
+    flush_beat();
+    drain();
+    note("back-to-back 63 and 127 SIDs");
+    for (int i = 0; i < 150; i++) push_packet((i % 2 == 0) ? 63 : 127, random_segments_left(63), (i % 2 == 0) ? 63 : 127, 0);
+    measure_window(600, 2000, 1'b0, rate);
+    note($sformatf("%0d elements per 1000 cycles", rate));
+    $display("FIGURE very_long_list_elements_per_kcycle %0d", rate);
+    flush_beat();
+    drain();
+  endtask
+
+  task automatic test_power();
+    bit [31:0] status;
+    bit [31:0] saved [4];
+    int index;
+    bit [127:0] value;
+    longint verdicts_before;
+    realtime fall;
+    bring_up();
+    start_traffic(TRAFFIC_ONE_BEAT);
+    wait_cycles(300);
+
+    // Off and on under traffic
+    note("off and on with traffic");
+    verdicts_before = verdicts;
+    power_off();
+    wait_cycles(200);
+    if (verdicts == verdicts_before) fail("no verdicts during the off sequence");
+
+    note("table commands while off");
+    for (int i = 0; i < 4; i++) reg_write(ADDR_DATA0 + 16'(i), $urandom);
+    table_write(4, 5, random_word());
+    check_table_failed("slice-table write while off");
+    table_command(table_word(1'b0, 2, 7, 1), 1'b0);
+    check_table_failed("slice-table read while off");
+    check_data("DATA after a failed read");
+    index = rules[$urandom_range(rules.size() - 1)];
+    table_write(5, index, random_word());
+    check_table_failed("action write while off");
+    table_read_check(5, index, 3);
+
+    verdicts_before = verdicts;
+    reg_write(ADDR_POWER, 32'd1);
+    wait (pwr_slice_good === 1'b1);
+    wait_cycles(40);
+    note("table command while the slices are not ready");
+    table_write(1, 9, random_word());
+    check_table_failed("slice-table write before ready");
+    wait_power_state(POWER_ON, 4'hF, 400, "power on");
+    begin
+      acl_tables cleared;
+      cleared = latest().copy();
+      cleared.clear_slices();
+      add_version(cleared, 1'b1);
+    end
+    slices_usable = 1'b1;
+    if (verdicts == verdicts_before) fail("no verdicts during the on sequence");
+    load_rule_set(4, 3, 4);
+    enable_classify();
+    wait_cycles(400);
+
+    // Short off: the rail still holds its charge when on is asked for
+    note("short off with the rail still charged");
+    rail_discharge_ns = 2500.0;
+    power_off();
+    reg_write(ADDR_POWER, 32'd1);
+    if (pwr_slice_good !== 1'b1) fail("rail discharged too early for the short-off case");
+    read_status(status);
+    if (status[2:0] != POWER_WAIT_LOW) fail($sformatf("state %0d during a short off, expected Wait for rail low", status[2:0]));
+    while (pwr_slice_good === 1'b1) begin
+      @(posedge core_clk);
+      if (pwr_slice_en !== 1'b0) begin
+        fail("pwr_slice_en rose before pwr_slice_good was seen low");
+        break;
+      end
+    end
+    fall = $realtime;
+    wait (pwr_slice_en === 1'b1);
+    if ($realtime - fall > 100.0) fail($sformatf("pwr_slice_en rose %0.1f ns after the rail fell", $realtime - fall));
+    rail_discharge_ns = 300.0;
+    wait_power_state(POWER_ON, 4'hF, 400, "power on after a short off");
+    begin
+      acl_tables cleared;
+      cleared = latest().copy();
+      cleared.clear_slices();
+      add_version(cleared, 1'b1);
+    end
+    slices_usable = 1'b1;
+    load_rule_set(4, 3, 4);
+    enable_classify();
+    wait_cycles(300);
+
+    // Rail failure while on
+    note("rail failure under traffic");
+    wait_cycles($urandom_range(40));
+    classify_state = 2;
+    slices_usable = 1'b0;
+    rail_fail_from = cycle;
+    rail_fault = 1'b1;
+    wait_power_state(POWER_OFF, 4'h0, 100, "state after a rail failure");
+    rail_fail_until = cycle;
+    classify_state = 0;
+    registers.enable = 1'b0;
+    reg_expect(ADDR_STATUS, 32'h80, 32'h80, "STATUS[7] after a rail failure");
+    reg_expect(ADDR_CONTROL, 32'h0, 32'h1, "CONTROL.enable after a rail failure");
+    if (pwr_slice_en !== 1'b0) fail("pwr_slice_en high after a rail failure");
+    wait_cycles(300);
+    if (verdicts_rail_fail == 0) fail("no verdict carried rail_fail");
+    note($sformatf("%0d verdicts carried rail_fail", verdicts_rail_fail));
+    rail_fault = 1'b0;
+    wait (pwr_slice_good === 1'b0);
+    power_on();
+    reg_expect(ADDR_STATUS, 32'h0, 32'h80, "STATUS[7] after the next on");
+    load_rule_set(4, 3, 4);
+    enable_classify();
+    wait_cycles(300);
+    stop_traffic();
+
+    // Off with a packet open
+    note("off with a packet open");
+    reg_write(ADDR_ERRORS, 32'h3);
+    push_packet(8, 2, 3, 0);
+    flush_beat();
+    forever begin
+      if (ingress_idle()) break;
+      @(posedge core_clk);
+    end
+    wait_cycles(10);
+    ingress.close_open();
+    power_off();
+    drain();
+    for (int k = 0; k < 5; k++) push_word(random_element(), 1'b0);
+    flush_beat();
+    drain();
+    reg_expect(ADDR_ERRORS, 32'h1, 32'h3, "ERRORS.stray after the rest of a closed packet");
+
+    // Action write right after a core reset waits for the clear
+    note("action write right after a core reset");
+    start_traffic(TRAFFIC_ONE_BEAT);
+    wait_cycles(100);
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    repeat (4) @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b1;
+    value = random_word();
+    table_write(5, 0, value);
+    table_read_check(5, 0, 0);
+    wait_cycles(300);
+    stop_traffic();
+
+    // Scan mode holds the regulator enable high
+    note("scan mode");
+    if (pwr_slice_en !== 1'b0) fail("pwr_slice_en high while off");
+    scan_mode = 1'b1;
+    repeat (3) @(posedge tck);
+    if (pwr_slice_en !== 1'b1) fail("pwr_slice_en low in scan mode");
+    scan_mode = 1'b0;
+    repeat (3) @(posedge core_clk);
+    if (pwr_slice_en !== 1'b0) fail("pwr_slice_en high after scan mode");
+    reset_all_domains();
+    reg_expect(ADDR_STATUS, {29'b0, POWER_OFF}, 32'h7, "state after reset");
+    start_traffic(TRAFFIC_SHORT);
+    wait_cycles(300);
+    stop_traffic();
+  endtask
+
+  // Assert cfg_rst_n for its minimum length a number of cfg cycles after a request rises
+  task automatic cfg_reset_after(int edges);
+    wait (cfg_req === 1'b1);
+    repeat (edges) @(posedge cfg_clk);
+    #2.0;
+    cfg_rst_n = 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    #2.0;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_after(int edges);
+    wait (cfg_req === 1'b1);
+    repeat (edges) @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    core_fall_time = $realtime;
+    repeat (4) @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic tap_reset_pulse();
+    @(posedge tck);
+    #3.0;
+    tap_trst_n = 1'b0;
+    repeat (4) @(posedge tck);
+    #3.0;
+    tap_trst_n = 1'b1;
+  endtask
+
+  task automatic test_reset_single();
+    bit [31:0] data;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [20:0] bits;
+    bit aborted;
+    bit busy_seen;
+    int length;
+    realtime write_ack_time;
+    bring_up();
+    start_traffic(TRAFFIC_MIXED);
+    wait_cycles(200 + $urandom_range(300));
+
+    // TAP reset alone
+    note("tap_trst_n alone under traffic");
+    tap_reset_pulse();
+    tap_scan(1'b0, 21'b0, 1'b0, bits, aborted);
+    if (bits !== 21'b0) fail($sformatf("data register reads %h after tap_trst_n", bits));
+    tap_capture_read(bits);
+    if (bits[0]) fail("BIST busy after tap_trst_n");
+    wait_cycles(200);
+
+    // cfg reset alone, then a read in the first cycle after it
+    note("cfg_rst_n alone under traffic");
+    @(posedge cfg_clk);
+    #2.0;
+    cfg_rst_n = 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    #2.0;
+    cfg_rst_n = 1'b1;
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in the first cycle after cfg_rst_n");
+    reg_expect(ADDR_CONTROL, 32'd1, 32'h1, "CONTROL after cfg_rst_n");
+    wait_cycles(200);
+
+    // Sweep the cfg reset over a held write
+    note("cfg_rst_n over every cycle of a held write");
+    reg_write(ADDR_DATA2, 32'h1234_5678);
+    length = int'(last_access_cfg_cycles);
+    for (int k = 0; k <= length + 2; k++) begin
+      old_value = registers.data[2];
+      new_value = $urandom;
+      fork
+        cfg_reset_after(k);
+        cfg_access(1'b1, ADDR_DATA2, new_value, data, aborted);
+      join
+      reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, $sformatf("ID after cfg_rst_n at cycle %0d of a write", k));
+      reg_read(ADDR_DATA2, data);
+      if (!aborted && data !== new_value) fail($sformatf("acknowledged write lost by cfg_rst_n at cycle %0d", k));
+      else if (data !== old_value && data !== new_value) fail($sformatf("DATA2 reads %h after cfg_rst_n at cycle %0d, expected %h or %h", data, k, old_value, new_value));
+      registers.data[2] = data;
+    end
+    note($sformatf("swept %0d positions", length + 3));
+
+    // Core reset alone under traffic
+    note("core_rst_n alone under traffic");
+    wait_cycles($urandom_range(100));
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    repeat (4) @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b1;
+    reg_expect(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL in the first cycle after core_rst_n");
+    if (pwr_slice_en !== 1'b0) fail("pwr_slice_en high after core_rst_n");
+    reg_expect(ADDR_STATUS, {29'b0, POWER_OFF}, 32'h7, "state after core_rst_n");
+    check_data("DATA after core_rst_n");
+    wait_cycles(300);
+
+    // Sweep the core reset over a held write
+    note("core_rst_n over every cycle of a held write");
+    reg_write(ADDR_DATA1, 32'h55AA_0FF0);
+    length = int'(last_ack_cycle - last_req_cycle);
+    for (int k = 0; k <= length + 2; k++) begin
+      new_value = $urandom;
+      fork
+        core_reset_after(k);
+        cfg_access(1'b1, ADDR_DATA1, new_value, data, aborted);
+      join
+      write_ack_time = ack_rise_time;
+      if (aborted) fail($sformatf("write aborted by core_rst_n at cycle %0d", k));
+      reg_read(ADDR_DATA1, data);
+      if (write_ack_time < core_fall_time) begin
+        if (data !== 32'b0) fail($sformatf("DATA1 reads %h after core_rst_n following the acknowledge", data));
+      end else if (data !== new_value) begin
+        fail($sformatf("write held over core_rst_n at cycle %0d: DATA1 reads %h, expected %h (cfg_ack rose %0.2f ns after core_rst_n fell)",
+                       k, data, new_value, write_ack_time - core_fall_time));
+      end
+      registers.data[1] = data;
+    end
+    note($sformatf("swept %0d positions", length + 3));
+    stop_traffic();
+    sync_staging();
+
+    // cfg reset while an off request waits for its drain
+    note("cfg_rst_n while an off request waits");
+    power_on();
+    enable_classify();
+    start_traffic(TRAFFIC_ONE_BEAT);
+    wait_cycles(200);
+    classify_state = 2;
+    slices_usable = 1'b0;
+    fork
+      cfg_reset_after(3);
+      cfg_access(1'b1, ADDR_POWER, 32'd0, data, aborted);
+    join
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after cfg_rst_n during an off request");
+    wait_power_state(POWER_OFF, 4'h0, 100, "off request carried out after cfg_rst_n");
+    classify_state = 0;
+    registers.enable = 1'b0;
+    stop_traffic();
+
+    // TAP reset over the BIST start crossing
+    note("tap_trst_n over the BIST start");
+    for (int position = 0; position < 6; position++) begin
+      int edge_count;
+      edge_count = (position == 0) ? 12 : 21 + position;
+      fork
+        begin
+          repeat (edge_count) @(posedge tck);
+          #3.0;
+          tap_trst_n = 1'b0;
+          repeat (4) @(posedge tck);
+          #3.0;
+          tap_trst_n = 1'b1;
+        end
+        begin
+          @(posedge tck);
+          tap_scan(1'b0, 21'd1, 1'b1, bits, aborted);
+        end
+      join
+
+      // Poll for busy once the synchronizers have let the register out of reset
+      repeat (2) @(posedge tck);
+      busy_seen = 1'b0;
+      for (int poll = 0; poll < 8 && !busy_seen; poll++) begin
+        tap_capture_read(bits);
+        busy_seen = bits[0];
+      end
+      if (position >= 3 && !busy_seen) fail($sformatf("BIST lost by tap_trst_n %0d tck cycles after the update", position - 2));
+      if (position <= 1 && busy_seen) fail($sformatf("BIST started by a scan cut short at position %0d", position));
+      if (busy_seen) begin
+        bist_wait(bits, busy_seen);
+        if (bits[20:2] !== {3'b000, 16'hFFFF}) fail($sformatf("BIST fail bits %h after tap_trst_n", bits[20:2]));
+        begin
+          acl_tables cleared;
+          cleared = latest().copy();
+          cleared.clear_all();
+          add_version(cleared, 1'b1);
+        end
+      end
+    end
+    start_traffic(TRAFFIC_SHORT);
+    wait_cycles(300);
+    stop_traffic();
+  endtask
+
+  task automatic test_reset_all();
+    bit [20:0] bits;
+    bit [31:0] data;
+    bit aborted;
+    bring_up();
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("all resets together, round %0d", round));
+      start_traffic(TRAFFIC_MIXED);
+      wait_cycles(100 + $urandom_range(400));
+      fork
+        begin
+          wait_cycles($urandom_range(30));
+          #0.2;
+          core_rst_n = 1'b0;
+          cfg_rst_n = 1'b0;
+          tap_trst_n = 1'b0;
+          if (round == 0) begin
+            fork
+              begin
+                repeat (4) @(posedge core_clk);
+                #0.2;
+                core_rst_n = 1'b1;
+              end
+              begin
+                repeat (4) @(posedge cfg_clk);
+                #0.7;
+                cfg_rst_n = 1'b1;
+              end
+              begin
+                repeat (4) @(posedge tck);
+                #1.3;
+                tap_trst_n = 1'b1;
+              end
+            join
+          end else begin
+            repeat (4) @(posedge tck);
+            #1.3;
+            core_rst_n = 1'b1;
+            cfg_rst_n = 1'b1;
+            tap_trst_n = 1'b1;
+          end
+        end
+        begin
+          cfg_access(1'b1, ADDR_DATA3, $urandom, data, aborted);
+        end
+        begin
+          tap_scan(1'b1, 21'b0, 1'b0, bits, aborted);
+        end
+      join
+      fork
+        reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID right after the resets");
+        begin
+          tap_scan(1'b0, 21'b0, 1'b0, bits, aborted);
+          if (bits !== 21'b0) fail($sformatf("data register reads %h after the resets", bits));
+        end
+      join
+      reg_expect(ADDR_STATUS, {29'b0, POWER_OFF}, 32'h7, "state after the resets");
+      reg_expect(ADDR_CONTROL, 32'h0, 32'h1, "CONTROL after the resets");
+      tap_capture_read(bits);
+      if (bits[0]) fail("BIST busy after the resets");
+      wait_cycles(200);
+      stop_traffic();
+      sync_staging();
+      power_on();
+      load_rule_set(4, 3, 4);
+      enable_classify();
+      start_traffic(TRAFFIC_MIXED);
+      wait_cycles(800);
+      stop_traffic();
+    end
+  endtask
+
+  task automatic test_bist();
+    bring_up();
+    start_traffic(TRAFFIC_ONE_BEAT);
+    wait_cycles(300);
+    note("BIST with the slices on");
+    run_bist(1'b1, 1'b0);
+    reg_expect(ADDR_CONTROL, 32'h0, 32'h1, "CONTROL.enable after BIST");
+    wait_power_state(POWER_ON, 4'hF, 100, "slices ready after BIST");
+    slices_usable = 1'b1;
+    wait_cycles(300);
+    if (verdicts_classified == 0) fail("no classified verdicts before BIST");
+    load_rule_set(4, 3, 4);
+    enable_classify();
+    wait_cycles(500);
+    stop_traffic();
+
+    note("BIST with the slices off");
+    power_off();
+    start_traffic(TRAFFIC_ONE_BEAT);
+    run_bist(1'b0, 1'b1);
+    wait_cycles(300);
+    stop_traffic();
+    power_on();
+    load_rule_set(4, 3, 4);
+    enable_classify();
+    start_traffic(TRAFFIC_MIXED);
+    wait_cycles(600);
+    stop_traffic();
+  endtask
+
+  // Stop a run that hangs
+  initial begin : watchdog
+    #(400_000.0);
+    fail($sformatf("watchdog: %s still running", test_name));
+    $finish;
+  end
+
+  // Run the test named by +test
+  initial begin : main
+    #0.01;
+    note($sformatf("seed %0d, core period %0.3f ns", seed, core_period));
+    case (test_name)
+      "workload": test_workload();
+      "short_packets": test_short_packets();
+      "long_lists": test_long_lists();
+      "latency": test_latency();
+      "table_traffic": test_table_traffic();
+      "malformed": test_malformed();
+      "over_32": test_over_32();
+      "power": test_power();
+      "reset_single": test_reset_single();
+      "reset_all": test_reset_all();
+      "bist": test_bist();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain(2000);
+    note($sformatf("%0d packets, %0d verdicts, %0d classified, %0d with a nonzero priority, %0d cycles",
+                   packets_taken, verdicts, verdicts_classified, verdicts_prioritized, cycle));
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d checks failed", failures);
+    $finish;
+  end
+
+endmodule
