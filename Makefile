@@ -10,7 +10,9 @@ SIGNOFF_OUT = build/signoff
 CHECK_CORES ?= 8
 
 .PHONY: ci bench mutants early early-slice early-top
-.PHONY: scan-sim four-state clean
+.PHONY: scan-sim four-state pictures clean
+
+PICTURE_STAGE ?= 3_place
 
 # Continuous integration: the bench on RTL, the slice through
 # placement with the flow's own checks, early sign-off of both levels and the
@@ -46,3 +48,13 @@ four-state:
 
 clean:
 	rm -rf build/acl_slice build/kantele_acl build/signoff build/netsim
+
+# Layout pictures for the documents, drawn at twice the size and scaled down
+PICTURE = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(BUILD)/xdg openroad -no_init -exit $(PROJECT_ROOT)/scripts/layout_picture.tcl
+
+pictures:
+	mkdir -p $(BUILD)/xdg $(BUILD)/pictures
+	PICTURE_ODB=$(SLICE_RESULTS)/$(PICTURE_STAGE).odb PICTURE_PNG=$(BUILD)/pictures/slice.png PICTURE_WIDTH=1400 $(PICTURE)
+	PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb PICTURE_PNG=$(BUILD)/pictures/top.png PICTURE_WIDTH=1600 $(PICTURE)
+	convert $(BUILD)/pictures/slice.png -resize 600x -colors 32 doc/images/acl_slice_$(PICTURE_STAGE).png
+	convert $(BUILD)/pictures/top.png -resize 720x -colors 32 doc/images/kantele_acl_$(PICTURE_STAGE).png

@@ -882,7 +882,16 @@ Sizes
 -----
 
 The floorplan is sized from the first synthesis. The planned values below
-follow from the estimates, and the measured column is entered from that run.
+follow from the estimates. The measured column comes from the first
+synthesis of each level (run ``base``, ``PREFIX_ENTRIES`` at 32), and
+runs/floorplan.rst derives the sizes from it.
+
+Both levels are off the estimates. A slice counts about three quarters of
+its 24,000, although ``PREFIX_ENTRIES`` is at the largest accepted value,
+and the prefix table is most of it. The top counts more than twice its
+14,000 and exceeds the ceiling of 28,000 of the specification's limits.
+Most of the top's flops (7,756 of 11,269) are in the element buffers. The
+block as a whole is within 5% of 110,000.
 
 .. list-table::
    :header-rows: 1
@@ -894,16 +903,18 @@ follow from the estimates, and the measured column is entered from that run.
    * - Slice cells
      -
      - 24,000 (12,000 to 15,000 counting the planned units)
-     - first synthesis, see runs/
+     - 17,843, of which 10,829 logic, 2,351 flops, 2,282 buffers and 2,381
+       inverters
    * - Top cells
      -
      - 14,000 (15,000 to 20,000 counting the planned units, element buffers
        about 9,700)
-     - first synthesis, see runs/
+     - 33,127, of which 16,714 logic (183 clock gates), 11,269 flops, 2,519
+       buffers and 2,625 inverters
    * - Block cells
      - 4 x slice + top
      - 110,000
-     - first synthesis, see runs/
+     - 104,499
    * - Slice SRAM area
      - 3 x 351.12 + 702.24 um2
      - 1,755.6 um2
@@ -915,19 +926,19 @@ follow from the estimates, and the measured column is entered from that run.
    * - Partition core
      - (slice cell area + slice SRAM area) / 0.53
      - 116 x 72 um (8,352 um2)
-     - first synthesis, see runs/
+     - 112.32 x 69.66 um (7,824 um2, scan flops counted)
    * - Die width
      - west band + 2 x partition width + 12 um + east band
      - 320 um
-     - first synthesis, see runs/
+     - 316.98 um
    * - Die height
      - width / 1.6, at least 40 um + 2 x partition height + 12 um
      - 200 um
-     - first synthesis, see runs/
+     - 198.18 um
    * - Keep-out x
      - 0.4 x die width -/+ 17.5 um
      - 110.5 to 145.5 um
-     - first synthesis, see runs/
+     - 109.29 to 144.29 um
 
 At 116 x 72 um and 53%, a partition has 0.53 x 8,352 - 1,755.6 = 2,671 um2
 for cells, 0.111 um2 a cell at the estimate of 24,000. If the first synthesis
