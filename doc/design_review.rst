@@ -55,8 +55,10 @@ to the architecture is checked the same way and adds rows here.
      - Each rail on its own 50 um grid, ``VSS`` offset by half a pitch, fed
        over each pad's area. Split 0.3% slice and 2.1% top. Wide M8 and M9
        straps under the bumps.
-     - Early IR run on the placed top with the bump sources, then IR
-       sign-off at both levels
+     - Early IR run on the placed top with the bump sources
+       (runs/ir_estimate.rst: VDD 2.21%, ``VDD_SLICE`` 1.68%, VSS 2.42%,
+       estimates, so still open on VDD and VSS), then IR sign-off at both
+       levels
    * - R5
      - medium
      - Packets of 0 SIDs, one a beat, keep every committed count at 0 or 1,
@@ -134,8 +136,9 @@ to the architecture is checked the same way and adds rows here.
        rail.
      - ``pwr_slice_en``, isolation and the slice clock gates are forced on
        by ``scan_mode`` after the scanned flops.
-     - ``test=power`` (``scan_mode`` check), scan shift simulation on the
-       final netlists
+     - ``test=power`` (``scan_mode`` check), and the scan shift simulation,
+       which holds ``pwr_slice_en`` high on every sample of the placed top
+       (runs/scan_shift_sim.rst)
    * - C3
      - high
      - A packet cut short before an idle period blocked the register port.

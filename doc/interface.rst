@@ -71,10 +71,9 @@ A reset of one domain alone has these outcomes.
   return to zero. A register request that the cfg side holds during or after
   the reset is carried out once the core leaves reset, and is then
   acknowledged. Action-table commands also wait for the clear of the top's
-  SRAMs. A write that the core completed just before the reset can still
-  be acknowledged after it, up to 3 ``cfg_clk`` cycles after
-  ``core_rst_n`` falls, although the reset has returned its register to
-  zero.
+  SRAMs. A request whose acknowledge has not reached ``cfg_ack`` when
+  ``core_rst_n`` falls is carried out again after the reset, so a write is
+  never acknowledged and then undone by the reset.
 * ``cfg_rst_n`` alone. A request that the cfg side had passed to the core is
   still carried out by the core, but is never acknowledged. The cfg side
   passes on no new request until the core reports idle through a
@@ -600,7 +599,8 @@ TAP test data register
      - Serial input, shifted in on the rising ``tck`` edge.
    * - ``tap_tdo``
      - out
-     - Serial output, bit 0 of the shift register, from a flop.
+     - Serial output, bit 0 of the shift register, from a flop, held low
+       from the assertion of ``tap_trst_n``.
 
 The data register is 21 bits, shifted toward bit 0.
 

@@ -2,6 +2,7 @@
 module acl_cfg_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
+  input  logic        core_reset_cfg_n,
   input  logic        cfg_req,
   input  logic        cfg_write,
   input  logic [15:0] cfg_addr,
@@ -26,6 +27,7 @@ module acl_cfg_port (
   logic        ack_q;
   logic        ack_seen;
   logic        idle_seen;
+  logic        sync_reset_n;
 
   logic        request_seen;
   logic [1:0]  settle;
@@ -51,12 +53,15 @@ module acl_cfg_port (
 
   // Bring the core acknowledge and idle flag over
   // Both read as busy through a cfg reset, so no request starts before the
-  // core has shown that it finished the one the reset withdrew.
+  // core has shown that it finished the one the reset withdrew. A core reset
+  // clears them too, so a held request is carried out again after it.
+  assign sync_reset_n = cfg_rst_n & core_reset_cfg_n;
+
   sync_2ff #(
     .WIDTH(2)
   ) u_core_sync (
     .clk(cfg_clk),
-    .rst_n(cfg_rst_n),
+    .rst_n(sync_reset_n),
     .d({acknowledge, idle}),
     .q({ack_seen, idle_seen})
   );
@@ -72,7 +77,7 @@ module acl_cfg_port (
         request <= 1'b1;
       end
 
-      if (request && ack_seen) begin
+      if (request && ack_seen && core_reset_cfg_n) begin
         request <= 1'b0;
         ack_q <= 1'b1;
         cfg_rdata <= read_word;

@@ -13,39 +13,89 @@ module acl_ingress (
   input  logic             in_tvalid,
   output logic             in_tready,
 
-  // Beat to the dispatcher
+  // Decoded beat to the dispatcher
   input  logic             hold,
   input  logic             consume,
   output logic             beat_valid,
-  output logic [3:0]       beat_keep,
-  output logic [3:0]       beat_user,
+  output logic             beat_start,
+  output logic             beat_format,
+  output logic [3:0]       beat_first,
+  output logic [3:0]       beat_tail,
+  output logic [3:0]       beat_head,
+  output logic [7:0]       beat_length,
+  output logic [7:0]       beat_sl,
   output logic [3:0][63:0] beat_element,
-  output logic [3:0][15:0] beat_header,
   output logic             empty
 );
 
-  logic             ready;
-  logic             take;
-  logic             head_free;
-  logic             head_valid_next;
-  logic             skid_valid;
-  logic             skid_valid_next;
-  logic             head_load;
-  logic             skid_load;
-  logic             head_clk;
-  logic             skid_clk;
-  logic [3:0]       skid_keep;
-  logic [3:0]       skid_user;
-  logic [3:0][63:0] skid_element;
-  logic [3:0][15:0] skid_header;
-  logic [3:0][63:0] port_element;
-  logic [3:0][15:0] port_header;
+  // Fields of one beat after the decode
+  localparam int FIELDS = 2 + 3 * 4 + 16;
 
-  // Keep only the element and header fields of each word
+  logic                ready;
+  logic                take;
+  logic                head_free;
+  logic                head_valid_next;
+  logic                skid_valid;
+  logic                skid_valid_next;
+  logic                head_load;
+  logic                skid_load;
+  logic                head_clk;
+  logic                skid_clk;
+  logic [FIELDS-1:0]   skid_fields;
+  logic [3:0][63:0]    skid_element;
+  logic [FIELDS-1:0]   port_fields;
+  logic [3:0][63:0]    port_element;
+
+  logic [3:0] start;
+  logic [3:0] start_below;
+  logic [3:0] first;
+  logic [3:0] cut;
+  logic [3:0] kept;
+  logic [7:0] length;
+  logic [7:0] segments_left;
+
+  // Keep only the element field of each word
   for (genvar i = 0; i < 4; i++) begin : gen_lane
     assign port_element[i] = in_tdata[128*i+64 +: 64];
-    assign port_header[i] = in_tdata[128*i +: 16];
   end
+
+  // Find the first words and cut the beat at a second one
+  assign start = in_tkeep & in_tuser;
+
+  assign start_below[0] = 1'b0;
+  assign start_below[1] = start[0];
+  assign start_below[2] = |start[1:0];
+  assign start_below[3] = |start[2:0];
+
+  assign first = start & ~start_below;
+
+  assign cut[0] = 1'b0;
+  assign cut[1] = start[1] & start_below[1];
+  assign cut[2] = cut[1] | (start[2] & start_below[2]);
+  assign cut[3] = cut[2] | (start[3] & start_below[3]);
+
+  assign kept = in_tkeep & ~cut;
+
+  // Read the header of the first word
+  always_comb begin
+    length = '0;
+    segments_left = '0;
+    for (int i = 0; i < 4; i++) begin
+      length |= {8{first[i]}} & in_tdata[128*i+8 +: 8];
+      segments_left |= {8{first[i]}} & in_tdata[128*i +: 8];
+    end
+  end
+
+  // Split the kept lanes into the open packet's tail and the new head
+  assign port_fields = {
+    |start,
+    start[1] & start_below[1] | start[2] & start_below[2] | start[3] & start_below[3],
+    first,
+    kept & ~(start | start_below),
+    kept & (start | start_below),
+    length,
+    segments_left
+  };
 
   // Gate the handshake with the synchronized reset, which asserts at once
   assign in_tready = ready & rst_n;
@@ -80,15 +130,11 @@ module acl_ingress (
 
   always_ff @(posedge head_clk) begin
     if (skid_valid) begin
-      beat_keep <= skid_keep;
-      beat_user <= skid_user;
+      {beat_start, beat_format, beat_first, beat_tail, beat_head, beat_length, beat_sl} <= skid_fields;
       beat_element <= skid_element;
-      beat_header <= skid_header;
     end else begin
-      beat_keep <= in_tkeep;
-      beat_user <= in_tuser;
+      {beat_start, beat_format, beat_first, beat_tail, beat_head, beat_length, beat_sl} <= port_fields;
       beat_element <= port_element;
-      beat_header <= port_header;
     end
   end
 
@@ -101,10 +147,8 @@ module acl_ingress (
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_keep <= in_tkeep;
-    skid_user <= in_tuser;
+    skid_fields <= port_fields;
     skid_element <= port_element;
-    skid_header <= port_header;
   end
 
   assign empty = ~beat_valid & ~skid_valid;

@@ -10,11 +10,13 @@ module acl_link_tx
   input  logic        slice_ready_raw,
   output logic        slice_ready,
 
-  // Element buffer head
+  // Element buffer head, read by the buffer on an offer
+  output logic        take_first,
+  output logic        take_element,
   input  logic        head_valid,
   input  logic        head_first,
   input  logic [63:0] head_element,
-  output logic        pop,
+  input  logic        pop,
 
   // Packet queue entry of the next packet to start
   input  logic [7:0]  start_length,
@@ -66,11 +68,12 @@ module acl_link_tx
   // A command takes the boundary between packets ahead of buffered words.
   assign usable = slice_ready & ~flush;
   assign send_command = usable & command_request & ~open;
-  assign send_first = usable & ~send_command & head_valid & head_first & ~open;
-  assign send_element = usable & head_valid & ~head_first & open;
+  assign take_first = usable & ~send_command & ~open;
+  assign take_element = usable & open;
+  assign send_first = pop & head_first;
+  assign send_element = pop & ~head_first;
   assign send_close = usable & open & (closes != 4'd0) & (~head_valid | head_first);
 
-  assign pop = send_first | send_element;
   assign packet_start = send_first;
   assign command_sent = send_command;
 

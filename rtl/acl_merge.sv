@@ -25,6 +25,7 @@ module acl_merge
   // Reorder buffer
   input  logic [TAG_BITS-1:0]      head_tag,
   output logic                     merge_valid,
+  output logic                     merge_head,
   output logic [TAG_BITS-1:0]      merge_tag,
   output logic [28:0]              merge_status
 );
@@ -130,6 +131,7 @@ module acl_merge
   end
 
   assign merge_valid = |ready;
+  assign merge_head = |match;
   assign slice_pop = grant[3:0];
   assign queue_pop = grant[4];
 

@@ -51,12 +51,10 @@ module acl_packet_queue
   logic [DEPTH-1:0][8:0]          rule;
 
   logic [3:0] write_pointer;
-  logic [3:0] read_pointer;
   logic [2:0] start_pointer;
   logic [2:0] verdict_pointer;
   logic [3:0] count;
   logic [3:0] count_next;
-  logic [2:0] head;
   logic       head_fail;
   logic [DEPTH-1:0] head_select;
   logic [DEPTH-1:0] start_select;
@@ -64,7 +62,6 @@ module acl_packet_queue
   logic [DEPTH-1:0] verdict_clk;
 
   assign push_entry = write_pointer[2:0];
-  assign head = read_pointer[2:0];
 
   // Write a new packet and its verdict, each entry on gated clocks
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
@@ -137,14 +134,16 @@ module acl_packet_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      head_select <= DEPTH'(1);
       start_pointer <= '0;
       verdict_pointer <= '0;
       count <= '0;
       credit_ok <= 1'b1;
     end else begin
       write_pointer <= write_pointer + 4'(push);
-      read_pointer <= read_pointer + 4'(pop);
+      if (pop) begin
+        head_select <= {head_select[DEPTH-2:0], head_select[DEPTH-1]};
+      end
       count <= count_next;
       credit_ok <= count_next != 4'(DEPTH);
       if (flush) begin
@@ -158,7 +157,6 @@ module acl_packet_queue
   end
 
   // Read the entries through AND-OR trees on one-hot pointers
-  assign head_select = DEPTH'(1) << head;
   assign start_select = DEPTH'(1) << start_pointer;
 
   always_comb begin

@@ -12,6 +12,7 @@ module acl_reorder
 
   // Merge write
   input  logic                merge_valid,
+  input  logic                merge_head,
   input  logic [TAG_BITS-1:0] merge_tag,
   input  logic [28:0]         merge_status,
   output logic [TAG_BITS-1:0] head_tag,
@@ -35,6 +36,7 @@ module acl_reorder
   logic [ENTRIES-1:0] written;
   logic [6:0]         outstanding;
   logic [6:0]         outstanding_next;
+  logic               tag_ok_next;
   logic               read_head;
   logic               bypass_head;
   logic               issue;
@@ -50,8 +52,9 @@ module acl_reorder
 
   // Issue the head from the array, or straight from the merge when the
   // arriving tag is the head, whatever else the array holds
+  // The merge flags a head tag itself, which spares a tag compare here.
   assign read_head = ~hold & written[head_tag];
-  assign bypass_head = ~hold & ~written[head_tag] & merge_valid & (merge_tag == head_tag);
+  assign bypass_head = ~hold & ~written[head_tag] & merge_head;
   assign issue = read_head | bypass_head;
   assign write = merge_valid & ~bypass_head;
 
@@ -84,7 +87,20 @@ module acl_reorder
   assign issue_status = from_bypass ? bypass_status : rdata[28:0];
 
   // Count the tags in flight
-  assign outstanding_next = outstanding + 7'(tag_alloc) - 7'(issue);
+  // Each outcome is formed from the count alone, and the late allocation
+  // only selects one.
+  always_comb begin
+    if (tag_alloc && !issue) begin
+      outstanding_next = outstanding + 7'd1;
+      tag_ok_next = outstanding != 7'(ENTRIES - 1);
+    end else if (issue && !tag_alloc) begin
+      outstanding_next = outstanding - 7'd1;
+      tag_ok_next = 1'b1;
+    end else begin
+      outstanding_next = outstanding;
+      tag_ok_next = outstanding != 7'(ENTRIES);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,7 +108,7 @@ module acl_reorder
       tag_ok <= 1'b1;
     end else begin
       outstanding <= outstanding_next;
-      tag_ok <= outstanding_next != 7'(ENTRIES);
+      tag_ok <= tag_ok_next;
     end
   end
 

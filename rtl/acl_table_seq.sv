@@ -103,7 +103,8 @@ module acl_table_seq
   // Pass the entry read straight on, since the registers take it with done
   assign rdata = rsp_data[read_slice];
 
-  assign request = pending & {4{step == SEND}};
+  // Request straight from the pending flags, which are clear outside SEND
+  assign request = pending;
   assign read_done = (step == WAIT_READ) & read_back & ~rail_fail;
   assign done = step_done | read_done;
   assign busy = step != IDLE;

@@ -17,6 +17,7 @@ module acl_tdr (
   logic [20:0] shift;
   logic        busy_seen;
   logic        done_seen;
+  logic        done_held;
   logic [18:0] fail_seen;
   logic        start_request;
 
@@ -31,11 +32,17 @@ module acl_tdr (
   );
 
   // Take the fail bits while done is seen, since the core holds them then
+  // Done is reported one cycle later, together with the bits it qualifies,
+  // so a capture never pairs a new done with old fail bits.
   always_ff @(posedge tck) begin
     if (!trst_n) begin
       fail_seen <= '0;
-    end else if (done_seen) begin
-      fail_seen <= bist_fail;
+      done_held <= 1'b0;
+    end else begin
+      done_held <= done_seen;
+      if (done_seen) begin
+        fail_seen <= bist_fail;
+      end
     end
   end
 
@@ -44,7 +51,7 @@ module acl_tdr (
     if (!trst_n) begin
       shift <= '0;
     end else if (tap_select && tap_capture) begin
-      shift <= {fail_seen, done_seen, busy_seen};
+      shift <= {fail_seen, done_held, busy_seen};
     end else if (tap_select && tap_shift) begin
       shift <= {tap_tdi, shift[20:1]};
     end
@@ -62,7 +69,8 @@ module acl_tdr (
     end
   end
 
-  assign tap_tdo = shift[0];
+  // Hold the output low from the moment the reset asserts
+  assign tap_tdo = shift[0] & trst_n;
   assign bist_start_toggle = start_request;
 
 endmodule

@@ -50,11 +50,16 @@ module kantele_acl
   output logic [23:0]  scan_out
 );
 
+  // Element buffer size, entries a lane bank and beats
+  localparam int BUFFER_ROWS = 7;
+  localparam int BUFFER_BEATS = 8;
+
   // Clocks and resets
   logic clk;
   logic cfg_clock;
   logic rst_n;
   logic cfg_reset_n;
+  logic        core_reset_cfg_n;
   logic tap_reset_n;
 
   // Register port to core
@@ -123,15 +128,20 @@ module kantele_acl
   logic             ingress_hold_all;
   logic             consume;
   logic             beat_valid;
-  logic [3:0]       beat_keep;
-  logic [3:0]       beat_user;
+  logic             beat_start;
+  logic             beat_format;
+  logic [3:0]       beat_first;
+  logic [3:0]       beat_tail;
+  logic [3:0]       beat_head;
+  logic [7:0]       beat_length;
+  logic [7:0]       beat_sl;
   logic [3:0][63:0] beat_element;
-  logic [3:0][15:0] beat_header;
   logic             ingress_empty;
 
   // Dispatcher
   logic [3:0]          lane_first;
   logic [3:0][3:0]     lane_write;
+  logic [3:0]          beat_write;
   logic [3:0]          take_head;
   logic                tag_alloc;
   logic [TAG_BITS-1:0] packet_tag;
@@ -156,8 +166,13 @@ module kantele_acl
   logic [3:0]                slice_clk;
   logic [3:0]                slice_ready;
   logic [3:0]                credit_ok;
-  logic [3:0][3:0]           bank_room;
-  logic [3:0]                beat_room;
+  logic [3:0][3:0][2:0]      bank_used;
+  logic [3:0][3:0]           beat_used;
+  logic [3:0]                popped;
+  logic [3:0][3:0]           popped_lane;
+  logic [3:0]                popped_last;
+  logic [3:0]                take_first;
+  logic [3:0]                take_element;
   logic [3:0][2:0]           queue_entry;
   logic [3:0][8:0]           load_sent;
   logic [3:0]                buffer_empty;
@@ -208,6 +223,7 @@ module kantele_acl
   logic                bypass_room;
   logic [TAG_BITS-1:0] head_tag;
   logic                merge_valid;
+  logic                merge_head;
   logic [TAG_BITS-1:0] merge_tag;
   logic [28:0]         merge_status;
   logic                tag_ok;
@@ -248,6 +264,16 @@ module kantele_acl
     .rst_n_out(cfg_reset_n)
   );
 
+  // Copy the core reset into the cfg domain
+  // It stops an acknowledge already on its way from ending a request that
+  // the core reset then undoes, so the request is carried out after it.
+  reset_sync u_core_reset_cfg (
+    .clk(cfg_clock),
+    .rst_n_in(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(core_reset_cfg_n)
+  );
+
   reset_sync u_tap_reset (
     .clk(tck),
     .rst_n_in(tap_trst_n),
@@ -259,6 +285,7 @@ module kantele_acl
   acl_cfg_port u_cfg_port (
     .cfg_clk(cfg_clock),
     .cfg_rst_n(cfg_reset_n),
+    .core_reset_cfg_n(core_reset_cfg_n),
     .cfg_req(cfg_req),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
@@ -407,21 +434,32 @@ module kantele_acl
     .hold(ingress_hold_all),
     .consume(consume),
     .beat_valid(beat_valid),
-    .beat_keep(beat_keep),
-    .beat_user(beat_user),
+    .beat_start(beat_start),
+    .beat_format(beat_format),
+    .beat_first(beat_first),
+    .beat_tail(beat_tail),
+    .beat_head(beat_head),
+    .beat_length(beat_length),
+    .beat_sl(beat_sl),
     .beat_element(beat_element),
-    .beat_header(beat_header),
     .empty(ingress_empty)
   );
 
   // Dispatcher
-  acl_dispatch u_dispatch (
+  acl_dispatch #(
+    .BUFFER_ROWS(BUFFER_ROWS),
+    .BUFFER_BEATS(BUFFER_BEATS)
+  ) u_dispatch (
     .clk(clk),
     .rst_n(rst_n),
     .beat_valid(beat_valid),
-    .beat_keep(beat_keep),
-    .beat_user(beat_user),
-    .beat_header(beat_header),
+    .beat_start(beat_start),
+    .beat_format(beat_format),
+    .beat_first(beat_first),
+    .beat_tail(beat_tail),
+    .beat_head(beat_head),
+    .beat_length(beat_length),
+    .beat_sl(beat_sl),
     .consume(consume),
     .classify_enable(classify_enable),
     .slices_on(slices_on),
@@ -430,14 +468,18 @@ module kantele_acl
     .close_open(close_request),
     .rail_fail(rail_fail),
     .credit_ok(credit_ok),
-    .bank_room(bank_room),
-    .beat_room(beat_room),
+    .bank_used(bank_used),
+    .beat_used(beat_used),
+    .popped(popped),
+    .popped_lane(popped_lane),
+    .popped_last(popped_last),
     .queue_entry(queue_entry),
     .load_sent(load_sent),
     .tag_ok(tag_ok),
     .bypass_room(bypass_room),
     .lane_first(lane_first),
     .lane_write(lane_write),
+    .beat_write(beat_write),
     .take_head(take_head),
     .tag_alloc(tag_alloc),
     .packet_tag(packet_tag),
@@ -461,7 +503,10 @@ module kantele_acl
 
   // Slice-side units, one set per slice
   for (genvar s = 0; s < SLICES; s++) begin : gen_slice
-    acl_elem_buffer u_buffer (
+    acl_elem_buffer #(
+      .ROWS(BUFFER_ROWS),
+      .BEATS(BUFFER_BEATS)
+    ) u_buffer (
       .clk(clk),
       .rst_n(rst_n),
       .flush(rail_fail),
@@ -469,8 +514,14 @@ module kantele_acl
       .lane_element(beat_element),
       .lane_first(lane_first),
       .lane_write(lane_write[s]),
-      .bank_room(bank_room[s]),
-      .beat_room(beat_room[s]),
+      .beat_write(beat_write[s]),
+      .bank_used(bank_used[s]),
+      .beat_used(beat_used[s]),
+      .popped(popped[s]),
+      .popped_lane(popped_lane[s]),
+      .popped_last(popped_last[s]),
+      .take_first(take_first[s]),
+      .take_element(take_element[s]),
       .head_valid(head_valid[s]),
       .head_first(head_first[s]),
       .head_element(head_element[s]),
@@ -512,6 +563,8 @@ module kantele_acl
       .flush(rail_fail),
       .slice_ready_raw(ready_return[s]),
       .slice_ready(slice_ready[s]),
+      .take_first(take_first[s]),
+      .take_element(take_element[s]),
       .head_valid(head_valid[s]),
       .head_first(head_first[s]),
       .head_element(head_element[s]),
@@ -698,6 +751,7 @@ module kantele_acl
     .bypass_room(bypass_room),
     .head_tag(head_tag),
     .merge_valid(merge_valid),
+    .merge_head(merge_head),
     .merge_tag(merge_tag),
     .merge_status(merge_status)
   );
@@ -709,6 +763,7 @@ module kantele_acl
     .tag_ok(tag_ok),
     .empty(reorder_empty),
     .merge_valid(merge_valid),
+    .merge_head(merge_head),
     .merge_tag(merge_tag),
     .merge_status(merge_status),
     .head_tag(head_tag),

@@ -7,3 +7,9 @@ base,kantele_acl,detail_place,-229.6,-144486.4,5.6,3126.8,,,dispatcher and eleme
 base-2,kantele_acl,detail_place,-268.5,-164881.9,9.0,3088.2,,6542.2,slice views of base-2; same loops
 base-3,kantele_acl,detail_place,-287.6,-148630.2,5.7,3089.9,,6541.4,strip rows north of u_slice0 cut; IR estimate (ir_estimate.rst)
 ci,acl_slice,cts,,,,,,,flow/post_cts.tcl: 2 setup endpoints repaired, 296 hold buffers, legal
+timing1,kantele_acl,detail_place,-210.6,-38487.8,19.3,2898.8,,,beat decoded in the ingress; registered pair order; buffer head lanes registered (top_dispatch_timing.rst)
+timing2,kantele_acl,detail_place,-249.6,-98924.7,19.4,2945.3,,,room flags registered in the buffers; wires both ways remain
+timing3,kantele_acl,detail_place,-71.2,-13821.0,19.0,2955.2,,,room counted in the dispatcher; bank_first registered
+timing4,kantele_acl,detail_place,-81.2,-10524.8,19.1,2749.6,,,pop made in the buffer; worst from power state and slice ready
+timing5,kantele_acl,detail_place,-73.3,-4220.9,19.2,2901.8,,,buffer counts from the dispatcher; classify mode registered
+timing6,kantele_acl,detail_place,-46.2,-2695.9,16.5,2974.6,,,open slice one-hot; table request from pending flags

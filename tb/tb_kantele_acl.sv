@@ -1060,6 +1060,8 @@ module tb_kantele_acl;
     expected_fail = slices_on ? 19'b0 : {3'b000, 16'hFFFF};
     if (bits[20:2] !== expected_fail) fail($sformatf("BIST fail bits %h, expected %h", bits[20:2], expected_fail));
     note($sformatf("BIST done, fail bits %h", bits[20:2]));
+    read_status(status);
+    if (status[8]) fail($sformatf("STATUS[8] high after BIST (%h)", status));
     if (action_write_during) begin
       table_read_check(5, index, 0);
       check_table_failed("action write during BIST");
