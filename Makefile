@@ -7,17 +7,17 @@ export TMPDIR := /tmp
 include flow/flow.mk
 
 SIGNOFF_OUT = build/signoff
-CHECK_CORES ?= 8
+CHECK_CORES ?= $(shell nproc)
 
 .PHONY: ci bench mutants early early-slice early-top
 .PHONY: scan-sim four-state pictures clean
 
 PICTURE_STAGE ?= 3_place
 
-# Continuous integration: the bench on RTL, the slice through
+# Continuous integration: the bench and its mutants on RTL, the slice through
 # placement with the flow's own checks, early sign-off of both levels and the
 # floorplan and scan check of the placed slice
-ci: bench early check-floorplan-slice
+ci: bench mutants early check-floorplan-slice
 
 # Testbench on RTL, with the lock and design rules
 bench:

@@ -24,32 +24,35 @@ SRAMs rest on their typical-only views and are estimates.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained elements, eight-SID packets | at least 4000 per 1000 cycles | 4000 | bench `test=workload` | see below |
-| Sustained packets, 0 to 3 SIDs | at least 1000 per 1000 cycles | 1000 | bench `test=short_packets` | see below |
-| Long lists, 8 to 32 SIDs | at least 3000 per 1000 cycles | 3825 | bench `test=long_lists` | see below |
-| Long lists, 63 and 127 SIDs | at least 3000 per 1000 cycles | 1378 (open) | bench `test=over_32` | see below |
-| Verdict latency over n | at most 15 cycles | 14 | bench `test=latency` | see below |
+| Sustained elements, eight-SID packets | at least 4000 per 1000 cycles | 4000 | bench `test=workload` | 950bd89 |
+| Sustained packets, 0 to 3 SIDs | at least 1000 per 1000 cycles | 1000 | bench `test=short_packets` | 950bd89 |
+| Long lists, 8 to 32 SIDs | at least 3000 per 1000 cycles | 3825 | bench `test=long_lists` | 950bd89 |
+| Long lists, 63 and 127 SIDs | at least 3000 per 1000 cycles | 1378 (open) | bench `test=over_32` | 950bd89 |
+| Verdict latency over n | at most 15 cycles | 14 | bench `test=latency` | 950bd89 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20 | `make mutants`, runs/mutants.rst | 950bd89 |
 | Slice cells at first synthesis | estimate 24,000 | 17,843 | flow `base`, runs/floorplan.rst | 6fe0719 |
 | Top cells at first synthesis | estimate 14,000, ceiling 28,000 | 33,127 (over) | flow `base`, runs/floorplan.rst | 6fe0719 |
 | Partition utilization | 53% at start | 52.4% placed | flow `base-2`, runs/check_floorplan.rst | 6fe0719 |
 | Placed setup slack, slice, SS | no worse than about -48 ps | +47.4 ps | flow `rstfix`, runs/slice_reset_register.rst | ef76ab9 |
-| Placed setup slack, top, SS | no worse than about -48 ps | -287.6 ps (open) | flow `base-3`, runs/top_placement.rst | 6fe0719 |
+| Placed setup slack, top, SS | no worse than about -48 ps | -46.2 ps | flow `timing6`, runs/top_dispatch_timing.rst | 950bd89 |
 | SLVT share | at most 25% | 0% | flow `base`, runs/slice_vt.rst | 6fe0719 |
-| Scan chains | 24, each at most 1,500 flops | slice 4 x 588, top 8 x 1,408 | runs/scan_shift_sim.rst | 8a6ce35 |
+| Scan chains | 24, each at most 1,500 flops | slice 4 x 588, top 7 x 1,407 and 1 x 1,405 | `make check-floorplan` on `base-2` and `timing6` | 950bd89 |
 | Static IR, top share at peak | at most 2.1% | VDD 2.21%, VSS 2.42% (estimate, open) | runs/ir_estimate.rst | 6fe0719 |
 | Static IR, VDD_SLICE at the top | at most 2.1% | 1.68% (estimate) | runs/ir_estimate.rst | 6fe0719 |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the RTL of both levels, the reference
-model and the self-checking testbench, whose eleven runs pass on RTL; the
+model and the self-checking testbench, whose eleven runs pass on RTL; placed
+setup slack at the slow corner no worse than -48 ps at both levels; the
 constraints of every mode at both levels, which pass `signoff run --early`;
 both levels synthesized at full size and placed on the designed floorplan,
 with scan chains stitched and checked by the scan shift simulation.
 
 Open, each with its reason in signoff/pending or the run records:
-- The top's placed setup slack is below the bound, set by the dispatcher and
-  element buffer loops (runs/top_placement.rst).
+- The top's placement is congested in the west band, where the element
+  buffers sit (the placer's estimate reads about 2,975 against 45 for the
+  slice), so routing is still to be shown.
 - Lists longer than 41 SIDs run below three elements a cycle
   (doc/design_review.rst, C6).
 - The early IR estimate exceeds the top's 2.1% share on VDD and VSS
@@ -61,7 +64,7 @@ Open, each with its reason in signoff/pending or the run records:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the testbench
-on RTL under `signoff`, the slice flow through placement with the flow's own
+and its mutants on RTL under `signoff`, the slice flow through placement with the flow's own
 checks, `signoff run --early` on both levels, and the floorplan and scan
 check of the placed slice.
 
