@@ -13,3 +13,5 @@ timing3,kantele_acl,detail_place,-71.2,-13821.0,19.0,2955.2,,,room counted in th
 timing4,kantele_acl,detail_place,-81.2,-10524.8,19.1,2749.6,,,pop made in the buffer; worst from power state and slice ready
 timing5,kantele_acl,detail_place,-73.3,-4220.9,19.2,2901.8,,,buffer counts from the dispatcher; classify mode registered
 timing6,kantele_acl,detail_place,-46.2,-2695.9,16.5,2974.6,,,open slice one-hot; table request from pending flags
+base,acl_slice,global_route,7.3,0.0,,0,,,stock tree; 296 hold buffers; no overflow (first_clock_tree.rst)
+timing6,kantele_acl,cts,-10191.4,-6735398.0,,,,,stopped in the repair after the tree; misses at the slice clock gate enables (first_clock_tree.rst)
