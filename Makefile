@@ -5,23 +5,31 @@ export FLOW_HOME
 export TMPDIR := /tmp
 
 include flow/flow.mk
+-include flow/reports.mk
+-include flow/offon.mk
 
 SIGNOFF_OUT = build/signoff
 CHECK_CORES ?= $(shell nproc)
 
-.PHONY: ci bench mutants early early-slice early-top
-.PHONY: scan-sim four-state pictures clean
+.PHONY: ci bench coverage mutants early early-slice early-top
+.PHONY: scan-sim four-state pictures clean signoff signoff-build bump-sources
 
 PICTURE_STAGE ?= 3_place
 
-# Continuous integration: the bench and its mutants on RTL, the slice through
-# placement with the flow's own checks, early sign-off of both levels and the
-# floorplan and scan check of the placed slice
-ci: bench mutants early check-floorplan-slice
+# Continuous integration: the bench, its coverage and its mutants on RTL, the
+# slice through placement with the flow's own checks, early sign-off of both
+# levels and the floorplan and scan check of the placed slice. The top's
+# early run takes the slice's views from placement, so that CI stays short.
+ci:
+	$(MAKE) SLICE_VIEW_SOURCE=3_place bench coverage mutants early check-floorplan-slice
 
 # Testbench on RTL, with the lock and design rules
 bench:
 	signoff run signoff/kantele_acl.toml --only lock,design,bench -j $(CHECK_CORES) --out $(SIGNOFF_OUT)/bench
+
+# Line and branch coverage of the RTL by the bench
+coverage:
+	signoff run signoff/kantele_acl.toml --only coverage -j $(CHECK_CORES) --out $(SIGNOFF_OUT)/coverage
 
 # Mutants of the RTL against the bench
 mutants:
@@ -45,6 +53,43 @@ scan-sim:
 four-state:
 	python3 scripts/four_state_sim.py --level acl_slice
 	python3 scripts/four_state_sim.py --level kantele_acl
+
+# Bump feed points of the routed top, for sign-off's static IR. The table is
+# committed, and a rebuild that changes it stops here.
+BUMPS = signoff/kantele_acl.bumps.toml
+
+bump-sources:
+	mkdir -p $(BUILD)/reports
+	BUMP_ODB=$(TOP_RESULTS)/6_final.odb BUMP_PITCH=50 BUMP_PAD=16 BUMP_TOML=$(BUILD)/reports/bumps.toml $(OPENROAD) scripts/bump_sources.tcl
+	cmp -s $(BUILD)/reports/bumps.toml $(BUMPS) || { cp $(BUILD)/reports/bumps.toml $(BUMPS); echo "$(BUMPS) changed: commit it and run again"; exit 1; }
+
+# Both levels from a clean checkout: the slice to GDS and its views, then the
+# top on those views to GDS
+signoff-build:
+	$(MAKE) slice-final
+	$(MAKE) slice-abstract
+	$(MAKE) top-final
+
+# Sign-off of both levels and the project's own checks, outside CI. Every
+# step runs however the ones before it ended, and the target fails at the
+# end if any of them failed.
+SIGNOFF_CORES ?= 8
+SIGNOFF_STEPS = \
+	"signoff run signoff/acl_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acl_slice" \
+	"signoff run signoff/kantele_acl.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kantele_acl" \
+	"$(MAKE) scan-sim" \
+	"$(MAKE) four-state" \
+	"$(MAKE) off-on" \
+	"$(MAKE) reports"
+
+signoff: signoff-build bump-sources
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  sh -c "$$step" || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then printf "Failed steps:$$failed\n"; exit 1; fi; \
+	echo "Every sign-off step finished"
 
 clean:
 	rm -rf build/acl_slice build/kantele_acl build/signoff build/netsim

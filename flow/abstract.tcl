@@ -1,19 +1,30 @@
 # Slice views for one corner
 
-# Load the placed slice with this corner's Liberty alone
+# Load the slice with this corner's Liberty alone
 set corner $::env(VIEW_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-set stage [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "3_place"}]
+set stage [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "6_final"}]
 read_db $::env(RESULTS_DIR)/$stage.odb
 
 # Read the constraints without port drivers, since write_timing_model would
 # count the clock port's driving cell into every arc
 set ::env(SDC_DRIVING_CELLS) 0
+set routed [string match 6_* $stage]
+set ::clock_tree_built [expr {$routed || [string match 4_* $stage] || [string match 5_* $stage]}]
 read_sdc $::env(ACL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Take the routed slice's extracted parasitics, or estimate them earlier
+if {$routed} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 set_clock_latency -source 0 [all_clocks]
 
 # Write the timing view, and the abstract once

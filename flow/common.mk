@@ -30,7 +30,9 @@ export PLACE_SITE = asap7sc7p5t
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export MACRO_PLACE_HALO = 2 2
-export HOLD_SLACK_MARGIN = 0.010
+# Margins are in the Liberty's time unit (ps). Hold keeps 15 ps, since flat
+# timing reads a block's hold a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Placement

@@ -18,8 +18,8 @@ SLICE_RESULTS = $(BUILD)/acl_slice/results/asap7/acl_slice/$(SLICE_VARIANT)
 TOP_RESULTS = $(BUILD)/kantele_acl/results/asap7/kantele_acl/$(TOP_VARIANT)
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract
-.PHONY: top-synth top-floorplan top-place
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 .PHONY: cell-count slice-cell-count top-cell-count slice-timing top-timing ir-estimate
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top
 
@@ -33,20 +33,34 @@ slice-floorplan:
 slice-place:
 	$(SLICE_FLOW) place
 
+slice-cts:
+	$(SLICE_FLOW) cts
+
+slice-route:
+	$(SLICE_FLOW) route
+
+slice-final:
+	$(SLICE_FLOW) finish
+
 # Write the views one corner a session, so that each Liberty keeps its own
-# corner's clock-to-output
+# corner's clock-to-output. The top is built on the routed slice's views;
+# CI takes them from placement (SLICE_VIEW_SOURCE=3_place) to stay short.
+SLICE_VIEW_SOURCE ?= 6_final
 SLICE_VIEWS = $(SLICE_RESULTS)/acl_slice.lef $(SLICE_RESULTS)/acl_slice_slow.lib $(SLICE_RESULTS)/acl_slice_fast.lib $(SLICE_RESULTS)/acl_slice_typical.lib
 
 slice-abstract: $(SLICE_VIEWS)
 
-$(SLICE_VIEWS) &: $(SLICE_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/abstract.tcl
+$(SLICE_VIEWS) &: $(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE).odb $(PROJECT_ROOT)/flow/abstract.tcl
 	for corner in slow fast typical; do \
-	  $(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/abstract.tcl \
+	  $(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/abstract.tcl ABSTRACT_SOURCE=$(SLICE_VIEW_SOURCE) \
 	    VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
 $(SLICE_RESULTS)/3_place.odb:
 	$(SLICE_FLOW) place
+
+$(SLICE_RESULTS)/6_final.odb:
+	$(SLICE_FLOW) finish
 
 # Top
 top-synth: $(SLICE_VIEWS)
@@ -57,6 +71,15 @@ top-floorplan: top-synth
 
 top-place: top-synth
 	$(TOP_FLOW) place
+
+top-cts: top-synth
+	$(TOP_FLOW) cts
+
+top-route: top-synth
+	$(TOP_FLOW) route
+
+top-final: top-synth
+	$(TOP_FLOW) finish
 
 # Project reports and checks
 slice-cell-count:

@@ -5,12 +5,10 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set pitch $::env(BUMP_PITCH)
 
-# Connect every supply pin, the slices' own to the switched rail. The first
-# rule that matches a pin wins, so the slices' rule comes first.
-add_global_connection -net VDD_SLICE -inst_pattern {^u_slice[0-9]+$} -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+# Connect every supply pin as the power intent gives, the slices' own to the
+# switched rail
+source $::env(FLOW_SCRIPTS)/upf_connect.tcl
+upf_global_connect $::env(UPF_FILE)
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SLICE
 
 # Lay a group of parallel straps under every bump of one rail. M9 is thin,

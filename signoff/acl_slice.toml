@@ -2,12 +2,12 @@ include = "signoff/acl_slice.limits.toml"
 design = "designs/acl_slice.json"
 
 [vars]
-build = "build/acl_slice"
+build = "build/acl_slice/results/asap7/acl_slice/base"
 
 [files]
-synth = "$build/synth.v"
-odb = "$build/final.odb"
-gds = "$build/final.gds"
+synth = "$build/1_2_yosys.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # Modes
 [[mode]]
@@ -57,3 +57,12 @@ model = ["models/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
+
+# The top's SRAMs, for the bench at the top
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]

@@ -1,14 +1,14 @@
-include = "signoff/kantele_acl.limits.toml"
+include = ["signoff/kantele_acl.limits.toml", "signoff/kantele_acl.bumps.toml"]
 design = "design.json"
 
 [vars]
-build = "build/kantele_acl"
-slice_build = "build/acl_slice"
+build = "build/kantele_acl/results/asap7/kantele_acl/base"
+slice_build = "build/acl_slice/results/asap7/acl_slice/base"
 
 [files]
-synth = "$build/synth.v"
-odb = "$build/final.odb"
-gds = "$build/final.gds"
+synth = "$build/1_2_yosys.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # Modes
 [[mode]]
@@ -108,7 +108,7 @@ reason = "the flow swaps in scan flops and stitches the chains after synthesis"
 name = "acl_slice"
 lef = "$slice_build/acl_slice.lef"
 lib = { slow = "$slice_build/acl_slice_slow.lib", fast = "$slice_build/acl_slice_fast.lib", typical = "$slice_build/acl_slice_typical.lib" }
-gds = "$slice_build/final.gds"
+gds = "$slice_build/6_final.gds"
 
 # SRAMs
 [[macro]]

@@ -22,6 +22,8 @@ create_supply_net VSS -domain PD_SLICE -reuse
 connect_supply_net VDD -ports VDD
 connect_supply_net VDD_SLICE -ports VDD_SLICE
 connect_supply_net VSS -ports VSS
+connect_supply_net VDD_SLICE -ports {u_slice0/VDD u_slice1/VDD u_slice2/VDD u_slice3/VDD}
+connect_supply_net VSS -ports {u_slice0/VSS u_slice1/VSS u_slice2/VSS u_slice3/VSS}
 set_domain_supply_net PD_AON -primary_power_net VDD -primary_ground_net VSS
 set_domain_supply_net PD_SLICE -primary_power_net VDD_SLICE -primary_ground_net VSS
 
