@@ -21,7 +21,7 @@ PICTURE_STAGE ?= 3_place
 # levels and the floorplan and scan check of the placed slice. The top's
 # early run takes the slice's views from placement, so that CI stays short.
 ci:
-	$(MAKE) SLICE_VIEW_SOURCE=3_place bench coverage mutants early check-floorplan-slice
+	$(MAKE) SLICE_VIEW_SOURCE=3_place bench coverage mutants early-slice slice-abstract early-top check-floorplan-slice
 
 # Testbench on RTL, with the lock and design rules
 bench:

@@ -19,7 +19,7 @@ TOP_RESULTS = $(BUILD)/kantele_acl/results/asap7/kantele_acl/$(TOP_VARIANT)
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final
 .PHONY: cell-count slice-cell-count top-cell-count slice-timing top-timing ir-estimate
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top
 
@@ -63,7 +63,14 @@ $(SLICE_RESULTS)/6_final.odb:
 	$(SLICE_FLOW) finish
 
 # Top
-top-synth: $(SLICE_VIEWS)
+# The top takes the slice's views as they stand and never rebuilds the
+# slice, whose flow must not run twice at once in one folder
+top-views:
+	@for view in $(SLICE_VIEWS); do \
+	  test -f $$view || { echo "missing slice view $$view: run make slice-abstract"; exit 1; }; \
+	done
+
+top-synth: top-views
 	$(TOP_FLOW) synth
 
 top-floorplan: top-synth
