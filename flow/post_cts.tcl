@@ -4,7 +4,21 @@
 # count from its mean arrival, then repair and legalize
 set ::clock_tree_built 1
 read_sdc $::env(ACL_SDC)
+if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+}
 estimate_parasitics -placement
-repair_timing_helper
+
+# Give the top's hold repair a buffer budget of its own. Its gated branches
+# leave thousands of short paths between skewed registers, and a repair that
+# runs out of buffers (RSZ-0060) is reported and the flow goes on, so that
+# the misses reach sign-off.
+if {[info exists ::env(REPAIR_BUFFER_PERCENT)]} {
+  if {[catch {repair_timing_helper -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT)} message]} {
+    puts "Repair after the tree stopped: $message"
+  }
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose

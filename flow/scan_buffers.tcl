@@ -68,8 +68,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "Scan ports: $buffered buffers inserted"
 
-# Build the scan enable tree: a buffer for each 16 um tile of sinks, a
-# buffer for each 64 um tile of those, and one at the port
+# Build the scan enable tree: a buffer for each 8 um tile of sinks, a
+# buffer for each 32 um tile of those, and one at the port. Tiles of 16 um
+# held up to 150 flops of the prefix table, whose enable slewed 0.85 ns.
 proc buffer_by_tile {net sinks tile master prefix} {
   set block [ord::get_db_block]
   set groups {}
@@ -113,8 +114,8 @@ foreach iterm [$enable_net getITerms] {
     lappend sinks $iterm
   }
 }
-set leaves [buffer_by_tile $enable_net $sinks [expr {16 * $dbu}] BUFx4_ASAP7_75t_R scan_enable_leaf]
-set branches [buffer_by_tile $enable_net $leaves [expr {64 * $dbu}] BUFx8_ASAP7_75t_R scan_enable_branch]
+set leaves [buffer_by_tile $enable_net $sinks [expr {8 * $dbu}] BUFx4_ASAP7_75t_R scan_enable_leaf]
+set branches [buffer_by_tile $enable_net $leaves [expr {32 * $dbu}] BUFx8_ASAP7_75t_R scan_enable_branch]
 lassign [port_location $enable_port] x y
 set root [placed_buffer BUFx12f_ASAP7_75t_R scan_enable_root $x $y]
 set trunk [odb::dbNet_create $block scan_enable_trunk]

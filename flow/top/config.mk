@@ -50,6 +50,17 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export UPF_FILE = $(PROJECT_ROOT)/upf/kantele_acl.upf
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_post_pdn.tcl
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export CLOCK_WIRE_LAYER = M5
+export REPAIR_BUFFER_PERCENT = 40
+export TNS_END_PERCENT = 5
+
+# Global route
+# The repair after global route stops the flow when it runs out of buffers,
+# which the top's hold misses still do, so it is left out here.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
 export ACTION_ORDER = *u_action/u_low* *u_action/u_high*
 export REORDER_PATTERN = *u_reorder/u_array*

@@ -1,0 +1,27 @@
+# Before the clock tree
+
+# Estimate clock wires on the trunks' layer. The platform's clock figure
+# (51 ohm/um) is nearer M1's and inflates every branch delay.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# Strengthen the clock gates and muxes of the wrappers. The RTL names the
+# smallest drive, which leaves each gate driving its branch with 150 to
+# 190 ps of delay at the slow corner.
+set db [ord::get_db]
+set swapped {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  set stronger ""
+  if {[regexp {^ICGx1_ASAP7_75t_([A-Z]+)$} $master -> vt]} {
+    set stronger ICGx4_ASAP7_75t_$vt
+  } elseif {[regexp {^AO22x1_ASAP7_75t_([A-Z]+)$} $master -> vt] && [string match *clk_mux/u_mux [$inst getName]]} {
+    set stronger AO22x2_ASAP7_75t_$vt
+  }
+  if {$stronger ne ""} {
+    $inst swapMaster [$db findMaster $stronger]
+    dict incr swapped "$master to $stronger"
+  }
+}
+dict for {change count} $swapped {
+  puts "Clock cells: $count from $change"
+}
