@@ -67,6 +67,7 @@ bump-sources:
 # top on those views to GDS
 signoff-build:
 	$(MAKE) slice-final
+	$(MAKE) slice-eco
 	$(MAKE) slice-abstract
 	$(MAKE) top-final
 

@@ -53,6 +53,8 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_post_pdn.tcl
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export CLOCK_WIRE_LAYER = M5
+# A BUFx12 tree: a BUFx24 wire buffer found no legal site in one run (DPL-0036)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export REPAIR_BUFFER_PERCENT = 40
 export TNS_END_PERCENT = 5
 
