@@ -91,7 +91,8 @@
       "+test=power +seed=8",
       "+test=reset_single +seed=9",
       "+test=reset_all +seed=10",
-      "+test=bist +seed=11"
+      "+test=bist +seed=11",
+      "+test=power_events +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

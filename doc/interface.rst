@@ -528,6 +528,9 @@ Power control
    * - ``pwr_slice_good``
      - in
      - Rail good from the regulator. Asynchronous, synchronized in the core.
+       On a rail failure the regulator must keep the rail in range for 5 ns
+       after good falls, which covers the synchronizer, the controller step
+       and the clamps, so that no unknown slice output passes them.
 
 The power controller runs these sequences.
 
@@ -559,14 +562,20 @@ within 600 cycles.
    * - Off request in either Wait state or Reset
      - The sequence stops, ``pwr_slice_en`` falls and the state is Off.
        Acknowledged then.
-   * - On request while Drain
+   * - On request while Drain after an Off request
      - Not possible: the Off request is not yet acknowledged, so the port is
        busy.
+   * - On request while Drain after a rail failure
+     - Acknowledged at once, and STATUS[7] clears. The shutdown steps finish,
+       and the On sequence then starts from Wait for rail low, also when the
+       request arrives in the last step.
    * - ``pwr_slice_good`` falls while Reset, On or Drain
      - Rail failure. Isolation asserts at once, then slice reset, clock stop
        and ``pwr_slice_en`` low follow as for Off, and STATUS[7] is set.
        Every packet held by the slices gets a verdict with ``bypass`` and
-       ``rail_fail``, in order. A waiting slice-table command ends with
+       ``rail_fail``, in order. A packet still open is closed as for Off, so
+       its verdict also carries ``truncated``. A slice-table command that is
+       waiting, or that was accepted in the cycle of the failure, ends with
        STATUS[9]. An Off request waiting in Drain is acknowledged.
    * - ``pwr_slice_good`` rises while Off or Wait for rail low
      - No change.

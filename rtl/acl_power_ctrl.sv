@@ -156,7 +156,7 @@ module acl_power_ctrl (
             shutdown_next = 1'b0;
             on_pending_next = 1'b0;
             off_reached = off_wanted;
-            state_next = on_pending ? POWER_WAIT_LOW : POWER_OFF;
+            state_next = (on_pending || on_req) ? POWER_WAIT_LOW : POWER_OFF;
           end
         end
       endcase

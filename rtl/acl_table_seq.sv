@@ -22,6 +22,7 @@ module acl_table_seq
   input  logic [3:0]       rsp_valid,
   input  logic [3:0][63:0] rsp_data,
   input  logic             rail_fail,
+  input  logic             rail_failed,
   output logic             busy
 );
 
@@ -39,9 +40,14 @@ module acl_table_seq
   logic       write_end;
   logic       read_done;
   logic       step_done;
+  logic       rail_down;
 
   assign read_back = rsp_valid[read_slice];
   assign write_end = (pending & ~sent) == 4'd0;
+
+  // Take the failed flag too, since a command can start in the cycle after
+  // the failure pulse, when the slices never answer again
+  assign rail_down = rail_fail | rail_failed;
 
   // Send the command at each slice's boundary, then wait for the read data
   // A rail failure ends a waiting command with an error.
@@ -66,7 +72,7 @@ module acl_table_seq
 
         SEND: begin
           pending <= pending & ~sent;
-          if (rail_fail) begin
+          if (rail_down) begin
             step <= FINISH;
             pending <= '0;
             step_done <= 1'b1;
@@ -82,7 +88,7 @@ module acl_table_seq
         end
 
         WAIT_READ: begin
-          if (rail_fail) begin
+          if (rail_down) begin
             step <= FINISH;
             step_done <= 1'b1;
             error <= 1'b1;
@@ -105,7 +111,7 @@ module acl_table_seq
 
   // Request straight from the pending flags, which are clear outside SEND
   assign request = pending;
-  assign read_done = (step == WAIT_READ) & read_back & ~rail_fail;
+  assign read_done = (step == WAIT_READ) & read_back & ~rail_down;
   assign done = step_done | read_done;
   assign busy = step != IDLE;
 

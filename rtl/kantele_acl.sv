@@ -725,6 +725,7 @@ module kantele_acl
     .rsp_valid(rsp_valid),
     .rsp_data(rsp_data),
     .rail_fail(rail_fail),
+    .rail_failed(rail_failed),
     .busy(table_busy)
   );
 

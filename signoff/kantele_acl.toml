@@ -132,3 +132,9 @@ model = ["models/fakeregfile_64x64.v"]
 [[goal]]
 figure = "bench_very_long_list_elements_per_kcycle"
 min = 3000
+
+# Coverage
+[[coverage.exclude]]
+module = "acl_action"
+text = ["if (!tcmd_valid) begin"]
+reason = "the registers lower tcmd_valid on the done pulse, which is the same edge that moves the action sequencer from ANSWER to FINISH, so FINISH always sees it low"

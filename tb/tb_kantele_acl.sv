@@ -510,9 +510,10 @@ module tb_kantele_acl;
     end
     packet = expected.pop_front();
 
-    // Close a packet the gap timer has ended
+    // Close a packet that the gap timer or a rail failure has ended
     if (!packet.closed) begin
       if (ingress.open == packet && cycle - packet.last_cycle >= GAP_LIMIT - 16) ingress.close_open();
+      else if (ingress.open == packet && rail_fail_from >= 0 && rail_fail_until < 0 && verdict[128 + STATUS_RAIL_FAIL]) ingress.close_open();
       else fail($sformatf("verdict of packet %0d before it ended (%0d of %0d SIDs)", packet.id, packet.words.size() - 1, packet.length));
     end
 
@@ -1467,6 +1468,217 @@ module tb_kantele_acl;
     stop_traffic();
   endtask
 
+  // Fail the rail after a delay in ns, counted from the current time
+  task automatic rail_fault_after(real delay);
+    #(delay);
+    classify_state = (classify_state != 0) ? 2 : 0;
+    slices_usable = 1'b0;
+    rail_fail_from = cycle;
+    rail_fail_until = -1;
+    rail_fault = 1'b1;
+  endtask
+
+  // Clear the fault once the controller is back in Off
+  task automatic rail_recover();
+    rail_fail_until = cycle;
+    classify_state = 0;
+    registers.enable = 1'b0;
+    rail_fault = 1'b0;
+  endtask
+
+  // Keep a packet open in one slice with a word every 121 cycles, so its stream reaches no boundary
+  task automatic open_cut_packet();
+    push_packet(200, 5, 4, 0);
+    for (int k = 0; k < 8; k++) begin
+      push_gap(120);
+      push_word(random_element(), 1'b0);
+    end
+    flush_beat();
+    wait_cycles(20);
+  endtask
+
+  task automatic test_power_events();
+    bit [31:0] status;
+    bit [31:0] data;
+    bit [31:0] pattern;
+    bit [127:0] value;
+    bit aborted;
+    bit waiting;
+    int index;
+    int before_failure;
+    int after_failure;
+    int reads_done;
+    int reads_failed;
+    bring_up(4, 3, 4);
+    start_traffic(TRAFFIC_ONE_BEAT);
+    wait_cycles(200);
+
+    // Off request while the rail is still charged from a short off
+    note("off request in Wait for rail low");
+    rail_discharge_ns = 2500.0;
+    power_off();
+    reg_write(ADDR_POWER, 32'd1);
+    reg_expect(ADDR_STATUS, {29'b0, POWER_WAIT_LOW}, 32'h7, "state after on with the rail charged");
+    power_off();
+    rail_discharge_ns = 300.0;
+    wait (pwr_slice_good === 1'b0);
+
+    // Off request while the rail charges
+    note("off request in Wait for rail high");
+    rail_charge_ns = 3000.0;
+    reg_write(ADDR_POWER, 32'd1);
+    wait (pwr_slice_en === 1'b1);
+    wait_cycles(20);
+    reg_expect(ADDR_STATUS, {29'b0, POWER_WAIT_HIGH}, 32'h7, "state while the rail charges");
+    power_off();
+    if (pwr_slice_good !== 1'b0) fail("rail good without a full charge");
+    rail_charge_ns = 150.0;
+
+    // Sweep an off request over Reset and the start of On
+    note("off request over the slice reset");
+    for (int delay = 0; delay < 12; delay++) begin
+      wait (pwr_slice_good === 1'b0);
+      reg_write(ADDR_POWER, 32'd1);
+      wait (pwr_slice_good === 1'b1);
+      #(2.0 * delay);
+      power_off();
+    end
+    note("swept 12 positions");
+
+    // Sweep an on request over a rail failure in On
+    // A request that clears STATUS[7] came after the failure, so it must
+    // start the on sequence again.
+    note("on request against a rail failure");
+    before_failure = 0;
+    after_failure = 0;
+    for (int offset = 0; offset < 30; offset++) begin
+      power_on();
+      @(posedge cfg_clk);
+      fork
+        rail_fault_after(real'(offset));
+        reg_write(ADDR_POWER, 32'd1);
+      join
+      wait_cycles(60);
+      read_status(status);
+      if (status[7]) begin
+        before_failure++;
+        if (status[2:0] != POWER_OFF || pwr_slice_en !== 1'b0)
+          fail($sformatf("on request before a rail failure at %0d ns: STATUS %h, pwr_slice_en %b", offset, status, pwr_slice_en));
+      end else begin
+        after_failure++;
+        if (status[2:0] != POWER_WAIT_HIGH || pwr_slice_en !== 1'b1)
+          fail($sformatf("on request after a rail failure at %0d ns: STATUS %h, pwr_slice_en %b", offset, status, pwr_slice_en));
+        power_off();
+      end
+      reg_expect(ADDR_CONTROL, 32'h0, 32'h1, "CONTROL.enable after a rail failure");
+      rail_recover();
+    end
+    note($sformatf("on request before the failure %0d times, after it %0d times", before_failure, after_failure));
+    if (before_failure == 0 || after_failure == 0) fail("the sweep missed one order of on request and rail failure");
+
+    // Slice-table write held at a packet boundary when the rail fails
+    note("slice-table write waiting when the rail fails");
+    stop_traffic();
+    power_on();
+    enable_classify();
+    open_cut_packet();
+    random_entry(4, index, value);
+    stage(4, value);
+    fork
+      begin
+        wait (cfg_req === 1'b1);
+        rail_fault_after(40.0 * core_period);
+      end
+      reg_write(ADDR_TABLE, table_word(1'b1, 4, index, 0));
+    join
+    wait_power_state(POWER_OFF, 4'h0, 100, "state after a rail failure");
+    registers.table_failed = 1'b1;
+    check_table_failed("slice-table write cut by a rail failure");
+    check_data("DATA after a write cut by a rail failure");
+    reg_expect(ADDR_STATUS, 32'h80, 32'h80, "STATUS[7] after a rail failure");
+    rail_recover();
+    drain();
+
+    // Slice-table read held at the boundary of the slice with the open packet
+    note("slice-table read waiting when the rail fails");
+    power_on();
+    enable_classify();
+    index = bytes_a[0];
+    table_write(1, index, 128'($urandom | 32'h1));
+    open_cut_packet();
+    pattern = $urandom;
+    reg_write(ADDR_DATA0, pattern);
+    waiting = 1'b0;
+    for (int slice = 0; slice < 4 && !waiting; slice++) begin
+      fork
+        begin
+          wait (cfg_req === 1'b1);
+          wait_cycles(60);
+          if (ack_rise_time < last_req_time) begin
+            waiting = 1'b1;
+            rail_fault_after(0.0);
+          end
+        end
+        cfg_access(1'b1, ADDR_TABLE, table_word(1'b0, 1, index, slice), data, aborted);
+      join
+      if (!waiting) begin
+        void'(registers.table_command(latest(), table_word(1'b0, 1, index, slice), slices_usable));
+        check_data($sformatf("read of slice %0d beside the open packet", slice));
+        reg_write(ADDR_DATA0, pattern);
+      end
+    end
+    if (!waiting) fail("no slice held the read behind its open packet");
+    wait_power_state(POWER_OFF, 4'h0, 100, "state after a rail failure");
+    registers.table_failed = 1'b1;
+    check_table_failed("slice-table read cut by a rail failure");
+    check_data("DATA after a read cut by a rail failure");
+    rail_recover();
+    drain();
+
+    // Sweep a rail failure over a slice-table read on idle slices, late failures first
+    note("slice-table read against a rail failure");
+    reads_done = 0;
+    reads_failed = 0;
+    for (int offset = 40; offset >= 0; offset--) begin
+      power_on();
+      value = '0;
+      value[31:0] = $urandom | 32'h1;
+      index = $urandom_range(255);
+      table_write(2, index, value);
+      pattern = ~value[31:0];
+      reg_write(ADDR_DATA0, pattern);
+      @(posedge cfg_clk);
+      fork
+        rail_fault_after(real'(offset));
+        cfg_access(1'b1, ADDR_TABLE, table_word(1'b0, 2, index, offset % 4), data, aborted);
+      join
+
+      // Stop the sweep on a read that never ends, since the register port stays busy behind it
+      if (aborted) begin
+        fail($sformatf("read with the rail failing %0d ns after the cfg edge was never acknowledged", offset));
+        reset_all_domains();
+        rail_recover();
+        break;
+      end
+      wait_power_state(POWER_OFF, 4'h0, 100, "state after a rail failure");
+      read_status(status);
+      reg_read(ADDR_DATA0, data);
+      if (status[9]) begin
+        reads_failed++;
+        if (data !== pattern) fail($sformatf("failed read at %0d ns changed DATA0 to %h", offset, data));
+      end else begin
+        reads_done++;
+        if (data !== value[31:0]) fail($sformatf("read at %0d ns returned %h, entry %h", offset, data, value[31:0]));
+        for (int i = 1; i < 4; i++) registers.data[i] = 32'b0;
+      end
+      registers.data[0] = data;
+      registers.table_failed = status[9];
+      rail_recover();
+    end
+    note($sformatf("%0d reads completed and %0d failed against a rail failure", reads_done, reads_failed));
+    if (!aborted && (reads_done == 0 || reads_failed == 0)) fail("the sweep missed one outcome of a read against a rail failure");
+  endtask
+
   // Assert cfg_rst_n for its minimum length a number of cfg cycles after a request rises
   task automatic cfg_reset_after(int edges);
     wait (cfg_req === 1'b1);
@@ -1776,6 +1988,7 @@ module tb_kantele_acl;
       "malformed": test_malformed();
       "over_32": test_over_32();
       "power": test_power();
+      "power_events": test_power_events();
       "reset_single": test_reset_single();
       "reset_all": test_reset_all();
       "bist": test_bist();
