@@ -998,6 +998,11 @@ specification and *Kantele-ACL interface* against the reference model
    * - ``test=bist``
      - BIST through the data register, done and fail capture
      -
+   * - ``test=power_events``
+     - Off and On requests swept across the power sequence, rail failures
+       swept across On requests and slice-table commands, table commands
+       behind an open packet at a failure
+     -
 
 The rate figures count elements or packets over a thousand cycles, and
 their goals are the rates of *Kantele-ACL interface*, Latency and
@@ -1009,3 +1014,31 @@ after reset, flat timing across the two levels, and an off-and-on
 simulation on the final netlist. In the last, no unknown from the off slices
 reaches a block output or always-on state, bypass verdicts continue, and
 after the reload of a small rule set the verdicts match the reference model.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``cc09ea8``. Its last changes
+came from failing runs of the testbench (``test=power_events``: a lost On
+request after a rail failure, and a slice-table command that was never
+answered when accepted in the cycle after a failure). From the freeze on,
+every RTL change needs a reason from a report, a review or a failing test,
+and its commit names that reason.
+
+The first routed runs already call for two changes, each with its report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Take the element buffers' write enables from registers, so that the
+       entry clock gates and write pointers no longer sit at the end of the
+       path from the packet queues' credits through the dispatcher
+     - runs/top_clock_tree.rst: the gate enables miss by up to 434 ps and the
+       write pointers by 70 ps after the tree, at the slow corner
+   * - Load the action table's read bank and verdict status only with a
+       valid verdict
+     - runs/off_on_sim.rst: an unknown from the reorder buffer's unread
+       output register reaches them before the first verdict
+

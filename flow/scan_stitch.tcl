@@ -47,44 +47,58 @@ proc tied_sink {pins} {
   return ""
 }
 
-# Collect the scan flops with their centres
-set flops {}
+# Group the scan flops by the net at their clock pin, so that a chain runs
+# through one clock branch after another. Neighbours on different branches
+# of the gated tree gave about 3,600 hold misses on the scan inputs.
+set groups {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set key [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
   set box [$inst getBBox]
-  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  dict lappend groups $key [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set flops [lsort -integer -index 1 $flops]
-set per_chain [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
+
+# Order the groups in 20 um columns by their centroids, north and south in
+# turn, and the flops of a group in rows of alternate direction
+set column_width [expr {20 * [$block getDbUnitsPerMicron]}]
+set keyed {}
+dict for {key members} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 1]
+    incr sum_y [lindex $member 2]
+  }
+  set column [expr {$sum_x / [llength $members] / $column_width}]
+  set centre_y [expr {$sum_y / [llength $members]}]
+  lappend keyed [list $key $column [expr {$column % 2 ? -$centre_y : $centre_y}]]
+}
+set ordered {}
+foreach group [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+  set rows {}
+  foreach member [dict get $groups [lindex $group 0]] {
+    lassign $member inst x y
+    set row [expr {$y / $bin}]
+    lappend rows [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+  }
+  foreach member [lsort -integer -index 1 [lsort -integer -index 2 $rows]] {
+    lappend ordered [lindex $member 0]
+  }
+}
+puts "Scan order: [llength $ordered] flops in [dict size $groups] clock groups"
+
+set per_chain [expr {([llength $ordered] + $chain_count - 1) / $chain_count}]
 if {$per_chain > $::env(SCAN_CHAIN_MAX)} {
-  utl::error FLW 911 "[llength $flops] scan flops need $per_chain a chain, over $::env(SCAN_CHAIN_MAX)."
+  utl::error FLW 911 "[llength $ordered] scan flops need $per_chain a chain, over $::env(SCAN_CHAIN_MAX)."
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  # Cut a strip of equal flop count and split it into two columns
-  set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  set half [expr {[llength $strip] / 2}]
-  set down [lrange $strip 0 [expr {$half - 1}]]
-  set up [lrange $strip $half end]
-
-  # Order the west column north to south and the east one back north, in
-  # rows of alternate direction, so that the chain ends near its start.
-  # lsort is stable: sorting along the row first keeps that order in a row.
-  set order {}
-  foreach column [list $down $up] direction {-1 1} {
-    set keyed {}
-    foreach flop $column {
-      lassign $flop inst x y
-      set row [expr {$direction * $y / $bin}]
-      lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
-    }
-    foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-      lappend order [lindex $flop 0]
-    }
-  }
+  # Cut the chain from the ordered flops
+  set order [lrange $ordered [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
 
   # Keep a synchronizer's first stage off the chain end
   if {[info exists ::env(SCAN_SYNC_FIRST)]} {

@@ -1,0 +1,78 @@
+Slice sign-off runs
+===================
+
+Each run below took ``acl_slice`` from its synthesized netlist through the
+clock tree, routing and GDS (``make slice-final``) and wrote its views one
+corner a session. ``signoff run signoff/acl_slice.toml`` then judged it.
+
+First routed slice
+------------------
+
+The first pass (run ``base``, flow through 6_final) failed three checks:
+
+.. code-block:: text
+
+   FAIL  slack        hold/func/FF: -0.007089 ns, u_lookup/combination_wdata[36] to u_combination/u_ram/wd_in[36]; 18 of 4904 endpoints miss
+   FAIL  electrical   slew/func/SS: 2353 pins over; worst u_prefix/length[9][4]/SE 53.25 ns (at most 0.32)
+   FAIL  electrical   port_buffers: 4 ports meet logic with no buffer or pad between: scan_in[0], scan_out[0], scan_out[1], scan_out[2]
+
+The flow's hold margin was 0.010, which the resizer reads in the Liberty's
+unit (ps), so hold was repaired to 0.01 ps. It is now 15 ps. The scan enable
+and the stitched scan ports are constant under the flow's case analysis, so
+neither ``buffer_ports`` nor ``repair_design`` touches them.
+``flow/scan_buffers.tcl`` now builds a tiled buffer tree for the enable and
+puts a buffer at each scan port after stitching.
+
+Scan enable tiles
+-----------------
+
+Run 2 was stopped, because a top target started the slice's flow a second
+time in the same folder (the top's targets now only check for the views).
+Run 3 passed slack. With 16 um tiles a leaf buffer of the enable tree still
+drove up to 150 flops of the prefix table:
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 1877 pins over; worst u_prefix/value[16][38]/SE 0.8535 ns (at most 0.32)
+
+Run 4 used 8 um tiles under 32 um branches (93 leaf and 11 branch buffers,
+against 31 and 4 before) and passed electrical. It was stopped after the checks below,
+when the grid was changed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        setup/func/SS: -0.002768 ns, u_context/index[1] to u_lookup/rsp_data[31]; 3 of 4904 endpoints miss
+   FAIL  ir           drop/VDD: 0.84414 % (at most 0.3), 5.91 mV at clkbuf_2_2_0_core_clk_regs (76.194, 40.77)
+   FAIL  ir           drop/VSS: 0.54114 % (at most 0.3), 3.79 mV at clkbuf_leaf_114_core_clk_regs (35.37, 12.96)
+   PASS  bench, coverage, gatesim, equiv, rtl, routing, drc, lvs, clocks, sdc, constrained, exceptions, crossings, power
+
+The drop is fed over the 13 M6 pins of each rail, so it lies inside the
+slice, in the 0.018 um M1 and M2 rails between the M5 straps at 5.4 um. The
+M5 straps now stand at 2.7 um; M6 keeps its pitch and its pins, which the
+top joins. The setup miss of 2.8 ps is left to the timing ECO
+(``flow/eco.tcl``, ``make slice-eco``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup (SS)
+     - Hold (FF)
+     - Enable slew (SS)
+     - IR VDD / VSS
+   * - 1
+     - pass
+     - -7.1 ps
+     - 53.25 ns
+     - not run
+   * - 3
+     - pass
+     - pass
+     - 0.85 ns
+     - not run
+   * - 4
+     - -2.8 ps
+     - pass
+     - pass
+     - 0.84% / 0.54%
