@@ -67,7 +67,6 @@ bump-sources:
 # top on those views to GDS
 signoff-build:
 	$(MAKE) slice-final
-	$(MAKE) slice-eco
 	$(MAKE) slice-abstract
 	$(MAKE) top-final
 

@@ -18,7 +18,7 @@ SLICE_RESULTS = $(BUILD)/acl_slice/results/asap7/acl_slice/$(SLICE_VARIANT)
 TOP_RESULTS = $(BUILD)/kantele_acl/results/asap7/kantele_acl/$(TOP_VARIANT)
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-abstract
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final
 .PHONY: cell-count slice-cell-count top-cell-count slice-timing top-timing ir-estimate
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top
@@ -40,13 +40,6 @@ slice-route:
 	$(SLICE_FLOW) route
 
 slice-final:
-	$(SLICE_FLOW) finish
-
-# Repair the last timing misses on the routed slice, then finish it again
-ECO_MARGINS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
-
-slice-eco:
-	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco $(ECO_MARGINS)
 	$(SLICE_FLOW) finish
 
 # Write the views one corner a session, so that each Liberty keeps its own

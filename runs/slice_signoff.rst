@@ -76,3 +76,28 @@ top joins. The setup miss of 2.8 ps is left to the timing ECO
      - pass
      - pass
      - 0.84% / 0.54%
+
+Run 6 and the dropped ECO
+-------------------------
+
+Run 6 (M5 straps at 2.7 um) brought the drop to 0.32% on both rails, still
+over the 0.3% share, and missed setup by 6.0 ps at one endpoint
+(``u_context/index[3]`` to ``u_lookup/rsp_data[23]``), where global route
+had estimated +6.4 ps. Mutants read 24 of 30 caught at the slice's own
+draw, against 26 needed; the survivors are prefix-table address bits and
+resets, which the bench does not yet tell apart.
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS: -0.005953 ns; 1 of 4904 endpoints miss
+   FAIL  ir           drop/VDD: 0.32214 % (at most 0.3), 2.26 mV at clkbuf_4_11_0_core_clk_regs (76.194, 40.77)
+   FAIL  ir           drop/VSS: 0.32614 % (at most 0.3), 2.28 mV at clkbuf_leaf_94_core_clk_regs (96.822, 29.16)
+   FAIL  mutants      all: 80 % (at least 85), 24 of 30 caught
+
+A timing ECO on the routed database (``5_2_route.odb``) was written and
+dropped. Read alone at the slow corner with extracted parasitics, that
+database gave +314 ps at ``u_lookup/rsp_data[23]``, where the final
+database read -6.0 ps in a session of the same kind and in sign-off. The
+cause was not found, so the ECO would have repaired the wrong paths. The
+slice's flow keeps 15 ps of setup margin instead, and its M5 straps stand at
+1.8 um (run 7).

@@ -45,6 +45,11 @@ export IO_PLACER_V = M5
 # Placement
 export PLACE_DENSITY = 0.62
 
+# Timing repair
+# Setup keeps 15 ps, since routing took 12 ps from the slack that global
+# route estimated (u_context/index to u_lookup/rsp_data, 6.4 to -6.0 ps).
+export SETUP_SLACK_MARGIN = 15
+
 # Scan
 export SCAN_CHAINS = 4
 export SCAN_CHAIN_MAX = 1500

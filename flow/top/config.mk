@@ -80,7 +80,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY ?= 0.55
 
 # Scan
 export SCAN_CHAINS = 8
