@@ -27,9 +27,11 @@ if {$::clock_tree_built} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-# Write the timing view, and the abstract once
+# Write the timing view, and the abstract once. The abstract keeps the free
+# tracks of M4 and M6 open, because the top's only layer above the slice is
+# M7, which runs vertically, and nets from the west band cross the slices.
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
 puts "Views of $::env(DESIGN_NAME) from $stage: $::env(DESIGN_NAME)_$corner.lib"

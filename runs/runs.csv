@@ -15,3 +15,10 @@ timing5,kantele_acl,detail_place,-73.3,-4220.9,19.2,2901.8,,,buffer counts from 
 timing6,kantele_acl,detail_place,-46.2,-2695.9,16.5,2974.6,,,open slice one-hot; table request from pending flags
 base,acl_slice,global_route,7.3,0.0,,0,,,stock tree; 296 hold buffers; no overflow (first_clock_tree.rst)
 timing6,kantele_acl,cts,-10191.4,-6735398.0,,,,,stopped in the repair after the tree; misses at the slice clock gate enables (first_clock_tree.rst)
+base-r1,acl_slice,signoff,,,-7.1,0,0,,first routed slice; hold margin 0.01 ps; scan enable unbuffered (slice_signoff.rst)
+base-r3,acl_slice,signoff,,,,0,0,,scan enable tree in 16 um tiles; enable slew 0.85 ns (slice_signoff.rst)
+base-r4,acl_slice,signoff,-2.8,-5.6,,0,0,,8 um tiles; IR 0.84% VDD 0.54% VSS (slice_signoff.rst)
+base-r6,acl_slice,signoff,-6.0,-6.0,4.3,0,0,2448.3,M5 straps 2.7 um; IR 0.32%; mutants 24 of 30 (slice_signoff.rst)
+timing6-dbg,kantele_acl,cts,-10367.9,,,,,,tree on placed slice views: 2401 delay buffers (top_clock_tree.rst)
+base-v3,kantele_acl,cts,-133.4,-2512.0,-172.9,,,,ICGx4 and M5 clock RC; 11635 hold buffers then RSZ-0060 budget (top_clock_tree.rst)
+base-v6,kantele_acl,global_route,,,15.0,,,,chains by clock branch; 4920 hold buffers; global route did not converge in 40 min

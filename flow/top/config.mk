@@ -63,6 +63,13 @@ export TNS_END_PERCENT = 5
 # which the top's hold misses still do, so it is left out here.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Routing
+# Global route may end with overflow, and detailed route stops after three
+# iterations, so that a floorplan that does not yet route still reaches GDS
+# and sign-off with its misses listed (runs/top_routing.rst).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 3
+
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
 export ACTION_ORDER = *u_action/u_low* *u_action/u_high*
 export REORDER_PATTERN = *u_reorder/u_array*
@@ -80,7 +87,9 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
-export PLACE_DENSITY ?= 0.55
+# Spread below the stock density, since the west band reached 60 to 75%
+# cell area at 0.55 (run base)
+export PLACE_DENSITY ?= 0.42
 
 # Scan
 export SCAN_CHAINS = 8

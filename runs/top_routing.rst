@@ -1,0 +1,63 @@
+Top global route
+================
+
+The top routes signals on M2 to M7 (the specification's limit), and M7 runs
+vertically. Above a slice the top therefore has M7 alone, unless the slice's
+abstract leaves its own free tracks open.
+
+Bloated slice abstract
+----------------------
+
+Run ``base`` (4,920 hold buffers after the tree) and run ``spread``
+(placement density 0.42 in place of 0.55) both took the slice abstract that
+``write_abstract_lef -bloat_occupied_layers`` gives, which blocks M1 to M6
+over each slice. Neither global route converged. Run ``base`` was stopped
+after 40 minutes in its fourth round of 30 extra iterations, ``spread``
+after its first. The congestion report of ``spread`` placed the overflow
+inside the slices' outlines, on horizontal edges with no capacity:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+       srcs: net:net8733 net:net8737
+       comment: capacity:0 usage:2 overflow:2
+       bbox = (51.8700, 180.6900) - (52.4400, 181.2600) on Layer -
+
+.. list-table:: Overflowed edges by 20 um bin, run spread, fifteenth iteration
+   :header-rows: 1
+
+   * - Bin (x, y in um)
+     - Edges
+     - Lies in
+   * - 60 to 80, 60 to 80
+     - 860
+     - ``u_slice2``
+   * - 100 to 120, 60 to 80
+     - 706
+     - ``u_slice2``
+   * - 60 to 80, 80 to 100
+     - 684
+     - ``u_slice2``
+   * - 180 to 200, 100 to 120
+     - 486
+     - ``u_slice1``
+
+Open slice abstract
+-------------------
+
+``flow/abstract.tcl`` now writes the abstract without bloating. On the
+routed slice of run 4 it blocks 57% of M6 and 71% of M4 over the slice,
+against all of both before, so the top gains horizontal tracks across every
+slice. Run ``swaptest`` took the placed and clock-tree database of
+``spread``, swapped the slices' master to that abstract and routed again.
+The overflow then moved to the corner between the keep-out and ``u_slice2``
+(x 100 to 140 um, y 0 to 60 um), where 9,965 horizontal and 2,739 vertical
+edges still overflowed after five iterations. The south pocket holds
+element-buffer and dispatcher cells whose nets run east, and the keep-out
+blocks M1 to M7 at the pocket's east end, leaving a gap of about 5 um under
+``u_slice2``.
+
+The fix belongs to the floorplan: keep cells with eastward nets out of the
+south pocket (a placement blockage or a fence for the element buffers of
+the east column), as the plan routes the links along the west column's
+horizontal channel. It has not been run.
