@@ -22,3 +22,8 @@ if {[info exists ::env(REPAIR_BUFFER_PERCENT)]} {
 }
 detailed_placement
 check_placement -verbose
+
+# Clear the clock nets' non-default rules where the level asks for it
+if {[info exists ::env(CLEAR_CLOCK_NDR)]} {
+  source $::env(FLOW_SCRIPTS)/clock_ndr.tcl
+}

@@ -62,6 +62,7 @@ export TNS_END_PERCENT = 5
 # The repair after global route stops the flow when it runs out of buffers,
 # which the top's hold misses still do, so it is left out here.
 export SKIP_INCREMENTAL_REPAIR = 1
+export CLEAR_CLOCK_NDR = 1
 
 # Routing
 # Global route may end with overflow, and detailed route stops after three
@@ -69,6 +70,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # and sign-off with its misses listed (runs/top_routing.rst).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 3
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_grt.tcl
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
 export ACTION_ORDER = *u_action/u_low* *u_action/u_high*
