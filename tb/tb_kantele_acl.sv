@@ -774,6 +774,28 @@ module tb_kantele_acl;
     check_data($sformatf("read of table %0d entry %0d slice %0d", code, index, slice));
   endtask
 
+  // Read every prefix entry, rotating over the slices
+  // Read only DATA0 and DATA1 after the first entry. A prefix entry fits in
+  // them, and the two upper words would add two accesses to every entry.
+  task automatic check_prefix_table(string what);
+    bit [31:0] data;
+    int slice;
+    for (int index = 0; index < PREFIX_ENTRIES; index++) begin
+      slice = (index + seed) % 4;
+      table_command(table_word(1'b0, 0, index, slice), 1'b0);
+      if (index == 0) begin
+        check_data($sformatf("%s: prefix entry 0 of slice %0d", what, slice));
+        continue;
+      end
+      for (int i = 0; i < 2; i++) begin
+        reg_read(ADDR_DATA0 + 16'(i), data);
+        if (data !== registers.data[i])
+          fail($sformatf("%s: prefix entry %0d of slice %0d, DATA%0d reads %h, model %h", what, index, slice, i, data, registers.data[i]));
+      end
+    end
+    note($sformatf("%s: %0d prefix entries read", what, PREFIX_ENTRIES));
+  endtask
+
   task automatic check_table_failed(string what);
     reg_expect(ADDR_STATUS, 32'(registers.table_failed) << 9, 32'h200, what);
   endtask
@@ -1022,6 +1044,29 @@ module tb_kantele_acl;
     fail($sformatf("BIST did not finish, capture %h", bits));
   endtask
 
+  // Poll STATUS until BIST ends and fail on a slice that is ready before then
+  // Ready and busy cross to the register port apart, so one read may see a
+  // slice ready in the last cycles of the run. Two reads in a row may not.
+  task automatic watch_ready_during_bist();
+    bit [31:0] status;
+    int reads;
+    int ready_reads;
+    reads = 0;
+    ready_reads = 0;
+    for (int i = 0; i < 400; i++) begin
+      read_status(status);
+      if (!status[8]) break;
+      reads++;
+      if (status[6:3] != 4'b0) ready_reads++;
+      else ready_reads = 0;
+      if (ready_reads == 2) begin
+        fail($sformatf("slices ready while BIST runs, STATUS %h after %0d reads", status, reads));
+        break;
+      end
+    end
+    note($sformatf("STATUS read %0d times while BIST ran", reads));
+  endtask
+
   // BIST with the model: every table clears when it ends
   task automatic run_bist(bit slices_on, bit action_write_during);
     bit [20:0] bits;
@@ -1052,6 +1097,7 @@ module tb_kantele_acl;
           value = random_word();
           table_write(5, index, value);
         end
+        watch_ready_during_bist();
       end
     join
     version_acked = versions.size() - 1;
@@ -1153,6 +1199,117 @@ module tb_kantele_acl;
     $display("FIGURE verdict_latency_over_n_max %0d", latency_max);
   endtask
 
+  // Queue a packet of one element with a given locator and function bytes
+  function automatic void push_probe(bit [47:0] locator, bit [7:0] byte_a, bit [7:0] byte_b);
+    bit [127:0] word;
+    word = random_word();
+    word[127:80] = locator;
+    word[79:72] = byte_a;
+    word[71:64] = byte_b;
+    word[15:0] = 16'b0;
+    push_word(word, 1'b1);
+  endfunction
+
+  // Fill every prefix entry twice, read it back, and classify probes of each
+  // Entries whose index has odd parity get 48-bit prefixes and the others
+  // 8-bit ones, and the second fill swaps them. Entry i and entry i with one
+  // index bit inverted then differ in length, class, top byte and every lower
+  // value bit, so a lookup that reads the wrong entry for any one bit changes
+  // the class. Classes 4 to 15 are used because earlier writes left 0 to 3.
+  // Top bytes are even, so no probe matches a second entry.
+  task automatic sweep_prefix_entries();
+    int top_bytes [$];
+    int offset;
+    int classes [PREFIX_ENTRIES];
+    bit [47:0] probes [$];
+    bit [127:0] entry;
+    bit [39:0] pattern;
+    bit [7:0] byte_a;
+    bit [7:0] byte_b;
+    bit [3:0] class_a;
+    bit [3:0] class_b;
+    bit [3:0] function_class;
+    bit [63:0] results;
+    bit [47:0] hit;
+    bit [47:0] miss;
+    bit odd;
+    int length;
+    longint start;
+    start = cycle;
+
+    // Make the locator class visible in a packet of no SIDs
+    note("every prefix entry: combination rows for each locator class");
+    byte_a = 8'($urandom);
+    byte_b = 8'($urandom);
+    class_a = latest().field_a[byte_a][19:16];
+    class_b = latest().field_b[byte_b][19:16];
+    function_class = latest().combine[{class_a, class_b}][19:16];
+    for (int c = 0; c < 16; c++) begin
+      if (c >= 1 && c <= 3) continue;
+      results = {$urandom, $urandom};
+      results[15:9] = 7'(8 * c + $urandom_range(7));
+      results[8:0] = 9'(rules[$urandom_range(rules.size() - 1)]);
+      table_write(4, {c[3:0], function_class}, 128'(results));
+    end
+
+    for (int fill = 0; fill < 2; fill++) begin
+
+      // Write the entries
+      note($sformatf("every prefix entry: fill %0d", fill));
+      top_bytes.delete();
+      for (int n = 0; n < 128; n++) top_bytes.push_back(2 * n);
+      top_bytes.shuffle();
+      pattern = {8'($urandom), $urandom};
+      offset = $urandom_range(11);
+      prefix_values.delete();
+      prefix_lengths.delete();
+      prefix_indices.delete();
+      probes.delete();
+      for (int index = 0; index < PREFIX_ENTRIES; index++) begin
+        odd = 1'($countones(index));
+        length = (odd ^ 1'(fill)) ? 48 : 8;
+        classes[index] = 4 + (index + offset) % 12;
+        entry = '0;
+        entry[47:0] = {8'(top_bytes[index]), pattern ^ {40{odd}}};
+        entry[53:48] = 6'(length);
+        entry[57:54] = 4'(classes[index]);
+        entry[58] = 1'b1;
+        table_write(0, index, entry);
+        prefix_indices.push_back(index);
+        prefix_values.push_back(entry[47:0]);
+        prefix_lengths.push_back(length);
+
+        // Hit with every bit past the prefix inverted
+        hit = entry[47:0] ^ ~prefix_mask(length);
+        if (latest().locator_class(hit) != 4'(classes[index])) fail($sformatf("hit probe of prefix entry %0d misses it", index));
+        probes.push_back(hit);
+
+        // Miss on one bit below the top byte at a time
+        for (int b = 48 - length; b < 40; b++) begin
+          miss = hit;
+          miss[b] = ~miss[b];
+          if (latest().locator_class(miss) != 4'd0) fail($sformatf("probe of prefix entry %0d with bit %0d inverted hits", index, b));
+          probes.push_back(miss);
+        end
+      end
+      check_table_failed("prefix entry writes");
+      if (fill == 0) check_prefix_table("after filling the table");
+
+      // Classify every probe
+      note($sformatf("every prefix entry: %0d probes", probes.size()));
+      foreach (probes[i]) push_probe(probes[i], byte_a, byte_b);
+      flush_beat();
+      drain();
+    end
+
+    // Check the reset value of every entry
+    note("every prefix entry: reset by a power cycle");
+    power_off();
+    power_on();
+    check_prefix_table("after a power cycle");
+    note($sformatf("prefix sweep done in %0d cycles", cycle - start));
+  endtask
+
   task automatic test_table_traffic();
     int code;
     int index;
@@ -1197,6 +1354,8 @@ module tb_kantele_acl;
         table_read_check(c, index, s);
       end
     end
+
+    sweep_prefix_entries();
   endtask
 
   task automatic test_malformed();
