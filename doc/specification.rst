@@ -974,7 +974,9 @@ specification and *Kantele-ACL interface* against the reference model
      - ``verdict_latency_over_n_max``
    * - ``test=table_traffic``
      - table writes and reads during sustained traffic, the wait bound, one
-       table state for each packet, wide entries under traffic
+       table state for each packet, wide entries under traffic, every prefix
+       entry filled, read back, probed bit by bit and read again after a
+       power cycle
      -
    * - ``test=malformed``
      - every case of Malformed packets, every status field
@@ -996,7 +998,8 @@ specification and *Kantele-ACL interface* against the reference model
        crossing transfer
      -
    * - ``test=bist``
-     - BIST through the data register, done and fail capture
+     - BIST through the data register, done and fail capture, no slice
+       ready while BIST is busy
      -
    * - ``test=power_events``
      - Off and On requests swept across the power sequence, rail failures

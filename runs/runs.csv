@@ -22,3 +22,7 @@ base-r6,acl_slice,signoff,-6.0,-6.0,4.3,0,0,2448.3,M5 straps 2.7 um; IR 0.32%; m
 timing6-dbg,kantele_acl,cts,-10367.9,,,,,,tree on placed slice views: 2401 delay buffers (top_clock_tree.rst)
 base-v3,kantele_acl,cts,-133.4,-2512.0,-172.9,,,,ICGx4 and M5 clock RC; 11635 hold buffers then RSZ-0060 budget (top_clock_tree.rst)
 base-v6,kantele_acl,global_route,,,15.0,,,,chains by clock branch; 4920 hold buffers; global route did not converge in 40 min
+spread,kantele_acl,global_route,,,,,,,placement density 0.42; global route did not converge with the bloated slice abstract (top_routing.rst)
+swaptest,kantele_acl,global_route,,,,12704,,,open slice abstract of run 4; overflow moved to the keep-out corner (top_routing.rst)
+base-r7,acl_slice,signoff,-10.6,-39.1,-2.0,0,0,2449.3,M5 straps 1.8 um; IR 0.29%; 25.8 mW; verdict OPEN (slice_signoff.rst)
+base-final,kantele_acl,global_route,,,,25411,,,open abstract of slice run 7 swapped in after the tree; clock NDR cleared (top_routing.rst)

@@ -57,7 +57,29 @@ element-buffer and dispatcher cells whose nets run east, and the keep-out
 blocks M1 to M7 at the pocket's east end, leaving a gap of about 5 um under
 ``u_slice2``.
 
+Run ``base`` of this pass took the placed and clock-tree database of
+``spread``, with the slices' master swapped to the open abstract of the
+final slice (run 7), and the clock nets' non-default rules cleared, since
+global route had dropped them a few nets at a time and restarted its
+iterations after each drop. Its global route ended with overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              706445        278314           39.40%             6 /  1 / 10380
+   M3              993966        330035           33.20%             1 /  5 / 830
+   M4              813505        251124           30.87%             8 /  1 / 9512
+   M5              849052        182925           21.54%             1 /  7 / 905
+   M6              659060        148625           22.55%             6 /  1 / 2911
+   M7              696177         26106            3.75%             1 /  5 / 873
+   Total          4718205       1217129           25.80%            23 / 20 / 25411
+
 The fix belongs to the floorplan: keep cells with eastward nets out of the
 south pocket (a placement blockage or a fence for the element buffers of
 the east column), as the plan routes the links along the west column's
-horizontal channel. It has not been run.
+horizontal channel. It has not been run. Until it is, the top's flow keeps
+the database of a global route that ends on congestion, routes it again
+with overflow allowed before detailed route (``flow/top_pre_drt.tcl``),
+and stops detailed route after one iteration, so that the first pass
+reaches GDS. Note that a clean rebuild places the top with the open
+abstract from the start, where this pass swapped it in after the tree.

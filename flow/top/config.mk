@@ -65,12 +65,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export CLEAR_CLOCK_NDR = 1
 
 # Routing
-# Global route may end with overflow, and detailed route stops after three
-# iterations, so that a floorplan that does not yet route still reaches GDS
-# and sign-off with its misses listed (runs/top_routing.rst).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 3
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_grt.tcl
+# A global route that ends with overflow still writes its database, and
+# detailed route stops after one iteration, so that a floorplan that does
+# not yet route reaches GDS and sign-off with its misses listed
+# (runs/top_routing.rst).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+export GENERATE_ARTIFACTS_ON_FAILURE = 1
+export DETAILED_ROUTE_END_ITERATION = 1
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_drt.tcl
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
 export ACTION_ORDER = *u_action/u_low* *u_action/u_high*

@@ -10,12 +10,11 @@ default verdicts while they are off. The block is built in ASAP7 at
 1.042 GHz (0.96 ns) with OpenROAD-flow-scripts, as a top `kantele_acl` and
 one hardened slice `acl_slice` placed four times.
 
-![Placed top](doc/images/kantele_acl_3_place.png)
+![Routed slice](doc/images/acl_slice_6_final.png)
 
-The placed top: the four slices in their 2x2 grid, the keep-out on the south
-edge, the action SRAMs in the east band and the reorder buffer in the north
-pocket. The picture of the placed slice is
-[doc/images/acl_slice_3_place.png](doc/images/acl_slice_3_place.png).
+The routed slice (run 7): the four SRAMs in a row with their pin channels,
+link inputs on the west edge and verdict outputs on the east edge. The
+placed top is [doc/images/kantele_acl_3_place.png](doc/images/kantele_acl_3_place.png).
 
 ## Targets and results
 
@@ -24,61 +23,86 @@ SRAMs rest on their typical-only views and are estimates.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained elements, eight-SID packets | at least 4000 per 1000 cycles | 4000 | bench `test=workload` | 950bd89 |
-| Sustained packets, 0 to 3 SIDs | at least 1000 per 1000 cycles | 1000 | bench `test=short_packets` | 950bd89 |
-| Long lists, 8 to 32 SIDs | at least 3000 per 1000 cycles | 3825 | bench `test=long_lists` | 950bd89 |
-| Long lists, 63 and 127 SIDs | at least 3000 per 1000 cycles | 1378 (open) | bench `test=over_32` | 950bd89 |
-| Verdict latency over n | at most 15 cycles | 14 | bench `test=latency` | 950bd89 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20 | `make mutants`, runs/mutants.rst | 950bd89 |
-| Slice cells at first synthesis | estimate 24,000 | 17,843 | flow `base`, runs/floorplan.rst | 6fe0719 |
-| Top cells at first synthesis | estimate 14,000, ceiling 28,000 | 33,127 (over) | flow `base`, runs/floorplan.rst | 6fe0719 |
-| Partition utilization | 53% at start | 52.4% placed | flow `base-2`, runs/check_floorplan.rst | 6fe0719 |
-| Placed setup slack, slice, SS | no worse than about -48 ps | +47.4 ps | flow `rstfix`, runs/slice_reset_register.rst | ef76ab9 |
-| Placed setup slack, top, SS | no worse than about -48 ps | -46.2 ps | flow `timing6`, runs/top_dispatch_timing.rst | 950bd89 |
-| SLVT share | at most 25% | 0% | flow `base`, runs/slice_vt.rst | 6fe0719 |
-| Scan chains | 24, each at most 1,500 flops | slice 4 x 588, top 7 x 1,407 and 1 x 1,405 | `make check-floorplan` on `base-2` and `timing6` | 950bd89 |
-| Static IR, top share at peak | at most 2.1% | VDD 2.21%, VSS 2.42% (estimate, open) | runs/ir_estimate.rst | 6fe0719 |
-| Static IR, VDD_SLICE at the top | at most 2.1% | 1.68% (estimate) | runs/ir_estimate.rst | 6fe0719 |
+| Sustained elements, eight-SID packets | at least 4000 per 1000 cycles | 4000 | bench `test=workload` | cc09ea8 |
+| Sustained packets, 0 to 3 SIDs | at least 1000 per 1000 cycles | 1000 | bench `test=short_packets` | cc09ea8 |
+| Long lists, 8 to 32 SIDs | at least 3000 per 1000 cycles | 3825 | bench `test=long_lists` | cc09ea8 |
+| Long lists, 63 and 127 SIDs | at least 3000 per 1000 cycles | 1378 (open) | bench `test=over_32` | cc09ea8 |
+| Verdict latency over n | at most 15 cycles | 14 | bench `test=latency` | cc09ea8 |
+| Line and branch coverage | 90% each | 100% and 100% | `make coverage` | cc09ea8 |
+| Mutants caught, top draw | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20 | `make mutants` | cc09ea8 |
+| Mutants caught, slice draw | 26 of 30, and 14 of 20 in control | 30 of 30, 18 of 20 | `signoff run signoff/acl_slice.toml --only mutants` | 0a35c39 |
+| Slice setup slack, SS | at least 0 | -10.6 ps at 7 endpoints (open) | slice sign-off, run 7 | 5d0ea00 |
+| Slice hold slack, FF | at least 0 | -2.0 ps at 1 endpoint (open) | slice sign-off, run 7 | 5d0ea00 |
+| Slice static IR at peak | at most 0.3% | 0.29% | slice sign-off, run 7 | 5d0ea00 |
+| Slice clock skew and latency, SS | skew at most 48 ps | 35.3 ps, 199.9 to 235.2 ps | `scripts/clock_report.tcl`, run 7 | 5d0ea00 |
+| Slice power, workload | estimate | 25.8 mW | slice sign-off, run 7 | 5d0ea00 |
+| Slice utilization | 53% at start | 40.4% of the free area, 54.4% with macros | `scripts/utilization.tcl`, run 7 | 5d0ea00 |
+| SLVT share | at most 25% | 0% (slice), 0% (top) | `scripts/vt_share.tcl` | 5d0ea00 |
+| Slice cells at synthesis | estimate 24,000 | 17,845 | slice sign-off, run 7 | 5d0ea00 |
+| Top cells at synthesis | estimate 14,000, ceiling 28,000 | 33,127 (over) | flow `base`, runs/floorplan.rst | 6fe0719 |
+| Scan chains | 24, each at most 1,500 flops | slice 4 x 588, top 7 x 1,407 and 1 x 1,405 | `make scan-sim` (slice, routed), flow log (top) | 5d0ea00 |
+| Top setup and hold after the tree | at least 0 | see runs/top_clock_tree.rst (open) | flow `base` | b038d45 |
+| Top routing | no overflow, no violation | global route overflows (open) | runs/top_routing.rst | 5d0ea00 |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the RTL of both levels, the reference
-model and the self-checking testbench, whose eleven runs pass on RTL; placed
-setup slack at the slow corner no worse than -48 ps at both levels; the
-constraints of every mode at both levels, which pass `signoff run --early`;
-both levels synthesized at full size and placed on the designed floorplan,
-with scan chains stitched and checked by the scan shift simulation.
+Closed: the specification (doc/), the RTL of both levels, frozen at cc09ea8,
+the reference model and the self-checking testbench, whose twelve runs pass
+on RTL and on both netlists of the slice; the constraints of every mode at
+both levels; the slice from RTL to GDS with its views written from the
+routed layout, one corner a session, and every sign-off check of the slice
+but slack; the scan chains, their port buffers and the tiled scan-enable
+tree; the bump feed points for the top's static IR; the project's own
+report scripts and simulations.
 
 Open, each with its reason in signoff/pending or the run records:
-- The top's placement is congested in the west band, where the element
-  buffers sit (the placer's estimate reads about 2,975 against 45 for the
-  slice), so routing is still to be shown.
+- The slice misses setup by 10.6 ps on the prefix match into
+  `u_lookup/rsp_data`, and hold by 2.0 ps at one scan input
+  (runs/slice_signoff.rst).
+- The top's clock gates take their enables late after the tree (up to
+  434 ps at the slow corner), because the element buffers' write enables
+  come from the packet queues' credits through the dispatcher
+  (runs/top_clock_tree.rst). The RTL freeze lists the change.
+- The top does not route: the south pocket's eastward nets meet the
+  keep-out (runs/top_routing.rst). Global route is allowed to end with
+  overflow and detailed route is bounded, so that the top reaches GDS and
+  sign-off with its misses listed.
 - Lists longer than 41 SIDs run below three elements a cycle
   (doc/design_review.rst, C6).
-- The early IR estimate exceeds the top's 2.1% share on VDD and VSS
-  (runs/ir_estimate.rst).
 - The top's cell count exceeds the estimate and the planned ceiling.
-- Clock trees, routing, GDS and sign-off of either level have not been run,
-  so nothing is signed off.
+
+## RTL freeze
+
+The RTL of both levels is frozen at commit cc09ea8. Every later change needs
+a reason from a report, a review or a failing test, and its commit names
+it. doc/specification.rst (RTL freeze) lists the changes that the first
+routed runs already call for.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the testbench
-and its mutants on RTL under `signoff`, the slice flow through placement with the flow's own
-checks, `signoff run --early` on both levels, and the floorplan and scan
-check of the placed slice.
+The test command is `make ci`, which `.ci/run` calls. It runs the testbench,
+its line and branch coverage and its mutants on RTL under `signoff`, the
+slice flow through placement with the flow's own checks, `signoff run
+--early` on both levels, and the floorplan and scan check of the placed
+slice.
+
+`make signoff` runs outside CI. It builds the slice to GDS and writes its
+views, builds the top on those views to GDS, writes the bump feed points,
+runs `signoff run` on `acl_slice` and then on `kantele_acl`, and then the
+project's own checks. Every step runs however the ones before it ended, and
+the target fails at the end if any did.
 
 | Target | What it does |
 |---|---|
 | `make ci` | the checks above |
-| `make bench` | the testbench on RTL (`signoff run --only lock,design,bench`) |
-| `make mutants` | mutants of the RTL against the testbench |
-| `make slice-place`, `make top-place` | each level through detailed placement |
+| `make bench`, `make coverage`, `make mutants` | the testbench, its coverage and its mutants on RTL |
+| `make signoff` | both levels to GDS, sign-off of both and the project's checks |
+| `make slice-final`, `make top-final` | each level to GDS |
 | `make slice-abstract` | the slice's LEF and Liberty views, one corner a session |
-| `make slice-timing`, `make top-timing` | placed setup timing at the slow corner |
+| `make bump-sources` | the bump feed points of the routed top (signoff/kantele_acl.bumps.toml) |
+| `make reports` | flat timing of both levels, utilization, clock skew and latency, Vt shares, IR at 1.25 times peak |
+| `make scan-sim`, `make four-state`, `make off-on` | scan shift, four-state and off-and-on simulations of the netlists |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
-| `make ir-estimate` | early static IR of the placed top from the bump positions |
-| `make scan-sim`, `make four-state` | scan shift and four-state simulations of the placed netlists |
 | `make pictures` | the layout pictures in doc/images |
 
 The project needs these installed tools: `signoff` (the project's sign-off
