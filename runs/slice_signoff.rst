@@ -101,3 +101,57 @@ database read -6.0 ps in a session of the same kind and in sign-off. The
 cause was not found, so the ECO would have repaired the wrong paths. The
 slice's flow keeps 15 ps of setup margin instead, and its M5 straps stand at
 1.8 um (run 7).
+
+Run 7
+-----
+
+Run 7 (M5 straps at 1.8 um, 15 ps of setup margin in the flow) passes
+every check but slack, and ``signoff run --record`` wrote its figures to
+runs/signoff.csv. The verdict is OPEN, with the three slack items in
+signoff/pending.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+   PASS  power        3 of 3 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  slack        setup/func/SS: -0.010603 ns, u_context/index[4] to u_lookup/rsp_data[44]; 7 of 4904 endpoints miss
+   FAIL  slack        hold/func/FF: -0.001991 ns, scan_in[1] to u_prefix/value[11][37]/SI; 1 of 4904 endpoints miss
+   SIGNOFF OPEN acl_slice (not signed off): 26 passed; open: slack
+
+.. list-table:: Run 7, own reports
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Static drop at peak
+     - 0.29% (2.03 mV)
+     - sign-off
+   * - Workload power
+     - 25.8 mW
+     - sign-off
+   * - Register clock latency, SS
+     - 199.9 to 235.2 ps, skew 35.3 ps
+     - ``scripts/clock_report.tcl``
+   * - Register clock latency, FF
+     - 119.6 to 151.4 ps, skew 31.8 ps
+     - ``scripts/clock_report.tcl``
+   * - Worst clock slew, SS
+     - 79.2 ps, at the root buffer's input
+     - ``scripts/clock_report.tcl``
+   * - Utilization of the free area
+     - 40.4% (54.4% with macros and taps)
+     - ``scripts/utilization.tcl``
+   * - Vt shares by cells
+     - SLVT 0%, LVT 33.8%, RVT 66.2%
+     - ``scripts/vt_share.tcl``
+   * - Scan chains
+     - 4, longest 588 flops, pattern intact
+     - ``make scan-sim``
+
+The setup miss grew from 6.0 ps in run 6 although the flow now keeps 15 ps
+of margin: routing took about 25 ps from the global route's estimate on
+this path. The top is routed on run 7's abstract, so the repair waits for
+the next slice run.
