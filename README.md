@@ -41,6 +41,7 @@ SRAMs rest on their typical-only views and are estimates.
 | Slice cells at synthesis | estimate 24,000 | 17,845 | slice sign-off, run 7 | 5d0ea00 |
 | Top cells at synthesis | estimate 14,000, ceiling 28,000 | 33,127 (over) | flow `base`, runs/floorplan.rst | 6fe0719 |
 | Scan chains | 24, each at most 1,500 flops | slice 4 x 588, top 7 x 1,407 and 1 x 1,405 | `make scan-sim` (slice, routed), flow log (top) | 5d0ea00 |
+| Control outputs known after reset | every one | every one, 600 samples | `make four-state` (slice, routed) | 5d0ea00 |
 | Top setup and hold after the tree | at least 0 | see runs/top_clock_tree.rst (open) | flow `base` | b038d45 |
 | Top routing | no overflow, no violation | global route overflows (open) | runs/top_routing.rst | 5d0ea00 |
 
@@ -67,6 +68,9 @@ Open, each with its reason in signoff/pending or the run records:
   keep-out (runs/top_routing.rst). Global route is allowed to end with
   overflow and detailed route is bounded, so that the top reaches GDS and
   sign-off with its misses listed.
+- Two VDD bumps in the channel between `u_slice3` and `u_slice1` have no
+  VDD strap on M9 under their pads, because the slices' VDD_SLICE straps
+  run across the channel there, so they are fed on M8.
 - Lists longer than 41 SIDs run below three elements a cycle
   (doc/design_review.rst, C6).
 - The top's cell count exceeds the estimate and the planned ceiling.
