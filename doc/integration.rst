@@ -196,9 +196,12 @@ The Makefile builds these views for the block and for the slice.
      - final layout
    * - LEF
      - abstract with pins and obstructions, open on M1 to M7 over the
-       keep-out
+       keep-out. The slice's abstract gives its obstructions as routed, so
+       the free tracks of M4 and M6 over a slice stay open to the top.
    * - Liberty
-     - timing model, one file for each sign-off corner (SS, FF)
+     - timing model, one file for each sign-off corner (SS, FF, and TT for
+       power), written from the routed slice in a session of its own for
+       each corner, from constraints without a driving cell on the ports
    * - Netlist
      - final Verilog netlist, scan chains stitched
    * - SPEF
