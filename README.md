@@ -37,7 +37,7 @@ SRAMs rest on their typical-only views and are estimates.
 | Slice clock skew and latency, SS | skew at most 48 ps | 35.3 ps, 199.9 to 235.2 ps | `scripts/clock_report.tcl`, run 7 | 5d0ea00 |
 | Slice power, workload | estimate | 25.8 mW | slice sign-off, run 7 | 5d0ea00 |
 | Slice utilization | 53% at start | 40.4% of the free area, 54.4% with macros | `scripts/utilization.tcl`, run 7 | 5d0ea00 |
-| SLVT share | at most 25% | 0% (slice), 0% (top) | `scripts/vt_share.tcl` | 5d0ea00 |
+| SLVT share | at most 25% | 0% (slice run 7), 0% (top, placed run `timing6`) | `scripts/vt_share.tcl` | 5d0ea00 |
 | Slice cells at synthesis | estimate 24,000 | 17,845 | slice sign-off, run 7 | 5d0ea00 |
 | Top cells at synthesis | estimate 14,000, ceiling 28,000 | 33,127 (over) | flow `base`, runs/floorplan.rst | 6fe0719 |
 | Scan chains | 24, each at most 1,500 flops | slice 4 x 588, top 7 x 1,407 and 1 x 1,405 | `make scan-sim` (slice, routed), flow log (top) | 5d0ea00 |
@@ -74,6 +74,9 @@ Open, each with its reason in signoff/pending or the run records:
 - Lists longer than 41 SIDs run below three elements a cycle
   (doc/design_review.rst, C6).
 - The top's cell count exceeds the estimate and the planned ceiling.
+- The top has not yet had a sign-off run, so its slack, IR drop, power,
+  flat timing across the levels and the off-and-on simulation on the final
+  netlists are not measured.
 
 ## RTL freeze
 
