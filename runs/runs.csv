@@ -25,4 +25,4 @@ base-v6,kantele_acl,global_route,,,15.0,,,,chains by clock branch; 4920 hold buf
 spread,kantele_acl,global_route,,,,,,,placement density 0.42; global route did not converge with the bloated slice abstract (top_routing.rst)
 swaptest,kantele_acl,global_route,,,,12704,,,open slice abstract of run 4; overflow moved to the keep-out corner (top_routing.rst)
 base-r7,acl_slice,signoff,-10.6,-39.1,-2.0,0,0,2449.3,M5 straps 1.8 um; IR 0.29%; 25.8 mW; verdict OPEN (slice_signoff.rst)
-base-final,kantele_acl,global_route,,,,25411,,,open abstract of slice run 7 swapped in after the tree; clock NDR cleared (top_routing.rst)
+base-final,kantele_acl,detail_route,,,,25411,31934,,open abstract of slice run 7 swapped in after the tree; clock NDR cleared; detailed route stopped in its first iteration at 40% (top_routing.rst)

@@ -83,3 +83,20 @@ with overflow allowed before detailed route (``flow/top_pre_drt.tcl``),
 and stops detailed route after one iteration, so that the first pass
 reaches GDS. Note that a clean rebuild places the top with the open
 abstract from the start, where this pass swapped it in after the tree.
+
+Detailed route of this pass
+---------------------------
+
+Detailed route of run ``base`` started from that overflowed global route
+on 8 threads. Its first iteration reported 31,934 violations at 40% of the
+design and had not passed 40% after a further 20 minutes, when this pass
+ended. No top GDS and no sign-off run of the top came from it.
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       Completing 20% with 0 violations.
+       Completing 30% with 31934 violations.
+       Completing 40% with 31934 violations.
+       elapsed time = 00:17:31, memory = 19088.78 (MB).
