@@ -32,6 +32,17 @@ set_clock_latency -source 0 [all_clocks]
 # M7, which runs vertically, and nets from the west band cross the slices.
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
+  # Drop the slice's routing corridors, which are free tracks for the top
+  if {[info exists ::env(CORRIDOR_LAYER)]} {
+    set dropped 0
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+      if {[[[$obstruction getBBox] getTechLayer] getName] eq $::env(CORRIDOR_LAYER)} {
+        odb::dbObstruction_destroy $obstruction
+        incr dropped
+      }
+    }
+    puts "Abstract: $dropped corridors on $::env(CORRIDOR_LAYER) left open"
+  }
   write_abstract_lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
 puts "Views of $::env(DESIGN_NAME) from $stage: $::env(DESIGN_NAME)_$corner.lib"

@@ -26,3 +26,6 @@ spread,kantele_acl,global_route,,,,,,,placement density 0.42; global route did n
 swaptest,kantele_acl,global_route,,,,12704,,,open slice abstract of run 4; overflow moved to the keep-out corner (top_routing.rst)
 base-r7,acl_slice,signoff,-10.6,-39.1,-2.0,0,0,2449.3,M5 straps 1.8 um; IR 0.29%; 25.8 mW; verdict OPEN (slice_signoff.rst)
 base-final,kantele_acl,detail_route,,,,25411,31934,,open abstract of slice run 7 swapped in after the tree; clock NDR cleared; detailed route stopped in its first iteration at 40% (top_routing.rst)
+hardpocket,kantele_acl,detail_place,,,,,,,hard placement blockage over the south pocket; DPL-0036 on 8 wire buffers of the repair left inside it (top_routing.rst)
+pocket,kantele_acl,global_route,-206.3,-8748.3,15.0,14526,,,soft blockage over the south pocket; 6176 hold buffers; overflow moved into the east column's slices (top_routing.rst)
+r8a,acl_slice,global_route,,,,4160,,,signals on M2 to M5 only; setup margin 40 ps and hold margin 25 ps; 2891 hold buffers; global route overflowed (top_routing.rst)

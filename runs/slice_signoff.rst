@@ -155,3 +155,44 @@ The setup miss grew from 6.0 ps in run 6 although the flow now keeps 15 ps
 of margin: routing took about 25 ps from the global route's estimate on
 this path. The top is routed on run 7's abstract, so the repair waits for
 the next slice run.
+
+Run 8: margins and M6 corridors
+-------------------------------
+
+Run 8 raised the flow's setup margin to 40 ps and its hold margin to 25 ps,
+and kept twelve 2 um bands of M6 free for the top
+(``flow/slice_corridors.tcl``, runs/top_routing.rst). Its global route had
+no overflow (M6 at 28% of the tracks that the corridors leave). The whole
+sign-off run (``signoff run signoff/acl_slice.toml -j 6 --record``) ended:
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 26 pins over; worst u_prefix/_18489_/B2 0.3682 ns (at most 0.32)
+   FAIL  electrical   slew/func/TT: 12 pins over; worst u_prefix/_27941_/B2 0.3358 ns (at most 0.32)
+   FAIL  electrical   slew/func/FF: 7 pins over; worst u_prefix/_27941_/B2 0.3302 ns (at most 0.32)
+   FAIL  slack        pending/setup/func/SS: nothing fails under the pending row acl_slice:slack:setup/func/SS: remove the row
+
+Slack is met at every corner and mode: setup 5.3 ps at SS (the same
+u_context/index to u_lookup/rsp_data path), hold 18.5 ps at FF. The three
+slack rows left signoff/pending, and the slew misses (the same in shift)
+went in, since the top of this pass is built on run 8's abstract. Each
+miss is on a net of ``u_prefix`` or ``u_bist`` that the flow's repair read
+under the limit at global route; the flow has no slew margin.
+
+.. list-table:: Run 8, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, SS
+     - +5.3 ps
+   * - Hold slack, FF
+     - +18.5 ps
+   * - Static drop at peak, VDD and VSS
+     - 0.213% and 0.190% (at most 0.3%)
+   * - Workload power, TT
+     - 26.0 mW
+   * - Cell area
+     - 2,594.3 um2 (2,449.3 in run 7)
+   * - Wire length
+     - 131,980 um

@@ -100,3 +100,83 @@ ended. No top GDS and no sign-off run of the top came from it.
        Completing 30% with 31934 violations.
        Completing 40% with 31934 violations.
        elapsed time = 00:17:31, memory = 19088.78 (MB).
+
+South pocket kept free of cells
+-------------------------------
+
+``flow/top_floorplan.tcl`` now puts a placement blockage over the south
+pocket between the west band and the vertical channel (x 30 to 144.48 um,
+y 0 to 40 um), so that no cell there sends its nets east through the gap
+between the keep-out and ``u_slice2``.
+
+Run ``hardpocket`` made it a hard blockage. Placement kept the pocket empty,
+but the repair after placement put wire buffers on nets that cross the
+pocket, seven of them 30 to 40 um from the nearest legal row, and detailed
+placement stopped:
+
+.. code-block:: text
+
+   [INFO DPL-0035]  wire10338
+   ...
+   [ERROR DPL-0036] Detailed placement failed.
+
+Run ``pocket`` made it soft (``setSoft``): global placement keeps cells
+out, while repair buffers may stand there. The placed layout has the pocket
+empty and the cells in the west band, the channels and the north pocket.
+After the tree the repair left setup at -206.3 ps (TNS -8.7 ns, at the clock
+gate enables, runs/top_clock_tree.rst) and hold met with 6,176 buffers. Its
+global route (slice run 7's open abstract from the start) ended with 14,526
+overflowed edges, against 25,411 before:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              706642        269625           38.16%             5 /  0 / 2305
+   M3              993861        334489           33.66%             1 /  4 / 506
+   M4              813453        260440           32.02%             8 /  1 / 4724
+   M5              847670        211521           24.95%             1 /  6 / 1036
+   M6              648717        196706           30.32%             5 /  1 / 4571
+   M7              694453         41728            6.01%             1 /  3 / 1384
+   Total          4704796       1314509           27.94%            21 / 15 / 14526
+
+The corner at the keep-out no longer appears. The report of the fifth
+iteration (13,234 violations) puts the overflow inside the east column's
+slices, x 180 to 260 um, on horizontal edges with no capacity, and the nets
+with the most overflowed edges are the clamp outputs of ``u_slice2`` and
+``u_slice0`` on their way to the merge in the east band:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+       srcs: net:gen_slice\[2\].u_clamp/net8713
+       comment: capacity:0 usage:1 overflow:1
+       bbox = (192.0900, 23.3700) - (192.6600, 23.9400) on Layer -
+
+94 nets have pins both west of x = 165 um and east of x = 260 um; 61 of
+them are the clamp outputs. The slice's own signal wires on M6 leave most
+rows over the slice without one free horizontal track end to end, and the
+detour through the east column's horizontal channel is longer than the
+global router's search reaches. The slice therefore routes its signals on
+M2 to M5 from run 8 on (its M6 demand at global route was 20% of the
+tracks), which leaves M6 over every slice to the supply straps, about 70
+free tracks in each 5.4 um of strap pitch.
+
+Run ``r8a`` of the slice tried that: signals on M2 to M5, with the setup
+margin raised to 40 ps and the hold margin to 25 ps (runs/slice_signoff.rst).
+The slice's own global route then overflowed, with M2 and M3 at 57% and 56%
+of their tracks and the wire length up from 153,404 to 215,969 um:
+
+.. code-block:: text
+
+   M2              164456         94215           57.29%             3 /  1 / 2823
+   M3              201016        113323           56.38%             1 /  4 / 601
+   M4              161737         49692           30.72%             2 /  1 / 496
+   M5              140879         29918           21.24%             1 /  4 / 240
+   Total           668088        287148           42.98%             7 / 10 / 4160
+
+The slice keeps M6 instead, with routing obstructions of its own over a
+2 um band in the middle of each gap between its M6 supply straps, twelve
+bands across the core (``flow/slice_corridors.tcl``). ``flow/abstract.tcl``
+drops those obstructions before it writes the abstract, so that the top
+sees each band as 31 free M6 tracks from the slice's west edge to its east
+edge.

@@ -37,8 +37,17 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_pins.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
 
 # Routing
+# M6 keeps a band of 2 um (31 tracks) free in each gap between its supply
+# straps, about 400 tracks across the slice, for the top's horizontal
+# wires over the slice (flow/slice_corridors.tcl). With M6 wholly the
+# slice's, the top's global route found no horizontal capacity over most
+# rows of the east column (run pocket); with signals on M2 to M5 only, the
+# slice's own global route overflowed by 4,160 edges (run 8a).
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export CORRIDOR_LAYER = M6
+export CORRIDOR_WIDTH = 2.0
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/slice_post_pdn.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
@@ -46,9 +55,13 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 
 # Timing repair
-# Setup keeps 15 ps, since routing took 12 ps from the slack that global
-# route estimated (u_context/index to u_lookup/rsp_data, 6.4 to -6.0 ps).
-export SETUP_SLACK_MARGIN = 15
+# Setup keeps 40 ps: routing took 12 ps from the slack that global route
+# estimated in run 6 and about 25 ps in run 7, which missed by 10.6 ps at
+# a margin of 15 (u_context/index to u_lookup/rsp_data). Hold keeps 25 ps:
+# run 7 missed by 2.0 ps at scan_in[1] after a margin of 15, and flat
+# timing reads hold inside a block a few ps worse than the block alone.
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = 25
 
 # Scan
 export SCAN_CHAINS = 4

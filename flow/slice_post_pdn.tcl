@@ -1,0 +1,4 @@
+# After the slice's power grid
+
+source $::env(FLOW_SCRIPTS)/post_pdn.tcl
+source $::env(FLOW_SCRIPTS)/slice_corridors.tcl
