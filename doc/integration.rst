@@ -197,7 +197,10 @@ The Makefile builds these views for the block and for the slice.
    * - LEF
      - abstract with pins and obstructions, open on M1 to M7 over the
        keep-out. The slice's abstract gives its obstructions as routed, so
-       the free tracks of M4 and M6 over a slice stay open to the top.
+       the free tracks of M4 and M6 over a slice stay open to the top. The
+       slice keeps a band of M6 free of its own wires in each gap between
+       its M6 supply straps (``CORRIDOR_WIDTH``, twelve bands), through
+       which the top crosses every slice horizontally.
    * - Liberty
      - timing model, one file for each sign-off corner (SS, FF, and TT for
        power), written from the routed slice in a session of its own for

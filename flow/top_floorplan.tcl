@@ -39,8 +39,10 @@ puts "South pocket: [expr {$pocket_x1 / double($dbu)}] [expr {[$die yMin] / doub
 if {[info exists ::env(EAST_CHANNEL_FREE)] && $::env(EAST_CHANNEL_FREE)} {
   set channel_x1 [expr {$pocket_x2 + round($::env(CHANNEL) * $dbu)}]
   set channel_x2 [expr {$channel_x1 + round($::env(SLICE_WIDTH) * $dbu)}]
-  set channel_y1 [expr {[[$block getCoreArea] yMin] + round($::env(SLICE_HEIGHT) * $dbu)}]
-  set channel_y2 [expr {$channel_y1 + round($::env(CHANNEL) * $dbu)}]
+  # One row in from each slice, which the macro placement snaps upward
+  set inset [expr {round(0.54 * $dbu)}]
+  set channel_y1 [expr {[[$block getCoreArea] yMin] + round($::env(SLICE_HEIGHT) * $dbu) + $inset}]
+  set channel_y2 [expr {$channel_y1 + round($::env(CHANNEL) * $dbu) - 2 * $inset}]
   [odb::dbBlockage_create $block $channel_x1 $channel_y1 $channel_x2 $channel_y2] setSoft
   puts "East channel: [expr {$channel_x1 / double($dbu)}] [expr {$channel_y1 / double($dbu)}] to [expr {$channel_x2 / double($dbu)}] [expr {$channel_y2 / double($dbu)}], soft placement blockage"
 }

@@ -29,3 +29,6 @@ base-final,kantele_acl,detail_route,,,,25411,31934,,open abstract of slice run 7
 hardpocket,kantele_acl,detail_place,,,,,,,hard placement blockage over the south pocket; DPL-0036 on 8 wire buffers of the repair left inside it (top_routing.rst)
 pocket,kantele_acl,global_route,-206.3,-8748.3,15.0,14526,,,soft blockage over the south pocket; 6176 hold buffers; overflow moved into the east column's slices (top_routing.rst)
 r8a,acl_slice,global_route,,,,4160,,,signals on M2 to M5 only; setup margin 40 ps and hold margin 25 ps; 2891 hold buffers; global route overflowed (top_routing.rst)
+base-s8,kantele_acl,global_route,-210.4,-7764.1,15.0,,,,south pocket free; slice run 8 with M6 corridors; 5789 hold buffers; 7167 congestion markers at the fifth iteration; stopped (top_routing.rst)
+chan,kantele_acl,global_route,-343.5,-20157.4,15.0,8984,,,south pocket and east channel free; slice run 8; 4770 hold buffers; overflow at the keep-out corner from slice 3's element buffer (top_routing.rst)
+r9,acl_slice,global_route,,,,0,,,corridors 3.2 um and slew margin 20%; global route clean (top_routing.rst)

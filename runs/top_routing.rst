@@ -180,3 +180,47 @@ bands across the core (``flow/slice_corridors.tcl``). ``flow/abstract.tcl``
 drops those obstructions before it writes the abstract, so that the top
 sees each band as 31 free M6 tracks from the slice's west edge to its east
 edge.
+
+Top on the slice of run 8
+-------------------------
+
+Run ``base-s8`` placed the top on slice run 8's abstract with the south
+pocket free. Its global route still reported 7,167 congestion markers at
+the fifth iteration (13,234 in run ``pocket``), 5,524 of them on edges with
+no capacity inside the east column's slices, between the corridors. The
+corridors are 2 um high, and global route counts three tracks in each
+0.57 um cell row of a corridor (capacity 3) where the detailed router sees
+31 tracks in the band. The run was stopped there.
+
+Run ``chan`` added a soft blockage over the east column's horizontal
+channel (``EAST_CHANNEL_FREE``), which the west column's verdict nets need.
+Global route ended with 8,984 overflowed edges:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              698747        321553           46.02%             4 /  1 / 2419
+   M3              988082        390704           39.54%             1 /  9 / 577
+   M4              807047        290388           35.98%             4 /  1 / 1872
+   M5              841531        217942           25.90%             1 /  6 / 824
+   M6              691746        236220           34.15%             4 /  0 / 1996
+   M7              785485         42320            5.39%             1 /  4 / 1296
+   Total          4812638       1499127           31.15%            14 / 21 / 8984
+
+Its fifth-iteration report puts half the markers back at the keep-out
+corner (x 100 to 140 um, y 0 to 60 um), on the nets of slice 3's element
+buffer and its entry clocks. The placement explains it: the cells of each
+element buffer and of the dispatcher are spread over the whole die. Counted
+by 40 um bin, slice 3's buffer has 531 cells at the vertical channel's
+south end, 833 in the east band and 792 in the north pocket, and the
+dispatcher 2,190 cells in the north pocket, where the plan puts both in the
+west band. Nets between those groups and slice 3's link pins cross the
+slices or squeeze past the keep-out. The west band (about 5,900 um2) cannot
+hold the logic that the plan gives it at the top's present size (33,000
+cells at synthesis against 14,000 planned), so fencing those modules needs
+a wider band or a smaller top.
+
+Slice run ``r9`` widened the corridors to 3.2 um (50 tracks each) and gave
+the slice's repair a slew margin of 20%; its global route had no overflow
+(M6 at 28% of what the corridors leave). The top of this pass was not
+rebuilt on it, for lack of time.

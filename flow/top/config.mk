@@ -45,7 +45,7 @@ export KEEPOUT_CENTER = 0.4
 export KEEPOUT_LAYERS = M1 M2 M3 M4 M5 M6 M7
 
 # Keep cells out of the east column's horizontal channel (flow/top_floorplan.tcl)
-export EAST_CHANNEL_FREE ?= 0
+export EAST_CHANNEL_FREE ?= 1
 
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
@@ -69,12 +69,13 @@ export CLEAR_CLOCK_NDR = 1
 
 # Routing
 # A global route that ends with overflow still writes its database, and
-# detailed route stops after 30 iterations (the stock 64 took hours on a
-# congested first pass), so that a floorplan that does not route reaches
-# GDS and sign-off with its misses listed (runs/top_routing.rst).
+# detailed route stops after three iterations (the first alone took over
+# 40 minutes on a congested pass), so that a floorplan that does not yet
+# route reaches GDS and sign-off with its misses listed
+# (runs/top_routing.rst).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
-export DETAILED_ROUTE_END_ITERATION = 30
+export DETAILED_ROUTE_END_ITERATION = 3
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_drt.tcl
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
