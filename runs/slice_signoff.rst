@@ -196,3 +196,37 @@ under the limit at global route; the flow has no slew margin.
      - 2,594.3 um2 (2,449.3 in run 7)
    * - Wire length
      - 131,980 um
+   * - Register clock latency, SS
+     - 206.9 to 248.4 ps, skew 41.5 ps (``scripts/clock_report.tcl``)
+   * - Register clock latency, FF
+     - 123.9 to 163.7 ps, skew 39.7 ps (``scripts/clock_report.tcl``)
+   * - Worst clock slew, SS
+     - 90.9 ps (``scripts/clock_report.tcl``)
+   * - Utilization of the free area
+     - 42.7% (56.2% with macros and taps, ``scripts/utilization.tcl``)
+   * - Vt shares by cells
+     - SLVT 0%, LVT 30.5%, RVT 69.5% (``scripts/vt_share.tcl``)
+   * - Scan chains
+     - 4, each 588 flops, 256 pattern bits intact (``make scan-sim``)
+   * - Control outputs after reset
+     - all known, 600 samples (``make four-state``)
+
+The second whole run of run 8, with the pending rows updated, ended
+``SIGNOFF OPEN acl_slice``: 26 checks pass, electrical is open.
+
+The two worst nets are driven by buffers that the repair after placement
+inserted: ``net1579`` by ``place1580`` (BUFx2, 10 loads in ``u_prefix`` and
+``u_bist``) and ``net1467`` by ``place1468`` (BUFx5, 24 loads). No later
+repair of the flow upsized them.
+
+Run r9: wider corridors and a slew margin
+-----------------------------------------
+
+Run r9 widened the corridors to 3.2 um and gave the flow's design repair
+a slew margin of 20% (``SLEW_MARGIN``). Its global route was clean, but
+sign-off (``signoff run signoff/acl_slice.toml -D build=...r9 --out
+build/signoff_r9``) read setup at -117.6 ps (3 endpoints, the same
+u_context/index to u_lookup/rsp_data path) and still 9 pins over the slew
+limit at SS (worst 0.4006 ns at ``u_prefix/_21825_/A``). The margin does
+not reach these nets, and the narrower M6 that the wider corridors leave
+cost the prefix path its slack. Run 8's settings stay.

@@ -69,13 +69,12 @@ export CLEAR_CLOCK_NDR = 1
 
 # Routing
 # A global route that ends with overflow still writes its database, and
-# detailed route stops after three iterations (the first alone took over
-# 40 minutes on a congested pass), so that a floorplan that does not yet
-# route reaches GDS and sign-off with its misses listed
-# (runs/top_routing.rst).
+# detailed route stops after its first iteration (39 minutes and 50,374
+# violations on run chan), so that a floorplan that does not yet route
+# reaches GDS and sign-off with its misses listed (runs/top_routing.rst).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
-export DETAILED_ROUTE_END_ITERATION = 3
+export DETAILED_ROUTE_END_ITERATION = 1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_drt.tcl
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl

@@ -31,17 +31,18 @@ SRAMs rest on their typical-only views and are estimates.
 | Line and branch coverage | 90% each | 100% and 100% | `make coverage` | cc09ea8 |
 | Mutants caught, top draw | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20 | `make mutants` | cc09ea8 |
 | Mutants caught, slice draw | 26 of 30, and 14 of 20 in control | 30 of 30, 18 of 20 | `signoff run signoff/acl_slice.toml --only mutants` | 0a35c39 |
-| Slice setup slack, SS | at least 0 | -10.6 ps at 7 endpoints (open) | slice sign-off, run 7 | 5d0ea00 |
-| Slice hold slack, FF | at least 0 | -2.0 ps at 1 endpoint (open) | slice sign-off, run 7 | 5d0ea00 |
-| Slice static IR at peak | at most 0.3% | 0.29% | slice sign-off, run 7 | 5d0ea00 |
-| Slice clock skew and latency, SS | skew at most 48 ps | 35.3 ps, 199.9 to 235.2 ps | `scripts/clock_report.tcl`, run 7 | 5d0ea00 |
-| Slice power, workload | estimate | 25.8 mW | slice sign-off, run 7 | 5d0ea00 |
-| Slice utilization | 53% at start | 40.4% of the free area, 54.4% with macros | `scripts/utilization.tcl`, run 7 | 5d0ea00 |
-| SLVT share | at most 25% | 0% (slice run 7), 0% (top, placed run `timing6`) | `scripts/vt_share.tcl` | 5d0ea00 |
-| Slice cells at synthesis | estimate 24,000 | 17,845 | slice sign-off, run 7 | 5d0ea00 |
+| Slice setup slack, SS | at least 0 | +5.3 ps | slice sign-off, run 8 | af9a3ef |
+| Slice hold slack, FF | at least 0 | +18.5 ps, at an SRAM data pin (estimate) | slice sign-off, run 8 | af9a3ef |
+| Slice slew, every corner | at most 0.32 ns | 26 pins over at SS, worst 0.368 ns (open) | slice sign-off, run 8 | af9a3ef |
+| Slice static IR at peak | at most 0.3% | 0.213% VDD, 0.190% VSS (estimate: SRAM power typical only) | slice sign-off, run 8 | af9a3ef |
+| Slice clock skew and latency, SS | skew at most 48 ps | 41.5 ps, 206.9 to 248.4 ps | `scripts/clock_report.tcl`, run 8 | af9a3ef |
+| Slice power, workload | estimate | 26.0 mW (estimate: SRAM power typical only) | slice sign-off, run 8 | af9a3ef |
+| Slice utilization | 53% at start | 42.7% of the free area, 56.2% with macros | `scripts/utilization.tcl`, run 8 | af9a3ef |
+| SLVT share | at most 25% | 0% (slice run 8), 0% (top, placed run `timing6`) | `scripts/vt_share.tcl` | af9a3ef |
+| Slice cells at synthesis | estimate 24,000 | 17,845 | slice sign-off, run 8 | af9a3ef |
 | Top cells at synthesis | estimate 14,000, ceiling 28,000 | 33,127 (over) | flow `base`, runs/floorplan.rst | 6fe0719 |
-| Scan chains | 24, each at most 1,500 flops | slice 4 x 588, top 7 x 1,407 and 1 x 1,405 | `make scan-sim` (slice, routed), flow log (top) | 5d0ea00 |
-| Control outputs known after reset | every one | every one, 600 samples | `make four-state` (slice, routed) | 5d0ea00 |
+| Scan chains | 24, each at most 1,500 flops | slice 4 x 588, top 7 x 1,407 and 1 x 1,405 | `make scan-sim` (slice run 8, routed), flow log (top) | af9a3ef |
+| Control outputs known after reset | every one | every one, 600 samples | `make four-state` (slice run 8, routed) | af9a3ef |
 | Top setup and hold after the tree | at least 0 | see runs/top_clock_tree.rst (open) | flow `base` | b038d45 |
 | Top routing | no overflow, no violation | global route overflows (open) | runs/top_routing.rst | 5d0ea00 |
 
