@@ -224,3 +224,23 @@ Slice run ``r9`` widened the corridors to 3.2 um (50 tracks each) and gave
 the slice's repair a slew margin of 20%; its global route had no overflow
 (M6 at 28% of what the corridors leave). The top of this pass was not
 rebuilt on it, for lack of time.
+
+Detailed route of run chan
+--------------------------
+
+Detailed route of run ``chan`` on 8 threads, bounded to three iterations,
+finished its first iteration in 39 minutes with 50,374 violations (peak
+memory 25.6 GB):
+
+.. code-block:: text
+
+   Completing 50% with 11544 violations.
+   Completing 80% with 31381 violations.
+   Completing 100% with 44109 violations.
+   [INFO DRT-0199]   Number of violations = 50374.
+
+Its second iteration was stopped at 10%, since three iterations at that
+pace would not have left the top's sign-off run time in this pass. The flow
+now ends detailed route with iteration 1 (``-droute_end_iter`` counts from
+0, so that is the second iteration), and the top's GDS and sign-off of this
+pass come from that route.

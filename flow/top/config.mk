@@ -69,9 +69,10 @@ export CLEAR_CLOCK_NDR = 1
 
 # Routing
 # A global route that ends with overflow still writes its database, and
-# detailed route stops after its first iteration (39 minutes and 50,374
-# violations on run chan), so that a floorplan that does not yet route
-# reaches GDS and sign-off with its misses listed (runs/top_routing.rst).
+# detailed route ends with iteration 1, its second (the first took 39
+# minutes and left 50,374 violations on run chan), so that a floorplan that
+# does not yet route reaches GDS and sign-off with its misses listed
+# (runs/top_routing.rst).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
 export DETAILED_ROUTE_END_ITERATION = 1
