@@ -20,6 +20,10 @@ export TYPICAL_BLOCK_LIBS = $(SLICE_RESULTS)/acl_slice_typical.lib
 export MACRO_LEFS = $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef
 export MACRO_LIBS = $(PLATFORM_LIB)/fakeram_256x128.lib $(PLATFORM_LIB)/fakeregfile_64x64.lib
 export ADDITIONAL_LEFS = $(MACRO_LEFS) $(SLICE_RESULTS)/acl_slice.lef
+# The final GDS takes the routed slice's layout. The register file has an
+# abstract alone, like the RAMs, and stays an empty cell in the merge.
+export ADDITIONAL_GDS = $(SLICE_RESULTS)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # The slice's SRAM wrappers stand in the file list too, and the front end
 # needs their macros' ports even though the slice is a black box
