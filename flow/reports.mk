@@ -27,7 +27,7 @@ reports:
 report_run = ( $(2); echo $$? > $(1).rc ) 2>&1 | tee $(1).log; test "$$(cat $(1).rc)" = 0
 
 # Flat timing of both levels from sign-off's layouts, every mode at both
-# corners. CORNER in a SPEF path stands for the corner's name. For flow
+# corners. CORNER in a SPEF path stands for the corner's SPEF name. For flow
 # results instead, give FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v and
 # FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef, and the same for the slice.
 FLAT_CORNERS ?= slow fast
@@ -36,17 +36,21 @@ FLAT_TOP_NETLIST ?= $(BUILD)/signoff/kantele_acl/layout/final.v
 FLAT_SLICE_NETLIST ?= $(BUILD)/signoff/acl_slice/layout/final.v
 FLAT_TOP_SPEF ?= $(BUILD)/signoff/kantele_acl/parasitics/CORNER.spef
 FLAT_SLICE_SPEF ?= $(BUILD)/signoff/acl_slice/parasitics/CORNER.spef
+# Sign-off names its parasitics by the kit's corner
+FLAT_SPEF_SLOW ?= SS
+FLAT_SPEF_FAST ?= FF
 
 report-flat-timing:
 	mkdir -p $(REPORT_DIR)/flat_timing
 	rm -f $(REPORT_DIR)/flat_timing/*.log $(REPORT_DIR)/flat_timing/*.rc
 	failed=0; \
 	for corner in $(FLAT_CORNERS); do \
+	  case $$corner in slow) spef=$(FLAT_SPEF_SLOW);; fast) spef=$(FLAT_SPEF_FAST);; *) spef=$$corner;; esac; \
 	  for mode in $(FLAT_MODES); do \
 	    log=$(REPORT_DIR)/flat_timing/$${mode}_$${corner}; \
 	    $(call report_run,$$log,FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 	      FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
-	      FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) FLAT_SLICE_SPEF=$(subst CORNER,$$corner,$(FLAT_SLICE_SPEF)) \
+	      FLAT_TOP_SPEF=$$(echo '$(FLAT_TOP_SPEF)' | sed "s/CORNER/$$spef/") FLAT_SLICE_SPEF=$$(echo '$(FLAT_SLICE_SPEF)' | sed "s/CORNER/$$spef/") \
 	      $(REPORT_STA) $(PROJECT_ROOT)/scripts/flat_timing.tcl) || failed=1; \
 	  done; \
 	done; \

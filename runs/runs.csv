@@ -33,3 +33,4 @@ base-s8,kantele_acl,global_route,-210.4,-7764.1,15.0,,,,south pocket free; slice
 chan,kantele_acl,global_route,-343.5,-20157.4,15.0,8984,,,south pocket and east channel free; slice run 8; 4770 hold buffers; overflow at the keep-out corner from slice 3's element buffer (top_routing.rst)
 r9,acl_slice,global_route,,,,0,,,corridors 3.2 um and slew margin 20%; global route clean (top_routing.rst)
 r9-signoff,acl_slice,signoff,-117.6,,,0,,,corridors 3.2 um and slew margin 20%: setup -117.6 ps and 9 slew misses; run 8 kept (slice_signoff.rst)
+chan-final,kantele_acl,signoff,-365.2,-28300.0,-748.2,8984,8689,7735.1,first whole top sign-off: FAIL in gatesim structure routing ir drc lvs slack clocks electrical (top_signoff.rst)

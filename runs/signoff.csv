@@ -18,3 +18,23 @@ acl_slice,setup_slack_ns,0.005279
 acl_slice,synth_cells,17845
 acl_slice,timed_endpoints,9992
 acl_slice,wire_length_um,131980
+kantele_acl,bench_long_list_elements_per_kcycle,3825
+kantele_acl,bench_steady_end_ns,11515
+kantele_acl,bench_steady_start_ns,7667
+kantele_acl,bench_sustained_elements_per_kcycle,4000
+kantele_acl,bench_sustained_packets_per_kcycle,1000
+kantele_acl,bench_verdict_latency_over_n_max,14
+kantele_acl,bench_very_long_list_elements_per_kcycle,1378
+kantele_acl,cell_area_um2,7735.11
+kantele_acl,core_area_um2,61711
+kantele_acl,die_area_um2,62819.1
+kantele_acl,excepted_endpoints,490
+kantele_acl,exceptions,22
+kantele_acl,hold_slack_ns,-0.748233
+kantele_acl,max_delays_ns,14.96
+kantele_acl,period_ns,0.96
+kantele_acl,power_mw,138.705
+kantele_acl,setup_slack_ns,-0.365196
+kantele_acl,synth_cells,33675
+kantele_acl,timed_endpoints,69432
+kantele_acl,wire_length_um,772814

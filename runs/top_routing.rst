@@ -244,3 +244,18 @@ pace would not have left the top's sign-off run time in this pass. The flow
 now ends detailed route with iteration 1 (``-droute_end_iter`` counts from
 0, so that is the second iteration), and the top's GDS and sign-off of this
 pass come from that route.
+
+The rebuilt run ``chan`` (the same global route, detailed route ending with
+iteration 1) took 84 minutes from the global route's database to the final
+database. The second iteration brought the violations from 50,374 to
+8,689:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 50374.
+   [INFO DRT-0199]   Number of violations = 8689.
+
+The GDS merge then stopped, because the top's flow named neither the
+slice's GDS nor the register file's empty cell; ``ADDITIONAL_GDS`` and
+``GDS_ALLOW_EMPTY`` now do, and the merge took 15 seconds. The routed
+picture is doc/images/kantele_acl_6_final.png.

@@ -17,6 +17,11 @@ def give_up(reason):
 
 
 def number(value, what):
+    # sign-off writes a figure as a number, or as a table with its value
+    if isinstance(value, dict):
+        if "value" not in value:
+            give_up(f"{what} has no value: {value!r}")
+        value = value["value"]
     if isinstance(value, bool) or not isinstance(value, (int, float)):
         give_up(f"{what} is not a number: {value!r}")
     return float(value)

@@ -103,6 +103,42 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after synthesis"
 
+# Fields that the specification leaves unused (doc/interface.rst)
+[[allow]]
+what = "constant_output"
+names = ["out_tdata[157]", "out_tdata[158]", "out_tdata[159]"]
+reason = "status bits 31 to 29 of the verdict are 0 by the specification (doc/interface.rst, Status)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "in_tdata[16]", "in_tdata[17]", "in_tdata[18]", "in_tdata[19]", "in_tdata[20]", "in_tdata[21]", "in_tdata[22]", "in_tdata[23]",
+  "in_tdata[24]", "in_tdata[25]", "in_tdata[26]", "in_tdata[27]", "in_tdata[28]", "in_tdata[29]", "in_tdata[30]", "in_tdata[31]",
+  "in_tdata[32]", "in_tdata[33]", "in_tdata[34]", "in_tdata[35]", "in_tdata[36]", "in_tdata[37]", "in_tdata[38]", "in_tdata[39]",
+  "in_tdata[40]", "in_tdata[41]", "in_tdata[42]", "in_tdata[43]", "in_tdata[44]", "in_tdata[45]", "in_tdata[46]", "in_tdata[47]",
+  "in_tdata[48]", "in_tdata[49]", "in_tdata[50]", "in_tdata[51]", "in_tdata[52]", "in_tdata[53]", "in_tdata[54]", "in_tdata[55]",
+  "in_tdata[56]", "in_tdata[57]", "in_tdata[58]", "in_tdata[59]", "in_tdata[60]", "in_tdata[61]", "in_tdata[62]", "in_tdata[63]",
+  "in_tdata[144]", "in_tdata[145]", "in_tdata[146]", "in_tdata[147]", "in_tdata[148]", "in_tdata[149]", "in_tdata[150]", "in_tdata[151]",
+  "in_tdata[152]", "in_tdata[153]", "in_tdata[154]", "in_tdata[155]", "in_tdata[156]", "in_tdata[157]", "in_tdata[158]", "in_tdata[159]",
+  "in_tdata[160]", "in_tdata[161]", "in_tdata[162]", "in_tdata[163]", "in_tdata[164]", "in_tdata[165]", "in_tdata[166]", "in_tdata[167]",
+  "in_tdata[168]", "in_tdata[169]", "in_tdata[170]", "in_tdata[171]", "in_tdata[172]", "in_tdata[173]", "in_tdata[174]", "in_tdata[175]",
+  "in_tdata[176]", "in_tdata[177]", "in_tdata[178]", "in_tdata[179]", "in_tdata[180]", "in_tdata[181]", "in_tdata[182]", "in_tdata[183]",
+  "in_tdata[184]", "in_tdata[185]", "in_tdata[186]", "in_tdata[187]", "in_tdata[188]", "in_tdata[189]", "in_tdata[190]", "in_tdata[191]",
+  "in_tdata[272]", "in_tdata[273]", "in_tdata[274]", "in_tdata[275]", "in_tdata[276]", "in_tdata[277]", "in_tdata[278]", "in_tdata[279]",
+  "in_tdata[280]", "in_tdata[281]", "in_tdata[282]", "in_tdata[283]", "in_tdata[284]", "in_tdata[285]", "in_tdata[286]", "in_tdata[287]",
+  "in_tdata[288]", "in_tdata[289]", "in_tdata[290]", "in_tdata[291]", "in_tdata[292]", "in_tdata[293]", "in_tdata[294]", "in_tdata[295]",
+  "in_tdata[296]", "in_tdata[297]", "in_tdata[298]", "in_tdata[299]", "in_tdata[300]", "in_tdata[301]", "in_tdata[302]", "in_tdata[303]",
+  "in_tdata[304]", "in_tdata[305]", "in_tdata[306]", "in_tdata[307]", "in_tdata[308]", "in_tdata[309]", "in_tdata[310]", "in_tdata[311]",
+  "in_tdata[312]", "in_tdata[313]", "in_tdata[314]", "in_tdata[315]", "in_tdata[316]", "in_tdata[317]", "in_tdata[318]", "in_tdata[319]",
+  "in_tdata[400]", "in_tdata[401]", "in_tdata[402]", "in_tdata[403]", "in_tdata[404]", "in_tdata[405]", "in_tdata[406]", "in_tdata[407]",
+  "in_tdata[408]", "in_tdata[409]", "in_tdata[410]", "in_tdata[411]", "in_tdata[412]", "in_tdata[413]", "in_tdata[414]", "in_tdata[415]",
+  "in_tdata[416]", "in_tdata[417]", "in_tdata[418]", "in_tdata[419]", "in_tdata[420]", "in_tdata[421]", "in_tdata[422]", "in_tdata[423]",
+  "in_tdata[424]", "in_tdata[425]", "in_tdata[426]", "in_tdata[427]", "in_tdata[428]", "in_tdata[429]", "in_tdata[430]", "in_tdata[431]",
+  "in_tdata[432]", "in_tdata[433]", "in_tdata[434]", "in_tdata[435]", "in_tdata[436]", "in_tdata[437]", "in_tdata[438]", "in_tdata[439]",
+  "in_tdata[440]", "in_tdata[441]", "in_tdata[442]", "in_tdata[443]", "in_tdata[444]", "in_tdata[445]", "in_tdata[446]", "in_tdata[447]",
+]
+reason = "bits 63 to 16 of every 128-bit word are unused: the element is bits 127 to 64, and a first word adds only n and SL in bits 15 to 0 (doc/interface.rst, First word of a packet and Element fields of a word)"
+
 # Hardened slice
 [[macro]]
 name = "acl_slice"

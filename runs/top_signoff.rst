@@ -1,0 +1,80 @@
+Top sign-off runs
+=================
+
+First whole run
+---------------
+
+The top of run ``chan`` (runs/top_routing.rst), on slice run 8, went
+through the whole sign-off run ``signoff run signoff/kantele_acl.toml -j 14
+--record`` in 16 minutes. It ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL kantele_acl (not signed off): 18 passed; failed: gatesim,
+   structure, routing, ir, drc, lvs, slack, clocks, electrical; open:
+   levels, goals
+
+Passed: lock, size, placement, design, grid, crossings, parasitics,
+corners, equiv, coverage, bench, macros, power, rtl, constrained,
+exceptions, sdc, mutants. Levels is open because the slice's run 8 is
+OPEN; goals keeps the C6 row.
+
+.. list-table:: Main figures of the run (runs/signoff.csv)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, SS
+     - -365.2 ps, 398 of 23,413 endpoints, at the element buffers' clock
+       gate enables
+   * - Hold slack, func
+     - -31.3 ps (SS), 94 endpoints, ingress element registers to the
+       element buffers
+   * - Hold slack, shift
+     - -748.2 ps (SS), 154 endpoints, TDR shift register to chain inputs
+   * - Static drop at peak
+     - VDD 2.87%, VSS 4.57%, VDD_SLICE 3.65% (at most 2.1% each;
+       estimates, SRAM power typical only)
+   * - Workload power, TT
+     - 138.7 mW (estimate, SRAM power typical only)
+   * - Cell area, top cells
+     - 7,735.1 um2
+   * - Wire length
+     - 772,814 um
+   * - Synthesis cells
+     - 33,675
+
+What each failed check shows:
+
+- structure: three constant outputs (status bits 31 to 29) and 192 unread
+  inputs (bits 63 to 16 of each input word) had no [[allow]] entry. The
+  specification leaves both unused (doc/interface.rst), and
+  signoff/kantele_acl.toml now lists them; that change has not been
+  through a run yet.
+- routing, drc, lvs: the 8,689 violations that the bounded detailed route
+  left, among them 132 shorts, some between VDD, VDD_SLICE and VSS.
+- ir: the drop peaks at the reorder SRAM in the north-east corner (VDD,
+  VSS) and over ``u_slice1`` (VDD_SLICE). With supply shorts in the
+  layout, these are not yet the grid's own figures.
+- slack: setup as after the tree (runs/top_clock_tree.rst); hold in
+  ``func`` after routing, since the flow repairs hold after the tree only;
+  hold in ``shift``, which the flow never repairs, since it holds scan_en
+  low; removal in ``shift`` from ``core_rst_n`` to the reset synchronizer.
+- clocks: port skew of 129 ps at SS (at most 48) over the ingress port
+  registers; clock slew up to 277 ps at TT on the element buffers' gated
+  branches; tck reaching the TDR's status synchronizer 756 ps before the
+  mean of the port registers in shift.
+- electrical: 545 pins over the slew limit at SS, the worst at the inputs
+  of the scan-enable branch buffers (2.12 ns); not yet traced.
+- gatesim: every run fails at 0.13 ns on the synthesized and the final
+  netlist, from random and all-ones starts: ``out_tvalid`` is high before
+  the first clock edge and the bench counts a verdict with no packet
+  outstanding. Whether the bench must wait for reset or the output needs a
+  clear that acts before the first edge is not yet decided.
+
+Every failed item is in signoff/pending with its figure. Not run after this
+sign-off run, for lack of time in this pass: flat timing across the levels
+(``make report-flat-timing``), the top's clock, utilization and Vt reports,
+IR at 1.25 times peak (``make report-ir``), the scan shift, four-state and
+off-and-on simulations on the top's final netlist, and ``make
+bump-sources`` on the final grid.

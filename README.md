@@ -10,11 +10,16 @@ default verdicts while they are off. The block is built in ASAP7 at
 1.042 GHz (0.96 ns) with OpenROAD-flow-scripts, as a top `kantele_acl` and
 one hardened slice `acl_slice` placed four times.
 
-![Routed slice](doc/images/acl_slice_6_final.png)
+![Routed top](doc/images/kantele_acl_6_final.png)
 
-The routed slice (run 7): the four SRAMs in a row with their pin channels,
-link inputs on the west edge and verdict outputs on the east edge. The
-placed top is [doc/images/kantele_acl_3_place.png](doc/images/kantele_acl_3_place.png).
+The routed top (run `chan`, detailed route ended after its second
+iteration with 8,689 violations): the four slices in two columns, the
+keep-out on the south edge, the action SRAMs in the east band, and the
+top's horizontal wires crossing the slices in the slices' M6 corridors.
+The routed slice (run 8) is
+[doc/images/acl_slice_6_final.png](doc/images/acl_slice_6_final.png), and
+the placed top of the first pass is
+[doc/images/kantele_acl_3_place.png](doc/images/kantele_acl_3_place.png).
 
 ## Targets and results
 
@@ -43,8 +48,11 @@ SRAMs rest on their typical-only views and are estimates.
 | Top cells at synthesis | estimate 14,000, ceiling 28,000 | 33,127 (over) | flow `base`, runs/floorplan.rst | 6fe0719 |
 | Scan chains | 24, each at most 1,500 flops | slice 4 x 588, top 7 x 1,407 and 1 x 1,405 | `make scan-sim` (slice run 8, routed), flow log (top) | af9a3ef |
 | Control outputs known after reset | every one | every one, 600 samples | `make four-state` (slice run 8, routed) | af9a3ef |
-| Top setup and hold after the tree | at least 0 | see runs/top_clock_tree.rst (open) | flow `base` | b038d45 |
-| Top routing | no overflow, no violation | global route overflows (open) | runs/top_routing.rst | 5d0ea00 |
+| Top setup slack, SS | at least 0 | -365.2 ps at 398 endpoints (open) | top sign-off, run `chan` | 9c18576 |
+| Top hold slack | at least 0 | -31.3 ps in `func`, -748.2 ps in `shift` (open) | top sign-off, run `chan` | 9c18576 |
+| Top routing | no overflow, no violation | 8,984 overflowed edges, 8,689 violations (open) | runs/top_routing.rst, run `chan` | 9c18576 |
+| Top static IR at peak | at most 2.1% | VDD 2.87%, VSS 4.57%, VDD_SLICE 3.65% (open; estimate) | top sign-off, run `chan` | 9c18576 |
+| Top power, workload | estimate | 138.7 mW (estimate: SRAM power typical only) | top sign-off, run `chan` | 9c18576 |
 
 ## What is closed and what is open
 
@@ -53,31 +61,42 @@ the reference model and the self-checking testbench, whose twelve runs pass
 on RTL and on both netlists of the slice; the constraints of every mode at
 both levels; the slice from RTL to GDS with its views written from the
 routed layout, one corner a session, and every sign-off check of the slice
-but slack; the scan chains, their port buffers and the tiled scan-enable
-tree; the bump feed points for the top's static IR; the project's own
-report scripts and simulations.
+but electrical (run 8: setup and hold met at every corner); the scan
+chains, their port buffers and the tiled scan-enable tree; the bump feed
+points for the top's static IR; the project's own report scripts and
+simulations.
 
 Open, each with its reason in signoff/pending or the run records:
-- The slice misses setup by 10.6 ps on the prefix match into
-  `u_lookup/rsp_data`, and hold by 2.0 ps at one scan input
+- The slice's slew exceeds 0.32 ns at 26 pins at the slow corner (worst
+  0.368 ns), on two nets that the placement repair's buffers drive
   (runs/slice_signoff.rst).
 - The top's clock gates take their enables late after the tree (up to
-  434 ps at the slow corner), because the element buffers' write enables
-  come from the packet queues' credits through the dispatcher
-  (runs/top_clock_tree.rst). The RTL freeze lists the change.
-- The top does not route: the south pocket's eastward nets meet the
-  keep-out (runs/top_routing.rst). Global route is allowed to end with
-  overflow and detailed route is bounded, so that the top reaches GDS and
-  sign-off with its misses listed.
+  343 ps at the slow corner in run `chan`), because the element buffers'
+  write enables come from the packet queues' credits through the
+  dispatcher (runs/top_clock_tree.rst). The RTL freeze lists the change.
+- The top does not route clean. Its floorplan keeps the south pocket and
+  the east column's channel free of cells and the slice keeps M6 corridors
+  open, which took global route from 25,411 to 8,984 overflowed edges; the
+  rest follows the element buffers and the dispatcher, which placement
+  spreads over the whole die (runs/top_routing.rst). Global route is
+  allowed to end with overflow and detailed route is bounded to two
+  iterations, so that the top reaches GDS and sign-off with its misses
+  listed.
 - Two VDD bumps in the channel between `u_slice3` and `u_slice1` have no
   VDD strap on M9 under their pads, because the slices' VDD_SLICE straps
   run across the channel there, so they are fed on M8.
 - Lists longer than 41 SIDs run below three elements a cycle
   (doc/design_review.rst, C6).
 - The top's cell count exceeds the estimate and the planned ceiling.
-- The top has not yet had a sign-off run, so its slack, IR drop, power,
-  flat timing across the levels and the off-and-on simulation on the final
-  netlists are not measured.
+- The top's first whole sign-off run (run `chan`, runs/top_signoff.rst)
+  failed gatesim, structure, routing, ir, drc, lvs, slack, clocks and
+  electrical, and left levels and goals open: setup -365.2 ps, hold
+  -31.3 ps in `func` and -748.2 ps in `shift` (which the flow does not
+  repair), 8,689 route violations with supply shorts, static drop up to
+  4.57% against 2.1%, and a bench that counts a verdict at 0.13 ns from
+  random register starts. Each item is in signoff/pending. The structure
+  misses were specified unused fields, now under [[allow]], not yet
+  re-run.
 
 ## RTL freeze
 
