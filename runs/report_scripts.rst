@@ -50,7 +50,8 @@ path for work before routing, and then ends with exit code 3 and an
 You can point a target at other inputs by its variables. For flat timing on
 the flow's results, give ``FLAT_TOP_NETLIST``, ``FLAT_SLICE_NETLIST``,
 ``FLAT_TOP_SPEF`` and ``FLAT_SLICE_SPEF`` (``CORNER`` in a SPEF path stands
-for the corner). For a clock tree before routing, give ``REPORT_STAGE=4_cts``
+for sign-off's name of the corner, ``SS`` or ``FF``, from ``FLAT_SPEF_SLOW``
+and ``FLAT_SPEF_FAST``). For a clock tree before routing, give ``REPORT_STAGE=4_cts``
 with empty ``CLOCK_SLICE_SPEF`` and ``CLOCK_TOP_SPEF``, and the wires are
 then estimated from placement.
 

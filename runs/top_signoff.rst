@@ -72,9 +72,52 @@ What each failed check shows:
   outstanding. Whether the bench must wait for reset or the output needs a
   clear that acts before the first edge is not yet decided.
 
-Every failed item is in signoff/pending with its figure. Not run after this
-sign-off run, for lack of time in this pass: flat timing across the levels
-(``make report-flat-timing``), the top's clock, utilization and Vt reports,
-IR at 1.25 times peak (``make report-ir``), the scan shift, four-state and
-off-and-on simulations on the top's final netlist, and ``make
-bump-sources`` on the final grid.
+Every failed item is in signoff/pending with its figure.
+
+Project checks on the final layouts
+-----------------------------------
+
+After the sign-off run, on its final netlists and parasitics (top of run
+``chan``, slice of run 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing, ``make report-flat-timing`` (both netlists, each
+       slice's SPEF by ``-path``)
+     - FAIL. ``func`` SS: setup -365.2 ps at 399 endpoints, hold -31.3 ps
+       at 94; ``func`` FF: setup +112.7 ps, hold -26.7 ps at 97;
+       ``func_off`` as ``func``; ``shift`` SS hold -682.9 ps at 88, FF
+       -435.1 ps at 93
+   * - IR at 1.25 times peak, ``make report-ir``
+     - FAIL. VDD 3.585%, VDD_SLICE 4.829% (top 4.563 + slice 0.267), VSS
+       5.947% (top 5.710 + slice 0.237), against 3% (estimates, SRAM power
+       typical only)
+   * - Clock tree, ``make report-clocks``
+     - FAIL at the top. ``core_clk`` at SS: registers 538.2 to 762.6 ps
+       (skew 224.5 ps, at most 48), slices' clock pins 417.4 to 455.1 ps,
+       SRAMs 645.0 to 684.7 ps; worst clock slew 278.9 ps. The slice
+       passes.
+   * - Utilization, ``make report-utilization``
+     - PASS. Top 31.5% of the free area, slice 42.7%
+   * - Vt share, ``make report-vt``
+     - PASS. SLVT 0% at both levels
+   * - Scan shift, ``scripts/scan_shift_sim.py --level kantele_acl``
+     - PASS. 24 chains: 7 of 1,407 flops and 1 of 1,405 at the top, 16 of
+       588 in the slices, 256 pattern bits intact through each
+   * - Four-state, ``scripts/four_state_sim.py --level kantele_acl``
+     - PASS. 1,000 samples, every control output known after reset
+   * - Off and on, ``make off-on``
+     - PASS. 156 verdicts match the model (55 bypass), no unknown at the
+       outputs or in 11,445 watched top flops
+   * - Bump feed points, ``make bump-sources``
+     - PASS. The table from the final grid equals
+       signoff/kantele_acl.bumps.toml
+
+The flat timing target first stopped on missing ``slow.spef`` and
+``fast.spef``: sign-off names its parasitics by the kit's corner (``SS.spef``,
+``FF.spef``), and the target now maps the two. ``scripts/ir_margin.py``
+first stopped on a power figure given as a table with its value, which it
+now reads.

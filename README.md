@@ -43,16 +43,21 @@ SRAMs rest on their typical-only views and are estimates.
 | Slice clock skew and latency, SS | skew at most 48 ps | 41.5 ps, 206.9 to 248.4 ps | `scripts/clock_report.tcl`, run 8 | af9a3ef |
 | Slice power, workload | estimate | 26.0 mW (estimate: SRAM power typical only) | slice sign-off, run 8 | af9a3ef |
 | Slice utilization | 53% at start | 42.7% of the free area, 56.2% with macros | `scripts/utilization.tcl`, run 8 | af9a3ef |
-| SLVT share | at most 25% | 0% (slice run 8), 0% (top, placed run `timing6`) | `scripts/vt_share.tcl` | af9a3ef |
+| SLVT share | at most 25% | 0% (slice run 8), 0% (top run `chan`) | `scripts/vt_share.tcl` | 9c18576 |
 | Slice cells at synthesis | estimate 24,000 | 17,845 | slice sign-off, run 8 | af9a3ef |
 | Top cells at synthesis | estimate 14,000, ceiling 28,000 | 33,127 (over) | flow `base`, runs/floorplan.rst | 6fe0719 |
-| Scan chains | 24, each at most 1,500 flops | slice 4 x 588, top 7 x 1,407 and 1 x 1,405 | `make scan-sim` (slice run 8, routed), flow log (top) | af9a3ef |
-| Control outputs known after reset | every one | every one, 600 samples | `make four-state` (slice run 8, routed) | af9a3ef |
+| Scan chains | 24, each at most 1,500 flops | slice 4 x 588, top 7 x 1,407 and 1 x 1,405, pattern intact | `make scan-sim`, routed top of run `chan` on slice run 8 | 9c18576 |
+| Control outputs known after reset | every one | every one: slice 600 samples, top 1,000 | `make four-state`, slice run 8 and top run `chan` | 9c18576 |
 | Top setup slack, SS | at least 0 | -365.2 ps at 398 endpoints (open) | top sign-off, run `chan` | 9c18576 |
 | Top hold slack | at least 0 | -31.3 ps in `func`, -748.2 ps in `shift` (open) | top sign-off, run `chan` | 9c18576 |
 | Top routing | no overflow, no violation | 8,984 overflowed edges, 8,689 violations (open) | runs/top_routing.rst, run `chan` | 9c18576 |
 | Top static IR at peak | at most 2.1% | VDD 2.87%, VSS 4.57%, VDD_SLICE 3.65% (open; estimate) | top sign-off, run `chan` | 9c18576 |
 | Top power, workload | estimate | 138.7 mW (estimate: SRAM power typical only) | top sign-off, run `chan` | 9c18576 |
+| Top static IR at 1.25 times peak, with the slice's | at most 3% | VDD 3.59%, VDD_SLICE 4.83%, VSS 5.95% (open; estimate) | `make report-ir`, run `chan` | 9c18576 |
+| Flat timing across the levels, SS | at least 0 | setup -365.2 ps, hold -31.3 ps in `func`; hold -682.9 ps in `shift` (open) | `make report-flat-timing`, run `chan` | 9c18576 |
+| Top clock skew, SS | at most 48 ps | 224.5 ps over 11,122 registers (open) | `scripts/clock_report.tcl`, run `chan` | 9c18576 |
+| Top utilization | estimate | 31.5% of the free area | `scripts/utilization.tcl`, run `chan` | 9c18576 |
+| Off and on, final netlists | no unknown, verdicts match | 156 verdicts match, no unknown | `make off-on`, run `chan` | 9c18576 |
 
 ## What is closed and what is open
 
@@ -96,7 +101,9 @@ Open, each with its reason in signoff/pending or the run records:
   4.57% against 2.1%, and a bench that counts a verdict at 0.13 ns from
   random register starts. Each item is in signoff/pending. The structure
   misses were specified unused fields, now under [[allow]], not yet
-  re-run.
+  re-run. On the final netlists the scan shift, four-state and
+  off-and-on simulations pass; flat timing and IR at 1.25 times peak fail
+  with the sign-off run's misses.
 
 ## RTL freeze
 
