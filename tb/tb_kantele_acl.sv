@@ -252,9 +252,14 @@ module tb_kantele_acl;
 
   always @(posedge cfg_clk) cfg_cycle++;
 
+  // Outputs mean nothing until the first core reset has acted: the start
+  // state of the flops (random in gate-level runs) is not judged
+  bit core_reset_acted = 1'b0;
+
   // Lose every packet in the block at a core reset
   always @(negedge core_rst_n) begin
     acl_tables cleared;
+    core_reset_acted = 1'b1;
     expected.delete();
     ingress.reset();
     ingress.stray = 1'b0;
@@ -540,12 +545,12 @@ module tb_kantele_acl;
   always @(posedge core_clk) begin
     cycle++;
     beat_taken = 1'b0;
-    if (core_rst_n && !scan_mode && in_tvalid && in_tready === 1'b1) begin
+    if (core_reset_acted && core_rst_n && !scan_mode && in_tvalid && in_tready === 1'b1) begin
       take_beat(in_tdata, in_tkeep, in_tuser);
       beat_taken = 1'b1;
     end
     ingress.tick(cycle);
-    if (core_rst_n && !scan_mode && out_tvalid === 1'b1) check_verdict(out_tdata);
+    if (core_reset_acted && core_rst_n && !scan_mode && out_tvalid === 1'b1) check_verdict(out_tdata);
     else if (reset_checks && core_rst_n && !scan_mode && out_tvalid !== 1'b0) fail("out_tvalid unknown");
 
     #(core_period * 0.25);
