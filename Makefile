@@ -75,8 +75,8 @@ signoff-build:
 # end if any of them failed.
 SIGNOFF_CORES ?= 8
 SIGNOFF_STEPS = \
-	"signoff run signoff/acl_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acl_slice" \
-	"signoff run signoff/kantele_acl.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kantele_acl" \
+	"signoff run signoff/acl_slice.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/acl_slice" \
+	"signoff run signoff/kantele_acl.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/kantele_acl" \
 	"$(MAKE) scan-sim" \
 	"$(MAKE) four-state" \
 	"$(MAKE) off-on" \

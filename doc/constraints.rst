@@ -303,6 +303,15 @@ The flow reads the same files. These variables change them.
      - 0 leaves out the port drivers, for writing timing views, because the
        model would count the clock port's driver into every arc
 
+The top's flow reads the files twice more after the clock tree, each time
+in a session of its own: with ``SIGNOFF_MODE`` = ``func`` to list the nets of
+near-critical setup paths (flow/func_critical.tcl), and with ``shift`` for
+the shift mode's hold repair, which leaves those nets alone
+(flow/shift_hold.tcl). Before the constraints are read again after the
+tree, delay lines on the tck register tree and the cfg tree bring their
+registers to the core tree's latency, which tck meets in ``shift``
+(flow/clock_delay.tcl). runs/top_shift_hold.rst gives the trials.
+
 Every query in the files stops the read with an error when it matches
 nothing, so a renamed register or port cannot go unnoticed. The register
 names are those that synthesis keeps, with hierarchy joined by ``/`` or by

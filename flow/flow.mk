@@ -18,7 +18,7 @@ SLICE_RESULTS = $(BUILD)/acl_slice/results/asap7/acl_slice/$(SLICE_VARIANT)
 TOP_RESULTS = $(BUILD)/kantele_acl/results/asap7/kantele_acl/$(TOP_VARIANT)
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract top-shift-hold
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final
 .PHONY: cell-count slice-cell-count top-cell-count slice-timing top-timing ir-estimate
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top
@@ -79,13 +79,25 @@ top-floorplan: top-synth
 top-place: top-synth
 	$(TOP_FLOW) place
 
+# After the tree, a session with the functional constraints lists the nets
+# of near-critical setup paths (flow/func_critical.tcl), and the shift
+# mode's hold repair, in a session of its own, leaves them alone and
+# rewrites 4_cts.odb, which global route reads (flow/shift_hold.tcl)
 top-cts: top-synth
 	$(TOP_FLOW) cts
+	$(MAKE) top-shift-hold
 
-top-route: top-synth
+top-shift-hold: $(TOP_RESULTS)/4_2_shift_hold.done
+
+$(TOP_RESULTS)/4_2_shift_hold.done: $(TOP_RESULTS)/4_1_cts.odb $(PROJECT_ROOT)/flow/func_critical.tcl $(PROJECT_ROOT)/flow/shift_hold.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/func_critical.tcl RUN_LOG_NAME_STEM=4_2_func_critical
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_shift_hold
+	touch $@
+
+top-route: top-cts
 	$(TOP_FLOW) route
 
-top-final: top-synth
+top-final: top-cts
 	$(TOP_FLOW) finish
 
 # Project reports and checks

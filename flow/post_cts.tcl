@@ -1,5 +1,12 @@
 # After the clock tree
 
+# Delay the tck and cfg register trees to the core tree's latency in shift
+# (flow/clock_delay.tcl), before the constraints take the tree's mean
+# arrivals
+if {[info exists ::env(CLOCK_DELAY_LINES)]} {
+  source $::env(FLOW_SCRIPTS)/clock_delay.tcl
+}
+
 # Read the constraints again with the tree built, so that the port delays
 # count from its mean arrival, then repair and legalize
 set ::clock_tree_built 1
@@ -7,6 +14,7 @@ read_sdc $::env(ACL_SDC)
 if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 }
+
 estimate_parasitics -placement
 
 # Give the top's hold repair a buffer budget of its own. Its gated branches

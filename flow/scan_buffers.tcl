@@ -106,23 +106,65 @@ proc buffer_by_tile {net sinks tile master prefix} {
   return $inputs
 }
 
-set enable_port [$block findBTerm $::env(SCAN_ENABLE_PORT)]
-set enable_net [$enable_port getNet]
-set sinks {}
-foreach iterm [$enable_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend sinks $iterm
+# Build a port's tree of tile buffers: one level for each tile size, from
+# the smallest up, then a root buffer at the port. The slice takes the
+# enable's two levels of 8 and 32 um; the top's die (317 by 198 um) needs
+# more, since one root over 50 and more branch buffers across the whole die
+# gave their inputs 2.1 ns of slew (run chan). Levels past the second use
+# BUFx12f.
+proc buffer_port_tree {port_name tiles leaf_master prefixes root_name trunk_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL"} {
+    utl::error FLW 923 "Port $port_name is missing."
   }
+  set net [$port getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set counts {}
+  set level 0
+  set loads $sinks
+  foreach tile $tiles prefix $prefixes {
+    set master [expr {$level == 0 ? $leaf_master : ($level == 1 ? "BUFx8_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_R")}]
+    set loads [buffer_by_tile $net $loads [expr {$tile * $dbu}] $master $prefix]
+    lappend counts [llength $loads]
+    incr level
+  }
+  lassign [port_location $port] x y
+  set root [placed_buffer BUFx12f_ASAP7_75t_R $root_name $x $y]
+  set trunk [odb::dbNet_create $block $trunk_name]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $trunk
+  }
+  [$root findITerm A] connect $net
+  [$root findITerm Y] connect $trunk
+  puts "Port $port_name: [llength $sinks] sinks, buffers by level [join $counts {, }] and a root"
 }
-set leaves [buffer_by_tile $enable_net $sinks [expr {8 * $dbu}] BUFx4_ASAP7_75t_R scan_enable_leaf]
-set branches [buffer_by_tile $enable_net $leaves [expr {32 * $dbu}] BUFx8_ASAP7_75t_R scan_enable_branch]
-lassign [port_location $enable_port] x y
-set root [placed_buffer BUFx12f_ASAP7_75t_R scan_enable_root $x $y]
-set trunk [odb::dbNet_create $block scan_enable_trunk]
-foreach iterm $branches {
-  $iterm disconnect
-  $iterm connect $trunk
+
+# The scan enable: the slice's levels are named leaf and branch, and any
+# further level spine1, spine2 and so on
+set enable_tiles [expr {[info exists ::env(SCAN_ENABLE_TILES)] ? $::env(SCAN_ENABLE_TILES) : "8 32"}]
+set prefixes {scan_enable_leaf scan_enable_branch}
+for {set level 2} {$level < [llength $enable_tiles]} {incr level} {
+  lappend prefixes scan_enable_spine[expr {$level - 1}]
 }
-[$root findITerm A] connect $enable_net
-[$root findITerm Y] connect $trunk
-puts "Scan enable: [llength $sinks] sinks, [llength $leaves] leaf and [llength $branches] branch buffers"
+buffer_port_tree $::env(SCAN_ENABLE_PORT) $enable_tiles BUFx4_ASAP7_75t_R \
+  [lrange $prefixes 0 [expr {[llength $enable_tiles] - 1}]] scan_enable_root scan_enable_trunk
+
+# Scan mode is constant in every mode as well, so nothing else buffers it.
+# At the top it reaches the clock muxes, the slice clock gates, the reset
+# bypasses and the scan-out gates across the die (0.91 ns of slew, run chan).
+if {[info exists ::env(SCAN_MODE_TILES)]} {
+  set prefixes {}
+  for {set level 0} {$level < [llength $::env(SCAN_MODE_TILES)]} {incr level} {
+    lappend prefixes scan_mode_level$level
+  }
+  buffer_port_tree $::env(SCAN_MODE_PORT) $::env(SCAN_MODE_TILES) BUFx4_ASAP7_75t_R \
+    $prefixes scan_mode_root scan_mode_trunk
+}

@@ -34,3 +34,8 @@ chan,kantele_acl,global_route,-343.5,-20157.4,15.0,8984,,,south pocket and east 
 r9,acl_slice,global_route,,,,0,,,corridors 3.2 um and slew margin 20%; global route clean (top_routing.rst)
 r9-signoff,acl_slice,signoff,-117.6,,,0,,,corridors 3.2 um and slew margin 20%: setup -117.6 ps and 9 slew misses; run 8 kept (slice_signoff.rst)
 chan-final,kantele_acl,signoff,-365.2,-28300.0,-748.2,8984,8689,7735.1,first whole top sign-off: FAIL in gatesim structure routing ir drc lvs slack clocks electrical (top_signoff.rst)
+t2,kantele_acl,cts,-327.8,-18868.4,-60.6,,,,scan-enable tree of 8/32/96/192 um tiles and a scan_mode tree; functional hold margin 35 ps: repair ended 60.6 ps short of the margin on 14642 endpoints; stopped in global route (top_shift_hold.rst)
+t3,kantele_acl,cts,-327.8,-18868.4,15.0,,,,t2's placement with hold margin 15: 4976 hold buffers; shift hold repair unguarded; stopped in global route (top_shift_hold.rst)
+sh,kantele_acl,cts,-402.6,-33117.6,,,,,chan's tree with the shift hold repair (150 ps guard): shift hold -659.7 to +17.0 ps; functional setup -350.9 to -402.6 ps on a tck to core_clk crossing (top_shift_hold.rst)
+t4,kantele_acl,cts,-414.3,-27906.7,,,,,t3's tree with the shift hold repair (700 ps guard): shift hold -393.0 ps; functional setup -357.6 to -414.3 ps; stopped (top_shift_hold.rst)
+t5,kantele_acl,cts,-327.8,-18868.4,15.0,,,,t3's placement with clock delay lines (tck_regs 30 and cfg_clock 23 buffers) and the shift hold repair (700 ps guard): shift hold -184.7 to +1.1 ps with 2166 cells; functional setup -357.6 ps before and after it (top_shift_hold.rst)

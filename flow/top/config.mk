@@ -64,6 +64,18 @@ export CLOCK_WIRE_LAYER = M5
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export REPAIR_BUFFER_PERCENT = 40
 export TNS_END_PERCENT = 5
+# Delay lines ahead of tck's register tree and the cfg tree
+# (flow/clock_delay.tcl), at about 24 ps a buffer at the slow corner: the
+# test data registers stood 756 ps ahead of the shift mean in run chan. On
+# run t3's tree, 28 buffers on the cfg tree left the cfg port's inputs
+# 138 ps short of hold in shift, and 17 left the crossings from the cfg
+# port into the core 109 ps short; 23 stands between
+export CLOCK_DELAY_LINES = tck_regs 30 cfg_clock 23
+# The shift mode's hold repair after the tree (flow/shift_hold.tcl): its
+# margin, and the functional setup slack (ps) under which it leaves a net
+# alone (flow/func_critical.tcl)
+export SHIFT_HOLD_MARGIN = 30
+export SHIFT_HOLD_GUARD = 700
 
 # Global route
 # The repair after global route stops the flow when it runs out of buffers,
@@ -110,3 +122,10 @@ export SCAN_IN_PORTS = scan_in
 export SCAN_OUT_TARGETS = inst:u_and_
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_SYNC_FIRST = *stage1*
+# Tile levels of the scan enable's and scan mode's buffer trees
+# (flow/scan_buffers.tcl): both are constant under case analysis, so no
+# repair buffers them, and run chan's two-level enable tree left 2.1 ns of
+# slew on its trunk and 0.91 ns on scan mode's unbuffered net
+export SCAN_ENABLE_TILES = 8 32 96 192
+export SCAN_MODE_PORT = scan_mode
+export SCAN_MODE_TILES = 32 96 192

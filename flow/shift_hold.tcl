@@ -1,0 +1,88 @@
+# Hold repair of the shift mode, in a session of its own
+#
+# The flow's own sessions read the functional constraints, in which scan_en
+# and scan_mode are held low: chain hops, the test data registers on tck and
+# the hops between the core, cfg and tck trees (one clock in shift) then get
+# no hold repair. Run chan missed shift hold by 748 ps at the slow corner on
+# 154 endpoints. OpenSTA in this OpenROAD loses the default mode's
+# constraints once a second mode is read (read_sdc -mode), so this step
+# reads the shift constraints alone, on the tree's database, repairs hold
+# at both corners and writes the stage that global route reads.
+#
+# It reads 4_1_cts.odb and writes 4_cts.odb, so that it can run again.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) shift
+set ::env(SCAN_EN_FREE) 0
+read_sdc $::env(ACL_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+}
+estimate_parasitics -placement
+
+puts "Shift mode before repair"
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_worst_slack -max -digits 1
+
+# Leave the functional mode's near-critical nets alone (flow/func_critical.tcl)
+set block [ord::get_db_block]
+set guarded {}
+set listing $::env(RESULTS_DIR)/4_1_func_critical.txt
+if {![file exists $listing]} {
+  utl::error FLW 931 "$listing is missing: flow/func_critical.tcl writes it."
+}
+set stream [open $listing]
+foreach name [split [string trim [read $stream]] "\n"] {
+  # The list has the timer's names; the database escapes brackets
+  set net [$block findNet [string map {"[" "\\[" "]" "\\]"} $name]]
+  if {$net eq "NULL"} {
+    # Port nets keep the port's plain name
+    set net [$block findNet $name]
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 932 "Guarded net $name is not in the database."
+  }
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend guarded [list $net [llength [$net getITerms]]]
+  }
+}
+close $stream
+puts "Shift hold repair: [llength $guarded] functional nets guarded"
+
+set before [llength [$block getInsts]]
+set margin [expr {[info exists ::env(SHIFT_HOLD_MARGIN)] ? $::env(SHIFT_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+set percent [expr {[info exists ::env(REPAIR_BUFFER_PERCENT)] ? $::env(REPAIR_BUFFER_PERCENT) : 20}]
+if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $percent} message]} {
+  puts "Shift hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Release the guard, and stop if the repair changed a guarded net
+set changed 0
+foreach entry $guarded {
+  lassign $entry net count
+  $net setDoNotTouch 0
+  if {[llength [$net getITerms]] != $count} {
+    incr changed
+  }
+}
+if {$changed > 0} {
+  utl::error FLW 933 "The shift hold repair changed $changed guarded functional nets."
+}
+
+puts "Shift mode after repair: [expr {[llength [$block getInsts]] - $before}] cells added"
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_worst_slack -max -digits 1
+
+write_db $::env(RESULTS_DIR)/4_cts.odb

@@ -1,0 +1,135 @@
+Shift mode at the top: clock delay lines, hold repair, scan trees
+==================================================================
+
+Run ``chan``'s sign-off (runs/top_signoff.rst) missed hold in ``shift`` by
+up to 748.2 ps at the slow corner (154 endpoints), port skew of tck in
+``shift`` by 0.756 ns against 0.5 ns, and slew at 545 pins, the worst on
+the scan-enable tree's branch inputs (2.12 ns) and on scan_mode's
+unbuffered net (0.91 ns). This record follows the trials that led to the
+flow of run ``t5``. Every figure below is from the slow and fast corners
+with estimated parasitics after the tree, unless it names a routed run.
+
+Causes
+------
+
+- In ``shift``, scan_mode passes tck through the core and cfg clock muxes.
+  The core's flops then see tck through the core tree, which waits for the
+  slices' insertion delay (twelve delay buffers at its root), while the
+  tree builder balances tck's own register tree (the TAP and the test data
+  registers) only against the muxes' tck pins, and the cfg tree only
+  against itself. The test data registers stood 756 ps ahead of the shift
+  mean at the slow corner.
+- The flow's sessions read the functional constraints only (scan_en and
+  scan_mode held low), so nothing repaired hold between those trees.
+- scan_en and scan_mode are constant under case analysis in every mode, so
+  no repair buffers them. flow/scan_buffers.tcl built two levels of tile
+  buffers for scan_en (8 and 32 um tiles) under one root at the port,
+  which on the top's 317 by 198 um die drove 51 branch buffers over the
+  whole die; scan_mode had no buffer at all.
+
+Trials
+------
+
+Second mode in one session
+   ``read_sdc -mode shift`` in this OpenROAD left the default mode with
+   no constrained path (worst slack INF in both), and ``define_scene``
+   for the new mode then stopped the program on an assertion. The shift
+   repair therefore runs in a session of its own (flow/shift_hold.tcl),
+   which reads 4_1_cts.odb and writes 4_cts.odb.
+
+Shift hold repair alone, on run ``chan``'s tree
+   Before: shift hold -659.7 ps, TNS -31,983 ps, 2,118 endpoints. After:
+   +35.0 ps with 2,377 cells added. Functional setup went from -350.9 to
+   -402.6 ps (TNS -22,876 to -36,144 ps): the repair put about 1 ns of
+   HB4xp67 delay cells on the crossing from ``u_tdr/bist_start_toggle``
+   (tck) into ``u_bist_ctrl/u_start_sync`` (core_clk), whose bound in
+   ``func`` is one core period. The step had also left out the flow's
+   DONT_USE_CELLS, which bar those cells; it now applies them.
+
+With a guard of 150 ps and then 700 ps
+   flow/func_critical.tcl, in a session with the functional constraints,
+   lists the nets of every endpoint's worst setup path within the guard,
+   and the shift repair leaves them alone (it stops if one changed). At
+   150 ps (4,982 nets) setup still fell to -402.6 ps, since the crossing
+   above has about 740 ps of functional slack. At 700 ps (13,927 nets, run
+   ``t4``'s tree) the shift repair reached -393.0 ps (TNS -4,216 ps, 3,682
+   cells), and setup still fell from -357.6 to -414.3 ps on the same
+   crossing. A guard cannot serve here: the crossing needs 750 ps of
+   delay in ``shift`` and has less than that to give in ``func``.
+
+Clock delay lines (flow/clock_delay.tcl)
+   A line of the tree's own buffers (BUFx12, about 24 ps each at the slow
+   corner) between the net ``tck_regs`` (the root of tck's register tree)
+   and its loads, and another between the cfg mux's output ``cfg_clock``
+   and its loads, inserted after the tree and before the constraints are
+   read again. In ``func`` they only delay tck's own domain and the cfg
+   domain, whose crossings are bounded with -ignore_clock_latency and
+   whose port delays count from the tree's mean arrival. On run ``t3``'s
+   tree, before any shift repair:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Lines (tck_regs, cfg_clock)
+        - Shift hold WNS
+        - Shift hold TNS
+        - Worst endpoints
+      * - none
+        - -666.3 ps
+        - -32,205 ps
+        - test data registers into the chains and the core
+      * - 30, none
+        - -465.1 ps
+        - -31,218 ps
+        - cfg port into the core (``u_cfg_port/reg_addr``)
+      * - 30, 28
+        - -223.0 ps
+        - -7,636 ps
+        - reset synchronizers' removal; cfg port inputs (-137.9 ps)
+      * - 30, 17
+        - -144.9 ps
+        - -4,665 ps
+        - core reset removal; ``u_power`` good synchronizer (-128.3 ps);
+          ``reg_addr`` (-109.5 ps)
+
+   Run ``t5`` takes 30 and 23: the cfg port's crossings into the core are
+   guarded (about 650 ps of functional slack), so the cfg tree is set
+   where they pass, and the cfg port's inputs, which the shift repair may
+   mend, take the rest.
+
+Hold margin of 35 ps (run ``t2``)
+   On the tree of run ``t2`` (scan trees, functional hold margin 35 ps in
+   place of 15), the functional hold repair found 14,642 endpoints and
+   ended at -60.6 ps against the margin (TNS -508 ps), where run ``t3``
+   (same placement, margin 15) ended at +15.0 ps with 4,976 buffers. Run
+   ``t2`` was stopped in global route and the margin stays at 15 ps.
+
+Scan-enable and scan-mode trees
+   flow/scan_buffers.tcl builds one level of tile buffers for each size in
+   SCAN_ENABLE_TILES (the slice keeps 8 and 32 um) and, at the top, a tree
+   for scan_mode (SCAN_MODE_TILES). The top takes 8, 32, 96 and 192 um for
+   scan_en (11,437 sinks; 389, 51, 12 and 4 buffers and a root) and 32,
+   96 and 192 um for scan_mode (41 sinks; 10, 6 and 4 buffers and a root).
+
+Run ``t5``
+----------
+
+Placement of run ``t3`` (the scan trees), the tree with delay lines of 30
+and 23 buffers, the functional hold repair at 15 ps (5,149 buffers, +15.0
+ps, setup -327.8 ps after the tree's repair), then the two sessions:
+
+.. code-block:: text
+
+   Functional mode after the tree
+   worst slack max -357.6
+   tns max -22650.3
+   Functional setup guard: 12389 endpoints within 700 ps, 13927 nets listed
+   Shift mode before repair
+   worst slack min -184.7
+   tns min -2505.2
+   Shift mode after repair: 2166 cells added
+   worst slack min 1.1
+   tns min 0.0
+
+Functional setup on the repaired database read -357.6 ps (TNS -22,650.8
+ps) and functional hold +3.2 ps, as before the shift repair.
