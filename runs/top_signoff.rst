@@ -74,6 +74,64 @@ What each failed check shows:
 
 Every failed item is in signoff/pending with its figure.
 
+
+``make signoff`` from a clean checkout
+-------------------------------------
+
+At commit c60fc38 (run ``chan``'s flow, with the bench that judges outputs
+only after the first core reset), ``make signoff SIGNOFF_CORES=8`` ran in a
+fresh clone with an empty build folder, 8 threads for the flow. It took
+203 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Minutes
+     - Result
+   * - Slice, synthesis to GDS, and its three views
+     - 24
+     - final netlist byte-equal to run 8's
+   * - Top, synthesis to GDS
+     - 109
+     - final netlist byte-equal to run ``chan``'s; detailed route
+       50,374 and then 8,689 violations, as in run ``chan``
+   * - Bump feed points
+     - 1
+     - table equal to signoff/kantele_acl.bumps.toml
+   * - ``signoff run signoff/acl_slice.toml``
+     - 9
+     - OPEN: 26 passed; open: electrical (the 26 slew pins)
+   * - ``signoff run signoff/kantele_acl.toml``
+     - 28
+     - OPEN: 20 passed; open: routing, ir, drc, lvs, slack, clocks,
+       electrical, levels, goals
+   * - Scan shift, four-state, off and on
+     - 21
+     - PASS at both levels: 24 chains (7 of 1,407, 1 of 1,405, 16 of
+       588); 600 and 1,000 four-state samples; 156 verdicts after the
+       off and on, no unknown
+   * - Reports
+     - 14
+     - FAIL: flat timing, the top's clock tree, IR at 1.25 times peak;
+       utilization and Vt pass
+
+The target ended with exit status 2 and "Failed steps: make reports".
+Against the first run, gatesim now passes (24 of 24 runs on both
+netlists), structure passes with the specified unused fields under
+[[allow]], and every other failed item is one that signoff/pending lists,
+so the top's verdict is OPEN, not FAIL; signoff reported no pending row
+without a failure. Its figures equal those of the first run in
+runs/signoff.csv (setup -365.2 ps, hold -31.3 ps in ``func`` and -748.2
+ps in ``shift``, static drop 4.57%, 338 DRC markers), since the layouts
+are the same; the target did not yet pass ``--record``, which it now does.
+
+The IR report stopped at first: ``scripts/ir_margin.py`` took a check
+whose status is ``open`` (failed items that pending lists) for one that
+did not run. It now reads ``open`` as a run check, still stops on any
+other status (seen with ``not run``), and on this run's reports gives VDD
+3.585%, VDD_SLICE 4.829% and VSS 5.947% against 3%, as before.
+
 Project checks on the final layouts
 -----------------------------------
 

@@ -42,7 +42,8 @@ def read_level(path):
     for check in ("ir", "power"):
         if check not in checks:
             give_up(f"{path} has no '{check}' check; run signoff in full on {level}")
-        if checks[check].get("status") not in ("pass", "fail"):
+        # An open check ran and failed on items that signoff/pending lists
+        if checks[check].get("status") not in ("pass", "fail", "open"):
             give_up(f"the '{check}' check of {level} did not run: {checks[check].get('status')}")
     power = checks["power"].get("figures", {}).get("power_mw")
     if power is None:

@@ -58,6 +58,9 @@ SRAMs rest on their typical-only views and are estimates.
 | Top clock skew, SS | at most 48 ps | 224.5 ps over 11,122 registers (open) | `scripts/clock_report.tcl`, run `chan` | 9c18576 |
 | Top utilization | estimate | 31.5% of the free area | `scripts/utilization.tcl`, run `chan` | 9c18576 |
 | Off and on, final netlists | no unknown, verdicts match | 156 verdicts match, no unknown | `make off-on`, run `chan` | 9c18576 |
+| Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | ran in 203 min; same layouts as slice run 8 and top run `chan`; slice OPEN, top OPEN (every failed item pending), reports fail (open) | `make signoff`, runs/top_signoff.rst | c60fc38 |
+| Gate-level bench, final netlists | every run passes | 24 of 24 runs on both netlists of the top | `make signoff` (gatesim) | c60fc38 |
+| Top hold slack in `shift`, after the tree (trial) | at least 0 | +1.1 ps with the clock delay lines and the shift hold repair, functional setup unchanged (estimated parasitics; not yet routed) | run `t5`, runs/top_shift_hold.rst | 62f8785 |
 
 ## What is closed and what is open
 
@@ -93,17 +96,22 @@ Open, each with its reason in signoff/pending or the run records:
 - Lists longer than 41 SIDs run below three elements a cycle
   (doc/design_review.rst, C6).
 - The top's cell count exceeds the estimate and the planned ceiling.
-- The top's first whole sign-off run (run `chan`, runs/top_signoff.rst)
-  failed gatesim, structure, routing, ir, drc, lvs, slack, clocks and
-  electrical, and left levels and goals open: setup -365.2 ps, hold
-  -31.3 ps in `func` and -748.2 ps in `shift` (which the flow does not
-  repair), 8,689 route violations with supply shorts, static drop up to
-  4.57% against 2.1%, and a bench that counts a verdict at 0.13 ns from
-  random register starts. Each item is in signoff/pending. The structure
-  misses were specified unused fields, now under [[allow]], not yet
-  re-run. On the final netlists the scan shift, four-state and
-  off-and-on simulations pass; flat timing and IR at 1.25 times peak fail
-  with the sign-off run's misses.
+- `make signoff` from a clean checkout (c60fc38, runs/top_signoff.rst)
+  rebuilt both levels to the same layouts as slice run 8 and top run
+  `chan` and ran every step. The top's sign-off is OPEN: gatesim and
+  structure now pass, and routing, ir, drc, lvs, slack, clocks and
+  electrical fail on items that signoff/pending lists: setup -365.2 ps,
+  hold -31.3 ps in `func` and -748.2 ps in `shift`, 8,689 route
+  violations with supply shorts, static drop up to 4.57% against 2.1%.
+  The scan shift, four-state and off-and-on simulations pass; flat
+  timing, the top's clock report and IR at 1.25 times peak fail with the
+  sign-off run's misses, so the target ends with a failed step.
+- The flow after c60fc38 balances the tck and cfg trees to the core tree
+  for `shift`, repairs shift hold in a session of its own, and buffers
+  scan_en and scan_mode over the top's die (runs/top_shift_hold.rst). On
+  run `t5`'s tree, shift hold went from -666.3 ps to +1.1 ps with
+  functional setup unchanged; the routed run and its sign-off are not yet
+  done, so the table above still gives run `chan`'s routed figures.
 
 ## RTL freeze
 
@@ -122,8 +130,9 @@ slice.
 
 `make signoff` runs outside CI. It builds the slice to GDS and writes its
 views, builds the top on those views to GDS, writes the bump feed points,
-runs `signoff run` on `acl_slice` and then on `kantele_acl`, and then the
-project's own checks. Every step runs however the ones before it ended, and
+runs `signoff run` on `acl_slice` and then on `kantele_acl`, recording their
+figures in runs/signoff.csv, and then the project's own checks. It took
+203 minutes at c60fc38 with 8 threads. Every step runs however the ones before it ended, and
 the target fails at the end if any did.
 
 | Target | What it does |
