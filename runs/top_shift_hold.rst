@@ -133,3 +133,12 @@ ps, setup -327.8 ps after the tree's repair), then the two sessions:
 
 Functional setup on the repaired database read -357.6 ps (TNS -22,650.8
 ps) and functional hold +3.2 ps, as before the shift repair.
+
+Slew after the tree, estimated parasitics (``func``, slow corner, a limit
+of 320 ps on every pin): run ``chan``'s tree had 265 pins over, 46 of them
+the scan-enable branch inputs (up to 2.91 ns) and 24 the scan-out gates on
+scan_mode; run ``t5``'s tree has 180. What remains of the new trees: the
+root's four 192 um buffers (up to 564 ps at their inputs), the clock gates'
+test enables in slice 3's element buffer (447 ps) and 97 scan enables of
+dense element-buffer flops behind BUFx4 leaves (up to 336 ps). A stronger
+root and leaf are the next step; they are not yet tried.
