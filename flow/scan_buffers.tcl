@@ -110,8 +110,10 @@ proc buffer_by_tile {net sinks tile master prefix} {
 # the smallest up, then a root buffer at the port. The slice takes the
 # enable's two levels of 8 and 32 um; the top's die (317 by 198 um) needs
 # more, since one root over 50 and more branch buffers across the whole die
-# gave their inputs 2.1 ns of slew (run chan). Levels past the second use
-# BUFx12f.
+# gave their inputs 2.1 ns of slew (run chan). The masters of the leaves,
+# of the levels past the second and of the root come from SCAN_TREE_LEAF,
+# SCAN_TREE_UPPER and SCAN_TREE_ROOT (BUFx4, BUFx12f and BUFx12f unless
+# set).
 proc buffer_port_tree {port_name tiles leaf_master prefixes root_name trunk_name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -130,13 +132,13 @@ proc buffer_port_tree {port_name tiles leaf_master prefixes root_name trunk_name
   set level 0
   set loads $sinks
   foreach tile $tiles prefix $prefixes {
-    set master [expr {$level == 0 ? $leaf_master : ($level == 1 ? "BUFx8_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_R")}]
+    set master [expr {$level == 0 ? $leaf_master : ($level == 1 ? "BUFx8_ASAP7_75t_R" : $::scan_upper_master)}]
     set loads [buffer_by_tile $net $loads [expr {$tile * $dbu}] $master $prefix]
     lappend counts [llength $loads]
     incr level
   }
   lassign [port_location $port] x y
-  set root [placed_buffer BUFx12f_ASAP7_75t_R $root_name $x $y]
+  set root [placed_buffer $::scan_root_master $root_name $x $y]
   set trunk [odb::dbNet_create $block $trunk_name]
   foreach iterm $loads {
     $iterm disconnect
@@ -147,6 +149,11 @@ proc buffer_port_tree {port_name tiles leaf_master prefixes root_name trunk_name
   puts "Port $port_name: [llength $sinks] sinks, buffers by level [join $counts {, }] and a root"
 }
 
+# Masters of the leaves, of the levels past the second and of the roots
+set leaf_master [expr {[info exists ::env(SCAN_TREE_LEAF)] ? $::env(SCAN_TREE_LEAF) : "BUFx4_ASAP7_75t_R"}]
+set ::scan_upper_master [expr {[info exists ::env(SCAN_TREE_UPPER)] ? $::env(SCAN_TREE_UPPER) : "BUFx12f_ASAP7_75t_R"}]
+set ::scan_root_master [expr {[info exists ::env(SCAN_TREE_ROOT)] ? $::env(SCAN_TREE_ROOT) : "BUFx12f_ASAP7_75t_R"}]
+
 # The scan enable: the slice's levels are named leaf and branch, and any
 # further level spine1, spine2 and so on
 set enable_tiles [expr {[info exists ::env(SCAN_ENABLE_TILES)] ? $::env(SCAN_ENABLE_TILES) : "8 32"}]
@@ -154,7 +161,7 @@ set prefixes {scan_enable_leaf scan_enable_branch}
 for {set level 2} {$level < [llength $enable_tiles]} {incr level} {
   lappend prefixes scan_enable_spine[expr {$level - 1}]
 }
-buffer_port_tree $::env(SCAN_ENABLE_PORT) $enable_tiles BUFx4_ASAP7_75t_R \
+buffer_port_tree $::env(SCAN_ENABLE_PORT) $enable_tiles $leaf_master \
   [lrange $prefixes 0 [expr {[llength $enable_tiles] - 1}]] scan_enable_root scan_enable_trunk
 
 # Scan mode is constant in every mode as well, so nothing else buffers it.
@@ -165,6 +172,6 @@ if {[info exists ::env(SCAN_MODE_TILES)]} {
   for {set level 0} {$level < [llength $::env(SCAN_MODE_TILES)]} {incr level} {
     lappend prefixes scan_mode_level$level
   }
-  buffer_port_tree $::env(SCAN_MODE_PORT) $::env(SCAN_MODE_TILES) BUFx4_ASAP7_75t_R \
+  buffer_port_tree $::env(SCAN_MODE_PORT) $::env(SCAN_MODE_TILES) $leaf_master \
     $prefixes scan_mode_root scan_mode_trunk
 }

@@ -40,3 +40,4 @@ sh,kantele_acl,cts,-402.6,-33117.6,,,,,chan's tree with the shift hold repair (1
 t4,kantele_acl,cts,-414.3,-27906.7,,,,,t3's tree with the shift hold repair (700 ps guard): shift hold -393.0 ps; functional setup -357.6 to -414.3 ps; stopped (top_shift_hold.rst)
 t5,kantele_acl,cts,-327.8,-18868.4,15.0,,,,t3's placement with clock delay lines (tck_regs 30 and cfg_clock 23 buffers) and the shift hold repair (700 ps guard): shift hold -184.7 to +1.1 ps with 2166 cells; functional setup -357.6 ps before and after it (top_shift_hold.rst)
 make-signoff,both,signoff,-365.2,-28300.0,-748.2,8984,8689,7735.1,make signoff from a clean checkout at c60fc38 in 203 min: same layouts as slice run 8 and top run chan; slice OPEN (slew); top OPEN with every failed item pending; reports fail (top_signoff.rst)
+t6,kantele_acl,cts,-326.0,-19196.8,15.0,,,,t5's flow with BUFx6f leaves and BUFx16f and BUFx24 upper levels and root in the scan trees: slew violators after the tree 180 to 59; shift hold -182.0 to -2.5 ps after the repair (top_shift_hold.rst)

@@ -140,5 +140,14 @@ the scan-enable branch inputs (up to 2.91 ns) and 24 the scan-out gates on
 scan_mode; run ``t5``'s tree has 180. What remains of the new trees: the
 root's four 192 um buffers (up to 564 ps at their inputs), the clock gates'
 test enables in slice 3's element buffer (447 ps) and 97 scan enables of
-dense element-buffer flops behind BUFx4 leaves (up to 336 ps). A stronger
-root and leaf are the next step; they are not yet tried.
+dense element-buffer flops behind BUFx4 leaves (up to 336 ps).
+
+Run ``t6`` (commit after 62f8785) repeats run ``t5`` from global
+placement with BUFx6f leaves, BUFx16f upper levels and a BUFx24 root in
+both trees (the slice keeps its masters). After the tree: 59 pins over,
+none of them a scan enable of a flop; the root's 192 um buffers still see
+up to 535 ps and the clock gates' test enables in slice 3's element buffer
+374 ps, so the trunk's wire, not its driver, sets that slew. Functional
+setup after the tree's repair -326.0 ps (5,534 hold buffers, +15.0 ps);
+shift hold -182.0 ps before the shift repair and -2.5 ps (TNS -5.5 ps)
+after it, 2,092 cells. Run ``t6`` was not routed.

@@ -129,3 +129,9 @@ export SCAN_SYNC_FIRST = *stage1*
 export SCAN_ENABLE_TILES = 8 32 96 192
 export SCAN_MODE_PORT = scan_mode
 export SCAN_MODE_TILES = 32 96 192
+# Stronger leaves, upper levels and root than the slice's: on run t5's
+# tree the BUFx4 leaves gave dense element-buffer flops 336 ps and the root
+# gave its four 192 um buffers 564 ps (runs/top_shift_hold.rst)
+export SCAN_TREE_LEAF = BUFx6f_ASAP7_75t_R
+export SCAN_TREE_UPPER = BUFx16f_ASAP7_75t_R
+export SCAN_TREE_ROOT = BUFx24_ASAP7_75t_R
