@@ -41,3 +41,4 @@ t4,kantele_acl,cts,-414.3,-27906.7,,,,,t3's tree with the shift hold repair (700
 t5,kantele_acl,cts,-327.8,-18868.4,15.0,,,,t3's placement with clock delay lines (tck_regs 30 and cfg_clock 23 buffers) and the shift hold repair (700 ps guard): shift hold -184.7 to +1.1 ps with 2166 cells; functional setup -357.6 ps before and after it (top_shift_hold.rst)
 make-signoff,both,signoff,-365.2,-28300.0,-748.2,8984,8689,7735.1,make signoff from a clean checkout at c60fc38 in 203 min: same layouts as slice run 8 and top run chan; slice OPEN (slew); top OPEN with every failed item pending; reports fail (top_signoff.rst)
 t6,kantele_acl,cts,-326.0,-19196.8,15.0,,,,t5's flow with BUFx6f leaves and BUFx16f and BUFx24 upper levels and root in the scan trees: slew violators after the tree 180 to 59; shift hold -182.0 to -2.5 ps after the repair (top_shift_hold.rst)
+t5-final,kantele_acl,signoff,-353.3,-35520.0,-32.3,9459,8486,,run t5 routed (flow of 62f8785) with signoff --only slack clocks electrical: func hold +3.3 ps SS and -10.9 ps FF; shift hold -32.3 ps SS (was -748.2); clock skew 204.7 ps; tck port skew passes; 557 slew pins at SS (top_shift_hold.rst)

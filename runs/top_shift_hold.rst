@@ -134,6 +134,53 @@ ps, setup -327.8 ps after the tree's repair), then the two sessions:
 Functional setup on the repaired database read -357.6 ps (TNS -22,650.8
 ps) and functional hold +3.2 ps, as before the shift repair.
 
+Run ``t5`` routed
+-----------------
+
+Run ``t5`` went on to GDS with the flow of 62f8785: global route 9,459
+overflowed edges (run ``chan`` 8,984), detailed route 56,127 and then
+8,486 violations. ``signoff run signoff/kantele_acl.toml --only
+slack,clocks,electrical -D build=.../t5`` (not a sign-off run; the other
+checks were not run on it) gave, against run ``chan``'s whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run ``chan``
+     - Run ``t5``
+   * - Setup, ``func`` SS
+     - -365.2 ps, 398 endpoints
+     - -353.3 ps, 524 endpoints (the element buffers' gate enables)
+   * - Hold, ``func`` SS / FF
+     - -31.3 / -26.7 ps
+     - +3.3 / -10.9 ps (8 endpoints at FF)
+   * - Hold, ``shift`` SS / TT / FF
+     - -748.2 / -558.1 / -453.4 ps
+     - -32.3 / -25.9 / -23.3 ps (9, 40 and 218 endpoints; the worst a
+       test data register into a chain)
+   * - Removal and output hold in ``shift``, output hold in ``func``
+     - fail
+     - pass
+   * - Port skew of tck in ``shift``
+     - 0.756 ns (at most 0.5)
+     - passes
+   * - Port skew of core_clk, SS
+     - 129.0 ps
+     - 97.7 ps (at most 48)
+   * - Clock skew, clock slew
+     - 858.6 ps, 277.5 ps
+     - 204.7 ps, 235.1 ps
+   * - Slew pins over, SS / TT / FF
+     - 545 / 96 / 87
+     - 557 / 6 / 1 (worst 0.508 ns at a slice link driver)
+
+signoff reported twelve pending rows of run ``chan`` (func and shift hold,
+removal and output hold, tck port skew) with nothing failing under them on
+this layout. signoff/pending stays with run ``chan``, which the sign-off
+configuration and the targets table still name, until a whole run of the
+new flow replaces it.
+
 Slew after the tree, estimated parasitics (``func``, slow corner, a limit
 of 320 ps on every pin): run ``chan``'s tree had 265 pins over, 46 of them
 the scan-enable branch inputs (up to 2.91 ns) and 24 the scan-out gates on

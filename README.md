@@ -60,7 +60,8 @@ SRAMs rest on their typical-only views and are estimates.
 | Off and on, final netlists | no unknown, verdicts match | 156 verdicts match, no unknown | `make off-on`, run `chan` | 9c18576 |
 | Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | ran in 203 min; same layouts as slice run 8 and top run `chan`; slice OPEN, top OPEN (every failed item pending), reports fail (open) | `make signoff`, runs/top_signoff.rst | c60fc38 |
 | Gate-level bench, final netlists | every run passes | 24 of 24 runs on both netlists of the top | `make signoff` (gatesim) | c60fc38 |
-| Top hold slack in `shift`, after the tree (trial) | at least 0 | +1.1 ps with the clock delay lines and the shift hold repair, functional setup unchanged (estimated parasitics; not yet routed) | run `t5`, runs/top_shift_hold.rst | 62f8785 |
+| Top hold slack in `shift`, after the tree (trial) | at least 0 | +1.1 ps with the clock delay lines and the shift hold repair, functional setup unchanged (estimated parasitics) | run `t5`, runs/top_shift_hold.rst | 62f8785 |
+| Top slack, routed trial of the new flow (`--only slack,clocks,electrical`) | at least 0 | setup -353.3 ps; hold +3.3 ps SS and -10.9 ps FF in `func`, -32.3 ps in `shift` (open) | run `t5`, runs/top_shift_hold.rst | 62f8785 |
 
 ## What is closed and what is open
 
@@ -110,8 +111,12 @@ Open, each with its reason in signoff/pending or the run records:
   for `shift`, repairs shift hold in a session of its own, and buffers
   scan_en and scan_mode over the top's die (runs/top_shift_hold.rst). On
   run `t5`'s tree, shift hold went from -666.3 ps to +1.1 ps with
-  functional setup unchanged; the routed run and its sign-off are not yet
-  done, so the table above still gives run `chan`'s routed figures.
+  functional setup unchanged. Routed, run `t5` gave shift hold -32.3 ps
+  (run `chan` -748.2), functional hold +3.3 ps at SS, clock skew 204.7 ps
+  (858.6) and passing tck port skew, from slack, clocks and electrical
+  alone; it has had no whole sign-off run, so signoff/pending and the
+  other rows above stay with run `chan`. The scan trees' stronger
+  buffers (run `t6`) are not yet routed.
 
 ## RTL freeze
 
