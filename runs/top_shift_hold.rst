@@ -189,12 +189,14 @@ root's four 192 um buffers (up to 564 ps at their inputs), the clock gates'
 test enables in slice 3's element buffer (447 ps) and 97 scan enables of
 dense element-buffer flops behind BUFx4 leaves (up to 336 ps).
 
-Run ``t6`` (commit after 62f8785) repeats run ``t5`` from global
+Run ``t6`` (commit 29eb99d) repeats run ``t5`` from global
 placement with BUFx6f leaves, BUFx16f upper levels and a BUFx24 root in
 both trees (the slice keeps its masters). After the tree: 59 pins over,
 none of them a scan enable of a flop; the root's 192 um buffers still see
 up to 535 ps and the clock gates' test enables in slice 3's element buffer
-374 ps, so the trunk's wire, not its driver, sets that slew. Functional
+374 ps; since the twice as strong root moved the first only from 564 to
+535 ps, the trunk's wire, more than its driver, seems to set that slew
+(not yet traced). Functional
 setup after the tree's repair -326.0 ps (5,534 hold buffers, +15.0 ps);
 shift hold -182.0 ps before the shift repair and -2.5 ps (TNS -5.5 ps)
 after it, 2,092 cells. Run ``t6`` was not routed.
