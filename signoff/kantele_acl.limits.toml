@@ -92,3 +92,7 @@ min = 3000
 [[goal]]
 figure = "bench_verdict_latency_over_n_max"
 max = 15
+
+[[goal]]
+figure = "bench_very_long_list_elements_per_kcycle"
+min = 3000

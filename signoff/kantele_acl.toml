@@ -163,12 +163,6 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
-# Figures the bench prints
-# Three elements a cycle for long lists at 400 Gb/s, on back-to-back 63- and 127-SID packets
-[[goal]]
-figure = "bench_very_long_list_elements_per_kcycle"
-min = 3000
-
 # Coverage
 [[coverage.exclude]]
 module = "acl_action"
