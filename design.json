@@ -13,6 +13,8 @@
     "rtl/sram_256x128.sv",
     "rtl/regfile_64x64.sv",
     "rtl/mbist_engine.sv",
+    "rtl/slice_header_queue.sv",
+    "rtl/slice_buffer.sv",
     "rtl/slice_context.sv",
     "rtl/prefix_table.sv",
     "rtl/slice_lookup.sv",
@@ -21,9 +23,8 @@
     "rtl/acl_slice.sv",
     "rtl/acl_ingress.sv",
     "rtl/acl_dispatch.sv",
-    "rtl/acl_elem_buffer.sv",
     "rtl/acl_packet_queue.sv",
-    "rtl/acl_link_tx.sv",
+    "rtl/acl_beat_link.sv",
     "rtl/acl_merge.sv",
     "rtl/acl_reorder.sv",
     "rtl/acl_action.sv",

@@ -70,7 +70,7 @@ set_load 5 [all_outputs]
 
 # Link and scan ports
 set inputs [matched ports {link_* rst_n bist_start scan_in*}]
-set outputs [matched ports {vrd_* rsp_* ready bist_done bist_fail* scan_out*}]
+set outputs [matched ports {vrd_* rsp_* consumed ready bist_done bist_fail* scan_out*}]
 set outside [at_mean_arrival $clock]
 if {$mode eq "func"} {
     set budget 576

@@ -2,9 +2,12 @@
   "top": "acl_slice",
   "files": [
     "rtl/acl_pkg.sv",
+    "rtl/clk_gate.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_256x64.sv",
     "rtl/mbist_engine.sv",
+    "rtl/slice_header_queue.sv",
+    "rtl/slice_buffer.sv",
     "rtl/slice_context.sv",
     "rtl/prefix_table.sv",
     "rtl/slice_lookup.sv",
@@ -14,9 +17,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.96, "target_ns": 0.96}
+    {
+      "port": "core_clk",
+      "period_ns": 0.96,
+      "target_ns": 0.96
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tb_kantele_acl",
     "files": [
@@ -30,9 +41,8 @@
       "rtl/regfile_64x64.sv",
       "rtl/acl_ingress.sv",
       "rtl/acl_dispatch.sv",
-      "rtl/acl_elem_buffer.sv",
       "rtl/acl_packet_queue.sv",
-      "rtl/acl_link_tx.sv",
+      "rtl/acl_beat_link.sv",
       "rtl/acl_merge.sv",
       "rtl/acl_reorder.sv",
       "rtl/acl_action.sv",
@@ -67,9 +77,23 @@
   },
   "spec": "doc/partition.rst",
   "model": "tb/acl_model.sv",
-  "macros": ["fakeram7_256x32", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/slice/config.mk", "sdc": ["constraints/acl_slice.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/acl_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,10 +1,7 @@
 // Packet dispatcher
 module acl_dispatch
   import acl_pkg::*;
-#(
-  parameter int BUFFER_ROWS = 7,
-  parameter int BUFFER_BEATS = 8
-) (
+(
   input  logic                clk,
   input  logic                rst_n,
 
@@ -22,40 +19,46 @@ module acl_dispatch
   // Mode
   input  logic                classify_enable,
   input  logic                slices_on,
-  input  logic [3:0]          slices_ready,
+  input  logic                slice_reset,
   input  logic                bist_busy,
   input  logic                close_open,
   input  logic                rail_fail,
 
+  // Slice returns after the clamps, and their top registers
+  input  logic [3:0]          ready_return,
+  input  logic [3:0]          consumed_return,
+  output logic [3:0]          slices_ready,
+
   // Slice resources
   input  logic [3:0]          credit_ok,
-  output logic [3:0][3:0][2:0] bank_used,
-  output logic [3:0][3:0]     beat_used,
-  input  logic [3:0]          popped,
-  input  logic [3:0][3:0]     popped_lane,
-  input  logic [3:0]          popped_last,
   input  logic [3:0][2:0]     queue_entry,
-  input  logic [3:0][8:0]     load_sent,
   input  logic                tag_ok,
   input  logic                bypass_room,
 
-  // Element buffer writes
-  output logic [3:0]          lane_first,
-  output logic [3:0][3:0]     lane_write,
-  output logic [3:0]          beat_write,
+  // Table command
+  input  logic                command_request,
+  input  logic                command_write,
+  input  logic [1:0]          command_slice,
+  output logic                command_sent,
+
+  // Beat link fields, registered by the link
+  output logic [3:0][3:0]     link_mask,
+  output logic [3:0]          link_first,
+  output logic [1:0]          link_cmd,
+  output logic [1:0]          link_lane,
+  output logic [3:0]          link_select,
+
+  // Packet queue writes
   output logic [3:0]          take_head,
+  output logic [3:0]          truncate,
+  output logic [2:0]          truncate_entry,
 
   // New packet
   output logic                tag_alloc,
   output logic [TAG_BITS-1:0] packet_tag,
   output logic [7:0]          packet_length,
-  output logic [7:0]          packet_sl,
   output logic                packet_sl_range,
   output logic                packet_format,
-
-  // Close of a classified packet
-  output logic [3:0]          truncate,
-  output logic [2:0]          truncate_entry,
 
   // Bypass verdicts, the open packet and a new packet
   output logic                close_valid,
@@ -72,6 +75,55 @@ module acl_dispatch
   output logic                error_format
 );
 
+  function automatic int count_width(int value);
+    int width;
+    width = 1;
+    while ((1 << width) <= value) begin
+      width++;
+    end
+    return width;
+  endfunction
+
+  // Count the set lanes of a beat as a thermometer
+  function automatic logic [3:0] at_least(input logic [3:0] lanes);
+    logic [3:0] least;
+    least[0] = |lanes;
+    least[1] = (lanes[0] & (|lanes[3:1])) | (lanes[1] & (|lanes[3:2])) | (lanes[2] & lanes[3]);
+    least[2] = (lanes[0] & lanes[1] & (lanes[2] | lanes[3])) | (lanes[2] & lanes[3] & (lanes[0] | lanes[1]));
+    least[3] = &lanes;
+    return least;
+  endfunction
+
+  // Turn a thermometer into a one-hot count, and add one to a one-hot
+  function automatic logic [4:0] one_hot(input logic [3:0] more);
+    return {more[3], more[2:0] & ~more[3:1], ~more[0]};
+  endfunction
+
+  function automatic logic [4:0] one_more(input logic [4:0] lanes, input logic add);
+    return add ? {lanes[3:0], 1'b0} : lanes;
+  endfunction
+
+  // Turn a one-hot of 0 to 4 into one of -4 to 4, and negate one
+  function automatic logic [8:0] signed_lanes(input logic [4:0] lanes);
+    return {lanes, 4'd0};
+  endfunction
+
+  function automatic logic [8:0] negate(input logic [8:0] move);
+    logic [8:0] mirrored;
+    for (int i = 0; i < 9; i++) begin
+      mirrored[i] = move[8 - i];
+    end
+    return mirrored;
+  endfunction
+
+  function automatic logic [2:0] lane_count(input logic [4:1] lanes);
+    return {lanes[4], lanes[3] | lanes[2], lanes[3] | lanes[1]};
+  endfunction
+
+  // Entry count of a slice, and the count that still takes a beat and a close
+  localparam int COUNT_BITS = count_width(ELEMENT_ENTRIES);
+  localparam int ROOM_LIMIT = ELEMENT_ENTRIES - 5;
+
   // Open packet
   logic                open;
   logic                open_bypass;
@@ -84,13 +136,12 @@ module acl_dispatch
   logic                open_sl_range;
   logic                open_format;
   logic [7:0]          gap;
+  logic                gap_last;
   logic [8:0]          remaining_next;
 
   logic [TAG_BITS-1:0] next_tag;
   logic [1:0]          turn;
   logic [1:0]          turn_next;
-  logic [3:0][11:0]    load;
-  logic [3:0][11:0]    base;
   logic [5:0]          pair_order;
   logic [5:0]          pair_order_next;
   logic [3:0][3:0]     prefer;
@@ -102,46 +153,78 @@ module acl_dispatch
   logic [2:0] head_avail;
   logic [3:0] tail_accept;
   logic [3:0] head_accept;
+  logic [3:0] tail_least;
+  logic [3:0] head_least;
+  logic [3:0] tail_more;
+  logic [3:0] head_more;
   logic [2:0] tail_count;
   logic [2:0] head_count;
   logic [8:0] length_words;
+
+  // Lanes a slice may take, one-hot
+  logic [4:0] tail_lanes;
+  logic [4:0] head_lanes;
+  logic [4:0] both_lanes;
+  logic [4:0] pass_lanes;
+  logic [4:0] stay_lanes;
+  logic [8:0] lead_lanes;
 
   // Events
   logic       open_active;
   logic       tail_done;
   logic       head_done;
+  logic       tail_cut;
   logic       tail_write;
+  logic       tail_send;
   logic       mode_ok;
   logic       classify;
   logic       tail_room;
+  logic       hold_common;
+  logic       hold;
   logic       stall;
+  logic       consume_plain;
+  logic       command_pending;
+  logic       command_go;
   logic       word_arrives;
   logic       close_power;
   logic       close_gap;
   logic       close_first;
+  logic       close_plain;
   logic       closing;
   logic       truncating;
   logic       new_packet;
   logic       head_go;
   logic       opening;
+  logic [3:0] close_marker;
 
-  // Room in the element buffers
-  logic [3:0][3:0][2:0] bank_used_next;
-  logic [3:0][3:0]      bank_room;
-  logic [3:0][3:0]      bank_room_next;
-  logic [3:0][3:0]      bank_free;
-  logic [3:0][3:0]      bank_popped;
-  logic [3:0][3:0]      beat_used_next;
-  logic [3:0]           beat_room;
-  logic [3:0]           beat_room_next;
-  logic [3:0]           beat_free;
-  logic [3:0]           beat_popped;
+  // Entry counts
+  logic                       count_clear;
+  logic [3:0]                 consumed;
+  logic [3:0][COUNT_BITS-1:0] count;
+  logic [3:0][COUNT_BITS-1:0] count_next;
+  logic [3:0]                 room;
+  logic [3:0]                 room_next;
+  logic [3:0][4:0]            stay_part;
+  logic [3:0][4:0]            pass_part;
+  logic [3:0][4:0]            take_part;
 
   // Slice choice
   logic [3:0] eligible;
-  logic [3:0] tail_fit;
   logic [3:0] wins;
   logic [1:0] chosen;
+  logic [2:0] chosen_entry;
+
+  // Register the slice returns
+  // The consumed pulse enters the count only from this flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slices_ready <= '0;
+      consumed <= '0;
+    end else begin
+      slices_ready <= ready_return;
+      consumed <= consumed_return;
+    end
+  end
 
   // Rank the words of the open packet and of the new one
   always_comb begin
@@ -165,18 +248,26 @@ module acl_dispatch
     assign head_accept[i] = beat_head[i] & (8'(head_position[i]) <= beat_length);
   end
 
-  assign tail_done = open_active & ~open_above[tail_avail];
+  assign tail_done = open_active & ~|(one_hot(tail_least) & open_above);
   assign head_done = beat_start & (8'(head_avail) > beat_length);
   assign length_words = {1'b0, beat_length} + 9'd1;
 
-  always_comb begin
-    tail_count = '0;
-    head_count = '0;
-    for (int i = 0; i < 4; i++) begin
-      tail_count = tail_count + {2'd0, tail_accept[i]};
-      head_count = head_count + {2'd0, head_accept[i]};
+  // Count the words taken from thermometers, which stay shallow
+  // tail_least[k] holds that the beat has more than k tail words.
+  assign tail_least = at_least(beat_tail);
+  assign head_least = at_least(beat_head);
+
+  for (genvar k = 0; k < 4; k++) begin : gen_more
+    assign tail_more[k] = open_active & tail_least[k] & open_above[k];
+    if (k == 0) begin : gen_first
+      assign head_more[k] = head_least[k];
+    end else begin : gen_next
+      assign head_more[k] = head_least[k] & (beat_length >= 8'(k));
     end
   end
+
+  assign tail_count = 3'(tail_more[0]) + 3'(tail_more[1]) + 3'(tail_more[2]) + 3'(tail_more[3]);
+  assign head_count = 3'(head_more[0]) + 3'(head_more[1]) + 3'(head_more[2]) + 3'(head_more[3]);
 
   // Register the classify mode, whose sources stand far from the dispatcher
   // Leaving On and a BIST start raise close_open or rail_fail in the same
@@ -196,36 +287,34 @@ module acl_dispatch
   assign tail_write = open_active & ~open_bypass & (|beat_tail);
 
   // Check room from registered flags alone
-  // A beat writes a bank at most once, so one free entry in each bank it
-  // may use is enough, whether the tail and the head share the slice or not.
-  // The head's lanes are taken before the length check, which can hold a
-  // beat with stray words but never drops a word.
-  for (genvar s = 0; s < 4; s++) begin : gen_room
-    assign eligible[s] = credit_ok[s] & beat_free[s] & (&(bank_free[s] | ~beat_head));
-  end
-
-  for (genvar s = 0; s < 4; s++) begin : gen_tail_fit
-    assign tail_fit[s] = beat_free[s] & (&(bank_free[s] | ~beat_tail));
-  end
-
-  // Keep the open packet's slice one-hot, so no decode meets the room
-  assign tail_room = ~tail_write | (|(tail_fit & open_slice));
+  // A slice with room takes a whole beat and a close, so the tail and the
+  // head need no count of their own, whether they share the slice or not.
+  assign eligible = credit_ok & room;
+  assign tail_room = ~tail_write | (|(room & open_slice));
 
   // Hold the beat while a resource is short
-  assign stall = beat_valid & ((~tail_room) | (beat_start & ~tag_ok) | (classify & ~|eligible) | ((beat_start | (open_active & open_bypass)) & ~bypass_room));
+  assign hold_common = (~tail_room) | (beat_start & ~tag_ok) | ((beat_start | (open_active & open_bypass)) & ~bypass_room);
+  assign hold = hold_common | (classify & ~|eligible);
+  assign stall = beat_valid & (hold | command_go);
   assign consume = beat_valid & ~stall;
+
+  // Consume as it would be with no slice taking the head
+  assign consume_plain = beat_valid & ~classify & ~hold_common & ~command_go;
 
   // Pick the least-loaded eligible slice, ties in turn
   // prefer[s][t] is registered, so the choice is two gates over flops.
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      wins[s] = eligible[s];
-      for (int t = 0; t < 4; t++) begin
-        if (t != s) begin
-          wins[s] &= ~eligible[t] | prefer[s][t];
-        end
+  for (genvar s = 0; s < 4; s++) begin : gen_wins
+    logic [3:0] beaten;
+
+    for (genvar t = 0; t < 4; t++) begin : gen_beaten
+      if (t == s) begin : gen_self
+        assign beaten[t] = 1'b0;
+      end else begin : gen_other
+        assign beaten[t] = eligible[t] & ~prefer[s][t];
       end
     end
+
+    assign wins[s] = eligible[s] & ~|beaten;
   end
 
   assign chosen[0] = wins[1] | wins[3];
@@ -234,30 +323,40 @@ module acl_dispatch
   // Take the head with every hold but the slice's room checked apart
   // A winning slice has room, so the take needs no wait for the stall.
   assign new_packet = consume & beat_start;
-  assign head_go = beat_valid & classify & tail_room & tag_ok & bypass_room;
+  assign head_go = beat_valid & classify & tail_room & tag_ok & bypass_room & ~command_go;
   assign take_head = wins & {4{head_go}};
-  assign lane_first = beat_first;
-
-  // Write the taken lanes, and flag every slice that takes at least one
-  // The first tail lane and the first word are always taken.
-  for (genvar s = 0; s < 4; s++) begin : gen_take
-    logic take_tail;
-
-    assign take_tail = consume & tail_write & open_slice[s];
-    assign lane_write[s] = ({4{take_tail}} & tail_accept) | ({4{take_head[s]}} & head_accept);
-    assign beat_write[s] = take_tail | take_head[s];
-  end
 
   // Close the open packet
-  assign word_arrives = beat_valid & (stall | (|beat_tail) | beat_start);
+  // A beat that waits for a slice always has a first word, so the slices'
+  // room stays out of the gap timer.
+  assign word_arrives = beat_valid & (hold_common | (|beat_tail) | beat_start);
   assign close_power = open & close_open;
-  assign close_gap = open & (gap == 8'(GAP_LIMIT - 1)) & ~word_arrives;
+  assign close_gap = gap_last & ~word_arrives;
+  assign tail_cut = open_active & ~open_bypass & ~tail_done;
   assign close_first = new_packet & open_active & ~tail_done;
   assign closing = close_power | close_gap | close_first | (consume & tail_done);
   assign truncating = close_power | close_gap | close_first;
+  assign close_plain = close_power | close_gap | (consume_plain & beat_start & tail_cut);
 
+  // Register the table command request, which comes from the east band
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_pending <= 1'b0;
+    end else begin
+      command_pending <= command_request & ~command_go & ~rail_fail;
+    end
+  end
+
+  // Send a table command in a cycle in which no close can be due
+  // The test leaves out the beat, so the command stays off the choice.
+  assign command_go = command_pending & ~close_open & ~gap_last;
+  assign command_sent = command_go;
+
+  // Mark the packet queue entry of every close, and send a close marker
+  // unless the new packet goes to the same slice, which closes it itself
   for (genvar s = 0; s < 4; s++) begin : gen_truncate
-    assign truncate[s] = truncating & ~open_bypass & open_slice[s];
+    assign truncate[s] = truncating & open_slice[s];
+    assign close_marker[s] = open_slice[s] & (close_power | close_gap | (close_first & ~take_head[s]));
   end
 
   assign truncate_entry = open_entry;
@@ -269,11 +368,34 @@ module acl_dispatch
   assign close_sl_range = open_sl_range;
   assign close_format = open_format;
 
+  // Fill the beat link
+  // The close takes effect at the first word, below which stand the only
+  // lanes of the closed packet.
+  assign tail_send = consume & tail_write;
+
+  for (genvar s = 0; s < 4; s++) begin : gen_mask
+    assign link_mask[s] = ({4{take_head[s]}} & head_accept) | ({4{tail_send & open_slice[s]}} & tail_accept);
+  end
+
+  assign link_first = beat_first & {4{|take_head}};
+  assign link_lane[0] = beat_first[1] | beat_first[3];
+  assign link_lane[1] = beat_first[2] | beat_first[3];
+  assign link_select = close_marker | ({4{command_go & ~command_write}} & (4'(1) << command_slice));
+
+  always_comb begin
+    if (|close_marker) begin
+      link_cmd = LINK_CLOSE;
+    end else if (command_go) begin
+      link_cmd = command_write ? LINK_WRITE : LINK_READ;
+    end else begin
+      link_cmd = LINK_ELEMENT;
+    end
+  end
+
   // Describe the new packet
   assign tag_alloc = new_packet;
   assign packet_tag = next_tag;
   assign packet_length = beat_length;
-  assign packet_sl = beat_sl;
 
   assign packet_sl_range = (beat_sl >= beat_length) & (beat_sl != 8'd0);
   assign packet_format = beat_format;
@@ -292,6 +414,13 @@ module acl_dispatch
     end
   end
 
+  always_comb begin
+    chosen_entry = '0;
+    for (int s = 0; s < 4; s++) begin
+      chosen_entry |= {3{wins[s]}} & queue_entry[s];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open <= 1'b0;
@@ -305,6 +434,7 @@ module acl_dispatch
       open_sl_range <= 1'b0;
       open_format <= 1'b0;
       gap <= '0;
+      gap_last <= 1'b0;
     end else begin
       open_remaining <= remaining_next;
       for (int k = 0; k < 5; k++) begin
@@ -313,20 +443,25 @@ module acl_dispatch
       if (opening) begin
         open <= 1'b1;
         open_bypass <= ~classify;
-        open_slice <= wins;
-        open_entry <= queue_entry[chosen];
+        open_slice <= take_head;
+        open_entry <= chosen_entry;
         open_tag <= next_tag;
         open_length <= beat_length;
         open_sl_range <= packet_sl_range;
         open_format <= packet_format;
         gap <= '0;
+        gap_last <= 1'b0;
       end else if (closing) begin
         open <= 1'b0;
+        open_slice <= '0;
+        gap_last <= 1'b0;
       end else if (open) begin
         if (consume && tail_count != 3'd0) begin
           gap <= '0;
+          gap_last <= 1'b0;
         end else if (!word_arrives) begin
           gap <= gap + 8'd1;
+          gap_last <= gap == 8'(GAP_LIMIT - 2);
         end
       end
     end
@@ -347,62 +482,144 @@ module acl_dispatch
     end
   end
 
-  // Count the elements committed to each slice and not yet sent
-  for (genvar s = 0; s < 4; s++) begin : gen_base
-    assign base[s] = load[s] - 12'(load_sent[s]);
-  end
+  // Form the lanes a slice may take, one-hot
+  // The open packet's slice takes its tail, and a close marker when the
+  // first word goes elsewhere. The chosen slice takes the head.
+  assign tail_lanes = one_hot(tail_more);
+  assign head_lanes = one_hot(head_more);
+  assign pass_lanes = one_more(tail_lanes, tail_cut);
+  assign stay_lanes = one_more(consume_plain ? tail_lanes : 5'd1, close_plain);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || rail_fail) begin
-      load <= '0;
-    end else begin
-      for (int s = 0; s < 4; s++) begin
-        load[s] <= base[s] + (take_head[s] ? 12'(length_words) : 12'd0);
+  always_comb begin
+    both_lanes = '0;
+    lead_lanes = '0;
+    for (int a = 0; a < 5; a++) begin
+      for (int b = 0; b < 5; b++) begin
+        if (a + b < 5) begin
+          both_lanes[a + b] |= tail_lanes[a] & head_lanes[b];
+        end
+        lead_lanes[4 + a - b] |= head_lanes[a] & pass_lanes[b];
       end
     end
   end
 
-  // Order every pair of slices for the next cycle
-  // Each pair is compared for no take, a take by either one of the pair,
-  // and each other slice's take, which moves only the turn; the take then
-  // selects the answer, so the compare stays off the loop through the beat.
+  // Count the entries of each slice's element buffer
+  // The count includes the entries in flight both ways, so no buffer can
+  // overflow. The next count and room are formed for every take, and the
+  // take only selects.
+  assign count_clear = rail_fail | slice_reset;
+
+  for (genvar s = 0; s < 4; s++) begin : gen_count
+    logic [COUNT_BITS-1:0] base;
+    logic [COUNT_BITS-1:0] count_stay;
+    logic [COUNT_BITS-1:0] count_pass;
+    logic [COUNT_BITS-1:0] count_take;
+    logic [4:0]            fits;
+    logic                  room_stay;
+    logic                  room_pass;
+    logic                  room_take;
+
+    assign stay_part[s] = open_slice[s] ? stay_lanes : 5'd1;
+    assign pass_part[s] = open_slice[s] ? pass_lanes : 5'd1;
+    assign take_part[s] = open_slice[s] ? both_lanes : head_lanes;
+
+    // Find the lane counts that keep room
+    for (genvar v = 0; v < 5; v++) begin : gen_fits
+      assign fits[v] = 32'(count[s]) <= ROOM_LIMIT - v + 32'(consumed[s]);
+    end
+
+    assign room_stay = |(stay_part[s] & fits);
+    assign room_pass = |(pass_part[s] & fits);
+    assign room_take = |(take_part[s] & fits);
+
+    assign base = count[s] - COUNT_BITS'(consumed[s]);
+    assign count_stay = base + COUNT_BITS'(lane_count(stay_part[s][4:1]));
+    assign count_pass = base + COUNT_BITS'(lane_count(pass_part[s][4:1]));
+    assign count_take = base + COUNT_BITS'(lane_count(take_part[s][4:1]));
+
+    assign count_next[s] = count_clear ? '0 : take_head[s] ? count_take : (|take_head) ? count_pass : count_stay;
+    assign room_next[s] = count_clear | (take_head[s] ? room_take : (|take_head) ? room_pass : room_stay);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      room <= '1;
+    end else begin
+      count <= count_next;
+      room <= room_next;
+    end
+  end
+
+  // Order every pair of slices on their next counts
+  // The count difference is compared with every bound at once, and each
+  // take's lanes pick one flag, so the take only selects the answer and no
+  // compare meets the loop through the beat.
   for (genvar s = 0; s < 4; s++) begin : gen_pair_row
     for (genvar t = 0; t < 4; t++) begin : gen_pair
       if (s < t) begin : gen_upper
-        logic signed [13:0] difference;
-        logic               less;
-        logic               equal;
-        logic               less_s;
-        logic               equal_s;
-        logic               less_t;
-        logic               equal_t;
-        logic [4:0]         ahead;
-        logic [4:0]         answer;
+        logic signed [COUNT_BITS:0] difference;
+        logic [11:0]                below;
+        logic [9:0]                 bound;
+        logic [8:0]                 move_stay;
+        logic [8:0]                 move_own;
+        logic [8:0]                 move_other;
+        logic [8:0]                 move_third;
+        logic                       ahead;
+        logic                       stay_answer;
+        logic [4:0]                 answer;
 
-        assign difference = 14'(base[s]) - 14'(base[t]);
-        assign less = difference < 0;
-        assign equal = difference == 0;
-        assign less_s = difference < -$signed({5'd0, length_words});
-        assign equal_s = difference == -$signed({5'd0, length_words});
-        assign less_t = difference < $signed({5'd0, length_words});
-        assign equal_t = difference == $signed({5'd0, length_words});
+        // Flag the difference below each bound from -5 to 6
+        assign difference = $signed({1'b0, count[s]}) - $signed({1'b0, count[t]});
 
-        // Find the tie winner for each turn after a take by slice c
-        for (genvar c = 0; c < 4; c++) begin : gen_turn
-          assign ahead[c] = 2'(s - (c + 1)) < 2'(t - (c + 1));
+        for (genvar k = 0; k < 12; k++) begin : gen_below
+          assign below[k] = difference < (COUNT_BITS + 1)'(k - 5);
         end
-        assign ahead[4] = 2'(s - turn) < 2'(t - turn);
 
-        // Select the answer by the take
-        assign answer[4] = rail_fail ? ahead[4] : less | (equal & ahead[4]);
-        for (genvar c = 0; c < 4; c++) begin : gen_answer
-          if (c == s) begin : gen_own
-            assign answer[c] = less_s | (equal_s & ahead[c]);
-          end else if (c == t) begin : gen_other
-            assign answer[c] = less_t | (equal_t & ahead[c]);
-          end else begin : gen_third
-            assign answer[c] = less | (equal & ahead[c]);
+        // Shift the bounds by the consumed pulses, bound[j] for j - 4
+        for (genvar j = 0; j < 10; j++) begin : gen_bound
+          assign bound[j] = (consumed[s] & ~consumed[t]) ? below[j + 2] : (consumed[t] & ~consumed[s]) ? below[j] : below[j + 1];
+        end
+
+        // Form the move of the difference for each take, one-hot from -4 to 4
+        assign move_stay = open_slice[s] ? signed_lanes(stay_lanes) : open_slice[t] ? negate(signed_lanes(stay_lanes)) : 9'(1) << 4;
+        assign move_third = open_slice[s] ? signed_lanes(pass_lanes) : open_slice[t] ? negate(signed_lanes(pass_lanes)) : 9'(1) << 4;
+        assign move_own = open_slice[s] ? signed_lanes(both_lanes) : open_slice[t] ? lead_lanes : signed_lanes(head_lanes);
+        assign move_other = open_slice[s] ? negate(lead_lanes) : open_slice[t] ? negate(signed_lanes(both_lanes)) : negate(signed_lanes(head_lanes));
+
+        // Find the tie winner in the present turn
+        assign ahead = 2'(s - turn) < 2'(t - turn);
+
+        // Pick the flag of each take's move, bound[8 - i] or, when slice s
+        // wins the tie, bound[9 - i] for a move of i - 4
+        always_comb begin
+          stay_answer = 1'b0;
+          for (int i = 0; i < 9; i++) begin
+            stay_answer |= move_stay[i] & (ahead ? bound[9 - i] : bound[8 - i]);
           end
+        end
+
+        assign answer[4] = count_clear ? ahead : stay_answer;
+
+        for (genvar c = 0; c < 4; c++) begin : gen_answer
+          localparam int AHEAD = int'(2'(s - (c + 1)) < 2'(t - (c + 1)));
+
+          logic [8:0] move;
+          logic [8:0] pick;
+
+          if (c == s) begin : gen_own
+            assign move = move_own;
+          end else if (c == t) begin : gen_other
+            assign move = move_other;
+          end else begin : gen_third
+            assign move = move_third;
+          end
+
+          for (genvar i = 0; i < 9; i++) begin : gen_pick
+            assign pick[i] = move[i] & bound[8 - i + AHEAD];
+          end
+
+          assign answer[c] = |pick;
         end
 
         // Keep one flop a pair, slice s ahead of slice t when set
@@ -421,63 +638,6 @@ module acl_dispatch
       pair_order <= '1;
     end else begin
       pair_order <= pair_order_next;
-    end
-  end
-
-  // Count the element buffers' entries here, next to the choice
-  // The buffers report their reads a cycle late, so each count can be one
-  // above the buffer's own. A full count with a read reported still has
-  // room, which keeps the room exact. Each flag is formed for every
-  // outcome from the count, and this cycle's writes only select one.
-  for (genvar s = 0; s < 4; s++) begin : gen_popped
-    assign bank_popped[s] = {4{popped[s]}} & popped_lane[s];
-    assign beat_popped[s] = popped[s] & popped_last[s];
-  end
-
-  assign bank_free = bank_room | bank_popped;
-  assign beat_free = beat_room | beat_popped;
-
-  for (genvar s = 0; s < 4; s++) begin : gen_used
-    for (genvar b = 0; b < 4; b++) begin : gen_bank
-      always_comb begin
-        if (lane_write[s][b] && !bank_popped[s][b]) begin
-          bank_used_next[s][b] = bank_used[s][b] + 3'd1;
-          bank_room_next[s][b] = bank_used[s][b] < 3'(BUFFER_ROWS - 1);
-        end else if (bank_popped[s][b] && !lane_write[s][b]) begin
-          bank_used_next[s][b] = bank_used[s][b] - 3'd1;
-          bank_room_next[s][b] = 1'b1;
-        end else begin
-          bank_used_next[s][b] = bank_used[s][b];
-          bank_room_next[s][b] = bank_used[s][b] != 3'(BUFFER_ROWS);
-        end
-      end
-    end
-
-    always_comb begin
-      if (beat_write[s] && !beat_popped[s]) begin
-        beat_used_next[s] = beat_used[s] + 4'd1;
-        beat_room_next[s] = beat_used[s] < 4'(BUFFER_BEATS - 1);
-      end else if (beat_popped[s] && !beat_write[s]) begin
-        beat_used_next[s] = beat_used[s] - 4'd1;
-        beat_room_next[s] = 1'b1;
-      end else begin
-        beat_used_next[s] = beat_used[s];
-        beat_room_next[s] = beat_used[s] != 4'(BUFFER_BEATS);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || rail_fail) begin
-      bank_used <= '0;
-      bank_room <= '1;
-      beat_used <= '0;
-      beat_room <= '1;
-    end else begin
-      bank_used <= bank_used_next;
-      bank_room <= bank_room_next;
-      beat_used <= beat_used_next;
-      beat_room <= beat_room_next;
     end
   end
 

@@ -50,6 +50,7 @@ module acl_merge
   logic [4:0]        grant;
   logic [4:0][TAG_BITS-1:0] tag;
   logic [4:0][28:0]  status;
+  logic [28:0]       queue_status;
 
   // Queue the bypass verdicts, two a cycle at most
   // The flags are format, sl_range and truncated, in status order.
@@ -92,14 +93,16 @@ module acl_merge
     assign status[s] = slice_status[s];
   end
 
+  always_comb begin
+    queue_status = '0;
+    queue_status[23:16] = queue_head[10:3];
+    queue_status[STATUS_BYPASS] = 1'b1;
+    queue_status[STATUS_FORMAT:STATUS_TRUNCATED] = queue_head[2:0];
+  end
+
   assign ready[4] = queue_ready;
   assign tag[4] = queue_head[FIELDS-1 -: TAG_BITS];
-  always_comb begin
-    status[4] = '0;
-    status[4][23:16] = queue_head[10:3];
-    status[4][STATUS_BYPASS] = 1'b1;
-    status[4][STATUS_FORMAT:STATUS_TRUNCATED] = queue_head[2:0];
-  end
+  assign status[4] = queue_status;
 
   // Grant the reorder head first, else the lowest ready source
   // The head always wins, so a source passed over is served once its tag

@@ -11,18 +11,12 @@ module acl_packet_queue
   input  logic                push,
   input  logic [TAG_BITS-1:0] push_tag,
   input  logic [7:0]          push_length,
-  input  logic [7:0]          push_sl,
   input  logic                push_sl_range,
   input  logic                push_format,
   output logic [2:0]          push_entry,
   input  logic                truncate,
   input  logic [2:0]          truncate_entry,
   output logic                credit_ok,
-
-  // Link start of the next packet
-  input  logic                packet_start,
-  output logic [7:0]          start_length,
-  output logic [7:0]          start_sl,
 
   // Slice verdict, in packet order
   input  logic                verdict_valid,
@@ -41,7 +35,6 @@ module acl_packet_queue
 
   logic [DEPTH-1:0][TAG_BITS-1:0] tag;
   logic [DEPTH-1:0][7:0]          length;
-  logic [DEPTH-1:0][7:0]          segments_left;
   logic [DEPTH-1:0]               truncated;
   logic [DEPTH-1:0]               sl_range;
   logic [DEPTH-1:0]               format;
@@ -51,13 +44,11 @@ module acl_packet_queue
   logic [DEPTH-1:0][8:0]          rule;
 
   logic [3:0] write_pointer;
-  logic [2:0] start_pointer;
   logic [2:0] verdict_pointer;
   logic [3:0] count;
   logic [3:0] count_next;
   logic       head_fail;
   logic [DEPTH-1:0] head_select;
-  logic [DEPTH-1:0] start_select;
   logic [DEPTH-1:0] push_clk;
   logic [DEPTH-1:0] verdict_clk;
 
@@ -72,13 +63,13 @@ module acl_packet_queue
       .gated_clk(push_clk[e])
     );
 
-    logic [TAG_BITS+17:0] header;
+    logic [TAG_BITS+9:0] header;
 
     always_ff @(posedge push_clk[e]) begin
-      header <= {push_tag, push_length, push_sl, push_sl_range, push_format};
+      header <= {push_tag, push_length, push_sl_range, push_format};
     end
 
-    assign {tag[e], length[e], segments_left[e], sl_range[e], format[e]} = header;
+    assign {tag[e], length[e], sl_range[e], format[e]} = header;
 
     clk_gate u_verdict_gate (
       .clk(clk),
@@ -135,7 +126,6 @@ module acl_packet_queue
     if (!rst_n) begin
       write_pointer <= '0;
       head_select <= DEPTH'(1);
-      start_pointer <= '0;
       verdict_pointer <= '0;
       count <= '0;
       credit_ok <= 1'b1;
@@ -147,28 +137,20 @@ module acl_packet_queue
       count <= count_next;
       credit_ok <= count_next != 4'(DEPTH);
       if (flush) begin
-        start_pointer <= write_pointer[2:0];
         verdict_pointer <= write_pointer[2:0];
       end else begin
-        start_pointer <= start_pointer + 3'(packet_start);
         verdict_pointer <= verdict_pointer + 3'(verdict_valid);
       end
     end
   end
 
-  // Read the entries through AND-OR trees on one-hot pointers
-  assign start_select = DEPTH'(1) << start_pointer;
-
+  // Read the head through AND-OR trees on its one-hot pointer
   always_comb begin
-    start_length = '0;
-    start_sl = '0;
     head_tag = '0;
     head_status = '0;
     head_fail = 1'b0;
     head_ready = 1'b0;
     for (int e = 0; e < DEPTH; e++) begin
-      start_length |= {8{start_select[e]}} & length[e];
-      start_sl |= {8{start_select[e]}} & segments_left[e];
       head_tag |= {TAG_BITS{head_select[e]}} & tag[e];
       head_fail |= head_select[e] & rail_fail[e];
       head_ready |= head_select[e] & done[e];

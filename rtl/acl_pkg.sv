@@ -2,11 +2,19 @@
 package acl_pkg;
 
   // Prefix table size of each slice
-  localparam int PREFIX_ENTRIES = 32;
+  localparam int PREFIX_ENTRIES = 20;
+
+  // Element buffer of each slice, four lane banks
+  localparam int ELEMENT_ENTRIES = 128;
 
   // Slice count and reorder tags
   localparam int SLICES = 4;
   localparam int TAG_BITS = 6;
+
+  // Scan chains of the top and of each slice
+  localparam int TOP_CHAINS = 4;
+  localparam int SLICE_CHAINS = 8;
+  localparam int SCAN_PORTS = TOP_CHAINS + SLICES * SLICE_CHAINS;
 
   // Link commands
   localparam logic [1:0] LINK_ELEMENT = 2'd0;

@@ -2,49 +2,75 @@
 module acl_slice
   import acl_pkg::*;
 (
-  input  logic        core_clk,
-  input  logic        rst_n,
+  input  logic                    core_clk,
+  input  logic                    rst_n,
 
-  // Element link
-  input  logic        link_valid,
-  input  logic [1:0]  link_cmd,
-  input  logic        link_first,
-  input  logic [63:0] link_data,
-  input  logic [7:0]  link_len,
-  input  logic [7:0]  link_sl,
+  // Beat link
+  input  logic [255:0]            link_data,
+  input  logic [3:0]              link_first,
+  input  logic [7:0]              link_len,
+  input  logic [7:0]              link_sl,
+  input  logic [1:0]              link_cmd,
+  input  logic [1:0]              link_lane,
+  input  logic [3:0]              link_mask,
+  input  logic                    link_select,
 
   // Verdict return
-  output logic        vrd_valid,
-  output logic [6:0]  vrd_priority,
-  output logic [8:0]  vrd_rule,
+  output logic                    vrd_valid,
+  output logic [6:0]              vrd_priority,
+  output logic [8:0]              vrd_rule,
 
-  // Table read return
-  output logic        rsp_valid,
-  output logic [63:0] rsp_data,
+  // Table command return
+  output logic                    rsp_valid,
+  output logic [63:0]             rsp_data,
+
+  // Buffer entries taken
+  output logic                    consumed,
 
   // Status and BIST
-  output logic        ready,
-  input  logic        bist_start,
-  output logic        bist_done,
-  output logic [3:0]  bist_fail,
+  output logic                    ready,
+  input  logic                    bist_start,
+  output logic                    bist_done,
+  output logic [3:0]              bist_fail,
 
   // Scan, stitched by the flow
+  input  logic                    scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        scan_en,
-  input  logic [3:0]  scan_in,
+  input  logic [SLICE_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [3:0]  scan_out
+  output logic [SLICE_CHAINS-1:0] scan_out
 );
 
-  logic        element;
-  logic        first;
-  logic        last;
-  logic [2:0]  ctx;
-  logic        table_write;
-  logic        table_read;
-  logic [2:0]  table_code;
-  logic [7:0]  index;
-  logic [63:0] data;
+  logic [3:0][63:0] beat_data;
+  logic [3:0]       beat_first;
+  logic [7:0]       beat_length;
+  logic [7:0]       beat_segments;
+  logic [1:0]       beat_command;
+  logic [1:0]       close_lane;
+  logic [3:0]       beat_mask;
+  logic             beat_select;
+  logic             close;
+  logic             header_write;
+
+  logic             head_valid;
+  logic             head_first;
+  logic             head_close;
+  logic [63:0]      head_data;
+  logic [7:0]       head_length;
+  logic [7:0]       head_segments;
+  logic             take;
+  logic             take_first;
+
+  logic             element;
+  logic             first;
+  logic             last;
+  logic [2:0]       ctx;
+  logic             table_write;
+  logic             table_read;
+  logic [2:0]       table_code;
+  logic [7:0]       index;
+  logic [63:0]      data;
+  logic [63:0]      write_data;
 
   logic [58:0] prefix_entry;
   logic [3:0]  locator_class;
@@ -104,25 +130,88 @@ module acl_slice
     reset_n <= rst_n;
   end
 
-  // Input register and context
+  // Register every link input
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      beat_data <= '0;
+      beat_first <= '0;
+      beat_length <= '0;
+      beat_segments <= '0;
+      beat_command <= LINK_ELEMENT;
+      close_lane <= '0;
+      beat_mask <= '0;
+      beat_select <= 1'b0;
+    end else begin
+      beat_data <= link_data;
+      beat_first <= link_first;
+      beat_length <= link_len;
+      beat_segments <= link_sl;
+      beat_command <= link_cmd;
+      close_lane <= link_lane;
+      beat_mask <= link_mask;
+      beat_select <= link_select;
+    end
+  end
+
+  assign close = (beat_command == LINK_CLOSE) & beat_select;
+  assign header_write = |(beat_mask & beat_first);
+
+  // Element buffer and packet headers
+  slice_buffer u_buffer (
+    .clk(core_clk),
+    .rst_n(reset_n),
+    .test_enable(scan_en),
+    .lane_data(beat_data),
+    .lane_first(beat_first),
+    .lane_mask(beat_mask),
+    .close(close),
+    .close_lane(close_lane),
+    .take(take),
+    .head_valid(head_valid),
+    .head_first(head_first),
+    .head_close(head_close),
+    .head_data(head_data)
+  );
+
+  slice_header_queue u_headers (
+    .clk(core_clk),
+    .rst_n(reset_n),
+    .write(header_write),
+    .write_length(beat_length),
+    .write_segments(beat_segments),
+    .read(take_first),
+    .head_length(head_length),
+    .head_segments(head_segments)
+  );
+
+  // Read side and context
   slice_context u_context (
     .clk(core_clk),
     .rst_n(reset_n),
-    .link_valid(link_valid),
-    .link_cmd(link_cmd),
-    .link_first(link_first),
-    .link_data(link_data),
-    .link_len(link_len),
-    .link_sl(link_sl),
+    .link_cmd(beat_command),
+    .link_select(beat_select),
+    .link_len(beat_length),
+    .link_code(beat_segments[2:0]),
+    .link_data(beat_data[0]),
+    .head_valid(head_valid),
+    .head_first(head_first),
+    .head_close(head_close),
+    .head_data(head_data),
+    .head_length(head_length),
+    .head_segments(head_segments),
+    .take(take),
+    .take_first(take_first),
+    .consumed(consumed),
     .element(element),
     .first(first),
     .last(last),
     .ctx(ctx),
+    .data(data),
     .table_write(table_write),
     .table_read(table_read),
     .table_code(table_code),
     .index(index),
-    .data(data)
+    .write_data(write_data)
   );
 
   // Prefix match
@@ -132,7 +221,7 @@ module acl_slice
     .locator(data[63:16]),
     .write(table_write & (table_code == TABLE_PREFIX)),
     .index(index),
-    .write_entry(data[58:0]),
+    .write_entry(write_data[58:0]),
     .read_entry(prefix_entry),
     .locator_class(locator_class)
   );
@@ -145,11 +234,12 @@ module acl_slice
     .first(first),
     .last(last),
     .ctx(ctx),
+    .function_bytes(data[15:0]),
     .table_write(table_write),
     .table_read(table_read),
     .table_code(table_code),
     .index(index),
-    .data(data),
+    .write_data(write_data),
     .prefix_entry(prefix_entry),
     .locator_class(locator_class),
     .field_a_ce(field_a_ce),

@@ -14,11 +14,11 @@ module acl_table_seq
   output logic             error,
   output logic [63:0]      rdata,
 
-  // Link senders
-  output logic [3:0]       request,
-  input  logic [3:0]       sent,
+  // Beat link, through the dispatcher
+  output logic             request,
+  input  logic             sent,
 
-  // Slice read returns, after the clamps
+  // Slice answers, after the clamps
   input  logic [3:0]       rsp_valid,
   input  logic [3:0][63:0] rsp_data,
   input  logic             rail_fail,
@@ -29,27 +29,28 @@ module acl_table_seq
   typedef enum logic [1:0] {
     IDLE,
     SEND,
-    WAIT_READ,
+    WAIT_ANSWER,
     FINISH
   } step_t;
 
   step_t      step;
   logic [3:0] pending;
+  logic [3:0] pending_next;
   logic [1:0] read_slice;
-  logic       read_back;
-  logic       write_end;
-  logic       read_done;
+  logic       answered;
+  logic       answer_done;
   logic       step_done;
   logic       rail_down;
 
-  assign read_back = rsp_valid[read_slice];
-  assign write_end = (pending & ~sent) == 4'd0;
+  // Wait for every slice a write reaches, or for the one a read names
+  assign pending_next = pending & ~rsp_valid;
+  assign answered = pending_next == 4'd0;
 
   // Take the failed flag too, since a command can start in the cycle after
   // the failure pulse, when the slices never answer again
   assign rail_down = rail_fail | rail_failed;
 
-  // Send the command at each slice's boundary, then wait for the read data
+  // Send the command once on the shared link, then collect the answers
   // A rail failure ends a waiting command with an error.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -71,28 +72,24 @@ module acl_table_seq
         end
 
         SEND: begin
-          pending <= pending & ~sent;
           if (rail_down) begin
             step <= FINISH;
             pending <= '0;
             step_done <= 1'b1;
             error <= 1'b1;
-          end else if (write_end) begin
-            if (tcmd_write) begin
-              step <= FINISH;
-              step_done <= 1'b1;
-            end else begin
-              step <= WAIT_READ;
-            end
+          end else if (sent) begin
+            step <= WAIT_ANSWER;
           end
         end
 
-        WAIT_READ: begin
+        WAIT_ANSWER: begin
+          pending <= pending_next;
           if (rail_down) begin
             step <= FINISH;
+            pending <= '0;
             step_done <= 1'b1;
             error <= 1'b1;
-          end else if (read_back) begin
+          end else if (answered) begin
             step <= FINISH;
           end
         end
@@ -109,10 +106,9 @@ module acl_table_seq
   // Pass the entry read straight on, since the registers take it with done
   assign rdata = rsp_data[read_slice];
 
-  // Request straight from the pending flags, which are clear outside SEND
-  assign request = pending;
-  assign read_done = (step == WAIT_READ) & read_back & ~rail_down;
-  assign done = step_done | read_done;
+  assign request = step == SEND;
+  assign answer_done = (step == WAIT_ANSWER) & answered & ~rail_down;
+  assign done = step_done | answer_done;
   assign busy = step != IDLE;
 
 endmodule

@@ -45,14 +45,10 @@ module kantele_acl
   input  logic         scan_mode,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [23:0]  scan_in,
+  input  logic [SCAN_PORTS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [23:0]  scan_out
+  output logic [SCAN_PORTS-1:0] scan_out
 );
-
-  // Element buffer size, entries a lane bank and beats
-  localparam int BUFFER_ROWS = 7;
-  localparam int BUFFER_BEATS = 8;
 
   // Clocks and resets
   logic clk;
@@ -139,14 +135,10 @@ module kantele_acl
   logic             ingress_empty;
 
   // Dispatcher
-  logic [3:0]          lane_first;
-  logic [3:0][3:0]     lane_write;
-  logic [3:0]          beat_write;
   logic [3:0]          take_head;
   logic                tag_alloc;
   logic [TAG_BITS-1:0] packet_tag;
   logic [7:0]          packet_length;
-  logic [7:0]          packet_sl;
   logic                packet_sl_range;
   logic                packet_format;
   logic [3:0]          truncate;
@@ -166,52 +158,45 @@ module kantele_acl
   logic [3:0]                slice_clk;
   logic [3:0]                slice_ready;
   logic [3:0]                credit_ok;
-  logic [3:0][3:0][2:0]      bank_used;
-  logic [3:0][3:0]           beat_used;
-  logic [3:0]                popped;
-  logic [3:0][3:0]           popped_lane;
-  logic [3:0]                popped_last;
-  logic [3:0]                take_first;
-  logic [3:0]                take_element;
   logic [3:0][2:0]           queue_entry;
-  logic [3:0][8:0]           load_sent;
-  logic [3:0]                buffer_empty;
   logic [3:0]                queue_empty;
-  logic [3:0]                link_idle;
-  logic [3:0]                head_valid;
-  logic [3:0]                head_first;
-  logic [3:0][63:0]          head_element;
-  logic [3:0]                pop;
-  logic [3:0]                packet_start;
-  logic [3:0][7:0]           start_length;
-  logic [3:0][7:0]           start_sl;
   logic [3:0]                queue_ready;
   logic [3:0][TAG_BITS-1:0]  queue_tag;
   logic [3:0][28:0]          queue_status;
   logic [3:0]                queue_pop;
-  logic [3:0]                command_request;
-  logic [3:0]                command_sent;
 
-  // Slice link and returns, before and after the clamps
-  logic [3:0]       link_valid;
-  logic [3:0][1:0]  link_cmd;
+  // Beat link fields from the dispatcher, and the link itself
+  logic [3:0][3:0]  beat_mask;
+  logic [3:0]       beat_link_first;
+  logic [1:0]       beat_cmd;
+  logic [1:0]       beat_lane;
+  logic [3:0]       beat_select;
+  logic [255:0]     link_data;
   logic [3:0]       link_first;
-  logic [3:0][63:0] link_data;
-  logic [3:0][7:0]  link_len;
-  logic [3:0][7:0]  link_sl;
-  logic [3:0][87:0] slice_return;
-  logic [3:0][87:0] clamped_return;
+  logic [7:0]       link_len;
+  logic [7:0]       link_sl;
+  logic [1:0]       link_cmd;
+  logic [1:0]       link_lane;
+  logic [3:0][3:0]  link_mask;
+  logic [3:0]       link_select;
+
+  // Slice returns, before and after the clamps
+  logic [3:0][88:0] slice_return;
+  logic [3:0][88:0] clamped_return;
   logic [3:0]       vrd_valid;
   logic [3:0][6:0]  vrd_priority;
   logic [3:0][8:0]  vrd_rule;
   logic [3:0]       rsp_valid;
   logic [3:0][63:0] rsp_data;
   logic [3:0]       ready_return;
+  logic [3:0]       consumed_return;
   logic [3:0]       bist_done_return;
   logic [15:0]      bist_fail_return;
-  logic [15:0]      slice_scan_out;
+  logic [SLICES*SLICE_CHAINS-1:0] slice_scan_out;
 
   // Table commands
+  logic        command_request;
+  logic        command_sent;
   logic        table_done;
   logic        table_error;
   logic [63:0] table_rdata;
@@ -340,7 +325,7 @@ module kantele_acl
   );
 
   // Power controller
-  assign slices_idle = (&queue_empty) & (&buffer_empty) & (&link_idle);
+  assign slices_idle = (&queue_empty) & ~table_busy;
   assign slices_on = power_state == POWER_ON;
 
   acl_power_ctrl u_power (
@@ -446,10 +431,7 @@ module kantele_acl
   );
 
   // Dispatcher
-  acl_dispatch #(
-    .BUFFER_ROWS(BUFFER_ROWS),
-    .BUFFER_BEATS(BUFFER_BEATS)
-  ) u_dispatch (
+  acl_dispatch u_dispatch (
     .clk(clk),
     .rst_n(rst_n),
     .beat_valid(beat_valid),
@@ -463,32 +445,34 @@ module kantele_acl
     .consume(consume),
     .classify_enable(classify_enable),
     .slices_on(slices_on),
-    .slices_ready(slice_ready),
+    .slice_reset(~slice_rst_n),
     .bist_busy(bist_busy),
     .close_open(close_request),
     .rail_fail(rail_fail),
+    .ready_return(ready_return),
+    .consumed_return(consumed_return),
+    .slices_ready(slice_ready),
     .credit_ok(credit_ok),
-    .bank_used(bank_used),
-    .beat_used(beat_used),
-    .popped(popped),
-    .popped_lane(popped_lane),
-    .popped_last(popped_last),
     .queue_entry(queue_entry),
-    .load_sent(load_sent),
     .tag_ok(tag_ok),
     .bypass_room(bypass_room),
-    .lane_first(lane_first),
-    .lane_write(lane_write),
-    .beat_write(beat_write),
+    .command_request(command_request),
+    .command_write(tcmd_write),
+    .command_slice(tcmd_slice),
+    .command_sent(command_sent),
+    .link_mask(beat_mask),
+    .link_first(beat_link_first),
+    .link_cmd(beat_cmd),
+    .link_lane(beat_lane),
+    .link_select(beat_select),
     .take_head(take_head),
+    .truncate(truncate),
+    .truncate_entry(truncate_entry),
     .tag_alloc(tag_alloc),
     .packet_tag(packet_tag),
     .packet_length(packet_length),
-    .packet_sl(packet_sl),
     .packet_sl_range(packet_sl_range),
     .packet_format(packet_format),
-    .truncate(truncate),
-    .truncate_entry(truncate_entry),
     .close_valid(close_valid),
     .close_tag(close_tag),
     .close_length(close_length),
@@ -501,34 +485,34 @@ module kantele_acl
     .error_format(error_format)
   );
 
+  // Beat link register, the only logic between the dispatcher and the slices
+  acl_beat_link u_beat_link (
+    .clk(clk),
+    .rst_n(rst_n),
+    .beat_element(beat_element),
+    .beat_length(beat_length),
+    .beat_sl(beat_sl),
+    .mask(beat_mask),
+    .first(beat_link_first),
+    .cmd(beat_cmd),
+    .lane(beat_lane),
+    .select(beat_select),
+    .command(command_sent),
+    .command_data(tcmd_data[63:0]),
+    .command_index(tcmd_index[7:0]),
+    .command_table(tcmd_table),
+    .link_data(link_data),
+    .link_first(link_first),
+    .link_len(link_len),
+    .link_sl(link_sl),
+    .link_cmd(link_cmd),
+    .link_lane(link_lane),
+    .link_mask(link_mask),
+    .link_select(link_select)
+  );
+
   // Slice-side units, one set per slice
   for (genvar s = 0; s < SLICES; s++) begin : gen_slice
-    acl_elem_buffer #(
-      .ROWS(BUFFER_ROWS),
-      .BEATS(BUFFER_BEATS)
-    ) u_buffer (
-      .clk(clk),
-      .rst_n(rst_n),
-      .flush(rail_fail),
-      .test_enable(scan_en),
-      .lane_element(beat_element),
-      .lane_first(lane_first),
-      .lane_write(lane_write[s]),
-      .beat_write(beat_write[s]),
-      .bank_used(bank_used[s]),
-      .beat_used(beat_used[s]),
-      .popped(popped[s]),
-      .popped_lane(popped_lane[s]),
-      .popped_last(popped_last[s]),
-      .take_first(take_first[s]),
-      .take_element(take_element[s]),
-      .head_valid(head_valid[s]),
-      .head_first(head_first[s]),
-      .head_element(head_element[s]),
-      .pop(pop[s]),
-      .empty(buffer_empty[s])
-    );
-
     acl_packet_queue u_queue (
       .clk(clk),
       .rst_n(rst_n),
@@ -537,16 +521,12 @@ module kantele_acl
       .push(take_head[s]),
       .push_tag(packet_tag),
       .push_length(packet_length),
-      .push_sl(packet_sl),
       .push_sl_range(packet_sl_range),
       .push_format(packet_format),
       .push_entry(queue_entry[s]),
       .truncate(truncate[s]),
       .truncate_entry(truncate_entry),
       .credit_ok(credit_ok[s]),
-      .packet_start(packet_start[s]),
-      .start_length(start_length[s]),
-      .start_sl(start_sl[s]),
       .verdict_valid(vrd_valid[s]),
       .verdict_priority(vrd_priority[s]),
       .verdict_rule(vrd_rule[s]),
@@ -557,41 +537,9 @@ module kantele_acl
       .empty(queue_empty[s])
     );
 
-    acl_link_tx u_link (
-      .clk(clk),
-      .rst_n(rst_n),
-      .flush(rail_fail),
-      .slice_ready_raw(ready_return[s]),
-      .slice_ready(slice_ready[s]),
-      .take_first(take_first[s]),
-      .take_element(take_element[s]),
-      .head_valid(head_valid[s]),
-      .head_first(head_first[s]),
-      .head_element(head_element[s]),
-      .pop(pop[s]),
-      .start_length(start_length[s]),
-      .start_sl(start_sl[s]),
-      .packet_start(packet_start[s]),
-      .close_request(truncate[s]),
-      .command_request(command_request[s]),
-      .command_write(tcmd_write),
-      .command_table(tcmd_table),
-      .command_index(tcmd_index[7:0]),
-      .command_data(tcmd_data[63:0]),
-      .command_sent(command_sent[s]),
-      .link_valid(link_valid[s]),
-      .link_cmd(link_cmd[s]),
-      .link_first(link_first[s]),
-      .link_data(link_data[s]),
-      .link_len(link_len[s]),
-      .link_sl(link_sl[s]),
-      .load_sent(load_sent[s]),
-      .idle(link_idle[s])
-    );
-
     // Clamp every slice output before any top logic
     iso_clamp #(
-      .WIDTH(88)
+      .WIDTH(89)
     ) u_clamp (
       .data_in(slice_return[s]),
       .iso_n(iso_n),
@@ -606,6 +554,7 @@ module kantele_acl
     assign ready_return[s] = clamped_return[s][82];
     assign bist_done_return[s] = clamped_return[s][83];
     assign bist_fail_return[4*s +: 4] = clamped_return[s][87:84];
+    assign consumed_return[s] = clamped_return[s][88];
 
     // Gate the slice clock
     clk_gate u_clk_gate (
@@ -620,93 +569,105 @@ module kantele_acl
   acl_slice u_slice0 (
     .core_clk(slice_clk[0]),
     .rst_n(slice_rst_n),
-    .link_valid(link_valid[0]),
-    .link_cmd(link_cmd[0]),
-    .link_first(link_first[0]),
-    .link_data(link_data[0]),
-    .link_len(link_len[0]),
-    .link_sl(link_sl[0]),
+    .link_data(link_data),
+    .link_first(link_first),
+    .link_len(link_len),
+    .link_sl(link_sl),
+    .link_cmd(link_cmd),
+    .link_lane(link_lane),
+    .link_mask(link_mask[0]),
+    .link_select(link_select[0]),
     .vrd_valid(slice_return[0][0]),
     .vrd_priority(slice_return[0][7:1]),
     .vrd_rule(slice_return[0][16:8]),
     .rsp_valid(slice_return[0][17]),
     .rsp_data(slice_return[0][81:18]),
+    .consumed(slice_return[0][88]),
     .ready(slice_return[0][82]),
     .bist_start(slice_bist_start),
     .bist_done(slice_return[0][83]),
     .bist_fail(slice_return[0][87:84]),
     .scan_en(scan_en),
-    .scan_in(scan_in[11:8]),
-    .scan_out(slice_scan_out[3:0])
+    .scan_in(scan_in[TOP_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[0 +: SLICE_CHAINS])
   );
 
   acl_slice u_slice1 (
     .core_clk(slice_clk[1]),
     .rst_n(slice_rst_n),
-    .link_valid(link_valid[1]),
-    .link_cmd(link_cmd[1]),
-    .link_first(link_first[1]),
-    .link_data(link_data[1]),
-    .link_len(link_len[1]),
-    .link_sl(link_sl[1]),
+    .link_data(link_data),
+    .link_first(link_first),
+    .link_len(link_len),
+    .link_sl(link_sl),
+    .link_cmd(link_cmd),
+    .link_lane(link_lane),
+    .link_mask(link_mask[1]),
+    .link_select(link_select[1]),
     .vrd_valid(slice_return[1][0]),
     .vrd_priority(slice_return[1][7:1]),
     .vrd_rule(slice_return[1][16:8]),
     .rsp_valid(slice_return[1][17]),
     .rsp_data(slice_return[1][81:18]),
+    .consumed(slice_return[1][88]),
     .ready(slice_return[1][82]),
     .bist_start(slice_bist_start),
     .bist_done(slice_return[1][83]),
     .bist_fail(slice_return[1][87:84]),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:12]),
-    .scan_out(slice_scan_out[7:4])
+    .scan_in(scan_in[TOP_CHAINS+SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   acl_slice u_slice2 (
     .core_clk(slice_clk[2]),
     .rst_n(slice_rst_n),
-    .link_valid(link_valid[2]),
-    .link_cmd(link_cmd[2]),
-    .link_first(link_first[2]),
-    .link_data(link_data[2]),
-    .link_len(link_len[2]),
-    .link_sl(link_sl[2]),
+    .link_data(link_data),
+    .link_first(link_first),
+    .link_len(link_len),
+    .link_sl(link_sl),
+    .link_cmd(link_cmd),
+    .link_lane(link_lane),
+    .link_mask(link_mask[2]),
+    .link_select(link_select[2]),
     .vrd_valid(slice_return[2][0]),
     .vrd_priority(slice_return[2][7:1]),
     .vrd_rule(slice_return[2][16:8]),
     .rsp_valid(slice_return[2][17]),
     .rsp_data(slice_return[2][81:18]),
+    .consumed(slice_return[2][88]),
     .ready(slice_return[2][82]),
     .bist_start(slice_bist_start),
     .bist_done(slice_return[2][83]),
     .bist_fail(slice_return[2][87:84]),
     .scan_en(scan_en),
-    .scan_in(scan_in[19:16]),
-    .scan_out(slice_scan_out[11:8])
+    .scan_in(scan_in[TOP_CHAINS+2*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[2*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   acl_slice u_slice3 (
     .core_clk(slice_clk[3]),
     .rst_n(slice_rst_n),
-    .link_valid(link_valid[3]),
-    .link_cmd(link_cmd[3]),
-    .link_first(link_first[3]),
-    .link_data(link_data[3]),
-    .link_len(link_len[3]),
-    .link_sl(link_sl[3]),
+    .link_data(link_data),
+    .link_first(link_first),
+    .link_len(link_len),
+    .link_sl(link_sl),
+    .link_cmd(link_cmd),
+    .link_lane(link_lane),
+    .link_mask(link_mask[3]),
+    .link_select(link_select[3]),
     .vrd_valid(slice_return[3][0]),
     .vrd_priority(slice_return[3][7:1]),
     .vrd_rule(slice_return[3][16:8]),
     .rsp_valid(slice_return[3][17]),
     .rsp_data(slice_return[3][81:18]),
+    .consumed(slice_return[3][88]),
     .ready(slice_return[3][82]),
     .bist_start(slice_bist_start),
     .bist_done(slice_return[3][83]),
     .bist_fail(slice_return[3][87:84]),
     .scan_en(scan_en),
-    .scan_in(scan_in[23:20]),
-    .scan_out(slice_scan_out[15:12])
+    .scan_in(scan_in[TOP_CHAINS+3*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[3*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   // Slice-table commands and their answers
@@ -809,10 +770,7 @@ module kantele_acl
   assign out_tvalid = out_valid & rst_n;
 
   // Gate the scan outputs
-  scan_out_gate #(
-    .TOP_CHAINS(8),
-    .SLICE_CHAINS(16)
-  ) u_scan_out (
+  scan_out_gate u_scan_out (
     .slice_chain_out(slice_scan_out),
     .scan_mode(scan_mode),
     .scan_out(scan_out)

@@ -1,14 +1,13 @@
 // Scan output gate
-module scan_out_gate #(
-  parameter int TOP_CHAINS = 8,
-  parameter int SLICE_CHAINS = 16
-) (
-  input  logic [SLICE_CHAINS-1:0]            slice_chain_out,
-  input  logic                               scan_mode,
-  output logic [TOP_CHAINS+SLICE_CHAINS-1:0] scan_out
+module scan_out_gate
+  import acl_pkg::*;
+(
+  input  logic [SLICES*SLICE_CHAINS-1:0] slice_chain_out,
+  input  logic                           scan_mode,
+  output logic [SCAN_PORTS-1:0]          scan_out
 );
 
-  logic [TOP_CHAINS+SLICE_CHAINS-1:0] tail;
+  logic [SCAN_PORTS-1:0] tail;
 
   // Tie off the top chain tails
   // The stitch script finds u_tail_<i> and u_and_<i> by name and moves each
@@ -30,24 +29,8 @@ module scan_out_gate #(
     .L(tail[3])
   );
 
-  TIELOx1_ASAP7_75t_R u_tail_4 (
-    .L(tail[4])
-  );
-
-  TIELOx1_ASAP7_75t_R u_tail_5 (
-    .L(tail[5])
-  );
-
-  TIELOx1_ASAP7_75t_R u_tail_6 (
-    .L(tail[6])
-  );
-
-  TIELOx1_ASAP7_75t_R u_tail_7 (
-    .L(tail[7])
-  );
-
   // Take the slice chain tails
-  assign tail[TOP_CHAINS+SLICE_CHAINS-1:TOP_CHAINS] = slice_chain_out;
+  assign tail[SCAN_PORTS-1:TOP_CHAINS] = slice_chain_out;
 
   // Gate every chain output with scan_mode
   AND2x2_ASAP7_75t_R u_and_0 (
@@ -192,6 +175,78 @@ module scan_out_gate #(
     .A(tail[23]),
     .B(scan_mode),
     .Y(scan_out[23])
+  );
+
+  AND2x2_ASAP7_75t_R u_and_24 (
+    .A(tail[24]),
+    .B(scan_mode),
+    .Y(scan_out[24])
+  );
+
+  AND2x2_ASAP7_75t_R u_and_25 (
+    .A(tail[25]),
+    .B(scan_mode),
+    .Y(scan_out[25])
+  );
+
+  AND2x2_ASAP7_75t_R u_and_26 (
+    .A(tail[26]),
+    .B(scan_mode),
+    .Y(scan_out[26])
+  );
+
+  AND2x2_ASAP7_75t_R u_and_27 (
+    .A(tail[27]),
+    .B(scan_mode),
+    .Y(scan_out[27])
+  );
+
+  AND2x2_ASAP7_75t_R u_and_28 (
+    .A(tail[28]),
+    .B(scan_mode),
+    .Y(scan_out[28])
+  );
+
+  AND2x2_ASAP7_75t_R u_and_29 (
+    .A(tail[29]),
+    .B(scan_mode),
+    .Y(scan_out[29])
+  );
+
+  AND2x2_ASAP7_75t_R u_and_30 (
+    .A(tail[30]),
+    .B(scan_mode),
+    .Y(scan_out[30])
+  );
+
+  AND2x2_ASAP7_75t_R u_and_31 (
+    .A(tail[31]),
+    .B(scan_mode),
+    .Y(scan_out[31])
+  );
+
+  AND2x2_ASAP7_75t_R u_and_32 (
+    .A(tail[32]),
+    .B(scan_mode),
+    .Y(scan_out[32])
+  );
+
+  AND2x2_ASAP7_75t_R u_and_33 (
+    .A(tail[33]),
+    .B(scan_mode),
+    .Y(scan_out[33])
+  );
+
+  AND2x2_ASAP7_75t_R u_and_34 (
+    .A(tail[34]),
+    .B(scan_mode),
+    .Y(scan_out[34])
+  );
+
+  AND2x2_ASAP7_75t_R u_and_35 (
+    .A(tail[35]),
+    .B(scan_mode),
+    .Y(scan_out[35])
   );
 
 endmodule

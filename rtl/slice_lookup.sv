@@ -5,16 +5,19 @@ module slice_lookup
   input  logic        clk,
   input  logic        rst_n,
 
-  // Input register word
+  // Buffer output word
   input  logic        element,
   input  logic        first,
   input  logic        last,
   input  logic [2:0]  ctx,
+  input  logic [15:0] function_bytes,
+
+  // Table command, held for the whole pipeline
   input  logic        table_write,
   input  logic        table_read,
   input  logic [2:0]  table_code,
   input  logic [7:0]  index,
-  input  logic [63:0] data,
+  input  logic [63:0] write_data,
 
   // Prefix table
   input  logic [58:0] prefix_entry,
@@ -62,9 +65,6 @@ module slice_lookup
   logic [2:0]  s1_ctx;
   logic        s1_write;
   logic        s1_read;
-  logic [2:0]  s1_table;
-  logic [7:0]  s1_index;
-  logic [63:0] s1_data;
   logic        s1_command;
   logic [3:0]  class_a;
   logic [3:0]  class_b;
@@ -75,9 +75,6 @@ module slice_lookup
   logic [2:0]  s2_ctx;
   logic        s2_write;
   logic        s2_read;
-  logic [2:0]  s2_table;
-  logic [7:0]  s2_index;
-  logic [63:0] s2_data;
   logic        s2_command;
   logic [3:0]  function_class;
 
@@ -85,20 +82,20 @@ module slice_lookup
   logic        s3_first;
   logic        s3_last;
   logic [1:0]  s3_tag;
+  logic        s3_write;
   logic        s3_read;
-  logic        s3_combination_read;
   logic [15:0] result;
 
   // Read the field tables
   assign command = table_write | table_read;
   assign field_a_ce = element | (command & (table_code == TABLE_FIELD_A));
   assign field_a_we = table_write & (table_code == TABLE_FIELD_A);
-  assign field_a_addr = element ? data[15:8] : index;
-  assign field_a_wdata = data[31:0];
+  assign field_a_addr = element ? function_bytes[15:8] : index;
+  assign field_a_wdata = write_data[31:0];
   assign field_b_ce = element | (command & (table_code == TABLE_FIELD_B));
   assign field_b_we = table_write & (table_code == TABLE_FIELD_B);
-  assign field_b_addr = element ? data[7:0] : index;
-  assign field_b_wdata = data[31:0];
+  assign field_b_addr = element ? function_bytes[7:0] : index;
+  assign field_b_wdata = write_data[31:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -108,9 +105,6 @@ module slice_lookup
       s1_ctx <= '0;
       s1_write <= 1'b0;
       s1_read <= 1'b0;
-      s1_table <= '0;
-      s1_index <= '0;
-      s1_data <= '0;
     end else begin
       s1_element <= element;
       s1_first <= first;
@@ -118,9 +112,6 @@ module slice_lookup
       s1_ctx <= ctx;
       s1_write <= table_write;
       s1_read <= table_read;
-      s1_table <= table_code;
-      s1_index <= index;
-      s1_data <= data;
     end
   end
 
@@ -128,10 +119,10 @@ module slice_lookup
   assign class_a = field_a_rdata[4*s1_ctx +: 4];
   assign class_b = field_b_rdata[4*s1_ctx +: 4];
   assign s1_command = s1_write | s1_read;
-  assign combine_ce = s1_element | (s1_command & (s1_table == TABLE_COMBINE));
-  assign combine_we = s1_write & (s1_table == TABLE_COMBINE);
-  assign combine_addr = s1_element ? {class_a, class_b} : s1_index;
-  assign combine_wdata = s1_data[31:0];
+  assign combine_ce = s1_element | (s1_command & (table_code == TABLE_COMBINE));
+  assign combine_we = s1_write & (table_code == TABLE_COMBINE);
+  assign combine_addr = s1_element ? {class_a, class_b} : index;
+  assign combine_wdata = write_data[31:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,9 +132,6 @@ module slice_lookup
       s2_ctx <= '0;
       s2_write <= 1'b0;
       s2_read <= 1'b0;
-      s2_table <= '0;
-      s2_index <= '0;
-      s2_data <= '0;
     end else begin
       s2_element <= s1_element;
       s2_first <= s1_first;
@@ -151,19 +139,16 @@ module slice_lookup
       s2_ctx <= s1_ctx;
       s2_write <= s1_write;
       s2_read <= s1_read;
-      s2_table <= s1_table;
-      s2_index <= s1_index;
-      s2_data <= s1_data;
     end
   end
 
   // Read the combination table at the locator and function classes
   assign function_class = combine_rdata[4*s2_ctx +: 4];
   assign s2_command = s2_write | s2_read;
-  assign combination_ce = s2_element | (s2_command & (s2_table == TABLE_COMBINATION));
-  assign combination_we = s2_write & (s2_table == TABLE_COMBINATION);
-  assign combination_addr = s2_element ? {locator_class, function_class} : s2_index;
-  assign combination_wdata = s2_data;
+  assign combination_ce = s2_element | (s2_command & (table_code == TABLE_COMBINATION));
+  assign combination_we = s2_write & (table_code == TABLE_COMBINATION);
+  assign combination_addr = s2_element ? {locator_class, function_class} : index;
+  assign combination_wdata = write_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,15 +156,15 @@ module slice_lookup
       s3_first <= 1'b0;
       s3_last <= 1'b0;
       s3_tag <= '0;
+      s3_write <= 1'b0;
       s3_read <= 1'b0;
-      s3_combination_read <= 1'b0;
     end else begin
       s3_element <= s2_element;
       s3_first <= s2_first;
       s3_last <= s2_last;
       s3_tag <= s2_ctx[1:0];
+      s3_write <= s2_write;
       s3_read <= s2_read;
-      s3_combination_read <= s2_read & (s2_table == TABLE_COMBINATION);
     end
   end
 
@@ -203,18 +188,22 @@ module slice_lookup
   end
 
   // Capture read data where the command meets its table
+  // Every other command clears the data as it enters, so a write answers
+  // with zero.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_data <= '0;
     end else if (table_read && (table_code == TABLE_PREFIX)) begin
       rsp_data <= {5'b0, prefix_entry};
-    end else if (s1_read && (s1_table == TABLE_FIELD_A)) begin
+    end else if (command) begin
+      rsp_data <= '0;
+    end else if (s1_read && (table_code == TABLE_FIELD_A)) begin
       rsp_data <= {32'b0, field_a_rdata};
-    end else if (s1_read && (s1_table == TABLE_FIELD_B)) begin
+    end else if (s1_read && (table_code == TABLE_FIELD_B)) begin
       rsp_data <= {32'b0, field_b_rdata};
-    end else if (s2_read && (s2_table == TABLE_COMBINE)) begin
+    end else if (s2_read && (table_code == TABLE_COMBINE)) begin
       rsp_data <= {32'b0, combine_rdata};
-    end else if (s3_combination_read) begin
+    end else if (s3_read && (table_code == TABLE_COMBINATION)) begin
       rsp_data <= combination_rdata;
     end
   end
@@ -223,7 +212,7 @@ module slice_lookup
     if (!rst_n) begin
       rsp_valid <= 1'b0;
     end else begin
-      rsp_valid <= s3_read;
+      rsp_valid <= s3_read | s3_write;
     end
   end
 

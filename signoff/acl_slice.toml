@@ -27,7 +27,7 @@ modes = ["func"]
 input_ns = [0.0, 0.576]
 
 [[timing.port]]
-name = ["vrd_*", "rsp_*", "ready", "bist_done", "bist_fail", "scan_out"]
+name = ["vrd_*", "rsp_*", "consumed", "ready", "bist_done", "bist_fail", "scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.576]
 
