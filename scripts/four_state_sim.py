@@ -18,10 +18,31 @@ DESIGN_FILES = {
 }
 
 
+def simulate(level, view, sources, build):
+    """Run one view of a level and return whether it passed."""
+    top = "four_state_sim_top" if level == "kantele_acl" else "four_state_sim_slice"
+    sources = sources + [os.path.join(ROOT, "scripts", "four_state_sim.sv")]
+    sources += [os.path.join(STDCELL, name) for name in KIT_MODELS]
+    sources += [os.path.join(ROOT, "models", name) for name in PROJECT_MODELS]
+    log = os.path.join(build, f"{top}_{view}.log")
+    say(f"{view}: simulating {level}")
+    code, lines = compile_and_run(top, sources, build, log)
+
+    # End on exactly one verdict line
+    verdicts = [line for line in lines if line.startswith(("PASS", "FAIL"))]
+    if len(verdicts) != 1:
+        say(f"FAIL four-state: the {view} simulation of {level} gave no result")
+        return False
+    say(f"{view}: {verdicts[0]}")
+    return code == 0 and verdicts[0].startswith("PASS")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check that no control output is unknown after reset.")
     parser.add_argument("--level", choices=["acl_slice", "kantele_acl"], default="acl_slice")
-    parser.add_argument("--rtl", action="store_true", help="simulate the RTL instead of a netlist")
+    views = parser.add_mutually_exclusive_group()
+    views.add_argument("--rtl", action="store_true", help="simulate the RTL only")
+    views.add_argument("--netlist-only", action="store_true", help="simulate the netlist only")
     parser.add_argument("--odb", help="database to write the netlist from (default: the level's latest)")
     parser.add_argument("--netlist", help="netlist to simulate instead of writing one")
     parser.add_argument("--slice-odb", help="slice database for the top (default: the slice's latest)")
@@ -31,16 +52,17 @@ def main():
     os.makedirs(args.build, exist_ok=True)
     check_tools()
     start = time.time()
+    results = []
 
-    # Take the RTL file list of the level
-    if args.rtl:
+    # Simulate the RTL of the level
+    if not args.netlist_only:
         files = json.load(open(DESIGN_FILES[args.level]))["files"]
         sources = [os.path.join(ROOT, name) for name in files]
         say(f"rtl: {len(sources)} files of {os.path.relpath(DESIGN_FILES[args.level], ROOT)}")
-        netlists = []
+        results.append(("rtl", simulate(args.level, "rtl", sources, args.build)))
 
-    # Or get the netlists
-    else:
+    # Get the netlists and simulate them with the kit's cells
+    if not args.rtl:
         netlists = []
         if args.netlist:
             netlists.append(os.path.abspath(args.netlist))
@@ -63,27 +85,16 @@ def main():
             if not os.path.exists(netlist):
                 fail(f"four-state: no netlist {netlist}")
             say(f"netlist: {netlist}")
-        sources = list(netlists)
-
-    # Simulate with the kit's cells and the project's SRAM models
-    view = "rtl" if args.rtl else "netlist"
-    if not args.rtl:
-        sources = cell_shim(netlists, args.build, "reset_" + args.level)
-    sources = [os.path.join(ROOT, "scripts", "four_state_sim.sv")] + sources
-    sources += [os.path.join(STDCELL, name) for name in KIT_MODELS]
-    sources += [os.path.join(ROOT, "models", name) for name in PROJECT_MODELS]
-    top = "four_state_sim_top" if args.level == "kantele_acl" else "four_state_sim_slice"
-    log = os.path.join(args.build, f"{top}_{view}.log")
-    code, lines = compile_and_run(top, sources, args.build, log)
+        sources = [os.path.join(ROOT, "rtl", "acl_pkg.sv")] + cell_shim(netlists, args.build, "reset_" + args.level)
+        results.append(("netlist", simulate(args.level, "netlist", sources, args.build)))
     say(f"total: {time.time() - start:.1f} s")
 
-    # End on exactly one verdict line
-    verdicts = [line for line in lines if line.startswith(("PASS", "FAIL"))]
-    if len(verdicts) != 1:
-        fail("four-state: the simulation gave no result")
-    say(verdicts[0])
-    if code != 0 or not verdicts[0].startswith("PASS"):
+    # Pass only when every view passed
+    failed = [view for view, passed in results if not passed]
+    if failed:
+        say(f"FAIL four-state: {args.level} failed on the {' and the '.join(failed)}")
         sys.exit(1)
+    say(f"PASS four-state: {args.level} on the {' and the '.join(view for view, _ in results)}")
 
 
 if __name__ == "__main__":

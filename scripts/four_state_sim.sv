@@ -9,39 +9,44 @@ module four_state_sim_slice;
   localparam int RESET_CYCLES = 16;
   localparam int WATCH_CYCLES = 600;
 
-  logic       core_clk = 1'b0;
-  logic       rst_n = 1'b1;
-  logic       vrd_valid;
-  logic       rsp_valid;
-  logic       ready;
-  logic       bist_done;
-  logic [3:0] scan_out;
-  int         unknown;
-  int         samples;
-  logic       watching = 1'b0;
+  logic                               core_clk = 1'b0;
+  logic                               rst_n = 1'b1;
+  logic                               vrd_valid;
+  logic                               rsp_valid;
+  logic                               consumed;
+  logic                               ready;
+  logic                               bist_done;
+  logic [acl_pkg::SLICE_CHAINS-1:0]   scan_out;
+  int                                 unknown;
+  int                                 samples;
+  logic                               watching = 1'b0;
 
   always #0.48 core_clk = ~core_clk;
 
+  // Hold the link idle: no lane masked and no command, its data unknown
   acl_slice dut (
     .core_clk(core_clk),
     .rst_n(rst_n),
-    .link_valid(1'b0),
-    .link_cmd(2'bxx),
-    .link_first(1'bx),
-    .link_data(64'bx),
+    .link_data(256'bx),
+    .link_first(4'bx),
     .link_len(8'bx),
     .link_sl(8'bx),
+    .link_cmd(acl_pkg::LINK_ELEMENT),
+    .link_lane(2'bx),
+    .link_mask(4'b0),
+    .link_select(1'b0),
     .vrd_valid(vrd_valid),
     .vrd_priority(),
     .vrd_rule(),
     .rsp_valid(rsp_valid),
     .rsp_data(),
+    .consumed(consumed),
     .ready(ready),
     .bist_start(1'b0),
     .bist_done(bist_done),
     .bist_fail(),
     .scan_en(1'b0),
-    .scan_in(4'b0),
+    .scan_in('0),
     .scan_out(scan_out)
   );
 
@@ -49,10 +54,10 @@ module four_state_sim_slice;
   always @(negedge core_clk) begin
     if (watching) begin
       samples++;
-      if ((^{vrd_valid, rsp_valid, ready, bist_done, scan_out}) === 1'bx) begin
+      if ((^{vrd_valid, rsp_valid, consumed, ready, bist_done, scan_out}) === 1'bx) begin
         if (unknown < 10) begin
-          $display("%t: unknown output vrd_valid %b rsp_valid %b ready %b bist_done %b scan_out %b",
-                   $realtime, vrd_valid, rsp_valid, ready, bist_done, scan_out);
+          $display("%t: unknown output vrd_valid %b rsp_valid %b consumed %b ready %b bist_done %b scan_out %b",
+                   $realtime, vrd_valid, rsp_valid, consumed, ready, bist_done, scan_out);
         end
         unknown++;
       end
@@ -67,8 +72,8 @@ module four_state_sim_slice;
     // Start from unknown state, then hold reset for its minimum length
     repeat (2) @(posedge core_clk);
     @(negedge core_clk);
-    $display("%t: before reset vrd_valid %b rsp_valid %b ready %b bist_done %b scan_out %b",
-             $realtime, vrd_valid, rsp_valid, ready, bist_done, scan_out);
+    $display("%t: before reset vrd_valid %b rsp_valid %b consumed %b ready %b bist_done %b scan_out %b",
+             $realtime, vrd_valid, rsp_valid, consumed, ready, bist_done, scan_out);
     rst_n = 1'b0;
     $display("%t: rst_n low for %0d cycles", $realtime, RESET_CYCLES);
     repeat (RESET_CYCLES) @(posedge core_clk);
@@ -111,7 +116,7 @@ module four_state_sim_top;
   logic        cfg_ack;
   logic        tap_tdo;
   logic        pwr_slice_en;
-  logic [23:0] scan_out;
+  logic [acl_pkg::SCAN_PORTS-1:0] scan_out;
   int          unknown;
   int          samples;
   logic        watching = 1'b0;
@@ -150,7 +155,7 @@ module four_state_sim_top;
     .tap_tdo(tap_tdo),
     .scan_mode(1'b0),
     .scan_en(1'b0),
-    .scan_in(24'b0),
+    .scan_in('0),
     .scan_out(scan_out)
   );
 

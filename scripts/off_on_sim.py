@@ -17,7 +17,7 @@ from scan_shift_sim import KIT_MODELS, PROJECT_MODELS, ROOT, STDCELL, fail, kit_
 
 THREADS = 2
 SIM_TIMEOUT_S = 7200
-SLICE_OUTPUTS = ["vrd_valid", "vrd_priority", "vrd_rule", "rsp_valid", "rsp_data", "ready",
+SLICE_OUTPUTS = ["vrd_valid", "vrd_priority", "vrd_rule", "rsp_valid", "rsp_data", "consumed", "ready",
                  "bist_done", "bist_fail", "scan_out"]
 
 # Record kinds of the stimulus, as in off_on_sim.sv and off_on_model.sv
@@ -27,6 +27,15 @@ RECORD_CLEAR = 2
 RECORD_FIRST = 3
 RECORD_WORD = 4
 RECORD_PHASE = 5
+
+
+def prefix_entries():
+    """Read the prefix table size of a slice from the RTL package."""
+    text = open(os.path.join(ROOT, "rtl", "acl_pkg.sv")).read()
+    match = re.search(r"localparam\s+int\s+PREFIX_ENTRIES\s*=\s*(\d+)\s*;", text)
+    if match is None:
+        fail("off-on: no PREFIX_ENTRIES in rtl/acl_pkg.sv")
+    return int(match.group(1))
 
 
 def write_netlist(odb, netlist, build):
@@ -232,7 +241,7 @@ def rule_set(rng):
     """A small rule set: four prefixes, three byte pairs, a few results."""
     writes = []
     prefixes = []
-    for number, index in enumerate(rng.sample(range(32), 4)):
+    for number, index in enumerate(rng.sample(range(prefix_entries()), 4)):
         length = rng.choice([16, 24, 32, 40, 48])
         value = prefixes[-1][0] if number % 2 else rng.getrandbits(48)
         prefixes.append((value, length))

@@ -50,7 +50,7 @@ module off_on_sim_top;
   wire          pwr_slice_en;
   logic         pwr_slice_good = 1'b0;
   wire          tap_tdo;
-  wire [23:0]   scan_out;
+  wire [SCAN_PORTS-1:0] scan_out;
 
   always #0.48 core_clk = ~core_clk;
 
@@ -94,7 +94,7 @@ module off_on_sim_top;
     .tap_tdo(tap_tdo),
     .scan_mode(1'b0),
     .scan_en(1'b0),
-    .scan_in(24'b0),
+    .scan_in('0),
     .scan_out(scan_out)
   );
 

@@ -218,7 +218,7 @@ def main():
         say(f"netlist: {netlist}, {flops} scan flops")
 
     # Simulate
-    sources = [os.path.join(ROOT, "scripts", "scan_shift_sim.sv")]
+    sources = [os.path.join(ROOT, "rtl", "acl_pkg.sv"), os.path.join(ROOT, "scripts", "scan_shift_sim.sv")]
     sources += cell_shim(netlists, args.build, "scan_" + args.level)
     sources += [os.path.join(STDCELL, name) for name in KIT_MODELS]
     sources += [os.path.join(ROOT, "models", name) for name in PROJECT_MODELS]

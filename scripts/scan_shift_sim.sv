@@ -130,26 +130,29 @@ endmodule
 // Slice partition in shift mode
 module scan_shift_sim_slice;
 
-  logic       tck = 1'b0;
-  logic [3:0] scan_in;
-  logic [3:0] scan_out;
+  logic                             tck = 1'b0;
+  logic [acl_pkg::SLICE_CHAINS-1:0] scan_in;
+  logic [acl_pkg::SLICE_CHAINS-1:0] scan_out;
 
   always #5 tck = ~tck;
 
   acl_slice dut (
     .core_clk(tck),
     .rst_n(1'b1),
-    .link_valid(1'b0),
-    .link_cmd(2'b00),
-    .link_first(1'b0),
-    .link_data(64'd0),
+    .link_data(256'd0),
+    .link_first(4'd0),
     .link_len(8'd0),
     .link_sl(8'd0),
+    .link_cmd(acl_pkg::LINK_ELEMENT),
+    .link_lane(2'd0),
+    .link_mask(4'd0),
+    .link_select(1'b0),
     .vrd_valid(),
     .vrd_priority(),
     .vrd_rule(),
     .rsp_valid(),
     .rsp_data(),
+    .consumed(),
     .ready(),
     .bist_start(1'b0),
     .bist_done(),
@@ -160,7 +163,7 @@ module scan_shift_sim_slice;
   );
 
   scan_shift_check #(
-    .CHAINS(4)
+    .CHAINS(acl_pkg::SLICE_CHAINS)
   ) u_check (
     .tck(tck),
     .scan_out(scan_out),
@@ -176,8 +179,8 @@ module scan_shift_sim_top;
   logic        tck = 1'b0;
   logic        core_clk = 1'b0;
   logic        cfg_clk = 1'b0;
-  logic [23:0] scan_in;
-  logic [23:0] scan_out;
+  logic [acl_pkg::SCAN_PORTS-1:0] scan_in;
+  logic [acl_pkg::SCAN_PORTS-1:0] scan_out;
   logic        pwr_slice_en;
 
   // Run the functional clocks too, so that the scan muxes must pick tck
@@ -220,7 +223,7 @@ module scan_shift_sim_top;
   );
 
   scan_shift_check #(
-    .CHAINS(24)
+    .CHAINS(acl_pkg::SCAN_PORTS)
   ) u_check (
     .tck(tck),
     .scan_out(scan_out),

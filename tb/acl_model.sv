@@ -34,6 +34,17 @@ package acl_model;
       foreach (action[i]) action[i] = '0;
     endfunction
 
+    // Clear every SRAM and keep the prefix entries, which are flops
+    function void clear_memories();
+      for (int i = 0; i < 256; i++) begin
+        field_a[i] = '0;
+        field_b[i] = '0;
+        combine[i] = '0;
+        combination[i] = '0;
+      end
+      clear_action();
+    endfunction
+
     function void clear_all();
       clear_slices();
       clear_action();

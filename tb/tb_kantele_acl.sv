@@ -50,8 +50,8 @@ module tb_kantele_acl;
   wire tap_tdo;
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [23:0] scan_in = '0;
-  wire [23:0] scan_out;
+  logic [SCAN_PORTS-1:0] scan_in = '0;
+  wire [SCAN_PORTS-1:0] scan_out;
 
   kantele_acl dut (
     .core_clk(core_clk),
@@ -196,7 +196,7 @@ module tb_kantele_acl;
       if (in_tready !== 1'b0) fail("in_tready not low during core_rst_n");
       if (out_tvalid !== 1'b0) fail("out_tvalid not low during core_rst_n");
     end
-    if (reset_checks && !scan_mode && scan_out !== 24'b0) fail("scan_out not low in functional mode");
+    if (reset_checks && !scan_mode && scan_out !== '0) fail("scan_out not low in functional mode");
   end
 
   always @(posedge cfg_clk) begin
@@ -401,6 +401,56 @@ module tb_kantele_acl;
     for (int k = 0; k < sent; k++) push_word(random_element(), 1'b0);
   endfunction
 
+  // Queue a packet in which the word at peak has a higher priority than every
+  // other word sent, so that a verdict which loses that word, or takes a word
+  // of a neighbouring packet, differs from the model's
+  function automatic void push_peaked_packet(int length, int segments_left, int sent, int peak, int lead_idle);
+    acl_packet shape;
+    bit [127:0] words [$];
+    bit [127:0] word;
+    bit [15:0] result;
+    int peak_priority;
+    shape = new;
+    shape.length = 8'(length);
+    shape.segments_left = 8'(segments_left);
+
+    // Take the best of many random words for the peak
+    peak_priority = -1;
+    for (int tries = 0; tries < 200; tries++) begin
+      word = random_element();
+      result = latest().element_result(word, shape.context_of(peak));
+      if (int'(result[15:9]) > peak_priority) begin
+        peak_priority = int'(result[15:9]);
+        words[0] = word;
+      end
+    end
+    word = words[0];
+    words.delete();
+
+    // Draw the other words below it
+    for (int k = 0; k <= sent; k++) begin
+      if (k == peak) begin
+        words.push_back(word);
+        continue;
+      end
+      words.push_back(random_element());
+      for (int tries = 0; tries < 500; tries++) begin
+        result = latest().element_result(words[k], shape.context_of(k));
+        if (int'(result[15:9]) < peak_priority) break;
+        words[k] = random_element();
+      end
+      result = latest().element_result(words[k], shape.context_of(k));
+      if (int'(result[15:9]) >= peak_priority) fail($sformatf("no word below priority %0d for word %0d of a peaked packet", peak_priority, k));
+    end
+
+    words[0][15:8] = 8'(length);
+    words[0][7:0] = 8'(segments_left);
+    if (lead_idle > 0 && building_first) flush_beat();
+    for (int i = 0; i < lead_idle && building_lanes < 3; i++) push_idle_lane();
+    push_word(words[0], 1'b1);
+    for (int k = 1; k <= sent; k++) push_word(words[k], 1'b0);
+  endfunction
+
   // Traffic kinds
   localparam int TRAFFIC_EIGHT = 0;
   localparam int TRAFFIC_SHORT = 1;
@@ -410,9 +460,14 @@ module tb_kantele_acl;
   localparam int TRAFFIC_MALFORMED = 5;
   localparam int TRAFFIC_OVER_32 = 6;
   localparam int TRAFFIC_TABLE = 7;
+  localparam int TRAFFIC_VERY_LONG = 8;
 
   bit traffic_on;
   int traffic_kind;
+
+  // Very long lists: back-to-back 63 and 127 SIDs, then the two mixes
+  int very_long_lengths [16] = '{63, 63, 63, 63, 127, 127, 127, 127, 118, 78, 52, 127, 108, 72, 48, 127};
+  int very_long_next;
 
   function automatic void add_traffic(int kind, int packets);
     int length;
@@ -448,6 +503,11 @@ module tb_kantele_acl;
           length = $urandom_range(127, 33);
           push_packet(length, random_segments_left(length), length, 0);
         end
+        TRAFFIC_VERY_LONG: begin
+          length = very_long_lengths[very_long_next % 16];
+          very_long_next++;
+          push_packet(length, random_segments_left(length), length, 0);
+        end
         default: begin
           length = ($urandom_range(3) == 0) ? int'($urandom_range(20, 4)) : int'($urandom_range(5));
           roll = $urandom_range(19);
@@ -467,12 +527,16 @@ module tb_kantele_acl;
     end
   endfunction
 
+  // Cycle in which each packet's first word was taken, by packet number
+  longint start_cycles [int];
+
   // Take an accepted beat into the model
   function automatic void take_beat(bit [511:0] data, bit [3:0] keep, bit [3:0] user);
     ingress.beat(data, keep, user, cycle);
     while (ingress.started.size() > 0) begin
       acl_packet packet;
       packet = ingress.started.pop_front();
+      start_cycles[packet.id] = cycle;
       packet.mode = classify_state;
       packet.version_min = version_acked;
       packet.latency_counted = (expected.size() == 0);
@@ -738,11 +802,23 @@ module tb_kantele_acl;
     end
   endtask
 
+  // Slice-table command wait bounds, in core_clk cycles besides 12 cfg_clk cycles
+  // The interface bounds a command at 192 core_clk cycles with lists of up to
+  // 127 SIDs. Of these, 129 are the wait at a slice, one longest packet of 128
+  // entries and the cycle that applies the command, and 63 are the crossing,
+  // the beat link and the answers. Lists of up to 32 SIDs wait at most 33 + 1
+  // cycles, so their bound is 63 + 34 = 97.
+  localparam int COMMAND_WAIT_LONG = 192;
+  localparam int COMMAND_WAIT_SHORT = COMMAND_WAIT_LONG - (128 + 1) + (33 + 1);
+
+  real worst_read_ns = 0.0;
+
   // Issue a TABLE command and check its immediate outcome and wait bound
-  task automatic table_command(bit [31:0] command, bit check_bound);
+  task automatic table_command(bit [31:0] command, int bound_cycles = 0);
     acl_tables next;
     bit fails;
     realtime bound;
+    realtime waited;
     fails = acl_registers::command_fails(command, slices_usable);
     if (command[31] && !fails) begin
       next = latest().copy();
@@ -754,16 +830,19 @@ module tb_kantele_acl;
     end
     reg_write(ADDR_TABLE, command);
     if (fails && last_access_cfg_cycles > 24) fail($sformatf("failing command %h took %0d cfg cycles", command, last_access_cfg_cycles));
-    if (check_bound && !fails && command[18:16] <= 3'd4 && command[31]) begin
-      bound = 96.0 * core_period + 12.0 * CFG_PERIOD;
-      if (last_ack_time - last_req_time > bound) fail($sformatf("slice-table write %h acknowledged after %0.1f ns, bound %0.1f ns", command, last_ack_time - last_req_time, bound));
-      if (last_ack_time - last_req_time > worst_write_ns) worst_write_ns = last_ack_time - last_req_time;
+    if (bound_cycles > 0 && !fails && command[18:16] <= 3'd4) begin
+      bound = real'(bound_cycles) * core_period + 12.0 * CFG_PERIOD;
+      waited = last_ack_time - last_req_time;
+      if (waited > bound) fail($sformatf("slice-table %s %h acknowledged after %0.1f ns, bound %0.1f ns",
+                                         command[31] ? "write" : "read", command, waited, bound));
+      if (command[31] && waited > worst_write_ns) worst_write_ns = waited;
+      if (!command[31] && waited > worst_read_ns) worst_read_ns = waited;
     end
   endtask
 
-  task automatic table_write(int code, int index, bit [127:0] value, bit check_bound = 1'b0);
+  task automatic table_write(int code, int index, bit [127:0] value, int bound_cycles = 0);
     stage(code, value);
-    table_command(table_word(1'b1, code, index, 0), check_bound);
+    table_command(table_word(1'b1, code, index, 0), bound_cycles);
   endtask
 
   task automatic check_data(string what);
@@ -774,8 +853,8 @@ module tb_kantele_acl;
     end
   endtask
 
-  task automatic table_read_check(int code, int index, int slice);
-    table_command(table_word(1'b0, code, index, slice), 1'b0);
+  task automatic table_read_check(int code, int index, int slice, int bound_cycles = 0);
+    table_command(table_word(1'b0, code, index, slice), bound_cycles);
     check_data($sformatf("read of table %0d entry %0d slice %0d", code, index, slice));
   endtask
 
@@ -787,7 +866,7 @@ module tb_kantele_acl;
     int slice;
     for (int index = 0; index < PREFIX_ENTRIES; index++) begin
       slice = (index + seed) % 4;
-      table_command(table_word(1'b0, 0, index, slice), 1'b0);
+      table_command(table_word(1'b0, 0, index, slice));
       if (index == 0) begin
         check_data($sformatf("%s: prefix entry 0 of slice %0d", what, slice));
         continue;
@@ -1072,7 +1151,7 @@ module tb_kantele_acl;
     note($sformatf("STATUS read %0d times while BIST ran", reads));
   endtask
 
-  // BIST with the model: every table clears when it ends
+  // BIST with the model: every SRAM clears when it ends, the prefix entries stay
   task automatic run_bist(bit slices_on, bit action_write_during);
     bit [20:0] bits;
     bit busy_seen;
@@ -1085,7 +1164,7 @@ module tb_kantele_acl;
     if (classify_state != 0) classify_state = 2;
     slices_usable = 1'b0;
     cleared = latest().copy();
-    cleared.clear_all();
+    cleared.clear_memories();
     versions.push_back(cleared);
     bist_version = versions.size() - 1;
     bist_start();
@@ -1227,6 +1306,8 @@ module tb_kantele_acl;
     int offset;
     int classes [PREFIX_ENTRIES];
     bit [47:0] probes [$];
+    int probe_entries [$];
+    int probe_classes [$];
     bit [127:0] entry;
     bit [39:0] pattern;
     bit [7:0] byte_a;
@@ -1270,6 +1351,8 @@ module tb_kantele_acl;
       prefix_lengths.delete();
       prefix_indices.delete();
       probes.delete();
+      probe_entries.delete();
+      probe_classes.delete();
       for (int index = 0; index < PREFIX_ENTRIES; index++) begin
         odd = 1'($countones(index));
         length = (odd ^ 1'(fill)) ? 48 : 8;
@@ -1286,18 +1369,27 @@ module tb_kantele_acl;
 
         // Hit with every bit past the prefix inverted
         hit = entry[47:0] ^ ~prefix_mask(length);
-        if (latest().locator_class(hit) != 4'(classes[index])) fail($sformatf("hit probe of prefix entry %0d misses it", index));
         probes.push_back(hit);
+        probe_entries.push_back(index);
+        probe_classes.push_back(classes[index]);
 
         // Miss on one bit below the top byte at a time
         for (int b = 48 - length; b < 40; b++) begin
           miss = hit;
           miss[b] = ~miss[b];
-          if (latest().locator_class(miss) != 4'd0) fail($sformatf("probe of prefix entry %0d with bit %0d inverted hits", index, b));
           probes.push_back(miss);
+          probe_entries.push_back(index);
+          probe_classes.push_back(0);
         end
       end
       check_table_failed("prefix entry writes");
+
+      // Check the probes once every entry holds this fill
+      foreach (probes[i]) begin
+        if (latest().locator_class(probes[i]) != 4'(probe_classes[i]))
+          fail($sformatf("probe %0d of prefix entry %0d gives class %0d in the model, expected %0d", i, probe_entries[i],
+                         latest().locator_class(probes[i]), probe_classes[i]));
+      end
       if (fill == 0) check_prefix_table("after filling the table");
 
       // Classify every probe
@@ -1315,20 +1407,57 @@ module tb_kantele_acl;
     note($sformatf("prefix sweep done in %0d cycles", cycle - start));
   endtask
 
+  // Issue table commands while the slices hold long backlogs of very long lists
+  // Each applied command stalls a slice for one cycle, so a top that counted
+  // the buffer from its own sends would drift and overwrite unread entries.
+  task automatic table_commands_very_long(int writes);
+    int code;
+    int index;
+    bit [127:0] value;
+    note("table writes and reads during very long lists");
+    worst_write_ns = 0.0;
+    worst_read_ns = 0.0;
+    very_long_next = 0;
+    start_traffic(TRAFFIC_VERY_LONG);
+    wait_cycles(400);
+    for (int i = 0; i < writes; i++) begin
+
+      // Start each command at a random point of the packets in the slices
+      wait_cycles($urandom_range(130));
+      code = (i < 12) ? i % 6 : $urandom_range(5);
+      random_entry(code, index, value);
+      table_write(code, index, value, COMMAND_WAIT_LONG);
+      check_table_failed("write during very long lists");
+      if (i % 2 == 1) begin
+        wait_cycles($urandom_range(130));
+        code = $urandom_range(5);
+        random_entry(code, index, value);
+        table_read_check(code, index, $urandom_range(3), COMMAND_WAIT_LONG);
+      end
+    end
+    note($sformatf("%0d writes and %0d reads, slowest slice-table write %0.1f ns and read %0.1f ns, bound %0.1f ns",
+                   writes, writes / 2, worst_write_ns, worst_read_ns,
+                   real'(COMMAND_WAIT_LONG) * core_period + 12.0 * CFG_PERIOD));
+    stop_traffic();
+  endtask
+
   task automatic test_table_traffic();
     int code;
     int index;
     int writes;
     bit [127:0] value;
     bring_up();
+    table_commands_very_long(40);
+
     note("table writes and reads under sustained traffic");
+    worst_write_ns = 0.0;
     start_traffic(TRAFFIC_TABLE);
     wait_cycles(200);
     writes = 0;
     for (int i = 0; i < 36; i++) begin
       code = (i < 12) ? i % 6 : $urandom_range(5);
       random_entry(code, index, value);
-      table_write(code, index, value, 1'b1);
+      table_write(code, index, value, COMMAND_WAIT_SHORT);
       check_table_failed("write under traffic");
       writes++;
       if (i % 3 == 2) begin
@@ -1340,13 +1469,13 @@ module tb_kantele_acl;
     note($sformatf("%0d writes, slowest slice-table write %0.1f ns", writes, worst_write_ns));
 
     // Reject bad commands at once and leave the tables alone
-    table_command(table_word(1'b1, 6, 0, 0), 1'b0);
+    table_command(table_word(1'b1, 6, 0, 0));
     check_table_failed("table code 6");
-    table_command(table_word(1'b0, 7, 3, 0), 1'b0);
+    table_command(table_word(1'b0, 7, 3, 0));
     check_table_failed("table code 7");
-    table_command(table_word(1'b1, 0, PREFIX_ENTRIES, 0), 1'b0);
+    table_command(table_word(1'b1, 0, PREFIX_ENTRIES, 0));
     check_table_failed("prefix index past the end");
-    table_command(table_word(1'b1, 1, 256 + bytes_a[0], 0), 1'b0);
+    table_command(table_word(1'b1, 1, 256 + bytes_a[0], 0));
     check_table_failed("field index past the end");
     table_read_check(1, bytes_a[0], 2);
     check_table_failed("good command after a bad one");
@@ -1421,6 +1550,48 @@ module tb_kantele_acl;
     reg_expect(ADDR_ERRORS, 32'h1, 32'h3, "ERRORS.stray after stray words");
     reg_write(ADDR_ERRORS, 32'h3);
 
+    // Cut a packet where the next first word shares its last beat on one slice
+    // Three packets of 127 SIDs go to three idle slices, since each finds the
+    // slices of the earlier ones loaded, and the cut packet then takes the
+    // fourth. When the next packet starts, that slice holds at most seven words
+    // and each other slice 35 or more of its 128, so the least-loaded rule
+    // gives the next packet the cut packet's slice.
+    note("cut packet and the next first word in one beat, on one slice");
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int k = 0; k < 3; k++) push_packet(127, random_segments_left(127), 127, 0);
+      push_peaked_packet(9, 2, 3 + lane, 3 + lane, 0);
+      push_peaked_packet(5, 1, 5, 0, 0);
+      flush_beat();
+      drain();
+    end
+
+    // Cut a packet the same way on an idle block
+    // The cut packet's slice then holds its first beat when the next packet
+    // starts, and every other slice is empty, so the next packet goes to
+    // another slice and the cut packet ends with a close at that lane.
+    note("cut packet and the next first word in one beat, on two slices");
+    for (int lane = 0; lane < 4; lane++) begin
+      push_peaked_packet(9, 2, 3 + lane, 3 + lane, 0);
+      push_peaked_packet(5, 1, 5, 0, 0);
+      flush_beat();
+      drain();
+    end
+
+    // Let the gap timer close a cut packet as the next packet arrives
+    note("gap-timer close as the next packet arrives, between long lists");
+    for (int gap = GAP_LIMIT - 3; gap <= GAP_LIMIT + 2; gap++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        add_traffic(TRAFFIC_LONG, 1 + (gap + lane) % 3);
+        push_peaked_packet(9, 4, 2 + lane, 2 + lane, 0);
+        push_gap(gap);
+        push_peaked_packet(6, 3, 6, 0, lane);
+        add_traffic(TRAFFIC_LONG, 2);
+      end
+    end
+    flush_beat();
+    drain();
+    reg_expect(ADDR_ERRORS, 32'h0, 32'h3, "ERRORS after cut packets");
+
     // Random malformed stream
     note("random malformed stream");
     for (int i = 0; i < 6; i++) add_traffic(TRAFFIC_MALFORMED, 60);
@@ -1443,7 +1614,7 @@ module tb_kantele_acl;
     random_entry(4, index, value);
     start = $realtime;
     table_write(4, index, value);
-    if (last_ack_time - last_req_time > (GAP_LIMIT + 96) * core_period + 12.0 * CFG_PERIOD)
+    if (last_ack_time - last_req_time > (GAP_LIMIT + COMMAND_WAIT_SHORT) * core_period + 12.0 * CFG_PERIOD)
       fail($sformatf("table write behind a cut packet took %0.1f ns", last_ack_time - last_req_time));
     note($sformatf("table write done after %0.1f ns", last_ack_time - last_req_time));
     drain();
@@ -1456,8 +1627,48 @@ module tb_kantele_acl;
     reg_expect(ADDR_ERRORS, 32'h0, 32'h3, "ERRORS after clearing");
   endtask
 
+  // Send rounds of a list of lengths back to back and measure elements a kcycle
+  // The rate is taken between the first words of two packets a whole number
+  // of rounds apart, so it counts complete rounds in the steady state.
+  task automatic measure_rounds(string name, int lengths [$], int warmup, int rounds, output longint rate);
+    int base;
+    int first;
+    int last;
+    int waited;
+    longint words;
+    flush_beat();
+    base = ingress.packets;
+    words = 0;
+    foreach (lengths[i]) words += lengths[i] + 1;
+    words *= rounds;
+    for (int round = 0; round < warmup + rounds + 2; round++) begin
+      foreach (lengths[i]) push_packet(lengths[i], random_segments_left(lengths[i]), lengths[i], 0);
+    end
+    flush_beat();
+    first = base + warmup * lengths.size();
+    last = base + (warmup + rounds) * lengths.size();
+    waited = 0;
+    while (!start_cycles.exists(last) && waited < 40000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!start_cycles.exists(last)) begin
+      fail($sformatf("%s: packet %0d of the stream was never taken", name, last - base));
+      rate = 0;
+      return;
+    end
+    if (beats.size() == 0) fail($sformatf("%s: traffic ran dry inside the measuring window", name));
+    rate = words * 1000 / (start_cycles[last] - start_cycles[first]);
+    note($sformatf("%s: %0d elements in %0d cycles over %0d rounds, %0d elements per 1000 cycles",
+                   name, words, start_cycles[last] - start_cycles[first], rounds, rate));
+    flush_beat();
+    drain();
+  endtask
+
   task automatic test_over_32();
     longint rate;
+    longint lowest;
+    int lengths [$];
     bring_up();
     note("lists of 33 to 127 SIDs and one of 255");
     add_traffic(TRAFFIC_OVER_32, 24);
@@ -1466,13 +1677,34 @@ module tb_kantele_acl;
     push_packet(255, 255, 255, 0);
     flush_beat();
     drain();
-    note("back-to-back 63 and 127 SIDs");
-    for (int i = 0; i < 150; i++) push_packet((i % 2 == 0) ? 63 : 127, random_segments_left(63), (i % 2 == 0) ? 63 : 127, 0);
-    measure_window(600, 2000, 1'b0, rate);
-    note($sformatf("%0d elements per 1000 cycles", rate));
-    $display("FIGURE very_long_list_elements_per_kcycle %0d", rate);
-    flush_beat();
-    drain();
+
+    // Measure each very long list workload at a full beat every cycle
+    note("back-to-back 63 SIDs");
+    lengths = '{63};
+    measure_rounds("63 SIDs", lengths, 16, 64, rate);
+    $display("FIGURE very_long_list_63_elements_per_kcycle %0d", rate);
+    lowest = rate;
+
+    note("back-to-back 127 SIDs");
+    lengths = '{127};
+    measure_rounds("127 SIDs", lengths, 8, 32, rate);
+    $display("FIGURE very_long_list_127_elements_per_kcycle %0d", rate);
+    if (rate < lowest) lowest = rate;
+
+    note("repeating mix of 118, 78, 52 and 127 SIDs");
+    lengths = '{118, 78, 52, 127};
+    measure_rounds("mix from 118 SIDs", lengths, 6, 16, rate);
+    $display("FIGURE very_long_list_mix_118_elements_per_kcycle %0d", rate);
+    if (rate < lowest) lowest = rate;
+
+    note("repeating mix of 108, 72, 48 and 127 SIDs");
+    lengths = '{108, 72, 48, 127};
+    measure_rounds("mix from 108 SIDs", lengths, 6, 16, rate);
+    $display("FIGURE very_long_list_mix_108_elements_per_kcycle %0d", rate);
+    if (rate < lowest) lowest = rate;
+
+    note($sformatf("lowest very long list rate %0d elements per 1000 cycles", lowest));
+    $display("FIGURE very_long_list_elements_per_kcycle %0d", lowest);
   endtask
 
   task automatic test_power();
@@ -1497,7 +1729,7 @@ module tb_kantele_acl;
     for (int i = 0; i < 4; i++) reg_write(ADDR_DATA0 + 16'(i), $urandom);
     table_write(4, 5, random_word());
     check_table_failed("slice-table write while off");
-    table_command(table_word(1'b0, 2, 7, 1), 1'b0);
+    table_command(table_word(1'b0, 2, 7, 1));
     check_table_failed("slice-table read while off");
     check_data("DATA after a failed read");
     index = rules[$urandom_range(rules.size() - 1)];
@@ -1505,8 +1737,16 @@ module tb_kantele_acl;
     check_table_failed("action write while off");
     table_read_check(5, index, 3);
 
+    table_write(0, 1, random_word());
+    check_table_failed("prefix write while off");
+
+    // Fail slice-table commands from the on request until every slice is ready
+    // Keep this step short, so that the next write still meets the clear.
     verdicts_before = verdicts;
     reg_write(ADDR_POWER, 32'd1);
+    note("slice-table write right after the on request");
+    table_write(3, 6, random_word());
+    check_table_failed("slice-table write right after the on request");
     wait (pwr_slice_good === 1'b1);
     wait_cycles(40);
     note("table command while the slices are not ready");
@@ -1520,6 +1760,11 @@ module tb_kantele_acl;
       add_version(cleared, 1'b1);
     end
     slices_usable = 1'b1;
+
+    // Read back the entries that the failed writes named
+    table_read_check(3, 6, 0);
+    table_read_check(1, 9, 2);
+    table_read_check(0, 1, 3);
     if (verdicts == verdicts_before) fail("no verdicts during the on sequence");
     load_rule_set(4, 3, 4);
     enable_classify();
@@ -1533,6 +1778,14 @@ module tb_kantele_acl;
     if (pwr_slice_good !== 1'b1) fail("rail discharged too early for the short-off case");
     read_status(status);
     if (status[2:0] != POWER_WAIT_LOW) fail($sformatf("state %0d during a short off, expected Wait for rail low", status[2:0]));
+    note("slice-table commands in Wait for rail low");
+    table_write(2, 11, random_word());
+    check_table_failed("slice-table write in Wait for rail low");
+    table_write(0, 3, random_word());
+    check_table_failed("prefix write in Wait for rail low");
+    table_command(table_word(1'b0, 4, 5, 2));
+    check_table_failed("slice-table read in Wait for rail low");
+    check_data("DATA after a failed read in Wait for rail low");
     while (pwr_slice_good === 1'b1) begin
       @(posedge core_clk);
       if (pwr_slice_en !== 1'b0) begin
@@ -1552,6 +1805,8 @@ module tb_kantele_acl;
       add_version(cleared, 1'b1);
     end
     slices_usable = 1'b1;
+    table_read_check(2, 11, 1);
+    table_read_check(0, 3, 2);
     load_rule_set(4, 3, 4);
     enable_classify();
     wait_cycles(300);
