@@ -72,6 +72,7 @@ module acl_slice
   logic [63:0]      data;
   logic [63:0]      write_data;
 
+  logic        prefix_write;
   logic [58:0] prefix_entry;
   logic [3:0]  locator_class;
 
@@ -215,11 +216,15 @@ module acl_slice
   );
 
   // Prefix match
+  // Decode the write here rather than in the port list. Icarus takes a
+  // package name inside a port connection for an undriven implicit net.
+  assign prefix_write = table_write & (table_code == TABLE_PREFIX);
+
   prefix_table u_prefix (
     .clk(core_clk),
     .rst_n(reset_n),
     .locator(data[63:16]),
-    .write(table_write & (table_code == TABLE_PREFIX)),
+    .write(prefix_write),
     .index(index),
     .write_entry(write_data[58:0]),
     .read_entry(prefix_entry),
