@@ -35,6 +35,7 @@
     "rtl/acl_power_ctrl.sv",
     "rtl/acl_tdr.sv",
     "rtl/acl_bist_ctrl.sv",
+    "rtl/acl_reset_stage.sv",
     "rtl/kantele_acl.sv"
   ],
   "inc": [],

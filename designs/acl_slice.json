@@ -53,6 +53,7 @@
       "rtl/acl_power_ctrl.sv",
       "rtl/acl_tdr.sv",
       "rtl/acl_bist_ctrl.sv",
+      "rtl/acl_reset_stage.sv",
       "rtl/kantele_acl.sv",
       "tb/acl_model.sv",
       "tb/tb_kantele_acl.sv"

@@ -50,6 +50,27 @@ module acl_action
   logic [28:0]  verdict_status;
   logic [127:0] action;
   logic         verdict_clk;
+  logic         command_valid;
+  logic         command_write;
+  logic [2:0]   command_table;
+  logic [8:0]   command_index;
+  logic [127:0] command_data;
+
+  // Copy the command from the north pocket on arrival
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= tcmd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command_write <= tcmd_write;
+    command_table <= tcmd_table;
+    command_index <= tcmd_index;
+    command_data <= tcmd_data;
+  end
 
   logic         low_ce;
   logic         high_ce;
@@ -58,7 +79,7 @@ module acl_action
   logic [127:0] ram_wdata;
 
   // Take a command once the top's SRAMs are free, holding the head a cycle
-  assign pending = tcmd_valid & (tcmd_table == TABLE_ACTION) & (step == IDLE) & ~bist_active;
+  assign pending = command_valid & (command_table == TABLE_ACTION) & (step == IDLE) & ~bist_active;
   assign hold = pending | bist_active;
   assign slot = step == SLOT;
 
@@ -85,7 +106,7 @@ module acl_action
         end
 
         default: begin
-          if (!tcmd_valid) begin
+          if (!command_valid) begin
             step <= IDLE;
           end
         end
@@ -101,10 +122,10 @@ module acl_action
       ram_we = bist_we;
       ram_addr = bist_addr;
     end else if (slot) begin
-      low_ce = ~tcmd_index[8];
-      high_ce = tcmd_index[8];
-      ram_we = tcmd_write;
-      ram_addr = tcmd_index[7:0];
+      low_ce = ~command_index[8];
+      high_ce = command_index[8];
+      ram_we = command_write;
+      ram_addr = command_index[7:0];
     end else begin
       low_ce = issue_valid & ~issue_status[8];
       high_ce = issue_valid & issue_status[8];
@@ -113,7 +134,7 @@ module acl_action
     end
   end
 
-  assign ram_wdata = bist_active ? {128{bist_data}} : tcmd_data;
+  assign ram_wdata = bist_active ? {128{bist_data}} : command_data;
 
   sram_256x128 u_low (
     .clk(clk),
@@ -140,7 +161,7 @@ module acl_action
       read_bank <= 1'b0;
     end else begin
       verdict_valid <= issue_valid & ~slot & ~bist_active;
-      read_bank <= slot ? tcmd_index[8] : issue_status[8];
+      read_bank <= slot ? command_index[8] : issue_status[8];
     end
   end
 

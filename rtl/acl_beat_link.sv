@@ -15,7 +15,8 @@ module acl_beat_link
   input  logic [1:0]       lane,
   input  logic [3:0]       select,
 
-  // Table command, sent in a cycle without a beat
+  // Table command, sent in a cycle without a beat, with its data words
+  // not yet cut to the table's width
   input  logic             command,
   input  logic [63:0]      command_data,
   input  logic [7:0]       command_index,
@@ -31,6 +32,28 @@ module acl_beat_link
   output logic [3:0][3:0]  link_mask,
   output logic [3:0]       link_select
 );
+
+  logic [63:0] command_data_seen;
+  logic [7:0]  command_index_seen;
+  logic [2:0]  command_table_seen;
+  logic [63:0] command_entry;
+
+  // Copy the held command from the north pocket
+  // The registers hold it from well before the dispatcher sends it.
+  always_ff @(posedge clk) begin
+    command_data_seen <= command_data;
+    command_index_seen <= command_index;
+    command_table_seen <= command_table;
+  end
+
+  // Cut the entry to the table's width
+  always_comb begin
+    case (command_table_seen)
+      TABLE_PREFIX: command_entry = {5'd0, command_data_seen[58:0]};
+      TABLE_COMBINATION: command_entry = command_data_seen;
+      default: command_entry = {32'd0, command_data_seen[31:0]};
+    endcase
+  end
 
   // Register the control fields
   always_ff @(posedge clk) begin
@@ -53,9 +76,9 @@ module acl_beat_link
     link_data[255:64] <= beat_element[3:1];
     link_lane <= lane;
     if (command) begin
-      link_data[63:0] <= command_data;
-      link_len <= command_index;
-      link_sl <= {5'd0, command_table};
+      link_data[63:0] <= command_entry;
+      link_len <= command_index_seen;
+      link_sl <= {5'd0, command_table_seen};
     end else begin
       link_data[63:0] <= beat_element[0];
       link_len <= beat_length;

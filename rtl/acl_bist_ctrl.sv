@@ -27,12 +27,34 @@ module acl_bist_ctrl (
   step_t      step;
   logic       request_seen;
   logic       request_last;
-  logic [1:0] settle;
+  logic [2:0] settle;
   logic [3:0] slice_cleared;
   logic       top_cleared;
   logic       slices_tested;
   logic       slices_finished;
   logic       top_finished;
+  logic       idle_seen;
+  logic [3:0] slice_done_seen;
+  logic [15:0] slice_fail_seen;
+  logic       top_done_seen;
+  logic [2:0] top_fail_seen;
+
+  // Register the inputs that come from the bands and the slices
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_seen <= 1'b0;
+      slice_done_seen <= '0;
+      slice_fail_seen <= '0;
+      top_done_seen <= 1'b0;
+      top_fail_seen <= '0;
+    end else begin
+      idle_seen <= block_idle;
+      slice_done_seen <= slice_bist_done;
+      slice_fail_seen <= slice_bist_fail;
+      top_done_seen <= top_bist_done;
+      top_fail_seen <= top_bist_fail;
+    end
+  end
 
   // Bring the start request over
   sync_2ff u_start_sync (
@@ -46,8 +68,8 @@ module acl_bist_ctrl (
   // An engine keeps done high from its last run until it sees the new start,
   // which reaches it a few cycles late.
   assign slices_tested = slice_bist_start && slices_on;
-  assign slices_finished = !slices_tested || &(slice_cleared & slice_bist_done);
-  assign top_finished = top_cleared && top_bist_done;
+  assign slices_finished = !slices_tested || &(slice_cleared & slice_done_seen);
+  assign top_finished = top_cleared && top_done_seen;
 
   // Run the sequence
   always_ff @(posedge clk) begin
@@ -80,11 +102,13 @@ module acl_bist_ctrl (
           end
         end
 
-        // Let a beat taken as in_tready falls reach block_idle first
+        // Let a beat taken as in_tready falls reach the idle flag first
+        // The hold reaches the ingress a cycle late, and the flag takes two
+        // registers back.
         HOLD: begin
-          if (settle != 2'd3) begin
+          if (settle != 3'd6) begin
             settle <= settle + 1'b1;
-          end else if (block_idle) begin
+          end else if (idle_seen) begin
             step <= RUN;
             slice_cleared <= '0;
             top_cleared <= 1'b0;
@@ -94,11 +118,11 @@ module acl_bist_ctrl (
         end
 
         default: begin
-          slice_cleared <= slice_cleared | ~slice_bist_done;
-          top_cleared <= top_cleared | !top_bist_done;
+          slice_cleared <= slice_cleared | ~slice_done_seen;
+          top_cleared <= top_cleared | !top_done_seen;
           if (slices_finished && top_finished) begin
             step <= IDLE;
-            fail <= {top_bist_fail, slices_tested ? slice_bist_fail : 16'hffff};
+            fail <= {top_fail_seen, slices_tested ? slice_fail_seen : 16'hffff};
             slice_bist_start <= 1'b0;
             top_bist_start <= 1'b0;
             ingress_hold <= 1'b0;

@@ -1,7 +1,9 @@
 // Packet dispatcher
 module acl_dispatch
   import acl_pkg::*;
-(
+#(
+  parameter int BYPASS_ENTRIES = 8
+) (
   input  logic                clk,
   input  logic                rst_n,
 
@@ -15,8 +17,9 @@ module acl_dispatch
   input  logic [7:0]          beat_length,
   input  logic [7:0]          beat_sl,
   output logic                consume,
+  input  logic                ingress_empty,
 
-  // Mode
+  // Mode, straight from the north pocket's flops
   input  logic                classify_enable,
   input  logic                slices_on,
   input  logic                slice_reset,
@@ -29,17 +32,17 @@ module acl_dispatch
   input  logic [3:0]          consumed_return,
   output logic [3:0]          slices_ready,
 
-  // Slice resources
-  input  logic [3:0]          credit_ok,
-  input  logic [3:0][2:0]     queue_entry,
-  input  logic                tag_ok,
-  input  logic                bypass_room,
+  // Releases from the east band, each from a flop there
+  input  logic [3:0]          pop_return,
+  input  logic                bypass_pop_return,
+  input  logic                tag_return,
 
-  // Table command
+  // Table command, a request pulse from the east band and its answer
   input  logic                command_request,
   input  logic                command_write,
   input  logic [1:0]          command_slice,
   output logic                command_sent,
+  output logic                command_taken,
 
   // Beat link fields, registered by the link
   output logic [3:0][3:0]     link_mask,
@@ -48,19 +51,16 @@ module acl_dispatch
   output logic [1:0]          link_lane,
   output logic [3:0]          link_select,
 
-  // Packet queue writes
-  output logic [3:0]          take_head,
-  output logic [3:0]          truncate,
-  output logic [2:0]          truncate_entry,
+  // Packet queue writes and the new packet, registered for the east band
+  output logic [3:0]          push,
+  output logic [TAG_BITS-1:0] push_tag,
+  output logic [7:0]          push_length,
+  output logic                push_sl_range,
+  output logic                push_format,
+  output logic [3:0]          push_truncate,
+  output logic [2:0]          push_truncate_entry,
 
-  // New packet
-  output logic                tag_alloc,
-  output logic [TAG_BITS-1:0] packet_tag,
-  output logic [7:0]          packet_length,
-  output logic                packet_sl_range,
-  output logic                packet_format,
-
-  // Bypass verdicts, the open packet and a new packet
+  // Bypass verdicts, the open packet and a new packet, registered
   output logic                close_valid,
   output logic [TAG_BITS-1:0] close_tag,
   output logic [7:0]          close_length,
@@ -69,8 +69,9 @@ module acl_dispatch
   output logic                close_format,
   output logic                bypass_valid,
 
-  // Status
-  output logic                packet_open,
+  // Status, registered for the north pocket
+  output logic                queues_idle,
+  output logic                west_idle,
   output logic                error_stray,
   output logic                error_format
 );
@@ -123,6 +124,46 @@ module acl_dispatch
   // Entry count of a slice, and the count that still takes a beat and a close
   localparam int COUNT_BITS = count_width(ELEMENT_ENTRIES);
   localparam int ROOM_LIMIT = ELEMENT_ENTRIES - 5;
+
+  // Packet queue depth, reorder tags and the merge's bypass queue
+  localparam int QUEUE_DEPTH = 8;
+  localparam int TAGS = 1 << TAG_BITS;
+  localparam int BYPASS_BITS = count_width(BYPASS_ENTRIES);
+
+  // Controls of the north pocket, registered here
+  logic                close_seen;
+  logic                rail_seen;
+  logic                reset_seen;
+  logic                enable_seen;
+  logic                on_seen;
+  logic                bist_seen;
+  logic                request_seen;
+  logic                write_seen;
+  logic [1:0]          slice_seen;
+
+  // Packet and verdicts of the cycle, before their registers
+  logic [3:0]          take_head;
+  logic [3:0]          truncate;
+  logic [2:0]          truncate_entry;
+  logic                tag_alloc;
+  logic [TAG_BITS-1:0] packet_tag;
+  logic [7:0]          packet_length;
+  logic                packet_sl_range;
+  logic                packet_format;
+  logic                close_due;
+  logic                bypass_due;
+
+  // Credits, tags and bypass entries, counted here
+  logic [3:0][3:0]         credit_count;
+  logic [3:0]              credit_ok;
+  logic [3:0][2:0]         queue_entry;
+  logic [3:0]              pop_seen;
+  logic [TAG_BITS:0]       tag_count;
+  logic                    tag_ok;
+  logic                    tag_seen;
+  logic [BYPASS_BITS-1:0]  bypass_count;
+  logic                    bypass_room;
+  logic                    bypass_pop_seen;
 
   // Open packet
   logic                open;
@@ -226,6 +267,41 @@ module acl_dispatch
     end
   end
 
+  // Register the controls of the north pocket and the east band's releases
+  // Every control from the north arrives a cycle late and together, so the
+  // dispatcher sees the same order of events as the controllers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_seen <= 1'b0;
+      rail_seen <= 1'b0;
+      reset_seen <= 1'b1;
+      enable_seen <= 1'b0;
+      on_seen <= 1'b0;
+      bist_seen <= 1'b0;
+      request_seen <= 1'b0;
+      pop_seen <= '0;
+      bypass_pop_seen <= 1'b0;
+      tag_seen <= 1'b0;
+    end else begin
+      close_seen <= close_open;
+      rail_seen <= rail_fail;
+      reset_seen <= slice_reset;
+      enable_seen <= classify_enable;
+      on_seen <= slices_on;
+      bist_seen <= bist_busy;
+      request_seen <= command_request;
+      pop_seen <= pop_return;
+      bypass_pop_seen <= bypass_pop_return;
+      tag_seen <= tag_return;
+    end
+  end
+
+  // Copy the held command fields
+  always_ff @(posedge clk) begin
+    write_seen <= command_write;
+    slice_seen <= command_slice;
+  end
+
   // Rank the words of the open packet and of the new one
   always_comb begin
     tail_avail = '0;
@@ -239,7 +315,7 @@ module acl_dispatch
   end
 
   // Power-off closes the open packet ahead of the beat
-  assign open_active = open & ~close_open;
+  assign open_active = open & ~close_seen;
 
   // Take the tail words the open packet still expects
   // open_above[k] holds open_remaining > k, so no wide compare meets the beat.
@@ -276,11 +352,11 @@ module acl_dispatch
     if (!rst_n) begin
       mode_ok <= 1'b0;
     end else begin
-      mode_ok <= classify_enable & slices_on & (&slices_ready) & ~bist_busy;
+      mode_ok <= enable_seen & on_seen & (&slices_ready) & ~bist_seen;
     end
   end
 
-  assign classify = beat_start & mode_ok & ~close_open & ~rail_fail;
+  assign classify = beat_start & mode_ok & ~close_seen & ~rail_seen;
 
   // An open packet always expects at least one more word, so every tail
   // lane of the beat has a word it takes.
@@ -330,7 +406,7 @@ module acl_dispatch
   // A beat that waits for a slice always has a first word, so the slices'
   // room stays out of the gap timer.
   assign word_arrives = beat_valid & (hold_common | (|beat_tail) | beat_start);
-  assign close_power = open & close_open;
+  assign close_power = open & close_seen;
   assign close_gap = gap_last & ~word_arrives;
   assign tail_cut = open_active & ~open_bypass & ~tail_done;
   assign close_first = new_packet & open_active & ~tail_done;
@@ -338,18 +414,20 @@ module acl_dispatch
   assign truncating = close_power | close_gap | close_first;
   assign close_plain = close_power | close_gap | (consume_plain & beat_start & tail_cut);
 
-  // Register the table command request, which comes from the east band
+  // Hold the table command from its request pulse until it is sent
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_pending <= 1'b0;
+      command_taken <= 1'b0;
     end else begin
-      command_pending <= command_request & ~command_go & ~rail_fail;
+      command_pending <= (command_pending | request_seen) & ~command_go & ~rail_seen;
+      command_taken <= command_go;
     end
   end
 
   // Send a table command in a cycle in which no close can be due
   // The test leaves out the beat, so the command stays off the choice.
-  assign command_go = command_pending & ~close_open & ~gap_last;
+  assign command_go = command_pending & ~close_seen & ~gap_last;
   assign command_sent = command_go;
 
   // Mark the packet queue entry of every close, and send a close marker
@@ -360,13 +438,7 @@ module acl_dispatch
   end
 
   assign truncate_entry = open_entry;
-  assign close_valid = closing & open_bypass;
-  assign close_tag = open_tag;
-  assign close_length = open_length;
-
-  assign close_truncated = truncating;
-  assign close_sl_range = open_sl_range;
-  assign close_format = open_format;
+  assign close_due = closing & open_bypass;
 
   // Fill the beat link
   // The close takes effect at the first word, below which stand the only
@@ -380,13 +452,13 @@ module acl_dispatch
   assign link_first = beat_first & {4{|take_head}};
   assign link_lane[0] = beat_first[1] | beat_first[3];
   assign link_lane[1] = beat_first[2] | beat_first[3];
-  assign link_select = close_marker | ({4{command_go & ~command_write}} & (4'(1) << command_slice));
+  assign link_select = close_marker | ({4{command_go & ~write_seen}} & (4'(1) << slice_seen));
 
   always_comb begin
     if (|close_marker) begin
       link_cmd = LINK_CLOSE;
     end else if (command_go) begin
-      link_cmd = command_write ? LINK_WRITE : LINK_READ;
+      link_cmd = write_seen ? LINK_WRITE : LINK_READ;
     end else begin
       link_cmd = LINK_ELEMENT;
     end
@@ -400,7 +472,7 @@ module acl_dispatch
   assign packet_sl_range = (beat_sl >= beat_length) & (beat_sl != 8'd0);
   assign packet_format = beat_format;
 
-  assign bypass_valid = new_packet & ~classify & head_done;
+  assign bypass_due = new_packet & ~classify & head_done;
 
   // Track the open packet
   assign opening = new_packet & ~head_done;
@@ -507,7 +579,7 @@ module acl_dispatch
   // The count includes the entries in flight both ways, so no buffer can
   // overflow. The next count and room are formed for every take, and the
   // take only selects.
-  assign count_clear = rail_fail | slice_reset;
+  assign count_clear = rail_seen | reset_seen;
 
   for (genvar s = 0; s < 4; s++) begin : gen_count
     logic [COUNT_BITS-1:0] base;
@@ -641,9 +713,104 @@ module acl_dispatch
     end
   end
 
-  // Report discarded words
-  assign packet_open = open;
-  assign error_stray = consume & ((|(beat_tail & ~tail_accept)) | (|(beat_head & ~head_accept)));
-  assign error_format = consume & beat_format;
+  // Count each slice's credits and keep a copy of its queue's write pointer
+  // A credit returns with the pop pulse registered in the east band and
+  // again here. Both outcomes are formed ahead and the take only selects.
+  for (genvar s = 0; s < 4; s++) begin : gen_credit
+    logic [3:0] kept;
+    logic [3:0] taken;
+
+    assign kept = credit_count[s] - 4'(pop_seen[s]);
+    assign taken = kept + 4'd1;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit_count[s] <= '0;
+        credit_ok[s] <= 1'b1;
+        queue_entry[s] <= '0;
+      end else begin
+        credit_count[s] <= take_head[s] ? taken : kept;
+        credit_ok[s] <= take_head[s] ? taken != 4'(QUEUE_DEPTH) : kept != 4'(QUEUE_DEPTH);
+        queue_entry[s] <= queue_entry[s] + 3'(take_head[s]);
+      end
+    end
+  end
+
+  // Count the tags in flight, released by the reorder buffer's issue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_count <= '0;
+      tag_ok <= 1'b1;
+    end else begin
+      if (tag_alloc && !tag_seen) begin
+        tag_count <= tag_count + 1'b1;
+        tag_ok <= tag_count != (TAG_BITS + 1)'(TAGS - 1);
+      end else if (tag_seen && !tag_alloc) begin
+        tag_count <= tag_count - 1'b1;
+        tag_ok <= 1'b1;
+      end else begin
+        tag_ok <= tag_count != (TAG_BITS + 1)'(TAGS);
+      end
+    end
+  end
+
+  // Count the merge's bypass entries, those on their way included
+  // One entry stays spare for a close that comes without a beat.
+  always_ff @(posedge clk) begin
+    logic [BYPASS_BITS-1:0] bypass_next;
+    if (!rst_n) begin
+      bypass_count <= '0;
+      bypass_room <= 1'b1;
+    end else begin
+      bypass_next = bypass_count + BYPASS_BITS'(close_due) + BYPASS_BITS'(bypass_due) - BYPASS_BITS'(bypass_pop_seen);
+      bypass_count <= bypass_next;
+      bypass_room <= bypass_next <= BYPASS_BITS'(BYPASS_ENTRIES - 3);
+    end
+  end
+
+  // Register the packet queue writes and the bypass verdicts for the east band
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push <= '0;
+      push_truncate <= '0;
+      close_valid <= 1'b0;
+      bypass_valid <= 1'b0;
+    end else begin
+      push <= take_head;
+      push_truncate <= truncate;
+      close_valid <= close_due;
+      bypass_valid <= bypass_due;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_tag <= packet_tag;
+    push_length <= packet_length;
+    push_sl_range <= packet_sl_range;
+    push_format <= packet_format;
+    push_truncate_entry <= truncate_entry;
+    close_tag <= open_tag;
+    close_length <= open_length;
+    close_truncated <= truncating;
+    close_sl_range <= open_sl_range;
+    close_format <= open_format;
+  end
+
+  // Report idle state and discarded words to the north pocket
+  // The queues are idle once every credit is back, which counts a packet
+  // on its way to a queue and a pop on its way back.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queues_idle <= 1'b1;
+      west_idle <= 1'b0;
+      error_stray <= 1'b0;
+      error_format <= 1'b0;
+    end else begin
+      queues_idle <= credit_count == '0;
+      west_idle <= ingress_empty & ~open & (tag_count == '0);
+      error_stray <= consume & ((|(beat_tail & ~tail_accept)) | (|(beat_head & ~head_accept)));
+      error_format <= consume & beat_format;
+    end
+  end
 
 endmodule

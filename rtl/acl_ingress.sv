@@ -2,6 +2,7 @@
 module acl_ingress (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             test_enable,
 
   // Ingress port, of which only the element and header fields are kept
@@ -14,7 +15,7 @@ module acl_ingress (
   output logic             in_tready,
 
   // Decoded beat to the dispatcher
-  input  logic             hold,
+  input  logic [1:0]       hold,
   input  logic             consume,
   output logic             beat_valid,
   output logic             beat_start,
@@ -31,6 +32,7 @@ module acl_ingress (
   // Fields of one beat after the decode
   localparam int FIELDS = 2 + 3 * 4 + 16;
 
+  logic                hold_seen;
   logic                ready;
   logic                take;
   logic                head_free;
@@ -98,7 +100,7 @@ module acl_ingress (
   };
 
   // Gate the handshake with the synchronized reset, which asserts at once
-  assign in_tready = ready & rst_n;
+  assign in_tready = ready & port_rst_n;
   assign take = in_tvalid & in_tready;
 
   // Find the next occupancy of the head and the skid register
@@ -108,13 +110,22 @@ module acl_ingress (
   assign head_load = head_free & (skid_valid | take);
   assign skid_load = take & ~(head_free & ~skid_valid);
 
+  // Register the holds, which come from the north pocket and the east band
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_seen <= 1'b1;
+    end else begin
+      hold_seen <= |hold;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
       beat_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      ready <= ~hold & ~skid_valid_next;
+      ready <= ~hold_seen & ~skid_valid_next;
       beat_valid <= head_valid_next;
       skid_valid <= skid_valid_next;
     end

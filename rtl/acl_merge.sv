@@ -1,7 +1,9 @@
 // Verdict merge
 module acl_merge
   import acl_pkg::*;
-(
+#(
+  parameter int DEPTH = 8
+) (
   input  logic                     clk,
   input  logic                     rst_n,
 
@@ -11,16 +13,19 @@ module acl_merge
   input  logic [3:0][28:0]         slice_status,
   output logic [3:0]               slice_pop,
 
-  // Bypass verdicts, the closed packet first
-  input  logic                     close_valid,
-  input  logic [TAG_BITS-1:0]      close_tag,
-  input  logic [7:0]               close_length,
-  input  logic [2:0]               close_flags,
-  input  logic                     bypass_valid,
-  input  logic [TAG_BITS-1:0]      bypass_tag,
-  input  logic [7:0]               bypass_length,
-  input  logic [2:0]               bypass_flags,
-  output logic                     bypass_room,
+  // Bypass verdicts, the closed packet first, from the dispatcher's registers
+  input  logic                     close_valid_in,
+  input  logic [TAG_BITS-1:0]      close_tag_in,
+  input  logic [7:0]               close_length_in,
+  input  logic [2:0]               close_flags_in,
+  input  logic                     bypass_valid_in,
+  input  logic [TAG_BITS-1:0]      bypass_tag_in,
+  input  logic [7:0]               bypass_length_in,
+  input  logic [2:0]               bypass_flags_in,
+
+  // Pops, registered for the dispatcher's counts
+  output logic [3:0]               pop_return,
+  output logic                     bypass_pop_return,
 
   // Reorder buffer
   input  logic [TAG_BITS-1:0]      head_tag,
@@ -30,14 +35,22 @@ module acl_merge
   output logic [28:0]              merge_status
 );
 
-  localparam int DEPTH = 4;
   localparam int FIELDS = TAG_BITS + 8 + 3;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic                     close_valid;
+  logic [TAG_BITS-1:0]      close_tag;
+  logic [7:0]               close_length;
+  logic [2:0]               close_flags;
+  logic                     bypass_valid;
+  logic [TAG_BITS-1:0]      bypass_tag;
+  logic [7:0]               bypass_length;
+  logic [2:0]               bypass_flags;
 
   logic [DEPTH-1:0][FIELDS-1:0] queue;
-  logic [2:0]        write_pointer;
-  logic [2:0]        read_pointer;
-  logic [2:0]        count;
-  logic [2:0]        count_next;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   count;
   logic [FIELDS-1:0] close_entry;
   logic [FIELDS-1:0] bypass_entry;
   logic [FIELDS-1:0] queue_head;
@@ -52,39 +65,56 @@ module acl_merge
   logic [4:0][28:0]  status;
   logic [28:0]       queue_status;
 
-  // Queue the bypass verdicts, two a cycle at most
-  // The flags are format, sl_range and truncated, in status order.
-  assign close_entry = {close_tag, close_length, close_flags};
-  assign bypass_entry = {bypass_tag, bypass_length, bypass_flags};
-  assign pushes = 2'(close_valid) + 2'(bypass_valid);
-  assign count_next = count + 3'(pushes) - 3'(queue_pop);
-
+  // Register the bypass verdicts on arrival
   always_ff @(posedge clk) begin
-    if (close_valid) begin
-      queue[write_pointer[1:0]] <= close_entry;
-    end
-    if (bypass_valid) begin
-      queue[write_pointer[1:0] + 2'(close_valid)] <= bypass_entry;
+    if (!rst_n) begin
+      close_valid <= 1'b0;
+      bypass_valid <= 1'b0;
+    end else begin
+      close_valid <= close_valid_in;
+      bypass_valid <= bypass_valid_in;
     end
   end
 
-  // Keep one entry spare for a close that comes without a beat
+  always_ff @(posedge clk) begin
+    close_tag <= close_tag_in;
+    close_length <= close_length_in;
+    close_flags <= close_flags_in;
+    bypass_tag <= bypass_tag_in;
+    bypass_length <= bypass_length_in;
+    bypass_flags <= bypass_flags_in;
+  end
+
+  // Queue the bypass verdicts, two a cycle at most
+  // The flags are format, sl_range and truncated, in status order. The
+  // dispatcher counts the entries, so the queue never overflows.
+  assign close_entry = {close_tag, close_length, close_flags};
+  assign bypass_entry = {bypass_tag, bypass_length, bypass_flags};
+  assign pushes = 2'(close_valid) + 2'(bypass_valid);
+
+  always_ff @(posedge clk) begin
+    if (close_valid) begin
+      queue[write_pointer] <= close_entry;
+    end
+    if (bypass_valid) begin
+      queue[write_pointer + POINTER_BITS'(close_valid)] <= bypass_entry;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      bypass_room <= 1'b1;
     end else begin
-      write_pointer <= write_pointer + 3'(pushes);
-      read_pointer <= read_pointer + 3'(queue_pop);
-      count <= count_next;
-      bypass_room <= count_next <= 3'(DEPTH - 3);
+      write_pointer <= write_pointer + POINTER_BITS'(pushes);
+      read_pointer <= read_pointer + POINTER_BITS'(queue_pop);
+      count <= count + (POINTER_BITS + 1)'(pushes) - (POINTER_BITS + 1)'(queue_pop);
     end
   end
 
-  assign queue_head = queue[read_pointer[1:0]];
-  assign queue_ready = count != 3'd0;
+  assign queue_head = queue[read_pointer];
+  assign queue_ready = count != '0;
 
   // Gather the five sources
   for (genvar s = 0; s < 4; s++) begin : gen_source
@@ -137,5 +167,16 @@ module acl_merge
   assign merge_head = |match;
   assign slice_pop = grant[3:0];
   assign queue_pop = grant[4];
+
+  // Return every pop to the dispatcher from a flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_return <= '0;
+      bypass_pop_return <= 1'b0;
+    end else begin
+      pop_return <= grant[3:0];
+      bypass_pop_return <= grant[4];
+    end
+  end
 
 endmodule

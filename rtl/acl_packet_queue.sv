@@ -7,16 +7,14 @@ module acl_packet_queue
   input  logic                flush,
   input  logic                test_enable,
 
-  // Dispatch
-  input  logic                push,
-  input  logic [TAG_BITS-1:0] push_tag,
-  input  logic [7:0]          push_length,
-  input  logic                push_sl_range,
-  input  logic                push_format,
-  output logic [2:0]          push_entry,
-  input  logic                truncate,
-  input  logic [2:0]          truncate_entry,
-  output logic                credit_ok,
+  // Dispatch, from the dispatcher's registers in the west band
+  input  logic                push_in,
+  input  logic [TAG_BITS-1:0] push_tag_in,
+  input  logic [7:0]          push_length_in,
+  input  logic                push_sl_range_in,
+  input  logic                push_format_in,
+  input  logic                truncate_in,
+  input  logic [2:0]          truncate_entry_in,
 
   // Slice verdict, in packet order
   input  logic                verdict_valid,
@@ -27,9 +25,14 @@ module acl_packet_queue
   output logic                head_ready,
   output logic [TAG_BITS-1:0] head_tag,
   output logic [28:0]         head_status,
-  input  logic                pop,
-  output logic                empty
+  input  logic                pop
 );
+
+  // Flush once the pushes that were on their way at a rail failure are in
+  // The dispatcher sees the failure a cycle after the power controller and
+  // its pushes take two registers to get here, so the flush waits three.
+  localparam int FLUSH_DELAY = 3;
+
 
   localparam int DEPTH = 8;
 
@@ -43,6 +46,16 @@ module acl_packet_queue
   logic [DEPTH-1:0][6:0]          priority_value;
   logic [DEPTH-1:0][8:0]          rule;
 
+  logic                push;
+  logic [TAG_BITS-1:0] push_tag;
+  logic [7:0]          push_length;
+  logic                push_sl_range;
+  logic                push_format;
+  logic                truncate;
+  logic [2:0]          truncate_entry;
+  logic [FLUSH_DELAY-1:0] flush_delay;
+  logic                flush_now;
+
   logic [3:0] write_pointer;
   logic [2:0] verdict_pointer;
   logic [3:0] count;
@@ -52,7 +65,28 @@ module acl_packet_queue
   logic [DEPTH-1:0] push_clk;
   logic [DEPTH-1:0] verdict_clk;
 
-  assign push_entry = write_pointer[2:0];
+  // Register the dispatcher's writes and the rail failure on arrival
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push <= 1'b0;
+      truncate <= 1'b0;
+      flush_delay <= '0;
+    end else begin
+      push <= push_in;
+      truncate <= truncate_in;
+      flush_delay <= {flush_delay[FLUSH_DELAY-2:0], flush};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_tag <= push_tag_in;
+    push_length <= push_length_in;
+    push_sl_range <= push_sl_range_in;
+    push_format <= push_format_in;
+    truncate_entry <= truncate_entry_in;
+  end
+
+  assign flush_now = flush_delay[FLUSH_DELAY-1];
 
   // Write a new packet and its verdict, each entry on gated clocks
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
@@ -109,7 +143,7 @@ module acl_packet_queue
         if (push && write_pointer[2:0] == 3'(e)) begin
           done[e] <= 1'b0;
           rail_fail[e] <= 1'b0;
-        end else if (flush && !done[e]) begin
+        end else if (flush_now && !done[e]) begin
           done[e] <= 1'b1;
           rail_fail[e] <= 1'b1;
         end else if (verdict_valid && verdict_pointer == 3'(e)) begin
@@ -128,15 +162,13 @@ module acl_packet_queue
       head_select <= DEPTH'(1);
       verdict_pointer <= '0;
       count <= '0;
-      credit_ok <= 1'b1;
     end else begin
       write_pointer <= write_pointer + 4'(push);
       if (pop) begin
         head_select <= {head_select[DEPTH-2:0], head_select[DEPTH-1]};
       end
       count <= count_next;
-      credit_ok <= count_next != 4'(DEPTH);
-      if (flush) begin
+      if (flush_now) begin
         verdict_pointer <= write_pointer[2:0];
       end else begin
         verdict_pointer <= verdict_pointer + 3'(verdict_valid);
@@ -165,6 +197,5 @@ module acl_packet_queue
     head_status[STATUS_BYPASS] = head_fail;
     head_status[STATUS_RAIL_FAIL] = head_fail;
   end
-  assign empty = count == 4'd0;
 
 endmodule

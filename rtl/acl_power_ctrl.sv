@@ -32,7 +32,7 @@ module acl_power_ctrl (
 
   localparam int COUNT_BITS = count_width(SLICE_RESET_CYCLES);
   localparam logic [COUNT_BITS-1:0] RESET_LAST = COUNT_BITS'(SLICE_RESET_CYCLES - 1);
-  localparam logic [COUNT_BITS-1:0] DRAIN_SETTLE = COUNT_BITS'(3);
+  localparam logic [COUNT_BITS-1:0] DRAIN_SETTLE = COUNT_BITS'(5);
 
   logic                  good_seen;
   logic                  shutdown;
@@ -55,6 +55,7 @@ module acl_power_ctrl (
   logic                  off_wanted;
   logic                  off_reached;
   logic                  rail_lost;
+  logic                  idle_seen;
 
   // Bring the rail good over
   sync_2ff u_good_sync (
@@ -63,6 +64,15 @@ module acl_power_ctrl (
     .d(pwr_slice_good),
     .q(good_seen)
   );
+
+  // Register the idle flag, which comes from both bands
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_seen <= 1'b0;
+    end else begin
+      idle_seen <= slices_idle;
+    end
+  end
 
   // Detect a rail failure while the slices are powered
   assign rail_lost = !good_seen && !shutdown && (state == POWER_RESET || state == POWER_ON || state == POWER_DRAIN);
@@ -138,12 +148,14 @@ module acl_power_ctrl (
           if (on_req) begin
             on_pending_next = 1'b1;
           end
-          // Wait a few cycles before trusting slices_idle, because a packet
-          // dispatched in the last cycle of On reaches it late.
+          // Wait a few cycles before trusting the idle flag, because a
+          // packet dispatched in the last cycle of On reaches it late: the
+          // close reaches the dispatcher a cycle after Drain starts, and the
+          // flag takes two registers back.
           if (!shutdown) begin
             if (count != DRAIN_SETTLE) begin
               count_next = count + 1'b1;
-            end else if (slices_idle) begin
+            end else if (idle_seen) begin
               shutdown_next = 1'b1;
               connect_next = 1'b0;
             end

@@ -27,6 +27,7 @@ module acl_regs #(
   output logic [1:0]   tcmd_slice,
   output logic [8:0]   tcmd_index,
   output logic [127:0] tcmd_data,
+  output logic [63:0]  tcmd_words,
   input  logic         tcmd_done,
   input  logic         tcmd_error,
   input  logic [127:0] tcmd_rdata
@@ -61,12 +62,44 @@ module acl_regs #(
   logic        slice_table;
   logic        slices_usable;
   logic [127:0] entry_mask;
+  logic [3:0]   ready_seen;
+  logic         busy_seen;
+  logic         stray_seen;
+  logic         format_seen;
+  logic         done_seen;
+  logic         error_seen;
+  logic [127:0] rdata_seen;
+
+  // Register the inputs that come from the bands
+  // A table answer is taken a cycle late with its data, and the error
+  // pulses and the slices' ready likewise.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_seen <= '0;
+      busy_seen <= 1'b0;
+      stray_seen <= 1'b0;
+      format_seen <= 1'b0;
+      done_seen <= 1'b0;
+      error_seen <= 1'b0;
+    end else begin
+      ready_seen <= slices_ready;
+      busy_seen <= top_busy;
+      stray_seen <= error_stray;
+      format_seen <= error_format;
+      done_seen <= tcmd_done;
+      error_seen <= tcmd_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rdata_seen <= tcmd_rdata;
+  end
 
   // Decode the address and check a table command a cycle ahead
   // The port holds address and data steady for the whole request.
   assign table_code_bad = reg_wdata[18:16] > TABLE_ACTION;
   assign slice_table = reg_wdata[18:16] != TABLE_ACTION;
-  assign slices_usable = power_state == POWER_ON && slices_ready == 4'hf;
+  assign slices_usable = power_state == POWER_ON && ready_seen == 4'hf;
 
   always_comb begin
     if (reg_wdata[18:16] == TABLE_PREFIX) begin
@@ -101,7 +134,7 @@ module acl_regs #(
   end
 
   // Select the read word
-  assign status = {22'd0, table_failed, top_busy, rail_failed, slices_ready, power_state};
+  assign status = {22'd0, table_failed, busy_seen, rail_failed, ready_seen, power_state};
 
   always_comb begin
     read_mux = {32{select_id}} & ID_VALUE;
@@ -162,7 +195,7 @@ module acl_regs #(
         end
 
         default: begin
-          if (tcmd_done) begin
+          if (done_seen) begin
             tcmd_valid <= 1'b0;
             step <= IDLE;
             reg_done <= 1'b1;
@@ -189,9 +222,9 @@ module acl_regs #(
       errors <= '0;
     end else begin
       if (step == EXECUTE && reg_write && select_errors) begin
-        errors <= errors & ~reg_wdata[1:0] | {error_format, error_stray};
+        errors <= errors & ~reg_wdata[1:0] | {format_seen, stray_seen};
       end else begin
-        errors <= errors | {error_format, error_stray};
+        errors <= errors | {format_seen, stray_seen};
       end
     end
   end
@@ -202,8 +235,8 @@ module acl_regs #(
       table_failed <= 1'b0;
     end else if (step == EXECUTE && reg_write && select_table && reject) begin
       table_failed <= 1'b1;
-    end else if (step == WAIT_TABLE && tcmd_done) begin
-      table_failed <= tcmd_error;
+    end else if (step == WAIT_TABLE && done_seen) begin
+      table_failed <= error_seen;
     end
   end
 
@@ -215,9 +248,9 @@ module acl_regs #(
       end
     end else if (step == EXECUTE && reg_write && select_data) begin
       data[reg_addr[1:0]] <= reg_wdata;
-    end else if (step == WAIT_TABLE && tcmd_done && !tcmd_error && !tcmd_write) begin
+    end else if (step == WAIT_TABLE && done_seen && !error_seen && !tcmd_write) begin
       for (int i = 0; i < 4; i++) begin
-        data[i] <= tcmd_rdata[32*i +: 32];
+        data[i] <= rdata_seen[32*i +: 32];
       end
     end
   end
@@ -238,5 +271,9 @@ module acl_regs #(
   end
 
   assign tcmd_data = {data[3], data[2], data[1], data[0]} & entry_mask;
+
+  // Send the slice tables' words unmasked too, for the beat link to cut
+  // after its own register
+  assign tcmd_words = {data[1], data[0]};
 
 endmodule

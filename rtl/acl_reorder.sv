@@ -5,11 +5,6 @@ module acl_reorder
   input  logic                clk,
   input  logic                rst_n,
 
-  // Tag allocation
-  input  logic                tag_alloc,
-  output logic                tag_ok,
-  output logic                empty,
-
   // Merge write
   input  logic                merge_valid,
   input  logic                merge_head,
@@ -18,6 +13,7 @@ module acl_reorder
   output logic [TAG_BITS-1:0] head_tag,
 
   // Head in order, to the action read
+  // issue_valid also returns the tag to the dispatcher's count.
   input  logic                hold,
   output logic                issue_valid,
   output logic [28:0]         issue_status,
@@ -34,9 +30,6 @@ module acl_reorder
   localparam int ENTRIES = 1 << TAG_BITS;
 
   logic [ENTRIES-1:0] written;
-  logic [6:0]         outstanding;
-  logic [6:0]         outstanding_next;
-  logic               tag_ok_next;
   logic               read_head;
   logic               bypass_head;
   logic               issue;
@@ -85,34 +78,6 @@ module acl_reorder
   end
 
   assign issue_status = from_bypass ? bypass_status : rdata[28:0];
-
-  // Count the tags in flight
-  // Each outcome is formed from the count alone, and the late allocation
-  // only selects one.
-  always_comb begin
-    if (tag_alloc && !issue) begin
-      outstanding_next = outstanding + 7'd1;
-      tag_ok_next = outstanding != 7'(ENTRIES - 1);
-    end else if (issue && !tag_alloc) begin
-      outstanding_next = outstanding - 7'd1;
-      tag_ok_next = 1'b1;
-    end else begin
-      outstanding_next = outstanding;
-      tag_ok_next = outstanding != 7'(ENTRIES);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      outstanding <= '0;
-      tag_ok <= 1'b1;
-    end else begin
-      outstanding <= outstanding_next;
-      tag_ok <= tag_ok_next;
-    end
-  end
-
-  assign empty = outstanding == 7'd0;
 
   // Share the register file with the BIST engine
   assign ram_wen = bist_active ? bist_wen : write;

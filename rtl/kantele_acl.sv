@@ -57,6 +57,10 @@ module kantele_acl
   logic cfg_reset_n;
   logic        core_reset_cfg_n;
   logic tap_reset_n;
+  logic west_rst_n;
+  logic east_rst_n;
+  logic ingress_port_rst_n;
+  logic verdict_port_rst_n;
 
   // Register port to core
   logic        reg_req;
@@ -76,6 +80,7 @@ module kantele_acl
   logic [1:0]   tcmd_slice;
   logic [8:0]   tcmd_index;
   logic [127:0] tcmd_data;
+  logic [63:0]  tcmd_words;
   logic         tcmd_done;
   logic         tcmd_error;
   logic [127:0] tcmd_rdata;
@@ -121,7 +126,7 @@ module kantele_acl
   logic [63:0]  reorder_rdata;
 
   // Ingress beat
-  logic             ingress_hold_all;
+  logic [1:0]       ingress_hold_all;
   logic             consume;
   logic             beat_valid;
   logic             beat_start;
@@ -134,15 +139,14 @@ module kantele_acl
   logic [3:0][63:0] beat_element;
   logic             ingress_empty;
 
-  // Dispatcher
-  logic [3:0]          take_head;
-  logic                tag_alloc;
-  logic [TAG_BITS-1:0] packet_tag;
-  logic [7:0]          packet_length;
-  logic                packet_sl_range;
-  logic                packet_format;
-  logic [3:0]          truncate;
-  logic [2:0]          truncate_entry;
+  // Dispatcher, registered toward the east band and the north pocket
+  logic [3:0]          push;
+  logic [TAG_BITS-1:0] push_tag;
+  logic [7:0]          push_length;
+  logic                push_sl_range;
+  logic                push_format;
+  logic [3:0]          push_truncate;
+  logic [2:0]          push_truncate_entry;
   logic                close_valid;
   logic [TAG_BITS-1:0] close_tag;
   logic [7:0]          close_length;
@@ -150,16 +154,15 @@ module kantele_acl
   logic                close_sl_range;
   logic                close_format;
   logic                bypass_valid;
-  logic                packet_open;
+  logic                queues_idle;
+  logic                west_idle;
+  logic                command_taken;
   logic                error_stray;
   logic                error_format;
 
   // Per slice
   logic [3:0]                slice_clk;
   logic [3:0]                slice_ready;
-  logic [3:0]                credit_ok;
-  logic [3:0][2:0]           queue_entry;
-  logic [3:0]                queue_empty;
   logic [3:0]                queue_ready;
   logic [3:0][TAG_BITS-1:0]  queue_tag;
   logic [3:0][28:0]          queue_status;
@@ -205,14 +208,13 @@ module kantele_acl
   logic [127:0] action_rdata;
 
   // Merge, reorder and action
-  logic                bypass_room;
+  logic [3:0]          pop_return;
+  logic                bypass_pop_return;
   logic [TAG_BITS-1:0] head_tag;
   logic                merge_valid;
   logic                merge_head;
   logic [TAG_BITS-1:0] merge_tag;
   logic [28:0]         merge_status;
-  logic                tag_ok;
-  logic                reorder_empty;
   logic                action_hold;
   logic                issue_valid;
   logic [28:0]         issue_status;
@@ -257,6 +259,37 @@ module kantele_acl
     .rst_n_in(core_rst_n),
     .scan_mode(scan_mode),
     .rst_n_out(core_reset_cfg_n)
+  );
+
+  // Carry the core reset into the west and east bands through a register
+  // in each, and give each band's port gate a synchronizer of its own, so
+  // the gate still closes at once
+  acl_reset_stage u_west_reset (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(west_rst_n)
+  );
+
+  acl_reset_stage u_east_reset (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(east_rst_n)
+  );
+
+  reset_sync u_ingress_reset (
+    .clk(clk),
+    .rst_n_in(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(ingress_port_rst_n)
+  );
+
+  reset_sync u_verdict_reset (
+    .clk(clk),
+    .rst_n_in(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(verdict_port_rst_n)
   );
 
   reset_sync u_tap_reset (
@@ -319,13 +352,14 @@ module kantele_acl
     .tcmd_slice(tcmd_slice),
     .tcmd_index(tcmd_index),
     .tcmd_data(tcmd_data),
+    .tcmd_words(tcmd_words),
     .tcmd_done(tcmd_done),
     .tcmd_error(tcmd_error),
     .tcmd_rdata(tcmd_rdata)
   );
 
   // Power controller
-  assign slices_idle = (&queue_empty) & ~table_busy;
+  assign slices_idle = queues_idle & ~table_busy;
   assign slices_on = power_state == POWER_ON;
 
   acl_power_ctrl u_power (
@@ -364,7 +398,7 @@ module kantele_acl
     .bist_fail(bist_fail)
   );
 
-  assign block_idle = ingress_empty & ~packet_open & reorder_empty & ~issue_valid & action_idle & ~table_busy;
+  assign block_idle = west_idle & ~issue_valid & action_idle & ~table_busy;
 
   acl_bist_ctrl u_bist_ctrl (
     .clk(clk),
@@ -387,7 +421,7 @@ module kantele_acl
 
   acl_top_bist u_top_bist (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(east_rst_n),
     .bist_start(top_bist_start),
     .bist_done(top_bist_done),
     .bist_fail(top_bist_fail),
@@ -405,11 +439,12 @@ module kantele_acl
   );
 
   // Ingress register, closed while BIST or the SRAM clear runs
-  assign ingress_hold_all = ingress_hold | top_bist_busy;
+  assign ingress_hold_all = {ingress_hold, top_bist_busy};
 
   acl_ingress u_ingress (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(west_rst_n),
+    .port_rst_n(ingress_port_rst_n),
     .test_enable(scan_en),
     .in_tdata(in_tdata),
     .in_tkeep(in_tkeep),
@@ -433,7 +468,7 @@ module kantele_acl
   // Dispatcher
   acl_dispatch u_dispatch (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(west_rst_n),
     .beat_valid(beat_valid),
     .beat_start(beat_start),
     .beat_format(beat_format),
@@ -443,6 +478,7 @@ module kantele_acl
     .beat_length(beat_length),
     .beat_sl(beat_sl),
     .consume(consume),
+    .ingress_empty(ingress_empty),
     .classify_enable(classify_enable),
     .slices_on(slices_on),
     .slice_reset(~slice_rst_n),
@@ -452,27 +488,26 @@ module kantele_acl
     .ready_return(ready_return),
     .consumed_return(consumed_return),
     .slices_ready(slice_ready),
-    .credit_ok(credit_ok),
-    .queue_entry(queue_entry),
-    .tag_ok(tag_ok),
-    .bypass_room(bypass_room),
+    .pop_return(pop_return),
+    .bypass_pop_return(bypass_pop_return),
+    .tag_return(issue_valid),
     .command_request(command_request),
     .command_write(tcmd_write),
     .command_slice(tcmd_slice),
     .command_sent(command_sent),
+    .command_taken(command_taken),
     .link_mask(beat_mask),
     .link_first(beat_link_first),
     .link_cmd(beat_cmd),
     .link_lane(beat_lane),
     .link_select(beat_select),
-    .take_head(take_head),
-    .truncate(truncate),
-    .truncate_entry(truncate_entry),
-    .tag_alloc(tag_alloc),
-    .packet_tag(packet_tag),
-    .packet_length(packet_length),
-    .packet_sl_range(packet_sl_range),
-    .packet_format(packet_format),
+    .push(push),
+    .push_tag(push_tag),
+    .push_length(push_length),
+    .push_sl_range(push_sl_range),
+    .push_format(push_format),
+    .push_truncate(push_truncate),
+    .push_truncate_entry(push_truncate_entry),
     .close_valid(close_valid),
     .close_tag(close_tag),
     .close_length(close_length),
@@ -480,7 +515,8 @@ module kantele_acl
     .close_sl_range(close_sl_range),
     .close_format(close_format),
     .bypass_valid(bypass_valid),
-    .packet_open(packet_open),
+    .queues_idle(queues_idle),
+    .west_idle(west_idle),
     .error_stray(error_stray),
     .error_format(error_format)
   );
@@ -488,7 +524,7 @@ module kantele_acl
   // Beat link register, the only logic between the dispatcher and the slices
   acl_beat_link u_beat_link (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(west_rst_n),
     .beat_element(beat_element),
     .beat_length(beat_length),
     .beat_sl(beat_sl),
@@ -498,7 +534,7 @@ module kantele_acl
     .lane(beat_lane),
     .select(beat_select),
     .command(command_sent),
-    .command_data(tcmd_data[63:0]),
+    .command_data(tcmd_words),
     .command_index(tcmd_index[7:0]),
     .command_table(tcmd_table),
     .link_data(link_data),
@@ -515,26 +551,23 @@ module kantele_acl
   for (genvar s = 0; s < SLICES; s++) begin : gen_slice
     acl_packet_queue u_queue (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(east_rst_n),
       .flush(rail_fail),
       .test_enable(scan_en),
-      .push(take_head[s]),
-      .push_tag(packet_tag),
-      .push_length(packet_length),
-      .push_sl_range(packet_sl_range),
-      .push_format(packet_format),
-      .push_entry(queue_entry[s]),
-      .truncate(truncate[s]),
-      .truncate_entry(truncate_entry),
-      .credit_ok(credit_ok[s]),
+      .push_in(push[s]),
+      .push_tag_in(push_tag),
+      .push_length_in(push_length),
+      .push_sl_range_in(push_sl_range),
+      .push_format_in(push_format),
+      .truncate_in(push_truncate[s]),
+      .truncate_entry_in(push_truncate_entry),
       .verdict_valid(vrd_valid[s]),
       .verdict_priority(vrd_priority[s]),
       .verdict_rule(vrd_rule[s]),
       .head_ready(queue_ready[s]),
       .head_tag(queue_tag[s]),
       .head_status(queue_status[s]),
-      .pop(queue_pop[s]),
-      .empty(queue_empty[s])
+      .pop(queue_pop[s])
     );
 
     // Clamp every slice output before any top logic
@@ -673,7 +706,7 @@ module kantele_acl
   // Slice-table commands and their answers
   acl_table_seq u_table_seq (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(east_rst_n),
     .tcmd_valid(tcmd_valid),
     .tcmd_write(tcmd_write),
     .tcmd_table(tcmd_table),
@@ -682,7 +715,7 @@ module kantele_acl
     .error(table_error),
     .rdata(table_rdata),
     .request(command_request),
-    .sent(command_sent),
+    .sent(command_taken),
     .rsp_valid(rsp_valid),
     .rsp_data(rsp_data),
     .rail_fail(rail_fail),
@@ -697,20 +730,21 @@ module kantele_acl
   // Merge, reorder buffer and action table
   acl_merge u_merge (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(east_rst_n),
     .slice_ready(queue_ready),
     .slice_tag(queue_tag),
     .slice_status(queue_status),
     .slice_pop(queue_pop),
-    .close_valid(close_valid),
-    .close_tag(close_tag),
-    .close_length(close_length),
-    .close_flags({close_format, close_sl_range, close_truncated}),
-    .bypass_valid(bypass_valid),
-    .bypass_tag(packet_tag),
-    .bypass_length(packet_length),
-    .bypass_flags({packet_format, packet_sl_range, 1'b0}),
-    .bypass_room(bypass_room),
+    .close_valid_in(close_valid),
+    .close_tag_in(close_tag),
+    .close_length_in(close_length),
+    .close_flags_in({close_format, close_sl_range, close_truncated}),
+    .bypass_valid_in(bypass_valid),
+    .bypass_tag_in(push_tag),
+    .bypass_length_in(push_length),
+    .bypass_flags_in({push_format, push_sl_range, 1'b0}),
+    .pop_return(pop_return),
+    .bypass_pop_return(bypass_pop_return),
     .head_tag(head_tag),
     .merge_valid(merge_valid),
     .merge_head(merge_head),
@@ -720,10 +754,7 @@ module kantele_acl
 
   acl_reorder u_reorder (
     .clk(clk),
-    .rst_n(rst_n),
-    .tag_alloc(tag_alloc),
-    .tag_ok(tag_ok),
-    .empty(reorder_empty),
+    .rst_n(east_rst_n),
     .merge_valid(merge_valid),
     .merge_head(merge_head),
     .merge_tag(merge_tag),
@@ -742,7 +773,7 @@ module kantele_acl
 
   acl_action u_action (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(east_rst_n),
     .test_enable(scan_en),
     .issue_valid(issue_valid),
     .issue_status(issue_status),
@@ -767,7 +798,7 @@ module kantele_acl
   );
 
   // Hold the verdict valid low while the core is in reset
-  assign out_tvalid = out_valid & rst_n;
+  assign out_tvalid = out_valid & verdict_port_rst_n;
 
   // Gate the scan outputs
   scan_out_gate u_scan_out (
