@@ -7,21 +7,6 @@ set dbu [$block getDbUnitsPerMicron]
 set pitch $::env(BUMP_PITCH)
 set pad $::env(BUMP_PAD)
 set half [expr {$pad / 2.0}]
-set die [$block getDieArea]
-set width [expr {[$die dx] / double($dbu)}]
-set height [expr {[$die dy] / double($dbu)}]
-
-# Find the partitions, whose supply bumps feed VDD_SLICE
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "acl_slice"} {
-    set box [$inst getBBox]
-    lappend partitions [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-  }
-}
-if {[llength $partitions] != 4} {
-  error "bump_sources: found [llength $partitions] partitions, expected 4"
-}
 
 # Collect each rail's M9 and M8 straps
 set straps {}
@@ -40,29 +25,16 @@ foreach net {VDD VDD_SLICE VSS} {
   }
 }
 
-# Place the bumps: supply bumps on the pitch from half a pitch in, VSS bumps
-# half a pitch beside them
-set bumps {}
-for {set x [expr {$pitch / 2.0}]} {$x < $width} {set x [expr {$x + $pitch}]} {
-  for {set y [expr {$pitch / 2.0}]} {$y < $height} {set y [expr {$y + $pitch}]} {
-    set net VDD
-    foreach area $partitions {
-      lassign $area x1 y1 x2 y2
-      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
-        set net VDD_SLICE
-      }
-    }
-    lappend bumps [list $net $x $y]
-    if {$x + $pitch / 2.0 < $width && $y + $pitch / 2.0 < $height} {
-      lappend bumps [list VSS [expr {$x + $pitch / 2.0}] [expr {$y + $pitch / 2.0}]]
-    }
-  }
-}
+# Place the bumps on the lattice that the power grid was laid under
+source [file join [file dirname [info script]] .. flow top_bumps.tcl]
+set plan [bump_plan $block $pitch $pad]
+set bumps [dict get $plan bumps]
+puts "Bump lattice origin [dict get $plan origin] um"
 
 # Put feed points on every M9 strap of the bump's rail under its pad, on a
 # 4 um raster along the strap, since the whole pad carries the current. A
 # bump with no M9 strap of its rail under it lands on the M8 straps, and is
-# listed, because the channels between stacked partitions have no M9 of VDD.
+# listed.
 set points {VDD {} VDD_SLICE {} VSS {}}
 set counts {VDD 0 VDD_SLICE 0 VSS 0}
 set fallback {}

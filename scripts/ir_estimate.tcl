@@ -39,48 +39,24 @@ foreach inst [$block getInsts] {
 report_power
 puts [format "Slices %.1f mW, top SRAMs %.1f mW, from the plan's figures" $slice_mw $sram_total]
 
-# Write the bump sources as x, y, pad size and voltage: each rail's bumps on
-# the pitch, supply bumps at half a pitch in from the die corner, VSS bumps
-# half a pitch beside them. A supply bump over a partition feeds VDD_SLICE,
-# any other feeds VDD.
-set pitch $::env(BUMP_PITCH)
-set pad $::env(BUMP_PAD)
-set die [$block getDieArea]
-set width [expr {[$die dx] / double($dbu)}]
-set height [expr {[$die dy] / double($dbu)}]
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "acl_slice"} {
-    set box [$inst getBBox]
-    lappend partitions [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-  }
-}
+# Write the bump sources as x, y, pad size and voltage, from the lattice
+# that the power grid was laid under
+source $::env(FLOW_SCRIPTS)/top_bumps.tcl
+set plan [bump_plan $block $::env(BUMP_PITCH) $::env(BUMP_PAD)]
 set files {}
 foreach net {VDD VDD_SLICE VSS} {
   dict set files $net [open $::env(OBJECTS_DIR)/bumps_$net.vsrc w]
 }
 set counts {VDD 0 VDD_SLICE 0 VSS 0}
-for {set x [expr {$pitch / 2.0}]} {$x < $width} {set x [expr {$x + $pitch}]} {
-  for {set y [expr {$pitch / 2.0}]} {$y < $height} {set y [expr {$y + $pitch}]} {
-    set net VDD
-    foreach area $partitions {
-      lassign $area x1 y1 x2 y2
-      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
-        set net VDD_SLICE
-      }
-    }
-    puts [dict get $files $net] "$x,$y,$pad,0.7"
-    dict incr counts $net
-    if {$x + $pitch / 2.0 < $width && $y + $pitch / 2.0 < $height} {
-      puts [dict get $files VSS] "[expr {$x + $pitch / 2.0}],[expr {$y + $pitch / 2.0}],$pad,0.0"
-      dict incr counts VSS
-    }
-  }
+foreach bump [dict get $plan bumps] {
+  lassign $bump net x y
+  puts [dict get $files $net] "$x,$y,$::env(BUMP_PAD),[expr {$net eq "VSS" ? 0.0 : 0.7}]"
+  dict incr counts $net
 }
 dict for {net file} $files {
   close $file
 }
-puts "Bumps: $counts"
+puts "Bumps: $counts, lattice origin [dict get $plan origin] um"
 
 # Solve each rail from its own bumps
 set report [open $::env(REPORTS_DIR)/ir_estimate.txt w]
@@ -94,5 +70,29 @@ foreach net {VDD VDD_SLICE VSS} {
   puts $text
   puts $report "$net:"
   puts $report $text
+
+  # Report the worst drop at the top's cells, its SRAMs and the slices
+  # apart. The solver hangs each slice's current on one node at its
+  # centre, so the slices' own figure overstates the drop of a current
+  # that the slice spreads over its grid.
+  set worst {}
+  set file [open $::env(REPORTS_DIR)/ir_$net.csv]
+  gets $file
+  while {[gets $file line] >= 0} {
+    lassign [split $line ,] name pin layer x y volts
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    set group [expr {[$master getName] eq "acl_slice" ? "slices" : [$master isBlock] ? "SRAMs" : "cells"}]
+    set drop [expr {abs($volts - $voltage)}]
+    if {![dict exists $worst $group] || $drop > [lindex [dict get $worst $group] 0]} {
+      dict set worst $group [list $drop $name $x $y]
+    }
+  }
+  close $file
+  dict for {group entry} $worst {
+    lassign $entry drop name x y
+    set line [format "%s worst at the %s: %.2f%% (%.1f mV) at %s, x %s y %s um" $net $group [expr {100.0 * $drop / 0.7}] [expr {1000.0 * $drop}] $name $x $y]
+    puts $line
+    puts $report $line
+  }
 }
 close $report

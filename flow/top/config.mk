@@ -30,17 +30,22 @@ export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_LIBS += $(PLATFORM_LIB)/fakeram7_256x32.lib $(PLATFORM_LIB)/fakeram_256x64.lib
 
 # Floorplan
-# runs/floorplan.rst derives the die from the slice's size. The west
-# band, channel, east band and south pocket follow the plan.
-export SLICE_WIDTH = 114.48
-export SLICE_HEIGHT = 71.82
+# runs/floorplan.rst derives the outline. The slice outline comes from the
+# slice's own floorplan, and its views must have exactly this size
+# (flow/top_macros.tcl stops otherwise). The die is as high as the south
+# pocket, both slices of a column, the channel between them and the core
+# margin, in whole rows, and 1.6 times as wide, in whole sites. The east band
+# takes what the width leaves.
+export SLICE_WIDTH ?= 163.674
+export SLICE_HEIGHT ?= 102.33
 export WEST_BAND = 30
 export CHANNEL = 12
-export EAST_BAND = 46
 export SOUTH_POCKET = 40
 export TOP_MARGIN = 1.08
-export DIE_AREA = 0 0 316.98 198.18
-export CORE_AREA = 1.08 1.08 315.9 197.1
+TOP_OUTLINE := $(shell python3 -c 'import math, sys; w, h, band, channel, pocket, margin = map(float, sys.argv[1:]); core_h = math.ceil(round((pocket + 2 * h + channel - margin) / 0.27, 6)) * 0.27; die_h = core_h + 2 * margin; core_w = math.ceil(round((1.6 * die_h - 2 * margin) / 0.054, 6)) * 0.054; die_w = core_w + 2 * margin; print("%.3f %.3f %.3f %.3f %.3f" % (die_w, die_h, die_w - margin, die_h - margin, die_w - band - 2 * w - channel))' $(SLICE_WIDTH) $(SLICE_HEIGHT) $(WEST_BAND) $(CHANNEL) $(SOUTH_POCKET) $(TOP_MARGIN))
+export DIE_AREA = 0 0 $(word 1,$(TOP_OUTLINE)) $(word 2,$(TOP_OUTLINE))
+export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) $(word 3,$(TOP_OUTLINE)) $(word 4,$(TOP_OUTLINE))
+export EAST_BAND = $(word 5,$(TOP_OUTLINE))
 
 # Keep-out of the voltage and process monitor on the south edge, 40% in
 # from the west
@@ -48,12 +53,30 @@ export KEEPOUT_SIZE = 35
 export KEEPOUT_CENTER = 0.4
 export KEEPOUT_LAYERS = M1 M2 M3 M4 M5 M6 M7
 
-# Keep cells out of the east column's horizontal channel (flow/top_floorplan.tcl)
-export EAST_CHANNEL_FREE ?= 1
+# Regions of the top's units (flow/top_regions.tcl), by instance name; a
+# name matches a unit when it is the unit or lies inside it. Each slice's
+# clamps and clock gate stand in a strip beside its east edge, where its
+# returns leave. The regions keep a strip along each pin edge free for the
+# port buffers, which the flow adds after the regions are made. The packet
+# queues stand in the east band beside the merge, and the dispatcher counts
+# their credits: in the west band their pop loop through the merge missed
+# setup by 878 ps after placement.
+export REGION_WEST = u_ingress u_dispatch u_beat_link u_west_reset u_ingress_reset
+export REGION_EAST = u_merge u_reorder u_action u_top_bist u_table_seq gen_slice[*].u_queue u_east_reset u_verdict_reset
+export REGION_NORTH = u_cfg_port u_regs u_power u_tdr u_bist_ctrl u_scan_out u_core_reset u_core_reset_cfg u_cfg_reset u_tap_reset u_core_clk_mux u_cfg_clk_mux
+export REGION_CLAMP = gen_slice[@].u_clamp gen_slice[@].u_clk_gate
+export REGION_GAP = 1
+export IO_STRIP = 3
+export CLAMP_WIDTH = 3
+
+# East band SRAMs, south to north (flow/top_macros.tcl)
+export EAST_MACROS = *u_action/u_low* *u_reorder/u_array* *u_action/u_high*
 
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_macro_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_global_place.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export UPF_FILE = $(PROJECT_ROOT)/upf/kantele_acl.upf
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_post_pdn.tcl
@@ -78,29 +101,19 @@ export SHIFT_HOLD_MARGIN = 30
 export SHIFT_HOLD_GUARD = 700
 
 # Global route
-# The repair after global route stops the flow when it runs out of buffers,
-# which the top's hold misses still do, so it is left out here.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global route must end without overflow and detailed route runs until it
+# converges, with the stock settings of both. The repair after global
+# route runs: revision 1 left it out because the element buffers' hold
+# misses exhausted its buffers, and those buffers are now in the slices.
 export CLEAR_CLOCK_NDR = 1
 
-# Routing
-# A global route that ends with overflow still writes its database, and
-# detailed route ends with iteration 1, its second (the first took 39
-# minutes and left 50,374 violations on run chan), so that a floorplan that
-# does not yet route reaches GDS and sign-off with its misses listed
-# (runs/top_routing.rst).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
-export GENERATE_ARTIFACTS_ON_FAILURE = 1
-export DETAILED_ROUTE_END_ITERATION = 1
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_drt.tcl
-
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
-export ACTION_ORDER = *u_action/u_low* *u_action/u_high*
-export REORDER_PATTERN = *u_reorder/u_array*
 
 # Bumps
-# Each rail's bumps stand on a 50 um grid. Supply bumps over a partition
-# carry VDD_SLICE and the others VDD, with VSS offset by half a pitch.
+# Each rail's bumps stand on a 50 um grid, VSS offset by half a pitch from
+# the supply bumps. A supply bump over a partition carries VDD_SLICE and
+# any other VDD. flow/top_bumps.tcl places the grid from the slices, and
+# the power grid, the IR estimate and the sign-off feed points share it.
 export BUMP_PITCH = 50
 export BUMP_PAD = 16
 
@@ -111,12 +124,16 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
-# Spread below the stock density, since the west band reached 60 to 75%
-# cell area at 0.55 (run base)
+# Global placement runs without timing: the timing-driven mode's own
+# repair adds buffers that belong to no region, and the placer diverged
+# with them (GPL-0305). The units' regions set the placement's shape.
+export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY ?= 0.42
 
 # Scan
-export SCAN_CHAINS = 8
+# The top's own flops fill scan_in[3:0] and scan_out[3:0]; the slices'
+# chains pass through the top on the other 32 bits
+export SCAN_CHAINS = 4
 export SCAN_CHAIN_MAX = 1500
 export SCAN_IN_PORTS = scan_in
 export SCAN_OUT_TARGETS = inst:u_and_
