@@ -150,7 +150,10 @@ from a slice flop, so each link is one flop-to-flop path across the partition
 edge. The top side of a link is its flop's clock-to-output and the wire to
 the edge, or the wire from the edge, the isolation clamp and the setup of the
 top flop. The slice side is its port buffer, the wire to its register and
-the setup, or the clock-to-output and the wire to its port.
+the setup, or the clock-to-output and the wire to its port. Every slice
+input stands on the slice's west edge and every output on its east edge,
+and the clamps stand in a 3 um strip beside the east edge, so each output
+meets its clamp right after the edge.
 
 The kit's slow Liberty (RVT, about 6.5 fF a stage) gives these estimates.
 
@@ -165,12 +168,17 @@ The kit's slow Liberty (RVT, about 6.5 fF a stage) gives these estimates.
      - 58 ps
    * - Isolation clamp (``AND2x2``)
      - 37 ps
-   * - Top side of the longest link, west band to the east column (250 um)
-     - about 470 ps
+   * - Top side of the longest link, west band to ``u_slice3`` (about
+       280 um)
+     - about 520 ps
+   * - Top side of the longest return, ``consumed`` or ``ready`` from the
+       east edge of ``u_slice1`` through its clamp to the dispatcher in the
+       west band (about 330 um)
+     - about 500 ps and the setup
    * - Slice side, output through its port
      - about 250 ps
 
-Both sides and the uncertainty take about 750 ps of the 960 ps period. The
+Both sides and the uncertainty take about 800 ps of the 960 ps period. The
 rest is shared so that the top, whose wires are long and route around the
 keep-out, gets the larger part.
 
@@ -185,7 +193,7 @@ keep-out, gets the larger part.
      - ``func``
      - 576 ps input
      - 355 ps
-   * - ``vrd_*``, ``rsp_*``, ``ready``, ``bist_done``, ``bist_fail``,
+   * - ``vrd_*``, ``rsp_*``, ``consumed``, ``ready``, ``bist_done``, ``bist_fail``,
        ``scan_out``
      - ``func``
      - 576 ps output
@@ -222,7 +230,8 @@ they would remove the bound.
      - 960 ps
      - rail good from the regulator, with no clock
    * - ``core_rst_n``
-     - core reset synchronizer
+     - its four synchronizers (``u_core_reset``, ``u_ingress_reset``,
+       ``u_verdict_reset``, and ``u_core_reset_cfg`` on ``cfg_clk``)
      - 960 ps
      - asserts asynchronously, releases through two flops
    * - ``cfg_rst_n``

@@ -10,6 +10,13 @@ run that covers it. Rows R1 to R11 come from the first pass over the plan,
 and C1 to C6 were found while the specification was written. A later change
 to the architecture is checked the same way and adds rows here.
 
+Revision 2 moves the element buffers from the top into the slices and
+replaces the four element links with one shared beat link. It was reviewed
+once more in the same way as the first plan, by working its cases of
+operation, limits and mode changes through it and recomputing its channel,
+link timing, area, scan and IR budgets. The budgets held, and rows V1 to V5
+are the cases that failed.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 35 30 22
@@ -25,9 +32,9 @@ to the architecture is checked the same way and adds rows here.
        ran at 2.1 elements a cycle and 32 SIDs at 1.65 to 1.9, against 3
        needed at 400 Gb/s. A goal at 16 SIDs did not show it.
      - Buffers of 28 entries. 32 SIDs is the longest list at full rate, and
-       the long-list run mixes 8 to 32 SIDs.
-     - ``test=long_lists`` (``long_list_elements_per_kcycle``),
-       ``test=over_32`` for correct verdicts at the lower rate
+       the long-list run mixes 8 to 32 SIDs. Revision 2 replaces them (C6,
+       V1).
+     - ``test=long_lists`` (``long_list_elements_per_kcycle``)
    * - R2
      - high
      - Under sustained traffic no link is ever idle, so a table command that
@@ -120,7 +127,8 @@ to the architecture is checked the same way and adds rows here.
        reverse of the estimates. A partition sized from 24,000 cells starts
        near 42%, and four top chains exceed 1,500 flops.
      - Sizes and floorplan taken from the first synthesis. Eight chains in
-       the top.
+       the top, and since revision 2 four in the top and eight in each
+       slice.
      - Cell counts in the specification's Sizes, partition utilization by
        the floorplan check in CI, chain lengths by the scan shift simulation
    * - C1
@@ -162,8 +170,65 @@ to the architecture is checked the same way and adds rows here.
      - high
      - Lists above about 41 SIDs fall below three elements a cycle (1.8 at
        63 SIDs, 1.3 at 127), while an SRH can hold 127.
-     - Open. The fix (a shared overflow pool, or element storage of about
-       ``2L/3`` a slice) changes the top's largest unit and the floorplan,
-       so it is not built.
-     - ``test=over_32`` measures the rate. A goal of 3000 on it stays open
-       at sign-off.
+     - Fixed by revision 2. Each slice holds an element buffer of 128
+       entries, sized from line rate for 127 SIDs (*Kantele-ACL
+       specification*, Element buffer).
+     - ``test=over_32`` (``very_long_list_elements_per_kcycle``)
+   * - V1
+     - high
+     - A slice buffer of 96 entries carries a 127-SID packet at line rate
+       only when the slice is empty. In a repeating mix of 118, 78, 52 and
+       127 SIDs every slice still holds about 35 elements when the 127-SID
+       packet starts, so the buffer peaks near 120 entries and ``in_tready``
+       falls in every round. A cycle model gave 2,963 elements a kcycle
+       (2,807 for 108, 72, 48, 127), and the parser's backlog grew without
+       bound.
+     - 128 entries, 32 a bank: 86 for the packet itself, the least-loaded
+       slice's backlog and the entries in flight. The same model gave 3,357
+       and 3,421.
+     - ``test=over_32`` (``very_long_list_elements_per_kcycle`` over
+       back-to-back 63 and 127 SIDs and both mixes, the lowest reported)
+   * - V2
+     - high
+     - The field, combine and combination tables are single-port. A table
+       write at a packet boundary needs the cycle in which the next first
+       element reads the SRAM, so the slice stalls. A top that mirrors the
+       slice's reads falls one entry behind at every write, and after about
+       ten writes during long-list traffic it overwrites an unread entry,
+       which gives a wrong verdict.
+     - The slice stalls one cycle for every command it applies and returns a
+       ``consumed`` pulse through its clamp for every entry it takes. The
+       top's count uses only that pulse, and the buffer depth and the
+       acknowledge bound include the stall.
+     - ``test=table_traffic`` (table writes and reads during the
+       very-long-list workload, every verdict against the model, the wait
+       bound asserted)
+   * - V3
+     - medium
+     - On is acknowledged at once. A slice-table write right after it
+       reaches slices that are unpowered, in reset or clearing, and is lost
+       or never acknowledged, so the port hangs.
+     - Already fixed by C4: a slice-table command ends at once with
+       STATUS[9] unless all four slices are On and ready. Revision 2 keeps
+       it.
+     - ``test=power`` (writes right after On and in ``func_off``), and the
+       reload in the off-and-on simulation
+   * - V4
+     - medium
+     - Packet A is cut at 6 of its 9 words, and packet B starts in the same
+       beat on the same slice. A close sent before that beat loses A's last
+       two elements, and one sent after it cuts B.
+     - A first element that reaches a slice while its open packet is
+       incomplete closes that packet at that lane. A close command names the
+       lane before which it takes effect.
+     - ``test=malformed`` (truncation with the next packet in the same beat
+       on the same slice, and the gap-timer close during traffic)
+   * - V5
+     - medium
+     - A 0-SID packet right behind a 32-SID packet on another slice waits
+       for the earlier verdict, so its latency reads 39, and a goal of 15
+       over every packet cannot pass.
+     - No change. The testbench counts latency only for packets with no
+       earlier verdict outstanding, which is what "without contention"
+       means.
+     - ``test=latency`` as it stands

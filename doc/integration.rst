@@ -137,8 +137,8 @@ Scan
      - High for the whole scan test, low in functional operation
    * - ``scan_en``
      - High to shift, low to capture
-   * - ``scan_in[23:0]``, ``scan_out[23:0]``
-     - 24 chains, assigned as in *Kantele-ACL interface*, Scan
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``
+     - 36 chains, assigned as in *Kantele-ACL interface*, Scan
 
 A load takes as many ``tck`` cycles as the longest chain has flops, at most
 15 us at 100 MHz with the chain limit of *Kantele-ACL specification*, Test.
@@ -198,9 +198,8 @@ The Makefile builds these views for the block and for the slice.
      - abstract with pins and obstructions, open on M1 to M7 over the
        keep-out. The slice's abstract gives its obstructions as routed, so
        the free tracks of M4 and M6 over a slice stay open to the top. The
-       slice keeps a band of M6 free of its own wires in each gap between
-       its M6 supply straps (``CORRIDOR_WIDTH``, twelve bands), through
-       which the top crosses every slice horizontally.
+       slice's pins are on its west edge (inputs) and east edge
+       (outputs).
    * - Liberty
      - timing model, one file for each sign-off corner (SS, FF, and TT for
        power), written from the routed slice in a session of its own for

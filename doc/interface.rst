@@ -40,10 +40,14 @@ Clocks and resets
 
 Each reset is applied through a synchronizer that asserts at once and releases
 two clock edges of its own domain after the pin rises. Every register behind
-it resets synchronously. While a reset is asserted, the port of its domain
-takes no transfer: ``in_tready`` and ``out_tvalid`` are low during
-``core_rst_n``, ``cfg_ack`` is low during ``cfg_rst_n`` and ``tap_tdo`` is low
-during ``tap_trst_n``.
+it resets synchronously. The top's units from the ingress register to the
+verdict register, the table sequencer and the top's BIST engine take the
+core reset through one more register, so they enter reset and leave it one
+cycle after the register port's core half and the power and BIST
+controllers. While a reset is asserted, the port of its domain takes no
+transfer: ``in_tready`` and ``out_tvalid`` are low from the assertion of
+``core_rst_n``, ``cfg_ack`` is low during ``cfg_rst_n`` and ``tap_tdo`` is
+low during ``tap_trst_n``.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -53,9 +57,9 @@ during ``tap_trst_n``.
      - What it clears
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
-     - Ingress, dispatcher, element buffers, merge, reorder buffer, verdict
-       register, core half of the register port, BIST engines, power
-       controller. The top's SRAMs are cleared after release.
+     - Ingress, dispatcher, packet queues, beat link, merge, reorder
+       buffer, verdict register, core half of the register port, BIST
+       engines, power controller. The top's SRAMs are cleared after release.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - cfg half of the register port.
@@ -109,6 +113,23 @@ Ingress
      - out
      - Driven from a flop. A beat is taken on a rising ``core_clk`` edge with
        ``in_tvalid`` and ``in_tready`` high.
+
+``in_tready`` falls while the block holds a beat for one of these reasons:
+
+* the beat continues the open packet, and the element buffer of that
+  packet's slice lacks room for it,
+* the beat starts a classified packet, and no slice has both a free credit
+  and room in its element buffer,
+* the beat starts a packet, and no reorder tag is free,
+* the beat starts a packet or continues a bypassed one, and the merge's
+  queue for bypass verdicts lacks room,
+* ``core_rst_n`` is asserted, BIST holds the ingress, or the top's SRAMs
+  are cleared after a core reset.
+
+A slice-table command takes the beat link for one cycle without a beat, so
+``in_tready`` can also fall for one cycle when a command is sent. A skid
+register stands behind the ingress register, so ``in_tready`` falls one beat
+after the hold starts and no beat is lost.
 
 Words are taken in lane order, lane 0 first, and a lane with ``in_tkeep``
 low is skipped. A beat may hold the tail of one packet and the head of the
@@ -191,7 +212,10 @@ Malformed packets
        the next first word, are discarded and set ERRORS.stray.
    * - Power-off is requested, or BIST is started, while a packet is open
      - The open packet is closed with ``truncated``. Its later words are
-       discarded as above.
+       discarded as above. The close acts one cycle after the power or BIST
+       controller issues it, so a packet whose first word is taken in that
+       cycle can still be classified. It is then closed in the same way,
+       with ``truncated`` if it is incomplete.
    * - A word without a first flag arrives while no packet is open
        (overlong packet, or words after a close)
      - The word is discarded and ERRORS.stray is set. No verdict is issued
@@ -314,6 +338,10 @@ Latency and throughput
      - 1 a cycle
    * - Long lists, 8 to 32 SIDs at a full beat every cycle
      - At least 3 elements a cycle
+   * - Very long lists at a full beat every cycle: back-to-back packets of
+       63 SIDs and of 127 SIDs, and the repeating mixes of 118, 78, 52, 127
+       and of 108, 72, 48, 127 SIDs
+     - At least 3 elements a cycle in each
 
 A bypass verdict has no latency bound of its own. It leaves after the
 verdicts of the packets ahead of it, once its packet has all its words.
@@ -488,16 +516,18 @@ is complete.
      - ``[127:0]``
 
 Bits of DATA above an entry's width are written as zero and read as zero.
-``PREFIX_ENTRIES`` is 32.
+``PREFIX_ENTRIES`` is 20.
 
 A write takes the whole staged entry at once, so a packet never sees a
 partly written entry. To change an entry, write DATA0 to DATA3 in any order,
 then TABLE. Each packet sees either the old or the new entry, and every
 packet whose first word is taken after the write is acknowledged sees the
-new one. A slice-table write reaches the four slices at each slice's next
-packet boundary, ahead of elements already buffered, and is acknowledged
-after the last. Which packets taken before the acknowledge see the new entry
-is free.
+new one. A slice-table write goes to the four slices at once. Each slice
+applies it at its next packet boundary, ahead of the elements of later
+packets that it has already buffered, and the write is acknowledged when the
+last slice has applied it. A read names one slice and ends when that slice
+has applied it, within the same bound as a write. Which packets taken before
+the acknowledge see the new entry is free.
 
 A command ends at once with STATUS[9] set, and has no effect, when the table
 code is above 5, when the index is past the table's last entry, or when a
@@ -508,9 +538,15 @@ STATUS[9] set and DATA unchanged. Any other command clears STATUS[9].
 Action-table commands wait while the top's SRAMs are cleared after a core
 reset or while BIST runs, and are then carried out.
 
-With ingress busy and no packet longer than 32 SIDs, a slice-table write is
-acknowledged within 96 ``core_clk`` cycles plus 12 ``cfg_clk`` cycles of
-``cfg_req`` rising.
+A slice reaches its boundary at most one longest packet and one cycle after
+the command arrives, which is 129 ``core_clk`` cycles for a list of 127
+SIDs, as long as the words of its open packet keep arriving. If the parser
+stops inside a packet, the gap close of `Malformed packets`_ ends the wait.
+With ingress busy, all four slices On and ready, and no list longer than 127
+SIDs, a slice-table write is acknowledged within 192 ``core_clk`` cycles
+plus 12 ``cfg_clk`` cycles of ``cfg_req`` rising. Of the ``core_clk``
+cycles, 129 cover the wait at the slices and the rest the crossing, the
+registers between the top's regions, the beat link and the answers.
 
 Power control
 -------------
@@ -658,10 +694,11 @@ Scan
    * - ``scan_en``
      - in
      - Shift enable.
-   * - ``scan_in[23:0]``
+   * - ``scan_in[35:0]``
      - in
-     - Chain inputs: 0 to 7 in the top, 8 to 23 in slices 0 to 3, four each.
-   * - ``scan_out[23:0]``
+     - Chain inputs: 0 to 3 in the top, then eight for each slice, slice
+       ``s`` on ``[8*s+11:8*s+4]``.
+   * - ``scan_out[35:0]``
      - out
      - Chain outputs, gated by ``scan_mode``, so low in functional modes.
 

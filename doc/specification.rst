@@ -50,15 +50,15 @@ A packet passes these units, west to east.
    * - Dispatcher
      - ``acl_dispatch``
      - top
-   * - Element buffers, one for each slice
-     - ``acl_elem_buffer``
-     - top
    * - Packet queues, one for each slice
      - ``acl_packet_queue``
      - top
-   * - Element links
-     - ``acl_link_tx``
+   * - Beat link register
+     - ``acl_beat_link``
      - top
+   * - Slice input register, element buffer and header queue
+     - ``acl_slice``, ``slice_buffer``, ``slice_header_queue``
+     - slice
    * - Slice pipeline
      - ``slice_context``, ``prefix_table``, ``slice_lookup``,
        ``packet_merge``
@@ -77,14 +77,17 @@ Ingress
 ~~~~~~~
 
 Every ingress input is registered at the west edge, and ``in_tready`` is
-driven from a flop. Because ``in_tready`` is decided one cycle ahead, it
-falls while any condition below could stop the next beat:
+driven from a flop. A skid register behind the ingress register takes the
+beat that arrives in the cycle in which the dispatcher starts to hold one,
+so ``in_tready`` may fall a cycle late and no beat is lost. The reasons for
+a hold are listed in *Kantele-ACL interface*, Ingress.
 
-* the element buffer of the open packet's slice has no room for the beats
-  in flight,
-* no slice has a free credit while packets are classified,
-* no reorder tag is free,
-* ``core_rst_n`` is asserted, or BIST holds the ingress.
+The BIST controller in the north pocket and the top's BIST engine in the
+east band, which also clears the top's SRAMs after reset, each send a hold
+that the ingress registers on arrival. ``in_tready`` therefore falls two
+cycles after either hold is raised. It is gated by a reset synchronizer of
+its own (``u_ingress_reset``), so it still falls as soon as ``core_rst_n``
+is asserted.
 
 Dispatcher
 ~~~~~~~~~~
@@ -92,7 +95,7 @@ Dispatcher
 The dispatcher takes the words of a beat in lane order and skips lanes with
 ``in_tkeep`` low. A beat is packed. A packet may start in any lane, the tail
 of one packet and the head of the next may share a beat, and at most one
-packet starts in a beat, so one beat writes at most two element buffers.
+packet starts in a beat, so one beat feeds at most two slices.
 With packed beats four elements a cycle are possible for every list length,
 and eight-SID packets keep all four slices busy, which is the peak load for
 IR drop. A beat with two first words is an interface error (see
@@ -101,51 +104,130 @@ IR drop. A beat with two first words is an interface error (see
 On a first word the dispatcher decides whether the packet is classified or
 takes the bypass, following the rule of *Kantele-ACL interface*,
 Classification. A classified packet goes to the least-loaded slice among
-those with a free credit. The load of a slice is the number of elements
-already committed to it, and ties are broken round robin. The choice and the
-load update form a one-cycle loop. Every packet, bypassed or not, is given a
-6-bit reorder tag.
+those with a free credit and room in its element buffer, and ties are broken
+round robin. The choice and the load update form a one-cycle loop. Every
+packet, bypassed or not, is given a 6-bit reorder tag.
+
+Load and room come from one count for each slice: the entries sent to it
+(masked lanes and close markers) less the ``consumed`` pulses received from
+it. A slice has room when its count is at most ``ELEMENT_ENTRIES - 5`` (123),
+which leaves space for a full beat and a close. The test reads a flag for
+each slice, registered from the count that includes the cycle's own entries,
+so a slice with room can take any beat in the next cycle. A packet starts
+only on a slice with room, and a beat of the open packet waits in the
+ingress while its slice has none. The count includes the entries in flight
+both ways, so it is never below the buffer's occupancy and no buffer can
+overflow. The load compare is also registered, so it reads every count as
+it stood after the cycle before, and the tail words of the beat in which a
+packet starts are left out of it.
 
 The dispatcher counts the words of the open packet against its list length.
 A packet is complete after ``n + 1`` words. It also runs the gap
 timer and detects the malformed cases listed under `Error cases`_.
 
-Element buffers
-~~~~~~~~~~~~~~~
+The dispatcher also keeps its own counts of what the east band frees, so
+that no loop through the choice leaves the west band. It counts each slice's
+credits (see `Packet queues and credits`_), the reorder tags in flight, and
+the entries of the merge's bypass queue (see `Merge`_). A tag is released by
+the reorder buffer's issue, which the dispatcher registers before it counts
+it.
 
-Each slice has a buffer of 28 elements, written up to four a cycle and read
-one a cycle. An entry holds the 48-bit locator, the two function bytes and a
-first flag (65 bits). The four buffers are 7,280 flops, the largest group of
-cells in the top. Their depth is derived under `Throughput`_.
+Every control from the north pocket is registered in the dispatcher on
+arrival: the close at power-off or BIST start, ``rail_fail``, the slice
+reset, CONTROL.enable, the On state and BIST busy, and with them the table
+command's fields and the sequencer's request pulse. They all arrive one
+cycle late and together, so the dispatcher sees events in the order in which
+the controllers raised them. A close therefore acts one cycle after the
+controller raises it. A packet whose first word is taken in that cycle can
+still go to a slice, and it is closed in the next cycle, with ``truncated``
+if it is incomplete.
 
 Packet queues and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slice has a packet queue of 8 entries. An entry holds the packet's
-reorder tag, list length, segments-left and error flags, and is written when
-the packet is dispatched. The free entries of a queue are the slice's
-credits. A slice returns its verdicts in its own packet order, so the merge
-pairs each slice verdict with the head of that slice's queue and frees the
-entry.
+Each slice has a packet queue (``acl_packet_queue``) of 8 entries. An
+entry holds the packet's reorder tag, list length, ``sl_range`` and
+``format`` flags and ``truncated`` mark, and then the slice's verdict. The
+queues stand in the east band beside the merge, because in the west band the
+loop of their pop through the merge missed setup by 878 ps after placement.
+The dispatcher sends each push and each truncate mark from a register, and
+the queue registers it again on arrival, long before the slice's verdict
+can follow. A slice
+returns its verdicts in its own packet order, so each verdict is paired with
+the oldest entry of its queue that has none, and the merge takes the head of
+a queue once its verdict is in.
 
-A packet holds its credit from dispatch (cycle 1 of the latency budget) to
-the merge queue (cycle ``10 + n``), so until cycle 13 at most for packets of
-0 to 3 SIDs. At one packet a cycle about 13 packets are in flight across the four
-slices, 3.3 a slice on average, and the 8 entries cover the imbalance of
-random lengths.
+The free entries of a queue are the slice's credits, and the dispatcher
+counts them. A slice's count rises by one when a packet is dispatched to it
+and falls by one with the queue's pop pulse, which the merge registers in
+the east band and the dispatcher registers again in the west band. The count
+includes the packets on their way to the queue and the pops on their way
+back, so a queue never overflows.
 
-Element links
-~~~~~~~~~~~~~
+A packet holds its credit from dispatch (cycle 1 of the latency budget)
+until its pop at the merge (cycle ``10 + n``) has passed both registers,
+which is cycle ``12 + n``, so 15 at most for packets of 0 to 3 SIDs. At one
+packet a cycle about 15 packets are in flight across the four slices, under
+4 a slice on average, and the 8 entries cover the imbalance of random
+lengths.
 
-Each slice has one link. It carries one word a cycle (an element, a table
-write, a table read or a close) from a top flop to a slice input flop, with
-no logic between them. The first element of a packet carries its list
-length and segments-left, taken from the packet's queue entry, and the slice
-derives every element's context from them. A slice never stalls.
+On a rail failure every entry still without a verdict is marked
+``bypass`` and ``rail_fail``. The queue does this 3 cycles after the
+failure, because the dispatcher sees the failure a cycle late and its
+pushes take two registers to arrive, so that pushes on their way are
+marked too.
 
-A pending table command takes each slice's next packet boundary ahead of
-buffered elements, so it waits at most one longest packet, and every packet
-sees one table state. The acknowledge rules are in *Kantele-ACL interface*,
+Beat link
+~~~~~~~~~
+
+The beat link register (``acl_beat_link``, instance ``u_beat_link``) in the
+west band drives every dispatched beat to all four slices: four 64-bit
+elements, a first flag for each lane, the list length and segments-left of
+the packet that starts in the beat, and a command field, with a lane mask
+and a select of its own for each slice. It goes from the top's flops to each
+slice's input register with no logic between them. The slice derives every
+element's context from the list length and segments-left that come with the
+first element. The signals and rules are given in *Slice partition
+interface*, Beat link, and the count under `Dispatcher`_ keeps every slice
+within its buffer, so a slice never refuses a beat.
+
+Closes
+~~~~~~
+
+The top sends a close on the beat link to the slice of the open packet in
+these cases:
+
+* the gap timer expires,
+* power-off or a BIST start closes the open packet,
+* a first word arrives before the open packet is complete, and the new
+  packet goes to another slice or to the bypass.
+
+When the new packet goes to the same slice, the top sends no close. The
+slice closes the packet itself when the new first element reaches its read
+side, and takes that element one cycle later. A close names the lane before
+which it takes effect, so the tail of one packet, its close and the head of
+the next can share a beat. In every case the packet queue marks the packet
+``truncated``. A close at power-off or BIST start acts one cycle after the
+controller raises it (see `Dispatcher`_).
+
+Table commands
+~~~~~~~~~~~~~~
+
+The table sequencer (``acl_table_seq``) sends a slice-table command on the
+beat link in a cycle without a beat, for which the dispatcher holds the
+ingress one cycle. A close has priority over a command in the same cycle. A
+write is sent once to all four slices and completes when every slice has
+pulsed ``rsp_valid``. A read selects one slice and completes with that
+slice's ``rsp_valid``. The sequencer sends no other command before that.
+
+Each slice holds the command and applies it at its next packet boundary,
+when the packet open at its read side has been taken to its last element or
+its close and before the next first element is taken. Applying takes one
+cycle in which the slice takes no entry. Every packet whose first element is
+taken after that cycle sees the new table, and every earlier one the old, so
+each packet sees one table state. A slice applies a command at most one
+longest packet and one cycle after it arrives, 129 cycles for 127 SIDs, as
+long as the words of its open packet keep arriving. The acknowledge bound at the register port is given in *Kantele-ACL interface*,
 Table commands.
 
 Bypass
@@ -153,15 +235,48 @@ Bypass
 
 A packet that is not classified goes from the dispatcher straight to the
 merge with ``bypass`` set, rule 0 and priority 0. It takes no credit and no
-element buffer entry, but it has a reorder tag, so it leaves in order with
-the classified packets around it. In Drain the older packets finish in the
+element buffer entry, but it has a reorder tag and an entry of the merge's
+bypass queue, so it leaves in order with the classified packets around
+it. In Drain the older packets finish in the
 slices while new ones take the bypass.
+
+Element buffer
+~~~~~~~~~~~~~~
+
+Each slice keeps the items of its stream (elements and close markers) in an
+element buffer of ``ELEMENT_ENTRIES`` = 128 entries, in four lane banks of
+32. An entry is 66 bits: the 64-bit element, a first flag and a close flag,
+so the buffer is 8,448 flops, the largest group of cells in the slice. Item
+``k`` of the stream, counted over all time, is written to bank ``k mod 4``
+at row ``(k / 4) mod 32``. A cycle gives a slice at most four items, so each
+bank takes at most one write a cycle, and an entry needs no write
+multiplexer, only the 4:1 select of its bank. Each entry is written on a
+gated clock of its own. One entry a cycle is read, in stream order.
+
+A header queue of 8 entries holds the list length and segments-left of each
+packet whose first element has arrived, and is read when that element is
+read. A slice holds at most 8 packets without a verdict, the credits of its
+packet queue, so 8 entries are enough. When the buffer is empty, the next
+item passes from the input register straight to the buffer output register,
+so an idle slice adds no cycle of latency.
+
+The depth comes from line rate. At 400 Gb/s and 1.042 GHz the port delivers
+48 bytes a cycle, three 128-bit words, so a packet of ``n`` SIDs arrives in
+no less than ``(n + 1) / 3`` cycles, while its slice needs ``n + 1`` cycles
+to read it. The buffer absorbs the difference, ``2(n + 1) / 3`` entries,
+which is 86 for the 127 SIDs that a segment routing header can hold. A
+packet goes whole to the least-loaded slice, and that slice may still hold a
+backlog when a long packet starts. In a repeating mix of 118, 78, 52 and 127
+SIDs at three words a cycle, every slice holds about 35 elements when the
+127-SID packet starts, which brings the need to about 121 entries. With the
+entries that the registered ``in_tready`` and the round trip of the
+``consumed`` pulse let in, the buffer is 128 entries, 32 a bank.
 
 Slice pipeline
 ~~~~~~~~~~~~~~
 
-Each slice has one pipeline, timed from the cycle in which the element is in
-the slice input register.
+Each slice has one pipeline, and its element buffer stands between the
+first two stages.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +284,12 @@ the slice input register.
    * - Stage
      - Work
    * - Input register
-     - Link word registered. The context of the element is formed.
+     - Link inputs registered. The beat's items are formed in stream order
+       and written to the element buffer.
+   * - Buffer output register
+     - Item read from the buffer, or from the input register when the buffer
+       is empty. The context of an element is formed. A close marker, or a
+       first element behind an incomplete packet, closes the open packet.
    * - Lookup 1
      - Field tables A and B read. Prefix match, first stage.
    * - Lookup 2
@@ -188,20 +308,31 @@ An SRAM read result drives the next SRAM's address in the same cycle (clock
 to output 0.22 ns, setup 0.05 ns, typical view only). The prefix table is
 held in flops, ``PREFIX_ENTRIES`` entries of which 20 to 32 are accepted.
 
-A table write reaches the tables between packets, and a table read returns
-``rsp_*`` a fixed number of cycles later. After ``rst_n`` rises the slice's
+A table command waits in a command register for the slice's next packet
+boundary (see `Table commands`_), and ``rsp_*`` follows a fixed number of
+cycles after it is applied. After ``rst_n`` rises the slice's
 BIST engine (``slice_bist``) clears its SRAMs and prefix table, then raises
 ``ready``.
 
 Merge
 ~~~~~
 
-The four slice returns (after their clamps) and the bypass each feed a short
-queue. The merge writes one verdict a cycle into the reorder buffer, with the
-tag, length and flags joined from the packet queue. The credits bound what a
-slice queue can hold, so no verdict is lost. The order in which waiting
-queues are served does not change the output order, because the reorder
-buffer restores it.
+The merge (``acl_merge``) has five sources: the heads of the four packet
+queues, each holding its slice's verdict (taken after the clamps) beside
+the tag, length and flags of its packet, and a bypass queue of 8 entries.
+It writes one verdict a cycle into the reorder buffer. The order in which
+waiting sources are served does not change the output order, because the
+reorder buffer restores it.
+
+The bypass queue takes the verdicts of bypassed packets, at most two a
+cycle (the open bypassed packet as it ends, and a new one that ends in its
+first beat). They come from the dispatcher's registers and are registered
+again on arrival. The merge returns each pop of a packet queue and of the bypass queue to the dispatcher
+as a registered pulse. The dispatcher's count of the bypass queue includes
+the entries on their way, and a beat that may need an entry waits unless
+the count leaves three entries free, one of them for a close that comes
+without a beat. The queue holds 8 entries, so that bypass traffic keeps its
+rate over this loop of several registers.
 
 Reorder buffer
 ~~~~~~~~~~~~~~
@@ -224,8 +355,8 @@ Verdict register
 
 The 160-bit verdict is the 128-bit action and the 32-bit status, registered
 at the east pins. ``out_tvalid`` comes from a flop through the reset gate
-described under `Resets`_. There is no ready, and the queue manager takes at most one
-verdict a cycle.
+described under `Resets`_. There is no ready, and the queue manager takes
+at most one verdict a cycle.
 
 Contexts and tags
 -----------------
@@ -235,7 +366,8 @@ an element is 0 for the outer source and 1, 2 or 3 (visited, active,
 pending) for a SID, from its index and segments-left. With the *final* flag
 it forms the 3-bit context ``{final, tag}``. The table of contexts is in
 *Kantele-ACL interface*, Element context. ``slice_context`` computes it from
-``link_len``, ``link_sl`` and the element's position in the packet.
+the packet's list length and segments-left in the header queue and the
+element's position in the packet.
 
 The *reorder tag* is the 6-bit number that the dispatcher gives a packet.
 It addresses the reorder buffer and travels in the packet queue.
@@ -313,8 +445,19 @@ withdrew from ending the first request after that reset.
 
 ``acl_regs`` makes the immediate checks of a table command and ends it with
 STATUS[9] where *Kantele-ACL interface*, Table commands, says so. Slice-table
-commands go to the element links, and action-table commands go to the action
-table.
+commands go to the table sequencer and the beat link, and action-table
+commands go to the action table.
+
+The table sequencer and the action table stand in the east band and
+register a command on arrival. The sequencer sends the dispatcher a request
+pulse, the dispatcher answers with a registered pulse once the command is on
+the beat link, and the sequencer registers each slice's ``rsp_valid`` and
+``rsp_data`` before it uses them. ``acl_regs`` in turn registers what comes
+back from the bands: a command's done, error and read data, the slices'
+ready, the busy flag of STATUS[8] and the dispatcher's error pulses. Each of
+these registers adds a cycle to a command, and STATUS and ERRORS show an
+event in the bands a cycle or two after it. The acknowledge bound of
+*Kantele-ACL interface*, Table commands, includes them.
 
 Power sequence
 --------------
@@ -347,7 +490,8 @@ normal cycle is summarized here.
      - Off request
      - Drain
    * - Drain
-     - every packet held by the slices has its verdict
+     - every packet held by the slices has its verdict, and no table command
+       is in flight
      - Off
 
 A rail failure in Reset, On or Drain skips Drain. Isolation asserts at once
@@ -364,6 +508,12 @@ first and isolation is released after it. On the way down isolation asserts
 first, then slice reset, clock stop and ``pwr_slice_en`` low, and the Off
 request is acknowledged last.
 
+The controller registers the idle flag of the bands, which is high when
+every credit is back at the dispatcher and no table command is in flight. In
+Drain it waits 5 cycles before it trusts the flag, because the close reaches
+the dispatcher a cycle after Drain starts and the flag takes two registers
+to come back.
+
 ``pwr_slice_en``, ``iso_n`` and the slice clock enables are driven from
 flops and forced on by ``scan_mode`` in gates after those flops. Scan shift
 data in the controller's flops can then never cut the slice rail or close the
@@ -372,21 +522,29 @@ clamps.
 Resets
 ------
 
-Each of ``core_rst_n``, ``cfg_rst_n`` and ``tap_trst_n`` enters through its
-own synchronizer (``reset_sync``, two DFFASRHQNx1 cells). It asserts at once,
+Each of ``core_rst_n``, ``cfg_rst_n`` and ``tap_trst_n`` enters through a
+synchronizer (``reset_sync``, two DFFASRHQNx1 cells). It asserts at once,
 releases on its own clock, and is bypassed in ``scan_mode``. Every register
 behind it resets synchronously, because the kit's scan flops have no
-asynchronous reset. The port of a domain
-is gated by its synchronized reset, so no port takes a transfer while the
-logic behind it is in reset.
+asynchronous reset. The port of a domain is gated by its synchronized reset,
+so no port takes a transfer while the logic behind it is in reset.
+
+The core reset's synchronizer (``u_core_reset``) stands in the north
+pocket. The west and east bands take its output through a one-flop stage
+each (``acl_reset_stage``, instances ``u_west_reset`` and ``u_east_reset``),
+which ``scan_mode`` holds released as it does the synchronizer, so the bands
+enter reset and leave it one cycle after the north pocket. ``in_tready`` and
+``out_tvalid`` are gated by synchronizers of their own on ``core_rst_n``
+(``u_ingress_reset`` in the west band, ``u_verdict_reset`` in the east band),
+so both still fall as soon as ``core_rst_n`` is asserted.
 
 Each reset's minimum length, and what a reset of one domain alone does, are
 defined in *Kantele-ACL interface*, Clocks and resets. The clock of a domain
 must run during its reset. A synchronous reset clears every register of its
-domain at the first edge after the synchronizer asserts, so each minimum
-length leaves margin for its domain. Each side of a crossing is reset by
-its own domain, and the outcome on the other side is the one stated for a
-reset of one domain alone.
+domain at the first edge after the synchronizer asserts, or at the second
+in the bands, so each minimum length leaves margin for its domain. Each side
+of a crossing is reset by its own domain, and the outcome on the other side
+is the one stated for a reset of one domain alone.
 
 The slices have a fourth reset, ``rst_n`` from the power controller. It is
 held in Off, in both Wait states and in Reset, where the slice clock runs.
@@ -407,9 +565,10 @@ Power control. This section says where each is found.
      - Found by
      - Carried by
    * - First word before the open packet is complete, gap timer expired,
-       Off request with a packet open
+       Off request or BIST start with a packet open
      - dispatcher
-     - close command to the slice, ``truncated`` in the packet queue
+     - close on the beat link, or the slice's own close (see `Closes`_),
+       ``truncated`` in the packet queue
    * - Word with no packet open
      - dispatcher
      - ERRORS.stray
@@ -424,12 +583,12 @@ Power control. This section says where each is found.
      - ``bypass`` and ``rail_fail`` on every packet in the packet queues,
        STATUS[7]
    * - Table command that cannot be carried out
-     - ``acl_regs``, or the link on a rail failure
+     - ``acl_regs``, or ``acl_table_seq`` on a rail failure
      - STATUS[9]
 
 The packet queues carry the flags beside each packet, so the merge joins
 them to the slice verdict and the status is complete without widening the
-links. On a rail failure the merge issues the verdicts of the packets in the
+returns. On a rail failure the merge issues the verdicts of the packets in the
 queues in order, without waiting for slice returns.
 
 Latency
@@ -444,11 +603,12 @@ throughput. The budget below reaches ``n + 14``, one cycle inside it.
    * - Cycle after the first word is taken
      - Where the first element is
    * - 1
-     - dispatcher writes the element buffer
+     - dispatcher decides, beat link register in the top
    * - 2
-     - link register in the top
-   * - 3
      - slice input register
+   * - 3
+     - buffer output register, through the element buffer or its bypass
+       when the buffer is empty
    * - 4 to 6
      - field, combine and combination reads
    * - 7
@@ -467,58 +627,63 @@ throughput. The budget below reaches ``n + 14``, one cycle inside it.
      - verdict register
 
 Each partition link has one register on each side. A link that cannot cross
-in one cycle may take the spare cycle, and no second link can. Bypassed
-packets do not pass the slices, and *Kantele-ACL interface* sets no bound
-on their latency.
+in one cycle may take the spare cycle, and no second link can. The budget
+holds when the slice's buffer is empty. Elements of earlier packets still in
+it are contention, which the bound excludes. Bypassed packets do not pass
+the slices, and *Kantele-ACL interface* sets no bound on their latency.
 
 Throughput
 ----------
 
 Each slice takes one element a cycle, so a packet of ``n`` SIDs costs
-``L = n + 1`` slice cycles, and four slices give four elements a cycle. At
-400 Gb/s long lists need three elements a cycle.
+``n + 1`` slice cycles, and four slices give four elements a cycle. At
+400 Gb/s long lists need three elements a cycle. A packet goes whole to one
+slice, and its element buffer lets that slice take the packet at line rate
+up to 127 SIDs, with the backlog derived under `Element buffer`_. Longer
+lists, up to 255 SIDs, are classified correctly but may run below line rate,
+since the ingress waits whenever the slice's buffer is full. The packet rate
+is set by the credits (see `Packet queues and credits`_) and by the
+dispatcher's one-cycle choice.
 
-A packet goes whole to one slice, so a long packet is limited by its
-slice's element buffer. A buffer of ``B`` entries that is filled at four and
-drained at one fills in ``B/3`` cycles, in which it accepts about ``4B/3``
-elements. The rest of the packet then enters at one a cycle, so the packet
-takes ``B/3 + (L - 4B/3) = L - B`` cycles and runs at ``L / (L - B)``
-elements a cycle. Three a cycle needs ``B >= 2L/3``.
+The testbench prints each rate and the latency as a FIGURE line. The goals
+are those of *Kantele-ACL interface*, Latency and throughput.
 
 .. list-table::
    :header-rows: 1
 
-   * - SIDs
-     - ``L``
-     - Elements a cycle with ``B`` = 28
-   * - up to 32
-     - up to 33
-     - at least 3 (``B`` needed 22)
-   * - 41
-     - 42
-     - 3, the last list length that holds it
-   * - 63
-     - 64
-     - 1.8
-   * - 127
-     - 128
-     - 1.3
+   * - FIGURE
+     - Run
+     - Traffic
+     - Measured
+   * - ``sustained_elements_per_kcycle``
+     - ``test=workload``
+     - eight-SID packets, a full beat every cycle
+     - 4000
+   * - ``sustained_packets_per_kcycle``
+     - ``test=short_packets``
+     - random packets of 0 to 3 SIDs, one packet a beat
+     - 1000
+   * - ``long_list_elements_per_kcycle``
+     - ``test=long_lists``
+     - random mix of 8 to 32 SIDs, a full beat every cycle
+     - 4000
+   * - ``very_long_list_elements_per_kcycle``
+     - ``test=over_32``
+     - the lowest of four parts, each at a full beat every cycle:
+       back-to-back packets of 63 SIDs (4000) and of 127 SIDs
+       (4000), the repeating mix of 118, 78, 52 and 127 SIDs
+       (3469) and that of 108, 72, 48 and 127 SIDs
+       (3545)
+     - 3469
+   * - ``verdict_latency_over_n_max``
+     - ``test=latency``
+     - single packets of 0 to 32 SIDs with gaps, short packets right behind
+       long ones, counted only for packets with no earlier verdict
+       outstanding
+     - 14
 
-So 28 entries hold three elements a cycle up to 32 SIDs with margin, and up
-to 41 SIDs at the limit. Longer lists, up to the 127 SIDs that an SRH can
-hold, are classified correctly at the lower rate. This shortfall is open
-(see *Kantele-ACL design review*, C6).
-
-Note that ``B`` is the depth at which ``in_tready`` falls, not the 28
-entries. Because ``in_tready`` comes from a flop and the inputs are
-registered, the buffer must keep room for the beats in flight. A 32-SID list
-needs ``B`` of at least 22, so the ready logic may keep at most six entries
-in reserve. With four kept, ``B`` = 24 holds three a cycle up to ``L`` = 36
-(35 SIDs).
-
-The packet rate is set by the credits (see `Packet queues and credits`_) and
-by the dispatcher's one-cycle choice. The testbench prints each rate and the
-latency as a FIGURE line (see `Verification`_).
+The rate figures count elements or packets over a thousand cycles. The
+measured column is the bench on the RTL of commit 590351e.
 
 Test
 ----
@@ -529,17 +694,24 @@ engine's write path also clears the SRAMs after reset. The BIST controller
 (``acl_bist_ctrl``) runs in ``core_clk`` and is started from the TAP data
 register (``acl_tdr``) on ``tck``. The start crosses as a toggle through a
 two-flop synchronizer, done and busy cross back the same way, and the 19
-fail bits are captured when the synchronized done is high. The register
+fail bits are captured when the synchronized done is high. The controller
+registers the engines' done and fail bits and the idle flag of the bands on
+arrival. After it raises the ingress hold it waits 6 cycles before it trusts
+the idle flag, because the hold reaches the ingress a cycle late and the
+flag takes two registers to come back, so that a beat taken as
+``in_tready`` falls is counted. The register
 fields and the run's effect on traffic are defined in *Kantele-ACL
 interface*, TAP test data register.
 
-Scan has 24 chains: four in each slice and eight in the top, none over 1,500
+Scan has 36 chains: four in the top and eight in each slice, none over 1,500
 flops. The scan ports are declared in the RTL, the flow stitches the chains,
 and ``scan_out`` is gated by ``scan_mode``, so it is constant in functional
-modes. The top needs eight chains because the element buffers alone are
-7,280 flops, more than four chains of 1,500 can hold. A slice's prefix table
-is 1,652 flops of its 6,000. What ``scan_mode`` forces is listed in
-*Kantele-ACL interface*, Scan.
+modes. A slice needs eight chains because it holds 10,513 flops,
+8,448 of them in the element buffer and ``59 x PREFIX_ENTRIES`` in the prefix
+table. The top, with 3,966 flops, needs four. The flow's stitching gives
+chains of 987 to 989 flops in the top and 1,308 to 1,315 in a slice, so a
+load takes 1,315 ``tck`` cycles. What
+``scan_mode`` forces is listed in *Kantele-ACL interface*, Scan.
 
 Memories
 --------
@@ -691,82 +863,161 @@ slices keep no state through an off.
 Floorplan
 ---------
 
-The die is a 1.6:1 rectangle, planned at 320 x 200 um. The four partitions
+The die is a 1.6:1 rectangle of 399.6 x 249.75 um, sized from the
+partitions (see `Sizes`_). The four partitions, each 156.222 x 98.28 um,
 stand in two columns with 12 um channels between them, with the top's bands
 to the west and east and its pockets to the south and north. Every slice is
-placed R0, so the west column's verdict outputs and the east column's link
-inputs both face the vertical channel.
+placed R0.
 
-.. list-table:: Planned placement, lower left corner (um)
+The outline follows from the partition width ``w`` and height ``h``, the
+west band ``b`` of 30 um, the channels of 12 um and the south pocket of
+40 um. The die is ``H`` high, the west column's ``52 + 2h`` and the core
+margin of 1.08 um, rounded up to whole rows, and ``W`` = 1.6 ``H`` wide,
+rounded up to whole sites. The east band takes the rest of the width,
+``e = W - b - 2w - 12``. The table gives the lower left corners from these
+rules. ``place_macro`` aligns a slice's pins to the tracks, which can move
+it by a few hundredths of a um.
+
+.. list-table:: Outlines, lower left corner (um)
    :header-rows: 1
 
    * - Object
      - x
      - y
      - Size
-   * - West band (ingress, dispatcher, element buffers)
+   * - West band
      - 0
      - 0
-     - 30 x 200
+     - ``b`` x ``H``
    * - ``u_slice2``
-     - 30
+     - ``b`` (30)
      - 40
-     - 116 x 72
+     - ``w`` x ``h``
    * - ``u_slice0``
-     - 30
-     - 124
-     - 116 x 72
+     - ``b`` (30)
+     - ``52 + h`` (150.28)
+     - ``w`` x ``h``
    * - Vertical channel
-     - 146
+     - ``b + w`` (186.222)
      - 0
-     - 12 x 200
+     - 12 x ``H``
    * - ``u_slice3``
-     - 158
-     - 0
-     - 116 x 72
+     - ``b + w + 12`` (198.222)
+     - 1.08, the core edge
+     - ``w`` x ``h``
    * - ``u_slice1``
-     - 158
-     - 84
-     - 116 x 72
-   * - East band (merge, reorder buffer, action table, verdicts)
-     - 274
+     - ``b + w + 12`` (198.222)
+     - ``13.08 + h`` (111.36)
+     - ``w`` x ``h``
+   * - East band
+     - ``b + 2w + 12`` (354.444)
      - 0
-     - 46 x 200
+     - ``e`` x ``H``, ``e`` = 45.156
    * - Keep-out
-     - 110.5
+     - ``0.4 W - 17.5`` (142.34)
      - 0
      - 35 x 35
 
-The sizes add up as follows. The width is 30 + 116 + 12 + 116 + 46 = 320 um.
-A column is 40 + 72 + 12 + 72 = 196 um high, within the 200 um that 1.6:1
-gives, so the north pocket above ``u_slice1`` is 44 um and 4 um remain above
-``u_slice0``. The partitions are sized at 53% utilization (see `Sizes`_).
+The west column stands on the south pocket and reaches within 1.19 um of
+the die's north edge. The east column stands on the core's south edge and
+leaves a north pocket of ``H - 13.08 - 2h`` (40.11 um) above ``u_slice1``.
 
 The keep-out for the chip's voltage and process monitor is 35 x 35 um on the
-south edge, centred 40% from the west edge (x = 128 um at 320 um). It gets a
-placement blockage and routing blockages on M1 to M7, so only M8 and M9 cross
-it. It lies under the west column's footprint in the south pocket, 5 um below
-``u_slice2`` and 12.5 um west of ``u_slice3``. The pocket west of it (x from
-30 to 110.5 um) holds top logic.
+south edge, centred 40% from the west edge. It gets a placement blockage and
+routing blockages on M1 to M7, so only M8 and M9 cross it. It lies in the
+south pocket, 5 um under ``u_slice2``, which requires ``0.4 W - 17.5`` to be
+at least ``b`` and ``0.4 W + 17.5`` at most ``b + w``.
 
-The west band holds the ingress registers, the dispatcher and the element
-buffers. The links to the east column run along the west column's
-horizontal channel and then the vertical channel, because the keep-out fills
-the east end of the south pocket. The longest link, to ``u_slice3``, is
-about 130 um east and 50 um south, and must cross in one cycle.
+Global placement keeps each of the top's units in a region, chosen by
+instance name.
 
-The east band holds the merge, the reorder buffer and the two action SRAMs
-with their pins facing the logic, and the verdict registers at the east pins.
-The three macros are at most 16.72 um wide and 196 um tall together, so they
-can stand in one column and leave about 29 um of the band for logic.
+.. list-table:: Regions of the top's units
+   :header-rows: 1
 
-The north pocket holds the register port, the TAP data register, the BIST
-controller and the power controller under their north pins. ``core_clk``
-enters at the north end of the vertical channel.
+   * - Region
+     - Units
+   * - West band
+     - ingress register ``u_ingress``, dispatcher ``u_dispatch``, beat link
+       register ``u_beat_link``, the band's reset stage ``u_west_reset`` and
+       the ``in_tready`` reset synchronizer ``u_ingress_reset``, with the
+       ingress pins on the west edge
+   * - East band
+     - merge ``u_merge``, reorder buffer ``u_reorder`` with its register
+       file, action table ``u_action`` with the two action SRAMs and the
+       verdict register at the east pins, top BIST engine ``u_top_bist``,
+       table sequencer ``u_table_seq``, the four packet queues, the band's
+       reset stage ``u_east_reset`` and the ``out_tvalid`` reset
+       synchronizer ``u_verdict_reset``
+   * - North pocket, above the east column
+     - ``u_cfg_port``, ``u_regs``, ``u_power``, ``u_tdr``, ``u_bist_ctrl``,
+       ``u_scan_out``, the reset synchronizers ``u_core_reset``,
+       ``u_core_reset_cfg``, ``u_cfg_reset`` and ``u_tap_reset``, and the
+       two clock muxes, under their north pins
+   * - A strip of 3 um beside each slice's east edge
+     - that slice's clamps and clock gate, on the always-on side
+   * - South pocket
+     - the keep-out, and no cells, so that no net runs east through the gap
+       between the keep-out and ``u_slice2`` (runs/top_routing.rst)
 
-Inside a slice the four SRAMs stand in a row with pin channels between them
-(41.8 um of macro width, 42 um of the partition's 72 um height), with the
-prefix table near the input side and the packet merge near the output side.
+The east band's three SRAMs stand in one column, from south to north the
+action table's low bank, the reorder buffer and the action table's high
+bank. They are mirrored, so that their pins face the logic east of them, and
+the reorder buffer stands level with the east column's horizontal channel,
+where the west column's returns arrive.
+
+Every slice input stands on the slice's west edge, beside the beat link,
+with ``core_clk`` at the middle of that edge, and every output leaves on the
+east edge (see *Slice partition interface*, Pins). No other edge faces open
+space in every instance, because the north edge of ``u_slice0`` lies at the
+die's north edge and the south edge of ``u_slice3`` at its south edge.
+``core_clk`` enters the die at the north end of the vertical channel.
+
+The west column takes the beat link straight across the west band's east
+edge. The east column takes it through the west column's horizontal channel
+and the vertical channel, and the west column's returns reach the east band
+through the vertical channel and the east column's horizontal channel. The
+table counts the top's wires in each channel against the tracks of M4 to M7
+across its 12 um (M4 at 0.048 um, M5 at 0.048 um, M6 at 0.064 um and M7 at
+0.064 um), and leaves M2 and M3 to the cells. Each slice's 89 returns are
+counted as crossing to the east band, which is a bound for ``consumed`` and
+``ready``, since they turn back to the dispatcher. The 12 inputs of a slice
+besides the beat link (``core_clk``, ``rst_n``, ``bist_start``, ``scan_en``
+and ``scan_in``) come from the clock gate, the north pocket and the scan
+ports, and are counted in every channel through which they may reach the
+slice's west edge.
+
+.. list-table:: Channel wires
+   :header-rows: 1
+
+   * - Channel
+     - Wires
+     - Tracks
+   * - West column's horizontal channel
+     - 314 at most, the beat link to the east column (280 shared, 5 own for
+       each east slice) and the 24 other inputs of ``u_slice0`` and
+       ``u_slice2``
+     - 437 on M4 and M6
+   * - Vertical channel, between the two horizontal channels
+     - 394, the branch of the beat link to ``u_slice3`` (285) with its 12
+       other inputs, the returns of ``u_slice0`` (89) and the 8 scan outputs
+       of ``u_slice2`` on their way to the north pocket
+     - 437 on M5 and M7, less the M7 supply straps
+   * - East column's horizontal channel
+     - 178, the returns of ``u_slice2`` and ``u_slice0``
+     - 437 on M4 and M6
+
+The vertical channel stays within 394 wires only if the branch to
+``u_slice1`` and the returns of ``u_slice2`` keep out of its part between
+the two horizontal channels, which is 26.92 um high. A slice's link pins must
+therefore stand at least 26.92 um above its south edge, and its returns at
+least 26.92 um below its north edge. Each other input of ``u_slice1`` that
+stands lower adds one wire. The counts hold without the slice's M6
+corridors.
+
+Inside a slice the element buffer stands at the link inputs on the west
+side, the four SRAMs stand in a row with pin channels between them
+(41.8 um of macro width, 42 um high), the prefix table is near the input
+side and the packet merge near the output side.
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -782,12 +1033,26 @@ prefix table near the input side and the packet merge near the output side.
      - 161
    * - North
      - ``cfg_*``, ``tap_*``, ``pwr_*``, ``scan_*``, clocks and resets
-     - 147
+     - 171
    * - South
      - none
      - 0
 
-The 522 ingress pins on the 200 um west edge are one pin every 0.38 um.
+.. list-table:: Bumps on the 50 um grid of each rail
+   :header-rows: 1
+
+   * - Rail
+     - Where
+     - Bumps
+   * - ``VDD_SLICE``
+     - supply positions over the partitions
+     - 24
+   * - ``VDD``
+     - the other supply positions
+     - 16
+   * - ``VSS``
+     - offset by half a pitch from the supply positions
+     - 32
 
 .. list-table:: Layers
    :header-rows: 1
@@ -795,9 +1060,11 @@ The 522 ingress pins on the 200 um west edge are one pin every 0.38 um.
    * - Layers
      - Use
    * - M1 to M6
-     - partition signals, partition grid with pins on M6
+     - partition signals and grid, with the partition's supply pins on M6,
+       and top signals in the channels and on the tracks that a slice's
+       abstract leaves free on M4 and M6
    * - M7
-     - top signals, the only layer on which top nets cross a partition
+     - top signals, over the partitions too, and the top's M7 supply straps
    * - M8, M9
      - power straps of the top, fed from the bumps
 
@@ -881,17 +1148,14 @@ Every timing exception has a written reason in the constraints.
 Sizes
 -----
 
-The floorplan is sized from the first synthesis. The planned values below
-follow from the estimates. The measured column comes from the first
-synthesis of each level (run ``base``, ``PREFIX_ENTRIES`` at 32), and
-runs/floorplan.rst derives the sizes from it.
-
-Both levels are off the estimates. A slice counts about three quarters of
-its 24,000, although ``PREFIX_ENTRIES`` is at the largest accepted value,
-and the prefix table is most of it. The top counts more than twice its
-14,000 and exceeds the ceiling of 28,000 of the specification's limits.
-Most of the top's flops (7,756 of 11,269) are in the element buffers. The
-block as a whole is within 5% of 110,000.
+The floorplan is sized from the synthesis of revision 2, with
+``PREFIX_ENTRIES`` at 20, and runs/floorplan.rst derives the
+sizes from it. The estimates are the customer's, and the planned counts
+follow from the units of revision 2. A slice grows from its former 17,843
+cells mainly by the element buffer's 8,448 flops and its read multiplexer,
+and the top loses the four element buffers and links that it held. The
+measured counts are the flow's synthesis of commit 590351e, read by
+``make slice-cell-count`` and ``make top-cell-count``.
 
 .. list-table::
    :header-rows: 1
@@ -900,21 +1164,27 @@ block as a whole is within 5% of 110,000.
      - Formula
      - Estimate
      - Measured
+   * - ``ELEMENT_ENTRIES``
+     - see `Element buffer`_
+     - 128, 8,448 flops
+     - fixed
+   * - ``PREFIX_ENTRIES``
+     - the value within 20 to 32 that brings the cell counts nearest the
+       estimates
+     - 28 planned
+     - 20
    * - Slice cells
      -
-     - 24,000 (12,000 to 15,000 counting the planned units)
-     - 17,843, of which 10,829 logic, 2,351 flops, 2,282 buffers and 2,381
-       inverters
+     - 24,000 (30,000 to 36,000 planned)
+     - 31,545, of which 10,513 flops
    * - Top cells
      -
-     - 14,000 (15,000 to 20,000 counting the planned units, element buffers
-       about 9,700)
-     - 33,127, of which 16,714 logic (183 clock gates), 11,269 flops, 2,519
-       buffers and 2,625 inverters
+     - 14,000 (about 16,000 planned)
+     - 17,210, of which 3,966 flops
    * - Block cells
      - 4 x slice + top
-     - 110,000
-     - 104,499
+     - 110,000 (136,000 to 160,000 planned)
+     - 143,390
    * - Slice SRAM area
      - 3 x 351.12 + 702.24 um2
      - 1,755.6 um2
@@ -923,28 +1193,28 @@ block as a whole is within 5% of 110,000.
      - 2 x 1,404.48 + 234.08 um2
      - 3,043.0 um2
      - fixed
-   * - Partition core
-     - (slice cell area + slice SRAM area) / 0.53
-     - 116 x 72 um (8,352 um2)
-     - 112.32 x 69.66 um (7,824 um2, scan flops counted)
-   * - Die width
-     - west band + 2 x partition width + 12 um + east band
-     - 320 um
-     - 316.98 um
-   * - Die height
-     - width / 1.6, at least 40 um + 2 x partition height + 12 um
-     - 200 um
-     - 198.18 um
-   * - Keep-out x
-     - 0.4 x die width -/+ 17.5 um
-     - 110.5 to 145.5 um
-     - 109.29 to 144.29 um
+   * - Partition
+     - core of (slice cell area + scan swap + slice SRAM area) / 0.53,
+       plus a margin of 1.08 um on each side
+     -
+     - 156.222 x 98.28 um
+   * - Die height ``H``
+     - ``52 + 2h + 1.08``, rounded up to whole rows
+     - about 250 um
+     - 249.75 um
+   * - Die width ``W``
+     - 1.6 ``H``, rounded up to whole sites
+     - about 400 um
+     - 399.6 um
+   * - East band ``e``
+     - ``W - b - 2w - 12``
+     -
+     - 45.156 um
 
-At 116 x 72 um and 53%, a partition has 0.53 x 8,352 - 1,755.6 = 2,671 um2
-for cells, 0.111 um2 a cell at the estimate of 24,000. If the first synthesis
-gives about 15,000 cells of that size, the same partition starts near 42%, so
-it is resized then. The cell ceilings of the limits are twice the estimates
-(48,000 a slice, 28,000 the top).
+The cell ceilings of the specification's limits are twice the estimates,
+48,000 for a slice and 28,000 for the top. Note that at the planned counts
+the block exceeds the customer's 110,000 cells, because the element buffers
+that line rate needs are 33,792 flops in all.
 
 Verification
 ------------
@@ -958,58 +1228,45 @@ specification and *Kantele-ACL interface* against the reference model
 
    * - Run
      - Traffic and checks
-     - FIGURE
    * - ``test=workload``
-     - eight-SID packets, a full beat every cycle, power activity
-     - ``sustained_elements_per_kcycle``
+     - the traffic of ``sustained_elements_per_kcycle`` (see `Throughput`_),
+       and the activity for power
    * - ``test=short_packets``
-     - random packets of 0 to 3 SIDs, one packet a beat
-     - ``sustained_packets_per_kcycle``
+     - the traffic of ``sustained_packets_per_kcycle``
    * - ``test=long_lists``
-     - random mix of 8 to 32 SIDs, a full beat every cycle
-     - ``long_list_elements_per_kcycle``
-   * - ``test=latency``
-     - single packets of 0 to 32 SIDs with gaps, short packets right behind
-       long ones
-     - ``verdict_latency_over_n_max``
-   * - ``test=table_traffic``
-     - table writes and reads during sustained traffic, the wait bound, one
-       table state for each packet, wide entries under traffic, every prefix
-       entry filled, read back, probed bit by bit and read again after a
-       power cycle
-     -
-   * - ``test=malformed``
-     - every case of Malformed packets, every status field
-     -
+     - the traffic of ``long_list_elements_per_kcycle``
    * - ``test=over_32``
-     - lists of 33 SIDs or more, correct verdicts, rate measured (its goal
-       of 3000 is open, see *Kantele-ACL design review*, C6)
-     -
+     - lists of 33 to 127 SIDs and of 255 SIDs with correct verdicts, then
+       the traffic of ``very_long_list_elements_per_kcycle``
+   * - ``test=latency``
+     - the traffic of ``verdict_latency_over_n_max``
+   * - ``test=table_traffic``
+     - table writes and reads during the very-long-list traffic and during
+       sustained traffic, every verdict against the model, the wait bound of
+       *Kantele-ACL interface*, Table commands, one table state for each
+       packet, wide entries under traffic, every prefix entry filled, read
+       back, probed bit by bit and read again after a power cycle
+   * - ``test=malformed``
+     - every case of Malformed packets and every status field, a truncated
+       packet followed in the same beat by the next packet on the same
+       slice, and gap-timer closes during traffic
    * - ``test=power``
      - off and on, short off with a slowly discharging rail, rail failure
-       while on, table access while off or clearing, ``scan_mode`` check
-     -
+       while on, table access while off or clearing, slice-table writes right
+       after On and in ``func_off``, ``scan_mode`` check
    * - ``test=reset_single``
      - each reset alone in mid-traffic at its minimum length, an access in
        the first cycle after it ends
-     -
    * - ``test=reset_all``
      - resets together from a random start state, in each cycle of a
        crossing transfer
-     -
    * - ``test=bist``
      - BIST through the data register, done and fail capture, no slice
        ready while BIST is busy
-     -
    * - ``test=power_events``
      - Off and On requests swept across the power sequence, rail failures
        swept across On requests and slice-table commands, table commands
        behind an open packet at a failure
-     -
-
-The rate figures count elements or packets over a thousand cycles, and
-their goals are the rates of *Kantele-ACL interface*, Latency and
-throughput. The latency figure is held to the bound given there.
 
 Besides the testbench, the project runs a scan shift simulation through
 every chain, a four-state simulation in which no control output is unknown
@@ -1021,27 +1278,24 @@ after the reload of a small rule set the verdicts match the reference model.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit ``cc09ea8``. Its last changes
-came from failing runs of the testbench (``test=power_events``: a lost On
-request after a rail failure, and a slice-table command that was never
-answered when accepted in the cycle after a failure). From the freeze on,
+The RTL of revision 1 was frozen at commit ``cc09ea8``. From the freeze on,
 every RTL change needs a reason from a report, a review or a failing test,
-and its commit names that reason.
+and its commit names that reason. Revision 2 is such a change. Its reasons
+are C6 and V1 to V5 of *Kantele-ACL design review*, and the first routed
+top (runs/top_routing.rst and runs/top_clock_tree.rst), where placement
+spread the top's element buffers over the die, global route overflowed and
+the buffers' clock-gate enables missed setup. The change that those runs
+asked for in the buffers' write enables lapses, because revision 2 removes
+the buffers from the top.
 
-The first routed runs already call for two changes, each with its report:
+The first routed runs also call for this change:
 
 .. list-table::
    :header-rows: 1
 
    * - Change
      - Reason
-   * - Take the element buffers' write enables from registers, so that the
-       entry clock gates and write pointers no longer sit at the end of the
-       path from the packet queues' credits through the dispatcher
-     - runs/top_clock_tree.rst: the gate enables miss by up to 434 ps and the
-       write pointers by 70 ps after the tree, at the slow corner
    * - Load the action table's read bank and verdict status only with a
        valid verdict
      - runs/off_on_sim.rst: an unknown from the reorder buffer's unread
        output register reaches them before the first verdict
-

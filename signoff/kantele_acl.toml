@@ -162,9 +162,3 @@ model = ["models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
-
-# Coverage
-[[coverage.exclude]]
-module = "acl_action"
-text = ["if (!tcmd_valid) begin"]
-reason = "the registers lower tcmd_valid on the done pulse, which is the same edge that moves the action sequencer from ANSWER to FINISH, so FINISH always sees it low"
