@@ -11,17 +11,30 @@ include flow/flow.mk
 SIGNOFF_OUT = build/signoff
 CHECK_CORES ?= $(shell nproc)
 
-.PHONY: ci bench coverage mutants early early-slice early-top
+.PHONY: ci ci-bench ci-flow bench coverage mutants early early-slice early-top
 .PHONY: scan-sim four-state pictures clean signoff signoff-build bump-sources
 
 PICTURE_STAGE ?= 3_place
 
-# Continuous integration: the bench, its coverage and its mutants on RTL, the
-# slice through placement with the flow's own checks, early sign-off of both
-# levels and the floorplan and scan check of the placed slice. The top's
-# early run takes the slice's views from placement, so that CI stays short.
+# Continuous integration: the bench, its coverage and its mutants on RTL,
+# and beside them the slice through placement with the flow's own checks,
+# early sign-off of both levels and the floorplan and scan check of the
+# placed slice. The two streams run at once, because the slice of revision
+# 2 (31,500 cells) takes about twice as long to place as the first one did.
+# The flow stream takes four cores, since its placement keeps no more than
+# three busy, and the mutants take the rest. The top's early run takes the
+# slice's views from placement, so that CI stays short.
+CI_FLOW_CORES ?= 4
+CI_BENCH_CORES = $(shell cores=$$(( $(CHECK_CORES) - $(CI_FLOW_CORES) )); echo $$(( cores < 1 ? 1 : cores )))
+
 ci:
-	$(MAKE) SLICE_VIEW_SOURCE=3_place bench coverage mutants early-slice slice-abstract early-top check-floorplan-slice
+	$(MAKE) -j 2 ci-bench ci-flow
+
+ci-bench:
+	$(MAKE) -j 1 CHECK_CORES=$(CI_BENCH_CORES) bench coverage mutants
+
+ci-flow:
+	$(MAKE) -j 1 SLICE_VIEW_SOURCE=3_place NUM_CORES=$(CI_FLOW_CORES) CHECK_CORES=$(CI_FLOW_CORES) early-slice slice-abstract early-top check-floorplan-slice
 
 # Testbench on RTL, with the lock and design rules
 bench:

@@ -47,6 +47,19 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 
+# Repair after routing
+# flow/post_route_repair.tcl reads the routed layout, repairs it on the
+# extracted parasitics and routes the changed nets again, in rounds until
+# no slew, capacitance or fanout violation is left. The global route's
+# estimate read the two worst nets of slice run 8 at 308 and 319 ps, the
+# extraction at 361 and 368 ps, against a limit of 320 ps. The slew margin
+# (%) covers the new nets, which the placement estimate alone sees before
+# they are routed. The slack margins are in ps.
+export ROUTE_REPAIR_ROUNDS = 2
+export ROUTE_REPAIR_SLEW_MARGIN = 10
+export ROUTE_SETUP_MARGIN = 10
+export ROUTE_HOLD_MARGIN = 10
+
 # Constraint and layout checks
 export CHECK_TCL = $(FLOW_SCRIPTS)/checks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/post_floorplan.tcl

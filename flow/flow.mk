@@ -18,7 +18,8 @@ SLICE_RESULTS = $(BUILD)/acl_slice/results/asap7/acl_slice/$(SLICE_VARIANT)
 TOP_RESULTS = $(BUILD)/kantele_acl/results/asap7/kantele_acl/$(TOP_VARIANT)
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract top-shift-hold
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-route-repair slice-final slice-abstract
+.PHONY: top-shift-hold top-route-repair
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final
 .PHONY: cell-count slice-cell-count top-cell-count slice-timing top-timing ir-estimate
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top
@@ -36,10 +37,24 @@ slice-place:
 slice-cts:
 	$(SLICE_FLOW) cts
 
+# After detailed route, a session of its own repairs the routed slice on
+# its extracted parasitics and routes the changed nets again
+# (flow/post_route_repair.tcl). Its database, 5_4_route_repair.odb, then
+# stands in for 5_route.odb, which the final stage reads.
 slice-route:
 	$(SLICE_FLOW) route
+	$(MAKE) slice-route-repair
 
-slice-final:
+slice-route-repair: $(SLICE_RESULTS)/5_4_route_repair.odb
+
+$(SLICE_RESULTS)/5_4_route_repair.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(PROJECT_ROOT)/flow/post_route_repair.tcl
+	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
+	cp $@ $(SLICE_RESULTS)/5_route.odb
+
+$(SLICE_RESULTS)/5_3_fillcell.odb:
+	$(SLICE_FLOW) route
+
+slice-final: slice-route
 	$(SLICE_FLOW) finish
 
 # Write the views one corner a session, so that each Liberty keeps its own
@@ -60,7 +75,7 @@ $(SLICE_RESULTS)/3_place.odb:
 	$(SLICE_FLOW) place
 
 $(SLICE_RESULTS)/6_final.odb:
-	$(SLICE_FLOW) finish
+	$(MAKE) slice-final
 
 # Top
 # The top takes the slice's views as they stand and never rebuilds the
@@ -94,10 +109,21 @@ $(TOP_RESULTS)/4_2_shift_hold.done: $(TOP_RESULTS)/4_1_cts.odb $(PROJECT_ROOT)/f
 	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_shift_hold
 	touch $@
 
+# The top's routed layout takes the same repair as the slice's
 top-route: top-cts
 	$(TOP_FLOW) route
+	$(MAKE) top-route-repair
 
-top-final: top-cts
+top-route-repair: $(TOP_RESULTS)/5_4_route_repair.odb
+
+$(TOP_RESULTS)/5_4_route_repair.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(PROJECT_ROOT)/flow/post_route_repair.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
+	cp $@ $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_3_fillcell.odb:
+	$(TOP_FLOW) route
+
+top-final: top-route
 	$(TOP_FLOW) finish
 
 # Project reports and checks

@@ -11,14 +11,14 @@ proc port_names {patterns} {
   return $names
 }
 
-# Take the links on the west edge and return verdicts and reads on the east.
-# Clock, reset, ready, BIST and scan face the top's north pocket, where the
-# power controller, BIST controller and scan ports are, with the clock at
-# the middle of the north edge.
+# Take the beat link on the west edge, next to the element buffer, with
+# the clock at the middle of that edge, and the reset, BIST start and scan
+# inputs beside it. Every output leaves on the east edge: verdicts, table
+# responses, the consumed pulse, ready and the BIST results, which pass
+# the top's clamps on their way to the east band, and the scan outputs.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set middle [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
-set_io_pin_constraint -region left:* -pin_names [port_names link_*]
-set_io_pin_constraint -region right:* -pin_names [port_names {vrd_* rsp_*}]
-set_io_pin_constraint -region top:[expr {$middle - 2}]-[expr {$middle + 2}] -pin_names [port_names core_clk]
-set_io_pin_constraint -region top:* -pin_names [port_names {rst_n ready bist_* scan_*}]
+set middle [expr {[[$block getDieArea] yMax] / 2.0 / $dbu}]
+set_io_pin_constraint -region left:[expr {$middle - 2}]-[expr {$middle + 2}] -pin_names [port_names core_clk]
+set_io_pin_constraint -region left:* -pin_names [port_names {link_* rst_n bist_start scan_en scan_in*}]
+set_io_pin_constraint -region right:* -pin_names [port_names {vrd_* rsp_* consumed ready bist_done bist_fail* scan_out*}]

@@ -1,4 +1,3 @@
 # After the slice's power grid
 
 source $::env(FLOW_SCRIPTS)/post_pdn.tcl
-source $::env(FLOW_SCRIPTS)/slice_corridors.tcl

@@ -1,13 +1,23 @@
 Floorplan sizes
 ===============
 
+The slice of the current flow is 156.222 x 98.28 um (core 154.062 x 96.12),
+so the rule below gives a die of 399.6 x 249.75 um with an east band of
+45.156 um. The tables of this record were first worked for an earlier slice
+trial of 163.674 x 102.33 um. The rule is the same, and only the figures
+move. Two of the record's inputs have changed since: the slice's clock,
+reset, BIST start and scan pins now stand on its west edge and its scan
+outputs on its east edge (none on the north edge, which for ``u_slice0``
+lies on the die's edge), and the packet queues stand in the east band.
+The specification's Floorplan section gives the current counts.
+
 The top's outline follows from the slice's outline and a few fixed
 widths. ``flow/top/config.mk`` computes it from ``SLICE_WIDTH`` and
-``SLICE_HEIGHT``, which must equal the slice views' size
-(``flow/top_macros.tcl`` stops on any other). The figures below are for the
-slice outline of 163.674 x 102.33 um, the placed revision 2 slice whose views
-the top was built on. When the slice's own floorplan changes, you set the two
-values and the rest follows.
+``SLICE_HEIGHT``, which it reads from the slice's abstract
+(``flow/top_macros.tcl`` checks the size again). The figures below are for
+the slice outline of 163.674 x 102.33 um, the placed revision 2 slice whose
+views the top was first built on. When the slice's own floorplan changes,
+the rest follows.
 
 Outline
 -------

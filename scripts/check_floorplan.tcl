@@ -148,7 +148,7 @@ if {[dict exists $settings KEEPOUT_SIZE]} {
 
 # Pin sides, from the plan
 if {$level eq "acl_slice"} {
-  set sides {link_* west vrd_* east rsp_* east core_clk north rst_n north ready north bist_* north scan_* north}
+  set sides {link_* west vrd_* east rsp_* east consumed east ready east bist_done east bist_fail* east bist_start west core_clk west rst_n west scan_* west scan_out* east}
 } else {
   set sides {in_* west out_* east cfg_* north tap_* north pwr_* north scan_* north core_clk north cfg_clk north tck north core_rst_n north cfg_rst_n north}
 }
@@ -200,11 +200,22 @@ if {$level eq "acl_slice"} {
     set wanted [expr {$master eq "acl_slice" ? "R0" : "MY"}]
     result [expr {[$inst getOrient] eq $wanted}] macro_orientation "[$inst getName] ($master) [$inst getOrient], wanted $wanted"
   }
-  set west_x [expr {round([dict get $settings WEST_BAND] * $dbu)}]
-  set east_x [expr {$west_x + round(([dict get $settings SLICE_WIDTH] + [dict get $settings CHANNEL]) * $dbu)}]
-  set west_y [expr {round([dict get $settings SOUTH_POCKET] * $dbu)}]
+  set die [$block getDieArea]
+  set aspect [expr {[$die dx] / double([$die dy])}]
+  result [expr {abs($aspect - 1.6) < 0.005}] die_aspect [format "die %s x %s um, %.4f:1, wanted 1.6:1" [microns [$die dx]] [microns [$die dy]] $aspect]
+  set slice_width 0
+  set slice_height 0
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "acl_slice"} {
+      set slice_width [[$inst getMaster] getWidth]
+      set slice_height [[$inst getMaster] getHeight]
+    }
+  }
+  set west_x [expr {[$die xMin] + round([dict get $settings WEST_BAND] * $dbu)}]
+  set east_x [expr {$west_x + $slice_width + round([dict get $settings CHANNEL] * $dbu)}]
+  set west_y [expr {[$die yMin] + round([dict get $settings SOUTH_POCKET] * $dbu)}]
   set east_y [$core yMin]
-  set step [expr {round(([dict get $settings SLICE_HEIGHT] + [dict get $settings CHANNEL]) * $dbu)}]
+  set step [expr {$slice_height + round([dict get $settings CHANNEL] * $dbu)}]
   foreach inst $macros {
     if {![regexp {u_slice([0-9]+)$} [$inst getName] -> index]} {
       continue
@@ -214,6 +225,69 @@ if {$level eq "acl_slice"} {
     set box [$inst getBBox]
     set ok [expr {abs([$box xMin] - $x) < 100 && abs([$box yMin] - $y) < 300}]
     result $ok partition_grid "[$inst getName] at [microns [$box xMin]] [microns [$box yMin]], wanted [microns $x] [microns $y]"
+  }
+
+  # Unit regions: every cell of a unit stands in its region's box, within
+  # 3 um after legalization. Repair buffers, which the resizer names inside
+  # the unit of the net that it buffers, stand along their nets and are
+  # left out.
+  source [file join [file dirname [info script]] .. flow top_regions.tcl]
+  set boxes [region_boxes $block [dict get $settings REGION_GAP] [dict get $settings IO_STRIP] [dict get $settings CLAMP_WIDTH]]
+  set patterns [region_patterns [dict get $settings REGION_WEST] [dict get $settings REGION_EAST] [dict get $settings REGION_NORTH] [dict get $settings REGION_CLAMP]]
+  set tolerance [expr {3 * $dbu}]
+  dict for {name unit_patterns} $patterns {
+    lassign [dict get $boxes $name] x1 y1 x2 y2
+    set members 0
+    set outside {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || ![in_units [$inst getName] $unit_patterns]} {
+        continue
+      }
+      if {[regexp {/(wire|load_slew|split|rebuffer|max_cap|max_length|hold|clkbuf|clkload)[0-9]+$} [$inst getName]]} {
+        continue
+      }
+      incr members
+      set box [$inst getBBox]
+      if {[$box xMin] < $x1 - $tolerance || [$box xMax] > $x2 + $tolerance || [$box yMin] < $y1 - $tolerance || [$box yMax] > $y2 + $tolerance} {
+        lappend outside [$inst getName]
+      }
+    }
+    result [expr {$members > 0 && [llength $outside] == 0}] unit_region [format "%s: %d cells, %d outside %s %s to %s %s um %s" \
+      $name $members [llength $outside] [microns $x1] [microns $y1] [microns $x2] [microns $y2] [lrange $outside 0 2]]
+  }
+}
+
+# Cell regions: the cells that global placement kept in each region stand
+# in its box, within 1 um, after legalization
+if {$level eq "acl_slice"} {
+  set merge_x2 [expr {[$core xMax] - round([dict get $settings MERGE_REGION_OFFSET] * $dbu)}]
+  set merge_x1 [expr {$merge_x2 - round([dict get $settings MERGE_REGION_WIDTH] * $dbu)}]
+  set merge_y1 [expr {[$core yMin] + round([dict get $settings MERGE_REGION_Y] * $dbu)}]
+  set merge_y2 [expr {$merge_y1 + round([dict get $settings MERGE_REGION_HEIGHT] * $dbu)}]
+  set tolerance [expr {round(1.0 * $dbu)}]
+  foreach {name x1 y1 x2 y2 patterns} [list \
+      packet_merge $merge_x1 $merge_y1 $merge_x2 $merge_y2 [dict get $settings MERGE_REGION_CELLS]] {
+    set members 0
+    set outside {}
+    foreach inst [$block getInsts] {
+      set matched 0
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          set matched 1
+        }
+      }
+      if {!$matched} {
+        continue
+      }
+      incr members
+      set box [$inst getBBox]
+      if {[$box xMin] < $x1 - $tolerance || [$box xMax] > $x2 + $tolerance || [$box yMin] < $y1 - $tolerance || [$box yMax] > $y2 + $tolerance} {
+        lappend outside [$inst getName]
+      }
+    }
+    set share [expr {$members ? 100.0 * ($members - [llength $outside]) / $members : 0.0}]
+    result [expr {$members > 0 && $share >= 95.0}] cell_region [format "%s: %d cells, %.1f%% inside %s %s to %s %s um (at least 95%%), outside %s" \
+      $name $members $share [microns $x1] [microns $y1] [microns $x2] [microns $y2] [lrange $outside 0 2]]
   }
 }
 

@@ -18,35 +18,49 @@ export MACRO_LIBS = $(PLATFORM_LIB)/fakeram7_256x32.lib $(PLATFORM_LIB)/fakeram_
 export ADDITIONAL_LEFS = $(MACRO_LEFS)
 
 # Floorplan
-# The core is sized for 53% utilization of cells and SRAMs after the first
-# synthesis, as runs/floorplan.rst derives.
-export SLICE_CORE_WIDTH ?= 112.32
-export SLICE_CORE_HEIGHT ?= 69.66
+# The core is sized for 53% utilization of cells and SRAMs after the
+# synthesis of revision 2, as runs/floorplan.rst derives.
+export SLICE_CORE_WIDTH ?= 154.062
+export SLICE_CORE_HEIGHT ?= 96.12
 export SLICE_MARGIN = 1.08
 export DIE_AREA := 0 0 $(shell echo "$(SLICE_CORE_WIDTH) + 2 * $(SLICE_MARGIN)" | bc) $(shell echo "$(SLICE_CORE_HEIGHT) + 2 * $(SLICE_MARGIN)" | bc)
 export CORE_AREA := $(SLICE_MARGIN) $(SLICE_MARGIN) $(shell echo "$(SLICE_CORE_WIDTH) + $(SLICE_MARGIN)" | bc) $(shell echo "$(SLICE_CORE_HEIGHT) + $(SLICE_MARGIN)" | bc)
 export TARGET_UTILIZATION = 53
 
-# SRAM row, west to east in data-flow order, with the pin channel widths
+# SRAM row, west to east in data-flow order, with the pin channel widths.
+# The row stands flush with the south and east core edges.
 export SRAM_ORDER = *u_field_a* *u_field_b* *u_combine* *u_combination*
-export SRAM_WEST_BAND = 24
 export SRAM_ORIENTATIONS = MY R0 MY R0
 export SRAM_CHANNELS = 12 2 14
+
+# Cell region for global placement (flow/slice_macros.tcl): the packet
+# merge in a box at the east edge just north of the combination table, at
+# the returns, clear of the pin edge by the offset (um). The element buffer
+# has no region. In a band of the core's height at the west edge it left
+# 2,624 overflowed edges at global route (60% of the band), widened to
+# 77 um 3,533, and with 30 um more north of the SRAM row 40,904; placed
+# freely it left 131 (runs/slice_routing.rst).
+export MERGE_REGION_OFFSET = 4
+export MERGE_REGION_WIDTH = 8
+export MERGE_REGION_Y = 44
+export MERGE_REGION_HEIGHT = 20
+export MERGE_REGION_CELLS = u_merge/*
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_post_global_place.tcl
+
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_pins.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
 
 # Routing
-# M6 keeps a band of 2 um (31 tracks) free in each gap between its supply
-# straps, about 400 tracks across the slice, for the top's horizontal
-# wires over the slice (flow/slice_corridors.tcl). With M6 wholly the
-# slice's, the top's global route found no horizontal capacity over most
-# rows of the east column (run pocket); with signals on M2 to M5 only, the
-# slice's own global route overflowed by 4,160 edges (run 8a).
+# M2 to M6 are the slice's own. The top's channels hold its wires without
+# the M6 corridors that revision 1 kept over the slice (runs/floorplan.rst).
+# Global route derates every layer by 20% rather than the platform's 25%:
+# at 25% the slice ended with 131 overflowed edges on M4 to M6 and at 20%
+# with none (runs/slice_routing.rst), and detailed route must still end
+# without a violation.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export CORRIDOR_LAYER = M6
-export CORRIDOR_WIDTH = 2.0
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/slice_fastroute.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/slice_post_pdn.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -54,18 +68,39 @@ export IO_PLACER_V = M5
 # Placement
 export PLACE_DENSITY = 0.62
 
+# Clock tree
+# The element buffer's 128 entry clock gates each drive 66 flops, so the tree
+# step strengthens them first (flow/pre_cts.tcl), and estimates clock wires
+# on M5 as the top does
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export CLOCK_WIRE_LAYER = M5
+# Take the tree's non-default rules off again (flow/clock_ndr.tcl). Global
+# route dropped them from the entry clocks a few nets at a time and started
+# its 30 congestion iterations again after each drop, three times in 23
+# minutes, as it did at the top.
+export CLEAR_CLOCK_NDR = 1
+
 # Timing repair
 # Setup keeps 40 ps: routing took 12 ps from the slack that global route
 # estimated in run 6 and about 25 ps in run 7, which missed by 10.6 ps at
-# a margin of 15 (u_context/index to u_lookup/rsp_data). Hold keeps 25 ps:
-# run 7 missed by 2.0 ps at scan_in[1] after a margin of 15, and flat
-# timing reads hold inside a block a few ps worse than the block alone.
+# a margin of 15 (u_context/index to u_lookup/rsp_data). Hold keeps 15 ps
+# here and 10 ps in the repair after routing, which reads the extracted
+# layout (ROUTE_HOLD_MARGIN). At 25 ps the element buffer's entries, whose
+# data comes straight from the input register, all stood inside the margin
+# after the tree: 11,065 endpoints took 8,130 buffers and the repair
+# stopped (RSZ-0060); at 15 ps 1,522 endpoints took 2,388.
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 15
 
 # Scan
-export SCAN_CHAINS = 4
+# The element buffer's flops stand close together, so its scan-enable
+# leaves take BUFx6f and at most 48 flops each (flow/scan_buffers.tcl), and
+# a third level of 96 um tiles keeps the root's wires short
+export SCAN_CHAINS = 8
 export SCAN_CHAIN_MAX = 1500
 export SCAN_IN_PORTS = scan_in
 export SCAN_OUT_TARGETS = port:scan_out
 export SCAN_ENABLE_PORT = scan_en
+export SCAN_ENABLE_TILES = 8 32 96
+export SCAN_TREE_LEAF = BUFx6f_ASAP7_75t_R
+export SCAN_TREE_LOADS = 48

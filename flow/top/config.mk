@@ -31,13 +31,14 @@ export ADDITIONAL_LIBS += $(PLATFORM_LIB)/fakeram7_256x32.lib $(PLATFORM_LIB)/fa
 
 # Floorplan
 # runs/floorplan.rst derives the outline. The slice outline comes from the
-# slice's own floorplan, and its views must have exactly this size
-# (flow/top_macros.tcl stops otherwise). The die is as high as the south
+# slice's own floorplan and is read from the slice's abstract, whose size
+# flow/top_macros.tcl checks again. The die is as high as the south
 # pocket, both slices of a column, the channel between them and the core
 # margin, in whole rows, and 1.6 times as wide, in whole sites. The east band
 # takes what the width leaves.
-export SLICE_WIDTH ?= 163.674
-export SLICE_HEIGHT ?= 102.33
+SLICE_SIZE := $(shell awk '/^MACRO acl_slice/ {found = 1} found && $$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_RESULTS)/acl_slice.lef 2>/dev/null)
+export SLICE_WIDTH ?= $(word 1,$(SLICE_SIZE))
+export SLICE_HEIGHT ?= $(word 2,$(SLICE_SIZE))
 export WEST_BAND = 30
 export CHANNEL = 12
 export SOUTH_POCKET = 40
