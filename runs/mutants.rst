@@ -1,39 +1,110 @@
 Mutants of the RTL
 ==================
 
-``make mutants`` (``signoff run signoff/kantele_acl.toml --only mutants``)
-on commit 950bd89 drew 30 mutants over all modules and 20 in control logic.
-The bench caught 27 of the 30 (22 by a failing run, 5 by a hang, one other
-proved equivalent and replaced) and all 20 of the control draw (19 failing
-or hung, one proved equivalent). Both bars passed. The run took 536 s on
-8 cores.
+Revision 2
+----------
 
-A first run on the RTL before the dispatch rework caught 25 of 30. One of
-its survivors inverted ``bist_busy`` into STATUS[8], which the bench read
-only during BIST. The BIST run now also reads STATUS[8] after done, and that
-mutant is caught in the draw above.
+``make mutants`` (``signoff run signoff/kantele_acl.toml --only mutants -j 4``)
+on the revision 2 RTL of commit 590351e drew 30 mutants over all modules and
+20 in control logic. The bench caught 26 of the 30 (one other proved
+equivalent, one set aside as a scan-mode change) and all 20 of the control
+draw (one other proved equivalent). Both bars passed. The run took 877 s on
+4 cores.
 
-Three survivors remain. No test was added for them, for the reasons below,
-so they stay listed as weaknesses of the bench.
+Four mutants survived. Two of them change the ports, and the bench now has a
+check for each. The other two change nothing that an RTL simulation can show.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Why the bench cannot see it
-   * - 19
-     - The clock of one element-buffer entry's clock gate inverted
-     - The entry then loads on the falling edge. The beat it stores is held
-       from one rising edge to the next, so a zero-delay simulation stores
-       the same word. Only timing of the netlist tells the two apart.
-   * - 23
-     - A slice clock gate's test enable stuck at 1
-     - The slice clock then runs while the slices are off. The slices are
-       held in reset and isolated then, so no port changes. It costs power
-       only.
-   * - 30
-     - Chip enable of the high action bank stuck at 1
-     - The bank then reads on every cycle. The verdict register takes the
-       bank's output only in the cycle after a read of that bank, so the
-       extra reads reach no port.
+     - Effect at the ports
+     - Answer
+   * - 2
+     - ``cfg_rst_n`` stuck at 1 in the reset of the cfg half's idle and
+       acknowledge synchronizer (``acl_cfg_port``)
+     - The synchronizer keeps the core's flags through a cfg reset. A
+       request held at the release then starts one ``cfg_clk`` cycle early,
+       so the first ``cfg_ack`` after ``cfg_rst_n`` comes a cycle sooner.
+       The access itself is carried out correctly, because the core stays
+       idle while the cfg half is in reset.
+     - Run reset_single times the first access after each of six cfg
+       resets against the quickest of twelve plain accesses. It must take
+       at least two cfg cycles more.
+   * - 8
+     - ``beat_select`` of slice 2 stuck at 1
+     - Slice 2 takes every close on the beat link as its own and holds every
+       read. A close for another slice arrives when slice 2 has no open
+       packet, so the marker is dropped, but its ``consumed`` pulse is one
+       that the dispatcher never counted. Once slice 2 drains, its count
+       wraps, it has no room from then on, and three slices carry the
+       traffic. In run malformed this happens in the first directed cases
+       (8.0 us), and the count stays out of range to the end. The verdicts
+       stay correct, so only the rate shows it.
+     - Run malformed ends with 300 back-to-back packets of eight SIDs after
+       all its closes and requires 3,500 words per 1,000 cycles over the
+       last 100. Three slices reach at most 3,000. The first 200 packets
+       fill the element buffers, which would otherwise hide a missing slice.
+   * - 9
+     - Bit 26 of the table sequencer's held answer (``answer_held``)
+       inverted
+     - None. The held answer reaches ``rdata`` only when the named slice
+       answered before the dispatcher's sent pulse was registered. That
+       pulse is back two cycles after the command goes on the link, and a
+       slice needs more register stages than that to answer. After a write
+       the registers drop ``rdata``.
+     - None. The held answer is unused logic in the RTL.
+   * - 25
+     - ``scan_mode`` stuck at 1 at the gate of top scan output 22
+     - None. Output 22 carries a slice chain, and the slice RTL ties its
+       ``scan_out`` to 0, so the gate passes 0 in either mode. Only the
+       stitched netlist has a flop on that tail.
+     - None in RTL. The bench's check that ``scan_out`` is low in
+       functional mode can see it only on a netlist.
+
+Evidence
+~~~~~~~~
+
+Mutants 2 and 8 were applied by hand to a copy of the RTL, and the run that
+should catch each was repeated with the new bench on the copy and on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - RTL
+     - Mutant
+   * - 2
+     - reset_single, seed 9
+     - 8 cfg cycles after each reset, quickest plain access 6, BENCH PASS
+     - 7 cfg cycles after each of the six resets, BENCH FAIL
+   * - 8
+     - malformed, seed 6
+     - 4,000 words per 1,000 cycles, BENCH PASS
+     - 3,010 words per 1,000 cycles, BENCH FAIL
+
+The two mutant runs said::
+
+  BENCH FAIL [10090.30 ns] first access after cfg_rst_n took 7 cfg cycles, a plain one 6
+  BENCH FAIL [18120.36 ns] 3010 words per 1000 cycles after cut and closed packets, fewer than four slices take
+
+For mutant 9, a copy of the RTL that reports every read finished from the
+held answer ran all 12 runs and reported none. Runs table_traffic and
+power_events, which read the slice tables, also pass with the mutant in.
+For mutant 25, runs reset_single and power pass with it in.
+
+The mutants run has not been repeated on the new bench, so the figures above
+the table are those of commit 590351e.
+
+Revision 1
+----------
+
+On commit 950bd89 the bench caught 27 of 30 mutants over all modules and all
+20 of the control draw. Its three survivors were an element-buffer entry
+clocked on the falling edge (equal in a zero-delay simulation), a slice clock
+gate's test enable stuck at 1 (the slices are off and isolated then) and the
+high action bank's chip enable stuck at 1 (the extra reads reach no port).
+Revision 2 moved the element buffers into the slices, so the first of these
+no longer exists in that form.

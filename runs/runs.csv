@@ -42,3 +42,10 @@ t5,kantele_acl,cts,-327.8,-18868.4,15.0,,,,t3's placement with clock delay lines
 make-signoff,both,signoff,-365.2,-28300.0,-748.2,8984,8689,7735.1,make signoff from a clean checkout at c60fc38 in 203 min: same layouts as slice run 8 and top run chan; slice OPEN (slew); top OPEN with every failed item pending; reports fail (top_signoff.rst)
 t6,kantele_acl,cts,-326.0,-19196.8,15.0,,,,t5's flow with BUFx6f leaves and BUFx16f and BUFx24 upper levels and root in the scan trees: slew violators after the tree 180 to 59; shift hold -182.0 to -2.5 ps after the repair (top_shift_hold.rst)
 t5-final,kantele_acl,signoff,-353.3,-35520.0,-32.3,9459,8486,,run t5 routed (flow of 62f8785) with signoff --only slack clocks electrical: func hold +3.3 ps SS and -10.9 ps FF; shift hold -32.3 ps SS (was -748.2); clock skew 204.7 ps; tck port skew passes; 557 slew pins at SS (top_shift_hold.rst)
+rev2,acl_slice,global_route,-232.0,-459247.0,,2624,,,revision 2 slice with the element buffer in a 24 um band at the west edge and M6 corridors; GRT-0116 (slice_routing.rst)
+rev2b,acl_slice,global_route,-433.1,-521668.0,,40904,,,buffer band widened by 30 um north of the SRAM row (slice_routing.rst)
+v1,acl_slice,global_route,-12.8,-103.4,,131,,,element buffer placed freely and no M6 corridors at the platform's 25% derate (slice_routing.rst)
+v5,acl_slice,global_route,-20.7,,,0,,,as v1 with every input pin on the west edge and global route derated by 20%; the flow of d5e9596 (slice_routing.rst)
+first,kantele_acl,place,-1001.6,-410000.0,,,,,revision 2 top with a region for each unit at 66d6fec: one-cycle paths across the die (top_regions.rst)
+flop3,kantele_acl,place,-299.9,-29400.0,,,,,every crossing between regions flop to flop at 590351e; worst paths inside the east band (top_regions.rst)
+tv2,kantele_acl,cts,-373.6,-38256.7,-2670.9,,,,on slice views from placement (core_clk pin 1318 fF): 2025 delay buffers and the hold repair stopped (top_regions.rst)

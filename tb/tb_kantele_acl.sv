@@ -810,6 +810,7 @@ module tb_kantele_acl;
   // cycles, so their bound is 63 + 34 = 97.
   localparam int COMMAND_WAIT_LONG = 192;
   localparam int COMMAND_WAIT_SHORT = COMMAND_WAIT_LONG - (128 + 1) + (33 + 1);
+  localparam int FOUR_SLICE_RATE = 3500;
 
   real worst_read_ns = 0.0;
 
@@ -1625,6 +1626,9 @@ module tb_kantele_acl;
     reg_expect(ADDR_ERRORS, 32'h1, 32'h3, "ERRORS.stray after words of a closed packet");
     reg_write(ADDR_ERRORS, 32'h3);
     reg_expect(ADDR_ERRORS, 32'h0, 32'h3, "ERRORS after clearing");
+
+    // Check the slices' loads after every kind of close
+    check_four_slices("cut and closed packets");
   endtask
 
   // Send rounds of a list of lengths back to back and measure elements a kcycle
@@ -1663,6 +1667,21 @@ module tb_kantele_acl;
                    name, words, start_cycles[last] - start_cycles[first], rounds, rate));
     flush_beat();
     drain();
+  endtask
+
+  // Check that all four slices still take packets
+  // Back-to-back packets of eight SIDs need every slice to reach four words a
+  // cycle, and three slices reach at most three. A close that a slice takes in
+  // error returns a consumed pulse that the dispatcher never counted, so that
+  // slice's count wraps and it is passed over from then on. The warmup of 200
+  // packets fills the element buffers first, because their 512 entries would
+  // otherwise hide a missing slice over a short window.
+  task automatic check_four_slices(string after);
+    int lengths [$];
+    longint rate;
+    lengths = '{8};
+    measure_rounds($sformatf("eight SIDs after %s", after), lengths, 200, 100, rate);
+    if (rate < FOUR_SLICE_RATE) fail($sformatf("%0d words per 1000 cycles after %s, fewer than four slices take", rate, after));
   endtask
 
   task automatic test_over_32();
@@ -2137,6 +2156,7 @@ module tb_kantele_acl;
     bit aborted;
     bit busy_seen;
     int length;
+    longint quickest;
     realtime write_ack_time;
     bring_up();
     start_traffic(TRAFFIC_MIXED);
@@ -2162,6 +2182,31 @@ module tb_kantele_acl;
     reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in the first cycle after cfg_rst_n");
     reg_expect(ADDR_CONTROL, 32'd1, 32'h1, "CONTROL after cfg_rst_n");
     wait_cycles(200);
+
+    // Time the first access after cfg_rst_n against plain accesses
+    // The cfg half reads the core's idle flag as busy through its reset, so
+    // the first request after it waits for the flag to cross again. It must
+    // take at least two cfg cycles more than the quickest plain access. The
+    // gaps vary the phase of core_clk against cfg_clk for both kinds.
+    note("first access after cfg_rst_n against plain accesses");
+    quickest = CFG_TIMEOUT;
+    for (int k = 0; k < 12; k++) begin
+      repeat (k % 6) @(posedge cfg_clk);
+      reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID between cfg resets");
+      if (last_access_cfg_cycles < quickest) quickest = last_access_cfg_cycles;
+    end
+    for (int k = 0; k < 6; k++) begin
+      repeat (k) @(posedge cfg_clk);
+      #2.0;
+      cfg_rst_n = 1'b0;
+      repeat (4) @(posedge cfg_clk);
+      #2.0;
+      cfg_rst_n = 1'b1;
+      reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in the first cycle after cfg_rst_n");
+      if (last_access_cfg_cycles < quickest + 2)
+        fail($sformatf("first access after cfg_rst_n took %0d cfg cycles, a plain one %0d", last_access_cfg_cycles, quickest));
+      note($sformatf("first access after cfg_rst_n took %0d cfg cycles, the quickest plain one %0d", last_access_cfg_cycles, quickest));
+    end
 
     // Sweep the cfg reset over a held write
     note("cfg_rst_n over every cycle of a held write");
