@@ -109,6 +109,12 @@ that late arrival, and the slices' link inputs saw their clock ns after the
 beat link's. The top's clock tree therefore needs views from the slice's
 tree or routed layout, which is what ``make signoff`` takes (6_final).
 
+Run ``tv3`` took the views of slice trial v5 after its clock tree. It
+placed with WNS -331.2 ps and TNS -30.5 ns, and the tree balanced the core
+clock with 175 delay buffers. The setup repair after the tree was at
+-81.0 ps (worst at the reorder buffer's register file) when this record
+was written, and the hold repair had not yet run.
+
 Not run
 -------
 
