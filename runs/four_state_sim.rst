@@ -68,7 +68,17 @@ power controller took an unknown request from the register port crossing.
 That is the pessimism of a four-state simulation rather than a fault, so the
 resets now overlap.
 
-Icarus cannot compile the top's RTL (``acl_merge.sv`` assigns ``status[4]``
-in a process and the other elements of ``status`` continuously, which Icarus
-refuses), so the RTL option covers the slice only. Neither level has been
-run on a netlist after CTS and routing in the flow.
+In revision 1 Icarus could not compile the top's RTL (``acl_merge.sv``
+assigned ``status[4]`` in a process and the other elements of ``status``
+continuously, which Icarus refuses), so the RTL option covered the slice
+only. Revision 2's ``acl_merge.sv`` is legal for Icarus, and the script now
+runs the RTL and then the netlist by default. On the RTL of commit 590351e
+the top passed with 1,000 samples, every control output known after reset:
+
+::
+
+   rtl: PASS four-state: 1000 samples, every control output known after reset
+   PASS four-state: kantele_acl on the rtl
+
+Revision 2 has no netlist after the flow yet, so its netlist runs have not
+been made.
