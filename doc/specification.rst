@@ -1299,3 +1299,7 @@ The first routed runs also call for this change:
        valid verdict
      - runs/off_on_sim.rst: an unknown from the reorder buffer's unread
        output register reaches them before the first verdict
+
+Revision 2's RTL is frozen again at the commit of its first full pass of
+``make signoff``, with the die of 399.6 x 249.75 um and the slice of
+156.222 x 98.28 um that `Floorplan`_ states. That pass has not run yet.
