@@ -49,3 +49,4 @@ v5,acl_slice,global_route,-20.7,,,0,,,as v1 with every input pin on the west edg
 first,kantele_acl,place,-1001.6,-410000.0,,,,,revision 2 top with a region for each unit at 66d6fec: one-cycle paths across the die (top_regions.rst)
 flop3,kantele_acl,place,-299.9,-29400.0,,,,,every crossing between regions flop to flop at 590351e; worst paths inside the east band (top_regions.rst)
 tv2,kantele_acl,cts,-373.6,-38256.7,-2670.9,,,,on slice views from placement (core_clk pin 1318 fF): 2025 delay buffers and the hold repair stopped (top_regions.rst)
+tv3,kantele_acl,cts,-80.5,-303331.8,-52.0,,,,on views of slice trial v5 after its clock tree: 175 delay buffers; shift hold repair started at -457.9 ps and did not end before the stop (top_regions.rst)

@@ -111,9 +111,19 @@ tree or routed layout, which is what ``make signoff`` takes (6_final).
 
 Run ``tv3`` took the views of slice trial v5 after its clock tree. It
 placed with WNS -331.2 ps and TNS -30.5 ns, and the tree balanced the core
-clock with 175 delay buffers. The setup repair after the tree was at
--81.0 ps (worst at the reorder buffer's register file) when this record
-was written, and the hold repair had not yet run.
+clock with 175 delay buffers. After the tree's repairs, setup stood at
+-80.5 ps (TNS -303.3 ns, worst at the reorder buffer's register file write
+data) and functional hold at -52.0 ps after 635 hold buffers:
+
+::
+
+   final |  15 |  853 |  120 |  2 |  60 | +0.0% | -80.457 | -303331.8 | ... | u_reorder/u_array/u_ram/wdata_in[18]
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 635 hold buffers.
+
+The shift-mode hold repair (flow/shift_hold.tcl) then started at
+-457.9 ps, at the BIST start synchronizer, and had not ended when this
+record was written. The run did not reach global route.
 
 Not run
 -------

@@ -57,7 +57,7 @@ SRAMs rest on their typical-only views and are estimates.
 | Slice global route | no overflow | 0 overflowed edges (131 at the platform's derate) | trial v5, runs/slice_routing.rst | 590351e |
 | Slice placed setup slack, SS (estimate) | at least 0 | -20.7 ps before the repair after the tree | trial v5 | 590351e |
 | Top placed setup slack, SS (ideal clocks) | at least 0 | -299.9 ps, TNS -29.4 ns (open) | trial `flop3`, runs/top_regions.rst | 590351e |
-| Top clock tree | hold met after the tree | on views from the slice's placement: 2,025 delay buffers, hold repair stopped at -2,670.9 ps; on views after the slice's tree (trial `tv3`): 175 delay buffers, setup -81.0 ps after the repair (open) | trials `tv2` and `tv3`, runs/top_regions.rst | 590351e |
+| Top clock tree | hold met after the tree | on views from the slice's placement: 2,025 delay buffers, hold repair stopped at -2,670.9 ps; on views after the slice's tree (trial `tv3`): 175 delay buffers, setup -80.5 ps and functional hold -52.0 ps after the repairs (open) | trials `tv2` and `tv3`, runs/top_regions.rst | 590351e |
 | Top early IR, placed, at peak | at most 2.1% | VDD 1.70%, VSS 1.39%, VDD_SLICE 2.29% (estimate, first outline) | `scripts/ir_estimate.tcl`, runs/top_regions.rst | 3786a03 |
 | Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | not run on revision 2 (revision 1: 203 min at c60fc38, runs/top_signoff.rst) | | |
 
