@@ -13,6 +13,15 @@ draw (one other proved equivalent). Both bars passed. The run took 877 s on
 
 Four mutants survived. Two of them change the ports, and the bench now has a
 check for each. The other two change nothing that an RTL simulation can show.
+With those checks, the mutant run of ``make ci`` at commit b859d49 (same
+draw) caught 28 of the 30 and all of the control draw, and only mutants 9
+and 25 survived:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 483 s
+           note: survivor 9 (all): rtl/acl_table_seq.sv:81: u_table_seq.answer_held[26] inverted
+           note: survivor 25 (all): rtl/scan_out_gate.sv:168: gen_slice[0].u_clk_gate.test_enable stuck at 1 at pin B of u_scan_out.u_and_22
 
 .. list-table::
    :header-rows: 1

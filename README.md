@@ -48,8 +48,8 @@ SRAMs rest on their typical-only views and are estimates.
 | Long lists, 8 to 32 SIDs | at least 3000 per 1000 cycles | 4000 | bench `test=long_lists` | 590351e |
 | Very long lists: 63 and 127 SIDs back to back, mixes 118, 78, 52, 127 and 108, 72, 48, 127 | at least 3000 per 1000 cycles, lowest of the four | 3469 (4000, 4000, 3469, 3545) | bench `test=over_32` | 590351e |
 | Verdict latency over n | at most 15 cycles | 14 | bench `test=latency` | 590351e |
-| Line and branch coverage | 90% each | 100% and 100% | `signoff run --only coverage` | 590351e |
-| Mutants caught, top draw | 26 of 30, and 14 of 20 in control | 26 of 30 (86.7%), every control mutant; the bench since catches two of the four survivors (runs/mutants.rst) | `signoff run --only mutants` | 590351e |
+| Line and branch coverage | 90% each | 100% and 100% | `make ci` (coverage) | b859d49 |
+| Mutants caught, top draw | 26 of 30, and 14 of 20 in control | 28 of 30 (93.3%), every control mutant; the two survivors are explained in runs/mutants.rst | `make ci` (mutants) | b859d49 |
 | Control outputs known after reset, RTL | every one | every one, 1,000 samples of the top's RTL in Icarus | `python3 scripts/four_state_sim.py --level kantele_acl --rtl` | 590351e |
 | Slice cells at synthesis | estimate 24,000 | 31,545, of which 10,513 flops, at `PREFIX_ENTRIES` = 20 | `make slice-cell-count`, trial v1 | 590351e |
 | Top cells at synthesis | estimate 14,000, ceiling 28,000 | 17,210, of which 3,966 flops | `make top-cell-count`, trial `tv2` | 590351e |
