@@ -114,7 +114,19 @@ global route's layers by 20% instead of the platform's 25%
 (flow/slice_fastroute.tcl). The smaller derate leaves detailed route a
 smaller margin, so detailed route must show that it ends without a
 violation. Run v5's detailed route was started on 6 threads from its global
-route; its result is given below when it ended.
+route, with the machine shared by other runs. Its first iteration ended with
+53,248 violations after about 25 minutes, and the run had not finished when
+this record was written, so convergence at the 20% derate is not yet shown:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 53248.
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+After global route, the flow's repair left setup at its 40 ps margin in its
+own report, while the stage's clock summary read ``Clock core_clk slack
+-89.941`` (``FLW-0009``), with the worst paths at the element buffer's
+entries; the two figures have not been reconciled.
 
 Not checked
 -----------
