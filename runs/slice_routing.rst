@@ -123,10 +123,10 @@ this record was written, so convergence at the 20% derate is not yet shown:
    [INFO DRT-0199]   Number of violations = 53248.
    [INFO DRT-0195] Start 1st optimization iteration.
 
-After global route, the flow's repair left setup at its 40 ps margin in its
-own report, while the stage's clock summary read ``Clock core_clk slack
--89.941`` (``FLW-0009``), with the worst paths at the element buffer's
-entries; the two figures have not been reconciled.
+After global route, the setup repair's own table ended at WNS 37.1 ps
+(margin 40 ps), while the stage's clock summary read ``Clock core_clk slack
+-89.941`` (``FLW-0009``) and the hold repair's worst endpoints were the
+element buffer's entries. The two setup figures have not been reconciled.
 
 Not checked
 -----------
