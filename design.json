@@ -36,6 +36,7 @@
     "rtl/acl_tdr.sv",
     "rtl/acl_bist_ctrl.sv",
     "rtl/acl_reset_stage.sv",
+    "rtl/acl_enable_stage.sv",
     "rtl/kantele_acl.sv"
   ],
   "inc": [],

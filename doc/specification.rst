@@ -517,7 +517,13 @@ to come back.
 ``pwr_slice_en``, ``iso_n`` and the slice clock enables are driven from
 flops and forced on by ``scan_mode`` in gates after those flops. Scan shift
 data in the controller's flops can then never cut the slice rail or close the
-clamps.
+clamps. Each slice clock gate takes its enable from a copy of the
+controller's ``clock_q`` beside it (``acl_enable_stage``, instance
+``gen_slice[s].u_clk_enable``), which takes the same next value and reset
+and so holds the same value in every cycle. The gate is clocked ahead of the
+registers by the slice's own clock latency, and the enable from the north
+pocket missed setup at the gates by 79.5 ps after global route in trial
+``tv3``.
 
 Resets
 ------
@@ -954,7 +960,8 @@ instance name.
        ``u_core_reset_cfg``, ``u_cfg_reset`` and ``u_tap_reset``, and the
        two clock muxes, under their north pins
    * - A strip of 3 um beside each slice's east edge
-     - that slice's clamps and clock gate, on the always-on side
+     - that slice's clamps, clock gate and clock enable stage, on the
+       always-on side
    * - South pocket
      - the keep-out, and no cells, so that no net runs east through the gap
        between the keep-out and ``u_slice2`` (runs/top_routing.rst)

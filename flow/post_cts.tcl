@@ -1,5 +1,10 @@
 # After the clock tree
 
+# Hang the SRAMs' clock pins on the register tree (flow/macro_clock_attach.tcl)
+if {[info exists ::env(MACRO_CLOCK_MASTERS)]} {
+  source $::env(FLOW_SCRIPTS)/macro_clock_attach.tcl
+}
+
 # Delay the tck and cfg register trees to the core tree's latency in shift
 # (flow/clock_delay.tcl), before the constraints take the tree's mean
 # arrivals

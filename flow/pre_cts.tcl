@@ -25,3 +25,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 dict for {change count} $swapped {
   puts "Clock cells: $count from $change"
 }
+
+# Take the SRAMs' clock pins off the tree where the level asks for it
+# (flow/macro_clock_detach.tcl); flow/post_cts.tcl hangs them on it again
+if {[info exists ::env(MACRO_CLOCK_MASTERS)]} {
+  source $::env(FLOW_SCRIPTS)/macro_clock_detach.tcl
+}

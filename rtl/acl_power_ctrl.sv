@@ -15,7 +15,7 @@ module acl_power_ctrl (
   output logic       leave_on,
   output logic       iso_n,
   output logic       slice_rst_n,
-  output logic       slice_clk_en,
+  output logic       slice_clk_en_next,
   output logic       pwr_slice_en
 );
 
@@ -214,9 +214,11 @@ module acl_power_ctrl (
     end
   end
 
-  // Keep the rail, the clamps and the slice clocks open in scan mode
+  // Keep the rail and the clamps open in scan mode. The slice clock enable
+  // leaves as its next value: a copy of clock_q beside each slice's clock
+  // gate (acl_enable_stage) registers it and holds it open in scan mode.
   assign iso_n = connect_q | scan_mode;
-  assign slice_clk_en = clock_q | scan_mode;
+  assign slice_clk_en_next = clock_next;
   assign pwr_slice_en = enable_q | scan_mode;
   assign slice_rst_n = release_q;
 

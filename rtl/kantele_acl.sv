@@ -97,7 +97,7 @@ module kantele_acl
   logic       leave_on;
   logic       iso_n;
   logic       slice_rst_n;
-  logic       slice_clk_en;
+  logic       slice_clk_en_next;
   logic       slices_on;
   logic       slices_idle;
 
@@ -378,7 +378,7 @@ module kantele_acl
     .leave_on(leave_on),
     .iso_n(iso_n),
     .slice_rst_n(slice_rst_n),
-    .slice_clk_en(slice_clk_en),
+    .slice_clk_en_next(slice_clk_en_next),
     .pwr_slice_en(pwr_slice_en)
   );
 
@@ -589,7 +589,18 @@ module kantele_acl
     assign bist_fail_return[4*s +: 4] = clamped_return[s][87:84];
     assign consumed_return[s] = clamped_return[s][88];
 
-    // Gate the slice clock
+    // Gate the slice clock, from a copy of the controller's enable register
+    // beside the gate
+    logic slice_clk_en;
+
+    acl_enable_stage u_clk_enable (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable_next(slice_clk_en_next),
+      .scan_mode(scan_mode),
+      .enable(slice_clk_en)
+    );
+
     clk_gate u_clk_gate (
       .clk(clk),
       .enable(slice_clk_en),

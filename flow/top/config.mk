@@ -65,7 +65,7 @@ export KEEPOUT_LAYERS = M1 M2 M3 M4 M5 M6 M7
 export REGION_WEST = u_ingress u_dispatch u_beat_link u_west_reset u_ingress_reset
 export REGION_EAST = u_merge u_reorder u_action u_top_bist u_table_seq gen_slice[*].u_queue u_east_reset u_verdict_reset
 export REGION_NORTH = u_cfg_port u_regs u_power u_tdr u_bist_ctrl u_scan_out u_core_reset u_core_reset_cfg u_cfg_reset u_tap_reset u_core_clk_mux u_cfg_clk_mux
-export REGION_CLAMP = gen_slice[@].u_clamp gen_slice[@].u_clk_gate
+export REGION_CLAMP = gen_slice[@].u_clamp gen_slice[@].u_clk_enable gen_slice[@].u_clk_gate
 export REGION_GAP = 1
 export IO_STRIP = 3
 export CLAMP_WIDTH = 3
@@ -84,6 +84,13 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_post_pdn.tcl
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export CLOCK_WIRE_LAYER = M5
+# The SRAMs' clock pins leave the tree while it is built and join the leaf
+# net of their nearest register after it (flow/macro_clock_detach.tcl,
+# flow/macro_clock_attach.tcl). On the tree builder's own macro tree they
+# were clocked 180 to 330 ps before the registers that write them
+# (trial tv3: merge to the reorder buffer's write data -239 ps).
+export MACRO_CLOCK_MASTERS = fakeram_256x128 fakeregfile_64x64
+export MACRO_CLOCK_PINS = clk wclk rclk
 # A BUFx12 tree: a BUFx24 wire buffer found no legal site in one run (DPL-0036)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export REPAIR_BUFFER_PERCENT = 40
