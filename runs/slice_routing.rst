@@ -126,7 +126,21 @@ this record was written, so convergence at the 20% derate is not yet shown:
 After global route, the setup repair's own table ended at WNS 37.1 ps
 (margin 40 ps), while the stage's clock summary read ``Clock core_clk slack
 -89.941`` (``FLW-0009``) and the hold repair's worst endpoints were the
-element buffer's entries. The two setup figures have not been reconciled.
+element buffer's entries.
+
+The slice of the full pass of revision 2 (commit 8b2488b, ``make
+NUM_CORES=6 slice-final``) reached the same global route (50.23% usage, no
+overflow, ``FLW-0009`` -89.941 again). Its database was read again with the
+stage's own route guides (``read_guides``, then ``estimate_parasitics
+-global_routing``, functional constraints, both corners): setup +2.8 ps at
+the slow corner (``close_lane[0]`` to an entry of bank 1, through hold
+buffers of the tree's repair) and hold -8.4 ps at the fast corner (a scan
+path between two entries), TNS 0. The repair's own table is therefore the
+figure that the routed slice starts from. Estimates without the guides read
+-77.9 ps (placement parasitics) and -102.1 ps (a global route run again on
+the repaired database, in which one entry clock net took 267 ps of wire
+delay over 60 um); neither describes the flow's route. Which paths the
+stage's ``FLW-0009`` figure counts was not traced.
 
 Not checked
 -----------
