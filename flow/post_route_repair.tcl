@@ -63,6 +63,44 @@ proc layout_snapshot {} {
   return [list $nets $cells]
 }
 
+# Route the changed nets. The router can stop with DRT-1231 on a pin of a
+# cell that no repair touched, whose access a moved neighbour now blocks
+# (slice pass of revision 2, round 1). The wires of every net on that cell
+# then come off too, and the route starts again.
+proc route_again {round arguments} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 8} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc_$round.rpt -verbose 1 {*}$arguments} message]
+    set text [utl::redirectStringEnd]
+    puts $text
+    if {!$failed} {
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      error "post_route_repair: detailed route stopped: $message"
+    }
+    set pin [string map {\\ ""} $pin]
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "post_route_repair: no cell for pin $pin"
+    }
+    set nets 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr nets
+      }
+    }
+    puts "Round $round: detailed route stopped at DRT-1231 on $pin, $nets nets of [$inst getName] to route again"
+  }
+  error "post_route_repair: detailed route still stops at DRT-1231 after [expr {$attempt - 1}] attempts"
+}
+
 # One round: repair on the extracted parasitics, legalize the changed cells
 # around the fixed rest, and route again every net whose pins changed.
 # Returns the number of nets routed again.
@@ -161,7 +199,7 @@ proc repair_round {round} {
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc_$round.rpt -verbose 1 {*}$arguments
+  route_again $round $arguments
 
   # Fill and connect the new cells
   filler_placement $::env(FILL_CELLS)
