@@ -77,28 +77,46 @@ proc route_again {round arguments} {
     if {!$failed} {
       return
     }
-    if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+
+    # Find the pins that the router named
+    set pins {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      lappend pins $pin
+    }
+    if {![llength $pins]} {
       error "post_route_repair: detailed route stopped: $message"
     }
-    set pin [string map {\\ ""} $pin]
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "post_route_repair: no cell for pin $pin"
+
+    # Take the wires off every net of each named pin's cell. The router
+    # prints the name as the database holds it, brackets escaped.
+    set cells {}
+    foreach pin [lsort -unique $pins] {
+      set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $cell]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $cell]]
+      }
+      if {$inst eq "NULL"} {
+        error "post_route_repair: no cell for pin $pin"
+      }
+      dict set cells [$inst getName] $inst
     }
     set nets 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr nets
+    dict for {name inst} $cells {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr nets
+        }
       }
     }
-    puts "Round $round: detailed route stopped at DRT-1231 on $pin, $nets nets of [$inst getName] to route again"
+    puts "Round $round: detailed route stopped at DRT-1231 on [dict size $cells] cells ([join [dict keys $cells] {, }]), $nets of their nets to route again"
   }
-  error "post_route_repair: detailed route still stops at DRT-1231 after [expr {$attempt - 1}] attempts"
+  error "post_route_repair: detailed route still stops at DRT-1231 after 8 attempts"
 }
 
 # One round: repair on the extracted parasitics, legalize the changed cells
