@@ -69,7 +69,7 @@ proc layout_snapshot {} {
 # then come off too, and the route starts again.
 proc route_again {round arguments} {
   set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 8} {incr attempt} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
     utl::redirectStringBegin
     set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc_$round.rpt -verbose 1 {*}$arguments} message]
     set text [utl::redirectStringEnd]
@@ -115,8 +115,37 @@ proc route_again {round arguments} {
       }
     }
     puts "Round $round: detailed route stopped at DRT-1231 on [dict size $cells] cells ([join [dict keys $cells] {, }]), $nets of their nets to route again"
+
+    # After the first stop, free every cell on a net without wires in the
+    # same way, since the named pins all lie on such nets and the router
+    # names only those that it reached before it stopped
+    if {$attempt == 1} {
+      set cells {}
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          dict set cells [[$iterm getInst] getName] [$iterm getInst]
+        }
+      }
+      set nets 0
+      dict for {name inst} $cells {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr nets
+          }
+        }
+      }
+      puts "Round $round: $nets more nets of the [dict size $cells] cells on nets without wires to route again"
+    }
   }
-  error "post_route_repair: detailed route still stops at DRT-1231 after 8 attempts"
+  error "post_route_repair: detailed route still stops at DRT-1231 after 4 attempts"
 }
 
 # One round: repair on the extracted parasitics, legalize the changed cells

@@ -72,6 +72,35 @@ and 25 survived:
      - None in RTL. The bench's check that ``scan_out`` is low in
        functional mode can see it only on a netlist.
 
+Commit 333ae09 added a copy of the slice clock enable register beside each
+slice clock gate (``acl_enable_stage``). The mutant run of ``make ci`` at
+commit 33460e8 drew it, and the draw's survivors were mutants 9 and 17:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 567 s
+           note: survivor 9 (all): rtl/acl_table_seq.sv:81: u_table_seq.answer_held[26] inverted (Yosys's $dff, pin Q, bit 26 of 64)
+           note: survivor 17 (all): rtl/acl_enable_stage.sv:18: gen_slice[3].u_clk_enable.stage stuck at 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Effect at the ports
+     - Answer
+   * - 17
+     - The clock enable copy of slice 3 stuck at 1
+     - None found by reading the RTL. Slice 3's clock then runs in Off and
+       while the rail comes up,
+       but the controller holds the slice's reset low in those states and
+       its outputs clamped, and it opens the gate itself in Reset, before
+       the reset ends. The registers without a reset take nothing, because
+       their write enables come from registers that are held in reset.
+       Only the slice's power draw changes.
+     - None in an RTL bench, which sees the ports alone. The proof that
+       would set it aside did not finish on the whole design.
+
 Evidence
 ~~~~~~~~
 

@@ -92,6 +92,14 @@ export CLEAR_CLOCK_NDR = 1
 export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 15
 
+# Repair after routing
+# No round runs on the slice. In the pass of revision 2, round 1 changed 241
+# cells and 487 nets, and its detailed route restarted three times on
+# DRT-1231 (pins of untouched entry flops without an access point) and
+# reached 25,437 and then 7,712 violations before it stopped again. The
+# stage then only measures the routed slice (runs/slice_routing.rst).
+export ROUTE_REPAIR_ROUNDS = 0
+
 # Scan
 # The element buffer's flops stand close together, so its scan-enable
 # leaves take BUFx6f and at most 48 flops each (flow/scan_buffers.tcl), and
