@@ -44,5 +44,7 @@ if {$corner eq "slow"} {
     puts "Abstract: $dropped corridors on $::env(CORRIDOR_LAYER) left open"
   }
   write_abstract_lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  source $::env(FLOW_SCRIPTS)/abstract_pins.tcl
+  abstract_pins_extend $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
 puts "Views of $::env(DESIGN_NAME) from $stage: $::env(DESIGN_NAME)_$corner.lib"
