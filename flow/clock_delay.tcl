@@ -22,6 +22,11 @@ if {$master eq "NULL"} {
   utl::error FLW 941 "Buffer $::env(CTS_BUF_LIST) is not in the library."
 }
 foreach {name count} $::env(CLOCK_DELAY_LINES) {
+  # Shorten each line by the buffers that flow/register_tree_balance.tcl
+  # took off the core register tree, which the lines follow in shift
+  if {[info exists ::acl_tree_pulled]} {
+    set count [expr {max(0, $count - $::acl_tree_pulled)}]
+  }
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     utl::error FLW 942 "Clock net $name is not in the database."

@@ -5,6 +5,12 @@ if {[info exists ::env(MACRO_CLOCK_MASTERS)]} {
   source $::env(FLOW_SCRIPTS)/macro_clock_attach.tcl
 }
 
+# Pull the register tree back to the slices' registers
+# (flow/register_tree_balance.tcl)
+if {[info exists ::env(BALANCE_BLOCK)]} {
+  source $::env(FLOW_SCRIPTS)/register_tree_balance.tcl
+}
+
 # Delay the tck and cfg register trees to the core tree's latency in shift
 # (flow/clock_delay.tcl), before the constraints take the tree's mean
 # arrivals

@@ -91,6 +91,13 @@ export CLOCK_WIRE_LAYER = M5
 # (trial tv3: merge to the reorder buffer's write data -239 ps).
 export MACRO_CLOCK_MASTERS = fakeram_256x128 fakeregfile_64x64
 export MACRO_CLOCK_PINS = clk wclk rclk
+# The register tree is pulled back to the slices' registers after the tree
+# (flow/register_tree_balance.tcl): on the routed slice's views the tree
+# builder left the top's registers about 300 ps after them.
+export BALANCE_BLOCK = acl_slice
+export BALANCE_BLOCK_CLOCK = core_clk
+export BALANCE_CLOCK = core_clk
+export BALANCE_REGISTER_NET = clk_regs
 # A BUFx12 tree: a BUFx24 wire buffer found no legal site in one run (DPL-0036)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export REPAIR_BUFFER_PERCENT = 40
