@@ -121,8 +121,11 @@ export SHIFT_HOLD_GUARD = 700
 # route runs: revision 1 left it out because the element buffers' hold
 # misses exhausted its buffers, and those buffers are now in the slices.
 export CLEAR_CLOCK_NDR = 1
-# Global route derates the layers by 20% (flow/top_fastroute.tcl)
+# Global route derates the layers by 20% (flow/top_fastroute.tcl). The
+# floorplan stores the derate in the database, so global route sets it
+# again.
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
 
