@@ -125,7 +125,10 @@ export CLEAR_CLOCK_NDR = 1
 # floorplan stores the derate in the database, so global route sets it
 # again.
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
+# Legalization after the global route's repair may move a cell 120 um, so
+# that a buffer that the repair put over a slice reaches a free site
+export GRT_MAX_DISPLACEMENT = 120
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
 

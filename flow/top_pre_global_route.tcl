@@ -1,0 +1,15 @@
+# Before the top's global route
+
+# Derate the layers again, since the floorplan stores the derate
+source $::env(FLOW_SCRIPTS)/top_fastroute.tcl
+
+# Let the legalization after the global route's repair move a cell far
+# enough to leave a slice. The repair buffers long wires along their route,
+# which crosses the slices on M7, and in the revision 2 pass 25 such buffers
+# found no site within the default 27 um (DPL-0036).
+if {[info commands ::acl_detailed_placement] eq ""} {
+  rename ::detailed_placement ::acl_detailed_placement
+  proc ::detailed_placement {args} {
+    ::acl_detailed_placement -max_displacement $::env(GRT_MAX_DISPLACEMENT) {*}$args
+  }
+}
