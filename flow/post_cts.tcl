@@ -7,8 +7,14 @@ if {[info exists ::env(MACRO_CLOCK_MASTERS)]} {
 
 # Pull the register tree back to the slices' registers
 # (flow/register_tree_balance.tcl)
-if {[info exists ::env(BALANCE_BLOCK)]} {
+if {[info exists ::env(BALANCE_BLOCK)] && $::env(BALANCE_BLOCK) ne ""} {
   source $::env(FLOW_SCRIPTS)/register_tree_balance.tcl
+}
+
+# Or delay each slice clock gate to the top's registers
+# (flow/slice_clock_delay.tcl)
+if {[info exists ::env(SLICE_DELAY_BLOCK)] && $::env(SLICE_DELAY_BLOCK) ne ""} {
+  source $::env(FLOW_SCRIPTS)/slice_clock_delay.tcl
 }
 
 # Delay the tck and cfg register trees to the core tree's latency in shift

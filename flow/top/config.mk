@@ -91,13 +91,19 @@ export CLOCK_WIRE_LAYER = M5
 # (trial tv3: merge to the reorder buffer's write data -239 ps).
 export MACRO_CLOCK_MASTERS = fakeram_256x128 fakeregfile_64x64
 export MACRO_CLOCK_PINS = clk wclk rclk
-# The register tree is pulled back to the slices' registers after the tree
-# (flow/register_tree_balance.tcl): on the routed slice's views the tree
-# builder left the top's registers about 300 ps after them.
-export BALANCE_BLOCK = acl_slice
-export BALANCE_BLOCK_CLOCK = core_clk
-export BALANCE_CLOCK = core_clk
-export BALANCE_REGISTER_NET = clk_regs
+# On the routed slice's views the tree builder leaves the top's registers
+# about 205 ps after the slices' own. A line of the tree's buffers goes
+# ahead of each slice clock gate after the tree, as many as that takes
+# (flow/slice_clock_delay.tcl, about 23.6 ps each at the slow corner).
+# Taking buffers off the register tree's root instead
+# (flow/register_tree_balance.tcl, BALANCE_BLOCK) moved only the ungated
+# registers and broke hold into the gated ones in the revision 2 pass.
+export SLICE_DELAY_BLOCK = acl_slice
+export SLICE_DELAY_BLOCK_CLOCK = core_clk
+export SLICE_DELAY_CLOCK = core_clk
+export SLICE_DELAY_GATES = gen_slice*u_clk_gate/u_icg
+export SLICE_DELAY_GATE_PIN = CLK
+export SLICE_DELAY_STEP = 23.6
 # A BUFx12 tree: a BUFx24 wire buffer found no legal site in one run (DPL-0036)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export REPAIR_BUFFER_PERCENT = 40
