@@ -714,8 +714,8 @@ flops. The scan ports are declared in the RTL, the flow stitches the chains,
 and ``scan_out`` is gated by ``scan_mode``, so it is constant in functional
 modes. A slice needs eight chains because it holds 10,513 flops,
 8,448 of them in the element buffer and ``59 x PREFIX_ENTRIES`` in the prefix
-table. The top, with 3,966 flops, needs four. The flow's stitching gives
-chains of 987 to 989 flops in the top and 1,308 to 1,315 in a slice, so a
+table. The top, with 3,970 flops, needs four. The flow's stitching gives
+chains of 988 to 990 flops in the top and 1,308 to 1,315 in a slice, so a
 load takes 1,315 ``tck`` cycles. What
 ``scan_mode`` forces is listed in *Kantele-ACL interface*, Scan.
 
@@ -1161,8 +1161,9 @@ sizes from it. The estimates are the customer's, and the planned counts
 follow from the units of revision 2. A slice grows from its former 17,843
 cells mainly by the element buffer's 8,448 flops and its read multiplexer,
 and the top loses the four element buffers and links that it held. The
-measured counts are the flow's synthesis of commit 590351e, read by
-``make slice-cell-count`` and ``make top-cell-count``.
+measured counts are the flow's synthesis in the full pass of revision 2
+(slice at commit 8b2488b, top at commit abee3ad), read by ``make
+slice-cell-count`` and ``make top-cell-count``.
 
 .. list-table::
    :header-rows: 1
@@ -1187,11 +1188,11 @@ measured counts are the flow's synthesis of commit 590351e, read by
    * - Top cells
      -
      - 14,000 (about 16,000 planned)
-     - 17,210, of which 3,966 flops
+     - 17,017, of which 3,970 flops
    * - Block cells
      - 4 x slice + top
      - 110,000 (136,000 to 160,000 planned)
-     - 143,390
+     - 143,197
    * - Slice SRAM area
      - 3 x 351.12 + 702.24 um2
      - 1,755.6 um2
@@ -1307,6 +1308,10 @@ The first routed runs also call for this change:
      - runs/off_on_sim.rst: an unknown from the reorder buffer's unread
        output register reaches them before the first verdict
 
-Revision 2's RTL is frozen again at the commit of its first full pass of
-``make signoff``, with the die of 399.6 x 249.75 um and the slice of
-156.222 x 98.28 um that `Floorplan`_ states. That pass has not run yet.
+Revision 2's RTL is frozen at commit ``333ae09``, on which its first full
+pass of ``make signoff`` was built (runs/revision2_pass.rst), with the die
+of 399.6 x 249.75 um and the slice of 156.222 x 98.28 um that `Floorplan`_
+states. Commit ``333ae09`` gave each slice clock gate its enable from a copy
+of the power controller's register beside it, because the enable from the
+north pocket missed setup at the gates (trial ``tv3``). The pass built and
+signed off the slice and has not yet routed the top.

@@ -50,3 +50,10 @@ first,kantele_acl,place,-1001.6,-410000.0,,,,,revision 2 top with a region for e
 flop3,kantele_acl,place,-299.9,-29400.0,,,,,every crossing between regions flop to flop at 590351e; worst paths inside the east band (top_regions.rst)
 tv2,kantele_acl,cts,-373.6,-38256.7,-2670.9,,,,on slice views from placement (core_clk pin 1318 fF): 2025 delay buffers and the hold repair stopped (top_regions.rst)
 tv3,kantele_acl,cts,-80.5,-303331.8,-52.0,,,,on views of slice trial v5 after its clock tree: 175 delay buffers; shift hold repair started at -457.9 ps and did not end before the stop (top_regions.rst)
+tv4,kantele_acl,global_route,-98.5,-4888.3,15.0,0,,,as tv3 with the SRAM clock pins hung on the register tree after the tree: setup -62.0 ps after the tree's repair (tv3 -80.5) and 3448 hold buffers; worst at scan_in to the slices (top_regions.rst)
+pass2,acl_slice,global_route,2.8,0.0,-8.4,0,,,full pass of revision 2 at 8b2488b; figures on the stage's own route guides (slice_routing.rst)
+pass2,acl_slice,detail_route,-158.4,-9984.8,-14.5,0,0,,detailed route converged in 11 iterations (53248 to 0) in 52 min on 10 threads; 515 slew pins after extraction; the repair round could not route (DRT-1231) and was dropped (revision2_pass.rst)
+tv6,kantele_acl,cts,-166.6,-28734.3,-147.6,,,,register tree step on the first pass build's placement: hold repair stopped at the gated ingress registers; global route stopped at pin access on the old abstract (revision2_pass.rst)
+pass2,kantele_acl,cts,-183.1,-31013.0,-117.5,,,,third build of the pass at aad949b with the register tree step: hold repair stopped after 13 buffers (revision2_pass.rst)
+pass2,kantele_acl,global_route,-637.5,-334384.1,,0,,,at c6c1b8e with a 20% derate (12 overflowed edges at 25%); figures of the setup repair's table (revision2_pass.rst)
+tv7,kantele_acl,cts,-164.2,-15144.2,,,,,slice clock gates delayed by 8 buffers in place of the register tree step; stopped in the setup repair (revision2_pass.rst)

@@ -125,6 +125,71 @@ The shift-mode hold repair (flow/shift_hold.tcl) then started at
 -457.9 ps, at the BIST start synchronizer, and had not ended when this
 record was written. The run did not reach global route.
 
+SRAM clocks on the register tree
+--------------------------------
+
+After trial ``tv3``'s global route (its setup repair ended at -110.1 ps),
+the worst path ran from a packet queue's head through the merge's grant into
+the reorder buffer's register file, and the register file's clock arrived
+322 ps before the queue's:
+
+::
+
+   1367.8   clock network delay (propagated)   gen_slice[3].u_queue/head_select[7]/CLK
+   1046.0   clock network delay (propagated)   u_reorder/u_array/u_ram/wclk
+   -239.1   slack (VIOLATED)                   (placement parasitics)
+
+The tree builder had put the two action SRAMs and the register file on its
+tree for macros, with the clock gates and the slices, and balanced it
+coarsely against the registers. The top now takes the SRAMs' clock pins off
+before the tree and hangs each on the leaf net of its nearest register on
+the same clock after it (flow/macro_clock_detach.tcl,
+flow/macro_clock_attach.tcl). Each slice clock gate also takes its enable
+from a copy of the power controller's register beside it
+(``acl_enable_stage``), since the enable from the north pocket missed the
+gates by 79.5 ps.
+
+Trial ``tv4`` took ``tv3``'s placement with the SRAM change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tv3``
+     - ``tv4``
+   * - Setup after the tree's repair
+     - -80.5 ps, 132 endpoints
+     - -62.0 ps, 88 endpoints
+   * - Hold buffers after the tree
+     - 635
+     - 3,448
+   * - Shift hold after its repair
+     - -201.8 ps
+     - -179.6 ps
+   * - Global route overflow
+     - 0
+     - 0
+   * - Setup after global route (repair's table)
+     - -110.1 ps
+     - -98.5 ps
+   * - Hold after global route
+     - +15.0 ps
+     - +15.0 ps
+
+The extra hold buffers stand at the SRAMs' inputs, whose Liberty asks
+50 ps of hold, now that the SRAMs are clocked with their registers. Read
+with ``tv4``'s route guides, the worst setup paths after global route are
+the scan inputs into the slices in functional mode (``scan_in`` to
+``u_slice2/scan_in``, -159.7 ps), then the packet queues' results into the
+reorder buffer's bypass register (-62.9 ps) and register file (-54.2 ps).
+At the scan inputs the port's budget counts from the top registers' mean
+arrival, and the slice pin's required time leaves about 9 ps for the wire
+from the port to the slice, where the budgets plan 192 ps. That is as if the
+slices' registers were clocked about 180 ps before the top's; the figure
+follows from the budgets, and the slices' internal arrivals were not
+measured. Trial ``tv4``
+ran on views of slice trial v5 after its tree and was not routed further.
+
 Not run
 -------
 

@@ -1,0 +1,233 @@
+Full pass of revision 2
+=======================
+
+The first full pass of revision 2 ran in a fresh clone of the repository
+with an empty build folder, and was carried forward through the commits
+below as each build met a fault. The slice was built at commit 8b2488b,
+synthesis to global route on 6 threads and detailed route on 10. Its
+repair after routing stopped (see below), and from commit 16197f3 the
+slice stage only measures the routed layout. ``make NUM_CORES=12
+SIGNOFF_CORES=12 signoff`` then took the routed slice as it stood, wrote its
+views and built the top. The slice's inputs are the same at every later
+commit of the list, except the abstract's pin shapes from abee3ad on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Top build
+     - Where it ended
+   * - 16197f3
+     - first
+     - global route, pin access on the slice's abstract (DRT-0073)
+   * - abee3ad
+     - second
+     - stopped by hand in the tree's setup repair
+   * - aad949b
+     - third, register tree step
+     - global route, 12 overflowed edges (GRT-0116)
+   * - 1c7ae85
+     - fourth
+     - as the third: the derate set at global route alone did not apply
+   * - 76b6cf5
+     - fifth
+     - legalization after global route's repair (DPL-0036)
+   * - c6c1b8e
+     - sixth
+     - in global route's hold repair at -737.9 ps when this record was
+       written
+
+The top has therefore not been routed, and no sign-off run of the top, flat
+timing, IR or netlist simulation of revision 2 exists.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Result
+   * - Synthesis to the tree
+     - 8
+     - 31,545 cells at synthesis, 10,513 flops; 36,623 placed
+   * - Global route
+     - 16
+     - no overflow (50.23% of the derated resource); with the stage's own
+       guides setup +2.8 ps and hold -8.4 ps (runs/slice_routing.rst)
+   * - Detailed route
+     - 52
+     - 11 iterations, 53,248 violations after the first and none after
+       the last, 521,070 um of wire
+   * - Repair after routing
+     - --
+     - no round (see below)
+
+The extraction of the routed slice read setup -158.4 ps at the slow corner
+and 515 slew, capacitance or fanout violations. The worst path starts at the
+element buffer's read row register, whose output now drives 32.2 fF of
+routed wire with 419.7 ps of slew:
+
+::
+
+   6   32.2  419.7  202.7   689.7 ^ u_buffer/read_row[23]$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)
+  14   28.2  104.7  238.6   928.3 ^ u_buffer/place4956/Y (BUFx5_ASAP7_75t_R)
+                             -158.4   slack (VIOLATED)
+
+The repair after routing (flow/post_route_repair.tcl) changed 241 cells and
+487 nets in its first round, and its detailed route stopped on pins of entry
+flops that no repair had touched:
+
+::
+
+   [ERROR DRT-1231] Pin u_buffer/g_bank\[1\].g_entry\[19\].stored\[16\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_buffer/g_bank\[3\].g_entry\[10\].stored\[30\]$_DFF_P_/D does not have access point
+
+The stage now takes the wires off every net of a cell that the router
+names, and after the first stop off every cell on an unwired net, and routes
+again. The third attempt reached the router's fifth iteration (25,437,
+10,023, 9,043 and 7,712 violations) and stopped on another such pin, and
+the run was stopped there. The slice flow therefore sets no repair round
+(``ROUTE_REPAIR_ROUNDS`` = 0), and the stage only extracts and reports.
+Why the route of 487 nets met 25,437 violations was not traced.
+
+``signoff run signoff/acl_slice.toml`` on the slice (run by hand with 3
+threads while the top was built, and again by ``make signoff``):
+
+::
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 508 pins over; worst u_buffer/_24621_/B2 0.5118 ns (at most 0.32)
+   FAIL  slack        33 of 36 items passed
+           fail setup/func/SS: -0.15843 ns (at least 0), u_buffer/read_row[23]$_SDFFE_PN0P_/QN to u_context/data[46]$_SDFFE_PN0P_/D; 410 of 21354 endpoints miss, by 9.985 ns in all
+           fail hold/func/FF: -0.014468 ns (at least 0), u_buffer/g_bank[1].g_entry[10].stored[22]$_DFF_P_/QN to u_buffer/g_bank[1].g_entry[10].stored[19]$_DFF_P_/SI; 5 of 21354 endpoints miss, by 0.0421 ns in all
+
+At the typical and fast corners the worst slew pins are the inputs of the
+three leaf buffers of one entry clock (bank 1, entry 14, 0.46 ns at TT),
+whose root net took a long route.
+
+Top
+---
+
+The first top build of the pass (commit 16197f3) ended its tree step with
+the worst setup path into the slice clock gates, and its hold repair took
+10,470 buffers:
+
+::
+
+   [INFO CTS-0036]  inserted 314 delay buffers
+   final |      26 |     665 |       87 |      2 |    43 |    +0.0% | -348.374 |  -388640.1 |   -26731.5 |    458 | gen_slice\[1\].u_clk_gate/u_icg/ENA
+   [INFO RSZ-0032] Inserted 10470 hold buffers.
+
+It then stopped in global route, at pin access:
+
+::
+
+   [ERROR DRT-0073] No access point for u_slice0/link_cmd[0] (acl_slice).
+   [ERROR DRT-0073] No access point for u_slice1/link_cmd[0] (acl_slice).
+
+The routed slice's abstract held the pin's own M4 wire as an obstruction
+that overlapped the pin (0.06 to 0.529 um from the edge, on the pin's
+track), with an M3 obstruction under it, so only 60 nm of the pin stayed
+open. Trials ``tv3`` and ``tv4`` had used views of an unrouted slice, which
+have no such obstruction. flow/abstract_pins.tcl (commit abee3ad) gives a
+wire on a pin's layer and track that overlaps the pin to the pin, which
+moved four wires on the pass's slice (``link_data[56]``, ``bist_start``,
+``link_cmd[0]``, ``consumed``). Such a wire carries the pin's net, since
+the slice's DRC is clean.
+
+The routed slice's Liberty gives its clock tree path as 298 ps shortest and
+540 ps longest at the slow corner (327 ps longest in trial v5's views after
+its tree). The tree builder had delayed the core register tree by 39
+buffers, so the top's registers stood after the slices' own, and the
+second build (commit abee3ad) again read -334.8 ps at the slice 1 clock
+gate during the tree's setup repair. It was stopped there. The third build
+(commit aad949b) pulls the register tree back after the tree
+(flow/register_tree_balance.tcl):
+
+::
+
+   Register tree: top registers 1565.4 ps, slice registers 1360.1 ps (clock pins 940.8 ps and 419.3 ps inside), 205.3 ps late
+   Register tree: 8 of 39 delay buffers taken off (23.6 ps each)
+
+After the tree's repairs the third build stood at setup -183.1 ps (at
+``u_slice2/scan_in[0]``, 369 endpoints, -31.0 ns) and functional hold
+-117.5 ps, where the hold repair stopped after 13 buffers:
+
+::
+
+   final |      22 |    1051 |      124 |      5 |    82 |    +0.0% | -183.076 |  -393334.2 |   -31013.0 |    369 | u_slice2/scan_in[0]
+   final |       0 |      13 |            0 |    +0.9% | -117.475 | -3569.430 | u_ingress/skid_fields[9]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The step moves only the ungated registers. The top's own clock gates hang
+on the tree builder's macro tree with the slices' gates (CTS-0011 lists 71
+macro sinks), so the gated registers, here the ingress skid buffer's behind
+``u_ingress/skid_clk``, keep their arrival, and the paths into them from
+ungated registers lose the 189 ps that the step takes off. This follows
+from the tree's structure, and the two arrivals were not measured. Trial
+``tv6`` (the step on the first build's placement) stopped its hold repair
+at the same register, at -147.6 ps.
+Shift hold ended at -227.5 ps at ``u_verdict_reset/u_stage2/RESETN``.
+
+Global route on the routed slice's abstract then ended with 12 overflowed
+edges, all in the 5 um gap between the keep-out and ``u_slice2``, where the
+beat link's nets run east to the east column:
+
+::
+
+   Total          5712303       1034826           18.12%             2 /  3 / 12
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 18%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The abstract of a routed slice closes most of M2 to M6 over the slices (the
+resource fell from 9,534,339 in trial ``tv4`` to 5,712,303), so the
+channels and pockets carry every horizontal crossing. Commit 1c7ae85
+derates the top's layers by 20% (flow/top_fastroute.tcl), as the slice's,
+and the build went on from global route.
+
+Global route at the 20% derate ended without overflow (6,016,143 of
+resource, 17.14% used). The legalization after the route's repair then
+stopped on 25 long-wire buffers that the repair had put along routes over
+the slices, more than the default 27 um from a free site (DPL-0036), and the
+top's global route now lets that legalization move a cell 120 um (commit
+c6c1b8e, flow/top_pre_global_route.tcl). With it, the setup repair after
+global route ended at -637.5 ps (``u_dispatch/consumed[2]``, 1,580
+endpoints, -334.4 ns), and the hold repair began at -737.9 ps at
+``u_slice2/scan_in[6]``:
+
+::
+
+   final |    1417 |    1055 |       82 |      0 |    32 |    -0.1% | -637.499 |  -492785.5 |  -334384.1 |   1580 | u_dispatch/consumed\[2\]$_SDFF_PN0_/D
+   [INFO RSZ-0046] Found 1873 endpoints with hold violations.
+          20 |       0 |      36 |            0 |    +0.0% | -737.916 | -431249.594 | u_slice2/scan_in[6]
+
+Trial ``tv7`` took the pass's placement (commit abee3ad) and, in place of
+the register tree step, put a line of the tree's buffers ahead of each slice
+clock gate (flow/slice_clock_delay.tcl, which the top's configuration does
+not enable):
+
+::
+
+   Slice clock delay: top registers 1565.4 ps, slice registers 1360.1 ps, 205.3 ps late, 8 buffers ahead of each slice clock gate
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, tree step's setup repair
+     - Pass, register tree step
+     - Trial ``tv7``, slice gate delay
+   * - Before the repair
+     - -455.9 ps, 564 endpoints, -72.6 ns (first build, no step)
+     - -439.8 ps, 322 endpoints, -55.9 ns
+   * - During the repair
+     - -183.1 ps, 369 endpoints, -31.0 ns at its end
+     - -164.2 ps, 322 endpoints, -15.1 ns at iteration 920
+   * - Hold after the tree
+     - -117.5 ps, the repair stopped after 13 buffers
+     - not reached
+
+Trial ``tv7`` ran on 3 threads beside the pass and was stopped in the tree's
+setup repair, so its hold, global route and routing were not seen. Its
+worst path was still the enable of slice 1's clock gate.
