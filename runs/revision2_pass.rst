@@ -34,8 +34,11 @@ commit of the list, except the abstract's pin shapes from abee3ad on.
      - legalization after global route's repair (DPL-0036)
    * - c6c1b8e
      - sixth
-     - in global route's hold repair at -737.9 ps when this record was
-       written
+     - stopped by hand in global route's hold repair, at -737.9 ps
+   * - aacc2e0
+     - seventh, slice clock gates delayed in place of the register tree
+       step
+     - in the tree's hold repair when this record was written
 
 The top has therefore not been routed, and no sign-off run of the top, flat
 timing, IR or netlist simulation of revision 2 exists.
@@ -92,8 +95,12 @@ the run was stopped there. The slice flow therefore sets no repair round
 (``ROUTE_REPAIR_ROUNDS`` = 0), and the stage only extracts and reports.
 Why the route of 487 nets met 25,437 violations was not traced.
 
-``signoff run signoff/acl_slice.toml`` on the slice (run by hand with 3
-threads while the top was built, and again by ``make signoff``):
+``signoff run signoff/acl_slice.toml`` ran on the slice by hand, on 3
+threads while the top was built, first without the pending rows of
+revision 2 (FAIL on slack, clocks and record) and then with ``--record`` and
+the rows of commit aacc2e0, which ended OPEN: 23 checks pass, and slack,
+clocks and electrical fail only on items that signoff/pending lists. Power
+on the workload was 27.7 mW. The first run said:
 
 ::
 
@@ -105,7 +112,11 @@ threads while the top was built, and again by ``make signoff``):
 
 At the typical and fast corners the worst slew pins are the inputs of the
 three leaf buffers of one entry clock (bank 1, entry 14, 0.46 ns at TT),
-whose root net took a long route.
+whose root net took a long route. The run with ``--record`` ended:
+
+::
+
+   SIGNOFF OPEN acl_slice (not signed off): 23 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
 
 Top
 ---
@@ -231,3 +242,16 @@ not enable):
 Trial ``tv7`` ran on 3 threads beside the pass and was stopped in the tree's
 setup repair, so its hold, global route and routing were not seen. Its
 worst path was still the enable of slice 1's clock gate.
+
+The sixth build was stopped there, and the seventh (commit aacc2e0, whose
+top configuration delays each slice clock gate by 8 buffers as in trial
+``tv7``, and no longer pulls the register tree) started again from the
+tree. Its setup repair after the tree ended at -164.3 ps at the enable of
+slice 1's clock gate, with 211 endpoints and -8.1 ns, against -183.1 ps, 369
+endpoints and -31.0 ns with the register tree step:
+
+::
+
+   Slice clock delay: top registers 1565.4 ps, slice registers 1360.1 ps, 205.3 ps late, 8 buffers ahead of each slice clock gate
+   final |      11 |     740 |       39 |      2 |    17 |    +0.0% | -164.275 |    -6546.6 |    -8147.5 |    211 | gen_slice\[1\].u_clk_gate/u_icg/ENA
+   [INFO RSZ-0046] Found 3371 endpoints with hold violations.

@@ -61,8 +61,8 @@ SRAMs rest on their typical-only views and are estimates.
 | Slice setup slack, SS, routed | at least 0 | -158.4 ps, 410 of 21,354 endpoints, TNS -9.985 ns (open) | `signoff run signoff/acl_slice.toml`, full pass | 16197f3 |
 | Slice hold slack, FF, routed | at least 0 | -14.5 ps, 5 endpoints (open) | as above | 16197f3 |
 | Slice slew | at most 0.32 ns | 508 pins over at SS, worst 0.512 ns (open) | as above | 16197f3 |
-| Slice sign-off | SIGNOFF PASS | FAIL: 23 checks pass; slack, clocks and electrical open, record to be written by `make signoff` | as above | 16197f3 |
-| Top clock tree | setup and hold met after the tree | setup -183.1 ps and functional hold -117.5 ps after the tree's repairs (open) | full pass, runs/revision2_pass.rst | aad949b |
+| Slice sign-off | SIGNOFF PASS | OPEN: 23 checks pass; slack, clocks and electrical open, each failed item in signoff/pending; power 27.7 mW on the workload | `signoff run signoff/acl_slice.toml --record`, full pass | aacc2e0 |
+| Top clock tree | setup and hold met after the tree | with each slice clock gate delayed by 8 buffers: setup -164.3 ps, 211 endpoints, -8.1 ns after the tree's setup repair; hold repair not ended when recorded (open). With the register tree pulled back instead (aad949b): -183.1 ps, -31.0 ns, hold -117.5 ps | full pass, runs/revision2_pass.rst | aacc2e0 |
 | Top global route | no overflow | 0 overflowed edges at a 20% derate (12 at 25%) | full pass | c6c1b8e |
 | Top early IR, placed, at peak | at most 2.1% | VDD 1.70%, VSS 1.39%, VDD_SLICE 2.29% (estimate, first outline) | `scripts/ir_estimate.tcl`, runs/top_regions.rst | 3786a03 |
 | Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | slice to GDS and signed off; top not yet routed (runs/revision2_pass.rst) | full pass | c6c1b8e |
@@ -87,9 +87,10 @@ Open:
   on the slice.
 - After the top's tree its registers stood about 205 ps after the slices'.
   Taking delay buffers off the register tree's root moved only the ungated
-  registers and broke hold into the gated ones (-117.5 ps); delaying each
-  slice's clock gate instead (flow/slice_clock_delay.tcl, trial `tv7`) is
-  the change to take next.
+  registers and broke hold into the gated ones (-117.5 ps). The flow now
+  delays each slice's clock gate instead (flow/slice_clock_delay.tcl),
+  which has been seen only through the tree's setup repair (-164.3 ps at
+  slice 1's clock gate enable).
 - The block has 143,197 cells at synthesis (4 x 31,545 + 17,017), above the
   customer's 110,000; `PREFIX_ENTRIES` = 20 is the lowest accepted value.
 
