@@ -101,6 +101,20 @@ commit 33460e8 drew it, and the draw's survivors were mutants 9 and 17:
      - None in an RTL bench, which sees the ports alone. The proof that
        would set it aside did not finish on the whole design.
 
+The run of ``make ci`` at commit 3c088d6, on the same RTL and with the
+machine loaded by a layout run, caught 27 of the 30 and passed both bars.
+Its survivors were 9, 17 and 26. Mutant 26 is mutant 25 above (``scan_mode``
+stuck at 1 at pin B of ``u_scan_out.u_and_22``), named now by the enable
+stage's ``scan_mode`` pin, which shares the net; the run at 33460e8 did not
+list it.
+
+::
+
+   PASS  mutants      2 of 2 items passed, 522 s
+           note: survivor 9 (all): rtl/acl_table_seq.sv:81: u_table_seq.answer_held[26] inverted (Yosys's $dff, pin Q, bit 26 of 64)
+           note: survivor 17 (all): rtl/acl_enable_stage.sv:18: gen_slice[3].u_clk_enable.stage stuck at 1
+           note: survivor 26 (all): rtl/scan_out_gate.sv:168: gen_slice[0].u_clk_enable.scan_mode stuck at 1 at pin B of u_scan_out.u_and_22
+
 Evidence
 ~~~~~~~~
 

@@ -255,3 +255,20 @@ endpoints and -31.0 ns with the register tree step:
    Slice clock delay: top registers 1565.4 ps, slice registers 1360.1 ps, 205.3 ps late, 8 buffers ahead of each slice clock gate
    final |      11 |     740 |       39 |      2 |    17 |    +0.0% | -164.275 |    -6546.6 |    -8147.5 |    211 | gen_slice\[1\].u_clk_gate/u_icg/ENA
    [INFO RSZ-0046] Found 3371 endpoints with hold violations.
+
+Its hold repair after the tree stood at -131.5 ps, at the beat link
+register's data inputs, after about 2,500 buffers and 3,050 iterations,
+when the session ended the run:
+
+::
+
+        3050 |       0 |    2546 |            0 |    +0.6% | -131.536 | -28331.680 | u_beat_link/link_data[94]$_DFF_P_/D
+
+Not run
+-------
+
+The top's shift-mode hold repair, global and detailed route, the repair
+after routing and the final stage of the seventh build; ``signoff run`` on
+the top; the bump feed points of a routed top; the scan shift, four-state
+and off-and-on simulations of the netlists; and the reports (flat timing,
+IR at 1.25 times peak, clock tree, utilization, Vt).

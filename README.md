@@ -50,8 +50,8 @@ SRAMs rest on their typical-only views and are estimates.
 | Long lists, 8 to 32 SIDs | at least 3000 per 1000 cycles | 4000 | bench `test=long_lists` | 333ae09 |
 | Very long lists: 63 and 127 SIDs back to back, mixes 118, 78, 52, 127 and 108, 72, 48, 127 | at least 3000 per 1000 cycles, lowest of the four | 3469 (4000, 4000, 3469, 3545) | bench `test=over_32` | 333ae09 |
 | Verdict latency over n | at most 15 cycles | 14 | bench `test=latency` | 333ae09 |
-| Line and branch coverage | 90% each | 100% and 100% | `make ci` (coverage) | 33460e8 |
-| Mutants caught, top draw | 26 of 30, and 14 of 20 in control | 28 of 30 and both bars; survivors 9 and 17, explained in runs/mutants.rst | `make ci` (mutants) | 33460e8 |
+| Line and branch coverage | 90% each | 100% and 100% | `make ci` (coverage) | 3c088d6 |
+| Mutants caught, top draw | 26 of 30, and 14 of 20 in control | 27 of 30 and both bars; survivors 9, 17 and 26, explained in runs/mutants.rst (28 of 30 at 33460e8) | `make ci` (mutants) | 3c088d6 |
 | Control outputs known after reset, RTL | every one | every one, 1,000 samples of the top's RTL in Icarus | `python3 scripts/four_state_sim.py --level kantele_acl --rtl` | 590351e |
 | Slice cells at synthesis | estimate 24,000 | 31,545, of which 10,513 flops, at `PREFIX_ENTRIES` = 20 | `make slice-cell-count`, full pass | 8b2488b |
 | Top cells at synthesis | estimate 14,000, ceiling 28,000 | 17,017, of which 3,970 flops | `make top-cell-count`, full pass | abee3ad |
