@@ -256,19 +256,21 @@ endpoints and -31.0 ns with the register tree step:
    final |      11 |     740 |       39 |      2 |    17 |    +0.0% | -164.275 |    -6546.6 |    -8147.5 |    211 | gen_slice\[1\].u_clk_gate/u_icg/ENA
    [INFO RSZ-0046] Found 3371 endpoints with hold violations.
 
-Its hold repair after the tree stood at -131.5 ps, at the beat link
-register's data inputs, after about 2,500 buffers and 3,050 iterations,
-when the session ended the run:
+Its hold repair after the tree ended at -33.5 ps, at ``u_slice1/scan_in[0]``,
+after 7,784 buffers, and the shift-mode hold repair began at -801.6 ps at
+the cfg port's crossing registers, where the session ended the run:
 
 ::
 
-        3050 |       0 |    2546 |            0 |    +0.6% | -131.536 | -28331.680 | u_beat_link/link_data[94]$_DFF_P_/D
+       final |       0 |    7784 |            0 |    +1.1% | -33.507 | -215.077 | u_slice1/scan_in[0]
+       [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+           0 |       0 |       0 |            0 |    +0.0% | -801.588 | -59124.715 | u_cfg_port/reg_wdata[31]$_SDFFE_PN0P_/D
 
 Not run
 -------
 
-The top's shift-mode hold repair, global and detailed route, the repair
-after routing and the final stage of the seventh build; ``signoff run`` on
+The rest of the seventh build's shift-mode hold repair, its global and
+detailed route, the repair after routing and the final stage; ``signoff run`` on
 the top; the bump feed points of a routed top; the scan shift, four-state
 and off-and-on simulations of the netlists; and the reports (flat timing,
 IR at 1.25 times peak, clock tree, utilization, Vt).

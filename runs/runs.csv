@@ -57,4 +57,4 @@ tv6,kantele_acl,cts,-166.6,-28734.3,-147.6,,,,register tree step on the first pa
 pass2,kantele_acl,cts,-183.1,-31013.0,-117.5,,,,third build of the pass at aad949b with the register tree step: hold repair stopped after 13 buffers (revision2_pass.rst)
 pass2,kantele_acl,global_route,-637.5,-334384.1,,0,,,at c6c1b8e with a 20% derate (12 overflowed edges at 25%); figures of the setup repair's table (revision2_pass.rst)
 tv7,kantele_acl,cts,-164.2,-15144.2,,,,,slice clock gates delayed by 8 buffers in place of the register tree step; stopped in the setup repair (revision2_pass.rst)
-pass2,kantele_acl,cts,-164.3,-8147.5,,,,,seventh build at aacc2e0: each slice clock gate delayed by 8 buffers; worst at slice 1's clock gate enable; hold repair not ended when recorded (revision2_pass.rst)
+pass2,kantele_acl,cts,-164.3,-8147.5,-33.5,,,,seventh build at aacc2e0: each slice clock gate delayed by 8 buffers; worst at slice 1 clock gate enable; 7784 hold buffers (revision2_pass.rst)

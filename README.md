@@ -62,7 +62,7 @@ SRAMs rest on their typical-only views and are estimates.
 | Slice hold slack, FF, routed | at least 0 | -14.5 ps, 5 endpoints (open) | as above | 16197f3 |
 | Slice slew | at most 0.32 ns | 508 pins over at SS, worst 0.512 ns (open) | as above | 16197f3 |
 | Slice sign-off | SIGNOFF PASS | OPEN: 23 checks pass; slack, clocks and electrical open, each failed item in signoff/pending; power 27.7 mW on the workload | `signoff run signoff/acl_slice.toml --record`, full pass | aacc2e0 |
-| Top clock tree | setup and hold met after the tree | with each slice clock gate delayed by 8 buffers: setup -164.3 ps, 211 endpoints, -8.1 ns after the tree's setup repair; hold repair not ended when recorded (open). With the register tree pulled back instead (aad949b): -183.1 ps, -31.0 ns, hold -117.5 ps | full pass, runs/revision2_pass.rst | aacc2e0 |
+| Top clock tree | setup and hold met after the tree | with each slice clock gate delayed by 8 buffers: setup -164.3 ps, 211 endpoints, -8.1 ns, and functional hold -33.5 ps after 7,784 buffers (open). With the register tree pulled back instead (aad949b): -183.1 ps, -31.0 ns, hold -117.5 ps | full pass, runs/revision2_pass.rst | aacc2e0 |
 | Top global route | no overflow | 0 overflowed edges at a 20% derate (12 at 25%) | full pass | c6c1b8e |
 | Top early IR, placed, at peak | at most 2.1% | VDD 1.70%, VSS 1.39%, VDD_SLICE 2.29% (estimate, first outline) | `scripts/ir_estimate.tcl`, runs/top_regions.rst | 3786a03 |
 | Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | slice to GDS and signed off; top not yet routed (runs/revision2_pass.rst) | full pass | c6c1b8e |
