@@ -38,7 +38,8 @@ commit of the list, except the abstract's pin shapes from abee3ad on.
    * - aacc2e0
      - seventh, slice clock gates delayed in place of the register tree
        step
-     - in the tree's hold repair when this record was written
+     - in the shift-mode hold repair after the tree when the session
+       ended it
 
 The top has therefore not been routed, and no sign-off run of the top, flat
 timing, IR or netlist simulation of revision 2 exists.
