@@ -10,6 +10,8 @@
 # at both corners and writes the stage that global route reads.
 #
 # It reads 4_1_cts.odb and writes 4_cts.odb, so that it can run again.
+# Before the repair it lengthens the tck and cfg delay lines to the core
+# register tree's mean arrival in shift (flow/shift_lines.tcl).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -30,6 +32,17 @@ puts "Shift mode before repair"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_worst_slack -max -digits 1
+
+# Lengthen the delay lines of flow/clock_delay.tcl to the core tree
+# (flow/shift_lines.tcl), then estimate again
+if {[info exists ::env(SHIFT_LINE_REFERENCE)]} {
+  source $::env(FLOW_SCRIPTS)/shift_lines.tcl
+  estimate_parasitics -placement
+  puts "Shift mode with the lines lengthened"
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_worst_slack -max -digits 1
+}
 
 # Leave the functional mode's near-critical nets alone (flow/func_critical.tcl)
 set block [ord::get_db_block]

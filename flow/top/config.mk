@@ -115,6 +115,12 @@ export TNS_END_PERCENT = 5
 # 138 ps short of hold in shift, and 17 left the crossings from the cfg
 # port into the core 109 ps short; 23 stands between
 export CLOCK_DELAY_LINES = tck_regs 30 cfg_clock 23
+# The shift hold step lengthens both lines to the mean arrival of the
+# registers under the core clock mux (flow/shift_lines.tcl): on the revision
+# 2 pass's tree the cfg port's registers stood 586 ps ahead of the core's at
+# the fast corner, since the tree builder put 39 buffers ahead of the core
+# register tree for the slices' insertion delay
+export SHIFT_LINE_REFERENCE = u_core_clk_mux/u_mux
 # The shift mode's hold repair after the tree (flow/shift_hold.tcl): its
 # margin, and the functional setup slack (ps) under which it leaves a net
 # alone (flow/func_critical.tcl)
