@@ -38,7 +38,8 @@ proc shift_lines_sinks {net} {
     if {[dict exists $seen [$current getName]]} continue
     dict set seen [$current getName] 1
     foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} continue
+      # Clock pins are inputs of sigType CLOCK, which isInputSignal leaves out
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} continue
       set inst [$iterm getInst]
       set name [[$inst getMaster] getName]
       if {[regexp {^(BUF|INV|CKINV|HB|ICG)} $name]} {
