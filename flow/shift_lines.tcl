@@ -49,7 +49,8 @@ proc shift_lines_sinks {net} {
           }
         }
       } else {
-        dict set sinks [$inst getName] 1
+        # The database escapes brackets in names; the timer does not
+        dict set sinks [string map {"\\" ""} [$inst getName]] 1
       }
     }
   }
