@@ -25,7 +25,7 @@
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 if {$master eq "NULL"} {
-  utl::error FLW 951 "Buffer $::env(CTS_BUF_LIST) is not in the library."
+  utl::error FLW 971 "Buffer $::env(CTS_BUF_LIST) is not in the library."
 }
 
 # Instances clocked from a net, through buffers, inverters and clock gates
@@ -69,7 +69,7 @@ proc shift_lines_mean {latencies sinks corner} {
     }
   }
   if {$count == 0} {
-    utl::error FLW 952 "No register with a clock latency at corner $corner under the listed net."
+    utl::error FLW 972 "No register with a clock latency at corner $corner under the listed net."
   }
   return [list [expr {$sum / $count}] $count]
 }
@@ -79,7 +79,7 @@ proc shift_lines_arrival {name clock corner} {
   set pin [get_pins $name]
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict exists $found $clock $corner]} {
-    utl::error FLW 953 "No latency of $clock at $name, corner $corner."
+    utl::error FLW 973 "No latency of $clock at $name, corner $corner."
   }
   return [dict get $found $clock $corner]
 }
@@ -87,7 +87,7 @@ proc shift_lines_arrival {name clock corner} {
 # Register latencies in shift: one clock (tck) reaches every register
 set all [::clock_arrival::latencies [::clock_arrival::macros]]
 if {[dict size $all] != 1} {
-  utl::error FLW 954 "Shift lines: expected one clock at the registers, found [dict keys $all]."
+  utl::error FLW 974 "Shift lines: expected one clock at the registers, found [dict keys $all]."
 }
 set clock [lindex [dict keys $all] 0]
 set latencies [dict get $all $clock]
@@ -95,7 +95,7 @@ set corner [lindex $::env(CORNERS) 0]
 
 set reference [$block findInst $::env(SHIFT_LINE_REFERENCE)]
 if {$reference eq "NULL"} {
-  utl::error FLW 955 "Shift line reference $::env(SHIFT_LINE_REFERENCE) is not in the database."
+  utl::error FLW 975 "Shift line reference $::env(SHIFT_LINE_REFERENCE) is not in the database."
 }
 set reference_net ""
 foreach iterm [$reference getITerms] {
@@ -104,7 +104,7 @@ foreach iterm [$reference getITerms] {
   }
 }
 if {$reference_net eq "" || $reference_net eq "NULL"} {
-  utl::error FLW 956 "Shift line reference $::env(SHIFT_LINE_REFERENCE) drives no net."
+  utl::error FLW 976 "Shift line reference $::env(SHIFT_LINE_REFERENCE) drives no net."
 }
 lassign [shift_lines_mean $latencies [shift_lines_sinks $reference_net] $corner] core_mean core_count
 puts [format "Shift lines: core registers %d, mean %.1f ps at %s" $core_count [expr {$core_mean * 1e12}] $corner]
@@ -116,11 +116,11 @@ foreach {name count} $::env(CLOCK_DELAY_LINES) {
     incr length
   }
   if {$length == 0} {
-    utl::error FLW 957 "Clock net $name has no delay line."
+    utl::error FLW 977 "Clock net $name has no delay line."
   }
   set last [$block findNet ${name}_delaynet_[expr {$length - 1}]]
   if {$last eq "NULL"} {
-    utl::error FLW 958 "Delay line of $name has no last net."
+    utl::error FLW 978 "Delay line of $name has no last net."
   }
   set start [shift_lines_arrival ${name}_delay_0/A $clock $corner]
   set end [shift_lines_arrival ${name}_delay_[expr {$length - 1}]/Y $clock $corner]

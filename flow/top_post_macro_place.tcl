@@ -3,8 +3,8 @@
 source $::env(FLOW_SCRIPTS)/top_regions.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set boxes [region_boxes $block $::env(REGION_GAP) $::env(IO_STRIP) $::env(CLAMP_WIDTH)]
-set patterns [region_patterns $::env(REGION_WEST) $::env(REGION_EAST) $::env(REGION_NORTH) $::env(REGION_CLAMP)]
+set boxes [region_boxes $block $::env(REGION_GAP) $::env(IO_STRIP) $::env(CLAMP_WIDTH) $::env(GATE_HEIGHT) $::env(GATE_PIN)]
+set patterns [region_patterns $::env(REGION_WEST) $::env(REGION_EAST) $::env(REGION_NORTH) $::env(REGION_CLAMP) $::env(REGION_GATE)]
 
 # Assign each cell to the region of its unit
 set assigned [dict create]
@@ -62,10 +62,12 @@ foreach inst $loose {
 
 # Create the regions and their groups
 set groups [dict create]
-dict for {name box} $boxes {
+dict for {name list} $boxes {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
+  foreach box $list {
+    odb::dbBox_create $region {*}$box
+  }
   dict set groups $name [odb::dbGroup_create $region $name]
 }
 set areas [dict create]
@@ -81,23 +83,29 @@ foreach inst [$block getInsts] {
     continue
   }
   set macro [$inst getBBox]
-  dict for {name box} $boxes {
-    lassign $box x1 y1 x2 y2
-    set overlap_x [expr {min($x2, [$macro xMax]) - max($x1, [$macro xMin])}]
-    set overlap_y [expr {min($y2, [$macro yMax]) - max($y1, [$macro yMin])}]
-    if {$overlap_x > 0 && $overlap_y > 0} {
-      dict set areas $name [expr {([dict exists $areas $name] ? [dict get $areas $name] : 0.0) + $overlap_x * double($overlap_y) / $dbu / $dbu}]
+  dict for {name list} $boxes {
+    foreach box $list {
+      lassign $box x1 y1 x2 y2
+      set overlap_x [expr {min($x2, [$macro xMax]) - max($x1, [$macro xMin])}]
+      set overlap_y [expr {min($y2, [$macro yMax]) - max($y1, [$macro yMin])}]
+      if {$overlap_x > 0 && $overlap_y > 0} {
+        dict set areas $name [expr {([dict exists $areas $name] ? [dict get $areas $name] : 0.0) + $overlap_x * double($overlap_y) / $dbu / $dbu}]
+      }
     }
   }
 }
-dict for {name box} $boxes {
-  lassign $box x1 y1 x2 y2
-  set size [expr {($x2 - $x1) * double($y2 - $y1) / $dbu / $dbu}]
+dict for {name list} $boxes {
+  set size 0.0
+  foreach box $list {
+    lassign $box x1 y1 x2 y2
+    set size [expr {$size + ($x2 - $x1) * double($y2 - $y1) / $dbu / $dbu}]
+  }
+  lassign [lindex $list 0] x1 y1 x2 y2
   set used [expr {[dict exists $areas $name] ? [dict get $areas $name] : 0.0}]
   set members [llength [[dict get $groups $name] getInsts]]
-  puts [format "Region %-7s %7.2f %7.2f to %7.2f %7.2f um, %5d cells, %7.1f of %7.1f um2 (%.1f%%)" $name \
+  puts [format "Region %-7s %7.2f %7.2f to %7.2f %7.2f um (first of %d boxes), %5d cells, %7.1f of %7.1f um2 (%.1f%%)" $name \
     [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}] \
-    $members $used $size [expr {100.0 * $used / $size}]]
+    [llength $list] $members $used $size [expr {100.0 * $used / $size}]]
   if {$members == 0} {
     utl::error FLW 981 "Region $name has no cells: its patterns match nothing."
   }

@@ -15,12 +15,16 @@ proc in_units {name patterns} {
 
 # Compute the region boxes, in database units, from the placed macros: the
 # west band, the east band east of its SRAM column, the north pocket over
-# the east column, and a clamp strip beside each slice's east edge. Each
+# the east column, a clamp strip beside each slice's east edge, where its
+# returns leave, and a gate box beside each slice's clock pin on its west
+# edge (gate_height um tall, centred on the pin named gate_pin). Each
 # region keeps a gap from the macros and a strip along the die's pin edges.
 # The east band's box leaves the SRAMs out, since global placement would
 # put cells over them (it takes no fixed instance inside a region into
-# account) and legalization then scatters those cells.
-proc region_boxes {block gap strip clamp} {
+# account) and legalization then scatters those cells. Each region is a
+# list of boxes: a region that a gate box overlaps (the west band beside
+# the west column) loses that box and a gap around it.
+proc region_boxes {block gap strip clamp gate_height gate_pin} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set gap [expr {round($gap * $dbu)}]
@@ -52,15 +56,80 @@ proc region_boxes {block gap strip clamp} {
   dict for {index box} $slices {
     dict set boxes clamp$index [list [expr {[$box xMax] + $gap}] [$box yMin] [expr {[$box xMax] + $gap + $clamp}] [$box yMax]]
   }
+  # Every region as a list of boxes
+  set boxes [dict map {name box} $boxes {list $box}]
+
+  # A gate box beside each slice's clock pin, cut out of the other regions
+  set height [expr {round($gate_height * $dbu)}]
+  dict for {index box} $slices {
+    set inst [$block findInst u_slice$index]
+    set pin [$inst findITerm $gate_pin]
+    if {$pin eq "NULL"} {
+      error "regions: u_slice$index has no pin $gate_pin"
+    }
+    set pin_box [$pin getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[$pin_box xMax] > [$box xMin] + $gap} {
+      error "regions: u_slice$index's $gate_pin is not on its west edge"
+    }
+    set gate [list [expr {[$box xMin] - $gap - $clamp}] [expr {$pin_y - $height / 2}] [expr {[$box xMin] - $gap}] [expr {$pin_y + $height / 2}]]
+    lassign $gate gx1 gy1 gx2 gy2
+    set cut [list [expr {$gx1 - $gap}] [expr {$gy1 - $gap}] [expr {$gx2 + $gap}] [expr {$gy2 + $gap}]]
+    set boxes [dict map {name list} $boxes {
+      set kept {}
+      foreach piece $list {
+        lappend kept {*}[box_subtract $piece $cut]
+      }
+      set kept
+    }]
+    dict set boxes gate$index [list $gate]
+  }
   return $boxes
 }
 
-# Give each region its unit patterns. A clamp region takes the clamp
-# patterns with @ standing for its slice's index.
-proc region_patterns {west east north clamp} {
+# The parts of a box outside a cut, as up to four boxes
+proc box_subtract {box cut} {
+  lassign $box x1 y1 x2 y2
+  lassign $cut cx1 cy1 cx2 cy2
+  if {$cx1 >= $x2 || $cx2 <= $x1 || $cy1 >= $y2 || $cy2 <= $y1} {
+    return [list $box]
+  }
+  set pieces {}
+  if {$cx1 > $x1} {
+    lappend pieces [list $x1 $y1 $cx1 $y2]
+  }
+  if {$cx2 < $x2} {
+    lappend pieces [list $cx2 $y1 $x2 $y2]
+  }
+  set mx1 [expr {max($x1, $cx1)}]
+  set mx2 [expr {min($x2, $cx2)}]
+  if {$cy1 > $y1} {
+    lappend pieces [list $mx1 $y1 $mx2 $cy1]
+  }
+  if {$cy2 < $y2} {
+    lappend pieces [list $mx1 $cy2 $mx2 $y2]
+  }
+  return $pieces
+}
+
+# Tell whether a box lies in one of a region's boxes, within a tolerance
+proc in_region {box region tolerance} {
+  foreach piece $region {
+    lassign $piece x1 y1 x2 y2
+    if {[$box xMin] >= $x1 - $tolerance && [$box xMax] <= $x2 + $tolerance && [$box yMin] >= $y1 - $tolerance && [$box yMax] <= $y2 + $tolerance} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Give each region its unit patterns. A clamp or gate region takes the
+# clamp or gate patterns with @ standing for its slice's index.
+proc region_patterns {west east north clamp gate} {
   set patterns [dict create west $west east $east north $north]
   foreach index {0 1 2 3} {
     dict set patterns clamp$index [string map [list @ $index] $clamp]
+    dict set patterns gate$index [string map [list @ $index] $gate]
   }
   return $patterns
 }

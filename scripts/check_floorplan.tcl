@@ -232,11 +232,14 @@ if {$level eq "acl_slice"} {
   # the unit of the net that it buffers, stand along their nets and are
   # left out.
   source [file join [file dirname [info script]] .. flow top_regions.tcl]
-  set boxes [region_boxes $block [dict get $settings REGION_GAP] [dict get $settings IO_STRIP] [dict get $settings CLAMP_WIDTH]]
-  set patterns [region_patterns [dict get $settings REGION_WEST] [dict get $settings REGION_EAST] [dict get $settings REGION_NORTH] [dict get $settings REGION_CLAMP]]
+  set boxes [region_boxes $block [dict get $settings REGION_GAP] [dict get $settings IO_STRIP] [dict get $settings CLAMP_WIDTH] \
+    [dict get $settings GATE_HEIGHT] [dict get $settings GATE_PIN]]
+  set patterns [region_patterns [dict get $settings REGION_WEST] [dict get $settings REGION_EAST] [dict get $settings REGION_NORTH] \
+    [dict get $settings REGION_CLAMP] [dict get $settings REGION_GATE]]
   set tolerance [expr {3 * $dbu}]
   dict for {name unit_patterns} $patterns {
-    lassign [dict get $boxes $name] x1 y1 x2 y2
+    set region [dict get $boxes $name]
+    lassign [lindex $region 0] x1 y1 x2 y2
     set members 0
     set outside {}
     foreach inst [$block getInsts] {
@@ -247,8 +250,7 @@ if {$level eq "acl_slice"} {
         continue
       }
       incr members
-      set box [$inst getBBox]
-      if {[$box xMin] < $x1 - $tolerance || [$box xMax] > $x2 + $tolerance || [$box yMin] < $y1 - $tolerance || [$box yMax] > $y2 + $tolerance} {
+      if {![in_region [$inst getBBox] $region $tolerance]} {
         lappend outside [$inst getName]
       }
     }
