@@ -960,8 +960,13 @@ instance name.
        ``u_core_reset_cfg``, ``u_cfg_reset`` and ``u_tap_reset``, and the
        two clock muxes, under their north pins
    * - A strip of 3 um beside each slice's east edge
-     - that slice's clamps, clock gate and clock enable stage, on the
-       always-on side
+     - that slice's clamps, on the always-on side
+   * - A box of 3 x 8 um beside each slice's ``core_clk`` pin on its west
+       edge, cut out of the west band for the west column
+     - that slice's clock gate and clock enable stage, so that the gated
+       clock does not cross the slice (in the revision 2 pass, with the
+       gate in the east strip, its output took 354 ps of wire at the fast
+       corner to ``u_slice0``'s clock pin under global route's parasitics)
    * - South pocket
      - the keep-out, and no cells, so that no net runs east through the gap
        between the keep-out and ``u_slice2`` (runs/top_routing.rst)

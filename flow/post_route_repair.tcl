@@ -3,6 +3,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+# The slew limit on the slice's pins (flow/top_pre_global_route.tcl)
+if {[info exists ::env(BLOCK_PIN_MAX_TRANSITION)]} {
+  set_max_transition $::env(BLOCK_PIN_MAX_TRANSITION) [current_design]
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 

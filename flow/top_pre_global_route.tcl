@@ -13,3 +13,13 @@ if {[info commands ::acl_detailed_placement] eq ""} {
     ::acl_detailed_placement -max_displacement $::env(GRT_MAX_DISPLACEMENT) {*}$args
   }
 }
+
+# Hold every pin to the kit's slew limit. The slice's timing views carry no
+# limit on their pins, so the repairs left 653 ps of slew at a slice's link
+# input in the revision 2 pass (u_slice1/link_data[132], after the tree),
+# where sign-off, which reads the layout flat, finds the slice's input
+# register behind it. The constraints written at global route keep the
+# limit for the repair after routing.
+if {[info exists ::env(BLOCK_PIN_MAX_TRANSITION)]} {
+  set_max_transition $::env(BLOCK_PIN_MAX_TRANSITION) [current_design]
+}

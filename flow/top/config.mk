@@ -145,6 +145,9 @@ export CLEAR_CLOCK_NDR = 1
 # again.
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
+# The kit's slew limit (ps) on every pin from global route on, the slice's
+# pins included, whose views carry none (flow/top_pre_global_route.tcl)
+export BLOCK_PIN_MAX_TRANSITION = 320
 # Legalization after the global route's repair may move a cell 120 um, so
 # that a buffer that the repair put over a slice reaches a free site
 export GRT_MAX_DISPLACEMENT = 120
