@@ -267,6 +267,75 @@ the cfg port's crossing registers, where the session ended the run:
        [WARNING RSZ-0064] Unable to repair all hold checks within margin.
            0 |       0 |       0 |            0 |    +0.0% | -801.588 | -59124.715 | u_cfg_port/reg_wdata[31]$_SDFFE_PN0P_/D
 
+The next session resumed the seventh build from its tree (commit
+342d62b). Its shift-mode hold repair ended at -245.1 ps after 5,951 cells,
+and global route ended without overflow, but the setup repair after global
+route began at -1,070.6 ps at the cfg port's crossing registers
+(``u_cfg_port/reg_addr``, ``reg_wdata``) and ``u_slice1/link_data[132]``.
+In shift, tck reaches every register through the clock muxes, and the tree
+builder had put 39 buffers ahead of the core register tree for the slices'
+insertion delay, so the cfg port's registers stood about 586 ps ahead of
+the core registers that read them (fast corner, the tree's database):
+
+::
+
+   -519.3 x16    u_cfg_port/port_addr[*]$_SDFF_PN0_/QN u_cfg_port/reg_addr[*]$_SDFFE_PN0P_/D
+   -517.9 x32    u_cfg_port/port_wdata[*]$_SDFF_PN0_/QN u_cfg_port/reg_wdata[*]$_SDFFE_PN0P_/D
+   -506.3 x1     u_tdr/bist_start_toggle$_SDFF_PN0_/QN u_bist_ctrl/u_start_sync/stage1$_SDFF_PN0_/D
+
+The shift repair's delay cells, sized at the fast corner, then took those
+crossings past their functional bound of 960 ps at the slow corner, which
+the functional guard (paths within 700 ps of a miss) did not cover, since
+the crossings had more slack than that after the tree. Commit 28c5572 and
+its two corrections (flow/shift_lines.tcl) lengthen the tck and cfg delay
+lines before the shift repair until each line's registers stand at the mean
+arrival of the registers under the core clock mux:
+
+::
+
+   Shift lines: core registers 2077, mean 1655.0 ps at slow
+   Shift lines: tck_regs, 30 buffers of 22.6 ps, 48 registers at a mean of 791.5 ps, 863.5 ps ahead of the core: 38 buffers added
+   Shift lines: cfg_clock, 23 buffers of 22.6 ps, 92 registers at a mean of 891.1 ps, 763.9 ps ahead of the core: 33 buffers added
+
+Shift hold then began at -261.0 ps (TNS -18.0 ns, against -801.6 ps and
+-59.1 ns) and ended at -245.0 ps (TNS -1.1 ns) after 3,610 cells, at the
+verdict reset synchronizer's removal check as before. Global route again
+ended without overflow (663,539 um), but its setup repair went from
+-758.9 ps (1,222 endpoints) to -423.9 ps (1,185 endpoints, TNS -223.3 ns),
+and its hold repair began at -555.9 ps at ``u_slice2/scan_in[1]`` with
+1,849 endpoints and gained about 5 ns of TNS in ten minutes; the build was
+stopped there. A global route of the seventh build's tree in a session of
+its own (fast corner, global route's parasitics) showed the causes:
+
+- Each slice clock gate stood in the clamp strip on the slice's east edge,
+  while the slice's ``core_clk`` pin lies on its west edge, so the gated
+  clock crossed the slice: 353.8 ps from the gate's output to
+  ``u_slice0/core_clk`` and 186.0 ps to ``u_slice1/core_clk``.
+- Long register tree nets in the channels weave between M4 and M5: the
+  net from ``clkbuf_4_6__f_clk_regs`` to its wire buffer runs 108 um along
+  the west column's channel with 91 fF, and the two stages took 446.5 ps at
+  the fast corner, where the placement estimate on M5 gives far less.
+- The beat link's nets reach the slices with up to 653 ps of slew after the
+  tree (``u_slice1/link_data[132]``), since the slice's views carry no slew
+  limit on their pins.
+
+Routing the clock on M6 and M7 alone, in the same session, took the
+setup TNS from -330.8 ns to -144.7 ns but left the worst setup at
+-979.8 ps (from -1,032.6) and made the worst hold -480.0 ps (from -402.9),
+so the flow keeps the clock on M4 to M7. The eighth build (commit c973467)
+puts each slice's clock gate and enable register in a 3 x 8 um box beside
+the slice's clock pin, cut out of the west band for the west column, and
+holds every pin to the kit's 320 ps slew limit from global route on. Its
+tree step took 27 minutes:
+
+::
+
+   Slice clock delay: top registers 1394.5 ps, slice registers 1265.8 ps, 128.7 ps late, 5 buffers ahead of each slice clock gate
+       final |      19 |     778 |       83 |      6 |    32 |    +0.0% |  -82.674 |  -343165.9 |    -2308.7 |     79 | u_slice2/scan_in[2]
+       final |       0 |     103 |            0 |    +0.7% | -72.109 | -3868.611 | u_reorder/u_array/u_ram/wdata_in[20]
+   Shift lines: tck_regs, 30 buffers of 22.5 ps, 48 registers at a mean of 1202.1 ps, 192.7 ps ahead of the core: 8 buffers added
+   Shift lines: cfg_clock, 23 buffers of 22.5 ps, 92 registers at a mean of 1422.4 ps, -27.6 ps ahead of the core: 0 buffers added
+
 Not run
 -------
 

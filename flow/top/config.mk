@@ -146,8 +146,13 @@ export CLEAR_CLOCK_NDR = 1
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
 # The kit's slew limit (ps) on every pin from global route on, the slice's
-# pins included, whose views carry none (flow/top_pre_global_route.tcl)
-export BLOCK_PIN_MAX_TRANSITION = 320
+# pins included, whose views carry none (flow/top_pre_global_route.tcl),
+# is not set: with it, global route's repair_design buffered the long nets
+# over the slices, and the legalization inside repair_design, which keeps
+# the default displacement of 27 um, stopped on 17 of those buffers
+# (DPL-0036, eighth build of the revision 2 pass). The slew at the
+# slices' pins stays a sign-off item.
+# export BLOCK_PIN_MAX_TRANSITION = 320
 # Legalization after the global route's repair may move a cell 120 um, so
 # that a buffer that the repair put over a slice reaches a free site
 export GRT_MAX_DISPLACEMENT = 120
