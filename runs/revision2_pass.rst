@@ -336,6 +336,34 @@ tree step took 27 minutes:
    Shift lines: tck_regs, 30 buffers of 22.5 ps, 48 registers at a mean of 1202.1 ps, 192.7 ps ahead of the core: 8 buffers added
    Shift lines: cfg_clock, 23 buffers of 22.5 ps, 92 registers at a mean of 1422.4 ps, -27.6 ps ahead of the core: 0 buffers added
 
+With the slew limit on the slice's pins (commit c973467), global route's
+repair_design buffered the long nets over the slices, and the legalization
+that repair_design runs itself, which keeps the default displacement of
+27 um, stopped on 17 of those buffers (DPL-0036). Commit 6ae5cd6 leaves the
+limit unset. The build then passed global route without overflow (623,258
+um), but its setup repair began at -1,701.5 ps (2,000 endpoints) at a
+packet queue's clock gate enable and its hold repair at -1,072.8 ps, and it
+was stopped. A global route of its tree in a session of its own showed the
+core registers' clock latency at the slow corner spread from 1,137 to
+1,391 ps with the placement estimate and from 1,227 to 2,545 ps with global
+route's parasitics. The repair after the tree had cloned the core clock
+mux into the east band and moved the mux from the north pocket, where
+placement had put it (230.0, 244.1 um), into the west column's channel
+(106.7, 139.3 um), 150 um from the tree's root buffer; that root net,
+driven by the mux's AO22x2, took 1,287 ps:
+
+::
+
+   109.3  766.2  170.1  300.4 ^ u_core_clk_mux/u_mux/Y (AO22x2_ASAP7_75t_R)
+     9.5  138.6 1286.9 1587.3 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+
+The ninth build (commit 5fda6b9) holds the clock muxes and gates from the
+repairs after the tree. Its hold repair then stopped on a net into a
+clock gate's enable (RSZ-3009), and the clearing of the clock nets' rules
+after it crashed (signal 11 in ``dbNet::setNonDefaultRule``, in the
+repair's open journal). The tenth build (commit ceb52f8) holds only the
+clock muxes.
+
 Not run
 -------
 
