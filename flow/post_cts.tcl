@@ -24,30 +24,6 @@ if {[info exists ::env(CLOCK_DELAY_LINES)]} {
   source $::env(FLOW_SCRIPTS)/clock_delay.tcl
 }
 
-# Keep the timing repairs off the clock muxes from here on
-# (CLOCK_CELLS_DONT_TOUCH). Their select inputs lie on data paths, and in
-# the revision 2 pass's eighth build the repair after the
-# tree cloned the core clock mux into the east band and moved the mux
-# itself from the north pocket into the west column's channel, 150 um from
-# the tree's root buffer: under global route's parasitics that root net
-# took 1,287 ps at the slow corner, and the core registers' latency spread
-# from 1,137 to 2,545 ps. The tree builder is done by now, so the flag
-# cannot stop it (a dont_touch sink does, with ODB-0370). The clock gates
-# stay free: with them held, the hold repair stopped on a net into a
-# gate's enable (RSZ-3009), and the clearing of the clock nets' rules after
-# it then crashed in an open journal.
-if {[info exists ::env(CLOCK_CELLS_DONT_TOUCH)] && $::env(CLOCK_CELLS_DONT_TOUCH)} {
-  set held 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match AO22* $master] && [string match *clk_mux/u_mux [$inst getName]]} {
-      $inst setDoNotTouch 1
-      incr held
-    }
-  }
-  puts "Clock cells held from the repairs: $held"
-}
-
 # Read the constraints again with the tree built, so that the port delays
 # count from its mean arrival, then repair and legalize
 set ::clock_tree_built 1

@@ -26,6 +26,24 @@ dict for {change count} $swapped {
   puts "Clock cells: $count from $change"
 }
 
+# Hold the clock muxes where placement put them (CLOCK_CELLS_DONT_TOUCH).
+# The flow's repair_clock_inverters, which runs next, took the top's core
+# clock mux for an inverter in the revision 2 pass: it cloned it into the
+# east band for 65 sinks and moved the mux itself from the north pocket to
+# the centroid of the rest, in the west column's channel, 150 um from the
+# tree's root buffer, where the root net took 1,287 ps at the slow corner
+# under global route's parasitics.
+if {[info exists ::env(CLOCK_CELLS_DONT_TOUCH)] && $::env(CLOCK_CELLS_DONT_TOUCH)} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match AO22* [[$inst getMaster] getName]] && [string match *clk_mux/u_mux [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "Clock muxes held: $held"
+}
+
 # Take the SRAMs' clock pins off the tree where the level asks for it
 # (flow/macro_clock_detach.tcl); flow/post_cts.tcl hangs them on it again
 if {[info exists ::env(MACRO_CLOCK_MASTERS)]} {

@@ -90,7 +90,8 @@ export UPF_FILE = $(PROJECT_ROOT)/upf/kantele_acl.upf
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_post_pdn.tcl
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
-# Keep the repairs after the tree off the clock muxes (flow/post_cts.tcl)
+# Hold the clock muxes where placement put them, from the tree on
+# (flow/pre_cts.tcl)
 export CLOCK_CELLS_DONT_TOUCH = 1
 export CLOCK_WIRE_LAYER = M5
 # The SRAMs' clock pins leave the tree while it is built and join the leaf
