@@ -26,22 +26,35 @@ dict for {change count} $swapped {
   puts "Clock cells: $count from $change"
 }
 
-# Hold the clock muxes where placement put them (CLOCK_CELLS_DONT_TOUCH).
-# The flow's repair_clock_inverters, which runs next, took the top's core
-# clock mux for an inverter in the revision 2 pass: it cloned it into the
-# east band for 65 sinks and moved the mux itself from the north pocket to
-# the centroid of the rest, in the west column's channel, 150 um from the
+# Hold the clock muxes where placement put them while the flow's
+# repair_clock_inverters runs (CLOCK_CELLS_DONT_TOUCH). It took the top's
+# core clock mux for an inverter in the revision 2 pass: it cloned it into
+# the east band for 65 sinks and moved the mux itself from the north pocket
+# to the centroid of the rest, in the west column's channel, 150 um from the
 # tree's root buffer, where the root net took 1,287 ps at the slow corner
-# under global route's parasitics.
+# under global route's parasitics. The hold ends before the tree builder,
+# which reconnects the mux's tck input and stops on a held instance
+# (ODB-0370).
 if {[info exists ::env(CLOCK_CELLS_DONT_TOUCH)] && $::env(CLOCK_CELLS_DONT_TOUCH)} {
-  set held 0
+  set ::acl_clock_muxes {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match AO22* [[$inst getMaster] getName]] && [string match *clk_mux/u_mux [$inst getName]]} {
-      $inst setDoNotTouch 1
-      incr held
+      lappend ::acl_clock_muxes $inst
     }
   }
-  puts "Clock muxes held: $held"
+  if {[info commands ::acl_repair_clock_inverters] eq ""} {
+    rename ::repair_clock_inverters ::acl_repair_clock_inverters
+    proc ::repair_clock_inverters {args} {
+      foreach inst $::acl_clock_muxes {
+        $inst setDoNotTouch 1
+      }
+      ::acl_repair_clock_inverters {*}$args
+      foreach inst $::acl_clock_muxes {
+        $inst setDoNotTouch 0
+      }
+      puts "Clock muxes held through repair_clock_inverters: [llength $::acl_clock_muxes]"
+    }
+  }
 }
 
 # Take the SRAMs' clock pins off the tree where the level asks for it
