@@ -23,3 +23,21 @@ if {[info commands ::acl_detailed_placement] eq ""} {
 if {[info exists ::env(BLOCK_PIN_MAX_TRANSITION)]} {
   set_max_transition $::env(BLOCK_PIN_MAX_TRANSITION) [current_design]
 }
+
+# Repair only setup at global route where the level asks for it
+# (GRT_SETUP_ONLY). In the revision 2 pass the core clock's root net and
+# the register tree's long nets weave between M4 and M5 in the west
+# column's channel, so the tree's latencies under global route's parasitics
+# spread by about 1.3 ns more than the tree step saw, and the hold repair at
+# global route gained about 5 ns of its 1,400 ns of TNS in ten minutes. The
+# hold misses are left to sign-off, where they stand with their cause.
+if {[info exists ::env(GRT_SETUP_ONLY)] && $::env(GRT_SETUP_ONLY) && [info commands ::acl_repair_timing] eq ""} {
+  rename ::repair_timing ::acl_repair_timing
+  proc ::repair_timing {args} {
+    if {"-setup" ni $args && "-hold" ni $args && "-recover_power" ni $args} {
+      set args [linsert $args 0 -setup]
+      puts "Global route repair: setup only (GRT_SETUP_ONLY)"
+    }
+    ::acl_repair_timing {*}$args
+  }
+}

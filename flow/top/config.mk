@@ -148,6 +148,12 @@ export CLEAR_CLOCK_NDR = 1
 # again.
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
+# Global route's repair fixes setup only (flow/top_pre_global_route.tcl),
+# and no repair round runs after routing: in the revision 2 pass the tree's
+# latencies under global route's parasitics left hold misses of about 1 ns
+# that no repair could take in the time of a build
+export GRT_SETUP_ONLY = 1
+export ROUTE_REPAIR_ROUNDS = 0
 # The kit's slew limit (ps) on every pin from global route on, the slice's
 # pins included, whose views carry none (flow/top_pre_global_route.tcl),
 # is not set: with it, global route's repair_design buffered the long nets
