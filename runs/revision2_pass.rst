@@ -35,14 +35,30 @@ commit of the list, except the abstract's pin shapes from abee3ad on.
    * - c6c1b8e
      - sixth
      - stopped by hand in global route's hold repair, at -737.9 ps
-   * - aacc2e0
+   * - aacc2e0, then 342d62b
      - seventh, slice clock gates delayed in place of the register tree
        step
-     - in the shift-mode hold repair after the tree when the session
-       ended it
+     - resumed from the tree; stopped by hand in global route's hold
+       repair (setup -423.9 ps after the repair, hold -555.9 ps)
+   * - fe42d1f to 6ae5cd6
+     - eighth, clock gates beside the slices' clock pins, shift lines
+     - legalization inside global route's repair_design (DPL-0036), then
+       stopped by hand at global route (setup -1,701.5 ps)
+   * - 5fda6b9
+     - ninth, clock muxes and gates held after the tree
+     - crash after the hold repair stopped on a held gate (RSZ-3009)
+   * - ceb52f8
+     - tenth, clock muxes held after the tree
+     - the mux had been cloned and moved before; stopped by hand
+   * - 932edf4
+     - clock muxes held through the tree step
+     - the tree builder stopped on the held mux (ODB-0370)
+   * - bb14075, 91259ba from global route on
+     - eleventh, the mux held through repair_clock_inverters alone;
+       global route repairs setup only; no repair round after routing
+     - see below
 
-The top has therefore not been routed, and no sign-off run of the top, flat
-timing, IR or netlist simulation of revision 2 exists.
+The eleventh build is the one that the rest of this record reports.
 
 Slice
 -----
@@ -363,6 +379,42 @@ clock gate's enable (RSZ-3009), and the clearing of the clock nets' rules
 after it crashed (signal 11 in ``dbNet::setNonDefaultRule``, in the
 repair's open journal). The tenth build (commit ceb52f8) holds only the
 clock muxes.
+
+The clone was not made by the repairs. Held through
+``repair_clock_inverters`` alone (commit bb14075), the mux was still cloned
+(``clonenet_1_clk``, 65 sinks) before the tree builder listed its nets, in
+the tree step itself, and held through the whole step it stopped the tree
+builder (ODB-0370 on the mux's tck input, commit 932edf4). What clones it
+was not found. The eleventh build (commit 91259ba) therefore keeps the
+eighth's tree, with the clone and the moved mux, and routes it as it
+stands: global route's repair fixes setup only, and no repair round runs
+after routing.
+
+.. list-table:: Eleventh build
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Result
+   * - Placement (eighth build's)
+     - 6
+     - setup at the slow corner with ideal clocks -254.2 ps, TNS -21.5 ns
+       (``make top-timing``); slice placed -20.7 ps
+   * - Tree and its repairs
+     - 21
+     - setup -82.7 ps (79 endpoints, -2.3 ns), hold -72.1 ps at the
+       reorder buffer's register file, placement estimate
+   * - Shift lines and shift hold
+     - 8
+     - tck line +8 buffers, cfg line +0; shift hold -221.8 ps after 3,541
+       cells
+   * - Global route and setup repair
+     - 15
+     - no overflow (16.40% of the derated resource); setup -1,701.5 ps
+       before the repair and -1,618.5 ps after (2,000 endpoints)
+   * - Detailed route
+     - DRT_MINUTES
+     - DRT_RESULT
 
 Not run
 -------

@@ -31,12 +31,17 @@ sends every dispatched beat over one shared beat link to all four slices
 documents are revision 2's, and the RTL is frozen at commit 333ae09.
 
 The full pass of revision 2 (runs/revision2_pass.rst) built the slice to
-GDS, wrote its views and signed it off. Its top has not yet reached
-detailed route: each of the top's builds on the routed slice's views met a
-fault that views of an unrouted slice had hidden (a pin under the slice's
-own wire, the register tree balanced to the slices' longest clock path, the
-channels that carry every horizontal crossing once the slices' wires close
-M2 to M6), and each has a fix in the flow.
+GDS, wrote its views and signed it off. Its top went through eleven builds
+on the routed slice's views, each stopped by a fault that views of an
+unrouted slice had hidden, and each fault has a fix in the flow: a pin
+under the slice's own wire, the register tree balanced to the slices'
+longest clock path, the channels that carry every horizontal crossing once
+the slices' wires close M2 to M6, the tck and cfg delay lines short of the
+core tree in shift, each slice clock gate on the far edge from the slice's
+clock pin, and the core clock mux moved 150 um from the tree's root by the
+tree builder. The eleventh build reached detailed route with its tree's
+latencies far from what the tree step estimated (setup -1,618.5 ps at
+global route), and global route's repair fixing setup only.
 
 ## Targets and results
 
