@@ -10,6 +10,20 @@ if {[info exists ::env(BLOCK_PIN_MAX_TRANSITION)]} {
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# Take stray escapes out of names: in the revision 2 pass
+# flow/slice_clock_delay.tcl named its buffers and nets from the escaped
+# gate names (gen_slice\_0\__u_clk_gate_u_icg_clock_delay_0), and the
+# SPEF reader stopped on them (STA-1670, eleventh top build)
+set renamed 0
+foreach object [concat [$block getNets] [$block getInsts]] {
+  set name [$object getName]
+  if {[string first "\\_" $name] >= 0} {
+    $object rename [string map {"\\_" "_"} $name]
+    incr renamed
+  }
+}
+puts "Names without stray escapes: $renamed"
+
 # Extract a routed database in a session of its own (flow/route_extract.tcl)
 # and read its parasitics at every corner. The placement estimate read
 # first stays in force for the nets that a repair changes, which otherwise

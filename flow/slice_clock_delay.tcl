@@ -65,7 +65,7 @@ foreach gate [get_cells $::env(SLICE_DELAY_GATES)] {
   $iterm disconnect
   set previous $net
   for {set index 0} {$index < $count} {incr index} {
-    set name [string map {/ _ [ _ ] _ . _} [$inst getName]]_clock_delay_$index
+    set name [string map {\\ "" / _ [ _ ] _ . _} [$inst getName]]_clock_delay_$index
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
