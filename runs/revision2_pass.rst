@@ -413,14 +413,57 @@ after routing.
      - no overflow (16.40% of the derated resource); setup -1,701.5 ps
        before the repair and -1,618.5 ps after (2,000 endpoints)
    * - Detailed route
-     - DRT_MINUTES
-     - DRT_RESULT
+     - 46
+     - 64 iterations on 12 threads: 8,094 violations after the first,
+       1,168 after the second, 5 from the seventeenth and 3 at the end,
+       all shorts on M5 between top nets (``net2624``,
+       ``link_len[2]``) and ``u_slice2``'s obstruction, 2 to 4 um inside
+       its west edge; not converged
+   * - Extraction after routing (no repair round)
+     - 3
+     - setup -1,012.4 ps (TNS -787.2 ns), hold -737.8 ps (TNS
+       -927.0 ns), 305 slew, capacitance or fanout violations
+
+Sign-off of the eleventh build
+------------------------------
+
+``make bump-sources`` wrote the bump feed points of the routed layout (the
+table changed, and the new one is committed), and ``signoff run
+signoff/kantele_acl.toml -j 12 --record`` then ran on the routed top, with
+the top's rows of revision 1 taken out of signoff/pending. The checks that
+had ended when this record was written:
+
+::
+
+   PASS  placement, size, structure, design, equiv, parasitics, corners,
+         crossings, grid, bench, rtl, macros, coverage, exceptions,
+         constrained, sdc, power, gatesim (24 of 24)
+   FAIL  electrical   1 of 19 items passed
+           fail slew/func/SS: 304 pins over; worst clkbuf_0_clk/A 1.772 ns (at most 0.32)
+           fail capacitance/func/SS: 1 pins over; worst u_core_clk_mux/u_mux/Y 108.7 fF (at most 92.16)
+   FAIL  slack        39 of 66 items passed
+           fail setup/func/SS: -0.99897 ns, u_slice0/vrd_valid to gen_slice[0].u_queue/gen_entry[7].u_verdict_gate/u_icg/ENA; 1985 of 9532 endpoints miss, by 770.2 ns in all
+           fail hold/func/SS: -0.86002 ns, in_tdata[391] to u_ingress/skid_fields[7]$_DFF_P_/D; 2064 of 9524 endpoints miss, by 901 ns in all
+           fail hold/func/FF: -0.70851 ns; 2294 of 9524 endpoints miss, by 914.4 ns in all
+   FAIL  clocks       15 of 27 items passed
+           fail port_skew/func/SS/core_clk: 0.7261 ns (at most 0.048); 736 of 739 port registers over
+   FAIL  lvs          6 of 7 items passed
+           fail opens: 1 of 33178 nets open: slice_return[355] (u_slice3/consumed on M4 at 354.402 24.540 um does not reach gen_slice[3].u_clamp/gen_bit[88].u_and/A)
+   FAIL  routing      4 of 5 items passed
+           fail rules/Short/M5: 3
+   FAIL  ir           1 of 3 items passed
+           fail drop/VSS: 2.8434 % (at most 2.1), 19.9 mV at u_reorder/u_array/u_ram (364.624, 103.008)
+           fail drop/VDD: 4.3931 % (at most 2.1), 30.8 mV at clkbuf_1_0_1_clk (296.838, 100.71)
+
+The rates and the latency on the netlists are those of the gatesim check,
+whose 24 runs passed on the routed top's netlist.
 
 Not run
 -------
 
-The rest of the seventh build's shift-mode hold repair, its global and
-detailed route, the repair after routing and the final stage; ``signoff run`` on
-the top; the bump feed points of a routed top; the scan shift, four-state
-and off-and-on simulations of the netlists; and the reports (flat timing,
-IR at 1.25 times peak, clock tree, utilization, Vt).
+The checks of the sign-off run that had not ended when this record was
+written (drc, mutants, levels, goals, faults, record) and the project's
+simulations started beside it (the scan shift of the top's netlist was
+still running; four-state and off-and-on had not started), and the
+reports (flat timing, IR at 1.25 times peak, clock tree, utilization, Vt).
+signoff/pending lists the failed items above.

@@ -39,9 +39,10 @@ longest clock path, the channels that carry every horizontal crossing once
 the slices' wires close M2 to M6, the tck and cfg delay lines short of the
 core tree in shift, each slice clock gate on the far edge from the slice's
 clock pin, and the core clock mux moved 150 um from the tree's root by the
-tree builder. The eleventh build reached detailed route with its tree's
-latencies far from what the tree step estimated (setup -1,618.5 ps at
-global route), and global route's repair fixing setup only.
+tree builder. The eleventh build went to GDS with its tree's latencies
+far from what the tree step estimated (setup -1,618.5 ps at global route),
+global route's repair fixing setup only and no repair after routing, and
+through most of a sign-off run (runs/revision2_pass.rst).
 
 ## Targets and results
 
@@ -67,10 +68,16 @@ SRAMs rest on their typical-only views and are estimates.
 | Slice hold slack, FF, routed | at least 0 | -14.5 ps, 5 endpoints (open) | as above | 16197f3 |
 | Slice slew | at most 0.32 ns | 508 pins over at SS, worst 0.512 ns (open) | as above | 16197f3 |
 | Slice sign-off | SIGNOFF PASS | OPEN: 23 checks pass; slack, clocks and electrical open, each failed item in signoff/pending; power 27.7 mW on the workload | `signoff run signoff/acl_slice.toml --record`, full pass | aacc2e0 |
-| Top clock tree | setup and hold met after the tree | with each slice clock gate delayed by 8 buffers: setup -164.3 ps, 211 endpoints, -8.1 ns, and functional hold -33.5 ps after 7,784 buffers (open). With the register tree pulled back instead (aad949b): -183.1 ps, -31.0 ns, hold -117.5 ps | full pass, runs/revision2_pass.rst | aacc2e0 |
-| Top global route | no overflow | 0 overflowed edges at a 20% derate (12 at 25%) | full pass | c6c1b8e |
+| Top placed setup, SS, ideal clocks | at least 0 | -254.2 ps, TNS -21.5 ns (the packet queues' head select into the reorder buffer) | `make top-timing`, eighth build | fe42d1f |
+| Top clock tree | setup and hold met after the tree | setup -82.7 ps (79 endpoints, -2.3 ns) and hold -72.1 ps after the tree's repairs, placement estimate; the core clock mux cloned and moved 150 um from the tree's root inside the tree step (open) | eleventh build, runs/revision2_pass.rst | bb14075 |
+| Top global route | no overflow | 0 overflowed edges at a 20% derate (16.40% used); setup -1,618.5 ps after the setup-only repair (open) | eleventh build | 91259ba |
+| Top detailed route | no violation | 3 shorts on M5 at `u_slice2`'s west edge after 64 iterations (8,094 after the first) (open) | eleventh build | 91259ba |
+| Top routed timing, extracted | setup and hold at least 0 | setup -1,012.4 ps (TNS -787.2 ns), hold -737.8 ps (TNS -927.0 ns), no repair after routing (open) | eleventh build, flow/post_route_repair.tcl | 91259ba |
 | Top early IR, placed, at peak | at most 2.1% | VDD 1.70%, VSS 1.39%, VDD_SLICE 2.29% (estimate, first outline) | `scripts/ir_estimate.tcl`, runs/top_regions.rst | 3786a03 |
-| Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | slice to GDS and signed off; top not yet routed (runs/revision2_pass.rst) | full pass | c6c1b8e |
+| Top routed IR, static, at peak | at most 2.1% each rail | VDD 4.39%, VSS 2.84% (open); the third rail's item, VDD_SLICE, passed | `signoff run signoff/kantele_acl.toml --record`, eleventh build | 91259ba |
+| Top routed setup and hold, sign-off | at least 0 | setup -998.97 ps at SS (1,985 of 9,532 endpoints, -770.2 ns), hold -860.0 ps at SS and -708.5 ps at FF (open) | as above | 91259ba |
+| Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass | as above | 91259ba |
+| Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | slice to GDS and signed off (OPEN); top to GDS in its eleventh build and through most of a sign-off run, every failed item in signoff/pending (runs/revision2_pass.rst) | full pass | 91259ba |
 
 ## What is closed and what is open
 
@@ -82,20 +89,21 @@ unit, bumps over each rail's cells and the flop-to-flop crossings between
 regions.
 
 Open:
-- The top has not been routed on the routed slice's views, so the full
-  pass has not ended, and signoff/pending lists the slice's misses of
-  revision 2 and the top's of revision 1.
+- The top's tree: inside the tree step the core clock mux is cloned into
+  the east band and moved 150 um from the tree's root buffer, and long
+  register tree nets weave in the west column's channel, so the routed
+  top misses setup by 999 ps and hold by 860 ps (runs/revision2_pass.rst).
+  What clones the mux was not found; holding it through the tree step
+  stops the tree builder (ODB-0370).
+- The routed top's three M5 shorts at `u_slice2`'s west edge, one open at
+  `u_slice3/consumed`, static drop on VDD and VSS, and the sign-off checks
+  that had not ended at the stop (drc, mutants, levels, goals, faults) and
+  the project's simulations and reports of the routed top.
 - The slice's routed setup (-158.4 ps) and slew (508 pins) come from the
   element buffer's read and write select registers, whose routed nets are
   longer than global route estimated. The repair after routing could not
   route its changes (DRT-1231 on untouched entry flops) and runs no round
   on the slice.
-- After the top's tree its registers stood about 205 ps after the slices'.
-  Taking delay buffers off the register tree's root moved only the ungated
-  registers and broke hold into the gated ones (-117.5 ps). The flow now
-  delays each slice's clock gate instead (flow/slice_clock_delay.tcl),
-  which has been seen only through the tree's setup repair (-164.3 ps at
-  slice 1's clock gate enable).
 - The block has 143,197 cells at synthesis (4 x 31,545 + 17,017), above the
   customer's 110,000; `PREFIX_ENTRIES` = 20 is the lowest accepted value.
 
