@@ -58,3 +58,9 @@ pass2,kantele_acl,cts,-183.1,-31013.0,-117.5,,,,third build of the pass at aad94
 pass2,kantele_acl,global_route,-637.5,-334384.1,,0,,,at c6c1b8e with a 20% derate (12 overflowed edges at 25%); figures of the setup repair's table (revision2_pass.rst)
 tv7,kantele_acl,cts,-164.2,-15144.2,,,,,slice clock gates delayed by 8 buffers in place of the register tree step; stopped in the setup repair (revision2_pass.rst)
 pass2,kantele_acl,cts,-164.3,-8147.5,-33.5,,,,seventh build at aacc2e0: each slice clock gate delayed by 8 buffers; worst at slice 1 clock gate enable; 7784 hold buffers (revision2_pass.rst)
+pass2-b7,kantele_acl,global_route,-423.9,-223317.8,-555.9,0,,,seventh build resumed at 342d62b with the shift lines; stopped in global route's hold repair (revision2_pass.rst)
+pass2-b11,kantele_acl,place,-254.2,-21527.0,,,,,eighth build's placement at fe42d1f: clock gates beside the slices' clock pins; make top-timing (revision2_pass.rst)
+pass2-b11,kantele_acl,cts,-82.7,-2308.7,-72.1,,,,eleventh build at bb14075; core clock mux cloned and moved inside the tree step (revision2_pass.rst)
+pass2-b11,kantele_acl,global_route,-1618.5,-1478713.4,,0,,,setup-only repair at 91259ba; figures of the repair's table (revision2_pass.rst)
+pass2-b11,kantele_acl,route,-1012.4,-787169.4,-737.8,,3,,extracted after 64 detailed route iterations; no repair round (revision2_pass.rst)
+pass2-b11,kantele_acl,signoff,-999.0,-770200,-860.0,,3,,signoff run --record at 91259ba; setup and hold at SS; IR VDD 4.39% VSS 2.84%; drc not ended when recorded (revision2_pass.rst)
