@@ -430,8 +430,18 @@ Sign-off of the eleventh build
 ``make bump-sources`` wrote the bump feed points of the routed layout (the
 table changed, and the new one is committed), and ``signoff run
 signoff/kantele_acl.toml -j 12 --record`` then ran on the routed top, with
-the top's rows of revision 1 taken out of signoff/pending. The checks that
-had ended when this record was written:
+the top's rows of revision 1 taken out of signoff/pending. It took 21
+minutes and ended:
+
+::
+
+   SIGNOFF FAIL kantele_acl (not signed off): 21 passed; failed: routing, ir, lvs, slack, clocks, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+drc passed (3 of 3 items, on 200 of the die's 1,000 windows), mutants
+passed (2 of 2; survivors 9, 17 and 26 as in runs/mutants.rst) and goals
+passed (5 of 5). levels failed because the slice's sign-off run of the
+pass had written its report to another folder than build/signoff/acl_slice,
+which the check reads. The other checks:
 
 ::
 
@@ -461,9 +471,10 @@ whose 24 runs passed on the routed top's netlist.
 Not run
 -------
 
-The checks of the sign-off run that had not ended when this record was
-written (drc, mutants, levels, goals, faults, record) and the project's
-simulations started beside it (the scan shift of the top's netlist was
-still running; four-state and off-and-on had not started), and the
-reports (flat timing, IR at 1.25 times peak, clock tree, utilization, Vt).
-signoff/pending lists the failed items above.
+The project's simulations started beside the sign-off run (the scan shift
+of the top's netlist was still running at the stop; four-state and
+off-and-on had not started), a second sign-off run with the new pending
+rows, the slice's sign-off run in build/signoff/acl_slice, and the reports
+(flat timing, IR at 1.25 times peak, clock tree, utilization, Vt).
+signoff/pending lists every failed item of the run above, 62 rows, from its
+report.json.

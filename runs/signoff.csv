@@ -22,23 +22,27 @@ acl_slice,setup_slack_ns,-0.158434
 acl_slice,synth_cells,31545
 acl_slice,timed_endpoints,42902
 acl_slice,wire_length_um,521071
-kantele_acl,bench_long_list_elements_per_kcycle,3825
-kantele_acl,bench_steady_end_ns,11515
-kantele_acl,bench_steady_start_ns,7667
+kantele_acl,bench_long_list_elements_per_kcycle,4000
+kantele_acl,bench_steady_end_ns,12047
+kantele_acl,bench_steady_start_ns,8199
 kantele_acl,bench_sustained_elements_per_kcycle,4000
 kantele_acl,bench_sustained_packets_per_kcycle,1000
 kantele_acl,bench_verdict_latency_over_n_max,14
-kantele_acl,bench_very_long_list_elements_per_kcycle,1378
-kantele_acl,cell_area_um2,7735.11
-kantele_acl,core_area_um2,61711
-kantele_acl,die_area_um2,62819.1
-kantele_acl,excepted_endpoints,490
-kantele_acl,exceptions,22
-kantele_acl,hold_slack_ns,-0.748233
+kantele_acl,bench_very_long_list_127_elements_per_kcycle,4000
+kantele_acl,bench_very_long_list_63_elements_per_kcycle,4000
+kantele_acl,bench_very_long_list_elements_per_kcycle,3469
+kantele_acl,bench_very_long_list_mix_108_elements_per_kcycle,3545
+kantele_acl,bench_very_long_list_mix_118_elements_per_kcycle,3469
+kantele_acl,cell_area_um2,4264.26
+kantele_acl,core_area_um2,98402.2
+kantele_acl,die_area_um2,99800.1
+kantele_acl,excepted_endpoints,506
+kantele_acl,exceptions,23
+kantele_acl,hold_slack_ns,-0.860021
 kantele_acl,max_delays_ns,14.96
 kantele_acl,period_ns,0.96
-kantele_acl,power_mw,138.705
-kantele_acl,setup_slack_ns,-0.365196
-kantele_acl,synth_cells,33675
-kantele_acl,timed_endpoints,69432
-kantele_acl,wire_length_um,772814
+kantele_acl,power_mw,35.2175
+kantele_acl,setup_slack_ns,-0.998974
+kantele_acl,synth_cells,17017
+kantele_acl,timed_endpoints,26958
+kantele_acl,wire_length_um,559313
