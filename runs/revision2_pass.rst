@@ -471,9 +471,10 @@ whose 24 runs passed on the routed top's netlist.
 Not run
 -------
 
-The project's simulations started beside the sign-off run (the scan shift
-of the top's netlist was still running at the stop; four-state and
-off-and-on had not started), a second sign-off run with the new pending
+``make scan-sim`` on the routed netlists passed (``PASS scan shift: 36
+chains, longest 1315 flops``, 1,397 s). The four-state and off-and-on
+simulations, which ran after it, had not ended at the stop; nor had a
+second sign-off run with the new pending
 rows, the slice's sign-off run in build/signoff/acl_slice, and the reports
 (flat timing, IR at 1.25 times peak, clock tree, utilization, Vt).
 signoff/pending lists every failed item of the run above, 62 rows, from its
