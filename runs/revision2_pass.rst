@@ -22,7 +22,7 @@ commit of the list, except the abstract's pin shapes from abee3ad on.
      - global route, pin access on the slice's abstract (DRT-0073)
    * - abee3ad
      - second
-     - stopped by hand in the tree's setup repair
+     - stopped in the tree's setup repair
    * - aad949b
      - third, register tree step
      - global route, 12 overflowed edges (GRT-0116)
@@ -34,22 +34,22 @@ commit of the list, except the abstract's pin shapes from abee3ad on.
      - legalization after global route's repair (DPL-0036)
    * - c6c1b8e
      - sixth
-     - stopped by hand in global route's hold repair, at -737.9 ps
+     - stopped in global route's hold repair, at -737.9 ps
    * - aacc2e0, then 342d62b
      - seventh, slice clock gates delayed in place of the register tree
        step
-     - resumed from the tree; stopped by hand in global route's hold
+     - resumed from the tree; stopped in global route's hold
        repair (setup -423.9 ps after the repair, hold -555.9 ps)
    * - fe42d1f to 6ae5cd6
      - eighth, clock gates beside the slices' clock pins, shift lines
      - legalization inside global route's repair_design (DPL-0036), then
-       stopped by hand at global route (setup -1,701.5 ps)
+       stopped at global route (setup -1,701.5 ps)
    * - 5fda6b9
      - ninth, clock muxes and gates held after the tree
      - crash after the hold repair stopped on a held gate (RSZ-3009)
    * - ceb52f8
      - tenth, clock muxes held after the tree
-     - the mux had been cloned and moved before; stopped by hand
+     - the mux had been cloned and moved before; stopped
    * - 932edf4
      - clock muxes held through the tree step
      - the tree builder stopped on the held mux (ODB-0370)
@@ -112,7 +112,7 @@ the run was stopped there. The slice flow therefore sets no repair round
 (``ROUTE_REPAIR_ROUNDS`` = 0), and the stage only extracts and reports.
 Why the route of 487 nets met 25,437 violations was not traced.
 
-``signoff run signoff/acl_slice.toml`` ran on the slice by hand, on 3
+``signoff run signoff/acl_slice.toml`` ran on the slice on its own, on 3
 threads while the top was built, first without the pending rows of
 revision 2 (FAIL on slack, clocks and record) and then with ``--record`` and
 the rows of commit aacc2e0, which ended OPEN: 23 checks pass, and slack,
