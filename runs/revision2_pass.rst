@@ -472,9 +472,14 @@ Not run
 -------
 
 ``make scan-sim`` on the routed netlists passed (``PASS scan shift: 36
-chains, longest 1315 flops``, 1,397 s). The four-state and off-and-on
-simulations, which ran after it, had not ended at the stop; nor had a
-second sign-off run with the new pending
+chains, longest 1315 flops``, 1,397 s). ``make four-state`` then failed on
+the slice's routed netlist, where ``scan_out`` stays unknown after reset in
+all 600 samples (the chains' last flops have no reset, and no gate stands
+between them and the slice's port; on the slice's RTL every control output
+is known); its top half did not run, since the recipe stops at the first
+failure, and is a listed miss with it. The off-and-on simulation, which
+ran after it, had not ended at the stop; nor had a second sign-off run with
+the new pending
 rows, the slice's sign-off run in build/signoff/acl_slice, and the reports
 (flat timing, IR at 1.25 times peak, clock tree, utilization, Vt).
 signoff/pending lists every failed item of the run above, 62 rows, from its
