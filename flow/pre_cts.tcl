@@ -26,35 +26,42 @@ dict for {change count} $swapped {
   puts "Clock cells: $count from $change"
 }
 
-# Hold the clock muxes where placement put them while the flow's
-# repair_clock_inverters runs (CLOCK_CELLS_DONT_TOUCH). It took the top's
-# core clock mux for an inverter in the revision 2 pass: it cloned it into
-# the east band for 65 sinks and moved the mux itself from the north pocket
-# to the centroid of the rest, in the west column's channel, 150 um from the
-# tree's root buffer, where the root net took 1,287 ps at the slow corner
-# under global route's parasitics. The hold ends before the tree builder,
-# which reconnects the mux's tck input and stops on a held instance
-# (ODB-0370).
-if {[info exists ::env(CLOCK_CELLS_DONT_TOUCH)] && $::env(CLOCK_CELLS_DONT_TOUCH)} {
-  set ::acl_clock_muxes {}
-  foreach inst [[ord::get_db_block] getInsts] {
+# Buffer the clock muxes' tck inputs
+# The tree builder clones a clock mux whose input tck reaches directly. In
+# the revision 2 pass it cloned the core clock mux into the east band for 65
+# sinks and moved the mux itself into the west column's channel, 150 um from
+# the tree's root buffer. Behind a buffer of its own on tck, which is not on
+# the tree's buffer list, the mux keeps a single copy beside the root.
+if {[info exists ::env(CLOCK_MUX_TCK_BUFFER)]} {
+  set block [ord::get_db_block]
+  set tck [$block findNet tck]
+  if {$tck eq "NULL"} {
+    error "pre_cts.tcl: no net tck to buffer"
+  }
+  set muxes {}
+  foreach inst [$block getInsts] {
     if {[string match AO22* [[$inst getMaster] getName]] && [string match *clk_mux/u_mux [$inst getName]]} {
-      lappend ::acl_clock_muxes $inst
+      lappend muxes $inst
     }
   }
-  if {[info commands ::acl_repair_clock_inverters] eq ""} {
-    rename ::repair_clock_inverters ::acl_repair_clock_inverters
-    proc ::repair_clock_inverters {args} {
-      foreach inst $::acl_clock_muxes {
-        $inst setDoNotTouch 1
+  set buffered 0
+  foreach inst $muxes {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne $tck} {
+        continue
       }
-      ::acl_repair_clock_inverters {*}$args
-      foreach inst $::acl_clock_muxes {
-        $inst setDoNotTouch 0
-      }
-      puts "Clock muxes held through repair_clock_inverters: [llength $::acl_clock_muxes]"
+      lassign [$inst getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $::env(CLOCK_MUX_TCK_BUFFER) -net tck \
+        -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name tck_mux_buffer
+      incr buffered
     }
   }
+  if {$buffered == 0} {
+    error "pre_cts.tcl: no clock mux input on tck"
+  }
+  puts "Clock mux tck inputs buffered: $buffered"
 }
 
 # Take the SRAMs' clock pins off the tree where the level asks for it

@@ -90,9 +90,9 @@ export UPF_FILE = $(PROJECT_ROOT)/upf/kantele_acl.upf
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_post_pdn.tcl
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
-# Hold the clock muxes where placement put them, from the tree on
-# (flow/pre_cts.tcl)
-export CLOCK_CELLS_DONT_TOUCH = 1
+# A buffer ahead of each clock mux's tck input keeps the tree builder from
+# cloning the mux (flow/pre_cts.tcl)
+export CLOCK_MUX_TCK_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_WIRE_LAYER = M5
 # The SRAMs' clock pins leave the tree while it is built and join the leaf
 # net of their nearest register after it (flow/macro_clock_detach.tcl,
