@@ -468,19 +468,42 @@ which the check reads. The other checks:
 The rates and the latency on the netlists are those of the gatesim check,
 whose 24 runs passed on the routed top's netlist.
 
+Simulations of the routed netlists
+----------------------------------
+
+``make scan-sim`` on the routed netlists passed (``PASS scan shift: 36
+chains, longest 1315 flops``, 1,397 s). ``make four-state`` failed on the
+slice's routed netlist, where ``scan_out`` stays unknown after reset in all
+600 samples. The chains' last flops have no reset, and no gate stands
+between them and the slice's port, whereas on the slice's RTL every control
+output is known. The slice has no ``scan_mode`` input, so the fix is a gate
+on each chain's end under ``scan_en`` in the slice's scan stitching, which
+needs a new slice build and was not made. The miss stays listed.
+
+The recipe stops at that failure, so the top's half ran on its own
+(``scripts/four_state_sim.py --level kantele_acl --netlist-only``, on the
+eleventh build's 6_final.odb and the routed slice, 59 s)::
+
+   netlist: PASS four-state: 1000 samples, every control output known after reset
+
+The off-and-on simulation ran on sign-off's final netlists of the eleventh
+build and the routed slice (``scripts/off_on_sim.py --netlist
+.../kantele_acl/layout/final.v --slice-netlist .../acl_slice/layout/final.v``,
+727 s)::
+
+   stimulus: seed 1, 28 and 28 table writes, 156 packets in 691 records
+   PASS off-on: 156 verdicts match the model (55 bypass), no unknown at the outputs or in 4041 watched top flops
+
+The slice's sign-off run was repeated into build/signoff/acl_slice, where
+the top's levels check reads it, on the same routed slice: ``SIGNOFF OPEN
+acl_slice (not signed off): 23 passed; open: slack, clocks, electrical``,
+with the same figures as before.
+
 Not run
 -------
 
-``make scan-sim`` on the routed netlists passed (``PASS scan shift: 36
-chains, longest 1315 flops``, 1,397 s). ``make four-state`` then failed on
-the slice's routed netlist, where ``scan_out`` stays unknown after reset in
-all 600 samples (the chains' last flops have no reset, and no gate stands
-between them and the slice's port; on the slice's RTL every control output
-is known); its top half did not run, since the recipe stops at the first
-failure, and is a listed miss with it. The off-and-on simulation, which
-ran after it, had not ended at the stop; nor had a second sign-off run with
-the new pending
-rows, the slice's sign-off run in build/signoff/acl_slice, and the reports
-(flat timing, IR at 1.25 times peak, clock tree, utilization, Vt).
+A second top sign-off run with the new pending rows and the reports (flat
+timing, IR at 1.25 times peak, clock tree, utilization, Vt) did not run on
+the eleventh build.
 signoff/pending lists every failed item of the run above, 62 rows, from its
 report.json.

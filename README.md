@@ -80,7 +80,7 @@ SRAMs rest on their typical-only views and are estimates.
 | Top routed IR, static, at peak | at most 2.1% each rail | VDD 4.39%, VSS 2.84% (open); the third rail's item, VDD_SLICE, passed | `signoff run signoff/kantele_acl.toml --record`, eleventh build | 91259ba |
 | Top routed setup and hold, sign-off | at least 0 | setup -998.97 ps at SS (1,985 of 9,532 endpoints, -770.2 ns), hold -860.0 ps at SS and -708.5 ps at FF (open) | as above | 91259ba |
 | Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass | as above | 91259ba |
-| Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | slice to GDS and signed off (OPEN); top to GDS in its eleventh build and through a whole sign-off run (FAIL: 21 passed, drc and gatesim among them; routing, ir, lvs, slack, clocks, electrical and levels failed), every failed item in signoff/pending (runs/revision2_pass.rst); scan shift of all 36 chains passes on the routed netlists (`make scan-sim`); four-state fails on the slice's netlist (`scan_out` unknown after reset) and did not reach the top's; off-and-on and the reports not run | full pass | 91259ba |
+| Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | slice to GDS and signed off (OPEN); top to GDS in its eleventh build and through a whole sign-off run (FAIL: 21 passed, drc and gatesim among them; routing, ir, lvs, slack, clocks, electrical and levels failed), every failed item in signoff/pending (runs/revision2_pass.rst); scan shift of all 36 chains passes on the routed netlists (`make scan-sim`); four-state fails on the slice's netlist (`scan_out` unknown after reset) and passes on the top's (1,000 samples); off-and-on passes on sign-off's final netlists (156 verdicts, 55 bypass, no unknown); the reports not run | full pass | 91259ba |
 
 ## What is closed and what is open
 
@@ -102,8 +102,8 @@ Open:
   `u_slice3/consumed`, static drop on VDD and VSS, the levels check (the
   slice's sign-off report stands in another folder), the four-state
   simulation of the slice's netlist (`scan_out` unknown after reset), and
-  the top's four-state and off-and-on simulations and the reports, which
-  have not run.
+  the reports, which have not run. The top's four-state and off-and-on
+  simulations pass on the eleventh build's netlists.
 - The slice's routed setup (-158.4 ps) and slew (508 pins) come from the
   element buffer's read and write select registers, whose routed nets are
   longer than global route estimated. The repair after routing could not
