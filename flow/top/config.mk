@@ -148,11 +148,12 @@ export CLEAR_CLOCK_NDR = 1
 # again.
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
-# Global route's repair fixes setup only (flow/top_pre_global_route.tcl),
-# and no repair round runs after routing: in the revision 2 pass the tree's
-# latencies under global route's parasitics left hold misses of about 1 ns
-# that no repair could take in the time of a build
-export GRT_SETUP_ONLY = 1
+# No repair round runs after routing, since the router's second pass
+# over a changed top takes about as long as the first. Global route's
+# repair fixes setup and hold. The eleventh build of the revision 2 pass
+# repaired setup only there (GRT_SETUP_ONLY = 1,
+# flow/top_pre_global_route.tcl), because its tree's latencies under
+# global route's parasitics left hold misses of about 1 ns.
 export ROUTE_REPAIR_ROUNDS = 0
 # The kit's slew limit (ps) on every pin from global route on, the slice's
 # pins included, whose views carry none (flow/top_pre_global_route.tcl),
