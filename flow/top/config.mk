@@ -148,9 +148,8 @@ export CLEAR_CLOCK_NDR = 1
 # again.
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
-# No repair round runs after routing, since the router's second pass
-# over a changed top takes about as long as the first. Global route's
-# repair fixes setup and hold. The eleventh build of the revision 2 pass
+# Global route's repair fixes setup and hold, and no repair round runs
+# after routing on the top, where one has not yet been tried. The eleventh build of the revision 2 pass
 # repaired setup only there (GRT_SETUP_ONLY = 1,
 # flow/top_pre_global_route.tcl), because its tree's latencies under
 # global route's parasitics left hold misses of about 1 ns.
