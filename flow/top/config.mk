@@ -148,12 +148,12 @@ export CLEAR_CLOCK_NDR = 1
 # again.
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
-# Global route's repair fixes setup and hold, and no repair round runs
-# after routing on the top, where one has not yet been tried. The eleventh build of the revision 2 pass
-# repaired setup only there (GRT_SETUP_ONLY = 1,
-# flow/top_pre_global_route.tcl), because its tree's latencies under
-# global route's parasitics left hold misses of about 1 ns.
-export ROUTE_REPAIR_ROUNDS = 0
+# Global route's repair fixes setup and hold, and one repair round runs on
+# the routed top (flow/post_route_repair.tcl). The eleventh build of the
+# revision 2 pass repaired setup only at global route (GRT_SETUP_ONLY = 1,
+# flow/top_pre_global_route.tcl) and ran no round, because its tree's
+# latencies under global route's parasitics left hold misses of about 1 ns.
+export ROUTE_REPAIR_ROUNDS = 1
 # The kit's slew limit (ps) on every pin from global route on, the slice's
 # pins included, whose views carry none (flow/top_pre_global_route.tcl),
 # is not set: with it, global route's repair_design buffered the long nets
