@@ -148,12 +148,13 @@ export CLEAR_CLOCK_NDR = 1
 # again.
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
-# Global route's repair fixes setup and hold, and one repair round runs on
-# the routed top (flow/post_route_repair.tcl). The eleventh build of the
-# revision 2 pass repaired setup only at global route (GRT_SETUP_ONLY = 1,
-# flow/top_pre_global_route.tcl) and ran no round, because its tree's
-# latencies under global route's parasitics left hold misses of about 1 ns.
-export ROUTE_REPAIR_ROUNDS = 1
+# Global route's repair fixes setup and hold, and no repair round runs on
+# the routed top. In the twelfth build of the revision 2 pass one round
+# (flow/post_route_repair.tcl) took hold from -103.4 to -107.9 ps (TNS
+# -10.6 to -2.0 ns) and the slew pins from 304 to 58, but setup from -131.3
+# to -145.6 ps, and its route of 4,115 changed nets stopped at DRT-1231 and
+# ended with 341 violations against 3 before it.
+export ROUTE_REPAIR_ROUNDS = 0
 # The kit's slew limit (ps) on every pin from global route on, the slice's
 # pins included, whose views carry none (flow/top_pre_global_route.tcl),
 # is not set: with it, global route's repair_design buffered the long nets
