@@ -56,9 +56,13 @@ commit of the list, except the abstract's pin shapes from abee3ad on.
    * - bb14075, 91259ba from global route on
      - eleventh, the mux held through repair_clock_inverters alone;
        global route repairs setup only; no repair round after routing
-     - see below
+     - GDS and a whole sign-off run (FAIL), see below
+   * - 368be55, 694a399 from global route on, 01b6a9a after routing
+     - twelfth, a buffer on each clock mux's tck input; global route
+       repairs setup and hold
+     - GDS and a whole sign-off run, see below
 
-The eleventh build is the one that the rest of this record reports.
+The twelfth build is the one that the last sections of this record report.
 
 Slice
 -----
@@ -467,6 +471,96 @@ which the check reads. The other checks:
 
 The rates and the latency on the netlists are those of the gatesim check,
 whose 24 runs passed on the routed top's netlist.
+
+Twelfth build: the clone of the core clock mux
+----------------------------------------------
+
+The clone comes from the tree builder itself (a ``cloneClockGaters`` step
+is named in the OpenROAD binary), and it is made only while tck reaches
+the core clock mux's B1 input without a buffer. Runs of
+``clock_tree_synthesis`` alone on the eleventh build's placement (scratch
+sessions on 4 threads, about 6 s of tree building each) showed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Before the tree
+     - Clone
+     - Core clock mux after the tree
+   * - nothing (as built)
+     - ``clone_1_u_core_clk_mux/u_mux`` at (386.9, 116.4) um, 65 sinks
+     - moved from (230.0, 244.1) to (106.7, 127.9) um; its output net
+       148.0 um long
+   * - mux held (dont_touch)
+     - made
+     - the tree builder stopped on the held mux (ODB-0370 on B1)
+   * - BUFx12 (the tree's own buffer) after the mux
+     - none
+     - the tree builder skipped the core clock, whose net already had a
+       clock buffer (CTS-0105)
+   * - BUFx4 on the mux's tck input
+     - none
+     - at (199.3, 129.3) um, next to the root buffer; output net 48.7 um
+   * - the same, mux held
+     - none
+     - as above
+
+flow/pre_cts.tcl (commit 368be55) now puts a BUFx4 ahead of each clock
+mux's tck input (``CLOCK_MUX_TCK_BUFFER``), and the hold of the muxes
+through ``repair_clock_inverters`` is gone. Global route's repair fixes
+hold again (commit 694a399). The twelfth build took the eighth build's
+placement and ran the tree step at commit 368be55 and global route on at
+694a399. One repair round after routing (commit 60c5027) took hold from
+-103.4 to -107.9 ps (TNS -10.6 to -2.0 ns) and the slew pins from 304 to
+58, but setup from -131.3 to -145.6 ps, and its route of 4,115 changed
+nets stopped at DRT-1231 after 40 minutes; the second attempt, with 5,798
+more nets, ended with 341 violations against 3 before the round. The
+round was dropped (commit 01b6a9a), and the build was finished from its
+detailed route without it, with ``ROUTE_REPAIR_ROUNDS=0`` on make's
+command line, which that commit sets. This is the build that the
+sections below report.
+
+.. list-table:: Eleventh and twelfth builds
+   :header-rows: 1
+
+   * - Stage
+     - Eleventh
+     - Twelfth
+   * - Tree and its repairs (placement estimate)
+     - setup -82.7 ps (79 endpoints), hold -72.1 ps
+     - setup -65.9 ps (39 endpoints), hold -92.1 ps (TNS -2.99 ns) at
+       the reorder buffer's register file
+   * - Shift lines and shift hold
+     - lines +8 and +0; -221.8 ps after 3,541 cells
+     - lines +28 and +23; -190.4 ps (TNS -0.66 ns) after 3,162 cells,
+       at the verdict reset's removal as before
+   * - Global route
+     - no overflow (16.40%); setup -1,701.5 ps before the repair,
+       -1,618.5 ps after, hold not repaired
+     - no overflow (15.97%); setup -121.7 ps before the repair, -77.8 ps
+       after (TNS -7.5 ns), hold -105.3 ps (TNS -2.65 ns), 32 minutes
+   * - Detailed route, 12 threads
+     - 46 minutes, 8,094 violations after the first iteration, 3 M5
+       shorts at ``u_slice2``'s west edge after the 64th
+     - 57 minutes, 8,010 after the first, 3 M5 shorts at ``u_slice2``'s
+       west edge (``link_data[38]`` twice, ``link_data[91]``) after the
+       64th
+   * - Extraction after routing
+     - setup -1,012.4 ps, hold -737.8 ps, 305 electrical
+     - setup -131.3 ps (TNS -10.4 ns), hold -103.4 ps (TNS -10.6 ns),
+       304 electrical (the beat link's nets, up to 480 ps of slew)
+
+The hold of -103.4 ps at the reorder buffer's register file comes from
+the flow's session with both corners loaded. Its write clock hangs on
+register tree leaf 170, which the tree reaches through two BUFx24 wire
+buffers from a tap near the die's centre (380.9 ps of slew at the second
+one's input at the tree step), so it is clocked about 300 ps after the
+packet queues that write it, and setup on the same pins is short too
+(-31.0 ps at the tree step). The tree's level-four taps of the east
+band's leaves stand at about (190, 180) um, beside the die's centre. A
+trial that gave the west and east bands' registers a root buffer of their
+own before the tree changed the core registers' latency span only from
+580-1,341 to 560-1,306 ps at the tree step and was not built.
 
 Simulations of the routed netlists
 ----------------------------------

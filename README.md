@@ -34,18 +34,18 @@ sends every dispatched beat over one shared beat link to all four slices
 documents are revision 2's, and the RTL is frozen at commit 333ae09.
 
 The full pass of revision 2 (runs/revision2_pass.rst) built the slice to
-GDS, wrote its views and signed it off. Its top went through eleven builds
+GDS, wrote its views and signed it off. Its top went through twelve builds
 on the routed slice's views, each stopped by a fault that views of an
 unrouted slice had hidden, and each fault has a fix in the flow: a pin
 under the slice's own wire, the register tree balanced to the slices'
 longest clock path, the channels that carry every horizontal crossing once
 the slices' wires close M2 to M6, the tck and cfg delay lines short of the
 core tree in shift, each slice clock gate on the far edge from the slice's
-clock pin, and the core clock mux moved 150 um from the tree's root by the
-tree builder. The eleventh build went to GDS with its tree's latencies
-far from what the tree step estimated (setup -1,618.5 ps at global route),
-global route's repair fixing setup only and no repair after routing, and
-through most of a sign-off run (runs/revision2_pass.rst).
+clock pin, and the core clock mux that the tree builder cloned and moved
+150 um from the tree's root while tck reached it without a buffer. The
+twelfth build went to GDS with the mux in one copy beside the root and
+through a whole sign-off run, missing setup by 131 ps and hold by 22 ps
+(runs/revision2_pass.rst).
 
 ## Targets and results
 
@@ -72,14 +72,16 @@ SRAMs rest on their typical-only views and are estimates.
 | Slice slew | at most 0.32 ns | 508 pins over at SS, worst 0.512 ns (open) | as above | 16197f3 |
 | Slice sign-off | SIGNOFF PASS | OPEN: 23 checks pass; slack, clocks and electrical open, each failed item in signoff/pending; power 27.7 mW on the workload | `signoff run signoff/acl_slice.toml --record`, full pass | aacc2e0 |
 | Top placed setup, SS, ideal clocks | at least 0 | -254.2 ps, TNS -21.5 ns (the packet queues' head select into the reorder buffer) | `make top-timing`, eighth build | fe42d1f |
-| Top clock tree | setup and hold met after the tree | setup -82.7 ps (79 endpoints, -2.3 ns) and hold -72.1 ps after the tree's repairs, placement estimate; the core clock mux cloned and moved 150 um from the tree's root inside the tree step (open) | eleventh build, runs/revision2_pass.rst | bb14075 |
-| Top global route | no overflow | 0 overflowed edges at a 20% derate (16.40% used); setup -1,618.5 ps after the setup-only repair (open) | eleventh build | 91259ba |
-| Top detailed route | no violation | 3 shorts on M5 at `u_slice2`'s west edge after 64 iterations (8,094 after the first) (open) | eleventh build | 91259ba |
-| Top routed timing, extracted | setup and hold at least 0 | setup -1,012.4 ps (TNS -787.2 ns), hold -737.8 ps (TNS -927.0 ns), no repair after routing (open) | eleventh build, flow/post_route_repair.tcl | 91259ba |
+| Top clock tree | setup and hold met after the tree | setup -65.9 ps (39 endpoints) and hold -92.1 ps (TNS -2.99 ns) after the tree's repairs, placement estimate; the core clock mux keeps one copy beside the root (open) | twelfth build, runs/revision2_pass.rst | 368be55 |
+| Top global route | no overflow | 0 overflowed edges at a 20% derate (15.97% used); setup -77.8 ps (TNS -7.5 ns) and hold -105.3 ps (TNS -2.65 ns) after the repair (open) | twelfth build | 694a399 |
+| Top detailed route | no violation | 3 shorts on M5 at `u_slice2`'s west edge after 64 iterations (8,010 after the first) (open) | twelfth build | 694a399 |
+| Top routed timing, extracted | setup and hold at least 0 | setup -131.3 ps (TNS -10.4 ns), hold -103.4 ps (TNS -10.6 ns) with both corners in one session, no repair after routing (open) | twelfth build, flow/post_route_repair.tcl | 01b6a9a |
 | Top early IR, placed, at peak | at most 2.1% | VDD 1.70%, VSS 1.39%, VDD_SLICE 2.29% (estimate, first outline) | `scripts/ir_estimate.tcl`, runs/top_regions.rst | 3786a03 |
-| Top routed IR, static, at peak | at most 2.1% each rail | VDD 4.39%, VSS 2.84% (open); the third rail's item, VDD_SLICE, passed | `signoff run signoff/kantele_acl.toml --record`, eleventh build | 91259ba |
-| Top routed setup and hold, sign-off | at least 0 | setup -998.97 ps at SS (1,985 of 9,532 endpoints, -770.2 ns), hold -860.0 ps at SS and -708.5 ps at FF (open) | as above | 91259ba |
-| Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass | as above | 91259ba |
+| Top routed IR, static, at peak | at most 2.1% each rail | VDD 2.76%, VSS 3.40% (open); the third rail's item, VDD_SLICE, passed | `signoff run signoff/kantele_acl.toml --record`, twelfth build | 01b6a9a |
+| Top routed setup and hold, sign-off | at least 0 | setup -131.3 ps at SS (225 of 9,532 endpoints, -12.74 ns, the packet queues' head select into the reorder buffer's written flags), hold -22.1 ps at SS (5 endpoints); hold at FF met (open) | as above | 01b6a9a |
+| Top flat timing, both levels | at least 0 | setup -224.3 ps at SS in func (1,352 endpoints, the beat link into `u_slice3`'s input registers), hold -22.1 ps; shift hold -128.7 ps at `core_rst_n` (open) | `make report-flat-timing`, twelfth build | 01b6a9a |
+| Top port skew, core_clk | at most 48 ps | 70.6 ps at SS, the verdict registers of `u_action` (open) | sign-off, twelfth build | 01b6a9a |
+| Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass | as above | 01b6a9a |
 | Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | slice to GDS and signed off (OPEN); top to GDS in its eleventh build and through a whole sign-off run (FAIL: 21 passed, drc and gatesim among them; routing, ir, lvs, slack, clocks, electrical and levels failed), every failed item in signoff/pending (runs/revision2_pass.rst); scan shift of all 36 chains passes on the routed netlists (`make scan-sim`); four-state fails on the slice's netlist (`scan_out` unknown after reset) and passes on the top's (1,000 samples); off-and-on passes on sign-off's final netlists (156 verdicts, 55 bypass, no unknown); the reports not run | full pass | 91259ba |
 
 ## What is closed and what is open
@@ -92,18 +94,21 @@ unit, bumps over each rail's cells and the flop-to-flop crossings between
 regions.
 
 Open:
-- The top's tree: inside the tree step the core clock mux is cloned into
-  the east band and moved 150 um from the tree's root buffer, and long
-  register tree nets weave in the west column's channel, so the routed
-  top misses setup by 999 ps and hold by 860 ps (runs/revision2_pass.rst).
-  What clones the mux was not found; holding it through the tree step
-  stops the tree builder (ODB-0370).
+- The routed top misses setup by 131 ps at the slow corner, on the
+  packet queues' head select in the west band into the reorder buffer's
+  written flags in the east band, and hold by 22 ps at five scan inputs.
+  Flat timing also finds the beat link's nets into the slices' input
+  registers (-224.3 ps), whose slew reaches 480 ps. No repair runs after
+  routing: the one round tried left 341 routing violations
+  (runs/revision2_pass.rst).
+- The register tree reaches the east band's leaves through long wires
+  from taps near the die's centre, which sets the port skew (70.6 ps
+  against 48) and the reorder buffer's register file clock.
 - The routed top's three M5 shorts at `u_slice2`'s west edge, one open at
-  `u_slice3/consumed`, static drop on VDD and VSS, the levels check (the
-  slice's sign-off report stands in another folder), the four-state
-  simulation of the slice's netlist (`scan_out` unknown after reset), and
-  the reports, which have not run. The top's four-state and off-and-on
-  simulations pass on the eleventh build's netlists.
+  `u_slice3/consumed`, static drop on VDD (2.76%) and VSS (3.40%), and the
+  four-state simulation of the slice's netlist (`scan_out` unknown after
+  reset, since no gate stands at the chains' ends). The top's four-state
+  and off-and-on simulations pass on the twelfth build's netlists.
 - The slice's routed setup (-158.4 ps) and slew (508 pins) come from the
   element buffer's read and write select registers, whose routed nets are
   longer than global route estimated. The repair after routing could not
