@@ -18,7 +18,7 @@ macros stand along the south and east core edges, with every input on the
 west edge and every output on the east. The placed top of revision 2 is
 [doc/images/kantele_acl_3_place.png](doc/images/kantele_acl_3_place.png)
 (trial `tv2`). [doc/images/kantele_acl_6_final.png](doc/images/kantele_acl_6_final.png)
-is the routed top of revision 2 (eleventh build of the full pass): the west
+is the routed top of revision 2 (twelfth build of the full pass): the west
 band's wires reach the west column across its west edge and the east
 column through the horizontal channel between `u_slice0` and `u_slice2`,
 whose clock and link nets weave there (runs/revision2_pass.rst).
