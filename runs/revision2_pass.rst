@@ -562,31 +562,116 @@ trial that gave the west and east bands' registers a root buffer of their
 own before the tree changed the core registers' latency span only from
 580-1,341 to 560-1,306 ps at the tree step and was not built.
 
+Sign-off of the twelfth build
+-----------------------------
+
+``make bump-sources`` left the bump table as committed, and ``signoff run
+signoff/kantele_acl.toml -j 4 --record`` ran on the routed top with the
+eleventh build's rows in signoff/pending. It took 69 minutes (drc alone
+68, on 200 windows) and ended:
+
+::
+
+   SIGNOFF FAIL kantele_acl (not signed off): 21 passed; failed: slack, clocks, electrical; open: routing, ir, lvs, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+slack, clocks and electrical failed as well on the eleventh build's rows
+that nothing fails under any more (capacitance, setup at TT and FF, output
+hold at SS and TT, tck port skew in shift). signoff/pending now holds the
+run's 40 failed items in place of the eleventh build's 62, generated from
+its report.json; no run has yet been made with them. The items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Eleventh build
+     - Twelfth build
+   * - setup, func, SS
+     - -999.0 ps, 1,985 endpoints, -770.2 ns
+     - -131.3 ps, 225 endpoints, -12.74 ns (``gen_slice[0].u_queue``'s
+       head select to ``u_reorder/written[13]``)
+   * - hold, func, SS
+     - -860.0 ps, 2,064 endpoints
+     - -22.1 ps, 5 endpoints (packet queue scan inputs)
+   * - hold, func, FF
+     - -708.5 ps, 2,294 endpoints
+     - -103.4 ps, 421 endpoints, -10.04 ns (``u_reorder/u_array/u_ram``'s
+       waddr_in and wdata_in)
+   * - output hold, func, SS and FF
+     - -412.0 ps at SS, -330.6 ps at FF, 157 of 194 endpoints
+     - passes at SS; -7.1 ps at FF, 26 of 194 endpoints
+   * - removal, shift, SS
+     - -141.0 ps at ``u_verdict_reset/u_stage2/RESETN``
+     - -144.1 ps at the same pin
+   * - port skew, core_clk, func, SS
+     - 726.1 ps
+     - 70.6 ps (``u_action/out_data[47]``), 158 of 739 port registers
+   * - clock slew, TT
+     - 94.7 ps at ``u_beat_link/command_table_seen[2]``
+     - 94.5 ps at the same pin
+   * - slew, func, SS
+     - 304 pins, 1.772 ns at ``clkbuf_0_clk/A``
+     - 301 pins, 0.480 ns at ``u_beat_link/command_data_seen[52]/D``
+   * - capacitance
+     - 108.7 fF at the core clock mux
+     - passes
+   * - static drop, VDD and VSS
+     - 4.39% and 2.84%
+     - 2.76% and 3.40% (VDD_SLICE passes)
+   * - LVS opens
+     - ``slice_return[355]`` at ``u_slice3/consumed``
+     - the same net
+   * - routing
+     - 3 M5 shorts at ``u_slice2``'s west edge
+     - 3 M5 shorts there (``link_data[38]``, ``link_data[91]``)
+   * - levels
+     - the slice's report in another folder
+     - the slice's own run is OPEN
+
+Sign-off times the slices by their Liberty views, and flat timing of both
+levels (``make report-flat-timing``, sign-off's netlists and parasitics,
+4 threads) reads more:
+
+::
+
+   func   slow     setup   -224.3 ps   1352
+   func   slow     hold     -22.1 ps      5
+   func_off slow   setup   -131.3 ps    238
+   shift  slow     hold    -128.7 ps      7
+
+The worst flat setup path runs from ``u_beat_link/link_data[108]`` to
+``u_slice3``'s input register ``beat_data[108]``, on the beat link's nets
+whose slew reaches 480 ps, and the worst shift hold path from
+``core_rst_n`` to ``u_ingress_reset/u_stage1``. The other reports
+(``make report-utilization report-vt report-clocks report-ir``) gave the
+free area used as 54.9% in the slice and 13.4% in the top (limit 70%), no
+SLVT cells in either, a core register latency from 1,031.8 to 1,329.0 ps
+at the slow corner in func, with the worst clock slew 410.8 ps at the wire
+buffer ``wire3354``, and static drop at 1.25 times peak of 3.445% on VDD
+and 4.465% on VSS against 3% (VDD_SLICE 2.830%, with the slice's share).
+The clock report fails on its skew bars in func at both levels, and the IR
+report fails on VDD and VSS.
+
 Simulations of the routed netlists
 ----------------------------------
 
-``make scan-sim`` on the routed netlists passed (``PASS scan shift: 36
-chains, longest 1315 flops``, 1,397 s). ``make four-state`` failed on the
-slice's routed netlist, where ``scan_out`` stays unknown after reset in all
-600 samples. The chains' last flops have no reset, and no gate stands
-between them and the slice's port, whereas on the slice's RTL every control
-output is known. The slice has no ``scan_mode`` input, so the fix is a gate
-on each chain's end under ``scan_en`` in the slice's scan stitching, which
-needs a new slice build and was not made. The miss stays listed.
+On the twelfth build and the routed slice:
 
-The recipe stops at that failure, so the top's half ran on its own
-(``scripts/four_state_sim.py --level kantele_acl --netlist-only``, on the
-eleventh build's 6_final.odb and the routed slice, 59 s)::
+::
 
-   netlist: PASS four-state: 1000 samples, every control output known after reset
-
-The off-and-on simulation ran on sign-off's final netlists of the eleventh
-build and the routed slice (``scripts/off_on_sim.py --netlist
-.../kantele_acl/layout/final.v --slice-netlist .../acl_slice/layout/final.v``,
-727 s)::
-
-   stimulus: seed 1, 28 and 28 table writes, 156 packets in 691 records
+   PASS scan shift: 36 chains, longest 1315 flops                       (make scan-sim, 1,679 s)
+   netlist: PASS four-state: 1000 samples, every control output known after reset   (top, 72 s)
+   netlist: FAIL four-state: 600 of 600 samples had an unknown control output      (slice)
    PASS off-on: 156 verdicts match the model (55 bypass), no unknown at the outputs or in 4041 watched top flops
+
+The four-state simulation fails on the slice's routed netlist, where
+``scan_out`` stays unknown after reset in every sample. The chains' last
+flops have no reset, and no gate stands between them and the slice's
+port, whereas on the slice's RTL every control output is known. The slice
+has no ``scan_mode`` input, so the fix is a gate on each chain's end under
+``scan_en`` in the slice's scan stitching, which needs a new slice build
+and was not made. The miss stays listed. The eleventh build's netlists
+gave the same results for the top's four-state and off-and-on runs.
 
 The slice's sign-off run was repeated into build/signoff/acl_slice, where
 the top's levels check reads it, on the same routed slice: ``SIGNOFF OPEN
@@ -596,8 +681,8 @@ with the same figures as before.
 Not run
 -------
 
-A second top sign-off run with the new pending rows and the reports (flat
-timing, IR at 1.25 times peak, clock tree, utilization, Vt) did not run on
-the eleventh build.
-signoff/pending lists every failed item of the run above, 62 rows, from its
-report.json.
+``make signoff`` has not run as one command from a clean checkout on
+revision 2: the pass was carried forward build by build in one clone, and
+the twelfth build was finished in a second clone from the first one's
+detailed route. No sign-off run has been made with the twelfth build's
+rows in signoff/pending.

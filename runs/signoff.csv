@@ -33,16 +33,16 @@ kantele_acl,bench_very_long_list_63_elements_per_kcycle,4000
 kantele_acl,bench_very_long_list_elements_per_kcycle,3469
 kantele_acl,bench_very_long_list_mix_108_elements_per_kcycle,3545
 kantele_acl,bench_very_long_list_mix_118_elements_per_kcycle,3469
-kantele_acl,cell_area_um2,4264.26
+kantele_acl,cell_area_um2,4376.7
 kantele_acl,core_area_um2,98402.2
 kantele_acl,die_area_um2,99800.1
 kantele_acl,excepted_endpoints,506
 kantele_acl,exceptions,23
-kantele_acl,hold_slack_ns,-0.860021
+kantele_acl,hold_slack_ns,-0.144116
 kantele_acl,max_delays_ns,14.96
 kantele_acl,period_ns,0.96
-kantele_acl,power_mw,35.2175
-kantele_acl,setup_slack_ns,-0.998974
+kantele_acl,power_mw,144.907
+kantele_acl,setup_slack_ns,-0.131305
 kantele_acl,synth_cells,17017
 kantele_acl,timed_endpoints,26958
-kantele_acl,wire_length_um,559313
+kantele_acl,wire_length_um,551216

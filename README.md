@@ -44,8 +44,8 @@ core tree in shift, each slice clock gate on the far edge from the slice's
 clock pin, and the core clock mux that the tree builder cloned and moved
 150 um from the tree's root while tck reached it without a buffer. The
 twelfth build went to GDS with the mux in one copy beside the root and
-through a whole sign-off run, missing setup by 131 ps and hold by 22 ps
-(runs/revision2_pass.rst).
+through a whole sign-off run, missing setup by 131 ps and hold by 103 ps
+at the fast corner (runs/revision2_pass.rst).
 
 ## Targets and results
 
@@ -78,11 +78,11 @@ SRAMs rest on their typical-only views and are estimates.
 | Top routed timing, extracted | setup and hold at least 0 | setup -131.3 ps (TNS -10.4 ns), hold -103.4 ps (TNS -10.6 ns) with both corners in one session, no repair after routing (open) | twelfth build, flow/post_route_repair.tcl | 01b6a9a |
 | Top early IR, placed, at peak | at most 2.1% | VDD 1.70%, VSS 1.39%, VDD_SLICE 2.29% (estimate, first outline) | `scripts/ir_estimate.tcl`, runs/top_regions.rst | 3786a03 |
 | Top routed IR, static, at peak | at most 2.1% each rail | VDD 2.76%, VSS 3.40% (open); the third rail's item, VDD_SLICE, passed | `signoff run signoff/kantele_acl.toml --record`, twelfth build | 01b6a9a |
-| Top routed setup and hold, sign-off | at least 0 | setup -131.3 ps at SS (225 of 9,532 endpoints, -12.74 ns, the packet queues' head select into the reorder buffer's written flags), hold -22.1 ps at SS (5 endpoints); hold at FF met (open) | as above | 01b6a9a |
+| Top routed setup and hold, sign-off | at least 0 | setup -131.3 ps at SS (225 of 9,532 endpoints, -12.74 ns, the packet queues' head select into the reorder buffer's written flags), hold -22.1 ps at SS (5 endpoints) and -103.4 ps at FF (421 endpoints, -10.04 ns, the reorder buffer's register file inputs); shift removal -144.1 ps at `u_verdict_reset` (open) | as above | 01b6a9a |
 | Top flat timing, both levels | at least 0 | setup -224.3 ps at SS in func (1,352 endpoints, the beat link into `u_slice3`'s input registers), hold -22.1 ps; shift hold -128.7 ps at `core_rst_n` (open) | `make report-flat-timing`, twelfth build | 01b6a9a |
 | Top port skew, core_clk | at most 48 ps | 70.6 ps at SS, the verdict registers of `u_action` (open) | sign-off, twelfth build | 01b6a9a |
 | Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass | as above | 01b6a9a |
-| Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | slice to GDS and signed off (OPEN); top to GDS in its eleventh build and through a whole sign-off run (FAIL: 21 passed, drc and gatesim among them; routing, ir, lvs, slack, clocks, electrical and levels failed), every failed item in signoff/pending (runs/revision2_pass.rst); scan shift of all 36 chains passes on the routed netlists (`make scan-sim`); four-state fails on the slice's netlist (`scan_out` unknown after reset) and passes on the top's (1,000 samples); off-and-on passes on sign-off's final netlists (156 verdicts, 55 bypass, no unknown); the reports not run | full pass | 91259ba |
+| Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | not run as one command: the pass ran in a fresh clone carried forward build by build. Slice to GDS and signed off (OPEN); top to GDS in its twelfth build and through a whole sign-off run (FAIL: 21 passed, drc, gatesim and mutants among them; slack, clocks and electrical failed; routing, ir, lvs and levels open), every failed item in signoff/pending; scan shift of all 36 chains passes (`make scan-sim`); four-state fails on the slice's netlist (`scan_out` unknown after reset) and passes on the top's (1,000 samples); off-and-on passes on sign-off's final netlists (156 verdicts, 55 bypass, no unknown); flat timing, clock, utilization (slice 54.9%, top 13.4% of the free area), Vt (no SLVT) and IR at 1.25 times peak reports run, IR failing | full pass, runs/revision2_pass.rst | 01b6a9a |
 
 ## What is closed and what is open
 
@@ -96,16 +96,19 @@ regions.
 Open:
 - The routed top misses setup by 131 ps at the slow corner, on the
   packet queues' head select in the west band into the reorder buffer's
-  written flags in the east band, and hold by 22 ps at five scan inputs.
+  written flags in the east band, and hold by 103 ps at the fast corner at
+  the reorder buffer's register file inputs.
   Flat timing also finds the beat link's nets into the slices' input
   registers (-224.3 ps), whose slew reaches 480 ps. No repair runs after
   routing: the one round tried left 341 routing violations
   (runs/revision2_pass.rst).
 - The register tree reaches the east band's leaves through long wires
   from taps near the die's centre, which sets the port skew (70.6 ps
-  against 48) and the reorder buffer's register file clock.
+  against 48) and clocks the reorder buffer's register file about 300 ps
+  after the packet queues that write it.
 - The routed top's three M5 shorts at `u_slice2`'s west edge, one open at
-  `u_slice3/consumed`, static drop on VDD (2.76%) and VSS (3.40%), and the
+  `u_slice3/consumed`, static drop on VDD (2.76%) and VSS (3.40%; 3.45% and 4.47% at 1.25 times
+  peak against 3%), and the
   four-state simulation of the slice's netlist (`scan_out` unknown after
   reset, since no gate stands at the chains' ends). The top's four-state
   and off-and-on simulations pass on the twelfth build's netlists.
