@@ -64,3 +64,7 @@ pass2-b11,kantele_acl,cts,-82.7,-2308.7,-72.1,,,,eleventh build at bb14075; core
 pass2-b11,kantele_acl,global_route,-1618.5,-1478713.4,,0,,,setup-only repair at 91259ba; figures of the repair's table (revision2_pass.rst)
 pass2-b11,kantele_acl,route,-1012.4,-787169.4,-737.8,,3,,extracted after 64 detailed route iterations; no repair round (revision2_pass.rst)
 pass2-b11,kantele_acl,signoff,-999.0,-770200,-860.0,,3,,signoff run --record at 91259ba; setup and hold at SS; IR VDD 4.39% VSS 2.84%; drc not ended when recorded (revision2_pass.rst)
+pass2-b12,kantele_acl,cts,-65.9,-1374.9,-92.1,,,,twelfth build at 368be55; buffer on each clock mux's tck input, no clone (revision2_pass.rst)
+pass2-b12,kantele_acl,global_route,-77.8,-7514.5,-105.3,0,,,setup and hold repair at 694a399; 15.97% used (revision2_pass.rst)
+pass2-b12,kantele_acl,route,-131.3,-10431.8,-103.4,,3,,extracted after 64 detailed route iterations; no repair round (01b6a9a; the round tried left 341 violations) (revision2_pass.rst)
+pass2-b12,kantele_acl,signoff,-131.3,-12740,-103.4,,3,,signoff run --record at 01b6a9a; setup at SS; hold at FF (-22.1 ps at SS); IR VDD 2.76% VSS 3.40%; drc passed on 200 windows (revision2_pass.rst)
