@@ -578,7 +578,7 @@ slack, clocks and electrical failed as well on the eleventh build's rows
 that nothing fails under any more (capacitance, setup at TT and FF, output
 hold at SS and TT, tck port skew in shift). signoff/pending now holds the
 run's 40 failed items in place of the eleventh build's 62, generated from
-its report.json; no run has yet been made with them. The items:
+its report.json. The items:
 
 .. list-table::
    :header-rows: 1
@@ -684,5 +684,14 @@ Not run
 ``make signoff`` has not run as one command from a clean checkout on
 revision 2: the pass was carried forward build by build in one clone, and
 the twelfth build was finished in a second clone from the first one's
-detailed route. No sign-off run has been made with the twelfth build's
-rows in signoff/pending.
+detailed route. With the twelfth build's rows in signoff/pending, a run of
+the failed checks alone (``signoff run signoff/kantele_acl.toml -j 6 --only
+slack,clocks,electrical,routing,ir,lvs,levels`` into an output folder of
+its own, 15 minutes) ended with every one of them open and no row left
+without a failure:
+
+::
+
+   SIGNOFF PARTIAL kantele_acl (not signed off): 0 passed; open: routing, ir, lvs, slack, clocks, electrical, levels
+
+A whole sign-off run with the rows has not been made.
