@@ -77,31 +77,66 @@ bump-sources:
 	cmp -s $(BUILD)/reports/bumps.toml $(BUMPS) || { cp $(BUILD)/reports/bumps.toml $(BUMPS); echo "$(BUMPS) changed: commit it and run again"; exit 1; }
 
 # Both levels from a clean checkout: the slice to GDS and its views, then the
-# top on those views to GDS
-signoff-build:
-	$(MAKE) slice-final
-	$(MAKE) slice-abstract
-	$(MAKE) top-final
+# top on those views to GDS. Each level's flow runs one stage at a time.
+signoff-build: signoff-top-build
 
-# Sign-off of both levels and the project's own checks, outside CI. Every
-# step runs however the ones before it ended, and the target fails at the
-# end if any of them failed.
+signoff-slice-build:
+	$(MAKE) -j 1 slice-final
+	$(MAKE) -j 1 slice-abstract
+
+signoff-top-build: signoff-slice-build
+	$(MAKE) -j 1 top-final
+
+# Sign-off of both levels and the project's own checks, outside CI. The
+# builds must succeed; each step after them runs however the others ended,
+# keeps its exit code and log in build/signoff/steps, and the target fails
+# at the end if any step failed. Steps run side by side where their inputs
+# allow: the slice's sign-off while the top is built, the simulations of
+# the placed netlists beside the top's sign-off, and the off-and-on
+# simulation and the reports, which read both sign-off layouts, after it.
 SIGNOFF_CORES ?= 8
-SIGNOFF_STEPS = \
-	"signoff run signoff/acl_slice.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/acl_slice" \
-	"signoff run signoff/kantele_acl.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/kantele_acl" \
-	"$(MAKE) scan-sim" \
-	"$(MAKE) four-state" \
-	"$(MAKE) off-on" \
-	"$(MAKE) reports"
+SLICE_SIGNOFF_CORES ?= 4
+STEP_DIR = $(SIGNOFF_OUT)/steps
+SIGNOFF_STEPS = slice-signoff top-signoff simulations off-on reports
 
-signoff: signoff-build bump-sources
+# Run one step (NAME, COMMAND) into its log, and keep its exit code
+run_step = mkdir -p $(STEP_DIR); echo "== $(1): $(2)"; \
+	{ sh -c '$(2)' 2>&1; echo $$? > $(STEP_DIR)/$(1).rc; } | tee $(STEP_DIR)/$(1).log >/dev/null; \
+	echo "== $(1) ended with exit code $$(cat $(STEP_DIR)/$(1).rc)"
+
+.PHONY: signoff-slice-build signoff-top-build signoff-bumps signoff-steps $(addprefix step-,$(SIGNOFF_STEPS))
+
+step-slice-signoff: signoff-slice-build
+	@$(call run_step,slice-signoff,signoff run signoff/acl_slice.toml -j $(SLICE_SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/acl_slice)
+
+# The bump table of the routed top must stand as committed
+signoff-bumps: signoff-top-build
+	$(MAKE) -j 1 bump-sources
+
+step-top-signoff: step-slice-signoff signoff-bumps
+	@$(call run_step,top-signoff,signoff run signoff/kantele_acl.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/kantele_acl)
+
+step-simulations: signoff-top-build
+	@$(call run_step,simulations,$(MAKE) -j 1 scan-sim && $(MAKE) -j 1 four-state)
+
+step-off-on: step-top-signoff
+	@$(call run_step,off-on,$(MAKE) -j 1 off-on)
+
+step-reports: step-top-signoff
+	@$(call run_step,reports,$(MAKE) -j 1 reports)
+
+signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
+
+signoff:
+	rm -rf $(STEP_DIR)
+	$(MAKE) -j 3 signoff-steps
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  sh -c "$$step" || failed="$$failed\n  $$step"; \
+	  code=$$(cat $(STEP_DIR)/$$step.rc 2>/dev/null || echo missing); \
+	  echo "$$step: $$code"; \
+	  test "$$code" = 0 || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then printf "Failed steps:$$failed\n"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "Failed steps:$$failed"; exit 1; fi; \
 	echo "Every sign-off step finished"
 
 clean:

@@ -133,7 +133,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
+  # A chain that ends at a port leaves through an AND gate with the scan
+  # enable (SCAN_OUT_GATE: master and enable port), so that the port is 0
+  # in functional mode: the chains' last flops have no reset, and without
+  # the gate the slice's scan_out stayed unknown after reset in the
+  # four-state simulation of its netlist
   lassign [split $::env(SCAN_OUT_TARGETS) :] kind target
+  if {$kind eq "port" && [info exists ::env(SCAN_OUT_GATE)]} {
+    lassign $::env(SCAN_OUT_GATE) gate_master gate_enable
+    set master [[ord::get_db] findMaster $gate_master]
+    set enable_port [$block findBTerm $gate_enable]
+    if {$master eq "NULL" || $enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
+      utl::error FLW 914 "Chain $chain: no master $gate_master or no net at port $gate_enable for the scan-out gate."
+    }
+    set gate [odb::dbInst_create $block $master "scan_out_gate_$chain"]
+    set end_box [[lindex $order end] getBBox]
+    $gate setLocation [$end_box xMin] [$end_box yMin]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [$enable_port getNet]
+    set previous [odb::dbNet_create $block "scan_out_gate_net_$chain"]
+    [$gate findITerm Y] connect $previous
+  }
   if {$kind eq "port"} {
     set candidates [list [$block findBTerm "$target\[$chain\]"]]
   } else {

@@ -108,6 +108,9 @@ export SCAN_CHAINS = 8
 export SCAN_CHAIN_MAX = 1500
 export SCAN_IN_PORTS = scan_in
 export SCAN_OUT_TARGETS = port:scan_out
+# Each chain leaves through an AND gate with scan_en, so that scan_out is 0
+# in functional mode (flow/scan_stitch.tcl)
+export SCAN_OUT_GATE = AND2x2_ASAP7_75t_R scan_en
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_ENABLE_TILES = 8 32 96
 export SCAN_TREE_LEAF = BUFx6f_ASAP7_75t_R
