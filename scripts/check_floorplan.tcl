@@ -58,6 +58,11 @@ proc chain_sink {net} {
       lappend sinks $iterm
     } elseif {[string match AND* [$master getName]] && [regexp {u_and_[0-9]+$} [[$iterm getInst] getName]]} {
       lappend sinks $iterm
+    } elseif {[string match AND* [$master getName]] && [regexp {^scan_out_gate_[0-9]+$} [[$iterm getInst] getName]]
+              && [[$iterm getMTerm] getName] eq "A"} {
+      # The scan-out gate that the flow puts before a chain's port
+      lappend ::gates_passed [$iterm getInst]
+      set sinks [concat $sinks [chain_sink [[[$iterm getInst] findITerm Y] getNet]]]
     }
   }
   foreach bterm [$net getBTerms] {
@@ -66,6 +71,23 @@ proc chain_sink {net} {
     }
   }
   return $sinks
+}
+
+# Follow a net back through buffers to the port that drives it
+proc enable_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
 }
 
 # Partition utilization
@@ -303,6 +325,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     result 0 scan_chain "chain $chain has no port scan_in\[$chain\]"
     continue
   }
+  set ::gates_passed {}
   set sinks [chain_sink [$port getNet]]
   set length 0
   set last ""
@@ -327,6 +350,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   if {[dict get $settings SCAN_OUT_TARGETS] eq "port:scan_out"} {
     set end_ok [expr {$end eq "port scan_out\[$chain\]"}]
+    # With SCAN_OUT_GATE the chain must leave through its own gate, whose
+    # other input comes from the scan enable port through buffers only
+    if {[dict exists $settings SCAN_OUT_GATE]} {
+      set enable_port [lindex [dict get $settings SCAN_OUT_GATE] 1]
+      set gate_ok 0
+      if {[llength $::gates_passed] == 1 && [[lindex $::gates_passed 0] getName] eq "scan_out_gate_$chain"} {
+        set gate_ok [expr {[enable_source [[[lindex $::gates_passed 0] findITerm B] getNet]] eq $enable_port}]
+      }
+      if {!$gate_ok} {
+        set end "$end without its scan-out gate from $enable_port"
+        set end_ok 0
+      }
+    }
   } else {
     set end_ok [regexp "u_and_$chain\$" $end]
   }
