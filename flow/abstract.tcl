@@ -45,6 +45,7 @@ if {$corner eq "slow"} {
   }
   write_abstract_lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
   source $::env(FLOW_SCRIPTS)/abstract_pins.tcl
-  abstract_pins_extend $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  set block [ord::get_db_block]
+  abstract_pins_extend $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef [abstract_pin_wires $block] [$block getDbUnitsPerMicron]
 }
 puts "Views of $::env(DESIGN_NAME) from $stage: $::env(DESIGN_NAME)_$corner.lib"
