@@ -135,11 +135,15 @@ top-cell-count:
 
 cell-count: slice-cell-count top-cell-count
 
+# Placed setup at the slow corner in one mode of the SDC (TIMING_MODE:
+# func, func_off or shift)
+TIMING_MODE ?= func
+
 slice-timing:
-	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing
+	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing_$(TIMING_MODE) SIGNOFF_MODE=$(TIMING_MODE)
 
 top-timing:
-	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing_$(TIMING_MODE) SIGNOFF_MODE=$(TIMING_MODE)
 
 # The check reads any stage from global placement on, where the chains are
 # stitched (CHECK_STAGE=3_3_place_gp)

@@ -9,7 +9,9 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 read_sdc $::env(ACL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-puts "Setup of $::env(DESIGN_NAME) at $stage, slow corner"
+# SIGNOFF_MODE (func, func_off or shift) selects the mode in the SDC
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+puts "Setup of $::env(DESIGN_NAME) at $stage, slow corner, mode $mode"
 
 # Report the totals
 report_worst_slack -max -digits 1
@@ -18,7 +20,7 @@ report_worst_slack -min -digits 1
 
 # Summarize the worst paths by start, end and stage count, once over all
 # paths and once from registers and SRAMs alone
-set report [open $::env(REPORTS_DIR)/timing_$stage.txt w]
+set report [open $::env(REPORTS_DIR)/timing_${stage}_$mode.txt w]
 foreach {title from} [list "all paths" {} "from registers" [list -from [all_registers -clock_pins]]] {
   puts "Worst paths, $title"
   puts $report "Worst paths, $title"
