@@ -52,9 +52,15 @@ set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 
 # Scan enable
+# The slice's timing views leave scan_en free (SCAN_EN_FREE=1, flow/abstract.tcl): with it
+# held low, each chain's scan-out gate holds scan_out at 0, the view has no arc to scan_out,
+# and the top's shift mode leaves the slices' chain outputs unconstrained. Sign-off holds it.
+set scan_en_free [setting SCAN_EN_FREE 0]
 if {$mode eq "func"} {
-    # Functional operation holds scan_en low, so the scan flops take their D inputs.
-    set_case_analysis 0 [matched ports scan_en]
+    if {!$scan_en_free} {
+        # Functional operation holds scan_en low, so the scan flops take their D inputs.
+        set_case_analysis 0 [matched ports scan_en]
+    }
 } else {
     # Shift holds scan_en high, so the chains are timed flop to flop.
     set_case_analysis 1 [matched ports scan_en]

@@ -11,6 +11,9 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 # Read the constraints without port drivers, since write_timing_model would
 # count the clock port's driving cell into every arc
 set ::env(SDC_DRIVING_CELLS) 0
+# and with scan_en free, so that the view keeps the arcs through the
+# chains' scan-out gates to scan_out (constraints/acl_slice.sdc)
+set ::env(SCAN_EN_FREE) 1
 set routed [string match 6_* $stage]
 set ::clock_tree_built [expr {$routed || [string match 4_* $stage] || [string match 5_* $stage]}]
 read_sdc $::env(ACL_SDC)
