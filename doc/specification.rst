@@ -711,8 +711,10 @@ interface*, TAP test data register.
 
 Scan has 36 chains: four in the top and eight in each slice, none over 1,500
 flops. The scan ports are declared in the RTL, the flow stitches the chains,
-and ``scan_out`` is gated by ``scan_mode``, so it is constant in functional
-modes. A slice needs eight chains because it holds 10,513 flops,
+and the top's ``scan_out`` is gated by ``scan_mode``, so it is constant in
+functional modes. Inside each slice the flow ends every chain with an AND
+gate under ``scan_en``, so that the slice's ``scan_out`` is 0 in functional
+mode as well, since the chains' last flops have no reset. A slice needs eight chains because it holds 10,513 flops,
 8,448 of them in the element buffer and ``59 x PREFIX_ENTRIES`` in the prefix
 table. The top, with 3,970 flops, needs four. The flow's stitching gives
 chains of 988 to 990 flops in the top and 1,308 to 1,315 in a slice, so a
@@ -1313,10 +1315,11 @@ The first routed runs also call for this change:
      - runs/off_on_sim.rst: an unknown from the reorder buffer's unread
        output register reaches them before the first verdict
 
-Revision 2's RTL is frozen at commit ``333ae09``, on which its first full
-pass of ``make signoff`` was built (runs/revision2_pass.rst), with the die
-of 399.6 x 249.75 um and the slice of 156.222 x 98.28 um that `Floorplan`_
-states. Commit ``333ae09`` gave each slice clock gate its enable from a copy
-of the power controller's register beside it, because the enable from the
-north pocket missed setup at the gates (trial ``tv3``). The pass built and
-signed off the slice and has not yet routed the top.
+Revision 2's RTL is frozen at commit ``333ae09``, with the die of 399.6 x
+249.75 um and the slice of 156.222 x 98.28 um that `Floorplan`_ states.
+Commit ``333ae09`` gave each slice clock gate its enable from a copy of the
+power controller's register beside it, because the enable from the north
+pocket missed setup at the gates (trial ``tv3``). The full pass of revision
+2, ``make signoff`` as one command from a clean checkout of commit
+``6dad04d``, whose RTL is that of ``333ae09``, built both levels on it to
+GDS and ran every sign-off step (runs/revision2_pass.rst).

@@ -61,8 +61,14 @@ commit of the list, except the abstract's pin shapes from abee3ad on.
      - twelfth, a buffer on each clock mux's tck input; global route
        repairs setup and hold
      - GDS and a whole sign-off run, see below
+   * - 6dad04d, from a clean checkout
+     - ``make signoff`` as one command: both levels, the slice with its
+       scan-out gates
+     - GDS of both levels and every sign-off step, see the last section
 
-The twelfth build is the one that the last sections of this record report.
+The twelfth build is the one that the sections up to `Not run on the
+twelfth build`_ report; the last section reports ``make signoff`` from a
+clean checkout.
 
 Slice
 -----
@@ -678,11 +684,11 @@ the top's levels check reads it, on the same routed slice: ``SIGNOFF OPEN
 acl_slice (not signed off): 23 passed; open: slack, clocks, electrical``,
 with the same figures as before.
 
-Not run
--------
+Not run on the twelfth build
+----------------------------
 
-``make signoff`` has not run as one command from a clean checkout on
-revision 2: the pass was carried forward build by build in one clone, and
+On the twelfth build, ``make signoff`` had not run as one command from a
+clean checkout on revision 2: the pass was carried forward build by build in one clone, and
 the twelfth build was finished in a second clone from the first one's
 detailed route. With the twelfth build's rows in signoff/pending, a run of
 the failed checks alone (``signoff run signoff/kantele_acl.toml -j 6 --only
@@ -695,3 +701,273 @@ without a failure:
    SIGNOFF PARTIAL kantele_acl (not signed off): 0 passed; open: routing, ir, lvs, slack, clocks, electrical, levels
 
 A whole sign-off run with the rows has not been made.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+``make signoff NUM_CORES=12 SIGNOFF_CORES=8 SLICE_SIGNOFF_CORES=4`` ran as
+one command in a fresh clone of commit 6dad04d with an empty build folder,
+from 03:05 to 07:59 (UTC, by the machine's clock), 294 minutes. The RTL is that of 333ae09.
+Against the twelfth build, the commit adds the slice's scan-out gates
+(each chain leaves through an AND gate with ``scan_en``, so that
+``scan_out`` is 0 in functional mode) and runs the steps after the builds
+side by side: the slice's sign-off while the top is built, the simulations
+of the placed netlists beside the top's sign-off, and the off-and-on
+simulation and the reports after it, each with its log and exit code in
+build/signoff/steps. The flow is the twelfth build's in every other file.
+
+Slice
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Time
+   * - synthesis
+     - 31,545 cells
+     - 1.3 min
+   * - placement, ideal clocks, SS (``make slice-timing``)
+     - func -20.8 ps (TNS -20.8 ps, ``u_context/consumed`` to the
+       ``consumed`` port); shift +4,553.5 ps
+     - 2.6 min (global placement)
+   * - scan stitching
+     - 8 chains, 1,308 to 1,315 flops, each through its scan-out gate
+       (``make check-floorplan-slice`` passes on the placed slice)
+     -
+   * - global route
+     - 0 overflowed edges, 50.04% used; setup -81.2 ps at the flow's
+       report
+     - 22.1 min
+   * - detailed route
+     - 50,654 violations after the first iteration, 0 after the 13th
+     - 61.3 min on 12 threads
+   * - repair after routing
+     - no round (``ROUTE_REPAIR_ROUNDS = 0``); extracted setup -115.9 ps,
+       339 electrical violations
+     -
+
+Sign-off (``signoff run signoff/acl_slice.toml -j 4 --record``, 36 minutes,
+beside the top's tree and global route):
+
+::
+
+   SIGNOFF FAIL acl_slice (not signed off): 23 passed; failed: clocks; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+Clocks failed only on the three pending rows of the earlier slice (port
+skew in func at SS, clock slew at TT in func and shift), under which
+nothing fails any more: the slice's clock items now pass. Setup is -115.9
+ps at SS (278 of 21,354 endpoints, -8.689 ns; the element buffer's read
+row into ``u_context``), hold -5.6 ps at FF (27 endpoints, ``scan_in[0]``
+into its chain's first flop), slew 339 pins at SS (0.494 ns, the element
+buffer's select nets); power 27.6 mW on the workload. Against the earlier
+slice (-158.4 ps, 410 endpoints; -14.5 ps; 508 pins) every figure is
+better. That slice was built on 6 threads to global route and 10 in
+detailed route and without the scan-out gates; this run does not
+separate the two differences. signoff/pending now holds the slice's rows of this run without the
+three stale ones.
+
+Top
+~~~
+
+The top was built on the slice's routed views from 04:44 to 06:48.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Time
+   * - synthesis
+     - 17,017 cells (sign-off's count; the flow's synthesis report
+       counts 17,024)
+     - 0.6 min
+   * - placement, ideal clocks, SS (``make top-timing``)
+     - func -325.4 ps (TNS -29.98 ns), func_off -325.4 ps (TNS -26.97 ns),
+       both from ``gen_slice[3].u_queue``'s head select to
+       ``u_reorder/written[13]``; shift +1,334.8 ps
+     - 1.4 min (global placement)
+   * - tree and its repairs
+     - setup -115.3 ps (170 endpoints, -4.49 ns at the endpoints; the
+       verdict gate enable of a packet queue entry), hold -97.7 ps (TNS
+       -5.52 ns) after 9 hold buffers, the reorder buffer's register file
+       inputs; the core clock mux in one copy
+     - 25.6 min
+   * - shift hold (flow/shift_lines.tcl, flow/shift_hold.tcl)
+     - -658.8 ps before, -207.6 ps with the delay lines lengthened, -207.5
+       ps (TNS -0.66 ns) after 3,492 cells
+     - 5 min
+   * - global route
+     - 0 overflowed edges at the 20% derate, 16.26% used; 297 slew
+       violations found and 82 buffers inserted in 251 nets; setup -86.0
+       ps (-9.42 ns at the endpoints) and hold -63.9 ps (TNS -2.87 ns)
+       after the repair
+     - 39.7 min
+   * - detailed route
+     - 6,697 violations after the first iteration, 0 after the fifth (the
+       twelfth build left 3 M5 shorts after 64)
+     - 40.6 min on 12 threads
+   * - repair after routing
+     - no round; extracted setup -129.9 ps (TNS -9.62 ns), hold -71.1 ps
+       (TNS -4.62 ns) with both corners in one session, 294 electrical
+       violations
+     - 2 min
+
+``make bump-sources`` left the bump table as committed. Sign-off
+(``signoff run signoff/kantele_acl.toml -j 8 --record``, 42 minutes, drc
+on 200 windows the longest at 2,497 s):
+
+::
+
+   SIGNOFF FAIL kantele_acl (not signed off): 20 passed; failed: routing, lvs, slack, constrained; open: ir, clocks, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Routing and lvs failed only on their pending rows, under which nothing
+fails any more, and slack also on the three rows of output hold. The
+items against the twelfth build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Twelfth build
+     - ``make signoff`` at 6dad04d
+   * - setup, func, SS
+     - -131.3 ps, 225 endpoints, -12.74 ns
+     - -129.9 ps, 207 endpoints, -8.558 ns (``gen_slice[2].u_queue``'s
+       head select to ``u_reorder/written[15]``)
+   * - hold, func, SS
+     - -22.1 ps, 5 endpoints
+     - -13.9 ps, 5 endpoints (scan inputs of ``u_regs``' read data
+       registers)
+   * - hold, func, FF
+     - -103.4 ps, 421 endpoints, -10.04 ns
+     - -71.1 ps, 270 endpoints, -4.779 ns (``u_reorder/u_array/u_ram``'s
+       wdata_in)
+   * - output hold, func, FF
+     - -7.1 ps, 26 of 194 endpoints
+     - passes
+   * - removal, shift, SS
+     - -144.1 ps at ``u_verdict_reset/u_stage2/RESETN``
+     - -229.2 ps at the same pin
+   * - hold, shift, SS
+     - -57.4 ps, 6 endpoints
+     - -31.9 ps, 15 endpoints (``u_table_seq`` into the TDR's fail
+       registers)
+   * - port skew, core_clk, func, SS
+     - 70.6 ps, 158 of 739 port registers (``u_action``)
+     - 69.7 ps, 3 of 739 (``u_verdict_reset/u_stage2``)
+   * - clock slew, TT
+     - 94.5 ps at ``u_beat_link/command_table_seen[2]``, 5 pins
+     - 178.3 ps at ``gen_slice[3].u_queue/done[7]``, 7 pins
+   * - slew, func, SS
+     - 301 pins, 0.480 ns (the beat link)
+     - 294 pins, 0.650 ns at ``scan_enable_spine1_6/A``, then the beat
+       link (0.475 ns)
+   * - static drop, VDD and VSS
+     - 2.76% and 3.40%
+     - 2.71% and 3.39% (VDD_SLICE passes)
+   * - LVS opens
+     - ``slice_return[355]`` at ``u_slice3/consumed``
+     - none
+   * - routing
+     - 3 M5 shorts at ``u_slice2``'s west edge
+     - none
+   * - unconstrained endpoints, shift
+     - none
+     - 32: the scan outputs that carry the slices' chains
+   * - levels
+     - the slice's run OPEN
+     - the slice's run FAIL (stale rows)
+
+The 32 unconstrained endpoints come from the new scan-out gates: the
+slice's views were written with the slice's functional SDC, which holds
+``scan_en`` low, so each gate held ``scan_out`` at 0 and the views had no
+arc to ``scan_out`` (the earlier slice's view had one from ``core_clk``).
+Commit 2499de1 writes the views with ``scan_en`` free; views rewritten in a
+scratch folder from this run's routed slice gained a combinational arc
+from ``scan_en`` and a clock arc at each of the 8 ``scan_out`` pins and
+``scan_en``'s setup and hold, and kept every other arc as it was. No top has
+been signed off on them.
+
+Why the LVS open and the shorts went: the top's route differs from the
+twelfth build's. The open was traced on the twelfth build: the slice's
+abstract gave ``consumed`` the whole obstruction from 155.142 to 156.156
+um on its M4 track, the net's own M4 in the routed slice runs from 155.616
+um, and the top's via to the pin stood at 155.262 um (slice coordinates),
+where the slice has no metal. The abstract of this run has the same
+obstruction, and the top's via now stands at 155.694 um, on the net's
+metal. Commit 369d464 gives
+a pin only the part of such an obstruction that its own net covers;
+written from this run's routed slice, the abstract gives ``consumed``
+155.616 to 156.156 um and keeps the rest as obstruction. No top has been
+built on it.
+
+signoff/pending now holds the top's 36 failed items of this run (from its
+report.json) and the slice's 9, without the stale rows.
+
+Simulations and reports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Beside the top's sign-off, on the routed databases of both levels:
+
+::
+
+   PASS scan shift: 8 chains, longest 1315 flops                        (slice, 403 s)
+   PASS scan shift: 36 chains, longest 1315 flops                       (top with four slices, 1,822 s)
+   PASS four-state: acl_slice on the rtl and the netlist                (600 samples each)
+   PASS four-state: kantele_acl on the rtl and the netlist              (1,000 samples each)
+
+The slice's four-state simulation, which failed on the twelfth build's
+slice with ``scan_out`` unknown after reset, now passes on its netlist:
+every chain ends in its scan-out gate, and ``scan_en`` is 0 there. Chain 7
+of each slice, with 1,308 flops, does not invert; the others, with 1,315,
+do.
+
+After the top's sign-off, on sign-off's final netlists and parasitics:
+
+::
+
+   PASS off-on: 156 verdicts match the model (55 bypass), no unknown at the outputs or in 4041 watched top flops
+
+   func     slow   setup   -295.4 ps   1345      (flat timing, make report-flat-timing)
+   func     slow   hold     -13.9 ps      5
+   func     fast   setup    +45.3 ps      0
+   func     fast   hold     -71.0 ps    265
+   func_off slow   setup   -129.9 ps    176
+   func_off slow   hold     -13.9 ps      5
+   func_off fast   setup    +62.5 ps      0
+   func_off fast   hold     -71.0 ps    231
+   shift    slow   setup  +1283.1 ps      0
+   shift    slow   hold    -207.0 ps     19
+   shift    fast   setup  +1528.2 ps      0
+   shift    fast   hold    -145.6 ps     38
+
+The worst flat setup path runs from ``u_beat_link/link_data[31]`` to
+``u_slice3``'s input register ``beat_data[31]``, the beat link's class of
+the twelfth build (-224.3 ps there), and the worst shift hold from
+``core_rst_n`` to ``u_ingress_reset/u_stage1``. Utilization of the free
+area is 54.6% in the slice and 13.4% in the top (limit 70%), neither level
+has an SLVT cell, and the clock report gives the top's core registers a
+latency of 1,022.3 to 1,272.1 ps at the slow corner in func (skew 249.8 ps
+against the bar of 48, worst clock slew 323.7 ps at the wire buffer
+``wire3147``) and the slice's 450.4 to 593.7 ps (worst 449.8 ps at the
+clock port's first buffer). Static drop at 1.25 times peak is 3.382% on
+VDD and 4.449% on VSS against 3% (VDD_SLICE 2.874% with the slice's
+share). The flat timing, clock and IR reports fail; the utilization and
+Vt reports pass.
+
+The target ended at 07:58:42, 294 minutes after it started, with:
+
+::
+
+   slice-signoff: 1
+   top-signoff: 1
+   simulations: 0
+   off-on: 0
+   reports: 2
+   Failed steps: slice-signoff top-signoff reports
+
+Every step ran. The sign-off runs and the reports fail on the misses
+listed above and in signoff/pending; the builds, the simulations and the
+bump table pass.

@@ -68,3 +68,12 @@ pass2-b12,kantele_acl,cts,-65.9,-1374.9,-92.1,,,,twelfth build at 368be55; buffe
 pass2-b12,kantele_acl,global_route,-77.8,-7514.5,-105.3,0,,,setup and hold repair at 694a399; 15.97% used (revision2_pass.rst)
 pass2-b12,kantele_acl,route,-131.3,-10431.8,-103.4,,3,,extracted after 64 detailed route iterations; no repair round (01b6a9a; the round tried left 341 violations) (revision2_pass.rst)
 pass2-b12,kantele_acl,signoff,-131.3,-12740,-103.4,,3,,signoff run --record at 01b6a9a; setup at SS; hold at FF (-22.1 ps at SS); IR VDD 2.76% VSS 3.40%; drc passed on 200 windows (revision2_pass.rst)
+full-6dad04d,acl_slice,place,-20.8,-20.8,,,,,make signoff at 6dad04d from a clean checkout; make slice-timing on its placement; shift +4553.5 (revision2_pass.rst)
+full-6dad04d,acl_slice,global_route,-81.2,,,0,,,50.04% used; flow report after the repair (revision2_pass.rst)
+full-6dad04d,acl_slice,route,-115.9,-8689.2,-0.03,,0,,13 detailed route iterations on 12 threads (50654 after the first); extracted; no repair round (revision2_pass.rst)
+full-6dad04d,acl_slice,signoff,-115.9,-8689,-5.6,,0,,signoff run --record: FAIL on three stale pending rows; slack and electrical open; 339 slew pins (revision2_pass.rst)
+full-6dad04d,kantele_acl,place,-325.4,-29979.8,,,,,make top-timing on its placement; func_off -325.4 (TNS -26968.9); shift +1334.8 (revision2_pass.rst)
+full-6dad04d,kantele_acl,cts,-115.3,-4494.0,-97.7,,,,after the tree's repairs; shift hold -207.5 after 3492 cells (revision2_pass.rst)
+full-6dad04d,kantele_acl,global_route,-86.0,-9419.5,-63.9,0,,,setup and hold repair; 16.26% used (revision2_pass.rst)
+full-6dad04d,kantele_acl,route,-129.9,-9616.6,-71.1,,0,,5 detailed route iterations on 12 threads (6697 after the first); extracted; no repair round (revision2_pass.rst)
+full-6dad04d,kantele_acl,signoff,-129.9,-8558,-71.1,,0,,signoff run --record: FAIL (20 passed); setup at SS; hold at FF (-13.9 at SS); IR VDD 2.71% VSS 3.39%; drc passed on 200 windows (revision2_pass.rst)

@@ -10,18 +10,18 @@ acl_slice,bench_very_long_list_63_elements_per_kcycle,4000
 acl_slice,bench_very_long_list_elements_per_kcycle,3469
 acl_slice,bench_very_long_list_mix_108_elements_per_kcycle,3545
 acl_slice,bench_very_long_list_mix_118_elements_per_kcycle,3469
-acl_slice,cell_area_um2,7169.26
+acl_slice,cell_area_um2,7129.68
 acl_slice,core_area_um2,14808.4
 acl_slice,die_area_um2,15353.5
 acl_slice,excepted_endpoints,0
 acl_slice,exceptions,2
-acl_slice,hold_slack_ns,-0.014468
+acl_slice,hold_slack_ns,-0.005616
 acl_slice,period_ns,0.96
-acl_slice,power_mw,27.6815
-acl_slice,setup_slack_ns,-0.158434
+acl_slice,power_mw,27.5789
+acl_slice,setup_slack_ns,-0.115875
 acl_slice,synth_cells,31545
-acl_slice,timed_endpoints,42902
-acl_slice,wire_length_um,521071
+acl_slice,timed_endpoints,42894
+acl_slice,wire_length_um,515065
 kantele_acl,bench_long_list_elements_per_kcycle,4000
 kantele_acl,bench_steady_end_ns,12047
 kantele_acl,bench_steady_start_ns,8199
@@ -33,16 +33,16 @@ kantele_acl,bench_very_long_list_63_elements_per_kcycle,4000
 kantele_acl,bench_very_long_list_elements_per_kcycle,3469
 kantele_acl,bench_very_long_list_mix_108_elements_per_kcycle,3545
 kantele_acl,bench_very_long_list_mix_118_elements_per_kcycle,3469
-kantele_acl,cell_area_um2,4376.7
+kantele_acl,cell_area_um2,4385.12
 kantele_acl,core_area_um2,98402.2
 kantele_acl,die_area_um2,99800.1
 kantele_acl,excepted_endpoints,506
 kantele_acl,exceptions,23
-kantele_acl,hold_slack_ns,-0.144116
+kantele_acl,hold_slack_ns,-0.229225
 kantele_acl,max_delays_ns,14.96
 kantele_acl,period_ns,0.96
-kantele_acl,power_mw,144.907
-kantele_acl,setup_slack_ns,-0.131305
+kantele_acl,power_mw,144.299
+kantele_acl,setup_slack_ns,-0.129942
 kantele_acl,synth_cells,17017
-kantele_acl,timed_endpoints,26958
-kantele_acl,wire_length_um,551216
+kantele_acl,timed_endpoints,26926
+kantele_acl,wire_length_um,565202

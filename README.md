@@ -12,16 +12,15 @@ one hardened slice `acl_slice` placed four times.
 
 ![Routed slice of revision 2](doc/images/acl_slice_6_final.png)
 
-The routed slice of revision 2 (the full pass, runs/revision2_pass.rst):
+The routed slice of revision 2 (`make signoff` at 6dad04d, runs/revision2_pass.rst):
 the element buffer's entries fill the rows above the SRAM row, whose four
 macros stand along the south and east core edges, with every input on the
 west edge and every output on the east. The placed top of revision 2 is
 [doc/images/kantele_acl_3_place.png](doc/images/kantele_acl_3_place.png)
 (trial `tv2`). [doc/images/kantele_acl_6_final.png](doc/images/kantele_acl_6_final.png)
-is the routed top of revision 2 (twelfth build of the full pass): the west
-band's wires reach the west column across its west edge and the east
-column through the horizontal channel between `u_slice0` and `u_slice2`,
-whose clock and link nets weave there (runs/revision2_pass.rst).
+is the routed top of the same run: the west band's wires reach the west
+column across its west edge and the east column through the horizontal
+channel between `u_slice0` and `u_slice2` (runs/revision2_pass.rst).
 
 ## Revision 2
 
@@ -47,6 +46,15 @@ twelfth build went to GDS with the mux in one copy beside the root and
 through a whole sign-off run, missing setup by 131 ps and hold by 103 ps
 at the fast corner (runs/revision2_pass.rst).
 
+`make signoff` then ran as one command from a clean checkout of commit
+6dad04d (RTL of 333ae09), in 294 minutes on 12 threads: both levels to GDS,
+sign-off of both, the scan shift, four-state and off-and-on simulations,
+flat timing and the clock, utilization, Vt and IR reports. The slice
+routed clean and missed setup by 116 ps; the top routed clean (0
+violations after 5 iterations) and missed setup by 130 ps at SS and hold
+by 71 ps at FF; every miss stands in signoff/pending with its figure and
+cause (runs/revision2_pass.rst).
+
 ## Targets and results
 
 Every figure names the run and the commit that gave it. Figures through the
@@ -62,27 +70,27 @@ SRAMs rest on their typical-only views and are estimates.
 | Line and branch coverage | 90% each | 100% and 100% | `make ci` (coverage) | 3c088d6 |
 | Mutants caught, top draw | 26 of 30, and 14 of 20 in control | 27 of 30 and both bars; survivors 9, 17 and 26, explained in runs/mutants.rst (28 of 30 at 33460e8) | `make ci` (mutants) | 3c088d6 |
 | Control outputs known after reset, RTL | every one | every one, 1,000 samples of the top's RTL in Icarus | `python3 scripts/four_state_sim.py --level kantele_acl --rtl` | 590351e |
-| Slice cells at synthesis | estimate 24,000 | 31,545, of which 10,513 flops, at `PREFIX_ENTRIES` = 20 | `make slice-cell-count`, full pass | 8b2488b |
-| Top cells at synthesis | estimate 14,000, ceiling 28,000 | 17,017, of which 3,970 flops | `make top-cell-count`, full pass | abee3ad |
-| Scan chains | each at most 1,500 flops | 36: top 4 x 988 to 990, slice 8 x 1,308 to 1,315 (flow stitching) | flow reports, full pass | abee3ad |
-| Slice global route | no overflow | 0 overflowed edges | full pass, runs/revision2_pass.rst | 8b2488b |
-| Slice detailed route | no violation | 0 after 11 iterations (53,248 after the first) | full pass | 8b2488b |
-| Slice setup slack, SS, routed | at least 0 | -158.4 ps, 410 of 21,354 endpoints, TNS -9.985 ns (open) | `signoff run signoff/acl_slice.toml`, full pass | 16197f3 |
-| Slice hold slack, FF, routed | at least 0 | -14.5 ps, 5 endpoints (open) | as above | 16197f3 |
-| Slice slew | at most 0.32 ns | 508 pins over at SS, worst 0.512 ns (open) | as above | 16197f3 |
-| Slice sign-off | SIGNOFF PASS | OPEN: 23 checks pass; slack, clocks and electrical open, each failed item in signoff/pending; power 27.7 mW on the workload | `signoff run signoff/acl_slice.toml --record`, full pass | aacc2e0 |
-| Top placed setup, SS, ideal clocks | at least 0 | -254.2 ps, TNS -21.5 ns (the packet queues' head select into the reorder buffer) | `make top-timing`, eighth build | fe42d1f |
-| Top clock tree | setup and hold met after the tree | setup -65.9 ps (39 endpoints) and hold -92.1 ps (TNS -2.99 ns) after the tree's repairs, placement estimate; the core clock mux keeps one copy beside the root (open) | twelfth build, runs/revision2_pass.rst | 368be55 |
-| Top global route | no overflow | 0 overflowed edges at a 20% derate (15.97% used); setup -77.8 ps (TNS -7.5 ns) and hold -105.3 ps (TNS -2.65 ns) after the repair (open) | twelfth build | 694a399 |
-| Top detailed route | no violation | 3 shorts on M5 at `u_slice2`'s west edge after 64 iterations (8,010 after the first) (open) | twelfth build | 694a399 |
-| Top routed timing, extracted | setup and hold at least 0 | setup -131.3 ps (TNS -10.4 ns), hold -103.4 ps (TNS -10.6 ns) with both corners in one session, no repair after routing (open) | twelfth build, flow/post_route_repair.tcl | 01b6a9a |
+| Slice cells at synthesis | estimate 24,000 | 31,545, of which 10,513 flops, at `PREFIX_ENTRIES` = 20 | `make signoff` at 6dad04d (sign-off figure `synth_cells`) | 6dad04d |
+| Top cells at synthesis | estimate 14,000, ceiling 28,000 | 17,017 (the flow's synthesis report counts 17,024); block 143,197 | `make signoff` at 6dad04d (sign-off figure `synth_cells`) | 6dad04d |
+| Scan chains | each at most 1,500 flops | 36: top 4 x 988 to 990, slice 8 x 1,308 to 1,315, each slice chain through its scan-out gate (flow stitching) | `make signoff` at 6dad04d, flow reports | 6dad04d |
+| Slice global route | no overflow | 0 overflowed edges (50.04% used) | `make signoff` at 6dad04d, runs/revision2_pass.rst | 6dad04d |
+| Slice detailed route | no violation | 0 after 13 iterations (50,654 after the first), 61 minutes on 12 threads | `make signoff` at 6dad04d | 6dad04d |
+| Slice setup slack, SS, routed | at least 0 | -115.9 ps, 278 of 21,354 endpoints, TNS -8.689 ns, the element buffer's read row into `u_context` (open) | `signoff run signoff/acl_slice.toml`, `make signoff` at 6dad04d | 6dad04d |
+| Slice hold slack, FF, routed | at least 0 | -5.6 ps, 27 endpoints, `scan_in[0]` into its chain's first flop (open) | as above | 6dad04d |
+| Slice slew | at most 0.32 ns | 339 pins over at SS, worst 0.494 ns (open) | as above | 6dad04d |
+| Slice sign-off | SIGNOFF PASS | FAIL: 23 checks pass; clocks failed only on three pending rows under which nothing fails any more (its clock items pass); slack and electrical open, each failed item in signoff/pending; power 27.6 mW on the workload | `signoff run signoff/acl_slice.toml --record`, `make signoff` at 6dad04d | 6dad04d |
+| Top placed setup, SS, ideal clocks | at least 0 | func -325.4 ps (TNS -29.98 ns), func_off -325.4 ps (TNS -26.97 ns), the packet queues' head select into the reorder buffer; shift +1,334.8 ps | `make top-timing TIMING_MODE=...` on the run's placement | 6dad04d |
+| Top clock tree | setup and hold met after the tree | setup -115.3 ps (170 endpoints) and hold -97.7 ps (TNS -5.52 ns) after the tree's repairs, placement estimate; the core clock mux in one copy (open) | `make signoff` at 6dad04d, runs/revision2_pass.rst | 6dad04d |
+| Top global route | no overflow | 0 overflowed edges at a 20% derate (16.26% used); setup -86.0 ps (TNS -9.42 ns) and hold -63.9 ps (TNS -2.87 ns) after the repair (open) | `make signoff` at 6dad04d | 6dad04d |
+| Top detailed route | no violation | 0 after 5 iterations (6,697 after the first), 41 minutes on 12 threads | `make signoff` at 6dad04d | 6dad04d |
+| Top routed timing, extracted | setup and hold at least 0 | setup -129.9 ps (TNS -9.62 ns), hold -71.1 ps (TNS -4.62 ns) with both corners in one session, no repair after routing (open) | `make signoff` at 6dad04d, flow/post_route_repair.tcl | 6dad04d |
 | Top early IR, placed, at peak | at most 2.1% | VDD 1.70%, VSS 1.39%, VDD_SLICE 2.29% (estimate, first outline) | `scripts/ir_estimate.tcl`, runs/top_regions.rst | 3786a03 |
-| Top routed IR, static, at peak | at most 2.1% each rail | VDD 2.76%, VSS 3.40% (open); the third rail's item, VDD_SLICE, passed | `signoff run signoff/kantele_acl.toml --record`, twelfth build | 01b6a9a |
-| Top routed setup and hold, sign-off | at least 0 | setup -131.3 ps at SS (225 of 9,532 endpoints, -12.74 ns, the packet queues' head select into the reorder buffer's written flags), hold -22.1 ps at SS (5 endpoints) and -103.4 ps at FF (421 endpoints, -10.04 ns, the reorder buffer's register file inputs); shift removal -144.1 ps at `u_verdict_reset` (open) | as above | 01b6a9a |
-| Top flat timing, both levels | at least 0 | setup -224.3 ps at SS in func (1,352 endpoints, the beat link into `u_slice3`'s input registers), hold -22.1 ps; shift hold -128.7 ps at `core_rst_n` (open) | `make report-flat-timing`, twelfth build | 01b6a9a |
-| Top port skew, core_clk | at most 48 ps | 70.6 ps at SS, the verdict registers of `u_action` (open) | sign-off, twelfth build | 01b6a9a |
-| Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass | as above | 01b6a9a |
-| Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | not run as one command: the pass ran in a fresh clone carried forward build by build. Slice to GDS and signed off (OPEN); top to GDS in its twelfth build and through a whole sign-off run (FAIL: 21 passed, drc, gatesim and mutants among them; slack, clocks and electrical failed; routing, ir, lvs and levels open), every failed item in signoff/pending; scan shift of all 36 chains passes (`make scan-sim`); four-state fails on the slice's netlist (`scan_out` unknown after reset) and passes on the top's (1,000 samples); off-and-on passes on sign-off's final netlists (156 verdicts, 55 bypass, no unknown); flat timing, clock, utilization (slice 54.9%, top 13.4% of the free area), Vt (no SLVT) and IR at 1.25 times peak reports run, IR failing | full pass, runs/revision2_pass.rst | 01b6a9a |
+| Top routed IR, static, at peak | at most 2.1% each rail | VDD 2.71%, VSS 3.39% (open); VDD_SLICE passes | `signoff run signoff/kantele_acl.toml --record`, `make signoff` at 6dad04d | 6dad04d |
+| Top routed setup and hold, sign-off | at least 0 | setup -129.9 ps at SS (207 of 9,532 endpoints, -8.56 ns, the packet queues' head select into the reorder buffer's written flags), hold -13.9 ps at SS (5 endpoints) and -71.1 ps at FF (270 endpoints, -4.78 ns, the reorder buffer's register file inputs); output hold passes; shift removal -229.2 ps at `u_verdict_reset` (open) | as above | 6dad04d |
+| Top flat timing, both levels | at least 0 | setup -295.4 ps at SS in func (1,345 endpoints, the beat link into `u_slice3`'s input registers), hold -71.0 ps at FF; shift hold -207.0 ps at `core_rst_n` (open) | `make report-flat-timing`, `make signoff` at 6dad04d | 6dad04d |
+| Top port skew, core_clk | at most 48 ps | 69.7 ps at SS, 3 of 739 port registers, the verdict reset synchronizer's second stage (open) | sign-off, `make signoff` at 6dad04d | 6dad04d |
+| Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass at the top, 22 of 22 at the slice | as above | 6dad04d |
+| Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | ran to its end as one command from a clean checkout, 294 minutes on 12 threads; both levels to GDS; slice sign-off FAIL (three stale pending rows; slack and electrical open); top sign-off FAIL (20 passed, drc on 200 windows and gatesim among them; routing and lvs failed only on stale pending rows; slack and constrained failed; ir, clocks, electrical and levels open); scan shift of all 36 chains passes; four-state passes on the RTL and netlists of both levels; off-and-on passes (156 verdicts, 55 bypass, no unknown); flat timing, clock, utilization, Vt and IR at 1.25 times peak reports run, utilization (54.6% and 13.4%) and Vt (no SLVT) passing, flat timing, clock and IR failing; every failed item in signoff/pending | `make signoff` at 6dad04d, runs/revision2_pass.rst | 6dad04d |
 
 ## What is closed and what is open
 
@@ -90,44 +98,55 @@ Closed for revision 2: the specification and interface, the RTL of both
 levels, the bench with its runs for every revision 2 finding (V1 to V5 in
 doc/design_review.rst), coverage and mutants in CI, the slice's floorplan,
 pins, global and detailed route, the top's floorplan with a region for each
-unit, bumps over each rail's cells and the flop-to-flop crossings between
-regions.
+unit, bumps over each rail's cells, the flop-to-flop crossings between
+regions, the top's global and detailed route, and the full pass from a
+clean checkout.
 
-Open:
-- The routed top misses setup by 131 ps at the slow corner, on the
+Open, from `make signoff` at 6dad04d (runs/revision2_pass.rst):
+- The routed top misses setup by 130 ps at the slow corner, on the
   packet queues' head select in the west band into the reorder buffer's
-  written flags in the east band, and hold by 103 ps at the fast corner at
-  the reorder buffer's register file inputs.
-  Flat timing also finds the beat link's nets into the slices' input
-  registers (-224.3 ps), whose slew reaches 480 ps. No repair runs after
-  routing: the one round tried left 341 routing violations
-  (runs/revision2_pass.rst).
-- The register tree reaches the east band's leaves through long wires
-  from taps near the die's centre, which sets the port skew (70.6 ps
-  against 48) and clocks the reorder buffer's register file about 300 ps
-  after the packet queues that write it.
-- The routed top's three M5 shorts at `u_slice2`'s west edge, one open at
-  `u_slice3/consumed`, static drop on VDD (2.76%) and VSS (3.40%; 3.45% and 4.47% at 1.25 times
-  peak against 3%), and the
-  four-state simulation of the slice's netlist (`scan_out` unknown after
-  reset, since no gate stands at the chains' ends). The top's four-state
-  and off-and-on simulations pass on the twelfth build's netlists.
-- The slice's routed setup (-158.4 ps) and slew (508 pins) come from the
+  written flags in the east band, and hold by 71 ps at the fast corner at
+  the reorder buffer's register file inputs, whose write clock the
+  register tree reaches through long wires from taps near the die's
+  centre. No repair runs after routing: the one round tried on the
+  twelfth build left 341 routing violations.
+- The top's slew (294 pins at SS: a scan enable spine buffer at 0.650 ns
+  and the beat link's nets to the slices), port skew (69.7 ps against 48,
+  the verdict reset synchronizer's second stage), clock slew at TT (178.3
+  ps at a packet queue's done registers), shift removal (-229.2 ps at
+  `u_verdict_reset`) and static drop on VDD (2.71%) and VSS (3.39%).
+- In shift, sign-off found the top's 32 scan outputs that carry the
+  slices' chains unconstrained: the run's slice views were written with
+  scan_en held low, where the new scan-out gates hold `scan_out` at 0.
+  The views now leave scan_en free (commit 2499de1) and gain the arcs;
+  no top has been signed off on them.
+- The slice's routed setup (-115.9 ps) and slew (339 pins) come from the
   element buffer's read and write select registers, whose routed nets are
-  longer than global route estimated. The repair after routing could not
+  longer than global route estimated; the repair after routing could not
   route its changes (DRT-1231 on untouched entry flops) and runs no round
   on the slice.
 - The block has 143,197 cells at synthesis (4 x 31,545 + 17,017), above the
   customer's 110,000; `PREFIX_ENTRIES` = 20 is the lowest accepted value.
+
+Fixed by this run against the twelfth build: the three M5 shorts at
+`u_slice2` (detailed route now clean), the LVS open at `u_slice3/consumed`
+(LVS passes), the top's output hold, and the slice's four-state
+simulation (its chains now leave through an AND gate with `scan_en`).
+The cause of the LVS open was traced on the twelfth build: the slice's
+abstract gave `consumed` a whole obstruction that ran 0.47 um past the
+net's own M4, and the top's via landed there. The abstract now gives a
+pin only the part of such an obstruction that its net covers (commit
+369d464); no top has been built on it yet.
 
 ## RTL freeze
 
 Revision 1's RTL was frozen at commit cc09ea8. Revision 2 changes it for the
 reasons above, from commit 66d6fec to 333ae09, which added a copy of the
 slice clock enable register beside each slice clock gate. The RTL of
-revision 2 is frozen at commit 333ae09, on which the full pass was built,
-with the die of 399.6 x 249.75 um and the slice outline of 156.222 x
-98.28 um stated in the specification.
+revision 2 is frozen at commit 333ae09. The full pass, `make signoff` from
+a clean checkout of commit 6dad04d, whose RTL is that of 333ae09, built
+both levels on it with the die of 399.6 x 249.75 um and the slice outline
+of 156.222 x 98.28 um stated in the specification.
 
 ## Building and testing
 
@@ -138,13 +157,18 @@ slice flow through placement with the flow's own checks, `signoff run
 slice.
 
 `make signoff` runs outside CI. It builds the slice to GDS and writes its
-views, builds the top on those views to GDS, writes the bump feed points,
-runs `signoff run` on `acl_slice` and then on `kantele_acl`, recording their
-figures in runs/signoff.csv, and then the project's own checks. It took
-203 minutes at c60fc38 with 8 threads on revision 1. On revision 2 it has
-not yet run to its end (runs/revision2_pass.rst). The sign-off steps run
-however the ones before them ended, and the target fails at the end if any
-did; a failed build stops it.
+views, builds the top on those views to GDS and writes the bump feed
+points; each level's flow runs one stage at a time, and a failed build
+stops the target. The steps after the builds run however the others
+ended, three at a time where their inputs allow: `signoff run` on
+`acl_slice` while the top is built, then `signoff run` on `kantele_acl`
+beside the scan shift and four-state simulations, and the off-and-on
+simulation and the reports after it. Both sign-off runs record their
+figures in runs/signoff.csv. Each step keeps its log and exit code in
+build/signoff/steps, and the target fails at the end if any step failed.
+It took 203 minutes at c60fc38 with 8 threads on revision 1, and 294
+minutes at 6dad04d with `NUM_CORES=12 SIGNOFF_CORES=8
+SLICE_SIGNOFF_CORES=4` on revision 2 (runs/revision2_pass.rst).
 
 | Target | What it does |
 |---|---|
@@ -156,6 +180,7 @@ did; a failed build stops it.
 | `make bump-sources` | the bump feed points of the routed top (signoff/kantele_acl.bumps.toml) |
 | `make reports` | flat timing of both levels, utilization, clock skew and latency, Vt shares, IR at 1.25 times peak |
 | `make scan-sim`, `make four-state`, `make off-on` | scan shift, four-state and off-and-on simulations of the netlists |
+| `make slice-timing`, `make top-timing` | placed setup at SS with ideal clocks, in the mode that `TIMING_MODE` names |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
 | `make pictures` | the layout pictures in doc/images |
 
