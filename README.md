@@ -128,15 +128,17 @@ Open, from `make signoff` at 6dad04d (runs/revision2_pass.rst):
 - The block has 143,197 cells at synthesis (4 x 31,545 + 17,017), above the
   customer's 110,000; `PREFIX_ENTRIES` = 20 is the lowest accepted value.
 
-Fixed by this run against the twelfth build: the three M5 shorts at
-`u_slice2` (detailed route now clean), the LVS open at `u_slice3/consumed`
-(LVS passes), the top's output hold, and the slice's four-state
-simulation (its chains now leave through an AND gate with `scan_en`).
-The cause of the LVS open was traced on the twelfth build: the slice's
+Fixed for this run: the slice's four-state simulation, which now passes
+on its netlist (each chain leaves through an AND gate with `scan_en`).
+Gone in this run against the twelfth build, with no change aimed at them:
+the three M5 shorts at `u_slice2` (detailed route ended clean), the LVS
+open at `u_slice3/consumed` (LVS passes) and the top's output hold. The
+cause of the LVS open was traced on the twelfth build: the slice's
 abstract gave `consumed` a whole obstruction that ran 0.47 um past the
-net's own M4, and the top's via landed there. The abstract now gives a
-pin only the part of such an obstruction that its net covers (commit
-369d464); no top has been built on it yet.
+net's own M4, and the top's via landed there; this run's abstract held
+the same obstruction, and the top's via landed on the net's metal. The
+abstract now gives a pin only the part of such an obstruction that its
+net covers (commit 369d464); no top has been built on it yet.
 
 ## RTL freeze
 
