@@ -1315,11 +1315,12 @@ The first routed runs also call for this change:
      - runs/off_on_sim.rst: an unknown from the reorder buffer's unread
        output register reaches them before the first verdict
 
-Revision 2's RTL is frozen at commit ``333ae09``, with the die of 399.6 x
+Revision 2's RTL is frozen again at commit ``6dad04d``, the commit of its
+full pass, whose RTL files are those of ``333ae09``, with the die of 399.6 x
 249.75 um and the slice of 156.222 x 98.28 um that `Floorplan`_ states.
 Commit ``333ae09`` gave each slice clock gate its enable from a copy of the
 power controller's register beside it, because the enable from the north
 pocket missed setup at the gates (trial ``tv3``). The full pass of revision
 2, ``make signoff`` as one command from a clean checkout of commit
-``6dad04d``, whose RTL is that of ``333ae09``, built both levels on it to
-GDS and ran every sign-off step (runs/revision2_pass.rst).
+``6dad04d``, built both levels to GDS and ran every sign-off step
+(runs/revision2_pass.rst).

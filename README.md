@@ -30,7 +30,8 @@ and its 28-entry buffers held lists of 63 and 127 SIDs to 1,378 elements a
 kcycle. Revision 2 moves a 128-entry element buffer into each slice and
 sends every dispatched beat over one shared beat link to all four slices
 (doc/specification.rst, doc/partition.rst). The RTL, the bench and the
-documents are revision 2's, and the RTL is frozen at commit 333ae09.
+documents are revision 2's, and the RTL is frozen at commit 6dad04d (RTL
+files unchanged since 333ae09).
 
 The full pass of revision 2 (runs/revision2_pass.rst) built the slice to
 GDS, wrote its views and signed it off. Its top went through twelve builds
@@ -145,10 +146,10 @@ net covers (commit 369d464); no top has been built on it yet.
 Revision 1's RTL was frozen at commit cc09ea8. Revision 2 changes it for the
 reasons above, from commit 66d6fec to 333ae09, which added a copy of the
 slice clock enable register beside each slice clock gate. The RTL of
-revision 2 is frozen at commit 333ae09. The full pass, `make signoff` from
-a clean checkout of commit 6dad04d, whose RTL is that of 333ae09, built
-both levels on it with the die of 399.6 x 249.75 um and the slice outline
-of 156.222 x 98.28 um stated in the specification.
+revision 2 is frozen again at commit 6dad04d, the commit of its full pass
+(`make signoff` from a clean checkout), whose RTL files are those of
+333ae09, with the die of 399.6 x 249.75 um and the slice outline of
+156.222 x 98.28 um stated in the specification.
 
 ## Building and testing
 
