@@ -887,8 +887,18 @@ arc to ``scan_out`` (the earlier slice's view had one from ``core_clk``).
 Commit 2499de1 writes the views with ``scan_en`` free; views rewritten in a
 scratch folder from this run's routed slice gained a combinational arc
 from ``scan_en`` and a clock arc at each of the 8 ``scan_out`` pins and
-``scan_en``'s setup and hold, and kept every other arc as it was. No top has
-been signed off on them.
+``scan_en``'s setup and hold, and kept every other arc as it was. With
+those views, a run of the check alone on this run's routed top
+(``signoff run signoff/kantele_acl.toml -D slice_build=<scratch views>
+--only constrained -j 4`` into an output folder of its own, 12 minutes)
+passed, with 26,958 timed endpoints against 26,926:
+
+::
+
+   PASS  constrained  26 of 26 items passed, 737 s
+
+The top itself was built on the earlier views, whose arcs differ only at
+those pins; no whole sign-off run has used the new views.
 
 Why the LVS open and the shorts went: the top's route differs from the
 twelfth build's. The open was traced on the twelfth build: the slice's

@@ -120,7 +120,8 @@ Open, from `make signoff` at 6dad04d (runs/revision2_pass.rst):
   slices' chains unconstrained: the run's slice views were written with
   scan_en held low, where the new scan-out gates hold `scan_out` at 0.
   The views now leave scan_en free (commit 2499de1) and gain the arcs;
-  no top has been signed off on them.
+  with them, the constrained check alone passes on the run's routed top,
+  but no whole sign-off run has used them.
 - The slice's routed setup (-115.9 ps) and slew (339 pins) come from the
   element buffer's read and write select registers, whose routed nets are
   longer than global route estimated; the repair after routing could not
