@@ -24,3 +24,8 @@ name = ["tck"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.029]
+
+# Outline: partitions start at 53% utilization (156.222 x 98.28 um, frozen with revision 2)
+[[goal]]
+figure = "die_area_um2"
+max = 15354

@@ -96,3 +96,8 @@ max = 15
 [[goal]]
 figure = "bench_very_long_list_elements_per_kcycle"
 min = 3000
+
+# Outline: 1.6:1 die from the 53% partitions, 12 um channels and the keep-out pocket (399.6 x 249.75 um)
+[[goal]]
+figure = "die_area_um2"
+max = 99801
