@@ -530,8 +530,12 @@ module tb_kantele_acl;
   // Cycle in which each packet's first word was taken, by packet number
   longint start_cycles [int];
 
+  // No beat taken since the last check that four slices take
+  bit four_slices_last;
+
   // Take an accepted beat into the model
   function automatic void take_beat(bit [511:0] data, bit [3:0] keep, bit [3:0] user);
+    four_slices_last = 1'b0;
     ingress.beat(data, keep, user, cycle);
     while (ingress.started.size() > 0) begin
       acl_packet packet;
@@ -1020,16 +1024,32 @@ module tb_kantele_acl;
     note("slices on and ready");
   endtask
 
+  // Off acknowledge bound
+  // Drain ends within 600 cycles. The request and its acknowledge cross the
+  // register port in the 12 cfg_clk cycles that a table command is given. A
+  // credit or reorder tag that never comes back holds the idle flag low, so
+  // Drain outlasts the bound.
+  localparam int DRAIN_CYCLES = 600;
+  real slowest_off_ns = 0.0;
+  int off_requests;
+
   task automatic power_off();
+    realtime waited;
+    realtime bound;
     slices_usable = 1'b0;
     if (classify_state != 0) classify_state = 2;
     reg_write(ADDR_POWER, 32'd0);
+    waited = last_ack_time - last_req_time;
+    bound = real'(DRAIN_CYCLES) * core_period + 12.0 * CFG_PERIOD;
+    off_requests++;
+    if (waited > slowest_off_ns) slowest_off_ns = waited;
+    if (waited > bound) fail($sformatf("off request acknowledged after %0.1f ns, bound %0.1f ns", waited, bound));
     classify_state = 0;
     registers.enable = 1'b0;
     if (pwr_slice_en !== 1'b0) fail("pwr_slice_en high after the off request was acknowledged");
     reg_expect(ADDR_STATUS, {29'b0, POWER_OFF}, 32'h7, "state after off");
     reg_expect(ADDR_CONTROL, 32'b0, 32'h1, "CONTROL.enable after off");
-    note("slices off");
+    note($sformatf("slices off, acknowledged after %0.1f ns", waited));
   endtask
 
   task automatic enable_classify();
@@ -1682,6 +1702,28 @@ module tb_kantele_acl;
     lengths = '{8};
     measure_rounds($sformatf("eight SIDs after %s", after), lengths, 200, 100, rate);
     if (rate < FOUR_SLICE_RATE) fail($sformatf("%0d words per 1000 cycles after %s, fewer than four slices take", rate, after));
+    four_slices_last = 1'b1;
+  endtask
+
+  // Check at the end of a test that the dispatcher's counts came back
+  // A slice whose entry count has wrapped or drifted up is passed over, so
+  // four slices no longer reach four words a cycle. A credit or tag count
+  // that has drifted keeps the idle flag low and holds the off request past
+  // its bound. The workload run is left out, because its whole activity is
+  // the power workload and its own figure already needs all four slices.
+  task automatic closing_checks();
+    if (test_name == "workload") begin
+      note("closing checks left out of the power workload");
+      return;
+    end
+    note("closing checks: the entry counts, credits and tags");
+    if (!slices_usable) power_on();
+    if (classify_state == 0) enable_classify();
+    if (four_slices_last) note("closing checks: four slices already measured as the test's last step");
+    else check_four_slices("the test");
+    power_off();
+    note($sformatf("closing checks done: %0d off requests, the slowest acknowledged after %0.1f ns, bound %0.1f ns",
+                   off_requests, slowest_off_ns, real'(DRAIN_CYCLES) * core_period + 12.0 * CFG_PERIOD));
   endtask
 
   task automatic test_over_32();
@@ -2459,6 +2501,7 @@ module tb_kantele_acl;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain(2000);
+    closing_checks();
     note($sformatf("%0d packets, %0d verdicts, %0d classified, %0d with a nonzero priority, %0d cycles",
                    packets_taken, verdicts, verdicts_classified, verdicts_prioritized, cycle));
     if (failures == 0) $display("BENCH PASS");
