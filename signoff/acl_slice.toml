@@ -66,3 +66,12 @@ model = ["models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+
+# Committed views, as make handoff writes them from the routed slice
+[[rebuilt]]
+committed = "views/acl_slice/acl_slice.lef"
+built = "build/handoff/lef/acl_slice.lef"
+
+[[rebuilt]]
+committed = "views/acl_slice/acl_slice_*.lib"
+built = "build/handoff/lib/acl_slice_*.lib"

@@ -162,3 +162,18 @@ model = ["models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+
+# Committed views, as make handoff writes them from the routed block, and
+# the slice's timing views against those that the block was built and
+# timed on
+[[rebuilt]]
+committed = "views/kantele_acl/kantele_acl.lef"
+built = "build/handoff/lef/kantele_acl.lef"
+
+[[rebuilt]]
+committed = "views/kantele_acl/kantele_acl_*.lib"
+built = "build/handoff/lib/kantele_acl_*.lib"
+
+[[rebuilt]]
+committed = "views/acl_slice/acl_slice_*.lib"
+built = "$slice_build/acl_slice_*.lib"
