@@ -177,3 +177,14 @@ built = "build/handoff/lib/kantele_acl_*.lib"
 [[rebuilt]]
 committed = "views/acl_slice/acl_slice_*.lib"
 built = "$slice_build/acl_slice_*.lib"
+
+# Faults of the project's own checks
+# The view check must fail on a committed block abstract with one pin
+# renamed. It reads the hand-off's netlists and slice abstract, which are
+# over 1 MB.
+[[fault]]
+name = "view_pin_renamed"
+build = "python3 scripts/check_views.py --rename-pin views/kantele_acl/kantele_acl.lef cfg_ack"
+command = "make check-views"
+says = "pin cfg_ack_renamed is not a port of the netlist"
+needs = ["build/handoff/netlist/kantele_acl.v", "build/handoff/netlist/acl_slice.v", "build/handoff/lef/acl_slice.lef"]
