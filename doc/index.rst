@@ -20,5 +20,8 @@ built in ASAP7 as a block top with four hardened slices on a switched rail.
    * - *Kantele-ACL integration*
      - clocks, resets, regulator, register port, TAP, scan, pins, bumps and
        hand-off views
+   * - *Kantele-ACL hand-off*
+     - the delivered views with their generators, corners, modes and
+       constraints, the view check, known limits and figures
    * - *Kantele-ACL design review*
      - cases that the plan failed, their fixes and covering tests
