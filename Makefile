@@ -7,6 +7,7 @@ export TMPDIR := /tmp
 include flow/flow.mk
 -include flow/reports.mk
 -include flow/offon.mk
+include flow/test.mk
 
 SIGNOFF_OUT = build/signoff
 CHECK_CORES ?= $(shell nproc)
