@@ -8,6 +8,7 @@ include flow/flow.mk
 -include flow/reports.mk
 -include flow/offon.mk
 include flow/handoff.mk
+include flow/test.mk
 
 SIGNOFF_OUT = build/signoff
 CHECK_CORES ?= $(shell nproc)
