@@ -93,13 +93,16 @@ signoff-top-build: signoff-slice-build
 # builds must succeed; each step after them runs however the others ended,
 # keeps its exit code and log in build/signoff/steps, and the target fails
 # at the end if any step failed. Steps run side by side where their inputs
-# allow: the slice's sign-off while the top is built, the simulations of
-# the placed netlists beside the top's sign-off, and the off-and-on
-# simulation and the reports, which read both sign-off layouts, after it.
+# allow: the slice's hand-off views and sign-off while the top is built,
+# the simulations of the final netlists once the top is built, the hand-off
+# after them (its chain description reads the scan shift logs), the top's
+# sign-off once the hand-off views it compares are written, and the
+# off-and-on simulation and the reports, which read both sign-off layouts,
+# after it.
 SIGNOFF_CORES ?= 8
 SLICE_SIGNOFF_CORES ?= 4
 STEP_DIR = $(SIGNOFF_OUT)/steps
-SIGNOFF_STEPS = slice-signoff top-signoff simulations off-on reports
+SIGNOFF_STEPS = slice-views slice-signoff simulations handoff top-signoff off-on reports
 
 # Run one step (NAME, COMMAND) into its log, and keep its exit code
 run_step = mkdir -p $(STEP_DIR); echo "== $(1): $(2)"; \
@@ -108,18 +111,26 @@ run_step = mkdir -p $(STEP_DIR); echo "== $(1): $(2)"; \
 
 .PHONY: signoff-slice-build signoff-top-build signoff-bumps signoff-steps $(addprefix step-,$(SIGNOFF_STEPS))
 
-step-slice-signoff: signoff-slice-build
+# The slice's views as the hand-off writes them, which its sign-off
+# compares with the committed ones
+step-slice-views: signoff-slice-build
+	@$(call run_step,slice-views,$(MAKE) -j 1 $(HANDOFF)/lef/acl_slice.lef)
+
+step-slice-signoff: step-slice-views
 	@$(call run_step,slice-signoff,signoff run signoff/acl_slice.toml -j $(SLICE_SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/acl_slice)
 
 # The bump table of the routed top must stand as committed
 signoff-bumps: signoff-top-build
 	$(MAKE) -j 1 bump-sources
 
-step-top-signoff: step-slice-signoff signoff-bumps
-	@$(call run_step,top-signoff,signoff run signoff/kantele_acl.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/kantele_acl)
-
 step-simulations: signoff-top-build
-	@$(call run_step,simulations,$(MAKE) -j 1 scan-sim && $(MAKE) -j 1 four-state)
+	@$(call run_step,simulations,$(MAKE) -j 1 scan-sim && $(MAKE) -j 1 four-state && $(MAKE) -j 1 bist-sim)
+
+step-handoff: step-simulations
+	@$(call run_step,handoff,$(MAKE) -j 1 handoff)
+
+step-top-signoff: step-slice-signoff signoff-bumps step-handoff
+	@$(call run_step,top-signoff,signoff run signoff/kantele_acl.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/kantele_acl)
 
 step-off-on: step-top-signoff
 	@$(call run_step,off-on,$(MAKE) -j 1 off-on)

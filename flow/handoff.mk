@@ -149,16 +149,21 @@ handoff-chains:
 	fi
 
 # Committed views
-# A view that differs from the committed one replaces it, to be committed
+# A view that differs from the committed one replaces it and stops the
+# target, as the bump table does, so that no build passes on views that a
+# clean checkout does not have
 handoff-commit: $(HANDOFF_VIEWS)
-	@for view in $(HANDOFF_VIEWS); do \
+	@changed=0; \
+	for view in $(HANDOFF_VIEWS); do \
 	  level=$$(basename $$view | sed 's/_\(slow\|typical\|fast\)\.lib$$//; s/\.lef$$//'); \
 	  committed=$(COMMITTED_VIEWS)/$$level/$$(basename $$view); \
 	  if ! cmp -s $$view $$committed; then \
 	    mkdir -p $(COMMITTED_VIEWS)/$$level; cp $$view $$committed; \
-	    echo "handoff: views/$$level/$$(basename $$view) changed: commit it"; \
+	    echo "handoff: views/$$level/$$(basename $$view) changed: commit it and run again"; \
+	    changed=1; \
 	  fi; \
-	done
+	done; \
+	test $$changed = 0
 
 handoff-clean:
 	rm -rf $(HANDOFF)/*
