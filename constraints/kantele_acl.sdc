@@ -80,6 +80,10 @@ if {$functional} {
     set_case_analysis 1 [matched ports scan_mode]
     # Shift holds scan_en high, so the chains are timed flop to flop.
     set_case_analysis 1 [matched ports scan_en]
+    # Shift holds every reset high. scan_mode bypasses the reset synchronizers, so the pins reach
+    # the registers and the synchronizer flops' set and reset pins straight from the ports, and the
+    # scan protocol keeps them inactive from the rise of scan_en to its fall (doc/integration.rst, Scan).
+    set_case_analysis 1 [matched ports {core_rst_n cfg_rst_n tap_trst_n}]
 }
 
 # Slices off

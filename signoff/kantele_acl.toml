@@ -94,7 +94,7 @@ reason = "each reset asserts asynchronously and releases through its own two-flo
 scheme = "other"
 from = ["core_rst_n", "cfg_rst_n", "tap_trst_n"]
 modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, and the tester drives the resets on tck"
+reason = "scan_mode bypasses the reset synchronizers, and the scan protocol holds every reset high while scan_en is high (doc/integration.rst, Scan)"
 
 # Scan
 [[inserted]]
