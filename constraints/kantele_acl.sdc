@@ -80,9 +80,9 @@ if {$functional} {
     set_case_analysis 1 [matched ports scan_mode]
     # Shift holds scan_en high, so the chains are timed flop to flop.
     set_case_analysis 1 [matched ports scan_en]
-    # Shift holds every reset high. scan_mode bypasses the reset synchronizers, so the pins reach
-    # the registers and the synchronizer flops' set and reset pins straight from the ports, and the
-    # scan protocol keeps them inactive from the rise of scan_en to its fall (doc/integration.rst, Scan).
+    # Shift holds every reset high, as the scan protocol requires from the rise of scan_en to its
+    # fall (doc/integration.rst, Scan). scan_mode bypasses the reset synchronizers, so a reset that
+    # moved during shift would reach the registers straight from its port.
     set_case_analysis 1 [matched ports {core_rst_n cfg_rst_n tap_trst_n}]
 }
 
