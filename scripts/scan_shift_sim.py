@@ -49,7 +49,7 @@ def latest_odb(design):
     return None
 
 
-def write_netlist(odb, netlist, build):
+def write_netlist(odb, netlist, build, threads):
     """Write the Verilog of a database with openroad."""
     if not os.path.exists(odb):
         fail(f"no database {odb}")
@@ -59,7 +59,7 @@ def write_netlist(odb, netlist, build):
     say(f"netlist: writing {netlist} from {odb}")
     if os.path.exists(netlist):
         os.remove(netlist)
-    result = subprocess.run(["openroad", "-no_init", "-exit", "-threads", "4", script],
+    result = subprocess.run(["openroad", "-no_init", "-exit", "-threads", str(threads), script],
                             capture_output=True, text=True)
     if result.returncode != 0 or not os.path.exists(netlist):
         say(result.stdout + result.stderr)
@@ -153,7 +153,7 @@ def needs_module(cell, vt):
     return vt != "R" or is_flop(cell)
 
 
-def compile_and_run(top, sources, build, log):
+def compile_and_run(top, sources, build, log, plusargs):
     """Compile with Icarus and run, echoing the simulation as it goes."""
     binary = os.path.splitext(log)[0] + ".vvp"
     command = ["iverilog", "-g2012", "-o", binary, "-s", top] + sources
@@ -167,7 +167,7 @@ def compile_and_run(top, sources, build, log):
     start = time.time()
     lines = []
     with open(log, "w") as handle:
-        process = subprocess.Popen(["vvp", "-n", binary], stdout=subprocess.PIPE,
+        process = subprocess.Popen(["vvp", "-n", binary] + plusargs, stdout=subprocess.PIPE,
                                    stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
             handle.write(line)
@@ -187,7 +187,12 @@ def main():
     parser.add_argument("--slice-odb", help="slice database for the top (default: the slice's latest)")
     parser.add_argument("--slice-netlist", help="slice netlist for the top instead of writing one")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "netsim"))
+    parser.add_argument("--threads", type=int, default=4, help="openroad threads for writing netlists")
+    parser.add_argument("--reset-pulse", type=int, metavar="CYCLE",
+                        help="pulse core_rst_n at this shift cycle, a bad input on which the run must fail")
     args = parser.parse_args()
+    if args.reset_pulse is not None and args.level != "kantele_acl":
+        parser.error("--reset-pulse needs --level kantele_acl, since the slice has no reset port of the block")
     os.makedirs(args.build, exist_ok=True)
     check_tools()
     start = time.time()
@@ -201,7 +206,7 @@ def main():
         if odb is None:
             fail(f"no database for {args.level} under {RESULTS[args.level]}")
         netlists.append(os.path.join(args.build, args.level + "_scan.v"))
-        write_netlist(odb, netlists[-1], args.build)
+        write_netlist(odb, netlists[-1], args.build, args.threads)
     if args.level == "kantele_acl":
         if args.slice_netlist:
             netlists.append(os.path.abspath(args.slice_netlist))
@@ -210,7 +215,7 @@ def main():
             if odb is None:
                 fail("no slice database for the top")
             netlists.append(os.path.join(args.build, "acl_slice_for_top.v"))
-            write_netlist(odb, netlists[-1], args.build)
+            write_netlist(odb, netlists[-1], args.build, args.threads)
     for netlist in netlists:
         if not os.path.exists(netlist):
             fail(f"no netlist {netlist}")
@@ -223,8 +228,13 @@ def main():
     sources += [os.path.join(STDCELL, name) for name in KIT_MODELS]
     sources += [os.path.join(ROOT, "models", name) for name in PROJECT_MODELS]
     top = "scan_shift_sim_top" if args.level == "kantele_acl" else "scan_shift_sim_slice"
+    plusargs = []
     log = os.path.join(args.build, top + ".log")
-    code, lines = compile_and_run(top, sources, args.build, log)
+    if args.reset_pulse is not None:
+        plusargs.append(f"+reset_pulse={args.reset_pulse}")
+        log = os.path.join(args.build, top + "_reset_pulse.log")
+        say(f"reset pulse: core_rst_n low at shift cycle {args.reset_pulse}, so this run must fail")
+    code, lines = compile_and_run(top, sources, args.build, log, plusargs)
     say(f"total: {time.time() - start:.1f} s")
 
     # End on exactly one verdict line

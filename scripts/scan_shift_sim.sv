@@ -10,6 +10,8 @@ module scan_shift_check #(
   input  logic              tck,
   input  logic [CHAINS-1:0] scan_out,
   input  logic              power_kept,
+  input  logic              resets_kept,
+  output logic              scan_en,
   output logic [CHAINS-1:0] scan_in
 );
 
@@ -18,6 +20,7 @@ module scan_shift_check #(
   logic [31:0]       lfsr [0:CHAINS-1];
   int                cycle;
   int                power_drops;
+  int                reset_faults;
   int                failures;
   int                longest;
   int                arrival;
@@ -32,11 +35,21 @@ module scan_shift_check #(
     end
   end
 
+  // Count every moment a reset is asserted while scan_en is high
+  always @(resets_kept or scan_en) begin
+    if (scan_en !== 1'b0 && resets_kept !== 1'b1) begin
+      reset_faults++;
+      $display("resets: asserted at %0t while scan_en is high", $realtime);
+    end
+  end
+
   initial begin
     started = 1'b0;
     power_drops = 0;
+    reset_faults = 0;
     failures = 0;
     longest = 0;
+    scan_en = 1'b0;
     // Hold the inputs unknown until the pattern starts, so that an edge
     // before the first sample does not enter a known bit
     scan_in = 'x;
@@ -44,7 +57,9 @@ module scan_shift_check #(
       lfsr[c] = 32'h1234_5678 ^ (32'h9e37_79b9 * (c + 1));
     end
 
-    // Settle scan_mode and scan_en before the first edge
+    // Raise scan_en once scan_mode is high and the resets are released, before the first edge
+    #1;
+    scan_en = 1'b1;
     @(negedge tck);
     started = 1'b1;
     if (power_kept !== 1'b1) begin
@@ -59,6 +74,9 @@ module scan_shift_check #(
       if (power_kept !== 1'b1) begin
         power_drops++;
       end
+      if (resets_kept !== 1'b1) begin
+        reset_faults++;
+      end
       for (int c = 0; c < CHAINS; c++) begin
         lfsr[c] = {lfsr[c][30:0], lfsr[c][31] ^ lfsr[c][21] ^ lfsr[c][1] ^ lfsr[c][0]};
         sent[cycle][c] = lfsr[c][0];
@@ -69,6 +87,9 @@ module scan_shift_check #(
       end
       @(negedge tck);
     end
+
+    // End the shift
+    scan_en = 1'b0;
 
     // Find each chain's length from the first known bit at its output
     for (int c = 0; c < CHAINS; c++) begin
@@ -117,6 +138,11 @@ module scan_shift_check #(
       failures++;
     end
 
+    if (reset_faults != 0) begin
+      $display("resets: FAIL asserted on %0d samples or changes while scan_en was high", reset_faults);
+      failures++;
+    end
+
     if (failures == 0) begin
       $display("PASS scan shift: %0d chains, longest %0d flops", CHAINS, longest);
     end else begin
@@ -133,6 +159,7 @@ module scan_shift_sim_slice;
   logic                             tck = 1'b0;
   logic [acl_pkg::SLICE_CHAINS-1:0] scan_in;
   logic [acl_pkg::SLICE_CHAINS-1:0] scan_out;
+  logic                             scan_en;
 
   always #5 tck = ~tck;
 
@@ -157,17 +184,21 @@ module scan_shift_sim_slice;
     .bist_start(1'b0),
     .bist_done(),
     .bist_fail(),
-    .scan_en(1'b1),
+    .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
+  // The slice has no reset port of the block. Its rst_n comes from a register
+  // of the top's power controller, which shifts with its chain.
   scan_shift_check #(
     .CHAINS(acl_pkg::SLICE_CHAINS)
   ) u_check (
     .tck(tck),
     .scan_out(scan_out),
     .power_kept(1'b1),
+    .resets_kept(1'b1),
+    .scan_en(scan_en),
     .scan_in(scan_in)
   );
 
@@ -182,19 +213,43 @@ module scan_shift_sim_top;
   logic [acl_pkg::SCAN_PORTS-1:0] scan_in;
   logic [acl_pkg::SCAN_PORTS-1:0] scan_out;
   logic        pwr_slice_en;
+  logic        scan_en;
+  logic        core_rst_n;
+  logic        cfg_rst_n;
+  logic        tap_trst_n;
+  int          pulse_cycle;
 
   // Run the functional clocks too, so that the scan muxes must pick tck
   always #5 tck = ~tck;
   always #0.48 core_clk = ~core_clk;
   always #2 cfg_clk = ~cfg_clk;
 
+  // Release the resets before scan_en rises, and keep them released
+  // +reset_pulse=CYCLE pulses core_rst_n in the shift, against the protocol, so that the check must fail.
+  initial begin
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    tap_trst_n = 1'b0;
+    #0.5;
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    tap_trst_n = 1'b1;
+    if ($value$plusargs("reset_pulse=%d", pulse_cycle)) begin
+      repeat (pulse_cycle + 1) @(negedge tck);
+      $display("core_rst_n: pulsed low for 4 tck cycles from cycle %0d (%0t), a bad input", pulse_cycle, $realtime);
+      core_rst_n = 1'b0;
+      repeat (4) @(negedge tck);
+      core_rst_n = 1'b1;
+    end
+  end
+
   kantele_acl dut (
     .core_clk(core_clk),
     .cfg_clk(cfg_clk),
     .tck(tck),
-    .core_rst_n(1'b1),
-    .cfg_rst_n(1'b1),
-    .tap_trst_n(1'b1),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .tap_trst_n(tap_trst_n),
     .in_tdata(512'd0),
     .in_tkeep(4'd0),
     .in_tuser(4'd0),
@@ -217,7 +272,7 @@ module scan_shift_sim_top;
     .tap_tdi(1'b0),
     .tap_tdo(),
     .scan_mode(1'b1),
-    .scan_en(1'b1),
+    .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
@@ -228,6 +283,8 @@ module scan_shift_sim_top;
     .tck(tck),
     .scan_out(scan_out),
     .power_kept(pwr_slice_en),
+    .resets_kept(core_rst_n & cfg_rst_n & tap_trst_n),
+    .scan_en(scan_en),
     .scan_in(scan_in)
   );
 
