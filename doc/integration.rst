@@ -145,6 +145,26 @@ A load takes as many ``tck`` cycles as the longest chain has flops, at most
 Every port is timed on ``tck`` in scan mode. ``scan_out`` is low in
 functional modes.
 
+In scan mode the reset synchronizers are bypassed, so ``core_rst_n``,
+``cfg_rst_n`` and ``tap_trst_n`` reach their registers straight from the
+port. The shift mode is timed with all three held high, so you must keep them
+high from the rise of ``scan_en`` to its fall. A scan test runs in this
+order:
+
+#. Raise ``scan_mode`` while ``scan_en`` is low. It stays high for the whole
+   test.
+#. Release the three resets before ``scan_en`` rises.
+#. Raise ``scan_en`` and shift each pattern in while the previous one shifts
+   out.
+#. Lower ``scan_en`` for the capture cycles. A reset may be driven low only
+   while ``scan_en`` is low, and must be high again before it rises.
+#. After the last unload, lower ``scan_en`` and then ``scan_mode``, and
+   reset the block with all three resets for their minimum lengths, because
+   every register still holds pattern data.
+
+The scan shift simulation (``make scan-sim``) applies this order, and fails
+if a reset is low at any time while ``scan_en`` is high.
+
 Port electrical
 ---------------
 
