@@ -9,46 +9,129 @@ proc in_gap {box vertical low high from to} {
   return [expr {[$box yMin] < $high && [$box yMax] > $low && [$box xMin] < $to && [$box xMax] > $from}]
 }
 
-# Join the partitions' grids across the channels, and to the always-on VSS
-# grid, so that each rail is one grid as it is behind the bumps. A strap of
-# VDD_SLICE or VSS that stops at a partition edge and meets its twin on the
-# same track across a gap is carried over the gap by one strap over both
-# pieces. The VDD strap pieces, vias and pins in its way are removed.
+# Hand VDD the two supply tracks of every eight that it keeps over the
+# partitions. Their straps and the vias between them move to VDD, and the
+# vias that joined them to the slice rail's other straps and to M7 go.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
 set always_on [$block findNet VDD]
-set bridges 0
-foreach net_name {VDD_SLICE VSS} {
-  set net [$block findNet $net_name]
-  set swire [lindex [$net getSWires] 0]
-  foreach layer_name {M8 M9} {
-    set layer [$tech findLayer $layer_name]
-    set vertical [expr {$layer_name eq "M9"}]
+set always_on_wire [lindex [$always_on getSWires] 0]
+set slice_rail [$block findNet VDD_SLICE]
+set step [expr {round([dict get $::upper_grid always_on_pitch] * $dbu)}]
+set first_x [expr {round(([dict get $::upper_grid supply_x] + [dict get $::upper_grid always_on]) * $dbu)}]
+set first_y [expr {round(([dict get $::upper_grid supply_y] + [dict get $::upper_grid always_on]) * $dbu)}]
+set moved {}
+set removed {}
+foreach grid_wire [$slice_rail getSWires] {
+  foreach wire [$grid_wire getWires] {
+    set column [expr {([$wire xMin] + [$wire xMax]) / 2 - $first_x}]
+    set row [expr {([$wire yMin] + [$wire yMax]) / 2 - $first_y}]
+    set on_column [expr {$column % $step == 0}]
+    set on_row [expr {$row % $step == 0}]
+    if {[$wire isVia]} {
+      set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+      switch [[$via getBottomLayer] getName] {
+        M7 {
+          if {$on_row} {
+            lappend removed $wire
+          }
+        }
+        M8 {
+          if {$on_column && $on_row} {
+            lappend moved $wire
+          } elseif {$on_column || $on_row} {
+            lappend removed $wire
+          }
+        }
+      }
+    } else {
+      set layer [[$wire getTechLayer] getName]
+      if {($layer eq "M9" && $on_column) || ($layer eq "M8" && $on_row)} {
+        lappend moved $wire
+      }
+    }
+  }
+}
+foreach wire $moved {
+  if {[$wire isVia]} {
+    lassign [$wire getViaXY] x y
+    set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+    odb::dbSBox_create $always_on_wire $via $x $y STRIPE
+  } else {
+    odb::dbSBox_create $always_on_wire [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] STRIPE
+  }
+  odb::dbSBox_destroy $wire
+}
+foreach wire $removed {
+  odb::dbSBox_destroy $wire
+}
+puts "VDD over the partitions: [llength $moved] straps and vias moved from VDD_SLICE, [llength $removed] vias removed"
 
-    # Collect the pieces of each track over every grid of the net
-    set pieces {}
+# Join the upper grid across the partition edges. Every M8 and M9 track is
+# cut where a partition's grid meets the core's, and pdngen ends each piece
+# at its last via, up to a pitch short of the edge. Pieces of VSS or VDD
+# that follow each other on one track less than 15 um apart are carried
+# over the gap by one strap over both. A VDD_SLICE piece is carried across
+# a channel to its twin only on the supply bump lines, so that the slice
+# rail is one grid behind the bumps while the channels keep VDD on the
+# other supply tracks. The VDD piece, vias and pins in such a bridge's way
+# are removed.
+set halo_gap [expr {15 * $dbu}]
+set channel_gap [expr {60 * $dbu}]
+set period [expr {round([dict get $::upper_grid period] * 8 * $dbu)}]
+set bridges {VDD 0 VSS 0 VDD_SLICE 0}
+foreach layer_name {M8 M9} {
+  set layer [$tech findLayer $layer_name]
+  set vertical [expr {$layer_name eq "M9"}]
+  set line [expr {round([dict get $::upper_grid [expr {$vertical ? "supply_x" : "supply_y"}]] * $dbu)}]
+
+  # Collect the pieces of each track over every grid
+  set pieces {}
+  foreach net_name {VDD VSS VDD_SLICE} {
+    set net [$block findNet $net_name]
     foreach grid_wire [$net getSWires] {
       foreach wire [$grid_wire getWires] {
         if {![$wire isVia] && [$wire getTechLayer] eq $layer} {
           if {$vertical} {
-            dict lappend pieces [list [$wire xMin] [$wire xMax]] [list [$wire yMin] [$wire yMax]]
+            dict lappend pieces [list [$wire xMin] [$wire xMax]] [list [$wire yMin] [$wire yMax] $net_name]
           } else {
-            dict lappend pieces [list [$wire yMin] [$wire yMax]] [list [$wire xMin] [$wire xMax]]
+            dict lappend pieces [list [$wire yMin] [$wire yMax]] [list [$wire xMin] [$wire xMax] $net_name]
           }
         }
       }
     }
+  }
 
-    # Bridge each gap of up to 60 um between neighbouring pieces
-    dict for {track spans} $pieces {
-      lassign $track low high
-      set spans [lsort -integer -index 0 $spans]
-      for {set i 1} {$i < [llength $spans]} {incr i} {
-        lassign [lindex $spans [expr {$i - 1}]] start from
-        lassign [lindex $spans $i] to end
-        if {$to <= $from || $to - $from > 60000} {
-          continue
+  dict for {track spans} $pieces {
+    lassign $track low high
+    set spans [lsort -integer -index 0 $spans]
+    set centre [expr {($low + $high) / 2}]
+    set on_line [expr {($centre - $line) % $period == 0}]
+
+    # Pair each piece with the next one of its own net on the track
+    set gaps {}
+    for {set i 1} {$i < [llength $spans]} {incr i} {
+      lassign [lindex $spans [expr {$i - 1}]] start from net_name
+      lassign [lindex $spans $i] to end next_name
+      if {$net_name eq $next_name && $net_name ne "VDD_SLICE" && $to > $from && $to - $from <= $halo_gap} {
+        lappend gaps [list $net_name $start $from $to $end]
+      }
+    }
+    if {$on_line} {
+      set slice_spans [lsearch -all -inline -index 2 $spans VDD_SLICE]
+      for {set i 1} {$i < [llength $slice_spans]} {incr i} {
+        lassign [lindex $slice_spans [expr {$i - 1}]] start from
+        lassign [lindex $slice_spans $i] to end
+        if {$to > $from && $to - $from <= $channel_gap} {
+          lappend gaps [list VDD_SLICE $start $from $to $end]
         }
+      }
+    }
+
+    foreach gap $gaps {
+      lassign $gap net_name start from to end
+      if {$net_name eq "VDD_SLICE"} {
         foreach other [$always_on getSWires] {
           foreach wire [$other getWires] {
             if {[$wire isVia]} {
@@ -71,17 +154,18 @@ foreach net_name {VDD_SLICE VSS} {
             }
           }
         }
-        if {$vertical} {
-          odb::dbSBox_create $swire $layer $low $start $high $end STRIPE
-        } else {
-          odb::dbSBox_create $swire $layer $start $low $end $high STRIPE
-        }
-        incr bridges
       }
+      set swire [lindex [[$block findNet $net_name] getSWires] 0]
+      if {$vertical} {
+        odb::dbSBox_create $swire $layer $low $start $high $end STRIPE
+      } else {
+        odb::dbSBox_create $swire $layer $start $low $end $high STRIPE
+      }
+      dict incr bridges $net_name
     }
   }
 }
-puts "Grid bridges: $bridges across the channels"
+puts "Grid bridges: $bridges"
 
 # Make each VDD_SLICE strap on M9 a pin of the block, as the core grid does
 # for VDD and VSS, since a macro grid writes no pins
