@@ -1,43 +1,64 @@
 # Early static IR estimate of the placed top
 
-# Load the placed top with the typical views, where power is signed off
+# Load the placed top with the typical views, where power is signed off.
+# IR_STAGE names another stage's database of the same build.
 foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(MACRO_LIBS) $::env(SLOW_BLOCK_LIBS)] {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 read_sdc $::env(ACL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
+puts "IR estimate of $::env(DESIGN_NAME) at $stage"
 
 # Give M8 and M9 the extraction rules' resistance, as the final report does
 source $::env(FLOW_SCRIPTS)/pre_final_report.tcl
 
-# Take the default activity until the workload's activity is available.
-# The SRAMs and the slices have no power in their views, so they draw the
-# plan's figures: per SRAM as listed, and 1.5 W/mm2 over each partition.
+# Set each instance's power at peak. The default activity gives the shape
+# of the top's power, and the workload of the last full sign-off run its
+# size (make signoff at 6dad04d): the top's cells drew 12.9 mW with the
+# clock tree and the hold buffers, each slice 27.6 mW, and each SRAM its
+# Liberty power on the workload plus the plan's figure, as sign-off counts
+# it (2.94 + 4.0 mW for each 256x128, 5.72 + 1.5 mW for the register
+# file). The cells' power at the default activity is scaled to that total,
+# since the placed top has no tree and no hold buffers yet.
 set activity [expr {[info exists ::env(IR_ACTIVITY)] ? $::env(IR_ACTIVITY) : 0.2}]
+set cells_mw [expr {[info exists ::env(IR_CELLS_MW)] ? $::env(IR_CELLS_MW) : 12.9}]
+set slice_mw [expr {[info exists ::env(IR_SLICE_MW)] ? $::env(IR_SLICE_MW) : 27.6}]
+set sram_mw {fakeram_256x128 6.94 fakeregfile_64x64 7.22}
 set_power_activity -input -activity $activity
-set sram_mw {fakeram_256x128 4.0 fakeregfile_64x64 1.5}
-set slice_mw_per_mm2 1.5
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set slice_mw 0.0
-set sram_total 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] eq "acl_slice"} {
-    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu / 1e6}]
-    set power [expr {$slice_mw_per_mm2 * $area * 1e3}]
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power * 1e-3}]
-    set slice_mw [expr {$slice_mw + $power}]
-  } elseif {[dict exists $sram_mw [$master getName]]} {
-    set power [dict get $sram_mw [$master getName]]
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power * 1e-3}]
-    set sram_total [expr {$sram_total + $power}]
+set scene [sta::cmd_scene]
+set cells {}
+set cells_w 0.0
+set blocks_mw 0.0
+foreach cell [get_cells *] {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [[$inst getMaster] getName]
+  if {$master eq "acl_slice"} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$slice_mw * 1e-3}]
+    set blocks_mw [expr {$blocks_mw + $slice_mw}]
+  } elseif {[dict exists $sram_mw $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $sram_mw $master] * 1e-3}]
+    set blocks_mw [expr {$blocks_mw + [dict get $sram_mw $master]}]
+  } elseif {[[$inst getMaster] isBlock]} {
+    utl::error FLW 971 "No peak power for macro [$inst getName] of $master."
+  } else {
+    set watts [lindex [sta::instance_power $cell $scene] 3]
+    lappend cells $inst $watts
+    set cells_w [expr {$cells_w + $watts}]
   }
 }
-report_power
-puts [format "Slices %.1f mW, top SRAMs %.1f mW, from the plan's figures" $slice_mw $sram_total]
+if {$cells_w <= 0} {
+  utl::error FLW 972 "The top's cells draw no power at activity $activity."
+}
+set scale [expr {$cells_mw * 1e-3 / $cells_w}]
+foreach {inst watts} $cells {
+  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$watts * $scale}]
+}
+set block [ord::get_db_block]
+puts [format "Peak power: top cells %.1f mW (%.2f mW at activity %s, scaled %.2f times), slices and SRAMs %.1f mW" \
+  $cells_mw [expr {$cells_w * 1e3}] $activity $scale $blocks_mw]
 
 # Write the bump sources as x, y, pad size and voltage, from the lattice
 # that the power grid was laid under
@@ -60,7 +81,7 @@ puts "Bumps: $counts, lattice origin [dict get $plan origin] um"
 
 # Solve each rail from its own bumps
 set report [open $::env(REPORTS_DIR)/ir_estimate.txt w]
-puts $report "Static IR estimate at the default activity $activity, slices and SRAMs at the plan's power"
+puts $report "Static IR estimate of $::env(DESIGN_NAME) at $stage: top cells $cells_mw mW, shaped by activity $activity; slices $slice_mw mW each; SRAMs $sram_mw mW"
 foreach net {VDD VDD_SLICE VSS} {
   set voltage [expr {$net eq "VSS" ? 0.0 : 0.7}]
   set_pdnsim_net_voltage -net $net -voltage $voltage
@@ -96,3 +117,8 @@ foreach net {VDD VDD_SLICE VSS} {
   }
 }
 close $report
+
+# Draw the rails' pictures in the GUI when IR_PICTURES is set
+if {[info exists ::env(IR_PICTURES)]} {
+  source [file join [file dirname [info script]] ir_picture.tcl]
+}
