@@ -34,8 +34,10 @@ puts "Bump lattice origin [dict get $plan origin] um"
 # Put feed points on every M9 strap of the bump's rail under its pad, on a
 # 4 um raster along the strap, since the whole pad carries the current. A
 # bump with no M9 strap of its rail under it lands on the M8 straps, and is
-# listed.
+# listed. A point is written once where the grid's pieces and the bridges
+# between them overlap.
 set points {VDD {} VDD_SLICE {} VSS {}}
+set written {}
 set counts {VDD 0 VDD_SLICE 0 VSS 0}
 set fallback {}
 foreach bump $bumps {
@@ -67,13 +69,21 @@ foreach bump $bumps {
     if {$right - $left > $top - $bottom} {
       set centre [expr {($bottom + $top) / 2.0}]
       for {set step [expr {$left + 0.5}]} {$step <= $right - 0.5} {set step [expr {$step + 4.0}]} {
-        dict lappend points $net [format {["%s", %.3f, %.3f]} $layer $step $centre]
+        set point [format {["%s", %.3f, %.3f]} $layer $step $centre]
+        if {![dict exists $written $net,$point]} {
+          dict set written $net,$point 1
+          dict lappend points $net $point
+        }
         incr found
       }
     } else {
       set centre [expr {($left + $right) / 2.0}]
       for {set step [expr {$bottom + 0.5}]} {$step <= $top - 0.5} {set step [expr {$step + 4.0}]} {
-        dict lappend points $net [format {["%s", %.3f, %.3f]} $layer $centre $step]
+        set point [format {["%s", %.3f, %.3f]} $layer $centre $step]
+        if {![dict exists $written $net,$point]} {
+          dict set written $net,$point 1
+          dict lappend points $net $point
+        }
         incr found
       }
     }
