@@ -29,8 +29,8 @@ module acl_merge
 
   // Reorder buffer
   input  logic [TAG_BITS-1:0]      head_tag,
+  input  logic [TAG_BITS-1:0]      head_next_tag,
   output logic                     merge_valid,
-  output logic                     merge_head,
   output logic [TAG_BITS-1:0]      merge_tag,
   output logic [28:0]              merge_status
 );
@@ -57,9 +57,15 @@ module acl_merge
   logic [1:0]        pushes;
   logic              queue_ready;
   logic              queue_pop;
+  logic [POINTER_BITS-1:0] read_next;
+  logic [POINTER_BITS-1:0] bypass_slot;
+  logic [TAG_BITS-1:0] stay_tag;
+  logic [TAG_BITS-1:0] advance_tag;
+  logic [TAG_BITS-1:0] queue_head_tag;
 
   logic [4:0]        ready;
   logic [4:0]        match;
+  logic [4:0]        follow;
   logic [4:0]        grant;
   logic [4:0][TAG_BITS-1:0] tag;
   logic [4:0][28:0]  status;
@@ -92,12 +98,14 @@ module acl_merge
   assign bypass_entry = {bypass_tag, bypass_length, bypass_flags};
   assign pushes = 2'(close_valid) + 2'(bypass_valid);
 
+  assign bypass_slot = write_pointer + POINTER_BITS'(close_valid);
+
   always_ff @(posedge clk) begin
     if (close_valid) begin
       queue[write_pointer] <= close_entry;
     end
     if (bypass_valid) begin
-      queue[write_pointer + POINTER_BITS'(close_valid)] <= bypass_entry;
+      queue[bypass_slot] <= bypass_entry;
     end
   end
 
@@ -116,6 +124,34 @@ module acl_merge
   assign queue_head = queue[read_pointer];
   assign queue_ready = count != '0;
 
+  // Keep the head tag in a register, loaded with the tag of the slot that
+  // is read next, for the reorder compare
+  // A push that lands in that slot in the same cycle is forwarded, so the
+  // register holds the head entry's tag whenever the queue is not empty.
+  assign read_next = read_pointer + POINTER_BITS'(1);
+
+  always_comb begin
+    stay_tag = queue[read_pointer][FIELDS-1 -: TAG_BITS];
+    if (close_valid && write_pointer == read_pointer) begin
+      stay_tag = close_tag;
+    end else if (bypass_valid && bypass_slot == read_pointer) begin
+      stay_tag = bypass_tag;
+    end
+  end
+
+  always_comb begin
+    advance_tag = queue[read_next][FIELDS-1 -: TAG_BITS];
+    if (close_valid && write_pointer == read_next) begin
+      advance_tag = close_tag;
+    end else if (bypass_valid && bypass_slot == read_next) begin
+      advance_tag = bypass_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_head_tag <= queue_pop ? advance_tag : stay_tag;
+  end
+
   // Gather the five sources
   for (genvar s = 0; s < 4; s++) begin : gen_source
     assign ready[s] = slice_ready[s];
@@ -131,20 +167,28 @@ module acl_merge
   end
 
   assign ready[4] = queue_ready;
-  assign tag[4] = queue_head[FIELDS-1 -: TAG_BITS];
+  assign tag[4] = queue_head_tag;
   assign status[4] = queue_status;
 
-  // Grant the reorder head first, else the lowest ready source
-  // The head always wins, so a source passed over is served once its tag
+  // Grant the reorder head first, then the tag after it, else the lowest
+  // ready source
+  // The reorder buffer registers the grant, so a head granted in one cycle
+  // issues in the next while head_tag still names it. Tags in flight are
+  // unique, so when no source holds the head it is in the reorder buffer
+  // or still in a slice, and the tag after it is the next one needed. The
+  // head always wins, so a source passed over is served once its tag
   // reaches the head.
   for (genvar k = 0; k < 5; k++) begin : gen_match
     assign match[k] = ready[k] & (tag[k] == head_tag);
+    assign follow[k] = ready[k] & (tag[k] == head_next_tag);
   end
 
   always_comb begin
     grant = '0;
     if (|match) begin
       grant = match;
+    end else if (|follow) begin
+      grant = follow;
     end else begin
       for (int k = 4; k >= 0; k--) begin
         if (ready[k]) begin
@@ -164,7 +208,6 @@ module acl_merge
   end
 
   assign merge_valid = |ready;
-  assign merge_head = |match;
   assign slice_pop = grant[3:0];
   assign queue_pop = grant[4];
 

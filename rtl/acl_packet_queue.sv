@@ -62,6 +62,9 @@ module acl_packet_queue
   logic [3:0] count_next;
   logic       head_fail;
   logic [DEPTH-1:0] head_select;
+  logic [DEPTH-1:0] next_select;
+  logic [TAG_BITS-1:0] stay_tag;
+  logic [TAG_BITS-1:0] advance_tag;
   logic [DEPTH-1:0] push_clk;
   logic [DEPTH-1:0] verdict_clk;
 
@@ -155,6 +158,7 @@ module acl_packet_queue
 
   // Move the pointers
   assign count_next = count + 4'(push) - 4'(pop);
+  assign next_select = {head_select[DEPTH-2:0], head_select[DEPTH-1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -165,7 +169,7 @@ module acl_packet_queue
     end else begin
       write_pointer <= write_pointer + 4'(push);
       if (pop) begin
-        head_select <= {head_select[DEPTH-2:0], head_select[DEPTH-1]};
+        head_select <= next_select;
       end
       count <= count_next;
       if (flush_now) begin
@@ -176,14 +180,30 @@ module acl_packet_queue
     end
   end
 
-  // Read the head through AND-OR trees on its one-hot pointer
+  // Present the head tag from a register, loaded with the tag of the entry
+  // that is the head in the next cycle
+  // A push into that entry in the same cycle leaves the register one cycle
+  // stale. The push also clears the entry's done flag, so head_ready is low
+  // in that cycle and the merge never uses the stale tag.
   always_comb begin
-    head_tag = '0;
+    stay_tag = '0;
+    advance_tag = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      stay_tag |= {TAG_BITS{head_select[e]}} & tag[e];
+      advance_tag |= {TAG_BITS{next_select[e]}} & tag[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_tag <= pop ? advance_tag : stay_tag;
+  end
+
+  // Read the rest of the head through AND-OR trees on its one-hot pointer
+  always_comb begin
     head_status = '0;
     head_fail = 1'b0;
     head_ready = 1'b0;
     for (int e = 0; e < DEPTH; e++) begin
-      head_tag |= {TAG_BITS{head_select[e]}} & tag[e];
       head_fail |= head_select[e] & rail_fail[e];
       head_ready |= head_select[e] & done[e];
       head_status[8:0] |= {9{head_select[e] & ~rail_fail[e]}} & rule[e];

@@ -5,12 +5,12 @@ module acl_reorder
   input  logic                clk,
   input  logic                rst_n,
 
-  // Merge write
+  // Merge write, registered here on arrival
   input  logic                merge_valid,
-  input  logic                merge_head,
   input  logic [TAG_BITS-1:0] merge_tag,
   input  logic [28:0]         merge_status,
   output logic [TAG_BITS-1:0] head_tag,
+  output logic [TAG_BITS-1:0] head_next_tag,
 
   // Head in order, to the action read
   // issue_valid also returns the tag to the dispatcher's count.
@@ -29,6 +29,11 @@ module acl_reorder
 
   localparam int ENTRIES = 1 << TAG_BITS;
 
+  logic                arrival_valid;
+  logic [TAG_BITS-1:0] arrival_tag;
+  logic [28:0]         arrival_status;
+  logic                arrival_head;
+
   logic [ENTRIES-1:0] written;
   logic               read_head;
   logic               bypass_head;
@@ -43,29 +48,51 @@ module acl_reorder
   logic               ram_ren;
   logic [5:0]         ram_raddr;
 
-  // Issue the head from the array, or straight from the merge when the
-  // arriving tag is the head, whatever else the array holds
-  // The merge flags a head tag itself, which spares a tag compare here.
-  assign read_head = ~hold & written[head_tag];
-  assign bypass_head = ~hold & ~written[head_tag] & merge_head;
-  assign issue = read_head | bypass_head;
-  assign write = merge_valid & ~bypass_head;
+  // Register the merge's choice beside the array
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= merge_valid;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    arrival_tag <= merge_tag;
+    arrival_status <= merge_status;
+  end
+
+  // Issue the head from the array, or straight from the arrival register
+  // when it holds the head, whatever else the array holds
+  // Every tag in flight is unique, so the array and the register never both
+  // hold the head.
+  assign arrival_head = arrival_valid & (arrival_tag == head_tag);
+  assign read_head = ~hold & written[head_tag];
+  assign bypass_head = ~hold & arrival_head;
+  assign issue = read_head | bypass_head;
+  assign write = arrival_valid & ~bypass_head;
+
+  // Keep the tag after the head in a register of its own, so that the
+  // merge compares two registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       written <= '0;
       head_tag <= '0;
+      head_next_tag <= TAG_BITS'(1);
       issue_valid <= 1'b0;
       from_bypass <= 1'b0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (write && merge_tag == TAG_BITS'(e)) begin
+        if (write && arrival_tag == TAG_BITS'(e)) begin
           written[e] <= 1'b1;
         end else if (read_head && head_tag == TAG_BITS'(e)) begin
           written[e] <= 1'b0;
         end
       end
-      head_tag <= head_tag + TAG_BITS'(issue);
+      if (issue) begin
+        head_tag <= head_next_tag;
+        head_next_tag <= head_next_tag + TAG_BITS'(1);
+      end
       issue_valid <= issue;
       from_bypass <= bypass_head;
     end
@@ -73,7 +100,7 @@ module acl_reorder
 
   always_ff @(posedge clk) begin
     if (bypass_head) begin
-      bypass_status <= merge_status;
+      bypass_status <= arrival_status;
     end
   end
 
@@ -81,8 +108,8 @@ module acl_reorder
 
   // Share the register file with the BIST engine
   assign ram_wen = bist_active ? bist_wen : write;
-  assign ram_waddr = bist_active ? bist_addr : merge_tag;
-  assign ram_wdata = bist_active ? {64{bist_data}} : {35'd0, merge_status};
+  assign ram_waddr = bist_active ? bist_addr : arrival_tag;
+  assign ram_wdata = bist_active ? {64{bist_data}} : {35'd0, arrival_status};
   assign ram_ren = bist_active ? bist_ren : read_head;
   assign ram_raddr = bist_active ? bist_addr : head_tag;
 

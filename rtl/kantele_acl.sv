@@ -211,8 +211,8 @@ module kantele_acl
   logic [3:0]          pop_return;
   logic                bypass_pop_return;
   logic [TAG_BITS-1:0] head_tag;
+  logic [TAG_BITS-1:0] head_next_tag;
   logic                merge_valid;
-  logic                merge_head;
   logic [TAG_BITS-1:0] merge_tag;
   logic [28:0]         merge_status;
   logic                action_hold;
@@ -757,8 +757,8 @@ module kantele_acl
     .pop_return(pop_return),
     .bypass_pop_return(bypass_pop_return),
     .head_tag(head_tag),
+    .head_next_tag(head_next_tag),
     .merge_valid(merge_valid),
-    .merge_head(merge_head),
     .merge_tag(merge_tag),
     .merge_status(merge_status)
   );
@@ -767,10 +767,10 @@ module kantele_acl
     .clk(clk),
     .rst_n(east_rst_n),
     .merge_valid(merge_valid),
-    .merge_head(merge_head),
     .merge_tag(merge_tag),
     .merge_status(merge_status),
     .head_tag(head_tag),
+    .head_next_tag(head_next_tag),
     .hold(action_hold),
     .issue_valid(issue_valid),
     .issue_status(issue_status),
