@@ -85,10 +85,12 @@ if {$functional} {
 # Slices off
 # A hierarchical netlist joins names with '/', a flat synthesis with '.', so both are named.
 if {$mode eq "func_off"} {
-    # With the slices off the power controller keeps isolation asserted (connect_q low), so every
-    # slice output is clamped low, and keeps the slice clock gates closed (clock_q low, and
-    # its copy beside each gate, u_clk_enable's stage, low).
+    # With the slices off the power controller keeps isolation asserted (connect_q low, and its
+    # copy beside each slice's clamps, u_iso_enable's stage, low), so every slice output is
+    # clamped low, and keeps the slice clock gates closed (clock_q low, and its copy beside
+    # each gate, u_clk_enable's stage, low).
     hold_registers {u_power/connect_q$* u_power.connect_q$*} 0
+    hold_registers {gen_slice*u_iso_enable/stage$* gen_slice*u_iso_enable.stage$*} 0
     hold_registers {u_power/clock_q$* u_power.clock_q$*} 0
     hold_registers {gen_slice*u_clk_enable/stage$* gen_slice*u_clk_enable.stage$*} 0
 }

@@ -1,4 +1,4 @@
-// Clock enable stage beside one slice's clock gate
+// Power control stage beside one slice
 module acl_enable_stage (
   input  logic clk,
   input  logic rst_n,
@@ -9,12 +9,11 @@ module acl_enable_stage (
 
   logic stage;
 
-  // A copy of the power controller's clock enable register, which takes the
-  // same next value and reset, so that the enable leaves a register beside
-  // the gate rather than one in the north pocket. The gate is clocked ahead
-  // of the registers by the slice's own clock latency, which leaves the
-  // enable less than a cycle. Scan mode holds the gate open, as the
-  // controller's own enable did.
+  // A copy of one of the power controller's registers, which takes the same
+  // next value and reset and so holds the same value in every cycle. The
+  // control then leaves a register beside the slice's clock gate or clamps
+  // rather than one in the north pocket. Scan mode holds the output high,
+  // as it does the controller's own outputs.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage <= 1'b0;

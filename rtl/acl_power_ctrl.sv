@@ -13,7 +13,7 @@ module acl_power_ctrl (
   output logic       close_open,
   output logic       rail_fail,
   output logic       leave_on,
-  output logic       iso_n,
+  output logic       iso_n_next,
   output logic       slice_rst_n,
   output logic       slice_clk_en_next,
   output logic       pwr_slice_en
@@ -214,10 +214,11 @@ module acl_power_ctrl (
     end
   end
 
-  // Keep the rail and the clamps open in scan mode. The slice clock enable
-  // leaves as its next value: a copy of clock_q beside each slice's clock
-  // gate (acl_enable_stage) registers it and holds it open in scan mode.
-  assign iso_n = connect_q | scan_mode;
+  // Keep the rail open in scan mode. The isolation control and the slice
+  // clock enable leave as their next values: copies of connect_q beside each
+  // slice's clamps and of clock_q beside each slice's clock gate
+  // (acl_enable_stage) register them and hold them open in scan mode.
+  assign iso_n_next = connect_next;
   assign slice_clk_en_next = clock_next;
   assign pwr_slice_en = enable_q | scan_mode;
   assign slice_rst_n = release_q;

@@ -95,7 +95,7 @@ module kantele_acl
   logic       close_request;
   logic       rail_fail;
   logic       leave_on;
-  logic       iso_n;
+  logic       iso_n_next;
   logic       slice_rst_n;
   logic       slice_clk_en_next;
   logic       slices_on;
@@ -162,6 +162,7 @@ module kantele_acl
 
   // Per slice
   logic [3:0]                slice_clk;
+  logic [3:0]                slice_iso_n;
   logic [3:0]                slice_ready;
   logic [3:0]                queue_ready;
   logic [3:0][TAG_BITS-1:0]  queue_tag;
@@ -376,7 +377,7 @@ module kantele_acl
     .close_open(close_open),
     .rail_fail(rail_fail),
     .leave_on(leave_on),
-    .iso_n(iso_n),
+    .iso_n_next(iso_n_next),
     .slice_rst_n(slice_rst_n),
     .slice_clk_en_next(slice_clk_en_next),
     .pwr_slice_en(pwr_slice_en)
@@ -570,12 +571,24 @@ module kantele_acl
       .pop(queue_pop[s])
     );
 
-    // Clamp every slice output before any top logic
+    // Clamp every slice output before any top logic, from a copy of the
+    // controller's isolation register beside the clamps
+    // The single register in the north pocket reached the 356 clamp gates
+    // of the four slices through 585 ps of buffer tree (placed top of
+    // 6dad04d).
+    acl_enable_stage u_iso_enable (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable_next(iso_n_next),
+      .scan_mode(scan_mode),
+      .enable(slice_iso_n[s])
+    );
+
     iso_clamp #(
       .WIDTH(89)
     ) u_clamp (
       .data_in(slice_return[s]),
-      .iso_n(iso_n),
+      .iso_n(slice_iso_n[s]),
       .data_out(clamped_return[s])
     );
 
@@ -591,6 +604,8 @@ module kantele_acl
 
     // Gate the slice clock, from a copy of the controller's enable register
     // beside the gate
+    // The gate is clocked ahead of the registers by the slice's own clock
+    // latency, which leaves the enable less than a cycle.
     logic slice_clk_en;
 
     acl_enable_stage u_clk_enable (

@@ -37,15 +37,41 @@ add_pst_state func_off -pst kantele_acl_pst -state {ON OFF ON}
 
 # Isolation of the slice outputs
 # The clamps are AND gates in the RTL (iso_clamp, one per slice) on the
-# always-on side, so the strategy describes them and no cell is inserted.
-# Their supply is the parent's primary one, VDD and VSS. iso_n is the top
-# net that the power controller u_power drives.
-set_isolation iso_slice -domain PD_SLICE \
+# always-on side, so each strategy describes them and no cell is inserted.
+# Their supply is the parent's primary one, VDD and VSS. Each slice's clamps
+# take slice_iso_n[N], the top net driven by that slice's copy of the power
+# controller's isolation register (gen_slice[N].u_iso_enable).
+set_isolation iso_slice0 -domain PD_SLICE \
+  -elements {u_slice0} \
   -applies_to outputs \
   -clamp_value 0 \
-  -isolation_signal iso_n -isolation_sense low \
+  -isolation_signal {slice_iso_n[0]} -isolation_sense low \
   -location parent
-use_interface_cell iso_slice_and -domain PD_SLICE -strategy iso_slice -lib_cells {AND2x2_ASAP7_75t_R}
+use_interface_cell iso_slice0_and -domain PD_SLICE -strategy iso_slice0 -lib_cells {AND2x2_ASAP7_75t_R}
+
+set_isolation iso_slice1 -domain PD_SLICE \
+  -elements {u_slice1} \
+  -applies_to outputs \
+  -clamp_value 0 \
+  -isolation_signal {slice_iso_n[1]} -isolation_sense low \
+  -location parent
+use_interface_cell iso_slice1_and -domain PD_SLICE -strategy iso_slice1 -lib_cells {AND2x2_ASAP7_75t_R}
+
+set_isolation iso_slice2 -domain PD_SLICE \
+  -elements {u_slice2} \
+  -applies_to outputs \
+  -clamp_value 0 \
+  -isolation_signal {slice_iso_n[2]} -isolation_sense low \
+  -location parent
+use_interface_cell iso_slice2_and -domain PD_SLICE -strategy iso_slice2 -lib_cells {AND2x2_ASAP7_75t_R}
+
+set_isolation iso_slice3 -domain PD_SLICE \
+  -elements {u_slice3} \
+  -applies_to outputs \
+  -clamp_value 0 \
+  -isolation_signal {slice_iso_n[3]} -isolation_sense low \
+  -location parent
+use_interface_cell iso_slice3_and -domain PD_SLICE -strategy iso_slice3 -lib_cells {AND2x2_ASAP7_75t_R}
 
 # Isolation of the slice scan outputs
 # The chain tails bypass iso_clamp and meet the scan_mode AND gates of
