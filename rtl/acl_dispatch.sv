@@ -117,13 +117,20 @@ module acl_dispatch
     return mirrored;
   endfunction
 
-  function automatic logic [2:0] lane_count(input logic [4:1] lanes);
-    return {lanes[4], lanes[3] | lanes[2], lanes[3] | lanes[1]};
-  endfunction
-
   // Entry count of a slice, and the count that still takes a beat and a close
   localparam int COUNT_BITS = count_width(ELEMENT_ENTRIES);
   localparam int ROOM_LIMIT = ELEMENT_ENTRIES - 5;
+
+  // Pick the count for a one-hot lane count, the plain count when no lane
+  // is set
+  function automatic logic [COUNT_BITS-1:0] pick_count(input logic [4:0] lanes, input logic [4:0][COUNT_BITS-1:0] counts);
+    logic [COUNT_BITS-1:0] picked;
+    picked = {COUNT_BITS{~|lanes[4:1]}} & counts[0];
+    for (int v = 1; v < 5; v++) begin
+      picked |= {COUNT_BITS{lanes[v]}} & counts[v];
+    end
+    return picked;
+  endfunction
 
   // Packet queue depth, reorder tags and the merge's bypass queue
   localparam int QUEUE_DEPTH = 8;
@@ -582,7 +589,7 @@ module acl_dispatch
   assign count_clear = rail_seen | reset_seen;
 
   for (genvar s = 0; s < 4; s++) begin : gen_count
-    logic [COUNT_BITS-1:0] base;
+    logic [4:0][COUNT_BITS-1:0] plus;
     logic [COUNT_BITS-1:0] count_stay;
     logic [COUNT_BITS-1:0] count_pass;
     logic [COUNT_BITS-1:0] count_take;
@@ -604,10 +611,15 @@ module acl_dispatch
     assign room_pass = |(pass_part[s] & fits);
     assign room_take = |(take_part[s] & fits);
 
-    assign base = count[s] - COUNT_BITS'(consumed[s]);
-    assign count_stay = base + COUNT_BITS'(lane_count(stay_part[s][4:1]));
-    assign count_pass = base + COUNT_BITS'(lane_count(pass_part[s][4:1]));
-    assign count_take = base + COUNT_BITS'(lane_count(take_part[s][4:1]));
+    // Form the count after each lane count from registers alone, so that
+    // the lanes of each take only select one
+    for (genvar v = 0; v < 5; v++) begin : gen_plus
+      assign plus[v] = count[s] - COUNT_BITS'(consumed[s]) + COUNT_BITS'(v);
+    end
+
+    assign count_stay = pick_count(stay_part[s], plus);
+    assign count_pass = pick_count(pass_part[s], plus);
+    assign count_take = pick_count(take_part[s], plus);
 
     assign count_next[s] = count_clear ? '0 : take_head[s] ? count_take : (|take_head) ? count_pass : count_stay;
     assign room_next[s] = count_clear | (take_head[s] ? room_take : (|take_head) ? room_pass : room_stay);
