@@ -7,11 +7,19 @@ module acl_merge
   input  logic                     clk,
   input  logic                     rst_n,
 
-  // Packet queue heads
+  // Packet queue heads, each of which pops itself on the same grant
   input  logic [3:0]               slice_ready,
   input  logic [3:0][TAG_BITS-1:0] slice_tag,
   input  logic [3:0][28:0]         slice_status,
-  output logic [3:0]               slice_pop,
+  input  logic [3:0]               slice_at_head,
+  input  logic [3:0]               slice_at_next,
+  input  logic [3:0]               slice_at_after,
+
+  // Bypass queue head flags, for the packet queues' grants
+  output logic                     bypass_ready,
+  output logic                     bypass_at_head,
+  output logic                     bypass_at_next,
+  output logic                     bypass_at_after,
 
   // Bypass verdicts, the closed packet first, from the dispatcher's registers
   input  logic                     close_valid_in,
@@ -30,6 +38,8 @@ module acl_merge
   // Reorder buffer
   input  logic [TAG_BITS-1:0]      head_tag,
   input  logic [TAG_BITS-1:0]      head_next_tag,
+  input  logic [TAG_BITS-1:0]      head_after_tag,
+  input  logic                     issued,
   output logic                     merge_valid,
   output logic [TAG_BITS-1:0]      merge_tag,
   output logic [28:0]              merge_status
@@ -55,17 +65,17 @@ module acl_merge
   logic [FIELDS-1:0] bypass_entry;
   logic [FIELDS-1:0] queue_head;
   logic [1:0]        pushes;
-  logic              queue_ready;
+  logic [POINTER_BITS:0] filled;
   logic              queue_pop;
   logic [POINTER_BITS-1:0] read_next;
   logic [POINTER_BITS-1:0] bypass_slot;
   logic [TAG_BITS-1:0] stay_tag;
   logic [TAG_BITS-1:0] advance_tag;
   logic [TAG_BITS-1:0] queue_head_tag;
+  logic [2:0]        stay_at;
+  logic [2:0]        advance_at;
 
   logic [4:0]        ready;
-  logic [4:0]        match;
-  logic [4:0]        follow;
   logic [4:0]        grant;
   logic [4:0][TAG_BITS-1:0] tag;
   logic [4:0][28:0]  status;
@@ -109,26 +119,31 @@ module acl_merge
     end
   end
 
+  // Move the pointers, with the pop selecting between outcomes formed ahead
+  assign filled = count + (POINTER_BITS + 1)'(pushes);
+  assign read_next = read_pointer + POINTER_BITS'(1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      bypass_ready <= 1'b0;
     end else begin
       write_pointer <= write_pointer + POINTER_BITS'(pushes);
-      read_pointer <= read_pointer + POINTER_BITS'(queue_pop);
-      count <= count + (POINTER_BITS + 1)'(pushes) - (POINTER_BITS + 1)'(queue_pop);
+      read_pointer <= queue_pop ? read_next : read_pointer;
+      count <= queue_pop ? filled - (POINTER_BITS + 1)'(1) : filled;
+      bypass_ready <= queue_pop ? filled > (POINTER_BITS + 1)'(1) : filled != '0;
     end
   end
 
   assign queue_head = queue[read_pointer];
-  assign queue_ready = count != '0;
 
   // Keep the head tag in a register, loaded with the tag of the slot that
-  // is read next, for the reorder compare
+  // is read next, and its compares with the reorder head and the two tags
+  // after it
   // A push that lands in that slot in the same cycle is forwarded, so the
   // register holds the head entry's tag whenever the queue is not empty.
-  assign read_next = read_pointer + POINTER_BITS'(1);
 
   always_comb begin
     stay_tag = queue[read_pointer][FIELDS-1 -: TAG_BITS];
@@ -148,8 +163,16 @@ module acl_merge
     end
   end
 
+  assign stay_at[0] = stay_tag == head_tag;
+  assign stay_at[1] = stay_tag == head_next_tag;
+  assign stay_at[2] = stay_tag == head_after_tag;
+  assign advance_at[0] = advance_tag == head_tag;
+  assign advance_at[1] = advance_tag == head_next_tag;
+  assign advance_at[2] = advance_tag == head_after_tag;
+
   always_ff @(posedge clk) begin
     queue_head_tag <= queue_pop ? advance_tag : stay_tag;
+    {bypass_at_after, bypass_at_next, bypass_at_head} <= queue_pop ? advance_at : stay_at;
   end
 
   // Gather the five sources
@@ -166,37 +189,12 @@ module acl_merge
     queue_status[STATUS_FORMAT:STATUS_TRUNCATED] = queue_head[2:0];
   end
 
-  assign ready[4] = queue_ready;
+  assign ready[4] = bypass_ready;
   assign tag[4] = queue_head_tag;
   assign status[4] = queue_status;
 
-  // Grant the reorder head first, then the tag after it, else the lowest
-  // ready source
-  // The reorder buffer registers the grant, so a head granted in one cycle
-  // issues in the next while head_tag still names it. Tags in flight are
-  // unique, so when no source holds the head it is in the reorder buffer
-  // or still in a slice, and the tag after it is the next one needed. The
-  // head always wins, so a source passed over is served once its tag
-  // reaches the head.
-  for (genvar k = 0; k < 5; k++) begin : gen_match
-    assign match[k] = ready[k] & (tag[k] == head_tag);
-    assign follow[k] = ready[k] & (tag[k] == head_next_tag);
-  end
-
-  always_comb begin
-    grant = '0;
-    if (|match) begin
-      grant = match;
-    end else if (|follow) begin
-      grant = follow;
-    end else begin
-      for (int k = 4; k >= 0; k--) begin
-        if (ready[k]) begin
-          grant = 5'(1) << k;
-        end
-      end
-    end
-  end
+  // Grant one source, as each packet queue does for its own pop
+  assign grant = merge_grant(ready, {bypass_at_head, slice_at_head}, {bypass_at_next, slice_at_next}, {bypass_at_after, slice_at_after}, issued);
 
   always_comb begin
     merge_tag = '0;
@@ -208,7 +206,6 @@ module acl_merge
   end
 
   assign merge_valid = |ready;
-  assign slice_pop = grant[3:0];
   assign queue_pop = grant[4];
 
   // Return every pop to the dispatcher from a flop

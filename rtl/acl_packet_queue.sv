@@ -1,7 +1,9 @@
 // Packet queue of one slice
 module acl_packet_queue
   import acl_pkg::*;
-(
+#(
+  parameter int SOURCE = 0
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                flush,
@@ -25,7 +27,21 @@ module acl_packet_queue
   output logic                head_ready,
   output logic [TAG_BITS-1:0] head_tag,
   output logic [28:0]         head_status,
-  input  logic                pop
+  output logic                tag_at_head,
+  output logic                tag_at_next,
+  output logic                tag_at_after,
+
+  // Reorder head and the two tags after it, and its issue of the last cycle
+  input  logic [TAG_BITS-1:0] reorder_head_tag,
+  input  logic [TAG_BITS-1:0] reorder_next_tag,
+  input  logic [TAG_BITS-1:0] reorder_after_tag,
+  input  logic                issued,
+
+  // Flags of every merge source, this queue's among them, for its own pop
+  input  logic [4:0]          source_ready,
+  input  logic [4:0]          source_at_head,
+  input  logic [4:0]          source_at_next,
+  input  logic [4:0]          source_at_after
 );
 
   // Flush once the pushes that were on their way at a rail failure are in
@@ -43,6 +59,7 @@ module acl_packet_queue
   logic [DEPTH-1:0]               format;
   logic [DEPTH-1:0]               rail_fail;
   logic [DEPTH-1:0]               done;
+  logic [DEPTH-1:0]               done_next;
   logic [DEPTH-1:0][6:0]          priority_value;
   logic [DEPTH-1:0][8:0]          rule;
 
@@ -60,11 +77,18 @@ module acl_packet_queue
   logic [2:0] verdict_pointer;
   logic [3:0] count;
   logic [3:0] count_next;
+  logic [3:0] filled;
   logic       head_fail;
   logic [DEPTH-1:0] head_select;
   logic [DEPTH-1:0] next_select;
   logic [TAG_BITS-1:0] stay_tag;
   logic [TAG_BITS-1:0] advance_tag;
+  logic       stay_ready;
+  logic       advance_ready;
+  logic [2:0] stay_at;
+  logic [2:0] advance_at;
+  logic [4:0] grant;
+  logic       pop;
   logic [DEPTH-1:0] push_clk;
   logic [DEPTH-1:0] verdict_clk;
 
@@ -137,27 +161,41 @@ module acl_packet_queue
 
   // Pair each verdict with the oldest packet still waiting for one
   // A rail failure gives every waiting packet its verdict at once.
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (push && write_pointer[2:0] == 3'(e)) begin
+        done_next[e] = 1'b0;
+      end else if (flush_now || (verdict_valid && verdict_pointer == 3'(e))) begin
+        done_next[e] = 1'b1;
+      end else begin
+        done_next[e] = done[e];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= '0;
       rail_fail <= '0;
     end else begin
+      done <= done_next;
       for (int e = 0; e < DEPTH; e++) begin
         if (push && write_pointer[2:0] == 3'(e)) begin
-          done[e] <= 1'b0;
           rail_fail[e] <= 1'b0;
         end else if (flush_now && !done[e]) begin
-          done[e] <= 1'b1;
           rail_fail[e] <= 1'b1;
-        end else if (verdict_valid && verdict_pointer == 3'(e)) begin
-          done[e] <= 1'b1;
         end
       end
     end
   end
 
+  // Pop with the merge's grant, made here from the same flags
+  assign grant = merge_grant(source_ready, source_at_head, source_at_next, source_at_after, issued);
+  assign pop = grant[SOURCE];
+
   // Move the pointers
-  assign count_next = count + 4'(push) - 4'(pop);
+  assign filled = count + 4'(push);
+  assign count_next = pop ? filled - 4'd1 : filled;
   assign next_select = {head_select[DEPTH-2:0], head_select[DEPTH-1]};
 
   always_ff @(posedge clk) begin
@@ -198,14 +236,39 @@ module acl_packet_queue
     head_tag <= pop ? advance_tag : stay_tag;
   end
 
+  // Compare the next cycle's head tag with the reorder head and the two tags
+  // after it, so that the merge's grant starts at flops
+  assign stay_at[0] = stay_tag == reorder_head_tag;
+  assign stay_at[1] = stay_tag == reorder_next_tag;
+  assign stay_at[2] = stay_tag == reorder_after_tag;
+  assign advance_at[0] = advance_tag == reorder_head_tag;
+  assign advance_at[1] = advance_tag == reorder_next_tag;
+  assign advance_at[2] = advance_tag == reorder_after_tag;
+
+  always_ff @(posedge clk) begin
+    {tag_at_after, tag_at_next, tag_at_head} <= pop ? advance_at : stay_at;
+  end
+
+  // Present head_ready from a register as well, loaded with its value for
+  // the next cycle's head, pointers and done flags, so that the pop loop
+  // through the merge starts at a flop
+  assign stay_ready = (|(head_select & done_next)) & (filled != 4'd0);
+  assign advance_ready = (|(next_select & done_next)) & (filled > 4'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_ready <= 1'b0;
+    end else begin
+      head_ready <= pop ? advance_ready : stay_ready;
+    end
+  end
+
   // Read the rest of the head through AND-OR trees on its one-hot pointer
   always_comb begin
     head_status = '0;
     head_fail = 1'b0;
-    head_ready = 1'b0;
     for (int e = 0; e < DEPTH; e++) begin
       head_fail |= head_select[e] & rail_fail[e];
-      head_ready |= head_select[e] & done[e];
       head_status[8:0] |= {9{head_select[e] & ~rail_fail[e]}} & rule[e];
       head_status[15:9] |= {7{head_select[e] & ~rail_fail[e]}} & priority_value[e];
       head_status[23:16] |= {8{head_select[e]}} & length[e];
@@ -213,7 +276,6 @@ module acl_packet_queue
       head_status[STATUS_SL_RANGE] |= head_select[e] & sl_range[e];
       head_status[STATUS_FORMAT] |= head_select[e] & format[e];
     end
-    head_ready &= count != 4'd0;
     head_status[STATUS_BYPASS] = head_fail;
     head_status[STATUS_RAIL_FAIL] = head_fail;
   end

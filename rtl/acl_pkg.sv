@@ -63,6 +63,39 @@ package acl_pkg;
     logic truncated;
   } packet_flags_t;
 
+  // Grant one of the merge's five sources (the four packet queues, then the
+  // bypass queue) from their registered flags: ready, and whether the
+  // source's head tag equals the reorder head, the tag after it and the one
+  // after that as they stood a cycle before. issued says that the reorder
+  // head has moved on by one since.
+  // The head wins, then the tag after it, else the lowest ready source. The
+  // reorder buffer registers the grant, so a head granted in one cycle
+  // issues in the next while it is still the head. Tags in flight are
+  // unique, so when no source holds the head it is in the reorder buffer or
+  // still in a slice, and the tag after it is the next one needed. Every
+  // source and the merge make this grant themselves, from the same flags,
+  // so that no pop crosses the east band twice in a cycle.
+  function automatic logic [4:0] merge_grant(input logic [4:0] ready, input logic [4:0] at_head, input logic [4:0] at_next, input logic [4:0] at_after, input logic issued);
+    logic [4:0] match;
+    logic [4:0] follow;
+    logic [4:0] grant;
+    match = ready & (issued ? at_next : at_head);
+    follow = ready & (issued ? at_after : at_next);
+    grant = '0;
+    if (|match) begin
+      grant = match;
+    end else if (|follow) begin
+      grant = follow;
+    end else begin
+      for (int k = 4; k >= 0; k--) begin
+        if (ready[k]) begin
+          grant = 5'(1) << k;
+        end
+      end
+    end
+    return grant;
+  endfunction
+
   // Timing of the ingress gap timer and the slice reset
   localparam int GAP_LIMIT = 256;
   localparam int SLICE_RESET_CYCLES = 16;

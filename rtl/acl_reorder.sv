@@ -11,6 +11,7 @@ module acl_reorder
   input  logic [28:0]         merge_status,
   output logic [TAG_BITS-1:0] head_tag,
   output logic [TAG_BITS-1:0] head_next_tag,
+  output logic [TAG_BITS-1:0] head_after_tag,
 
   // Head in order, to the action read
   // issue_valid also returns the tag to the dispatcher's count.
@@ -72,13 +73,14 @@ module acl_reorder
   assign issue = read_head | bypass_head;
   assign write = arrival_valid & ~bypass_head;
 
-  // Keep the tag after the head in a register of its own, so that the
-  // merge compares two registers
+  // Keep the two tags after the head in registers of their own, so that
+  // the merge's sources compare registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       written <= '0;
       head_tag <= '0;
       head_next_tag <= TAG_BITS'(1);
+      head_after_tag <= TAG_BITS'(2);
       issue_valid <= 1'b0;
       from_bypass <= 1'b0;
     end else begin
@@ -91,7 +93,8 @@ module acl_reorder
       end
       if (issue) begin
         head_tag <= head_next_tag;
-        head_next_tag <= head_next_tag + TAG_BITS'(1);
+        head_next_tag <= head_after_tag;
+        head_after_tag <= head_after_tag + TAG_BITS'(1);
       end
       issue_valid <= issue;
       from_bypass <= bypass_head;

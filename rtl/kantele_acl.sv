@@ -167,7 +167,9 @@ module kantele_acl
   logic [3:0]                queue_ready;
   logic [3:0][TAG_BITS-1:0]  queue_tag;
   logic [3:0][28:0]          queue_status;
-  logic [3:0]                queue_pop;
+  logic [3:0]                queue_at_head;
+  logic [3:0]                queue_at_next;
+  logic [3:0]                queue_at_after;
 
   // Beat link fields from the dispatcher, and the link itself
   logic [3:0][3:0]  beat_mask;
@@ -213,6 +215,11 @@ module kantele_acl
   logic                bypass_pop_return;
   logic [TAG_BITS-1:0] head_tag;
   logic [TAG_BITS-1:0] head_next_tag;
+  logic [TAG_BITS-1:0] head_after_tag;
+  logic                bypass_ready;
+  logic                bypass_at_head;
+  logic                bypass_at_next;
+  logic                bypass_at_after;
   logic                merge_valid;
   logic [TAG_BITS-1:0] merge_tag;
   logic [28:0]         merge_status;
@@ -550,7 +557,9 @@ module kantele_acl
 
   // Slice-side units, one set per slice
   for (genvar s = 0; s < SLICES; s++) begin : gen_slice
-    acl_packet_queue u_queue (
+    acl_packet_queue #(
+      .SOURCE(s)
+    ) u_queue (
       .clk(clk),
       .rst_n(east_rst_n),
       .flush(rail_fail),
@@ -568,7 +577,17 @@ module kantele_acl
       .head_ready(queue_ready[s]),
       .head_tag(queue_tag[s]),
       .head_status(queue_status[s]),
-      .pop(queue_pop[s])
+      .tag_at_head(queue_at_head[s]),
+      .tag_at_next(queue_at_next[s]),
+      .tag_at_after(queue_at_after[s]),
+      .reorder_head_tag(head_tag),
+      .reorder_next_tag(head_next_tag),
+      .reorder_after_tag(head_after_tag),
+      .issued(issue_valid),
+      .source_ready({bypass_ready, queue_ready}),
+      .source_at_head({bypass_at_head, queue_at_head}),
+      .source_at_next({bypass_at_next, queue_at_next}),
+      .source_at_after({bypass_at_after, queue_at_after})
     );
 
     // Clamp every slice output before any top logic, from a copy of the
@@ -760,7 +779,13 @@ module kantele_acl
     .slice_ready(queue_ready),
     .slice_tag(queue_tag),
     .slice_status(queue_status),
-    .slice_pop(queue_pop),
+    .slice_at_head(queue_at_head),
+    .slice_at_next(queue_at_next),
+    .slice_at_after(queue_at_after),
+    .bypass_ready(bypass_ready),
+    .bypass_at_head(bypass_at_head),
+    .bypass_at_next(bypass_at_next),
+    .bypass_at_after(bypass_at_after),
     .close_valid_in(close_valid),
     .close_tag_in(close_tag),
     .close_length_in(close_length),
@@ -773,6 +798,8 @@ module kantele_acl
     .bypass_pop_return(bypass_pop_return),
     .head_tag(head_tag),
     .head_next_tag(head_next_tag),
+    .head_after_tag(head_after_tag),
+    .issued(issue_valid),
     .merge_valid(merge_valid),
     .merge_tag(merge_tag),
     .merge_status(merge_status)
@@ -786,6 +813,7 @@ module kantele_acl
     .merge_status(merge_status),
     .head_tag(head_tag),
     .head_next_tag(head_next_tag),
+    .head_after_tag(head_after_tag),
     .hold(action_hold),
     .issue_valid(issue_valid),
     .issue_status(issue_status),
