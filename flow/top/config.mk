@@ -57,8 +57,10 @@ export KEEPOUT_LAYERS = M1 M2 M3 M4 M5 M6 M7
 # Regions of the top's units (flow/top_regions.tcl), by instance name; a
 # name matches a unit when it is the unit or lies inside it. Each slice's
 # clamps stand in a strip beside its east edge, where its returns leave,
-# and its clock gate with the gate's enable register in a box beside its
-# clock pin on the west edge. In the revision 2 pass the gate stood in the
+# with the copy of the isolation register that drives them (left free, the
+# copies were placed in the north pocket beside the power controller), and
+# its clock gate with the gate's enable register in a box beside its clock
+# pin on the west edge. In the revision 2 pass the gate stood in the
 # east strip, and its output crossed the slice to the clock pin: 354 ps
 # of wire at the fast corner under global route's parasitics for slice 0,
 # 186 ps for slice 1. The regions keep a strip along each pin edge free for the
@@ -69,7 +71,7 @@ export KEEPOUT_LAYERS = M1 M2 M3 M4 M5 M6 M7
 export REGION_WEST = u_ingress u_dispatch u_beat_link u_west_reset u_ingress_reset
 export REGION_EAST = u_merge u_reorder u_action u_top_bist u_table_seq gen_slice[*].u_queue u_east_reset u_verdict_reset
 export REGION_NORTH = u_cfg_port u_regs u_power u_tdr u_bist_ctrl u_scan_out u_core_reset u_core_reset_cfg u_cfg_reset u_tap_reset u_core_clk_mux u_cfg_clk_mux
-export REGION_CLAMP = gen_slice[@].u_clamp
+export REGION_CLAMP = gen_slice[@].u_clamp gen_slice[@].u_iso_enable
 export REGION_GATE = gen_slice[@].u_clk_enable gen_slice[@].u_clk_gate
 export GATE_PIN = core_clk
 export GATE_HEIGHT = 8
