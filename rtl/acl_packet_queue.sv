@@ -60,6 +60,9 @@ module acl_packet_queue
   logic [DEPTH-1:0]               rail_fail;
   logic [DEPTH-1:0]               done;
   logic [DEPTH-1:0]               done_next;
+  logic [DEPTH-1:0]               push_slot;
+  logic [DEPTH-1:0]               kept_done;
+  logic [DEPTH-1:0]               verdict_slot;
   logic [DEPTH-1:0][6:0]          priority_value;
   logic [DEPTH-1:0][8:0]          rule;
 
@@ -160,18 +163,16 @@ module acl_packet_queue
   end
 
   // Pair each verdict with the oldest packet still waiting for one
-  // A rail failure gives every waiting packet its verdict at once.
-  always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (push && write_pointer[2:0] == 3'(e)) begin
-        done_next[e] = 1'b0;
-      end else if (flush_now || (verdict_valid && verdict_pointer == 3'(e))) begin
-        done_next[e] = 1'b1;
-      end else begin
-        done_next[e] = done[e];
-      end
-    end
+  // A rail failure gives every waiting packet its verdict at once. The
+  // verdict's valid comes from the clamps beside the slice, so it enters
+  // the next done flags, and the ready flag formed from them, last.
+  for (genvar e = 0; e < DEPTH; e++) begin : gen_done
+    assign push_slot[e] = push && write_pointer[2:0] == 3'(e);
+    assign kept_done[e] = ~push_slot[e] & (done[e] | flush_now);
+    assign verdict_slot[e] = ~push_slot[e] & (verdict_pointer == 3'(e));
   end
+
+  assign done_next = kept_done | ({DEPTH{verdict_valid}} & verdict_slot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -180,7 +181,7 @@ module acl_packet_queue
     end else begin
       done <= done_next;
       for (int e = 0; e < DEPTH; e++) begin
-        if (push && write_pointer[2:0] == 3'(e)) begin
+        if (push_slot[e]) begin
           rail_fail[e] <= 1'b0;
         end else if (flush_now && !done[e]) begin
           rail_fail[e] <= 1'b1;
@@ -212,8 +213,8 @@ module acl_packet_queue
       count <= count_next;
       if (flush_now) begin
         verdict_pointer <= write_pointer[2:0];
-      end else begin
-        verdict_pointer <= verdict_pointer + 3'(verdict_valid);
+      end else if (verdict_valid) begin
+        verdict_pointer <= verdict_pointer + 3'd1;
       end
     end
   end
@@ -252,8 +253,8 @@ module acl_packet_queue
   // Present head_ready from a register as well, loaded with its value for
   // the next cycle's head, pointers and done flags, so that the pop loop
   // through the merge starts at a flop
-  assign stay_ready = (|(head_select & done_next)) & (filled != 4'd0);
-  assign advance_ready = (|(next_select & done_next)) & (filled > 4'd1);
+  assign stay_ready = ((|(head_select & kept_done)) | (verdict_valid & (|(head_select & verdict_slot)))) & (filled != 4'd0);
+  assign advance_ready = ((|(next_select & kept_done)) | (verdict_valid & (|(next_select & verdict_slot)))) & (filled > 4'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
