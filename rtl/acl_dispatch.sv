@@ -585,18 +585,20 @@ module acl_dispatch
   // Count the entries of each slice's element buffer
   // The count includes the entries in flight both ways, so no buffer can
   // overflow. The next count and room are formed for every take, and the
-  // take only selects.
+  // take only selects. Each count is picked by its take's one-hot lanes
+  // from the counts after 0 to 4 entries, which are formed from registers.
   assign count_clear = rail_seen | reset_seen;
 
   for (genvar s = 0; s < 4; s++) begin : gen_count
+    logic [COUNT_BITS-1:0]      base;
     logic [4:0][COUNT_BITS-1:0] plus;
-    logic [COUNT_BITS-1:0] count_stay;
-    logic [COUNT_BITS-1:0] count_pass;
-    logic [COUNT_BITS-1:0] count_take;
-    logic [4:0]            fits;
-    logic                  room_stay;
-    logic                  room_pass;
-    logic                  room_take;
+    logic [COUNT_BITS-1:0]      count_stay;
+    logic [COUNT_BITS-1:0]      count_pass;
+    logic [COUNT_BITS-1:0]      count_take;
+    logic [4:0]                 fits;
+    logic                       room_stay;
+    logic                       room_pass;
+    logic                       room_take;
 
     assign stay_part[s] = open_slice[s] ? stay_lanes : 5'd1;
     assign pass_part[s] = open_slice[s] ? pass_lanes : 5'd1;
@@ -611,10 +613,11 @@ module acl_dispatch
     assign room_pass = |(pass_part[s] & fits);
     assign room_take = |(take_part[s] & fits);
 
-    // Form the count after each lane count from registers alone, so that
-    // the lanes of each take only select one
+    // Form the count after each lane count
+    assign base = count[s] - COUNT_BITS'(consumed[s]);
+
     for (genvar v = 0; v < 5; v++) begin : gen_plus
-      assign plus[v] = count[s] - COUNT_BITS'(consumed[s]) + COUNT_BITS'(v);
+      assign plus[v] = base + COUNT_BITS'(v);
     end
 
     assign count_stay = pick_count(stay_part[s], plus);
