@@ -144,7 +144,6 @@ module acl_merge
   // after it
   // A push that lands in that slot in the same cycle is forwarded, so the
   // register holds the head entry's tag whenever the queue is not empty.
-
   always_comb begin
     stay_tag = queue[read_pointer][FIELDS-1 -: TAG_BITS];
     if (close_valid && write_pointer == read_pointer) begin

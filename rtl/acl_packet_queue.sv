@@ -221,9 +221,9 @@ module acl_packet_queue
 
   // Present the head tag from a register, loaded with the tag of the entry
   // that is the head in the next cycle
-  // A push into that entry in the same cycle leaves the register one cycle
-  // stale. The push also clears the entry's done flag, so head_ready is low
-  // in that cycle and the merge never uses the stale tag.
+  // A push into that entry in the same cycle leaves the register, and the
+  // compares below, one cycle stale. The push also clears the entry's done
+  // flag, so head_ready is low in that cycle and the merge never uses them.
   always_comb begin
     stay_tag = '0;
     advance_tag = '0;
