@@ -75,15 +75,16 @@ Modes
    * - ``func_off``
      - top
      - as ``func``, and the power controller's ``connect_q`` and ``clock_q``
-       flops and the copies of ``clock_q`` beside the slice clock gates
-       (``u_clk_enable``) held at 0
+       flops, the copies of ``connect_q`` beside each slice's clamps
+       (``u_iso_enable``) and the copies of ``clock_q`` beside the slice
+       clock gates (``u_clk_enable``) held at 0
    * - ``shift``
      - both
      - ``scan_mode`` = 1 (top), ``scan_en`` = 1
 
-In ``func_off`` the held ``connect_q`` asserts isolation, so every slice
-output is clamped low, and the held ``clock_q`` and its copies close the
-slice clock gates.
+In ``func_off`` the held copies of ``connect_q`` assert isolation, so every
+slice output is clamped low, and the held ``clock_q`` and its copies close
+the slice clock gates.
 Only bypass verdicts are then timed through the top. The case analysis is set
 on the flops' output pins, not on module pins, because sign-off reads the
 layout flat. The flow maps registers to ``DFFHQN`` flops, whose only output
@@ -282,7 +283,7 @@ has its reason in a comment beside it.
    * - ``scan_mode`` = 1, ``scan_en`` = 1
      - ``shift``
      - held high while the chains shift
-   * - ``connect_q`` = 0, ``clock_q`` = 0 and its copies = 0
+   * - ``connect_q`` = 0, ``clock_q`` = 0 and the copies of both = 0
      - ``func_off``
      - slices isolated and their clocks stopped
    * - ``set_max_delay`` and ``set_false_path -hold`` on the resets,

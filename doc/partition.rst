@@ -7,8 +7,8 @@ every output comes from a slice flop, so each path across the partition edge
 has exactly one register on each side. The top drives the beat link from the
 flops of one register unit (``acl_beat_link``, instance ``u_beat_link``)
 with no logic between them and the slice inputs, and every slice output
-passes an isolation clamp (``iso_clamp``, an AND gate with the top's
-``iso_n``) before it reaches a top flop.
+passes an isolation clamp (``iso_clamp``, an AND gate with the slice's own
+isolation control ``slice_iso_n[s]``) before it reaches a top flop.
 
 .. list-table:: Slice ports
    :header-rows: 1
@@ -134,10 +134,10 @@ of about 40 um (58 ps each at the slow corner), roughly 520 ps with the
 flop's clock-to-output. That must stay within the top's share of the cycle
 for the slice inputs, which *Timing constraints*, Partition links gives.
 
-The latency budget of *Kantele-ACL specification*, Latency has one spare
-cycle. If the branches to the east column cannot cross in one cycle, the
-link may take that cycle with a second register, and then no other path
-across the partition edge can.
+The latency budget of *Kantele-ACL specification*, Latency meets the bound
+exactly, because the merge's registered grant takes the one cycle that the
+bound left spare. The branches to the east column must therefore cross in
+one cycle, and the link may not take a second register.
 
 Beats and the stream
 ~~~~~~~~~~~~~~~~~~~~

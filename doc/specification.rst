@@ -157,6 +157,19 @@ returns its verdicts in its own packet order, so each verdict is paired with
 the oldest entry of its queue that has none, and the merge takes the head of
 a queue once its verdict is in.
 
+Each queue gives the merge its head's tag, its ready flag and the flags
+that the grant reads, all from registers, so that the pop loop through the
+merge starts at flops rather than behind the 8:1 select of the head entry.
+The ready register loads the next cycle's value exactly, from the
+next head, count and done flags, so it adds no cycle. In every cycle the
+tag register loads the tag of the entry that is the head in the next cycle,
+the present head or the entry after it when the queue pops, and three
+flags register whether that tag equals the reorder buffer's head tag and
+the two tags after it. A push into that entry in the same cycle leaves the
+tag register and its flags one cycle stale. The same push clears the
+entry's done flag, so the head is not ready in that cycle, and whenever it
+is ready the registers hold the head entry's tag and its compares.
+
 The free entries of a queue are the slice's credits, and the dispatcher
 counts them. A slice's count rises by one when a packet is dispatched to it
 and falls by one with the queue's pop pulse, which the merge registers in
@@ -324,10 +337,38 @@ It writes one verdict a cycle into the reorder buffer. The order in which
 waiting sources are served does not change the output order, because the
 reorder buffer restores it.
 
+The merge grants one source a cycle, in this order of priority:
+
+#. the source whose head tag is the reorder buffer's head tag,
+#. the source whose head tag follows the head tag,
+#. the lowest ready source.
+
+The reorder buffer registers the grant before it uses it (see `Reorder
+buffer`_), so a head granted in one cycle issues in the next, while the head
+tag still names it. Every tag in flight is unique, so when no source holds
+the head tag, that verdict is already in the reorder buffer or still in a
+slice, and the tag after it is the next one the reorder buffer needs.
+Preferring it keeps one verdict a cycle issuing when packets finish in tag
+order across the slices.
+
+The grant is made from registered flags alone. Each source registers its
+ready flag and the compares of its head tag with the reorder buffer's head
+tag and the two tags after it, which the reorder buffer keeps in registers
+of their own. The compares are a cycle old when the grant reads them, and
+the reorder buffer's registered issue of that cycle says whether the head
+has moved on by one, so it selects between them. The grant is formed from
+the same flags by the merge, for its write to the reorder buffer, and by
+each packet queue, for its own pop (``acl_pkg::merge_grant``), so a pop
+never crosses the east band twice in one cycle.
+
 The bypass queue takes the verdicts of bypassed packets, at most two a
 cycle (the open bypassed packet as it ends, and a new one that ends in its
 first beat). They come from the dispatcher's registers and are registered
-again on arrival. The merge returns each pop of a packet queue and of the bypass queue to the dispatcher
+again on arrival. Like a packet queue, the bypass queue keeps its ready
+flag, its head's tag and that tag's compares in registers, loaded for the
+slot read in the next cycle. A push that lands in that slot in the same
+cycle is forwarded into them, so they hold the head entry's values whenever
+the queue is not empty. The merge returns each pop of a packet queue and of the bypass queue to the dispatcher
 as a registered pulse. The dispatcher's count of the bypass queue includes
 the entries on their way, and a beat that may need an entry waits unless
 the count leaves three entries free, one of them for a close that comes
@@ -338,10 +379,14 @@ Reorder buffer
 ~~~~~~~~~~~~~~
 
 The reorder buffer is a 64x64 1R1W register file, written at the verdict's
-tag and read in tag order. A verdict whose tag is the head bypasses the
-array, whatever else the buffer holds. Without this head bypass a long
-packet followed by a short one would leave at ``n + 15`` or later (see
-*Kantele-ACL design review*, R6).
+tag and read in tag order. It registers the merge's grant (valid, tag and
+status) on arrival, beside the array, and drives the written flags, the
+array's write port and the head bypass from that arrival register. A
+verdict in the arrival register whose tag equals the head tag bypasses the
+array, whatever else the buffer holds. The buffer makes that compare itself,
+between the arrival register and its own head tag. Without this head bypass
+a long packet followed by a short one would leave at ``n + 16`` or later
+(see *Kantele-ACL design review*, R6).
 
 Action table
 ~~~~~~~~~~~~
@@ -514,16 +559,32 @@ Drain it waits 5 cycles before it trusts the flag, because the close reaches
 the dispatcher a cycle after Drain starts and the flag takes two registers
 to come back.
 
-``pwr_slice_en``, ``iso_n`` and the slice clock enables are driven from
-flops and forced on by ``scan_mode`` in gates after those flops. Scan shift
-data in the controller's flops can then never cut the slice rail or close the
-clamps. Each slice clock gate takes its enable from a copy of the
-controller's ``clock_q`` beside it (``acl_enable_stage``, instance
-``gen_slice[s].u_clk_enable``), which takes the same next value and reset
-and so holds the same value in every cycle. The gate is clocked ahead of the
-registers by the slice's own clock latency, and the enable from the north
-pocket missed setup at the gates by 79.5 ps after global route in trial
-``tv3``.
+``pwr_slice_en``, the isolation controls and the slice clock enables are
+driven from flops and forced on by ``scan_mode`` in gates after those flops.
+Scan shift data in the controller's flops can then never cut the slice rail
+or close the clamps. The isolation control and the clock enable of each
+slice come from copies of the controller's registers beside the slice
+(``acl_enable_stage``), each of which takes the same next value and reset as
+its original and so holds the same value in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Of
+     - Drives
+     - Beside it, because
+   * - ``gen_slice[s].u_iso_enable``
+     - ``connect_q``
+     - ``slice_iso_n[s]``, the slice's 89 clamp gates
+     - the single ``connect_q`` in the north pocket reached the 356 clamp
+       gates through 585 ps of buffers in the placed top of 6dad04d
+   * - ``gen_slice[s].u_clk_enable``
+     - ``clock_q``
+     - the slice clock gate's enable
+     - the gate is clocked ahead of the registers by the slice's own clock
+       latency, and the enable from the north pocket missed setup at the
+       gates by 79.5 ps after global route in trial ``tv3``
 
 Resets
 ------
@@ -601,7 +662,7 @@ Latency
 -------
 
 The latency bound is stated in *Kantele-ACL interface*, Latency and
-throughput. The budget below reaches ``n + 14``, one cycle inside it.
+throughput. The budget below reaches ``n + 15``, the bound itself.
 
 .. list-table::
    :header-rows: 1
@@ -626,14 +687,17 @@ throughput. The budget below reaches ``n + 14``, one cycle inside it.
    * - 10 + n
      - merge queue in the top, after the clamp
    * - 11 + n
+     - merge grant registered beside the reorder buffer
+   * - 12 + n
      - reorder buffer write or head bypass
-   * - 12 + n to 13 + n
+   * - 13 + n to 14 + n
      - action table read
-   * - 14 + n
+   * - 15 + n
      - verdict register
 
-Each partition link has one register on each side. A link that cannot cross
-in one cycle may take the spare cycle, and no second link can. The budget
+Each partition link has one register on each side. The registered merge
+grant takes the one cycle that the bound left spare, so no partition link
+can take a second register. The budget
 holds when the slice's buffer is empty. Elements of earlier packets still in
 it are contention, which the bound excludes. Bypassed packets do not pass
 the slices, and *Kantele-ACL interface* sets no bound on their latency.
@@ -686,10 +750,10 @@ are those of *Kantele-ACL interface*, Latency and throughput.
      - single packets of 0 to 32 SIDs with gaps, short packets right behind
        long ones, counted only for packets with no earlier verdict
        outstanding
-     - 14
+     - 15
 
 The rate figures count elements or packets over a thousand cycles. The
-measured column is the bench on the RTL of commit 590351e.
+measured column is the bench on the RTL of commit aa716e4.
 
 Test
 ----
@@ -716,9 +780,9 @@ functional modes. Inside each slice the flow ends every chain with an AND
 gate under ``scan_en``, so that the slice's ``scan_out`` is 0 in functional
 mode as well, since the chains' last flops have no reset. A slice needs eight chains because it holds 10,513 flops,
 8,448 of them in the element buffer and ``59 x PREFIX_ENTRIES`` in the prefix
-table. The top, with 3,970 flops, needs four. The flow's stitching gives
-chains of 988 to 990 flops in the top and 1,308 to 1,315 in a slice, so a
-load takes 1,315 ``tck`` cycles. What
+table. The top, with 4,060 scan flops at placement (commit aa716e4), needs
+four. The flow's stitching gives chains of 1,015 flops in the top and 1,308
+to 1,315 in a slice, so a load takes 1,315 ``tck`` cycles. What
 ``scan_mode`` forces is listed in *Kantele-ACL interface*, Scan.
 
 Memories
