@@ -95,7 +95,7 @@ module kantele_acl
   logic       close_request;
   logic       rail_fail;
   logic       leave_on;
-  logic       iso_n;
+  logic       iso_n_next;
   logic       slice_rst_n;
   logic       slice_clk_en_next;
   logic       slices_on;
@@ -162,11 +162,14 @@ module kantele_acl
 
   // Per slice
   logic [3:0]                slice_clk;
+  logic [3:0]                slice_iso_n;
   logic [3:0]                slice_ready;
   logic [3:0]                queue_ready;
   logic [3:0][TAG_BITS-1:0]  queue_tag;
   logic [3:0][28:0]          queue_status;
-  logic [3:0]                queue_pop;
+  logic [3:0]                queue_at_head;
+  logic [3:0]                queue_at_next;
+  logic [3:0]                queue_at_after;
 
   // Beat link fields from the dispatcher, and the link itself
   logic [3:0][3:0]  beat_mask;
@@ -211,8 +214,13 @@ module kantele_acl
   logic [3:0]          pop_return;
   logic                bypass_pop_return;
   logic [TAG_BITS-1:0] head_tag;
+  logic [TAG_BITS-1:0] head_next_tag;
+  logic [TAG_BITS-1:0] head_after_tag;
+  logic                bypass_ready;
+  logic                bypass_at_head;
+  logic                bypass_at_next;
+  logic                bypass_at_after;
   logic                merge_valid;
-  logic                merge_head;
   logic [TAG_BITS-1:0] merge_tag;
   logic [28:0]         merge_status;
   logic                action_hold;
@@ -376,7 +384,7 @@ module kantele_acl
     .close_open(close_open),
     .rail_fail(rail_fail),
     .leave_on(leave_on),
-    .iso_n(iso_n),
+    .iso_n_next(iso_n_next),
     .slice_rst_n(slice_rst_n),
     .slice_clk_en_next(slice_clk_en_next),
     .pwr_slice_en(pwr_slice_en)
@@ -549,7 +557,9 @@ module kantele_acl
 
   // Slice-side units, one set per slice
   for (genvar s = 0; s < SLICES; s++) begin : gen_slice
-    acl_packet_queue u_queue (
+    acl_packet_queue #(
+      .SOURCE(s)
+    ) u_queue (
       .clk(clk),
       .rst_n(east_rst_n),
       .flush(rail_fail),
@@ -567,15 +577,37 @@ module kantele_acl
       .head_ready(queue_ready[s]),
       .head_tag(queue_tag[s]),
       .head_status(queue_status[s]),
-      .pop(queue_pop[s])
+      .tag_at_head(queue_at_head[s]),
+      .tag_at_next(queue_at_next[s]),
+      .tag_at_after(queue_at_after[s]),
+      .reorder_head_tag(head_tag),
+      .reorder_next_tag(head_next_tag),
+      .reorder_after_tag(head_after_tag),
+      .issued(issue_valid),
+      .source_ready({bypass_ready, queue_ready}),
+      .source_at_head({bypass_at_head, queue_at_head}),
+      .source_at_next({bypass_at_next, queue_at_next}),
+      .source_at_after({bypass_at_after, queue_at_after})
     );
 
-    // Clamp every slice output before any top logic
+    // Clamp every slice output before any top logic, from a copy of the
+    // controller's isolation register beside the clamps
+    // The single register in the north pocket reached the 356 clamp gates
+    // of the four slices through 585 ps of buffer tree (placed top of
+    // 6dad04d).
+    acl_enable_stage u_iso_enable (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable_next(iso_n_next),
+      .scan_mode(scan_mode),
+      .enable(slice_iso_n[s])
+    );
+
     iso_clamp #(
       .WIDTH(89)
     ) u_clamp (
       .data_in(slice_return[s]),
-      .iso_n(iso_n),
+      .iso_n(slice_iso_n[s]),
       .data_out(clamped_return[s])
     );
 
@@ -591,6 +623,8 @@ module kantele_acl
 
     // Gate the slice clock, from a copy of the controller's enable register
     // beside the gate
+    // The gate is clocked ahead of the registers by the slice's own clock
+    // latency, which leaves the enable less than a cycle.
     logic slice_clk_en;
 
     acl_enable_stage u_clk_enable (
@@ -745,7 +779,13 @@ module kantele_acl
     .slice_ready(queue_ready),
     .slice_tag(queue_tag),
     .slice_status(queue_status),
-    .slice_pop(queue_pop),
+    .slice_at_head(queue_at_head),
+    .slice_at_next(queue_at_next),
+    .slice_at_after(queue_at_after),
+    .bypass_ready(bypass_ready),
+    .bypass_at_head(bypass_at_head),
+    .bypass_at_next(bypass_at_next),
+    .bypass_at_after(bypass_at_after),
     .close_valid_in(close_valid),
     .close_tag_in(close_tag),
     .close_length_in(close_length),
@@ -757,8 +797,10 @@ module kantele_acl
     .pop_return(pop_return),
     .bypass_pop_return(bypass_pop_return),
     .head_tag(head_tag),
+    .head_next_tag(head_next_tag),
+    .head_after_tag(head_after_tag),
+    .issued(issue_valid),
     .merge_valid(merge_valid),
-    .merge_head(merge_head),
     .merge_tag(merge_tag),
     .merge_status(merge_status)
   );
@@ -767,10 +809,11 @@ module kantele_acl
     .clk(clk),
     .rst_n(east_rst_n),
     .merge_valid(merge_valid),
-    .merge_head(merge_head),
     .merge_tag(merge_tag),
     .merge_status(merge_status),
     .head_tag(head_tag),
+    .head_next_tag(head_next_tag),
+    .head_after_tag(head_after_tag),
     .hold(action_hold),
     .issue_valid(issue_valid),
     .issue_status(issue_status),
