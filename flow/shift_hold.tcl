@@ -116,12 +116,14 @@ foreach net $critical {
 puts "Shift hold repair: $moved scan-in loads under $margin ps moved off guarded nets"
 estimate_parasitics -placement
 
-# Leave the guarded nets alone, and count their pins after the move
+# Leave the guarded nets alone, and note their pins after the move
+# The pins are compared by name, because a buffer ahead of one load keeps
+# the net's pin count.
 set guarded {}
 foreach net $critical {
   if {![$net isDoNotTouch]} {
     $net setDoNotTouch 1
-    lappend guarded [list $net [llength [$net getITerms]]]
+    lappend guarded [list $net [lsort [lmap iterm [$net getITerms] {$iterm getName}]]]
   }
 }
 puts "Shift hold repair: [llength $guarded] functional nets guarded"
@@ -138,9 +140,9 @@ estimate_parasitics -placement
 # Release the guard, and stop if the repair changed a guarded net
 set changed 0
 foreach entry $guarded {
-  lassign $entry net count
+  lassign $entry net pins
   $net setDoNotTouch 0
-  if {[llength [$net getITerms]] != $count} {
+  if {[lsort [lmap iterm [$net getITerms] {$iterm getName}]] ne $pins} {
     incr changed
   }
 }
