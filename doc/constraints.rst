@@ -79,7 +79,8 @@ Modes
        (``u_clk_enable``) held at 0
    * - ``shift``
      - both
-     - ``scan_mode`` = 1 (top), ``scan_en`` = 1
+     - ``scan_mode`` = 1 (top), ``scan_en`` = 1, and ``core_rst_n``,
+       ``cfg_rst_n`` and ``tap_trst_n`` = 1 (top)
 
 In ``func_off`` the held ``connect_q`` asserts isolation, so every slice
 output is clamped low, and the held ``clock_q`` and its copies close the
@@ -89,6 +90,12 @@ on the flops' output pins, not on module pins, because sign-off reads the
 layout flat. The flow maps registers to ``DFFHQN`` flops, whose only output
 ``QN`` carries the stored value inverted, so the SDC sets 1 there (and 0 on a
 flop with ``Q``).
+
+In ``shift`` the top's three reset ports are held high, as the scan protocol
+requires from the rise of ``scan_en`` to its fall (*Kantele-ACL
+integration*, Scan), so no path from them is timed in that mode. The
+slice's ``rst_n`` comes from a register of the top's power controller and
+is timed as an ordinary input in both slice modes.
 
 Port budgets
 ------------
@@ -258,8 +265,9 @@ they would remove the bound.
 Each reset is bounded to one period of its own clock. Each crossing is
 bounded to one ``core_clk`` period, the shorter of its two clocks, so that
 a held bus settles before the synchronized flag that qualifies it is seen.
-In ``shift`` there is one clock, so the resets and the rail good are timed
-as ordinary inputs against ``tck``.
+In ``shift`` there is one clock and the three resets are held high (see
+Modes), so only ``pwr_slice_good`` is timed there, as an ordinary input
+against ``tck``.
 
 Exceptions
 ----------
@@ -282,6 +290,12 @@ has its reason in a comment beside it.
    * - ``scan_mode`` = 1, ``scan_en`` = 1
      - ``shift``
      - held high while the chains shift
+   * - ``core_rst_n`` = 1, ``cfg_rst_n`` = 1, ``tap_trst_n`` = 1
+     - top ``shift``
+     - held high by the scan protocol from the rise of ``scan_en`` to its
+       fall, because ``scan_mode`` bypasses the reset synchronizers and a
+       reset that moved during shift would reach the registers straight
+       from its port
    * - ``connect_q`` = 0, ``clock_q`` = 0 and its copies = 0
      - ``func_off``
      - slices isolated and their clocks stopped

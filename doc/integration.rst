@@ -227,7 +227,9 @@ The Makefile builds these views for the block and for the slice.
    * - Netlist
      - final Verilog netlist, scan chains stitched
    * - SPEF
-     - extracted parasitics, one file for each corner
+     - extracted parasitics, one file for each level, which serves the SS,
+       TT and FF corners alike, because the platform has a single
+       extraction rule set (``rcx_patterns.rules``)
    * - SDC
      - constraints for each mode (``func``, ``func_off``, ``shift``, and
        ``func`` and ``shift`` for the slice)
