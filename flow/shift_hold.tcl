@@ -75,8 +75,8 @@ close $stream
 # straight from a register output move. Behind a port or a buffer the hop
 # can be a near-critical functional path itself: on the revision 2 pass's
 # tree the chain head from scan_in[1] to u_merge/queue[100] has the port's
-# 384 ps budget in func, and a buffer there took functional setup from
-# -164.7 to -178.0 ps.
+# 384 ps budget in func, and a buffer there took functional setup at SS
+# from -164.7 to -178.0 ps (placement estimate).
 set margin [expr {[info exists ::env(SHIFT_HOLD_MARGIN)] ? $::env(SHIFT_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 set scan_in_buffer BUFx2_ASAP7_75t_R
 if {[[ord::get_db] findMaster $scan_in_buffer] eq "NULL"} {
