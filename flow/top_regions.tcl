@@ -13,12 +13,27 @@ proc in_units {name patterns} {
   return 0
 }
 
+# Read an optional region setting from the flow's environment, or from the
+# settings that the floorplan check reads from config.mk. An unset one
+# reads as empty.
+proc region_setting {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  if {[info exists ::settings] && ![catch {dict exists $::settings $name} found] && $found} {
+    return [dict get $::settings $name]
+  }
+  return ""
+}
+
 # Compute the region boxes, in database units, from the placed macros: the
 # west band, the east band east of its SRAM column, the north pocket over
 # the east column, a clamp strip beside each slice's east edge, where its
 # returns leave, and a gate box beside each slice's clock pin on its west
-# edge (gate_height um tall, centred on the pin named gate_pin). Each
-# region keeps a gap from the macros and a strip along the die's pin edges.
+# edge (gate_height um tall, centred on the pin named gate_pin). Where
+# REGION_ISO is set, an isolation box of ISO_HEIGHT um in each clamp strip
+# is centred on the slice's ISO_PINS. Each region keeps a gap from the
+# macros and a strip along the die's pin edges.
 # The east band's box leaves the SRAMs out, since global placement would
 # put cells over them (it takes no fixed instance inside a region into
 # account) and legalization then scatters those cells. Each region is a
@@ -58,6 +73,35 @@ proc region_boxes {block gap strip clamp gate_height gate_pin} {
   }
   # Every region as a list of boxes
   set boxes [dict map {name box} $boxes {list $box}]
+
+  # An isolation box inside each clamp strip. The strip keeps the box's
+  # area, since global placement takes a region with a hole as its
+  # bounding box and legalization then puts clamps outside both.
+  if {[region_setting REGION_ISO] ne ""} {
+    set iso_pins [region_setting ISO_PINS]
+    set height [expr {round([region_setting ISO_HEIGHT] * $dbu)}]
+    if {$iso_pins eq "" || $height <= 0} {
+      error "regions: REGION_ISO needs ISO_PINS and ISO_HEIGHT"
+    }
+    dict for {index box} $slices {
+      set inst [$block findInst u_slice$index]
+      set sum 0
+      foreach name $iso_pins {
+        set pin [$inst findITerm $name]
+        if {$pin eq "NULL"} {
+          error "regions: u_slice$index has no pin $name"
+        }
+        set pin_box [$pin getBBox]
+        if {[$pin_box xMax] < [$box xMax] - $gap} {
+          error "regions: u_slice$index's $name is not on its east edge"
+        }
+        incr sum [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      }
+      set pin_y [expr {$sum / [llength $iso_pins]}]
+      lassign [lindex [dict get $boxes clamp$index] 0] x1 y1 x2 y2
+      dict set boxes iso$index [list [list $x1 [expr {$pin_y - $height / 2}] $x2 [expr {$pin_y + $height / 2}]]]
+    }
+  }
 
   # A gate box beside each slice's clock pin, cut out of the other regions
   set height [expr {round($gate_height * $dbu)}]
@@ -123,11 +167,16 @@ proc in_region {box region tolerance} {
   return 0
 }
 
-# Give each region its unit patterns. A clamp or gate region takes the
-# clamp or gate patterns with @ standing for its slice's index.
+# Give each region its unit patterns. A clamp, isolation or gate region
+# takes the clamp, REGION_ISO or gate patterns with @ standing for its
+# slice's index.
 proc region_patterns {west east north clamp gate} {
+  set iso [region_setting REGION_ISO]
   set patterns [dict create west $west east $east north $north]
   foreach index {0 1 2 3} {
+    if {$iso ne ""} {
+      dict set patterns iso$index [string map [list @ $index] $iso]
+    }
     dict set patterns clamp$index [string map [list @ $index] $clamp]
     dict set patterns gate$index [string map [list @ $index] $gate]
   }

@@ -57,10 +57,8 @@ export KEEPOUT_LAYERS = M1 M2 M3 M4 M5 M6 M7
 # Regions of the top's units (flow/top_regions.tcl), by instance name; a
 # name matches a unit when it is the unit or lies inside it. Each slice's
 # clamps stand in a strip beside its east edge, where its returns leave,
-# with the copy of the isolation register that drives them (left free, the
-# copies were placed in the north pocket beside the power controller), and
-# its clock gate with the gate's enable register in a box beside its clock
-# pin on the west edge. In the revision 2 pass the gate stood in the
+# and its clock gate with the gate's enable register in a box beside its
+# clock pin on the west edge. In the revision 2 pass the gate stood in the
 # east strip, and its output crossed the slice to the clock pin: 354 ps
 # of wire at the fast corner under global route's parasitics for slice 0,
 # 186 ps for slice 1. The regions keep a strip along each pin edge free for the
@@ -68,10 +66,20 @@ export KEEPOUT_LAYERS = M1 M2 M3 M4 M5 M6 M7
 # queues stand in the east band beside the merge, and the dispatcher counts
 # their credits: in the west band their pop loop through the merge missed
 # setup by 878 ps after placement.
+# The copy of the isolation register that drives a slice's clamps stands in
+# a box of its own in the clamp strip, centred between the slice's consumed
+# and ready pins, whose clamps feed the dispatcher in the west band. Left
+# free, the copies were placed in the north pocket beside the power
+# controller. In the clamp strip, slice 3's copy stood at the strip's north
+# end, drawn by its input from the power controller, and reached the
+# consumed clamp through five buffers (-111.0 ps at placement).
 export REGION_WEST = u_ingress u_dispatch u_beat_link u_west_reset u_ingress_reset
 export REGION_EAST = u_merge u_reorder u_action u_top_bist u_table_seq gen_slice[*].u_queue u_east_reset u_verdict_reset
 export REGION_NORTH = u_cfg_port u_regs u_power u_tdr u_bist_ctrl u_scan_out u_core_reset u_core_reset_cfg u_cfg_reset u_tap_reset u_core_clk_mux u_cfg_clk_mux
-export REGION_CLAMP = gen_slice[@].u_clamp gen_slice[@].u_iso_enable
+export REGION_CLAMP = gen_slice[@].u_clamp
+export REGION_ISO = gen_slice[@].u_iso_enable
+export ISO_PINS = consumed ready
+export ISO_HEIGHT = 6
 export REGION_GATE = gen_slice[@].u_clk_enable gen_slice[@].u_clk_gate
 export GATE_PIN = core_clk
 export GATE_HEIGHT = 8
