@@ -169,7 +169,8 @@ proc in_region {box region tolerance} {
 
 # Give each region its unit patterns. A clamp, isolation or gate region
 # takes the clamp, REGION_ISO or gate patterns with @ standing for its
-# slice's index.
+# slice's index. The isolation region comes ahead of its clamp strip, so
+# that a clamp that both name goes to the isolation box.
 proc region_patterns {west east north clamp gate} {
   set iso [region_setting REGION_ISO]
   set patterns [dict create west $west east $east north $north]

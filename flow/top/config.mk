@@ -68,16 +68,17 @@ export KEEPOUT_LAYERS = M1 M2 M3 M4 M5 M6 M7
 # setup by 878 ps after placement.
 # The copy of the isolation register that drives a slice's clamps stands in
 # a box of its own in the clamp strip, centred between the slice's consumed
-# and ready pins, whose clamps feed the dispatcher in the west band. Left
-# free, the copies were placed in the north pocket beside the power
-# controller. In the clamp strip, slice 3's copy stood at the strip's north
-# end, drawn by its input from the power controller, and reached the
-# consumed clamp through five buffers (-111.0 ps at placement).
+# and ready pins, with the clamps of those two bits (82 and 88 of the
+# slice's return word), which feed the dispatcher across the die. Left
+# anywhere in the strip, slice 3's copy stood at its north end, drawn by its
+# input from the power controller, and reached the consumed clamp through
+# five buffers (-111.0 ps at placement). Alone in the box, it still reached
+# that clamp through four, since the clamp followed its load north.
 export REGION_WEST = u_ingress u_dispatch u_beat_link u_west_reset u_ingress_reset
 export REGION_EAST = u_merge u_reorder u_action u_top_bist u_table_seq gen_slice[*].u_queue u_east_reset u_verdict_reset
 export REGION_NORTH = u_cfg_port u_regs u_power u_tdr u_bist_ctrl u_scan_out u_core_reset u_core_reset_cfg u_cfg_reset u_tap_reset u_core_clk_mux u_cfg_clk_mux
 export REGION_CLAMP = gen_slice[@].u_clamp
-export REGION_ISO = gen_slice[@].u_iso_enable
+export REGION_ISO = gen_slice[@].u_iso_enable gen_slice[@].u_clamp/gen_bit[82].u_and gen_slice[@].u_clamp/gen_bit[88].u_and
 export ISO_PINS = consumed ready
 export ISO_HEIGHT = 6
 export REGION_GATE = gen_slice[@].u_clk_enable gen_slice[@].u_clk_gate
