@@ -75,8 +75,8 @@ proc region_boxes {block gap strip clamp gate_height gate_pin} {
   set boxes [dict map {name box} $boxes {list $box}]
 
   # An isolation box inside each clamp strip. The strip keeps the box's
-  # area, since global placement takes a region with a hole as its
-  # bounding box and legalization then puts clamps outside both.
+  # area, because global placement treats a region with a hole as its
+  # bounding box and left up to a third of a strip's clamps in the hole.
   if {[region_setting REGION_ISO] ne ""} {
     set iso_pins [region_setting ISO_PINS]
     set height [expr {round([region_setting ISO_HEIGHT] * $dbu)}]
