@@ -232,3 +232,126 @@ are the cases that failed.
        earlier verdict outstanding, which is what "without contention"
        means.
      - ``test=latency`` as it stands
+
+Closure of revision 2
+---------------------
+
+The first full pass of revision 2 (``make signoff`` at 6dad04d) took both
+levels to GDS with detailed route clean and left sign-off open at both
+levels. Rows P1 to P10 are the classes of its misses, each with its cause,
+the change made at that cause and the run that shows where it stands. A row
+is closed only where a run of the final build shows it; the other rows give
+their best figure and what limits it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Status
+     - Failing case
+     - Fix, or what limits it
+     - Covered by
+   * - P1
+     - closed at placement, open routed
+     - The packet queue's head select reached the reorder buffer's written
+       flags through 19 logic stages (the 8:1 head tag multiplexer, the
+       tag compare, the grant, the five-way choice and the write decode):
+       placed setup at SS with ideal clocks -325.4 ps in ``func`` and
+       ``func_off``, routed -129.9 ps.
+     - The merge's grant is registered beside the reorder buffer, which
+       writes its flags and register file and makes its own head compare
+       from that register. Every source presents its head tag, its ready
+       flag and the tag's compares with the reorder head from registers,
+       and each queue forms its own pop. The grant takes the reorder head,
+       then the tag after it, then the lowest ready source. Each slice's
+       clamps take a copy of ``connect_q`` placed between its ``consumed``
+       and ``ready`` pins, and the dispatcher forms its next entry counts
+       from registers. The latency budget is ``n + 15``. Placed setup is
+       -46.9 ps in both modes; east-band paths from the BIST engine's
+       ``busy`` into the reorder buffer move by about 40 ps from one
+       placement to the next.
+     - ``make top-timing`` in ``func`` and ``func_off``; ``test=latency``
+       (15) and the rate runs (unchanged)
+   * - P2
+     - open
+     - Hold at FF -71.1 ps at the reorder buffer's register file inputs,
+       whose clock pin hangs on a leaf reached through wire buffers from a
+       tap near the die's centre.
+     - The register file's writers now stand beside it (P1). The macro's
+       own clock tap and hold repair on the short paths need a routed
+       build on the new tree (P5).
+     - not run on a routed build
+   * - P3
+     - see runs/slice_closure.rst
+     - Slice setup -115.9 ps and 339 slew pins on the element buffer's
+       select nets, whose routed wire exceeded global route's estimate.
+     - Each bank keeps its own write row and each bit group its own read
+       row and bank pointer copies, kept apart in synthesis and bounded
+       with their bank in placement.
+     - ``scripts/select_nets.tcl``, the slice's sign-off
+   * - P4
+     - open
+     - Flat timing missed setup by 295.4 ps on the beat link into
+       ``u_slice3``, where the hierarchical run passed: the slice's views
+       give each link pin a scalar setup constraint and 2.1 fF, so the
+       slow edge at the pin (316 ps at the driver, 98 fF to four slices)
+       and the slice's own wire to its first cell are not charged.
+     - The link must be buffered as planned wires so that each slice pin
+       sees the edge the view assumes; see runs/top_physical.rst.
+     - flat timing on a routed build (not run)
+   * - P5
+     - open
+     - Top core registers at 1,022 to 1,272 ps of insertion at SS (skew
+       249.8 ps), wire repeaters on clock nets, clock slew at TT 178.3 ps
+       and port skew 69.7 ps.
+     - A planned tree; see runs/top_physical.rst. On the integrated build
+       of this change (runs/revision2_closure.rst) one register tree leaf
+       net arrived 257 ps late at FF under global route's parasitics.
+     - ``make reports`` (clock report) and sign-off's clocks check (not
+       run on a routed build)
+   * - P6
+     - open
+     - 294 slew pins at SS, the worst at the scan enable spine and on the
+       beat link.
+     - The scan enable and scan mode trees follow their free paths above
+       the tile levels; see runs/top_physical.rst.
+     - sign-off's electrical check (not run on a routed build)
+   * - P7
+     - closed in the constraints, open routed
+     - Shift removal -229.2 ps at ``u_verdict_reset`` from ``core_rst_n``,
+       shift hold -31.9 ps into the TDR's fail registers, 32 unconstrained
+       scan outputs.
+     - The scan protocol holds ``core_rst_n``, ``cfg_rst_n`` and
+       ``tap_trst_n`` high through shift (doc/integration.rst), the scan
+       shift simulation asserts it, and the shift constraints hold them.
+       The shift hold repair moves the scan-in loads of guarded nets behind
+       a buffer of their own. The views leave ``scan_en`` free.
+     - ``scripts/scan_shift_sim.py`` (fails with ``--reset-pulse``), a
+       timing run of sign-off on the pass's routed top (removal gone,
+       constrained passes)
+   * - P8
+     - closed on the estimate, open routed
+     - Static drop at peak VDD 2.71% and VSS 3.39% against 2.1%: the
+       channels drew VDD along one M7 strap, and the slice's VSS current
+       ran along M7 to one M8 row.
+     - M8 and M9 straps every 3.125 um over the whole die, VDD straps
+       across the slices every 25 um, dense straps over each SRAM. The
+       estimate on the placed top reads VDD 1.57%, VSS 1.56% and VDD_SLICE
+       1.14% at peak (runs/top_grid.rst).
+     - ``make ir-estimate``; sign-off's ir check (not run on the new grid)
+   * - P9
+     - see runs/route_repair.rst
+     - No repair round ran after routing at either level.
+     - A scripted round on the routed database (flow/post_route_repair.tcl).
+     - runs/route_repair.rst
+   * - P10
+     - partly closed
+     - Mutant 17 (slice 3's clock enable copy stuck at 1) survives, and the
+       dispatcher's counts do not saturate.
+     - The mutant changes nothing at the ports, and the bench may not reach
+       inside the design, so it stays a survivor (runs/mutants.rst). A
+       wrapped or drifting entry, credit or tag count now fails the run
+       that caused it: every run ends with a four-slice rate check and an
+       off request held to Drain's bound.
+     - ``make bench``, runs/mutants.rst

@@ -77,3 +77,6 @@ full-6dad04d,kantele_acl,cts,-115.3,-4494.0,-97.7,,,,after the tree's repairs; s
 full-6dad04d,kantele_acl,global_route,-86.0,-9419.5,-63.9,0,,,setup and hold repair; 16.26% used (revision2_pass.rst)
 full-6dad04d,kantele_acl,route,-129.9,-9616.6,-71.1,,0,,5 detailed route iterations on 12 threads (6697 after the first); extracted; no repair round (revision2_pass.rst)
 full-6dad04d,kantele_acl,signoff,-129.9,-8558,-71.1,,0,,signoff run --record: FAIL (20 passed); setup at SS; hold at FF (-13.9 at SS); IR VDD 2.71% VSS 3.39%; drc passed on 200 windows (revision2_pass.rst)
+p1-restructure,kantele_acl,detail_place,-111.0,-229.0,,,,,merge grant registered beside the reorder buffer; registered source flags; per-slice isolation copies; func_off -33.8 ps (revision2_closure.rst)
+p1-isobox,kantele_acl,detail_place,-46.9,-314.8,,,,,isolation copy and its consumed and ready clamps in a box between the pins; func_off -46.9 ps (revision2_closure.rst)
+lead12,kantele_acl,global_route,-1088.0,,-938.8,0,,,integrated main at 272a054 with the new grid; hold stuck in global route's repair on a long register tree leaf net; stopped (revision2_closure.rst)
