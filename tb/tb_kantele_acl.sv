@@ -236,6 +236,7 @@ module tb_kantele_acl;
   longint verdicts;
   longint verdicts_classified;
   longint verdicts_rail_fail;
+  longint verdicts_truncated;
   longint verdicts_prioritized;
   longint packets_taken;
   int latency_max = -1000;
@@ -606,6 +607,7 @@ module tb_kantele_acl;
       end
     end
     if (verdict[128 + STATUS_RAIL_FAIL]) verdicts_rail_fail++;
+    if (verdict[128 + STATUS_TRUNCATED]) verdicts_truncated++;
     if (verdict[128 + 9 +: 7] != 7'b0) verdicts_prioritized++;
   endfunction
 
@@ -1513,7 +1515,11 @@ module tb_kantele_acl;
     sweep_prefix_entries();
   endtask
 
+  localparam int CHAIN_CUTS = 40;
+  localparam int CHAIN_GAP = 24;
+
   task automatic test_malformed();
+    longint truncated_before;
     bit [511:0] data;
     bit [127:0] word;
     int index;
@@ -1597,6 +1603,26 @@ module tb_kantele_acl;
       flush_beat();
       drain();
     end
+
+    // Cut every packet of a chain by the next first word, on an idle block
+    // The first words stand CHAIN_GAP cycles apart, long enough for every
+    // element and close marker to be consumed and its pulse counted, so each
+    // first word finds all four slices at load 0 with free credits and goes
+    // to the next slice in turn. Ten cut packets a slice in a row then put a
+    // truncated packet into every one of the 8 entries of each packet queue.
+    note($sformatf("chain of %0d cut packets, one every %0d cycles", CHAIN_CUTS, CHAIN_GAP));
+    truncated_before = verdicts_truncated;
+    for (int k = 0; k < CHAIN_CUTS; k++) begin
+      int length;
+      length = $urandom_range(9, 2);
+      push_packet(length, random_segments_left(length), $urandom_range(length - 1), k % 4);
+      push_gap(CHAIN_GAP);
+    end
+    push_packet(1, 0, 1, 0);
+    flush_beat();
+    drain();
+    if (verdicts_truncated - truncated_before != CHAIN_CUTS)
+      fail($sformatf("%0d of the chain's %0d cut packets carried truncated", verdicts_truncated - truncated_before, CHAIN_CUTS));
 
     // Let the gap timer close a cut packet as the next packet arrives
     note("gap-timer close as the next packet arrives, between long lists");
