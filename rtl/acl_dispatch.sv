@@ -828,4 +828,18 @@ module acl_dispatch
     end
   end
 
+  // Check that no count wraps
+  // Each count moves by a few steps a cycle, so a wrap in either direction
+  // leaves it above its bound.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        entry_count_bound: assert (32'(count[s]) <= ELEMENT_ENTRIES);
+        credit_count_bound: assert (32'(credit_count[s]) <= QUEUE_DEPTH);
+      end
+      tag_count_bound: assert (32'(tag_count) <= TAGS);
+      bypass_count_bound: assert (32'(bypass_count) <= BYPASS_ENTRIES);
+    end
+  end
+
 endmodule

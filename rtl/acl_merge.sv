@@ -218,4 +218,16 @@ module acl_merge
     end
   end
 
+  // Check the bypass head registers against the queue
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      bypass_ready_exact: assert (bypass_ready == (count != '0));
+      if (bypass_ready) begin
+        bypass_tag_exact: assert (queue_head_tag == queue_head[FIELDS-1 -: TAG_BITS]);
+        bypass_match_exact: assert ((issued ? bypass_at_next : bypass_at_head) == (queue_head_tag == head_tag));
+        bypass_follow_exact: assert ((issued ? bypass_at_after : bypass_at_next) == (queue_head_tag == head_next_tag));
+      end
+    end
+  end
+
 endmodule

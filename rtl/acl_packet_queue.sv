@@ -281,4 +281,16 @@ module acl_packet_queue
     head_status[STATUS_RAIL_FAIL] = head_fail;
   end
 
+  // Check the head registers against the entries
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      head_ready_exact: assert (head_ready == ((|(head_select & done)) && count != 4'd0));
+      if (head_ready) begin
+        head_tag_exact: assert (head_tag == stay_tag);
+        head_match_exact: assert ((issued ? tag_at_next : tag_at_head) == (head_tag == reorder_head_tag));
+        head_follow_exact: assert ((issued ? tag_at_after : tag_at_next) == (head_tag == reorder_next_tag));
+      end
+    end
+  end
+
 endmodule

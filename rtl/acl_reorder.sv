@@ -126,4 +126,12 @@ module acl_reorder
     .rdata(rdata)
   );
 
+  // Check the head tags and that the head is held once
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      head_tags_apart: assert (head_next_tag == head_tag + TAG_BITS'(1) && head_after_tag == head_tag + TAG_BITS'(2));
+      head_held_once: assert (!(written[head_tag] && arrival_head));
+    end
+  end
+
 endmodule
