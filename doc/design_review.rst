@@ -349,9 +349,11 @@ their best figure and what limits it.
      - partly closed
      - Mutant 17 (slice 3's clock enable copy stuck at 1) survives, and the
        dispatcher's counts do not saturate.
-     - The mutant changes nothing at the ports, and the bench may not reach
-       inside the design, so it stays a survivor (runs/mutants.rst). A
-       wrapped or drifting entry, credit or tag count now fails the run
-       that caused it: every run ends with a four-slice rate check and an
-       off request held to Drain's bound.
-     - ``make bench``, runs/mutants.rst
+     - The dispatcher's entry, credit, tag and bypass counts are held to
+       their bounds by assertions in the RTL that stop any bench run in
+       which a count would wrap, and every run ends with a four-slice rate
+       check and an off request held to Drain's bound. The mutant (now
+       numbered 20) changes nothing at the ports, and the bench may not
+       reach inside the design, so it stays a survivor (runs/mutants.rst).
+     - ``make bench``, ``make mutants`` (26 of 30 and 20 of 20),
+       runs/mutants.rst

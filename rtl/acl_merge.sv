@@ -64,6 +64,7 @@ module acl_merge
   logic [FIELDS-1:0] close_entry;
   logic [FIELDS-1:0] bypass_entry;
   logic [FIELDS-1:0] queue_head;
+  logic [FIELDS-1:0] queue_next;
   logic [1:0]        pushes;
   logic [POINTER_BITS:0] filled;
   logic              queue_pop;
@@ -138,6 +139,7 @@ module acl_merge
   end
 
   assign queue_head = queue[read_pointer];
+  assign queue_next = queue[read_next];
 
   // Keep the head tag in a register, loaded with the tag of the slot that
   // is read next, and its compares with the reorder head and the two tags
@@ -145,7 +147,7 @@ module acl_merge
   // A push that lands in that slot in the same cycle is forwarded, so the
   // register holds the head entry's tag whenever the queue is not empty.
   always_comb begin
-    stay_tag = queue[read_pointer][FIELDS-1 -: TAG_BITS];
+    stay_tag = queue_head[FIELDS-1 -: TAG_BITS];
     if (close_valid && write_pointer == read_pointer) begin
       stay_tag = close_tag;
     end else if (bypass_valid && bypass_slot == read_pointer) begin
@@ -154,7 +156,7 @@ module acl_merge
   end
 
   always_comb begin
-    advance_tag = queue[read_next][FIELDS-1 -: TAG_BITS];
+    advance_tag = queue_next[FIELDS-1 -: TAG_BITS];
     if (close_valid && write_pointer == read_next) begin
       advance_tag = close_tag;
     end else if (bypass_valid && bypass_slot == read_next) begin

@@ -150,6 +150,70 @@ For mutant 25, runs reset_single and power pass with it in.
 The mutants run has not been repeated on the new bench, so the figures above
 the table are those of commit 590351e.
 
+Registered merge grant
+----------------------
+
+The restructured merge (commit c76a2dc: the grant registered beside the
+reorder buffer and registered source flags) drew a new set of 30 mutants.
+On the bench of that commit ``make mutants`` caught 25 of them against a
+bar of 26, with survivors 0, 9, 12, 20 and 26. Commit 0f8fdf9 adds to run
+malformed a chain of cut packets and ran ``make mutants`` on 4 cores in
+944 s. It drew the same 30 mutants, caught 26 of them and all 20 of the
+control draw, and both bars pass.
+
+::
+
+   PASS  mutants      2 of 2 items passed, 944 s
+           note: survivor 0 (all): rtl/acl_merge.sv:172: u_merge.bypass_at_head stuck at 0
+           note: survivor 9 (all): rtl/acl_table_seq.sv:81: u_table_seq.answer_held[26] inverted (Yosys's $dff, pin Q, bit 26 of 64)
+           note: survivor 20 (all): rtl/acl_enable_stage.sv:17: gen_slice[3].u_clk_enable.stage stuck at 1
+           note: survivor 26 (all): rtl/scan_out_gate.sv:168: gen_slice[0].u_clk_enable.scan_mode stuck at 1 at pin B of u_scan_out.u_and_22
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Effect at the ports
+     - Answer
+   * - 12
+     - One entry of slice 2's packet queue never takes its truncated mark
+     - That entry's packet loses ``truncated``. No truncation case of the
+       bench put a packet in that entry.
+     - Run malformed sends a chain of 40 cut packets on an idle block, one
+       first word every 24 cycles. Each first word finds four slices at
+       load 0 and goes to the next slice in turn, so every entry of every
+       queue holds a cut packet, and the run fails unless all 40 verdicts
+       carry ``truncated``. Caught by malformed, seed 6.
+   * - 0
+     - The bypass queue's compare with the reorder head stuck at 0
+     - None. The compare is read only in a cycle after no issue, when the
+       bypass verdict became ready with the head already on it. The
+       packets after it started after it ended, so no packet queue head is
+       ready then, and the lowest-ready rule grants the bypass verdict in
+       the same cycle. The verdict trace of all 12 runs was the same with
+       and without the mutant, and a sweep of rail failures around a
+       bypassed packet's end never met the condition.
+     - None. The mutant changes no grant in a reachable state, and the
+       proof did not finish on the whole design.
+   * - 20
+     - Mutant 17 above, the clock enable copy of slice 3 stuck at 1
+     - None at the ports, as for 17. The bench may not reach inside the
+       design (sign-off's design check fails a hierarchical reference into
+       it), so a check on the gated clock cannot stand in the bench.
+     - None in an RTL bench.
+
+The same commit adds immediate assertions at the end of the packet queue,
+the merge, the reorder buffer and the dispatcher, which simulation evaluates
+and synthesis removes (the flow reads with ``--ignore-assertions`` and runs
+``chformal -remove``; the top synthesized to 18,903 cells with and without
+them). They hold the registered head flags, tags and compares of every
+source to their definitions, the reorder buffer's following tags to its
+head, and the dispatcher's entry, credit, tag and bypass counts inside
+their bounds, so that a count that would wrap stops the run. Each was seen
+failing once on a copy of the RTL with a fault planted for it. The mutant
+runs do not see them, since the mutated netlists carry no assertion.
+
 Revision 1
 ----------
 

@@ -153,7 +153,7 @@ def needs_module(cell, vt):
     return vt != "R" or is_flop(cell)
 
 
-def compile_and_run(top, sources, build, log, plusargs):
+def compile_and_run(top, sources, build, log, plusargs=()):
     """Compile with Icarus and run, echoing the simulation as it goes."""
     binary = os.path.splitext(log)[0] + ".vvp"
     command = ["iverilog", "-g2012", "-o", binary, "-s", top] + sources
@@ -167,7 +167,7 @@ def compile_and_run(top, sources, build, log, plusargs):
     start = time.time()
     lines = []
     with open(log, "w") as handle:
-        process = subprocess.Popen(["vvp", "-n", binary] + plusargs, stdout=subprocess.PIPE,
+        process = subprocess.Popen(["vvp", "-n", binary] + list(plusargs), stdout=subprocess.PIPE,
                                    stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
             handle.write(line)
