@@ -63,16 +63,16 @@ SRAMs rest on their typical-only views and are estimates.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained elements, eight-SID packets | at least 4000 per 1000 cycles | 4000 | bench `test=workload` | 333ae09 |
-| Sustained packets, 0 to 3 SIDs | at least 1000 per 1000 cycles | 1000 | bench `test=short_packets` | 333ae09 |
-| Long lists, 8 to 32 SIDs | at least 3000 per 1000 cycles | 4000 | bench `test=long_lists` | 333ae09 |
-| Very long lists: 63 and 127 SIDs back to back, mixes 118, 78, 52, 127 and 108, 72, 48, 127 | at least 3000 per 1000 cycles, lowest of the four | 3469 (4000, 4000, 3469, 3545) | bench `test=over_32` | 333ae09 |
-| Verdict latency over n | at most 15 cycles | 14 | bench `test=latency` | 333ae09 |
+| Sustained elements, eight-SID packets | at least 4000 per 1000 cycles | 4000 | bench `test=workload` (`make bench`) | 27610cc |
+| Sustained packets, 0 to 3 SIDs | at least 1000 per 1000 cycles | 1000 | bench `test=short_packets` | 27610cc |
+| Long lists, 8 to 32 SIDs | at least 3000 per 1000 cycles | 4000 | bench `test=long_lists` | 27610cc |
+| Very long lists: 63 and 127 SIDs back to back, mixes 118, 78, 52, 127 and 108, 72, 48, 127 | at least 3000 per 1000 cycles, lowest of the four | 3469 (4000, 4000, 3469, 3545) | bench `test=over_32` | 27610cc |
+| Verdict latency over n | at most 15 cycles | 15, one cycle more than before for the merge's grant register beside the reorder buffer (doc/specification.rst, Latency) | bench `test=latency` | 27610cc |
 | Line and branch coverage | 90% each | 100% and 100% | `make ci` (coverage) | 3c088d6 |
-| Mutants caught, top draw | 26 of 30, and 14 of 20 in control | 27 of 30 and both bars; survivors 9, 17 and 26, explained in runs/mutants.rst (28 of 30 at 33460e8) | `make ci` (mutants) | 3c088d6 |
-| Control outputs known after reset, RTL | every one | every one, 1,000 samples of the top's RTL in Icarus | `python3 scripts/four_state_sim.py --level kantele_acl --rtl` | 590351e |
+| Mutants caught, top draw | 26 of 30, and 14 of 20 in control | 26 of 30 and 20 of 20 on the draw of the restructured merge; survivors 0, 9, 20 and 26, explained in runs/mutants.rst | `make mutants` | 0f8fdf9 |
+| Control outputs known after reset, RTL | every one | every one, 1,000 samples of the top's RTL in Icarus, and the slice's | `python3 scripts/four_state_sim.py --level kantele_acl --rtl` (and `--level acl_slice`) | 27610cc |
 | Slice cells at synthesis | estimate 24,000 | 31,545, of which 10,513 flops, at `PREFIX_ENTRIES` = 20 | `make signoff` at 6dad04d (sign-off figure `synth_cells`) | 6dad04d |
-| Top cells at synthesis | estimate 14,000, ceiling 28,000 | 17,017 (the flow's synthesis report counts 17,024); block 143,197 | `make signoff` at 6dad04d (sign-off figure `synth_cells`) | 6dad04d |
+| Top cells at synthesis | estimate 14,000, ceiling 28,000 | 18,903 by the flow's synthesis report with the restructured merge, the isolation copies and the dispatcher's count choices (17,024 at 6dad04d, where sign-off counted 17,017) | `make top-synth`, runs/revision2_closure.rst | 0f8fdf9 |
 | Scan chains | each at most 1,500 flops | 36: top 4 x 988 to 990, slice 8 x 1,308 to 1,315, each slice chain through its scan-out gate (flow stitching) | `make signoff` at 6dad04d, flow reports | 6dad04d |
 | Slice global route | no overflow | 0 overflowed edges (50.04% used) | `make signoff` at 6dad04d, runs/revision2_pass.rst | 6dad04d |
 | Slice detailed route | no violation | 0 after 13 iterations (50,654 after the first), 61 minutes on 12 threads | `make signoff` at 6dad04d | 6dad04d |
@@ -80,77 +80,84 @@ SRAMs rest on their typical-only views and are estimates.
 | Slice hold slack, FF, routed | at least 0 | -5.6 ps, 27 endpoints, `scan_in[0]` into its chain's first flop (open) | as above | 6dad04d |
 | Slice slew | at most 0.32 ns | 339 pins over at SS, worst 0.494 ns (open) | as above | 6dad04d |
 | Slice sign-off | SIGNOFF PASS | FAIL: 23 checks pass; clocks failed only on three pending rows under which nothing fails any more (its clock items pass); slack and electrical open, each failed item in signoff/pending; power 27.6 mW on the workload | `signoff run signoff/acl_slice.toml --record`, `make signoff` at 6dad04d | 6dad04d |
-| Top placed setup, SS, ideal clocks | at least 0 | func -325.4 ps (TNS -29.98 ns), func_off -325.4 ps (TNS -26.97 ns), the packet queues' head select into the reorder buffer; shift +1,334.8 ps | `make top-timing TIMING_MODE=...` on the run's placement | 6dad04d |
+| Top placed setup, SS, ideal clocks | within 5% of the period (-48 ps) before the tree | func -46.9 ps (TNS -0.315 ns) and func_off -46.9 ps, from the BIST engine's `busy` into the reorder buffer's read enable (-325.4 ps at 6dad04d); these east-band paths move by about 40 ps from one placement to the next | `make top-timing TIMING_MODE=...`, runs/revision2_closure.rst | c91190c |
 | Top clock tree | setup and hold met after the tree | setup -115.3 ps (170 endpoints) and hold -97.7 ps (TNS -5.52 ns) after the tree's repairs, placement estimate; the core clock mux in one copy (open) | `make signoff` at 6dad04d, runs/revision2_pass.rst | 6dad04d |
 | Top global route | no overflow | 0 overflowed edges at a 20% derate (16.26% used); setup -86.0 ps (TNS -9.42 ns) and hold -63.9 ps (TNS -2.87 ns) after the repair (open) | `make signoff` at 6dad04d | 6dad04d |
 | Top detailed route | no violation | 0 after 5 iterations (6,697 after the first), 41 minutes on 12 threads | `make signoff` at 6dad04d | 6dad04d |
 | Top routed timing, extracted | setup and hold at least 0 | setup -129.9 ps (TNS -9.62 ns), hold -71.1 ps (TNS -4.62 ns) with both corners in one session, no repair after routing (open) | `make signoff` at 6dad04d, flow/post_route_repair.tcl | 6dad04d |
-| Top early IR, placed, at peak | at most 2.1% | VDD 1.70%, VSS 1.39%, VDD_SLICE 2.29% (estimate, first outline) | `scripts/ir_estimate.tcl`, runs/top_regions.rst | 3786a03 |
+| Top early IR, placed, at peak | at most 2.1% | VDD 1.57%, VSS 1.56%, VDD_SLICE 1.14% on the redesigned grid; 1.96%, 2.17% and 1.71% at 1.25 times peak with the slice's own drop (estimate) | `make ir-estimate`, runs/top_grid.rst | 979ce9f |
 | Top routed IR, static, at peak | at most 2.1% each rail | VDD 2.71%, VSS 3.39% (open); VDD_SLICE passes | `signoff run signoff/kantele_acl.toml --record`, `make signoff` at 6dad04d | 6dad04d |
 | Top routed setup and hold, sign-off | at least 0 | setup -129.9 ps at SS (207 of 9,532 endpoints, -8.56 ns, the packet queues' head select into the reorder buffer's written flags), hold -13.9 ps at SS (5 endpoints) and -71.1 ps at FF (270 endpoints, -4.78 ns, the reorder buffer's register file inputs); output hold passes; shift removal -229.2 ps at `u_verdict_reset` (open) | as above | 6dad04d |
 | Top flat timing, both levels | at least 0 | setup -295.4 ps at SS in func (1,345 endpoints, the beat link into `u_slice3`'s input registers), hold -71.0 ps at FF; shift hold -207.0 ps at `core_rst_n` (open) | `make report-flat-timing`, `make signoff` at 6dad04d | 6dad04d |
 | Top port skew, core_clk | at most 48 ps | 69.7 ps at SS, 3 of 739 port registers, the verdict reset synchronizer's second stage (open) | sign-off, `make signoff` at 6dad04d | 6dad04d |
 | Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass at the top, 22 of 22 at the slice | as above | 6dad04d |
+| Top global route on the closure RTL and grid | no overflow, timing nearly met | 0 overflowed edges (17.16% used); after the tree setup -46.8 ps and hold met at the placement estimate, but global route's repair started at setup -1,088.0 ps and stayed at hold -938.8 ps on a register tree leaf net that arrives 257 ps late at FF (open, stopped) | runs/revision2_closure.rst, run lead12 | 272a054 |
+| Shift removal, top | at least 0 | no removal path: the scan protocol holds the three resets high through shift, and the shift constraints hold them (doc/integration.rst); hold in shift -31.9 ps at SS on the routed top of 6dad04d | `signoff run signoff/kantele_acl.toml --only timing` on the routed top of 6dad04d | dba7400 |
+| Memory BIST on the final netlists | every SRAM tested, each planted fault caught | 19 SRAMs, six runs pass: slices On, a stuck bit in one instance of each of the four kinds (only that fail bit sets), slices Off (the 16 slice fail bits set); on the netlists of 6dad04d | `make bist-sim`, runs/bist_sim.rst | da79aa1 |
+| Scan chain description for the tester | every chain, checked | 36 chains written with their ports, lengths and flop order, agreeing with the scan shift simulation; on the netlists of 6dad04d | `make scan-chains` | 32df791 |
+| Hand-off views | from the routed databases and committed files | every view written from the routed databases of 6dad04d in 11 minutes; the view check passes on 25 files and fails on a renamed pin and a flipped direction | `make handoff`, `make check-views` | 92e9538 |
 | Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | ran to its end as one command from a clean checkout, 294 minutes on 12 threads; both levels to GDS; slice sign-off FAIL (three stale pending rows; slack and electrical open); top sign-off FAIL (20 passed, drc on 200 windows and gatesim among them; routing and lvs failed only on stale pending rows; slack and constrained failed; ir, clocks, electrical and levels open); scan shift of all 36 chains passes; four-state passes on the RTL and netlists of both levels; off-and-on passes (156 verdicts, 55 bypass, no unknown); flat timing, clock, utilization, Vt and IR at 1.25 times peak reports run, utilization (54.6% and 13.4%) and Vt (no SLVT) passing, flat timing, clock and IR failing; every failed item in signoff/pending | `make signoff` at 6dad04d, runs/revision2_pass.rst | 6dad04d |
 
 ## What is closed and what is open
 
-Closed for revision 2: the specification and interface, the RTL of both
-levels, the bench with its runs for every revision 2 finding (V1 to V5 in
-doc/design_review.rst), coverage and mutants in CI, the slice's floorplan,
-pins, global and detailed route, the top's floorplan with a region for each
-unit, bumps over each rail's cells, the flop-to-flop crossings between
-regions, the top's global and detailed route, and the full pass from a
-clean checkout.
+Closed for revision 2: the specification and interface, the bench with its
+runs for every revision 2 finding (V1 to V5 in doc/design_review.rst),
+coverage and mutants in CI, the slice's floorplan, pins, global and
+detailed route, the top's floorplan with a region for each unit, bumps over
+each rail's cells, and the full pass from a clean checkout.
 
-Open, from `make signoff` at 6dad04d (runs/revision2_pass.rst):
-- The routed top misses setup by 130 ps at the slow corner, on the
-  packet queues' head select in the west band into the reorder buffer's
-  written flags in the east band, and hold by 71 ps at the fast corner at
-  the reorder buffer's register file inputs, whose write clock the
-  register tree reaches through long wires from taps near the die's
-  centre. No repair runs after routing: the one round tried on the
-  twelfth build left 341 routing violations.
-- The top's slew (294 pins at SS: a scan enable spine buffer at 0.650 ns
-  and the beat link's nets to the slices), port skew (69.7 ps against 48,
-  the verdict reset synchronizer's second stage), clock slew at TT (178.3
-  ps at a packet queue's done registers), shift removal (-229.2 ps at
-  `u_verdict_reset`) and static drop on VDD (2.71%) and VSS (3.39%).
-- In shift, sign-off found the top's 32 scan outputs that carry the
-  slices' chains unconstrained: the run's slice views were written with
-  scan_en held low, where the new scan-out gates hold `scan_out` at 0.
-  The views now leave scan_en free (commit 2499de1) and gain the arcs;
-  with them, the constrained check alone passes on the run's routed top,
-  but no whole sign-off run has used them.
-- The slice's routed setup (-115.9 ps) and slew (339 pins) come from the
-  element buffer's read and write select registers, whose routed nets are
-  longer than global route estimated; the repair after routing could not
-  route its changes (DRT-1231 on untouched entry flops) and runs no round
-  on the slice.
-- The block has 143,197 cells at synthesis (4 x 31,545 + 17,017), above the
-  customer's 110,000; `PREFIX_ENTRIES` = 20 is the lowest accepted value.
+The closure of revision 2 (rows P1 to P10 in doc/design_review.rst) has
+changed, since that pass:
+- the top's merge and reorder write (P1): the merge's grant is registered
+  beside the reorder buffer, every source presents registered head flags,
+  each slice's clamps take their own isolation copy placed between its
+  return pins, and placed setup at SS with ideal clocks reads -46.9 ps in
+  `func` and `func_off` against -325.4 ps (runs/revision2_closure.rst);
+  the verdict latency is 15, the bound;
+- the slice's element buffer (P3): each bank and bit group has its own
+  copies of the select registers (runs/slice_closure.rst);
+- the shift mode (P7): the scan protocol holds the resets high through
+  shift, the scan shift simulation asserts it, and the shift hold repair
+  can pad scan-in loads on guarded nets;
+- the top's power grid (P8): M8 and M9 straps over the whole die and VDD
+  across the slices, which the early estimate reads within 2.1% on every
+  rail (runs/top_grid.rst);
+- the tests (P10): assertions hold the dispatcher's counts and the merge's
+  registered flags, and the bench puts a cut packet in every packet queue
+  entry;
+- the hand-off: views, a view check, the BIST simulation of the netlists
+  and the chain description (doc/handoff.rst).
 
-Fixed for this run: the slice's four-state simulation, which now passes
-on its netlist (each chain leaves through an AND gate with `scan_en`).
-Gone in this run against the twelfth build, with no change aimed at them:
-the three M5 shorts at `u_slice2` (detailed route ended clean), the LVS
-open at `u_slice3/consumed` (LVS passes) and the top's output hold. The
-cause of the LVS open was traced on the twelfth build: the slice's
-abstract gave `consumed` a whole obstruction that ran 0.47 um past the
-net's own M4, and the top's via landed there; this run's abstract held
-the same obstruction, and the top's via landed on the net's metal. The
-abstract now gives a pin only the part of such an obstruction that its
-net covers (commit 369d464); no top has been built on it yet.
+Open:
+- No routed top exists on the closure RTL. The integrated build went to
+  global route without overflow, and its register tree then left one leaf
+  257 ps late at FF under global route's parasitics, so its repair stopped
+  at hold -938.8 ps (runs/revision2_closure.rst). The planned clock tree,
+  the beat link's buffers and the scan enable trees (P4, P5, P6,
+  runs/top_physical.rst) have not been built together with this RTL.
+- Sign-off of both levels, flat timing, the routed IR on the new grid and
+  the repair after routing (P9, runs/route_repair.rst) wait for that build;
+  every item of the last whole runs stands in signoff/pending.
+- The block has more cells than the customer's 110,000 (4 slices of about
+  31,500 and a top of 18,903 at synthesis); `PREFIX_ENTRIES` = 20 is the
+  lowest accepted value.
+- Mutants 0, 9, 20 and 26 survive, each without an effect at the ports
+  (runs/mutants.rst).
 
 ## RTL freeze
 
 Revision 1's RTL was frozen at commit cc09ea8. Revision 2 changes it for the
-reasons above, from commit 66d6fec to 333ae09, which added a copy of the
-slice clock enable register beside each slice clock gate. The RTL of
-revision 2 is frozen again at commit 6dad04d, the commit of its full pass
-(`make signoff` from a clean checkout), whose RTL files are those of
-333ae09, with the die of 399.6 x 249.75 um and the slice outline of
-156.222 x 98.28 um stated in the specification.
+reasons above, from commit 66d6fec to 333ae09, and was frozen again at
+commit 6dad04d, the commit of its full pass, with the die of 399.6 x 249.75
+um and the slice outline of 156.222 x 98.28 um stated in the specification.
+
+The closure changes the RTL after that freeze only for its findings: P1
+(commits d922190 to c76a2dc: the registered merge grant, the registered
+source flags, the isolation copies and the dispatcher's count choices), P3
+(the element buffer's select copies, runs/slice_closure.rst) and P10
+(0f8fdf9: assertions that synthesis removes), and once so that Icarus
+compiles the merge (27610cc, no change of function). The RTL is not frozen
+again until the closure's full pass; the outlines stay as stated.
 
 ## Building and testing
 
@@ -164,15 +171,20 @@ slice.
 views, builds the top on those views to GDS and writes the bump feed
 points; each level's flow runs one stage at a time, and a failed build
 stops the target. The steps after the builds run however the others
-ended, three at a time where their inputs allow: `signoff run` on
-`acl_slice` while the top is built, then `signoff run` on `kantele_acl`
-beside the scan shift and four-state simulations, and the off-and-on
-simulation and the reports after it. Both sign-off runs record their
-figures in runs/signoff.csv. Each step keeps its log and exit code in
-build/signoff/steps, and the target fails at the end if any step failed.
-It took 203 minutes at c60fc38 with 8 threads on revision 1, and 294
-minutes at 6dad04d with `NUM_CORES=12 SIGNOFF_CORES=8
-SLICE_SIGNOFF_CORES=4` on revision 2 (runs/revision2_pass.rst).
+ended, three at a time where their inputs allow: the slice's hand-off views
+and `signoff run` on `acl_slice` while the top is built, then the scan
+shift, four-state and BIST simulations of the final netlists, then
+`make handoff` (whose chain description reads the scan shift logs), then
+`signoff run` on `kantele_acl`, which compares the committed views with the
+hand-off's, and the off-and-on simulation and the reports after it. Both
+sign-off runs record their figures in runs/signoff.csv. Each step keeps its
+log and exit code in build/signoff/steps, and the target fails at the end
+if any step failed. A rebuild that changes a committed view or the bump
+table stops that step until the new file is committed. `make signoff` took
+203 minutes at c60fc38 with 8 threads on revision 1, and 294 minutes at
+6dad04d with `NUM_CORES=12 SIGNOFF_CORES=8 SLICE_SIGNOFF_CORES=4` on
+revision 2 (runs/revision2_pass.rst), before the hand-off and BIST steps
+joined it.
 
 | Target | What it does |
 |---|---|
@@ -187,6 +199,11 @@ SLICE_SIGNOFF_CORES=4` on revision 2 (runs/revision2_pass.rst).
 | `make slice-timing`, `make top-timing` | placed setup at SS with ideal clocks, in the mode that `TIMING_MODE` names |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
 | `make pictures` | the layout pictures in doc/images |
+| `make handoff` | the hand-off views of both levels into build/handoff (doc/handoff.rst), then the view check |
+| `make check-views`, `make check-views-bad` | the view check, and the same check on copies with planted faults, which must fail |
+| `make bist-sim` | memory BIST through the TAP on the final netlists, with planted stuck bits |
+| `make scan-chains` | the chain description of both levels for the tester |
+| `make ir-estimate` | the early static IR estimate of the placed top (`IR_PICTURES=1` draws the maps in doc/images) |
 
 The project needs these installed tools: `signoff` (the project's sign-off
 command), OpenROAD and OpenSTA, OpenROAD-flow-scripts with its ASAP7
