@@ -1149,8 +1149,13 @@ side and the packet merge near the output side.
 Power grid and IR drop
 ----------------------
 
-Each partition has its own grid up to M6. The top adds M8 and M9 straps fed
-from bumps. Each rail has its bumps on a 50 um grid. The supply bumps over
+Each partition has its own grid up to M6. The top adds M8 and M9 straps of
+2 um every 3.125 um over the whole die, supply and ``VSS`` alternating, fed
+from bumps, so that no cell draws its current along one layer from far
+away. Over the slices two supply tracks in every eight carry ``VDD``, so
+``VDD`` crosses each slice every 25 um in both directions, and each SRAM
+has dense straps of its own on M5 to M7 (runs/top_grid.rst). Each rail has
+its bumps on a 50 um grid. The supply bumps over
 the partitions carry ``VDD_SLICE`` and the others ``VDD``, and the ``VSS``
 bumps stand on the same pitch, offset by half a pitch. Sign-off feeds each
 rail at its bump positions over the pad's area, never at every strap. An
@@ -1179,8 +1184,9 @@ peak. The drops of the two levels add on ``VDD_SLICE``, so the share is:
 
 At peak the slices draw about 1.5 W/mm2, so each ``VDD_SLICE`` bump feeds
 3.75 mW (one 50 x 50 um cell). This is close to the density at which a 50 um
-grid has given 1.3% with a pad's area as the feed, so the top's straps under
-the bumps must be wide. The SRAM power is taken from the memory table.
+grid has given 1.3% with a pad's area as the feed, so the mesh of wide M8
+and M9 straps covers the die rather than only the bumps. The SRAM power is
+taken from the memory table.
 
 Timing targets
 --------------
