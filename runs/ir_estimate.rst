@@ -76,3 +76,9 @@ The west channel already holds two ``VDD`` M8 straps of the bump row at
 
 Not checked: the activity of the workload, the clock tree's power, and the
 slices' internal grids, which the top sees only as M6 pins.
+
+The figures above came from the estimate's first power model, which gave
+the top's cells default activity (13.4 mW on ``VDD`` against sign-off's
+34.0 mW on the workload). With the grid's redesign the estimate takes the
+workload's power and can read a later stage (``IR_STAGE``); runs/top_grid.rst
+has its figures.
