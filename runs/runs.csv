@@ -80,3 +80,4 @@ full-6dad04d,kantele_acl,signoff,-129.9,-8558,-71.1,,0,,signoff run --record: FA
 p1-restructure,kantele_acl,detail_place,-111.0,-229.0,,,,,merge grant registered beside the reorder buffer; registered source flags; per-slice isolation copies; func_off -33.8 ps (revision2_closure.rst)
 p1-isobox,kantele_acl,detail_place,-46.9,-314.8,,,,,isolation copy and its consumed and ready clamps in a box between the pins; func_off -46.9 ps (revision2_closure.rst)
 lead12,kantele_acl,global_route,-1088.0,,-938.8,0,,,integrated main at 272a054 with the new grid; hold stuck in global route's repair on a long register tree leaf net; stopped (revision2_closure.rst)
+p3-select,acl_slice,detail_route,42.3,0.0,15.0,0,0,,select register copies per bank and bit group with placement boxes; setup and hold from global route's repair; detailed route 43066 to 0 in 8 iterations (slice_closure.rst)
