@@ -22,50 +22,47 @@ module slice_buffer
 );
 
   localparam int ROWS = ELEMENT_ENTRIES / 4;
+  localparam int WIDTH = 66;
+  localparam int GROUPS = 4;
   localparam int COUNT_BITS = $clog2(ELEMENT_ENTRIES + 1);
 
-  // Item k of the stream goes to bank k mod 4, row (k / 4) mod ROWS. One row
-  // pointer serves all banks: a bank below the bank pointer is already one
-  // row further on.
-  logic [3:0][3:0]       lane_position;
-  logic [3:0]            close_ahead;
-  logic [3:0]            close_position;
-  logic [2:0]            items;
-  logic                  arriving;
-  logic [1:0]            item_first;
-  logic [1:0]            item_close;
+  // Item k of the stream goes to bank k mod 4, row (k / 4) mod ROWS. Each
+  // bank has a write row and a read row of its own, which step by one row
+  // at most in a cycle, since a cycle brings at most four items. The bank
+  // pointers and read rows are copied for each bank or group of bits, so
+  // that each select net stays beside its entries. The copies carry the
+  // keep attribute, because synthesis merges equal registers.
+  logic [3:0][3:0]        lane_position;
+  logic [3:0]             close_ahead;
+  logic [3:0]             close_position;
+  logic [2:0]             items;
+  logic                   arriving;
+  logic [1:0]             item_first;
+  logic [1:0]             item_close;
 
-  logic [3:0]            write_bank;
-  logic [ROWS-1:0]       write_row;
-  logic [3:0]            write_behind;
-  logic [1:0]            write_base;
-  logic                  write_wrap;
-  logic [3:0][3:0]       lane_bank;
-  logic [3:0]            close_bank;
-  logic [3:0]            bank_write;
-  logic [3:0][65:0]      bank_item;
+  logic [3:0]             bank_write;
+  logic [3:0][WIDTH-1:0]  bank_item;
 
-  logic [3:0][ROWS-1:0][65:0] entry;
+  logic [3:0][ROWS-1:0][WIDTH-1:0] entry;
 
-  logic [3:0]            read_bank;
-  logic [ROWS-1:0]       read_row;
-  logic [3:0]            read_behind;
-  logic [3:0][65:0]      bank_head;
-  logic [63:0]           stored_data;
-  logic [1:0]            following_flags;
-  logic [63:0]           bypass_data;
+  logic [GROUPS-1:0][3:0] read_bank;
+  logic [3:0][WIDTH-1:0]  bank_head;
+  logic [WIDTH-1:0]       stored_word;
+  logic [63:0]            stored_data;
+  logic [1:0]             following_flags;
+  logic [63:0]            bypass_data;
 
-  logic [COUNT_BITS-1:0] count;
-  logic [COUNT_BITS-1:0] count_arrived;
-  logic [COUNT_BITS-1:0] count_next;
-  logic                  empty;
-  logic                  single;
-  logic                  empty_next;
-  logic                  single_next;
-  logic                  stored_first;
-  logic                  stored_close;
-  logic                  refill;
-  logic                  refill_index;
+  logic [COUNT_BITS-1:0]  count;
+  logic [COUNT_BITS-1:0]  count_arrived;
+  logic [COUNT_BITS-1:0]  count_next;
+  logic                   empty;
+  logic                   single;
+  logic                   empty_next;
+  logic                   single_next;
+  logic                   stored_first;
+  logic                   stored_close;
+  logic                   refill;
+  logic                   refill_index;
 
   // Place the items in stream order
   // The close marker comes before the lane that close_lane names. Each
@@ -111,61 +108,47 @@ module slice_buffer
     end
   end
 
-  // Rotate the positions onto the banks
-  always_comb begin
-    logic [3:0] position_row;
-    logic [3:0] bank_row;
+  // Write and read each bank
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic [3:0]      write_bank;
+    logic [ROWS-1:0] write_row;
 
-    for (int i = 0; i < 4; i++) begin
-      position_row = lane_position[i];
-      for (int b = 0; b < 4; b++) begin
-        bank_row[b] = 1'b0;
-        for (int j = 0; j < 4; j++) begin
-          bank_row[b] |= position_row[j] & write_bank[(b - j + 4) % 4];
-        end
-      end
-      lane_bank[i] = bank_row;
-    end
-    for (int b = 0; b < 4; b++) begin
-      close_bank[b] = 1'b0;
+    // Find whether the bank takes an item in this cycle
+    always_comb begin
       bank_write[b] = 1'b0;
       for (int j = 0; j < 4; j++) begin
-        close_bank[b] |= close_position[j] & write_bank[(b - j + 4) % 4];
         bank_write[b] |= (items > 3'(j)) & write_bank[(b - j + 4) % 4];
       end
     end
-  end
 
-  // Select each bank's item from the four lanes
-  always_comb begin
-    logic [3:0]  bank_row;
-    logic [65:0] item;
-
-    for (int b = 0; b < 4; b++) begin
-      item = {close_bank[b], 65'd0};
-      for (int i = 0; i < 4; i++) begin
-        bank_row = lane_bank[i];
-        item |= {1'b0, {65{bank_row[b]}} & {lane_first[i], lane_data[i]}};
+    // Step the bank pointer by the items of the cycle, and the write row
+    // when the bank is written
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_bank <= 4'b0001;
+        write_row <= ROWS'(1);
+      end else begin
+        case (items[1:0])
+          2'd1: write_bank <= {write_bank[2:0], write_bank[3]};
+          2'd2: write_bank <= {write_bank[1:0], write_bank[3:2]};
+          2'd3: write_bank <= {write_bank[0], write_bank[3:1]};
+          default: write_bank <= write_bank;
+        endcase
+        if (bank_write[b]) begin
+          write_row <= {write_row[ROWS-2:0], write_row[ROWS-1]};
+        end
       end
-      bank_item[b] = item;
     end
-  end
 
-  // Write each entry on its own gated clock
-  for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic [ROWS-1:0] write_select;
-    logic [ROWS-1:0] read_select;
-
-    assign write_select = write_behind[b] ? {write_row[ROWS-2:0], write_row[ROWS-1]} : write_row;
-    assign read_select = read_behind[b] ? {read_row[ROWS-2:0], read_row[ROWS-1]} : read_row;
-
+    // Write each entry on its own gated clock
     for (genvar r = 0; r < ROWS; r++) begin : g_entry
-      logic        entry_clk;
-      logic [65:0] stored;
+      logic             entry_clk;
+      logic [WIDTH-1:0] stored;
 
       clk_gate u_gate (
         .clk(clk),
-        .enable(bank_write[b] & write_select[r]),
+        .enable(bank_write[b] & write_row[r]),
         .test_enable(test_enable),
         .gated_clk(entry_clk)
       );
@@ -177,58 +160,80 @@ module slice_buffer
       assign entry[b][r] = stored;
     end
 
-    // Read the bank's oldest entry
-    always_comb begin
-      bank_head[b] = '0;
-      for (int r = 0; r < ROWS; r++) begin
-        bank_head[b] |= {66{read_select[r]}} & entry[b][r];
-      end
-    end
-  end
+    // Write and read each group of bits with copies of its own
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      localparam int LOW = g * WIDTH / GROUPS;
+      localparam int HIGH = (g + 1) * WIDTH / GROUPS - 1;
 
-  // Mark the banks already passed in this row
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      write_behind[b] = 1'b0;
-      read_behind[b] = 1'b0;
-      for (int c = b + 1; c < 4; c++) begin
-        write_behind[b] |= write_bank[c];
-        read_behind[b] |= read_bank[c];
-      end
-    end
-  end
+      logic [3:0]        group_write_bank;
+      logic [ROWS-1:0]   read_row;
+      logic [3:0]        lane_select;
+      logic              close_select;
+      logic [HIGH:LOW]   group_item;
+      logic [HIGH:LOW]   group_head;
 
-  // Step the write pointers by the items of the cycle
-  assign write_base = {write_bank[3] | write_bank[2], write_bank[3] | write_bank[1]};
-  assign write_wrap = ({1'b0, write_base} + items) > 3'd3;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_bank <= 4'b0001;
-      write_row <= ROWS'(1);
-    end else begin
-      case (items[1:0])
-        2'd1: write_bank <= {write_bank[2:0], write_bank[3]};
-        2'd2: write_bank <= {write_bank[1:0], write_bank[3:2]};
-        2'd3: write_bank <= {write_bank[0], write_bank[3:1]};
-        default: write_bank <= write_bank;
-      endcase
-      if (write_wrap) begin
-        write_row <= {write_row[ROWS-2:0], write_row[ROWS-1]};
+      // Step the copies of the bank pointer and the read row
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          group_write_bank <= 4'b0001;
+          read_row <= ROWS'(1);
+        end else begin
+          case (items[1:0])
+            2'd1: group_write_bank <= {group_write_bank[2:0], group_write_bank[3]};
+            2'd2: group_write_bank <= {group_write_bank[1:0], group_write_bank[3:2]};
+            2'd3: group_write_bank <= {group_write_bank[0], group_write_bank[3:1]};
+            default: group_write_bank <= group_write_bank;
+          endcase
+          if (take & read_bank[g][b]) begin
+            read_row <= {read_row[ROWS-2:0], read_row[ROWS-1]};
+          end
+        end
       end
-    end
-  end
 
-  // Step the read pointers by one item on a take
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_bank <= 4'b0001;
-      read_row <= ROWS'(1);
-    end else if (take) begin
-      read_bank <= {read_bank[2:0], read_bank[3]};
-      if (read_bank[3]) begin
-        read_row <= {read_row[ROWS-2:0], read_row[ROWS-1]};
+      // Rotate the positions onto this bank
+      always_comb begin
+        logic [3:0] position_row;
+
+        close_select = 1'b0;
+        for (int j = 0; j < 4; j++) begin
+          close_select |= close_position[j] & group_write_bank[(b - j + 4) % 4];
+        end
+        for (int i = 0; i < 4; i++) begin
+          position_row = lane_position[i];
+          lane_select[i] = 1'b0;
+          for (int j = 0; j < 4; j++) begin
+            lane_select[i] |= position_row[j] & group_write_bank[(b - j + 4) % 4];
+          end
+        end
       end
+
+      // Select the group's item bits from the four lanes
+      always_comb begin
+        logic [WIDTH-1:0] lane_item;
+
+        for (int k = LOW; k <= HIGH; k++) begin
+          group_item[k] = (k == WIDTH - 1) & close_select;
+        end
+        for (int i = 0; i < 4; i++) begin
+          lane_item = {1'b0, lane_first[i], lane_data[i]};
+          for (int k = LOW; k <= HIGH; k++) begin
+            group_item[k] |= lane_select[i] & lane_item[k];
+          end
+        end
+      end
+
+      assign bank_item[b][HIGH:LOW] = group_item;
+
+      // Read the group's bits of the bank's oldest entry
+      always_comb begin
+        group_head = '0;
+        for (int r = 0; r < ROWS; r++) begin
+          group_head |= {(HIGH - LOW + 1){read_row[r]}} & entry[b][r][HIGH:LOW];
+        end
+      end
+
+      assign bank_head[b][HIGH:LOW] = group_head;
     end
   end
 
@@ -271,18 +276,42 @@ module slice_buffer
     end
   end
 
-  // Read the oldest entry and the flags of the one behind it
-  always_comb begin
-    logic [65:0] head_word;
+  // Read the oldest entry and the flags of the one behind it, each group
+  // with its own copy of the read bank
+  for (genvar g = 0; g < GROUPS; g++) begin : g_read
+    localparam int LOW = g * WIDTH / GROUPS;
+    localparam int HIGH = (g + 1) * WIDTH / GROUPS - 1;
 
-    stored_data = '0;
-    following_flags = '0;
-    for (int b = 0; b < 4; b++) begin
-      head_word = bank_head[b];
-      stored_data |= {64{read_bank[b]}} & head_word[63:0];
-      following_flags |= {2{read_bank[(b + 3) % 4]}} & head_word[65:64];
+    logic [HIGH:LOW] group_word;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_bank[g] <= 4'b0001;
+      end else if (take) begin
+        read_bank[g] <= {read_bank[g][2:0], read_bank[g][3]};
+      end
     end
+
+    always_comb begin
+      logic [WIDTH-1:0] head_word;
+      logic [3:0]       bank;
+
+      group_word = '0;
+      for (int b = 0; b < 4; b++) begin
+        head_word = bank_head[b];
+        bank = read_bank[g];
+        for (int k = LOW; k <= HIGH; k++) begin
+          group_word[k] |= (k < 64 ? bank[b] : bank[(b + 3) % 4]) & head_word[k];
+        end
+      end
+    end
+
+    assign stored_word[HIGH:LOW] = group_word;
   end
+
+  assign stored_data = stored_word[63:0];
+  assign following_flags = stored_word[65:64];
 
   // Take item 0 of the input register for the bypass
   always_comb begin
