@@ -295,14 +295,12 @@ module slice_buffer
 
     always_comb begin
       logic [WIDTH-1:0] head_word;
-      logic [3:0]       bank;
 
       group_word = '0;
       for (int b = 0; b < 4; b++) begin
         head_word = bank_head[b];
-        bank = read_bank[g];
         for (int k = LOW; k <= HIGH; k++) begin
-          group_word[k] |= (k < 64 ? bank[b] : bank[(b + 3) % 4]) & head_word[k];
+          group_word[k] |= (k < 64 ? read_bank[g][b] : read_bank[g][(b + 3) % 4]) & head_word[k];
         end
       end
     end
