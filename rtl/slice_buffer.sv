@@ -166,18 +166,18 @@ module slice_buffer
       localparam int HIGH = (g + 1) * WIDTH / GROUPS - 1;
 
       logic [3:0]        group_write_bank;
+      logic              row_clk;
       logic [ROWS-1:0]   read_row;
       logic [3:0]        lane_select;
       logic              close_select;
       logic [HIGH:LOW]   group_item;
       logic [HIGH:LOW]   group_head;
 
-      // Step the copies of the bank pointer and the read row
+      // Step the copy of the bank pointer by the items of the cycle
       (* keep *)
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           group_write_bank <= 4'b0001;
-          read_row <= ROWS'(1);
         end else begin
           case (items[1:0])
             2'd1: group_write_bank <= {group_write_bank[2:0], group_write_bank[3]};
@@ -185,9 +185,26 @@ module slice_buffer
             2'd3: group_write_bank <= {group_write_bank[0], group_write_bank[3:1]};
             default: group_write_bank <= group_write_bank;
           endcase
-          if (take & read_bank[g][b]) begin
-            read_row <= {read_row[ROWS-2:0], read_row[ROWS-1]};
-          end
+        end
+      end
+
+      // Step the copy of the read row on a gated clock of its own
+      // The take comes late in the cycle, and as the enable of every copy's
+      // registers it would reach 512 of them across the buffer. Each copy's
+      // clock gate takes it instead, and reset opens the gate.
+      clk_gate u_row_gate (
+        .clk(clk),
+        .enable(~rst_n | (take & read_bank[g][b])),
+        .test_enable(test_enable),
+        .gated_clk(row_clk)
+      );
+
+      (* keep *)
+      always_ff @(posedge row_clk) begin
+        if (!rst_n) begin
+          read_row <= ROWS'(1);
+        end else begin
+          read_row <= {read_row[ROWS-2:0], read_row[ROWS-1]};
         end
       end
 
