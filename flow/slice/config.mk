@@ -33,18 +33,32 @@ export SRAM_ORDER = *u_field_a* *u_field_b* *u_combine* *u_combination*
 export SRAM_ORIENTATIONS = MY R0 MY R0
 export SRAM_CHANNELS = 12 2 14
 
-# Cell region for global placement (flow/slice_macros.tcl): the packet
-# merge in a box at the east edge just north of the combination table, at
-# the returns, clear of the pin edge by the offset (um). The element buffer
-# has no region. In a band of the core's height at the west edge it left
-# 2,624 overflowed edges at global route (60% of the band), widened to
-# 77 um 3,533, and with 30 um more north of the SRAM row 40,904; placed
-# freely it left 131 (runs/slice_routing.rst).
+# Cell regions for global placement (flow/slice_macros.tcl). The packet
+# merge stands in a box at the east edge just north of the combination
+# table, at the returns, clear of the pin edge by the offset (um).
 export MERGE_REGION_OFFSET = 4
 export MERGE_REGION_WIDTH = 8
 export MERGE_REGION_Y = 44
 export MERGE_REGION_HEIGHT = 20
 export MERGE_REGION_CELLS = u_merge/*
+
+# Each bank of the element buffer stands in a box of its own (x1 y1 x2 y2
+# from the core's lower left corner, um), west of the SRAM row and north of
+# it as far as the prefix table's room at the east end, and each group of
+# its bits in a quarter of that box with its own select copies. A band of
+# the core's height at the west edge, which held every bank at once, left
+# 2,624 overflowed edges at global route (runs/slice_routing.rst); these
+# boxes keep each bank at the density that free placement gave it. The gaps
+# (um) hold the banks' clock gates and the read side, and the strip at the
+# west edge the input register. BUFFER_WIDTH and BUFFER_GROUPS follow
+# rtl/slice_buffer.sv.
+export BUFFER_WIDTH = 66
+export BUFFER_GROUPS = 4
+export BUFFER_BANK_BOXES = 3.5 0 43 57  43 0 82.2 57  3.5 57 61 96.12  61 57 119 96.12
+export BUFFER_READ_POINT = 52 57
+export BUFFER_BANK_GAP = 3
+export BUFFER_GROUP_GAP = 1.5
+export BUFFER_LABEL_FANOUT = 40
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_post_global_place.tcl
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
