@@ -17,6 +17,7 @@ if {![grt::have_routes]} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set routed [expr {[info exists ::env(SELECT_SPEF)] && $::env(SELECT_SPEF) ne ""}]
+set report_path [expr {[info exists ::env(SELECT_REPORT)] ? $::env(SELECT_REPORT) : "$::env(REPORTS_DIR)/select_nets.txt"}]
 puts "Select nets of $::env(SELECT_ODB)[expr {$routed ? " with $::env(SELECT_SPEF)" : ""}]"
 
 # Find the select registers by name, one group for each pattern
@@ -94,30 +95,39 @@ proc half_perimeter {net} {
   return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($::dbu)}]
 }
 
-# Read a net's global and detailed route lengths (um) from the router's
-# report, and stop on any line that is not understood
-proc route_lengths {net} {
-  set name [get_full_name $net]
+# Read the global and detailed route lengths (um) of some nets from the
+# router's report file, and stop on any line that is not understood. The
+# report prints a message for each net as well, which stops after 1,000.
+proc route_lengths {nets} {
+  set path [file rootname $::report_path]_lengths.txt
+  file delete $path
   utl::redirectStringBegin
-  report_wire_length -net [list $name] -global_route -detailed_route
-  set text [utl::redirectStringEnd]
-  set global ""
-  set detailed ""
-  foreach line [split $text \n] {
-    if {[regexp {GRT-0237\] Net .* global route wire length: ([0-9.]+)um} $line -> length]} {
-      set global $length
-    } elseif {[regexp {GRT-0240\] Net .* detailed route wire length: ([0-9.]+)um} $line -> length]} {
-      set detailed $length
-    } elseif {[regexp {GRT-0239\] Net .* does not have detailed route} $line]} {
-      set detailed -
-    } elseif {[string trim $line] ne "" && ![regexp {^\s*Layer \S+\s*:\s*[0-9.]+um$} $line]} {
-      error "select_nets: unread line for $name: $line"
+  report_wire_length -net [lmap net $nets {get_full_name $net}] -global_route -detailed_route -file $path
+  utl::redirectStringEnd
+  if {![file exists $path]} {
+    error "select_nets: the router wrote no length report"
+  }
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set lengths {}
+  foreach line $lines {
+    if {[regexp {^(grt|drt): (\S+) ([0-9.]+) [0-9]+$} [string trim $line] -> kind name length]} {
+      dict set lengths [string map {\\ ""} $name] $kind $length
+    } elseif {[string trim $line] ne "" && ![regexp {^tool net total_wl #pins$} [string trim $line]]} {
+      error "select_nets: unread length line: $line"
     }
   }
-  if {$global eq "" || $detailed eq ""} {
-    error "select_nets: no route length for $name"
+  set found {}
+  foreach net $nets {
+    set name [get_full_name $net]
+    if {![dict exists $lengths $name grt]} {
+      error "select_nets: no global route length for $name"
+    }
+    set detailed [expr {[dict exists $lengths $name drt] ? [dict get $lengths $name drt] : "-"}]
+    dict set found $name [list [dict get $lengths $name grt] $detailed]
   }
-  return [list $global $detailed]
+  return $found
 }
 
 # Find every pin over its slew limit
@@ -151,13 +161,32 @@ proc worst_slew {nets} {
   return $worst
 }
 
-# Measure every tree on global route parasitics, then on the extraction
+# Measure every tree's lengths, then its slews on global route parasitics
+# and on the extraction
 set trees {}
+set tree_nets {}
 dict for {pattern members} $registers {
   foreach register $members {
-    dict set trees [get_full_name $register] [select_tree $register]
+    set tree [select_tree $register]
+    dict set trees [get_full_name $register] $tree
+    lappend tree_nets {*}[lindex $tree 0]
   }
 }
+set lengths [route_lengths $tree_nets]
+
+# Take the placement estimate's Steiner length of each net from its wire
+# capacitance, as placement and the repairs before global route see it
+estimate_parasitics -placement
+set scene [sta::cmd_scene]
+set per_metre [est::wire_signal_capacitance $scene]
+foreach net $tree_nets {
+  set wire [$net wire_capacitance $scene max]
+  if {![string is double -strict $wire] || $per_metre <= 0} {
+    error "select_nets: no placement estimate for [get_full_name $net]"
+  }
+  dict set estimates [get_full_name $net] [expr {$wire / $per_metre * 1e6}]
+}
+
 estimate_parasitics -global_routing
 set violators(global) [slew_violators]
 foreach {name tree} $trees {
@@ -172,15 +201,15 @@ if {$routed} {
 }
 
 # Write one line for each register and a total for each group
-set report_path [expr {[info exists ::env(SELECT_REPORT)] ? $::env(SELECT_REPORT) : "$::env(REPORTS_DIR)/select_nets.txt"}]
 set report [open $report_path w]
-set heading [format "%-58s %4s %5s %8s %8s %6s %8s %8s %8s" register nets loads hpwl_um grt_um grt/hp drt_um grt_ps ext_ps]
+set heading [format "%-58s %4s %5s %8s %8s %8s %7s %8s %8s %8s" register nets loads hpwl_um est_um grt_um grt/est drt_um grt_ps ext_ps]
 puts $report $heading
-puts "[format %-26s group] [format "%5s %5s %9s %9s %6s %9s %7s %7s %5s %5s" regs nets hpwl_um grt_um grt/hp drt_um grt_ps ext_ps over over]"
+puts "[format %-28s group] [format "%4s %5s %8s %8s %8s %7s %8s %6s %6s %4s %4s" regs nets hpwl_um est_um grt_um grt/est drt_um grt_ps ext_ps over over]"
 dict for {pattern members} $registers {
   set count 0
   set net_count 0
   set sum_hpwl 0.0
+  set sum_estimate 0.0
   set sum_global 0.0
   set sum_detailed 0.0
   set worst(global) 0.0
@@ -191,11 +220,13 @@ dict for {pattern members} $registers {
     set name [get_full_name $register]
     lassign [dict get $trees $name] nets loads
     set hpwl 0.0
+    set estimate 0.0
     set global 0.0
     set detailed 0.0
     foreach net $nets {
       set hpwl [expr {$hpwl + [half_perimeter $net]}]
-      lassign [route_lengths $net] net_global net_detailed
+      set estimate [expr {$estimate + [dict get $estimates [get_full_name $net]]}]
+      lassign [dict get $lengths [get_full_name $net]] net_global net_detailed
       set global [expr {$global + $net_global}]
       if {$net_detailed ne "-"} {
         set detailed [expr {$detailed + $net_detailed}]
@@ -211,11 +242,12 @@ dict for {pattern members} $registers {
       }
     }
     set extracted [expr {$routed ? [format %.1f $slew(extracted,$name)] : "-"}]
-    puts $report [format "%-58s %4d %5d %8.1f %8.1f %6.2f %8s %8.1f %8s" $name [llength $nets] [llength $loads] $hpwl $global \
-      [expr {$hpwl > 0 ? $global / $hpwl : 0}] [expr {$detailed > 0 ? [format %.1f $detailed] : "-"}] $slew(global,$name) $extracted]
+    puts $report [format "%-58s %4d %5d %8.1f %8.1f %8.1f %7.2f %8s %8.1f %8s" $name [llength $nets] [llength $loads] $hpwl $estimate $global \
+      [expr {$estimate > 0 ? $global / $estimate : 0}] [expr {$detailed > 0 ? [format %.1f $detailed] : "-"}] $slew(global,$name) $extracted]
     incr count
     incr net_count [llength $nets]
     set sum_hpwl [expr {$sum_hpwl + $hpwl}]
+    set sum_estimate [expr {$sum_estimate + $estimate}]
     set sum_global [expr {$sum_global + $global}]
     set sum_detailed [expr {$sum_detailed + $detailed}]
     set worst(global) [expr {max($worst(global), $slew(global,$name))}]
@@ -223,11 +255,11 @@ dict for {pattern members} $registers {
       set worst(extracted) [expr {max($worst(extracted), $slew(extracted,$name))}]
     }
   }
-  set line [format "%-26s %5d %5d %9.1f %9.1f %6.2f %9s %7.1f %7s %5d %5s" $pattern $count $net_count $sum_hpwl $sum_global \
-    [expr {$sum_hpwl > 0 ? $sum_global / $sum_hpwl : 0}] [expr {$sum_detailed > 0 ? [format %.1f $sum_detailed] : "-"}] \
+  set line [format "%-28s %4d %5d %8.0f %8.0f %8.0f %7.2f %8s %6.1f %6s %4d %4s" $pattern $count $net_count $sum_hpwl $sum_estimate $sum_global \
+    [expr {$sum_estimate > 0 ? $sum_global / $sum_estimate : 0}] [expr {$sum_detailed > 0 ? [format %.0f $sum_detailed] : "-"}] \
     $worst(global) [expr {$routed ? [format %.1f $worst(extracted)] : "-"}] $over(global) [expr {$routed ? $over(extracted) : "-"}]]
   puts $line
   puts $report $line
 }
 close $report
-puts "Select nets: lengths in um, slews in ps at the slow corner, over = pins over their slew limit; each register in $report_path"
+puts "Select nets: lengths in um (est: placement estimate), slews in ps at the slow corner, over: pins over their slew limit; each register in $report_path"
