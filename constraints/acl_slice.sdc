@@ -84,6 +84,9 @@ if {$mode eq "func"} {
     set budget 5000
 }
 set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
+# The slice flow's last hold repair reads PORT_HOLD_MARGIN (ps) as an earlier minimum arrival at
+# the inputs (flow/slice_post_global_route.tcl), so that the input paths keep a margin for the
+# detailed route. Sign-off and every other step read 0.
+set_input_delay {*}$outside -min [expr {-[setting PORT_HOLD_MARGIN 0]}] $inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs

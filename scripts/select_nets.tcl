@@ -172,6 +172,7 @@ dict for {pattern members} $registers {
     lappend tree_nets {*}[lindex $tree 0]
   }
 }
+puts "Select trees: [dict size $trees] registers, [llength $tree_nets] nets"
 set lengths [route_lengths $tree_nets]
 
 # Take the placement estimate's Steiner length of each net from its wire

@@ -106,6 +106,16 @@ export CLEAR_CLOCK_NDR = 1
 export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 15
 
+# Global route ends with a repair of its own (flow/slice_post_global_route.tcl):
+# slew and capacitance once more with a margin (%), then hold on the input
+# paths with SLICE_PORT_HOLD_MARGIN (ps) more than the others, against the
+# 18 ps that detailed route took from them in the pass of revision 2. At
+# 25 ps the input paths kept only 10.7 ps of setup here, since their
+# registers' clocks come early at the slow corner and late at the fast one.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_post_global_route.tcl
+export SLICE_GRT_SLEW_MARGIN = 20
+export SLICE_PORT_HOLD_MARGIN = 15
+
 # Repair after routing
 # No round runs on the slice. In the pass of revision 2, round 1 changed 241
 # cells and 487 nets, and its detailed route restarted three times on
