@@ -1,5 +1,11 @@
 # After the top's global placement
 
+# Block the keep-out for placement from here on, before the scan buffers
+# plan their paths around it
+set block [ord::get_db_block]
+source $::env(FLOW_SCRIPTS)/top_regions.tcl
+odb::dbBlockage_create $block {*}[keepout_box $block $::env(KEEPOUT_SIZE) $::env(KEEPOUT_CENTER)]
+
 source $::env(FLOW_SCRIPTS)/post_global_place.tcl
 
 # Count the cells that global placement kept in their regions, then remove
@@ -32,6 +38,7 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Block the keep-out for placement from here on
-source $::env(FLOW_SCRIPTS)/top_regions.tcl
-odb::dbBlockage_create $block {*}[keepout_box $block $::env(KEEPOUT_SIZE) $::env(KEEPOUT_CENTER)]
+# Buffer the beat link along its planned wires (flow/top_link_buffers.tcl)
+if {[info exists ::env(LINK_PINS)]} {
+  source $::env(FLOW_SCRIPTS)/top_link_buffers.tcl
+}
