@@ -11,3 +11,30 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Clock nets without a non-default rule now: $cleared"
+
+# Give the planned trunk's long nets a rule of twice the width and spacing
+# of every layer (CLOCK_TRUNK_RULE_NETS), so that they keep low resistance
+# and no neighbour couples onto them. They are a few dozen nets, against
+# the thousand that the tree builder's rule had covered.
+if {[info exists ::env(CLOCK_TRUNK_RULE_NETS)]} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule clock_trunk]
+  if {$rule eq "NULL"} {
+    create_ndr -name clock_trunk -spacing *2 -width *2
+    set rule [$block findNonDefaultRule clock_trunk]
+  }
+  set ruled 0
+  foreach net [$block getNets] {
+    foreach pattern $::env(CLOCK_TRUNK_RULE_NETS) {
+      if {[string match $pattern [$net getName]]} {
+        $net setNonDefaultRule $rule
+        incr ruled
+        break
+      }
+    }
+  }
+  if {$ruled == 0} {
+    utl::error FLW 1031 "No net matches the trunk rule's patterns $::env(CLOCK_TRUNK_RULE_NETS)."
+  }
+  puts "Clock trunk nets with rule clock_trunk: $ruled"
+}

@@ -1,7 +1,8 @@
 # After the clock tree
 
-# Hang the SRAMs' clock pins on the register tree (flow/macro_clock_attach.tcl)
-if {[info exists ::env(MACRO_CLOCK_MASTERS)]} {
+# Hang the SRAMs' clock pins on the register tree (flow/macro_clock_attach.tcl),
+# unless the planned trunk gave them taps
+if {[info exists ::env(MACRO_CLOCK_MASTERS)] && ![info exists ::env(CLOCK_TRUNK_ROOT)]} {
   source $::env(FLOW_SCRIPTS)/macro_clock_attach.tcl
 }
 
@@ -11,9 +12,12 @@ if {[info exists ::env(BALANCE_BLOCK)] && $::env(BALANCE_BLOCK) ne ""} {
   source $::env(FLOW_SCRIPTS)/register_tree_balance.tcl
 }
 
-# Or delay each slice clock gate to the top's registers
-# (flow/slice_clock_delay.tcl)
-if {[info exists ::env(SLICE_DELAY_BLOCK)] && $::env(SLICE_DELAY_BLOCK) ne ""} {
+# Balance the planned trunk's taps to the slices' registers
+# (flow/clock_balance.tcl), or delay each slice clock gate to the top's
+# registers (flow/slice_clock_delay.tcl)
+if {[info exists ::env(CLOCK_TRUNK_ROOT)]} {
+  source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+} elseif {[info exists ::env(SLICE_DELAY_BLOCK)] && $::env(SLICE_DELAY_BLOCK) ne ""} {
   source $::env(FLOW_SCRIPTS)/slice_clock_delay.tcl
 }
 

@@ -14,6 +14,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   set stronger ""
   if {[regexp {^ICGx1_ASAP7_75t_([A-Z]+)$} $master -> vt]} {
     set stronger ICGx4_ASAP7_75t_$vt
+    # A slice clock gate drives the slice's clock pin, whose view gives
+    # it 42 fF: an ICGx4 left 171 ps of slew there at the slow corner
+    if {[info exists ::env(CLOCK_SLICE_GATE)] && [string match [string map {[ \\[ ] \\]} $::env(SLICE_DELAY_GATES)] [string map {\\ {}} [$inst getName]]]} {
+      set stronger $::env(CLOCK_SLICE_GATE)
+    }
   } elseif {[regexp {^AO22x1_ASAP7_75t_([A-Z]+)$} $master -> vt] && [string match *clk_mux/u_mux [$inst getName]]} {
     set stronger AO22x2_ASAP7_75t_$vt
   }
@@ -64,8 +69,12 @@ if {[info exists ::env(CLOCK_MUX_TCK_BUFFER)]} {
   puts "Clock mux tck inputs buffered: $buffered"
 }
 
-# Take the SRAMs' clock pins off the tree where the level asks for it
-# (flow/macro_clock_detach.tcl); flow/post_cts.tcl hangs them on it again
-if {[info exists ::env(MACRO_CLOCK_MASTERS)]} {
+# Build the planned trunk where the level has one (flow/clock_trunk.tcl),
+# which gives each SRAM a tap of its own. Elsewhere take the SRAMs' clock
+# pins off the tree (flow/macro_clock_detach.tcl); flow/post_cts.tcl hangs
+# them on it again.
+if {[info exists ::env(CLOCK_TRUNK_ROOT)]} {
+  source $::env(FLOW_SCRIPTS)/clock_trunk.tcl
+} elseif {[info exists ::env(MACRO_CLOCK_MASTERS)]} {
   source $::env(FLOW_SCRIPTS)/macro_clock_detach.tcl
 }
