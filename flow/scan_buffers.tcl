@@ -219,6 +219,34 @@ proc buffer_port_tree {port_name tiles leaf_master prefixes base} {
     incr level
   }
 
+  # Where the level has planned paths (SCAN_TREE_PATHS), feed the top
+  # level from a buffer at the port through the shortest free paths, with
+  # a buffer at every fork and after every SCAN_TRUNK_STEP um
+  # (flow/top_paths.tcl). A root at the level's centroid drove buffers on
+  # both sides of a slice: on the revision 2 pass's top a 192 um tile's
+  # buffer in the west column's channel reached one in the south pocket
+  # around u_slice2 with 0.65 ns of slew at its input.
+  if {[info exists ::env(SCAN_TREE_PATHS)] && $::env(SCAN_TREE_PATHS)} {
+    lassign [port_location $port] port_x port_y
+    set feed [placed_buffer $::scan_root_master ${base}_port $port_x $port_y]
+    set trunk [odb::dbNet_create $block ${base}_trunk]
+    [$feed findITerm A] connect $net
+    [$feed findITerm Y] connect $trunk
+    set ends {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend ends [[$iterm getInst] getName] [path_cell $x $y]
+      $iterm disconnect
+    }
+    path_search [path_cell $port_x $port_y]
+    lassign [path_tree $trunk $ends $::scan_trunk_step [[ord::get_db] findMaster $::scan_upper_master] ${base}_path SIGNAL] count reached
+    foreach iterm $loads {
+      $iterm connect [dict get $reached [[$iterm getInst] getName]]
+    }
+    puts "Port $port_name: [llength $sinks] sinks, buffers by level [join $counts {, }], and $count buffers on the paths from the port buffer"
+    return
+  }
+
   # Place the root at the centroid of the top level
   set sum_x 0
   set sum_y 0
@@ -267,6 +295,10 @@ set ::scan_root_master [expr {[info exists ::env(SCAN_TREE_ROOT)] ? $::env(SCAN_
 set ::scan_tree_loads [expr {[info exists ::env(SCAN_TREE_LOADS)] ? $::env(SCAN_TREE_LOADS) : 64}]
 set ::scan_trunk_step [expr {[info exists ::env(SCAN_TRUNK_STEP)] ? $::env(SCAN_TRUNK_STEP) : 80}]
 set ::scan_obstacles [obstacle_boxes]
+if {[info exists ::env(SCAN_TREE_PATHS)] && $::env(SCAN_TREE_PATHS)} {
+  source $::env(FLOW_SCRIPTS)/top_paths.tcl
+  path_grid $::env(CLOCK_TRUNK_GRID)
+}
 
 # The scan enable: the slice's levels are named leaf and branch, and any
 # further level spine1, spine2 and so on

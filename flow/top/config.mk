@@ -85,6 +85,15 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_macro_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_global_place.tcl
+# Beat link wires (flow/top_link_buffers.tcl): a buffer beside every link
+# pin of a slice, and for the east column a trunk through the west column's
+# horizontal channel and the vertical channel, with a repeater at most
+# LINK_STEP um from the last
+export LINK_PINS = link_*
+export LINK_PIN_BUFFER = BUFx4f_ASAP7_75t_R
+export LINK_TRUNK_BUFFER = BUFx8_ASAP7_75t_R
+export LINK_STEP = 80
+export LINK_PIN_GAP = 1
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export UPF_FILE = $(PROJECT_ROOT)/upf/kantele_acl.upf
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_post_pdn.tcl
@@ -94,6 +103,18 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 # cloning the mux (flow/pre_cts.tcl)
 export CLOCK_MUX_TCK_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_WIRE_LAYER = M5
+# Planned trunk (flow/clock_trunk.tcl, flow/clock_balance.tcl): the root
+# mux at the clock port, trunk buffers on a 2 um grid of the free area at
+# most 70 um apart, and the tree builder's trees below each tap, with no
+# repair of its own on the clock nets
+export CLOCK_TRUNK_ROOT = u_core_clk_mux/u_mux
+export CLOCK_TRUNK_PORT = core_clk
+export CLOCK_TRUNK_STEP = 70
+export CLOCK_TRUNK_GRID = 2
+export CLOCK_TRUNK_OTHER_NETS = tck cfg_clock
+export CLOCK_TRUNK_CTS_ARGS = -sink_clustering_enable -distance_between_buffers 60
+export CLOCK_SLICE_GATE = ICGx8DC_ASAP7_75t_R
+export CLOCK_TRUNK_RULE_NETS = clock_root_net clock_delay_net clock_trunk_*
 # The SRAMs' clock pins leave the tree while it is built and join the leaf
 # net of their nearest register after it (flow/macro_clock_detach.tcl,
 # flow/macro_clock_attach.tcl). On the tree builder's own macro tree they
@@ -163,6 +184,14 @@ export ROUTE_REPAIR_ROUNDS = 0
 # (DPL-0036, eighth build of the revision 2 pass). The slew at the
 # slices' pins stays a sign-off item.
 # export BLOCK_PIN_MAX_TRANSITION = 320
+# The repairs fix slew and capacitance to 80% of the limits. In the
+# revision 2 pass, global route's repair to the full limit left 294 slew
+# pins over it on the routed top, about 45 of them outside the beat link
+# (command data into the link register at 388 ps, the action table's
+# verdict inputs at 379 ps), since the extracted wires came out up to 17%
+# slower than global route's estimate (308 and 361 ps on the slice).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # Legalization after the global route's repair may move a cell 120 um, so
 # that a buffer that the repair put over a slice reaches a free site
 export GRT_MAX_DISPLACEMENT = 120
@@ -203,9 +232,12 @@ export SCAN_SYNC_FIRST = *stage1*
 # (flow/scan_buffers.tcl): both are constant under case analysis, so no
 # repair buffers them, and run chan's two-level enable tree left 2.1 ns of
 # slew on its trunk and 0.91 ns on scan mode's unbuffered net
-export SCAN_ENABLE_TILES = 8 32 96 192
+export SCAN_ENABLE_TILES = 8 32
 export SCAN_MODE_PORT = scan_mode
-export SCAN_MODE_TILES = 32 96 192
+export SCAN_MODE_TILES = 32
+# Above those levels both trees follow the free paths from their port
+# (flow/top_paths.tcl), on the clock trunk's grid
+export SCAN_TREE_PATHS = 1
 # Stronger leaves, upper levels and root than the slice's: on run t5's
 # tree the BUFx4 leaves gave dense element-buffer flops 336 ps and the root
 # gave its four 192 um buffers 564 ps (runs/top_shift_hold.rst)
