@@ -3,7 +3,8 @@
 source $::env(FLOW_SCRIPTS)/top_regions.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set boxes [region_boxes $block $::env(REGION_GAP) $::env(IO_STRIP) $::env(CLAMP_WIDTH) $::env(GATE_HEIGHT) $::env(GATE_PIN)]
+set link [expr {[info exists ::env(LINK_PINS)] ? [list $::env(LINK_STRIP) $::env(LINK_PINS)] : {}}]
+set boxes [region_boxes $block $::env(REGION_GAP) $::env(IO_STRIP) $::env(CLAMP_WIDTH) $::env(GATE_HEIGHT) $::env(GATE_PIN) {*}$link]
 set patterns [region_patterns $::env(REGION_WEST) $::env(REGION_EAST) $::env(REGION_NORTH) $::env(REGION_CLAMP) $::env(REGION_GATE)]
 
 # Assign each cell to the region of its unit

@@ -23,8 +23,10 @@ proc in_units {name patterns} {
 # put cells over them (it takes no fixed instance inside a region into
 # account) and legalization then scatters those cells. Each region is a
 # list of boxes: a region that a gate box overlaps (the west band beside
-# the west column) loses that box and a gap around it.
-proc region_boxes {block gap strip clamp gate_height gate_pin} {
+# the west column) loses that box and a gap around it. Where link_width is
+# given, every region also loses a strip that wide beside each slice's
+# link pins (those matching link_pins).
+proc region_boxes {block gap strip clamp gate_height gate_pin {link_width 0} {link_pins ""}} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set gap [expr {round($gap * $dbu)}]
@@ -83,6 +85,35 @@ proc region_boxes {block gap strip clamp gate_height gate_pin} {
       set kept
     }]
     dict set boxes gate$index [list $gate]
+  }
+
+  # A strip beside each slice's link pins, cut out of every region, where
+  # the link's pin buffers go after global placement
+  # (flow/top_link_buffers.tcl)
+  if {$link_width > 0} {
+    set width [expr {round($link_width * $dbu)}]
+    dict for {index box} $slices {
+      set y1 ""
+      set y2 ""
+      foreach iterm [[$block findInst u_slice$index] getITerms] {
+        if {[string match $link_pins [[$iterm getMTerm] getName]]} {
+          set pin_box [$iterm getBBox]
+          set y1 [expr {$y1 eq "" ? [$pin_box yMin] : min($y1, [$pin_box yMin])}]
+          set y2 [expr {$y2 eq "" ? [$pin_box yMax] : max($y2, [$pin_box yMax])}]
+        }
+      }
+      if {$y1 eq ""} {
+        error "regions: u_slice$index has no pin matching $link_pins"
+      }
+      set cut [list [expr {[$box xMin] - $gap - $width}] [expr {$y1 - $gap}] [$box xMin] [expr {$y2 + $gap}]]
+      set boxes [dict map {name list} $boxes {
+        set kept {}
+        foreach piece $list {
+          lappend kept {*}[box_subtract $piece $cut]
+        }
+        set kept
+      }]
+    }
   }
   return $boxes
 }

@@ -90,9 +90,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_global_place.tcl
 # horizontal channel and the vertical channel, with a repeater at most
 # LINK_STEP um from the last
 export LINK_PINS = link_*
-export LINK_PIN_BUFFER = BUFx4f_ASAP7_75t_R
+export LINK_PIN_BUFFER = BUFx2_ASAP7_75t_R
+# The regions leave a strip this wide beside the pins for the pin buffers,
+# so that their legalization pushes no unit's cell out of its region. On
+# placement without it, the link register's flops beside u_slice0's pins
+# were pushed into its clock gate box.
+export LINK_STRIP = 1.5
 export LINK_TRUNK_BUFFER = BUFx8_ASAP7_75t_R
-export LINK_STEP = 80
+export LINK_STEP = 90
 export LINK_PIN_GAP = 1
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export UPF_FILE = $(PROJECT_ROOT)/upf/kantele_acl.upf
