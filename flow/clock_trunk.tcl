@@ -8,14 +8,16 @@
 # fall into groups, each with a tap of its own:
 #   - each slice clock gate,
 #   - each SRAM, beside its clock pins,
-#   - the clock gates and the other registers of each band or pocket.
+#   - the clock gates of each tile of a band or pocket,
+#   - the other registers of each band or pocket.
 # A root buffer beside the core clock mux, which stands at the clock port,
 # drives the slice gates' taps, and through a delay line that
 # flow/clock_balance.tcl fills after the tree, every other tap. Trunk
 # buffers stand along the shortest path through the channels, at most
 # CLOCK_TRUNK_STEP um apart and at every fork. The tree builder then
-# builds each register and gate tap's own tree (CTS_ARGS gets -clk_nets),
-# and the trunk nets get a clock rule of their own.
+# builds the tree below each register tap and behind each clock gate but
+# the slices' (CTS_ARGS gets -clk_nets), and the trunk nets get a clock
+# rule of their own.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -97,7 +99,16 @@ foreach iterm [$root_net getITerms] {
     } else {
       set place channel
     }
-    set group "$place [expr {[string match ICG* $kind] ? "gates" : "registers"}]"
+    if {[string match ICG* $kind]} {
+      # Clock gates take a tap for each tile of CLOCK_GATE_TILE um, which
+      # drives them without a tree of its own. As one tap of the east band
+      # given to the tree builder, its 65 gates got a tree whose leaf
+      # buffer stood 77 um from six of them, with 172 ps of slew there.
+      set tile [expr {round($::env(CLOCK_GATE_TILE) * $dbu)}]
+      set group "$place gates [expr {($x - [$core xMin]) / $tile}],[expr {($y - [$core yMin]) / $tile}]"
+    } else {
+      set group "$place registers"
+    }
   }
   dict lappend groups $group [list $iterm $x $y]
 }
@@ -171,11 +182,11 @@ dict for {group members} $groups {
     {*}[lmap value [path_point [dict get $taps $group]] {expr {$value / double($dbu)}}]]
 }
 
-# Let the tree builder build the trees below the register and gate taps,
-# the trees behind every clock gate but the slices', and the other clocks'
+# Let the tree builder build the trees below the register taps, behind
+# every clock gate but the slices', and the other clocks'
 set tree_nets {}
 dict for {group entry} $::clock_taps {
-  if {![string match "slice *" $group] && ![string match "macro *" $group]} {
+  if {[string match "* registers" $group]} {
     lappend tree_nets [[lindex $entry 0] getName]
   }
 }
