@@ -6,10 +6,10 @@
 # 295 ps where the slice's scalar view charged nothing for the slow edge.
 # Each link pin now gets a buffer of its own just outside the slice edge,
 # and the east column is reached by a trunk of repeaters along the west
-# column's horizontal channel and the vertical channel. The buffers and the
-# nets between them are dont_touch, so that no repair moves a stage off
-# the planned path; the net from the link register to the first stages
-# stays free for the repairs.
+# column's horizontal channel and the vertical channel. The repairs may
+# still buffer or size any of these nets: on the first trial the buffers
+# and their nets were held, global route sent one net 580 um around a
+# slice, and setup missed by 962 ps on it with no repair allowed.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -59,11 +59,7 @@ set vertical_x1 [expr {[[$west_low getBBox] xMax] + $gap}]
 set vertical_x2 [expr {$east_x - $gap}]
 set vertical_x [expr {($vertical_x1 + $vertical_x2) / 2}]
 
-# Create a placed buffer between two nets. The nets that it creates, and
-# the buffers on them, are held once every connection is made; a buffer
-# on the link register's own net stays free, since the repairs may buffer
-# that net again in front of it.
-set ::link_held {}
+# Create a placed buffer between two nets
 proc link_buffer {master name x y input output} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
@@ -71,17 +67,12 @@ proc link_buffer {master name x y input output} {
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
-  if {[lsearch -exact $::link_held $input] >= 0} {
-    lappend ::link_held $inst
-  }
   return $inst
 }
 
 # Create a net between link buffers
 proc link_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  lappend ::link_held $net
-  return $net
+  return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
 # Collect the link nets and the slice pins on each
@@ -112,6 +103,10 @@ proc station_place {station x y rows columns master} {
   dict set ::link_stations $station [expr {$index + 1}]
   set pitch [expr {[$master getWidth] + 2 * [$site getWidth]}]
   if {$rows > 1} {
+    # A channel station's columns stand LINK_STATION_PITCH um apart. Packed
+    # side by side, 280 buffers took 6.5 um of the west column's channel,
+    # and their pins overflowed global route's edges there.
+    set pitch [expr {round($::env(LINK_STATION_PITCH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
     return [list [expr {$x + ($index / $rows) * $pitch}] [expr {$y - $rows * [$site getHeight] / 2 + ($index % $rows) * [$site getHeight]}]]
   }
   return [list [expr {$x - ($index % $columns) * $pitch}] [expr {$y - [$site getHeight] / 2}]]
@@ -194,10 +189,6 @@ dict for {name iterms} $nets {
     incr index
   }
 }
-# Connect the supplies first: global connection skips held cells
 global_connect
-foreach object $::link_held {
-  $object setDoNotTouch 1
-}
 set trunk_buffers [expr {[llength [$block getInsts]] - $trunk_buffers - $pin_buffers}]
 puts "Beat link: [dict size $nets] nets, $pin_buffers pin buffers ($::env(LINK_PIN_BUFFER)), $trunk_buffers trunk buffers ($::env(LINK_TRUNK_BUFFER)), channel at y [format %.1f [expr {$channel_y / double($dbu)}]] um, branch at x [format %.1f [expr {$vertical_x / double($dbu)}]] um"

@@ -96,8 +96,15 @@ export LINK_PIN_BUFFER = BUFx2_ASAP7_75t_R
 # placement without it, the link register's flops beside u_slice0's pins
 # were pushed into its clock gate box.
 export LINK_STRIP = 1.5
-export LINK_TRUNK_BUFFER = BUFx8_ASAP7_75t_R
-export LINK_STEP = 90
+# Trunk buffers stand at the channel's west mouth and at the branch point
+# in the vertical channel, with no repeater between them (161 um) nor on
+# the way to u_slice3's pins (at most 118 um). With BUFx8 repeaters every
+# 90 um, the path to u_slice3 took five stages of about 60 ps at the slow
+# corner after the link register's own 160 ps, and setup on the link
+# stood at +23 ps on global route's parasitics.
+export LINK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_R
+export LINK_STEP = 170
+export LINK_STATION_PITCH = 2.5
 export LINK_PIN_GAP = 1
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export UPF_FILE = $(PROJECT_ROOT)/upf/kantele_acl.upf
