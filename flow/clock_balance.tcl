@@ -214,8 +214,13 @@ foreach inst $drivers {
     dict set leaves [$inst getName] [list [expr {$sum / $count}] $input]
   }
 }
-set latest [tcl::mathfunc::max {*}[lmap entry [dict values $leaves] {lindex $entry 0}]]
-set earliest [tcl::mathfunc::min {*}[lmap entry [dict values $leaves] {lindex $entry 0}]]
+# The target is the leaf at CLOCK_BALANCE_PERCENTILE of the leaves' means,
+# so that one slow leaf does not delay all the others: on the second
+# trial's tree the latest leaf stood 30 ps after the next, and lining up
+# to it took 761 buffers where 353 had done on the first.
+set sorted [lsort -real [lmap entry [dict values $leaves] {lindex $entry 0}]]
+set latest [lindex $sorted [expr {min([llength $sorted] - 1, int([llength $sorted] * $::env(CLOCK_BALANCE_PERCENTILE) / 100.0))}]]
+set earliest [lindex $sorted 0]
 set added 0
 dict for {name entry} $leaves {
   lassign $entry mean input
@@ -225,6 +230,6 @@ dict for {name entry} $leaves {
     incr added $count
   }
 }
-puts [format "Clock balance: %d leaves from %.1f to %.1f ps, %d buffers ahead of them" [dict size $leaves] $earliest $latest $added]
+puts [format "Clock balance: %d leaves from %.1f to %.1f ps, lined up to %.1f ps with %d buffers ahead of them" [dict size $leaves] $earliest [lindex $sorted end] $latest $added]
 estimate_parasitics -placement
 balance_report [balance_measure] "leaves"

@@ -124,6 +124,7 @@ export CLOCK_TRUNK_PORT = core_clk
 export CLOCK_TRUNK_STEP = 70
 export CLOCK_TRUNK_GRID = 2
 export CLOCK_GATE_TILE = 32
+export CLOCK_BALANCE_PERCENTILE = 95
 export CLOCK_TRUNK_OTHER_NETS = tck cfg_clock
 export CLOCK_TRUNK_CTS_ARGS = -sink_clustering_enable -distance_between_buffers 60
 export CLOCK_SLICE_GATE = ICGx8DC_ASAP7_75t_R
