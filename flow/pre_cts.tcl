@@ -14,11 +14,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   set stronger ""
   if {[regexp {^ICGx1_ASAP7_75t_([A-Z]+)$} $master -> vt]} {
     set stronger ICGx4_ASAP7_75t_$vt
-    # A slice clock gate drives the slice's clock pin, whose view gives
-    # it 42 fF: an ICGx4 left 171 ps of slew there at the slow corner
-    if {[info exists ::env(CLOCK_SLICE_GATE)] && [string match [string map {[ \\[ ] \\]} $::env(SLICE_DELAY_GATES)] [string map {\\ {}} [$inst getName]]]} {
-      set stronger $::env(CLOCK_SLICE_GATE)
-    }
   } elseif {[regexp {^AO22x1_ASAP7_75t_([A-Z]+)$} $master -> vt] && [string match *clk_mux/u_mux [$inst getName]]} {
     set stronger AO22x2_ASAP7_75t_$vt
   }
@@ -67,6 +62,41 @@ if {[info exists ::env(CLOCK_MUX_TCK_BUFFER)]} {
     error "pre_cts.tcl: no clock mux input on tck"
   }
   puts "Clock mux tck inputs buffered: $buffered"
+}
+
+# Drive each slice's clock pin from a buffer of its own beside the pin
+# (CLOCK_SLICE_DRIVER). The slice's view gives the pin 42 fF, which in
+# the slice is a long wire to its first clock buffer. Driven by the gate,
+# the pin saw 98 ps of slew at the slow corner, and the view, which puts
+# the 42 fF at the pin, read the link's capture clock 41 ps later than
+# flat timing of the slice's own wire did.
+if {[info exists ::env(CLOCK_SLICE_DRIVER)]} {
+  set block [ord::get_db_block]
+  set pattern [string map {[ \\[ ] \\]} $::env(SLICE_DELAY_GATES)]
+  set driven 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set pin ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getMaster] ne [$inst getMaster] && [[[$iterm getInst] getMaster] isBlock]} {
+        set pin $iterm
+      }
+    }
+    if {$pin eq ""} {
+      utl::error FLW 961 "Clock gate [$inst getName] drives no slice clock pin."
+    }
+    set box [$pin getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set name [string map {\\ "" / _ [ _ ] _ . _} [$inst getName]]_driver
+    insert_buffer -buffer_cell $::env(CLOCK_SLICE_DRIVER) -net [$net getName] \
+      -location [list [expr {[$box xMin] / double($dbu) - 3.0}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] -buffer_name $name
+    [[[$block findInst $name] findITerm Y] getNet] setSigType CLOCK
+    incr driven
+  }
+  puts "Slice clock pins driven by $::env(CLOCK_SLICE_DRIVER): $driven"
 }
 
 # Build the planned trunk where the level has one (flow/clock_trunk.tcl),

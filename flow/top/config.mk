@@ -127,7 +127,7 @@ export CLOCK_GATE_TILE = 32
 export CLOCK_BALANCE_PERCENTILE = 95
 export CLOCK_TRUNK_OTHER_NETS = tck cfg_clock
 export CLOCK_TRUNK_CTS_ARGS = -sink_clustering_enable -distance_between_buffers 60
-export CLOCK_SLICE_GATE = ICGx8DC_ASAP7_75t_R
+export CLOCK_SLICE_DRIVER = BUFx24_ASAP7_75t_R
 export CLOCK_TRUNK_RULE_NETS = clock_root_net clock_delay_net clock_trunk_*
 # The SRAMs' clock pins leave the tree while it is built and join the leaf
 # net of their nearest register after it (flow/macro_clock_detach.tcl,
