@@ -93,7 +93,7 @@ if {[info exists ::env(CLOCK_SLICE_DRIVER)]} {
     set name [string map {\\ "" / _ [ _ ] _ . _} [$inst getName]]_driver
     insert_buffer -buffer_cell $::env(CLOCK_SLICE_DRIVER) -net [$net getName] \
       -location [list [expr {[$box xMin] / double($dbu) - 3.0}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] -buffer_name $name
-    [[[$block findInst $name] findITerm Y] getNet] setSigType CLOCK
+    [$pin getNet] setSigType CLOCK
     incr driven
   }
   puts "Slice clock pins driven by $::env(CLOCK_SLICE_DRIVER): $driven"
