@@ -214,10 +214,11 @@ foreach inst $drivers {
     dict set leaves [$inst getName] [list [expr {$sum / $count}] $input]
   }
 }
-# The target is the leaf at CLOCK_BALANCE_PERCENTILE of the leaves' means,
-# so that one slow leaf does not delay all the others: on the second
-# trial's tree the latest leaf stood 30 ps after the next, and lining up
-# to it took 761 buffers where 353 had done on the first.
+# The target is the leaf at CLOCK_BALANCE_PERCENTILE of the leaves' means
+# (100: the latest). Below 100 one slow leaf no longer delays the others,
+# but the leaves above the target stay late: at 95 the third trial's core
+# registers spread over 54.6 ps at the slow corner on global route's
+# parasitics, against 35.5 ps lined up to the latest on the first.
 set sorted [lsort -real [lmap entry [dict values $leaves] {lindex $entry 0}]]
 set latest [lindex $sorted [expr {min([llength $sorted] - 1, int([llength $sorted] * $::env(CLOCK_BALANCE_PERCENTILE) / 100.0))}]]
 set earliest [lindex $sorted 0]
