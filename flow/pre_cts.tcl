@@ -64,8 +64,47 @@ if {[info exists ::env(CLOCK_MUX_TCK_BUFFER)]} {
   puts "Clock mux tck inputs buffered: $buffered"
 }
 
-# Take the SRAMs' clock pins off the tree where the level asks for it
-# (flow/macro_clock_detach.tcl); flow/post_cts.tcl hangs them on it again
-if {[info exists ::env(MACRO_CLOCK_MASTERS)]} {
+# Drive each slice's clock pin from a buffer of its own beside the pin
+# (CLOCK_SLICE_DRIVER). The slice's view gives the pin 42 fF, which in
+# the slice is a long wire to its first clock buffer. Driven by the gate,
+# the pin saw 98 ps of slew at the slow corner, and the view, which puts
+# the 42 fF at the pin, read the link's capture clock 41 ps later than
+# flat timing of the slice's own wire did.
+if {[info exists ::env(CLOCK_SLICE_DRIVER)]} {
+  set block [ord::get_db_block]
+  set pattern [string map {[ \\[ ] \\]} $::env(SLICE_DELAY_GATES)]
+  set driven 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set pin ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getMaster] ne [$inst getMaster] && [[[$iterm getInst] getMaster] isBlock]} {
+        set pin $iterm
+      }
+    }
+    if {$pin eq ""} {
+      utl::error FLW 961 "Clock gate [$inst getName] drives no slice clock pin."
+    }
+    set box [$pin getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set name [string map {\\ "" / _ [ _ ] _ . _} [$inst getName]]_driver
+    insert_buffer -buffer_cell $::env(CLOCK_SLICE_DRIVER) -net [$net getName] \
+      -location [list [expr {[$box xMin] / double($dbu) - 3.0}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] -buffer_name $name
+    [$pin getNet] setSigType CLOCK
+    incr driven
+  }
+  puts "Slice clock pins driven by $::env(CLOCK_SLICE_DRIVER): $driven"
+}
+
+# Build the planned trunk where the level has one (flow/clock_trunk.tcl),
+# which gives each SRAM a tap of its own. Elsewhere take the SRAMs' clock
+# pins off the tree (flow/macro_clock_detach.tcl); flow/post_cts.tcl hangs
+# them on it again.
+if {[info exists ::env(CLOCK_TRUNK_ROOT)]} {
+  source $::env(FLOW_SCRIPTS)/clock_trunk.tcl
+} elseif {[info exists ::env(MACRO_CLOCK_MASTERS)]} {
   source $::env(FLOW_SCRIPTS)/macro_clock_detach.tcl
 }
