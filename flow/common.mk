@@ -49,16 +49,25 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 
 # Repair after routing
 # flow/post_route_repair.tcl reads the routed layout, repairs it on the
-# extracted parasitics and routes the changed nets again, in rounds until
-# no slew, capacitance or fanout violation is left. The global route's
-# estimate read the two worst nets of slice run 8 at 308 and 319 ps, the
-# extraction at 361 and 368 ps, against a limit of 320 ps. The slew margin
-# (%) covers the new nets, which the placement estimate alone sees before
-# they are routed. The slack margins are in ps.
+# extracted parasitics and routes the changed nets again, in rounds. The
+# global route's estimate read the two worst nets of slice run 8 at 308
+# and 319 ps, the extraction at 361 and 368 ps, against a limit of 320 ps.
+# The slew margin (%) covers the new nets, which the placement estimate
+# alone sees before they are routed. The slack margins are in ps. The
+# buffer budget is a share of the cells for each repair of a round.
 export ROUTE_REPAIR_ROUNDS = 2
 export ROUTE_REPAIR_SLEW_MARGIN = 10
 export ROUTE_SETUP_MARGIN = 10
 export ROUTE_HOLD_MARGIN = 10
+export ROUTE_REPAIR_BUFFER_PERCENT = 1
+# The nets of the cells that abut a changed cell stay routed. On the
+# slice of the revision 2 pass they added 537 nets to the 443 that round
+# 1 changed, its first detailed route iteration met 27,555 violations, and
+# the router stopped on no pin of theirs. A route that stops on a pin
+# without access point (DRT-1231), or that the machine ends, starts again
+# at most this many times in a round.
+export ROUTE_REPAIR_NEIGHBOURS = 0
+export ROUTE_REPAIR_ATTEMPTS = 6
 
 # Constraint and layout checks
 export CHECK_TCL = $(FLOW_SCRIPTS)/checks.tcl

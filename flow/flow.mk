@@ -37,17 +37,20 @@ slice-place:
 slice-cts:
 	$(SLICE_FLOW) cts
 
-# After detailed route, a session of its own repairs the routed slice on
-# its extracted parasitics and routes the changed nets again
-# (flow/post_route_repair.tcl). Its database, 5_4_route_repair.odb, then
-# stands in for 5_route.odb, which the final stage reads.
+# After detailed route, the repair stage repairs the routed slice on its
+# extracted parasitics and routes the changed nets again, in rounds of
+# sessions of their own (flow/post_route_repair.tcl). Its database,
+# 5_4_route_repair.odb, then stands in for 5_route.odb, which the final
+# stage reads.
+ROUTE_REPAIR_SCRIPTS = $(PROJECT_ROOT)/flow/post_route_repair.tcl $(PROJECT_ROOT)/flow/route_extract.tcl
+
 slice-route:
 	$(SLICE_FLOW) route
 	$(MAKE) slice-route-repair
 
 slice-route-repair: $(SLICE_RESULTS)/5_4_route_repair.odb
 
-$(SLICE_RESULTS)/5_4_route_repair.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(PROJECT_ROOT)/flow/post_route_repair.tcl
+$(SLICE_RESULTS)/5_4_route_repair.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(ROUTE_REPAIR_SCRIPTS)
 	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
 	cp $@ $(SLICE_RESULTS)/5_route.odb
 
@@ -116,7 +119,7 @@ top-route: top-cts
 
 top-route-repair: $(TOP_RESULTS)/5_4_route_repair.odb
 
-$(TOP_RESULTS)/5_4_route_repair.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(PROJECT_ROOT)/flow/post_route_repair.tcl
+$(TOP_RESULTS)/5_4_route_repair.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(ROUTE_REPAIR_SCRIPTS)
 	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
 	cp $@ $(TOP_RESULTS)/5_route.odb
 
