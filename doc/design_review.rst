@@ -283,13 +283,16 @@ their best figure and what limits it.
        build on the new tree (P5).
      - not run on a routed build
    * - P3
-     - see runs/slice_closure.rst
+     - open, routed clean
      - Slice setup -115.9 ps and 339 slew pins on the element buffer's
        select nets, whose routed wire exceeded global route's estimate.
      - Each bank keeps its own write row and each bit group its own read
        row and bank pointer copies, kept apart in synthesis and bounded
-       with their bank in placement.
-     - ``scripts/select_nets.tcl``, the slice's sign-off
+       with their bank in placement. At global route no select pin is over
+       its limit, the routed lengths stand 23 to 38% above the estimate,
+       and setup reads +42.3 ps after global route's repair; detailed route
+       ends clean. Sign-off of this slice has not finished.
+     - ``scripts/select_nets.tcl``, runs/slice_closure.rst
    * - P4
      - open
      - Flat timing missed setup by 295.4 ps on the beat link into
@@ -341,9 +344,13 @@ their best figure and what limits it.
        1.14% at peak (runs/top_grid.rst).
      - ``make ir-estimate``; sign-off's ir check (not run on the new grid)
    * - P9
-     - see runs/route_repair.rst
-     - No repair round ran after routing at either level.
-     - A scripted round on the routed database (flow/post_route_repair.tcl).
+     - open
+     - No repair round ran after routing at either level: one top round
+       left 341 routing violations, and the slice's stopped at DRT-1231.
+     - Each round repairs and routes in sessions of their own, a stopped
+       route starts again on the named pins' nets, and the route runs its
+       normal iterations. The slice's first round was not brought to its
+       end, so convergence is not shown.
      - runs/route_repair.rst
    * - P10
      - partly closed
