@@ -71,7 +71,7 @@ SRAMs rest on their typical-only views and are estimates.
 | Line and branch coverage | 90% each | 100% and 100% | `make ci` (coverage) | 3c088d6 |
 | Mutants caught, top draw | 26 of 30, and 14 of 20 in control | 26 of 30 and 20 of 20 on the draw of the restructured merge; survivors 0, 9, 20 and 26, explained in runs/mutants.rst | `make mutants` | 0f8fdf9 |
 | Control outputs known after reset, RTL | every one | every one, 1,000 samples of the top's RTL in Icarus, and the slice's | `python3 scripts/four_state_sim.py --level kantele_acl --rtl` (and `--level acl_slice`) | 27610cc |
-| Slice cells at synthesis | estimate 24,000 | 31,545, of which 10,513 flops, at `PREFIX_ENTRIES` = 20 | `make signoff` at 6dad04d (sign-off figure `synth_cells`) | 6dad04d |
+| Slice cells at synthesis | estimate 24,000 | 32,522 with the element buffer's select copies (31,545 at 6dad04d, of which 10,513 flops), at `PREFIX_ENTRIES` = 20 | the slice flow's synthesis report, runs/slice_closure.rst | 72bc689 |
 | Top cells at synthesis | estimate 14,000, ceiling 28,000 | 18,903 by the flow's synthesis report with the restructured merge, the isolation copies and the dispatcher's count choices (17,024 at 6dad04d, where sign-off counted 17,017) | `make top-synth`, runs/revision2_closure.rst | 0f8fdf9 |
 | Scan chains | each at most 1,500 flops | 36: top 4 x 988 to 990, slice 8 x 1,308 to 1,315, each slice chain through its scan-out gate (flow stitching) | `make signoff` at 6dad04d, flow reports | 6dad04d |
 | Slice global route | no overflow | 0 overflowed edges (50.04% used) | `make signoff` at 6dad04d, runs/revision2_pass.rst | 6dad04d |
