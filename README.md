@@ -138,9 +138,9 @@ Open:
 - Sign-off of both levels, flat timing, the routed IR on the new grid and
   the repair after routing (P9, runs/route_repair.rst) wait for that build;
   every item of the last whole runs stands in signoff/pending.
-- The block has more cells than the customer's 110,000 (4 slices of about
-  31,500 and a top of 18,903 at synthesis); `PREFIX_ENTRIES` = 20 is the
-  lowest accepted value.
+- The block has 148,991 cells at synthesis (4 x 32,522 + 18,903, the
+  flows' reports), above the customer's 110,000; `PREFIX_ENTRIES` = 20 is
+  the lowest accepted value.
 - Mutants 0, 9, 20 and 26 survive, each without an effect at the ports
   (runs/mutants.rst).
 
