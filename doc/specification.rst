@@ -1240,7 +1240,10 @@ cells mainly by the element buffer's 8,448 flops and its read multiplexer,
 and the top loses the four element buffers and links that it held. The
 measured counts are the flow's synthesis in the full pass of revision 2
 (slice at commit 8b2488b, top at commit abee3ad), read by ``make
-slice-cell-count`` and ``make top-cell-count``.
+slice-cell-count`` and ``make top-cell-count``, and the flows' synthesis
+reports of the closure's RTL (slice at 72bc689, top at 0f8fdf9). The
+partition and die stay as frozen; the slice's select copies add about 3%
+to its cells.
 
 .. list-table::
    :header-rows: 1
@@ -1261,15 +1264,17 @@ slice-cell-count`` and ``make top-cell-count``.
    * - Slice cells
      -
      - 24,000 (30,000 to 36,000 planned)
-     - 31,545, of which 10,513 flops
+     - 32,522 with the element buffer's select copies (31,545 at 6dad04d,
+       of which 10,513 flops)
    * - Top cells
      -
      - 14,000 (about 16,000 planned)
-     - 17,017, of which 3,970 flops
+     - 18,903 with the registered merge grant, the isolation copies and the
+       dispatcher's count choices (17,017 at 6dad04d, of which 3,970 flops)
    * - Block cells
      - 4 x slice + top
      - 110,000 (136,000 to 160,000 planned)
-     - 143,197
+     - 148,991 (143,197 at 6dad04d)
    * - Slice SRAM area
      - 3 x 351.12 + 702.24 um2
      - 1,755.6 um2
