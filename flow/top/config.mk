@@ -115,34 +115,40 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 # cloning the mux (flow/pre_cts.tcl)
 export CLOCK_MUX_TCK_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_WIRE_LAYER = M5
-# Planned trunk (flow/clock_trunk.tcl, flow/clock_balance.tcl): the root
-# mux at the clock port, trunk buffers on a 2 um grid of the free area at
-# most 70 um apart, and the tree builder's trees below each tap, with no
-# repair of its own on the clock nets
+# Planned trunk (flow/clock_trunk.tcl): the root mux at the clock port, a
+# tap for each slice clock gate, each SRAM, each 32 um tile of clock gates
+# and the registers of each band, pocket and channel, and trunk buffers on
+# a 2 um grid of the free area at most 70 um apart. The tree builder builds
+# only the trees below the register taps, behind the top's own clock gates
+# and of cfg_clock and tck, with its stock arguments but
+# -repair_clock_nets, whose wire repeaters had landed on the old tree's
+# long nets (wire3147, 323.7 ps of slew). The trunk's long nets get a rule
+# of twice the width and spacing (flow/clock_ndr.tcl).
 export CLOCK_TRUNK_ROOT = u_core_clk_mux/u_mux
 export CLOCK_TRUNK_PORT = core_clk
 export CLOCK_TRUNK_STEP = 70
 export CLOCK_TRUNK_GRID = 2
 export CLOCK_GATE_TILE = 32
-export CLOCK_BALANCE_PERCENTILE = 100
 export CLOCK_TRUNK_OTHER_NETS = tck cfg_clock
 export CLOCK_TRUNK_CTS_ARGS = -sink_clustering_enable -distance_between_buffers 60
-export CLOCK_SLICE_DRIVER = BUFx24_ASAP7_75t_R
 export CLOCK_TRUNK_RULE_NETS = clock_root_net clock_delay_net clock_trunk_*
-# The SRAMs' clock pins leave the tree while it is built and join the leaf
-# net of their nearest register after it (flow/macro_clock_detach.tcl,
-# flow/macro_clock_attach.tcl). On the tree builder's own macro tree they
-# were clocked 180 to 330 ps before the registers that write them
-# (trial tv3: merge to the reorder buffer's write data -239 ps).
+export CLOCK_SLICE_DRIVER = BUFx24_ASAP7_75t_R
+# After the tree every tap, then every leaf, is delayed to the slices'
+# registers, taken as each slice's clock pin plus the middle of its view's
+# shortest and longest clock tree path (flow/clock_balance.tcl), with
+# buffers of SLICE_DELAY_STEP ps. The gates are found by SLICE_DELAY_GATES
+# and the slices by SLICE_DELAY_BLOCK.
+export CLOCK_BALANCE_PERCENTILE = 100
+# The trunk gives every SRAM a tap beside its clock pins. The SRAMs'
+# masters and clock pins below serve the flow without the trunk, where the
+# pins leave the tree while it is built and join the leaf net of their
+# nearest register after it (flow/macro_clock_detach.tcl,
+# flow/macro_clock_attach.tcl): in the revision 2 pass the register file's
+# write clock then hung on a leaf that the tree reached through wire
+# buffers from a tap near the die's centre, and its inputs missed hold by
+# 71 ps at the fast corner.
 export MACRO_CLOCK_MASTERS = fakeram_256x128 fakeregfile_64x64
 export MACRO_CLOCK_PINS = clk wclk rclk
-# On the routed slice's views the tree builder leaves the top's registers
-# about 205 ps after the slices' own. A line of the tree's buffers goes
-# ahead of each slice clock gate after the tree, as many as that takes
-# (flow/slice_clock_delay.tcl, about 23.6 ps each at the slow corner).
-# Taking buffers off the register tree's root instead
-# (flow/register_tree_balance.tcl, BALANCE_BLOCK) moved only the ungated
-# registers and broke hold into the gated ones in the revision 2 pass.
 export SLICE_DELAY_BLOCK = acl_slice
 export SLICE_DELAY_BLOCK_CLOCK = core_clk
 export SLICE_DELAY_CLOCK = core_clk
