@@ -69,6 +69,12 @@ The select trees at global route (``scripts/select_nets.tcl`` on
    u_buffer/*write_row*          128   141     1439     1462     1866    1.28   166.7    0
    u_buffer/read_bank*            16    52     1821     2275     2800    1.23   213.4    0
 
+.. image:: ../doc/images/acl_slice_closure_6_final.png
+
+The routed slice (scripts/layout_picture.tcl on its 6_final.odb): the four
+bank boxes fill the rows above the SRAM row, with their select copies in
+each box's quarters.
+
 Global route's lengths stand 23 to 38% above the placement estimate, and no
 select pin is over its slew limit at global route. The sign-off of this
 routed slice was started in the same folder; its verdict is not part of
