@@ -71,9 +71,9 @@ The select trees at global route (``scripts/select_nets.tcl`` on
 
 .. image:: ../doc/images/acl_slice_closure_6_final.png
 
-The routed slice (scripts/layout_picture.tcl on its 6_final.odb): the four
-bank boxes fill the rows above the SRAM row, with their select copies in
-each box's quarters.
+The routed slice (scripts/layout_picture.tcl on its 6_final.odb): the
+element buffer's banks fill the rows above the SRAM row, whose four macros
+stand along the south and east core edges.
 
 Global route's lengths stand 23 to 38% above the placement estimate, and no
 select pin is over its slew limit at global route. The sign-off of this
