@@ -189,6 +189,41 @@ dict for {name iterms} $nets {
     incr index
   }
 }
+# Give the slices' other inputs a pin buffer each as well
+# (SLICE_PIN_BUFFERS), driven by their own nets, which the repairs then
+# buffer to the pin buffers' slew limit. Their nets come from the north
+# pocket and the ports, and the repairs saw no limit at the slice pins:
+# on the third trial's global route the register port's BIST start
+# reached u_slice0 through 129 fF from one BUFx24, and flat timing missed
+# setup by 394.5 ps there, where the hierarchical run met it.
+set other_buffers 0
+if {[info exists ::env(SLICE_PIN_BUFFERS)]} {
+  foreach inst $slices {
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      set matched 0
+      foreach pattern $::env(SLICE_PIN_BUFFERS) {
+        if {[string match $pattern $name]} {
+          set matched 1
+        }
+      }
+      if {!$matched || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set x [expr {[[$inst getBBox] xMin] - $gap - [$pin_master getWidth]}]
+      set net [$iterm getNet]
+      $iterm disconnect
+      set output [link_net slice_pin_net_$other_buffers]
+      lassign [station_place [$inst getName] $x $pin_y 1 2 $pin_master] x y
+      link_buffer $pin_master slice_pin_buffer_$other_buffers $x $y $net $output
+      $iterm connect $output
+      incr other_buffers
+    }
+  }
+}
+
 global_connect
-set trunk_buffers [expr {[llength [$block getInsts]] - $trunk_buffers - $pin_buffers}]
-puts "Beat link: [dict size $nets] nets, $pin_buffers pin buffers ($::env(LINK_PIN_BUFFER)), $trunk_buffers trunk buffers ($::env(LINK_TRUNK_BUFFER)), channel at y [format %.1f [expr {$channel_y / double($dbu)}]] um, branch at x [format %.1f [expr {$vertical_x / double($dbu)}]] um"
+set trunk_buffers [expr {[llength [$block getInsts]] - $trunk_buffers - $pin_buffers - $other_buffers}]
+puts "Beat link: [dict size $nets] nets, $pin_buffers pin buffers ($::env(LINK_PIN_BUFFER)), $trunk_buffers trunk buffers ($::env(LINK_TRUNK_BUFFER)), channel at y [format %.1f [expr {$channel_y / double($dbu)}]] um, branch at x [format %.1f [expr {$vertical_x / double($dbu)}]] um; $other_buffers pin buffers on the slices' other inputs"

@@ -106,6 +106,7 @@ export LINK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_R
 export LINK_STEP = 170
 export LINK_STATION_PITCH = 2.5
 export LINK_PIN_GAP = 1
+export SLICE_PIN_BUFFERS = rst_n bist_start scan_in*
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export UPF_FILE = $(PROJECT_ROOT)/upf/kantele_acl.upf
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_post_pdn.tcl
