@@ -189,11 +189,12 @@ dict for {name iterms} $nets {
     incr index
   }
 }
+
 # Give the slices' other inputs a pin buffer each as well
 # (SLICE_PIN_BUFFERS), driven by their own nets, which the repairs then
 # buffer to the pin buffers' slew limit. Their nets come from the north
 # pocket and the ports, and the repairs saw no limit at the slice pins:
-# on the third trial's global route the register port's BIST start
+# on the third trial's global route the BIST controller's start
 # reached u_slice0 through 129 fF from one BUFx24, and flat timing missed
 # setup by 394.5 ps there, where the hierarchical run met it.
 set other_buffers 0
