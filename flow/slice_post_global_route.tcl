@@ -13,12 +13,21 @@ proc reroute_changes {name} {
 # nets that its earlier repair_design had already passed. In the pass of
 # revision 2 they left 30 select net pins over the slew limit here, and the
 # extraction of the routed slice read the select nets' worst slews 7 to 39%
-# above this stage's estimate (scripts/select_nets.tcl), so the repair
-# keeps SLICE_GRT_SLEW_MARGIN (%) below the limits.
+# above this stage's estimate (scripts/select_nets.tcl), and a lane data net
+# from the input register 45%, so the repair keeps SLICE_GRT_SLEW_MARGIN (%)
+# below the limits.
 estimate_parasitics -global_routing
 set margin $::env(SLICE_GRT_SLEW_MARGIN)
 log_cmd repair_design -slew_margin $margin -cap_margin $margin -verbose
 reroute_changes post_slice_repair_design
+
+# Repair setup once more with a wider margin
+# The write paths from the input register through the lane positions, whose
+# nets cross the buffer, lost 61 ps from this stage's estimate in detailed
+# route, against a margin of 40 ps for the stage's own repair.
+estimate_parasitics -global_routing
+log_cmd repair_timing -setup -setup_margin $::env(SLICE_GRT_SETUP_MARGIN) -skip_last_gasp -verbose
+reroute_changes post_slice_repair_setup
 
 # Repair hold on the input ports with a margin of their own
 # The input registers and the chains' first flops stand on late branches of

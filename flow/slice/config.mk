@@ -107,13 +107,18 @@ export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 15
 
 # Global route ends with a repair of its own (flow/slice_post_global_route.tcl):
-# slew and capacitance once more with a margin (%), then hold on the input
-# paths with SLICE_PORT_HOLD_MARGIN (ps) more than the others, against the
-# 18 ps that detailed route took from them in the pass of revision 2. At
-# 25 ps the input paths kept only 10.7 ps of setup here, since their
-# registers' clocks come early at the slow corner and late at the fast one.
+# slew and capacitance once more with a margin (%), setup with a wider
+# margin (ps), then hold on the input paths with SLICE_PORT_HOLD_MARGIN (ps)
+# more than the others, against the 18 ps that detailed route took from
+# them in the pass of revision 2. At 25 ps the input paths kept only 10.7 ps
+# of setup here, since their registers' clocks come early at the slow corner
+# and late at the fast one. With a slew margin of 20% and no second setup
+# repair, the routed slice missed setup by 12.6 ps on the lane positions'
+# write paths, which lost 61 ps against this stage, and a lane data net
+# reached 352 ps of slew against 242 ps here.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_post_global_route.tcl
-export SLICE_GRT_SLEW_MARGIN = 20
+export SLICE_GRT_SLEW_MARGIN = 35
+export SLICE_GRT_SETUP_MARGIN = 65
 export SLICE_PORT_HOLD_MARGIN = 15
 
 # Repair after routing
