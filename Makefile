@@ -9,6 +9,7 @@ include flow/flow.mk
 -include flow/offon.mk
 include flow/handoff.mk
 include flow/test.mk
+include flow/power.mk
 
 SIGNOFF_OUT = build/signoff
 CHECK_CORES ?= $(shell nproc)
