@@ -38,9 +38,9 @@ SRAM_PLAN_MW = {"fakeram7_256x32": 1.5, "fakeram_256x64": 2.5, "fakeram_256x128"
 
 # Workloads: the bench's run and the window whose activity counts
 WORKLOADS = {
-    "peak": {"test": "workload", "window": "steady"},
-    "typical": {"test": "short_packets", "window": "steady"},
-    "off": {"test": "power", "window": "off"},
+    "peak": {"test": "workload", "window": "steady", "label": "peak"},
+    "typical": {"test": "short_packets", "window": "steady", "label": "typical"},
+    "off": {"test": "power", "window": "off", "label": "off period"},
 }
 
 # Rows of the table: level, mode, workload and what is linked
@@ -61,8 +61,14 @@ def say(text):
         print(text, flush=True)
 
 
+FAILED = threading.Event()
+
+
 def fail(text):
-    say("FAIL power-table: " + text)
+    # Report only the first failure, since stopping the other steps makes them fail as well
+    if not FAILED.is_set():
+        FAILED.set()
+        say("FAIL power-table: " + text)
     for process in list(RUNNING):
         process.kill()
     sys.exit(1)
@@ -527,6 +533,10 @@ def collect_margin(log_path):
 
 
 # Table writing
+def shown(path):
+    return os.path.relpath(path, ROOT) if path.startswith(ROOT + os.sep) else path
+
+
 def rst_table(title, header, rows):
     lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
@@ -545,14 +555,20 @@ def write_outputs(results, runs, top_ir, slice_ir, margin, out_dir, sources):
     for result in results:
         run = runs[result["workload"]]
         test = WORKLOADS[result["workload"]]["test"]
-        power_rows.append([f"``{result['level']}``", f"``{result['mode']}``", f"{result['workload']} (``test={test}``)",
-                           f"{run['cycles']:,}", f"{run['elements_per_cycle']:.2f}", f"{run['verdicts_per_cycle']:.2f}",
+        power_rows.append([f"``{result['level']}``", f"``{result['mode']}``",
+                           f"{WORKLOADS[result['workload']]['label']} (``test={test}``)", f"{run['cycles']:,}",
+                           f"{run['elements_per_cycle']:.2f}", f"{run['verdicts_per_cycle']:.2f}",
                            f"{result['cells']:.2f}", f"{result['srams']:.2f}", f"{result['total']:.2f}",
                            f"{result['plan']:.1f}", f"{result['annotated_pct']:.2f}% of {result['pins']:,}"])
-        records.append(["power", result["level"], result["mode"], result["workload"], test, run["cycles"],
-                        f"{run['elements_per_cycle']:.3f}", f"{run['verdicts_per_cycle']:.3f}",
-                        f"{result['cells']:.3f}", f"{result['srams']:.3f}", f"{result['total']:.3f}",
-                        f"{result['plan']:.1f}", result["pins"], result["annotated"], f"{result['annotated_pct']:.2f}"])
+        where = ["power", result["level"], result["mode"], result["workload"]]
+        for quantity, value in [("test", test), ("window_cycles", run["cycles"]),
+                                ("elements_per_cycle", f"{run['elements_per_cycle']:.3f}"),
+                                ("verdicts_per_cycle", f"{run['verdicts_per_cycle']:.3f}"),
+                                ("cells_mw", f"{result['cells']:.3f}"), ("sram_liberty_mw", f"{result['srams']:.3f}"),
+                                ("total_mw", f"{result['total']:.3f}"), ("sram_plan_mw", f"{result['plan']:.1f}"),
+                                ("pins", result["pins"]), ("annotated_pins", result["annotated"]),
+                                ("annotated_pct", f"{result['annotated_pct']:.2f}")]:
+            records.append(where + [quantity, value])
 
     # Parts of the block in func
     blocks = {result["workload"]: result for result in results if result["linked"] == "block"}
@@ -563,12 +579,14 @@ def write_outputs(results, runs, top_ir, slice_ir, margin, out_dir, sources):
             result = blocks.get(workload)
             if result is None:
                 values.append("not run")
-            elif part in SLICES:
-                values.append(f"{result['slices'][part]:.2f}")
+                continue
+            if part in SLICES:
+                value = result["slices"][part]
             else:
-                values.append(f"{result['top_cells' if part == 'top cells' else 'top_srams']:.2f}")
+                value = result["top_cells"] if part == "top cells" else result["top_srams"]
+            values.append(f"{value:.2f}")
+            records.append(["part", "kantele_acl", "func", workload, part.replace(" ", "_") + "_mw", f"{value:.3f}"])
         part_rows.append([f"``{part}``" if part in SLICES else part] + values)
-        records.append(["part", "kantele_acl", "func", part, "", "", "", "", "", "", "", "", "", "", ""] + values)
 
     # Static drop at peak from sign-off, and its scaling to 1.25 times peak
     scaled = {(net["level"], net["net"]): net for net in margin["nets"]}
@@ -576,31 +594,32 @@ def write_outputs(results, runs, top_ir, slice_ir, margin, out_dir, sources):
     for ir in (top_ir, slice_ir):
         if not ir["rails"]:
             drop_rows.append([f"``{ir['level']}``", "every rail", ir["state"], "", "", margin["state"]])
-            records.append(["ir_peak", ir["level"], "func", "peak"] + [""] * 11 + ["", ir["state"]])
+            records.append(["ir_peak", ir["level"], "func", "peak", "drop_pct", ir["state"]])
         for rail in ir["rails"]:
             net = scaled.get((ir["level"], rail["rail"]))
             drop_rows.append([f"``{ir['level']}``", f"``{rail['rail']}``", f"{rail['drop_pct']:.2f}",
                               f"{rail['limit_pct']:.2f}", f"``{rail['where']}``",
                               f"{net['scaled_pct']:.2f}" if net else "not run"])
-            records.append(["ir_peak", ir["level"], "func", "peak"] + [""] * 11 +
-                           [rail["rail"], f"{rail['drop_pct']:.4f}", f"{net['scaled_pct']:.4f}" if net else "not run"])
+            records.append(["ir_peak", ir["level"], "func", "peak", f"{rail['rail']}_drop_pct",
+                            f"{rail['drop_pct']:.4f}"])
+            records.append(["ir_scaled", ir["level"], "func", f"{margin['factor']:g} x peak",
+                            f"{rail['rail']}_drop_pct", f"{net['scaled_pct']:.4f}" if net else "not run"])
     rail_rows = []
     for rail in margin["rails"]:
         rail_rows.append([f"``{rail['rail']}``", f"{rail['scaled_pct']:.2f}", f"{rail['limit_pct']:.2f}",
                           "pass" if rail["verdict"] == "ok" else "fail"])
-        records.append(["ir_scaled", "both", "func", f"{margin['factor']:g} x peak"] + [""] * 11 +
-                       [rail["rail"], "", f"{rail['scaled_pct']:.4f}"])
+        records.append(["ir_rail", "both", "func", f"{margin['factor']:g} x peak", f"{rail['rail']}_drop_pct",
+                        f"{rail['scaled_pct']:.4f}"])
     if not margin["rails"]:
         rail_rows.append(["every rail", margin["state"], "3.00", margin["state"]])
-        records.append(["ir_scaled", "both", "func", "1.25 x peak"] + [""] * 11 + ["", "", margin["state"]])
+        records.append(["ir_rail", "both", "func", "1.25 x peak", "drop_pct", margin["state"]])
 
     with open(csv_path, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["kind", "level", "mode", "workload", "test", "cycles", "elements_per_cycle",
-                         "verdicts_per_cycle", "cells_mw", "sram_liberty_mw", "total_mw", "sram_plan_mw", "pins",
-                         "annotated_pins", "annotated_pct", "part_or_rail", "peak", "typical_or_scaled"])
+        writer.writerow(["table", "level", "mode", "workload", "quantity", "value"])
         writer.writerows(records)
 
+    # Write the tables and what their figures rest on
     lines = ["Power at TT from OpenSTA on the routed netlists and parasitics of both levels, with the",
              "activity of the bench on the same netlists over each workload's window. Figures through the",
              "SRAMs rest on their typical-only views and are estimates. Written by scripts/power_table.py",
@@ -609,6 +628,9 @@ def write_outputs(results, runs, top_ir, slice_ir, margin, out_dir, sources):
                        ["Level", "Mode", "Workload", "Window (cycles)", "Elements a cycle", "Verdicts a cycle",
                         "Cells (mW)", "SRAMs by Liberty (mW, estimate)", "Total (mW)", "SRAMs for IR, planned (mW)",
                         "Annotated pins"], power_rows)
+    sums = [f"{result['level']} {WORKLOADS[result['workload']]['label']} {result['total'] + result['plan']:.2f} mW"
+            for result in results if result["mode"] == "func"]
+    lines += ["With the plan's SRAM figures added, the totals in func read " + ", ".join(sums) + ".", ""]
     lines += rst_table("Parts of the block in func at TT (mW)", ["Part", "Peak", "Typical"], part_rows)
     lines += rst_table("Static drop at peak from sign-off, and scaled to 1.25 times peak",
                        ["Level", "Rail", "At peak (%)", "Level's share (%)", "Worst instance", "1.25 x peak (%)"],
@@ -617,8 +639,16 @@ def write_outputs(results, runs, top_ir, slice_ir, margin, out_dir, sources):
                        ["Rail", "Drop (%)", "Limit (%)", "Result"], rail_rows)
     for ir in (top_ir, slice_ir):
         if ir.get("power_mw") is not None:
-            lines.append(f"Sign-off's drop of ``{ir['level']}`` rests on its own power figure, "
-                         f"{ir['power_mw']:.2f} mW ({ir['power_text']}).")
+            basis = ir["power_text"].split(" on the ", 1)[-1]
+            lines.append(f"Sign-off's drop of ``{ir['level']}`` rests on its power check's {ir['power_mw']:.2f} mW "
+                         f"({basis}).")
+    for ir in (top_ir, slice_ir):
+        if not ir["rails"]:
+            lines.append(f"The drop of ``{ir['level']}`` is {ir['state']}: no ir check in {shown(ir['source'])}.")
+    if margin["state"] == "not run":
+        lines.append(f"The drop at 1.25 times peak is not run: no {shown(margin['source'])}.")
+    else:
+        lines.append(f"The scaled drops are those of {shown(margin['source'])}.")
     with open(rst_path, "w") as handle:
         handle.write("\n".join(lines).rstrip() + "\n")
     return rst_path, csv_path
@@ -655,7 +685,8 @@ def main():
     if shutil.which("sta") is None:
         fail("no sta on the path")
     files = {
-        "top_netlist": need(args.top_netlist, "top netlist"), "slice_netlist": need(args.slice_netlist, "slice netlist"),
+        "top_netlist": need(args.top_netlist, "top netlist"),
+        "slice_netlist": need(args.slice_netlist, "slice netlist"),
         "top_spef": need(args.top_spef, "top parasitics"), "slice_spef": need(args.slice_spef, "slice parasitics"),
         "slice_lib": need(args.slice_lib, "slice typical Liberty"),
     }
@@ -667,7 +698,8 @@ def main():
     binary = build_simulation(files["top_netlist"], files["slice_netlist"], out, args.threads, args.build_timeout)
     runs = {}
     analyses = []
-    with ThreadPoolExecutor(max_workers=args.threads) as pool:
+    pool = ThreadPoolExecutor(max_workers=args.threads)
+    try:
         simulations = {pool.submit(simulate, name, binary, plusargs[name], WORKLOADS[name]["window"], out,
                                    args.sim_timeout): name for name in WORKLOADS}
         for job in as_completed(simulations):
@@ -683,6 +715,10 @@ def main():
                     scope = f"{run['scope']}/{slice_instance}" if row[3] == "slice" else run["scope"]
                     analyses.append((row, pool.submit(analyse, row, files, run, scope, out, args.sta_timeout)))
         done = {row: job.result() for row, job in analyses}
+    except SystemExit:
+        pool.shutdown(wait=True, cancel_futures=True)
+        raise
+    pool.shutdown()
     results = [done[row] for row in ANALYSES]
 
     # Check the annotated share of every row
@@ -704,7 +740,7 @@ def main():
     say(f"ir: 1.25 times peak {margin['state']}, {drops or margin['source']}")
 
     # Write the table
-    sources = [os.path.relpath(path, ROOT) if path.startswith(ROOT + os.sep) else path for path in files.values()]
+    sources = [shown(path) for path in files.values()]
     rst, table = write_outputs(results, runs, top_ir, slice_ir, margin, out, sources)
     say(f"table: {rst} and {table}")
     for result in results:
