@@ -828,11 +828,21 @@ module acl_dispatch
     end
   end
 
+  // Arm the checks once a reset has acted, since registers start at random
+  // values in simulation and checks_armed alone starts known
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that no count wraps
   // Each count moves by a few steps a cycle, so a wrap in either direction
   // leaves it above its bound.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int s = 0; s < 4; s++) begin
         entry_count_bound: assert (32'(count[s]) <= ELEMENT_ENTRIES);
         credit_count_bound: assert (32'(credit_count[s]) <= QUEUE_DEPTH);

@@ -220,9 +220,19 @@ module acl_merge
     end
   end
 
+  // Arm the checks once a reset has acted, since registers start at random
+  // values in simulation and checks_armed alone starts known
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the bypass head registers against the queue
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       bypass_ready_exact: assert (bypass_ready == (count != '0));
       if (bypass_ready) begin
         bypass_tag_exact: assert (queue_head_tag == queue_head[FIELDS-1 -: TAG_BITS]);

@@ -281,9 +281,19 @@ module acl_packet_queue
     head_status[STATUS_RAIL_FAIL] = head_fail;
   end
 
+  // Arm the checks once a reset has acted, since registers start at random
+  // values in simulation and checks_armed alone starts known
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the head registers against the entries
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       head_ready_exact: assert (head_ready == ((|(head_select & done)) && count != 4'd0));
       if (head_ready) begin
         head_tag_exact: assert (head_tag == stay_tag);

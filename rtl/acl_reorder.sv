@@ -126,9 +126,19 @@ module acl_reorder
     .rdata(rdata)
   );
 
+  // Arm the checks once a reset has acted, since registers start at random
+  // values in simulation and checks_armed alone starts known
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the head tags and that the head is held once
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       head_tags_apart: assert (head_next_tag == head_tag + TAG_BITS'(1) && head_after_tag == head_tag + TAG_BITS'(2));
       head_held_once: assert (!(written[head_tag] && arrival_head));
     end
