@@ -188,8 +188,9 @@ exception is given in *Timing constraints*.
    * - ``shift``
      - block and slice
      - ``tck`` 10 ns, at the slice on the ``core_clk`` port
-     - ``scan_mode`` and ``scan_en`` high, every port 4 ns of 10 ns at the
-       block and 5 ns at the slice
+     - ``scan_mode`` and ``scan_en`` high, ``core_rst_n``, ``cfg_rst_n``
+       and ``tap_trst_n`` held inactive (high) through the shift, every
+       port 4 ns of 10 ns at the block and 5 ns at the slice
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs loaded as given in
 *Kantele-ACL integration*, Port electrical.

@@ -4,24 +4,24 @@ acl_slice,bench_steady_end_ns,12047
 acl_slice,bench_steady_start_ns,8199
 acl_slice,bench_sustained_elements_per_kcycle,4000
 acl_slice,bench_sustained_packets_per_kcycle,1000
-acl_slice,bench_verdict_latency_over_n_max,14
+acl_slice,bench_verdict_latency_over_n_max,15
 acl_slice,bench_very_long_list_127_elements_per_kcycle,4000
 acl_slice,bench_very_long_list_63_elements_per_kcycle,4000
 acl_slice,bench_very_long_list_elements_per_kcycle,3469
 acl_slice,bench_very_long_list_mix_108_elements_per_kcycle,3545
 acl_slice,bench_very_long_list_mix_118_elements_per_kcycle,3469
-acl_slice,cell_area_um2,7129.68
+acl_slice,cell_area_um2,7309.07
 acl_slice,core_area_um2,14808.4
 acl_slice,die_area_um2,15353.5
 acl_slice,excepted_endpoints,0
 acl_slice,exceptions,2
-acl_slice,hold_slack_ns,-0.005616
+acl_slice,hold_slack_ns,0.011089
 acl_slice,period_ns,0.96
-acl_slice,power_mw,27.5789
-acl_slice,setup_slack_ns,-0.115875
-acl_slice,synth_cells,31545
-acl_slice,timed_endpoints,42894
-acl_slice,wire_length_um,515065
+acl_slice,power_mw,28.3081
+acl_slice,setup_slack_ns,0.012188
+acl_slice,synth_cells,32518
+acl_slice,timed_endpoints,45582
+acl_slice,wire_length_um,445765
 kantele_acl,bench_long_list_elements_per_kcycle,4000
 kantele_acl,bench_steady_end_ns,12047
 kantele_acl,bench_steady_start_ns,8199
