@@ -171,6 +171,13 @@ export SLICE_DELAY_STEP = 23.6
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export REPAIR_BUFFER_PERCENT = 40
 export TNS_END_PERCENT = 5
+# Keep the planned buffers: the link's, the slices' pin buffers and the
+# trunks of the scan trees. On the first top build on the closed slice,
+# repair_timing's unbuffering took two slice pin buffers off after the
+# tree, and one scan input of u_slice2 then took 1,065 ps of slew through
+# 127 um of wire that no limit covered, since the slice's views carry none
+# at their pins (setup -303.6 ps at global route).
+export SKIP_BUFFER_REMOVAL = 1
 # Delay lines ahead of tck's register tree and the cfg tree
 # (flow/clock_delay.tcl), at about 24 ps a buffer at the slow corner: the
 # test data registers stood 756 ps ahead of the shift mean in run chan. On
