@@ -283,16 +283,19 @@ their best figure and what limits it.
        build on the new tree (P5).
      - not run on a routed build
    * - P3
-     - open, routed clean
+     - closed
      - Slice setup -115.9 ps and 339 slew pins on the element buffer's
        select nets, whose routed wire exceeded global route's estimate.
      - Each bank keeps its own write row and each bit group its own read
        row and bank pointer copies, kept apart in synthesis and bounded
-       with their bank in placement. At global route no select pin is over
-       its limit, the routed lengths stand 23 to 38% above the estimate,
-       and setup reads +42.3 ps after global route's repair; detailed route
-       ends clean. Sign-off of this slice has not finished.
-     - ``scripts/select_nets.tcl``, runs/slice_closure.rst
+       with their bank in placement. The routed select trees stand 23 to
+       38% above global route's estimate, so global route's own repair
+       keeps slew and capacitance 35% inside the limits and repairs setup
+       to a 65 ps margin. The slice's sign-off run at 672c659 passes:
+       setup +12.2 ps at SS, hold +11.1 ps at FF, no pin over its slew
+       limit (worst 285.9 ps against 320 at SS).
+     - ``signoff run signoff/acl_slice.toml`` (SIGNOFF PASS),
+       ``scripts/select_nets.tcl``, runs/slice_closure.rst
    * - P4
      - open
      - Flat timing missed setup by 295.4 ps on the beat link into
