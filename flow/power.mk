@@ -24,6 +24,10 @@ POWER_DIR ?= $(BUILD)/power
 POWER_THREADS ?= 3
 POWER_MIN_ANNOTATED ?= 95
 
+# Levels whose rows are analysed (kantele_acl, acl_slice), and the cycles of each steady window
+POWER_LEVELS ?= kantele_acl,acl_slice
+POWER_WINDOW_CYCLES ?= 1000
+
 # An activity scope other than the bench's dut, which must fail the annotation bar
 POWER_SCOPE ?=
 
@@ -35,6 +39,7 @@ power-table:
 	  --top-spef $(POWER_TOP_SPEF) --slice-spef $(POWER_SLICE_SPEF) --slice-lib $(POWER_SLICE_LIB) \
 	  --ir-top $(POWER_IR_TOP) --ir-slice $(POWER_IR_SLICE) --ir-margin $(POWER_IR_MARGIN) \
 	  --out $(POWER_DIR) --threads $(POWER_THREADS) --min-annotated $(POWER_MIN_ANNOTATED) \
+	  --levels $(POWER_LEVELS) --window-cycles $(POWER_WINDOW_CYCLES) \
 	  $(if $(POWER_SCOPE),--scope $(POWER_SCOPE)) \
 	  ; echo $$? > $(POWER_DIR)/power_table.rc ) 2>&1 | tee $(POWER_DIR)/power_table.log
 	test "$$(cat $(POWER_DIR)/power_table.rc)" = 0

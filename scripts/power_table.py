@@ -26,6 +26,7 @@ WRAPPER = "power_table_tb"
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 MIN_ANNOTATED_PCT = 95.0
 MIN_WINDOW_CYCLES = 300
+STEADY_WINDOW_CYCLES = 1000
 BUILD_TIMEOUT_S = 4 * 3600
 SIM_TIMEOUT_S = 3 * 3600
 STA_TIMEOUT_S = 2 * 3600
@@ -37,10 +38,13 @@ LARGE_CPP_BYTES = 10 << 20
 SRAM_PLAN_MW = {"fakeram7_256x32": 1.5, "fakeram_256x64": 2.5, "fakeram_256x128": 4.0, "fakeregfile_64x64": 1.5}
 
 # Workloads: the bench's run and the window whose activity counts
+# A steady window is cut to its first cycles (STEADY_WINDOW_CYCLES by default), since the
+# traffic repeats and the activity file's length sets OpenSTA's run time. The off period is
+# taken whole.
 WORKLOADS = {
-    "peak": {"test": "workload", "window": "steady", "label": "peak"},
-    "typical": {"test": "short_packets", "window": "steady", "label": "typical"},
-    "off": {"test": "power", "window": "off", "label": "off period"},
+    "peak": {"test": "workload", "window": "steady", "label": "peak", "capped": True},
+    "typical": {"test": "short_packets", "window": "steady", "label": "typical", "capped": True},
+    "off": {"test": "power", "window": "off", "label": "off period", "capped": False},
 }
 
 # Rows of the table: level, mode, workload and what is linked
@@ -211,81 +215,93 @@ def build_simulation(top_netlist, slice_netlist, build, threads, timeout):
     main = need(os.path.join(ROOT, "scripts", "power_table.cpp"), "simulation main")
     obj = os.path.join(sim, "obj")
     binary = os.path.join(obj, "power_sim")
-    stamp = os.path.join(sim, "build.key")
-    version = subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout
-    key = key_of([top_netlist, slice_netlist, package, wrapper, main] + kit + models + bench, version,
-                 inspect.getsource(simulation_cells), inspect.getsource(build_simulation))
-    if reusable(stamp, key, [binary]):
-        say(f"sim: reusing {binary}, built from the same netlists and sources")
-        return binary
-    if os.path.exists(stamp):
-        os.remove(stamp)
-    if os.path.isdir(obj):
-        shutil.rmtree(obj)
-    copies, cells = simulation_cells([top_netlist, slice_netlist], sim)
-
-    # Leave the kit's models untraced
-    # A file whose tracing is off also stops tracing in every instance that it declares, so
-    # the bench, which declares the dut, stays traced.
     config = os.path.join(sim, "trace.vlt")
-    with open(config, "w") as handle:
-        handle.write("`verilator_config\n")
-        for path in kit:
-            handle.write(f'tracing_off -file "{path}"\n')
-
-    # Verilate the bench on the netlists
+    copies = [os.path.join(sim, f"{level}_power.v") for level in ("kantele_acl", "acl_slice")]
+    cells = os.path.join(sim, "cells_power.v")
     sources = [package] + copies + [cells] + kit + models + bench + [wrapper]
     command = ["verilator", "--cc", "--exe", main, "--timing", "--trace", "--trace-underscore",
                "--timescale", "1ns/1ps", "--output-split-cfuncs", "20000",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-ZERODLY",
                "--top-module", WRAPPER, "--Mdir", obj, "-o", "power_sim", config] + sources
-    say(f"sim: verilating the bench on both netlists, log {sim}/verilate.log")
-    code, _, elapsed = run_logged(command, os.path.join(sim, "verilate.log"), timeout,
-                                  echo=lambda line: line.startswith(("%Error", "- Verilator:")))
-    if code != 0:
-        fail(f"Verilator could not read the netlists and the bench, log {sim}/verilate.log")
-    say(f"sim: verilated in {elapsed / 60:.1f} min")
+    version = subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout
 
-    # Compile the large files without optimization
+    # Verilate once for the same netlists, sources and command
+    # The verilated model has a stamp of its own, so that a compile that stopped resumes
+    # where it ended instead of verilating again.
+    verilated = os.path.join(sim, "verilate.key")
+    verilate_key = key_of([top_netlist, slice_netlist, package, wrapper, main] + kit + models + bench, version,
+                          inspect.getsource(simulation_cells), *command)
+    if reusable(verilated, verilate_key, [os.path.join(obj, f"V{WRAPPER}.mk")]):
+        say(f"sim: reusing the verilated model in {obj}, from the same netlists, sources and command")
+    else:
+        for path in (verilated, os.path.join(sim, "build.key")):
+            if os.path.exists(path):
+                os.remove(path)
+        if os.path.isdir(obj):
+            shutil.rmtree(obj)
+        simulation_cells([top_netlist, slice_netlist], sim)
+
+        # Leave the kit's models untraced
+        # A file whose tracing is off also stops tracing in every instance that it declares, so
+        # the bench, which declares the dut, stays traced.
+        with open(config, "w") as handle:
+            handle.write("`verilator_config\n")
+            for path in kit:
+                handle.write(f'tracing_off -file "{path}"\n')
+
+        say(f"sim: verilating the bench on both netlists, log {sim}/verilate.log")
+        code, _, elapsed = run_logged(command, os.path.join(sim, "verilate.log"), timeout,
+                                      echo=lambda line: line.startswith(("%Error", "- Verilator:")))
+        if code != 0:
+            fail(f"Verilator could not read the netlists and the bench, log {sim}/verilate.log")
+        say(f"sim: verilated in {elapsed / 60:.1f} min")
+        with open(verilated, "w") as handle:
+            handle.write(verilate_key + "\n")
+
+    # Compile in one pass, the large files without optimization
     # GCC takes about an hour to optimize the bench's test coroutine at -O1, and the bench's
-    # code sets no pace. The precompiled headers are built first at the flags of the other
-    # files, and the large files are compiled without them.
+    # code sets no pace. The large files also skip the precompiled headers, which are built at
+    # the flags of the other files. Their flags are private, so that the headers that they
+    # depend on keep the common flags.
     large = sorted(name for name in os.listdir(obj)
                    if name.endswith(".cpp") and os.path.getsize(os.path.join(obj, name)) > LARGE_CPP_BYTES)
-    make = ["make", "-C", obj, "-f", f"V{WRAPPER}.mk"]
-    flags = ["OPT_FAST=-O1", "OPT_SLOW=-O0", "OPT_GLOBAL=-O1"]
-    steps = [("headers", make + flags + [f"V{WRAPPER}__pch.h.fast.gch", f"V{WRAPPER}__pch.h.slow.gch"])]
+    makefile = os.path.join(obj, "power_table.mk")
+    lines = ["# Written by scripts/power_table.py", f"include V{WRAPPER}.mk",
+             "OPT_FAST = -O1", "OPT_SLOW = -O0", "OPT_GLOBAL = -O1"]
     for name in large:
-        size = os.path.getsize(os.path.join(obj, name)) >> 20
-        steps.append((f"{name} ({size} MB) at -O0",
-                      make + ["OPT_FAST=-O0", "OPT_SLOW=-O0", "VK_PCH_I_FAST=", "VK_PCH_I_SLOW=", name[:-4] + ".o"]))
-    steps.append((f"the rest at -O1 with {threads} jobs", make + ["-j", str(threads)] + flags + ["power_sim"]))
+        target = name[:-4] + ".o"
+        lines += [f"{target}: private OPT_FAST = -O0", f"{target}: private OPT_SLOW = -O0",
+                  f"{target}: private VK_PCH_I_FAST =", f"{target}: private VK_PCH_I_SLOW ="]
+    with open(makefile, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    stamp = os.path.join(sim, "build.key")
+    key = key_of([makefile], verilate_key, version)
+    if reusable(stamp, key, [binary]):
+        say(f"sim: reusing {binary}, built from the same verilated model")
+        return binary
+    if os.path.exists(stamp):
+        os.remove(stamp)
+    sizes = ", ".join(f"{name} ({os.path.getsize(os.path.join(obj, name)) >> 20} MB)" for name in large)
+    say(f"sim: compiling with {threads} jobs at -O1, {sizes or 'no large file'} at -O0")
     log = os.path.join(sim, "compile.log")
-    open(log, "w").close()
-    for what, command in steps:
-        say(f"sim: compiling {what}")
-        code, lines, seconds = run_logged(command, log + ".step", timeout)
-        with open(log, "a") as handle:
-            handle.write("\n".join(lines) + "\n")
-        if code != 0:
-            fail(f"the simulation did not compile ({what}), log {log}")
-        say(f"sim: compiled {what} in {seconds / 60:.1f} min")
-    os.remove(log + ".step")
-    if not os.path.exists(binary):
-        fail(f"no {binary} after the compile, log {log}")
+    code, _, elapsed = run_logged(["make", "-C", obj, "-f", "power_table.mk", "-j", str(threads), "power_sim"],
+                                  log, timeout)
+    if code != 0 or not os.path.exists(binary):
+        fail(f"the simulation did not compile, log {log}")
+    say(f"sim: compiled in {elapsed / 60:.1f} min")
     with open(stamp, "w") as handle:
         handle.write(key + "\n")
     return binary
 
 
-def simulate(name, binary, plusargs, window, build, timeout):
+def simulate(name, binary, plusargs, window, cycle_limit, build, timeout):
     """Run one workload and return its windowed activity and the counts of the window."""
     run_dir = os.path.join(build, "sim", name)
     os.makedirs(run_dir, exist_ok=True)
     vcd = os.path.join(build, f"{name}.vcd")
     log = os.path.join(run_dir, "bench.log")
     stamp = os.path.join(run_dir, "run.key")
-    key = key_of([binary], *plusargs, window)
+    key = key_of([binary], *plusargs, window, cycle_limit)
     if reusable(stamp, key, [vcd, log]):
         say(f"[{name}] reusing {vcd}, from the same simulation and plusargs")
         lines = open(log).read().splitlines()
@@ -293,8 +309,10 @@ def simulate(name, binary, plusargs, window, build, timeout):
         for path in (stamp, vcd):
             if os.path.exists(path):
                 os.remove(path)
-        command = [binary] + plusargs + [f"+power_window={window}", f"+power_vcd={vcd}"]
-        say(f"[{name}] simulating {' '.join(plusargs)} on the netlists, window {window}")
+        command = [binary] + plusargs + [f"+power_window={window}", f"+power_cycles={cycle_limit}",
+                                         f"+power_vcd={vcd}"]
+        limit = f", at most {cycle_limit} cycles" if cycle_limit else ""
+        say(f"[{name}] simulating {' '.join(plusargs)} on the netlists, window {window}{limit}")
         code, lines, elapsed = run_logged(command, log, timeout, cwd=ROOT, prefix=f"[{name}] ",
                                           echo=lambda line: line.startswith(("POWER", "BENCH", "FIGURE", "[")))
         say(f"[{name}] simulation ended after {elapsed / 60:.1f} min with code {code}")
@@ -314,6 +332,8 @@ def simulate(name, binary, plusargs, window, build, timeout):
         fail(f"[{name}] no activity window was seen ({start} to {end} ps), log {log}")
     if cycles < MIN_WINDOW_CYCLES:
         fail(f"[{name}] the window holds {cycles} cycles, fewer than {MIN_WINDOW_CYCLES}")
+    if cycle_limit and cycles != cycle_limit:
+        fail(f"[{name}] the window holds {cycles} cycles, wanted {cycle_limit}: the bench's window is shorter")
     with open(stamp, "w") as handle:
         handle.write(key + "\n")
     figures = {match.group(1): int(match.group(2))
@@ -410,10 +430,8 @@ def analyse(row, files, run, scope, build, timeout):
     log = os.path.join(build, "sta", name + ".log")
     os.makedirs(os.path.dirname(log), exist_ok=True)
     env = dict(os.environ)
-    env.update({"POWER_LEVEL": linked, "POWER_MODE": mode, "POWER_VCD": run["vcd"], "POWER_SCOPE": scope,
-                "POWER_TOP_NETLIST": files["top_netlist"], "POWER_SLICE_NETLIST": files["slice_netlist"],
-                "POWER_TOP_SPEF": files["top_spef"], "POWER_SLICE_SPEF": files["slice_spef"],
-                "POWER_SLICE_LIB": files["slice_lib"]})
+    env.update({"POWER_LEVEL": linked, "POWER_MODE": mode, "POWER_VCD": run["vcd"], "POWER_SCOPE": scope})
+    env.update({"POWER_" + key.upper(): path for key, path in files.items()})
     command = ["sta", "-no_init", "-exit", "-threads", "1", os.path.join(ROOT, "scripts", "power_table.tcl")]
     say(f"[{name}] OpenSTA: {linked} in {mode}, activity {os.path.basename(run['vcd'])} under {scope}")
     code, lines, elapsed = run_logged(command, log, timeout, env=env, prefix=f"[{name}] ",
@@ -545,7 +563,7 @@ def rst_table(title, header, rows):
     return lines + [""]
 
 
-def write_outputs(results, runs, top_ir, slice_ir, margin, out_dir, sources):
+def write_outputs(results, runs, irs, margin, out_dir, sources):
     csv_path = os.path.join(out_dir, "power_table.csv")
     rst_path = os.path.join(out_dir, "power_table.rst")
     records = []
@@ -591,7 +609,7 @@ def write_outputs(results, runs, top_ir, slice_ir, margin, out_dir, sources):
     # Static drop at peak from sign-off, and its scaling to 1.25 times peak
     scaled = {(net["level"], net["net"]): net for net in margin["nets"]}
     drop_rows = []
-    for ir in (top_ir, slice_ir):
+    for ir in irs:
         if not ir["rails"]:
             drop_rows.append([f"``{ir['level']}``", "every rail", ir["state"], "", "", margin["state"]])
             records.append(["ir_peak", ir["level"], "func", "peak", "drop_pct", ir["state"]])
@@ -631,18 +649,19 @@ def write_outputs(results, runs, top_ir, slice_ir, margin, out_dir, sources):
     sums = [f"{result['level']} {WORKLOADS[result['workload']]['label']} {result['total'] + result['plan']:.2f} mW"
             for result in results if result["mode"] == "func"]
     lines += ["With the plan's SRAM figures added, the totals in func read " + ", ".join(sums) + ".", ""]
-    lines += rst_table("Parts of the block in func at TT (mW)", ["Part", "Peak", "Typical"], part_rows)
+    if blocks:
+        lines += rst_table("Parts of the block in func at TT (mW)", ["Part", "Peak", "Typical"], part_rows)
     lines += rst_table("Static drop at peak from sign-off, and scaled to 1.25 times peak",
                        ["Level", "Rail", "At peak (%)", "Level's share (%)", "Worst instance", "1.25 x peak (%)"],
                        drop_rows)
     lines += rst_table("Static drop of each rail at 1.25 times peak, both levels added",
                        ["Rail", "Drop (%)", "Limit (%)", "Result"], rail_rows)
-    for ir in (top_ir, slice_ir):
+    for ir in irs:
         if ir.get("power_mw") is not None:
             basis = ir["power_text"].split(" on the ", 1)[-1]
             lines.append(f"Sign-off's drop of ``{ir['level']}`` rests on its power check's {ir['power_mw']:.2f} mW "
                          f"({basis}).")
-    for ir in (top_ir, slice_ir):
+    for ir in irs:
         if not ir["rails"]:
             lines.append(f"The drop of ``{ir['level']}`` is {ir['state']}: no ir check in {shown(ir['source'])}.")
     if margin["state"] == "not run":
@@ -669,6 +688,10 @@ def main():
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--min-annotated", type=float, default=MIN_ANNOTATED_PCT,
                         help="lowest share of annotated pins, in percent, for every row")
+    parser.add_argument("--levels", default="kantele_acl,acl_slice",
+                        help="levels whose rows are analysed, kantele_acl and acl_slice by default")
+    parser.add_argument("--window-cycles", type=int, default=STEADY_WINDOW_CYCLES,
+                        help="cycles of the peak and typical windows, 0 for the bench's whole window")
     parser.add_argument("--scope", help="activity scope to read instead of the bench's dut, a bad input")
     parser.add_argument("--build-timeout", type=int, default=BUILD_TIMEOUT_S)
     parser.add_argument("--sim-timeout", type=int, default=SIM_TIMEOUT_S)
@@ -681,15 +704,26 @@ def main():
         if os.path.exists(os.path.join(out, name)):
             os.remove(os.path.join(out, name))
 
-    # Check the tool and the routed views of both levels
+    # Pick the rows of the chosen levels and the workloads that they need
+    levels = [level for level in args.levels.split(",") if level]
+    unknown = [level for level in levels if level not in ("kantele_acl", "acl_slice")]
+    if unknown or not levels:
+        fail(f"unknown levels '{args.levels}', use kantele_acl, acl_slice or both")
+    rows = [row for row in ANALYSES if row[0] in levels]
+    workloads = [name for name in WORKLOADS if any(row[2] == name for row in rows)]
+    say(f"rows: {len(rows)} of {', '.join(levels)}, workloads {', '.join(workloads)}")
+
+    # Check the tool and the routed views, the top's netlist for the bench in every case
     if shutil.which("sta") is None:
         fail("no sta on the path")
     files = {
         "top_netlist": need(args.top_netlist, "top netlist"),
         "slice_netlist": need(args.slice_netlist, "slice netlist"),
-        "top_spef": need(args.top_spef, "top parasitics"), "slice_spef": need(args.slice_spef, "slice parasitics"),
-        "slice_lib": need(args.slice_lib, "slice typical Liberty"),
+        "slice_spef": need(args.slice_spef, "slice parasitics"),
     }
+    if "kantele_acl" in levels:
+        files["top_spef"] = need(args.top_spef, "top parasitics")
+        files["slice_lib"] = need(args.slice_lib, "slice typical Liberty")
     for key, path in files.items():
         say(f"input: {key.replace('_', ' ')} {path}")
     plusargs, period, slice_instance = bench_runs()
@@ -700,8 +734,9 @@ def main():
     analyses = []
     pool = ThreadPoolExecutor(max_workers=args.threads)
     try:
-        simulations = {pool.submit(simulate, name, binary, plusargs[name], WORKLOADS[name]["window"], out,
-                                   args.sim_timeout): name for name in WORKLOADS}
+        simulations = {pool.submit(simulate, name, binary, plusargs[name], WORKLOADS[name]["window"],
+                                   args.window_cycles if WORKLOADS[name]["capped"] else 0, out,
+                                   args.sim_timeout): name for name in workloads}
         for job in as_completed(simulations):
             name = simulations[job]
             run = runs[name] = job.result()
@@ -710,7 +745,7 @@ def main():
                 f"{run['cycles']} cycles, {run['elements_per_cycle']:.2f} elements and "
                 f"{run['verdicts_per_cycle']:.2f} verdicts a cycle, {os.path.getsize(run['vcd']) >> 20} MB "
                 f"of activity under {run['scope']}")
-            for row in ANALYSES:
+            for row in rows:
                 if row[2] == name:
                     scope = f"{run['scope']}/{slice_instance}" if row[3] == "slice" else run["scope"]
                     analyses.append((row, pool.submit(analyse, row, files, run, scope, out, args.sta_timeout)))
@@ -719,7 +754,7 @@ def main():
         pool.shutdown(wait=True, cancel_futures=True)
         raise
     pool.shutdown()
-    results = [done[row] for row in ANALYSES]
+    results = [done[row] for row in rows]
 
     # Check the annotated share of every row
     low = [result for result in results if result["annotated_pct"] < args.min_annotated]
@@ -729,11 +764,11 @@ def main():
     if low:
         fail(f"{len(low)} of {len(results)} rows have less than {args.min_annotated:g}% of their pins annotated")
 
-    # Collect the static drop of both levels
-    top_ir = collect_ir(args.ir_top, "kantele_acl")
-    slice_ir = collect_ir(args.ir_slice, "acl_slice")
+    # Collect the static drop of the chosen levels
+    reports = {"kantele_acl": args.ir_top, "acl_slice": args.ir_slice}
+    irs = [collect_ir(reports[level], level) for level in ("kantele_acl", "acl_slice") if level in levels]
     margin = collect_margin(args.ir_margin)
-    for ir in (top_ir, slice_ir):
+    for ir in irs:
         drops = ", ".join(f"{rail['rail']} {rail['drop_pct']:.3f}%" for rail in ir["rails"])
         say(f"ir: {ir['level']} at peak {ir['state']}, {drops or ir['source']}")
     drops = ", ".join(f"{rail['rail']} {rail['scaled_pct']:.3f}%" for rail in margin["rails"])
@@ -741,7 +776,7 @@ def main():
 
     # Write the table
     sources = [shown(path) for path in files.values()]
-    rst, table = write_outputs(results, runs, top_ir, slice_ir, margin, out, sources)
+    rst, table = write_outputs(results, runs, irs, margin, out, sources)
     say(f"table: {rst} and {table}")
     for result in results:
         say(f"  {result['level']:<12} {result['mode']:<9} {result['workload']:<8} {result['total']:8.2f} mW "
