@@ -272,8 +272,10 @@ def build_simulation(top_netlist, slice_netlist, build, threads, timeout):
         target = name[:-4] + ".o"
         lines += [f"{target}: private OPT_FAST = -O0", f"{target}: private OPT_SLOW = -O0",
                   f"{target}: private VK_PCH_I_FAST =", f"{target}: private VK_PCH_I_SLOW ="]
-    with open(makefile, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+    text = "\n".join(lines) + "\n"
+    if not os.path.exists(makefile) or open(makefile).read() != text:
+        with open(makefile, "w") as handle:
+            handle.write(text)
     stamp = os.path.join(sim, "build.key")
     key = key_of([makefile], verilate_key, version)
     if reusable(stamp, key, [binary]):
@@ -408,14 +410,22 @@ def parse_instances(text, names, where):
 
 
 def parse_annotation(text, where):
-    """Read the pins annotated from the activity file and those left to a default."""
+    """Read the pins annotated from the activity file and those left to a default.
+
+    OpenSTA leaves out a source that annotated no pin, so a missing vcd line counts as none,
+    while the report must still count the pins left to a default.
+    """
     counts = {}
     for line in text.splitlines():
         match = re.match(r"^\s*(\w+)\s+(\d+)\s*$", line)
         if match:
             counts[match.group(1)] = int(match.group(2))
-    if "unannotated" not in counts or "vcd" not in counts:
-        fail(f"no vcd and unannotated pin counts in the annotation report of {where}: {text[:300]!r}")
+        elif line.strip():
+            fail(f"unparsed line in the annotation report of {where}: {line}")
+    if "unannotated" not in counts and "vcd" not in counts:
+        fail(f"no vcd or unannotated pin count in the annotation report of {where}: {text[:300]!r}")
+    counts.setdefault("vcd", 0)
+    counts.setdefault("unannotated", 0)
     return counts
 
 
@@ -464,7 +474,7 @@ def analyse(row, files, run, scope, build, timeout):
                    "total": total - sum(slices.values())}
     else:
         counted = {"cells": total - all_srams, "srams": all_srams, "total": total}
-    pins = counts["vcd"] + counts["unannotated"]
+    pins = sum(counts.values())
     result = {
         "name": name, "level": level, "mode": mode, "workload": workload, "linked": linked, "groups": groups,
         "slices": slices, "top_srams": top_srams, "top_cells": total - sum(slices.values()) - top_srams,
