@@ -3,17 +3,17 @@ Hand-off power table
 
 The power table for the DPU's top-level owner was run on the routed
 netlists and parasitics of the full pass at 6dad04d (``6_final.v`` and
-``6_final.spef`` of both levels), with the IR reports of the same pass::
+``6_final.spef`` of both levels, linked into the build folder), with the IR
+reports of the same pass::
 
-   make power-table \
-     POWER_IR_TOP=.../signoff/kantele_acl/report.json \
-     POWER_IR_SLICE=.../signoff/acl_slice/report.json \
-     POWER_IR_MARGIN=.../reports/ir_margin.log
+   make power-table POWER_IR_TOP=PASS/signoff/kantele_acl/report.json \
+     POWER_IR_SLICE=PASS/signoff/acl_slice/report.json \
+     POWER_IR_MARGIN=PASS/reports/ir_margin.log
 
-The three paths name the pass's own ``build/signoff`` and ``build/reports``
-folders, since the build folder of the run holds no sign-off. The target
-writes ``build/power/power_table.rst`` (the list-tables below, ready to
-paste) and ``build/power/power_table.csv``.
+``PASS`` stands for the pass's own build folder. In a build folder that
+holds its own sign-off and reports, as after ``make signoff``, the defaults
+find them. The target writes ``build/power/power_table.rst`` (the
+list-tables below, ready to paste) and ``build/power/power_table.csv``.
 
 Method
 ------
@@ -335,6 +335,57 @@ the ``vcd`` line out of its annotation report when no pin was annotated,
 and the script took that for an unparsed report. A missing ``vcd`` line now
 counts as no annotated pin.
 
+Closing slice
+-------------
+
+``POWER_LEVELS=acl_slice`` runs the slice rows alone. The bench still needs
+a top, so the top's netlist of 6dad04d was simulated around the routed
+slice with the element buffer's select copies (the slice that signs off,
+runs/slice_closure.rst), whose ports are those of the 6dad04d slice::
+
+   make power-table POWER_LEVELS=acl_slice POWER_DIR=build/power_p3 \
+     POWER_SLICE_NETLIST=SLICE/6_final.v POWER_SLICE_SPEF=SLICE/6_final.spef \
+     POWER_IR_SLICE=BUILD/signoff/acl_slice/report.json
+
+``SLICE`` stands for the closing slice's results folder and ``BUILD`` for
+the build folder of its sign-off run, whose inputs name the same
+``6_final.odb``.
+
+.. list-table:: Power of the closing slice at TT
+   :header-rows: 1
+
+   * - Workload
+     - Cells (mW)
+     - SRAMs by Liberty (mW, estimate)
+     - Total (mW)
+     - SRAMs for IR, planned (mW)
+     - Annotated pins
+     - At 6dad04d (mW)
+   * - peak (``test=workload``)
+     - 13.96
+     - 11.72
+     - 25.69
+     - 7.0
+     - 100.00% of 148,389
+     - 24.47
+   * - typical (``test=short_packets``)
+     - 13.27
+     - 11.74
+     - 25.01
+     - 7.0
+     - 100.00% of 148,389
+     - 23.77
+
+The closing slice has 36,893 cells against 36,032 at 6dad04d, and its
+cells draw 1.22 mW more at peak. Its sign-off reads a drop of 0.19% on
+``VDD`` (at ``clkbuf_4_15__f_core_clk_regs``) and 0.15% on ``VSS`` at peak
+against its share of 0.3%, on its power check's 28.31 mW. No IR margin
+report exists for it, so its drop at 1.25 times peak is not run.
+
+The run took 46.3 minutes: Verilator 12.3, the compile 24.1 on 2 jobs (the
+first run was still using a thread), the two simulations 9.3 and 8.5, and
+OpenSTA 0.6 for each row.
+
 What is estimated or not run
 ----------------------------
 
@@ -346,7 +397,10 @@ What is estimated or not run
   1,000 cycles lasts 962 ns), and OpenSTA reads the activity per unit time,
   so dynamic power is about 0.2% below that at 0.96 ns. The figures are not
   scaled.
-* No drop was measured by this run, and none on the netlists of the closing
-  slice. The drops above are sign-off's at 6dad04d on its own power figures.
-* The block was not run on a closed top, because no routed top exists on
-  the closure RTL.
+* The power table measures no drop. The drops above are sign-off's, each on
+  its own power figure, and the drop at 1.25 times peak is that of the IR
+  margin report at 6dad04d. None is at 1.25 times peak for the closing
+  slice.
+* The block and ``func_off`` rows were not run on a closed top, because no
+  routed top exists on the closure RTL. The closing slice's rows rest on the
+  top netlist of 6dad04d around it.

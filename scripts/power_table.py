@@ -673,7 +673,8 @@ def write_outputs(results, runs, irs, margin, out_dir, sources):
                          f"({basis}).")
     for ir in irs:
         if not ir["rails"]:
-            lines.append(f"The drop of ``{ir['level']}`` is {ir['state']}: no ir check in {shown(ir['source'])}.")
+            where = "ir check in " if ir["source"] and os.path.exists(ir["source"]) else ""
+            lines.append(f"The drop of ``{ir['level']}`` is {ir['state']}: no {where}{shown(ir['source'])}.")
     if margin["state"] == "not run":
         lines.append(f"The drop at 1.25 times peak is not run: no {shown(margin['source'])}.")
     else:
