@@ -11,8 +11,8 @@ reports of the same pass::
      POWER_IR_MARGIN=PASS/reports/ir_margin.log
 
 ``PASS`` stands for the pass's own build folder. In a build folder that
-holds its own sign-off and reports, as after ``make signoff``, the defaults
-find them. The target writes ``build/power/power_table.rst`` (the
+holds its own sign-off and reports, as after ``make signoff``, you can leave
+the three paths out. The target writes ``build/power/power_table.rst`` (the
 list-tables below, ready to paste) and ``build/power/power_table.csv``.
 
 Method
@@ -248,8 +248,8 @@ mW is 97.75 mW of slices, 17.33 mW of top cells and 11.58 mW of top SRAMs.
 
 Peak and typical differ by less than 1% at the block, because most of the
 power does not follow the traffic. The SRAMs' Liberty views charge 1.345 pJ
-on every clock edge whatever the access (2.8 mW for each 256x32 at the
-simulated clock), so the SRAM column is the same in every ``func`` row and
+on every clock edge whatever the access (2.8 mW for each 256x32 and 256x64 at
+the simulated clock), so the SRAM column is the same in every ``func`` row and
 is 46% of the block. The clock tree is another fifth. The cells that follow
 the traffic move as expected: the slice's cells fall from 12.74 to 12.02 mW
 with 2.48 elements a cycle instead of 4, and the top's rise from 17.33 to
@@ -293,9 +293,9 @@ the off-period simulation is the longest branch.
    * - a run that reuses the model and the activity files, OpenSTA only (1 thread)
      - 8.7
 
-Two changes cut the run that the session before had started. The compile
-now runs as one make pass, with the two large files at ``-O0`` beside the
-rest, where the previous run took four passes (the precompiled headers, the
+Two changes cut the run time against the first attempt at this run, which
+stopped in its compile. The compile now runs as one make pass, with the two large files at ``-O0`` beside the
+rest, where the first attempt took four passes (the precompiled headers, the
 two large files one after the other, then the rest), about 20 minutes in
 all. The verilated model has a stamp of its own, so a compile that stops
 resumes without verilating again. Each steady window is also cut to its
@@ -383,7 +383,7 @@ against its share of 0.3%, on its power check's 28.31 mW. No IR margin
 report exists for it, so its drop at 1.25 times peak is not run.
 
 The run took 46.3 minutes: Verilator 12.3, the compile 24.1 on 2 jobs (the
-first run was still using a thread), the two simulations 9.3 and 8.5, and
+third thread was in use when it started), the two simulations 9.3 and 8.5, and
 OpenSTA 0.6 for each row.
 
 What is estimated or not run
