@@ -12,15 +12,18 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Clock nets without a non-default rule now: $cleared"
 
-# Give the planned trunk's long nets a rule of twice the width and spacing
-# of every layer (CLOCK_TRUNK_RULE_NETS), so that they keep low resistance
-# and no neighbour couples onto them. They are a few dozen nets, against
-# the thousand that the tree builder's rule had covered.
+# Give the planned trunk's long nets a rule of twice the spacing of every
+# layer (CLOCK_TRUNK_RULE_NETS), so that no neighbour couples onto them.
+# They are a few dozen nets, against the thousand that the tree builder's
+# rule had covered. The rule keeps the default width: at twice the width,
+# detailed route of the first top on the closed slice stalled at 58
+# violations, 54 of them the kit's rectangle-only rule at the trunk's
+# wide M4 and M5 wires.
 if {[info exists ::env(CLOCK_TRUNK_RULE_NETS)]} {
   set block [ord::get_db_block]
   set rule [$block findNonDefaultRule clock_trunk]
   if {$rule eq "NULL"} {
-    create_ndr -name clock_trunk -spacing *2 -width *2
+    create_ndr -name clock_trunk -spacing *2
     set rule [$block findNonDefaultRule clock_trunk]
   }
   set ruled 0

@@ -135,7 +135,7 @@ export CLOCK_WIRE_LAYER = M5
 # and of cfg_clock and tck, with its stock arguments but
 # -repair_clock_nets, whose wire repeaters had landed on the old tree's
 # long nets (wire3147, 323.7 ps of slew). The trunk's long nets get a rule
-# of twice the width and spacing (flow/clock_ndr.tcl).
+# of twice the spacing (flow/clock_ndr.tcl).
 export CLOCK_TRUNK_ROOT = u_core_clk_mux/u_mux
 export CLOCK_TRUNK_PORT = core_clk
 export CLOCK_TRUNK_STEP = 70
