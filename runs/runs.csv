@@ -81,3 +81,6 @@ p1-restructure,kantele_acl,detail_place,-111.0,-229.0,,,,,merge grant registered
 p1-isobox,kantele_acl,detail_place,-46.9,-314.8,,,,,isolation copy and its consumed and ready clamps in a box between the pins; func_off -46.9 ps (revision2_closure.rst)
 lead12,kantele_acl,global_route,-1088.0,,-938.8,0,,,integrated main at 272a054 with the new grid; hold stuck in global route's repair on a long register tree leaf net; stopped (revision2_closure.rst)
 p3-select,acl_slice,detail_route,42.3,0.0,15.0,0,0,,select register copies per bank and bit group with placement boxes; setup and hold from global route's repair; detailed route 43066 to 0 in 8 iterations (slice_closure.rst)
+p3-signoff,acl_slice,signoff,12.2,0.0,11.1,0,0,7309.1,signoff run --record at 672c659: PASS (29 passed); global route repair at 35% inside the electrical limits and a 65 ps setup margin (fdbba2e); IR VDD 0.19% VSS 0.15% (slice_closure.rst)
+s11a,kantele_acl,global_route,-303.6,-861.0,36.0,0,,,first top on the closed slice's views; unbuffering removed two slice pin buffers; scan_in[22] into u_slice2 at 1065 ps of slew (closure_build.rst)
+s11b,kantele_acl,detail_route,-48.1,-79.9,15.0,0,67,,planned buffers kept (SKIP_BUFFER_REMOVAL); detailed route stalled at 58 to 67 violations, 54 of them rectangle-only on the double-width trunk; stopped (closure_build.rst)

@@ -76,11 +76,45 @@ element buffer's banks fill the rows above the SRAM row, whose four macros
 stand along the south and east core edges.
 
 Global route's lengths stand 23 to 38% above the placement estimate, and no
-select pin is over its slew limit at global route. The sign-off of this
-routed slice was started in the same folder; its verdict is not part of
-this record.
+select pin is over its slew limit at global route.
+
+Sign-off
+--------
+
+The first routed layout above read setup -12.6 ps at SS on extraction: the
+routed write paths of the lane positions had lost 61 ps against global
+route, and one lane data net 45% of slew. Global route's own repair
+(flow/slice_post_global_route.tcl) now keeps slew and capacitance 35%
+inside the limits and repairs setup once more to a 65 ps margin
+(fdbba2e). Its layout, routed again in 63 minutes on 6 threads, is the
+signed-off slice: its views were written one corner a session under
+``make handoff`` and committed in views/acl_slice, and ``signoff run
+signoff/acl_slice.toml`` on it at 672c659 ends SIGNOFF PASS (29 passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (sign-off at 672c659)
+     - Figure
+   * - setup, SS, ``func``
+     - +12.2 ps, ``beat_select`` into an element buffer entry
+   * - hold, FF, ``func`` and ``shift``
+     - +11.1 ps, ``u_context/write_data[15]`` into ``read_bank[1]`` SI
+   * - slew, SS
+     - no pin over 320 ps, worst 285.9 ps
+   * - clock
+     - port registers at 344.2 ps mean at SS, port skew 18.4 ps, clock pin
+       slew 30.5 ps at TT
+   * - static drop at peak
+     - VDD 0.19%, VSS 0.15% (at most 0.3%)
+   * - power, TT, ``test=workload``
+     - 28.31 mW (sign-off's power check, SRAMs an estimate)
+   * - gate-level runs
+     - 22 of 22, after the RTL's checks were armed only once a reset has
+       acted (672c659)
+   * - mutants
+     - both bars met; survivors 18 and 102 of the slice's own draw
 
 ``make mutants`` on the select copies with the merge of 6dad04d caught 27
-of 30 and 20 of 20 (survivors 9, 17 and 26). Not run: the slice's sign-off
-to its end before this record, a top built on this slice's views, and the
-mutants on this RTL together with the restructured merge, which CI runs.
+of 30 and 20 of 20 (survivors 9, 17 and 26). The top built on this slice's
+views is recorded in runs/closure_build.rst.
