@@ -196,6 +196,108 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
+# Boxes of a routed net's segments and vias on the two lowest routing
+# layers, those of the cells' pins
+proc pin_layer_shapes {wire} {
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [$decoder getPoint]
+      set layer [$decoder getLayer]
+      if {[llength $previous] && [$layer getRoutingLevel] <= 2} {
+        set half [expr {[$layer getWidth] / 2}]
+        lassign [concat $previous $point] xa ya xb yb
+        lappend shapes [list [expr {min($xa, $xb) - $half}] [expr {min($ya, $yb) - $half}] \
+          [expr {max($xa, $xb) + $half}] [expr {max($ya, $yb) + $half}]]
+      }
+      set previous $point
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+      set previous [$decoder getPoint]
+      if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set bottom [[$decoder getTechVia] getBottomLayer]
+      } else {
+        set bottom [[$decoder getVia] getBottomLayer]
+      }
+      if {[$bottom getRoutingLevel] <= 2} {
+        set half [$bottom getWidth]
+        lassign $previous x y
+        lappend shapes [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+      }
+    } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    }
+  }
+  return $shapes
+}
+
+# Take the wires off every routed signal net that runs on the pin layers,
+# or lands a via on them, over a changed cell. Detailed placement puts new
+# and resized cells under the wires of nets that no repair touched. On the
+# routed slice of the revision 2 pass 223 of the 232 changed cells of round
+# 1 lay under such wires of 839 nets, and the first iteration of its route
+# met 25,414 violations. Clock leaf nets are taken too, since the router
+# would otherwise have to tear them up itself. Returns the number of nets.
+proc take_wires_off_over_cells {cells} {
+  set block [ord::get_db_block]
+  set bin 2000
+  set bins {}
+  dict for {name inst} $cells {
+    set box [$inst getBBox]
+    set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend bins $x,$y $cell
+      }
+    }
+  }
+
+  set nets 0
+  set clock_nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set over 0
+    foreach shape [pin_layer_shapes [$net getWire]] {
+      lassign $shape x0 y0 x1 y1
+      for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin && !$over} {incr x} {
+        for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin && !$over} {incr y} {
+          if {![dict exists $bins $x,$y]} {
+            continue
+          }
+          foreach cell [dict get $bins $x,$y] {
+            lassign $cell cx0 cy0 cx1 cy1
+            if {$x1 > $cx0 && $x0 < $cx1 && $y1 > $cy0 && $y0 < $cy1} {
+              set over 1
+              break
+            }
+          }
+        }
+      }
+      if {$over} {
+        break
+      }
+    }
+    if {!$over} {
+      continue
+    }
+    take_wires_off $net
+    incr nets
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_nets
+    }
+  }
+  puts "Nets over changed cells: $nets, of which $clock_nets clock nets"
+  return $nets
+}
+
 # Take the wires off every net whose routed wire meets one of its pins in
 # a router box that holds none of the pin's access points. The first
 # iteration of detailed route works in boxes of 7 global route cells from
@@ -455,18 +557,23 @@ proc repair_step {round} {
       }
     }
   }
-  set unreachable_nets [take_wires_off_unreachable_pins]
-  puts "Round $round: $added cells added, $resized resized, $moved moved, $removed removed;\
-    $rerouted changed nets, $neighbour_nets nets of [dict size $neighbours] neighbours and\
-    $unreachable_nets nets with pins out of the router's reach to route again"
-
   set figures [dict create before $before added $added resized $resized moved $moved removed $removed \
-    changed_nets $rerouted neighbour_nets $neighbour_nets unreachable_nets $unreachable_nets]
+    changed_nets $rerouted neighbour_nets $neighbour_nets]
   if {$rerouted == 0} {
     write_figures round_${round}_repair.txt [dict set figures repair_seconds [expr {[clock seconds] - $start}]]
     puts "Round $round: nothing to repair"
     exit $::exit_nothing_to_repair
   }
+
+  # Free the changed cells' pin layers and the pins out of the router's reach
+  set covering_nets [take_wires_off_over_cells $changed]
+  set unreachable_nets [take_wires_off_unreachable_pins]
+  puts "Round $round: $added cells added, $resized resized, $moved moved, $removed removed;\
+    $rerouted changed nets, $neighbour_nets nets of [dict size $neighbours] neighbours,\
+    $covering_nets nets over changed cells and $unreachable_nets nets with pins out of the\
+    router's reach to route again"
+  dict set figures covering_nets $covering_nets
+  dict set figures unreachable_nets $unreachable_nets
 
   # Route the changed nets globally and keep the layout for the route
   # session
@@ -684,7 +791,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set repair [read_figures round_${round}_repair.txt]
   set route [read_figures round_${round}_route.txt]
   puts "Round $round: [dict get $repair added] cells added, [dict get $repair resized] resized,\
-    [dict get $repair changed_nets] + [dict get $repair neighbour_nets] nets routed again,\
+    [dict get $repair changed_nets] + [dict get $repair neighbour_nets] + [dict get $repair covering_nets]\
+    + [dict get $repair unreachable_nets] nets routed again,\
     violations by iteration [join [dict get $route iterations] {, }],\
     [expr {[dict exists $route stops] ? [llength [dict get $route stops]] : 0}] DRT-1231 stops,\
     repair [expr {[dict get $repair repair_seconds] / 60}] min, route [expr {[dict get $route route_seconds] / 60}] min"
