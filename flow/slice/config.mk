@@ -122,12 +122,13 @@ export SLICE_GRT_SETUP_MARGIN = 65
 export SLICE_PORT_HOLD_MARGIN = 15
 
 # Repair after routing
-# No round runs on the slice. In the pass of revision 2, round 1 changed 241
-# cells and 487 nets, and its detailed route restarted three times on
-# DRT-1231 (pins of untouched entry flops without an access point) and
-# reached 25,437 and then 7,712 violations before it stopped again. The
-# stage then only measures the routed slice (runs/slice_routing.rst).
-export ROUTE_REPAIR_ROUNDS = 0
+# One round. On the routed slice of fdbba2e it finds nothing to repair at
+# the stage's margins and leaves the layout as routed (2.6 minutes on 4
+# threads). Forced with a hold margin of 30 ps, it added 391 hold buffers,
+# routed 2,124 nets again to 0 violations in 9 iterations in 51 minutes, and
+# took hold at FF from +11.1 to +14.0 ps and setup at SS from +12.2 to
+# +14.0 ps (runs/route_repair.rst).
+export ROUTE_REPAIR_ROUNDS = 1
 
 # Scan
 # The element buffer's flops stand close together, so its scan-enable
