@@ -299,13 +299,15 @@ proc take_wires_off_over_cells {cells} {
 }
 
 # Take the wires off every net whose routed wire meets one of its pins in
-# a router box that holds none of the pin's access points. The first
-# iteration of detailed route works in boxes of 7 global route cells from
-# the grid's origin, and it stops (DRT-1231) on such a pin of a routed net
-# even where nothing changed. On the routed slice of the revision 2 pass
-# every pin that it named was the scan enable of an entry flop, whose M2
-# bar the net's M2 wire ran along across a box edge. Returns the number of
-# nets.
+# a router box that holds none of the pin's access points. The first three
+# iterations of detailed route work in boxes of 7 global route cells, set
+# off from the grid's origin by 0, -2 and -5 cells, and they stop
+# (DRT-1231) on such a pin of a routed net even where nothing changed. On
+# the routed slice of the revision 2 pass every pin that the first
+# iteration named was the scan enable of an entry flop, whose M2 bar the
+# net's M2 wire ran along across a box edge. On the routed top the third
+# iteration stopped on a flop's D pin in the same way. Returns the number
+# of nets.
 proc take_wires_off_unreachable_pins {} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
@@ -313,8 +315,10 @@ proc take_wires_off_unreachable_pins {} {
   set ys [$grid getGridY]
   set origin_x [lindex $xs 0]
   set origin_y [lindex $ys 0]
-  set width [expr {7 * ([lindex $xs 1] - $origin_x)}]
-  set height [expr {7 * ([lindex $ys 1] - $origin_y)}]
+  set cell_width [expr {[lindex $xs 1] - $origin_x}]
+  set cell_height [expr {[lindex $ys 1] - $origin_y}]
+  set width [expr {7 * $cell_width}]
+  set height [expr {7 * $cell_height}]
 
   set masters {}
   set nets 0
@@ -371,17 +375,21 @@ proc take_wires_off_unreachable_pins {} {
           if {$x0 >= $x1 || $y0 >= $y1} {
             continue
           }
-          foreach column [lsort -unique [list [expr {($x0 - $origin_x) / $width}] [expr {($x1 - 1 - $origin_x) / $width}]]] {
-            foreach row [lsort -unique [list [expr {($y0 - $origin_y) / $height}] [expr {($y1 - 1 - $origin_y) / $height}]]] {
-              set inside 0
-              foreach point $points {
-                lassign $point ax ay
-                if {($ax - $origin_x) / $width == $column && ($ay - $origin_y) / $height == $row} {
-                  set inside 1
+          foreach offset {0 2 5} {
+            set left [expr {$origin_x - $offset * $cell_width}]
+            set bottom [expr {$origin_y - $offset * $cell_height}]
+            foreach column [lsort -unique [list [expr {($x0 - $left) / $width}] [expr {($x1 - 1 - $left) / $width}]]] {
+              foreach row [lsort -unique [list [expr {($y0 - $bottom) / $height}] [expr {($y1 - 1 - $bottom) / $height}]]] {
+                set inside 0
+                foreach point $points {
+                  lassign $point ax ay
+                  if {($ax - $left) / $width == $column && ($ay - $bottom) / $height == $row} {
+                    set inside 1
+                  }
                 }
-              }
-              if {!$inside} {
-                set reached 0
+                if {!$inside} {
+                  set reached 0
+                }
               }
             }
           }
