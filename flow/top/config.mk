@@ -201,13 +201,13 @@ export CLEAR_CLOCK_NDR = 1
 # again.
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
-# Global route's repair fixes setup and hold, and no repair round runs on
-# the routed top. In the twelfth build of the revision 2 pass one round
-# (flow/post_route_repair.tcl) took hold from -103.4 to -107.9 ps (TNS
-# -10.6 to -2.0 ns) and the slew pins from 304 to 58, but setup from -131.3
-# to -145.6 ps, and its route of 4,115 changed nets stopped at DRT-1231 and
-# ended with 341 violations against 3 before it.
-export ROUTE_REPAIR_ROUNDS = 0
+# One repair round runs on the routed top (flow/post_route_repair.tcl). On
+# the routed top of 6dad04d it added 826 cells and resized 611, routed
+# 4,299 nets again to 0 violations in 5 iterations after one restart at
+# DRT-1231, and took setup at SS from -129.9 to -84.6 ps, hold at FF from
+# -71.0 to -38.4 ps and the electrical pins at SS from 300 to 26. A second
+# round stopped in repair_design with EST-0104 (runs/route_repair.rst).
+export ROUTE_REPAIR_ROUNDS = 1
 # The kit's slew limit (ps) on every pin from global route on, the slice's
 # pins included, whose views carry none (flow/top_pre_global_route.tcl),
 # is not set: with it, global route's repair_design buffered the long nets
