@@ -184,9 +184,14 @@ inputs). Its second round stopped at the start of repair_design:
 
 The same stop came again in a session of its own that read the round's
 database and its parasitics, removed the fillers, started the incremental
-global route and ran repair_design. Round 1 ran the same steps on
-``5_3_fillcell.odb`` without it. The cause was not found, so a second
-round is not set at either level.
+global route and ran repair_design, and again without the incremental
+global route. Without the placement estimate that the stage reads ahead of
+the extracted parasitics, repair_design ran on that database, with EST-0027
+(wire load models for the nets that have no parasitics). Round 1 ran the
+same steps on ``5_3_fillcell.odb`` without a stop. Why the estimate and the
+extracted parasitics conflict only on a database that the stage wrote was
+not found, and no fix has run, so a second round is not set at either
+level.
 
 Not run or unchecked
 --------------------
