@@ -48,6 +48,7 @@ def main():
     parser.add_argument("--slice-odb", help="slice database for the top (default: the slice's latest)")
     parser.add_argument("--slice-netlist", help="slice netlist for the top instead of writing one")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "netsim"))
+    parser.add_argument("--threads", type=int, default=4, help="openroad threads for writing netlists")
     args = parser.parse_args()
     os.makedirs(args.build, exist_ok=True)
     check_tools()
@@ -71,7 +72,7 @@ def main():
             if odb is None:
                 fail(f"four-state: no database for {args.level}")
             netlists.append(os.path.join(args.build, args.level + "_reset.v"))
-            write_netlist(odb, netlists[-1], args.build)
+            write_netlist(odb, netlists[-1], args.build, args.threads)
         if args.level == "kantele_acl":
             if args.slice_netlist:
                 netlists.append(os.path.abspath(args.slice_netlist))
@@ -80,7 +81,7 @@ def main():
                 if odb is None:
                     fail("four-state: no slice database for the top")
                 netlists.append(os.path.join(args.build, "acl_slice_for_top_reset.v"))
-                write_netlist(odb, netlists[-1], args.build)
+                write_netlist(odb, netlists[-1], args.build, args.threads)
         for netlist in netlists:
             if not os.path.exists(netlist):
                 fail(f"four-state: no netlist {netlist}")

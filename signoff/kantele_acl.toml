@@ -90,12 +90,6 @@ from = ["core_rst_n", "cfg_rst_n", "tap_trst_n"]
 modes = ["func", "func_off"]
 reason = "each reset asserts asynchronously and releases through its own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n", "tap_trst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, and the scan protocol holds every reset high while scan_en is high (doc/integration.rst, Scan)"
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
