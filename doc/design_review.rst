@@ -253,7 +253,7 @@ their best figure and what limits it.
      - Fix, or what limits it
      - Covered by
    * - P1
-     - closed at placement, open routed
+     - closed
      - The packet queue's head select reached the reorder buffer's written
        flags through 19 logic stages (the 8:1 head tag multiplexer, the
        tag compare, the grant, the five-way choice and the write decode):
@@ -263,25 +263,25 @@ their best figure and what limits it.
        writes its flags and register file and makes its own head compare
        from that register. Every source presents its head tag, its ready
        flag and the tag's compares with the reorder head from registers,
-       and each queue forms its own pop. The grant takes the reorder head,
-       then the tag after it, then the lowest ready source. Each slice's
-       clamps take a copy of ``connect_q`` placed between its ``consumed``
-       and ``ready`` pins, and the dispatcher forms its next entry counts
-       from registers. The latency budget is ``n + 15``. Placed setup is
-       -46.9 ps in both modes; east-band paths from the BIST engine's
-       ``busy`` into the reorder buffer move by about 40 ps from one
-       placement to the next.
-     - ``make top-timing`` in ``func`` and ``func_off``; ``test=latency``
-       (15) and the rate runs (unchanged)
+       and each queue forms its own pop. Each slice's clamps take a copy
+       of ``connect_q`` placed between its ``consumed`` and ``ready``
+       pins, and the dispatcher forms its next entry counts from
+       registers. The latency budget is ``n + 15``. Placed setup is -46.9
+       ps in both modes, and no path of this class misses on the routed
+       top of build ``ndr`` (a156ce7).
+     - ``make top-timing``; ``test=latency`` (15) and the rate runs;
+       sign-off of build ``ndr`` (runs/closure_build.rst)
    * - P2
-     - open
+     - closed
      - Hold at FF -71.1 ps at the reorder buffer's register file inputs,
-       whose clock pin hangs on a leaf reached through wire buffers from a
+       whose clock pin hung on a leaf reached through wire buffers from a
        tap near the die's centre.
-     - The register file's writers now stand beside it (P1). The macro's
-       own clock tap and hold repair on the short paths need a routed
-       build on the new tree (P5).
-     - not run on a routed build
+     - The register file's writers stand beside it (P1), and the planned
+       trunk gives the macro a tap of its own beside its clock pins. On
+       the routed top of build ``ndr`` no register file input misses hold;
+       the two hold misses at FF (-2.3 ps) are scan-ins of an isolation
+       copy.
+     - sign-off of build ``ndr`` (a156ce7)
    * - P3
      - closed
      - Slice setup -115.9 ps and 339 slew pins on the element buffer's
@@ -299,30 +299,38 @@ their best figure and what limits it.
    * - P4
      - open
      - Flat timing missed setup by 295.4 ps on the beat link into
-       ``u_slice3``, where the hierarchical run passed: the slice's views
-       give each link pin a scalar setup constraint and 2.1 fF, so the
-       slow edge at the pin (316 ps at the driver, 98 fF to four slices)
-       and the slice's own wire to its first cell are not charged.
-     - The link must be buffered as planned wires so that each slice pin
-       sees the edge the view assumes; see runs/top_physical.rst.
-     - flat timing on a routed build (not run)
+       ``u_slice3``, where the hierarchical run passed, and the link's
+       nets reached 480 ps of slew.
+     - The link is buffered as planned wires, with a buffer beside every
+       slice pin, which the repairs keep (``SKIP_BUFFER_REMOVAL``), and no
+       link net is over its slew limit on the routed top. Flat timing of
+       build ``ndr`` reads -95.9 ps against the hierarchical -66.1 ps in
+       ``func`` at SS, a gap of 29.8 ps against the 10 ps goal; the slice
+       views' model of the clock pin was not changed.
+     - ``make report-flat-timing`` on the sign-off layouts of build
+       ``ndr``
    * - P5
-     - open
+     - partly closed
      - Top core registers at 1,022 to 1,272 ps of insertion at SS (skew
        249.8 ps), wire repeaters on clock nets, clock slew at TT 178.3 ps
        and port skew 69.7 ps.
-     - A planned tree; see runs/top_physical.rst. On the integrated build
-       of this change (runs/revision2_closure.rst) one register tree leaf
-       net arrived 257 ps late at FF under global route's parasitics.
-     - ``make reports`` (clock report) and sign-off's clocks check (not
-       run on a routed build)
+     - A planned trunk with taps, delay lines and a leaf balance, stated
+       in the specification (Clock trees). On the routed top of build
+       ``ndr`` the core port registers stand at 607.9 ps mean at SS with
+       a port skew of 42.9 ps (at most 48), and no clock net has a wire
+       repeater. Two clock pins of the east strip's isolation copies read
+       114.2 ps of slew at TT on one 167 um leaf net.
+     - sign-off's clocks check (24 of 27 items)
    * - P6
      - open
      - 294 slew pins at SS, the worst at the scan enable spine and on the
        beat link.
-     - The scan enable and scan mode trees follow their free paths above
-       the tile levels; see runs/top_physical.rst.
-     - sign-off's electrical check (not run on a routed build)
+     - The scan enable and scan mode trees follow their free paths, and
+       the link and slice pins are buffered as planned. 39 pins remain
+       over the limit at SS, all on the command data from ``u_regs`` into
+       the link register and two dispatcher nets, which have no planned
+       path; the repair round after routing has not run on this build.
+     - sign-off's electrical check of build ``ndr``
    * - P7
      - closed in the constraints, open routed
      - Shift removal -229.2 ps at ``u_verdict_reset`` from ``core_rst_n``,
@@ -331,29 +339,35 @@ their best figure and what limits it.
      - The scan protocol holds ``core_rst_n``, ``cfg_rst_n`` and
        ``tap_trst_n`` high through shift (doc/integration.rst), the scan
        shift simulation asserts it, and the shift constraints hold them.
-       The shift hold repair moves the scan-in loads of guarded nets behind
-       a buffer of their own. The views leave ``scan_en`` free.
-     - ``scripts/scan_shift_sim.py`` (fails with ``--reset-pulse``), a
-       timing run of sign-off on the pass's routed top (removal gone,
-       constrained passes)
+       On build ``ndr`` no removal path is left and constrained passes 26
+       of 26. Shift hold reads -20.4 ps at FF on 282 ingress D pins, whose
+       hold arc has no scan enable condition and whose input nets the
+       shift hold repair guards.
+     - ``scripts/scan_shift_sim.py`` (fails with ``--reset-pulse``),
+       sign-off of build ``ndr``
    * - P8
-     - closed on the estimate, open routed
+     - closed at peak
      - Static drop at peak VDD 2.71% and VSS 3.39% against 2.1%: the
        channels drew VDD along one M7 strap, and the slice's VSS current
        ran along M7 to one M8 row.
      - M8 and M9 straps every 3.125 um over the whole die, VDD straps
        across the slices every 25 um, dense straps over each SRAM. The
-       estimate on the placed top reads VDD 1.57%, VSS 1.56% and VDD_SLICE
-       1.14% at peak (runs/top_grid.rst).
-     - ``make ir-estimate``; sign-off's ir check (not run on the new grid)
+       routed top of build ``ndr`` reads VDD 1.36%, VSS 1.62% and
+       VDD_SLICE 1.24% at peak.
+     - sign-off's ir check of build ``ndr``; ``make report-ir`` for 1.25
+       times peak
    * - P9
-     - open
+     - closed on the pass's databases, not run on build ``ndr``
      - No repair round ran after routing at either level: one top round
        left 341 routing violations, and the slice's stopped at DRT-1231.
-     - Each round repairs and routes in sessions of their own, a stopped
-       route starts again on the named pins' nets, and the route runs its
-       normal iterations. The slice's first round was not brought to its
-       end, so convergence is not shown.
+     - Each round repairs and routes in sessions of their own, nets whose
+       wires reach a pin across a router box edge or run over a changed
+       cell lose their wires first, and a stopped route starts again on
+       the named nets. One round found nothing to do on the signed-off
+       slice, routed 391 forced hold buffers there to 0 violations, and
+       took the top of 6dad04d from -129.9 to -84.6 ps of setup and from
+       300 to 26 slew pins, routed to 0 violations after one restart. A
+       second top round stops at EST-0104, so both flows run one round.
      - runs/route_repair.rst
    * - P10
      - partly closed
@@ -361,7 +375,8 @@ their best figure and what limits it.
        dispatcher's counts do not saturate.
      - The dispatcher's entry, credit, tag and bypass counts are held to
        their bounds by assertions in the RTL that stop any bench run in
-       which a count would wrap, and every run ends with a four-slice rate
+       which a count would wrap, armed once a reset has acted so that the
+       gate-level runs' random starts do not trip them (672c659), and every run ends with a four-slice rate
        check and an off request held to Drain's bound. The mutant (now
        numbered 20) changes nothing at the ports, and the bench may not
        reach inside the design, so it stays a survivor (runs/mutants.rst).

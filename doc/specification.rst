@@ -909,6 +909,60 @@ and no other module instantiates a clock or synchronizer cell.
      - each domain
      - ``reset_sync``
 
+Clock trees
+-----------
+
+The slice's tree is the tree builder's own, from the ``core_clk`` pin at the
+middle of the west edge. The top's core tree is planned
+(flow/clock_trunk.tcl and flow/clock_balance.tcl) before the tree builder
+runs:
+
+- The core clock mux stands at the ``core_clk`` port at the north end of the
+  vertical channel, with a root buffer beside it and nothing else on its
+  output.
+- The root's sinks form groups, each with a tap buffer: each slice clock
+  gate, each SRAM (beside its clock pins), the top's clock gates in tiles
+  of 32 um, and the other registers of the west band, the east band, the
+  north pocket and the channels.
+- The root buffer drives the slice gates' taps, and every other tap hangs
+  on a delay line at the root. BUFx12 trunk buffers stand along the
+  shortest free path, at most 70 um apart and at every fork, and the
+  trunk's long nets take twice the spacing. Each slice clock pin is driven
+  by a BUFx24 beside it.
+- The tree builder builds only the trees below the register taps and
+  behind the top's own clock gates, with no wire repeater on a clock net.
+- After the tree, every tap is delayed to the slices' registers (the slice
+  pin plus the middle of the view's clock tree paths), and every leaf to
+  the latest leaf, in steps of one BUFx12 (about 23.6 ps at SS).
+
+``tck`` and ``cfg_clk`` take the tree builder's trees behind delay lines of
+30 and 23 BUFx12 (flow/clock_delay.tcl), so that their registers meet the
+core tree's in shift and at the register port's crossings.
+
+.. list-table:: Insertion delay and skew, SS, ``func``
+   :header-rows: 1
+
+   * - Tree
+     - Expected
+     - First routed top on the signed-off slice
+   * - slice, ``core_clk`` pin to its port registers
+     - about 345 ps, port registers within 48 ps of their mean (5% of the
+       period)
+     - 344.2 ps mean, port skew 18.4 ps (the slice's sign-off at 672c659)
+   * - top, ``core_clk`` port to the top's port registers
+     - the slices' registers (a slice's pin plus its own tree), port
+       registers within 48 ps of their mean, every leaf within half a
+       BUFx12 step of the latest
+     - 607.9 ps mean, port skew 42.9 ps (the top's sign-off of build
+       ``ndr`` at a156ce7, runs/closure_build.rst)
+   * - ``cfg_clk`` and ``tck`` port registers
+     - within 5% of their periods (200 ps and 500 ps) of their mean
+     - port skew 2.2 ps and 1.1 ps
+
+The top's tree reaches every register clock pin within 60 ps of slew at TT
+but the two isolation copies of the east strip, which one leaf net reaches
+over 167 um (114.2 ps, signoff/pending).
+
 Power domains
 -------------
 

@@ -84,3 +84,4 @@ p3-select,acl_slice,detail_route,42.3,0.0,15.0,0,0,,select register copies per b
 p3-signoff,acl_slice,signoff,12.2,0.0,11.1,0,0,7309.1,signoff run --record at 672c659: PASS (29 passed); global route repair at 35% inside the electrical limits and a 65 ps setup margin (fdbba2e); IR VDD 0.19% VSS 0.15% (slice_closure.rst)
 s11a,kantele_acl,global_route,-303.6,-861.0,36.0,0,,,first top on the closed slice's views; unbuffering removed two slice pin buffers; scan_in[22] into u_slice2 at 1065 ps of slew (closure_build.rst)
 s11b,kantele_acl,detail_route,-48.1,-79.9,15.0,0,67,,planned buffers kept (SKIP_BUFFER_REMOVAL); detailed route stalled at 58 to 67 violations, 54 of them rectangle-only on the double-width trunk; stopped (closure_build.rst)
+ndr,kantele_acl,signoff,-66.1,-724.1,-2.3,0,0,,signoff run --record at a156ce7: FAIL (25 passed); trunk rule at twice the spacing; detailed route 0 in 7 iterations; IR VDD 1.36% VSS 1.62% VDD_SLICE 1.24%; port skew 42.9 ps; 39 slew pins; shift hold -20.4 ps (closure_build.rst)

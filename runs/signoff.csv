@@ -27,22 +27,22 @@ kantele_acl,bench_steady_end_ns,12047
 kantele_acl,bench_steady_start_ns,8199
 kantele_acl,bench_sustained_elements_per_kcycle,4000
 kantele_acl,bench_sustained_packets_per_kcycle,1000
-kantele_acl,bench_verdict_latency_over_n_max,14
+kantele_acl,bench_verdict_latency_over_n_max,15
 kantele_acl,bench_very_long_list_127_elements_per_kcycle,4000
 kantele_acl,bench_very_long_list_63_elements_per_kcycle,4000
 kantele_acl,bench_very_long_list_elements_per_kcycle,3469
 kantele_acl,bench_very_long_list_mix_108_elements_per_kcycle,3545
 kantele_acl,bench_very_long_list_mix_118_elements_per_kcycle,3469
-kantele_acl,cell_area_um2,4385.12
+kantele_acl,cell_area_um2,4732.03
 kantele_acl,core_area_um2,98402.2
 kantele_acl,die_area_um2,99800.1
 kantele_acl,excepted_endpoints,506
-kantele_acl,exceptions,23
-kantele_acl,hold_slack_ns,-0.229225
+kantele_acl,exceptions,25
+kantele_acl,hold_slack_ns,-0.020411
 kantele_acl,max_delays_ns,14.96
 kantele_acl,period_ns,0.96
-kantele_acl,power_mw,144.299
-kantele_acl,setup_slack_ns,-0.129942
-kantele_acl,synth_cells,17017
-kantele_acl,timed_endpoints,26926
-kantele_acl,wire_length_um,565202
+kantele_acl,power_mw,147.905
+kantele_acl,setup_slack_ns,-0.066098
+kantele_acl,synth_cells,18936
+kantele_acl,timed_endpoints,27550
+kantele_acl,wire_length_um,583810

@@ -232,5 +232,5 @@ needs = ["build/kantele_acl/results/asap7/kantele_acl/base/6_final.v", "build/ac
 name = "scan_chains_cut_chain"
 build = "python3 signoff/faults/netlist_fault.py build/acl_slice/results/asap7/acl_slice/base/6_final.v 'u_prefix/value[17][0]' SI --tie 0"
 command = "python3 scripts/scan_chains.py"
-says = "chain 1 does not close"
+says = "chain 5 does not close"
 needs = ["build/kantele_acl/results/asap7/kantele_acl/base/6_final.v", "build/acl_slice/results/asap7/acl_slice/base/6_final.v"]

@@ -12,15 +12,14 @@ one hardened slice `acl_slice` placed four times.
 
 ![Routed slice of revision 2](doc/images/acl_slice_6_final.png)
 
-The routed slice of revision 2 (`make signoff` at 6dad04d, runs/revision2_pass.rst):
-the element buffer's entries fill the rows above the SRAM row, whose four
-macros stand along the south and east core edges, with every input on the
-west edge and every output on the east. The placed top of revision 2 is
-[doc/images/kantele_acl_3_place.png](doc/images/kantele_acl_3_place.png)
-(trial `tv2`). [doc/images/kantele_acl_6_final.png](doc/images/kantele_acl_6_final.png)
-is the routed top of the same run: the west band's wires reach the west
-column across its west edge and the east column through the horizontal
-channel between `u_slice0` and `u_slice2` (runs/revision2_pass.rst).
+The signed-off slice (runs/slice_closure.rst, sign-off at 672c659): the
+element buffer's banks fill the rows above the SRAM row, whose four macros
+stand along the south and east core edges, with every input on the west
+edge and every output on the east. The first routed top on its views is
+[doc/images/kantele_acl_6_final.png](doc/images/kantele_acl_6_final.png)
+(build `ndr` at a156ce7, runs/closure_build.rst): the beat link's trunk
+runs along the west column's horizontal channel and up the vertical
+channel, and the north pocket stands over `u_slice1`.
 
 ## Revision 2
 
@@ -56,6 +55,17 @@ violations after 5 iterations) and missed setup by 130 ps at SS and hold
 by 71 ps at FF; every miss stands in signoff/pending with its figure and
 cause (runs/revision2_pass.rst).
 
+The closure of revision 2 (rows P1 to P10 in doc/design_review.rst) then
+signed the slice off: SIGNOFF PASS at 672c659 with setup +12.2 ps and hold
++11.1 ps (runs/slice_closure.rst). The first top on the signed-off slice's
+views, with the restructured merge, the new grid and the planned clock,
+link and scan trees, routed clean and passes 25 of sign-off's checks, the
+static drop, routing, LVS, DRC on 200 windows, gate-level runs and port
+skew among them. It misses setup by 66.1 ps on 26 endpoints, hold by 2.3 ps
+at FF and by 20.4 ps in shift, 39 slew pins and the clock slew at two pins,
+each row in signoff/pending; its repair round after routing has not run
+(runs/closure_build.rst).
+
 ## Targets and results
 
 Every figure names the run and the commit that gave it. Figures through the
@@ -70,75 +80,83 @@ SRAMs rest on their typical-only views and are estimates.
 | Verdict latency over n | at most 15 cycles | 15, one cycle more than before for the merge's grant register beside the reorder buffer (doc/specification.rst, Latency) | bench `test=latency` | 27610cc |
 | Line and branch coverage | 90% each | 100% and 100% | `make ci` (coverage) | 3c088d6 |
 | Mutants caught, top draw | 26 of 30, and 14 of 20 in control | 26 of 30 and 20 of 20 on the draw of the restructured merge; survivors 0, 9, 20 and 26, explained in runs/mutants.rst | `make mutants` | 0f8fdf9 |
-| Control outputs known after reset, RTL | every one | every one, 1,000 samples of the top's RTL in Icarus, and the slice's | `python3 scripts/four_state_sim.py --level kantele_acl --rtl` (and `--level acl_slice`) | 27610cc |
+| Control outputs known after reset | every one | netlists: every one, 600 samples of the signed-off slice and 1,000 of the routed top with its slices; RTL: Icarus does not compile rtl/slice_buffer.sv since the select copies (an index of a constant expression at line 249), so `make four-state` fails on the RTL (listed miss) | `python3 scripts/four_state_sim.py --level LEVEL --netlist-only`, `make four-state` | 6d7024e |
 | Slice cells at synthesis | estimate 24,000 | 32,522 with the element buffer's select copies (31,545 at 6dad04d, of which 10,513 flops), at `PREFIX_ENTRIES` = 20 | the slice flow's synthesis report, runs/slice_closure.rst | 72bc689 |
-| Top cells at synthesis | estimate 14,000, ceiling 28,000 | 18,903 by the flow's synthesis report with the restructured merge, the isolation copies and the dispatcher's count choices (17,024 at 6dad04d, where sign-off counted 17,017) | `make top-synth`, runs/revision2_closure.rst | 0f8fdf9 |
+| Top cells at synthesis | estimate 14,000, ceiling 28,000 | 18,943 by the flow's synthesis report (18,903 before the RTL's checks were armed at reset, 17,024 at 6dad04d); sign-off counts 17,391 cells, buffers and ties aside | the top flow of build `ndr`, runs/closure_build.rst | a156ce7 |
 | Scan chains | each at most 1,500 flops | 36: top 4 x 988 to 990, slice 8 x 1,308 to 1,315, each slice chain through its scan-out gate (flow stitching) | `make signoff` at 6dad04d, flow reports | 6dad04d |
-| Slice global route | no overflow | 0 overflowed edges (50.04% used) | `make signoff` at 6dad04d, runs/revision2_pass.rst | 6dad04d |
-| Slice detailed route | no violation | 0 after 13 iterations (50,654 after the first), 61 minutes on 12 threads | `make signoff` at 6dad04d | 6dad04d |
-| Slice setup slack, SS, routed | at least 0 | -115.9 ps, 278 of 21,354 endpoints, TNS -8.689 ns, the element buffer's read row into `u_context` (open) | `signoff run signoff/acl_slice.toml`, `make signoff` at 6dad04d | 6dad04d |
-| Slice hold slack, FF, routed | at least 0 | -5.6 ps, 27 endpoints, `scan_in[0]` into its chain's first flop (open) | as above | 6dad04d |
-| Slice slew | at most 0.32 ns | 339 pins over at SS, worst 0.494 ns (open) | as above | 6dad04d |
-| Slice sign-off | SIGNOFF PASS | FAIL: 23 checks pass; clocks failed only on three pending rows under which nothing fails any more (its clock items pass); slack and electrical open, each failed item in signoff/pending; power 27.6 mW on the workload | `signoff run signoff/acl_slice.toml --record`, `make signoff` at 6dad04d | 6dad04d |
+| Slice global route | no overflow | 0 overflowed edges (43.03% used), no select pin over its slew limit | the slice flow, runs/slice_closure.rst | fdbba2e |
+| Slice detailed route | no violation | 0 after 9 iterations (43,796 after the first), 63 minutes on 6 threads | the slice flow, runs/slice_closure.rst | fdbba2e |
+| Slice setup slack, SS, routed | at least 0 | +12.2 ps, `beat_select` into an element buffer entry (was -115.9 ps at 6dad04d) | `signoff run signoff/acl_slice.toml --record` | 672c659 |
+| Slice hold slack, FF, routed | at least 0 | +11.1 ps in `func` and `shift` | as above | 672c659 |
+| Slice slew | at most 0.32 ns | no pin over at any corner, worst 0.286 ns at SS (339 pins over at 6dad04d) | as above | 672c659 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; static drop VDD 0.19% and VSS 0.15%; port skew 18.4 ps; power 28.3 mW on the workload (SRAMs an estimate) | as above | 672c659 |
 | Top placed setup, SS, ideal clocks | within 5% of the period (-48 ps) before the tree | func -46.9 ps (TNS -0.315 ns) and func_off -46.9 ps, from the BIST engine's `busy` into the reorder buffer's read enable (-325.4 ps at 6dad04d); these east-band paths move by about 40 ps from one placement to the next | `make top-timing TIMING_MODE=...`, runs/revision2_closure.rst | c91190c |
-| Top clock tree | setup and hold met after the tree | setup -115.3 ps (170 endpoints) and hold -97.7 ps (TNS -5.52 ns) after the tree's repairs, placement estimate; the core clock mux in one copy (open) | `make signoff` at 6dad04d, runs/revision2_pass.rst | 6dad04d |
-| Top global route | no overflow | 0 overflowed edges at a 20% derate (16.26% used); setup -86.0 ps (TNS -9.42 ns) and hold -63.9 ps (TNS -2.87 ns) after the repair (open) | `make signoff` at 6dad04d | 6dad04d |
-| Top detailed route | no violation | 0 after 5 iterations (6,697 after the first), 41 minutes on 12 threads | `make signoff` at 6dad04d | 6dad04d |
-| Top routed timing, extracted | setup and hold at least 0 | setup -129.9 ps (TNS -9.62 ns), hold -71.1 ps (TNS -4.62 ns) with both corners in one session, no repair after routing (open) | `make signoff` at 6dad04d, flow/post_route_repair.tcl | 6dad04d |
+| Top clock tree | sign-off's clock items | planned trunk: core port registers at 607.9 ps mean at SS, port skew 42.9 ps (at most 48), all clock pins within 79.5 ps; clock pin slew at TT over 60 ps at two pins, the east strip's isolation copies on one 167 um leaf (114.2 ps, open) | `signoff run signoff/kantele_acl.toml --record`, build `ndr` | a156ce7 |
+| Top global route | no overflow | 0 overflowed edges (16.70% used); setup -53.0 ps on 11 endpoints and hold met after the repair | build `ndr`, runs/closure_build.rst | 845b64f |
+| Top detailed route | no violation | 0 after 7 iterations (9,973 after the first), 36 minutes on 10 threads | build `ndr` | 845b64f |
+| Top routed timing, extracted | setup and hold at least 0 | setup -66.1 ps (TNS -0.735 ns), hold +25.0 ps at SS and -2.3 ps at FF, 39 slew pins at SS, with no repair round after routing (open; the round converged on the top of 6dad04d, runs/route_repair.rst) | the repair stage's own measure, build `ndr` | a156ce7 |
 | Top early IR, placed, at peak | at most 2.1% | VDD 1.57%, VSS 1.56%, VDD_SLICE 1.14% on the redesigned grid; 1.96%, 2.17% and 1.71% at 1.25 times peak with the slice's own drop (estimate) | `make ir-estimate`, runs/top_grid.rst | 979ce9f |
-| Top routed IR, static, at peak | at most 2.1% each rail | VDD 2.71%, VSS 3.39% (open); VDD_SLICE passes | `signoff run signoff/kantele_acl.toml --record`, `make signoff` at 6dad04d | 6dad04d |
-| Top routed setup and hold, sign-off | at least 0 | setup -129.9 ps at SS (207 of 9,532 endpoints, -8.56 ns, the packet queues' head select into the reorder buffer's written flags), hold -13.9 ps at SS (5 endpoints) and -71.1 ps at FF (270 endpoints, -4.78 ns, the reorder buffer's register file inputs); output hold passes; shift removal -229.2 ps at `u_verdict_reset` (open) | as above | 6dad04d |
-| Top flat timing, both levels | at least 0 | setup -295.4 ps at SS in func (1,345 endpoints, the beat link into `u_slice3`'s input registers), hold -71.0 ps at FF; shift hold -207.0 ps at `core_rst_n` (open) | `make report-flat-timing`, `make signoff` at 6dad04d | 6dad04d |
-| Top port skew, core_clk | at most 48 ps | 69.7 ps at SS, 3 of 739 port registers, the verdict reset synchronizer's second stage (open) | sign-off, `make signoff` at 6dad04d | 6dad04d |
-| Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass at the top, 22 of 22 at the slice | as above | 6dad04d |
-| Top global route on the closure RTL and grid | no overflow, timing nearly met | 0 overflowed edges (17.16% used); after the tree setup -46.8 ps and hold met at the placement estimate, but global route's repair started at setup -1,088.0 ps and stayed at hold -938.8 ps on a register tree leaf net that arrives 257 ps late at FF (open, stopped) | runs/revision2_closure.rst, run lead12 | 272a054 |
-| Shift removal, top | at least 0 | no removal path: the scan protocol holds the three resets high through shift, and the shift constraints hold them (doc/integration.rst); hold in shift -31.9 ps at SS on the routed top of 6dad04d | `signoff run signoff/kantele_acl.toml --only timing` on the routed top of 6dad04d | dba7400 |
-| Memory BIST on the final netlists | every SRAM tested, each planted fault caught | 19 SRAMs, six runs pass: slices On, a stuck bit in one instance of each of the four kinds (only that fail bit sets), slices Off (the 16 slice fail bits set); on the netlists of 6dad04d | `make bist-sim`, runs/bist_sim.rst | da79aa1 |
-| Scan chain description for the tester | every chain, checked | 36 chains written with their ports, lengths and flop order, agreeing with the scan shift simulation; on the netlists of 6dad04d | `make scan-chains` | 32df791 |
-| Hand-off views | from the routed databases and committed files | every view written from the routed databases of 6dad04d in 11 minutes; the view check passes on 25 files and fails on a renamed pin and a flipped direction | `make handoff`, `make check-views` | 92e9538 |
+| Top routed IR, static, at peak | at most 2.1% each rail | VDD 1.36%, VSS 1.62%, VDD_SLICE 1.24% on the redesigned grid (2.71% and 3.39% at 6dad04d) | `signoff run signoff/kantele_acl.toml --record`, build `ndr` | a156ce7 |
+| Top routed setup and hold, sign-off | at least 0 | setup -66.1 ps at SS in `func` (26 of 9,736 endpoints, -0.724 ns: the beat link into `u_slice3`, the BIST start into `u_slice2`, the dispatcher's truncate entries into the east band's queues) and -62.1 ps in `func_off`; hold -2.3 ps at FF (2 endpoints); shift hold -20.4 ps at FF (282 endpoints, the ingress inputs' D pins) and -8.4 ps at TT (open) | as above | a156ce7 |
+| Top sign-off | SIGNOFF PASS | FAIL: 25 of 31 checks pass (routing, lvs, drc on 200 windows, ir, gatesim, mutants, levels, goals among them); slack, clocks and electrical open with every failed item in signoff/pending; crossings, rebuilt and faults failed on configuration entries that were then corrected and pass in a run of those three alone | `signoff run signoff/kantele_acl.toml --record`, then `--only rebuilt,crossings,faults` | a156ce7 |
+| Off-and-on simulation, final netlists | no unknown, every verdict | FAIL: in the step bypass while off, 54 of the merge's flops (the bypass queue's registered head tag and compare flags) turn unknown; no output sample is unknown and no verdict mismatches (listed miss) | `make off-on` on the sign-off layouts | a156ce7 |
+| Top flat timing, both levels | at least 0 | setup -95.9 ps at SS in `func` (52 endpoints), hold +25.0 ps at SS; 29.8 ps from the hierarchical run's -66.1 ps (open) | `make report-flat-timing` on the sign-off layouts | a156ce7 |
+| Top port skew, core_clk | at most 48 ps | 42.9 ps at SS, 36.9 ps at TT, 33.3 ps at FF, 0 of 739 port registers over | sign-off, build `ndr` | a156ce7 |
+| Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass at the top, 22 of 22 at the slice | sign-off of both levels | a156ce7, 672c659 |
+| Shift removal, top | at least 0 | no removal path: the scan protocol holds the three resets high through shift, and the shift constraints hold them (doc/integration.rst); constrained passes 26 of 26 | sign-off, build `ndr` | a156ce7 |
+| Memory BIST on the final netlists | every SRAM tested, each planted fault caught | 19 SRAMs, six runs pass: slices On, a stuck bit in one instance of each of the four kinds (only that fail bit sets), slices Off (the 16 slice fail bits set); on the routed top of build `ndr` and the signed-off slice | `make bist-sim`, runs/bist_sim.rst | a156ce7 |
+| Scan chain description for the tester | every chain, checked | 36 chains written with their ports, lengths and flop order, agreeing with the scan shift simulation (36 chains pass, longest 1,398 flops) | `make scan-sim`, `make handoff` | a156ce7 |
+| Hand-off views | from the routed databases and committed files | every view written from the routed slice and build `ndr`; the view check passes on 25 files; committed views rewritten and compared by sign-off (rebuilt 7 of 7) | `make handoff`, `make check-views` | bf7b90d |
 | Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | ran to its end as one command from a clean checkout, 294 minutes on 12 threads; both levels to GDS; slice sign-off FAIL (three stale pending rows; slack and electrical open); top sign-off FAIL (20 passed, drc on 200 windows and gatesim among them; routing and lvs failed only on stale pending rows; slack and constrained failed; ir, clocks, electrical and levels open); scan shift of all 36 chains passes; four-state passes on the RTL and netlists of both levels; off-and-on passes (156 verdicts, 55 bypass, no unknown); flat timing, clock, utilization, Vt and IR at 1.25 times peak reports run, utilization (54.6% and 13.4%) and Vt (no SLVT) passing, flat timing, clock and IR failing; every failed item in signoff/pending | `make signoff` at 6dad04d, runs/revision2_pass.rst | 6dad04d |
 
 ## What is closed and what is open
 
 Closed for revision 2: the specification and interface, the bench with its
 runs for every revision 2 finding (V1 to V5 in doc/design_review.rst),
-coverage and mutants in CI, the slice's floorplan, pins, global and
-detailed route, the top's floorplan with a region for each unit, bumps over
-each rail's cells, and the full pass from a clean checkout.
+coverage and mutants in CI, the top's floorplan with a region for each
+unit, bumps over each rail's cells, and the slice, which is signed off
+(SIGNOFF PASS at 672c659, runs/slice_closure.rst).
 
 The closure of revision 2 (rows P1 to P10 in doc/design_review.rst) has
-changed, since that pass:
+changed, since the full pass of 6dad04d:
 - the top's merge and reorder write (P1): the merge's grant is registered
-  beside the reorder buffer, every source presents registered head flags,
-  each slice's clamps take their own isolation copy placed between its
-  return pins, and placed setup at SS with ideal clocks reads -46.9 ps in
-  `func` and `func_off` against -325.4 ps (runs/revision2_closure.rst);
-  the verdict latency is 15, the bound;
+  beside the reorder buffer and every source presents registered head
+  flags; placed setup at SS with ideal clocks reads -46.9 ps against
+  -325.4 ps, and the verdict latency is 15, the bound;
 - the slice's element buffer (P3): each bank and bit group has its own
-  copies of the select registers (runs/slice_closure.rst);
+  copies of the select registers, and the slice signs off;
+- the top's clock, link and scan trees (P4 to P6): a planned core clock
+  trunk, buffers beside every slice pin and along the link, scan trees on
+  free paths; the routed top meets port skew (42.9 ps) and has no wire
+  repeater on a clock net (runs/top_physical.rst, runs/closure_build.rst);
 - the shift mode (P7): the scan protocol holds the resets high through
-  shift, the scan shift simulation asserts it, and the shift hold repair
-  can pad scan-in loads on guarded nets;
-- the top's power grid (P8): M8 and M9 straps over the whole die and VDD
-  across the slices, which the early estimate reads within 2.1% on every
-  rail (runs/top_grid.rst);
+  shift, the scan shift simulation asserts it, and no removal path is left;
+- the top's power grid (P8): the routed top's static drop is 1.36%, 1.62%
+  and 1.24% on VDD, VSS and VDD_SLICE at peak, against 2.1%;
+- the repair after routing (P9): one round converged on both levels
+  (runs/route_repair.rst), and both flows run one;
 - the tests (P10): assertions hold the dispatcher's counts and the merge's
-  registered flags, and the bench puts a cut packet in every packet queue
-  entry;
-- the hand-off: views, a view check, the BIST simulation of the netlists
-  and the chain description (doc/handoff.rst).
+  registered flags, armed once a reset has acted;
+- the hand-off: views, a view check, the BIST simulation of the netlists,
+  the chain description and the power table script (doc/handoff.rst,
+  runs/power_table.rst).
 
 Open:
-- No routed top exists on the closure RTL. The integrated build went to
-  global route without overflow, and its register tree then left one leaf
-  257 ps late at FF under global route's parasitics, so its repair stopped
-  at hold -938.8 ps (runs/revision2_closure.rst). The planned clock tree,
-  the beat link's buffers and the scan enable trees (P4, P5, P6,
-  runs/top_physical.rst) have not been built together with this RTL.
-- Sign-off of both levels, flat timing, the routed IR on the new grid and
-  the repair after routing (P9, runs/route_repair.rst) wait for that build;
-  every item of the last whole runs stands in signoff/pending.
-- The block has 148,991 cells at synthesis (4 x 32,522 + 18,903, the
+- The top's sign-off (build `ndr` at a156ce7) misses setup by 66.1 ps on
+  26 cross-die endpoints, hold by 2.3 ps at FF and by 20.4 ps in shift at
+  the ingress inputs' D pins, 39 slew pins on the command data into the
+  link register, and clock slew at TT at two isolation copies. Its repair
+  round after routing, which took the top of 6dad04d from -129.9 to
+  -84.6 ps of setup and from 300 to 26 slew pins, has not run on it.
+- Flat timing reads -95.9 ps, 29.8 ps beyond the hierarchical run (P4
+  asks for 10 ps).
+- The off-and-on simulation sees the merge's bypass head registers turn
+  unknown while the slices are off, with every output known.
+- `make four-state` fails on the RTL, which Icarus does not compile since
+  the slice's select copies; the netlists of both levels pass.
+- The power table on this build, the routed IR at 1.25 times peak and
+  `make signoff` as one command from a clean checkout have not run on it.
+- The block has 149,031 cells at synthesis (4 x 32,522 + 18,943, the
   flows' reports), above the customer's 110,000; `PREFIX_ENTRIES` = 20 is
   the lowest accepted value.
 - Mutants 0, 9, 20 and 26 survive, each without an effect at the ports
@@ -155,8 +173,10 @@ The closure changes the RTL after that freeze only for its findings: P1
 (commits d922190 to c76a2dc: the registered merge grant, the registered
 source flags, the isolation copies and the dispatcher's count choices), P3
 (the element buffer's select copies, runs/slice_closure.rst) and P10
-(0f8fdf9: assertions that synthesis removes), and once so that Icarus
-compiles the merge (27610cc, no change of function). The RTL is not frozen
+(0f8fdf9: assertions that synthesis removes, and 672c659: the same
+assertions armed once a reset has acted, since the gate-level runs start
+the top's registers at random values), and once so that Icarus compiles
+the merge (27610cc, no change of function). The RTL is not frozen
 again until the closure's full pass; the outlines stay as stated.
 
 ## Building and testing
