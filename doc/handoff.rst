@@ -254,35 +254,29 @@ project as the fault ``view_pin_renamed`` of ``signoff/kantele_acl.toml``.
 Known limits
 ------------
 
-The views in ``views/`` come from the routed databases of ``make signoff``
-at commit 6dad04d, which is not the release build: neither level signed
-off there (``README.md``, Targets and results, and
-``runs/revision2_pass.rst``).
+The views in ``views/`` come from the signed-off slice (sign-off at
+672c659) and from the first routed top on its views (build ``ndr`` at
+a156ce7), which is not the release build: the top's sign-off is open on
+setup, hold, slew and clock slew (``README.md``, Targets and results, and
+``runs/closure_build.rst``).
 
 * The block's timing views model ``func`` only. ``scan_out`` has no arc,
   since ``scan_mode`` holds it low there. Time ``func_off`` and ``shift``
   with the netlists, the SPEF and the constraints of those modes.
-* The slice's hand-off abstract comes from the current ``flow/abstract.tcl``
-  and gives ``consumed`` a shorter pin than the abstract that the pass's
-  block was built on. The slice's hand-off timing views leave ``scan_en``
-  free, and differ from the pass's slice views at ``scan_en`` and
-  ``scan_out``, which sign-off's ``rebuilt`` check shows on the pass's
-  build.
 * SRAM timing and power rest on typical-only views and are estimates, and
   the SRAM cells of the layouts are empty.
 * One SPEF of each level serves every corner.
-* This version has no power table. IR maps of both rails and power come from
-  the sign-off run, and the pass's figures are given below.
-* The chain description is missing until ``scripts/scan_chains.*`` is in the
-  checkout, and ``make handoff`` says so.
+* The power table (``make power-table``, runs/power_table.rst) has run on
+  the netlists of 6dad04d and on the signed-off slice, not yet on this
+  block. Power and static drop below come from the sign-off runs.
 
 Figures
 -------
 
-These figures come from ``make handoff`` at commit 7bdbccb on the routed
-databases of ``make signoff`` at 6dad04d (not the release build), from an
-empty ``build/handoff`` in 11 minutes on 3 threads. The manifest of that run
-gives each file's size and time.
+These figures come from ``make handoff`` on the signed-off slice and on
+build ``ndr`` of the top (runs/closure_build.rst), run at c59c99a with the
+block views then rewritten (bf7b90d). The manifest of that run gives each
+file's size and time.
 
 .. list-table::
    :header-rows: 1
@@ -303,32 +297,33 @@ gives each file's size and time.
      - 142.34 to 177.34 um, 0 to 35 um
      -
    * - Layout
-     - 146.7 MB, 163 doubled cells written once (flow's 147.9 MB)
-     - 93.0 MB
+     - 146.5 MB
+     - 86.3 MB
+   * - Netlist, SPEF
+     - 5.3 MB, 57.6 MB
+     - 7.2 MB, 104.1 MB
    * - ``make check-views``
      - 25 files agree
      -
 
-Sign-off of the same pass (``signoff run`` at 6dad04d, not the release
-build) gave these figures. The block's constraints written by the hand-off,
-read back in ``sta`` with the final netlist and SPEF at SS, gave the same
-setup and hold there.
+Sign-off of the same layouts gave these figures. The slice is signed off;
+the block is not.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Block
-     - Slice
+     - Block (build ``ndr``, a156ce7)
+     - Slice (672c659)
    * - Setup slack at SS
-     - -129.9 ps
-     - -115.9 ps
-   * - Hold slack
-     - -13.9 ps at SS, -71.1 ps at FF
-     - -5.6 ps at FF
+     - -66.1 ps
+     - +12.2 ps
+   * - Hold slack at FF
+     - -2.3 ps in ``func``, -20.4 ps in ``shift``
+     - +11.1 ps
    * - Static IR drop at peak
-     - ``VDD`` 2.71%, ``VSS`` 3.39%, ``VDD_SLICE`` within its limit
-     -
-   * - Power on the workload (estimate)
-     -
-     - 27.6 mW
+     - ``VDD`` 1.36%, ``VSS`` 1.62%, ``VDD_SLICE`` 1.24%
+     - ``VDD`` 0.19%, ``VSS`` 0.15%
+   * - Power on the workload at TT (estimate)
+     - 147.9 mW
+     - 28.3 mW
