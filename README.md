@@ -224,6 +224,7 @@ joined it.
 | `make bist-sim` | memory BIST through the TAP on the final netlists, with planted stuck bits |
 | `make scan-chains` | the chain description of both levels for the tester |
 | `make ir-estimate` | the early static IR estimate of the placed top (`IR_PICTURES=1` draws the maps in doc/images) |
+| `make power-table` | power of both levels at TT on the peak and typical workloads and of the block in `func_off`, with the annotated share and the sign-off runs' static drop (runs/power_table.rst) |
 
 The project needs these installed tools: `signoff` (the project's sign-off
 command), OpenROAD and OpenSTA, OpenROAD-flow-scripts with its ASAP7
