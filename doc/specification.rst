@@ -955,6 +955,9 @@ core tree's in shift and at the register port's crossings.
        BUFx12 step of the latest
      - 607.9 ps mean, port skew 42.9 ps (the top's sign-off of build
        ``ndr`` at a156ce7, runs/closure_build.rst)
+   * - top, ``core_clk`` port to the four slice clock pins
+     - within 10 ps of each other
+     - 359.5 to 374.8 ps (15.3 ps, ``make report-clocks``)
    * - ``cfg_clk`` and ``tck`` port registers
      - within 5% of their periods (200 ps and 500 ps) of their mean
      - port skew 2.2 ps and 1.1 ps
