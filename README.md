@@ -102,7 +102,7 @@ SRAMs rest on their typical-only views and are estimates.
 | Off-and-on simulation, final netlists | no unknown, every verdict | FAIL: in the step bypass while off, 54 of the merge's flops (the bypass queue's registered head tag and compare flags) turn unknown; no output sample is unknown and no verdict mismatches (listed miss) | `make off-on` on the sign-off layouts | a156ce7 |
 | Top flat timing, both levels | at least 0 | setup -95.9 ps at SS in `func` (52 endpoints, 29.8 ps beyond the hierarchical -66.1 ps) and -62.1 ps in `func_off`; hold -2.3 ps at FF in `func`, -15.2 ps at FF in `shift` (5 endpoints); shift setup and slow-corner hold pass (open) | `make report-flat-timing` on the sign-off layouts | a156ce7 |
 | Clock report, every register | all registers within 5% of the period (48 ps) | slice 309.2 to 375.5 ps at SS (66.2 ps), top 571.4 to 650.9 ps (79.5 ps), both over the bar (open); the four slice clock pins within 15.3 ps (359.5 to 374.8 ps), the SRAM taps within 8.9 ps | `make report-clocks` on the sign-off layouts | a156ce7 |
-| Routed IR at 1.25 times peak | within 2.625% (1.25 x 2.1) | VDD 1.70%, VSS 2.02%, VDD_SLICE 1.56%; slice 0.24% and 0.18% | `make report-ir` (scripts/ir_margin.py) on both sign-off runs | a156ce7 |
+| Routed IR at 1.25 times peak | at most 3% on each rail, shared as 2.625% at the top and 0.375% in the slice | top VDD 1.70%, VSS 2.02%, VDD_SLICE 1.56%; slice 0.24% (on VDD_SLICE) and 0.18%; VSS with both levels added 2.20% | `make report-ir` (scripts/ir_margin.py) on both sign-off runs | a156ce7 |
 | Top port skew, core_clk | at most 48 ps | 42.9 ps at SS, 36.9 ps at TT, 33.3 ps at FF, 0 of 739 port registers over | sign-off, build `ndr` | a156ce7 |
 | Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass at the top, 22 of 22 at the slice | sign-off of both levels | a156ce7, 672c659 |
 | Shift removal, top | at least 0 | no removal path: the scan protocol holds the three resets high through shift, and the shift constraints hold them (doc/integration.rst); constrained passes 26 of 26 | sign-off, build `ndr` | a156ce7 |
