@@ -59,9 +59,9 @@ The closure of revision 2 (rows P1 to P10 in doc/design_review.rst) then
 signed the slice off: SIGNOFF PASS at 672c659 with setup +12.2 ps and hold
 +11.1 ps (runs/slice_closure.rst). The first top on the signed-off slice's
 views, with the restructured merge, the new grid and the planned clock,
-link and scan trees, routed clean and passes 25 of sign-off's checks, the
-static drop, routing, LVS, DRC on 200 windows, gate-level runs and port
-skew among them. It misses setup by 66.1 ps on 26 endpoints, hold by 2.3 ps
+link and scan trees, routed clean and passes 25 of sign-off's checks (the
+static drop, routing, LVS, DRC on 200 windows and the gate-level runs among
+them) and its port skew items. It misses setup by 66.1 ps on 26 endpoints, hold by 2.3 ps
 at FF and by 20.4 ps in shift, 39 slew pins and the clock slew at two pins,
 each row in signoff/pending; its repair round after routing has not run
 (runs/closure_build.rst).
