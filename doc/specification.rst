@@ -1326,12 +1326,13 @@ to its cells.
    * - Top cells
      -
      - 14,000 (about 16,000 planned)
-     - 18,903 with the registered merge grant, the isolation copies and the
-       dispatcher's count choices (17,017 at 6dad04d, of which 3,970 flops)
+     - 18,943 with the registered merge grant, the isolation copies and the
+       dispatcher's count choices, by the flow's synthesis report at
+       a156ce7 (17,017 at 6dad04d, of which 3,970 flops)
    * - Block cells
      - 4 x slice + top
      - 110,000 (136,000 to 160,000 planned)
-     - 148,991 (143,197 at 6dad04d)
+     - 149,031 (143,197 at 6dad04d)
    * - Slice SRAM area
      - 3 x 351.12 + 702.24 um2
      - 1,755.6 um2
