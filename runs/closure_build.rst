@@ -176,5 +176,10 @@ flags) turn unknown, with no unknown output sample and no mismatched
 verdict. Flat timing reads -95.9 ps in ``func`` at SS and -62.1 ps in
 ``func_off``.
 
-Not run on this build: the repair round after routing, the power table,
-and ``make signoff`` as one command from a clean checkout.
+With the 18 rows of signoff/pending, a run of slack, electrical and clocks
+alone (``--only slack,electrical,clocks``) ends with all three open: every
+failed item stands under its row, and no row is left without a failure.
+
+Not run on this build: the repair round after routing, the power table
+(its run was still simulating when this record was written), and ``make
+signoff`` as one command from a clean checkout.
