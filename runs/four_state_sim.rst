@@ -82,3 +82,73 @@ the top passed with 1,000 samples, every control output known after reset:
 
 Revision 2 has no netlist after the flow yet, so its netlist runs have not
 been made.
+
+RTL of the select copies
+------------------------
+
+Icarus 13 does not compile ``rtl/slice_buffer.sv`` since the select copies.
+Line 249 takes a part select after a variable index of a packed array
+(``entry[b][r][HIGH:LOW]``, with ``r`` the loop variable), and Icarus
+expects every index before the part select to be constant::
+
+   rtl/slice_buffer.sv:249: error: A reference to a net or variable (`r') is not allowed in a constant expression.
+   rtl/slice_buffer.sv:249: error: Array index expressions must be constant here.
+
+No option helps. The same errors come with ``-g2005-sv``, ``-g2009``,
+``-g2012``, ``-gstrict-expr-width``, ``-gno-shared-loop-index`` and
+``-gxtypes``, and a define cannot act because the file has no conditional
+text. The slice is signed off, so the file stays as it is.
+
+The script therefore compiles the RTL from a copy in
+``build/netsim/rtl_icarus/`` in which that select is written as a shift and
+a cast, ``(HIGH - LOW + 1)'(entry[b][r] >> LOW)``. The two forms give the
+same bits, and unknown bits pass through both alike, which a small Icarus
+case with an unknown entry bit showed. The rewrite is listed in
+``ICARUS_REWRITES`` with its expected count, and the run stops when a source
+matches a different number of times. A copy of ``slice_buffer.sv`` with
+that select spaced differently gives::
+
+   FAIL four-state: rtl/slice_buffer.sv has 0 of pattern entry\[b\]\[r\]\[HIGH:LOW\], expected 1
+
+The netlist runs of the top had also stopped when both netlists were
+given by path, because both are named ``6_final.v`` and their simulation
+copies overwrote each other (``Module acl_slice was already declared``).
+The copies are now numbered.
+
+On the final netlists of the signed-off slice and the first routed top on
+it, with the build folder outside the repository::
+
+   python3 scripts/four_state_sim.py --level acl_slice --netlist SLICE/6_final.v --build DIR
+   python3 scripts/four_state_sim.py --level kantele_acl --netlist TOP/6_final.v --slice-netlist SLICE/6_final.v --build DIR
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - View
+     - Result
+     - Compile and run
+   * - Slice
+     - RTL
+     - 600 samples, every control output known
+     - 0.1 s and 0.1 s
+   * - Slice
+     - Netlist
+     - 600 samples, every control output known
+     - 5.2 s and 6.6 s
+   * - Top
+     - RTL
+     - 1,000 samples, every control output known
+     - 0.4 s and 0.5 s
+   * - Top
+     - Netlist
+     - 1,000 samples, every control output known
+     - 22.8 s and 28.9 s
+
+::
+
+   PASS four-state: acl_slice on the rtl and the netlist
+   PASS four-state: kantele_acl on the rtl and the netlist
+
+``make four-state`` writes its netlists from the latest databases and was
+not run as such, since it writes into the repository's build folder.

@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 import time
 
@@ -16,6 +17,40 @@ DESIGN_FILES = {
     "acl_slice": os.path.join(ROOT, "designs", "acl_slice.json"),
     "kantele_acl": os.path.join(ROOT, "design.json"),
 }
+
+# Icarus 13 rejects a part select after a variable index of a packed array,
+# so the RTL is compiled from copies that shift the word instead. Each
+# rewrite must match its stated count, since a changed source could
+# otherwise slip past it.
+ICARUS_REWRITES = {
+    "rtl/slice_buffer.sv": [
+        (r"entry\[b\]\[r\]\[HIGH:LOW\]", "(HIGH - LOW + 1)'(entry[b][r] >> LOW)", 1),
+    ],
+}
+
+
+def icarus_copies(sources, build):
+    """Replace each source that Icarus cannot read with a rewritten copy."""
+    folder = os.path.join(build, "rtl_icarus")
+    os.makedirs(folder, exist_ok=True)
+    copies = []
+    for source in sources:
+        rewrites = ICARUS_REWRITES.get(os.path.relpath(source, ROOT))
+        if rewrites is None:
+            copies.append(source)
+            continue
+        text = open(source).read()
+        for pattern, replacement, expected in rewrites:
+            text, found = re.subn(pattern, lambda match: replacement, text)
+            if found != expected:
+                fail(f"four-state: {os.path.relpath(source, ROOT)} has {found} of pattern {pattern}, "
+                     f"expected {expected}")
+        copy = os.path.join(folder, os.path.basename(source))
+        with open(copy, "w") as handle:
+            handle.write(text)
+        say(f"rtl: {os.path.relpath(source, ROOT)} compiled from {copy}, {len(rewrites)} rewrites")
+        copies.append(copy)
+    return copies
 
 
 def simulate(level, view, sources, build):
@@ -60,6 +95,7 @@ def main():
         files = json.load(open(DESIGN_FILES[args.level]))["files"]
         sources = [os.path.join(ROOT, name) for name in files]
         say(f"rtl: {len(sources)} files of {os.path.relpath(DESIGN_FILES[args.level], ROOT)}")
+        sources = icarus_copies(sources, args.build)
         results.append(("rtl", simulate(args.level, "rtl", sources, args.build)))
 
     # Get the netlists and simulate them with the kit's cells

@@ -106,7 +106,8 @@ def cell_shim(netlists, build, tag):
     for netlist in netlists:
         text = open(netlist).read()
         used |= {(cell, vt) for _, cell, vt, _ in master.findall(text)}
-        copy = os.path.join(build, tag + "_" + os.path.basename(netlist))
+        # Number the copies, since both levels' final netlists are 6_final.v
+        copy = os.path.join(build, f"{tag}_{len(copies)}_{os.path.basename(netlist)}")
         with open(copy, "w") as handle:
             handle.write(master.sub(lambda m: f"{m.group(1)}{m.group(2)}_ASAP7_75t_{m.group(3)}"
                                     f"{'_netsim' if is_flop(m.group(2)) else ''}{m.group(4)}",
