@@ -36,6 +36,19 @@ A failing rail is taken to hold the slice state for 5 ns after
 The interface document gives no such figure, so this is an assumption on
 the regulator.
 
+Top power-up
+------------
+
+The always-on rail is taken as powered from the start. A top flop without
+reset (synthesis names it ``$_DFF_P_`` or ``$_DFFE_PP_``) that is still
+unknown when the resets are released takes a random value from the run's
+seed and holds it until its next clock edge, after which the kit model runs
+on. A real flop holds 0 or 1 there, while the kit model would keep the
+unknown of time 0. Flops with a reset keep the kit model's unknown, so the
+reset must still make them known. In the final top 3,097 of the 4,143
+watched cells are flops without reset, and 2,417 of them are unknown at the
+release.
+
 Icarus cannot parse ``tb/acl_model.sv`` (the shallow copy ``new this`` and
 calls of static class functions), so the script builds a small Verilator
 program around the model (``scripts/off_on_model.sv``) and runs it on the
@@ -190,14 +203,140 @@ first copy failing in the off that follows normal operation::
    5773.94 ns: slices off, every slice flop, SRAM word and output unknown
    5774.90 ns: top cell off_on_sim_top.dut.gen_slice[2].u_link/slice_ready$_SDFF_PN0_ output QN turned unknown
 
+Final netlists
+--------------
+
+On the final netlists of the first routed top on the signed-off slice
+(``6_final.v`` of both levels, the same files as sign-off's
+``layout/final.v``), the run stopped in the step bypass while off, before
+the top power-up values existed::
+
+   6079.20 ns: watching 4143 top flops, latches and clock gates, 431 of them unknown since reset
+   6227.06 ns: top cell off_on_sim_top.dut.u_merge/queue_head_tag[4]$_DFF_P_ output QN turned unknown
+   6280.80 ns: step bypass while off: 286 top flops unknown, 54 turned unknown, 0 top SRAM words unknown, 0 unknown output samples, 60 of 156 verdicts, 0 mismatches
+   FAIL off-on: 1 errors by step bypass while off
+
+A dump of the top's nets from 6075 to 6290 ns (``--dump 6075:6290``) shows 54 changes to unknown
+in nine flops, six each: ``u_merge/queue_head_tag[0]`` to ``[5]`` and
+``u_merge/bypass_at_head``, ``bypass_at_next`` and ``bypass_at_after``. No
+other top flop changed to unknown. Traced back through the netlist, the D
+pin of ``queue_head_tag[4]`` at the 6227.04 ns edge is unknown through the
+read multiplexer (``u_merge/_2358_``, ``_2331_``, ``_2311_``) from
+``u_merge/queue[134]``, ``[100]``, ``[66]`` and ``[32]``, bit 15 of bypass
+queue slots 7, 5, 3 and 1. Those flops had been unknown since time 0::
+
+   \u_merge/_0027_ = x at 6227.060 ns: SDFHx1_ASAP7_75t_L \u_merge/queue_head_tag[4]$_DFF_P_.QN, clock edge 6227.040 ns, inputs before it {'CLK': '0', 'D': 'x', 'SE': '0', 'SI': '1'}
+     \u_merge/_0007_ = x at 6227.039 ns: BUFx6f_ASAP7_75t_L \u_merge/_2359_.Y inputs {'A': 'x'}
+       \u_merge/_0618_ = x at 6227.039 ns: AO221x1_ASAP7_75t_L \u_merge/_2358_.Y inputs {'A1': '1', 'A2': 'x', 'B1': '0', 'B2': '0', 'C': '0'}
+       ...
+                 \u_merge/_0032_ = x at 6227.039 ns: SDFHx1_ASAP7_75t_L \u_merge/queue[134]$_DFF_P_.QN, unknown throughout the window up to here
+
+The bypass queue's slots have no reset, and its head register is loaded
+from the slot at the read pointer in every cycle. The first run of bypass
+verdicts after the reset writes slot 0, the pop moves the read pointer to
+slot 1, which has never been written, and the head register loads its
+unknown while the queue is empty. The same repeats at each of the next
+pops onto an unwritten slot. The dump reads, after each edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Read pointer
+     - Write pointer
+     - Count
+     - ``bypass_ready``
+     - ``queue_head_tag[4]``
+   * - 6226.18 ns
+     - 0
+     - 1
+     - 1
+     - 1
+     - 1
+   * - 6227.14 ns
+     - 1
+     - 1
+     - 0
+     - 0
+     - x
+
+The unknown therefore starts at power-up in the always-on top. It does not
+come from a slice output or a clamp. The head tag and the three compare
+flags count only while ``bypass_ready`` is high (``merge_grant`` takes
+each flag with its ready bit, and the tag passes only with grant 4), and
+then the head slot has been written. In silicon the slot holds 0 or 1, as a
+slot that has wrapped holds an old entry, so the design has no fault here.
+The check counted the power-up unknown as one arriving from the slices.
+When the watch began, 431 flops were still unknown from time 0, the 286 of
+the ingress skid buffer and 145 of the merge (the eight bypass queue slots
+of 17 bits and the nine head flops). With the top power-up values, no top
+flop is unknown when the watch begins, and every step passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Before, seed 1
+     - After, seed 1
+     - After, seed 2
+   * - Flops unknown when the watch begins
+     - 431
+     - 0
+     - 0
+   * - First rule set
+     - 48 classified
+     - 48 classified
+     - 48 classified
+   * - Off
+     - 12 bypass, 54 turned unknown, stop
+     - 12 bypass, 0 turned unknown
+     - 12 bypass, 0 turned unknown
+   * - Wait for rail low
+     - not run
+     - 12 bypass, 0 turned unknown
+     - 12 bypass, 0 turned unknown
+   * - On sequence
+     - not run
+     - 16 bypass, 0 turned unknown
+     - 16 bypass, 0 turned unknown
+   * - Second rule set
+     - not run
+     - 32 classified, 0 turned unknown
+     - 32 classified, 0 turned unknown
+   * - Rail failure
+     - not run
+     - 21 classified, 5 ``rail_fail``, 10 bypass
+     - 12 classified, 7 ``rail_fail``, 17 bypass
+   * - Unknown output samples, mismatches
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+
+::
+
+   PASS off-on: 156 verdicts match the model (55 bypass), no unknown at the outputs or in 4143 watched top flops
+   PASS off-on: 156 verdicts match the model (64 bypass), no unknown at the outputs or in 4143 watched top flops
+
+A run takes 10 to 15 minutes, 6 to 8 of them to compile.
+
+With the clamp of ``vrd_valid`` of ``u_slice0`` cut in a copy of the final
+top (its enable tied high as above), the run with the top power-up values
+still fails. The unknown reaches ``out_tvalid`` and ``in_tready`` in the
+first classified traffic, and the traffic stalls::
+
+   5961.60 ns: unknown output in_tready 1 out_tvalid x cfg_ack 0 pwr_slice_en 1 tap_tdo 0 out_tdata Xxxx...
+   7885.92 ns: ERROR in_tready low for 2000 cycles in phase 1
+   11725.92 ns: ERROR phase 1: 0 of 48 verdicts after 4000 cycles
+   11725.92 ns: ERROR classified under the first rule set: 6005 samples with an unknown output
+   FAIL off-on: 3 errors by step classified under the first rule set
+
 Not covered
 -----------
 
-* The netlists are the placed top, which has no clock tree yet, and the
-  slice after global routing. The final netlists have not been run.
 * Cells have no delay apart from 20 ps on each flop output, so the run
   checks function and not timing.
-* The 286 flops of the ingress skid buffer (``u_ingress/skid_*``) are only
-  written when ``in_tready`` falls, so they stayed unknown from the reset
-  until the rail failure and could not show an unknown arriving before it.
-* Two seeds were run.
+* A top flop without reset whose unknown value the design uses shows as a
+  wrong verdict only for some power-up values, not as an unknown. Two seeds
+  were run.
+* Only the clamp of ``vrd_valid`` of ``u_slice0`` was cut on the final
+  netlist.

@@ -63,6 +63,10 @@ def is_flop(cell):
     return re.match(r"(SDF|DFF|DHL|DLL)", cell) is not None
 
 
+# Synthesis names a flop without reset $_DFF_P_ or $_DFFE_PP_ and the like
+WITHOUT_RESET = re.compile(r"\$_DFFE?_[PN][PN]?_")
+
+
 def sequential_module(cell, vt, ports, level):
     """Wrap a kit flop, latch or clock gate for one level.
 
@@ -70,6 +74,13 @@ def sequential_module(cell, vt, ports, level):
     unknown while the testbench watches. Slice cells drive unknown while the
     slices are off, and a toggle of the kit model's notifier leaves their
     stored state unknown for the power-up.
+
+    Top flops without reset (level top_power_up) take a random value at the
+    reset release if they are still unknown, and hold it until their next
+    clock edge, after which the kit model runs on. A flop on the powered
+    always-on rail holds 0 or 1, while the kit model keeps the unknown from
+    time 0, and without this an unwritten entry that a register loads later
+    counts as an unknown arriving in the top.
     """
     names = [p for _, group in ports[cell] for p in group]
     outputs = [p for kind, group in ports[cell] if kind == "output" for p in group]
@@ -80,12 +91,28 @@ def sequential_module(cell, vt, ports, level):
     lines.append(f"  wire {', '.join(p + '_cell' for p in outputs)};")
     connections = ", ".join(f".{p}({p + '_cell' if p in outputs else p})" for p in names)
     lines.append(f"  {cell}_ASAP7_75t_R u_cell ({connections});")
+    if level == "top_power_up":
+        lines += [f"  logic {', '.join(p + '_power_up' for p in outputs)};", "  bit holding = 1'b0;"]
+        lines.append("  always @(off_on_sim_top.power_up) begin")
+        for p in outputs:
+            lines += [
+                f"    if ({p}_cell === 1'bx) begin",
+                f"      {p}_power_up = 1'($random(off_on_sim_top.power_up_seed) >> 16);",
+                f"      holding = 1'b1;",
+                f"    end",
+            ]
+        lines += ["    if (holding) off_on_sim_top.power_up_values++;", "  end"]
+        clock = "CLK" if "CLK" in names else None
+        if clock is None:
+            fail(f"off-on: {cell} has no CLK pin for its power-up value")
+        lines.append(f"  always @(posedge {clock}) holding = 1'b0;")
     for p in outputs:
         if level == "slice":
             lines.append(f"  assign {delay}{p} = off_on_sim_top.slices_off ? 1'bx : {p}_cell;")
         else:
+            source = f"holding ? {p}_power_up : {p}_cell" if level == "top_power_up" else f"{p}_cell"
             lines += [
-                f"  assign {delay}{p} = {p}_cell;",
+                f"  assign {delay}{p} = {source};",
                 f"  bit {p}_unknown = 1'b1;",
                 f"  initial off_on_sim_top.flops_unknown++;",
                 f"  always @({p}) begin",
@@ -121,11 +148,12 @@ def cell_shim(top_netlist, slice_netlist, build):
     data.
     """
     ports = kit_ports()
-    master = re.compile(r"^(\s*)(\w+)_ASAP7_75t_(R|L|SL)(\s)", re.M)
+    master = re.compile(r"^(\s*)(\w+)_ASAP7_75t_(R|L|SL)(\s+)(\\\S+|\w+)", re.M)
     combinational = set()
     sequential = set()
     copies = []
     top_flops = 0
+    power_up_flops = 0
     for netlist, level in [(top_netlist, "top"), (slice_netlist, "slice")]:
         text = open(netlist).read()
 
@@ -135,17 +163,24 @@ def cell_shim(top_netlist, slice_netlist, build):
         if dropped:
             say(f"netlist: {dropped} stand-in modules dropped from the {level} netlist")
 
-        for _, cell, vt, _ in master.findall(text):
+        def variant(cell, instance, level=level):
+            if level == "top" and is_flop(cell) and WITHOUT_RESET.search(instance):
+                return "top_power_up"
+            return level
+
+        for _, cell, vt, _, instance in master.findall(text):
             if is_sequential(cell):
-                sequential.add((cell, vt, level))
+                sequential.add((cell, vt, variant(cell, instance)))
                 if level == "top":
                     top_flops += 1
+                    power_up_flops += variant(cell, instance) == "top_power_up"
             elif vt != "R":
                 combinational.add((cell, vt))
 
-        def rename(match, level=level):
-            suffix = f"_offon_{level}" if is_sequential(match.group(2)) else ""
-            return f"{match.group(1)}{match.group(2)}_ASAP7_75t_{match.group(3)}{suffix}{match.group(4)}"
+        def rename(match):
+            cell = match.group(2)
+            suffix = f"_offon_{variant(cell, match.group(5))}" if is_sequential(cell) else ""
+            return f"{match.group(1)}{cell}_ASAP7_75t_{match.group(3)}{suffix}{match.group(4)}{match.group(5)}"
 
         copy = os.path.join(build, f"offon_{level}_" + os.path.basename(netlist))
         with open(copy, "w") as handle:
@@ -171,7 +206,9 @@ def cell_shim(top_netlist, slice_netlist, build):
     with open(shim, "w") as handle:
         handle.write("\n".join(lines))
     say(f"cells: {len(combinational)} LVT or SLVT aliases, {len(sequential)} sequential wrappers, "
-        f"{top_flops} top flops, latches and clock gates watched")
+        f"{top_flops} top flops, latches and clock gates watched, {power_up_flops} of them without reset")
+    if power_up_flops == 0:
+        fail("off-on: no top flop without reset found by its synthesis name")
     return copies + [shim], top_flops
 
 
@@ -363,6 +400,7 @@ def main():
     parser.add_argument("--slice-odb", default=os.environ.get("OFF_ON_SLICE_ODB"),
                         help="slice database to write the netlist from")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--dump", metavar="FROM:TO", help="write the top's nets from FROM to TO ns to offon.vcd")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "netsim_offon"))
     args = parser.parse_args()
     build = os.path.abspath(args.build)
@@ -405,10 +443,28 @@ def main():
     sources = [os.path.join(ROOT, "rtl", "acl_pkg.sv"), os.path.join(ROOT, "scripts", "off_on_sim.sv")] + sources
     sources += [os.path.join(STDCELL, name) for name in KIT_MODELS]
     sources += [os.path.join(ROOT, "models", name) for name in PROJECT_MODELS]
+    roots = ["-s", "off_on_sim_top"]
+
+    # Dump a window of the top's nets for tracing an unknown
+    if args.dump:
+        match = re.fullmatch(r"(\d+(?:\.\d+)?):(\d+(?:\.\d+)?)", args.dump)
+        if match is None or float(match.group(2)) <= float(match.group(1)):
+            fail(f"off-on: --dump {args.dump}: give FROM:TO in ns")
+        dump = os.path.join(build, "offon_dump.v")
+        with open(dump, "w") as handle:
+            handle.write("`timescale 1ns/1ps\nmodule off_on_dump;\n  initial begin\n"
+                         f"    #{match.group(1)};\n    $dumpfile(\"{os.path.join(build, 'offon.vcd')}\");\n"
+                         "    $dumpvars(1, off_on_sim_top.dut);\n"
+                         f"    #{float(match.group(2)) - float(match.group(1))};\n    $dumpoff;\n    $dumpflush;\n"
+                         "  end\nendmodule\n")
+        sources.append(dump)
+        roots += ["-s", "off_on_dump"]
+        say(f"dump: top nets from {match.group(1)} to {match.group(2)} ns into {os.path.join(build, 'offon.vcd')}")
+
     binary = os.path.join(build, "off_on_sim.vvp")
     say("compile: iverilog off_on_sim_top")
     compile_start = time.time()
-    result = subprocess.run(["iverilog", "-g2012", "-I", build, "-o", binary, "-s", "off_on_sim_top"] + sources,
+    result = subprocess.run(["iverilog", "-g2012", "-I", build, "-o", binary] + roots + sources,
                             capture_output=True, text=True)
     if result.returncode != 0:
         say("\n".join((result.stdout + result.stderr).splitlines()[:40]))
@@ -422,7 +478,7 @@ def main():
     sim_start = time.time()
     with open(log, "w") as handle:
         command = ["vvp", "-n", binary, f"+stimulus={stimulus}", f"+records={records}", f"+expected={expected}",
-                   f"+rail_fail={rail_fail}", f"+verdicts={verdicts}"]
+                   f"+rail_fail={rail_fail}", f"+verdicts={verdicts}", f"+seed={args.seed}"]
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         timer = threading.Timer(SIM_TIMEOUT_S, process.kill)
         timer.start()

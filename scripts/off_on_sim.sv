@@ -189,6 +189,14 @@ module off_on_sim_top;
 
   event list_unknown;
 
+  // Power-up values of the top flops without reset
+  // The always-on rail is taken as powered from the start, so its flops
+  // without reset hold 0 or 1 rather than the kit model's unknown. Each one
+  // still unknown at the reset release takes a value from power_up_seed.
+  int   power_up_seed = 1;
+  int   power_up_values = 0;
+  event power_up;
+
   // Block outputs
   // The verdict register has no reset, so out_tdata is checked from the
   // first verdict on.
@@ -567,6 +575,11 @@ module off_on_sim_top;
     @(negedge tck);
     tap_trst_n = 1'b1;
     $display("%t: resets released", $realtime);
+    void'($value$plusargs("seed=%d", power_up_seed));
+    $display("%t: power-up values of the top flops without reset from seed %0d", $realtime, power_up_seed);
+    -> power_up;
+    #0.01;
+    $display("%t: %0d top flops without reset were unknown and took a power-up value", $realtime, power_up_values);
     repeat (4) @(posedge core_clk);
     watch_outputs = 1'b1;
     reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
