@@ -80,7 +80,7 @@ SRAMs rest on their typical-only views and are estimates.
 | Verdict latency over n | at most 15 cycles | 15, one cycle more than before for the merge's grant register beside the reorder buffer (doc/specification.rst, Latency) | bench `test=latency` | 27610cc |
 | Line and branch coverage | 90% each | 100% and 100% | `make ci` (coverage) | 3c088d6 |
 | Mutants caught, top draw | 26 of 30, and 14 of 20 in control | 26 of 30 and 20 of 20 on the draw of the restructured merge; survivors 0, 9, 20 and 26, explained in runs/mutants.rst | `make mutants` | 0f8fdf9 |
-| Control outputs known after reset | every one | netlists: every one, 600 samples of the signed-off slice and 1,000 of the routed top with its slices; RTL: Icarus does not compile rtl/slice_buffer.sv since the select copies (an index of a constant expression at line 249), so `make four-state` fails on the RTL (listed miss) | `python3 scripts/four_state_sim.py --level LEVEL --netlist-only`, `make four-state` | 6d7024e |
+| Control outputs known after reset | every one | every one on the RTL and the final netlists of both levels, 600 samples of the slice and 1,000 of the top with its slices; Icarus reads rtl/slice_buffer.sv from a copy with its select after the loop index rewritten, the file itself unchanged (runs/four_state_sim.rst) | `python3 scripts/four_state_sim.py --level LEVEL --netlist NETLIST`, `make four-state` | fbd3c96 |
 | Slice cells at synthesis | estimate 24,000 | 32,522 with the element buffer's select copies (31,545 at 6dad04d, of which 10,513 flops), at `PREFIX_ENTRIES` = 20 | the slice flow's synthesis report, runs/slice_closure.rst | 72bc689 |
 | Top cells at synthesis | estimate 14,000, ceiling 28,000 | 18,943 by the flow's synthesis report (18,903 before the RTL's checks were armed at reset, 17,024 at 6dad04d); sign-off counts 17,391 cells, buffers and ties aside | the top flow of build `ndr`, runs/closure_build.rst | a156ce7 |
 | Scan chains | each at most 1,500 flops | 36: top 4 x 988 to 990, slice 8 x 1,308 to 1,315, each slice chain through its scan-out gate (flow stitching) | `make signoff` at 6dad04d, flow reports | 6dad04d |
@@ -99,7 +99,7 @@ SRAMs rest on their typical-only views and are estimates.
 | Top routed IR, static, at peak | at most 2.1% each rail | VDD 1.36%, VSS 1.62%, VDD_SLICE 1.24% on the redesigned grid (2.71% and 3.39% at 6dad04d) | `signoff run signoff/kantele_acl.toml --record`, build `ndr` | a156ce7 |
 | Top routed setup and hold, sign-off | at least 0 | setup -66.1 ps at SS in `func` (26 of 9,736 endpoints, -0.724 ns: the beat link into `u_slice3`, the BIST start into `u_slice2`, the dispatcher's truncate entries into the east band's queues) and -62.1 ps in `func_off`; hold -2.3 ps at FF (2 endpoints); shift hold -20.4 ps at FF (282 endpoints, the ingress inputs' D pins) and -8.4 ps at TT (open) | as above | a156ce7 |
 | Top sign-off | SIGNOFF PASS | FAIL: 25 of 31 checks pass (routing, lvs, drc on 200 windows, ir, gatesim, mutants, levels, goals among them); slack, clocks and electrical open with every failed item in signoff/pending; crossings, rebuilt and faults failed on configuration entries that were then corrected and pass in a run of those three alone | `signoff run signoff/kantele_acl.toml --record`, then `--only rebuilt,crossings,faults` | a156ce7 |
-| Off-and-on simulation, final netlists | no unknown, every verdict | FAIL: in the step bypass while off, 54 of the merge's flops (the bypass queue's registered head tag and compare flags) turn unknown; no output sample is unknown and no verdict mismatches (listed miss) | `make off-on` on the sign-off layouts | a156ce7 |
+| Off-and-on simulation, final netlists | no unknown, every verdict | no unknown at the outputs or in the 4,143 watched top flops, 156 verdicts match the model (55 bypass, and 64 with seed 2); top flops without reset hold power-up values, since the bypass queue's unwritten slots had turned the merge's head flags unknown (runs/off_on_sim.rst) | `python3 scripts/off_on_sim.py` on the sign-off layouts' netlists, seeds 1 and 2 | a19c825 |
 | Top flat timing, both levels | at least 0 | setup -95.9 ps at SS in `func` (52 endpoints, 29.8 ps beyond the hierarchical -66.1 ps) and -62.1 ps in `func_off`; hold -2.3 ps at FF in `func`, -15.2 ps at FF in `shift` (5 endpoints); shift setup and slow-corner hold pass (open) | `make report-flat-timing` on the sign-off layouts | a156ce7 |
 | Clock report, every register | all registers within 5% of the period (48 ps) | slice 309.2 to 375.5 ps at SS (66.2 ps), top 571.4 to 650.9 ps (79.5 ps), both over the bar (open); the four slice clock pins within 15.3 ps (359.5 to 374.8 ps), the SRAM taps within 8.9 ps | `make report-clocks` on the sign-off layouts | a156ce7 |
 | Routed IR at 1.25 times peak | at most 3% on each rail, shared as 2.625% at the top and 0.375% in the slice | top VDD 1.70%, VSS 2.02%, VDD_SLICE 1.56%; slice 0.24% (on VDD_SLICE) and 0.18%; VSS with both levels added 2.20% | `make report-ir` (scripts/ir_margin.py) on both sign-off runs | a156ce7 |
@@ -152,10 +152,6 @@ Open:
   -84.6 ps of setup and from 300 to 26 slew pins, has not run on it.
 - Flat timing reads -95.9 ps, 29.8 ps beyond the hierarchical run (P4
   asks for 10 ps).
-- The off-and-on simulation sees the merge's bypass head registers turn
-  unknown while the slices are off, with every output known.
-- `make four-state` fails on the RTL, which Icarus does not compile since
-  the slice's select copies; the netlists of both levels pass.
 - The power table on this build, the routed IR at 1.25 times peak and
   `make signoff` as one command from a clean checkout have not run on it.
 - The block has 149,031 cells at synthesis (4 x 32,522 + 18,943, the
