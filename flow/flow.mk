@@ -19,7 +19,7 @@ TOP_RESULTS = $(BUILD)/kantele_acl/results/asap7/kantele_acl/$(TOP_VARIANT)
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-route-repair slice-final slice-abstract
-.PHONY: top-shift-hold top-route-repair
+.PHONY: top-shift-hold top-route-repair top-route-eco
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final
 .PHONY: cell-count slice-cell-count top-cell-count slice-timing top-timing ir-estimate
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top
@@ -112,15 +112,23 @@ $(TOP_RESULTS)/4_2_shift_hold.done: $(TOP_RESULTS)/4_1_cts.odb $(PROJECT_ROOT)/f
 	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_shift_hold
 	touch $@
 
-# The top's routed layout takes the same repair as the slice's
+# The top's routed layout takes the same repair as the slice's, then a
+# timing ECO from sign-off's view of each mode (flow/route_eco.tcl)
 top-route: top-cts
 	$(TOP_FLOW) route
 	$(MAKE) top-route-repair
+	$(MAKE) top-route-eco
 
 top-route-repair: $(TOP_RESULTS)/5_4_route_repair.odb
 
 $(TOP_RESULTS)/5_4_route_repair.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(ROUTE_REPAIR_SCRIPTS)
 	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
+	cp $@ $(TOP_RESULTS)/5_route.odb
+
+top-route-eco: $(TOP_RESULTS)/5_5_route_eco.odb
+
+$(TOP_RESULTS)/5_5_route_eco.odb: $(TOP_RESULTS)/5_4_route_repair.odb $(PROJECT_ROOT)/flow/route_eco.tcl $(ROUTE_REPAIR_SCRIPTS)
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco
 	cp $@ $(TOP_RESULTS)/5_route.odb
 
 $(TOP_RESULTS)/5_3_fillcell.odb:

@@ -737,6 +737,11 @@ proc run_step {name round {attempt 1}} {
   return $status
 }
 
+# flow/route_eco.tcl sources this script for its procedures only
+if {$step eq "procedures"} {
+  return
+}
+
 switch $step {
   repair {
     repair_step $::env(ROUTE_REPAIR_ROUND)

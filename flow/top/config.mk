@@ -214,7 +214,43 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
 # DRT-1231, and took setup at SS from -129.9 to -84.6 ps, hold at FF from
 # -71.0 to -38.4 ps and the electrical pins at SS from 300 to 26. A second
 # round stopped in repair_design with EST-0104 (runs/route_repair.rst).
-export ROUTE_REPAIR_ROUNDS = 1
+# On build ndr the round made the top worse: setup at SS went from -66.1
+# to -80.8 ps and the worst slew from 467 to 1,137 ps, at the command data
+# into the link register, since repair_design's buffers over the slices
+# were legalized up to 120 um away (runs/route_eco.rst). The top runs no
+# round; the timing ECO below takes its place.
+export ROUTE_REPAIR_ROUNDS = 0
+# The timing ECO after the round (flow/route_eco.tcl), from sign-off's own
+# view of each mode. Repeater chains that global route's repair left with
+# a detour: the cells it may remove, the detour that marks a chain (a
+# ratio of the straight distance, and at least so many um), and
+# the step (um) and cell of the new repeaters on the shortest way through
+# the channels, which stand off the macros by the halo (um). A repeater
+# may stand up to three quarters of a step from its place, and no stage
+# may be longer than ROUTE_ECO_STEP_MAX. Repeaters every 170 um took up to
+# 125 ps a stage.
+export ROUTE_ECO_REMOVABLE = wire* */wire* rebuffer* */rebuffer*
+export ROUTE_ECO_DETOUR = 1.3
+export ROUTE_ECO_DETOUR_MIN = 20
+export ROUTE_ECO_STEP = 120
+export ROUTE_ECO_STEP_MAX = 175
+export ROUTE_ECO_REPEATER = BUFx12f_ASAP7_75t_R
+export ROUTE_ECO_MACRO_HALO = 0
+export ROUTE_ECO_PASSES = 1
+# Hold in every mode at the fast corner: the margin (ps), the delay of one
+# buffer at the fast corner and its cost at the slow corner, from the
+# repair round's hold buffers of build ndr (11 to 16 ps at FF, about 20 ps
+# at SS), and the setup slack (ps) that must stay at the slow corner
+export ROUTE_ECO_HOLD_MODES = func func_off shift
+export ROUTE_ECO_HOLD_MARGIN = 5
+export ROUTE_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export ROUTE_ECO_HOLD_STEP = 10
+export ROUTE_ECO_SETUP_COST = 25
+export ROUTE_ECO_SETUP_MARGIN = 10
+# Clock pins over this slew (ps) at the slow corner get a leaf buffer of
+# their own: sign-off's bound is 60 ps at TT, and the two pins over it on
+# build ndr read 114.2 ps at TT and 122.6 ps at SS
+export ROUTE_ECO_CLOCK_SLEW = 64
 # The kit's slew limit (ps) on every pin from global route on, the slice's
 # pins included, whose views carry none (flow/top_pre_global_route.tcl),
 # is not set: with it, global route's repair_design buffered the long nets

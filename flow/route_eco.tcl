@@ -1,0 +1,799 @@
+# Timing ECO on the routed top
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set eco_step [expr {[info exists ::env(ROUTE_ECO_STEP_NAME)] ? $::env(ROUTE_ECO_STEP_NAME) : "stage"}]
+set eco_script $::env(FLOW_SCRIPTS)/route_eco.tcl
+set ::env(ROUTE_REPAIR_STEP) procedures
+source $::env(FLOW_SCRIPTS)/post_route_repair.tcl
+unset ::env(ROUTE_REPAIR_STEP)
+
+# Each pass reads the layout that the one before routed, the first the
+# repair round's
+proc eco_pass_files {pass} {
+  set ::eco_pass $pass
+  set ::eco_round eco$pass
+  if {$pass == 1} {
+    set ::eco_round_input $::env(RESULTS_DIR)/[expr {[info exists ::env(ROUTE_ECO_INPUT)] ? $::env(ROUTE_ECO_INPUT) : "5_4_route_repair.odb"}]
+  } else {
+    set ::eco_round_input [round_odb eco[expr {$pass - 1}]]
+  }
+  set ::eco_input $::env(RESULTS_DIR)/5_5_route_eco_input_$pass.odb
+  set ::eco_spef [file rootname $::eco_input].spef
+}
+eco_pass_files [expr {[info exists ::env(ROUTE_ECO_PASS)] ? $::env(ROUTE_ECO_PASS) : 1}]
+
+proc eco_file {name} {
+  return $::env(OBJECTS_DIR)/route_eco_${::eco_pass}_$name.txt
+}
+
+proc write_list {name items} {
+  set file [open [eco_file $name] w]
+  foreach item $items {
+    puts $file $item
+  }
+  close $file
+}
+
+proc read_list {name} {
+  set path [eco_file $name]
+  if {![file exists $path]} {
+    utl::error FLW 990 "Route ECO: $path was not written."
+  }
+  set file [open $path]
+  set items [split [string trim [read $file]] \n]
+  close $file
+  return [lsearch -all -inline -not -exact $items ""]
+}
+
+# Place of a pin or port in microns
+proc pin_place {pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[get_cells -quiet -of_objects $pin] eq ""} {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $pin]]
+    set box [$bterm getBBox]
+    return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set xy [$iterm getAvgXY]
+  if {![lindex $xy 0]} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  return [list [expr {[lindex $xy 1] / double($dbu)}] [expr {[lindex $xy 2] / double($dbu)}]]
+}
+
+proc distance {a b} {
+  lassign $a x0 y0
+  lassign $b x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+# Open the layout as sign-off times it: one corner's libraries, the
+# extracted parasitics, then the project's SDC in one mode with scan_en
+# held
+proc open_signoff_view {corner mode} {
+  # The kit's clock gate gives its CLK to GCLK arc a condition on ENA and
+  # SE. OpenSTA then passes no edge through a gate whose SE the shift mode
+  # holds at 1, and leaves every register behind it untimed, where
+  # sign-off times them. A run-time copy of each library without the
+  # condition is read in its place.
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if {[file extension $lib] eq ".lib"} {
+      set file [open $lib]
+      set text [read $file]
+      close $file
+      set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+      if {$count > 0} {
+        set lib $::env(OBJECTS_DIR)/route_eco_[file tail $lib]
+        set file [open $lib w]
+        puts -nonewline $file $text
+        close $file
+        puts "Route ECO: [file tail $lib] read without the clock gate's arc condition ($count arcs)"
+      }
+    }
+    read_liberty $lib
+  }
+  read_db $::eco_input
+  set block [ord::get_db_block]
+  foreach object [concat [$block getNets] [$block getInsts]] {
+    set name [$object getName]
+    if {[string first "\\_" $name] >= 0} {
+      $object rename [string map {"\\_" "_"} $name]
+    }
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_spef $::eco_spef
+  set ::clock_tree_built 1
+  set ::env(SCAN_EN_FREE) 0
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::env(ACL_SDC)
+  set_propagated_clock [all_clocks]
+  puts "Route ECO: $mode at $corner, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+    hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+}
+
+# A repeater that a repair inserted, which this stage may remove
+proc removable {inst} {
+  set name [get_full_name $inst]
+  foreach pattern $::env(ROUTE_ECO_REMOVABLE) {
+    if {[string match $pattern $name]} {
+      return [get_property [get_lib_cells -of_objects $inst] is_buffer]
+    }
+  }
+  return 0
+}
+
+# Analysis: hold endpoints short of the margin at the fast corner. The
+# shift mode times the functional D pins too, since the flops' Liberty
+# gives their hold arc no scan enable condition.
+proc analyze_hold {mode} {
+  set items {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack \
+      -slack_max $::env(ROUTE_ECO_HOLD_MARGIN)] {
+    set pin [get_property $path endpoint]
+    lappend items [list [get_full_name $pin] [get_property $path slack] $mode]
+  }
+  puts "Route ECO: $mode at the fast corner, [llength $items] hold endpoints under $::env(ROUTE_ECO_HOLD_MARGIN) ps"
+  write_list hold_$mode $items
+}
+
+# Analysis: repeater chains with a detour on paths short of setup, the
+# setup slack of the hold pins, and clock pins over the slew bound.
+# Global route's repair buffers the long nets over the slices, and its
+# legalization, which may move a cell 120 um, puts those repeaters on the
+# nearest free rows, far off the net's way. A chain whose way through its
+# repeaters is ROUTE_ECO_DETOUR times the shortest way or more is buffered
+# again on the shortest way.
+proc analyze_setup {} {
+  eco_geometry
+  set chains {}
+  set seen {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack \
+      -slack_max $::env(ROUTE_ECO_SETUP_MARGIN)] {
+    # The path's cells in order, each with its input and output pin
+    set stages {}
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      set previous_cell [expr {$previous eq "" ? "" : [get_cells -quiet -of_objects $previous]}]
+      if {$cell ne "" && $previous_cell ne "" && [get_property $pin direction] eq "output"
+          && [get_full_name $cell] eq [get_full_name $previous_cell]} {
+        lappend stages [list [get_cells -of_objects $pin] $previous $pin]
+      }
+      set previous $pin
+    }
+    # Runs of removable repeaters whose outputs each drive one pin
+    set run {}
+    set before ""
+    foreach stage [concat $stages [list {}]] {
+      lassign $stage inst input output
+      set keep [expr {$inst eq "" || ![removable $inst]
+        || [llength [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]] != 1}]
+      if {!$keep} {
+        if {![llength $run]} {
+          set before [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+        }
+        lappend run $stage
+        continue
+      }
+      if {[llength $run] && $before ne ""} {
+        set last_output [lindex $run end 2]
+        set after [get_pins -of_objects [get_nets -of_objects $last_output] -filter "direction == input"]
+        set names [lmap item $run {get_full_name [lindex $item 0]}]
+        set way 0.0
+        set from [pin_place $before]
+        set here $from
+        foreach item $run {
+          set way [expr {$way + [distance $here [pin_place [lindex $item 1]]]}]
+          set here [pin_place [lindex $item 2]]
+        }
+        set to [pin_place $after]
+        set way [expr {$way + [distance $here $to]}]
+        set straight [path_length [channel_path $from $to]]
+        set overlap 0
+        foreach name $names {
+          if {[dict exists $seen $name]} {
+            set overlap 1
+          }
+        }
+        if {$straight > 0 && $way >= $::env(ROUTE_ECO_DETOUR) * $straight
+            && $way - $straight >= $::env(ROUTE_ECO_DETOUR_MIN) && !$overlap} {
+          foreach name $names {
+            dict set seen $name 1
+          }
+          lappend chains [list [get_full_name $before] [get_full_name $after] $names \
+            [format %.1f $way] [format %.1f $straight] [format %.1f [get_property $path slack]] \
+            [get_full_name [get_property $path endpoint]]]
+        }
+      }
+      set run {}
+    }
+  }
+  puts "Route ECO: [llength $chains] repeater chains with a detour on paths under $::env(ROUTE_ECO_SETUP_MARGIN) ps of setup"
+
+  # Pins over the slew bound, each with the removable repeaters that
+  # drive it one to one back to the first other driver. Their way is
+  # buffered again through the channels, whatever its detour.
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  set slew_chains 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name slew]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input" || [dict exists $seen "pin $name"]} {
+      continue
+    }
+    set names {}
+    set load $pin
+    while {1} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+      if {$driver eq ""} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set fanout [llength [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"]]
+      if {![removable $cell] || $fanout != 1 || [dict exists $seen [get_full_name $cell]]} {
+        break
+      }
+      set names [linsert $names 0 [get_full_name $cell]]
+      set load [buffer_input $cell]
+    }
+    # Leave a pin whose driver or load is in a chain already taken
+    if {$driver eq "" || [dict exists $seen [get_full_name [get_cells -of_objects $driver]]]
+        || [dict exists $seen [get_full_name [get_cells -of_objects $pin]]]} {
+      continue
+    }
+    foreach cell $names {
+      dict set seen $cell 1
+    }
+    dict set seen "pin $name" 1
+    set from [pin_place $driver]
+    set here $from
+    set way 0.0
+    foreach cell $names {
+      set way [expr {$way + [distance $here [pin_place [buffer_input [get_cells $cell]]]]}]
+      set here [pin_place [get_pins -of_objects [get_cells $cell] -filter "direction == output"]]
+    }
+    set way [expr {$way + [distance $here [pin_place $pin]]}]
+    set length [path_length [channel_path $from [pin_place $pin]]]
+    lappend chains [list [get_full_name $driver] $name $names [format %.1f $way] [format %.1f $length] \
+      "slew $slew" $name]
+    incr slew_chains
+  }
+  puts "Route ECO: $slew_chains pins over the slew limit with their repeaters"
+  write_list chains $chains
+
+  # Functional setup slack at each pin that a mode's hold asks to delay
+  set slacks {}
+  foreach mode $::env(ROUTE_ECO_HOLD_MODES) {
+    foreach item [read_list hold_$mode] {
+      set name [lindex $item 0]
+      if {![dict exists $slacks $name]} {
+        dict set slacks $name [get_property [get_pins $name] slack_max]
+      }
+    }
+  }
+  write_list setup_at_hold_pins [lmap {name slack} $slacks {list $name $slack}]
+
+  # Clock pins of the registers and macros over the slew bound
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::env(ROUTE_ECO_CLOCK_SLEW)} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      lappend pins [list [get_full_name $pin] [format %.1f $slew] [get_full_name $driver]]
+    }
+  }
+  puts "Route ECO: [llength $pins] clock pins over $::env(ROUTE_ECO_CLOCK_SLEW) ps at the slow corner"
+  write_list clock_pins $pins
+}
+
+# Geometry of the ways between the slices. A top net crosses a slice
+# upright on M7, which the slices leave free, but hardly ever sideways:
+# the slices' straps and wires fill most of M4 and M6 over them, and
+# global route sent such runs round through the channels (the command data
+# of build ndr crossed u_slice0 at y 214 um by way of the channel at y
+# 144 um, and reached 1,116 ps of slew). Every horizontal run of a way
+# therefore goes through a channel, the north pocket or the bands.
+# Repeaters stand off the slices, the SRAMs and the placement blockages.
+proc eco_geometry {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set ::eco_grid 2.0
+  set ::eco_nx [expr {int([$die xMax] / $dbu / $::eco_grid)}]
+  set ::eco_ny [expr {int([$die yMax] / $dbu / $::eco_grid)}]
+  set halo $::env(ROUTE_ECO_MACRO_HALO)
+  set ::eco_no_place {}
+  set crossings {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    lassign $area x0 y0 x1 y1
+    lappend ::eco_no_place [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+    if {[[$inst getMaster] getName] eq $::env(SLICE_DELAY_BLOCK)} {
+      lappend crossings $area
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend ::eco_no_place [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  array unset ::eco_upright
+  foreach area $crossings {
+    lassign $area x0 y0 x1 y1
+    for {set i [expr {int($x0 / $::eco_grid)}]} {$i <= int($x1 / $::eco_grid)} {incr i} {
+      for {set j [expr {int($y0 / $::eco_grid)}]} {$j <= int($y1 / $::eco_grid)} {incr j} {
+        set x [expr {($i + 0.5) * $::eco_grid}]
+        set y [expr {($j + 0.5) * $::eco_grid}]
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set ::eco_upright([expr {$i + $j * $::eco_nx}]) 1
+        }
+      }
+    }
+  }
+}
+
+proc placeable {x y} {
+  foreach box $::eco_no_place {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The shortest way from one point to another on the grid, upright only
+# over the slices, as a list of points, or nothing
+proc channel_path {from to} {
+  set nx $::eco_nx
+  set ny $::eco_ny
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set start [expr {min($nx - 1, int($x0 / $::eco_grid)) + min($ny - 1, int($y0 / $::eco_grid)) * $nx}]
+  set goal [expr {min($nx - 1, int($x1 / $::eco_grid)) + min($ny - 1, int($y1 / $::eco_grid)) * $nx}]
+  array set parent [list $start -1]
+  set front [list $start]
+  while {[llength $front] && ![info exists parent($goal)]} {
+    set next {}
+    foreach node $front {
+      set i [expr {$node % $nx}]
+      set j [expr {$node / $nx}]
+      set sideways [expr {![info exists ::eco_upright($node)]}]
+      set moves {}
+      if {$j > 0} { lappend moves [expr {$node - $nx}] }
+      if {$j < $ny - 1} { lappend moves [expr {$node + $nx}] }
+      if {$sideways && $i > 0} { lappend moves [expr {$node - 1}] }
+      if {$sideways && $i < $nx - 1} { lappend moves [expr {$node + 1}] }
+      foreach other $moves {
+        if {[info exists parent($other)]} {
+          continue
+        }
+        # No horizontal step into a slice either
+        if {abs($other - $node) == 1 && [info exists ::eco_upright($other)]} {
+          continue
+        }
+        set parent($other) $node
+        lappend next $other
+      }
+    }
+    set front $next
+  }
+  if {![info exists parent($goal)]} {
+    return {}
+  }
+  set points {}
+  for {set node $goal} {$node >= 0} {set node $parent($node)} {
+    lappend points [list [expr {($node % $nx + 0.5) * $::eco_grid}] [expr {($node / $nx + 0.5) * $::eco_grid}]]
+  }
+  return [lreverse $points]
+}
+
+proc path_length {points} {
+  return [expr {max(0, [llength $points] - 1) * $::eco_grid}]
+}
+
+# Repeaters along a way, evenly spaced at most a step apart, each on the
+# placeable point of the way nearest its place, and one beside a driver
+# that is no buffer. Returns whether the way could be covered, and the
+# points.
+proc repeater_points {points step weak} {
+  set placed {}
+  set count [llength $points]
+  set first 0
+  if {$weak} {
+    for {set index 0} {$index < $count && $index * $::eco_grid <= 10} {incr index} {
+      if {[placeable {*}[lindex $points $index]]} {
+        lappend placed [lindex $points $index]
+        set first $index
+        break
+      }
+    }
+  }
+  set length [expr {($count - 1 - $first) * $::eco_grid}]
+  set repeaters [expr {max(0, int(ceil($length / $step)) - 1)}]
+  set reach [expr {int($step * 0.75 / $::eco_grid)}]
+  set longest [expr {int($::env(ROUTE_ECO_STEP_MAX) / $::eco_grid)}]
+  set last $first
+  for {set number 1} {$number <= $repeaters} {incr number} {
+    set target [expr {$first + int(round(($count - 1 - $first) * $number / double($repeaters + 1)))}]
+    set best -1
+    for {set offset 0} {$offset <= $reach && $best < 0} {incr offset} {
+      foreach index [list [expr {$target - $offset}] [expr {$target + $offset}]] {
+        if {$best < 0 && $index > $first && $index < $count - 1 && [placeable {*}[lindex $points $index]]} {
+          set best $index
+        }
+      }
+    }
+    if {$best < 0 || $best - $last > $longest} {
+      return [list 0 $placed]
+    }
+    lappend placed [lindex $points $best]
+    set last $best
+  }
+  if {$count - 1 - $last > $longest} {
+    return [list 0 $placed]
+  }
+  return [list 1 $placed]
+}
+
+# The cell that drives a pin's net
+proc pin_driver_cell {pin} {
+  return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+}
+
+# The input pin of a buffer
+proc buffer_input {cell} {
+  return [get_pins -of_objects $cell -filter "direction == input"]
+}
+
+# Edit session
+proc edit_step {} {
+  set start [clock seconds]
+  open_layout $::eco_input
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  remove_fillers
+  lassign [layout_snapshot] nets_before cells_before
+  set cell_count [dict size $cells_before]
+  global_route -start_incremental
+
+  eco_geometry
+
+  # Straighten the repeater chains
+  set step $::env(ROUTE_ECO_STEP)
+  set repeater_area [get_property [lindex [get_lib_cells */$::env(ROUTE_ECO_REPEATER)] 0] area]
+  set removed_total 0
+  set repeaters 0
+  set chains_done 0
+  foreach chain [read_list chains] {
+    lassign $chain before after names way straight slack endpoint
+    set insts {}
+    foreach name $names {
+      set inst [get_cells -quiet $name]
+      if {$inst eq ""} {
+        utl::error FLW 991 "Route ECO: repeater $name is not in the layout."
+      }
+      lappend insts $inst
+    }
+    set from [pin_place [get_pins $before]]
+    set to [pin_place [get_pins $after]]
+    # The shortest way, with a repeater beside a driver weaker than the
+    # repeater
+    set driver_cell [get_cells -quiet -of_objects [get_pins $before]]
+    set weak 1
+    if {$driver_cell ne ""} {
+      set driver_lib [get_lib_cells -of_objects $driver_cell]
+      set weak [expr {![get_property $driver_lib is_buffer] || [get_property $driver_lib area] < $repeater_area}]
+    }
+    lassign [repeater_points [channel_path $from $to] $step $weak] found placed
+    if {!$found} {
+      puts "Route ECO: chain [join $names { }] kept: no way from $from to $to with free sites every $step um"
+      continue
+    }
+    # Take the repeaters out in the database, and hang the load on the
+    # driver's net. The resizer's remove_buffers stops here with GRT-0703
+    # under the incremental global route, as setup repair's buffer
+    # removal does in the repair round.
+    set count [llength $insts]
+    if {$count == 0 && ![llength $placed]} {
+      puts "Route ECO: $after kept: its way from $before needs no repeater"
+      continue
+    }
+    if {$count > 0} {
+      set load [sta::sta_to_db_pin [get_pins $after]]
+      set first [sta::sta_to_db_inst [lindex $insts 0]]
+      set driver_net "NULL"
+      foreach iterm [$first getITerms] {
+        if {[$iterm isInputSignal]} {
+          set driver_net [$iterm getNet]
+        }
+      }
+      if {$driver_net eq "NULL"} {
+        utl::error FLW 992 "Route ECO: repeater [lindex $names 0] has no input net."
+      }
+      $load disconnect
+      foreach inst $insts {
+        set inst [sta::sta_to_db_inst $inst]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+          }
+        }
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+          if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+            odb::dbNet_destroy $net
+          }
+        }
+      }
+      $load connect $driver_net
+    }
+    incr removed_total $count
+    # Repeaters from the load back to the driver
+    set load [get_pins $after]
+    foreach point [lreverse $placed] {
+      set index [incr ::eco_repeater_index]
+      insert_buffer -buffer_cell $::env(ROUTE_ECO_REPEATER) -load_pins $load -location $point \
+        -buffer_name route_eco_repeater_$index -net_name route_eco_repeater_net_$index
+      # insert_buffer appends a number to the names, so the new repeater
+      # is found as the load's driver
+      set load [buffer_input [pin_driver_cell $load]]
+      incr repeaters
+    }
+    incr chains_done
+    puts "Route ECO: chain of [llength $names] repeaters from $before to $after ($way um for $straight um,\
+      slack $slack ps at $endpoint) replaced by [llength $placed] on the way through the channels"
+  }
+
+  # Delay the pins short of hold in any mode, where setup pays for it
+  set need {}
+  foreach mode $::env(ROUTE_ECO_HOLD_MODES) {
+    foreach item [read_list hold_$mode] {
+      lassign $item name slack
+      if {![dict exists $need $name] || $slack < [dict get $need $name]} {
+        dict set need $name $slack
+      }
+    }
+  }
+  set setup {}
+  foreach item [read_list setup_at_hold_pins] {
+    dict set setup {*}$item
+  }
+  set hold_buffers 0
+  set hold_pins 0
+  set skipped {}
+  dict for {name slack} $need {
+    set count [expr {int(ceil(($::env(ROUTE_ECO_HOLD_MARGIN) - $slack) / $::env(ROUTE_ECO_HOLD_STEP)))}]
+    set left [expr {[dict get $setup $name] - $count * $::env(ROUTE_ECO_SETUP_COST)}]
+    if {$left < $::env(ROUTE_ECO_SETUP_MARGIN)} {
+      lappend skipped "$name (hold $slack ps, setup [dict get $setup $name] ps)"
+      continue
+    }
+    set pin [get_pins $name]
+    lassign [pin_place $pin] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set number [incr ::eco_hold_index]
+      insert_buffer -buffer_cell $::env(ROUTE_ECO_HOLD_BUFFER) -load_pins $pin -location [list $x $y] \
+        -buffer_name route_eco_hold_$number -net_name route_eco_hold_net_$number
+      set pin [buffer_input [pin_driver_cell $pin]]
+      incr hold_buffers
+    }
+    incr hold_pins
+  }
+  puts "Route ECO: $hold_buffers hold buffers on $hold_pins pins; [llength $skipped] pins left for want of setup slack"
+  foreach item $skipped {
+    puts "Route ECO: hold pin left: $item"
+  }
+
+  # Split the clock leaves over the slew bound
+  set groups {}
+  foreach item [read_list clock_pins] {
+    lassign $item name slew driver
+    dict lappend groups $driver $name
+  }
+  set clock_buffers 0
+  dict for {driver names} $groups {
+    set master [get_property [get_lib_cells -of_objects [get_cells -of_objects [get_pins $driver]]] full_name]
+    set master [lindex [split $master /] end]
+    set xs {}
+    set ys {}
+    foreach name $names {
+      lassign [pin_place [get_pins $name]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    lassign [pin_place [get_pins $driver]] driver_x driver_y
+    foreach name $names x $xs y $ys {
+      # One buffer for each far pin, halfway along its wire from the leaf's
+      # driver, so that each half's edge comes in within the bound
+      set number [incr ::eco_clock_index]
+      insert_buffer -buffer_cell $master -load_pins [get_pins $name] \
+        -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
+        -buffer_name route_eco_clock_$number -net_name route_eco_clock_net_$number
+      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+      $net setSigType CLOCK
+      incr clock_buffers
+    }
+    puts "Route ECO: clock leaf of $driver split for [join $names { }]"
+  }
+
+  # Lock every unchanged cell while the new ones are legalized
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement $::env(GRT_MAX_DISPLACEMENT)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Take the wires off every net with a changed cell or a changed pin list,
+  # as the repair round does
+  set changed {}
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr added
+      dict set changed $name $inst
+    } elseif {[lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
+      dict set changed $name $inst
+    }
+  }
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    set touched 0
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      lappend pins "$inst_name/[[$iterm getMTerm] getName]"
+      if {[dict exists $changed $inst_name]} {
+        set touched 1
+      }
+    }
+    set name [$net getName]
+    if {!$touched && [dict exists $nets_before $name] && [dict get $nets_before $name] eq [lsort $pins]} {
+      continue
+    }
+    take_wires_off $net
+    incr rerouted
+  }
+  set covering [take_wires_off_over_cells $changed]
+  set unreachable [take_wires_off_unreachable_pins]
+  set removed [expr {$cell_count + $added - [llength [$block getInsts]]}]
+  puts "Route ECO: $chains_done chains straightened ($removed_total repeaters removed, $repeaters placed),\
+    $hold_buffers hold buffers, $clock_buffers clock buffers; $added cells added, $removed removed;\
+    $rerouted changed nets, $covering nets over changed cells and $unreachable nets with pins out of\
+    the router's reach to route again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
+  write_db [placed_odb $::eco_round]
+  write_figures round_${::eco_round}_repair.txt [dict create added $added removed $removed \
+    chains $chains_done repeaters_removed $removed_total repeaters $repeaters hold_buffers $hold_buffers \
+    clock_buffers $clock_buffers changed_nets $rerouted neighbour_nets 0 covering_nets $covering \
+    unreachable_nets $unreachable repair_seconds [expr {[clock seconds] - $start}]]
+}
+
+# Run a session of this script for one step
+proc eco_session {name args} {
+  if {[catch {exec env ROUTE_ECO_STEP_NAME=$name {*}$args $::openroad -no_init -exit -threads $::env(NUM_CORES) \
+      $::eco_script >@ stdout 2>@ stderr} message]} {
+    utl::error FLW 993 "Route ECO: the $name session failed: $message"
+  }
+}
+
+# Copy the round's layout with each net that has the name of a cell
+# renamed, as the final stage does (flow/pre_final_report.tcl): the SPEF
+# reader takes such a net's nodes for the cell's pins, and the shift hold
+# repair's scan-in nets lost their parasitics so (STA-1652)
+proc rename_step {} {
+  read_db $::eco_round_input
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+      continue
+    }
+    if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+      utl::error FLW 997 "Route ECO: net $name shares its name with a cell and cannot be renamed."
+    }
+    incr renamed
+  }
+  puts "Route ECO: nets renamed apart from the cells of the same name: $renamed"
+  write_db $::eco_input
+}
+
+switch $eco_step {
+  rename {
+    rename_step
+    exit 0
+  }
+  analyze_hold {
+    open_signoff_view fast $::env(ROUTE_ECO_MODE)
+    analyze_hold $::env(ROUTE_ECO_MODE)
+    exit 0
+  }
+  analyze_setup {
+    open_signoff_view slow func
+    analyze_setup
+    exit 0
+  }
+  edit {
+    edit_step
+    exit 0
+  }
+}
+
+# Stage session: extract the round's layout, analyze it in each mode,
+# edit it and route the changed nets. Every extraction of this stage
+# gives the cuts the platform's resistance, as sign-off's does
+# (flow/route_extract.tcl).
+set start [clock seconds]
+set ::env(EXTRACT_VIA_RESISTANCE) 1
+file delete $::env(RESULTS_DIR)/5_5_route_eco.odb
+for {set pass 1} {$pass <= $::env(ROUTE_ECO_PASSES)} {incr pass} {
+  eco_pass_files $pass
+  foreach stale [list round_${eco_round}_repair.txt round_${eco_round}_route.txt] {
+    file delete $::env(OBJECTS_DIR)/$stale
+  }
+  puts "Route ECO: pass $pass on [file tail $eco_round_input]"
+  eco_session rename ROUTE_ECO_PASS=$pass
+  exec env EXTRACT_ODB=$eco_input EXTRACT_SPEF=$eco_spef $::openroad -no_init -exit -threads $::env(NUM_CORES) \
+    $::env(FLOW_SCRIPTS)/route_extract.tcl >@ stdout 2>@ stderr
+  foreach mode $::env(ROUTE_ECO_HOLD_MODES) {
+    eco_session analyze_hold ROUTE_ECO_PASS=$pass ROUTE_ECO_MODE=$mode
+  }
+  eco_session analyze_setup ROUTE_ECO_PASS=$pass
+  eco_session edit ROUTE_ECO_PASS=$pass
+  for {set attempt 1} {1} {incr attempt} {
+    puts "Route ECO: pass $pass, route attempt $attempt"
+    set status [run_step route $eco_round $attempt]
+    if {$status == 0} {
+      break
+    }
+    if {$status ne "killed" && $status != $exit_route_again} {
+      utl::error FLW 994 "Route ECO: the route session failed with exit code $status."
+    }
+    if {$attempt >= $::env(ROUTE_REPAIR_ATTEMPTS)} {
+      utl::error FLW 995 "Route ECO: detailed route did not end after $attempt attempts."
+    }
+  }
+  set route [read_figures round_${eco_round}_route.txt]
+  puts "Route ECO: pass $pass, routing violations by iteration [join [dict get $route iterations] {, }],\
+    [expr {[dict exists $route stops] ? [llength [dict get $route stops]] : 0}] DRT-1231 stops"
+}
+
+# Measure the edited layout as the final stage will
+set last [round_odb $eco_round]
+open_layout $last
+read_routed_parasitics $last
+set after [report_layout "After the route ECO"]
+if {![design_is_routed -verbose]} {
+  utl::error FLW 996 "The edited layout has unrouted nets."
+}
+puts "Route ECO: $::env(ROUTE_ECO_PASSES) passes in [expr {([clock seconds] - $start + 30) / 60}] minutes"
+write_db $::env(RESULTS_DIR)/5_5_route_eco.odb

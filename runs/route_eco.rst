@@ -1,0 +1,142 @@
+Timing ECO on the routed top
+============================
+
+The routed top of build ``ndr`` (runs/closure_build.rst) missed sign-off on
+setup at SS (-66.1 ps), hold at FF in ``func`` (-2.3 ps) and ``shift``
+(-20.4 ps), 39 slew pins and the clock slew of two isolation copies. This
+record covers the repair round after routing on that layout, which was not
+kept, and the timing ECO that took its place (``flow/route_eco.tcl``,
+``make top-route-eco``).
+
+Causes
+------
+
+The worst setup paths ran through repeaters that global route's repair had
+put on the long nets over the slices. Its legalization may move a cell
+120 um (``GRT_MAX_DISPLACEMENT``), and it put them on the nearest free
+rows, far off the net's way. The link from the horizontal channel's mouth
+to the branch point, 146 um in the plan, ran through repeaters at y 127.8
+and 38.7 um:
+
+::
+
+   0.9251 ^ beat_link_trunk_1138/Y (BUFx12f_ASAP7_75t_R)
+   0.9663 ^ wire12178/Y (BUFx16f_ASAP7_75t_R)       28.6, 127.8 um
+   1.1321 ^ wire12177/Y (BUFx16f_ASAP7_75t_R)      122.8,  38.7 um
+   1.2731 ^ beat_link_branch_1138/Y (BUFx12f_ASAP7_75t_R)
+   -0.0661 slack (VIOLATED)
+
+The way through those repeaters was 388.7 um for a distance of 144 um, and
+it took 348 ps. The BIST start into ``u_slice2``, the dispatcher's truncate
+entries into the east queues and the command data into the link register
+(the 39 slew pins, up to 467 ps) had the same kind of chain.
+
+The shift mode's hold misses were on the ingress flops' D pins, whose
+Liberty hold arc has no scan enable condition. The flow's own timing could
+not see them as sign-off does, for two reasons:
+
+- The kit's clock gate gives its ``CLK`` to ``GCLK`` arc a condition on
+  ``ENA`` and ``SE``. With ``scan_en`` held at 1, OpenSTA passes no edge
+  through the gate and leaves every register behind it untimed, which
+  moves the mean arrival that the SDC's port delays refer to. A session on
+  the stock libraries read -15.1 ps and 10 endpoints under +5 ps, where
+  sign-off read -20.4 ps. With the condition taken out of a run-time copy
+  of the libraries, the same session read -20.4 ps and 510 endpoints under
+  +5 ps.
+- The flow's extraction gives the cuts no resistance, since the technology
+  LEF has none. Sign-off takes the platform's figures (``setRC.tcl``).
+  ``flow/route_extract.tcl`` now does the same when
+  ``EXTRACT_VIA_RESISTANCE`` is set, which the ECO stage sets.
+
+Repair round, not kept
+----------------------
+
+One round of ``flow/post_route_repair.tcl`` on ``5_3_fillcell.odb`` added
+221 cells and resized 140, and detailed route took 7,672 violations to 0 in
+five iterations (35 minutes on 10 threads). The stage's own measurement
+after the round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After the round
+   * - setup at SS (flow's constraints)
+     - -66.1 ps
+     - -80.8 ps
+   * - hold at FF
+     - -2.3 ps
+     - +8.3 ps
+   * - slew pins at SS
+     - 39 (worst 467 ps)
+     - 24 (worst 1,137 ps)
+
+repair_design's 76 buffers on the command data nets were legalized far
+from their nets, as at global route. The stage then stopped in its summary
+with ``Ambiguous command name "get"`` before it wrote
+``5_4_route_repair.odb``, and the cause was not found. The top now runs no
+round (``ROUTE_REPAIR_ROUNDS = 0``), and the stage writes the routed layout
+unchanged.
+
+The ECO stage
+-------------
+
+The stage reads ``5_4_route_repair.odb`` and times it in sessions of one
+mode and corner each, with the project's SDC read after the extracted
+parasitics and the clock gate's condition taken out, as sign-off times it.
+It then edits the layout and routes the changed nets with the repair
+round's route step:
+
+- A chain of repair repeaters (``wire*``, ``rebuffer*``) on a path under
+  +10 ps of setup at SS, whose way through them is 1.3 times the distance
+  or more, and the chain that drives each pin over the slew limit, is taken
+  out. New ``BUFx12f`` repeaters stand on an L from the driver to the
+  load, 120 um apart and never more than 175 um, off the slices and SRAMs,
+  with one beside a driver that is weaker than the repeater.
+- A pin under +5 ps of hold at FF in any mode gets ``BUFx2`` delay buffers
+  beside it, one for each 10 ps short, where its setup slack at SS keeps
+  10 ps after 25 ps a buffer.
+- A clock pin over 64 ps of slew at SS gets a buffer of its leaf's kind
+  halfway along its wire.
+
+Trials
+------
+
+Each trial ran the whole stage on ``5_4_route_repair.odb`` on 10 threads.
+The figures are the sign-off view of the stage's own extraction at SS in
+``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Way and step
+     - Chains
+     - Detailed route
+     - Setup at SS
+     - Slew pins at SS
+   * - ``eco1``
+     - through the channels, repeaters at most 170 um apart, each at the
+       free point furthest along
+     - 52 (151 repeaters out, 88 in)
+     - 8,283 to 0 in 5 iterations, 35 min
+     - -139.7 ps, scan inputs into ``u_slice0``
+     - 5
+   * - ``eco2``
+     - an L over the slices, every 120 um (at most 175 um)
+     - 59 (170 out, 133 in)
+     - 7,715 to 0 in 5 iterations, 35 min
+     - -112.7 ps, ``u_power/state`` into ``gen_slice[2].u_clk_enable``
+     - 31, the command data up to 1,116 ps
+
+In ``eco1`` the link, BIST start and truncate paths passed. The scan inputs
+of ``u_slice0`` then missed, since the port buffer (``BUFx2``) drove the
+first 150 um itself and the repeaters stood 150 to 170 um apart (89, 125
+and 110 ps a stage). ``eco2`` took the slices' abstracts, which leave free
+tracks up to M6, as a way across. The router did not take it: the command
+data of ``command_data_seen[34]``, given a straight run over ``u_slice0``
+at y 214 um, was routed down to the channel at y 144 um and back, and
+reached 1,116 ps of slew. The stage now takes the way through the
+channels, as in ``eco1``, with repeaters every 120 um and one beside a
+driver smaller than the repeater.
