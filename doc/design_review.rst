@@ -268,7 +268,7 @@ their best figure and what limits it.
        pins, and the dispatcher forms its next entry counts from
        registers. The latency budget is ``n + 15``. Placed setup is -46.9
        ps in both modes, and no path of this class misses on the routed
-       top of build ``ndr`` (a156ce7).
+       top of build ``ndr`` (a156ce7) or after its route ECO (9741aa1).
      - ``make top-timing``; ``test=latency`` (15) and the rate runs;
        sign-off of build ``ndr`` (runs/closure_build.rst)
    * - P2
@@ -304,11 +304,15 @@ their best figure and what limits it.
      - The link is buffered as planned wires, with a buffer beside every
        slice pin, which the repairs keep (``SKIP_BUFFER_REMOVAL``), and no
        link net is over its slew limit on the routed top. Flat timing of
-       build ``ndr`` reads -95.9 ps against the hierarchical -66.1 ps in
-       ``func`` at SS, a gap of 29.8 ps against the 10 ps goal; the slice
-       views' model of the clock pin was not changed.
+       build ``ndr`` read -95.9 ps against the hierarchical -66.1 ps in
+       ``func`` at SS, a gap of 29.8 ps against the 10 ps goal. After the
+       route ECO the link paths pass in both, and flat timing reads
+       -172.2 ps against the hierarchical -127.9 ps on one scan input of
+       ``u_slice0``, whose path goes on inside the slice; ``func_off``
+       agrees (-21.4 ps). The slice views' model of the clock pin was not
+       changed.
      - ``make report-flat-timing`` on the sign-off layouts of build
-       ``ndr``
+       ``ndr`` and after the route ECO (9741aa1)
    * - P5
      - partly closed
      - Top core registers at 1,022 to 1,272 ps of insertion at SS (skew
@@ -319,20 +323,25 @@ their best figure and what limits it.
        ``ndr`` the core port registers stand at 607.9 ps mean at SS with
        a port skew of 42.9 ps (at most 48), and no clock net has a wire
        repeater. Two clock pins of the east strip's isolation copies read
-       114.2 ps of slew at TT on one 167 um leaf net.
-     - sign-off's clocks check (24 of 27 items)
+       114.2 ps of slew at TT on one 167 um leaf net. The route ECO gives
+       each of them a leaf buffer halfway along its wire, and every clock
+       pin then meets the slew bound.
+     - sign-off's clocks check at 9741aa1 (27 of 30 items, the three
+       failed items being stale pending rows); the project's clock report
+       was not run on the ECO's layout
    * - P6
-     - open
+     - open, one pin
      - 294 slew pins at SS, the worst at the scan enable spine and on the
        beat link.
      - The scan enable and scan mode trees follow their free paths, and
-       the link and slice pins are buffered as planned. 39 pins remain
-       over the limit at SS, all on the command data from ``u_regs`` into
-       the link register and two dispatcher nets, which have no planned
-       path; the repair round after routing has not run on this build.
-     - sign-off's electrical check of build ``ndr``
+       the link and slice pins are buffered as planned. Build ``ndr`` left
+       39 pins at SS on the command data from ``u_regs`` into the link
+       register. The route ECO buffered those nets again through the
+       channels, and one pin is left at SS (``beat_link_branch_14/A``,
+       322.6 ps against 320), none at TT or FF.
+     - sign-off's electrical check at 9741aa1, runs/route_eco.rst
    * - P7
-     - closed in the constraints, open routed
+     - closed
      - Shift removal -229.2 ps at ``u_verdict_reset`` from ``core_rst_n``,
        shift hold -31.9 ps into the TDR's fail registers, 32 unconstrained
        scan outputs.
@@ -340,11 +349,14 @@ their best figure and what limits it.
        ``tap_trst_n`` high through shift (doc/integration.rst), the scan
        shift simulation asserts it, and the shift constraints hold them.
        On build ``ndr`` no removal path is left and constrained passes 26
-       of 26. Shift hold reads -20.4 ps at FF on 282 ingress D pins, whose
+       of 26. Shift hold read -20.4 ps at FF on 282 ingress D pins, whose
        hold arc has no scan enable condition and whose input nets the
-       shift hold repair guards.
+       shift hold repair guards. The route ECO times the shift mode as
+       sign-off does and puts delay buffers beside those pins where
+       functional setup pays for them, and shift hold then passes at every
+       corner.
      - ``scripts/scan_shift_sim.py`` (fails with ``--reset-pulse``),
-       sign-off of build ``ndr``
+       sign-off at 9741aa1 (runs/route_eco.rst)
    * - P8
      - closed at peak
      - Static drop at peak VDD 2.71% and VSS 3.39% against 2.1%: the
@@ -353,11 +365,12 @@ their best figure and what limits it.
      - M8 and M9 straps every 3.125 um over the whole die, VDD straps
        across the slices every 25 um, dense straps over each SRAM. The
        routed top of build ``ndr`` reads VDD 1.36%, VSS 1.62% and
-       VDD_SLICE 1.24% at peak.
+       VDD_SLICE 1.24% at peak, and the same after its route ECO.
      - sign-off's ir check of build ``ndr``; ``make report-ir`` for 1.25
        times peak
    * - P9
-     - closed on the pass's databases, not run on build ``ndr``
+     - closed at the slice; at the top the round is off and an ECO stage
+       takes its place
      - No repair round ran after routing at either level: one top round
        left 341 routing violations, and the slice's stopped at DRT-1231.
      - Each round repairs and routes in sessions of their own, nets whose
@@ -367,8 +380,16 @@ their best figure and what limits it.
        slice, routed 391 forced hold buffers there to 0 violations, and
        took the top of 6dad04d from -129.9 to -84.6 ps of setup and from
        300 to 26 slew pins, routed to 0 violations after one restart. A
-       second top round stops at EST-0104, so both flows run one round.
-     - runs/route_repair.rst
+       second top round stops at EST-0104. On build ``ndr`` the round took
+       the top's setup from -66.1 to -80.8 ps and its worst slew to
+       1,137 ps, so the top runs none. Its timing ECO stage
+       (``flow/route_eco.tcl``) rebuffers the repair's detoured repeater
+       chains, delays hold pins in every mode and splits slow clock
+       leaves, and routes the changed nets to 0 violations (9,182 after
+       the first iteration, five iterations). Sign-off then passes hold,
+       the clock slew and all but one slew pin; setup misses by 127.9 ps
+       (``func``) and 21.4 ps (``func_off``).
+     - runs/route_repair.rst, runs/route_eco.rst
    * - P10
      - partly closed
      - Mutant 17 (slice 3's clock enable copy stuck at 1) survives, and the

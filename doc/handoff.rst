@@ -255,10 +255,10 @@ Known limits
 ------------
 
 The views in ``views/`` come from the signed-off slice (sign-off at
-672c659) and from the first routed top on its views (build ``ndr`` at
-a156ce7), which is not the release build: the top's sign-off is open on
-setup, hold, slew and clock slew (``README.md``, Targets and results, and
-``runs/closure_build.rst``).
+672c659) and from the routed top on its views after the route ECO (build
+``ndr`` with trial ``eco3`` at 9741aa1), which is not the release build:
+the top's sign-off is open on setup and on one slew pin (``README.md``,
+Targets and results, and ``runs/route_eco.rst``).
 
 * The block's timing views model ``func`` only. ``scan_out`` has no arc,
   since ``scan_mode`` holds it low there. Time ``func_off`` and ``shift``
@@ -274,8 +274,8 @@ Figures
 -------
 
 These figures come from ``make handoff`` on the signed-off slice and on
-build ``ndr`` of the top (runs/closure_build.rst), run at c59c99a with the
-block views then rewritten (bf7b90d). The manifest of that run gives each
+the top after the route ECO (runs/route_eco.rst), run at ec78eb0 with the
+block's Liberty views rewritten there. The manifest of that run gives each
 file's size and time.
 
 .. list-table::
@@ -297,10 +297,10 @@ file's size and time.
      - 142.34 to 177.34 um, 0 to 35 um
      -
    * - Layout
-     - 146.5 MB
+     - 147.8 MB
      - 86.3 MB
    * - Netlist, SPEF
-     - 5.3 MB, 57.6 MB
+     - 5.4 MB, 59.2 MB
      - 7.2 MB, 104.1 MB
    * - ``make check-views``
      - 25 files agree

@@ -129,6 +129,12 @@ The figures are the sign-off view of the stage's own extraction at SS in
      - 7,715 to 0 in 5 iterations, 35 min
      - -112.7 ps, ``u_power/state`` into ``gen_slice[2].u_clk_enable``
      - 31, the command data up to 1,116 ps
+   * - ``eco3``, kept
+     - through the channels, every 120 um (at most 175 um)
+     - 52 (151 out, 156 in)
+     - 9,182 to 0 in 5 iterations, 37 min
+     - -127.9 ps, scan inputs into ``u_slice0``
+     - 1 (``beat_link_branch_14/A``, 322.6 ps)
 
 In ``eco1`` the link, BIST start and truncate paths passed. The scan inputs
 of ``u_slice0`` then missed, since the port buffer (``BUFx2``) drove the
@@ -140,3 +146,65 @@ at y 214 um, was routed down to the channel at y 144 um and back, and
 reached 1,116 ps of slew. The stage now takes the way through the
 channels, as in ``eco1``, with repeaters every 120 um and one beside a
 driver smaller than the repeater.
+
+Result of ``eco3``
+------------------
+
+Each trial added 618 hold buffers on 510 pins and two clock leaf buffers.
+Sign-off of build ``ndr`` and of the layout after ``eco3``
+(``signoff run signoff/kantele_acl.toml --record`` at 9741aa1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ndr``
+     - ``eco3``
+   * - setup at SS, ``func``
+     - -66.1 ps (26 endpoints)
+     - -127.9 ps (12 endpoints, -0.446 ns)
+   * - setup at SS, ``func_off``
+     - -62.1 ps (8 endpoints)
+     - -21.4 ps (2 endpoints)
+   * - hold at FF, ``func`` and ``func_off``
+     - -2.3 ps
+     - met
+   * - hold in ``shift``
+     - -20.4 ps at FF (282 endpoints), -8.4 ps at TT
+     - met at every corner
+   * - slew pins at SS
+     - 39 (467 ps)
+     - 1 (``beat_link_branch_14/A``, 322.6 ps)
+   * - slew pins at TT and FF
+     - 27 and 25
+     - none
+   * - clock pin slew at TT
+     - 114.2 ps at two isolation copies (at most 60)
+     - met
+
+The link, the BIST start, the truncate entries and the command data all
+pass. Four kinds of path miss:
+
+::
+
+   -127.9  scan_in[9] -> u_slice0/scan_in[5]                     4 endpoints
+    -46.3  gen_slice[0].u_iso_enable/stage -> u_table_seq/answer_data[61]  6
+    -21.4  u_top_bist/u_engine/busy -> u_reorder/u_array/u_ram/ren_in     1
+    -11.3  u_dispatch/close_seen -> u_dispatch/count[13]                  1
+
+- The scan inputs of ``u_slice0`` enter at the north edge (x 201 um) and
+  reach the slice's pins at its north-west corner. The straight way runs
+  in the strip above ``u_slice0`` (y 248.6 to 249.8 um), but the stage's
+  grid has ``floor`` rows and leaves that top row out, so the way went
+  round through the horizontal channel (375 um against 173 um). The grid
+  must round up.
+- The clamp outputs of ``u_slice0`` reach ``u_table_seq`` over 104 um from
+  an ``AND2x2`` (203.8 ps of slew) through two repair repeaters of 109 and
+  136 ps. That chain has no detour, so the stage left it. A chain whose
+  driver is weaker than the repeater and whose first stage is long should
+  be buffered again too.
+- The BIST busy flag into the register file's read enable and the
+  dispatcher's close flag into its count are logic paths with ``BUFx2``
+  fanout buffers at 119 to 129 ps of slew, for sizing.
+
+None of these fixes has run yet.

@@ -85,3 +85,7 @@ p3-signoff,acl_slice,signoff,12.2,0.0,11.1,0,0,7309.1,signoff run --record at 67
 s11a,kantele_acl,global_route,-303.6,-861.0,36.0,0,,,first top on the closed slice's views; unbuffering removed two slice pin buffers; scan_in[22] into u_slice2 at 1065 ps of slew (closure_build.rst)
 s11b,kantele_acl,detail_route,-48.1,-79.9,15.0,0,67,,planned buffers kept (SKIP_BUFFER_REMOVAL); detailed route stalled at 58 to 67 violations, 54 of them rectangle-only on the double-width trunk; stopped (closure_build.rst)
 ndr,kantele_acl,signoff,-66.1,-724.1,-2.3,0,0,,signoff run --record at a156ce7: FAIL (25 passed); trunk rule at twice the spacing; detailed route 0 in 7 iterations; IR VDD 1.36% VSS 1.62% VDD_SLICE 1.24%; port skew 42.9 ps; 39 slew pins; shift hold -20.4 ps (closure_build.rst)
+rr-ndr,kantele_acl,route_repair,-80.8,-368.6,8.3,,0,,one repair round on build ndr: 221 cells added and 140 resized; worst slew 1137 ps on the command data; not kept (route_eco.rst)
+eco1,kantele_acl,route_eco,-139.7,,4.7,,0,,route ECO with channel ways and repeaters up to 170 um apart: scan inputs of u_slice0 miss (route_eco.rst)
+eco2,kantele_acl,route_eco,-112.7,,4.9,,0,,route ECO with L ways over the slices: the router took the channels and the command data reached 1116 ps of slew (route_eco.rst)
+eco3,kantele_acl,signoff,-127.9,-446.1,2.7,0,0,4778.6,signoff run --record at 9741aa1: FAIL (27 passed); hold met in every mode and corner; 1 slew pin; clock slew met; func_off -21.4 ps; flat -172.2 ps (route_eco.rst)
