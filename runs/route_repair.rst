@@ -168,8 +168,9 @@ the stage writes the routed layout unchanged in 2.6 minutes
 (``p3_noop2``). Forced with a 30 ps hold margin, one round converged to 0
 violations and improved both setup and hold (``p3_hold30``).
 
-The top runs one round (``flow/top/config.mk``). On the routed top of
-6dad04d the round converged to 0 violations after one restart and improved
+The top ran one round until build ``ndr``, on which the round made setup
+and slew worse; it now runs none, and a timing ECO stage takes its place
+(runs/route_eco.rst). On the routed top of 6dad04d the round converged to 0 violations after one restart and improved
 setup by 45.3 ps, hold at FF by 32.6 ps and hold at SS to +11.3 ps, and
 left 26 electrical pins at SS (``scan_enable_spine1_6/A`` at 667 ps, the
 core clock mux's select inverter, the beat link's ``command_data_seen``
