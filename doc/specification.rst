@@ -944,7 +944,7 @@ core tree's in shift and at the register port's crossings.
 
    * - Tree
      - Expected
-     - First routed top on the signed-off slice
+     - Routed top on the signed-off slice
    * - slice, ``core_clk`` pin to its port registers
      - about 345 ps, port registers within 48 ps of their mean (5% of the
        period)
@@ -953,18 +953,20 @@ core tree's in shift and at the register port's crossings.
      - the slices' registers (a slice's pin plus its own tree), port
        registers within 48 ps of their mean, every leaf within half a
        BUFx12 step of the latest
-     - 607.9 ps mean, port skew 42.9 ps (the top's sign-off of build
-       ``ndr`` at a156ce7, runs/closure_build.rst)
+     - 608.1 ps mean, port skew 45.2 ps (the top's sign-off after the
+       route ECO at 9741aa1, runs/route_eco.rst; 607.9 ps and 42.9 ps on
+       build ``ndr`` before it)
    * - top, ``core_clk`` port to the four slice clock pins
      - within 10 ps of each other
-     - 359.5 to 374.8 ps (15.3 ps, ``make report-clocks``)
+     - 360.3 to 377.0 ps (16.6 ps, ``make report-clocks``)
    * - ``cfg_clk`` and ``tck`` port registers
      - within 5% of their periods (200 ps and 500 ps) of their mean
      - port skew 2.2 ps and 1.1 ps
 
 The top's tree reaches every register clock pin within 60 ps of slew at TT
-but the two isolation copies of the east strip, which one leaf net reaches
-over 167 um (114.2 ps, signoff/pending).
+(43.7 ps at worst). On build ``ndr`` one leaf net reached the two isolation
+copies of the east strip over 167 um (114.2 ps), and the route ECO gives
+each a leaf buffer halfway along its wire.
 
 Power domains
 -------------
