@@ -91,9 +91,10 @@ round's route step:
 - A chain of repair repeaters (``wire*``, ``rebuffer*``) on a path under
   +10 ps of setup at SS, whose way through them is 1.3 times the distance
   or more, and the chain that drives each pin over the slew limit, is taken
-  out. New ``BUFx12f`` repeaters stand on an L from the driver to the
-  load, 120 um apart and never more than 175 um, off the slices and SRAMs,
-  with one beside a driver that is weaker than the repeater.
+  out. New ``BUFx12f`` repeaters stand on the shortest way from the driver
+  to the load that runs sideways only outside the slices, 120 um apart and
+  never more than 175 um, off the slices and SRAMs, with one beside a
+  driver that is weaker than the repeater.
 - A pin under +5 ps of hold at FF in any mode gets ``BUFx2`` delay buffers
   beside it, one for each 10 ps short, where its setup slack at SS keeps
   10 ps after 25 ps a buffer.
