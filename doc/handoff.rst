@@ -313,17 +313,17 @@ the block is not.
    :header-rows: 1
 
    * - Figure
-     - Block (build ``ndr``, a156ce7)
+     - Block (after the route ECO, 9741aa1)
      - Slice (672c659)
    * - Setup slack at SS
-     - -66.1 ps
+     - -127.9 ps in ``func``, -21.4 ps in ``func_off``
      - +12.2 ps
    * - Hold slack at FF
-     - -2.3 ps in ``func``, -20.4 ps in ``shift``
+     - +4.9 ps in ``func``, +2.7 ps in ``shift``
      - +11.1 ps
    * - Static IR drop at peak
      - ``VDD`` 1.36%, ``VSS`` 1.62%, ``VDD_SLICE`` 1.24%
      - ``VDD`` 0.19%, ``VSS`` 0.15%
    * - Power on the workload at TT (estimate)
-     - 147.9 mW
+     - 148.1 mW
      - 28.3 mW
