@@ -386,6 +386,60 @@ The run took 46.3 minutes: Verilator 12.3, the compile 24.1 on 2 jobs (the
 third thread was in use when it started), the two simulations 9.3 and 8.5, and
 OpenSTA 0.6 for each row.
 
+Top after the route ECO
+-----------------------
+
+``make power-table`` on the final netlists and parasitics of the routed
+top after the route ECO (9741aa1, runs/route_eco.rst) and of the
+signed-off slice, with that top's sign-off and reports (run at fa17a1e, 63
+minutes on 3 threads while other runs shared the machine). Every row has at
+least 99.99% of its pins annotated.
+
+.. list-table:: Power at TT (mW), final netlists
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Workload
+     - Cells
+     - SRAMs by Liberty (estimate)
+     - Total
+   * - ``kantele_acl``
+     - ``func``
+     - peak
+     - 75.33
+     - 58.39
+     - 133.72
+   * - ``kantele_acl``
+     - ``func``
+     - typical
+     - 74.34
+     - 58.48
+     - 132.82
+   * - ``kantele_acl``
+     - ``func_off``
+     - off period
+     - 15.43
+     - 11.58
+     - 27.00
+   * - ``acl_slice``
+     - ``func``
+     - peak
+     - 13.96
+     - 11.72
+     - 25.69
+   * - ``acl_slice``
+     - ``func``
+     - typical
+     - 13.27
+     - 11.74
+     - 25.01
+
+The block reads 7.05 mW more at peak than on the netlists of 6dad04d, all
+in cells (75.33 against 68.29 mW). The four closing slices account for
+4.88 mW of it (1.22 mW each), and the top's own cells for the rest. The slice rows
+equal those of the closing slice above, since the slice is the same.
+
 What is estimated or not run
 ----------------------------
 
@@ -401,6 +455,5 @@ What is estimated or not run
   its own power figure, and the drop at 1.25 times peak is that of the IR
   margin report at 6dad04d. None is at 1.25 times peak for the closing
   slice.
-* The block and ``func_off`` rows were not run on a closed top, because no
-  routed top exists on the closure RTL. The closing slice's rows rest on the
-  top netlist of 6dad04d around it.
+* The block and ``func_off`` rows of the top after the route ECO are not
+  those of a signed-off top, since its setup is still open.

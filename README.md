@@ -164,8 +164,9 @@ Open:
   hierarchical run on the same scan input (P4 asks for 10 ps), and the
   clock report's whole-register spread is 88.2 ps at the top and 66.2 ps
   in the slice against 48 ps.
-- The power table on this build and `make signoff` as one command from a
-  clean checkout have not run on it.
+- `make signoff` as one command from a clean checkout has not run on this
+  code. The power table has run on the final netlists (block 133.72 mW at
+  peak, 27.00 mW in `func_off`, runs/power_table.rst).
 - The block has 149,031 cells at synthesis (4 x 32,522 + 18,943, the
   flows' reports), above the customer's 110,000; `PREFIX_ENTRIES` = 20 is
   the lowest accepted value.
