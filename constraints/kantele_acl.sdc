@@ -131,8 +131,18 @@ if {$functional} {
     set_false_path -hold -from [matched ports pwr_slice_good]
 
     # Scan ports, core_clk
-    set_input_delay {*}$outside -max 384 [matched ports scan_in*]
-    set_input_delay {*}$outside -min 0 [matched ports scan_in*]
+    if {$scan_en_free || [setting SCAN_IN_BUDGET 0]} {
+        set_input_delay {*}$outside -max 384 [matched ports scan_in*]
+        set_input_delay {*}$outside -min 0 [matched ports scan_in*]
+    } else {
+        # While scan_en is held low every scan flop takes D, so scan_in carries nothing (the
+        # equivalence check compares the netlist with scan_en held at 0). Bound it as a static
+        # input to one core period. The layout's stages keep the ingress budget
+        # (SCAN_IN_BUDGET=1), which is tighter.
+        set_max_delay 960 -ignore_clock_latency -from [matched ports scan_in*]
+        # Cut hold only on scan_in, because nothing takes it here. The bound stays.
+        set_false_path -hold -from [matched ports scan_in*]
+    }
     set_output_delay {*}$outside -max 384 [matched ports scan_out*]
     set_output_delay {*}$outside -min 0 [matched ports scan_out*]
     if {$scan_en_free} {

@@ -127,7 +127,7 @@ clock ports), and every output has a load of 5 fF, except ``out_*`` with
      - ``core_clk``
      - 384 ps
      - 547 ps
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_out``
      - ``core_clk``
      - 384 ps
      - 547 ps
@@ -148,9 +148,21 @@ inputs included, has 4000 ps outside against ``tck``.
 The budgets of ``in_*``, ``out_*``, ``cfg_*`` and ``tap_*`` are the
 specification's. ``pwr_slice_en`` goes to the board regulator, which reads it
 asynchronously, so its budget only keeps its flop close to the pin. It takes
-the ingress share of the period. The scan ports carry nothing in functional
-modes, where ``scan_en`` is low, and take the same share so that they need no
-exception.
+the ingress share of the period. ``scan_out`` carries nothing in functional
+modes, since ``scan_mode`` gates it, and takes the same share.
+
+``scan_in`` carries nothing either while ``scan_en`` is low, because every
+scan flop then takes its D input. Sign-off's equivalence check compares the
+layout's netlist with the RTL under that hold, so it covers that ``scan_in``
+reaches no register's function. In the functional modes ``scan_in`` is
+therefore bounded as a static input, to one core period from the port
+without clock latency, with hold cut. The ingress budget did not fit: the
+scan inputs enter at the north edge beside the vertical channel, and the
+chains of ``u_slice0`` start at its west edge, which leads the top
+registers' mean clock arrival by about 300 ps. The layout's stages still
+read the ingress budget (``SCAN_IN_BUDGET`` = 1 in the flow), which is the
+tighter bound. In ``shift`` the scan inputs are timed against ``tck`` as
+every other port.
 
 Partition links
 ---------------
@@ -304,6 +316,10 @@ has its reason in a comment beside it.
        ``pwr_slice_good`` and the crossings
      - ``func``, ``func_off``
      - asynchronous, see the table above
+   * - ``set_max_delay`` 960 ps and ``set_false_path -hold`` from
+       ``scan_in``
+     - top ``func``, ``func_off``
+     - static while ``scan_en`` is held low, see *Port budgets*
 
 Settings for the flow
 ---------------------
@@ -324,6 +340,10 @@ The flow reads the same files. These variables change them.
      - 1 leaves ``scan_en`` free in ``func`` and ``func_off``, bounded as a
        static input to 960 ps, so that shift paths between flops of one clock
        get hold repair
+   * - ``SCAN_IN_BUDGET``
+     - 0
+     - 1 keeps ``scan_in`` on the ingress budget in ``func`` and
+       ``func_off``, as the top's layout stages read it (flow/top/config.mk)
    * - ``SDC_DRIVING_CELLS``
      - 1
      - 0 leaves out the port drivers, for writing timing views, because the

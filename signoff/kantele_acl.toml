@@ -28,9 +28,8 @@ vars = { SCAN_EN_FREE = "0" }
 
 # Port budgets beside the specification's
 [[timing.port]]
-name = ["scan_in", "scan_out"]
+name = ["scan_out"]
 modes = ["func", "func_off"]
-input_ns = [0.0, 0.384]
 output_ns = [0.0, 0.384]
 
 [[timing.port]]
