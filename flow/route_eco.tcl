@@ -106,6 +106,7 @@ proc open_signoff_view {corner mode} {
   read_spef $::eco_spef
   set ::clock_tree_built 1
   set ::env(SCAN_EN_FREE) 0
+  set ::env(SCAN_IN_BUDGET) 0
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(ACL_SDC)
   set_propagated_clock [all_clocks]
@@ -267,6 +268,11 @@ proc analyze_setup {} {
   }
   puts "Route ECO: $slew_chains pins over the slew limit with their repeaters"
   write_list chains $chains
+  if {$::eco_pass >= $::env(ROUTE_ECO_SIZE_PASS)} {
+    analyze_sizing $seen
+  } else {
+    write_list sizes {}
+  }
 
   # Functional setup slack at each pin that a mode's hold asks to delay
   set slacks {}
@@ -291,6 +297,107 @@ proc analyze_setup {} {
   }
   puts "Route ECO: [llength $pins] clock pins over $::env(ROUTE_ECO_CLOCK_SLEW) ps at the slow corner"
   write_list clock_pins $pins
+}
+
+# Stronger or faster versions of a gate: the same function at the same
+# or a larger drive, in RVT or LVT, never back from LVT, by area
+proc size_candidates {inst} {
+  set master [get_property [get_lib_cells -of_objects $inst] name]
+  if {![regexp {^([A-Z0-9]+)x([0-9]+)(f?)_ASAP7_75t_(R|L)$} $master -> family drive variant vt]
+      || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE|DECAP|FILL|TAP)} $family]} {
+    return {}
+  }
+  set found {}
+  foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_*] {
+    set name [get_property $lib_cell name]
+    if {![regexp {^([A-Z0-9]+)x([0-9]+)(f?)_ASAP7_75t_(R|L)$} $name -> other_family other_drive other_variant other_vt]
+        || $other_family ne $family || $other_drive < $drive || $name eq $master
+        || ($vt eq "L" && $other_vt eq "R")} {
+      continue
+    }
+    lappend found [list $name [get_property $lib_cell area]]
+  }
+  return [lrange [lmap item [lsort -real -index 1 $found] {lindex $item 0}] 0 3]
+}
+
+# A pin or a port by name
+proc pin_or_port {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports $name]
+  }
+  return $pin
+}
+
+# Analysis: drive strength on the paths still short of setup. Each
+# endpoint's worst path is tried with stronger or faster versions of its
+# slowest gates on sign-off's parasitics, and the swap that gains most is
+# kept, a few times an endpoint, where the design's worst slack does not
+# fall. Repeaters that this pass replaces and hold buffers stay as they
+# are. Sizing comes after the first pass, once the long ways are final.
+proc analyze_sizing {seen} {
+  set margin $::env(ROUTE_ECO_SETUP_MARGIN)
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $::env(ROUTE_ECO_SIZE_ENDPOINTS) \
+      -endpoint_path_count 1 -sort_by_slack -slack_max $margin] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  set swaps {}
+  set tried 0
+  foreach endpoint $endpoints {
+    set target [pin_or_port $endpoint]
+    for {set move 0} {$move < $::env(ROUTE_ECO_SIZE_MOVES)} {incr move} {
+      set path [lindex [find_timing_paths -path_delay max -to $target] 0]
+      set slack [get_property $path slack]
+      if {$slack >= $margin} {
+        break
+      }
+      # The path's slowest gates
+      set stages {}
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$previous ne "" && $cell ne "" && [get_property $pin direction] eq "output"} {
+          set name [get_full_name $cell]
+          if {![dict exists $seen $name] && ![string match route_eco_hold* $name] && ![string match hold* $name]} {
+            lappend stages [list $name [expr {$arrival - $previous}]]
+          }
+        }
+        set previous $arrival
+      }
+      set stages [lrange [lsort -real -decreasing -index 1 $stages] 0 $::env(ROUTE_ECO_SIZE_STAGES)-1]
+      set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+      set best ""
+      set best_slack [expr {$slack + 0.5}]
+      foreach stage $stages {
+        set inst [get_cells [lindex $stage 0]]
+        set current [get_property [get_lib_cells -of_objects $inst] name]
+        foreach candidate [size_candidates $inst] {
+          replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
+          incr tried
+          set new [get_property $target slack_max]
+          set new_worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+          if {$new > $best_slack && ($new_worst >= $worst - 0.5 || $new_worst >= $margin)} {
+            set best [list [lindex $stage 0] $current $candidate]
+            set best_slack $new
+          }
+          replace_cell $inst [lindex [get_lib_cells */$current] 0]
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      lassign $best name current candidate
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$candidate] 0]
+      lappend swaps [list $name $candidate]
+      puts "Route ECO: $name from $current to $candidate, [format %.1f $slack] to [format %.1f $best_slack] ps at $endpoint"
+    }
+  }
+  puts "Route ECO: [llength $swaps] gates sized on [llength $endpoints] endpoints under $margin ps ($tried trials),\
+    setup now [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+  write_list sizes $swaps
 }
 
 # Geometry of the ways between the slices. A top net crosses a slice
@@ -560,6 +667,15 @@ proc edit_step {} {
       slack $slack ps at $endpoint) replaced by [llength $placed] on the way through the channels"
   }
 
+  # Size the gates that the analysis chose
+  set sized 0
+  foreach item [read_list sizes] {
+    lassign $item name master
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    incr sized
+  }
+  puts "Route ECO: $sized gates sized"
+
   # Delay the pins short of hold in any mode, where setup pays for it
   set need {}
   foreach mode $::env(ROUTE_ECO_HOLD_MODES) {
@@ -657,7 +773,8 @@ proc edit_step {} {
     if {![dict exists $cells_before $name]} {
       incr added
       dict set changed $name $inst
-    } elseif {[lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
+    } elseif {[lindex [dict get $cells_before $name] 1] ne [$inst getLocation]
+        || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
       dict set changed $name $inst
     }
   }
@@ -686,13 +803,13 @@ proc edit_step {} {
   set unreachable [take_wires_off_unreachable_pins]
   set removed [expr {$cell_count + $added - [llength [$block getInsts]]}]
   puts "Route ECO: $chains_done chains straightened ($removed_total repeaters removed, $repeaters placed),\
-    $hold_buffers hold buffers, $clock_buffers clock buffers; $added cells added, $removed removed;\
+    $sized gates sized, $hold_buffers hold buffers, $clock_buffers clock buffers; $added cells added, $removed removed;\
     $rerouted changed nets, $covering nets over changed cells and $unreachable nets with pins out of\
     the router's reach to route again"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
   write_db [placed_odb $::eco_round]
   write_figures round_${::eco_round}_repair.txt [dict create added $added removed $removed \
-    chains $chains_done repeaters_removed $removed_total repeaters $repeaters hold_buffers $hold_buffers \
+    chains $chains_done repeaters_removed $removed_total repeaters $repeaters sized $sized hold_buffers $hold_buffers \
     clock_buffers $clock_buffers changed_nets $rerouted neighbour_nets 0 covering_nets $covering \
     unreachable_nets $unreachable repair_seconds [expr {[clock seconds] - $start}]]
 }
@@ -727,6 +844,10 @@ proc rename_step {} {
   write_db $::eco_input
 }
 
+if {$eco_step eq "procedures"} {
+  return
+}
+
 switch $eco_step {
   rename {
     rename_step
@@ -755,7 +876,9 @@ switch $eco_step {
 set start [clock seconds]
 set ::env(EXTRACT_VIA_RESISTANCE) 1
 file delete $::env(RESULTS_DIR)/5_5_route_eco.odb
-for {set pass 1} {$pass <= $::env(ROUTE_ECO_PASSES)} {incr pass} {
+# A stage that stopped can go on from the pass after the last one routed
+set first [expr {[info exists ::env(ROUTE_ECO_START_PASS)] ? $::env(ROUTE_ECO_START_PASS) : 1}]
+for {set pass $first} {$pass <= $::env(ROUTE_ECO_PASSES)} {incr pass} {
   eco_pass_files $pass
   foreach stale [list round_${eco_round}_repair.txt round_${eco_round}_route.txt] {
     file delete $::env(OBJECTS_DIR)/$stale

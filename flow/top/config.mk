@@ -10,6 +10,9 @@ export VERILOG_FILES := $(shell cd $(PROJECT_ROOT) && python3 -c 'import json; p
 endif
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/kantele_acl.sdc
 export ACL_SDC = $(SDC_FILE)
+# The layout's stages time the scan inputs on the ingress budget, a tighter
+# bound than sign-off's in the functional modes
+export SCAN_IN_BUDGET = 1
 
 # Slice views and memories
 # The slice is a black box here: synthesis takes its ports from its Liberty.
@@ -236,7 +239,14 @@ export ROUTE_ECO_STEP = 120
 export ROUTE_ECO_STEP_MAX = 175
 export ROUTE_ECO_REPEATER = BUFx12f_ASAP7_75t_R
 export ROUTE_ECO_MACRO_HALO = 0
-export ROUTE_ECO_PASSES = 1
+# A second pass repairs what the first leaves, and sizes gates on the paths
+# still short of setup: up to so many endpoints, moves an endpoint and
+# slowest gates tried a move
+export ROUTE_ECO_PASSES = 2
+export ROUTE_ECO_SIZE_PASS = 2
+export ROUTE_ECO_SIZE_ENDPOINTS = 40
+export ROUTE_ECO_SIZE_MOVES = 6
+export ROUTE_ECO_SIZE_STAGES = 6
 # Hold in every mode at the fast corner: the margin (ps), the delay of one
 # buffer at the fast corner and its cost at the slow corner, from the
 # repair round's hold buffers of build ndr (11 to 16 ps at FF, about 20 ps
