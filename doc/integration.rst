@@ -143,7 +143,9 @@ Scan
 A load takes as many ``tck`` cycles as the longest chain has flops, at most
 15 us at 100 MHz with the chain limit of *Kantele-ACL specification*, Test.
 Every port is timed on ``tck`` in scan mode. ``scan_out`` is low in
-functional modes.
+functional modes. ``scan_in`` is read by nothing in functional modes, so
+it is bounded there only as a static input (960 ps from the port), and you
+may leave it at any value.
 
 In scan mode the reset synchronizers are bypassed, so ``core_rst_n``,
 ``cfg_rst_n`` and ``tap_trst_n`` reach their registers straight from the

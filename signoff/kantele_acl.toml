@@ -90,6 +90,12 @@ modes = ["func", "func_off"]
 reason = "each reset asserts asynchronously and releases through its own two-flop synchronizer"
 
 # Scan
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "scan_in carries nothing while scan_en is held low, since every scan flop then takes D (the equivalence check compares the netlist with scan_en at 0); the shift mode times it against tck"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
