@@ -336,15 +336,27 @@ proc pin_or_port {name} {
 # fall. Repeaters that this pass replaces and hold buffers stay as they
 # are. Sizing comes after the first pass, once the long ways are final.
 proc analyze_sizing {seen} {
-  set margin $::env(ROUTE_ECO_SETUP_MARGIN)
+  # The slices' timing views are written without the 5% derates, so a path
+  # that starts or ends at a slice pin must keep a larger margin
+  set block_margin [expr {$::env(ROUTE_ECO_SETUP_MARGIN) + $::env(ROUTE_ECO_SLICE_MARGIN)}]
   set endpoints {}
-  foreach path [find_timing_paths -path_delay max -group_path_count $::env(ROUTE_ECO_SIZE_ENDPOINTS) \
-      -endpoint_path_count 1 -sort_by_slack -slack_max $margin] {
-    lappend endpoints [get_full_name [get_property $path endpoint]]
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -sort_by_slack -slack_max $block_margin] {
+    set margin $::env(ROUTE_ECO_SETUP_MARGIN)
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne "" && [get_property [get_lib_cells -of_objects $cell] name] eq $::env(SLICE_DELAY_BLOCK)} {
+        set margin $block_margin
+      }
+    }
+    if {[get_property $path slack] < $margin && [llength $endpoints] < $::env(ROUTE_ECO_SIZE_ENDPOINTS)} {
+      lappend endpoints [list [get_full_name [get_property $path endpoint]] $margin]
+    }
   }
   set swaps {}
   set tried 0
-  foreach endpoint $endpoints {
+  foreach item $endpoints {
+    lassign $item endpoint margin
     set target [pin_or_port $endpoint]
     for {set move 0} {$move < $::env(ROUTE_ECO_SIZE_MOVES)} {incr move} {
       set path [lindex [find_timing_paths -path_delay max -to $target] 0]
@@ -379,7 +391,7 @@ proc analyze_sizing {seen} {
           incr tried
           set new [get_property $target slack_max]
           set new_worst [expr {[sta::worst_slack_cmd max] * 1e12}]
-          if {$new > $best_slack && ($new_worst >= $worst - 0.5 || $new_worst >= $margin)} {
+          if {$new > $best_slack && ($new_worst >= $worst - 0.5 || $new_worst >= $::env(ROUTE_ECO_SETUP_MARGIN))} {
             set best [list [lindex $stage 0] $current $candidate]
             set best_slack $new
           }
@@ -395,7 +407,8 @@ proc analyze_sizing {seen} {
       puts "Route ECO: $name from $current to $candidate, [format %.1f $slack] to [format %.1f $best_slack] ps at $endpoint"
     }
   }
-  puts "Route ECO: [llength $swaps] gates sized on [llength $endpoints] endpoints under $margin ps ($tried trials),\
+  puts "Route ECO: [llength $swaps] gates sized on [llength $endpoints] endpoints under $::env(ROUTE_ECO_SETUP_MARGIN) ps,\
+    or $block_margin ps at a slice pin ($tried trials),\
     setup now [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
   write_list sizes $swaps
 }

@@ -244,7 +244,11 @@ export ROUTE_ECO_MACRO_HALO = 0
 # slowest gates tried a move
 export ROUTE_ECO_PASSES = 2
 export ROUTE_ECO_SIZE_PASS = 2
-export ROUTE_ECO_SIZE_ENDPOINTS = 40
+export ROUTE_ECO_SIZE_ENDPOINTS = 100
+# The extra setup margin (ps) of a path to or from a slice pin: the
+# slices' views leave out the 5% derates inside the slice, which flat
+# timing of eco4 found 23.4 ps short on u_slice3/link_data[198] at SS
+export ROUTE_ECO_SLICE_MARGIN = 30
 export ROUTE_ECO_SIZE_MOVES = 6
 export ROUTE_ECO_SIZE_STAGES = 6
 # Hold in every mode at the fast corner: the margin (ps), the delay of one
