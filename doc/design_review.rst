@@ -330,16 +330,18 @@ their best figure and what limits it.
        failed items being stale pending rows); the project's clock report
        was not run on the ECO's layout
    * - P6
-     - open, one pin
+     - closed
      - 294 slew pins at SS, the worst at the scan enable spine and on the
        beat link.
      - The scan enable and scan mode trees follow their free paths, and
        the link and slice pins are buffered as planned. Build ``ndr`` left
        39 pins at SS on the command data from ``u_regs`` into the link
        register. The route ECO buffered those nets again through the
-       channels, and one pin is left at SS (``beat_link_branch_14/A``,
-       322.6 ps against 320), none at TT or FF.
-     - sign-off's electrical check at 9741aa1, runs/route_eco.rst
+       channels, and its second pass the last link trunk net
+       (``beat_link_branch_14/A``, 322.6 ps after the first). No pin is
+       over its slew or capacitance limit at any corner in any mode, the
+       worst at 317.3 ps against 320 at SS (``wire11948/A``).
+     - sign-off's electrical check at 3a2ee96, runs/route_eco.rst
    * - P7
      - closed
      - Shift removal -229.2 ps at ``u_verdict_reset`` from ``core_rst_n``,
@@ -369,8 +371,8 @@ their best figure and what limits it.
      - sign-off's ir check of build ``ndr``; ``make report-ir`` for 1.25
        times peak
    * - P9
-     - closed at the slice; at the top the round is off and an ECO stage
-       takes its place
+     - closed; at the top the round is off and an ECO stage takes its
+       place
      - No repair round ran after routing at either level: one top round
        left 341 routing violations, and the slice's stopped at DRT-1231.
      - Each round repairs and routes in sessions of their own, nets whose
@@ -383,13 +385,15 @@ their best figure and what limits it.
        second top round stops at EST-0104. On build ``ndr`` the round took
        the top's setup from -66.1 to -80.8 ps and its worst slew to
        1,137 ps, so the top runs none. Its timing ECO stage
-       (``flow/route_eco.tcl``) rebuffers the repair's detoured repeater
-       chains, delays hold pins in every mode and splits slow clock
-       leaves, and routes the changed nets to 0 violations (9,182 after
-       the first iteration, five iterations). Sign-off then passes hold,
-       the clock slew and all but one slew pin; setup misses by 127.9 ps
-       (``func``) and 21.4 ps (``func_off``).
-     - runs/route_repair.rst, runs/route_eco.rst
+       (``flow/route_eco.tcl``) times every mode as sign-off does. The
+       first pass rebuffers the repair's detoured repeater chains, delays
+       hold pins in every mode and splits slow clock leaves. The second
+       sizes 18 gates on the paths still short of setup, buffers the last
+       slew pin and delays 55 shift pins under the hold margin. Each pass
+       routes its changed nets to 0 violations (9,182 and 2,359 after the
+       first iteration). The top then signs off.
+     - runs/route_repair.rst, runs/route_eco.rst, ``signoff run
+       signoff/kantele_acl.toml --record`` at 3a2ee96
    * - P10
      - partly closed
      - Mutant 17 (slice 3's clock enable copy stuck at 1) survives, and the

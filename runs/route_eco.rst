@@ -195,10 +195,11 @@ pass. Four kinds of path miss:
 
 - The scan inputs of ``u_slice0`` enter at the north edge (x 201 um) and
   reach the slice's pins at its north-west corner. The straight way runs
-  in the strip above ``u_slice0`` (y 248.6 to 249.8 um), but the stage's
-  grid has ``floor`` rows and leaves that top row out, so the way went
-  round through the horizontal channel (375 um against 173 um). The grid
-  must round up.
+  in the strip above ``u_slice0`` (y 248.6 to 249.8 um), which the stage's
+  grid leaves out, so the way went round through the horizontal channel
+  (375 um against 173 um). A grid that rounds up would not help: the core
+  ends at y 248.67 um, so the strip has no row for a repeater, and the
+  repair's chain along it had reached 373 ps of slew.
 - The clamp outputs of ``u_slice0`` reach ``u_table_seq`` over 104 um from
   an ``AND2x2`` (203.8 ps of slew) through two repair repeaters of 109 and
   136 ps. That chain has no detour, so the stage left it. A chain whose
@@ -208,4 +209,96 @@ pass. Four kinds of path miss:
   dispatcher's close flag into its count are logic paths with ``BUFx2``
   fanout buffers at 119 to 129 ps of slew, for sizing.
 
-None of these fixes has run yet.
+Second pass, ``eco4``
+---------------------
+
+``eco4`` keeps ``eco3`` as its first pass and adds a second pass on its
+routed layout (``ROUTE_ECO_PASSES = 2``), with two changes:
+
+- In sign-off's functional modes ``scan_in`` is bounded as a static
+  input, to 960 ps from the port, with hold cut (doc/constraints.rst, Port
+  budgets). While ``scan_en`` is held low every scan flop takes D, so
+  ``scan_in`` reaches no register's function, which sign-off's
+  equivalence check covers with ``scan_en`` held at 0. The first pass
+  reads the same lists under the new constraints as under the old ones,
+  apart from the setup slack at one hold pin (``u_regs/rdata_seen[104]``,
+  256.9 ps before and 745.8 ps after), whose buffer count it does not
+  change, so ``eco3``'s routed layout stands as the first pass.
+- The second pass sizes gates (``ROUTE_ECO_SIZE_PASS = 2``). For each of
+  the 40 worst endpoints under +10 ps at SS, it tries the six slowest
+  gates of the worst path with the same function at an equal or larger
+  drive in RVT or LVT, on sign-off's parasitics, and keeps the swap that
+  gains most where the design's worst slack does not fall, up to six
+  times an endpoint.
+
+The second pass's analysis:
+
+::
+
+   Route ECO: func at slow, setup -46.3 ps, hold 35.1 ps
+   Route ECO: gen_slice[0].u_clamp/gen_bit[79].u_and from AND2x2_ASAP7_75t_R to AND2x4_ASAP7_75t_L, -46.3 to 3.1 ps
+   Route ECO: u_action/_1052_ from BUFx3_ASAP7_75t_L to BUFx6f_ASAP7_75t_L, -21.4 to -2.4 ps at u_reorder/u_array/u_ram/ren_in
+   Route ECO: u_dispatch/_4924_ from BUFx2_ASAP7_75t_L to BUFx4f_ASAP7_75t_L, -11.3 to 23.2 ps at u_dispatch/count[13]
+   Route ECO: 18 gates sized on 14 endpoints under 10 ps (328 trials), setup now 10.5 ps
+   Route ECO: chain of 2 repeaters from beat_link_trunk_14/Y to beat_link_branch_14/A (398.7 um for 160.0 um,
+     slack slew 322.59 ps at beat_link_branch_14/A) replaced by 1 on the way through the channels
+   Route ECO: 55 hold buffers on 55 pins; 0 pins left for want of setup slack
+
+Six clamp ANDs went from ``AND2x2`` to ``AND2x4`` or ``AND2x6`` in LVT,
+five buffers on the busy, close and clock enable paths went to larger
+sizes, and seven gates of ``u_table_seq`` and the dispatcher went from RVT
+to LVT at the same size. The 55
+hold buffers are on ``shift`` pins between +2.7 and +5 ps, under the
+margin. Detailed route took the 155 changed nets and their neighbours from
+2,359 violations to 0 in four iterations, and the pass took 35 minutes on
+10 threads. The stage's sign-off view of the result at SS reads setup
++11.9 ps in ``func`` and +9.2 ps in ``func_off``, hold +34.9 ps; at FF,
+hold +5.0 ps in ``func`` and ``shift``; no slew, capacitance or fanout
+violation.
+
+Sign-off of ``eco4`` (``signoff run signoff/kantele_acl.toml --record`` at
+3a2ee96, with the top's pending rows removed and ``scan_in`` listed as a
+static crossing):
+
+::
+
+   SIGNOFF PASS kantele_acl: 31 passed; not applicable: frozen, antenna, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``eco3``
+     - ``eco4``
+   * - setup at SS, ``func``
+     - -127.9 ps (12 endpoints)
+     - +11.9 ps, ``gen_slice[2].u_iso_enable/stage`` into
+       ``u_table_seq/answer_data[47]``
+   * - setup at SS, ``func_off``
+     - -21.4 ps (2 endpoints)
+     - +9.2 ps, ``in_tkeep[0]`` into ``u_ingress/skid_fields[14]``
+   * - hold at FF, every mode
+     - +4.9 ps (``func``), +2.7 ps (``shift``)
+     - +5.0 ps, ``u_ingress/beat_element[141]`` into
+       ``u_beat_link/link_data[141]``
+   * - slew pins, every corner
+     - 1 at SS (322.6 ps)
+     - none, worst 317.3 ps at SS (``wire11948/A``)
+   * - port skew, ``core_clk`` at SS
+     - 45.2 ps
+     - 44.8 ps
+   * - clock pin slew at TT
+     - 43.7 ps
+     - 43.7 ps
+   * - static drop at peak
+     - VDD 1.36%, VSS 1.62%, VDD_SLICE 1.24%
+     - the same
+   * - power on the workload, TT
+     - 148.1 mW
+     - 148.1 mW
+
+The first sign-off run of ``eco4`` failed only on the five pending rows,
+under which nothing failed any more, and on crossings, which took the
+scan inputs, now timed without a clock, for 32 asynchronous inputs into
+the slices.
+
