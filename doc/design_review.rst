@@ -303,16 +303,19 @@ their best figure and what limits it.
        nets reached 480 ps of slew.
      - The link is buffered as planned wires, with a buffer beside every
        slice pin, which the repairs keep (``SKIP_BUFFER_REMOVAL``), and no
-       link net is over its slew limit on the routed top. Flat timing of
-       build ``ndr`` read -95.9 ps against the hierarchical -66.1 ps in
-       ``func`` at SS, a gap of 29.8 ps against the 10 ps goal. After the
-       route ECO the link paths pass in both, and flat timing reads
-       -172.2 ps against the hierarchical -127.9 ps on one scan input of
-       ``u_slice0``, whose path goes on inside the slice; ``func_off``
-       agrees (-21.4 ps). The slice views' model of the clock pin was not
-       changed.
-     - ``make report-flat-timing`` on the sign-off layouts of build
-       ``ndr`` and after the route ECO (9741aa1)
+       link net is over its slew limit on the routed top. The views and
+       the flat netlist disagree because ``write_timing_model`` writes the
+       slice's nominal delays: on ``u_slice3/link_data[198]`` at SS the
+       view's setup is -46.3 ps where the derated flat path gives -22.9
+       ps, and common path pessimism adds 4.4 ps, 27.6 ps in all against
+       the 10 ps goal. The views were not changed. The route ECO holds
+       paths at slice pins to 30 ps more setup, and every link path then
+       passes flat. Flat timing still reads -8.6 ps at SS in ``func`` on
+       four ingress inputs, whose budget counts from a mean arrival that
+       the flat run takes over the slices' registers too (22 ps later),
+       and passes every other mode and corner.
+     - ``make report-flat-timing`` on the sign-off layout at 8214744,
+       runs/route_eco.rst
    * - P5
      - partly closed
      - Top core registers at 1,022 to 1,272 ps of insertion at SS (skew
@@ -325,10 +328,13 @@ their best figure and what limits it.
        repeater. Two clock pins of the east strip's isolation copies read
        114.2 ps of slew at TT on one 167 um leaf net. The route ECO gives
        each of them a leaf buffer halfway along its wire, and every clock
-       pin then meets the slew bound.
-     - sign-off's clocks check at 9741aa1 (27 of 30 items, the three
-       failed items being stale pending rows); the project's clock report
-       was not run on the ECO's layout
+       pin then meets the slew bound. Sign-off's clock items all pass
+       (port skew 45.0 ps, clock pin slew 43.7 ps at TT). The project's
+       clock report still holds every register to 48 ps, and the top's
+       core registers spread from 570.4 to 659.9 ps at SS (89.4 ps), the
+       slice's over 66.2 ps, so that bar is open at both levels.
+     - sign-off's clocks check at 8214744 (27 of 27 items); ``make
+       report-clocks`` on the same layout
    * - P6
      - closed
      - 294 slew pins at SS, the worst at the scan enable spine and on the
@@ -341,7 +347,7 @@ their best figure and what limits it.
        (``beat_link_branch_14/A``, 322.6 ps after the first). No pin is
        over its slew or capacitance limit at any corner in any mode, the
        worst at 317.3 ps against 320 at SS (``wire11948/A``).
-     - sign-off's electrical check at 3a2ee96, runs/route_eco.rst
+     - sign-off's electrical check at 8214744, runs/route_eco.rst
    * - P7
      - closed
      - Shift removal -229.2 ps at ``u_verdict_reset`` from ``core_rst_n``,
@@ -358,7 +364,7 @@ their best figure and what limits it.
        functional setup pays for them, and shift hold then passes at every
        corner.
      - ``scripts/scan_shift_sim.py`` (fails with ``--reset-pulse``),
-       sign-off at 9741aa1 (runs/route_eco.rst)
+       sign-off at 9741aa1 and 8214744 (runs/route_eco.rst)
    * - P8
      - closed at peak
      - Static drop at peak VDD 2.71% and VSS 3.39% against 2.1%: the
@@ -388,12 +394,12 @@ their best figure and what limits it.
        (``flow/route_eco.tcl``) times every mode as sign-off does. The
        first pass rebuffers the repair's detoured repeater chains, delays
        hold pins in every mode and splits slow clock leaves. The second
-       sizes 18 gates on the paths still short of setup, buffers the last
+       sizes 27 gates on the paths still short of setup, with 30 ps more margin at slice pins, buffers the last
        slew pin and delays 55 shift pins under the hold margin. Each pass
-       routes its changed nets to 0 violations (9,182 and 2,359 after the
+       routes its changed nets to 0 violations (9,182 and 2,789 after the
        first iteration). The top then signs off.
      - runs/route_repair.rst, runs/route_eco.rst, ``signoff run
-       signoff/kantele_acl.toml --record`` at 3a2ee96
+       signoff/kantele_acl.toml --record`` at 8214744 (SIGNOFF PASS)
    * - P10
      - partly closed
      - Mutant 17 (slice 3's clock enable copy stuck at 1) survives, and the

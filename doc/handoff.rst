@@ -256,8 +256,9 @@ Known limits
 
 The views in ``views/`` come from the signed-off slice (sign-off at
 672c659) and from the routed top on its views after the route ECO (build
-``ndr`` with trial ``eco3`` at 9741aa1), which is not the release build:
-the top's sign-off is open on setup and on one slew pin (``README.md``,
+``ndr`` with trial ``eco5``, signed off at 8214744). They are not a
+release build: ``make signoff`` has not run from a clean checkout on this
+code, and flat timing and the clock report are open (``README.md``,
 Targets and results, and ``runs/route_eco.rst``).
 
 * The block's timing views model ``func`` only. ``scan_out`` has no arc,
@@ -276,8 +277,8 @@ Figures
 -------
 
 These figures come from ``make handoff`` on the signed-off slice and on
-the top after the route ECO (runs/route_eco.rst), run at ec78eb0 with the
-block's Liberty views rewritten there. The manifest of that run gives each
+the top after the route ECO (runs/route_eco.rst), run at 3b92a0c with the
+block's Liberty views rewritten in 8214744. The manifest of that run gives each
 file's size and time.
 
 .. list-table::
@@ -299,29 +300,29 @@ file's size and time.
      - 142.34 to 177.34 um, 0 to 35 um
      -
    * - Layout
-     - 147.8 MB
+     - 147.9 MB
      - 86.3 MB
    * - Netlist, SPEF
-     - 5.4 MB, 59.2 MB
+     - 5.4 MB, 59.3 MB
      - 7.2 MB, 104.1 MB
    * - ``make check-views``
      - 25 files agree
      -
 
-Sign-off of the same layouts gave these figures. The slice is signed off;
-the block is not.
+Sign-off of the same layouts gave these figures. Both levels are signed
+off.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Block (after the route ECO, 9741aa1)
+     - Block (after the route ECO, 8214744)
      - Slice (672c659)
    * - Setup slack at SS
-     - -127.9 ps in ``func``, -21.4 ps in ``func_off``
+     - +11.9 ps in ``func``, +10.4 ps in ``func_off``
      - +12.2 ps
    * - Hold slack at FF
-     - +4.9 ps in ``func``, +2.7 ps in ``shift``
+     - +5.0 ps in ``func``, +4.8 ps in ``shift``
      - +11.1 ps
    * - Static IR drop at peak
      - ``VDD`` 1.36%, ``VSS`` 1.62%, ``VDD_SLICE`` 1.24%

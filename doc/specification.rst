@@ -953,12 +953,12 @@ core tree's in shift and at the register port's crossings.
      - the slices' registers (a slice's pin plus its own tree), port
        registers within 48 ps of their mean, every leaf within half a
        BUFx12 step of the latest
-     - 608.1 ps mean, port skew 45.2 ps (the top's sign-off after the
-       route ECO at 9741aa1, runs/route_eco.rst; 607.9 ps and 42.9 ps on
+     - 608.2 ps mean, port skew 45.0 ps (the top's sign-off after the
+       route ECO at 8214744, runs/route_eco.rst; 607.9 ps and 42.9 ps on
        build ``ndr`` before it)
    * - top, ``core_clk`` port to the four slice clock pins
      - within 10 ps of each other
-     - 360.3 to 377.0 ps (16.6 ps, ``make report-clocks``)
+     - 360.2 to 376.7 ps (16.4 ps, ``make report-clocks`` at 8214744)
    * - ``cfg_clk`` and ``tck`` port registers
      - within 5% of their periods (200 ps and 500 ps) of their mean
      - port skew 2.2 ps and 1.1 ps

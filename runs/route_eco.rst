@@ -302,3 +302,72 @@ under which nothing failed any more, and on crossings, which took the
 scan inputs, now timed without a clock, for 32 asynchronous inputs into
 the slices.
 
+Flat timing of ``eco4`` and the slice pin margin, ``eco5``
+----------------------------------------------------------
+
+Flat timing of ``eco4`` (``make report-flat-timing``) passed every mode and
+corner but ``func`` at SS, where it read -13.7 ps on seven link paths into
+``u_slice3``, each with about +14 ps in the hierarchical run:
+
+::
+
+   1099.4 v wire11914/Y (BUFx24_ASAP7_75t_R)          143.1
+   1246.8 v beat_link_branch_442/Y (BUFx12f_ASAP7_75t_R) 147.4
+   1312.0 v beat_link_pin_443/Y (BUFx2_ASAP7_75t_R)
+   1524.3 v u_slice3/beat_data[198]$_SDFF_PN0_/D
+   -13.7 slack (VIOLATED)
+
+Both runs reach the slice pin at 1312 ps. Inside the slice the flat path
+takes 212.3 ps of data and 253.2 ps of clock, with the 5% derates, so its
+setup at the pin is -22.9 ps. The slice's view gives -46.3 ps, which is
+what the same paths give without the derates: ``write_timing_model``
+writes the nominal delays, and the top's derates do not reach a check arc.
+The view therefore credits 23.4 ps, and common path pessimism a further
+4.4 ps.
+
+The views were not changed. The sizing pass now holds a path that starts
+or ends at a slice pin to a margin 30 ps larger (``ROUTE_ECO_SLICE_MARGIN``),
+and ``eco5`` reran the second pass on ``eco3`` with it. It sized 27 gates on
+22 endpoints, nine of them on the link (repeaters to LVT, ``BUFx10`` to
+``BUFx12f``), which took ``u_slice3/link_data[198]`` from +13.6 to +56.2 ps
+in the stage's view. Detailed route went from 2,789 violations to 0 in four
+iterations (33 minutes on 10 threads).
+
+Sign-off of ``eco5`` (``signoff run signoff/kantele_acl.toml --record`` at
+8214744):
+
+::
+
+   SIGNOFF PASS kantele_acl: 31 passed; not applicable: frozen, antenna, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``eco4``
+     - ``eco5``
+   * - setup at SS, ``func`` and ``func_off``
+     - +11.9 and +9.2 ps
+     - +11.9 and +10.4 ps
+   * - hold at FF, ``func`` and ``shift``
+     - +5.0 and +5.0 ps
+     - +5.0 and +4.8 ps
+   * - worst slew at SS
+     - 317.3 ps
+     - 317.3 ps
+   * - port skew, ``core_clk`` at SS
+     - 44.8 ps
+     - 45.0 ps
+   * - flat setup at SS, ``func``
+     - -13.7 ps (7 endpoints, link into ``u_slice3``)
+     - -8.6 ps (4 endpoints, ``in_tkeep[0]`` into ``u_ingress``)
+
+Every link path now passes flat. The four endpoints left are ingress
+inputs, whose budget counts from the mean clock arrival at the registers
+(doc/constraints.rst, Port budgets). Flat timing takes that mean over the
+slices' 40,000 registers as well, so its reference register stands at
+669.9 ps against sign-off's 647.8 ps, and the outside delay moves 22 ps
+later. The two runs then time the same path against different budgets.
+Flat timing of the port paths against sign-off's own reference, and views
+that carry the derates, are not done, so the flat report still fails.
+

@@ -17,7 +17,7 @@ element buffer's banks fill the rows above the SRAM row, whose four macros
 stand along the south and east core edges, with every input on the west
 edge and every output on the east. The routed top on its views is
 [doc/images/kantele_acl_6_final.png](doc/images/kantele_acl_6_final.png)
-(build `ndr` with the route ECO `eco3` at 9741aa1, runs/route_eco.rst):
+(build `ndr` with the route ECO `eco5` at 8214744, runs/route_eco.rst):
 the beat link's trunk runs along the west column's horizontal channel and
 up the vertical channel, and the north pocket stands over `u_slice1`.
 
@@ -67,10 +67,14 @@ at FF and by 20.4 ps in shift, 39 slew pins and the clock slew at two pins
 worse and is off at the top. A timing ECO on the routed layout, which times
 each mode as sign-off does, rebuffered the repair's detoured repeater
 chains through the channels, delayed the hold pins of every mode and split
-the slow clock leaf (runs/route_eco.rst). Sign-off of the result passes
-hold in every mode and corner, the clock slew and all but one slew pin,
-and misses setup by 127.9 ps on 12 endpoints in `func` and by 21.4 ps on
-2 in `func_off`, each row in signoff/pending.
+the slow clock leaf (runs/route_eco.rst). Its second pass sizes the gates
+of the paths still short of setup on sign-off's parasitics, with more
+margin at the slice pins, whose views leave out the derates. In
+sign-off's functional modes `scan_in` is bounded as a static input, since
+`scan_en` holds every scan flop on D there (doc/constraints.rst). The top
+then signs off: SIGNOFF PASS at 8214744, with setup +11.9 ps at SS in
+`func` and +10.4 ps in `func_off`, hold +4.8 ps at FF, and no pin over
+its slew limit. signoff/pending is empty.
 
 ## Targets and results
 
@@ -97,24 +101,24 @@ SRAMs rest on their typical-only views and are estimates.
 | Slice slew | at most 0.32 ns | no pin over at any corner, worst 0.286 ns at SS (339 pins over at 6dad04d) | as above | 672c659 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; static drop VDD 0.19% and VSS 0.15%; port skew 18.4 ps; power 28.3 mW on the workload (SRAMs an estimate) | as above | 672c659 |
 | Top placed setup, SS, ideal clocks | within 5% of the period (-48 ps) before the tree | func -46.9 ps (TNS -0.315 ns) and func_off -46.9 ps, from the BIST engine's `busy` into the reorder buffer's read enable (-325.4 ps at 6dad04d); these east-band paths move by about 40 ps from one placement to the next | `make top-timing TIMING_MODE=...`, runs/revision2_closure.rst | c91190c |
-| Top clock tree | sign-off's clock items | planned trunk: port skew 45.2 ps (at most 48), every clock pin within 88.2 ps, worst clock pin slew 43.7 ps at TT (at most 60) after the route ECO's two leaf buffers (114.2 ps at two isolation copies on build `ndr`) | `signoff run signoff/kantele_acl.toml --record` | 9741aa1 |
+| Top clock tree | sign-off's clock items | planned trunk: port skew 45.0 ps (at most 48), worst clock pin slew 43.7 ps at TT (at most 60) after the route ECO's two leaf buffers (114.2 ps at two isolation copies on build `ndr`); 27 of 27 clock items pass | `signoff run signoff/kantele_acl.toml --record` | 8214744 |
 | Top global route | no overflow | 0 overflowed edges (16.70% used); setup -53.0 ps on 11 endpoints and hold met after the repair | build `ndr`, runs/closure_build.rst | 845b64f |
 | Top detailed route | no violation | 0 after 7 iterations (9,973 after the first), 36 minutes on 10 threads | build `ndr` | 845b64f |
-| Top routed timing, extracted | setup and hold at least 0 | after the route ECO, in the stage's sign-off view: setup -127.9 ps at SS (12 endpoints), hold met in every mode at FF, 1 slew pin at SS; build `ndr` before it read -66.1 ps, -2.3 ps and 39 pins, and one repair round took it to -80.8 ps and a worst slew of 1,137 ps (runs/route_eco.rst) | `make top-route-eco`, trial `eco3` | 9741aa1 |
+| Top routed timing, extracted | setup and hold at least 0 | after the route ECO, in the stage's sign-off view: setup +11.9 ps at SS in `func` and +9.2 ps in `func_off`, hold +35.0 ps at SS and +4.8 ps at FF in `shift`, no electrical violation; build `ndr` before it read -66.1 ps, -2.3 ps and 39 slew pins, and one repair round took it to -80.8 ps and a worst slew of 1,137 ps (runs/route_eco.rst) | `make top-route-eco`, trial `eco5` | 3b92a0c |
 | Top early IR, placed, at peak | at most 2.1% | VDD 1.57%, VSS 1.56%, VDD_SLICE 1.14% on the redesigned grid; 1.96%, 2.17% and 1.71% at 1.25 times peak with the slice's own drop (estimate) | `make ir-estimate`, runs/top_grid.rst | 979ce9f |
-| Top routed IR, static, at peak | at most 2.1% each rail | VDD 1.36%, VSS 1.62%, VDD_SLICE 1.24% on the redesigned grid, on build `ndr` and after its route ECO (2.71% and 3.39% at 6dad04d) | `signoff run signoff/kantele_acl.toml --record` | 9741aa1 |
-| Top routed setup and hold, sign-off | at least 0 | setup -127.9 ps at SS in `func` (12 of 9,736 endpoints, -0.446 ns: four scan inputs of `u_slice0` that the ECO sent round through the channel, six clamp outputs of `u_slice0` into `u_table_seq`, and two logic paths) and -21.4 ps in `func_off` (2 endpoints, open); hold met in every mode at every corner, shift included (-20.4 ps at FF on build `ndr`) | `signoff run signoff/kantele_acl.toml --record`, build `ndr` with the route ECO | 9741aa1 |
-| Top sign-off | SIGNOFF PASS | FAIL: 27 checks pass (routing, lvs, drc on 200 windows, ir, gatesim 24 of 24, mutants, crossings, faults, constrained among them), 148.1 mW on the workload (SRAMs an estimate); slack and electrical open with their items in signoff/pending; clocks failed only on pending rows that nothing failed under any more, and rebuilt on views not yet written, each passing in a run of its own after the rows were removed and the hand-off written | `signoff run signoff/kantele_acl.toml --record`, then `--only slack,electrical,clocks` and `--only rebuilt` | 9741aa1, ec78eb0 |
-| Off-and-on simulation, final netlists | no unknown, every verdict | no unknown at the outputs or in the 4,143 watched top flops, 156 verdicts match the model (55 bypass, and 64 with seed 2 on build `ndr`); top flops without reset hold power-up values, since the bypass queue's unwritten slots had turned the merge's head flags unknown (runs/off_on_sim.rst) | `make off-on` on the sign-off layouts after the route ECO; seed 2 on build `ndr` | 9741aa1 |
-| Top flat timing, both levels | at least 0 | after the route ECO: setup -172.2 ps at SS in `func` (23 endpoints, the same scan input into `u_slice0`, 44.3 ps beyond the hierarchical -127.9 ps) and -21.4 ps in `func_off` (as hierarchical); hold met in every mode at both corners (+4.9 ps at FF in `func`, +5.4 ps in `shift`); on build `ndr` setup read -95.9 ps and shift hold -15.2 ps (open) | `make report-flat-timing` on the sign-off layouts | 9741aa1 |
-| Clock report, every register | all registers within 5% of the period (48 ps) | slice 309.2 to 375.5 ps at SS (66.2 ps), top 570.4 to 658.6 ps (88.2 ps, 79.5 ps on build `ndr` before the ECO's leaf buffer delayed `gen_slice[3].u_iso_enable`), both over the bar (open); the four slice clock pins within 16.6 ps (360.3 to 377.0 ps), the SRAM taps within 8.9 ps | `make report-clocks` on the sign-off layouts | 9741aa1 |
-| Routed IR at 1.25 times peak | at most 3% on each rail, shared as 2.625% at the top and 0.375% in the slice | top VDD 1.70%, VSS 2.02%, VDD_SLICE 1.56%; slice 0.24% (on VDD_SLICE) and 0.18%; VSS with both levels added 2.20% | `make report-ir` (scripts/ir_margin.py) on both sign-off runs | 9741aa1 |
-| Top port skew, core_clk | at most 48 ps | 45.2 ps after the route ECO (42.9 ps at SS on build `ndr`) | sign-off | 9741aa1 |
-| Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass at the top, 22 of 22 at the slice | sign-off of both levels | 9741aa1, 672c659 |
+| Top routed IR, static, at peak | at most 2.1% each rail | VDD 1.36%, VSS 1.62%, VDD_SLICE 1.24% on the redesigned grid, on build `ndr` and after its route ECO (2.71% and 3.39% at 6dad04d) | `signoff run signoff/kantele_acl.toml --record` | 8214744 |
+| Top routed setup and hold, sign-off | at least 0 | setup +11.9 ps at SS in `func` (`gen_slice[2].u_iso_enable/stage` into `u_table_seq/answer_data[47]`), +10.4 ps in `func_off`, +5.26 ns in `shift`; hold +5.0 ps at FF in `func` and `func_off`, +4.8 ps in `shift`, +35.0 ps at SS; every slew, capacitance and fanout within its limit (worst slew 317.3 ps at SS) | `signoff run signoff/kantele_acl.toml --record`, build `ndr` with the route ECO `eco5` | 8214744 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (frozen, antenna and record not applicable), 148.1 mW on the workload (SRAMs an estimate), cell area 4,783.3 um2 | `signoff run signoff/kantele_acl.toml --record` | 8214744 |
+| Off-and-on simulation, final netlists | no unknown, every verdict | no unknown at the outputs or in the 4,143 watched top flops, 156 verdicts match the model (55 bypass, and 64 with seed 2 on build `ndr`); top flops without reset hold power-up values, since the bypass queue's unwritten slots had turned the merge's head flags unknown (runs/off_on_sim.rst) | `make off-on` on the sign-off layouts after the route ECO; seed 2 on build `ndr` | 8214744 |
+| Top flat timing, both levels | at least 0 | setup -8.6 ps at SS in `func` on 4 ingress inputs (`in_tkeep[0]` into `u_ingress/skid_fields[14]`), whose budget's reference register the flat run takes over the slices' registers too, 22 ps later than sign-off's (open); every link path passes; `func_off` +10.4 ps and `shift` pass; hold met in every mode at both corners (+5.0 ps at FF in `func`, +5.4 ps in `shift`) | `make report-flat-timing` on the sign-off layouts | 8214744 |
+| Clock report, every register | all registers within 5% of the period (48 ps) | slice 309.2 to 375.5 ps at SS (66.2 ps), top 570.4 to 659.9 ps (89.4 ps), both over the bar (open); the four slice clock pins within 16.4 ps (360.2 to 376.7 ps), the SRAM taps within 8.9 ps | `make report-clocks` on the sign-off layouts | 8214744 |
+| Routed IR at 1.25 times peak | at most 3% on each rail, shared as 2.625% at the top and 0.375% in the slice | top VDD 1.70%, VSS 2.02%, VDD_SLICE 1.56%; slice 0.24% (on VDD_SLICE) and 0.18%; VSS with both levels added 2.20% | `make report-ir` (scripts/ir_margin.py) on both sign-off runs | 8214744 |
+| Top port skew, core_clk | at most 48 ps | 45.0 ps at SS after the route ECO (42.9 ps on build `ndr`) | sign-off | 8214744 |
+| Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass at the top, 22 of 22 at the slice | sign-off of both levels | 8214744, 672c659 |
 | Shift removal, top | at least 0 | no removal path: the scan protocol holds the three resets high through shift, and the shift constraints hold them (doc/integration.rst); constrained passes 26 of 26 | sign-off, build `ndr` | a156ce7 |
-| Memory BIST on the final netlists | every SRAM tested, each planted fault caught | 19 SRAMs, six runs pass: slices On, a stuck bit in one instance of each of the four kinds (only that fail bit sets), slices Off (the 16 slice fail bits set); on the routed top after the route ECO and the signed-off slice | `make bist-sim`, runs/bist_sim.rst | 9741aa1 |
-| Scan chain description for the tester | every chain, checked | 36 chains written with their ports, lengths and flop order, agreeing with the scan shift simulation (36 chains pass, longest 1,398 flops, 1,104 s on the routed top after the route ECO) | `make scan-sim`, `make handoff` | 9741aa1 |
-| Hand-off views | from the routed databases and committed files | every view written from the routed slice and the top after the route ECO; the view check passes on 25 files; the top's Liberty views rewritten (its LEF unchanged) and compared by sign-off (rebuilt 7 of 7, in a run of its own after the hand-off) | `make handoff`, `make check-views`, `signoff run --only rebuilt` | 9741aa1 |
+| Memory BIST on the final netlists | every SRAM tested, each planted fault caught | 19 SRAMs, six runs pass: slices On, a stuck bit in one instance of each of the four kinds (only that fail bit sets), slices Off (the 16 slice fail bits set); on the routed top after the route ECO and the signed-off slice | `make bist-sim`, runs/bist_sim.rst | 8214744 |
+| Scan chain description for the tester | every chain, checked | 36 chains written with their ports, lengths and flop order, agreeing with the scan shift simulation (36 chains pass, longest 1,398 flops, 962 s on the routed top after the route ECO) | `make scan-sim`, `make handoff` | 8214744 |
+| Hand-off views | from the routed databases and committed files | every view written from the routed slice and the top after the route ECO; the view check passes on 25 files; the top's Liberty views rewritten (its LEF unchanged) and compared by sign-off (rebuilt passes in the whole run) | `make handoff`, `make check-views`, sign-off | 8214744 |
 | Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | ran to its end as one command from a clean checkout, 294 minutes on 12 threads; both levels to GDS; slice sign-off FAIL (three stale pending rows; slack and electrical open); top sign-off FAIL (20 passed, drc on 200 windows and gatesim among them; routing and lvs failed only on stale pending rows; slack and constrained failed; ir, clocks, electrical and levels open); scan shift of all 36 chains passes; four-state passes on the RTL and netlists of both levels; off-and-on passes (156 verdicts, 55 bypass, no unknown); flat timing, clock, utilization, Vt and IR at 1.25 times peak reports run, utilization (54.6% and 13.4%) and Vt (no SLVT) passing, flat timing, clock and IR failing; every failed item in signoff/pending | `make signoff` at 6dad04d, runs/revision2_pass.rst | 6dad04d |
 
 ## What is closed and what is open
@@ -145,8 +149,9 @@ changed, since the full pass of 6dad04d:
   (runs/route_repair.rst); at the top, where a round made build `ndr`
   worse, a timing ECO stage times every mode as sign-off does and routes
   its changes to 0 violations (runs/route_eco.rst);
-- hold in every mode and corner, the shift mode's included, and the clock
-  pin slew at the top, after the route ECO;
+- the top's sign-off: after the route ECO's second pass the top passes
+  every check, SIGNOFF PASS at 8214744 (runs/route_eco.rst), with setup,
+  hold and slew met in every mode and corner and the clock items met;
 - the tests (P10): assertions hold the dispatcher's counts and the merge's
   registered flags, armed once a reset has acted;
 - the hand-off: views, a view check, the BIST simulation of the netlists,
@@ -154,19 +159,17 @@ changed, since the full pass of 6dad04d:
   runs/power_table.rst).
 
 Open:
-- The top's sign-off (build `ndr` with the route ECO, 9741aa1) misses
-  setup by 127.9 ps on 12 endpoints in `func` and by 21.4 ps on 2 in
-  `func_off`, and one pin is 2.6 ps over the slew limit at SS. The causes
-  and the ECO's next fixes are in runs/route_eco.rst: the ECO's grid leaves
-  out the strip above `u_slice0`, it leaves chains without a detour behind
-  weak drivers, and two logic paths need sizing.
-- Flat timing reads -172.2 ps at SS in `func`, 44.3 ps beyond the
-  hierarchical run on the same scan input (P4 asks for 10 ps), and the
-  clock report's whole-register spread is 88.2 ps at the top and 66.2 ps
-  in the slice against 48 ps.
+- Flat timing reads -8.6 ps at SS in `func` on four ingress inputs. Their
+  budget counts from the mean clock arrival at the registers, and the flat
+  run takes that mean over the slices' registers too, 22 ps later than
+  sign-off's. The slice views leave out the derates inside the slice
+  (27.6 ps on the worst link path against P4's 10 ps goal); the route ECO
+  keeps 30 ps more margin at slice pins in their place, and every link
+  path passes flat.
+- The clock report's whole-register spread is 89.4 ps at the top and
+  66.2 ps in the slice, against 48 ps.
 - `make signoff` as one command from a clean checkout has not run on this
-  code. The power table has run on the final netlists (block 133.72 mW at
-  peak, 27.00 mW in `func_off`, runs/power_table.rst).
+  code, so the RTL is not frozen again and release 1.0 is not made.
 - The block has 149,031 cells at synthesis (4 x 32,522 + 18,943, the
   flows' reports), above the customer's 110,000; `PREFIX_ENTRIES` = 20 is
   the lowest accepted value.
