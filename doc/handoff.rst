@@ -268,8 +268,8 @@ Targets and results, and ``runs/route_eco.rst``).
   the SRAM cells of the layouts are empty.
 * One SPEF of each level serves every corner.
 * The power table (``make power-table``, runs/power_table.rst) has run on
-  the final netlists of these views: the block reads 133.72 mW at peak,
-  132.82 mW on the typical workload and 27.00 mW in ``func_off``, the slice
+  the final netlists of these views: the block reads 133.73 mW at peak,
+  132.83 mW on the typical workload and 27.02 mW in ``func_off``, the slice
   25.69 and 25.01 mW, at TT with the SRAMs as estimates. Power and static
   drop below come from the sign-off runs.
 

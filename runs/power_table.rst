@@ -440,6 +440,59 @@ in cells (75.33 against 68.29 mW). The four closing slices account for
 4.88 mW of it (1.22 mW each), and the top's own cells for the rest. The slice rows
 equal those of the closing slice above, since the slice is the same.
 
+Top after the second ECO pass
+-----------------------------
+
+The same run on the top signed off at 8214744 (trial ``eco5``, 27 gates
+sized, 56 cells added), at 3142469, 59.0 minutes on 3 threads beside the
+slice's sign-off. Every row has at least 99.99% of its pins annotated.
+
+.. list-table:: Power at TT (mW), final netlists of 8214744
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Workload
+     - Cells
+     - SRAMs by Liberty (estimate)
+     - Total
+   * - ``kantele_acl``
+     - ``func``
+     - peak
+     - 75.34
+     - 58.39
+     - 133.73
+   * - ``kantele_acl``
+     - ``func``
+     - typical
+     - 74.35
+     - 58.48
+     - 132.83
+   * - ``kantele_acl``
+     - ``func_off``
+     - off period
+     - 15.44
+     - 11.58
+     - 27.02
+   * - ``acl_slice``
+     - ``func``
+     - peak
+     - 13.96
+     - 11.72
+     - 25.69
+   * - ``acl_slice``
+     - ``func``
+     - typical
+     - 13.27
+     - 11.74
+     - 25.01
+
+The ECO's cells add 0.01 to 0.02 mW to each top row. The static drop in the
+table is that of the sign-off runs: ``VDD`` 1.363%, ``VSS`` 1.616% and
+``VDD_SLICE`` 1.245% at the top's peak, ``VDD`` 0.189% and ``VSS`` 0.147%
+in the slice, and 1.704%, 2.204% and 1.792% with both levels at 1.25 times
+peak.
+
 What is estimated or not run
 ----------------------------
 

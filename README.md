@@ -99,7 +99,7 @@ SRAMs rest on their typical-only views and are estimates.
 | Slice setup slack, SS, routed | at least 0 | +12.2 ps, `beat_select` into an element buffer entry (was -115.9 ps at 6dad04d) | `signoff run signoff/acl_slice.toml --record` | 672c659 |
 | Slice hold slack, FF, routed | at least 0 | +11.1 ps in `func` and `shift` | as above | 672c659 |
 | Slice slew | at most 0.32 ns | no pin over at any corner, worst 0.286 ns at SS (339 pins over at 6dad04d) | as above | 672c659 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; static drop VDD 0.19% and VSS 0.15%; port skew 18.4 ps; power 28.3 mW on the workload (SRAMs an estimate) | as above | 672c659 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; static drop VDD 0.19% and VSS 0.15%; port skew 18.4 ps; power 28.3 mW on the workload (SRAMs an estimate) ; SIGNOFF PASS again at 3142469 (29 passed), on the same slice | as above | 672c659, 3142469 |
 | Top placed setup, SS, ideal clocks | within 5% of the period (-48 ps) before the tree | func -46.9 ps (TNS -0.315 ns) and func_off -46.9 ps, from the BIST engine's `busy` into the reorder buffer's read enable (-325.4 ps at 6dad04d); these east-band paths move by about 40 ps from one placement to the next | `make top-timing TIMING_MODE=...`, runs/revision2_closure.rst | c91190c |
 | Top clock tree | sign-off's clock items | planned trunk: port skew 45.0 ps (at most 48), worst clock pin slew 43.7 ps at TT (at most 60) after the route ECO's two leaf buffers (114.2 ps at two isolation copies on build `ndr`); 27 of 27 clock items pass | `signoff run signoff/kantele_acl.toml --record` | 8214744 |
 | Top global route | no overflow | 0 overflowed edges (16.70% used); setup -53.0 ps on 11 endpoints and hold met after the repair | build `ndr`, runs/closure_build.rst | 845b64f |
@@ -119,6 +119,7 @@ SRAMs rest on their typical-only views and are estimates.
 | Memory BIST on the final netlists | every SRAM tested, each planted fault caught | 19 SRAMs, six runs pass: slices On, a stuck bit in one instance of each of the four kinds (only that fail bit sets), slices Off (the 16 slice fail bits set); on the routed top after the route ECO and the signed-off slice | `make bist-sim`, runs/bist_sim.rst | 8214744 |
 | Scan chain description for the tester | every chain, checked | 36 chains written with their ports, lengths and flop order, agreeing with the scan shift simulation (36 chains pass, longest 1,398 flops, 962 s on the routed top after the route ECO) | `make scan-sim`, `make handoff` | 8214744 |
 | Hand-off views | from the routed databases and committed files | every view written from the routed slice and the top after the route ECO; the view check passes on 25 files; the top's Liberty views rewritten (its LEF unchanged) and compared by sign-off (rebuilt passes in the whole run) | `make handoff`, `make check-views`, sign-off | 8214744 |
+| Power table for the hand-off | each level at TT, annotated share at least 95% | block 133.73 mW at peak, 132.83 mW typical, 27.02 mW in `func_off`; slice 25.69 and 25.01 mW; every row at least 99.99% annotated (SRAMs an estimate) | `make power-table` on the final netlists, runs/power_table.rst | 3142469 |
 | Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | ran to its end as one command from a clean checkout, 294 minutes on 12 threads; both levels to GDS; slice sign-off FAIL (three stale pending rows; slack and electrical open); top sign-off FAIL (20 passed, drc on 200 windows and gatesim among them; routing and lvs failed only on stale pending rows; slack and constrained failed; ir, clocks, electrical and levels open); scan shift of all 36 chains passes; four-state passes on the RTL and netlists of both levels; off-and-on passes (156 verdicts, 55 bypass, no unknown); flat timing, clock, utilization, Vt and IR at 1.25 times peak reports run, utilization (54.6% and 13.4%) and Vt (no SLVT) passing, flat timing, clock and IR failing; every failed item in signoff/pending | `make signoff` at 6dad04d, runs/revision2_pass.rst | 6dad04d |
 
 ## What is closed and what is open
