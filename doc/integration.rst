@@ -65,7 +65,9 @@ The block drives the regulator enable and reads its rail-good.
        rail leaves regulation.
 
 After an off, the block keeps ``pwr_slice_en`` low until it has seen good
-low, and only then raises it. A regulator whose good follows the rail delays
+low, and only then raises it. Good that is already low counts, so after a rail
+failure with an On request waiting, ``pwr_slice_en`` can rise one ``core_clk``
+cycle after it falls. A regulator whose good follows the rail delays
 the next On until the rail has discharged, and one that pulls good low as
 soon as the enable falls lets it start at once. A good that never falls holds the block in
 Wait for rail low. The block has no time-out while it waits for good to rise,
@@ -94,7 +96,8 @@ A typical bring-up from reset is:
 Before you switch the slices off, write POWER = 0. The write is
 acknowledged once the slices are drained and isolated. After every On the
 slice tables are empty, and after a BIST run every SRAM is. CONTROL.enable is
-clear after both, so you must reload the tables and set enable again.
+cleared when the slices leave On and when BIST starts, so reload the tables
+and then set it again.
 
 TAP data register
 -----------------

@@ -129,7 +129,10 @@ Ingress
 A slice-table command takes the beat link for one cycle without a beat, so
 ``in_tready`` can also fall for one cycle when a command is sent. A skid
 register stands behind the ingress register, so ``in_tready`` falls one beat
-after the hold starts and no beat is lost.
+after the hold starts and no beat is lost. The two registers hold at most the
+last two beats taken. The bypass choice and a close at power-off, BIST start
+or rail failure act on words as the dispatcher takes them from there, so
+words still held there when such a close acts count as arriving after it.
 
 Words are taken in lane order, lane 0 first, and a lane with ``in_tkeep``
 low is skipped. A beat may hold the tail of one packet and the head of the
@@ -210,7 +213,8 @@ Malformed packets
        ``in_tready`` high
      - The open packet is closed with ``truncated``. Its later words, up to
        the next first word, are discarded and set ERRORS.stray.
-   * - Power-off is requested, or BIST is started, while a packet is open
+   * - Power-off is requested while the state is On, or BIST is started,
+       while a packet is open
      - The open packet is closed with ``truncated``. Its later words are
        discarded as above. The close acts one cycle after the power or BIST
        controller issues it, so a packet whose first word is taken in that
@@ -229,7 +233,7 @@ Malformed packets
    * - Two or more first words in one beat
      - The lowest first word starts a packet, which carries ``format``. The
        words of the beat from the second first word onward are discarded,
-       and ERRORS.format is set.
+       and ERRORS.format is set, not ERRORS.stray.
 
 Every packet whose first word is taken gets exactly one verdict, unless a
 core reset ends it first. Discarded words get none.
@@ -318,7 +322,8 @@ table is cleared after reset, an unloaded rule set gives priority 0 and rule
 
 A packet is classified only when CONTROL.enable is set, the slices are On and
 every slice is ready. Otherwise it takes the bypass. The choice is made when
-its first word is taken and holds for the whole packet.
+the dispatcher takes its first word from the ingress, and holds for the whole
+packet.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -398,8 +403,9 @@ Register map
    * - ``0x0001``
      - CONTROL
      - RW
-     - ``[0]`` enable: classify packets. Cleared by hardware when the slices
-       leave On.
+     - ``[0]`` enable: classify packets. Hardware clears it when the slices
+       leave On and when BIST starts. A write sets or clears it at any time,
+       also while the slices are not On or BIST runs.
    * - ``0x0002``
      - POWER
      - RW
@@ -426,7 +432,8 @@ Register map
      - W
      - Table command, described below. Reads return 0.
 
-Other addresses read 0 and ignore writes.
+Other addresses read 0 and ignore writes. Bits that a register does not
+list read 0 and ignore writes.
 
 Power states, STATUS[2:0]:
 
@@ -481,6 +488,8 @@ is complete.
      - Table
    * - ``[31]``
      - 1 write, 0 read
+   * - Other bits
+     - Ignored
 
 .. list-table:: Tables
    :header-rows: 1
@@ -574,7 +583,7 @@ On request (POWER write of 1, acknowledged at once). From Off, the
 controller goes to Wait for rail low and keeps ``pwr_slice_en`` low until the
 synchronized ``pwr_slice_good`` is seen low, so a rail still charged from a
 short off is always cycled. It then raises ``pwr_slice_en`` and waits in Wait
-for rail high for good to rise. In Reset the slice clock runs and the slice
+for rail high until good is high. In Reset the slice clock runs and the slice
 reset is held for 16 cycles. Reset is lifted, then isolation is released one
 cycle later, and the state is On. The slices clear their SRAMs and raise
 ``ready``. Classification resumes when software sets CONTROL.enable.

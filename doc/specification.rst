@@ -526,7 +526,7 @@ normal cycle is summarized here.
      - synchronized good is seen low
      - Wait for rail high
    * - Wait for rail high
-     - synchronized good rises
+     - synchronized good is high
      - Reset
    * - Reset
      - slice reset has been held for its length
