@@ -41,7 +41,9 @@ resets synchronously, so the clock of a domain must run for the whole
 minimum length. No order is required between the three. At power-up, hold
 all three low until ``VDD`` is stable and the clocks run, then release them
 in any order. After ``core_rst_n`` the slices are Off and ``pwr_slice_en`` is
-low, so the slice rail need not be up at power-up.
+low, so the slice rail need not be up at power-up. ``tck`` may stay stopped
+while ``tap_trst_n`` is held low, as on a board without a JTAG master. The TAP
+data register then keeps its power-up state, which never starts BIST.
 
 Slice rail and regulator
 ------------------------

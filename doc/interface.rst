@@ -540,12 +540,14 @@ the acknowledge see the new entry is free.
 
 A command ends at once with STATUS[9] set, and has no effect, when the table
 code is above 5, when the index is past the table's last entry, or when a
-slice table is named while the slices are not On or any slice is not ready.
+slice table is named while the slices are not On, any slice is not ready or
+BIST runs (STATUS[8]).
 A slice-table read that is waiting when the slice rail fails ends with
 STATUS[9] set and DATA unchanged. Any other command clears STATUS[9].
 
 Action-table commands wait while the top's SRAMs are cleared after a core
-reset or while BIST runs, and are then carried out.
+reset or while STATUS[8] shows a BIST run, from its start to its end, and are
+then carried out.
 
 A slice reaches its boundary at most one longest packet and one cycle after
 the command arrives, which is 129 ``core_clk`` cycles for a list of 127
@@ -682,9 +684,21 @@ BIST start holds ``in_tready`` low, closes an open packet with
 ``truncated``, waits until no packet is outstanding, runs a march test on
 every SRAM, clears every SRAM and sets done. The prefix entries are not
 changed. A slice SRAM reports fail when the slices are not On at the start,
-or leave On during the run. Slices are not ready during the run, and
-classification needs CONTROL.enable again afterwards, which is cleared at the
-start.
+or leave On during the run. Classification needs CONTROL.enable again
+afterwards, which is cleared at the start.
+
+STATUS[8] is set for the whole run, and table commands treat it as given
+under Table commands. The ready bits of STATUS do not mark the run. Slices
+that were On drop ready when their engines start and raise it again when
+they finish, about 270 ``core_clk`` cycles before STATUS[8] clears. Slices
+switched On during a run that began with them Off come up and raise ready
+while STATUS[8] is still set, and their SRAMs report fail.
+
+From the Update-DR that starts a run, captures read busy 1 and done 0 until
+the run ends. The first capture with done 1 reads busy 0 and the run's fail
+bits, which read 0 while done is 0. A start during a run is ignored, and so
+is a start while ``core_rst_n`` is asserted. A core reset abandons a run in
+progress, and captures then read busy 0 and done 0.
 
 Scan
 ----

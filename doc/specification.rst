@@ -124,6 +124,11 @@ packet starts are left out of it.
 The dispatcher counts the words of the open packet against its list length.
 A packet is complete after ``n + 1`` words. It also runs the gap
 timer and detects the malformed cases listed under `Error cases`_.
+The ingress reports each port cycle to the gap timer one cycle late, as a
+word taken or as ``in_tready`` high with no word, so the timer counts the
+cycles as the pins see them. When it runs out, a beat still held in the
+ingress register was taken before and is consumed into the packet first,
+and the close then holds the next beat back, whose words are stray.
 
 The dispatcher also keeps its own counts of what the east band frees, so
 that no loop through the choice leaves the west band. It counts each slice's
@@ -605,6 +610,15 @@ enter reset and leave it one cycle after the north pocket. ``in_tready`` and
 (``u_ingress_reset`` in the west band, ``u_verdict_reset`` in the east band),
 so both still fall as soon as ``core_rst_n`` is asserted.
 
+A copy of the core reset's synchronizer in ``cfg_clk`` (``u_core_reset_cfg``)
+tells the register port's cfg half that the core is in reset. Since it
+asserts at any time, one flop alone samples it: the acknowledge flop, which
+is not set while the copy is asserted. The request and the read word follow
+from flops that do not see it, and no synchronizer stage on the way to that
+flop is reset by it. A request whose acknowledge is stopped stays up, and the
+core carries it out again after its reset. At the edge at which the reset
+asserts, a request is either acknowledged or carried out again, never both.
+
 Each reset's minimum length, and what a reset of one domain alone does, are
 defined in *Kantele-ACL interface*, Clocks and resets. The clock of a domain
 must run during its reset. A synchronous reset clears every register of its
@@ -762,9 +776,15 @@ Every SRAM has a march BIST. Each slice has an engine for its four SRAMs
 (``slice_bist``), and the top has one for its three (``acl_top_bist``). The
 engine's write path also clears the SRAMs after reset. The BIST controller
 (``acl_bist_ctrl``) runs in ``core_clk`` and is started from the TAP data
-register (``acl_tdr``) on ``tck``. The start crosses as a toggle through a
-two-flop synchronizer, done and busy cross back the same way, and the 19
-fail bits are captured when the synchronized done is high. The controller
+register (``acl_tdr``) on ``tck``. The start crosses as a pulse of one
+``tck`` cycle through a two-flop synchronizer, and the controller starts a
+run on its rising edge. Neither the synchronizer nor the edge detector is
+reset, so through a core reset they follow the request, and a request left
+high from power-up or held by a TAP reset with ``tck`` stopped never starts a
+run. Busy and done cross back through one two-flop synchronizer and one more
+register, and the 19 fail bits are captured while the synchronized done is
+high. For three ``tck`` cycles after a start the data register reports busy
+and not done, until the core's answer has come back. The controller
 registers the engines' done and fail bits and the idle flag of the bands on
 arrival. After it raises the ingress hold it waits 6 cycles before it trusts
 the idle flag, because the hold reaches the ingress a cycle late and the
@@ -899,7 +919,7 @@ and no other module instantiates a clock or synchronizer cell.
    * - BIST start
      - ``tck``
      - ``core_clk``
-     - toggle through ``sync_2ff``
+     - pulse through ``sync_2ff`` without reset, rising edge detected
    * - BIST busy, done and fail
      - ``core_clk``
      - ``tck``

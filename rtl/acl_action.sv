@@ -21,6 +21,7 @@ module acl_action
   output logic [127:0]  rdata,
 
   // BIST port of both banks
+  input  logic          top_busy,
   input  logic          bist_active,
   input  logic          bist_ce,
   input  logic          bist_we,
@@ -55,6 +56,7 @@ module acl_action
   logic [2:0]   command_table;
   logic [8:0]   command_index;
   logic [127:0] command_data;
+  logic         busy_seen;
 
   // Copy the command from the north pocket on arrival
   always_ff @(posedge clk) begin
@@ -78,8 +80,19 @@ module acl_action
   logic [7:0]   ram_addr;
   logic [127:0] ram_wdata;
 
+  // Register the busy flag that STATUS[8] reads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_seen <= 1'b0;
+    end else begin
+      busy_seen <= top_busy;
+    end
+  end
+
   // Take a command once the top's SRAMs are free, holding the head a cycle
-  assign pending = command_valid & (command_table == TABLE_ACTION) & (step == IDLE) & ~bist_active;
+  // A command waits from the start of a BIST run, which erases the table
+  // when its engines start, until the run has ended.
+  assign pending = command_valid & (command_table == TABLE_ACTION) & (step == IDLE) & ~bist_active & ~busy_seen;
   assign hold = pending | bist_active;
   assign slot = step == SLOT;
 

@@ -2,7 +2,7 @@
 module acl_bist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        start_toggle,
+  input  logic        start_request,
   output logic        ingress_hold,
   input  logic        block_idle,
   input  logic        slices_on,
@@ -56,13 +56,21 @@ module acl_bist_ctrl (
     end
   end
 
-  // Bring the start request over
+  // Bring the start request over and keep its last value
+  // Neither stage nor the last value is reset, so they follow the request
+  // through a core reset, and only a request that rises after the release
+  // starts a run. A value left in the TAP register from power-up, or held
+  // there by a TAP reset with tck stopped, never does.
   sync_2ff u_start_sync (
     .clk(clk),
-    .rst_n(rst_n),
-    .d(start_toggle),
+    .rst_n(1'b1),
+    .d(start_request),
     .q(request_seen)
   );
+
+  always_ff @(posedge clk) begin
+    request_last <= request_seen;
+  end
 
   // Count an engine as finished once its done has fallen and risen again
   // An engine keeps done high from its last run until it sees the new start,
@@ -75,7 +83,6 @@ module acl_bist_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= IDLE;
-      request_last <= 1'b0;
       settle <= '0;
       slice_cleared <= '0;
       top_cleared <= 1'b0;
@@ -87,7 +94,6 @@ module acl_bist_ctrl (
       done <= 1'b0;
       fail <= '0;
     end else begin
-      request_last <= request_seen;
       enable_clear <= 1'b0;
 
       case (step)

@@ -27,7 +27,7 @@ module acl_cfg_port (
   logic        ack_q;
   logic        ack_seen;
   logic        idle_seen;
-  logic        sync_reset_n;
+  logic        complete;
 
   logic        request_seen;
   logic [1:0]  settle;
@@ -54,19 +54,24 @@ module acl_cfg_port (
   // Bring the core acknowledge and idle flag over
   // Both read as busy through a cfg reset, so no request starts before the
   // core has shown that it finished the one the reset withdrew. A core reset
-  // clears them too, so a held request is carried out again after it.
-  assign sync_reset_n = cfg_rst_n & core_reset_cfg_n;
-
+  // clears them at their source.
   sync_2ff #(
     .WIDTH(2)
   ) u_core_sync (
     .clk(cfg_clk),
-    .rst_n(sync_reset_n),
+    .rst_n(cfg_rst_n),
     .d({acknowledge, idle}),
     .q({ack_seen, idle_seen})
   );
 
   // Run the cfg half of the handshake
+  // The core reset asserts at any time, so ack_q alone samples it and the
+  // request follows from ack_q. The read word is taken at every completion
+  // whether the reset stops it or not, since the core holds the word while
+  // its acknowledge is high. A request that the reset stops stays up and is
+  // carried out again.
+  assign complete = request && ack_seen && !ack_q;
+
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       request <= 1'b0;
@@ -77,13 +82,17 @@ module acl_cfg_port (
         request <= 1'b1;
       end
 
-      if (request && ack_seen && core_reset_cfg_n) begin
+      if (ack_q) begin
         request <= 1'b0;
-        ack_q <= 1'b1;
+      end
+
+      if (complete) begin
         cfg_rdata <= read_word;
       end
 
-      if (ack_q && !port_req) begin
+      if (complete && core_reset_cfg_n) begin
+        ack_q <= 1'b1;
+      end else if (ack_q && !port_req) begin
         ack_q <= 1'b0;
       end
     end

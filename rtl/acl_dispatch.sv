@@ -18,6 +18,8 @@ module acl_dispatch
   input  logic [7:0]          beat_sl,
   output logic                consume,
   input  logic                ingress_empty,
+  input  logic                word_taken,
+  input  logic                ready_idle,
 
   // Mode, straight from the north pocket's flops
   input  logic                classify_enable,
@@ -185,6 +187,8 @@ module acl_dispatch
   logic                open_format;
   logic [7:0]          gap;
   logic                gap_last;
+  logic                gap_due;
+  logic                gap_held;
   logic [8:0]          remaining_next;
 
   logic [TAG_BITS-1:0] next_tag;
@@ -233,7 +237,6 @@ module acl_dispatch
   logic       consume_plain;
   logic       command_pending;
   logic       command_go;
-  logic       word_arrives;
   logic       close_power;
   logic       close_gap;
   logic       close_first;
@@ -378,11 +381,11 @@ module acl_dispatch
   // Hold the beat while a resource is short
   assign hold_common = (~tail_room) | (beat_start & ~tag_ok) | ((beat_start | (open_active & open_bypass)) & ~bypass_room);
   assign hold = hold_common | (classify & ~|eligible);
-  assign stall = beat_valid & (hold | command_go);
+  assign stall = beat_valid & (hold | command_go | close_gap);
   assign consume = beat_valid & ~stall;
 
   // Consume as it would be with no slice taking the head
-  assign consume_plain = beat_valid & ~classify & ~hold_common & ~command_go;
+  assign consume_plain = beat_valid & ~classify & ~hold_common & ~command_go & ~close_gap;
 
   // Pick the least-loaded eligible slice, ties in turn
   // prefer[s][t] is registered, so the choice is two gates over flops.
@@ -406,15 +409,14 @@ module acl_dispatch
   // Take the head with every hold but the slice's room checked apart
   // A winning slice has room, so the take needs no wait for the stall.
   assign new_packet = consume & beat_start;
-  assign head_go = beat_valid & classify & tail_room & tag_ok & bypass_room & ~command_go;
+  assign head_go = beat_valid & classify & tail_room & tag_ok & bypass_room & ~command_go & ~close_gap;
   assign take_head = wins & {4{head_go}};
 
   // Close the open packet
-  // A beat that waits for a slice always has a first word, so the slices'
-  // room stays out of the gap timer.
-  assign word_arrives = beat_valid & (hold_common | (|beat_tail) | beat_start);
+  // A gap close holds the beat in the ingress register, which arrived after
+  // the timer ran out.
   assign close_power = open & close_seen;
-  assign close_gap = gap_last & ~word_arrives;
+  assign close_gap = gap_due & ~gap_held;
   assign tail_cut = open_active & ~open_bypass & ~tail_done;
   assign close_first = new_packet & open_active & ~tail_done;
   assign closing = close_power | close_gap | close_first | (consume & tail_done);
@@ -434,7 +436,7 @@ module acl_dispatch
 
   // Send a table command in a cycle in which no close can be due
   // The test leaves out the beat, so the command stays off the choice.
-  assign command_go = command_pending & ~close_seen & ~gap_last;
+  assign command_go = command_pending & ~close_seen & ~gap_due;
   assign command_sent = command_go;
 
   // Mark the packet queue entry of every close, and send a close marker
@@ -512,8 +514,6 @@ module acl_dispatch
       open_length <= '0;
       open_sl_range <= 1'b0;
       open_format <= 1'b0;
-      gap <= '0;
-      gap_last <= 1'b0;
     end else begin
       open_remaining <= remaining_next;
       for (int k = 0; k < 5; k++) begin
@@ -528,21 +528,44 @@ module acl_dispatch
         open_length <= beat_length;
         open_sl_range <= packet_sl_range;
         open_format <= packet_format;
-        gap <= '0;
-        gap_last <= 1'b0;
       end else if (closing) begin
         open <= 1'b0;
         open_slice <= '0;
-        gap_last <= 1'b0;
-      end else if (open) begin
-        if (consume && tail_count != 3'd0) begin
-          gap <= '0;
-          gap_last <= 1'b0;
-        end else if (!word_arrives) begin
-          gap <= gap + 8'd1;
-          gap_last <= gap == 8'(GAP_LIMIT - 2);
-        end
       end
+    end
+  end
+
+  // Count the cycles in which in_tready is high and no word arrives
+  // The ingress reports each port cycle one cycle late, with the beat that
+  // it took, so the timer counts the cycles as the pins see them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap <= '0;
+      gap_last <= 1'b0;
+    end else if (word_taken) begin
+      gap <= '0;
+      gap_last <= 1'b0;
+    end else if (ready_idle && !gap_last) begin
+      gap <= gap + 8'd1;
+      gap_last <= gap == 8'(GAP_LIMIT - 2);
+    end
+  end
+
+  // Mark the open packet due for a gap close at the last counted cycle
+  // A beat that the ingress register holds then was taken before it and
+  // still belongs to the packet, so the close waits until it is consumed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap_due <= 1'b0;
+      gap_held <= 1'b0;
+    end else if (!open || closing) begin
+      gap_due <= 1'b0;
+      gap_held <= 1'b0;
+    end else if (!gap_due) begin
+      gap_due <= gap_last & ready_idle;
+      gap_held <= gap_last & ready_idle & beat_valid & ~consume;
+    end else begin
+      gap_held <= gap_held & ~consume;
     end
   end
 

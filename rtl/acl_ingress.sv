@@ -26,7 +26,9 @@ module acl_ingress (
   output logic [7:0]       beat_length,
   output logic [7:0]       beat_sl,
   output logic [3:0][63:0] beat_element,
-  output logic             empty
+  output logic             empty,
+  output logic             word_taken,
+  output logic             ready_idle
 );
 
   // Fields of one beat after the decode
@@ -163,5 +165,16 @@ module acl_ingress (
   end
 
   assign empty = ~beat_valid & ~skid_valid;
+
+  // Report each port cycle to the gap timer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_taken <= 1'b0;
+      ready_idle <= 1'b0;
+    end else begin
+      word_taken <= take & (|in_tkeep);
+      ready_idle <= in_tready & ~(in_tvalid & (|in_tkeep));
+    end
+  end
 
 endmodule

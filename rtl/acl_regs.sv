@@ -99,7 +99,7 @@ module acl_regs #(
   // The port holds address and data steady for the whole request.
   assign table_code_bad = reg_wdata[18:16] > TABLE_ACTION;
   assign slice_table = reg_wdata[18:16] != TABLE_ACTION;
-  assign slices_usable = power_state == POWER_ON && ready_seen == 4'hf;
+  assign slices_usable = power_state == POWER_ON && ready_seen == 4'hf && !busy_seen;
 
   always_comb begin
     if (reg_wdata[18:16] == TABLE_PREFIX) begin

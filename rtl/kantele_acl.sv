@@ -102,7 +102,7 @@ module kantele_acl
   logic       slices_idle;
 
   // BIST
-  logic        bist_start_toggle;
+  logic        bist_start_request;
   logic        bist_busy;
   logic        bist_done;
   logic [18:0] bist_fail;
@@ -138,6 +138,8 @@ module kantele_acl
   logic [7:0]       beat_sl;
   logic [3:0][63:0] beat_element;
   logic             ingress_empty;
+  logic             ingress_word_taken;
+  logic             ingress_ready_idle;
 
   // Dispatcher, registered toward the east band and the north pocket
   logic [3:0]          push;
@@ -400,7 +402,7 @@ module kantele_acl
     .tap_update(tap_update),
     .tap_tdi(tap_tdi),
     .tap_tdo(tap_tdo),
-    .bist_start_toggle(bist_start_toggle),
+    .bist_start(bist_start_request),
     .bist_busy(bist_busy),
     .bist_done(bist_done),
     .bist_fail(bist_fail)
@@ -411,7 +413,7 @@ module kantele_acl
   acl_bist_ctrl u_bist_ctrl (
     .clk(clk),
     .rst_n(rst_n),
-    .start_toggle(bist_start_toggle),
+    .start_request(bist_start_request),
     .ingress_hold(ingress_hold),
     .block_idle(block_idle),
     .slices_on(slices_on),
@@ -470,7 +472,9 @@ module kantele_acl
     .beat_length(beat_length),
     .beat_sl(beat_sl),
     .beat_element(beat_element),
-    .empty(ingress_empty)
+    .empty(ingress_empty),
+    .word_taken(ingress_word_taken),
+    .ready_idle(ingress_ready_idle)
   );
 
   // Dispatcher
@@ -487,6 +491,8 @@ module kantele_acl
     .beat_sl(beat_sl),
     .consume(consume),
     .ingress_empty(ingress_empty),
+    .word_taken(ingress_word_taken),
+    .ready_idle(ingress_ready_idle),
     .classify_enable(classify_enable),
     .slices_on(slices_on),
     .slice_reset(~slice_rst_n),
@@ -839,6 +845,7 @@ module kantele_acl
     .tcmd_data(tcmd_data),
     .done(action_done),
     .rdata(action_rdata),
+    .top_busy(top_busy),
     .bist_active(top_bist_active),
     .bist_ce(top_bist_action_ce),
     .bist_we(top_bist_action_we),
