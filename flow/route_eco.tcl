@@ -710,8 +710,14 @@ proc edit_step {} {
     set count [expr {int(ceil(($::env(ROUTE_ECO_HOLD_MARGIN) - $slack) / $::env(ROUTE_ECO_HOLD_STEP)))}]
     set left [expr {[dict get $setup $name] - $count * $::env(ROUTE_ECO_SETUP_COST)}]
     if {$left < $::env(ROUTE_ECO_SETUP_MARGIN)} {
-      lappend skipped "$name (hold $slack ps, setup [dict get $setup $name] ps)"
-      continue
+      # Take fewer buffers where setup pays for them and they still clear hold
+      set fit [expr {int(floor(([dict get $setup $name] - $::env(ROUTE_ECO_SETUP_MARGIN)) \
+        / double($::env(ROUTE_ECO_SETUP_COST))))}]
+      if {$fit < 1 || $slack + $fit * $::env(ROUTE_ECO_HOLD_STEP) < 0} {
+        lappend skipped "$name (hold $slack ps, setup [dict get $setup $name] ps)"
+        continue
+      }
+      set count $fit
     }
     set pin [get_pins $name]
     lassign [pin_place $pin] x y

@@ -241,8 +241,9 @@ export ROUTE_ECO_REPEATER = BUFx12f_ASAP7_75t_R
 export ROUTE_ECO_MACRO_HALO = 0
 # A second pass repairs what the first leaves, and sizes gates on the paths
 # still short of setup: up to so many endpoints, moves an endpoint and
-# slowest gates tried a move
-export ROUTE_ECO_PASSES = 2
+# slowest gates tried a move. A third pass takes the hold pins and slew
+# pins that the second pass's buffers and routes leave.
+export ROUTE_ECO_PASSES = 3
 export ROUTE_ECO_SIZE_PASS = 2
 export ROUTE_ECO_SIZE_ENDPOINTS = 100
 # The extra setup margin (ps) of a path to or from a slice pin: the
