@@ -76,10 +76,23 @@ then signs off: SIGNOFF PASS at 8214744, with setup +11.9 ps at SS in
 `func` and +10.4 ps in `func_off`, hold +4.8 ps at FF, and no pin over
 its slew limit. signoff/pending is empty.
 
+The RTL then changed at 4226322 for five defects of the top: a BIST run
+started after a core reset with no start, table writes accepted after a
+BIST start and erased by the run, a TAP capture that showed the last run's
+result right after a start, the register port's decision under a core
+reset, and a gap timer counted at the dispatcher instead of at the pins.
+Both levels were rebuilt from an empty build folder on that RTL. The slice
+reproduces its committed views, and the top routes clean after three route
+ECO passes, with setup +11.0 ps at SS in the stage's sign-off view
+(runs/rtl_mends_build.rst). That layout is not signed off, and its views are
+not written. The sign-off figures below are those of 8214744 and 672c659,
+on the RTL before the mends.
+
 ## Targets and results
 
 Every figure names the run and the commit that gave it. Figures through the
-SRAMs rest on their typical-only views and are estimates.
+SRAMs rest on their typical-only views and are estimates. Figures at commits
+before 4226322 are of the RTL before the five mends.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -92,6 +105,7 @@ SRAMs rest on their typical-only views and are estimates.
 | Mutants caught, top draw | 26 of 30, and 14 of 20 in control | 26 of 30 and 20 of 20 on the draw of the restructured merge; survivors 0, 9, 20 and 26, explained in runs/mutants.rst | `make mutants` | 0f8fdf9 |
 | Control outputs known after reset | every one | every one on the RTL and the final netlists of both levels, 600 samples of the slice and 1,000 of the top with its slices; Icarus reads rtl/slice_buffer.sv from a copy with its select after the loop index rewritten, the file itself unchanged (runs/four_state_sim.rst) | `python3 scripts/four_state_sim.py --level LEVEL --netlist NETLIST`, `make four-state` | fbd3c96 |
 | Slice cells at synthesis | estimate 24,000 | 32,522 with the element buffer's select copies (31,545 at 6dad04d, of which 10,513 flops), at `PREFIX_ENTRIES` = 20 | the slice flow's synthesis report, runs/slice_closure.rst | 72bc689 |
+| Top layout of the mended RTL | sign-off | built and routed clean after three route ECO passes, setup +11.0 ps at SS in the stage's sign-off view, 0 electrical violations; not signed off | `make top-final`, third ECO pass, runs/rtl_mends_build.rst | 4226322 |
 | Top cells at synthesis | estimate 14,000, ceiling 28,000 | 18,943 by the flow's synthesis report (18,903 before the RTL's checks were armed at reset, 17,024 at 6dad04d); sign-off counts 17,391 cells, buffers and ties aside | the top flow of build `ndr`, runs/closure_build.rst | a156ce7 |
 | Scan chains | each at most 1,500 flops | 36: top 4 x 988 to 990, slice 8 x 1,308 to 1,315, each slice chain through its scan-out gate (flow stitching) | `make signoff` at 6dad04d, flow reports | 6dad04d |
 | Slice global route | no overflow | 0 overflowed edges (43.03% used), no select pin over its slew limit | the slice flow, runs/slice_closure.rst | fdbba2e |
@@ -160,6 +174,10 @@ changed, since the full pass of 6dad04d:
   runs/power_table.rst).
 
 Open:
+- The layout of the RTL of 4226322 is built but not signed off: its
+  hand-off views, the sign-off of both levels, the scan shift, four-state,
+  BIST and off-and-on simulations and the reports have not run on it.
+- The bench has no case yet for the five defects mended at 4226322.
 - Flat timing reads -8.6 ps at SS in `func` on four ingress inputs. Their
   budget counts from the mean clock arrival at the registers, and the flat
   run takes that mean over the slices' registers too, 22 ps later than
@@ -191,8 +209,9 @@ source flags, the isolation copies and the dispatcher's count choices), P3
 (0f8fdf9: assertions that synthesis removes, and 672c659: the same
 assertions armed once a reset has acted, since the gate-level runs start
 the top's registers at random values), and once so that Icarus compiles
-the merge (27610cc, no change of function). The RTL is not frozen
-again until the closure's full pass; the outlines stay as stated.
+the merge (27610cc, no change of function). It changed again at 4226322
+for five defects of the top (runs/rtl_mends_build.rst). The RTL is not
+frozen again until the closure's full pass; the outlines stay as stated.
 
 ## Building and testing
 
