@@ -200,10 +200,12 @@ package acl_model;
     bit format_discard;
     int packets;
     longint words_taken;
+    int idle_cycles;
 
     function void reset();
       open = null;
       started.delete();
+      idle_cycles = 0;
     endfunction
 
     function void close_open();
@@ -213,9 +215,16 @@ package acl_model;
       open = null;
     endfunction
 
+    // Count a cycle with in_tready high and no word
+    function void ready_idle();
+      if (open != null) idle_cycles++;
+    endfunction
+
     // Close a packet that has seen no word for the gap limit
+    // Only cycles with in_tready high count, so a word that the block holds
+    // off never closes its packet.
     function void tick(longint cycle);
-      if (open != null && cycle - open.last_cycle >= GAP_LIMIT) close_open();
+      if (open != null && idle_cycles >= GAP_LIMIT) close_open();
     endfunction
 
     function void beat(bit [511:0] data, bit [3:0] keep, bit [3:0] user, longint cycle);
@@ -252,12 +261,14 @@ package acl_model;
           packet.format = (firsts > 1);
           packet.first_cycle = cycle;
           packet.last_cycle = cycle;
+          idle_cycles = 0;
           started.push_back(packet);
           if (packet.length == 0) packet.closed = 1'b1;
           else open = packet;
         end else if (open != null) begin
           open.words.push_back(word);
           open.last_cycle = cycle;
+          idle_cycles = 0;
           if (open.words.size() == int'(open.length) + 1) begin
             open.closed = 1'b1;
             open = null;

@@ -21,6 +21,7 @@ module tb_kantele_acl;
   logic core_rst_n = 1'b1;
   logic cfg_rst_n = 1'b1;
   logic tap_trst_n = 1'b1;
+  bit tck_stopped = 1'b0;
 
   // Ingress and verdicts
   logic [511:0] in_tdata = '0;
@@ -159,7 +160,7 @@ module tb_kantele_acl;
       begin
         #(real'(tck_offset) / 1000.0);
         forever begin
-          tck = ~tck;
+          if (!tck_stopped || tck) tck = ~tck;
           #(TCK_PERIOD / 2.0);
         end
       end
@@ -241,6 +242,9 @@ module tb_kantele_acl;
   longint packets_taken;
   int latency_max = -1000;
   int latency_packets;
+  int watch_rule = -1;
+  bit [127:0] watch_action;
+  int watch_hits;
 
   function automatic acl_tables latest();
     return versions[versions.size() - 1];
@@ -282,6 +286,7 @@ module tb_kantele_acl;
     bit [3:0] keep;
     bit [3:0] user;
     int gap;
+    int ready_gap;
   } beat_t;
 
   beat_t beats [$];
@@ -289,8 +294,12 @@ module tb_kantele_acl;
   int building_lanes;
   bit building_first;
   int next_gap;
+  int next_ready_gap;
   int idle_left;
+  bit idle_on_ready;
+  int ready_low_in_gap;
   bit beat_taken;
+  bit ready_at_edge;
 
   function automatic bit [127:0] random_word();
     return {$urandom, $urandom, $urandom, $urandom};
@@ -304,7 +313,9 @@ module tb_kantele_acl;
       building.user[lane] = 1'($urandom_range(1));
     end
     building.gap = next_gap;
+    building.ready_gap = next_ready_gap;
     next_gap = 0;
+    next_ready_gap = 0;
     beats.push_back(building);
     building_lanes = 0;
     building_first = 1'b0;
@@ -335,6 +346,12 @@ module tb_kantele_acl;
     next_gap += cycles;
   endfunction
 
+  // Idle gap counted in cycles with in_tready high, as the gap timer counts them
+  function automatic void push_ready_gap(int cycles);
+    flush_beat();
+    next_ready_gap += cycles;
+  endfunction
+
   function automatic void push_beat(bit [511:0] data, bit [3:0] keep, bit [3:0] user);
     beat_t beat;
     flush_beat();
@@ -342,12 +359,14 @@ module tb_kantele_acl;
     beat.keep = keep;
     beat.user = user;
     beat.gap = next_gap;
+    beat.ready_gap = next_ready_gap;
     next_gap = 0;
+    next_ready_gap = 0;
     beats.push_back(beat);
   endfunction
 
   function automatic bit ingress_idle();
-    return beats.size() == 0 && building_lanes == 0 && !in_tvalid && idle_left == 0;
+    return beats.size() == 0 && building_lanes == 0 && !in_tvalid && idle_left == 0 && !idle_on_ready;
   endfunction
 
   // Rule set known to the packet generator
@@ -606,6 +625,9 @@ module tb_kantele_acl;
         if (latency > latency_max) latency_max = latency;
       end
     end
+    if (!verdict[128 + STATUS_BYPASS] && int'(verdict[128 +: 9]) == watch_rule) begin
+      if (verdict[127:0] == watch_action) watch_hits++;
+    end
     if (verdict[128 + STATUS_RAIL_FAIL]) verdicts_rail_fail++;
     if (verdict[128 + STATUS_TRUNCATED]) verdicts_truncated++;
     if (verdict[128 + 9 +: 7] != 7'b0) verdicts_prioritized++;
@@ -615,9 +637,12 @@ module tb_kantele_acl;
   always @(posedge core_clk) begin
     cycle++;
     beat_taken = 1'b0;
-    if (core_reset_acted && core_rst_n && !scan_mode && in_tvalid && in_tready === 1'b1) begin
+    ready_at_edge = (in_tready === 1'b1);
+    if (core_reset_acted && core_rst_n && !scan_mode && in_tvalid && ready_at_edge) begin
       take_beat(in_tdata, in_tkeep, in_tuser);
       beat_taken = 1'b1;
+    end else if (core_reset_acted && core_rst_n && !scan_mode && ready_at_edge) begin
+      ingress.ready_idle();
     end
     ingress.tick(cycle);
     if (core_reset_acted && core_rst_n && !scan_mode && out_tvalid === 1'b1) check_verdict(out_tdata);
@@ -626,7 +651,17 @@ module tb_kantele_acl;
     #(core_period * 0.25);
     if (traffic_on && beats.size() < 16) add_traffic(traffic_kind, 8);
     if (!in_tvalid || beat_taken) begin
-      if (idle_left > 0) begin
+
+      // Count down a gap of in_tready cycles, then send the next beat at once
+      if (idle_on_ready) begin
+        if (ready_at_edge) idle_left--;
+        else ready_low_in_gap++;
+        if (idle_left == 0) idle_on_ready = 1'b0;
+      end
+
+      if (idle_on_ready) begin
+        drive_idle();
+      end else if (idle_left > 0) begin
         idle_left--;
         drive_idle();
       end else if (beats.size() == 0) begin
@@ -634,6 +669,12 @@ module tb_kantele_acl;
       end else if (beats[0].gap > 0) begin
         idle_left = beats[0].gap - 1;
         beats[0].gap = 0;
+        drive_idle();
+      end else if (beats[0].ready_gap > 0) begin
+        idle_left = beats[0].ready_gap;
+        beats[0].ready_gap = 0;
+        idle_on_ready = 1'b1;
+        ready_low_in_gap = 0;
         drive_idle();
       end else begin
         beat_t beat;
@@ -682,6 +723,33 @@ module tb_kantele_acl;
   task automatic start_traffic(int kind);
     traffic_kind = kind;
     traffic_on = 1'b1;
+  endtask
+
+  // Wait for a cfg_clk edge at nearly the same phase of core_clk each time
+  // The phase moves by the difference of the periods modulo the core period
+  // at each cfg_clk edge (152 ps at 0.962 ns), so an edge within half that
+  // of the first one comes within a few cycles. A request that rises after
+  // it then crosses in the same number of cycles each time.
+  realtime core_rise_time;
+  real cfg_phase_target = -1.0;
+
+  always @(posedge core_clk) core_rise_time = $realtime;
+
+  task automatic wait_cfg_phase();
+    real core_ps;
+    real step;
+    real phase;
+    core_ps = 2.0 * real'(longint'(core_period * 500.0 + 0.5)) / 1000.0;
+    step = CFG_PERIOD - core_ps * $floor(CFG_PERIOD / core_ps);
+    if (step > core_ps / 2.0) step = core_ps - step;
+    for (int i = 0; i < 100; i++) begin
+      @(posedge cfg_clk);
+      phase = $realtime - core_rise_time;
+      if (cfg_phase_target < 0.0) cfg_phase_target = phase;
+      if (phase - cfg_phase_target <= step / 2.0 && cfg_phase_target - phase <= step / 2.0) return;
+      if (phase - cfg_phase_target - core_ps >= -step / 2.0 || cfg_phase_target - phase - core_ps >= -step / 2.0) return;
+    end
+    fail("no cfg_clk edge found at the core_clk phase of the first one");
   endtask
 
   // Register port master
@@ -1140,6 +1208,62 @@ module tb_kantele_acl;
     tap_scan(1'b0, 21'd1, 1'b1, bits, aborted);
   endtask
 
+  // Shift a value in and wait in Pause-DR, with the register still selected
+  task automatic tap_load(bit [20:0] value);
+    @(negedge tck);
+    tap_select = 1'b1;
+    for (int i = 0; i < 21; i++) begin
+      tap_shift = 1'b1;
+      tap_tdi = value[i];
+      @(negedge tck);
+    end
+    tap_shift = 1'b0;
+  endtask
+
+  // Update-DR from Pause-DR, returning at the start of the next tck cycle
+  longint bist_start_cycle;
+
+  task automatic tap_update_now();
+    @(negedge tck);
+    tap_select = 1'b1;
+    tap_update = 1'b1;
+    @(posedge tck);
+    bist_start_cycle = cycle;
+    @(negedge tck);
+    tap_update = 1'b0;
+  endtask
+
+  // Capture in every tck cycle until busy falls, then shift that capture out
+  // Busy is read at tap_tdo after each capture, so the first capture without
+  // busy is the one returned, whatever cycle it falls in.
+  task automatic bist_watch_end(output bit [20:0] bits, output longint done_cycle);
+    bit busy_seen;
+    busy_seen = 1'b0;
+    bits = '0;
+    done_cycle = -1;
+    @(negedge tck);
+    tap_select = 1'b1;
+    tap_capture = 1'b1;
+    for (int i = 0; i < 1000; i++) begin
+      @(negedge tck);
+      if (tap_tdo === 1'b1) busy_seen = 1'b1;
+      else if (busy_seen) break;
+    end
+    if (!busy_seen || tap_tdo !== 1'b0) fail("BIST end not seen in continuous captures");
+    done_cycle = cycle;
+    tap_capture = 1'b0;
+    bits[0] = tap_tdo;
+    for (int i = 1; i < 21; i++) begin
+      tap_shift = 1'b1;
+      tap_tdi = 1'b0;
+      @(negedge tck);
+      bits[i] = tap_tdo;
+    end
+    tap_shift = 1'b0;
+    tap_select = 1'b0;
+    @(negedge tck);
+  endtask
+
   // Poll until BIST is done, then return the captured bits
   task automatic bist_wait(output bit [20:0] bits, output bit busy_seen);
     busy_seen = 1'b0;
@@ -1220,6 +1344,248 @@ module tb_kantele_acl;
       table_read_check(5, index, 0);
       check_table_failed("action write during BIST");
     end
+  endtask
+
+  // Model the start and the end of a BIST run
+  task automatic bist_model_start(output int bist_version);
+    acl_tables cleared;
+    if (classify_state != 0) classify_state = 2;
+    slices_usable = 1'b0;
+    cleared = latest().copy();
+    cleared.clear_memories();
+    versions.push_back(cleared);
+    bist_version = versions.size() - 1;
+  endtask
+
+  task automatic bist_model_done(int bist_version);
+    version_acked = versions.size() - 1;
+    if (bist_version > version_acked) version_acked = bist_version;
+    classify_state = 0;
+    registers.enable = 1'b0;
+  endtask
+
+  // Fill the element buffers with lists of 255 SIDs and stop at a packet end
+  // The last list's slice then holds about a hundred elements, so a run
+  // started now waits that long for its outstanding packets.
+  task automatic fill_buffers_and_stop();
+    for (int k = 0; k < 4; k++) push_packet(255, random_segments_left(255), 255, 0);
+    flush_beat();
+    while (!ingress_idle()) @(posedge core_clk);
+    wait_cycles(6);
+  endtask
+
+  // Two runs after one with the slices off, whose capture left fail bits 0x0FFFF
+  // The first is captured one Select-DR-Scan cycle after its Update-DR, the
+  // second after a Run-Test/Idle cycle as well. Neither capture may show done
+  // until the run has ended, and the first one with done carries the new fail
+  // bits. Table commands are made while the runs wait for the packets in the
+  // slices, before the engines start: an action write must wait for the run,
+  // and a slice-table write must fail.
+  localparam int BIST_COMMAND_DELAY = 40;
+
+  task automatic bist_runs_after_slices_off();
+    bit [20:0] bits;
+    bit busy_seen;
+    bit aborted;
+    bit [31:0] status;
+    bit [127:0] action;
+    bit [127:0] value;
+    int bist_version;
+    int rule;
+    int index;
+    int slice;
+    longint run_cycles;
+    longint done_cycle;
+    acl_tables tables;
+    bit used;
+    bit [127:0] read_back;
+
+    // Start, capture at once and poll
+    note("BIST capture at once after the start, action write while the run waits");
+    rule = rules[$urandom_range(rules.size() - 1, 1)];
+    action = random_word();
+    stage(5, action);
+    fork
+      tap_load(21'd1);
+      fill_buffers_and_stop();
+    join
+    bist_model_start(bist_version);
+    bist_start_cycle = -1;
+    run_cycles = 0;
+    fork
+      begin
+        tap_update_now();
+        tap_capture_read(bits);
+        note($sformatf("capture at once after the start: busy %b, done %b, fail bits %h", bits[0], bits[1], bits[20:2]));
+        if (bits[1] !== 1'b0) fail($sformatf("capture at once after a start shows done with fail bits %h", bits[20:2]));
+        busy_seen = bits[0];
+        for (int polls = 0; polls < 400 && !bits[1]; polls++) begin
+          tap_capture_read(bits);
+          if (bits[0]) busy_seen = 1'b1;
+          else if (busy_seen && !bits[1]) fail("capture shows busy 0 and done 0 after busy");
+        end
+        run_cycles = cycle - bist_start_cycle;
+        if (!bits[1]) fail("BIST did not finish after a capture at once");
+        if (bits[0] || bits[20:2] !== 19'b0)
+          fail($sformatf("first capture with done: busy %b, fail bits %h, expected busy 0 and fail bits 0", bits[0], bits[20:2]));
+        note($sformatf("done captured %0d cycles after the start, fail bits %h", run_cycles, bits[20:2]));
+      end
+      begin
+        wait (bist_start_cycle >= 0);
+        while (cycle < bist_start_cycle + BIST_COMMAND_DELAY) @(posedge core_clk);
+        table_command(table_word(1'b1, 5, rule, 0));
+        note($sformatf("action write of row %0d acknowledged %0d cycles after the start", rule, last_ack_cycle - bist_start_cycle));
+      end
+    join
+    bist_model_done(bist_version);
+
+    // Read the row back and find it in the verdicts of its rule
+    // A row that reads otherwise is failed once and then taken into the
+    // model, so that the verdicts below report the rule only once.
+    table_command(table_word(1'b0, 5, rule, 0));
+    for (int i = 0; i < 4; i++) reg_read(ADDR_DATA0 + 16'(i), read_back[32*i +: 32]);
+    if (read_back !== action) begin
+      fail($sformatf("action row %0d written during BIST reads %h after the run, written %h", rule, read_back, action));
+      tables = latest().copy();
+      tables.action[rule] = read_back;
+      add_version(tables, 1'b1);
+      registers.data = '{read_back[31:0], read_back[63:32], read_back[95:64], read_back[127:96]};
+    end
+    check_table_failed("action write after a BIST start");
+    wait_power_state(POWER_ON, 4'hF, 100, "slices ready after BIST");
+    slices_usable = 1'b1;
+
+    // Point function class 0 of every locator class in use at the rule
+    // The field tables are clear after the run, so every element has
+    // function class 0, and the prefix entries keep their classes.
+    value = '0;
+    for (int t = 0; t < 4; t++) value[16*t +: 16] = {7'd100, 9'(rule)};
+    tables = latest();
+    for (int c = 0; c < 16; c++) begin
+      used = (c == 0);
+      for (int i = 0; i < PREFIX_ENTRIES; i++) begin
+        if (tables.prefix[i][58] && int'(tables.prefix[i][57:54]) == c) used = 1'b1;
+      end
+      if (used) table_write(4, c * 16, value);
+    end
+    watch_rule = rule;
+    watch_action = action;
+    watch_hits = 0;
+    enable_classify();
+    add_traffic(TRAFFIC_EIGHT, 40);
+    flush_beat();
+    drain();
+    if (watch_hits == 0) fail($sformatf("no verdict of rule %0d carried the action written during BIST", rule));
+    note($sformatf("%0d verdicts of rule %0d carried the action written during BIST", watch_hits, rule));
+    watch_rule = -1;
+
+    // Start, capture after Run-Test/Idle, start again during the run, watch the end
+    note("BIST capture after Run-Test/Idle, slice-table write while the run waits, a second start during the run");
+    index = $urandom_range(255, 1);
+    value = 128'({$urandom, $urandom});
+    stage(4, value);
+    fork
+      tap_load(21'd1);
+      fill_buffers_and_stop();
+    join
+    bist_model_start(bist_version);
+    bist_start_cycle = -1;
+    fork
+      begin
+        tap_update_now();
+        @(negedge tck);
+        tap_capture_read(bits);
+        note($sformatf("capture after Run-Test/Idle: busy %b, done %b, fail bits %h", bits[0], bits[1], bits[20:2]));
+        if (bits[1] !== 1'b0) fail($sformatf("capture after Run-Test/Idle shows done with fail bits %h", bits[20:2]));
+        while (cycle < bist_start_cycle + run_cycles / 2) @(posedge core_clk);
+        tap_scan(1'b1, 21'd1, 1'b1, bits, aborted);
+        if (bits[1:0] !== 2'b01) fail($sformatf("capture in mid-run shows busy %b and done %b", bits[0], bits[1]));
+        note("second start made during the run");
+        bist_watch_end(bits, done_cycle);
+        note($sformatf("first capture without busy %0d cycles after the start: done %b, fail bits %h",
+                       done_cycle - bist_start_cycle, bits[1], bits[20:2]));
+        if (bits[1] !== 1'b1) fail("capture shows busy 0 and done 0 at the end of a run");
+        if (bits[20:2] !== 19'b0) fail($sformatf("fail bits %h at the end of a run with the slices on", bits[20:2]));
+        if (done_cycle - bist_start_cycle > run_cycles + 300)
+          fail($sformatf("run with a second start took %0d cycles, one without %0d", done_cycle - bist_start_cycle, run_cycles));
+      end
+      begin
+        wait (bist_start_cycle >= 0);
+        while (cycle < bist_start_cycle + BIST_COMMAND_DELAY) @(posedge core_clk);
+        table_command(table_word(1'b1, 4, index, 0));
+        note($sformatf("combination write acknowledged %0d cycles after the start", last_ack_cycle - bist_start_cycle));
+        check_table_failed("slice-table write after a BIST start");
+      end
+    join
+    bist_model_done(bist_version);
+
+    // Check that the second start left no run behind
+    wait_cycles(200);
+    read_status(status);
+    if (status[8]) fail($sformatf("STATUS[8] set after the run, a start during it was not ignored (%h)", status));
+    tap_capture_read(bits);
+    if (bits !== 21'b10) fail($sformatf("capture after the run reads %h, expected done alone", bits));
+    wait_power_state(POWER_ON, 4'hF, 100, "slices ready after BIST");
+    slices_usable = 1'b1;
+    slice = $urandom_range(3);
+    table_read_check(4, index, slice);
+  endtask
+
+  // Leave a BIST request set in the data register through two core resets
+  // The update is made while the core is in reset, and tck then stops with
+  // tap_trst_n low, as on a board without a JTAG master. The core never saw
+  // the request rise, so no run may start.
+  task automatic bist_request_over_core_resets();
+    bit [20:0] bits;
+    bit [31:0] status;
+    longint released;
+    note("BIST request left set over core resets, tck stopped under tap_trst_n");
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    tap_load(21'd1);
+    @(negedge tck);
+    tap_update = 1'b1;
+    @(posedge tck);
+    tck_stopped = 1'b1;
+    #1.0;
+    tap_update = 1'b0;
+    tap_select = 1'b0;
+    tap_tdi = 1'b0;
+    #(TCK_PERIOD);
+    tap_trst_n = 1'b0;
+
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      if (pulse == 1) begin
+        @(posedge core_clk);
+        #0.3;
+        core_rst_n = 1'b0;
+      end
+      repeat (4) @(posedge core_clk);
+      #0.3;
+      core_rst_n = 1'b1;
+      released = cycle;
+      while (in_tready !== 1'b1 && cycle - released < 4000) @(posedge core_clk);
+      note($sformatf("core reset %0d: in_tready rose %0d cycles after core_rst_n", pulse, cycle - released));
+      if (cycle - released > 400) fail($sformatf("in_tready rose %0d cycles after core reset %0d with no BIST start", cycle - released, pulse));
+      read_status(status);
+      if (status[8]) fail($sformatf("STATUS[8] set after core reset %0d with no BIST start (%h)", pulse, status));
+      add_traffic(TRAFFIC_SHORT, 20);
+      flush_beat();
+      drain();
+      read_status(status);
+      if (status[8]) fail($sformatf("STATUS[8] set after traffic following core reset %0d (%h)", pulse, status));
+    end
+
+    // Run tck again under the TAP reset, then release it
+    tck_stopped = 1'b0;
+    repeat (5) @(posedge tck);
+    #3.0;
+    tap_trst_n = 1'b1;
+    tap_capture_read(bits);
+    if (bits[1:0] !== 2'b00) fail($sformatf("capture shows busy %b and done %b with no BIST start", bits[0], bits[1]));
+    read_status(status);
+    if (status[8]) fail($sformatf("STATUS[8] set after tck runs again (%h)", status));
   endtask
 
   // Tests
@@ -1518,6 +1884,93 @@ module tb_kantele_acl;
   localparam int CHAIN_CUTS = 40;
   localparam int CHAIN_GAP = 24;
 
+  // Check the outcome of a packet cut and resumed after a gap in in_tready cycles
+  task automatic check_gap_outcome(int gap, longint truncated_before, string what);
+    bit closes;
+    closes = gap >= GAP_LIMIT;
+    if (verdicts_truncated - truncated_before != longint'(closes))
+      fail($sformatf("%s, gap of %0d cycles: %0d truncated verdicts, expected %0d", what, gap,
+                     verdicts_truncated - truncated_before, closes));
+    reg_expect(ADDR_ERRORS, 32'(closes), 32'h1, $sformatf("ERRORS.stray after %s, gap of %0d cycles", what, gap));
+    reg_write(ADDR_ERRORS, 32'h3);
+  endtask
+
+  // Resume cut packets after 255 and 256 cycles with in_tready high and no word
+  // The timer counts those cycles as the pins see them, so a beat that the
+  // block holds off, for room in an element buffer or behind a table command
+  // on the beat link, neither adds nor removes one.
+  task automatic gap_timer_at_pins();
+    longint truncated_before;
+    int words [2] = '{170, 199};
+    int held_cuts;
+    int index;
+    bit [127:0] value;
+    int code;
+    reg_write(ADDR_ERRORS, 32'h3);
+
+    note("gap timer with an idle ingress");
+    for (int gap = GAP_LIMIT - 1; gap <= GAP_LIMIT; gap++) begin
+      truncated_before = verdicts_truncated;
+      push_packet(10, 4, 3, 0);
+      push_ready_gap(gap);
+      for (int k = 0; k < 7; k++) push_word(random_element(), 1'b0);
+      flush_beat();
+      drain();
+      check_gap_outcome(gap, truncated_before, "idle ingress");
+    end
+
+    // Cut a list of 250 SIDs while the element buffers are full
+    note("gap timer after a cut inside lists of 250 SIDs");
+    held_cuts = 0;
+    foreach (words[w]) begin
+      for (int gap = GAP_LIMIT - 1; gap <= GAP_LIMIT; gap++) begin
+        truncated_before = verdicts_truncated;
+        for (int k = 0; k < 2; k++) push_packet(250, random_segments_left(250), 250, 0);
+        push_packet(250, random_segments_left(250), words[w] - 1, 0);
+        push_ready_gap(gap);
+        for (int k = words[w]; k < 251; k++) push_word(random_element(), 1'b0);
+        flush_beat();
+        wait (idle_on_ready);
+        wait (!idle_on_ready);
+        if (ready_low_in_gap > 0) held_cuts++;
+        note($sformatf("cut after %0d words, in_tready low for %0d cycles after it, gap of %0d cycles",
+                       words[w], ready_low_in_gap, gap));
+        drain();
+        check_gap_outcome(gap, truncated_before, $sformatf("a cut after %0d words of 251", words[w]));
+      end
+    end
+    if (held_cuts == 0) fail("no cut packet ended while the ingress held beats");
+
+    // Send a cut packet as a slice-table write takes the beat link
+    // The command reaches the beat link about a dozen core cycles after the
+    // cfg_clk edge that registers cfg_req, so the sweep puts the packet's
+    // beat in each cycle around that point.
+    note("gap timer after a cut packet that meets a slice-table write");
+    code = 1 + seed % 4;
+    random_entry(code, index, value);
+    stage(code, value);
+    for (int offset = 9; offset <= 15; offset++) begin
+      for (int gap = GAP_LIMIT - 1; gap <= GAP_LIMIT; gap++) begin
+        truncated_before = verdicts_truncated;
+        fork
+          table_command(table_word(1'b1, code, index, 0));
+          begin
+            wait (cfg_req === 1'b1);
+            @(posedge cfg_clk);
+            wait_cycles(offset);
+            push_packet(8, 2, 3, 0);
+            push_ready_gap(gap);
+            for (int k = 0; k < 5; k++) push_word(random_element(), 1'b0);
+            flush_beat();
+          end
+        join
+        drain();
+        check_gap_outcome(gap, truncated_before, $sformatf("a cut packet %0d cycles after a table write", offset));
+      end
+    end
+    check_table_failed("slice-table writes beside cut packets");
+  endtask
+
   task automatic test_malformed();
     longint truncated_before;
     bit [511:0] data;
@@ -1672,6 +2125,8 @@ module tb_kantele_acl;
     reg_expect(ADDR_ERRORS, 32'h1, 32'h3, "ERRORS.stray after words of a closed packet");
     reg_write(ADDR_ERRORS, 32'h3);
     reg_expect(ADDR_ERRORS, 32'h0, 32'h3, "ERRORS after clearing");
+
+    gap_timer_at_pins();
 
     // Check the slices' loads after every kind of close
     check_four_slices("cut and closed packets");
@@ -2216,6 +2671,61 @@ module tb_kantele_acl;
     tap_trst_n = 1'b1;
   endtask
 
+  // Sweep a core reset across the cfg_clk edge that acknowledges the second of three writes
+  // Each write has one outcome: acknowledged before the reset, which then
+  // clears its register, or carried out again after it. The third write
+  // keeps its own address and data, and the read returns its whole word.
+  task automatic core_reset_at_acknowledge();
+    bit [31:0] values [3];
+    bit [31:0] data;
+    bit aborted;
+    bit acked;
+    string outcome;
+    realtime start;
+    realtime ack_offset;
+    int on_edge;
+    note("core_rst_n across the acknowledge edge of the second of three writes");
+
+    // Time the acknowledge from a fixed phase of the two clocks
+    reg_write(ADDR_DATA0, $urandom);
+    wait_cfg_phase();
+    start = $realtime;
+    reg_write(ADDR_DATA1, $urandom);
+    ack_offset = ack_rise_time - start;
+
+    on_edge = 0;
+    for (int step = -2; step <= 2; step++) begin
+      foreach (values[i]) values[i] = $urandom;
+      reg_write(ADDR_DATA0, values[0]);
+      wait_cfg_phase();
+      start = $realtime;
+      fork
+        begin
+          #(ack_offset + 0.1 * step);
+          core_rst_n = 1'b0;
+          core_fall_time = $realtime;
+          repeat (4) @(posedge core_clk);
+          #0.3;
+          core_rst_n = 1'b1;
+        end
+        cfg_access(1'b1, ADDR_DATA1, values[1], data, aborted);
+      join
+      if (aborted) fail($sformatf("second write aborted with core_rst_n %0d ps from its acknowledge edge", 100 * step));
+      acked = ack_rise_time <= core_fall_time;
+      if (acked && ack_rise_time - start > ack_offset - 0.001 && ack_rise_time - start < ack_offset + 0.001) on_edge++;
+      registers.data[1] = acked ? 32'b0 : values[1];
+      reg_write(ADDR_DATA2, values[2]);
+      reg_read(ADDR_DATA2, data);
+      if (data !== values[2]) fail($sformatf("read after the third write returns %h, written %h (core_rst_n %0d ps from the edge)", data, values[2], 100 * step));
+      check_data($sformatf("DATA after core_rst_n %0d ps from the acknowledge edge", 100 * step));
+      reg_expect(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after core_rst_n at the acknowledge edge");
+      outcome = acked ? "acknowledged before the reset" : "carried out after the reset";
+      note($sformatf("core_rst_n %0d ps from the edge: second write %s", 100 * step, outcome));
+    end
+    note($sformatf("%0d steps acknowledged at the timed edge", on_edge));
+    if (on_edge == 0) fail("no step of the sweep met the acknowledge edge");
+  endtask
+
   task automatic test_reset_single();
     bit [31:0] data;
     bit [31:0] old_value;
@@ -2334,6 +2844,7 @@ module tb_kantele_acl;
     note($sformatf("swept %0d positions", length + 3));
     stop_traffic();
     sync_staging();
+    core_reset_at_acknowledge();
 
     // cfg reset while an off request waits for its drain
     note("cfg_rst_n while an off request waits");
@@ -2498,6 +3009,8 @@ module tb_kantele_acl;
     start_traffic(TRAFFIC_MIXED);
     wait_cycles(600);
     stop_traffic();
+    bist_runs_after_slices_off();
+    bist_request_over_core_resets();
   endtask
 
   // Stop a run that hangs
