@@ -219,7 +219,12 @@ Malformed packets
        discarded as above. The close acts one cycle after the power or BIST
        controller issues it, so a packet whose first word is taken in that
        cycle can still be classified. It is then closed in the same way,
-       with ``truncated`` if it is incomplete.
+       with ``truncated`` if it is incomplete. After a BIST start the close
+       stays in force until the run ends: a packet that opens from words
+       taken before ``in_tready`` falls is closed in the next cycle, with
+       ``truncated`` if it is incomplete, and its later words, which arrive
+       after the run, are discarded and set ERRORS.stray. The run therefore
+       always ends.
    * - A word without a first flag arrives while no packet is open
        (overlong packet, or words after a close)
      - The word is discarded and ERRORS.stray is set. No verdict is issued

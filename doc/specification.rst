@@ -145,7 +145,12 @@ cycle late and together, so the dispatcher sees events in the order in which
 the controllers raised them. A close therefore acts one cycle after the
 controller raises it. A packet whose first word is taken in that cycle can
 still go to a slice, and it is closed in the next cycle, with ``truncated``
-if it is incomplete.
+if it is incomplete. From a BIST start the registered BIST busy keeps the
+close in force until the run ends. The ingress still takes beats until
+``in_tready`` falls, and no later word of a packet that opens from them can
+arrive before the run ends, so such a packet, which takes the bypass, is
+closed in the cycle after it opens. The run's wait for an idle block then
+always ends.
 
 Packet queues and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -226,7 +231,8 @@ side, and takes that element one cycle later. A close names the lane before
 which it takes effect, so the tail of one packet, its close and the head of
 the next can share a beat. In every case the packet queue marks the packet
 ``truncated``. A close at power-off or BIST start acts one cycle after the
-controller raises it (see `Dispatcher`_).
+controller raises it, and the BIST close stays in force until the run ends
+(see `Dispatcher`_).
 
 Table commands
 ~~~~~~~~~~~~~~
@@ -789,7 +795,9 @@ registers the engines' done and fail bits and the idle flag of the bands on
 arrival. After it raises the ingress hold it waits 6 cycles before it trusts
 the idle flag, because the hold reaches the ingress a cycle late and the
 flag takes two registers to come back, so that a beat taken as
-``in_tready`` falls is counted. The register
+``in_tready`` falls is counted. A packet that opens from such a beat is
+closed by the dispatcher, whose BIST close stays in force for the whole run
+(see `Dispatcher`_), so the idle flag always rises. The register
 fields and the run's effect on traffic are defined in *Kantele-ACL
 interface*, TAP test data register.
 

@@ -237,6 +237,7 @@ module acl_dispatch
   logic       consume_plain;
   logic       command_pending;
   logic       command_go;
+  logic       close_now;
   logic       close_power;
   logic       close_gap;
   logic       close_first;
@@ -324,8 +325,13 @@ module acl_dispatch
     end
   end
 
-  // Power-off closes the open packet ahead of the beat
-  assign open_active = open & ~close_seen;
+  // Power-off and a BIST start close the open packet ahead of the beat
+  // While BIST runs, the close stays in force: the ingress still takes
+  // beats until in_tready falls, and a packet that opens from them is
+  // closed in the next cycle, since no other word of it can arrive before
+  // the run ends.
+  assign close_now = close_seen | bist_seen;
+  assign open_active = open & ~close_now;
 
   // Take the tail words the open packet still expects
   // open_above[k] holds open_remaining > k, so no wide compare meets the beat.
@@ -415,7 +421,7 @@ module acl_dispatch
   // Close the open packet
   // A gap close holds the beat in the ingress register, which arrived after
   // the timer ran out.
-  assign close_power = open & close_seen;
+  assign close_power = open & close_now;
   assign close_gap = gap_due & ~gap_held;
   assign tail_cut = open_active & ~open_bypass & ~tail_done;
   assign close_first = new_packet & open_active & ~tail_done;

@@ -1588,6 +1588,113 @@ module tb_kantele_acl;
     if (status[8]) fail($sformatf("STATUS[8] set after tck runs again (%h)", status));
   endtask
 
+  // Start BIST as the first beat of a packet is taken, in each cycle around the close
+  // The start closes an open packet and holds in_tready low, and a packet
+  // that opens from a beat taken before in_tready falls is closed as well.
+  // So every run ends, the packet gets one verdict with truncated, and the
+  // rest of its words, sent after the run, are stray. A beat that meets
+  // in_tready low waits for the run and then opens a packet that completes.
+  task automatic bist_start_meets_first_word(bit slices_on, int first_offset, int last_offset);
+    bit [20:0] bits;
+    bit [18:0] expected_fail;
+    int bist_version;
+    longint truncated_before;
+    longint taken_cycle;
+    bit taken_in_hold;
+    bit ended;
+    int in_hold;
+    note($sformatf("BIST start as a first beat is taken, slices %s", slices_on ? "on" : "off"));
+    expected_fail = slices_on ? 19'b0 : {3'b000, 16'hFFFF};
+    reg_write(ADDR_ERRORS, 32'h3);
+    in_hold = 0;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      if (slices_on) enable_classify();
+      truncated_before = verdicts_truncated;
+      tap_load(21'd1);
+      bist_model_start(bist_version);
+      bist_start_cycle = -1;
+      taken_cycle = -1;
+      taken_in_hold = 1'b0;
+      fork
+        tap_update_now();
+        begin
+          wait (bist_start_cycle >= 0);
+          while (cycle < bist_start_cycle + offset - 1) begin
+            @(posedge core_clk);
+            #0.01;
+          end
+          #(core_period * 0.1);
+          push_packet(7, 3, 3, 0);
+          flush_beat();
+          for (int waited = 0; waited < 20000; waited++) begin
+            @(posedge core_clk);
+            #0.01;
+            if (beat_taken) begin
+              taken_cycle = cycle;
+              break;
+            end
+          end
+          if (taken_cycle >= 0 && taken_cycle - bist_start_cycle < 1000) begin
+            taken_in_hold = 1'b1;
+            ingress.close_open();
+          end else if (taken_cycle >= 0) begin
+            for (int k = 0; k < 4; k++) push_word(random_element(), 1'b0);
+            flush_beat();
+          end
+        end
+      join
+      if (taken_cycle < 0) begin
+        fail($sformatf("beat sent %0d cycles after a BIST start never taken", offset));
+        return;
+      end
+      if (taken_in_hold) in_hold++;
+
+      // Wait for done, and bring the block back with a core reset if it hangs
+      ended = 1'b0;
+      for (int polls = 0; polls < 60; polls++) begin
+        tap_capture_read(bits);
+        if (bits[1]) begin
+          ended = 1'b1;
+          break;
+        end
+      end
+      if (!ended) begin
+        fail($sformatf("BIST with a first word taken %0d cycles after Update-DR never ended, capture %h",
+                       taken_cycle - bist_start_cycle, bits));
+        @(posedge core_clk);
+        #0.3;
+        core_rst_n = 1'b0;
+        repeat (4) @(posedge core_clk);
+        #0.3;
+        core_rst_n = 1'b1;
+        wait_cycles(600);
+        return;
+      end
+      bist_model_done(bist_version);
+      if (bits[20:2] !== expected_fail) fail($sformatf("BIST fail bits %h, expected %h", bits[20:2], expected_fail));
+      if (slices_on) begin
+        wait_power_state(POWER_ON, 4'hF, 100, "slices ready after BIST");
+        slices_usable = 1'b1;
+      end
+
+      // Send the rest of a packet taken in the hold, and judge the packet
+      if (taken_in_hold) begin
+        for (int k = 0; k < 4; k++) push_word(random_element(), 1'b0);
+        flush_beat();
+      end
+      drain();
+      note($sformatf("first beat taken %0d cycles after Update-DR, %s", taken_cycle - bist_start_cycle,
+                     taken_in_hold ? "before in_tready fell" : "after the run"));
+      if (verdicts_truncated - truncated_before != longint'(taken_in_hold))
+        fail($sformatf("first beat taken %0d cycles after Update-DR: %0d truncated verdicts, expected %0d",
+                       taken_cycle - bist_start_cycle, verdicts_truncated - truncated_before, taken_in_hold));
+      reg_expect(ADDR_ERRORS, 32'(taken_in_hold), 32'h1,
+                 $sformatf("ERRORS.stray after a first beat taken %0d cycles after Update-DR", taken_cycle - bist_start_cycle));
+      reg_write(ADDR_ERRORS, 32'h3);
+    end
+    if (in_hold == 0) fail("no first beat was taken between a BIST start and the fall of in_tready");
+  endtask
+
   // Tests
   task automatic measure_window(int warmup, int window, bit packets_figure, output longint rate);
     longint start_cycle;
@@ -3010,7 +3117,9 @@ module tb_kantele_acl;
     wait_cycles(600);
     stop_traffic();
     bist_runs_after_slices_off();
+    bist_start_meets_first_word(1'b1, 1, 7);
     bist_request_over_core_resets();
+    bist_start_meets_first_word(1'b0, 1, 7);
   endtask
 
   // Stop a run that hangs
