@@ -214,6 +214,24 @@ their bounds, so that a count that would wrap stops the run. Each was seen
 failing once on a copy of the RTL with a fault planted for it. The mutant
 runs do not see them, since the mutated netlists carry no assertion.
 
+Dispatcher's BIST close
+-----------------------
+
+Commit 7ea250e keeps the dispatcher's BIST close in force for the whole
+run. ``make mutants CHECK_CORES=3`` on that RTL and bench, with the machine
+loaded by the top's layout run, took 1,008 s, caught 26 of the 30 (86.7%)
+and all 20 of the control draw, and passes both bars. Its four survivors
+are the four changes listed above as 0, 9, 20 and 26, numbered 0, 8, 19
+and 25 in this draw.
+
+::
+
+   PASS  mutants      2 of 2 items passed, 1008 s
+           note: survivor 0 (all): rtl/acl_merge.sv:174: u_merge.bypass_at_head stuck at 0
+           note: survivor 8 (all): rtl/acl_table_seq.sv:81: u_table_seq.answer_held[26] inverted (Yosys's $dff, pin Q, bit 26 of 64)
+           note: survivor 19 (all): rtl/acl_enable_stage.sv:17: gen_slice[3].u_clk_enable.stage stuck at 1
+           note: survivor 25 (all): rtl/scan_out_gate.sv:168: gen_slice[0].u_clk_enable.scan_mode stuck at 1 at pin B of u_scan_out.u_and_22
+
 Revision 1
 ----------
 
