@@ -61,7 +61,32 @@ stopped in its last measurement because flow/route_eco.tcl was edited while
 the stage still read it; the third pass ran with ``ROUTE_ECO_START_PASS=3``
 on the second pass's routed layout.
 
-Not run on this layout: ``make handoff``, the sign-off of either level,
-the scan shift, four-state, BIST and off-and-on simulations of its
-netlists, and the flat timing, clock, IR and power reports. The layout
-signed off at 8214744 is that of the RTL before the mends.
+Runs on this layout
+-------------------
+
+The sign-off runs, simulations and reports below ran on this build. The
+layout was then replaced by that of the RTL of 7ea250e, which mends one
+more defect of the top (runs/bist_close_build.rst), so none of these
+figures stands for the final layout.
+
+* Slice sign-off (``signoff run signoff/acl_slice.toml --record``): SIGNOFF
+  PASS, 29 passed, twice. The second run was needed because a ``make
+  step-handoff`` called ``make slice-final`` through the step targets'
+  order, and the flow's finish merged the slice's GDS again (same routed
+  database, new bytes and dates). The top's first sign-off run then failed
+  ``levels`` only: no slice run had judged that GDS. The step targets are
+  parts of ``make signoff`` and are not called one by one.
+* Top sign-off, first run: SIGNOFF FAIL, 30 passed, ``levels`` failed as
+  above. Setup +11.0 ps at SS in ``func``, +10.8 ps in ``func_off``; hold
+  +5.3 ps at FF in ``func`` and +1.6 ps in ``shift``; no slew pin over
+  (worst 307.2 ps); port skew 44.6 ps; clock slew 56.6 ps at TT; 18,977
+  cells at synthesis; gatesim 24 of 24; crossings 14 of 14. Its IR and
+  power figures counted the slice's power as 0, since the slice's own run
+  had not judged the GDS.
+* Scan shift (36 chains), four-state (RTL and netlists of both levels),
+  BIST (six runs), hand-off with the view check (25 files) and off-and-on
+  (156 verdicts, no unknown in 4,151 watched flops) passed.
+* ``make reports``: flat timing -12.6 ps at SS in ``func`` on 28 ingress
+  endpoints (``in_tkeep[0]`` into ``u_ingress/beat_sl[7]``), the reference
+  register cause of P4; clock report spread 86.3 ps at the top and 66.2 ps
+  in the slice against 48 ps.

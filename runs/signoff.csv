@@ -33,16 +33,16 @@ kantele_acl,bench_very_long_list_63_elements_per_kcycle,4000
 kantele_acl,bench_very_long_list_elements_per_kcycle,3469
 kantele_acl,bench_very_long_list_mix_108_elements_per_kcycle,3545
 kantele_acl,bench_very_long_list_mix_118_elements_per_kcycle,3469
-kantele_acl,cell_area_um2,4783.3
+kantele_acl,cell_area_um2,4756.04
 kantele_acl,core_area_um2,98402.2
 kantele_acl,die_area_um2,99800.1
-kantele_acl,excepted_endpoints,586
+kantele_acl,excepted_endpoints,584
 kantele_acl,exceptions,27
-kantele_acl,hold_slack_ns,0.004808
+kantele_acl,hold_slack_ns,0.003714
 kantele_acl,max_delays_ns,14.96
 kantele_acl,period_ns,0.96
-kantele_acl,power_mw,148.098
-kantele_acl,setup_slack_ns,0.010353
-kantele_acl,synth_cells,18936
-kantele_acl,timed_endpoints,27550
-kantele_acl,wire_length_um,584339
+kantele_acl,power_mw,147.896
+kantele_acl,setup_slack_ns,0.013027
+kantele_acl,synth_cells,18850
+kantele_acl,timed_endpoints,27600
+kantele_acl,wire_length_um,572328

@@ -12,14 +12,16 @@ one hardened slice `acl_slice` placed four times.
 
 ![Routed slice of revision 2](doc/images/acl_slice_6_final.png)
 
-The signed-off slice (runs/slice_closure.rst, sign-off at 672c659): the
-element buffer's banks fill the rows above the SRAM row, whose four macros
-stand along the south and east core edges, with every input on the west
-edge and every output on the east. The routed top on its views is
+The signed-off slice (runs/slice_closure.rst, sign-off at 672c659, and
+again on its layout rebuilt at 00f1980): the element buffer's banks fill the
+rows above the SRAM row, whose four macros stand along the south and east
+core edges, with every input on the west edge and every output on the east.
+The routed top on its views is
 [doc/images/kantele_acl_6_final.png](doc/images/kantele_acl_6_final.png)
-(build `ndr` with the route ECO `eco5` at 8214744, runs/route_eco.rst):
-the beat link's trunk runs along the west column's horizontal channel and
-up the vertical channel, and the north pocket stands over `u_slice1`.
+(the layout of the RTL of 7ea250e after three route ECO passes,
+runs/bist_close_build.rst): the beat link's trunk runs along the west
+column's horizontal channel and up the vertical channel, and the north
+pocket stands over `u_slice1`.
 
 ## Revision 2
 
@@ -76,59 +78,72 @@ then signs off: SIGNOFF PASS at 8214744, with setup +11.9 ps at SS in
 `func` and +10.4 ps in `func_off`, hold +4.8 ps at FF, and no pin over
 its slew limit. signoff/pending is empty.
 
-The RTL then changed at 4226322 for five defects of the top: a BIST run
+The RTL then changed for six defects of the top: at 4226322 a BIST run
 started after a core reset with no start, table writes accepted after a
 BIST start and erased by the run, a TAP capture that showed the last run's
 result right after a start, the register port's decision under a core
-reset, and a gap timer counted at the dispatcher instead of at the pins.
-Both levels were rebuilt from an empty build folder on that RTL. The slice
-reproduces its committed views, and the top routes clean after three route
-ECO passes, with setup +11.0 ps at SS in the stage's sign-off view
-(runs/rtl_mends_build.rst). That layout is not signed off, and its views are
-not written. The sign-off figures below are those of 8214744 and 672c659,
-on the RTL before the mends.
+reset, and a gap timer counted at the dispatcher instead of at the pins;
+at 7ea250e a BIST start that hung the block when a packet opened as the
+start's close acted. The bench has a case for each; each fails on the RTL
+before its mend but the register port's, which passes there too (Open, below;
+the commit messages of d9c303b and 7ea250e). The slice's RTL is unchanged.
+The top was built from an empty folder on the RTL of 7ea250e and closed by
+three passes of the route ECO stage (runs/bist_close_build.rst). Its first
+sign-off run at 00f1980 ended SIGNOFF FAIL with 30 checks passed: only
+`levels` failed, since the slice's sign-off report then predated
+rtl/acl_dispatch.sv, one of that run's inputs. The slice was signed off again
+(SIGNOFF PASS), and the top's rerun was lost with its build folder. Both
+levels were then built again from an empty build folder on the code of
+00f1980: the slice signs off (SIGNOFF PASS, 29 passed) and its views equal
+the committed ones byte for byte; the top's rebuild repeated the first build
+stage by stage through the route ECO's first pass and had not ended when
+the work stopped. **The top of the RTL with six mends is not signed off.**
+The route ECO stage and its scripts are those of the layout of 8214744, so
+no earlier ECO script is left out of the build.
 
 ## Targets and results
 
 Every figure names the run and the commit that gave it. Figures through the
 SRAMs rest on their typical-only views and are estimates. Figures at commits
-before 4226322 are of the RTL before the five mends.
+before 7ea250e are of the RTL before one or more of the six mends; the
+bench, coverage and mutant figures at earlier commits were not measured
+again unless the row says so.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained elements, eight-SID packets | at least 4000 per 1000 cycles | 4000 | bench `test=workload` (`make bench`) | 27610cc |
-| Sustained packets, 0 to 3 SIDs | at least 1000 per 1000 cycles | 1000 | bench `test=short_packets` | 27610cc |
-| Long lists, 8 to 32 SIDs | at least 3000 per 1000 cycles | 4000 | bench `test=long_lists` | 27610cc |
-| Very long lists: 63 and 127 SIDs back to back, mixes 118, 78, 52, 127 and 108, 72, 48, 127 | at least 3000 per 1000 cycles, lowest of the four | 3469 (4000, 4000, 3469, 3545) | bench `test=over_32` | 27610cc |
-| Verdict latency over n | at most 15 cycles | 15, one cycle more than before for the merge's grant register beside the reorder buffer (doc/specification.rst, Latency) | bench `test=latency` | 27610cc |
-| Line and branch coverage | 90% each | 100% and 100% | `make ci` (coverage) | 3c088d6 |
-| Mutants caught, top draw | 26 of 30, and 14 of 20 in control | 26 of 30 and 20 of 20 on the draw of the restructured merge; survivors 0, 9, 20 and 26, explained in runs/mutants.rst | `make mutants` | 0f8fdf9 |
-| Control outputs known after reset | every one | every one on the RTL and the final netlists of both levels, 600 samples of the slice and 1,000 of the top with its slices; Icarus reads rtl/slice_buffer.sv from a copy with its select after the loop index rewritten, the file itself unchanged (runs/four_state_sim.rst) | `python3 scripts/four_state_sim.py --level LEVEL --netlist NETLIST`, `make four-state` | fbd3c96 |
-| Slice cells at synthesis | estimate 24,000 | 32,522 with the element buffer's select copies (31,545 at 6dad04d, of which 10,513 flops), at `PREFIX_ENTRIES` = 20 | the slice flow's synthesis report, runs/slice_closure.rst | 72bc689 |
-| Top layout of the mended RTL | sign-off | built and routed clean after three route ECO passes, setup +11.0 ps at SS in the stage's sign-off view, 0 electrical violations; not signed off | `make top-final`, third ECO pass, runs/rtl_mends_build.rst | 4226322 |
-| Top cells at synthesis | estimate 14,000, ceiling 28,000 | 18,943 by the flow's synthesis report (18,903 before the RTL's checks were armed at reset, 17,024 at 6dad04d); sign-off counts 17,391 cells, buffers and ties aside | the top flow of build `ndr`, runs/closure_build.rst | a156ce7 |
-| Scan chains | each at most 1,500 flops | 36: top 4 x 988 to 990, slice 8 x 1,308 to 1,315, each slice chain through its scan-out gate (flow stitching) | `make signoff` at 6dad04d, flow reports | 6dad04d |
+| Sustained elements, eight-SID packets | at least 4000 per 1000 cycles | 4000 | bench `test=workload` (`make bench`), in the top sign-off | 00f1980 |
+| Sustained packets, 0 to 3 SIDs | at least 1000 per 1000 cycles | 1000 | bench `test=short_packets` | 00f1980 |
+| Long lists, 8 to 32 SIDs | at least 3000 per 1000 cycles | 4000 | bench `test=long_lists` | 00f1980 |
+| Very long lists: 63 and 127 SIDs back to back, mixes 118, 78, 52, 127 and 108, 72, 48, 127 | at least 3000 per 1000 cycles, lowest of the four | 3469 (4000, 4000, 3469, 3545) | bench `test=over_32` | 00f1980 |
+| Verdict latency over n | at most 15 cycles | 15, one cycle more than before for the merge's grant register beside the reorder buffer (doc/specification.rst, Latency) | bench `test=latency` | 00f1980 |
+| Line and branch coverage | 90% each | 99.9% and 99.8% (4 points in constant code not counted) | `make coverage`, and in the top sign-off | 7ea250e, 00f1980 |
+| Mutants caught, top draw | 26 of 30, and 14 of 20 in control | 26 of 30 and 20 of 20; survivors 0, 8, 19 and 25, the four changes explained in runs/mutants.rst | `make mutants`, and in the top sign-off | 7ea250e, 00f1980 |
+| Control outputs known after reset | every one | every one on the RTL and the final netlists of both levels, 600 samples of the slice and 1,000 of the top with its slices; Icarus reads rtl/slice_buffer.sv from a copy with its select after the loop index rewritten, the file itself unchanged (runs/four_state_sim.rst); the slice's netlist is that of 4226322 | `python3 scripts/four_state_sim.py --level kantele_acl`, on the final top | 7ea250e |
+| Slice cells at synthesis | estimate 24,000 | 32,518 by sign-off's size check (32,522 by the flow's report at 72bc689; 31,545 at 6dad04d, of which 10,513 flops), at `PREFIX_ENTRIES` = 20 | slice sign-off | 00f1980 |
+| Top layout of the RTL with six mends | sign-off | built from an empty folder and routed clean, three route ECO passes, 192 minutes on 12 threads (runs/bist_close_build.rst) | `make top-final NUM_CORES=12` | 7ea250e |
+| Top cells at synthesis | estimate 14,000, ceiling 28,000 | 18,850 by sign-off's size check (17,345 logic cells and 4,080 registers); 18,857 by the flow's synthesis report | top sign-off | 00f1980 |
+| Scan chains | each at most 1,500 flops | 36: top 4 x 988 to 990, slice 8 x 1,308 to 1,315, each slice chain through its scan-out gate (flow stitching); the shift simulation passes on all 36, longest 1,398 | `python3 scripts/scan_shift_sim.py --level kantele_acl` (1,287 s) on the final top | 7ea250e |
 | Slice global route | no overflow | 0 overflowed edges (43.03% used), no select pin over its slew limit | the slice flow, runs/slice_closure.rst | fdbba2e |
 | Slice detailed route | no violation | 0 after 9 iterations (43,796 after the first), 63 minutes on 6 threads | the slice flow, runs/slice_closure.rst | fdbba2e |
-| Slice setup slack, SS, routed | at least 0 | +12.2 ps, `beat_select` into an element buffer entry (was -115.9 ps at 6dad04d) | `signoff run signoff/acl_slice.toml --record` | 672c659 |
-| Slice hold slack, FF, routed | at least 0 | +11.1 ps in `func` and `shift` | as above | 672c659 |
-| Slice slew | at most 0.32 ns | no pin over at any corner, worst 0.286 ns at SS (339 pins over at 6dad04d) | as above | 672c659 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; static drop VDD 0.19% and VSS 0.15%; port skew 18.4 ps; power 28.3 mW on the workload (SRAMs an estimate) ; SIGNOFF PASS again at 3142469 (29 passed), on the same slice | as above | 672c659, 3142469 |
+| Slice setup slack, SS, routed | at least 0 | +12.2 ps, `beat_select` into an element buffer entry (was -115.9 ps at 6dad04d); the same on the layout rebuilt at 00f1980 | `signoff run signoff/acl_slice.toml --record` | 672c659, 00f1980 |
+| Slice hold slack, FF, routed | at least 0 | +11.1 ps in `func` and `shift` | as above | 672c659, 00f1980 |
+| Slice slew | at most 0.32 ns | no pin over at any corner, worst 0.286 ns at SS (339 pins over at 6dad04d) | as above | 672c659, 00f1980 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, on the layout rebuilt from an empty build folder at 00f1980 on 6 threads (views equal to the committed ones); static drop VDD 0.19% and VSS 0.15%; port skew 18.4 ps; clock slew 30.5 ps; 32,518 cells at synthesis; power 28.3 mW on the workload (SRAMs an estimate); mutants 96.7% and 95% of the control draw | `signoff run signoff/acl_slice.toml --record` | 00f1980 |
 | Top placed setup, SS, ideal clocks | within 5% of the period (-48 ps) before the tree | func -46.9 ps (TNS -0.315 ns) and func_off -46.9 ps, from the BIST engine's `busy` into the reorder buffer's read enable (-325.4 ps at 6dad04d); these east-band paths move by about 40 ps from one placement to the next | `make top-timing TIMING_MODE=...`, runs/revision2_closure.rst | c91190c |
-| Top clock tree | sign-off's clock items | planned trunk: port skew 45.0 ps (at most 48), worst clock pin slew 43.7 ps at TT (at most 60) after the route ECO's two leaf buffers (114.2 ps at two isolation copies on build `ndr`); 27 of 27 clock items pass | `signoff run signoff/kantele_acl.toml --record` | 8214744 |
-| Top global route | no overflow | 0 overflowed edges (16.70% used); setup -53.0 ps on 11 endpoints and hold met after the repair | build `ndr`, runs/closure_build.rst | 845b64f |
-| Top detailed route | no violation | 0 after 7 iterations (9,973 after the first), 36 minutes on 10 threads | build `ndr` | 845b64f |
-| Top routed timing, extracted | setup and hold at least 0 | after the route ECO, in the stage's sign-off view: setup +11.9 ps at SS in `func` and +9.2 ps in `func_off`, hold +35.0 ps at SS and +4.8 ps at FF in `shift`, no electrical violation; build `ndr` before it read -66.1 ps, -2.3 ps and 39 slew pins, and one repair round took it to -80.8 ps and a worst slew of 1,137 ps (runs/route_eco.rst) | `make top-route-eco`, trial `eco5` | 3b92a0c |
+| Top clock tree | sign-off's clock items | planned trunk: port skew 35.5 ps on `core_clk` at SS (38.8 ps, sign-off's figure over every mode; at most 48), worst clock pin slew 43.8 ps at TT (at most 60); 27 of 27 clock items pass | first top sign-off run (`levels` failed) | 00f1980 |
+| Top global route | no overflow | 0 overflowed edges (16.46% used), 13 minutes | `make top-final`, runs/bist_close_build.rst | 7ea250e |
+| Top detailed route | no violation | 0 after 7 iterations (9,869 after the first), 37 minutes on 12 threads; each route ECO pass again to 0 | as above | 7ea250e |
+| Top routed timing, extracted | setup and hold at least 0 | in the route ECO's sign-off view: setup -66.7 ps at SS before the first pass, +9.8 ps before the third and +16.6 ps after its sizing; shift hold -17.2 ps at FF before the first pass, +4.7 ps before the third; under the flow's own tighter `scan_in` budget the flow reads -77.7 ps at SS after the ECO (not sign-off's constraints) | `make top-route-eco`, runs/bist_close_build.rst | 7ea250e |
 | Top early IR, placed, at peak | at most 2.1% | VDD 1.57%, VSS 1.56%, VDD_SLICE 1.14% on the redesigned grid; 1.96%, 2.17% and 1.71% at 1.25 times peak with the slice's own drop (estimate) | `make ir-estimate`, runs/top_grid.rst | 979ce9f |
-| Top routed IR, static, at peak | at most 2.1% each rail | VDD 1.36%, VSS 1.62%, VDD_SLICE 1.24% on the redesigned grid, on build `ndr` and after its route ECO (2.71% and 3.39% at 6dad04d) | `signoff run signoff/kantele_acl.toml --record` | 8214744 |
-| Top routed setup and hold, sign-off | at least 0 | setup +11.9 ps at SS in `func` (`gen_slice[2].u_iso_enable/stage` into `u_table_seq/answer_data[47]`), +10.4 ps in `func_off`, +5.26 ns in `shift`; hold +5.0 ps at FF in `func` and `func_off`, +4.8 ps in `shift`, +35.0 ps at SS; every slew, capacitance and fanout within its limit (worst slew 317.3 ps at SS) | `signoff run signoff/kantele_acl.toml --record`, build `ndr` with the route ECO `eco5` | 8214744 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (frozen, antenna and record not applicable), 148.1 mW on the workload (SRAMs an estimate), cell area 4,783.3 um2 | `signoff run signoff/kantele_acl.toml --record` | 8214744 |
+| Top routed IR, static, at peak | at most 2.1% each rail | VDD 1.54%, VSS 1.64%, VDD_SLICE 1.24%, with each slice at the 28.31 mW of its own run | first top sign-off run (`levels` failed) | 00f1980 |
+| Top routed setup and hold, sign-off | at least 0 | setup +14.8 ps at SS in `func` and +13.0 ps in `func_off` (`in_tkeep[1]` into `u_ingress/skid_fields[2]`), +5.30 ns in `shift`; hold +3.7 ps at FF in every mode (`u_regs/data[0][25]` into `u_action/command_data[25]`), +20.7 ps at SS in `shift`; every slew, capacitance and fanout within its limit (worst slew 315.9 ps at SS) | first top sign-off run (`levels` failed) | 00f1980 |
+| Top sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 30 of 31 checks passed, `levels` failed only (the slice's report predated rtl/acl_dispatch.sv); 147.9 mW on the workload (SRAMs an estimate), cell area 4,756.0 um2, 572,328 um of wire, drc on 200 windows clean; the rerun was lost with the build folder (runs/bist_close_build.rst). SIGNOFF PASS at 8214744 on the RTL before the mends | `signoff run signoff/kantele_acl.toml --record`, first build | 00f1980 |
 | Off-and-on simulation, final netlists | no unknown, every verdict | no unknown at the outputs or in the 4,143 watched top flops, 156 verdicts match the model (55 bypass, and 64 with seed 2 on build `ndr`); top flops without reset hold power-up values, since the bypass queue's unwritten slots had turned the merge's head flags unknown (runs/off_on_sim.rst) | `make off-on` on the sign-off layouts after the route ECO; seed 2 on build `ndr` | 8214744 |
-| Top flat timing, both levels | at least 0 | setup -8.6 ps at SS in `func` on 4 ingress inputs (`in_tkeep[0]` into `u_ingress/skid_fields[14]`), whose budget's reference register the flat run takes over the slices' registers too, 22 ps later than sign-off's (open); every link path passes; `func_off` +10.4 ps and `shift` pass; hold met in every mode at both corners (+5.0 ps at FF in `func`, +5.4 ps in `shift`) | `make report-flat-timing` on the sign-off layouts | 8214744 |
+| Top flat timing, both levels | at least 0 | first build of the RTL of 7ea250e: setup -7.3 ps at SS in `func` on 19 endpoints (total -69.0 ps, `in_tkeep[1]` into `u_ingress/skid_fields[2]`), the reference register cause of P4 (open); `func_off` +13.0 ps at SS; `shift` passes; hold met in every mode (+3.7 ps at FF in `func`, +20.7 ps at SS in `shift`) | `make report-flat-timing` on the first build's layouts | 7ea250e |
 | Clock report, every register | all registers within 5% of the period (48 ps) | slice 309.2 to 375.5 ps at SS (66.2 ps), top 570.4 to 659.9 ps (89.4 ps), both over the bar (open); the four slice clock pins within 16.4 ps (360.2 to 376.7 ps), the SRAM taps within 8.9 ps | `make report-clocks` on the sign-off layouts | 8214744 |
 | Routed IR at 1.25 times peak | at most 3% on each rail, shared as 2.625% at the top and 0.375% in the slice | top VDD 1.70%, VSS 2.02%, VDD_SLICE 1.56%; slice 0.24% (on VDD_SLICE) and 0.18%; VSS with both levels added 2.20% | `make report-ir` (scripts/ir_margin.py) on both sign-off runs | 8214744 |
-| Top port skew, core_clk | at most 48 ps | 45.0 ps at SS after the route ECO (42.9 ps on build `ndr`) | sign-off | 8214744 |
-| Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass at the top, 22 of 22 at the slice | sign-off of both levels | 8214744, 672c659 |
+| Top port skew, core_clk | at most 48 ps | 35.5 ps at SS in `func` | first top sign-off run (`levels` failed) | 00f1980 |
+| Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass at the top, 22 of 22 at the slice | first top sign-off run (`levels` failed), slice sign-off | 00f1980 |
 | Shift removal, top | at least 0 | no removal path: the scan protocol holds the three resets high through shift, and the shift constraints hold them (doc/integration.rst); constrained passes 26 of 26 | sign-off, build `ndr` | a156ce7 |
 | Memory BIST on the final netlists | every SRAM tested, each planted fault caught | 19 SRAMs, six runs pass: slices On, a stuck bit in one instance of each of the four kinds (only that fail bit sets), slices Off (the 16 slice fail bits set); on the routed top after the route ECO and the signed-off slice | `make bist-sim`, runs/bist_sim.rst | 8214744 |
 | Scan chain description for the tester | every chain, checked | 36 chains written with their ports, lengths and flop order, agreeing with the scan shift simulation (36 chains pass, longest 1,398 flops, 962 s on the routed top after the route ECO) | `make scan-sim`, `make handoff` | 8214744 |
@@ -164,9 +179,10 @@ changed, since the full pass of 6dad04d:
   (runs/route_repair.rst); at the top, where a round made build `ndr`
   worse, a timing ECO stage times every mode as sign-off does and routes
   its changes to 0 violations (runs/route_eco.rst);
-- the top's sign-off: after the route ECO's second pass the top passes
-  every check, SIGNOFF PASS at 8214744 (runs/route_eco.rst), with setup,
-  hold and slew met in every mode and corner and the clock items met;
+- the top's sign-off: after the route ECO's second pass the top passed
+  every check, SIGNOFF PASS at 8214744 (runs/route_eco.rst); the layout of
+  the RTL with six mends, closed by three passes of the same stage, is not
+  signed off (Open, below);
 - the tests (P10): assertions hold the dispatcher's counts and the merge's
   registered flags, armed once a reset has acted;
 - the hand-off: views, a view check, the BIST simulation of the netlists,
@@ -174,11 +190,13 @@ changed, since the full pass of 6dad04d:
   runs/power_table.rst).
 
 Open:
-- The layout of the RTL of 4226322 is built but not signed off: its
-  hand-off views, the sign-off of both levels, the scan shift, four-state,
-  BIST and off-and-on simulations and the reports have not run on it.
-- The bench has no case yet for the five defects mended at 4226322.
-- Flat timing reads -8.6 ps at SS in `func` on four ingress inputs. Their
+- The top of the RTL with six mends (7ea250e) is not signed off. Its first
+  sign-off run failed `levels` only; the rerun was lost with the build
+  folder, and the rebuild from an empty folder had not ended when the work
+  stopped. The off-and-on, clock, IR margin and power reports have not run
+  on that layout; their rows give the layout of 8214744.
+- Flat timing reads -7.3 ps at SS in `func` on 19 ingress endpoints (first
+  build of 7ea250e; -8.6 ps on four at 8214744). Their
   budget counts from the mean clock arrival at the registers, and the flat
   run takes that mean over the slices' registers too, 22 ps later than
   sign-off's. The slice views leave out the derates inside the slice
@@ -186,14 +204,19 @@ Open:
   keeps 30 ps more margin at slice pins in their place, and every link
   path passes flat.
 - The clock report's whole-register spread is 89.4 ps at the top and
-  66.2 ps in the slice, against 48 ps.
+  66.2 ps in the slice at 8214744, against 48 ps.
 - `make signoff` as one command from a clean checkout has not run on this
   code, so the RTL is not frozen again and release 1.0 is not made.
-- The block has 149,031 cells at synthesis (4 x 32,522 + 18,943, the
-  flows' reports), above the customer's 110,000; `PREFIX_ENTRIES` = 20 is
-  the lowest accepted value.
-- Mutants 0, 9, 20 and 26 survive, each without an effect at the ports
+- The block has 148,945 cells at synthesis (4 x 32,522 + 18,857, the
+  flows' reports; sign-off counts 134,097 over both levels), above the
+  customer's 110,000; `PREFIX_ENTRIES` = 20 is the lowest accepted value.
+- Mutants 0, 8, 19 and 25 survive, each without an effect at the ports
   (runs/mutants.rst).
+- The bench's case for the register port's decision under a core reset
+  (`core_reset_at_acknowledge` in `test=reset_single`) passes on the RTL
+  before its mend as well: an RTL simulation resolves the reset at a clock
+  edge to one value, so that defect is held by the structure of the
+  crossing (sign-off's crossings check, 14 of 14) and not by the bench.
 
 ## RTL freeze
 
@@ -210,8 +233,10 @@ source flags, the isolation copies and the dispatcher's count choices), P3
 assertions armed once a reset has acted, since the gate-level runs start
 the top's registers at random values), and once so that Icarus compiles
 the merge (27610cc, no change of function). It changed again at 4226322
-for five defects of the top (runs/rtl_mends_build.rst). The RTL is not
-frozen again until the closure's full pass; the outlines stay as stated.
+for five defects of the top (runs/rtl_mends_build.rst). It changed
+once more at 7ea250e for the dispatcher's BIST close
+(runs/bist_close_build.rst). The RTL is not frozen again until the
+closure's full pass; the outlines stay as stated.
 
 ## Building and testing
 
