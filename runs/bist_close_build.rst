@@ -29,8 +29,39 @@ in committed views and records:
   2,489 violations after its first iteration). The two flows shared 15
   cores, so detailed routing took 109 minutes instead of 37, and each ECO
   pass's routing about an hour. The work stopped with the ECO's second pass
-  still routing, so this rebuild of the top did not reach sign-off, and the
-  top of this RTL is not signed off.
+  still routing; its build folder was kept.
+* The route ECO then went on from its second pass on the kept folder
+  (``make top-final NUM_CORES=12 ROUTE_ECO_START_PASS=2``, 03:56 to 07:20
+  UTC on 30 December, alone on the machine). The checkout's files were
+  dated back to before the build, so that make did not run again the
+  stages whose inputs' content is unchanged (the code of e1b34d7 equals
+  that of 00f1980). Pass 2 again sized 12 gates (+11.2 ps) and added 141
+  hold buffers, routing 2,489, 207, 115 and 0 violations by iteration;
+  pass 3 again sized 3 gates (+16.6 ps) and added 7 hold buffers, routing
+  1,766, 189, 87, 3, 3 and 0. After the ECO the flow reads the figures of
+  the first build (0 electrical violations, hold +3.7 ps at FF). The
+  route ECO's routing took about an hour a pass on this machine even
+  without the slice's flow beside it.
+* Top sign-off on the rebuild (``signoff run signoff/kantele_acl.toml -j 8
+  --record`` at e1b34d7): **SIGNOFF PASS, 31 passed**, in 85 minutes, with
+  the first build's figures: setup +14.8 ps at SS in ``func`` and +13.0 ps
+  in ``func_off``, hold +3.7 ps at FF, worst slew 315.9 ps, port skew
+  35.5 ps, static drop 1.54%, 1.64% and 1.24%, 147.9 mW, 18,850 cells,
+  cell area 4,756.0 um2, 572,328 um of wire, drc clean on 200 windows,
+  gatesim 24 of 24, faults 6 of 6, levels 1 of 1. signoff/pending is empty.
+* On the signed-off layouts: ``make bump-sources`` unchanged; ``make
+  handoff`` wrote every view equal to the committed ones and the view check
+  passes on 25 files; scan shift of the top (36 chains, longest 1,398
+  flops, 1,847 s), four-state of the top (RTL and netlist, 1,000 samples,
+  152 s) and BIST (six runs, 553 s) pass; ``make report-ir`` passes at 1.25
+  times peak (top VDD 1.92%, VSS 2.05%, VDD_SLICE 1.56%; with the slice
+  VDD_SLICE 1.79% and VSS 2.24%); utilization 14.5% of the free area and
+  no SLVT pass; ``make report-clocks`` fails its 48 ps bar as before (top
+  registers 604.8 to 684.2 ps at SS in ``func``, 79.4 ps; slice 66.2 ps;
+  the four slice clock pins 396.0 to 407.7 ps, 11.7 ps). ``make off-on``,
+  ``make report-flat-timing`` and ``make power-table`` had not ended when
+  this record was written and give no figure here. The layout pictures
+  drawn from this build equal the committed ones pixel for pixel.
 * Slice, rebuilt: ``make handoff-files`` wrote its views equal byte for
   byte to views/acl_slice. ``signoff run signoff/acl_slice.toml -j 4
   --record``: SIGNOFF PASS, 29 passed (62 minutes beside the top's route

@@ -91,13 +91,14 @@ The top was built from an empty folder on the RTL of 7ea250e and closed by
 three passes of the route ECO stage (runs/bist_close_build.rst). Its first
 sign-off run at 00f1980 ended SIGNOFF FAIL with 30 checks passed: only
 `levels` failed, since the slice's sign-off report then predated
-rtl/acl_dispatch.sv, one of that run's inputs. The slice was signed off again
-(SIGNOFF PASS), and the top's rerun was lost with its build folder. Both
-levels were then built again from an empty build folder on the code of
-00f1980: the slice signs off (SIGNOFF PASS, 29 passed) and its views equal
-the committed ones byte for byte; the top's rebuild repeated the first build
-stage by stage through the route ECO's first pass and had not ended when
-the work stopped. **The top of the RTL with six mends is not signed off.**
+rtl/acl_dispatch.sv, one of that run's inputs. Both levels were then built
+again from an empty build folder on the code of 00f1980: the slice signs
+off (SIGNOFF PASS, 29 passed) and its views equal the committed ones byte
+for byte. The top's rebuild repeats the first build stage by stage through
+the route ECO's three passes, and **the top of the RTL with six mends signs
+off: SIGNOFF PASS, 31 passed, at e1b34d7** (code of 00f1980), with setup
++14.8 ps at SS in `func` and +13.0 ps in `func_off`, hold +3.7 ps at FF
+and no pin over its slew limit. signoff/pending is empty.
 The route ECO stage and its scripts are those of the layout of 8214744, so
 no earlier ECO script is left out of the build.
 
@@ -118,7 +119,7 @@ again unless the row says so.
 | Verdict latency over n | at most 15 cycles | 15, one cycle more than before for the merge's grant register beside the reorder buffer (doc/specification.rst, Latency) | bench `test=latency` | 00f1980 |
 | Line and branch coverage | 90% each | 99.9% and 99.8% (4 points in constant code not counted) | `make coverage`, and in the top sign-off | 7ea250e, 00f1980 |
 | Mutants caught, top draw | 26 of 30, and 14 of 20 in control | 26 of 30 and 20 of 20; survivors 0, 8, 19 and 25, the four changes explained in runs/mutants.rst | `make mutants`, and in the top sign-off | 7ea250e, 00f1980 |
-| Control outputs known after reset | every one | every one on the RTL and the final netlists of both levels, 600 samples of the slice and 1,000 of the top with its slices; Icarus reads rtl/slice_buffer.sv from a copy with its select after the loop index rewritten, the file itself unchanged (runs/four_state_sim.rst); the slice's netlist is that of 4226322 | `python3 scripts/four_state_sim.py --level kantele_acl`, on the final top | 7ea250e |
+| Control outputs known after reset | every one | every one on the RTL and the final netlists of both levels, 600 samples of the slice and 1,000 of the top with its slices; Icarus reads rtl/slice_buffer.sv from a copy with its select after the loop index rewritten, the file itself unchanged (runs/four_state_sim.rst); on the signed-off layouts of both levels | `python3 scripts/four_state_sim.py --level kantele_acl` on the signed-off top, and `--level acl_slice` on the signed-off slice | e1b34d7 |
 | Slice cells at synthesis | estimate 24,000 | 32,518 by sign-off's size check (32,522 by the flow's report at 72bc689; 31,545 at 6dad04d, of which 10,513 flops), at `PREFIX_ENTRIES` = 20 | slice sign-off | 00f1980 |
 | Top layout of the RTL with six mends | sign-off | built from an empty folder and routed clean, three route ECO passes, 192 minutes on 12 threads (runs/bist_close_build.rst) | `make top-final NUM_CORES=12` | 7ea250e |
 | Top cells at synthesis | estimate 14,000, ceiling 28,000 | 18,850 by sign-off's size check (17,345 logic cells and 4,080 registers); 18,857 by the flow's synthesis report | top sign-off | 00f1980 |
@@ -130,24 +131,24 @@ again unless the row says so.
 | Slice slew | at most 0.32 ns | no pin over at any corner, worst 0.286 ns at SS (339 pins over at 6dad04d) | as above | 672c659, 00f1980 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, on the layout rebuilt from an empty build folder at 00f1980 on 6 threads (views equal to the committed ones); static drop VDD 0.19% and VSS 0.15%; port skew 18.4 ps; clock slew 30.5 ps; 32,518 cells at synthesis; power 28.3 mW on the workload (SRAMs an estimate); mutants 96.7% and 95% of the control draw | `signoff run signoff/acl_slice.toml --record` | 00f1980 |
 | Top placed setup, SS, ideal clocks | within 5% of the period (-48 ps) before the tree | func -46.9 ps (TNS -0.315 ns) and func_off -46.9 ps, from the BIST engine's `busy` into the reorder buffer's read enable (-325.4 ps at 6dad04d); these east-band paths move by about 40 ps from one placement to the next | `make top-timing TIMING_MODE=...`, runs/revision2_closure.rst | c91190c |
-| Top clock tree | sign-off's clock items | planned trunk: port skew 35.5 ps on `core_clk` at SS (38.8 ps, sign-off's figure over every mode; at most 48), worst clock pin slew 43.8 ps at TT (at most 60); 27 of 27 clock items pass | first top sign-off run (`levels` failed) | 00f1980 |
+| Top clock tree | sign-off's clock items | planned trunk: port skew 35.5 ps on `core_clk` at SS (38.8 ps, sign-off's figure over every mode; at most 48), worst clock pin slew 43.8 ps at TT (at most 60); 27 of 27 clock items pass | top sign-off, rebuild (SIGNOFF PASS); `make report-clocks` on the same layout gives the four slice clock pins at 396.0 to 407.7 ps (11.7 ps) | e1b34d7 |
 | Top global route | no overflow | 0 overflowed edges (16.46% used), 13 minutes | `make top-final`, runs/bist_close_build.rst | 7ea250e |
 | Top detailed route | no violation | 0 after 7 iterations (9,869 after the first), 37 minutes on 12 threads; each route ECO pass again to 0 | as above | 7ea250e |
 | Top routed timing, extracted | setup and hold at least 0 | in the route ECO's sign-off view: setup -66.7 ps at SS before the first pass, +9.8 ps before the third and +16.6 ps after its sizing; shift hold -17.2 ps at FF before the first pass, +4.7 ps before the third; under the flow's own tighter `scan_in` budget the flow reads -77.7 ps at SS after the ECO (not sign-off's constraints) | `make top-route-eco`, runs/bist_close_build.rst | 7ea250e |
 | Top early IR, placed, at peak | at most 2.1% | VDD 1.57%, VSS 1.56%, VDD_SLICE 1.14% on the redesigned grid; 1.96%, 2.17% and 1.71% at 1.25 times peak with the slice's own drop (estimate) | `make ir-estimate`, runs/top_grid.rst | 979ce9f |
-| Top routed IR, static, at peak | at most 2.1% each rail | VDD 1.54%, VSS 1.64%, VDD_SLICE 1.24%, with each slice at the 28.31 mW of its own run | first top sign-off run (`levels` failed) | 00f1980 |
-| Top routed setup and hold, sign-off | at least 0 | setup +14.8 ps at SS in `func` and +13.0 ps in `func_off` (`in_tkeep[1]` into `u_ingress/skid_fields[2]`), +5.30 ns in `shift`; hold +3.7 ps at FF in every mode (`u_regs/data[0][25]` into `u_action/command_data[25]`), +20.7 ps at SS in `shift`; every slew, capacitance and fanout within its limit (worst slew 315.9 ps at SS) | first top sign-off run (`levels` failed) | 00f1980 |
-| Top sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 30 of 31 checks passed, `levels` failed only (the slice's report predated rtl/acl_dispatch.sv); 147.9 mW on the workload (SRAMs an estimate), cell area 4,756.0 um2, 572,328 um of wire, drc on 200 windows clean; the rerun was lost with the build folder (runs/bist_close_build.rst). SIGNOFF PASS at 8214744 on the RTL before the mends | `signoff run signoff/kantele_acl.toml --record`, first build | 00f1980 |
+| Top routed IR, static, at peak | at most 2.1% each rail | VDD 1.54%, VSS 1.64%, VDD_SLICE 1.24%, with each slice at the 28.31 mW of its own run | top sign-off, rebuild (SIGNOFF PASS) | e1b34d7 |
+| Top routed setup and hold, sign-off | at least 0 | setup +14.8 ps at SS in `func` and +13.0 ps in `func_off` (`in_tkeep[1]` into `u_ingress/skid_fields[2]`), +5.30 ns in `shift`; hold +3.7 ps at FF in every mode (`u_regs/data[0][25]` into `u_action/command_data[25]`), +20.7 ps at SS in `shift`; every slew, capacitance and fanout within its limit (worst slew 315.9 ps at SS) | top sign-off, rebuild (SIGNOFF PASS) | e1b34d7 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, on the top rebuilt from an empty build folder (three route ECO passes, the same figures as the first build) beside the slice signed off on its own rebuild; 147.9 mW on the workload (SRAMs an estimate), cell area 4,756.0 um2, 572,328 um of wire, drc on 200 windows clean, faults 6 of 6; signoff/pending is empty (runs/bist_close_build.rst). The first build's run failed `levels` only | `signoff run signoff/kantele_acl.toml -j 8 --record` | e1b34d7 |
 | Off-and-on simulation, final netlists | no unknown, every verdict | no unknown at the outputs or in the 4,143 watched top flops, 156 verdicts match the model (55 bypass, and 64 with seed 2 on build `ndr`); top flops without reset hold power-up values, since the bypass queue's unwritten slots had turned the merge's head flags unknown (runs/off_on_sim.rst) | `make off-on` on the sign-off layouts after the route ECO; seed 2 on build `ndr` | 8214744 |
 | Top flat timing, both levels | at least 0 | first build of the RTL of 7ea250e: setup -7.3 ps at SS in `func` on 19 endpoints (total -69.0 ps, `in_tkeep[1]` into `u_ingress/skid_fields[2]`), the reference register cause of P4 (open); `func_off` +13.0 ps at SS; `shift` passes; hold met in every mode (+3.7 ps at FF in `func`, +20.7 ps at SS in `shift`) | `make report-flat-timing` on the first build's layouts | 7ea250e |
-| Clock report, every register | all registers within 5% of the period (48 ps) | slice 309.2 to 375.5 ps at SS (66.2 ps), top 570.4 to 659.9 ps (89.4 ps), both over the bar (open); the four slice clock pins within 16.4 ps (360.2 to 376.7 ps), the SRAM taps within 8.9 ps | `make report-clocks` on the sign-off layouts | 8214744 |
-| Routed IR at 1.25 times peak | at most 3% on each rail, shared as 2.625% at the top and 0.375% in the slice | top VDD 1.70%, VSS 2.02%, VDD_SLICE 1.56%; slice 0.24% (on VDD_SLICE) and 0.18%; VSS with both levels added 2.20% | `make report-ir` (scripts/ir_margin.py) on both sign-off runs | 8214744 |
-| Top port skew, core_clk | at most 48 ps | 35.5 ps at SS in `func` | first top sign-off run (`levels` failed) | 00f1980 |
-| Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass at the top, 22 of 22 at the slice | first top sign-off run (`levels` failed), slice sign-off | 00f1980 |
+| Clock report, every register | all registers within 5% of the period (48 ps) | slice 309.2 to 375.5 ps at SS (66.2 ps), top 604.8 to 684.2 ps (79.4 ps) in `func`, both over the bar (open); the four slice clock pins within 11.7 ps (396.0 to 407.7 ps), the top's SRAM taps within 7.1 ps | `make report-clocks` on the signed-off layouts | e1b34d7 |
+| Routed IR at 1.25 times peak | at most 3% on each rail, shared as 2.625% at the top and 0.375% in the slice | top VDD 1.92%, VSS 2.05%, VDD_SLICE 1.56%; slice 0.24% (on VDD_SLICE) and 0.18%; VDD_SLICE with both levels 1.79%, VSS 2.24% | `make report-ir` (scripts/ir_margin.py) on both sign-off runs | e1b34d7 |
+| Top port skew, core_clk | at most 48 ps | 35.5 ps at SS in `func` | top sign-off, rebuild (SIGNOFF PASS) | e1b34d7 |
+| Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass at the top, 22 of 22 at the slice | top sign-off, rebuild (SIGNOFF PASS), slice sign-off | e1b34d7 |
 | Shift removal, top | at least 0 | no removal path: the scan protocol holds the three resets high through shift, and the shift constraints hold them (doc/integration.rst); constrained passes 26 of 26 | sign-off, build `ndr` | a156ce7 |
-| Memory BIST on the final netlists | every SRAM tested, each planted fault caught | 19 SRAMs, six runs pass: slices On, a stuck bit in one instance of each of the four kinds (only that fail bit sets), slices Off (the 16 slice fail bits set); on the routed top after the route ECO and the signed-off slice | `make bist-sim`, runs/bist_sim.rst | 8214744 |
-| Scan chain description for the tester | every chain, checked | 36 chains written with their ports, lengths and flop order, agreeing with the scan shift simulation (36 chains pass, longest 1,398 flops, 962 s on the routed top after the route ECO) | `make scan-sim`, `make handoff` | 8214744 |
-| Hand-off views | from the routed databases and committed files | every view written from the routed slice and the top after the route ECO; the view check passes on 25 files; the top's Liberty views rewritten (its LEF unchanged) and compared by sign-off (rebuilt passes in the whole run) | `make handoff`, `make check-views`, sign-off | 8214744 |
+| Memory BIST on the final netlists | every SRAM tested, each planted fault caught | 19 SRAMs, six runs pass: slices On, a stuck bit in one instance of each of the four kinds (only that fail bit sets), slices Off (the 16 slice fail bits set); 553 s on the signed-off top and slice | `make bist-sim`, runs/bist_sim.rst | e1b34d7 |
+| Scan chain description for the tester | every chain, checked | 36 chains written with their ports, lengths and flop order, agreeing with the scan shift simulation (36 chains pass, longest 1,398 flops, 1,847 s on the signed-off top) | `make scan-sim`, `make handoff` | e1b34d7 |
+| Hand-off views | from the routed databases and committed files | every view written again from the signed-off slice and top equals the committed one (views of 00f1980); the view check passes on 25 files; sign-off's rebuilt check passes 7 of 7 | `make handoff`, `make check-views`, sign-off | e1b34d7 |
 | Power table for the hand-off | each level at TT, annotated share at least 95% | block 133.73 mW at peak, 132.83 mW typical, 27.02 mW in `func_off`; slice 25.69 and 25.01 mW; every row at least 99.99% annotated (SRAMs an estimate) | `make power-table` on the final netlists, runs/power_table.rst | 3142469 |
 | Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | ran to its end as one command from a clean checkout, 294 minutes on 12 threads; both levels to GDS; slice sign-off FAIL (three stale pending rows; slack and electrical open); top sign-off FAIL (20 passed, drc on 200 windows and gatesim among them; routing and lvs failed only on stale pending rows; slack and constrained failed; ir, clocks, electrical and levels open); scan shift of all 36 chains passes; four-state passes on the RTL and netlists of both levels; off-and-on passes (156 verdicts, 55 bypass, no unknown); flat timing, clock, utilization, Vt and IR at 1.25 times peak reports run, utilization (54.6% and 13.4%) and Vt (no SLVT) passing, flat timing, clock and IR failing; every failed item in signoff/pending | `make signoff` at 6dad04d, runs/revision2_pass.rst | 6dad04d |
 
@@ -181,8 +182,8 @@ changed, since the full pass of 6dad04d:
   its changes to 0 violations (runs/route_eco.rst);
 - the top's sign-off: after the route ECO's second pass the top passed
   every check, SIGNOFF PASS at 8214744 (runs/route_eco.rst); the layout of
-  the RTL with six mends, closed by three passes of the same stage, is not
-  signed off (Open, below);
+  the RTL with six mends, closed by three passes of the same stage, signs
+  off at e1b34d7 (runs/bist_close_build.rst);
 - the tests (P10): assertions hold the dispatcher's counts and the merge's
   registered flags, armed once a reset has acted;
 - the hand-off: views, a view check, the BIST simulation of the netlists,
@@ -190,11 +191,11 @@ changed, since the full pass of 6dad04d:
   runs/power_table.rst).
 
 Open:
-- The top of the RTL with six mends (7ea250e) is not signed off. Its first
-  sign-off run failed `levels` only; the rerun was lost with the build
-  folder, and the rebuild from an empty folder had not ended when the work
-  stopped. The off-and-on, clock, IR margin and power reports have not run
-  on that layout; their rows give the layout of 8214744.
+- Off-and-on, flat timing and the power table had not ended on the
+  signed-off layout when these records were written; their rows give the
+  layout of 8214744 or the first build of 7ea250e.
+- The four slice clock pins spread over 11.7 ps at SS in `func`, against
+  the specification's 10 ps (Clock trees); sign-off's clock items pass.
 - Flat timing reads -7.3 ps at SS in `func` on 19 ingress endpoints (first
   build of 7ea250e; -8.6 ps on four at 8214744). Their
   budget counts from the mean clock arrival at the registers, and the flat
