@@ -58,8 +58,11 @@ in committed views and records:
   VDD_SLICE 1.79% and VSS 2.24%); utilization 14.5% of the free area and
   no SLVT pass; ``make report-clocks`` fails its 48 ps bar as before (top
   registers 604.8 to 684.2 ps at SS in ``func``, 79.4 ps; slice 66.2 ps;
-  the four slice clock pins 396.0 to 407.7 ps, 11.7 ps). ``make off-on``,
-  ``make report-flat-timing`` and ``make power-table`` had not ended when
+  the four slice clock pins 396.0 to 407.7 ps, 11.7 ps). ``make
+  report-flat-timing`` reads the first build's figures: -7.3 ps at SS in
+  ``func`` on 19 ingress endpoints (P4, open), ``func_off`` +13.0 ps,
+  ``shift`` passes, ``func`` at FF passes (setup +241.4 ps); its other
+  corners had not ended. ``make off-on`` and ``make power-table`` had not ended when
   this record was written and give no figure here. The layout pictures
   drawn from this build equal the committed ones pixel for pixel.
 * Slice, rebuilt: ``make handoff-files`` wrote its views equal byte for
