@@ -62,7 +62,7 @@ in committed views and records:
   report-flat-timing`` reads the first build's figures: -7.3 ps at SS in
   ``func`` on 19 ingress endpoints (P4, open), ``func_off`` +13.0 ps,
   ``shift`` passes, ``func`` at FF passes (setup +241.4 ps); its other
-  corners had not ended. ``make off-on`` and ``make power-table`` had not ended when
+  corners had not ended. ``make off-on`` passes (156 verdicts, 55 bypass, no unknown in 4,151 watched top flops, 2,528 s). ``make power-table`` had not been rerun after the IR report when
   this record was written and give no figure here. The layout pictures
   drawn from this build equal the committed ones pixel for pixel.
 * Slice, rebuilt: ``make handoff-files`` wrote its views equal byte for

@@ -139,7 +139,7 @@ again unless the row says so.
 | Top routed IR, static, at peak | at most 2.1% each rail | VDD 1.54%, VSS 1.64%, VDD_SLICE 1.24%, with each slice at the 28.31 mW of its own run | top sign-off, rebuild (SIGNOFF PASS) | e1b34d7 |
 | Top routed setup and hold, sign-off | at least 0 | setup +14.8 ps at SS in `func` and +13.0 ps in `func_off` (`in_tkeep[1]` into `u_ingress/skid_fields[2]`), +5.30 ns in `shift`; hold +3.7 ps at FF in every mode (`u_regs/data[0][25]` into `u_action/command_data[25]`), +20.7 ps at SS in `shift`; every slew, capacitance and fanout within its limit (worst slew 315.9 ps at SS) | top sign-off, rebuild (SIGNOFF PASS) | e1b34d7 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, on the top rebuilt from an empty build folder (three route ECO passes, the same figures as the first build) beside the slice signed off on its own rebuild; 147.9 mW on the workload (SRAMs an estimate), cell area 4,756.0 um2, 572,328 um of wire, drc on 200 windows clean, faults 6 of 6; signoff/pending is empty (runs/bist_close_build.rst). The first build's run failed `levels` only | `signoff run signoff/kantele_acl.toml -j 8 --record` | e1b34d7 |
-| Off-and-on simulation, final netlists | no unknown, every verdict | no unknown at the outputs or in the 4,143 watched top flops, 156 verdicts match the model (55 bypass, and 64 with seed 2 on build `ndr`); top flops without reset hold power-up values, since the bypass queue's unwritten slots had turned the merge's head flags unknown (runs/off_on_sim.rst) | `make off-on` on the sign-off layouts after the route ECO; seed 2 on build `ndr` | 8214744 |
+| Off-and-on simulation, final netlists | no unknown, every verdict | no unknown at the outputs or in the 4,151 watched top flops, 156 verdicts match the model (55 bypass), 2,528 s; top flops without reset hold power-up values (runs/off_on_sim.rst) | `make off-on` on the signed-off layouts | e1b34d7 |
 | Top flat timing, both levels | at least 0 | signed-off rebuild, the same as the first build of 7ea250e: setup -7.3 ps at SS in `func` on 19 endpoints (total -69.0 ps, `in_tkeep[1]` into `u_ingress/skid_fields[2]`), the reference register cause of P4 (open); `func_off` +13.0 ps at SS; `shift` passes; hold met in every mode (+3.7 ps at FF in `func`, +20.7 ps at SS in `shift`) | `make report-flat-timing` on the signed-off layouts (`func` and `func_off` at SS, `shift` at SS, `func` at FF read; the remaining corners had not ended) | e1b34d7 |
 | Clock report, every register | all registers within 5% of the period (48 ps) | slice 309.2 to 375.5 ps at SS (66.2 ps), top 604.8 to 684.2 ps (79.4 ps) in `func`, both over the bar (open); the four slice clock pins within 11.7 ps (396.0 to 407.7 ps), the top's SRAM taps within 7.1 ps | `make report-clocks` on the signed-off layouts | e1b34d7 |
 | Routed IR at 1.25 times peak | at most 3% on each rail, shared as 2.625% at the top and 0.375% in the slice | top VDD 1.92%, VSS 2.05%, VDD_SLICE 1.56%; slice 0.24% (on VDD_SLICE) and 0.18%; VDD_SLICE with both levels 1.79%, VSS 2.24% | `make report-ir` (scripts/ir_margin.py) on both sign-off runs | e1b34d7 |
@@ -191,8 +191,8 @@ changed, since the full pass of 6dad04d:
   runs/power_table.rst).
 
 Open:
-- Off-and-on and the power table had not ended on the signed-off layout
-  when these records were written; their rows give the layout of 8214744.
+- The power table has not been rerun on the signed-off layout; its row
+  gives the layout of 8214744.
 - The four slice clock pins spread over 11.7 ps at SS in `func`, against
   the specification's 10 ps (Clock trees); sign-off's clock items pass.
 - Flat timing reads -7.3 ps at SS in `func` on 19 ingress endpoints (signed-off
