@@ -222,9 +222,9 @@ Malformed packets
        with ``truncated`` if it is incomplete. After a BIST start the close
        stays in force until the run ends: a packet that opens from words
        taken before ``in_tready`` falls is closed in the next cycle, with
-       ``truncated`` if it is incomplete, and its later words, which arrive
-       after the run, are discarded and set ERRORS.stray. The run therefore
-       always ends.
+       ``truncated`` if it is incomplete, and its later words, whether the
+       ingress still holds them or they arrive after the run, are discarded
+       and set ERRORS.stray. The run therefore always ends.
    * - A word without a first flag arrives while no packet is open
        (overlong packet, or words after a close)
      - The word is discarded and ERRORS.stray is set. No verdict is issued

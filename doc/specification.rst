@@ -147,10 +147,10 @@ controller raises it. A packet whose first word is taken in that cycle can
 still go to a slice, and it is closed in the next cycle, with ``truncated``
 if it is incomplete. From a BIST start the registered BIST busy keeps the
 close in force until the run ends. The ingress still takes beats until
-``in_tready`` falls, and no later word of a packet that opens from them can
-arrive before the run ends, so such a packet, which takes the bypass, is
-closed in the cycle after it opens. The run's wait for an idle block then
-always ends.
+``in_tready`` falls. A packet that opens from them takes the bypass and is
+closed in the cycle after it opens, and its later words, whether the ingress
+still holds them or they arrive after the run, are discarded. The run's wait
+for an idle block then always ends.
 
 Packet queues and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -328,8 +328,8 @@ module acl_dispatch
   // Power-off and a BIST start close the open packet ahead of the beat
   // While BIST runs, the close stays in force: the ingress still takes
   // beats until in_tready falls, and a packet that opens from them is
-  // closed in the next cycle, since no other word of it can arrive before
-  // the run ends.
+  // closed in the next cycle; its later words, held by the ingress or
+  // arriving after the run, are discarded.
   assign close_now = close_seen | bist_seen;
   assign open_active = open & ~close_now;
 
