@@ -232,6 +232,61 @@ and 25 in this draw.
            note: survivor 19 (all): rtl/acl_enable_stage.sv:17: gen_slice[3].u_clk_enable.stage stuck at 1
            note: survivor 25 (all): rtl/scan_out_gate.sv:168: gen_slice[0].u_clk_enable.scan_mode stuck at 1 at pin B of u_scan_out.u_and_22
 
+Slice draw
+----------
+
+The slice's own sign-off (``signoff run signoff/acl_slice.toml``) draws 30
+mutants over the slice and 20 in its control logic, inserted in
+``dut.u_slice0`` under the top's bench. At 14a7a8e (``-j 8``, 1,910 s for
+the mutants check) it caught 29 of 30 and 19 of 20, the same survivors as the
+slice's sign-off runs at 672c659 and 00f1980:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 1910 s
+           note: survivor 18 (all): rtl/slice_lookup.sv:148: u_lookup.s2_element stuck at 1 in 's2_element | (s2_command & (table_code == TABLE_COMBINATION))', in the logic of u_bist.combination_ce
+           note: survivor 102 (control): rtl/prefix_table.sv:30: u_bist.u_engine.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_prefix.entry_class
+
+The two changes were read in the RTL and in the mutated netlist of that run
+(build/signoff/acl_slice/mutants/mutated.v). Neither was given a new test,
+and neither was proved; the reasons are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Effect at the ports
+     - Answer
+   * - 18
+     - The combination table's chip enable is held on: the table is read
+       in every cycle, at ``index`` when no element is in stage 2
+     - None found. Each read's data is taken only in the cycle after it:
+       by ``result_priority`` and ``result_rule``, which the slice uses
+       only with ``result_element``, or by ``rsp_data`` in the cycle of
+       ``s3_read``, which a command read of that table enables already.
+       While BIST runs, ``slice_bist`` drives the SRAM's enable
+       itself. Only the SRAM's power changes. It is the same kind of
+       change as revision 1's action bank chip enable below.
+     - None in a bench, which sees the ports.
+   * - 102
+     - Entry 19's class write is not gated by ``rst_n``. In the netlist,
+       the write enable of ``entry_class[19]`` is ``(rst_n | 1) & write &
+       (index == 19)``; the reset of that entry is unchanged
+     - None in a reachable state. The entry takes a write in a reset
+       cycle only when ``table_write`` (a register of
+       ``slice_context``, cleared by the same reset) is high at that
+       edge, that is in the first cycle of a reset. The reset holds for
+       more cycles than that (the minimum reset lengths of the interface,
+       and the Off and Reset states of the power controller, through
+       which every slice reset passes), and each later cycle clears the
+       entry again. The power-cycle check of run ``table_traffic``
+       (``check_prefix_table`` after ``power_off`` and ``power_on``)
+       passes with the mutant in (seed 5, repeated by hand with
+       ``+signoff_mutant=102``).
+     - None. Only a reset of one cycle would show it, which the interface
+       does not allow.
+
 Revision 1
 ----------
 
