@@ -313,9 +313,13 @@ their best figure and what limits it.
        passes flat. Flat timing still reads -8.6 ps at SS in ``func`` on
        four ingress inputs, whose budget counts from a mean arrival that
        the flat run takes over the slices' registers too (22 ps later),
-       and passes every other mode and corner.
+       and passes every other mode and corner. On the signed-off layout
+       of the RTL with six mends (e1b34d7) it reads -7.3 ps at SS in
+       ``func`` on 19 ingress endpoints (``in_tkeep[1]`` into
+       ``u_ingress/skid_fields[2]``), from the same cause; ``func_off``
+       and ``shift`` at SS and every mode at FF pass.
      - ``make report-flat-timing`` on the sign-off layout at 8214744,
-       runs/route_eco.rst
+       runs/route_eco.rst; the same at e1b34d7, runs/bist_close_build.rst
    * - P5
      - partly closed
      - Top core registers at 1,022 to 1,272 ps of insertion at SS (skew
@@ -332,9 +336,14 @@ their best figure and what limits it.
        (port skew 45.0 ps, clock pin slew 43.7 ps at TT). The project's
        clock report still holds every register to 48 ps, and the top's
        core registers spread from 570.4 to 659.9 ps at SS (89.4 ps), the
-       slice's over 66.2 ps, so that bar is open at both levels.
-     - sign-off's clocks check at 8214744 (27 of 27 items); ``make
-       report-clocks`` on the same layout
+       slice's over 66.2 ps, so that bar is open at both levels. On the
+       signed-off layout of e1b34d7 sign-off's clock items all pass (port
+       skew 35.5 ps, clock pin slew 43.8 ps at TT); the top's registers
+       spread from 604.8 to 684.2 ps (79.4 ps), and the four slice clock
+       pins from 396.0 to 407.7 ps (11.7 ps, against 10 ps in the
+       specification's Clock trees).
+     - sign-off's clocks check at 8214744 and e1b34d7 (27 of 27 items);
+       ``make report-clocks`` on the same layouts
    * - P6
      - closed
      - 294 slew pins at SS, the worst at the scan enable spine and on the
@@ -346,8 +355,11 @@ their best figure and what limits it.
        channels, and its second pass the last link trunk net
        (``beat_link_branch_14/A``, 322.6 ps after the first). No pin is
        over its slew or capacitance limit at any corner in any mode, the
-       worst at 317.3 ps against 320 at SS (``wire11948/A``).
-     - sign-off's electrical check at 8214744, runs/route_eco.rst
+       worst at 317.3 ps against 320 at SS (``wire11948/A``). On the
+       signed-off layout of e1b34d7 the worst is 315.9 ps at SS
+       (``u_beat_link/command_data_seen[45]`` D pin).
+     - sign-off's electrical check at 8214744 (runs/route_eco.rst) and
+       e1b34d7 (runs/bist_close_build.rst)
    * - P7
      - closed
      - Shift removal -229.2 ps at ``u_verdict_reset`` from ``core_rst_n``,
@@ -364,7 +376,8 @@ their best figure and what limits it.
        functional setup pays for them, and shift hold then passes at every
        corner.
      - ``scripts/scan_shift_sim.py`` (fails with ``--reset-pulse``),
-       sign-off at 9741aa1 and 8214744 (runs/route_eco.rst)
+       sign-off at 9741aa1 and 8214744 (runs/route_eco.rst) and e1b34d7
+       (runs/bist_close_build.rst)
    * - P8
      - closed at peak
      - Static drop at peak VDD 2.71% and VSS 3.39% against 2.1%: the
@@ -373,9 +386,12 @@ their best figure and what limits it.
      - M8 and M9 straps every 3.125 um over the whole die, VDD straps
        across the slices every 25 um, dense straps over each SRAM. The
        routed top of build ``ndr`` reads VDD 1.36%, VSS 1.62% and
-       VDD_SLICE 1.24% at peak, and the same after its route ECO.
-     - sign-off's ir check of build ``ndr``; ``make report-ir`` for 1.25
-       times peak
+       VDD_SLICE 1.24% at peak, and the same after its route ECO. The
+       signed-off layout of e1b34d7 reads 1.54%, 1.64% and 1.24% at peak,
+       and at 1.25 times peak with the slice's own drop 1.92% on VDD,
+       2.24% on VSS and 1.79% on VDD_SLICE.
+     - sign-off's ir check of build ``ndr`` and at e1b34d7; ``make
+       report-ir`` for 1.25 times peak
    * - P9
      - closed; at the top the round is off and an ECO stage takes its
        place
@@ -397,9 +413,12 @@ their best figure and what limits it.
        sizes 27 gates on the paths still short of setup, with 30 ps more margin at slice pins, buffers the last
        slew pin and delays 55 shift pins under the hold margin. Each pass
        routes its changed nets to 0 violations (9,182 and 2,789 after the
-       first iteration). The top then signs off.
+       first iteration). The top then signs off. The layout of the RTL
+       with six mends takes three passes (12 and 3 gates sized in the
+       second and third) and signs off at e1b34d7.
      - runs/route_repair.rst, runs/route_eco.rst, ``signoff run
-       signoff/kantele_acl.toml --record`` at 8214744 (SIGNOFF PASS)
+       signoff/kantele_acl.toml --record`` at 8214744 and e1b34d7
+       (SIGNOFF PASS, runs/bist_close_build.rst)
    * - P10
      - partly closed
      - Mutant 17 (slice 3's clock enable copy stuck at 1) survives, and the

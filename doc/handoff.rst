@@ -254,12 +254,13 @@ project as the fault ``view_pin_renamed`` of ``signoff/kantele_acl.toml``.
 Known limits
 ------------
 
-The views in ``views/`` come from the signed-off slice (sign-off at
-672c659) and from the routed top on its views after the route ECO (build
-``ndr`` with trial ``eco5``, signed off at 8214744). They are not a
-release build: ``make signoff`` has not run from a clean checkout on this
-code, and flat timing and the clock report are open (``README.md``,
-Targets and results, and ``runs/route_eco.rst``).
+The views in ``views/`` come from the signed-off slice and from the
+routed top of the RTL with six mends after the route ECO's three passes
+(written at 00f1980). ``make handoff`` on the layouts signed off at
+e1b34d7 writes every view again equal to the committed one. They are not
+a release build: ``make signoff`` has not run from a clean checkout on
+this code, and flat timing and the clock report are open (``README.md``,
+Targets and results, and ``runs/bist_close_build.rst``).
 
 * The block's timing views model ``func`` only. ``scan_out`` has no arc,
   since ``scan_mode`` holds it low there. Time ``func_off`` and ``shift``
@@ -268,18 +269,17 @@ Targets and results, and ``runs/route_eco.rst``).
   the SRAM cells of the layouts are empty.
 * One SPEF of each level serves every corner.
 * The power table (``make power-table``, runs/power_table.rst) has run on
-  the final netlists of these views: the block reads 133.73 mW at peak,
-  132.83 mW on the typical workload and 27.02 mW in ``func_off``, the slice
+  the final netlists of these views: the block reads 133.41 mW at peak,
+  132.38 mW on the typical workload and 26.75 mW in ``func_off``, the slice
   25.69 and 25.01 mW, at TT with the SRAMs as estimates. Power and static
   drop below come from the sign-off runs.
 
 Figures
 -------
 
-These figures come from ``make handoff`` on the signed-off slice and on
-the top after the route ECO (runs/route_eco.rst), run at 3b92a0c with the
-block's Liberty views rewritten in 8214744. The manifest of that run gives each
-file's size and time.
+These figures come from ``make handoff`` on the layouts of both levels
+signed off at e1b34d7 (runs/bist_close_build.rst). The manifest of that
+run gives each file's size and time.
 
 .. list-table::
    :header-rows: 1
@@ -300,10 +300,10 @@ file's size and time.
      - 142.34 to 177.34 um, 0 to 35 um
      -
    * - Layout
-     - 147.9 MB
+     - 147.1 MB
      - 86.3 MB
    * - Netlist, SPEF
-     - 5.4 MB, 59.3 MB
+     - 5.4 MB, 57.9 MB
      - 7.2 MB, 104.1 MB
    * - ``make check-views``
      - 25 files agree
@@ -316,17 +316,17 @@ off.
    :header-rows: 1
 
    * - Figure
-     - Block (after the route ECO, 8214744)
-     - Slice (672c659)
+     - Block (e1b34d7, 14a7a8e)
+     - Slice (00f1980, 14a7a8e)
    * - Setup slack at SS
-     - +11.9 ps in ``func``, +10.4 ps in ``func_off``
+     - +14.8 ps in ``func``, +13.0 ps in ``func_off``
      - +12.2 ps
    * - Hold slack at FF
-     - +5.0 ps in ``func``, +4.8 ps in ``shift``
+     - +3.7 ps in ``func``, ``func_off`` and ``shift``
      - +11.1 ps
    * - Static IR drop at peak
-     - ``VDD`` 1.36%, ``VSS`` 1.62%, ``VDD_SLICE`` 1.24%
+     - ``VDD`` 1.54%, ``VSS`` 1.64%, ``VDD_SLICE`` 1.24%
      - ``VDD`` 0.19%, ``VSS`` 0.15%
    * - Power on the workload at TT (estimate)
-     - 148.1 mW
+     - 147.9 mW
      - 28.3 mW

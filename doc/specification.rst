@@ -976,23 +976,24 @@ core tree's in shift and at the register port's crossings.
    * - slice, ``core_clk`` pin to its port registers
      - about 345 ps, port registers within 48 ps of their mean (5% of the
        period)
-     - 344.2 ps mean, port skew 18.4 ps (the slice's sign-off at 672c659)
+     - 344.2 ps mean, port skew 18.4 ps (the slice's sign-off at 672c659,
+       and the same on its rebuild signed off at 00f1980)
    * - top, ``core_clk`` port to the top's port registers
      - the slices' registers (a slice's pin plus its own tree), port
        registers within 48 ps of their mean, every leaf within half a
        BUFx12 step of the latest
-     - 608.2 ps mean, port skew 45.0 ps (the top's sign-off after the
-       route ECO at 8214744, runs/route_eco.rst; 607.9 ps and 42.9 ps on
-       build ``ndr`` before it)
+     - 637.8 ps mean, port skew 35.5 ps (the top's sign-off at e1b34d7,
+       runs/bist_close_build.rst; 608.2 ps and 45.0 ps at 8214744)
    * - top, ``core_clk`` port to the four slice clock pins
      - within 10 ps of each other
-     - 360.2 to 376.7 ps (16.4 ps, ``make report-clocks`` at 8214744)
+     - 396.0 to 407.7 ps (11.7 ps, over the bound; ``make report-clocks``
+       at e1b34d7)
    * - ``cfg_clk`` and ``tck`` port registers
      - within 5% of their periods (200 ps and 500 ps) of their mean
-     - port skew 2.2 ps and 1.1 ps
+     - port skew 1.3 ps and 1.7 ps (sign-off at e1b34d7)
 
 The top's tree reaches every register clock pin within 60 ps of slew at TT
-(43.7 ps at worst). On build ``ndr`` one leaf net reached the two isolation
+(43.8 ps at worst at e1b34d7). On build ``ndr`` one leaf net reached the two isolation
 copies of the east strip over 167 um (114.2 ps), and the route ECO gives
 each a leaf buffer halfway along its wire.
 
