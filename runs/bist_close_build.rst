@@ -61,9 +61,11 @@ in committed views and records:
   the four slice clock pins 396.0 to 407.7 ps, 11.7 ps). ``make
   report-flat-timing`` reads the first build's figures: -7.3 ps at SS in
   ``func`` on 19 ingress endpoints (P4, open), ``func_off`` +13.0 ps,
-  ``shift`` passes, ``func`` at FF passes (setup +241.4 ps); its other
-  corners had not ended. ``make off-on`` passes (156 verdicts, 55 bypass, no unknown in 4,151 watched top flops, 2,528 s). ``make power-table`` had not been rerun after the IR report when
-  this record was written and give no figure here. The layout pictures
+  ``shift`` passes at SS and FF, ``func`` and ``func_off`` at FF pass
+  (setup +241.4 ps and +265.2 ps, hold +3.7 ps); all six runs ended, in
+  1,591 s. ``make off-on`` passes (156 verdicts, 55 bypass, no unknown in 4,151 watched top flops, 2,528 s). ``make power-table``, run after the sign-off of 14a7a8e, gives the
+  block 133.41 mW at peak, 132.38 mW typical and 26.75 mW in ``func_off``
+  (runs/power_table.rst). The layout pictures
   drawn from this build equal the committed ones pixel for pixel.
 * Slice, rebuilt: ``make handoff-files`` wrote its views equal byte for
   byte to views/acl_slice. ``signoff run signoff/acl_slice.toml -j 4
@@ -72,6 +74,16 @@ in committed views and records:
   hold +11.1 ps, 28.31 mW). Scan shift of the slice (8 chains, longest
   1,398 flops, 446 s) and four-state of the slice (RTL and netlist, 600
   samples) pass.
+
+* Both levels signed off again at 14a7a8e, whose only change to the
+  inputs of either run is one comment of rtl/acl_dispatch.sv (no logic
+  change), on the same build folder and layouts: ``signoff run
+  signoff/acl_slice.toml -j 8 --record`` SIGNOFF PASS, 29 passed, in 32
+  minutes (mutants 29 of 30 and 19 of 20, survivors 18 and 102,
+  runs/mutants.rst); then ``signoff run signoff/kantele_acl.toml -j 8
+  --record`` SIGNOFF PASS, 31 passed, in 82 minutes (mutants 26 of 30 and
+  20 of 20, survivors 0, 8, 19 and 25; drc on 200 windows clean; faults 6
+  of 6; levels 1 of 1). Neither run changed a figure in runs/signoff.csv.
 
 Top
 ---

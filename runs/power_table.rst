@@ -493,6 +493,63 @@ table is that of the sign-off runs: ``VDD`` 1.363%, ``VSS`` 1.616% and
 in the slice, and 1.704%, 2.204% and 1.792% with both levels at 1.25 times
 peak.
 
+Top of the RTL with six mends
+-----------------------------
+
+``make power-table POWER_THREADS=3`` at 14a7a8e, on the final netlists of
+both levels signed off at e1b34d7 and again at 14a7a8e
+(runs/bist_close_build.rst), after both sign-off runs. It took 7.6 minutes: the simulation model and the three
+activity files of an earlier run of the same command on these netlists
+were reused, which the script allows only for the same netlists, sources
+and command. Every row has at least 99.99% of its pins annotated.
+
+.. list-table:: Power at TT (mW), final netlists of e1b34d7
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Workload
+     - Cells
+     - SRAMs by Liberty (estimate)
+     - Total
+   * - ``kantele_acl``
+     - ``func``
+     - peak
+     - 75.02
+     - 58.39
+     - 133.41
+   * - ``kantele_acl``
+     - ``func``
+     - typical
+     - 73.90
+     - 58.48
+     - 132.38
+   * - ``kantele_acl``
+     - ``func_off``
+     - off period
+     - 15.17
+     - 11.58
+     - 26.75
+   * - ``acl_slice``
+     - ``func``
+     - peak
+     - 13.96
+     - 11.72
+     - 25.69
+   * - ``acl_slice``
+     - ``func``
+     - typical
+     - 13.27
+     - 11.74
+     - 25.01
+
+The top's rows read 0.3 to 0.5 mW below those of 8214744, all in cells;
+the slice rows are unchanged. The static drop in the table is that of the
+sign-off runs: ``VDD`` 1.537%, ``VSS`` 1.642% and ``VDD_SLICE`` 1.245% at
+the top's peak, ``VDD`` 0.189% and ``VSS`` 0.147% in the slice, and
+1.921%, 2.237% and 1.792% with both levels at 1.25 times peak (``make
+report-ir`` on the same layouts after their sign-off at e1b34d7).
+
 What is estimated or not run
 ----------------------------
 

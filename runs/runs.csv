@@ -93,3 +93,4 @@ eco4,kantele_acl,signoff,9.2,0,5.0,0,0,4782.9,signoff run --record at 3a2ee96: S
 eco5,kantele_acl,signoff,10.4,0,4.8,0,0,4783.3,signoff run --record at 8214744: SIGNOFF PASS (31 passed); second pass with 30 ps more margin at slice pins sized 27 gates; flat -8.6 ps on ingress inputs (reference register moved by the slices' registers); every link path passes flat (route_eco.rst)
 mends,kantele_acl,route_eco,11.0,,5.3,0,0,,RTL of 4226322; three route ECO passes in the stage's sign-off view; not signed off (rtl_mends_build.rst)
 bistclose,kantele_acl,signoff,13.0,0,3.7,0,0,4756.0,signoff run --record at e1b34d7 on the rebuild: SIGNOFF PASS (31 passed); first build's run at 00f1980 failed levels only (bist_close_build.rst)
+bistclose,kantele_acl,signoff,13.0,0,3.7,0,0,4756.0,signoff run --record at 14a7a8e on the same layouts after a comment-only RTL change: SIGNOFF PASS (31 passed) after the slice's SIGNOFF PASS (29 passed); same figures (bist_close_build.rst)

@@ -99,6 +99,11 @@ the route ECO's three passes, and **the top of the RTL with six mends signs
 off: SIGNOFF PASS, 31 passed, at e1b34d7** (code of 00f1980), with setup
 +14.8 ps at SS in `func` and +13.0 ps in `func_off`, hold +3.7 ps at FF
 and no pin over its slew limit. signoff/pending is empty.
+At 14a7a8e one comment of rtl/acl_dispatch.sv changed, with no logic
+change, and both levels were signed off again on the same layouts: the
+slice SIGNOFF PASS, 29 passed (32 minutes on 8 threads), then the top
+SIGNOFF PASS, 31 passed (82 minutes on 8 threads), every figure in
+runs/signoff.csv unchanged.
 The route ECO stage and its scripts are those of the layout of 8214744, so
 no earlier ECO script is left out of the build.
 
@@ -129,7 +134,7 @@ again unless the row says so.
 | Slice setup slack, SS, routed | at least 0 | +12.2 ps, `beat_select` into an element buffer entry (was -115.9 ps at 6dad04d); the same on the layout rebuilt at 00f1980 | `signoff run signoff/acl_slice.toml --record` | 672c659, 00f1980 |
 | Slice hold slack, FF, routed | at least 0 | +11.1 ps in `func` and `shift` | as above | 672c659, 00f1980 |
 | Slice slew | at most 0.32 ns | no pin over at any corner, worst 0.286 ns at SS (339 pins over at 6dad04d) | as above | 672c659, 00f1980 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, on the layout rebuilt from an empty build folder at 00f1980 on 6 threads (views equal to the committed ones); static drop VDD 0.19% and VSS 0.15%; port skew 18.4 ps; clock slew 30.5 ps; 32,518 cells at synthesis; power 28.3 mW on the workload (SRAMs an estimate); mutants 96.7% and 95% of the control draw | `signoff run signoff/acl_slice.toml --record` | 00f1980 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, on the layout rebuilt from an empty build folder at 00f1980 on 6 threads (views equal to the committed ones); static drop VDD 0.19% and VSS 0.15%; port skew 18.4 ps; clock slew 30.5 ps; 32,518 cells at synthesis; power 28.3 mW on the workload (SRAMs an estimate); mutants 96.7% and 95% of the control draw (survivors 18 and 102, runs/mutants.rst); again SIGNOFF PASS at 14a7a8e on the same layout, the same figures | `signoff run signoff/acl_slice.toml --record` | 00f1980, 14a7a8e |
 | Top placed setup, SS, ideal clocks | within 5% of the period (-48 ps) before the tree | func -46.9 ps (TNS -0.315 ns) and func_off -46.9 ps, from the BIST engine's `busy` into the reorder buffer's read enable (-325.4 ps at 6dad04d); these east-band paths move by about 40 ps from one placement to the next | `make top-timing TIMING_MODE=...`, runs/revision2_closure.rst | c91190c |
 | Top clock tree | sign-off's clock items | planned trunk: port skew 35.5 ps on `core_clk` at SS (38.8 ps, sign-off's figure over every mode; at most 48), worst clock pin slew 43.8 ps at TT (at most 60); 27 of 27 clock items pass | top sign-off, rebuild (SIGNOFF PASS); `make report-clocks` on the same layout gives the four slice clock pins at 396.0 to 407.7 ps (11.7 ps) | e1b34d7 |
 | Top global route | no overflow | 0 overflowed edges (16.46% used), 13 minutes | `make top-final`, runs/bist_close_build.rst | 7ea250e |
@@ -138,9 +143,9 @@ again unless the row says so.
 | Top early IR, placed, at peak | at most 2.1% | VDD 1.57%, VSS 1.56%, VDD_SLICE 1.14% on the redesigned grid; 1.96%, 2.17% and 1.71% at 1.25 times peak with the slice's own drop (estimate) | `make ir-estimate`, runs/top_grid.rst | 979ce9f |
 | Top routed IR, static, at peak | at most 2.1% each rail | VDD 1.54%, VSS 1.64%, VDD_SLICE 1.24%, with each slice at the 28.31 mW of its own run | top sign-off, rebuild (SIGNOFF PASS) | e1b34d7 |
 | Top routed setup and hold, sign-off | at least 0 | setup +14.8 ps at SS in `func` and +13.0 ps in `func_off` (`in_tkeep[1]` into `u_ingress/skid_fields[2]`), +5.30 ns in `shift`; hold +3.7 ps at FF in every mode (`u_regs/data[0][25]` into `u_action/command_data[25]`), +20.7 ps at SS in `shift`; every slew, capacitance and fanout within its limit (worst slew 315.9 ps at SS) | top sign-off, rebuild (SIGNOFF PASS) | e1b34d7 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, on the top rebuilt from an empty build folder (three route ECO passes, the same figures as the first build) beside the slice signed off on its own rebuild; 147.9 mW on the workload (SRAMs an estimate), cell area 4,756.0 um2, 572,328 um of wire, drc on 200 windows clean, faults 6 of 6; signoff/pending is empty (runs/bist_close_build.rst). The first build's run failed `levels` only | `signoff run signoff/kantele_acl.toml -j 8 --record` | e1b34d7 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, on the top rebuilt from an empty build folder (three route ECO passes, the same figures as the first build) beside the slice signed off on its own rebuild; 147.9 mW on the workload (SRAMs an estimate), cell area 4,756.0 um2, 572,328 um of wire, drc on 200 windows clean, faults 6 of 6; signoff/pending is empty (runs/bist_close_build.rst). The first build's run failed `levels` only. Again SIGNOFF PASS, 31 passed, at 14a7a8e on the same layouts, the same figures | `signoff run signoff/kantele_acl.toml -j 8 --record` | e1b34d7, 14a7a8e |
 | Off-and-on simulation, final netlists | no unknown, every verdict | no unknown at the outputs or in the 4,151 watched top flops, 156 verdicts match the model (55 bypass), 2,528 s; top flops without reset hold power-up values (runs/off_on_sim.rst) | `make off-on` on the signed-off layouts | e1b34d7 |
-| Top flat timing, both levels | at least 0 | signed-off rebuild, the same as the first build of 7ea250e: setup -7.3 ps at SS in `func` on 19 endpoints (total -69.0 ps, `in_tkeep[1]` into `u_ingress/skid_fields[2]`), the reference register cause of P4 (open); `func_off` +13.0 ps at SS; `shift` passes; hold met in every mode (+3.7 ps at FF in `func`, +20.7 ps at SS in `shift`) | `make report-flat-timing` on the signed-off layouts (`func` and `func_off` at SS, `shift` at SS, `func` at FF read; the remaining corners had not ended) | e1b34d7 |
+| Top flat timing, both levels | at least 0 | signed-off rebuild, the same as the first build of 7ea250e: setup -7.3 ps at SS in `func` on 19 endpoints (total -69.0 ps, `in_tkeep[1]` into `u_ingress/skid_fields[2]`), the reference register cause of P4 (open); `func_off` +13.0 ps at SS; `shift` passes; at FF setup +241.4 ps in `func` and +265.2 ps in `func_off`; hold met in every mode (+3.7 ps at FF in each, +20.7 ps at SS in `shift`) | `make report-flat-timing` on the signed-off layouts (all six runs, three modes at SS and FF, 1,591 s) | e1b34d7 |
 | Clock report, every register | all registers within 5% of the period (48 ps) | slice 309.2 to 375.5 ps at SS (66.2 ps), top 604.8 to 684.2 ps (79.4 ps) in `func`, both over the bar (open); the four slice clock pins within 11.7 ps (396.0 to 407.7 ps), the top's SRAM taps within 7.1 ps | `make report-clocks` on the signed-off layouts | e1b34d7 |
 | Routed IR at 1.25 times peak | at most 3% on each rail, shared as 2.625% at the top and 0.375% in the slice | top VDD 1.92%, VSS 2.05%, VDD_SLICE 1.56%; slice 0.24% (on VDD_SLICE) and 0.18%; VDD_SLICE with both levels 1.79%, VSS 2.24% | `make report-ir` (scripts/ir_margin.py) on both sign-off runs | e1b34d7 |
 | Top port skew, core_clk | at most 48 ps | 35.5 ps at SS in `func` | top sign-off, rebuild (SIGNOFF PASS) | e1b34d7 |
@@ -149,7 +154,7 @@ again unless the row says so.
 | Memory BIST on the final netlists | every SRAM tested, each planted fault caught | 19 SRAMs, six runs pass: slices On, a stuck bit in one instance of each of the four kinds (only that fail bit sets), slices Off (the 16 slice fail bits set); 553 s on the signed-off top and slice | `make bist-sim`, runs/bist_sim.rst | e1b34d7 |
 | Scan chain description for the tester | every chain, checked | 36 chains written with their ports, lengths and flop order, agreeing with the scan shift simulation (36 chains pass, longest 1,398 flops, 1,847 s on the signed-off top) | `make scan-sim`, `make handoff` | e1b34d7 |
 | Hand-off views | from the routed databases and committed files | every view written again from the signed-off slice and top equals the committed one (views of 00f1980); the view check passes on 25 files; sign-off's rebuilt check passes 7 of 7 | `make handoff`, `make check-views`, sign-off | e1b34d7 |
-| Power table for the hand-off | each level at TT, annotated share at least 95% | block 133.73 mW at peak, 132.83 mW typical, 27.02 mW in `func_off`; slice 25.69 and 25.01 mW; every row at least 99.99% annotated (SRAMs an estimate) | `make power-table` on the final netlists, runs/power_table.rst | 3142469 |
+| Power table for the hand-off | each level at TT, annotated share at least 95% | block 133.41 mW at peak, 132.38 mW typical, 26.75 mW in `func_off`; slice 25.69 and 25.01 mW; every row at least 99.99% annotated (SRAMs an estimate) | `make power-table` on the final netlists of the signed-off layouts, runs/power_table.rst | 14a7a8e |
 | Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | ran to its end as one command from a clean checkout, 294 minutes on 12 threads; both levels to GDS; slice sign-off FAIL (three stale pending rows; slack and electrical open); top sign-off FAIL (20 passed, drc on 200 windows and gatesim among them; routing and lvs failed only on stale pending rows; slack and constrained failed; ir, clocks, electrical and levels open); scan shift of all 36 chains passes; four-state passes on the RTL and netlists of both levels; off-and-on passes (156 verdicts, 55 bypass, no unknown); flat timing, clock, utilization, Vt and IR at 1.25 times peak reports run, utilization (54.6% and 13.4%) and Vt (no SLVT) passing, flat timing, clock and IR failing; every failed item in signoff/pending | `make signoff` at 6dad04d, runs/revision2_pass.rst | 6dad04d |
 
 ## What is closed and what is open
@@ -191,8 +196,6 @@ changed, since the full pass of 6dad04d:
   runs/power_table.rst).
 
 Open:
-- The power table has not been rerun on the signed-off layout; its row
-  gives the layout of 8214744.
 - The four slice clock pins spread over 11.7 ps at SS in `func`, against
   the specification's 10 ps (Clock trees); sign-off's clock items pass.
 - Flat timing reads -7.3 ps at SS in `func` on 19 ingress endpoints (signed-off
@@ -203,15 +206,16 @@ Open:
   (27.6 ps on the worst link path against P4's 10 ps goal); the route ECO
   keeps 30 ps more margin at slice pins in their place, and every link
   path passes flat.
-- The clock report's whole-register spread is 89.4 ps at the top and
-  66.2 ps in the slice at 8214744, against 48 ps.
+- The clock report's whole-register spread is 79.4 ps at the top and
+  66.2 ps in the slice on the signed-off layouts of e1b34d7, against 48 ps.
 - `make signoff` as one command from a clean checkout has not run on this
   code, so the RTL is not frozen again and release 1.0 is not made.
 - The block has 148,945 cells at synthesis (4 x 32,522 + 18,857, the
   flows' reports; sign-off counts 134,097 over both levels), above the
   customer's 110,000; `PREFIX_ENTRIES` = 20 is the lowest accepted value.
-- Mutants 0, 8, 19 and 25 survive, each without an effect at the ports
-  (runs/mutants.rst).
+- Mutants 0, 8, 19 and 25 of the top's draw, and 18 and 102 of the
+  slice's, survive, each without an effect at the ports found
+  (runs/mutants.rst); none of them is proved.
 - The bench's case for the register port's decision under a core reset
   (`core_reset_at_acknowledge` in `test=reset_single`) passes on the RTL
   before its mend as well: an RTL simulation resolves the reset at a clock
