@@ -116,7 +116,15 @@ Top
      - 0 electrical violations at SS and FF, hold +35.3 ps at SS and
        +3.7 ps at FF, setup -77.7 ps (TNS -195.6 ps) at SS under the flow's
        tighter ``scan_in`` budget (``SCAN_IN_BUDGET=1``, doc/constraints.rst),
-       which sign-off does not use; the paths were not read
+       which sign-off does not use. Read later in a probe of OpenSTA on
+       sign-off's layout and SS parasitics with that budget
+       (``SCAN_IN_BUDGET=1 SCAN_EN_FREE=0``, the kit's RVT and LVT
+       Liberty): -80.8 ps (TNS -208.1 ps) on 4 endpoints, all
+       ``u_slice0/scan_in`` pins (1, 7, 0 and 4) fed from top
+       ``scan_in`` ports through the ECO's repeaters; every other path
+       of every clock meets. In sign-off's functional modes those ports
+       are static, since ``scan_en`` holds every scan flop on D, and in
+       ``shift`` they pass (doc/constraints.rst)
    * - the three passes
      - 106 minutes
 

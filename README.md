@@ -139,7 +139,7 @@ again unless the row says so.
 | Top clock tree | sign-off's clock items | planned trunk: port skew 35.5 ps on `core_clk` at SS (38.8 ps, sign-off's figure over every mode; at most 48), worst clock pin slew 43.8 ps at TT (at most 60); 27 of 27 clock items pass | top sign-off, rebuild (SIGNOFF PASS); `make report-clocks` on the same layout gives the four slice clock pins at 396.0 to 407.7 ps (11.7 ps) | e1b34d7 |
 | Top global route | no overflow | 0 overflowed edges (16.46% used), 13 minutes | `make top-final`, runs/bist_close_build.rst | 7ea250e |
 | Top detailed route | no violation | 0 after 7 iterations (9,869 after the first), 37 minutes on 12 threads; each route ECO pass again to 0 | as above | 7ea250e |
-| Top routed timing, extracted | setup and hold at least 0 | in the route ECO's sign-off view: setup -66.7 ps at SS before the first pass, +9.8 ps before the third and +16.6 ps after its sizing; shift hold -17.2 ps at FF before the first pass, +4.7 ps before the third; under the flow's own tighter `scan_in` budget the flow reads -77.7 ps at SS after the ECO (not sign-off's constraints) | `make top-route-eco`, runs/bist_close_build.rst | 7ea250e |
+| Top routed timing, extracted | setup and hold at least 0 | in the route ECO's sign-off view: setup -66.7 ps at SS before the first pass, +9.8 ps before the third and +16.6 ps after its sizing; shift hold -17.2 ps at FF before the first pass, +4.7 ps before the third; under the flow's own tighter `scan_in` budget the flow reads -77.7 ps at SS after the ECO (not sign-off's constraints), on four `u_slice0/scan_in` pins alone (runs/bist_close_build.rst) | `make top-route-eco`, runs/bist_close_build.rst | 7ea250e |
 | Top early IR, placed, at peak | at most 2.1% | VDD 1.57%, VSS 1.56%, VDD_SLICE 1.14% on the redesigned grid; 1.96%, 2.17% and 1.71% at 1.25 times peak with the slice's own drop (estimate) | `make ir-estimate`, runs/top_grid.rst | 979ce9f |
 | Top routed IR, static, at peak | at most 2.1% each rail | VDD 1.54%, VSS 1.64%, VDD_SLICE 1.24%, with each slice at the 28.31 mW of its own run | top sign-off, rebuild (SIGNOFF PASS) | e1b34d7 |
 | Top routed setup and hold, sign-off | at least 0 | setup +14.8 ps at SS in `func` and +13.0 ps in `func_off` (`in_tkeep[1]` into `u_ingress/skid_fields[2]`), +5.30 ns in `shift`; hold +3.7 ps at FF in every mode (`u_regs/data[0][25]` into `u_action/command_data[25]`), +20.7 ps at SS in `shift`; every slew, capacitance and fanout within its limit (worst slew 315.9 ps at SS) | top sign-off, rebuild (SIGNOFF PASS) | e1b34d7 |
