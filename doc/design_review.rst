@@ -317,7 +317,10 @@ their best figure and what limits it.
        of the RTL with six mends (e1b34d7) it reads -7.3 ps at SS in
        ``func`` on 19 ingress endpoints (``in_tkeep[1]`` into
        ``u_ingress/skid_fields[2]``), from the same cause; ``func_off``
-       and ``shift`` at SS and every mode at FF pass.
+       and ``shift`` at SS and every mode at FF pass. Those paths had
+       +59.5 ps before the route ECO, which spends their setup down to its
+       10 ps margin on hold buffers for the D pins of ``u_ingress`` flops
+       in ``shift`` (runs/report_misses.rst).
      - ``make report-flat-timing`` on the sign-off layout at 8214744,
        runs/route_eco.rst; the same at e1b34d7, runs/bist_close_build.rst
    * - P5

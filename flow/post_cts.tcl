@@ -21,6 +21,12 @@ if {[info exists ::env(CLOCK_TRUNK_ROOT)]} {
   source $::env(FLOW_SCRIPTS)/slice_clock_delay.tcl
 }
 
+# Line up the leaves of a tree that the tree builder left unbalanced
+# (flow/leaf_balance.tcl)
+if {[info exists ::env(CTS_LEAF_BALANCE)] && $::env(CTS_LEAF_BALANCE)} {
+  source $::env(FLOW_SCRIPTS)/leaf_balance.tcl
+}
+
 # Delay the tck and cfg register trees to the core tree's latency in shift
 # (flow/clock_delay.tcl), before the constraints take the tree's mean
 # arrivals

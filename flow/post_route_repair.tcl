@@ -442,6 +442,12 @@ proc repair_step {round} {
   set cell_count [dict size $cells_before]
   global_route -start_incremental
 
+  # Line up the clock leaves on the extracted parasitics (flow/leaf_balance.tcl)
+  if {[info exists ::env(ROUTE_LEAF_BALANCE)] && $::env(ROUTE_LEAF_BALANCE) && $round == 1} {
+    set ::env(LEAF_BALANCE_SPEF) [file rootname $input].spef
+    source $::env(FLOW_SCRIPTS)/leaf_balance.tcl
+  }
+
   # Repair slew, capacitance and fanout first, with a margin for the nets
   # that only the placement estimate sees
   set margin $::env(ROUTE_REPAIR_SLEW_MARGIN)

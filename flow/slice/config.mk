@@ -93,6 +93,15 @@ export CLOCK_WIRE_LAYER = M5
 # its 30 congestion iterations again after each drop, three times in 23
 # minutes, as it did at the top.
 export CLEAR_CLOCK_NDR = 1
+# Leaf balance (flow/leaf_balance.tcl), after the tree or in the first round
+# of the repair after routing. Both are off until a routed trial meets the
+# 48 ps bar (runs/report_misses.rst).
+export CTS_LEAF_BALANCE = 0
+export ROUTE_LEAF_BALANCE = 0
+export LEAF_BALANCE_BUFFER = BUFx4f_ASAP7_75t_L
+export LEAF_BALANCE_STEP = 17
+export LEAF_BALANCE_PERCENTILE = 100
+export LEAF_BALANCE_ROUNDS = 6
 
 # Timing repair
 # Setup keeps 40 ps: routing took 12 ps from the slack that global route

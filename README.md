@@ -145,8 +145,8 @@ again unless the row says so.
 | Top routed setup and hold, sign-off | at least 0 | setup +14.8 ps at SS in `func` and +13.0 ps in `func_off` (`in_tkeep[1]` into `u_ingress/skid_fields[2]`), +5.30 ns in `shift`; hold +3.7 ps at FF in every mode (`u_regs/data[0][25]` into `u_action/command_data[25]`), +20.7 ps at SS in `shift`; every slew, capacitance and fanout within its limit (worst slew 315.9 ps at SS) | top sign-off, rebuild (SIGNOFF PASS) | e1b34d7 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, on the top rebuilt from an empty build folder (three route ECO passes, the same figures as the first build) beside the slice signed off on its own rebuild; 147.9 mW on the workload (SRAMs an estimate), cell area 4,756.0 um2, 572,328 um of wire, drc on 200 windows clean, faults 6 of 6; signoff/pending is empty (runs/bist_close_build.rst). The first build's run failed `levels` only. Again SIGNOFF PASS, 31 passed, at 14a7a8e on the same layouts, the same figures | `signoff run signoff/kantele_acl.toml -j 8 --record` | e1b34d7, 14a7a8e |
 | Off-and-on simulation, final netlists | no unknown, every verdict | no unknown at the outputs or in the 4,151 watched top flops, 156 verdicts match the model (55 bypass), 2,528 s; top flops without reset hold power-up values (runs/off_on_sim.rst) | `make off-on` on the signed-off layouts | e1b34d7 |
-| Top flat timing, both levels | at least 0 | signed-off rebuild, the same as the first build of 7ea250e: setup -7.3 ps at SS in `func` on 19 endpoints (total -69.0 ps, `in_tkeep[1]` into `u_ingress/skid_fields[2]`), the reference register cause of P4 (open); `func_off` +13.0 ps at SS; `shift` passes; at FF setup +241.4 ps in `func` and +265.2 ps in `func_off`; hold met in every mode (+3.7 ps at FF in each, +20.7 ps at SS in `shift`) | `make report-flat-timing` on the signed-off layouts (all six runs, three modes at SS and FF, 1,591 s) | e1b34d7 |
-| Clock report, every register | all registers within 5% of the period (48 ps) | slice 309.2 to 375.5 ps at SS (66.2 ps), top 604.8 to 684.2 ps (79.4 ps) in `func`, both over the bar (open); the four slice clock pins within 11.7 ps (396.0 to 407.7 ps), the top's SRAM taps within 7.1 ps | `make report-clocks` on the signed-off layouts | e1b34d7 |
+| Top flat timing, both levels | at least 0 | signed-off rebuild, the same as the first build of 7ea250e: setup -7.3 ps at SS in `func` on 19 endpoints (total -69.0 ps, `in_tkeep[1]` into `u_ingress/skid_fields[2]`), the reference register cause of P4 (open); `func_off` +13.0 ps at SS; `shift` passes; at FF setup +241.4 ps in `func` and +265.2 ps in `func_off`; hold met in every mode (+3.7 ps at FF in each, +20.7 ps at SS in `shift`) ; cause in runs/report_misses.rst | `make report-flat-timing` on the signed-off layouts (all six runs, three modes at SS and FF, 1,591 s) | e1b34d7 |
+| Clock report, every register | all registers within 5% of the period (48 ps) | slice 309.2 to 375.5 ps at SS (66.2 ps), top 604.8 to 684.2 ps (79.4 ps) in `func`, both over the bar (open); the four slice clock pins within 11.7 ps (396.0 to 407.7 ps), the top's SRAM taps within 7.1 ps ; causes and trials in runs/report_misses.rst | `make report-clocks` on the signed-off layouts | e1b34d7 |
 | Routed IR at 1.25 times peak | at most 3% on each rail, shared as 2.625% at the top and 0.375% in the slice | top VDD 1.92%, VSS 2.05%, VDD_SLICE 1.56%; slice 0.24% (on VDD_SLICE) and 0.18%; VDD_SLICE with both levels 1.79%, VSS 2.24% | `make report-ir` (scripts/ir_margin.py) on both sign-off runs | e1b34d7 |
 | Top port skew, core_clk | at most 48 ps | 35.5 ps at SS in `func` | top sign-off, rebuild (SIGNOFF PASS) | e1b34d7 |
 | Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass at the top, 22 of 22 at the slice | top sign-off, rebuild (SIGNOFF PASS), slice sign-off | e1b34d7 |
@@ -155,7 +155,7 @@ again unless the row says so.
 | Scan chain description for the tester | every chain, checked | 36 chains written with their ports, lengths and flop order, agreeing with the scan shift simulation (36 chains pass, longest 1,398 flops, 1,847 s on the signed-off top) | `make scan-sim`, `make handoff` | e1b34d7 |
 | Hand-off views | from the routed databases and committed files | every view written again from the signed-off slice and top equals the committed one (views of 00f1980); the view check passes on 25 files; sign-off's rebuilt check passes 7 of 7 | `make handoff`, `make check-views`, sign-off | e1b34d7 |
 | Power table for the hand-off | each level at TT, annotated share at least 95% | block 133.41 mW at peak, 132.38 mW typical, 26.75 mW in `func_off`; slice 25.69 and 25.01 mW; every row at least 99.99% annotated (SRAMs an estimate) | `make power-table` on the final netlists of the signed-off layouts, runs/power_table.rst | 14a7a8e |
-| Both levels rebuilt and signed off from a clean checkout | `make signoff` runs to its end | ran to its end as one command from a clean checkout, 294 minutes on 12 threads; both levels to GDS; slice sign-off FAIL (three stale pending rows; slack and electrical open); top sign-off FAIL (20 passed, drc on 200 windows and gatesim among them; routing and lvs failed only on stale pending rows; slack and constrained failed; ir, clocks, electrical and levels open); scan shift of all 36 chains passes; four-state passes on the RTL and netlists of both levels; off-and-on passes (156 verdicts, 55 bypass, no unknown); flat timing, clock, utilization, Vt and IR at 1.25 times peak reports run, utilization (54.6% and 13.4%) and Vt (no SLVT) passing, flat timing, clock and IR failing; every failed item in signoff/pending | `make signoff` at 6dad04d, runs/revision2_pass.rst | 6dad04d |
+| Both levels rebuilt and signed off from a clean checkout | `make signoff` ends with every step passed | not met: on this code the `reports` step fails, since flat timing and the clock report (rows above) fail on the layouts that it builds, which repeat the signed-off ones stage by stage (runs/report_misses.rst); the route ECO stage also prints -77.7 ps under the flow's own `scan_in` budget (open, below). The last whole run recorded, at 6dad04d, ran to its end in 294 minutes on 12 threads with both sign-offs failing (runs/revision2_pass.rst) | `make report-flat-timing` and `make report-clocks` on the signed-off layouts; `make signoff` at 6dad04d | e1b34d7, 6dad04d |
 
 ## What is closed and what is open
 
@@ -202,14 +202,26 @@ Open:
   layout of e1b34d7; -8.6 ps on four at 8214744). Their
   budget counts from the mean clock arrival at the registers, and the flat
   run takes that mean over the slices' registers too, 22 ps later than
-  sign-off's. The slice views leave out the derates inside the slice
+  sign-off's. The route ECO pays for the hold buffers of 402 `u_ingress`
+  D pins in `shift` from those paths' setup, down to its 10 ps margin
+  (runs/report_misses.rst). The slice views leave out the derates inside the slice
   (27.6 ps on the worst link path against P4's 10 ps goal); the route ECO
   keeps 30 ps more margin at slice pins in their place, and every link
   path passes flat.
 - The clock report's whole-register spread is 79.4 ps at the top and
   66.2 ps in the slice on the signed-off layouts of e1b34d7, against 48 ps.
-- `make signoff` as one command from a clean checkout has not run on this
-  code, so the RTL is not frozen again and release 1.0 is not made.
+  The slice's tree builder balances each entry clock gate's branch on its
+  own, and its routed clock nets add about 25 ps that the estimate after
+  the tree does not see. The top's leaves are lined up to the latest leaf
+  on the placement estimate, and an ideal move near their mean on the
+  routed top gains setup where a move to the latest loses it on the beat
+  link (runs/report_misses.rst). Neither level's leaf balance is routed.
+- The route ECO stage's last report reads setup -77.7 ps (TNS -195.6 ps)
+  at SS on four `u_slice0/scan_in` pins. It times `scan_in` on the flow's
+  own ingress budget, which the ECO's analysis does not use, and sign-off's
+  static bound passes (doc/constraints.rst).
+- `make signoff` fails at its `reports` step, on flat timing and the clock
+  report, so the RTL is not frozen again and release 1.0 is not made.
 - The block has 148,945 cells at synthesis (4 x 32,522 + 18,857, the
   flows' reports; sign-off counts 134,097 over both levels), above the
   customer's 110,000; `PREFIX_ENTRIES` = 20 is the lowest accepted value.
@@ -262,7 +274,8 @@ shift, four-state and BIST simulations of the final netlists, then
 hand-off's, and the off-and-on simulation and the reports after it. Both
 sign-off runs record their figures in runs/signoff.csv. Each step keeps its
 log and exit code in build/signoff/steps, and the target fails at the end
-if any step failed. A rebuild that changes a committed view or the bump
+if any step failed. On this code it fails at the `reports` step (Open,
+above). A rebuild that changes a committed view or the bump
 table stops that step until the new file is committed. `make signoff` took
 203 minutes at c60fc38 with 8 threads on revision 1, and 294 minutes at
 6dad04d with `NUM_CORES=12 SIGNOFF_CORES=8 SLICE_SIGNOFF_CORES=4` on
