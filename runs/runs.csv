@@ -94,3 +94,6 @@ eco5,kantele_acl,signoff,10.4,0,4.8,0,0,4783.3,signoff run --record at 8214744: 
 mends,kantele_acl,route_eco,11.0,,5.3,0,0,,RTL of 4226322; three route ECO passes in the stage's sign-off view; not signed off (rtl_mends_build.rst)
 bistclose,kantele_acl,signoff,13.0,0,3.7,0,0,4756.0,signoff run --record at e1b34d7 on the rebuild: SIGNOFF PASS (31 passed); first build's run at 00f1980 failed levels only (bist_close_build.rst)
 bistclose,kantele_acl,signoff,13.0,0,3.7,0,0,4756.0,signoff run --record at 14a7a8e on the same layouts after a comment-only RTL change: SIGNOFF PASS (31 passed) after the slice's SIGNOFF PASS (29 passed); same figures (bist_close_build.rst)
+lvl,acl_slice,cts,,,,,,,tree builder with -balance_levels and BUFx12 tree buffers on the placement of 708f310: registers 262.2 to 358.6 ps (96.5 ps) on the M5 estimate against 40.8 ps; not kept (report_misses.rst)
+lb,acl_slice,cts,,,,,,,leaf balance after the tree (625 BUFx4f in two rounds): registers 299.7 to 335.4 ps (35.8 ps) on the M5 estimate; not routed (report_misses.rst)
+whatif,kantele_acl,route,-66.7,-591.0,35.2,,,,routed top before the route ECO at 708f310 with ideal leaf moves: to the latest leaf -88.9 ps (TNS -754.9 ps) on the beat link; to 640 ps -46.9 ps (TNS -184.3 ps) (report_misses.rst)
