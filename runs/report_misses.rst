@@ -140,9 +140,16 @@ them are ``u_ingress`` flops (``skid_fields[2]`` at -4.9 ps, with +71.2 ps
 of setup in ``func``). Their hold buffers are paid for from the functional
 setup down to the ECO's 10 ps margin. The flat run takes the ingress
 budget from the mean over the slices' registers too, 22 ps later, and
-reads -7.3 ps. An ingress margin in the ECO's hold budget, like the 30 ps
-it keeps at slice pins, would keep that setup, and what it leaves of the
-shift hold was not measured.
+reads -7.3 ps.
+
+An ingress margin in the ECO's hold budget, like the 30 ps it keeps at
+slice pins, would keep that setup at the cost of shift hold. On the first
+pass's own lists and estimates (25 ps of setup and 10 ps of hold a
+buffer), a margin of 22 ps leaves 4 ``u_ingress`` D pins without their
+second buffer (``skid_fields[10]`` at -11.0 ps of hold with +75.4 ps of
+setup), and 30 ps leaves 9; every other pin keeps its buffers. The window
+is a few picoseconds short by those estimates, so the margin alone may not
+close both.
 
 scan_in budget
 --------------
