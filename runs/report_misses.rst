@@ -28,9 +28,15 @@ Both levels were built from an empty build folder on the code of 708f310:
 While the slice was being built, the top read the committed views in
 views/acl_slice without their title lines, as in
 runs/bist_close_build.rst. The top repeats the signed-off build stage by
-stage. Its route ECO's first pass again straightens 65 chains (208
-repeaters removed, 191 placed), adds 704 hold buffers on 422 pins and
-splits one clock leaf.
+stage as far as it went. Its route ECO's first pass again straightens 65
+chains (208 repeaters removed, 191 placed), adds 704 hold buffers on 422
+pins and splits one clock leaf, and its routing again starts from 10,272
+violations. The slice's detailed route again starts from 43,796
+violations. Neither flow had ended when this record was written, since the
+two shared 15 cores: the slice was in its fourth detailed route iteration
+and the top in the route ECO's first pass. The slice's leaf balance on the
+extracted layout, set to start from the slice's detailed route, did not
+run.
 
 Slice clock
 -----------
