@@ -42,7 +42,7 @@ slice-cts:
 # sessions of their own (flow/post_route_repair.tcl). Its database,
 # 5_4_route_repair.odb, then stands in for 5_route.odb, which the final
 # stage reads.
-ROUTE_REPAIR_SCRIPTS = $(PROJECT_ROOT)/flow/post_route_repair.tcl $(PROJECT_ROOT)/flow/route_extract.tcl
+ROUTE_REPAIR_SCRIPTS = $(PROJECT_ROOT)/flow/post_route_repair.tcl $(PROJECT_ROOT)/flow/route_extract.tcl $(PROJECT_ROOT)/flow/leaf_balance.tcl
 
 slice-route:
 	$(SLICE_FLOW) route

@@ -8,12 +8,24 @@
 # After routing (LEAF_BALANCE_SPEF) each round estimates every net from
 # placement and reads the extracted parasitics again over the estimate, so
 # that only the new and changed nets keep it.
+#
+# Two settings serve a level whose tree was lined up before routing by
+# delay buffers of its own (the top's clock_leaf_delay_*): pins of the
+# masters in LEAF_BALANCE_SKIP_MASTERS (hardened blocks) are no leaf's
+# sinks, and a leaf whose mean stands more than half a buffer after the
+# target gives up one buffer a round from the line ahead of its driver,
+# where that buffer's name matches LEAF_BALANCE_REMOVE and it drives the
+# leaf's driver alone.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $::env(LEAF_BALANCE_BUFFER)]
 if {$master eq "NULL"} {
   utl::error FLW 1021 "Leaf balance: no cell $::env(LEAF_BALANCE_BUFFER)."
 }
 set step $::env(LEAF_BALANCE_STEP)
+set ::leaf_skip_masters [expr {[info exists ::env(LEAF_BALANCE_SKIP_MASTERS)] ? $::env(LEAF_BALANCE_SKIP_MASTERS) : {}}]
+set ::leaf_remove [expr {[info exists ::env(LEAF_BALANCE_REMOVE)] ? $::env(LEAF_BALANCE_REMOVE) : ""}]
+set ::leaf_clock [expr {[info exists ::env(LEAF_BALANCE_CLOCK)] ? $::env(LEAF_BALANCE_CLOCK) : ""}]
+set ::leaf_dummy_loads [expr {[info exists ::env(LEAF_BALANCE_DUMMY_LOADS)] && $::env(LEAF_BALANCE_DUMMY_LOADS)}]
 set_propagated_clock [all_clocks]
 
 proc leaf_parasitics {} {
@@ -35,10 +47,35 @@ proc leaf_clock_input {inst} {
   return [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
 }
 
+# A tree cell whose output drives nothing: the tree builder's dummy loads
+# (clkload*), which balance a net's load and time no register. With
+# LEAF_BALANCE_DUMMY_LOADS set, they count with a leaf's sinks when a
+# buffer goes ahead of its driver, but neither time the leaf nor make it
+# feed the tree.
+proc leaf_dummy_load {inst} {
+  if {!$::leaf_dummy_loads} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getIoType] eq "INPUT"} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
 # Take the late rising arrival. The flow's session holds both corners, and
-# the early arrival would come from the fast one.
+# the early arrival would come from the fast one. With LEAF_BALANCE_CLOCK
+# set, a pin that clock does not reach has none.
 proc leaf_arrival {iterm} {
   set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  if {$::leaf_clock ne "" && $::leaf_clock ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    return ""
+  }
   set late [get_property $pin arrival_max_rise]
   if {![string is double -strict $late] || abs($late) > 1e20} {
     return ""
@@ -60,6 +97,8 @@ proc leaf_measure {} {
     set sum 0.0
     set count 0
     set mixed 0
+    set first ""
+    set last ""
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set name [[$inst getMaster] getName]
@@ -67,24 +106,32 @@ proc leaf_measure {} {
         set driver $inst
         continue
       }
-      if {[$iterm getIoType] ne "INPUT"} {
+      if {[$iterm getIoType] ne "INPUT" || $name in $::leaf_skip_masters} {
         continue
       }
       if {[leaf_tree_cell $name]} {
-        set mixed 1
+        if {![leaf_dummy_load $inst]} {
+          set mixed 1
+        }
         continue
       }
       set time [leaf_arrival $iterm]
       if {$time ne ""} {
         set sum [expr {$sum + $time}]
         incr count
+        if {$first eq "" || $time < $first} {
+          set first $time
+        }
+        if {$last eq "" || $time > $last} {
+          set last $time
+        }
       }
     }
     if {$driver eq "" || $count == 0 || ![leaf_tree_cell [[$driver getMaster] getName]]} {
       continue
     }
     set input [leaf_arrival [$driver findITerm [leaf_clock_input $driver]]]
-    dict set leaves [$net getName] [list [expr {$sum / $count}] $count $mixed $input]
+    dict set leaves [$net getName] [list [expr {$sum / $count}] $count $mixed $input $first $last]
   }
   return $leaves
 }
@@ -92,7 +139,10 @@ proc leaf_measure {} {
 # Report the leaves' means
 proc leaf_report {leaves title} {
   set means [lsort -real [lmap entry [dict values $leaves] {lindex $entry 0}]]
-  puts [format "Leaf balance, %s: %d leaves, means from %.1f to %.1f ps" $title [llength $means] [lindex $means 0] [lindex $means end]]
+  set firsts [lsort -real [lmap entry [dict values $leaves] {lindex $entry 4}]]
+  set lasts [lsort -real [lmap entry [dict values $leaves] {lindex $entry 5}]]
+  puts [format "Leaf balance, %s: %d leaves, means from %.1f to %.1f ps, sinks from %.1f to %.1f ps" $title \
+    [llength $means] [lindex $means 0] [lindex $means end] [lindex $firsts 0] [lindex $lasts end]]
   return $means
 }
 
@@ -128,7 +178,8 @@ proc leaf_delay {name} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {[$iterm getIoType] eq "INPUT" && ![leaf_tree_cell [[[$iterm getInst] getMaster] getName]]} {
+    } elseif {[$iterm getIoType] eq "INPUT" && (![leaf_tree_cell [[[$iterm getInst] getMaster] getName]]
+        || [leaf_dummy_load [$iterm getInst]])} {
       lappend sinks $iterm
     }
   }
@@ -143,6 +194,42 @@ proc leaf_delay {name} {
   return [[leaf_buffer $sinks $copy] getName]
 }
 
+# Take one delay buffer out of the line ahead of a leaf's driver, and
+# return whether there was one to take
+proc leaf_undelay {name} {
+  upvar block block
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set input [$driver findITerm [leaf_clock_input $driver]]
+  set line [$input getNet]
+  if {$line eq "NULL" || [llength [$line getITerms]] != 2 || [llength [$line getBTerms]] != 0} {
+    return 0
+  }
+  set buffer ""
+  foreach iterm [$line getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || ![string match $::leaf_remove [$buffer getName]]} {
+    return 0
+  }
+  set before [[$buffer findITerm A] getNet]
+  if {$before eq "NULL"} {
+    return 0
+  }
+  $input disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $line
+  $input connect $before
+  return 1
+}
+
 # Delay each leaf toward the target, the leaf at LEAF_BALANCE_PERCENTILE
 # of the leaves' means, one buffer a round. A buffer ahead of a leaf's
 # driver takes about LEAF_BALANCE_STEP, a copy of the driver about the
@@ -150,24 +237,48 @@ proc leaf_delay {name} {
 set ::leaf_balance_index 0
 set leaves [leaf_measure]
 set means [leaf_report $leaves "before"]
-set target [lindex $means [expr {min([llength $means] - 1, int([llength $means] * $::env(LEAF_BALANCE_PERCENTILE) / 100.0))}]]
+# LEAF_BALANCE_PERCENTILE "mean" takes the mean over every leaf's sinks.
+if {$::env(LEAF_BALANCE_PERCENTILE) eq "mean"} {
+  set sum 0.0
+  set count 0
+  dict for {name entry} $leaves {
+    set sum [expr {$sum + [lindex $entry 0] * [lindex $entry 1]}]
+    incr count [lindex $entry 1]
+  }
+  set target [expr {$sum / $count}]
+} else {
+  set target [lindex $means [expr {min([llength $means] - 1, int([llength $means] * $::env(LEAF_BALANCE_PERCENTILE) / 100.0))}]]
+}
 set total 0
+set total_removed 0
 for {set round 1} {$round <= $::env(LEAF_BALANCE_ROUNDS)} {incr round} {
   set added 0
+  set removed 0
   dict for {name entry} $leaves {
     lassign $entry mean count mixed input
     set gain [expr {$mixed ? $mean - $input : $step}]
     if {$target - $mean > $gain / 2.0} {
       leaf_delay $name
       incr added
+    } elseif {$::leaf_remove ne "" && !$mixed && $mean - $target > $step / 2.0 && [leaf_undelay $name]} {
+      incr removed
     }
   }
-  if {$added == 0} {
+  if {$added == 0 && $removed == 0} {
     break
   }
   incr total $added
+  incr total_removed $removed
   leaf_parasitics
   set leaves [leaf_measure]
-  leaf_report $leaves "round $round, $added buffers"
+  if {$::leaf_remove ne ""} {
+    leaf_report $leaves "round $round, $added buffers added, $removed taken out"
+  } else {
+    leaf_report $leaves "round $round, $added buffers"
+  }
 }
-puts [format "Leaf balance: %d buffers toward %.1f ps" $total $target]
+if {$::leaf_remove ne ""} {
+  puts [format "Leaf balance: %d buffers added and %d taken out toward %.1f ps" $total $total_removed $target]
+} else {
+  puts [format "Leaf balance: %d buffers toward %.1f ps" $total $target]
+}

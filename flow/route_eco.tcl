@@ -23,6 +23,12 @@ proc eco_pass_files {pass} {
 }
 eco_pass_files [expr {[info exists ::env(ROUTE_ECO_PASS)] ? $::env(ROUTE_ECO_PASS) : 1}]
 
+# The pass that lines up the clock leaves first (ROUTE_ECO_LEAF_PASS, 0
+# for none)
+proc leaf_pass {} {
+  return [expr {[info exists ::env(ROUTE_ECO_LEAF_PASS)] && $::env(ROUTE_ECO_LEAF_PASS) == $::eco_pass}]
+}
+
 proc eco_file {name} {
   return $::env(OBJECTS_DIR)/route_eco_${::eco_pass}_$name.txt
 }
@@ -103,6 +109,11 @@ proc open_signoff_view {corner mode} {
     }
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # The leaf pass's new clock nets have no wires yet: they keep the
+  # placement estimate, and every other net the extracted parasitics
+  if {[leaf_pass]} {
+    estimate_parasitics -placement
+  }
   read_spef $::eco_spef
   set ::clock_tree_built 1
   set ::env(SCAN_EN_FREE) 0
@@ -274,17 +285,35 @@ proc analyze_setup {} {
     write_list sizes {}
   }
 
-  # Functional setup slack at each pin that a mode's hold asks to delay
+  # Functional setup slack at each pin that a mode's hold asks to delay,
+  # and the slack that the pin's paths from input ports leave once they
+  # keep ROUTE_ECO_INPUT_MARGIN more. Flat timing of both levels takes the
+  # port budgets from the mean over the slices' registers too, which
+  # stands later than the top's alone, so an input path needs that much
+  # more setup than this view shows.
+  set input_margin [expr {[info exists ::env(ROUTE_ECO_INPUT_MARGIN)] ? $::env(ROUTE_ECO_INPUT_MARGIN) : 0}]
   set slacks {}
+  set input_pins 0
   foreach mode $::env(ROUTE_ECO_HOLD_MODES) {
     foreach item [read_list hold_$mode] {
       set name [lindex $item 0]
       if {![dict exists $slacks $name]} {
-        dict set slacks $name [get_property [get_pins $name] slack_max]
+        set pin [get_pins $name]
+        set slack [get_property $pin slack_max]
+        set kept $slack
+        if {$input_margin > 0} {
+          set path [lindex [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -to $pin] 0]
+          if {$path ne "" && [get_property $path slack] - $input_margin < $kept} {
+            set kept [expr {[get_property $path slack] - $input_margin}]
+            incr input_pins
+          }
+        }
+        dict set slacks $name [list $slack $kept]
       }
     }
   }
-  write_list setup_at_hold_pins [lmap {name slack} $slacks {list $name $slack}]
+  puts "Route ECO: [dict size $slacks] hold pins, $input_pins of them bound by the input margin of $input_margin ps"
+  write_list setup_at_hold_pins [lmap {name slack} $slacks {list $name {*}$slack}]
 
   # Clock pins of the registers and macros over the slew bound
   set pins {}
@@ -580,6 +609,67 @@ proc buffer_input {cell} {
   return [get_pins -of_objects $cell -filter "direction == input"]
 }
 
+# Legalize the new and changed cells with every unchanged cell locked,
+# and take the wires off every net with a changed cell or a changed pin
+# list, as the repair round does. Returns the number of cells added and
+# of nets to route again: changed, over changed cells and with pins out
+# of the router's reach.
+proc settle_edits {cells_before nets_before} {
+  set block [ord::get_db_block]
+  # Lock every unchanged cell while the new ones are legalized
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement $::env(GRT_MAX_DISPLACEMENT)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed {}
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr added
+      dict set changed $name $inst
+    } elseif {[lindex [dict get $cells_before $name] 1] ne [$inst getLocation]
+        || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      dict set changed $name $inst
+    }
+  }
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    set touched 0
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      lappend pins "$inst_name/[[$iterm getMTerm] getName]"
+      if {[dict exists $changed $inst_name]} {
+        set touched 1
+      }
+    }
+    set name [$net getName]
+    if {!$touched && [dict exists $nets_before $name] && [dict get $nets_before $name] eq [lsort $pins]} {
+      continue
+    }
+    take_wires_off $net
+    incr rerouted
+  }
+  set covering [take_wires_off_over_cells $changed]
+  set unreachable [take_wires_off_unreachable_pins]
+  return [list $added $rerouted $covering $unreachable]
+}
+
 # Edit session
 proc edit_step {} {
   set start [clock seconds]
@@ -699,25 +789,41 @@ proc edit_step {} {
       }
     }
   }
+  # Each pin's setup slack, and the slack that its input paths leave
+  # with the input margin kept: the second pays for the buffers where it
+  # can, and the first where only it clears hold
   set setup {}
   foreach item [read_list setup_at_hold_pins] {
-    dict set setup {*}$item
+    lassign $item name slack kept
+    dict set setup $name [list $slack [expr {$kept eq "" ? $slack : $kept}]]
   }
   set hold_buffers 0
   set hold_pins 0
+  set input_bound 0
   set skipped {}
   dict for {name slack} $need {
-    set count [expr {int(ceil(($::env(ROUTE_ECO_HOLD_MARGIN) - $slack) / $::env(ROUTE_ECO_HOLD_STEP)))}]
-    set left [expr {[dict get $setup $name] - $count * $::env(ROUTE_ECO_SETUP_COST)}]
-    if {$left < $::env(ROUTE_ECO_SETUP_MARGIN)} {
-      # Take fewer buffers where setup pays for them and they still clear hold
-      set fit [expr {int(floor(([dict get $setup $name] - $::env(ROUTE_ECO_SETUP_MARGIN)) \
-        / double($::env(ROUTE_ECO_SETUP_COST))))}]
-      if {$fit < 1 || $slack + $fit * $::env(ROUTE_ECO_HOLD_STEP) < 0} {
-        lappend skipped "$name (hold $slack ps, setup [dict get $setup $name] ps)"
-        continue
+    lassign [dict get $setup $name] plain kept
+    set wanted [expr {int(ceil(($::env(ROUTE_ECO_HOLD_MARGIN) - $slack) / $::env(ROUTE_ECO_HOLD_STEP)))}]
+    set count 0
+    set budgets [expr {$kept < $plain ? [list $kept $plain] : [list $plain]}]
+    foreach budget $budgets {
+      if {$budget - $wanted * $::env(ROUTE_ECO_SETUP_COST) >= $::env(ROUTE_ECO_SETUP_MARGIN)} {
+        set count $wanted
+        break
       }
-      set count $fit
+      # Take fewer buffers where setup pays for them and they still clear hold
+      set fit [expr {int(floor(($budget - $::env(ROUTE_ECO_SETUP_MARGIN)) / double($::env(ROUTE_ECO_SETUP_COST))))}]
+      if {$fit >= 1 && $slack + $fit * $::env(ROUTE_ECO_HOLD_STEP) >= 0} {
+        set count $fit
+        break
+      }
+    }
+    if {$count == 0} {
+      lappend skipped "$name (hold $slack ps, setup $plain ps)"
+      continue
+    }
+    if {$budget != $kept} {
+      incr input_bound
     }
     set pin [get_pins $name]
     lassign [pin_place $pin] x y
@@ -730,7 +836,8 @@ proc edit_step {} {
     }
     incr hold_pins
   }
-  puts "Route ECO: $hold_buffers hold buffers on $hold_pins pins; [llength $skipped] pins left for want of setup slack"
+  puts "Route ECO: $hold_buffers hold buffers on $hold_pins pins; [llength $skipped] pins left for want of setup slack;\
+    $input_bound pins buffered past the input margin to clear hold"
   foreach item $skipped {
     puts "Route ECO: hold pin left: $item"
   }
@@ -767,59 +874,7 @@ proc edit_step {} {
     puts "Route ECO: clock leaf of $driver split for [join $names { }]"
   }
 
-  # Lock every unchanged cell while the new ones are legalized
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement $::env(GRT_MAX_DISPLACEMENT)
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # Take the wires off every net with a changed cell or a changed pin list,
-  # as the repair round does
-  set changed {}
-  set added 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-      incr added
-      dict set changed $name $inst
-    } elseif {[lindex [dict get $cells_before $name] 1] ne [$inst getLocation]
-        || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-      dict set changed $name $inst
-    }
-  }
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    set touched 0
-    foreach iterm [$net getITerms] {
-      set inst_name [[$iterm getInst] getName]
-      lappend pins "$inst_name/[[$iterm getMTerm] getName]"
-      if {[dict exists $changed $inst_name]} {
-        set touched 1
-      }
-    }
-    set name [$net getName]
-    if {!$touched && [dict exists $nets_before $name] && [dict get $nets_before $name] eq [lsort $pins]} {
-      continue
-    }
-    take_wires_off $net
-    incr rerouted
-  }
-  set covering [take_wires_off_over_cells $changed]
-  set unreachable [take_wires_off_unreachable_pins]
+  lassign [settle_edits $cells_before $nets_before] added rerouted covering unreachable
   set removed [expr {$cell_count + $added - [llength [$block getInsts]]}]
   puts "Route ECO: $chains_done chains straightened ($removed_total repeaters removed, $repeaters placed),\
     $sized gates sized, $hold_buffers hold buffers, $clock_buffers clock buffers; $added cells added, $removed removed;\
@@ -831,6 +886,36 @@ proc edit_step {} {
     chains $chains_done repeaters_removed $removed_total repeaters $repeaters sized $sized hold_buffers $hold_buffers \
     clock_buffers $clock_buffers changed_nets $rerouted neighbour_nets 0 covering_nets $covering \
     unreachable_nets $unreachable repair_seconds [expr {[clock seconds] - $start}]]
+}
+
+# Clock session of the leaf pass: line up the leaves of the core clock on
+# the extracted layout (flow/leaf_balance.tcl), legalize the new buffers
+# and route the changed nets globally, so that the pass's analysis and
+# edit read the balanced tree. The leaves are lined up to their sinks'
+# mean, not to the latest: on the routed top a move of every leaf to the latest
+# cost the beat link into the slices 31.7 ps of setup (runs/report_misses.rst).
+proc clock_step {} {
+  set start [clock seconds]
+  open_layout $::eco_input
+  set block [ord::get_db_block]
+  remove_fillers
+  lassign [layout_snapshot] nets_before cells_before
+  set cell_count [dict size $cells_before]
+  global_route -start_incremental
+  foreach {name setting} {BUFFER BUFFER STEP STEP PERCENTILE TARGET ROUNDS ROUNDS SKIP_MASTERS SKIP REMOVE REMOVE CLOCK CLOCK} {
+    set ::env(LEAF_BALANCE_$name) $::env(ROUTE_ECO_LEAF_$setting)
+  }
+  set ::env(LEAF_BALANCE_SPEF) $::eco_spef
+  set ::env(LEAF_BALANCE_DUMMY_LOADS) 1
+  source $::env(FLOW_SCRIPTS)/leaf_balance.tcl
+  lassign [settle_edits $cells_before $nets_before] added rerouted covering unreachable
+  set removed [expr {$cell_count + $added - [llength [$block getInsts]]}]
+  puts "Route ECO: clock leaves lined up, $added cells added, $removed removed; $rerouted changed nets,\
+    $covering nets over changed cells and $unreachable nets with pins out of the router's reach to route again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco_clock.rpt
+  write_db $::eco_input
+  write_figures round_${::eco_round}_clock.txt [dict create added $added removed $removed changed_nets $rerouted \
+    covering_nets $covering unreachable_nets $unreachable clock_seconds [expr {[clock seconds] - $start}]]
 }
 
 # Run a session of this script for one step
@@ -886,6 +971,10 @@ switch $eco_step {
     edit_step
     exit 0
   }
+  clock {
+    clock_step
+    exit 0
+  }
 }
 
 # Stage session: extract the round's layout, analyze it in each mode,
@@ -899,13 +988,16 @@ file delete $::env(RESULTS_DIR)/5_5_route_eco.odb
 set first [expr {[info exists ::env(ROUTE_ECO_START_PASS)] ? $::env(ROUTE_ECO_START_PASS) : 1}]
 for {set pass $first} {$pass <= $::env(ROUTE_ECO_PASSES)} {incr pass} {
   eco_pass_files $pass
-  foreach stale [list round_${eco_round}_repair.txt round_${eco_round}_route.txt] {
+  foreach stale [list round_${eco_round}_repair.txt round_${eco_round}_route.txt round_${eco_round}_clock.txt] {
     file delete $::env(OBJECTS_DIR)/$stale
   }
   puts "Route ECO: pass $pass on [file tail $eco_round_input]"
   eco_session rename ROUTE_ECO_PASS=$pass
   exec env EXTRACT_ODB=$eco_input EXTRACT_SPEF=$eco_spef $::openroad -no_init -exit -threads $::env(NUM_CORES) \
     $::env(FLOW_SCRIPTS)/route_extract.tcl >@ stdout 2>@ stderr
+  if {[leaf_pass]} {
+    eco_session clock ROUTE_ECO_PASS=$pass
+  }
   foreach mode $::env(ROUTE_ECO_HOLD_MODES) {
     eco_session analyze_hold ROUTE_ECO_PASS=$pass ROUTE_ECO_MODE=$mode
   }
