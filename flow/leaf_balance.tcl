@@ -16,12 +16,6 @@
 # target gives up one buffer a round from the line ahead of its driver,
 # where that buffer's name matches LEAF_BALANCE_REMOVE and it drives the
 # leaf's driver alone.
-set block [ord::get_db_block]
-set master [[ord::get_db] findMaster $::env(LEAF_BALANCE_BUFFER)]
-if {$master eq "NULL"} {
-  utl::error FLW 1021 "Leaf balance: no cell $::env(LEAF_BALANCE_BUFFER)."
-}
-set step $::env(LEAF_BALANCE_STEP)
 set ::leaf_skip_masters [expr {[info exists ::env(LEAF_BALANCE_SKIP_MASTERS)] ? $::env(LEAF_BALANCE_SKIP_MASTERS) : {}}]
 set ::leaf_remove [expr {[info exists ::env(LEAF_BALANCE_REMOVE)] ? $::env(LEAF_BALANCE_REMOVE) : ""}]
 set ::leaf_clock [expr {[info exists ::env(LEAF_BALANCE_CLOCK)] ? $::env(LEAF_BALANCE_CLOCK) : ""}]
@@ -152,7 +146,11 @@ proc leaf_buffer {iterms master} {
   upvar block block
   lassign [[[lindex $iterms 0] getInst] getLocation] x y
   set previous [[lindex $iterms 0] getNet]
+  # A later run on the same layout numbers on from the names it finds
   set index [incr ::leaf_balance_index]
+  while {[$block findInst clock_leaf_balance_$index] ne "NULL" || [$block findNet clock_leaf_balance_net_$index] ne "NULL"} {
+    set index [incr ::leaf_balance_index]
+  }
   set buffer [odb::dbInst_create $block $master clock_leaf_balance_$index]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -234,51 +232,62 @@ proc leaf_undelay {name} {
 # of the leaves' means, one buffer a round. A buffer ahead of a leaf's
 # driver takes about LEAF_BALANCE_STEP, a copy of the driver about the
 # driver's own delay, and a leaf takes one where it lands nearer the target.
-set ::leaf_balance_index 0
-set leaves [leaf_measure]
-set means [leaf_report $leaves "before"]
-# LEAF_BALANCE_PERCENTILE "mean" takes the mean over every leaf's sinks.
-if {$::env(LEAF_BALANCE_PERCENTILE) eq "mean"} {
-  set sum 0.0
-  set count 0
-  dict for {name entry} $leaves {
-    set sum [expr {$sum + [lindex $entry 0] * [lindex $entry 1]}]
-    incr count [lindex $entry 1]
+# The steps run in a procedure of their own, so that the session that
+# sources this script keeps its own variables.
+proc leaf_balance_main {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(LEAF_BALANCE_BUFFER)]
+  if {$master eq "NULL"} {
+    utl::error FLW 1021 "Leaf balance: no cell $::env(LEAF_BALANCE_BUFFER)."
   }
-  set target [expr {$sum / $count}]
-} else {
-  set target [lindex $means [expr {min([llength $means] - 1, int([llength $means] * $::env(LEAF_BALANCE_PERCENTILE) / 100.0))}]]
-}
-set total 0
-set total_removed 0
-for {set round 1} {$round <= $::env(LEAF_BALANCE_ROUNDS)} {incr round} {
-  set added 0
-  set removed 0
-  dict for {name entry} $leaves {
-    lassign $entry mean count mixed input
-    set gain [expr {$mixed ? $mean - $input : $step}]
-    if {$target - $mean > $gain / 2.0} {
-      leaf_delay $name
-      incr added
-    } elseif {$::leaf_remove ne "" && !$mixed && $mean - $target > $step / 2.0 && [leaf_undelay $name]} {
-      incr removed
+  set step $::env(LEAF_BALANCE_STEP)
+  set ::leaf_balance_index 0
+  set leaves [leaf_measure]
+  set means [leaf_report $leaves "before"]
+  # LEAF_BALANCE_PERCENTILE "mean" takes the mean over every leaf's sinks.
+  if {$::env(LEAF_BALANCE_PERCENTILE) eq "mean"} {
+    set sum 0.0
+    set count 0
+    dict for {name entry} $leaves {
+      set sum [expr {$sum + [lindex $entry 0] * [lindex $entry 1]}]
+      incr count [lindex $entry 1]
+    }
+    set target [expr {$sum / $count}]
+  } else {
+    set target [lindex $means [expr {min([llength $means] - 1, int([llength $means] * $::env(LEAF_BALANCE_PERCENTILE) / 100.0))}]]
+  }
+  set total 0
+  set total_removed 0
+  for {set round 1} {$round <= $::env(LEAF_BALANCE_ROUNDS)} {incr round} {
+    set added 0
+    set removed 0
+    dict for {name entry} $leaves {
+      lassign $entry mean count mixed input
+      set gain [expr {$mixed ? $mean - $input : $step}]
+      if {$target - $mean > $gain / 2.0} {
+        leaf_delay $name
+        incr added
+      } elseif {$::leaf_remove ne "" && !$mixed && $mean - $target > $step / 2.0 && [leaf_undelay $name]} {
+        incr removed
+      }
+    }
+    if {$added == 0 && $removed == 0} {
+      break
+    }
+    incr total $added
+    incr total_removed $removed
+    leaf_parasitics
+    set leaves [leaf_measure]
+    if {$::leaf_remove ne ""} {
+      leaf_report $leaves "round $round, $added buffers added, $removed taken out"
+    } else {
+      leaf_report $leaves "round $round, $added buffers"
     }
   }
-  if {$added == 0 && $removed == 0} {
-    break
-  }
-  incr total $added
-  incr total_removed $removed
-  leaf_parasitics
-  set leaves [leaf_measure]
   if {$::leaf_remove ne ""} {
-    leaf_report $leaves "round $round, $added buffers added, $removed taken out"
+    puts [format "Leaf balance: %d buffers added and %d taken out toward %.1f ps" $total $total_removed $target]
   } else {
-    leaf_report $leaves "round $round, $added buffers"
+    puts [format "Leaf balance: %d buffers toward %.1f ps" $total $target]
   }
 }
-if {$::leaf_remove ne ""} {
-  puts [format "Leaf balance: %d buffers added and %d taken out toward %.1f ps" $total $total_removed $target]
-} else {
-  puts [format "Leaf balance: %d buffers toward %.1f ps" $total $target]
-}
+leaf_balance_main

@@ -23,10 +23,10 @@ proc eco_pass_files {pass} {
 }
 eco_pass_files [expr {[info exists ::env(ROUTE_ECO_PASS)] ? $::env(ROUTE_ECO_PASS) : 1}]
 
-# The pass that lines up the clock leaves first (ROUTE_ECO_LEAF_PASS, 0
-# for none)
+# The passes that line up the clock leaves first (ROUTE_ECO_LEAF_PASS, a
+# list, empty for none)
 proc leaf_pass {} {
-  return [expr {[info exists ::env(ROUTE_ECO_LEAF_PASS)] && $::env(ROUTE_ECO_LEAF_PASS) == $::eco_pass}]
+  return [expr {[info exists ::env(ROUTE_ECO_LEAF_PASS)] && $::eco_pass in $::env(ROUTE_ECO_LEAF_PASS)}]
 }
 
 proc eco_file {name} {

@@ -95,7 +95,9 @@ export CLOCK_WIRE_LAYER = M5
 export CLEAR_CLOCK_NDR = 1
 # Leaf balance (flow/leaf_balance.tcl), after the tree or in the first round
 # of the repair after routing. Both are off until a routed trial meets the
-# 48 ps bar (runs/report_misses.rst).
+# 48 ps bar: the balance after the tree is lost in routing, and the routed
+# balance took 2,419 buffers in the trial of runs/leaf_balance_trials.rst,
+# which was not built to its end.
 export CTS_LEAF_BALANCE = 0
 export ROUTE_LEAF_BALANCE = 0
 export LEAF_BALANCE_BUFFER = BUFx4f_ASAP7_75t_L

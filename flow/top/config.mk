@@ -266,27 +266,33 @@ export ROUTE_ECO_SETUP_MARGIN = 10
 # their own: sign-off's bound is 60 ps at TT, and the two pins over it on
 # build ndr read 114.2 ps at TT and 122.6 ps at SS
 export ROUTE_ECO_CLOCK_SLEW = 64
-# The first pass lines up the core clock's leaves on the extracted layout
-# before its analysis (flow/leaf_balance.tcl): each leaf, the register and
-# SRAM clock pins on one net, takes or gives up one buffer of the tree
-# step's delay lines a round (CTS_BUF_LIST, SLICE_DELAY_STEP ps) until its
-# mean stands within half a buffer of the mean over all their sinks. Late
-# leaves give up clock_leaf_delay_* buffers that the tree step put ahead of
-# them on the placement estimate. The slices' pins are no leaf's sinks, and
-# only the core clock's leaves are lined up.
-export ROUTE_ECO_LEAF_PASS = 1
+# The passes listed in ROUTE_ECO_LEAF_PASS line up the core clock's leaves
+# on the extracted layout before their analysis (flow/leaf_balance.tcl):
+# each leaf, the register and SRAM clock pins on one net, takes or gives up
+# one buffer of the tree step's delay lines a round (CTS_BUF_LIST,
+# SLICE_DELAY_STEP ps) until its mean stands within half a buffer of the
+# mean over all their sinks. Late leaves give up clock_leaf_delay_*
+# buffers that the tree step put ahead of them on the placement estimate,
+# or clock_leaf_balance_* buffers that an earlier pass added. The slices'
+# pins are no leaf's sinks, and only the core clock's leaves are lined up.
+# The list is empty, so the flow builds the signed-off layout: the trial
+# with the first two passes (runs/leaf_balance_trials.rst) took the routed
+# registers' spread from 79.4 to 55.3 ps at SS after its first pass, and
+# was not built to its end.
+export ROUTE_ECO_LEAF_PASS =
 export ROUTE_ECO_LEAF_CLOCK = core_clk
 export ROUTE_ECO_LEAF_BUFFER = $(CTS_BUF_LIST)
 export ROUTE_ECO_LEAF_STEP = $(SLICE_DELAY_STEP)
 export ROUTE_ECO_LEAF_TARGET = mean
 export ROUTE_ECO_LEAF_ROUNDS = 3
 export ROUTE_ECO_LEAF_SKIP = acl_slice
-export ROUTE_ECO_LEAF_REMOVE = clock_leaf_delay_*
+export ROUTE_ECO_LEAF_REMOVE = clock_leaf_*
 # Setup (ps) that a hold buffer leaves on paths from input ports beyond
 # ROUTE_ECO_SETUP_MARGIN, where hold clears without it: flat timing's port
 # budgets count from a reference 22 ps later than this view's
-# (runs/report_misses.rst)
-export ROUTE_ECO_INPUT_MARGIN = 20
+# (runs/report_misses.rst). 0 in the flow, as for the signed-off layout;
+# the trial above took 20.
+export ROUTE_ECO_INPUT_MARGIN = 0
 # The kit's slew limit (ps) on every pin from global route on, the slice's
 # pins included, whose views carry none (flow/top_pre_global_route.tcl),
 # is not set: with it, global route's repair_design buffered the long nets
