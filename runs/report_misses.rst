@@ -171,8 +171,8 @@ tighter budget only.
 Not done
 --------
 
-* Neither leaf balance is routed on either level, and no layout here is
-  signed off.
+* No layout here is signed off. The leaf balances on the extracted
+  layouts of both levels and the ingress margin were tried later, on this
+  build folder, in runs/leaf_balance_trials.rst.
 * The what-if leaves out the wires and cells that a real move adds.
-* The ingress margin and a route ECO that works on the ``scan_in`` budget
-  are not written.
+* A route ECO that works on the ``scan_in`` budget is not written.

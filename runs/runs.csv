@@ -97,3 +97,6 @@ bistclose,kantele_acl,signoff,13.0,0,3.7,0,0,4756.0,signoff run --record at 14a7
 lvl,acl_slice,cts,,,,,,,tree builder with -balance_levels and BUFx12 tree buffers on the placement of 708f310: registers 262.2 to 358.6 ps (96.5 ps) on the M5 estimate against 40.8 ps; not kept (report_misses.rst)
 lb,acl_slice,cts,,,,,,,leaf balance after the tree (625 BUFx4f in two rounds): registers 299.7 to 335.4 ps (35.8 ps) on the M5 estimate; not routed (report_misses.rst)
 whatif,kantele_acl,route,-66.7,-591.0,35.2,,,,routed top before the route ECO at 708f310 with ideal leaf moves: to the latest leaf -88.9 ps (TNS -754.9 ps) on the beat link; to 640 ps -46.9 ps (TNS -184.3 ps) (report_misses.rst)
+eco-lb1,kantele_acl,route_eco,-46.1,,-3.0,,0,,route ECO pass 1 with the leaf balance (182 BUFx12 added and 90 taken out toward the sinks' mean) and a 20 ps input margin on the routed top of the rebuild at 708f310: setup at SS before the pass's edits; 37 hold pins in shift (422 without); routed registers 618.2 to 673.6 ps (55.3 ps) at SS against 79.4 ps (leaf_balance_trials.rst)
+eco-lb2,kantele_acl,route_eco,-13.1,,0.3,,,,second pass's analysis after its own leaf step (91 added and 40 taken out) on the first pass's routed layout; 25 hold buffers and 17 gates sized; routing stopped for want of time (leaf_balance_trials.rst)
+clk,acl_slice,route_repair,0.2,0.0,9.6,0,,,leaf balance after the tree (625 BUFx4f) lost in routing (leaf means 347.1 to 412.3 ps routed); repair round's balance 2419 BUFx4f to 403.8 to 423.7 ps; its routing stopped at 58187 violations in the first iteration (leaf_balance_trials.rst)

@@ -146,7 +146,7 @@ again unless the row says so.
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, on the top rebuilt from an empty build folder (three route ECO passes, the same figures as the first build) beside the slice signed off on its own rebuild; 147.9 mW on the workload (SRAMs an estimate), cell area 4,756.0 um2, 572,328 um of wire, drc on 200 windows clean, faults 6 of 6; signoff/pending is empty (runs/bist_close_build.rst). The first build's run failed `levels` only. Again SIGNOFF PASS, 31 passed, at 14a7a8e on the same layouts, the same figures | `signoff run signoff/kantele_acl.toml -j 8 --record` | e1b34d7, 14a7a8e |
 | Off-and-on simulation, final netlists | no unknown, every verdict | no unknown at the outputs or in the 4,151 watched top flops, 156 verdicts match the model (55 bypass), 2,528 s; top flops without reset hold power-up values (runs/off_on_sim.rst) | `make off-on` on the signed-off layouts | e1b34d7 |
 | Top flat timing, both levels | at least 0 | signed-off rebuild, the same as the first build of 7ea250e: setup -7.3 ps at SS in `func` on 19 endpoints (total -69.0 ps, `in_tkeep[1]` into `u_ingress/skid_fields[2]`), the reference register cause of P4 (open); `func_off` +13.0 ps at SS; `shift` passes; at FF setup +241.4 ps in `func` and +265.2 ps in `func_off`; hold met in every mode (+3.7 ps at FF in each, +20.7 ps at SS in `shift`) ; cause in runs/report_misses.rst | `make report-flat-timing` on the signed-off layouts (all six runs, three modes at SS and FF, 1,591 s) | e1b34d7 |
-| Clock report, every register | all registers within 5% of the period (48 ps) | slice 309.2 to 375.5 ps at SS (66.2 ps), top 604.8 to 684.2 ps (79.4 ps) in `func`, both over the bar (open); the four slice clock pins within 11.7 ps (396.0 to 407.7 ps), the top's SRAM taps within 7.1 ps ; causes and trials in runs/report_misses.rst | `make report-clocks` on the signed-off layouts | e1b34d7 |
+| Clock report, every register | all registers within 5% of the period (48 ps) | slice 309.2 to 375.5 ps at SS (66.2 ps), top 604.8 to 684.2 ps (79.4 ps) in `func`, both over the bar (open); the four slice clock pins within 11.7 ps (396.0 to 407.7 ps), the top's SRAM taps within 7.1 ps ; causes and trials in runs/report_misses.rst; a leaf balance in the route ECO, off in the flow, gave the top 55.3 ps after its first pass on a trial that was not built to its end (runs/leaf_balance_trials.rst) | `make report-clocks` on the signed-off layouts | e1b34d7 |
 | Routed IR at 1.25 times peak | at most 3% on each rail, shared as 2.625% at the top and 0.375% in the slice | top VDD 1.92%, VSS 2.05%, VDD_SLICE 1.56%; slice 0.24% (on VDD_SLICE) and 0.18%; VDD_SLICE with both levels 1.79%, VSS 2.24% | `make report-ir` (scripts/ir_margin.py) on both sign-off runs | e1b34d7 |
 | Top port skew, core_clk | at most 48 ps | 35.5 ps at SS in `func` | top sign-off, rebuild (SIGNOFF PASS) | e1b34d7 |
 | Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass at the top, 22 of 22 at the slice | top sign-off, rebuild (SIGNOFF PASS), slice sign-off | e1b34d7 |
@@ -204,7 +204,12 @@ Open:
   run takes that mean over the slices' registers too, 22 ps later than
   sign-off's. The route ECO pays for the hold buffers of 402 `u_ingress`
   D pins in `shift` from those paths' setup, down to its 10 ps margin
-  (runs/report_misses.rst). The slice views leave out the derates inside the slice
+  (runs/report_misses.rst). In the leaf balance trial the ingress leaves
+  gave up a delay buffer each, and the first pass had 37 hold pins in
+  `shift` instead of 422; the ECO can also keep 20 ps more setup on input
+  paths where hold clears without it (`ROUTE_ECO_INPUT_MARGIN`, 0 in the
+  flow). Flat timing of that trial was not run
+  (runs/leaf_balance_trials.rst). The slice views leave out the derates inside the slice
   (27.6 ps on the worst link path against P4's 10 ps goal); the route ECO
   keeps 30 ps more margin at slice pins in their place, and every link
   path passes flat.
@@ -215,7 +220,16 @@ Open:
   the tree does not see. The top's leaves are lined up to the latest leaf
   on the placement estimate, and an ideal move near their mean on the
   routed top gains setup where a move to the latest loses it on the beat
-  link (runs/report_misses.rst). Neither level's leaf balance is routed.
+  link (runs/report_misses.rst). The route ECO can line the top's leaves
+  up near their mean on the extracted layout (`ROUTE_ECO_LEAF_PASS`, empty
+  in the flow): on a trial from the rebuild's routed top, its first pass
+  took the registers to 618.2 to 673.6 ps (55.3 ps), still over the bar;
+  its second pass was not routed to its end and its third not run. On the
+  slice, the balance after the tree is lost in routing (its routed leaves
+  spread over 66.4 ps by the flow's late arrivals), and the routed balance
+  took 2,419 buffers, whose routing did not end in the trial
+  (runs/leaf_balance_trials.rst). No layout with either balance is built
+  to its end or signed off.
 - The route ECO stage's last report reads setup -77.7 ps (TNS -195.6 ps)
   at SS on four `u_slice0/scan_in` pins. It times `scan_in` on the flow's
   own ingress budget, which the ECO's analysis does not use, and sign-off's
