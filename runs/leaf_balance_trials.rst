@@ -109,6 +109,11 @@ slice's committed slow view), SS, ``func``:
      - 396.0 to 407.7 ps (11.7 ps)
      - 396.8 to 408.5 ps (11.7 ps)
 
+The same layout (5_4_route_repair_eco1.odb with that extraction) reads
+55.3 ps in ``func_off`` at SS and 367.0 to 422.6 ps (55.6 ps) in ``func``
+at FF, and passes in ``shift`` at SS (``tck`` registers 879.5 to
+939.5 ps, against 500 ps).
+
 The earliest register is ``gen_slice[1].u_iso_enable`` and the latest
 ``gen_slice[3].u_iso_enable``, whose pin the first pass gave a leaf buffer
 of its own for slew; the latest leaves are those of ``u_beat_link``
