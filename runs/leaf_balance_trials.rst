@@ -8,8 +8,10 @@ rebuild at 708f310, whose stages repeat the signed-off build of e1b34d7,
 each level in a flow variant of its own. Neither level reached its final
 stage, and nothing here is signed off. The committed flow keeps both
 balances off (``ROUTE_ECO_LEAF_PASS`` empty, ``ROUTE_ECO_INPUT_MARGIN``
-= 0, ``CTS_LEAF_BALANCE`` and ``ROUTE_LEAF_BALANCE`` = 0), so it still
-builds the signed-off layouts; the trials set them as given below.
+= 0, ``CTS_LEAF_BALANCE`` and ``ROUTE_LEAF_BALANCE`` = 0), which leaves
+each stage doing what it did for the signed-off layouts; that was read
+from the code, and no rebuild was run at this code. The trials set them
+as given below.
 
 flow/leaf_balance.tcl measures each leaf, the register and SRAM clock
 pins on one clock net, by the late arrival at SS in the flow's session.
