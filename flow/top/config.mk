@@ -275,7 +275,7 @@ export ROUTE_ECO_CLOCK_SLEW = 64
 # buffers that the tree step put ahead of them on the placement estimate,
 # or clock_leaf_balance_* buffers that an earlier pass added. The slices'
 # pins are no leaf's sinks, and only the core clock's leaves are lined up.
-# The list is empty, so the flow builds the signed-off layout: the trial
+# The list is empty: the signed-off layout has no leaf pass. The trial
 # with the first two passes (runs/leaf_balance_trials.rst) took the routed
 # registers' spread from 79.4 to 55.3 ps at SS after its first pass, and
 # was not built to its end.
