@@ -166,6 +166,15 @@ Variant ``clk``: the slice's placement of the rebuild at 708f310, then
   its first iteration stood at 58,187 violations at 80% when it was
   stopped for want of time.
 
+A dry run on the same routed slice (5_3_fillcell.odb and its extraction,
+nothing written) took the mean of all sinks as the target and let late
+leaves give up the buffers of the balance after the tree
+(``clock_leaf_balance_*``), with dummy loads counted as sinks: 563
+buffers added and 95 taken out in four rounds, toward 373.4 ps, left the
+leaf means at 363.4 to 411.8 ps. The late leaves have no such buffer to
+give up, so lining up near the mean needs the late branches made faster,
+not only the early ones slower.
+
 The first two starts of the repair round stopped: the leaf balance named
 its buffers from 1 again and met the names that the balance after the
 tree had given (``invalid command name "NULL"``), and then its loop
@@ -186,6 +195,7 @@ Findings
   delay makes leaves near the bounds swing.
 * Slice: the balance after the tree does not survive routing; the routed
   balance needs about two buffers a leaf, and their routing in the
-  crowded slice is far from clean after most of its first iteration.
+  crowded slice is far from clean after most of its first iteration. A
+  balance toward the mean leaves the late leaves where they are.
 * Neither level's final layout was built, so no sign-off, flat timing or
   power figure comes from these trials.
