@@ -20,6 +20,10 @@ set ::leaf_skip_masters [expr {[info exists ::env(LEAF_BALANCE_SKIP_MASTERS)] ? 
 set ::leaf_remove [expr {[info exists ::env(LEAF_BALANCE_REMOVE)] ? $::env(LEAF_BALANCE_REMOVE) : ""}]
 set ::leaf_clock [expr {[info exists ::env(LEAF_BALANCE_CLOCK)] ? $::env(LEAF_BALANCE_CLOCK) : ""}]
 set ::leaf_dummy_loads [expr {[info exists ::env(LEAF_BALANCE_DUMMY_LOADS)] && $::env(LEAF_BALANCE_DUMMY_LOADS)}]
+# With LEAF_BALANCE_GROUP = gate, the leaves behind one clock gate move as
+# one, by buffers ahead of the gate's clock input, and leaves behind no gate
+# move on their own; with gate-only, those leaves stay where they are
+set ::leaf_group [expr {[info exists ::env(LEAF_BALANCE_GROUP)] ? $::env(LEAF_BALANCE_GROUP) : "leaf"}]
 set_propagated_clock [all_clocks]
 
 proc leaf_parasitics {} {
@@ -130,6 +134,90 @@ proc leaf_measure {} {
   return $leaves
 }
 
+# The leaves behind each clock gate: {gate {leaf net ...}}, following
+# the gate's clock output through buffers and inverters, and stopping at
+# the next gate
+proc leaf_gate_leaves {} {
+  upvar block block
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set queue {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+    set nets {}
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      lappend nets [$net getName]
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        set name [[$load getMaster] getName]
+        if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV|CKINV)} $name]} {
+          continue
+        }
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+    dict set gates [$inst getName] $nets
+  }
+  return $gates
+}
+
+# Gather the leaves behind each clock gate into one unit named by the
+# gate, {mean count mixed input first last} as a leaf's, with the arrival
+# at the gate's clock input as its input
+proc leaf_gate_units {leaves gates} {
+  upvar block block
+  set owner {}
+  dict for {gate nets} $gates {
+    foreach net $nets {
+      dict set owner $net $gate
+    }
+  }
+  set units {}
+  set sums {}
+  dict for {name entry} $leaves {
+    if {![dict exists $owner $name]} {
+      dict set units $name $entry
+      continue
+    }
+    lassign $entry mean count mixed input first last
+    set gate [dict get $owner $name]
+    if {![dict exists $sums $gate]} {
+      dict set sums $gate [list 0.0 0 $first $last]
+    }
+    lassign [dict get $sums $gate] sum total low high
+    dict set sums $gate [list [expr {$sum + $mean * $count}] [expr {$total + $count}] \
+      [expr {min($low, $first)}] [expr {max($high, $last)}]]
+  }
+  dict for {gate figures} $sums {
+    lassign $figures sum total low high
+    set input [leaf_arrival [[$block findInst $gate] findITerm CLK]]
+    dict set units gate:$gate [list [expr {$sum / $total}] $total 0 $input $low $high]
+  }
+  return $units
+}
+
+# Measure the units that move: leaves, or gates and the leaves behind none
+proc leaf_units {} {
+  upvar block block
+  set leaves [leaf_measure]
+  if {$::leaf_group in {gate gate-only}} {
+    return [leaf_gate_units $leaves $::leaf_gates]
+  }
+  return $leaves
+}
+
 # Report the leaves' means
 proc leaf_report {leaves title} {
   set means [lsort -real [lmap entry [dict values $leaves] {lindex $entry 0}]]
@@ -192,9 +280,10 @@ proc leaf_delay {name} {
   return [[leaf_buffer $sinks $copy] getName]
 }
 
-# Take one delay buffer out of the line ahead of a leaf's driver, and
-# return whether there was one to take
-proc leaf_undelay {name} {
+# The delay buffer that a leaf may give up: the one ahead of its driver,
+# where its name matches LEAF_BALANCE_REMOVE and it drives the driver
+# alone, or "" for none
+proc leaf_line_buffer {name} {
   upvar block block
   set net [$block findNet $name]
   set driver ""
@@ -206,7 +295,7 @@ proc leaf_undelay {name} {
   set input [$driver findITerm [leaf_clock_input $driver]]
   set line [$input getNet]
   if {$line eq "NULL" || [llength [$line getITerms]] != 2 || [llength [$line getBTerms]] != 0} {
-    return 0
+    return ""
   }
   set buffer ""
   foreach iterm [$line getITerms] {
@@ -214,18 +303,29 @@ proc leaf_undelay {name} {
       set buffer [$iterm getInst]
     }
   }
-  if {$buffer eq "" || ![string match $::leaf_remove [$buffer getName]]} {
-    return 0
+  if {$buffer eq "" || ![string match $::leaf_remove [$buffer getName]]
+      || [[$buffer findITerm A] getNet] eq "NULL"} {
+    return ""
   }
+  return $buffer
+}
+
+# Take a leaf's delay buffer out of the line ahead of its driver
+proc leaf_undelay {name buffer} {
+  upvar block block
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set input [$driver findITerm [leaf_clock_input $driver]]
+  set line [$input getNet]
   set before [[$buffer findITerm A] getNet]
-  if {$before eq "NULL"} {
-    return 0
-  }
   $input disconnect
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $line
   $input connect $before
-  return 1
 }
 
 # Delay each leaf toward the target, the leaf at LEAF_BALANCE_PERCENTILE
@@ -242,7 +342,11 @@ proc leaf_balance_main {} {
   }
   set step $::env(LEAF_BALANCE_STEP)
   set ::leaf_balance_index 0
-  set leaves [leaf_measure]
+  if {$::leaf_group in {gate gate-only}} {
+    set ::leaf_gates [leaf_gate_leaves]
+    puts "Leaf balance: [dict size $::leaf_gates] clock gates move the leaves behind them as one"
+  }
+  set leaves [leaf_units]
   set means [leaf_report $leaves "before"]
   # LEAF_BALANCE_PERCENTILE "mean" takes the mean over every leaf's sinks.
   if {$::env(LEAF_BALANCE_PERCENTILE) eq "mean"} {
@@ -256,19 +360,51 @@ proc leaf_balance_main {} {
   } else {
     set target [lindex $means [expr {min([llength $means] - 1, int([llength $means] * $::env(LEAF_BALANCE_PERCENTILE) / 100.0))}]]
   }
+  # No leaf takes a buffer that would put its latest sink more than
+  # LEAF_BALANCE_CEILING_MARGIN (ps, 0 if unset) after the latest sink of
+  # all, which would widen the spread it is to narrow
+  set ceiling [lindex [lsort -real [lmap entry [dict values $leaves] {lindex $entry 5}]] end]
+  if {[info exists ::env(LEAF_BALANCE_CEILING_MARGIN)]} {
+    set ceiling [expr {$ceiling + $::env(LEAF_BALANCE_CEILING_MARGIN)}]
+  }
   set total 0
   set total_removed 0
+  # A leaf moves one way only in a run, so that a buffer whose delay on
+  # the layout differs from the step cannot be taken out and put back
+  set moved {}
   for {set round 1} {$round <= $::env(LEAF_BALANCE_ROUNDS)} {incr round} {
     set added 0
     set removed 0
     dict for {name entry} $leaves {
-      lassign $entry mean count mixed input
+      lassign $entry mean count mixed input first last
+      if {$::leaf_group eq "gate-only" && ![string match gate:* $name]} {
+        continue
+      }
+      set way [expr {[dict exists $moved $name] ? [dict get $moved $name] : 0}]
       set gain [expr {$mixed ? $mean - $input : $step}]
-      if {$target - $mean > $gain / 2.0} {
-        leaf_delay $name
-        incr added
-      } elseif {$::leaf_remove ne "" && !$mixed && $mean - $target > $step / 2.0 && [leaf_undelay $name]} {
-        incr removed
+      if {$target - $mean > $gain / 2.0 && $last + $gain <= $ceiling} {
+        if {$way >= 0} {
+          if {[string match gate:* $name]} {
+            leaf_buffer [list [[$block findInst [string range $name 5 end]] findITerm CLK]] $master
+          } else {
+            set name [leaf_delay $name]
+          }
+          dict set moved $name 1
+          incr added
+        }
+      } elseif {$::leaf_remove ne "" && !$mixed && ![string match gate:* $name] && $mean > $target && $way <= 0} {
+        # A buffer comes out where the leaf then lands nearer the target,
+        # by the buffer's own delay on this layout
+        set buffer [leaf_line_buffer $name]
+        set before [expr {$buffer ne "" ? [leaf_arrival [$buffer findITerm A]] : ""}]
+        if {$before ne "" && $input ne ""} {
+          set cut [expr {$input - $before}]
+          if {$mean - $target > $cut / 2.0} {
+            leaf_undelay $name $buffer
+            dict set moved $name -1
+            incr removed
+          }
+        }
       }
     }
     if {$added == 0 && $removed == 0} {
@@ -277,7 +413,7 @@ proc leaf_balance_main {} {
     incr total $added
     incr total_removed $removed
     leaf_parasitics
-    set leaves [leaf_measure]
+    set leaves [leaf_units]
     if {$::leaf_remove ne ""} {
       leaf_report $leaves "round $round, $added buffers added, $removed taken out"
     } else {

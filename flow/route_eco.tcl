@@ -918,6 +918,29 @@ proc clock_step {} {
     covering_nets $covering unreachable_nets $unreachable clock_seconds [expr {[clock seconds] - $start}]]
 }
 
+# The stage's last measure, one corner and mode a session, as sign-off
+# times them: scan_en held and, in the functional modes, scan_in bounded
+# as a static input (constraints/kantele_acl.sdc), not by the ingress
+# budget of the flow's own constraints (SCAN_IN_BUDGET)
+proc report_step {} {
+  set ::eco_input $::env(ROUTE_ECO_REPORT_ODB)
+  set ::eco_spef [file rootname $::eco_input].spef
+  set corner $::env(ROUTE_ECO_CORNER)
+  set mode $::env(ROUTE_ECO_MODE)
+  open_signoff_view $corner $mode
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [utl::redirectStringEnd]
+  set count [regexp -all {VIOLATED} $text]
+  puts [format "After the route ECO, %s at %s: %d electrical violations, setup %.1f ps (TNS %.1f ps),\
+    hold %.1f ps (TNS %.1f ps)" $mode $corner $count \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+  if {$count > 0} {
+    puts [join [lrange [split [string trim $text] \n] 0 12] \n]
+  }
+}
+
 # Run a session of this script for one step
 proc eco_session {name args} {
   if {[catch {exec env ROUTE_ECO_STEP_NAME=$name {*}$args $::openroad -no_init -exit -threads $::env(NUM_CORES) \
@@ -975,6 +998,10 @@ switch $eco_step {
     clock_step
     exit 0
   }
+  report {
+    report_step
+    exit 0
+  }
 }
 
 # Stage session: extract the round's layout, analyze it in each mode,
@@ -1021,11 +1048,17 @@ for {set pass $first} {$pass <= $::env(ROUTE_ECO_PASSES)} {incr pass} {
     [expr {[dict exists $route stops] ? [llength [dict get $route stops]] : 0}] DRT-1231 stops"
 }
 
-# Measure the edited layout as the final stage will
+# Measure the edited layout in each corner and mode as sign-off does, on
+# its extracted parasitics
 set last [round_odb $eco_round]
+exec env EXTRACT_ODB=$last EXTRACT_SPEF=[file rootname $last].spef $::openroad -no_init -exit -threads $::env(NUM_CORES) \
+  $::env(FLOW_SCRIPTS)/route_extract.tcl >@ stdout 2>@ stderr
+foreach corner $::env(CORNERS) {
+  foreach mode $::env(ROUTE_ECO_HOLD_MODES) {
+    eco_session report ROUTE_ECO_PASS=0 ROUTE_ECO_REPORT_ODB=$last ROUTE_ECO_CORNER=$corner ROUTE_ECO_MODE=$mode
+  }
+}
 open_layout $last
-read_routed_parasitics $last
-set after [report_layout "After the route ECO"]
 if {![design_is_routed -verbose]} {
   utl::error FLW 996 "The edited layout has unrouted nets."
 }

@@ -273,13 +273,14 @@ export ROUTE_ECO_CLOCK_SLEW = 64
 # SLICE_DELAY_STEP ps) until its mean stands within half a buffer of the
 # mean over all their sinks. Late leaves give up clock_leaf_delay_*
 # buffers that the tree step put ahead of them on the placement estimate,
-# or clock_leaf_balance_* buffers that an earlier pass added. The slices'
-# pins are no leaf's sinks, and only the core clock's leaves are lined up.
-# The list is empty: the signed-off layout has no leaf pass. The trial
-# with the first two passes (runs/leaf_balance_trials.rst) took the routed
-# registers' spread from 79.4 to 55.3 ps at SS after its first pass, and
-# was not built to its end.
-export ROUTE_ECO_LEAF_PASS =
+# or clock_leaf_balance_* buffers that an earlier pass added, where the
+# leaf then lands nearer the mean by that buffer's own delay. A leaf moves
+# one way only in a pass, and takes no buffer that would put a sink after
+# the latest sink. The slices' pins are no leaf's sinks, and only the core
+# clock's leaves are lined up. The first pass lines up the leaves that the
+# tree step balanced on the placement estimate; the second lines up again
+# what the first pass's routing moved.
+export ROUTE_ECO_LEAF_PASS = 1 2
 export ROUTE_ECO_LEAF_CLOCK = core_clk
 export ROUTE_ECO_LEAF_BUFFER = $(CTS_BUF_LIST)
 export ROUTE_ECO_LEAF_STEP = $(SLICE_DELAY_STEP)
@@ -289,10 +290,9 @@ export ROUTE_ECO_LEAF_SKIP = acl_slice
 export ROUTE_ECO_LEAF_REMOVE = clock_leaf_*
 # Setup (ps) that a hold buffer leaves on paths from input ports beyond
 # ROUTE_ECO_SETUP_MARGIN, where hold clears without it: flat timing's port
-# budgets count from a reference 22 ps later than this view's
-# (runs/report_misses.rst). 0 in the flow, as for the signed-off layout;
-# the trial above took 20.
-export ROUTE_ECO_INPUT_MARGIN = 0
+# budgets count from a reference 22 ps later than this view's, the mean
+# arrival over the slices' registers too (runs/report_misses.rst)
+export ROUTE_ECO_INPUT_MARGIN = 20
 # The kit's slew limit (ps) on every pin from global route on, the slice's
 # pins included, whose views carry none (flow/top_pre_global_route.tcl),
 # is not set: with it, global route's repair_design buffered the long nets
