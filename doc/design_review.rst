@@ -320,9 +320,13 @@ their best figure and what limits it.
        and ``shift`` at SS and every mode at FF pass. Those paths had
        +59.5 ps before the route ECO, which spends their setup down to its
        10 ps margin on hold buffers for the D pins of ``u_ingress`` flops
-       in ``shift`` (runs/report_misses.rst). With the leaf balance trial
-       of runs/leaf_balance_trials.rst the ECO's first pass met 37 such
-       pins instead of 422; that trial's flat timing was not run.
+       in ``shift`` (runs/report_misses.rst). The route ECO on the code of
+       ad1dd95 lines up the clock leaves first, and its first pass met
+       29 such pins instead of 422 (runs/leaf_pass_build.rst). On that
+       build's layout after the first pass, flat timing reads -28.6 ps
+       at SS in ``func``, the worst on the beat link into ``u_slice3``,
+       before the second pass's sizing; the layout was not built to its
+       end.
      - ``make report-flat-timing`` on the sign-off layout at 8214744,
        runs/route_eco.rst; the same at e1b34d7, runs/bist_close_build.rst
    * - P5
@@ -346,12 +350,14 @@ their best figure and what limits it.
        skew 35.5 ps, clock pin slew 43.8 ps at TT); the top's registers
        spread from 604.8 to 684.2 ps (79.4 ps), and the four slice clock
        pins from 396.0 to 407.7 ps (11.7 ps, against 10 ps in the
-       specification's Clock trees). A leaf balance in the route ECO, off
-       in the flow, took the top's registers to 55.3 ps after its first
-       pass on a trial that was not built to its end.
+       specification's Clock trees). The route ECO on the code of ad1dd95
+       lines up the top's leaves near their mean in its first two
+       passes. On that build's routed layout after
+       the first pass the registers spread over 54.6 ps (617.8 to
+       672.5 ps); the layout was not built to its end
+       (runs/leaf_pass_build.rst).
      - sign-off's clocks check at 8214744 and e1b34d7 (27 of 27 items);
-       ``make report-clocks`` on the same layouts; the trial in
-       runs/leaf_balance_trials.rst
+       ``make report-clocks`` on the same layouts; runs/leaf_pass_build.rst
    * - P6
      - closed
      - 294 slew pins at SS, the worst at the scan enable spine and on the

@@ -100,3 +100,6 @@ whatif,kantele_acl,route,-66.7,-591.0,35.2,,,,routed top before the route ECO at
 eco-lb1,kantele_acl,route_eco,-46.1,,-3.0,,0,,route ECO pass 1 with the leaf balance (182 BUFx12 added and 90 taken out toward the sinks' mean) and a 20 ps input margin on the routed top of the rebuild at 708f310: setup at SS before the pass's edits; 37 hold pins in shift (422 without); routed registers 618.2 to 673.6 ps (55.3 ps) at SS against 79.4 ps (leaf_balance_trials.rst)
 eco-lb2,kantele_acl,route_eco,-13.1,,0.3,,,,second pass's analysis after its own leaf step (91 added and 40 taken out) on the first pass's routed layout; 25 hold buffers and 17 gates sized; routing stopped for want of time (leaf_balance_trials.rst)
 clk,acl_slice,route_repair,0.2,0.0,9.6,0,,,leaf balance after the tree (625 BUFx4f) lost in routing (leaf means 347.1 to 412.3 ps routed); repair round's balance 2419 BUFx4f to 403.8 to 423.7 ps; its routing stopped at 58187 violations in the first iteration (leaf_balance_trials.rst)
+lp-eco1,kantele_acl,route_eco,-48.6,-257.4,-3.4,,0,,leaf pass build at ad1dd95: route ECO pass 1 after its leaf step (146 BUFx12 added and 87 taken out toward 677.6 ps); 29 hold buffers; routed to 0 violations; routed registers 617.8 to 672.5 ps (54.6 ps) at SS; flat setup -28.6 ps (19 endpoints) on the beat link before pass 2 (leaf_pass_build.rst)
+lp-eco2,kantele_acl,route_eco,-16.7,,-3.9,,,,pass 2 analysis after its leaf step (32 added and 7 taken out); 146 hold pins in shift; 21 gates sized and 146 hold buffers; routing not ended in the build (leaf_pass_build.rst)
+lp-gate,acl_slice,route_repair,12.2,0.0,11.1,,,,slice rebuilt as signed off (views equal the committed ones); routed balance of the 144 clock gates' groups toward the latest: 299 BUFx4f; sinks 332.4 to 405.3 ps before and 356.9 to 406.3 ps after on the flow's late arrivals with the new nets estimated; its route not ended (leaf_pass_build.rst)

@@ -97,7 +97,8 @@ export CLEAR_CLOCK_NDR = 1
 # of the repair after routing. Both are off until a routed trial meets the
 # 48 ps bar: the balance after the tree is lost in routing, and the routed
 # balance took 2,419 buffers in the trial of runs/leaf_balance_trials.rst,
-# which was not built to its end.
+# which was not built to its end. flow/slice/trial_gate.mk moves the
+# leaves behind each clock gate as one instead (runs/leaf_pass_build.rst).
 export CTS_LEAF_BALANCE = 0
 export ROUTE_LEAF_BALANCE = 0
 export LEAF_BALANCE_BUFFER = BUFx4f_ASAP7_75t_L

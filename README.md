@@ -104,8 +104,13 @@ change, and both levels were signed off again on the same layouts: the
 slice SIGNOFF PASS, 29 passed (32 minutes on 8 threads), then the top
 SIGNOFF PASS, 31 passed (82 minutes on 8 threads), every figure in
 runs/signoff.csv unchanged.
-The route ECO stage and its scripts are those of the layout of 8214744, so
-no earlier ECO script is left out of the build.
+The signed-off layouts of e1b34d7 were built on the code of 00f1980,
+whose route ECO stage has no leaf pass; `make signoff-build` on a checkout
+of 00f1980 builds them again. On this code the route ECO also lines up the
+top's core clock leaves in its first two passes and keeps 20 ps more setup
+on input paths where hold clears without it (flow/top/config.mk). The
+layout that this code builds was taken through the first pass of that
+stage, not to its end, and is not signed off (runs/leaf_pass_build.rst).
 
 ## Targets and results
 
@@ -139,14 +144,14 @@ again unless the row says so.
 | Top clock tree | sign-off's clock items | planned trunk: port skew 35.5 ps on `core_clk` at SS (38.8 ps, sign-off's figure over every mode; at most 48), worst clock pin slew 43.8 ps at TT (at most 60); 27 of 27 clock items pass | top sign-off, rebuild (SIGNOFF PASS); `make report-clocks` on the same layout gives the four slice clock pins at 396.0 to 407.7 ps (11.7 ps) | e1b34d7 |
 | Top global route | no overflow | 0 overflowed edges (16.46% used), 13 minutes | `make top-final`, runs/bist_close_build.rst | 7ea250e |
 | Top detailed route | no violation | 0 after 7 iterations (9,869 after the first), 37 minutes on 12 threads; each route ECO pass again to 0 | as above | 7ea250e |
-| Top routed timing, extracted | setup and hold at least 0 | in the route ECO's sign-off view: setup -66.7 ps at SS before the first pass, +9.8 ps before the third and +16.6 ps after its sizing; shift hold -17.2 ps at FF before the first pass, +4.7 ps before the third; under the flow's own tighter `scan_in` budget the flow reads -77.7 ps at SS after the ECO (not sign-off's constraints), on four `u_slice0/scan_in` pins alone (runs/bist_close_build.rst) | `make top-route-eco`, runs/bist_close_build.rst | 7ea250e |
+| Top routed timing, extracted | setup and hold at least 0 | in the route ECO's sign-off view: setup -66.7 ps at SS before the first pass, +9.8 ps before the third and +16.6 ps after its sizing; shift hold -17.2 ps at FF before the first pass, +4.7 ps before the third; under the flow's own tighter `scan_in` budget the flow reads -77.7 ps at SS after the ECO (not sign-off's constraints), on four `u_slice0/scan_in` pins alone (runs/bist_close_build.rst). The stage's last measure now times each corner and mode as sign-off does (not yet run at the end of a whole stage). With the leaf pass, before the first pass: setup -48.6 ps at SS, hold -3.4 ps at FF, 29 hold pins in `shift`; routed to 0 violations; before the second pass: setup -16.7 ps at SS, hold +5.9 ps at FF in `func` and -3.9 ps in `shift` (146 pins); the second pass sized 21 gates and placed 146 hold buffers, and its routing and the third pass did not run in that build (runs/leaf_pass_build.rst) | `make top-route-eco`, runs/bist_close_build.rst; `make top-final`, runs/leaf_pass_build.rst | 7ea250e, ad1dd95 |
 | Top early IR, placed, at peak | at most 2.1% | VDD 1.57%, VSS 1.56%, VDD_SLICE 1.14% on the redesigned grid; 1.96%, 2.17% and 1.71% at 1.25 times peak with the slice's own drop (estimate) | `make ir-estimate`, runs/top_grid.rst | 979ce9f |
 | Top routed IR, static, at peak | at most 2.1% each rail | VDD 1.54%, VSS 1.64%, VDD_SLICE 1.24%, with each slice at the 28.31 mW of its own run | top sign-off, rebuild (SIGNOFF PASS) | e1b34d7 |
 | Top routed setup and hold, sign-off | at least 0 | setup +14.8 ps at SS in `func` and +13.0 ps in `func_off` (`in_tkeep[1]` into `u_ingress/skid_fields[2]`), +5.30 ns in `shift`; hold +3.7 ps at FF in every mode (`u_regs/data[0][25]` into `u_action/command_data[25]`), +20.7 ps at SS in `shift`; every slew, capacitance and fanout within its limit (worst slew 315.9 ps at SS) | top sign-off, rebuild (SIGNOFF PASS) | e1b34d7 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, on the top rebuilt from an empty build folder (three route ECO passes, the same figures as the first build) beside the slice signed off on its own rebuild; 147.9 mW on the workload (SRAMs an estimate), cell area 4,756.0 um2, 572,328 um of wire, drc on 200 windows clean, faults 6 of 6; signoff/pending is empty (runs/bist_close_build.rst). The first build's run failed `levels` only. Again SIGNOFF PASS, 31 passed, at 14a7a8e on the same layouts, the same figures | `signoff run signoff/kantele_acl.toml -j 8 --record` | e1b34d7, 14a7a8e |
 | Off-and-on simulation, final netlists | no unknown, every verdict | no unknown at the outputs or in the 4,151 watched top flops, 156 verdicts match the model (55 bypass), 2,528 s; top flops without reset hold power-up values (runs/off_on_sim.rst) | `make off-on` on the signed-off layouts | e1b34d7 |
-| Top flat timing, both levels | at least 0 | signed-off rebuild, the same as the first build of 7ea250e: setup -7.3 ps at SS in `func` on 19 endpoints (total -69.0 ps, `in_tkeep[1]` into `u_ingress/skid_fields[2]`), the reference register cause of P4 (open); `func_off` +13.0 ps at SS; `shift` passes; at FF setup +241.4 ps in `func` and +265.2 ps in `func_off`; hold met in every mode (+3.7 ps at FF in each, +20.7 ps at SS in `shift`) ; cause in runs/report_misses.rst | `make report-flat-timing` on the signed-off layouts (all six runs, three modes at SS and FF, 1,591 s) | e1b34d7 |
-| Clock report, every register | all registers within 5% of the period (48 ps) | slice 309.2 to 375.5 ps at SS (66.2 ps), top 604.8 to 684.2 ps (79.4 ps) in `func`, both over the bar (open); the four slice clock pins within 11.7 ps (396.0 to 407.7 ps), the top's SRAM taps within 7.1 ps ; causes and trials in runs/report_misses.rst; a leaf balance in the route ECO, off in the flow, gave the top 55.3 ps after its first pass on a trial that was not built to its end (runs/leaf_balance_trials.rst) | `make report-clocks` on the signed-off layouts | e1b34d7 |
+| Top flat timing, both levels | at least 0 | signed-off rebuild, the same as the first build of 7ea250e: setup -7.3 ps at SS in `func` on 19 endpoints (total -69.0 ps, `in_tkeep[1]` into `u_ingress/skid_fields[2]`), the reference register cause of P4 (open); `func_off` +13.0 ps at SS; `shift` passes; at FF setup +241.4 ps in `func` and +265.2 ps in `func_off`; hold met in every mode (+3.7 ps at FF in each, +20.7 ps at SS in `shift`) ; cause in runs/report_misses.rst. With the route ECO's leaf pass, on the layout after its first pass with the rebuilt slice: setup -28.6 ps at SS in `func` on 19 endpoints (total -177.5 ps), the worst on the beat link into `u_slice3` (`link_data[230]`), before the second pass's sizing; hold +22.3 ps (not the final layout, runs/leaf_pass_build.rst) | `make report-flat-timing` on the signed-off layouts (all six runs, three modes at SS and FF, 1,591 s); its script on the layout after the first pass | e1b34d7, ad1dd95 |
+| Clock report, every register | all registers within 5% of the period (48 ps) | slice 309.2 to 375.5 ps at SS (66.2 ps), top 604.8 to 684.2 ps (79.4 ps) in `func`, both over the bar (open); the four slice clock pins within 11.7 ps (396.0 to 407.7 ps), the top's SRAM taps within 7.1 ps ; causes and trials in runs/report_misses.rst; with the route ECO's leaf pass, the top's registers at 617.8 to 672.5 ps (54.6 ps) after its first pass, still over the bar, with `gen_slice[1].u_iso_enable` earliest and `gen_slice[3].u_iso_enable` latest (not the final layout, runs/leaf_pass_build.rst); the slice's unchanged rebuild again 66.2 ps | `make report-clocks` on the signed-off layouts; its script on the route ECO's layout after the first pass | e1b34d7, ad1dd95 |
 | Routed IR at 1.25 times peak | at most 3% on each rail, shared as 2.625% at the top and 0.375% in the slice | top VDD 1.92%, VSS 2.05%, VDD_SLICE 1.56%; slice 0.24% (on VDD_SLICE) and 0.18%; VDD_SLICE with both levels 1.79%, VSS 2.24% | `make report-ir` (scripts/ir_margin.py) on both sign-off runs | e1b34d7 |
 | Top port skew, core_clk | at most 48 ps | 35.5 ps at SS in `func` | top sign-off, rebuild (SIGNOFF PASS) | e1b34d7 |
 | Rates and latency on the routed netlists | as on RTL | gatesim 24 of 24 runs pass at the top, 22 of 22 at the slice | top sign-off, rebuild (SIGNOFF PASS), slice sign-off | e1b34d7 |
@@ -155,7 +160,7 @@ again unless the row says so.
 | Scan chain description for the tester | every chain, checked | 36 chains written with their ports, lengths and flop order, agreeing with the scan shift simulation (36 chains pass, longest 1,398 flops, 1,847 s on the signed-off top) | `make scan-sim`, `make handoff` | e1b34d7 |
 | Hand-off views | from the routed databases and committed files | every view written again from the signed-off slice and top equals the committed one (views of 00f1980); the view check passes on 25 files; sign-off's rebuilt check passes 7 of 7 | `make handoff`, `make check-views`, sign-off | e1b34d7 |
 | Power table for the hand-off | each level at TT, annotated share at least 95% | block 133.41 mW at peak, 132.38 mW typical, 26.75 mW in `func_off`; slice 25.69 and 25.01 mW; every row at least 99.99% annotated (SRAMs an estimate) | `make power-table` on the final netlists of the signed-off layouts, runs/power_table.rst | 14a7a8e |
-| Both levels rebuilt and signed off from a clean checkout | `make signoff` ends with every step passed | not met: on this code the `reports` step fails, since flat timing and the clock report (rows above) fail on the layouts that it builds, which repeat the signed-off ones stage by stage (runs/report_misses.rst); the route ECO stage also prints -77.7 ps under the flow's own `scan_in` budget (open, below). The last whole run recorded, at 6dad04d, ran to its end in 294 minutes on 12 threads with both sign-offs failing (runs/revision2_pass.rst) | `make report-flat-timing` and `make report-clocks` on the signed-off layouts; `make signoff` at 6dad04d | e1b34d7, 6dad04d |
+| Both levels rebuilt and signed off from a clean checkout | `make signoff` ends with every step passed | not met: on the code of 00f1980 the `reports` step fails, since flat timing and the clock report (rows above) fail on the layouts that it builds, which are the signed-off ones (runs/report_misses.rst); on this code the top's route ECO has a leaf pass, and `make signoff` was not run to its end (runs/leaf_pass_build.rst). The last whole run recorded, at 6dad04d, ran to its end in 294 minutes on 12 threads with both sign-offs failing (runs/revision2_pass.rst) | `make report-flat-timing` and `make report-clocks` on the signed-off layouts; `make signoff` at 6dad04d | e1b34d7, 6dad04d |
 
 ## What is closed and what is open
 
@@ -198,42 +203,48 @@ changed, since the full pass of 6dad04d:
 Open:
 - The four slice clock pins spread over 11.7 ps at SS in `func`, against
   the specification's 10 ps (Clock trees); sign-off's clock items pass.
-- Flat timing reads -7.3 ps at SS in `func` on 19 ingress endpoints (signed-off
-  layout of e1b34d7; -8.6 ps on four at 8214744). Their
-  budget counts from the mean clock arrival at the registers, and the flat
-  run takes that mean over the slices' registers too, 22 ps later than
-  sign-off's. The route ECO pays for the hold buffers of 402 `u_ingress`
-  D pins in `shift` from those paths' setup, down to its 10 ps margin
-  (runs/report_misses.rst). In the leaf balance trial the ingress leaves
-  gave up a delay buffer each, and the first pass had 37 hold pins in
-  `shift` instead of 422; the ECO can also keep 20 ps more setup on input
-  paths where hold clears without it (`ROUTE_ECO_INPUT_MARGIN`, 0 in the
-  flow). Flat timing of that trial was not run
-  (runs/leaf_balance_trials.rst). The slice views leave out the derates inside the slice
-  (27.6 ps on the worst link path against P4's 10 ps goal); the route ECO
-  keeps 30 ps more margin at slice pins in their place, and every link
-  path passes flat.
-- The clock report's whole-register spread is 79.4 ps at the top and
-  66.2 ps in the slice on the signed-off layouts of e1b34d7, against 48 ps.
-  The slice's tree builder balances each entry clock gate's branch on its
-  own, and its routed clock nets add about 25 ps that the estimate after
-  the tree does not see. The top's leaves are lined up to the latest leaf
-  on the placement estimate, and an ideal move near their mean on the
-  routed top gains setup where a move to the latest loses it on the beat
-  link (runs/report_misses.rst). The route ECO can line the top's leaves
-  up near their mean on the extracted layout (`ROUTE_ECO_LEAF_PASS`, empty
-  in the flow): on a trial from the rebuild's routed top, its first pass
-  took the registers to 618.2 to 673.6 ps (55.3 ps), still over the bar;
-  its second pass was not routed to its end and its third not run. On the
-  slice, the balance after the tree is lost in routing (its routed leaves
-  spread over 66.4 ps by the flow's late arrivals), and the routed balance
-  took 2,419 buffers, whose routing did not end in the trial
-  (runs/leaf_balance_trials.rst). No layout with either balance is built
-  to its end or signed off.
-- The route ECO stage's last report reads setup -77.7 ps (TNS -195.6 ps)
-  at SS on four `u_slice0/scan_in` pins. It times `scan_in` on the flow's
-  own ingress budget, which the ECO's analysis does not use, and sign-off's
-  static bound passes (doc/constraints.rst).
+- Flat timing reads -7.3 ps at SS in `func` on 19 ingress endpoints on the
+  signed-off layout of e1b34d7. Their budget counts from the mean clock
+  arrival at the registers, and the flat run takes that mean over the
+  slices' registers too, 22 ps later than sign-off's. The route ECO of
+  00f1980 pays for the hold buffers of 402 `u_ingress` D pins in `shift`
+  from those paths' setup, down to its 10 ps margin
+  (runs/report_misses.rst). The route ECO on this code lines up the clock
+  leaves first, so that the ingress leaves give up a delay buffer each and
+  its first pass meets 29 hold pins in `shift`, and keeps 20 ps more setup
+  on input paths where hold clears without it. After that first pass, flat
+  timing reads -28.6 ps at SS in `func` on 19 endpoints, none of them an
+  ingress register (the worst on the beat link into `u_slice3`; the worst
+  input path +17.2 ps), before the second pass's sizing, and before the
+  second pass 146 hold pins in `shift` stood under the margin, 145 of them
+  on input paths. The final
+  layout of this code is not built, so its flat timing is not known
+  (runs/leaf_pass_build.rst). The slice views leave out the derates inside
+  the slice (27.6 ps on the worst link path against P4's 10 ps goal); the
+  route ECO keeps 30 ps more margin at slice pins in their place, and every
+  link path passes flat.
+- The clock report's whole-register spread is 79.4 ps at the top and 66.2 ps
+  in the slice on the signed-off layouts of e1b34d7, against 48 ps. The
+  top's leaves are lined up to the latest leaf on the placement estimate by
+  the tree step; the route ECO on this code lines them up near their mean on
+  the extracted layout in its first two passes. After the first pass the
+  top's registers spread over 54.6 ps (617.8 to 672.5 ps), and the second
+  pass's leaf step moved neither extreme leaf; the final layout is not built
+  (runs/leaf_pass_build.rst). The slice's tree builder balances each clock
+  gate's branch on its own: the 144 gates' groups differ by as much as the
+  whole spread, and routing widens some groups from inside (up to 37.8 ps).
+  A balance of the gates' groups on the routed slice (`LEAF_BALANCE_GROUP` =
+  gate, flow/slice/trial_gate.mk) takes 299 buffers to a spread of 49.4 ps
+  by the flow's late arrivals, with the new nets estimated; its routing was
+  not ended. The slice's flow has no balance on, so the slice is the
+  signed-off one (runs/leaf_pass_build.rst).
+- The route ECO stage's last measure opens each corner and mode as sign-off
+  does, with `scan_in` bounded as a static input in the functional modes
+  (doc/constraints.rst), so that it prints no miss of the flow's own tighter
+  `scan_in` budget. It has not yet run at the end of a whole stage; in a run
+  of its own on the first pass's input of the leaf pass build it read setup
+  -48.6 ps at SS in `func`, as that pass's analysis did
+  (runs/leaf_pass_build.rst).
 - `make signoff` fails at its `reports` step, on flat timing and the clock
   report, so the RTL is not frozen again and release 1.0 is not made.
 - The block has 148,945 cells at synthesis (4 x 32,522 + 18,857, the
