@@ -354,8 +354,10 @@ their best figure and what limits it.
        lines up the top's leaves near their mean in its first two
        passes. On that build's routed layout after
        the first pass the registers spread over 54.6 ps (617.8 to
-       672.5 ps); the layout was not built to its end
-       (runs/leaf_pass_build.rst).
+       672.5 ps), and over 44.3 ps without the one pin of
+       ``gen_slice[3].u_iso_enable``, which the pass's slew repair put
+       behind a leaf buffer of its own; the layout was not built to its
+       end (runs/leaf_pass_build.rst).
      - sign-off's clocks check at 8214744 and e1b34d7 (27 of 27 items);
        ``make report-clocks`` on the same layouts; runs/leaf_pass_build.rst
    * - P6

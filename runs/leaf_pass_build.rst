@@ -135,7 +135,19 @@ register: they are the beat link's capture in ``u_slice3`` and
 answer bit (a query of the flat run's endpoints, the flat script's own
 setup with ``report_checks -format end`` in place of its verdict).
 The earliest register is again ``gen_slice[1].u_iso_enable`` and the
-latest ``gen_slice[3].u_iso_enable``, behind the pass's slew buffer. The
+latest ``gen_slice[3].u_iso_enable``, behind the pass's slew buffer. A
+copy of the clock report's script that writes every ``core_clk``
+register's arrival (same layout, corner and mode) gives the rest:
+
+* the 3,935 other registers stand at 622.6 to 662.1 ps (39.5 ps); the
+  1st to 99th percentile of all 3,937 at 624.1 to 656.9 ps;
+* ``gen_slice[3].u_iso_enable`` stands 10.4 ps after the next register,
+  and without it the spread is 44.3 ps (617.8 to 662.1 ps), under the
+  bar; ``gen_slice[1].u_iso_enable`` stands 4.8 ps before the next.
+
+So after the first pass the top's spread over the bar is that one pin,
+which the pass's slew repair gave a leaf buffer of its own halfway along
+its wire. The
 flat setup here is that of a layout whose second pass, which sizes the
 gates of the paths still short of setup with 30 ps more margin at slice
 pins, had not run.
@@ -242,7 +254,9 @@ Findings
 * Top: the leaf pass repeats the trial's first pass (routed registers
   54.6 ps against 55.3 ps, and 29 hold buffers in the first pass against
   704 in the signed-off build). The spread is still over 48 ps after the
-  first pass, and the second pass's leaf step moved no extreme leaf. The
+  first pass only through ``gen_slice[3].u_iso_enable``'s pin behind its
+  slew buffer (44.3 ps without it, 39.5 ps without both isolation stage
+  pins), and the second pass's leaf step moved no extreme leaf. The
   one-way rule kept 33 leaves behind ``clock_tap_net_14`` about 20 ps
   early in the first pass, which the second pass's step lines up again.
 * Top: before the second pass 146 hold pins in ``shift`` stood under the

@@ -228,8 +228,10 @@ Open:
   top's leaves are lined up to the latest leaf on the placement estimate by
   the tree step; the route ECO on this code lines them up near their mean on
   the extracted layout in its first two passes. After the first pass the
-  top's registers spread over 54.6 ps (617.8 to 672.5 ps), and the second
-  pass's leaf step moved neither extreme leaf; the final layout is not built
+  top's registers spread over 54.6 ps (617.8 to 672.5 ps), 44.3 ps
+  without the one pin of `gen_slice[3].u_iso_enable`, which that pass's
+  slew repair put behind a leaf buffer of its own; the second pass's leaf
+  step moved neither extreme leaf, and the final layout is not built
   (runs/leaf_pass_build.rst). The slice's tree builder balances each clock
   gate's branch on its own: the 144 gates' groups differ by as much as the
   whole spread, and routing widens some groups from inside (up to 37.8 ps).
