@@ -128,12 +128,6 @@ the second pass's leaf step rewrote the database), at SS in ``func``:
      - not run
      - +17.2 ps (into ``u_ingress/beat_sl[1]``)
 
-None of the 19 flat endpoints after the first pass is an ingress
-register: they are the beat link's capture in ``u_slice3`` and
-``u_slice1`` (-28.6 ps at worst), the dispatcher's ``count`` and
-``pair_order``, ``u_beat_link/link_mask`` and one ``u_table_seq``
-answer bit (a query of the flat run's endpoints, the flat script's own
-setup with ``report_checks -format end`` in place of its verdict).
 The earliest register is again ``gen_slice[1].u_iso_enable`` and the
 latest ``gen_slice[3].u_iso_enable``, behind the pass's slew buffer. A
 copy of the clock report's script that writes every ``core_clk``
@@ -147,10 +141,17 @@ register's arrival (same layout, corner and mode) gives the rest:
 
 So after the first pass the top's spread over the bar is that one pin,
 which the pass's slew repair gave a leaf buffer of its own halfway along
-its wire. The
-flat setup here is that of a layout whose second pass, which sizes the
-gates of the paths still short of setup with 30 ps more margin at slice
-pins, had not run.
+its wire.
+
+None of the 19 flat endpoints after the first pass is an ingress
+register: they are the beat link's capture in ``u_slice3`` and
+``u_slice1`` (-28.6 ps at worst), the dispatcher's ``count`` and
+``pair_order``, ``u_beat_link/link_mask`` and one ``u_table_seq`` answer
+bit (a query of the flat run's endpoints, the flat script's own setup
+with ``report_checks -format end`` in place of its verdict). The flat
+setup here is that of a layout whose second pass, which sizes the gates
+of the paths still short of setup with 30 ps more margin at slice pins,
+had not run.
 
 The stage's last measure
 ------------------------
