@@ -245,8 +245,9 @@ flow/slice/trial_gate.mk as the configuration, on 5 threads beside the
 top. Its leaf step repeated the dry run (299 buffers, sinks 356.9 to
 406.3 ps on the estimate); the round then repaired and had 340 new cells,
 522 changed nets and 1,802 signal nets without wires to route. Its
-detailed route read 25,266, 3,237 and 2,063 violations after its first
-three iterations, and did not end in this build, so the
+detailed route read 25,266, 3,237, 2,063, 341, 71, 20, 18, 12 and 12
+violations after its first nine iterations, and did not end in this
+build, so the
 routed spread of the balanced slice is not measured.
 
 Findings
